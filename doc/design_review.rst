@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from
+the requirements and the plan. Each finding below was shown with a failing case and was fixed in
+the plan before the RTL was written. A second review of the same plan added cases R1 to R6. No
+requirement was eased for any of them. The last column names the test or run that covers the
+finding. Bench runs are named by their ``+test=`` argument.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - An uncontended send from a thread to a compare channel with two credits was granted twice,
+       since the source still requested in the cycle after its grant.
+     - A source granted in one cycle is not eligible in the next. The cycle model runs at
+       capacities one and two and checks duplication and credit conservation.
+     - Murphi cycle model (``make model``); bench run ``router`` (back-to-back sends to one
+       compare channel, deliveries counted, credits back to capacity).
+   * - S2
+     - With a single-port table RAM, thread k of both sequencers read the table in the same cycle
+       and the loser replayed, giving about 969 retirements per 1000 cycles.
+     - The table RAM is the two-port 512x32 macro, one port per sequencer. The host takes a port
+       that its sequencer leaves idle.
+     - Bench run ``workload`` (every thread of both sequencers loads from the table in each loop,
+       ``retired_per_kcycle`` at 1000 for both).
+   * - S3
+     - At 3,500 rpm a thread spends nearly all its slots in blocking mailbox reads, which do not
+       retire, so the workload would print about 4 per 1000 cycles.
+     - Non-blocking status loads, programs that poll, and counter snapshots of both sequencers
+       in one cycle.
+     - Bench run ``workload``; the locked goal ``bench_retired_per_kcycle`` of 1000 or more.
+   * - S4
+     - A 3 ns shift stagger left 1.8 ns for functional paths between groups, since the scan
+       flops' data checks do not depend on the scan enable.
+     - Groups rise at 0, 10, 20 and 30 ns with 5 ns pulses.
+     - Sign-off timing in shift mode; the edge-separation script.
+   * - S5
+     - Scan groups drawn by location split clock-gated registers and the AXI flops, bypassing a
+       gate or stitching its flops into another group's chain.
+     - Groups are built from whole clock leaves, and only gate and ungated flop clock pins are
+       reconnected.
+     - Equivalence on the scan-inserted netlist; the chain flush on the final netlist; the CI
+       floorplan and scan check.
+   * - S6
+     - ``rst_axi_n`` asserted just before a core edge that grants a held host table write could
+       clear the request flops within the macro's setup window, writing a part-cleared word.
+     - Flops sampled by the other domain are reset synchronously from a second synchronizer
+       output, their data bits have no reset, and the other side acts only on a sampled valid.
+     - Bench run ``host`` (each reset in mid-transfer: table write, shutdown mask write, read
+       response); timing of those flops as synchronous paths.
+   * - S7
+     - An MBIST start under a running sequencer broke the macro's enable rule or issued a stale
+       instruction word.
+     - A start is refused with SLVERR and a status bit unless every owner of each selected macro
+       is halted and drained. The collar holds the enables low around each BIST_EN change.
+     - Bench run ``bist`` (refused start with a sequencer running, accepted start when halted);
+       MBIST run on the final netlist.
+   * - S8
+     - A 140 um sequencer band held about 131,000 um2 against about 144,000 um2 of sequencer
+       cells.
+     - Register copies side by side on the outer row, P and D on the inner row with about 740 um
+       open, narrower side bands, band sizes from cell area at no more than 70% local density.
+     - Placement on the designed floorplan with the per-band utilization report.
+   * - S9
+     - Macro data-input hold (about 1.0 ns slow) could not be met by clocking the macros early
+       within the skew limit.
+     - The macros stay on the balanced tree and hold is repaired with delay cells on the
+       flop-driven inputs, counted against the 8% hold-buffer limit.
+     - Fast-corner hold in sign-off; the hold-buffer area script.
+   * - S10
+     - About 236 nets had to cross the inner macro row through a 60 um spine with about 150 free
+       vertical tracks.
+     - The inner rows hold only P and D and leave about 740 um open for the crossings.
+     - Global route with no overflow on the designed floorplan.
+   * - R1
+     - An off word that arrives late (router contention, or a queue behind a late on word) is
+       never matched by an equality comparator, so an injector stays on until the 24-bit time
+       wraps, 140 ms at a prescaler of 1.
+     - Time and angle count modulo 2^24, and a compare matches when (now - target) modulo 2^24 is
+       below 2^23, including for words that arrive or leave the queue late.
+     - Bench run ``compare`` (late off word switches the output off at once).
+   * - R2
+     - Round robin over credited sources starves a capture channel that waits for a full mailbox
+       while a thread source, found first after each grant to a third source, takes every freed
+       credit.
+     - Round-robin order kept per destination, so a source waiting for a credit goes before one
+       served since it began waiting. The model checks progress with three sources.
+     - Murphi progress check; bench run ``router`` (the starving pattern).
+   * - R3
+     - Nothing locked a macro after its BIST started: a host program write got OKAY and was lost,
+       and a run command then executed invalid instructions.
+     - From start to done, host accesses to the selected macros and run commands for their
+       owners are answered with SLVERR.
+     - Bench run ``bist`` (RAM window write and run command during the test).
+   * - R4
+     - With all four scan clocks rising at 0 in capture, a short path between groups depends on
+       four tester channels arriving within 50 ps.
+     - Capture uses the 10 ns group spacing too, in the constraints, the tester timing and the
+       pattern generation.
+     - Sign-off timing in capture mode.
+   * - R5
+     - After a host-only reset, an old core response to a waiting table read answered the next
+       read (wrong data with OKAY).
+     - After a host reset the ready signals stay low until the core reports no earlier request in
+       progress, and a response arriving before then is discarded.
+     - Bench run ``host`` (stale-response case).
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - A request flop on ``clk_axi`` is visible for two core cycles, so a table write could be
+       granted twice.
+     - The core side samples a ``clk_axi`` toggle flop and takes each request once.
+     - Bench run ``host`` (table writes under sequencer load land once).
+   * - M2
+     - The quoted macro hold figures were the address pins' at a sharp slew.
+     - The plan quotes data and mask hold at a real clock slew.
+     - None needed (a figure in the plan).
+   * - M3
+     - Collar flops in the chains toggled the macro enables in shift, breaking the datasheet rule
+       and adding about 9 mW to the shift load.
+     - The wrappers hold the macros idle while ``test_mode`` is 1.
+     - Chain flush on the final netlist, checking that no macro enable rises in shift.
+   * - M4
+     - The tooth RAM with its halo did not fit the 420 um west band.
+     - The tooth RAM moved to the middle band.
+     - Placement on the designed floorplan.
+   * - M5
+     - Router hops are up to 2.3 mm, not 1.7 mm.
+     - Repeaters are planned in the side bands too.
+     - Placed timing of the router paths.
+   * - M6
+     - The capture-mode waveforms were not stated.
+     - The mode table gives them for shift and capture.
+     - Sign-off timing in capture mode.
+   * - M7
+     - Live paths into macro pins and clock-gate enables in shift had the same 3 ns window as S4.
+     - Covered by the S4 fix.
+     - Sign-off timing in shift mode.
+   * - R6
+     - A capture edge that found its output register occupied had no defined outcome, so the
+       loss was silent and a program could pair the wrong edges.
+     - The waiting word is kept, the new edge is dropped, a sticky overrun flag is set for the
+       host and carried in the control bits of the channel's next event.
+     - Bench run ``capture`` (overrun).

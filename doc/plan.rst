@@ -1,0 +1,283 @@
+Engine timer unit: plan
+=======================
+
+The engine timer unit (ETU) sits between the chip's analog front end and the injector gate
+drivers of a truck-powertrain microcontroller. Sixteen capture channels on the west edge filter
+sensor and current-comparator edges and stamp each one with 24-bit time and angle. An angle unit
+times a 60-2 crank wheel and interpolates each tooth into 256 ticks. Two barrel sequencers, each
+running eight RV32I threads, run the injection programs. An event router carries one
+time-and-angle word per cycle between capture channels, threads and sixteen compare channels on
+the east edge, which drive the injector outputs and the converter triggers. A host reaches every
+register and memory over AXI4-Lite on the north edge. Clocks, resets and the scan tester enter
+on the south edge.
+
+The block is built on IHP SG13G2 at 120 MHz, about 33,000 placed cells and ten SRAM macros, and
+is implemented flat as one level ``etu`` with top module ``etu``. The ports and registers are
+specified in the interface specification. This note gives the structure behind them, the
+floorplan and the clocking, and the budgets they rest on.
+
+Units
+-----
+
+===================  ============================  =====================================  ========  ========
+Unit                 Instance                      Function                               Cells     Flops
+===================  ============================  =====================================  ========  ========
+Capture              ``u_capture``                 16 channels: port register, filter,    3,900     2,000
+                                                   edge select, stamps, event source
+Angle unit           ``u_angle``                   60-2 wheel, tooth periods, gap,        2,500     400
+                                                   tooth history, ticks, pause, catch-up
+Time base            ``u_time_base``               24-bit time, 8-bit prescaler           150       40
+Sequencer            ``u_seq0``, ``u_seq1``        barrel RV32I, 8 threads, mailboxes,    2 x 6,000 2 x 1,400
+                                                   send slots, counters
+Event router         ``u_router``                  one word per cycle, credits per        2,500     300
+                                                   destination
+Compare              ``u_compare``                 16 channels: queue, active word,       8,000     3,000
+                                                   match, outputs and triggers
+Shutdown path        ``u_shutdown``                ``scd_in`` to every compare output     200       60
+Host                 ``u_host``                    AXI4-Lite slave, register bus, irq     1,500     250
+Test                 ``u_test``                    MBIST controller, test registers       1,500     350
+Table access         ``u_table_access``            host use of the table RAM's idle port  (host)    (host)
+Clock and reset      ``u_clock_reset``             group clock muxes, reset               50        8
+                                                   synchronizers with test bypass
+Total                                                                                     32,300    9,200
+===================  ============================  =====================================  ========  ========
+
+The cell counts are estimates. The first synthesis counts the cells, and the compare queue depth
+(``COMPARE_QUEUE_DEPTH``, 1 to 3, planned 2) is then set to come nearest 33,000 placed cells.
+One queue entry across the sixteen channels is about 1,700 cells. Hold repair into the macros is
+expected to add 1,000 to 1,900 delay cells on top.
+
+Memories
+--------
+
+=======================================  ================================  ==============================
+Instance                                 Macro                             Use
+=======================================  ================================  ==============================
+``u_seq0.u_program_ram``, ``u_seq1...``  RM_IHPSG13_1P_512x32_c2_bm_bist   512 instructions, 8 threads
+``u_seq0.u_data_ram``, ``u_seq1...``     RM_IHPSG13_1P_256x32_c2_bm_bist   1 KiB of data, 8 threads
+``u_seq*.u_register_ram_a``, ``_b``      RM_IHPSG13_2P_256x32_c2_bm_bist   thread registers {thread, rs},
+                                                                           one copy per read operand
+``u_table_ram``                          RM_IHPSG13_2P_512x32_c2_bm_bist   injection tables, port A for
+                                                                           sequencer 0, B for 1
+``u_tooth_ram``                          RM_IHPSG13_1P_256x32_c2_bm_bist   two revolutions of tooth
+                                                                           periods (120 entries)
+=======================================  ================================  ==============================
+
+Each macro sits behind a wrapper (``etu_sram_1p_512x32``, ``etu_sram_1p_256x32``,
+``etu_sram_2p_256x32``, ``etu_sram_2p_512x32``) that ties the delay inputs to 1, runs the BIST
+port on the functional clock, holds the macro idle while ``test_mode`` is 1 and contains the
+MBIST collar. At the slow corner the clock-to-output is 6.4 to 6.6 ns for the 512x32 macros and
+5.1 to 5.3 ns for the others, against 8.333 ns, so every read is captured in a flop at the
+macro's pins with no logic in between. Input hold on data and mask pins is about 1.0 ns at the
+slow corner and 0.4 ns at the fast corner, more than a flop's clock-to-output. The macros stay
+on the balanced tree and their hold is closed with delay cells on the flop-driven inputs, about
+1,000 to 1,900 pins or 2 to 3.6% of the cell area, inside the 8% hold-buffer limit.
+
+The table RAM is the two-port macro because both sequencers can read it in every cycle. The host
+takes whichever port has no sequencer access. Both register copies take the same write on port A
+in stage W and serve rs1 and rs2 on port B. A thread writes only its own entries, and no other
+thread reads them in that cycle, so the two ports never meet on one address.
+
+Sequencer
+---------
+
+Eight threads issue in strict rotation, one slot per cycle, and one instruction of each thread
+is in flight. The pipeline therefore needs no forwarding and no interlock.
+
+=====  ===============================================================
+Stage  Work
+=====  ===============================================================
+F      program counter of the slot's thread to the program RAM
+I      program RAM read, instruction flop at the macro
+D      decode, register addresses to both register copies
+R      register RAM read, operand flops at the macros
+X      ALU, branch, load and store address, next program counter
+M      data RAM, table RAM or mailbox access issued
+A      data or table RAM read, flop at the macro
+W      load alignment, write to both register copies
+=====  ===============================================================
+
+A thread's next instruction reads its registers three cycles after the previous one wrote them.
+An instruction that cannot complete (a send to a full slot, a blocking mailbox read of an empty
+mailbox) does not retire and issues again in the thread's next slot. The sequencer section
+below gives the details.
+
+Event router
+------------
+
+The router is a push network with credits. Each source keeps its word in an output register
+until it is granted. The central arbiter in the middle band keeps a credit count for each
+destination, equal to the room there (the compare queue depth, or one mailbox entry), and grants
+one source per cycle. A grant spends the credit at once and the destination returns it when it
+frees the entry. A source granted in one cycle is not eligible in the next, because its request
+is still visible until the grant reaches it.
+
+====  ===================================================================
+Edge  Where the word is
+====  ===================================================================
+1     loaded into the source's output register
+2     grant registered at the central arbiter
+3     word in the group register near its sources (capture group in the
+      west, one group for each sequencer)
+4     word in the destination's input register
+====  ===================================================================
+
+The hops from edge 2 to 3 and from 3 to 4 are up to 2.3 mm long and get repeaters in the side
+bands as well as the middle band. The credit protocol was model-checked before the router's RTL
+was written. The router section below gives the models and what they found.
+
+Short-circuit path
+------------------
+
+``scd_in[3:0]`` are sampled by port registers on the west edge at edge 1. Each input has a
+16-bit mask of the outputs it shuts down. Two stage registers carry the masked request across the
+middle band, a third register for each group of four channels fans it out in the east band, and
+the output port registers force the masked outputs to their safe level at edge 5. The forced
+level holds until the host releases it. The path has no glitch filter.
+
+Clocks, resets and modes
+------------------------
+
+============================  ==========================================  ===============
+Clock                         Period                                      Modes
+============================  ==========================================  ===============
+``clk_core``                  8.333 ns                                    func
+``clk_axi``                   16.666 ns, rising with every other          func
+                              ``clk_core`` rising edge at the port
+``scan_clk0`` to ``scan_clk3``  40 ns                                     shift, capture
+============================  ==========================================  ===============
+
+``clk_axi`` is a second input because the chip's clock generator owns the 60 MHz bus clock. Both
+clocks are created from zero in the constraints, so the crossings between them are timed as
+synchronous paths, and the clock tree builds both to the same insertion delay at the host band
+within 0.2 ns. The core side of the host bridge samples a ``clk_axi`` toggle flop to know the
+AXI phase, takes each host request exactly once, and holds each response until the next
+``clk_axi`` edge.
+
+=======  =============  ===========  ===================================================
+Mode     ``test_mode``  ``scan_en``  Scan clock waveforms
+=======  =============  ===========  ===================================================
+func     0              0            none
+shift    1              1            group g rises at 10g ns and falls at 10g + 5 ns
+capture  1              input        group g rises at 10g ns and falls at 10g + 20 ns
+=======  =============  ===========  ===================================================
+
+The scan flops' and clock gates' data checks do not depend on the scan enable, so the timer
+also times functional paths between groups in shift. Spacing the four groups 10 ns apart gives
+every such path at least 10 ns, more than the 8.333 ns it meets in func, and puts each edge 5 ns
+from its neighbours. Capture uses the same 10 ns spacing, so a short path between two groups
+never depends on four tester channels arriving within the 50 ps hold uncertainty. The tester
+and the pattern generator model the four captures in sequence, group 0 first. Each group's
+clock comes from a clock mux at the tree root (``clk_core`` or ``scan_clk<g>``), and one more
+mux serves the ``clk_axi`` flops, which all belong to one group. The muxes sit together in the
+south band, beside the scan clock pins.
+
+``rst_core_n`` and ``rst_axi_n`` are asserted asynchronously and released through two-flop
+synchronizers (``etu_reset_sync``) in their own domains. Every flop that the other domain
+samples (host request, core response, core-ready flag) is reset synchronously from a second
+output of the synchronizer, which asserts and releases on its own clock edge, and the other side
+acts only on a valid sampled at an edge. The data bits of those transfers have no reset. In
+test modes the reset pins bypass the synchronizers.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+* A reset of the host domain alone abandons the transaction in progress without a response. A
+  request that reached the core whole completes there, and its response is discarded. After the
+  host domain leaves reset the ready signals stay low until the core reports that no earlier
+  request is in progress, so an old response never answers a new request. Every core register
+  and memory keeps its value.
+* A reset of the core domain alone returns all core state to reset and drives the compare outputs
+  and triggers low. The host holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
+  until the core has left reset, and a transaction already accepted when the core reset asserts
+  completes with SLVERR.
+* No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The die follows from the scan-inserted netlist at 53% utilization, counting standard cells and
+macros over the core, as a 1.5:1 rectangle with the long side east-west. The plan's estimate,
+about 860,000 um2 of cells and 844,000 um2 of macros, gives a core near 2,200 x 1,465 um. The
+flow section recomputes these figures from the first synthesis.
+
+::
+
+                          north: AXI pins at the centre
+     +--------+------------------------------------------------+--------+
+     |        | host band: AXI slave, register bus        100  |        |
+     |        | R0a, pins S  | spine 60 |  R0b, pins S    137  |        |
+     | west   | seq0 logic band                           170  | east   |
+     | 300    |  ..  P0, pins N  ..  gap  ..  D0, pins N  191  | 320    |
+     | capture| J 685x220, pins S     T 417x119, pins S        | compare|
+     | scd_in | router centre, table ports, angle, shutdown 320| trig   |
+     |        |  ..  P1, pins S  ..  gap  ..  D1, pins S  191  |        |
+     |        | seq1 logic band                           170  |        |
+     |        | R1a, pins N  | spine 60 |  R1b, pins N    137  |        |
+     |        | south band: clock root, group muxes        50  |        |
+     +--------+------------------------------------------------+--------+
+                     south: clocks, resets, scan pins
+
+* Each sequencer's four macros face its logic band from both sides, so fetch, register read and
+  data access stay within one band. The register copies sit side by side on the outer side. P and
+  D sit on the inner side with about 740 um of the row left open, which the band's logic uses and
+  through which the router, table and host buses reach the middle band.
+* The middle band holds J and T against its top edge with their pins down, the router centre,
+  the table RAM's port logic and read flops, the angle unit under T and the shutdown stages.
+* Capture channels line the west edge and compare channels the east edge in pin order. The host
+  band reaches the side bands directly and the middle of the block through the spine.
+* Macros keep a 20 um halo and sit on the placement grid. Placement blockages keep cells out of
+  the spine and the crossing gaps.
+* Pins are on Metal3 on the west and east edges, and on Metal2 or Metal4 on the north and south
+  edges. Signals are routed on Metal1 to Metal5.
+
+Power grid and IR drop
+----------------------
+
+The grid has Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps, with Metal5
+straps over every macro to reach its Metal4 supply pins. ``VDDARRAY`` joins ``VDD``. Supply
+enters at five ``VDD`` and five ``VSS`` TopMetal2 taps on the north and south edges. On the north
+edge the ``VDD`` taps sit at 1/6, 3/6 and 5/6 of the width and the ``VSS`` taps at 2/6 and 4/6,
+and the south edge takes the opposite pattern. The limit is 2% per rail at 1.25 times the
+heaviest load of each mode. Static drop scales with current, so the limit is 1.6% at the
+simulated power itself. The func load is all sixteen threads injecting at 3,500 rpm, and the
+shift load is all chains shifting a 50% toggle pattern with the macros idle.
+
+Test
+----
+
+* Eight scan chains, two per shift group, with lengths equal within 1%. The scan script builds
+  the four groups from whole clock leaves (a clock gate with all its flops, and the whole set of
+  ``clk_axi`` flops, each stay in one group), compact by location and balanced with ungated
+  flops. It reconnects only clock-gate and ungated flop clock pins to the group's net, and
+  stitches each group's two chains by location between its ``scan_in`` and ``scan_out`` pins.
+  No chain ends on a synchronizer's first stage.
+* Clock gates are ``sg13g2_slgcp_1`` behind ``etu_clock_gate``, with the test enable on
+  ``scan_en``. ``scan_en`` gets a buffer tree.
+* The MBIST runs March C- on every port of all ten macros through their BIST ports at 120 MHz,
+  started from the test controller's registers. The interface specification gives the start,
+  refusal and lock rules.
+
+Verification and sign-off
+-------------------------
+
+* The interface specification and a reference model come first. The top-level testbench is
+  written from the specification by a different author from the RTL, and keeps all runs under
+  40 s in Verilator. Its workload run prints ``FIGURE retired_per_kcycle N``, the smaller of the
+  two sequencers' retired instructions per 1000 core cycles over the measured window.
+* Sign-off is ``signoff run signoff/etu.toml`` with the modes func, shift and capture. The
+  specification's limits are in ``signoff/etu.limits.toml``. Skew, insertion delay, utilization,
+  hold-buffer area, latencies and shift-edge separation are measured by the project's own short
+  scripts.
+
+Risks
+-----
+
+* The 512x32 read paths leave about 1 ns at the slow corner. Their capture flops must sit at the
+  pins and the macros' clocks must not arrive late.
+* Router and shutdown wires cross up to 2.3 mm in one cycle each and need repeaters along the
+  whole route.
+* Two clock roots must be balanced at the host band. A mismatch turns into hold buffers on about
+  150 synchronous crossings.
+* Shift hold at the fast corner with every flop toggling, together with the IR limit in shift.
+* Hold repair into the macros is the largest share of the 8% hold-buffer budget.
