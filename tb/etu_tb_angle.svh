@@ -1,0 +1,3 @@
+  task automatic test_angle();
+    fail("not written yet");
+  endtask

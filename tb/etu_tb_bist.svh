@@ -1,0 +1,3 @@
+  task automatic test_bist();
+    fail("not written yet");
+  endtask

@@ -1,0 +1,3 @@
+  task automatic test_capture();
+    fail("not written yet");
+  endtask

@@ -1,0 +1,3 @@
+  task automatic test_compare();
+    fail("not written yet");
+  endtask

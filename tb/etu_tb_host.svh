@@ -1,0 +1,3 @@
+  task automatic test_host();
+    fail("not written yet");
+  endtask

@@ -1,0 +1,3 @@
+  task automatic test_router();
+    fail("not written yet");
+  endtask

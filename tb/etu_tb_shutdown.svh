@@ -1,0 +1,3 @@
+  task automatic test_shutdown();
+    fail("not written yet");
+  endtask
