@@ -119,3 +119,63 @@
       read(seq_base(s) + SEQ_RETIRED_SNAP, retired[s]);
     end
   endtask
+
+  // SENDER PROGRAM
+  // Each thread sends the words listed in its data words; see tests/cases/sender.s.
+  typedef struct {
+    logic [31:0] time_value;
+    logic [31:0] angle;
+    logic [31:0] info;
+  } sender_entry_t;
+
+  sender_entry_t sender_plan [16][$];
+
+  function automatic void plan_word(int thread, int destination, logic [4:0] control,
+                                    int time_value, bit time_relative = 1, int angle = 0,
+                                    bit angle_relative = 1, int wait_units = -1);
+    sender_entry_t entry;
+    entry.time_value = time_value & 32'hFF_FFFF;
+    entry.angle = angle & 32'hFF_FFFF;
+    entry.info = {time_relative, angle_relative, wait_units >= 0, 1'b0, 12'(wait_units), 3'b0,
+                  5'(destination), 3'b0, control};
+    sender_plan[thread].push_back(entry);
+  endfunction
+
+  // loads the plans of the listed threads and starts them; other threads park
+  task automatic start_senders(int sequencer, logic [7:0] threads);
+    stop_sequencer(sequencer);
+    for (int t = 0; t < 8; t++) begin
+      int thread = 8 * sequencer + t;
+      int base = 32 * t;
+      if (!threads[t]) begin
+        set_pc(sequencer, t, SENDER_FINISH);
+        continue;
+      end
+      write_data(sequencer, base, sender_plan[thread].size());
+      write_data(sequencer, base + 1, 0);
+      foreach (sender_plan[thread][i]) begin
+        write_data(sequencer, base + 4 + 3 * i, sender_plan[thread][i].time_value);
+        write_data(sequencer, base + 5 + 3 * i, sender_plan[thread][i].angle);
+        write_data(sequencer, base + 6 + 3 * i, sender_plan[thread][i].info);
+      end
+      set_pc(sequencer, t, SENDER_START);
+    end
+    run_sequencer(sequencer, 8'hFF);
+  endtask
+
+  // waits until a thread has sent a number of words; returns the progress word
+  task automatic wait_sent(int thread, int count, int limit, output logic [31:0] progress);
+    poll(seq_base(thread / 8) + SEQ_DATA + 16'(4 * (32 * (thread % 8) + 1)), 32'hFFFF, count, limit,
+         $sformatf("thread %0d sending %0d words", thread, count));
+    read_data(thread / 8, 32 * (thread % 8) + 1, progress);
+  endtask
+
+  task automatic sender_start_time(int thread, output logic [23:0] start_time);
+    logic [31:0] value;
+    read_data(thread / 8, 32 * (thread % 8) + 2, value);
+    start_time = value[23:0];
+  endtask
+
+  function automatic void clear_plans();
+    for (int g = 0; g < 16; g++) sender_plan[g].delete();
+  endfunction
