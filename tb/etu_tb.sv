@@ -156,6 +156,23 @@ module etu_tb;
   `include "etu_tb_bist.svh"
 
   // TEST SELECTION
+  // Each run sits in its own process, which keeps the code the simulator generates for one
+  // process small.
+  bit test_started = 0;
+  bit test_finished = 0;
+  string test_names [9] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
+                            "bist", "sequencer"};
+
+  initial begin wait (test_started); if (test_name == "workload") begin test_workload(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "capture") begin test_capture(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "angle") begin test_angle(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "compare") begin test_compare(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "router") begin test_router(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "shutdown") begin test_shutdown(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "host") begin test_host(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "bist") begin test_bist(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "sequencer") begin test_sequencer(); test_finished = 1; end end
+
   initial begin
     errors = 0;
     test_mode = 0;
@@ -171,21 +188,14 @@ module etu_tb;
     rst_axi_n = 0;
     axi_idle();
     if (!$value$plusargs("test=%s", test_name)) test_name = "sequencer";
+    if (!(test_name inside {test_names})) begin
+      $display("BENCH FAIL: unknown test %s", test_name);
+      $finish;
+    end
 
     reset_both();
-    case (test_name)
-      "workload":  test_workload();
-      "capture":   test_capture();
-      "angle":     test_angle();
-      "compare":   test_compare();
-      "router":    test_router();
-      "shutdown":  test_shutdown();
-      "host":      test_host();
-      "bist":      test_bist();
-      "sequencer": test_sequencer();
-      default:     fail({"unknown test ", test_name});
-    endcase
-
+    test_started = 1;
+    wait (test_finished);
     tick(4);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");

@@ -207,57 +207,100 @@
                      transfer.address, transfer.done_cycle - transfer.accept_cycle));
   endtask
 
+  // BUS OPERATIONS
+  // Tests hand each operation to one agent process, so that the simulator does not copy the
+  // transfer and checking code into every call site.
+  typedef enum {OP_WRITE, OP_READ, OP_CHECK, OP_POLL} bus_op_t;
+
+  bus_op_t     op_kind;
+  logic [15:0] op_address;
+  logic [31:0] op_data;
+  logic [3:0]  op_strobe;
+  logic [31:0] op_mask;
+  logic [1:0]  op_expected;
+  bit          op_check_response;
+  int          op_limit;
+  string       op_what;
+  logic [31:0] op_result;
+  logic [1:0]  op_response;
+  bit          op_busy;
+
+  initial begin
+    op_busy = 0;
+    forever begin
+      etu_axi_transfer transfer;
+      longint start;
+      wait (op_busy);
+      start = cycle;
+      forever begin
+        if (op_kind == OP_WRITE) transfer = axi_post_write(op_address, op_data, op_strobe);
+        else transfer = axi_post_read(op_address);
+        axi_wait(transfer);
+        op_result = transfer.read_data;
+        op_response = transfer.response;
+        if (op_kind != OP_POLL || (op_result & op_mask) == op_data) break;
+        if (cycle - start > op_limit) begin
+          fail($sformatf("%s: 0x%04h still 0x%08h after %0d cycles", op_what, op_address, op_result,
+                         op_limit));
+          break;
+        end
+      end
+      if (op_check_response && op_response !== op_expected)
+        fail($sformatf("%s 0x%08h %s 0x%04h answered %0d, expected %0d",
+                       op_kind == OP_WRITE ? "write" : "read", op_kind == OP_WRITE ? op_data : op_result,
+                       op_kind == OP_WRITE ? "to" : "of", op_address, op_response, op_expected));
+      if (op_kind == OP_CHECK && (op_result & op_mask) !== (op_data & op_mask))
+        fail($sformatf("%s0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                       op_what == "" ? "" : {op_what, " at "}, op_address, op_result, op_data, op_mask));
+      op_busy = 0;
+    end
+  end
+
+  task automatic bus(bus_op_t kind, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                     logic [31:0] mask, logic [1:0] expected, bit check_response, int limit, string what);
+    op_kind = kind;
+    op_address = address;
+    op_data = data;
+    op_strobe = strobe;
+    op_mask = mask;
+    op_expected = expected;
+    op_check_response = check_response;
+    op_limit = limit;
+    op_what = what;
+    op_busy = 1;
+    wait (!op_busy);
+  endtask
+
   task automatic write_response(logic [15:0] address, logic [31:0] data, output logic [1:0] response,
                                 input logic [3:0] strobe = 4'hF);
-    etu_axi_transfer transfer = axi_post_write(address, data, strobe);
-    axi_wait(transfer);
-    response = transfer.response;
+    bus(OP_WRITE, address, data, strobe, 0, OKAY, 0, 0, "");
+    response = op_response;
   endtask
 
   task automatic read_response(logic [15:0] address, output logic [31:0] data,
                                output logic [1:0] response);
-    etu_axi_transfer transfer = axi_post_read(address);
-    axi_wait(transfer);
-    data = transfer.read_data;
-    response = transfer.response;
+    bus(OP_READ, address, 0, 0, 0, OKAY, 0, 0, "");
+    data = op_result;
+    response = op_response;
   endtask
 
   task automatic write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
                        logic [1:0] expected = OKAY);
-    logic [1:0] response;
-    write_response(address, data, response, strobe);
-    if (response !== expected)
-      fail($sformatf("write 0x%08h to 0x%04h answered %0d, expected %0d", data, address,
-                     response, expected));
+    bus(OP_WRITE, address, data, strobe, 0, expected, 1, 0, "");
   endtask
 
   task automatic read(logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
-    logic [1:0] response;
-    read_response(address, data, response);
-    if (response !== expected)
-      fail($sformatf("read of 0x%04h answered %0d, expected %0d", address, response, expected));
+    bus(OP_READ, address, 0, 0, 0, expected, 1, 0, "");
+    data = op_result;
   endtask
 
   task automatic check(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1,
                        string what = "");
-    logic [31:0] data;
-    read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
-                     what == "" ? "" : {what, " at "}, address, data, expected, mask));
+    bus(OP_CHECK, address, expected, 0, mask, OKAY, 1, 0, what);
   endtask
 
   // polls a register until the masked value appears
   task automatic poll(logic [15:0] address, logic [31:0] mask, logic [31:0] value, int limit,
                       string what);
-    logic [31:0] data;
-    longint start = cycle;
-    forever begin
-      read(address, data);
-      if ((data & mask) == value) return;
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: 0x%04h still 0x%08h after %0d cycles", what, address, data, limit));
-        return;
-      end
-    end
+    bus(OP_POLL, address, value, 0, mask, OKAY, 1, limit, what);
   endtask
