@@ -197,6 +197,11 @@ module etu_tb;
     test_started = 1;
     wait (test_finished);
     tick(4);
+    begin
+      string text = "";
+      for (int i = 0; i < 16; i++) if (latency_count[i] > 0) text = {text, $sformatf(" %0d:%0d", i, latency_count[i])};
+      $display("register transfers by response cycles:%s", text);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);

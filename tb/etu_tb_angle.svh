@@ -1,3 +1,154 @@
+  // ANGLE RUN
+  // A 60-2 wheel at 400 cycles a pitch and prescaler 0, so time units are cycles: synchronization
+  // at the first tooth after the gap, exact angles at pauses (slower teeth), catching up after
+  // early teeth, interpolation sampled by a capture stamp, both expected gaps over two
+  // revolutions, the tooth RAM, a gap at a wrong position, a missing gap and the falling edge.
+
+  localparam int ANGLE_PITCH = 400;
+  localparam longint NO_LAG = -1000;
+
+  longint angle_edges [$];               // cycle of each tooth edge from the synchronizing one
+  int     angle_positions [$];           // tooth position that each edge starts
+
+  // appends one interval of the given length after the last edge
+  function automatic void angle_interval(longint length, int position);
+    angle_edges.push_back(angle_edges[angle_edges.size() - 1] + length);
+    angle_positions.push_back(position);
+  endfunction
+
+  task automatic wait_edge(int index, longint after);
+    while (cycle < angle_edges[index] + after) tick();
+  endtask
+
+  task automatic angle_state(int index, longint after, logic [31:0] status, logic [31:0] mask,
+                             int tooth, string what);
+    wait_edge(index, after);
+    check(ANGLE_STATUS, status, mask, {what, ": ANGLE_STATUS"});
+    if (tooth >= 0) check(ANGLE_TOOTH, tooth, '1, {what, ": ANGLE_TOOTH"});
+  endtask
+
   task automatic test_angle();
-    fail("not written yet");
+    longint pitch = ANGLE_PITCH;
+    longint start;
+    logic [31:0] value;
+    logic [31:0] edge_time;
+    logic [31:0] sample_time;
+    logic [31:0] sample_angle;
+    int position;
+    int sync_index;
+    int wrong_gap;
+    longint lag;
+    int missing_gap;
+    int expected_tooth [120];
+    bit written [120];
+    watchdog_cycles = 120_000;
+
+    write(ANGLE_CTRL, 32'h1);
+    write(ANGLE_VALUE, 32'hFF00_0100);
+    check(ANGLE_VALUE, 32'h100, '1, "ANGLE_VALUE after a load");
+    tooth_high = 100;
+
+    // SCHEDULE
+    start = cycle + 200;
+    angle_edges.push_back(start);
+    angle_positions.push_back(-1);
+    angle_interval(pitch, -1);
+    angle_interval(pitch, -1);
+    angle_interval(3 * pitch, 0);
+    sync_index = 3;
+    position = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 58; p++) begin
+        int at = 60 * round + p;
+        longint length = pitch;
+        if (round == 0 && (p == 5 || p == 11)) length = 3 * pitch / 2;
+        if (round == 0 && p == 8) length = 3 * pitch / 5;
+        if (p == 57) length = 3 * pitch;
+        angle_interval(length, (at + (p == 57 ? 3 : 1)) % 120);
+      end
+    end
+    for (int p = 0; p < 10; p++) angle_interval(pitch, p + 1);
+    angle_interval(5 * pitch / 2, 0);
+    wrong_gap = angle_edges.size() - 1;
+    for (int p = 0; p < 57; p++) angle_interval(pitch, p + 1);
+    angle_interval(pitch, -1);
+    missing_gap = angle_edges.size() - 1;
+    foreach (angle_edges[i]) tooth_rise.push_back(angle_edges[i]);
+
+    // SYNCHRONIZATION
+    angle_state(2, 100, 0, 32'h1, -1, "before the gap");
+    angle_state(sync_index, 100, 32'h1, 32'h9, 0, "first tooth after the gap");
+
+    // PAUSE, CATCHING UP AND INTERPOLATION
+    angle_state(sync_index + 5, pitch * 5 / 4, 32'h3, 32'hF, 5, "pause after tooth 5");
+    check(ANGLE_VALUE, 256 * 6, '1, "angle at a pause");
+    check(ANGLE_PERIOD, pitch, '1, "ANGLE_PERIOD");
+    angle_state(sync_index + 7, 30, 32'h5, 32'hF, 7, "early tooth 7");
+    check(ANGLE_PERIOD, pitch, '1, "ANGLE_PERIOD after a slow tooth and a normal one");
+    angle_state(sync_index + 11, pitch * 5 / 4, 32'h3, 32'hF, 11, "pause after tooth 11");
+    check(ANGLE_VALUE, 256 * 12, '1, "angle at a pause after catching up");
+    // Samples across one interval each: the angle unit starts an interval a few cycles after the
+    // capture stamp of its edge, so the first sample sets that lag and the others must keep it.
+    tooth_high = 300;
+    lag = NO_LAG;
+    for (int p = 20; p < 26; p++) begin
+      longint offset = 20 + 50 * (p - 20);
+      longint expected;
+      wait_edge(sync_index + p, offset);
+      cap_in[1] = !cap_in[1];
+      tick(6);
+      read(cap_register(0, CAP_TIME), edge_time);
+      read(cap_register(1, CAP_TIME), sample_time);
+      read(cap_register(1, CAP_ANGLE), sample_angle);
+      expected = 256 * p + (256 * longint'(sample_time - edge_time)) / pitch;
+      if (lag == NO_LAG) begin
+        lag = expected - sample_angle;
+        expect_range("ticks the angle lags its tooth edge's stamp", lag, -1, 8);
+      end
+      expect_range($sformatf("interpolated angle %0d time units after tooth %0d",
+                             sample_time - edge_time, p), sample_angle, expected - lag - 1, expected - lag + 1);
+    end
+
+    // BOTH EXPECTED GAPS
+    angle_state(sync_index + 58, 100, 32'h1, 32'h9, 60, "first tooth of the second revolution");
+    angle_state(sync_index + 116, 100, 32'h1, 32'h9, 0, "first tooth of the third revolution");
+    for (int p = 0; p < 120; p++) written[p] = 0;
+    for (int i = sync_index; i < sync_index + 116; i++) begin
+      expected_tooth[angle_positions[i]] = int'(angle_edges[i + 1] - angle_edges[i]);
+      written[angle_positions[i]] = 1;
+    end
+    for (int p = 0; p < 120; p++) begin
+      if (!written[p]) continue;
+      check(TOOTH_WINDOW + 16'(4 * p), expected_tooth[p], 32'hFF_FFFF, $sformatf("tooth RAM position %0d", p));
+    end
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678, '1, "tooth RAM word written by the host");
+
+    // GAP AT A WRONG POSITION
+    write(ANGLE_STATUS, 32'h10);
+    write(HOST_IRQ_ENABLE, 32'h8);
+    angle_state(wrong_gap, 100, 32'h19, 32'h19, 0, "gap after tooth 10");
+    check(HOST_IRQ_STATUS, 32'h8, 32'h8, "angle interrupt");
+    expect_equal("irq from a gap error", irq, 1);
+    write(ANGLE_STATUS, 32'h18);
+    check(ANGLE_STATUS, 32'h11, 32'h1F, "ANGLE_STATUS after clearing the gap error");
+    check(HOST_IRQ_STATUS, 0, 32'h8, "angle interrupt after clearing the gap error");
+    write(HOST_IRQ_ENABLE, 0);
+
+    // MISSING GAP
+    angle_state(missing_gap, 100, 32'h18, 32'h19, -1, "normal tooth where the gap was due");
+
+    // FALLING EDGES
+    write(ANGLE_CTRL, 32'h3);
+    tick(50);
+    start = cycle;
+    tooth_high = 100;
+    tooth_rise.push_back(start + 10);
+    tick(20);
+    tooth_high = 250;
+    tooth_rise.push_back(start + 10 + pitch);
+    tooth_rise.push_back(start + 10 + 2 * pitch);
+    while (cycle < start + 10 + 2 * pitch + 50) tick();
+    check(ANGLE_PERIOD, pitch + 150, '1, "ANGLE_PERIOD between falling edges");
+    write(ANGLE_CTRL, 0);
   endtask

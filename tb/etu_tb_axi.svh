@@ -13,6 +13,7 @@
   int     core_release_edges;
   int     axi_release_edges;
   longint axi_accepts;
+  longint latency_count [16];            // register transfers by response cycles
 
   function automatic void axi_idle();
     s_axi_awaddr = 0;
@@ -201,6 +202,9 @@
         return;
       end
     end
+    if (!transfer.abandoned && !ram_window(transfer.address))
+      latency_count[transfer.done_cycle - transfer.accept_cycle > 15 ? 15
+                    : transfer.done_cycle - transfer.accept_cycle]++;
     if (check_latency && !transfer.abandoned && !ram_window(transfer.address)
         && transfer.done_cycle - transfer.accept_cycle > 8)
       fail($sformatf("%s of 0x%04h took %0d cycles", transfer.write ? "write" : "read",

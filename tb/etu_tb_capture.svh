@@ -3,6 +3,8 @@
   // prescalers 0 and 3, CAP_COUNT, the event words in the mailboxes, the overrun rule, direct
   // routing to a compare channel and the capture interrupts.
 
+  localparam longint NO_LATENCY = -(64'd1 << 40);
+
   typedef struct {
     longint offset;              // clk_core edge of the change, from the first driven cycle
     bit     level;
@@ -56,7 +58,9 @@
     read_data(thread / 8, base + 2, info);
   endtask
 
-  // the logged words and registers of one channel against the filter model
+  // The logged words and registers of one channel against the filter model. Edges that send words
+  // are spaced well apart, since an edge that finds the previous word not yet taken by the router
+  // is dropped.
   task automatic check_channel(string what, int channel, int length, logic [1:0] edges_sent, bit enabled,
                                bit [31:0] levels_in [], int lengths_in [], inout longint latency);
     bit levels [$];
@@ -89,12 +93,13 @@
       logged_word(channel, count + i, stamp_time, stamp_angle, info);
       expect_equal({what, ": event control"}, info, {19'b0, 5'(channel), 7'b0, sent[i].level});
       expect_equal({what, ": event angle"}, stamp_angle, 32'h00AB_CDEF);
-      if (latency < 0) latency = longint'(stamp_time) - (start + sent[i].offset);
+      if (latency == NO_LATENCY) latency = longint'(stamp_time) - (start + sent[i].offset);
       expect_equal($sformatf("%s: time stamp of edge %0d less the driven cycle", what, i),
                    longint'(stamp_time) - (start + sent[i].offset), latency);
-      if (i == sent.size() - 1 && sent[i].offset == edges[edges.size() - 1].offset)
-        check(cap_register(channel, CAP_TIME), stamp_time, '1, {what, ": CAP_TIME"});
     end
+    if (edges.size() > 0 && latency != NO_LATENCY)
+      check(cap_register(channel, CAP_TIME), 32'(start + edges[edges.size() - 1].offset + latency) & 32'hFF_FFFF,
+            '1, {what, ": CAP_TIME of the last edge"});
     check(cap_register(channel, CAP_ANGLE), edges.size() > 0 ? 32'h00AB_CDEF : 0, '1, {what, ": CAP_ANGLE"});
     write(cap_register(channel, CAP_STATUS), 32'h8);
     check(cap_register(channel, CAP_STATUS), 0, 32'hF, {what, ": CAP_STATUS after clearing the edge flag"});
@@ -105,7 +110,7 @@
     logic [31:0] stamp_time [4];
     logic [31:0] stamp_angle;
     logic [31:0] info;
-    longint latency = -1;
+    longint latency = NO_LATENCY;
     longint start;
     longint since;
     watchdog_cycles = 120_000;
@@ -119,18 +124,20 @@
     tick(400);
 
     // FILTER LENGTHS AND EDGE SELECTION
-    check_channel("filter 1", 1, 1, 2'b11, 1, '{1, 0, 1, 0, 1, 0}, '{37, 63, 1, 20, 2, 30}, latency);
+    write(cap_register(1, CAP_CTRL), cap_control(1, 2'd1, 17));
+    check_channel("filter 1", 1, 1, 2'b01, 1, '{1, 0, 1, 0, 1, 0}, '{37, 300, 1, 300, 2, 300}, latency);
     write(cap_register(2, CAP_FILTER), 5);
     check_channel("filter 5", 2, 5, 2'b11, 1, '{1, 0, 1, 0, 1, 0, 1, 0, 1, 0},
-                  '{4, 20, 5, 20, 3, 1, 3, 20, 9, 5}, latency);
+                  '{4, 300, 5, 300, 3, 1, 3, 300, 9, 300}, latency);
     write(cap_register(3, CAP_FILTER), 0);
-    check_channel("filter 0", 3, 0, 2'b11, 1, '{1, 0, 1, 0}, '{1, 9, 2, 9}, latency);
+    write(cap_register(3, CAP_CTRL), cap_control(1, 2'd1, 19));
+    check_channel("filter 0", 3, 0, 2'b01, 1, '{1, 0, 1, 0}, '{1, 300, 2, 300}, latency);
     write(cap_register(4, CAP_FILTER), 32'hFFFF_0003);
     check(cap_register(4, CAP_FILTER), 3, '1, "CAP_FILTER");
     write(cap_register(4, CAP_CTRL), cap_control(1, 2'd1, 20));
-    check_channel("rising edges", 4, 3, 2'b01, 1, '{1, 0, 1, 0, 1, 0}, '{12, 2, 6, 7, 5, 3}, latency);
+    check_channel("rising edges", 4, 3, 2'b01, 1, '{1, 0, 1, 0, 1, 0}, '{12, 2, 6, 7, 5, 300}, latency);
     write(cap_register(5, CAP_CTRL), cap_control(1, 2'd2, 21));
-    check_channel("falling edges", 5, 1, 2'b10, 1, '{1, 0, 1, 0}, '{10, 10, 10, 10}, latency);
+    check_channel("falling edges", 5, 1, 2'b10, 1, '{1, 0, 1, 0}, '{10, 10, 10, 300}, latency);
     write(cap_register(6, CAP_CTRL), cap_control(1, 2'd0, 22));
     check_channel("no edges", 6, 1, 2'b00, 1, '{1, 0}, '{10, 10}, latency);
     write(cap_register(7, CAP_CTRL), cap_control(0, 2'd3, 23));
@@ -145,9 +152,9 @@
     tick(3);
     for (int i = 0; i < 4; i++) begin
       cap_in[9] = !cap_in[9];
-      tick(i == 3 ? 44 : 40 * (i + 1));
+      tick(40 * (i + 1));
     end
-    tick(40);
+    tick(300);
     read_data(1, 32 * 1, value);
     for (int i = 0; i < 4; i++) logged_word(9, value - 4 + i, stamp_time[i], stamp_angle, info);
     expect_equal("stamps 40 cycles apart at prescaler 3", stamp_time[1] - stamp_time[0], 10);
@@ -173,8 +180,9 @@
     check(cap_register(10, CAP_STATUS), 32'h2, 32'h7, "CAP_STATUS once the waiting word left");
     for (int i = 0; i < 2; i++) begin
       cap_in[10] = !cap_in[10];
-      tick(100);
+      tick(200);
     end
+    tick(200);
     read_data(1, 32 * 2, value);
     expect_equal("words through the full mailbox", value, 4);
     for (int i = 0; i < 4; i++) begin
@@ -209,6 +217,6 @@
     end
     tick(30);
     expect_history(12, since, "101", "compare channel toggled by rising capture edges");
-    check(cmp_register(12, CMP_ACTIVE_CONTROL), 0, '1, "no active word after immediate toggles");
+    compare_status(12, 32'h1, 32'hF, "after immediate toggles");
     check(cap_register(12, CAP_COUNT), 6, '1, "CAP_COUNT of the routed channel");
   endtask

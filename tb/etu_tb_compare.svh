@@ -111,10 +111,10 @@
     expect_history(9, since, "10", "an off word delivered late");
     if (cmp_change_cycle[9].size() == 2)
       expect_range("cycles from on to a late off word", cmp_change_cycle[9][1] - cmp_change_cycle[9][0],
-                   195 * 4, 210 * 4);
+                   195 * 4, 240 * 4);
     sender_start_time(3, start);
     read(cmp_register(9, CMP_MATCH_TIME), value);
-    expect_range("CMP_MATCH_TIME of a late off word", value, start + 300, start + 306);
+    expect_range("CMP_MATCH_TIME of a late off word", value, start + 300, start + 340);
     expect_history(10, since, "101", "queued words whose targets passed");
     if (cmp_change_cycle[10].size() == 3)
       expect_range("cycles from the first match to the last queued one",

@@ -149,11 +149,13 @@
     tick(40);
     check(TB_TIME, value, '1, "TB_TIME while disabled");
     write(TB_CTRL, 32'h0000_0301);
+    first = axi_post_read(TB_TIME);
+    axi_wait(first);
     tick(400);
-    read(TB_TIME, value);
-    tick(400);
-    read(TB_TIME, later);
-    expect_range("TB_TIME over 400 cycles at prescaler 3", 32'(later - value), 99, 101);
+    second = axi_post_read(TB_TIME);
+    axi_wait(second);
+    expect_range("TB_TIME advance at prescaler 3", 32'(second.read_data - first.read_data),
+                 (second.accept_cycle - first.accept_cycle) / 4, (second.accept_cycle - first.accept_cycle) / 4 + 1);
     write(TB_CTRL, 32'h1);
 
     // MAP
@@ -224,6 +226,7 @@
     stop_sequencer(1);
     start_hammer(HAMMER_HEAVY);
     read(TABLE_WINDOW + 16'h20, value);
+    tick(100);
     first = axi_post_read(TABLE_WINDOW + 16'h24);
     tick(200);
     if (first.done) $display("note: the table read was not held by the sequencers");

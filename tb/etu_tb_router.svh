@@ -1,3 +1,124 @@
+  // ROUTER RUN
+  // End-to-end latency from cap_in to cmp_out on all sixteen routes, one word per cycle when
+  // all sixteen edges come together, round robin among three always-waiting sources of one
+  // mailbox (the starving pattern of a capture channel against two threads), per-source order,
+  // and back-to-back sends of one thread to one compare channel, counted, with the credits back.
+
+  localparam int FLOOD_AT = 128;        // program RAM word of the flood program
+
+  task automatic route_edges(logic [15:0] channels, output longint driven);
+    driven = cycle;
+    cap_in = cap_in | channels;
+    tick(10);
+    cap_in = cap_in & ~channels;
+    tick(40);
+  endtask
+
   task automatic test_router();
-    fail("not written yet");
+    longint driven;
+    longint latency [16];
+    longint reference;
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [31:0] info [$];
+    bit seen [longint];
+    int last_control [32];
+    watchdog_cycles = 80_000;
+    read(HOST_CONFIG, value);
+    depth = value[1:0];
+
+    // LATENCY WITHOUT CONTENTION
+    for (int c = 0; c < 16; c++) begin
+      write(cmp_register(c, CMP_CTRL), 32'h1);
+      write(cap_register(c, CAP_CTRL), cap_control(1, 2'd1, c, word_control(MATCH_IMMEDIATE, ACTION_TOGGLE)));
+    end
+    tick(20);
+    clear_output_log();
+    for (int c = 0; c < 16; c++) begin
+      route_edges(16'(1 << c), driven);
+      latency[c] = first_change_since(c, driven) - driven;
+      expect_equal($sformatf("toggles of route %0d", c), changes_since(c, driven), 1);
+    end
+    reference = latency[1];
+    $display("cap_in to cmp_out through the router: %0d cycles", reference);
+    for (int c = 0; c < 16; c++)
+      expect_equal($sformatf("latency of route %0d", c), latency[c], reference);
+
+    // ONE WORD A CYCLE
+    route_edges(16'hFFFF, driven);
+    for (int c = 0; c < 16; c++) begin
+      longint at = first_change_since(c, driven) - driven;
+      if (at < reference || at > reference + 15)
+        fail($sformatf("route %0d under full contention took %0d cycles", c, at));
+      else if (seen.exists(at)) fail($sformatf("two words delivered %0d cycles after the edges", at));
+      else seen[at] = 1;
+    end
+    for (int c = 0; c < 16; c++) write(cap_register(c, CAP_CTRL), 0);
+
+    // ROUND ROBIN FOR ONE MAILBOX
+    for (int s = 0; s < 2; s++) begin
+      load_program(s, LOGGER);
+      load_program(s, FLOOD, FLOOD_AT);
+      for (int t = 0; t < 8; t++) set_pc(s, t, 4 * FLOOD_AT + FLOOD_PARK);
+    end
+    set_pc(0, 0, LOGGER_COMPACT);
+    set_pc(0, 3, 4 * FLOOD_AT + FLOOD_STREAM);
+    set_pc(1, 5, 4 * FLOOD_AT + FLOOD_STREAM);
+    write_register(0, 3, 10, 16 << 8);
+    write_register(1, 5, 10, 16 << 8);
+    write(cap_register(2, CAP_CTRL), cap_control(1, 2'd3, 16));
+    run_sequencer(0, 8'hFF);
+    run_sequencer(1, 8'hFF);
+    for (int i = 0; i < 500; i++) begin
+      cap_in[2] = !cap_in[2];
+      tick(6);
+    end
+    stop_sequencer(0);
+    stop_sequencer(1);
+    write(cap_register(2, CAP_CTRL), 0);
+    read_data(0, 0, count);
+    if (count < 40) fail($sformatf("the mailbox took only %0d words", count));
+    for (int i = 0; i < 31; i++) begin
+      read_data(0, 1 + (count + i) % 31, value);
+      info.push_back(value);
+    end
+    for (int i = 0; i < 32; i++) last_control[i] = -1;
+    foreach (info[i]) begin
+      int source = info[i][12:8];
+      if (!(source inside {2, 19, 29})) fail($sformatf("word %0d came from source %0d", i, source));
+      if (source != 2) begin
+        if (last_control[source] >= 0 && info[i][4:0] != 5'(last_control[source] + 1))
+          fail($sformatf("source %0d sent %0d after %0d", source, info[i][4:0], last_control[source]));
+        last_control[source] = info[i][4:0];
+      end
+      if (i >= 2 && (info[i][12:8] == info[i - 1][12:8] || info[i][12:8] == info[i - 2][12:8]))
+        fail($sformatf("source %0d served again within three words (%0d, %0d, %0d)", source,
+                       info[i - 2][12:8], info[i - 1][12:8], info[i][12:8]));
+    end
+
+    // BACK-TO-BACK SENDS TO ONE COMPARE CHANNEL
+    write(cmp_register(9, CMP_CTRL), 32'h1);
+    write_register(1, 0, 10, (9 << 8) | word_control(MATCH_IMMEDIATE, ACTION_TOGGLE));
+    set_pc(1, 0, 4 * FLOOD_AT + FLOOD_BURST);
+    for (int t = 1; t < 8; t++) set_pc(1, t, 4 * FLOOD_AT + FLOOD_PARK);
+    clear_output_log();
+    run_sequencer(1, 8'hFF);
+    tick(600);
+    expect_equal("toggles from sixteen back-to-back sends", changes_since(9, 0), 16);
+    compare_status(9, 0, 32'hF, "after back-to-back sends");
+    stop_sequencer(1);
+    write(cmp_register(9, CMP_CTRL), 32'h0);
+    set_pc(1, 0, 4 * FLOOD_AT + FLOOD_BURST);
+    run_sequencer(1, 8'hFF);
+    tick(600);
+    compare_status(9, {28'b0, 2'(depth), 2'b10}, 32'hF, "disabled channel after a burst");
+    stop_sequencer(1);
+    check(seq_base(1) + SEQ_PC, 4 * FLOOD_AT + FLOOD_BURST + 4 * (depth + 3), 32'h7FC,
+          "thread waiting on a full send slot");
+    write(cmp_register(9, CMP_CTRL), 32'h1);
+    run_sequencer(1, 8'hFF);
+    tick(600);
+    expect_equal("toggles once the channel is enabled", changes_since(9, 0), 32);
+    compare_status(9, 0, 32'hF, "credits back after the burst");
+    stop_sequencer(1);
   endtask

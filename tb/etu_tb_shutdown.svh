@@ -80,7 +80,7 @@
       clear_output_log();
       write(SCD_RELEASE, {16'h0, SCD_MASKS[i]});
       tick(12);
-      expect_equal("outputs after release", cmp_out, ~SAFE_LEVELS);
+      expect_equal("outputs after release", cmp_out, 16'(~SAFE_LEVELS));
       check(SCD_STATUS, 32'(1 << i), '1, "SCD_STATUS after release");
       write(SCD_STATUS, 32'hF);
       check(SCD_STATUS, 0, '1, "SCD_STATUS after clearing the flags");
@@ -93,7 +93,7 @@
     write(SCD_RELEASE, 32'hFFFF);
     write(SCD_STATUS, 32'hF);
     tick(12);
-    expect_equal("outputs after releasing all", cmp_out, ~SAFE_LEVELS);
+    expect_equal("outputs after releasing all", cmp_out, 16'(~SAFE_LEVELS));
 
     // a release while the input is still high is overridden
     all_masked = SCD_MASKS[0];
@@ -113,7 +113,7 @@
     write(SCD_RELEASE, 32'hFFFF);
     write(SCD_STATUS, 32'hF);
     tick(12);
-    expect_equal("outputs after the input fell and a release", cmp_out, ~SAFE_LEVELS);
+    expect_equal("outputs after the input fell and a release", cmp_out, 16'(~SAFE_LEVELS));
 
     // interrupt per input
     write(SCD_CTRL, 32'h4);

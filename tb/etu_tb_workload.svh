@@ -51,17 +51,17 @@
     int per_kcycle = 1000;
     watchdog_cycles = sync_rise + 2 * pitch + 20_000;
     tooth_high = int'(pitch / 2);
+    write(ANGLE_CTRL, 32'h1);
     void'(add_teeth(first_rise, 56, 5, pitch));
 
     for (int s = 0; s < 2; s++) load_program(s, WORKLOAD);
     for (int k = 0; k < 16; k++) begin
-      write_table(64 + k, 256 + 24 + 12 * k);
-      write_table(80 + k, 32 + 2 * k);
+      write_table(64 + k, 256 + 24 + 10 * k);
+      write_table(80 + k, 24 + 2 * k);
       write_table(96 + k, 256);
       write_table(112 + k, 1);
       write(cmp_register(k, CMP_CTRL), 32'h1);
     end
-    write(ANGLE_CTRL, 32'h1);
 
     poll(ANGLE_STATUS, 32'h1, 32'h1, int'(sync_rise + 500 - cycle), "synchronized at tooth 0");
     if (cycle < sync_rise) fail("synchronized before the first tooth after the gap");
@@ -99,8 +99,8 @@
       int t = k % 8;
       real tick_cycles = real'(pitch) / 256.0;
       longint rise = first_change_since(k, 0);
-      longint expected_rise = tooth1_rise + longint'((24 + 12 * k) * tick_cycles);
-      longint width = 32 + 2 * k;
+      longint expected_rise = tooth1_rise + longint'((24 + 10 * k) * tick_cycles);
+      longint width = 24 + 2 * k;
       if (cmp_change_cycle[k].size() != 2) begin
         fail($sformatf("injector %0d switched %0d times, expected on and off once", k,
                        cmp_change_cycle[k].size()));

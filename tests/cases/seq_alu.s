@@ -188,6 +188,7 @@ stores: sw      a3, 72(s1)
         lw      t1, 0x30(s0)
         sub     t0, t1, t0
         sw      t0, 108(s1)
+        li      t1, 0
 
 # CHECKSUM LOOP
         li      t4, 40
