@@ -1,0 +1,4 @@
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk

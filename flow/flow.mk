@@ -1,0 +1,76 @@
+# SETTINGS
+BUILD ?= build
+TOP ?= etu
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
+FUNC_SDC = constraints/func.sdc
+SDC_FILES = $(FUNC_SDC) constraints/environment.sdc
+SYNTH_DIR = $(BUILD)/synth
+PLACE_DIR = $(BUILD)/place
+
+export TOP THREADS PLATFORM_DIR SLOW_LIBS LEF_FILES
+export RTL_FILES
+
+# STAMPS
+# A stage runs again when the content of its inputs changes; the stamp's date moves only then.
+STAMP = $(BUILD)/stamps
+INPUTS_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+INPUTS_floorplan = $(SYNTH_DIR)/synth.v $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/floorplan.tcl
+INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl flow/pdn.tcl
+INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl
+INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl
+INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl
+
+$(STAMP)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*) | sed 's| .*/| |'; echo '$(RTL_FILES) $(TOP)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place eqcheck image check-floorplan check-floorplan-fault
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v: $(STAMP)/synth.sum
+	@mkdir -p $(@D)
+	SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# LAYOUT
+# Each stage reads the checkpoint of the one before and writes its own .odb and .def.
+define layout_stage
+	@mkdir -p $(PLACE_DIR)
+	SDC_FILE=$(FUNC_SDC) OUT_DIR=$(PLACE_DIR) $(2) $(PNR_RUN) flow/$(1).tcl > $(PLACE_DIR)/$(1).log 2>&1 || { tail -30 $(PLACE_DIR)/$(1).log; exit 1; }
+	@! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*not found' $(PLACE_DIR)/$(1).log
+endef
+
+floorplan: $(PLACE_DIR)/2_floorplan.odb
+
+$(PLACE_DIR)/2_floorplan.odb: $(STAMP)/floorplan.sum
+	$(call layout_stage,floorplan,NETLIST=$(SYNTH_DIR)/synth.v)
+
+pdn: $(PLACE_DIR)/3_pdn.odb
+
+$(PLACE_DIR)/3_pdn.odb: $(STAMP)/pdn.sum
+	$(call layout_stage,pdn,INPUT_DB=$(PLACE_DIR)/2_floorplan.odb)
+
+scan: $(PLACE_DIR)/4_scan.odb
+
+$(PLACE_DIR)/4_scan.odb: $(STAMP)/scan.sum
+	$(call layout_stage,scan_swap,INPUT_DB=$(PLACE_DIR)/3_pdn.odb)
+
+global_place place: $(PLACE_DIR)/5_global_place.odb
+
+$(PLACE_DIR)/5_global_place.odb: $(STAMP)/global_place.sum
+	$(call layout_stage,global_place,INPUT_DB=$(PLACE_DIR)/4_scan.odb)
+
+detail_place: $(PLACE_DIR)/6_detail_place.odb
+
+$(PLACE_DIR)/6_detail_place.odb: $(STAMP)/detail_place.sum
+	$(call layout_stage,detail_place,INPUT_DB=$(PLACE_DIR)/5_global_place.odb)

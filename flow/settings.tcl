@@ -1,0 +1,84 @@
+# FLOOR PLAN TARGETS
+set core_utilization 0.53
+set core_aspect 1.5                 ;# width over height
+set band_density 0.70               ;# highest local density a logic band is sized for
+set core_space 10.0
+set macro_halo 20.0
+set spine_width 60.0
+
+# BANDS
+# Units go to a band by the first part of their instance names; every other unit goes to the middle band.
+set band_units {
+    host    {u_host u_test}
+    west    {u_capture*}
+    east    {u_compare*}
+    seq0    {u_seq0}
+    seq1    {u_seq1}
+    south   {u_clock_reset}
+}
+set south_band_least 50.0
+
+# MACROS
+set macro_rows {
+    program_ram_0   u_seq0.u_program_ram.u_macro
+    data_ram_0      u_seq0.u_data_ram.u_macro
+    register_ram_0a u_seq0.u_register_ram_a.u_macro
+    register_ram_0b u_seq0.u_register_ram_b.u_macro
+    program_ram_1   u_seq1.u_program_ram.u_macro
+    data_ram_1      u_seq1.u_data_ram.u_macro
+    register_ram_1a u_seq1.u_register_ram_a.u_macro
+    register_ram_1b u_seq1.u_register_ram_b.u_macro
+    table_ram       u_table_ram.u_macro
+    tooth_ram       u_tooth_ram.u_macro
+}
+set macro_orientation {
+    register_ram_0a R0  register_ram_0b R0  program_ram_0 MX  data_ram_0 MX
+    table_ram R0  tooth_ram R0
+    program_ram_1 R0  data_ram_1 R0  register_ram_1a MX  register_ram_1b MX
+}
+
+# PINS
+set pin_layer_side {west Metal3 east Metal3 north Metal4 south Metal4}
+set pin_pitch_side {west 0 east 0 north 4.2 south 8.4}   ;# 0 spreads the pins over the edge
+set side_ports {
+    west  {cap_in scd_in}
+    east  {cmp_out trig_out}
+    north {s_axi_awaddr s_axi_awprot s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+           s_axi_bresp s_axi_bvalid s_axi_bready s_axi_araddr s_axi_arprot s_axi_arvalid s_axi_arready
+           s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready irq}
+    south {scan_in scan_out scan_clk0 scan_clk1 clk_axi rst_axi_n clk_core rst_core_n test_mode scan_en scan_clk2 scan_clk3}
+}
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set top_signal_layer Metal5
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 10.0                ;# TopMetal1 and TopMetal2
+set strap_pitch 150.0
+set macro_strap_width 2.0           ;# Metal5 over the macros
+set macro_strap_pitch 20.0
+set tap_length 10.0                 ;# equal to the core space, so taps stay clear of the core straps
+set tap_sides {
+    north {VDD VSS VDD VSS VDD}
+    south {VSS VDD VSS VDD VSS}
+}
+
+# SCAN
+set scan_groups 4
+set scan_chains_per_group 2
+set scan_swap {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set core_group_drivers {u_clock_reset.u_core_mux0.u_cell u_clock_reset.u_core_mux1.u_cell u_clock_reset.u_core_mux2.u_cell u_clock_reset.u_core_mux3.u_cell}
+set axi_group_driver u_clock_reset.u_axi_mux.u_cell
+set axi_scan_group 0
+
+# PLACEMENT
+set place_density 0.62
