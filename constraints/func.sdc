@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 0.05 -from [get_clocks clk_axi] -to [get_clocks clk_
 # Functional mode holds the test pins low, so the group muxes pass clk_core and clk_axi and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The scan clock pins are tied low on the board in functional operation.
+set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
@@ -43,7 +45,7 @@ set_output_delay {*}$axi_reference -min 0.0 $axi_outputs
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 # Hold is met by the two synchronizer stages, not by the path delay.
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
-# Scan data moves only while scan_en is high, which this mode holds low, and shift mode times these ports.
-set_false_path -from [get_ports {scan_in[*]}]
-# The scan outputs carry no functional data, and shift mode times them against their group clocks.
-set_false_path -to [get_ports {scan_out[*]}]
+set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*]}]

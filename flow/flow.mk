@@ -20,12 +20,13 @@ export RTL_FILES
 STAMP = $(BUILD)/stamps
 INPUTS_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan = $(SYNTH_DIR)/synth.v $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/floorplan.tcl
-INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl flow/pdn.tcl
+INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl flow/pdn.tcl flow/supply_check.tcl
 INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl
 INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl
-INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl
+INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl flow/supply_check.tcl
 
-$(STAMP)/%.sum: FORCE
+.SECONDEXPANSION:
+$(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(INPUTS_$*) | sed 's| .*/| |'; echo '$(RTL_FILES) $(TOP)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -40,14 +41,14 @@ synth: $(SYNTH_DIR)/synth.v
 $(SYNTH_DIR)/synth.v: $(STAMP)/synth.sum
 	@mkdir -p $(@D)
 	SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # LAYOUT
 # Each stage reads the checkpoint of the one before and writes its own .odb and .def.
 define layout_stage
 	@mkdir -p $(PLACE_DIR)
 	SDC_FILE=$(FUNC_SDC) OUT_DIR=$(PLACE_DIR) $(2) $(PNR_RUN) flow/$(1).tcl > $(PLACE_DIR)/$(1).log 2>&1 || { tail -30 $(PLACE_DIR)/$(1).log; exit 1; }
-	@! grep -E '\[ERROR|\[WARNING STA-[0-9]+\] .*not found' $(PLACE_DIR)/$(1).log
+	@! grep -E $(PNR_FAILURES) $(PLACE_DIR)/$(1).log
 endef
 
 floorplan: $(PLACE_DIR)/2_floorplan.odb
@@ -74,3 +75,11 @@ detail_place: $(PLACE_DIR)/6_detail_place.odb
 
 $(PLACE_DIR)/6_detail_place.odb: $(STAMP)/detail_place.sum
 	$(call layout_stage,detail_place,INPUT_DB=$(PLACE_DIR)/5_global_place.odb)
+
+# PICTURE
+IMAGE ?= $(PLACE_DIR)/placed.png
+
+image: $(IMAGE)
+
+$(IMAGE): $(PLACE_DIR)/6_detail_place.odb flow/image.tcl
+	DEF_FILE=$(PLACE_DIR)/6_detail_place.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }

@@ -125,5 +125,6 @@ foreach {side nets} $tap_sides {
 # CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+source flow/supply_check.tcl
 
 write_checkpoint_files 3_pdn

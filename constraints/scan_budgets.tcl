@@ -1,0 +1,52 @@
+# PORT BUDGETS IN TEST MODES
+# In shift and capture every port is timed against the scan clock of the group whose registers it reaches,
+# so the scan script's grouping decides the clock and these procs find it by query.
+set ::budget_reference {}
+
+proc group_reference {clock} {
+    if {![dict exists $::budget_reference $clock]} {
+        dict set ::budget_reference $clock [at_mean_arrival $clock]
+    }
+    return [dict get $::budget_reference $clock]
+}
+
+proc port_clocks {port} {
+    set clocks {}
+    if {[get_property $port direction] eq "input"} {
+        set pins {}
+        foreach end [get_fanout -from $port -endpoints_only -flat] {
+            lappend pins {*}[get_pins -of_objects [get_cells -of_objects $end]]
+        }
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+        foreach clock [get_property $pin clocks] {
+            lappend clocks [get_name $clock]
+        }
+    }
+    set clocks [lsort -unique $clocks]
+    return [expr {[llength $clocks] ? $clocks : [list scan_clk0]}]
+}
+
+proc budget_ports {ports direction budget} {
+    foreach port [get_ports $ports] {
+        set clocks [port_clocks $port]
+        set add {}
+        foreach clock $clocks {
+            set_${direction}_delay {*}[group_reference $clock] -max $budget {*}$add $port
+            set_${direction}_delay {*}[group_reference $clock] -min 0.0 -add_delay $port
+            set add -add_delay
+        }
+        foreach launch $clocks {
+            foreach capture $clocks {
+                if {$launch eq $capture} continue
+                # A port that reaches several groups meets each group's edge on its own: the tester sets it
+                # against every group's clock, and a budget from one group's edge says nothing of another's.
+                if {$direction eq "input"} {
+                    set_false_path -from [get_clocks $launch] -through $port -to [get_clocks $capture]
+                }
+            }
+        }
+    }
+}
