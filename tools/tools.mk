@@ -4,10 +4,13 @@ THREADS ?= 8
 
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
 SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP) --threads $(THREADS)
 
 PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+# Log lines that fail a layout stage: errors, constraints that match nothing, unconstrained endpoints.
+PNR_FAILURES = '\[ERROR|^Error|\[WARNING STA-[0-9]+\] .*(not found|is empty|does nothing)|unconstrained endpoints|PSM-0039|PSM-0038'
 
 EQUIV = eqcheck
 EQUIV_RUN = $(EQUIV) --config
