@@ -13,6 +13,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_FAILURES = '\[ERROR|^Error|\[WARNING STA-[0-9]+\] .*(not found|is empty|does nothing)|unconstrained endpoints|PSM-0039|PSM-0038'
 
 EQUIV = eqcheck
+EQUIV_JOB = tools/eqcheck.yaml
 EQUIV_RUN = $(EQUIV) --config
 
 # Pictures and checks run in the open tool.
