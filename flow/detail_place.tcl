@@ -24,3 +24,4 @@ report_tns
 report_design_area
 
 write_checkpoint_files 6_detail_place
+write_verilog $::env(OUT_DIR)/6_detail_place.v

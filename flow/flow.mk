@@ -83,3 +83,17 @@ image: $(IMAGE)
 
 $(IMAGE): $(PLACE_DIR)/6_detail_place.odb flow/image.tcl
 	DEF_FILE=$(PLACE_DIR)/6_detail_place.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
+
+# EQUIVALENCE
+# The netlist of the CI flow against the RTL in functional mode. The checker wants its inputs one folder below
+# a real working folder, and the scan outputs off both designs.
+EQUIV_DIR = $(BUILD)/eqcheck
+
+eqcheck: $(PLACE_DIR)/5_global_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_REFERENCE) $(SLOW_LIBS:%=--lib %) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	python3 scripts/drop_ports.py scan_out < $(PLACE_DIR)/5_global_place.v > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed "s|LIBERTY_FILES|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status

@@ -15,3 +15,4 @@ buffer_ports
 repair_design
 
 write_checkpoint_files 5_global_place
+write_verilog $::env(OUT_DIR)/5_global_place.v

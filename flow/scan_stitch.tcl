@@ -1,7 +1,8 @@
 # SCAN GROUPS
 # Clock leaves are whole: a clock gate with everything it clocks, an ungated flop or memory, or all clk_axi
-# flops together, which stay on their own root in scan group 0. Leaves are cut into groups of equal flop count
-# from north to south, and a leaf outside group 0 moves to its group's root.
+# flops together, which stay on their own root in scan group 0. Leaves are first cut into groups of equal flop
+# count from north to south. Ungated flops then move across the group borders until the groups are equal, and
+# a leaf outside group 0 moves to its group's root.
 proc driver_net {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -17,18 +18,6 @@ proc driver_net {name} {
 
 proc is_scan_flop {inst} {
     return [string match sg13g2_sdf* [[$inst getMaster] getName]]
-}
-
-proc clock_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER"} {
-            set pin [[$iterm getMTerm] getName]
-            if {$pin in {CLK A_CLK B_CLK}} {
-                lappend pins $iterm
-            }
-        }
-    }
-    return $pins
 }
 
 # Scan flops below a clock net, through clock gates.
@@ -64,19 +53,22 @@ set group_nets [lmap name $core_group_drivers { driver_net $name }]
 set root_net [lindex $group_nets 0]
 set axi_flops [leaf_flops [driver_net $axi_group_driver]]
 
+# Each leaf: y, clock pin, flops, and whether it is a single ungated flop.
 set leaves {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
+    set single 0
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         set flops [leaf_flops [[$inst findITerm GCLK] getNet]]
     } elseif {[is_scan_flop $inst]} {
         set flops [list $inst]
+        set single 1
     } else {
         set flops {}
     }
     set members [expr {[llength $flops] ? $flops : [list $inst]}]
-    lappend leaves [list [lindex [centre $members] 1] $iterm $flops]
+    lappend leaves [list [lindex [centre $members] 1] $iterm $flops $single]
 }
 set leaves [lsort -real -decreasing -index 0 $leaves]
 
@@ -84,18 +76,57 @@ set total [llength $axi_flops]
 foreach leaf $leaves {
     incr total [llength [lindex $leaf 2]]
 }
-set group_flops [lrepeat $scan_groups {}]
-lset group_flops $axi_scan_group $axi_flops
+set target {}
+for {set group 0} {$group < $scan_groups} {incr group} {
+    lappend target [expr {$total / $scan_groups + ($group < $total % $scan_groups)}]
+}
+
+set leaf_group {}
+set count [lrepeat $scan_groups 0]
+lset count $axi_scan_group [llength $axi_flops]
 set group 0
 set counted [llength $axi_flops]
-set moved 0
-foreach leaf $leaves {
-    lassign $leaf y iterm flops
+for {set index 0} {$index < [llength $leaves]} {incr index} {
+    set flops [lindex $leaves $index 2]
     while {$group < $scan_groups - 1 && $counted >= ($group + 1) * $total / double($scan_groups)} {
         incr group
     }
-    lset group_flops $group [concat [lindex $group_flops $group] $flops]
+    lappend leaf_group $group
+    lset count $group [expr {[lindex $count $group] + [llength $flops]}]
     incr counted [llength $flops]
+}
+
+# Leaves are sorted north to south, so the ungated flops nearest a border are taken from its end of the group.
+for {set group 0} {$group < $scan_groups - 1} {incr group} {
+    set excess [expr {[lindex $count $group] - [lindex $target $group]}]
+    while {$excess != 0} {
+        set from [expr {$excess > 0 ? $group : $group + 1}]
+        set to [expr {$excess > 0 ? $group + 1 : $group}]
+        set order [expr {$excess > 0 ? [lreverse [lsearch -all -exact $leaf_group $from]] : [lsearch -all -exact $leaf_group $from]}]
+        set moved_one 0
+        foreach index $order {
+            if {[lindex $leaves $index 3]} {
+                lset leaf_group $index $to
+                lset count $from [expr {[lindex $count $from] - 1}]
+                lset count $to [expr {[lindex $count $to] + 1}]
+                set moved_one 1
+                break
+            }
+        }
+        if {!$moved_one} {
+            error "scan: no ungated flop left to balance groups $from and $to"
+        }
+        set excess [expr {[lindex $count $group] - [lindex $target $group]}]
+    }
+}
+
+set group_flops [lrepeat $scan_groups {}]
+lset group_flops $axi_scan_group $axi_flops
+set moved 0
+for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] y iterm flops
+    set group [lindex $leaf_group $index]
+    lset group_flops $group [concat [lindex $group_flops $group] $flops]
     if {$group != 0} {
         $iterm disconnect
         $iterm connect [lindex $group_nets $group]
