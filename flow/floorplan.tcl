@@ -154,10 +154,13 @@ foreach {band height} [list south $south_height register_1 $register_row seq1 $s
     set y [expr {$y + $height}]
 }
 
-set die_width [expr {$core_width + 2 * $core_space}]
-set die_height [expr {$core_height + 2 * $core_space}]
+# The core's corner sits on the site grid, so that rows, bands and macros share one grid.
+set margin_x [up_to $core_space $site_width]
+set margin_y [up_to $core_space $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_space $core_space [expr {$core_space + $core_width}] [expr {$core_space + $core_height}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
     -site CoreSite
 
 # TRACKS
@@ -168,19 +171,19 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
-set left [expr {$core_space + $west_width}]
+set left [expr {$margin_x + $west_width}]
 set right [expr {$left + $middle_width}]
 set pair_left [expr {$left + floor(($middle_width - $register_pair) / 2 / $site_width) * $site_width}]
 set spine_left [expr {$pair_left + [dict get $macro_width register_ram_0a]}]
-set spine_right [expr {$spine_left + $spine_width}]
+set spine_right [expr {$margin_x + [up_to [expr {$spine_left + $spine_width - $margin_x}] $site_width]}]
 proc core_y {band edge} {
-    return [expr {$::core_space + [dict get [set ::band_$edge] $band]}]
+    return [expr {$::margin_y + [dict get [set ::band_$edge] $band]}]
 }
 proc below {y height} {
-    return [expr {$::core_space + floor(($y - $height - $::core_space) / $::row_height) * $::row_height}]
+    return [expr {$::margin_y + floor(($y - $height - $::margin_y) / $::row_height + 1e-6) * $::row_height}]
 }
 proc left_of {x width} {
-    return [expr {$::core_space + floor(($x - $width - $::core_space) / $::site_width) * $::site_width}]
+    return [expr {$::margin_x + floor(($x - $width - $::margin_x) / $::site_width + 1e-6) * $::site_width}]
 }
 
 set macro_place [dict create \
@@ -208,6 +211,47 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # passes the register rows and the program and data rows.
 foreach band {register_0 register_1 program_0 program_1} {
     set blockage [odb::dbBlockage_create $block [dbu $spine_left] [dbu [core_y $band bottom]] [dbu $spine_right] [dbu [core_y $band top]]]
+}
+
+# FENCES
+# A band's region holds its units; other cells may still use it. A sequencer's region takes in the open part of
+# its program and data row.
+proc band_box {band} {
+    if {$band eq "west"} {
+        return [list $::margin_x $::margin_y $::left [expr {$::margin_y + $::core_height}]]
+    }
+    if {$band eq "east"} {
+        return [list $::right $::margin_y [expr {$::margin_x + $::core_width}] [expr {$::margin_y + $::core_height}]]
+    }
+    return [list $::left [core_y $band bottom] $::right [core_y $band top]]
+}
+set region_boxes [dict create]
+foreach band $fenced_bands {
+    dict set region_boxes $band [list [band_box $band]]
+}
+foreach {seq row program data} {seq0 program_0 program_ram_0 data_ram_0 seq1 program_1 program_ram_1 data_ram_1} {
+    set open_left [expr {[lindex [dict get $macro_place $program] 0] + [dict get $macro_width $program] + $macro_halo}]
+    set open_right [expr {[lindex [dict get $macro_place $data] 0] - $macro_halo}]
+    dict lappend region_boxes $seq [list $open_left [core_y $row bottom] $open_right [core_y $row top]]
+}
+set groups [dict create]
+dict for {band boxes} $region_boxes {
+    set region [odb::dbRegion_create $block $band]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    }
+    dict set groups $band [odb::dbGroup_create $region ${band}_cells]
+}
+set fenced 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $band_of $name]} continue
+    set band [dict get $band_of $name]
+    if {[dict exists $groups $band]} {
+        [dict get $groups $band] addInst $inst
+        incr fenced
+    }
 }
 
 # PINS
@@ -238,7 +282,7 @@ foreach {side bases} $side_ports {
     set count [llength $names]
     if {$side in {west east}} {
         set step [expr {$pitch > 0 ? $pitch : floor($core_height / ($count + 1) / 0.42) * 0.42}]
-        set start [expr {$core_space + $core_height / 2 + ($count - 1) * $step / 2}]
+        set start [expr {$margin_y + $core_height / 2 + ($count - 1) * $step / 2}]
         set x [expr {$side eq "west" ? 0.0 : $die_width}]
         for {set index 0} {$index < $count} {incr index} {
             set y [expr {$start - $index * $step}]
@@ -265,14 +309,18 @@ foreach bterm [$block getBTerms] {
 set record [open $::env(OUT_DIR)/floorplan.rpt w]
 puts $record [format "cell area (scan flops counted)  %10.0f um2" $cell_area]
 puts $record [format "macro area                      %10.0f um2" $macro_area]
+puts $record [format "cells held in band regions      %10d" $fenced]
 puts $record [format "core                            %8.2f x %8.2f um" $core_width $core_height]
 puts $record [format "die                             %8.2f x %8.2f um" $die_width $die_height]
 puts $record [format "utilization                     %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $record [format "west band width                 %8.2f um" $west_width]
 puts $record [format "east band width                 %8.2f um" $east_width]
 puts $record [format "middle column width             %8.2f um" $middle_width]
+set core_top [expr {$margin_y + $core_height}]
+puts $record [format "band %-12s %8.2f %8.2f %8.2f %8.2f" west $margin_x $margin_y $left $core_top]
+puts $record [format "band %-12s %8.2f %8.2f %8.2f %8.2f" east $right $margin_y [expr {$margin_x + $core_width}] $core_top]
 foreach band {host register_0 seq0 program_0 middle program_1 seq1 register_1 south} {
-    puts $record [format "band %-12s %8.2f .. %8.2f um" $band [core_y $band bottom] [core_y $band top]]
+    puts $record [format "band %-12s %8.2f %8.2f %8.2f %8.2f" $band $left [core_y $band bottom] $right [core_y $band top]]
 }
 dict for {band area} $band_area {
     puts $record [format "unit area %-8s %10.0f um2" $band $area]

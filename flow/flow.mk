@@ -97,3 +97,14 @@ eqcheck: $(PLACE_DIR)/5_global_place.odb
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed "s|LIBERTY_FILES|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(PLACE_DIR)/6_detail_place.odb
+	DEF_FILE=$(PLACE_DIR)/6_detail_place.def FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.rpt $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# The same check on a copy of the placed design with the table RAM turned over must fail.
+check-floorplan-fault: $(PLACE_DIR)/6_detail_place.odb
+	sed 's/^\( *- u_table_ram\.u_macro RM_[^ ]* + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FS ;/' $(PLACE_DIR)/6_detail_place.def > $(PLACE_DIR)/fault_turned_macro.def
+	! cmp -s $(PLACE_DIR)/6_detail_place.def $(PLACE_DIR)/fault_turned_macro.def
+	! DEF_FILE=$(PLACE_DIR)/fault_turned_macro.def FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.rpt $(CHECK_RUN) scripts/check_floorplan.tcl > $(PLACE_DIR)/fault_turned_macro.log 2>&1
+	grep 'FAIL macro u_table_ram.u_macro is turned' $(PLACE_DIR)/fault_turned_macro.log

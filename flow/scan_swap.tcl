@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $scan_swap $plain]} continue
     set name [$inst getName]
+    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -23,6 +24,9 @@ foreach inst [$block getInsts] {
         [$inst findITerm $pin] connect $net
     }
     [$inst findITerm SCE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     incr swapped
 }
 global_connect

@@ -17,6 +17,9 @@ set band_units {
     south   {u_clock_reset}
 }
 set south_band_least 50.0
+# Units of these bands are held inside them. The middle band's units and the router are left free, since the
+# router's group registers belong near their sources in other bands.
+set fenced_bands {west east host seq0 seq1 south}
 
 # MACROS
 set macro_rows {
