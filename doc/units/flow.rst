@@ -1,0 +1,329 @@
+Clocking, constraints and the layout flow
+=========================================
+
+The etu is built flat: one synthesis of the whole RTL for the slow corner, then a layout flow that
+draws the floorplan from the synthesized netlist, builds the power grid, turns every flop into a scan
+flop, stitches eight scan chains and places the cells. This note covers the clock and reset unit that
+the flow relies on, the constraints of the three modes, how the floorplan follows from cell area, and
+what each stage does and checks. Clock tree synthesis, routing and sign-off come after it.
+
+The commands are in ``Makefile``. The tool that runs each step is named in the tools folder's
+README, and the tools' own command lines live beside it.
+
+Clock and reset unit
+--------------------
+
+``u_clock_reset`` (``etu_clock_reset``) sits in the south band beside the clock and scan pins. It holds
+the roots of all clock trees and both reset synchronizers.
+
+=====================  =====  =====  ====================================================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ====================================================================
+``clk_core``           in     1      core clock pin
+``clk_axi``            in     1      AXI clock pin
+``scan_clk``           in     4      ``{scan_clk3, scan_clk2, scan_clk1, scan_clk0}``
+``test_mode``          in     1      selects the scan clocks and bypasses the reset synchronizers
+``rst_core_n``         in     1      core reset pin
+``rst_axi_n``          in     1      AXI reset pin
+``clk_core_group``     out    4      group roots, ``test_mode ? scan_clk[g] : clk_core``
+``clk_axi_group``      out    1      ``test_mode ? scan_clk[0] : clk_axi``, for every ``clk_axi`` flop
+``core_rst_n``         out    1      asserted at once, released on ``clk_core_group[0]``
+``core_rst_sync_n``    out    1      asserted and released on ``clk_core_group[0]``
+``axi_rst_n``          out    1      asserted at once, released on ``clk_axi_group``
+``axi_rst_sync_n``     out    1      asserted and released on ``clk_axi_group``
+=====================  =====  =====  ====================================================================
+
+The top connects ``clk_core_group[0]`` to every core unit and leaves ``clk_core_group[3:1]`` open. The
+four group muxes and the ``clk_axi`` mux are kit cells (``sg13g2_mux2_2``) under a ``keep``, so synthesis
+keeps the three muxes that drive nothing yet. The scan stage later moves clock leaves to groups 1 to 3 by
+location. All ``clk_axi`` flops belong to scan group 0, whose scan clock the ``clk_axi`` mux selects, and
+group 0 is the northmost group, where the host band lies.
+
+Each reset synchronizer (``etu_reset_sync``) has two flops cleared by the pin and a third flop without a
+clear that samples the second. The first output is the usual one for ordinary flops. The second changes
+only on a clock edge, so flops that the other domain samples can be reset from it and their crossings
+stay synchronous paths. In test modes both outputs follow the pin.
+
+The wrappers used across the design:
+
+==================  =============================================  ======================================
+Module              Ports                                          Contents
+==================  =============================================  ======================================
+``etu_clock_mux``   ``clk0``, ``clk1``, ``select``, ``clk_out``    one kept ``sg13g2_mux2_2``
+``etu_clock_gate``  ``clk``, ``enable``, ``scan_enable``,          one ``sg13g2_slgcp_1``; ``scan_enable``
+                    ``gated_clk``                                  goes to ``scan_en``
+``etu_sync``        ``clk``, ``rst_n``, ``data_in``, ``data_out``  two flops per bit (``WIDTH``, default
+                                                                   1), cleared to 0
+``etu_reset_sync``  ``clk``, ``rst_pin_n``, ``test_mode``,         as above
+                    ``rst_n``, ``rst_sync_n``
+==================  =============================================  ======================================
+
+Constraints
+-----------
+
+There is one SDC for each mode, ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``. All three
+read ``environment.sdc`` for derates, drivers and loads. The port budgets count from the mean clock
+arrival at the registers, through signoff's ``at_mean_arrival`` helper, so they hold before and after
+the clock tree.
+
+=========  ==========================  =======  ==================  =============  ==============
+Mode       Clocks                      Period   Waveform            Setup uncert.  Hold uncert.
+=========  ==========================  =======  ==================  =============  ==============
+func       ``clk_core``                8.333    0, 4.1665           0.25           0.05
+func       ``clk_axi``                 16.666   0, 8.333            0.5            0.05
+shift      ``scan_clk<g>``             40       10g, 10g + 5        1.2            0.05
+capture    ``scan_clk<g>``             40       10g, 10g + 20       1.2            0.05
+=========  ==========================  =======  ==================  =============  ==============
+
+Paths between ``clk_core`` and ``clk_axi`` take the larger uncertainty. Both clocks are created from
+zero, so their crossings are timed as synchronous paths, as are the paths between scan groups. Every mode
+has 5% early and late derates on cells and nets. Clock pins are driven by ``sg13g2_buf_8``, all other
+inputs by ``sg13g2_buf_4``, and every output has 20 fF.
+
+==============================================  ========  =============  ========================
+Ports                                           Edge      Budget         Clock
+==============================================  ========  =============  ========================
+``cap_in``, ``scd_in``                          west      in 4.2         ``clk_core``, or the
+                                                                         group of its register
+``cmp_out``, ``trig_out``                       east      out 3.75       as above
+``s_axi_*``, ``irq``                            north     6.7 each way   ``clk_axi``, or group 0
+``scan_in``, ``scan_out``                       south     16 each way    group of the chain
+``scan_en``, ``test_mode``, resets              south     in 16          each group they reach
+``scan_in``, ``scan_out`` (func)                south     4.0 each way   ``clk_core``
+==============================================  ========  =============  ========================
+
+The scan port budget in func has no limit of its own. We give those ports half the period so that every
+endpoint is constrained.
+
+Exceptions, each with its reason in the SDC:
+
+* func holds ``test_mode``, ``scan_en`` and the four scan clock pins at 0.
+* func bounds ``rst_core_n`` and ``rst_axi_n`` with ``set_max_delay 2.0 -ignore_clock_latency`` and
+  removes their hold check. They reach only the synchronizers in this mode, which sit beside the pins.
+* shift holds ``test_mode`` and ``scan_en`` at 1 and both resets released. Both test modes hold
+  ``clk_core`` and ``clk_axi`` at 0, as the tester does.
+* capture holds only ``test_mode``. ``scan_en`` and both resets are timed inputs.
+* In the test modes a port that reaches several groups (``scan_en``, ``rst_core_n``) gets a budget
+  against each group's clock. The paths from one group's budget to another group's registers are false,
+  because the tester sets the port against every group's own edge.
+
+No multicycle path and no false path inside one clock is used.
+
+The scan clocks of the four groups rise 10 ns apart in shift and in capture. A path between groups then
+has at least 10 ns in setup, more than the 8.333 ns it meets in func, and its hold is 10 ns away from the
+nearest edge. The first proposal had all four clocks rise at 0 in capture. A short path between groups
+would then depend on four tester channels arriving within the 50 ps hold uncertainty, which a tester
+cannot promise, so we keep the 10 ns spacing in capture too. The pattern generator models the four
+captures in sequence, group 0 first.
+
+In the test modes the budget of a port is taken against the scan clock of the group whose registers it
+reaches. The groups are decided by the scan stage, so ``constraints/scan_budgets.tcl`` finds each port's
+clocks by tracing its fan-out or fan-in. A port that reaches no register yet (scan ports before the
+chains are stitched) is timed against ``scan_clk0``.
+
+Synthesis and the flow time func only. The shift and capture files are read by sign-off.
+
+Floorplan
+---------
+
+Die and bands
+~~~~~~~~~~~~~
+
+The floorplan stage counts the cell area of the synthesized netlist, with every flop at the area of its
+scan twin, and the area of the ten macros. The core is sized for 53% utilization as a 1.5:1 rectangle:
+
+* core area ``A = (A_cells + A_macros) / 0.53``, width ``W = sqrt(1.5 A)``, height ``H = A / W``
+* with the plan's estimate of 860,000 um2 of cells and 843,622 um2 of macros: ``A`` = 3,214,400 um2,
+  ``W`` = 2,196 um, ``H`` = 1,464 um
+
+The cells are split by unit. Registers, clock gates and kept cells carry their unit in the first part of
+their flat name. Unnamed logic takes the unit of the cells it drives, found by repeated passes over the
+netlist. Units go to bands by instance name (``flow/settings.tcl``): ``u_host`` and ``u_test`` to the host
+band, ``u_capture*`` west, ``u_compare*`` east, ``u_seq0`` and ``u_seq1`` to their logic bands,
+``u_clock_reset`` south, and all others to the middle band.
+
+Each band is sized for its cell area at 70% density, and each band next to a macro row gives up the
+20 um halo:
+
+* side bands: ``width = A_band / (0.70 H) + 20``
+* host band: ``A_host / (0.70 W_middle) + 20``, south band the same with at least 50 um
+* sequencer bands: ``(A_seq / 0.70 - open area of the program and data row) / W_middle + 40``, where
+  the open area is the row's width less P, D, two halos and the spine, times the row height
+* middle band: ``(A_middle / 0.70 + J and T with their halos) / W_middle + 20``, and at least J's height
+  and three halos
+* macro rows: the register row is 139.86 um (137 um rounded up to rows) and the program and data row
+  192.78 um
+
+The stacked heights must fit in ``H`` and the middle column must hold the two register copies with the
+spine and halos. Where they do not, ``W`` and ``H`` grow by 1% together until they do. The height left
+over is shared out over the logic bands in proportion to their least heights, so a band's density ends
+at or below 70%. All edges are rounded to whole rows and sites, and the core's corner sits on the site
+grid. The figures go to ``build/place/floorplan.rpt``.
+
+Macros and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+============================  ============  ===========  =====================================
+Macro                         Placed        Orientation  Pins face
+============================  ============  ===========  =====================================
+R0a, R0b (register copies)    outer row     R0           south, into the seq0 band
+P0, D0                        inner row     MX           north, into the seq0 band
+J (table), T (tooth)          middle band   R0           south, into the middle band
+P1, D1                        inner row     R0           south, into the seq1 band
+R1a, R1b                      outer row     MX           north, into the seq1 band
+============================  ============  ===========  =====================================
+
+The register copies are centred in the middle column with a 60 um spine between them. P and J sit
+against the west end of the middle column, D and T against the east end, and J and T touch the top
+of the middle band. Sequencer 1's macros mirror sequencer 0's about the middle band. Every macro is
+found by its hierarchical name, placed exactly on the row and site grid, and fixed.
+
+Rows are cut 20 um around every macro. Four hard placement blockages cover the spine where it passes
+the two register rows and the two program and data rows, so the trunks between the host band and the
+middle band keep their tracks. The west, east, host, sequencer and south bands are regions that hold
+their units' cells. The sequencer regions also take in the open part of their program and data rows.
+The middle band's units and the router are not held, because the router's group registers belong near
+their sources in other bands.
+
+Pins
+~~~~
+
+=========  ==========  ==============================================================================
+Edge       Layer       Ports, in order
+=========  ==========  ==============================================================================
+west       Metal3      ``cap_in[0..15]``, ``scd_in[0..3]`` from north to south, spread over the edge
+east       Metal3      ``cmp_out[0..15]``, ``trig_out[0..3]`` from north to south, spread over the edge
+north      Metal4      the AXI ports in the interface specification's order, then ``irq``, 4.2 um
+                       apart at the centre of the middle column
+south      Metal4      ``scan_in``, ``scan_out``, ``scan_clk0``, ``scan_clk1``, ``clk_axi``,
+                       ``rst_axi_n``, ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``,
+                       ``scan_clk2``, ``scan_clk3``, 8.4 um apart at the centre
+=========  ==========  ==============================================================================
+
+Signals route on Metal2 to Metal5, clocks on Metal3 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails, 0.44 um, on every row.
+* TopMetal1 straps, vertical, 10 um wide, a ``VDD`` and ``VSS`` pair every 150 um, reaching the north
+  and south edges of the die.
+* TopMetal2 straps, horizontal, 10 um wide, a pair every 150 um, centred in the core with at least
+  20 um to its edges.
+* Metal5 straps over every macro, 2 um every 20 um, crossing the macro's Metal4 supply bars and joined
+  to TopMetal1. ``VDDARRAY!`` is connected to ``VDD``.
+* Ten TopMetal2 taps, 10 x 10 um at the die edge over the nearest TopMetal1 strap of their net, joined
+  to it by the grid's own TopMetal1 to TopMetal2 via. North from west to east: ``VDD``, ``VSS``, ``VDD``,
+  ``VSS``, ``VDD`` at 1/6 to 5/6 of the width. South: ``VSS``, ``VDD``, ``VSS``, ``VDD``, ``VSS``. The
+  grid's own pins on the TopMetal1 strap ends are removed, so supply enters only at the taps.
+
+Stages
+------
+
+Each stage is a Tcl script in ``flow/`` of plain OpenROAD commands. It reads the checkpoint of the stage
+before and writes its own ``.odb`` and ``.def`` in ``build/place``. A stage runs again only when the
+content of one of its inputs changes: make keeps a hash of the inputs in ``build/stamps``, and the
+stamp's date moves only when the hash does.
+
+===============  ==========================  ========================================================
+Target           Writes                      Work
+===============  ==========================  ========================================================
+``synth``        ``build/synth/synth.v``     flat synthesis for the slow corner with func
+                                             constraints, register names and polarity kept, clock
+                                             gates and clock muxes kept
+``floorplan``    ``2_floorplan``             die and bands from cell area, tracks, macros, row cuts,
+                                             spine blockages, band regions, pins
+``pdn``          ``3_pdn``                   supply connections, core and macro grids, edge taps
+``scan``         ``4_scan``                  every flop to its scan twin with ``SCE`` on ``scan_en``
+``place``        ``5_global_place``          first placement, scan groups and chains, timing-driven
+                                             placement, port buffers, design repair
+``detail_place`` ``6_detail_place``          legal placement, supply and timing reports
+``eqcheck``      ``build/eqcheck``           placed netlist against the RTL
+``check-floorplan``                          the floorplan and scan check below
+``image``        ``placed.png``              a picture of the placed design
+===============  ==========================  ========================================================
+
+``make place`` is the CI flow. It runs through global placement with repair.
+
+Scan
+~~~~
+
+The kit's scan flops have two more pins than the plain ones, so the scan stage makes each flop again
+under its own name with the same connections: ``sg13g2_dfrbp*`` becomes ``sg13g2_sdfrbp*`` and
+``sg13g2_dfrbpq*`` becomes ``sg13g2_sdfrbpq*``. Flops without a reset keep their tied ``RESET_B``. The
+stage stops if a plain flop is left.
+
+After a first placement the groups are drawn by location. A clock leaf is a clock gate with everything
+it clocks, an ungated flop or memory on the group 0 root, or the whole set of ``clk_axi`` flops. The
+leaves are sorted from north to south and cut where the running flop count passes a quarter of the
+total, with the ``clk_axi`` flops counted into group 0. Ungated flops nearest each border then move
+across it until the groups differ by at most one flop. A leaf outside group 0 has its clock pin moved to
+its group's root, which is the only change to clock nets. Gated flops keep their gate.
+
+Each group feeds two chains, its west and east halves split at the median x, from ``scan_in[2g + c]`` to
+``scan_out[2g + c]``. A chain runs through strips four rows high from south to north, in alternate
+directions. ``SCD`` takes the previous flop's ``Q``. The tie cell behind each ``scan_out`` is removed and
+the port takes the last flop's ``Q``. A chain never ends on a synchronizer's first stage. The chains'
+lengths go to ``build/place/scan_chains.rpt``.
+
+Checks
+~~~~~~
+
+A stage fails, and so does the make run, on any of these:
+
+* an error, or a constraint that matches nothing, in any stage's log (the patterns are with the tools'
+  command lines)
+* an unconstrained endpoint in the timing check of detailed placement
+* a macro missing from the netlist, or a port with no side
+* a supply pin of any cell that is not on ``VDD`` or ``VSS``, checked after the grid and after
+  detailed placement, and the grid check on both nets
+* an illegal placement (``check_placement``)
+* a plain flop left after the scan swap, a chain with no flops, or a chain that can only end on a
+  synchronizer's first stage
+
+``make check-floorplan`` holds the placed design to the floorplan and scan targets. It reads the DEF in
+OpenROAD and fails on:
+
+* a macro that is missing, turned otherwise than planned, outside the core, off the row and site grid,
+  not fixed, or overlapping another
+* fewer than four spine blockages, or a cell in a macro halo or a blockage
+* utilization over 59% (53% plus room for buffers and repair), or a core aspect off 1.5 by over 0.05
+* a logic band or program and data row over 75% (70% plus 5 points for buffers), counting the cells
+  whose centres lie in it over its free row area
+* a pin on another edge or layer than planned, a signal pin above Metal5, signal layers above Metal5, or
+  a wrong number of TopMetal2 taps on the north or south edge
+* a chain that does not run from its ``scan_in`` to its ``scan_out`` through scan flops and buffers, a
+  flop clocked from another group's root, a flop in two chains or none, a plain flop, a chain ending on a
+  synchronizer's first stage, or chain lengths apart by more than 1%
+
+``make check-floorplan-fault`` turns the table RAM over in a copy of the placed DEF and requires the
+check to fail on it.
+
+``make eqcheck`` proves the netlist of the CI flow equal to the RTL in functional mode, with
+``scan_en`` and ``test_mode`` held at 0 and the scan outputs taken off both designs. Glitches on clocks
+and resets are not looked at there.
+
+Results
+-------
+
+The unit RTL was not yet on the main branch when the flow was written. It was run on a stand-in top
+in the build folder, which has the real port list, the ten macros at their real paths, the clock and
+reset unit of this repository and about 2,600 flops of representative logic. Its figures show that the
+flow works. They are not the etu's.
+
+=====================================  ==========================================
+Stand-in run (commit 3f1afa4)          Figure
+=====================================  ==========================================
+synthesized cells                      10,666, 2,602 flops
+core                                   1,752.5 x 1,175.6 um (53% by the rule)
+utilization after repair               54.6%
+scan chains                            8, 325 or 326 flops each
+clk_core slack, slow corner, placed    0.20 ns
+equivalence                            proved
+floorplan check                        passed
+whole flow, synthesis to check         under 10 s on 8 threads
+=====================================  ==========================================
+
+Not run yet: the flow on the etu's RTL, clock tree synthesis and the insertion-delay balance of the two
+roots at the host band, hold repair, routing, the fast corner, and sign-off's early check of the three
+modes on the real netlist.
