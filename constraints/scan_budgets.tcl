@@ -38,15 +38,15 @@ proc budget_ports {ports direction budget} {
             set_${direction}_delay {*}[group_reference $clock] -min 0.0 -add_delay $port
             set add -add_delay
         }
+        if {$direction ne "input"} continue
         foreach launch $clocks {
-            foreach capture $clocks {
-                if {$launch eq $capture} continue
-                # A port that reaches several groups meets each group's edge on its own: the tester sets it
-                # against every group's clock, and a budget from one group's edge says nothing of another's.
-                if {$direction eq "input"} {
-                    set_false_path -from [get_clocks $launch] -through $port -to [get_clocks $capture]
-                }
-            }
+            set others [lsearch -all -inline -not -exact $clocks $launch]
+            if {![llength $others]} continue
+            # A port that reaches several groups meets each group's edge on its own, since the tester sets it
+            # against every group's clock. From one group's budget to another group's registers it is bound
+            # by one scan period only, and its hold is checked against its own group.
+            set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -through $port -to [get_clocks $others]
+            set_false_path -hold -from [get_clocks $launch] -through $port -to [get_clocks $others]
         }
     }
 }

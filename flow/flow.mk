@@ -33,7 +33,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place eqcheck image check-floorplan check-floorplan-fault
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place eqcheck image check-floorplan check-floorplan-fault early
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -108,3 +108,8 @@ check-floorplan-fault: $(PLACE_DIR)/6_detail_place.odb
 	! cmp -s $(PLACE_DIR)/6_detail_place.def $(PLACE_DIR)/fault_turned_macro.def
 	! DEF_FILE=$(PLACE_DIR)/fault_turned_macro.def FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.rpt $(CHECK_RUN) scripts/check_floorplan.tcl > $(PLACE_DIR)/fault_turned_macro.log 2>&1
 	grep 'FAIL macro u_table_ram.u_macro is turned' $(PLACE_DIR)/fault_turned_macro.log
+
+# EARLY SIGN-OFF
+# Constraints of all three modes on the placed design, before the clock tree.
+early: $(PLACE_DIR)/6_detail_place.odb
+	signoff run signoff/etu.toml --early $(PLACE_DIR)/6_detail_place.def

@@ -19,6 +19,14 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# PORTS
+# The scan ports carry no functional data; in func they get half the core period so that no endpoint is open.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # CLOCKS AND RESETS
 [[crossing]]
 scheme = "reset"
