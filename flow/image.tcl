@@ -3,4 +3,6 @@ foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 3 $::env(IMAGE_FILE)
+
+# The supply straps cover the cells at this size, so they are left out.
+save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
