@@ -16,7 +16,7 @@ estimate_parasitics -placement
 check_setup -verbose
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $::env(OUT_DIR)/6_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $::env(OUT_DIR)/6_hold.rpt
-foreach clock {clk_core clk_axi} {
+foreach clock {clk_core clk_axi asynchronous} {
     report_checks -path_delay max -path_group $clock -format end -group_path_count 1
 }
 report_wns

@@ -13,7 +13,6 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup
 
 write_checkpoint_files 5_global_place
 write_verilog $::env(OUT_DIR)/5_global_place.v
