@@ -308,22 +308,36 @@ Results
 
 The unit RTL was not yet on the main branch when the flow was written. It was run on a stand-in top
 in the build folder, which has the real port list, the ten macros at their real paths, the clock and
-reset unit of this repository and about 2,600 flops of representative logic. Its figures show that the
-flow works. They are not the etu's.
+reset unit of this repository and about 9,500 flops of adders and compares spread over the units.
+Its figures show that the flow works at the etu's size. Its timing is that of the stand-in's logic, not
+the etu's.
 
-=====================================  ==========================================
-Stand-in run (commit 3f1afa4)          Figure
-=====================================  ==========================================
-synthesized cells                      10,666, 2,602 flops
-core                                   1,752.5 x 1,175.6 um (53% by the rule)
-utilization after repair               54.6%
-scan chains                            8, 325 or 326 flops each
-clk_core slack, slow corner, placed    0.20 ns
-equivalence                            proved
-floorplan check                        passed
-whole flow, synthesis to check         under 10 s on 8 threads
-=====================================  ==========================================
+=======================================  ===============================================
+Stand-in run (commit 7dd040e)            Figure
+=======================================  ===============================================
+synthesized cells                        72,435, 9,514 flops
+cell area with scan flops, macro area    1,193,986 um2, 843,622 um2
+core                                     2,401.4 x 1,606.5 um
+utilization, placed with repair          55%
+bands (density over free row area)       west 0.67, east 0.67, sequencers 0.45 to 0.53,
+                                         middle 0.33, host 0.26
+scan chains                              8, of 1,189 or 1,190 flops
+clk_core slack, slow corner, placed      -2.02 ns, in a stand-in adder between bands
+reset release (recovery), placed         -0.60 ns at the host band
+equivalence                              proved
+floorplan check                          passed
+run time on 8 threads                    synthesis 9 s, floorplan to detailed placement
+                                         19 s, floorplan check 30 s, equivalence 8 s
+=======================================  ===============================================
+
+A setup repair pass after design repair was tried in the placement stage. It strung chains of
+buffers on the reset net and made both figures worse, so the stage has none.
+
+The released reset must reach every flop within one core cycle, from the synchronizer in the south
+band to the far side of the host band, about 1.6 mm. On the stand-in that misses by 0.6 ns with only
+design repair's buffers. The reset net needs a buffer tree of its own, built like a clock tree, at
+the clock tree stage.
 
 Not run yet: the flow on the etu's RTL, clock tree synthesis and the insertion-delay balance of the two
-roots at the host band, hold repair, routing, the fast corner, and sign-off's early check of the three
-modes on the real netlist.
+roots at the host band, hold repair, routing, the fast corner, and sign-off beyond the early check. The
+early check of all three modes (``make early``) passed on the stand-in.
