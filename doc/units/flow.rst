@@ -313,7 +313,7 @@ Its figures show that the flow works at the etu's size. Its timing is that of th
 the etu's.
 
 =======================================  ===============================================
-Stand-in run (commit 7dd040e)            Figure
+Stand-in run (commit a3e07c4)            Figure
 =======================================  ===============================================
 synthesized cells                        72,435, 9,514 flops
 cell area with scan flops, macro area    1,193,986 um2, 843,622 um2
