@@ -6,7 +6,7 @@ module etu_clock_gate (
   output gated_clk
 );
 
-  sg13g2_slgcp_1 u_cell (
+  (* keep *) sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (scan_enable),
