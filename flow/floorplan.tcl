@@ -204,6 +204,26 @@ dict for {role place} $macro_place {
     $inst setPlacementStatus FIRM
 }
 
+# Every macro must lie in the core on the row and site grid and clear of the others.
+set placed_outlines {}
+dict for {role inst} $macro_inst {
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: [$inst getName] leaves the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [dbu $site_width] || ([$box yMin] - [$core yMin]) % [dbu $row_height]} {
+        error "floorplan: [$inst getName] is off the placement grid"
+    }
+    foreach other $placed_outlines {
+        lassign $other name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps $name"
+        }
+    }
+    lappend placed_outlines [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # BLOCKAGES

@@ -21,8 +21,8 @@ STAMP = $(BUILD)/stamps
 INPUTS_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan = $(SYNTH_DIR)/synth.v $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/floorplan.tcl
 INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl flow/pdn.tcl flow/supply_check.tcl
-INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl
-INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl
+INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl flow/supply_check.tcl
+INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
 INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl flow/supply_check.tcl
 
 .SECONDEXPANSION:
@@ -33,7 +33,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place eqcheck image check-floorplan check-floorplan-fault early
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place eqcheck image check-floorplan check-floorplan-fault early flow-faults
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -113,3 +113,9 @@ check-floorplan-fault: $(PLACE_DIR)/6_detail_place.odb
 # Constraints of all three modes on the placed design, before the clock tree.
 early: $(PLACE_DIR)/6_detail_place.odb
 	signoff run signoff/etu.toml --early $(PLACE_DIR)/6_detail_place.def
+
+# FAULTS
+# The layout stages must fail on a constraint that matches nothing, an unconstrained endpoint, overlapping
+# macros and an open supply pin.
+flow-faults: $(PLACE_DIR)/5_global_place.odb
+	BUILD=$(BUILD) PNR_RUN="$(PNR_RUN)" sh tests/flow_faults.sh

@@ -14,5 +14,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# CHECKS
+global_connect
+source flow/supply_check.tcl
+check_setup -verbose
+
 write_checkpoint_files 5_global_place
 write_verilog $::env(OUT_DIR)/5_global_place.v

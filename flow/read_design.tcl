@@ -1,5 +1,8 @@
 # LIBRARIES AND DESIGN
 source flow/settings.tcl
+if {[info exists ::env(EXTRA_SETTINGS)]} {
+    source $::env(EXTRA_SETTINGS)
+}
 set_thread_count $::env(THREADS)
 
 foreach lib $::env(SLOW_LIBS) {

@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
+source flow/supply_check.tcl
 
 set left 0
 foreach inst [$block getInsts] {

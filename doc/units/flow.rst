@@ -273,10 +273,11 @@ A stage fails, and so does the make run, on any of these:
 
 * an error, or a constraint that matches nothing, in any stage's log (the patterns are with the tools'
   command lines)
-* an unconstrained endpoint in the timing check of detailed placement
-* a macro missing from the netlist, or a port with no side
-* a supply pin of any cell that is not on ``VDD`` or ``VSS``, checked after the grid and after
-  detailed placement, and the grid check on both nets
+* an unconstrained endpoint in the timing checks after global and detailed placement
+* a macro missing from the netlist, outside the core, off the grid or overlapping another, or a port
+  with no side
+* a supply pin of any cell that is not on ``VDD`` or ``VSS``, checked after the grid, the scan swap
+  and both placements, and the grid check on both nets
 * an illegal placement (``check_placement``)
 * a plain flop left after the scan swap, a chain with no flops, or a chain that can only end on a
   synchronizer's first stage
@@ -298,6 +299,12 @@ OpenROAD and fails on:
 
 ``make check-floorplan-fault`` turns the table RAM over in a copy of the placed DEF and requires the
 check to fail on it.
+
+``make flow-faults`` runs the layout stages on four damaged inputs from ``tests/cases`` and requires
+each to fail: a constraint on a port that does not exist, func constraints without the east edge's
+output delays, a spine width that pulls each sequencer's register copies over each other, and a grid
+whose rule for ``VDDARRAY!`` is gone with that pin opened on the table RAM. Each case runs in a folder
+of its own under ``build/faults`` and starts from a checkpoint of the real run.
 
 ``make eqcheck`` proves the netlist of the CI flow equal to the RTL in functional mode, with
 ``scan_en`` and ``test_mode`` held at 0 and the scan outputs taken off both designs. Glitches on clocks

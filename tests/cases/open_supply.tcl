@@ -1,0 +1,16 @@
+# Drops the rule that joins the memories' array supply to VDD and opens that pin on one memory.
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set rules {}
+foreach rule [$block getGlobalConnects] {
+    if {[$rule getPinPattern] ne {^VDDARRAY!$}} {
+        lappend rules [list [$rule getInstPattern] [$rule getPinPattern] [$rule getNet]]
+    }
+}
+$block clearGlobalConnect
+foreach rule $rules {
+    lassign $rule instances pins net
+    $block addGlobalConnect NULL $instances $pins $net 0
+}
+[[$block findInst u_table_ram.u_macro] findITerm VDDARRAY!] disconnect
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,2 @@
+# Pulls the second register copy of each sequencer over the first.
+set spine_width -300.0
