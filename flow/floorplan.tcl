@@ -90,7 +90,7 @@ if {[llength $macros] != [dict size $macro_inst]} {
 
 # CORE AND BANDS
 # The core holds cells and macros at the target utilization as a rectangle of the target aspect. Logic bands are
-# sized for the band density, and what is left of the height and width is shared out over the logic bands.
+# sized for the band density, and what is left of the height and width is spread over the logic bands.
 set row_height 3.78
 set site_width 0.48
 proc up_to {value step} {

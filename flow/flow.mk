@@ -87,7 +87,7 @@ $(IMAGE): $(PLACE_DIR)/6_detail_place.odb flow/image.tcl
 # EQUIVALENCE
 # The netlist of the CI flow against the RTL in functional mode. The checker wants its inputs one folder below
 # a real working folder, and the scan outputs off both designs.
-EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_DIR = $(BUILD)/equivalence
 
 eqcheck: $(PLACE_DIR)/5_global_place.odb
 	rm -rf $(EQUIV_DIR)

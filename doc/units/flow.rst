@@ -63,7 +63,7 @@ Constraints
 
 There is one SDC for each mode, ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``. All three
 read ``environment.sdc`` for derates, drivers and loads. The port budgets count from the mean clock
-arrival at the registers, through signoff's ``at_mean_arrival`` helper, so they hold before and after
+arrival at the registers, through signoff's procedure ``at_mean_arrival``, so they hold before and after
 the clock tree.
 
 =========  ==========================  =======  ==================  =============  ==============
@@ -156,7 +156,7 @@ Each band is sized for its cell area at 70% density, and each band next to a mac
 
 The stacked heights must fit in ``H`` and the middle column must hold the two register copies with the
 spine and halos. Where they do not, ``W`` and ``H`` grow by 1% together until they do. The height left
-over is shared out over the logic bands in proportion to their least heights, so a band's density ends
+over is spread over the logic bands in proportion to their least heights, so a band's density ends
 at or below 70%. All edges are rounded to whole rows and sites, and the core's corner sits on the site
 grid. The figures go to ``build/place/floorplan.rpt``.
 
@@ -238,7 +238,7 @@ Target           Writes                      Work
 ``place``        ``5_global_place``          first placement, scan groups and chains, timing-driven
                                              placement, port buffers, design repair
 ``detail_place`` ``6_detail_place``          legal placement, supply and timing reports
-``eqcheck``      ``build/eqcheck``           placed netlist against the RTL
+``eqcheck``      ``build/equivalence``       placed netlist against the RTL
 ``check-floorplan``                          the floorplan and scan check below
 ``image``        ``placed.png``              a picture of the placed design
 ===============  ==========================  ========================================================
