@@ -41,8 +41,8 @@ set_output_delay {*}$axi_reference -max 6.7 $axi_outputs
 set_output_delay {*}$axi_reference -min 0.0 $axi_outputs
 
 # SOUTH EDGE
-# The reset pins are asynchronous and reach only the reset synchronizers here, which sit beside the pins.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
+# The reset pins are asynchronous and reach only the reset synchronizers and their bypass gates, which sit beside the pins.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 # Hold is met by the two synchronizer stages, not by the path delay.
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_in[*]}]
