@@ -1,0 +1,53 @@
+ROOT    := $(abspath ../..)
+RTL     := $(ROOT)/rtl
+BUILD   ?= $(ROOT)/build/tests/periph
+THREADS ?= 4
+
+VERILATOR       ?= verilator
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+                   --x-assign unique --x-initial unique --timescale 1ns/1ps -I$(CURDIR)
+
+TESTS := tb_time_base tb_capture tb_compare_depth1 tb_compare_depth2 tb_compare_depth3 \
+         tb_shutdown tb_angle
+
+RTL_time_base := etu_time_base.v
+RTL_capture   := etu_capture.v etu_capture_channel.v
+RTL_compare   := etu_compare.v etu_compare_channel.v
+RTL_shutdown  := etu_shutdown.v $(RTL_compare)
+RTL_angle     := etu_angle.v etu_time_base.v $(RTL_capture)
+
+.PHONY: all clean $(TESTS)
+
+all: | $(BUILD)
+	@passed=0; failed=0; \
+	for test in $(TESTS); do \
+	    if $(MAKE) --no-print-directory $$test > $(BUILD)/$$test.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$test"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$test (see $(BUILD)/$$test.log)"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(BUILD):
+	mkdir -p $@
+
+# build and run one testbench: $(1) name, $(2) source, $(3) RTL files, $(4) extra options
+define testbench
+$(1): | $(BUILD)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module $(basename $(2)) -Mdir $(BUILD)/$(1) \
+	    $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2) -o $(1)
+	$(BUILD)/$(1)/$(1) +verilator+rand+reset+2
+endef
+
+$(eval $(call testbench,tb_time_base,tb_time_base.sv,$(RTL_time_base),))
+$(eval $(call testbench,tb_capture,tb_capture.sv,$(RTL_capture),))
+$(eval $(call testbench,tb_compare_depth1,tb_compare.sv,$(RTL_compare),-GQUEUE_DEPTH=1))
+$(eval $(call testbench,tb_compare_depth2,tb_compare.sv,$(RTL_compare),-GQUEUE_DEPTH=2))
+$(eval $(call testbench,tb_compare_depth3,tb_compare.sv,$(RTL_compare),-GQUEUE_DEPTH=3))
+$(eval $(call testbench,tb_shutdown,tb_shutdown.sv,$(RTL_shutdown),))
+$(eval $(call testbench,tb_angle,tb_angle.sv,$(RTL_angle),))
+
+clean:
+	rm -rf $(BUILD)

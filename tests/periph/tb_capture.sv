@@ -1,0 +1,350 @@
+`timescale 1ns/1ps
+
+module tb_capture;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        bus_select = 1'b0;
+    logic        bus_write = 1'b0;
+    logic [15:0] bus_address = 16'h0;
+    logic [31:0] bus_write_data = 32'h0;
+    logic [3:0]  bus_write_strobe = 4'h0;
+    logic        bus_ready;
+    logic [31:0] bus_read_data;
+    logic        bus_error;
+
+    logic [23:0] time_value = 24'h000100;
+    logic [23:0] angle_value = 24'hFFFF00;
+    logic [15:0] cap_in = 16'h0;
+    logic [15:0] event_valid;
+    logic [16*5-1:0]  event_dest;
+    logic [16*53-1:0] event_word;
+    logic [15:0] event_grant = 16'h0;
+    logic        crank_level;
+    logic        crank_edge;
+    logic        irq;
+
+    always #5 clk = ~clk;
+
+    initial #1 rst_n = 1'b0;
+
+    etu_capture u_capture (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .bus_select       (bus_select),
+        .bus_write        (bus_write),
+        .bus_address      (bus_address),
+        .bus_write_data   (bus_write_data),
+        .bus_write_strobe (bus_write_strobe),
+        .bus_ready        (bus_ready),
+        .bus_read_data    (bus_read_data),
+        .bus_error        (bus_error),
+        .time_value       (time_value),
+        .angle_value      (angle_value),
+        .cap_in           (cap_in),
+        .event_valid      (event_valid),
+        .event_dest       (event_dest),
+        .event_word       (event_word),
+        .event_grant      (event_grant),
+        .crank_level      (crank_level),
+        .crank_edge       (crank_edge),
+        .irq              (irq)
+    );
+
+    `include "tb_common.svh"
+
+    function automatic logic [15:0] channel_base(input int channel);
+        return 16'h0400 + 16'(channel * 64);
+    endfunction
+
+    localparam logic [15:0] CAP_CTRL   = 16'h00;
+    localparam logic [15:0] CAP_FILTER = 16'h04;
+    localparam logic [15:0] CAP_STATUS = 16'h08;
+    localparam logic [15:0] CAP_TIME   = 16'h0C;
+    localparam logic [15:0] CAP_ANGLE  = 16'h10;
+    localparam logic [15:0] CAP_COUNT  = 16'h14;
+
+    // TIME AND ANGLE AS EVERY CONSUMER SEES THEM
+    logic [23:0] consumer_time;
+    logic [23:0] consumer_angle;
+
+    always @(posedge clk) begin
+        time_value     <= time_value + 24'd1;
+        angle_value    <= angle_value + 24'd7;
+        consumer_time  <= time_value;
+        consumer_angle <= angle_value;
+    end
+
+    // ROUTER STAND-IN
+    // With automatic grants on, one waiting word a cycle is granted one edge after it is seen,
+    // and a granted source is not granted again in the next cycle, like the arbiter.
+    logic [15:0] auto_grant = 16'h0;
+    logic [15:0] manual_grant = 16'h0;
+    logic [57:0] received [0:15][$];
+
+    always @(posedge clk) begin
+        for (int channel = 0; channel < 16; channel++) begin
+            if (event_grant[channel]) begin
+                check(event_valid[channel], $sformatf("granted channel %0d holds a word", channel));
+                received[channel].push_back({event_dest[channel*5 +: 5], event_word[channel*53 +: 53]});
+            end
+        end
+        event_grant <= manual_grant | lowest(auto_grant & event_valid & ~event_grant);
+    end
+
+    function automatic logic [15:0] lowest(input logic [15:0] requests);
+        return requests & (~requests + 16'd1);
+    endfunction
+
+    // CRANK EDGE PULSE COUNT
+    int crank_edges = 0;
+
+    always @(posedge clk) begin
+        if (crank_edge) begin
+            crank_edges++;
+        end
+    end
+
+    // Drive a level on a pin so that its port register takes it at the next edge (edge 1),
+    // then check that the filtered level changes at edge N + 1 and not before.
+    task automatic pin_step(input int channel, input logic value, input int length,
+                            output logic [23:0] stamp_time, output logic [23:0] stamp_angle);
+        int edges;
+        int effective;
+        effective = (length == 0) ? 1 : length;
+        @(negedge clk);
+        cap_in[channel] = value;
+        for (edges = 1; edges <= effective; edges++) begin
+            @(negedge clk);
+            if (channel == 0) begin
+                check(crank_level != value, $sformatf("level unchanged after edge %0d of %0d", edges, effective + 1));
+            end
+        end
+        stamp_time  = consumer_time;
+        stamp_angle = consumer_angle;
+        @(negedge clk);
+        if (channel == 0) begin
+            check(crank_level == value, $sformatf("level changes at edge %0d", effective + 1));
+            check(crank_edge, "crank edge pulse after the change");
+        end
+    endtask
+
+    task automatic expect_stamps(input int channel, input logic [23:0] stamp_time,
+                                 input logic [23:0] stamp_angle, input string what);
+        bus_expect(channel_base(channel) + CAP_TIME, {8'h0, stamp_time}, {what, ": CAP_TIME"});
+        bus_expect(channel_base(channel) + CAP_ANGLE, {8'h0, stamp_angle}, {what, ": CAP_ANGLE"});
+    endtask
+
+    initial begin
+        logic [31:0] data;
+        logic [23:0] stamp_time;
+        logic [23:0] stamp_angle;
+        logic [23:0] first_time;
+        logic [23:0] first_angle;
+        logic [57:0] word;
+        int          count;
+
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+
+        // RESET VALUES
+        bus_expect(channel_base(0) + CAP_CTRL, 32'h0, "CAP_CTRL reset");
+        bus_expect(channel_base(0) + CAP_FILTER, 32'h1, "CAP_FILTER reset");
+        bus_expect(channel_base(15) + CAP_FILTER, 32'h1, "CAP_FILTER reset, channel 15");
+        bus_expect(channel_base(7) + CAP_STATUS, 32'h0, "CAP_STATUS reset");
+        bus_expect(channel_base(3) + 16'h18, 32'h0, "unused word reads zero");
+        bus_expect(channel_base(3) + 16'h3C, 32'h0, "last word of a channel reads zero");
+
+        // FILTER LENGTH 1, CHANNEL 0: level at edge 2, stamps of that cycle
+        pin_step(0, 1'b1, 1, stamp_time, stamp_angle);
+        @(negedge clk);
+        check(!crank_edge, "crank edge pulse lasts one cycle");
+        check_equal(crank_edges, 1, "one crank edge pulse");
+        expect_stamps(0, stamp_time, stamp_angle, "channel 0 rising");
+        bus_expect(channel_base(0) + CAP_STATUS, 32'h9, "level 1 and edge flag");
+        bus_expect(channel_base(0) + CAP_COUNT, 32'h1, "one accepted edge");
+        check(event_valid == 16'h0, "disabled channel sends nothing");
+
+        // FILTER LENGTH 0 ACTS AS 1
+        bus_store(channel_base(0) + CAP_FILTER, 32'h0);
+        pin_step(0, 1'b0, 0, stamp_time, stamp_angle);
+        expect_stamps(0, stamp_time, stamp_angle, "channel 0 falling, length 0");
+        bus_expect(channel_base(0) + CAP_COUNT, 32'h2, "two accepted edges");
+
+        // FILTER LENGTH 3: glitches of one and two cycles are ignored
+        bus_store(channel_base(0) + CAP_FILTER, 32'h3);
+        bus_load(channel_base(0) + CAP_TIME, data);
+        first_time = data[23:0];
+        crank_edges = 0;
+        @(negedge clk);
+        cap_in[0] = 1'b1;
+        @(negedge clk);
+        cap_in[0] = 1'b0;
+        repeat (5) @(negedge clk);
+        cap_in[0] = 1'b1;
+        repeat (2) @(negedge clk);
+        cap_in[0] = 1'b0;
+        repeat (6) @(negedge clk);
+        check_equal(crank_edges, 0, "glitches shorter than the filter are ignored");
+        check(crank_level == 1'b0, "level unchanged by glitches");
+        bus_expect(channel_base(0) + CAP_TIME, {8'h0, first_time}, "no stamp from a glitch");
+        pin_step(0, 1'b1, 3, stamp_time, stamp_angle);
+        expect_stamps(0, stamp_time, stamp_angle, "channel 0 after three cycles");
+
+        // LONG FILTER
+        bus_store(channel_base(0) + CAP_FILTER, 32'd100);
+        pin_step(0, 1'b0, 100, stamp_time, stamp_angle);
+        expect_stamps(0, stamp_time, stamp_angle, "channel 0, length 100");
+        bus_store(channel_base(0) + CAP_FILTER, 32'h1);
+
+        // EVENT TO A MAILBOX
+        // Channel 5 sends rising edges to mailbox 21; the word leaves at edge N + 1.
+        auto_grant[5] = 1'b1;
+        bus_store(channel_base(5) + CAP_CTRL, 32'h001F_1503);
+        @(negedge clk);
+        cap_in[5] = 1'b1;
+        @(negedge clk);
+        check(!event_valid[5], "no event before edge 2");
+        stamp_time  = consumer_time;
+        stamp_angle = consumer_angle;
+        @(negedge clk);
+        check(event_valid[5], "event in the output register at edge 2");
+        repeat (4) @(negedge clk);
+        check_equal(received[5].size(), 1, "one word routed from channel 5");
+        word = received[5].pop_front();
+        check_equal(word, {5'd21, stamp_time, stamp_angle, 5'b00001}, "mailbox word: stamps, no overrun, level 1");
+        check(!event_valid[5], "output register released after the grant");
+
+        // falling edges do not match rising selection but still update the stamps
+        pin_step(5, 1'b0, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        check_equal(received[5].size(), 0, "falling edge not sent with rising selection");
+        expect_stamps(5, stamp_time, stamp_angle, "falling edge stamped");
+        bus_expect(channel_base(5) + CAP_COUNT, 32'h2, "channel 5 counted both edges");
+
+        // EVENT TO A COMPARE CHANNEL: control is the compare control field
+        bus_store(channel_base(5) + CAP_CTRL, 32'h0015_0305);
+        pin_step(5, 1'b1, 1, stamp_time, stamp_angle);
+        repeat (2) @(negedge clk);
+        check_equal(received[5].size(), 0, "rising edge not sent with falling selection");
+        pin_step(5, 1'b0, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        check_equal(received[5].size(), 1, "falling edge sent");
+        word = received[5].pop_front();
+        check_equal(word, {5'd3, stamp_time, stamp_angle, 5'h15}, "compare word carries compare control");
+
+        // EDGES NONE AND BOTH
+        bus_store(channel_base(5) + CAP_CTRL, 32'h0000_1601);
+        pin_step(5, 1'b1, 1, stamp_time, stamp_angle);
+        pin_step(5, 1'b0, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        check_equal(received[5].size(), 0, "edge selection none sends nothing");
+        bus_store(channel_base(5) + CAP_CTRL, 32'h0000_1607);
+        pin_step(5, 1'b1, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        pin_step(5, 1'b0, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        check_equal(received[5].size(), 2, "edge selection both sends both");
+        word = received[5].pop_front();
+        check_equal(word[0], 1'b1, "first word level 1");
+        word = received[5].pop_front();
+        check_equal(word[4:0], 5'b00000, "second word level 0");
+        check_equal(word[57:53], 5'd22, "destination 22");
+
+        // OVERRUN
+        // With no grant the first word waits, the second edge is dropped and the waiting
+        // word is kept. The next event after the grant carries overrun.
+        auto_grant[9] = 1'b0;
+        bus_store(channel_base(9) + CAP_CTRL, 32'h0000_1E0F);
+        pin_step(9, 1'b1, 1, first_time, first_angle);
+        pin_step(9, 1'b0, 1, stamp_time, stamp_angle);
+        @(negedge clk);
+        check(event_valid[9], "first word still waiting");
+        check_equal(event_word[9*53 +: 53], {first_time, first_angle, 5'b00001}, "waiting word kept");
+        bus_expect(channel_base(9) + CAP_STATUS, 32'hE, "overrun, event waiting, edge flag");
+        expect_stamps(9, stamp_time, stamp_angle, "dropped edge still stamped");
+        check(irq, "overrun interrupt");
+        auto_grant[9] = 1'b1;
+        repeat (4) @(negedge clk);
+        check_equal(received[9].size(), 1, "waiting word routed");
+        word = received[9].pop_front();
+        check_equal(word, {5'd30, first_time, first_angle, 5'b00001}, "first word unchanged");
+        pin_step(9, 1'b1, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        word = received[9].pop_front();
+        check_equal(word, {5'd30, stamp_time, stamp_angle, 5'b00011}, "next event carries overrun");
+        pin_step(9, 1'b0, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        word = received[9].pop_front();
+        check_equal(word, {5'd30, stamp_time, stamp_angle, 5'b00000}, "overrun carried once");
+        bus_expect(channel_base(9) + CAP_STATUS, 32'hA, "host overrun stays until cleared");
+        bus_store(channel_base(9) + CAP_STATUS, 32'h2);
+        bus_expect(channel_base(9) + CAP_STATUS, 32'h8, "overrun cleared by W1C");
+        bus_store(channel_base(9) + CAP_STATUS, 32'h8);
+        bus_expect(channel_base(9) + CAP_STATUS, 32'h0, "edge flag cleared by W1C");
+        repeat (2) @(negedge clk);
+        check(!irq, "interrupt clears with the flags");
+
+        // RELOAD IN THE GRANT CYCLE
+        // An edge accepted at the edge that releases the word is loaded, not dropped.
+        auto_grant[9] = 1'b0;
+        pin_step(9, 1'b1, 1, first_time, first_angle);
+        repeat (3) @(negedge clk);
+        cap_in[9] = 1'b0;
+        manual_grant[9] = 1'b1;
+        @(negedge clk);
+        manual_grant[9] = 1'b0;
+        stamp_time  = consumer_time;
+        stamp_angle = consumer_angle;
+        @(negedge clk);
+        check(event_valid[9], "new word loaded in the grant cycle");
+        check_equal(event_word[9*53 +: 53], {stamp_time, stamp_angle, 5'b00000}, "reloaded word is the new edge");
+        check_equal(received[9].size(), 1, "released word taken once");
+        word = received[9].pop_front();
+        check_equal(word, {5'd30, first_time, first_angle, 5'b00001}, "released word is the old edge");
+        bus_expect(channel_base(9) + CAP_STATUS, 32'hC, "no overrun on a reload");
+        auto_grant[9] = 1'b1;
+        repeat (4) @(negedge clk);
+        check_equal(received[9].size(), 1, "reloaded word routed");
+        received[9].delete();
+
+        // EDGE INTERRUPT ENABLE
+        bus_store(channel_base(12) + CAP_CTRL, 32'h0000_0010);
+        repeat (2) @(negedge clk);
+        check(!irq, "no interrupt before an edge");
+        pin_step(12, 1'b1, 1, stamp_time, stamp_angle);
+        repeat (2) @(negedge clk);
+        check(irq, "edge interrupt");
+        bus_store(channel_base(12) + CAP_STATUS, 32'h8);
+        repeat (2) @(negedge clk);
+        check(!irq, "edge interrupt cleared");
+
+        // ALL CHANNELS IN ONE CYCLE
+        // Every channel sends a word on the same edge, and the stand-in takes them one a cycle.
+        for (int channel = 0; channel < 16; channel++) begin
+            bus_store(channel_base(channel) + CAP_FILTER, 32'h2);
+            bus_store(channel_base(channel) + CAP_CTRL, 32'h0000_0007 | (channel << 8));
+            received[channel].delete();
+        end
+        auto_grant = 16'h0;
+        @(negedge clk);
+        cap_in = ~cap_in;
+        repeat (2) @(negedge clk);
+        stamp_time  = consumer_time;
+        stamp_angle = consumer_angle;
+        @(negedge clk);
+        check(event_valid == 16'hFFFF, "sixteen words waiting at edge 3");
+        auto_grant = 16'hFFFF;
+        repeat (24) @(negedge clk);
+        for (int channel = 0; channel < 16; channel++) begin
+            check_equal(received[channel].size(), 1, $sformatf("channel %0d word taken once", channel));
+            word = received[channel].pop_front();
+            check_equal(word[57:53], channel, "destination");
+            check_equal(word[52:5], {stamp_time, stamp_angle}, "same stamps on every channel");
+        end
+
+        finish_test("tb_capture");
+    end
+
+endmodule

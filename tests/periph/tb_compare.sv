@@ -1,0 +1,488 @@
+`timescale 1ns/1ps
+
+module tb_compare #(
+    parameter QUEUE_DEPTH = 2
+);
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        bus_select = 1'b0;
+    logic        bus_write = 1'b0;
+    logic [15:0] bus_address = 16'h0;
+    logic [31:0] bus_write_data = 32'h0;
+    logic [3:0]  bus_write_strobe = 4'h0;
+    logic        bus_ready;
+    logic [31:0] bus_read_data;
+    logic        bus_error;
+
+    logic [23:0] time_value = 24'h000010;
+    logic [23:0] angle_value = 24'h000000;
+    logic        time_running = 1'b1;
+    logic [15:0] delivery_valid = 16'h0;
+    logic [52:0] delivery_word = 53'h0;
+    logic [4:0]  delivery_source = 5'h0;
+    logic [15:0] credit_return;
+    logic [15:0] shutdown_force = 16'h0;
+    logic [15:0] cmp_out;
+    logic [3:0]  trig_out;
+    logic        irq;
+
+    always #5 clk = ~clk;
+
+    initial #1 rst_n = 1'b0;
+
+    etu_compare #(
+        .COMPARE_QUEUE_DEPTH (QUEUE_DEPTH)
+    ) u_compare (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .bus_select       (bus_select),
+        .bus_write        (bus_write),
+        .bus_address      (bus_address),
+        .bus_write_data   (bus_write_data),
+        .bus_write_strobe (bus_write_strobe),
+        .bus_ready        (bus_ready),
+        .bus_read_data    (bus_read_data),
+        .bus_error        (bus_error),
+        .time_value       (time_value),
+        .angle_value      (angle_value),
+        .delivery_valid   (delivery_valid),
+        .delivery_word    (delivery_word),
+        .delivery_source  (delivery_source),
+        .credit_return    (credit_return),
+        .shutdown_force   (shutdown_force),
+        .cmp_out          (cmp_out),
+        .trig_out         (trig_out),
+        .irq              (irq)
+    );
+
+    `include "tb_common.svh"
+
+    function automatic logic [15:0] channel_base(input int channel);
+        return 16'h0800 + 16'(channel * 32);
+    endfunction
+
+    localparam logic [15:0] CMP_CTRL           = 16'h00;
+    localparam logic [15:0] CMP_STATUS         = 16'h04;
+    localparam logic [15:0] CMP_COMMAND        = 16'h08;
+    localparam logic [15:0] CMP_ACTIVE_TIME    = 16'h0C;
+    localparam logic [15:0] CMP_ACTIVE_ANGLE   = 16'h10;
+    localparam logic [15:0] CMP_ACTIVE_CONTROL = 16'h14;
+    localparam logic [15:0] CMP_MATCH_TIME     = 16'h18;
+
+    localparam logic [1:0] MATCH_TIME      = 2'd0;
+    localparam logic [1:0] MATCH_ANGLE     = 2'd1;
+    localparam logic [1:0] MATCH_EITHER    = 2'd2;
+    localparam logic [1:0] MATCH_IMMEDIATE = 2'd3;
+    localparam logic [1:0] ACTION_LOW      = 2'd0;
+    localparam logic [1:0] ACTION_HIGH     = 2'd1;
+    localparam logic [1:0] ACTION_TOGGLE   = 2'd2;
+    localparam logic [1:0] ACTION_TRIGGER  = 2'd3;
+
+    function automatic logic [4:0] control(input logic [1:0] match, input logic [1:0] action,
+                                           input logic notify);
+        return {notify, action, match};
+    endfunction
+
+    // TIME AND ANGLE AS EVERY CONSUMER SEES THEM
+    logic [23:0] consumer_time;
+    logic [23:0] consumer_angle;
+
+    always @(posedge clk) begin
+        if (time_running) begin
+            time_value <= time_value + 24'd1;
+        end
+        consumer_time  <= time_value;
+        consumer_angle <= angle_value;
+    end
+
+    // ROUTER CREDITS
+    // The stand-in holds one credit count per channel, as the arbiter does, and checks that
+    // the channel never returns more than it was given.
+    int credits [0:15];
+    int deliveries [0:15];
+    int returns [0:15];
+
+    initial begin
+        for (int channel = 0; channel < 16; channel++) begin
+            credits[channel] = QUEUE_DEPTH;
+            deliveries[channel] = 0;
+            returns[channel] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int channel = 0; channel < 16; channel++) begin
+                if (credit_return[channel]) begin
+                    credits[channel]++;
+                    returns[channel]++;
+                    if (credits[channel] > QUEUE_DEPTH) begin
+                        checks_failed++;
+                        $display("FAIL at %0t: channel %0d returned a credit it did not hold", $time, channel);
+                    end
+                end
+            end
+        end
+    end
+
+    // Drive one delivery cycle after a falling edge: the word is in the input register at the
+    // next rising edge (edge 4 of the route). Returns after the falling edge that follows it.
+    task automatic deliver(input int channel, input logic [23:0] target_time,
+                           input logic [23:0] target_angle, input logic [4:0] word_control,
+                           input logic [4:0] source);
+        int waited;
+        waited = 0;
+        while (credits[channel] == 0 && waited < 200) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(credits[channel] > 0, $sformatf("credit for channel %0d", channel));
+        if (!(credits[channel] > 0)) begin
+            @(negedge clk);
+        end
+        credits[channel]--;
+        deliveries[channel]++;
+        delivery_valid = 16'h0;
+        delivery_valid[channel] = 1'b1;
+        delivery_word = {target_time, target_angle, word_control};
+        delivery_source = source;
+        @(negedge clk);
+        delivery_valid = 16'h0;
+        delivery_word = 53'h0;
+        delivery_source = 5'h0;
+    endtask
+
+    task automatic wait_edges(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic expect_status(input int channel, input logic [31:0] expected, input string what);
+        bus_expect(channel_base(channel) + CMP_STATUS, expected, what);
+    endtask
+
+    task automatic wait_credits(input int channel);
+        int waited;
+        waited = 0;
+        while (credits[channel] != QUEUE_DEPTH && waited < 50) begin
+            @(negedge clk);
+            waited++;
+        end
+        check_equal(credits[channel], QUEUE_DEPTH, $sformatf("all credits of channel %0d back", channel));
+    endtask
+
+    // TRIGGER PULSE LOG
+    int trigger_pulses [0:3];
+    int trigger_cycle [0:3];
+    int cycle = 0;
+
+    initial begin
+        for (int output_index = 0; output_index < 4; output_index++) begin
+            trigger_pulses[output_index] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle++;
+        for (int output_index = 0; output_index < 4; output_index++) begin
+            if (trig_out[output_index]) begin
+                trigger_pulses[output_index]++;
+                trigger_cycle[output_index] = cycle;
+            end
+        end
+    end
+
+    initial begin
+        logic [31:0] data;
+        logic [23:0] target;
+        int          start_cycle;
+        int          channel;
+
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+
+        // RESET VALUES
+        check(cmp_out == 16'h0 && trig_out == 4'h0, "outputs low after reset");
+        bus_expect(channel_base(0) + CMP_CTRL, 32'h0, "CMP_CTRL reset");
+        expect_status(15, 32'h0, "CMP_STATUS reset");
+        bus_expect(channel_base(3) + 16'h1C, 32'h0, "unused word reads zero");
+        bus_expect(channel_base(3) + CMP_COMMAND, 32'h0, "CMP_COMMAND reads zero");
+
+        for (channel = 0; channel < 16; channel++) begin
+            bus_store(channel_base(channel) + CMP_CTRL, 32'h1);
+        end
+
+        // IMMEDIATE WORD: input register at edge 4, output at edge 7, credit after edge 6
+        deliver(2, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_HIGH, 1'b0), 5'd17);
+        check(!cmp_out[2], "output unchanged after edge 4");
+        wait_edges(1);
+        check(!cmp_out[2], "output unchanged after edge 5");
+        check(!credit_return[2], "no credit before the word leaves the queue");
+        wait_edges(1);
+        check(!cmp_out[2], "output unchanged after edge 6");
+        check(credit_return[2], "credit returned as the word becomes active");
+        wait_edges(1);
+        check(cmp_out[2], "output high at edge 7");
+        check(!credit_return[2], "credit pulse lasts one cycle");
+        expect_status(2, 32'h1, "output level 1, active word empty");
+        bus_expect(channel_base(2) + CMP_ACTIVE_CONTROL, 32'h0000_1107, "active control and source");
+
+        // TIME MATCH AHEAD: output changes at the end of the cycle in which the time is the target
+        target = consumer_time + 24'd40;
+        deliver(2, target, 24'h0, control(MATCH_TIME, ACTION_LOW, 1'b1), 5'd18);
+        while (consumer_time != target) begin
+            check(cmp_out[2], "output holds before the target time");
+            @(negedge clk);
+        end
+        check(cmp_out[2], "output holds in the target cycle");
+        @(negedge clk);
+        check(!cmp_out[2], "output low at the edge after the target cycle");
+        bus_expect(channel_base(2) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME");
+        bus_expect(channel_base(2) + CMP_ACTIVE_TIME, {8'h0, target}, "CMP_ACTIVE_TIME keeps the last word");
+        expect_status(2, 32'h10, "match flag");
+        check(!irq, "no interrupt without its enable");
+        bus_store(channel_base(2) + CMP_CTRL, 32'h21);
+        wait_edges(2);
+        check(irq, "match interrupt");
+        bus_store(channel_base(2) + CMP_STATUS, 32'h10);
+        wait_edges(2);
+        check(!irq, "match interrupt cleared");
+        expect_status(2, 32'h0, "match flag cleared");
+
+        // LATE WORD: a target that has passed matches at once, at edge 7
+        deliver(2, consumer_time - 24'd1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd18);
+        wait_edges(2);
+        check(!cmp_out[2], "late word, output unchanged after edge 6");
+        wait_edges(1);
+        check(cmp_out[2], "late word matches at edge 7");
+
+        // HALF RANGE: just under 2^23 ahead waits, just over 2^23 ahead has passed
+        deliver(3, consumer_time + 24'h7FFF00, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd19);
+        wait_edges(20);
+        check(!cmp_out[3], "target just under half the range ahead waits");
+        expect_status(3, 32'h2, "word still active");
+        bus_store(channel_base(3) + CMP_COMMAND, 32'h1);
+        deliver(3, consumer_time + 24'h800100, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd19);
+        wait_edges(3);
+        check(cmp_out[3], "target over half the range ahead counts as passed");
+        wait_credits(3);
+
+        // ANGLE MATCH
+        angle_value = 24'hFFFFF0;
+        wait_edges(2);
+        deliver(4, 24'h0, 24'h000004, control(MATCH_ANGLE, ACTION_HIGH, 1'b0), 5'd20);
+        wait_edges(6);
+        check(!cmp_out[4], "angle target ahead waits");
+        while (consumer_angle != 24'h000004) begin
+            @(negedge clk);
+            angle_value = angle_value + 24'd1;
+            check(!cmp_out[4] || consumer_angle == 24'h000005, "output holds before the target angle");
+        end
+        @(negedge clk);
+        check(cmp_out[4], "angle match across the wrap of the angle");
+
+        // EITHER: time far ahead, angle reached
+        deliver(4, consumer_time + 24'h400000, consumer_angle + 24'd3, control(MATCH_EITHER, ACTION_LOW, 1'b0), 5'd20);
+        wait_edges(6);
+        check(cmp_out[4], "either: neither reached yet");
+        angle_value = angle_value + 24'd3;
+        wait_edges(3);
+        check(!cmp_out[4], "either: angle reached first");
+        // EITHER: angle far ahead, time reached
+        deliver(4, consumer_time + 24'd12, consumer_angle + 24'h400000, control(MATCH_EITHER, ACTION_HIGH, 1'b0), 5'd20);
+        wait_edges(6);
+        check(!cmp_out[4], "either: time not reached yet");
+        wait_edges(10);
+        check(cmp_out[4], "either: time reached first");
+
+        // TOGGLE AND FORCE LEVEL
+        deliver(5, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_TOGGLE, 1'b0), 5'd21);
+        wait_edges(3);
+        check(cmp_out[5], "toggle from low");
+        deliver(5, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_TOGGLE, 1'b0), 5'd21);
+        wait_edges(3);
+        check(!cmp_out[5], "toggle from high");
+        bus_store(channel_base(5) + CMP_COMMAND, 32'h6);
+        check(cmp_out[5], "force level high");
+        bus_store(channel_base(5) + CMP_COMMAND, 32'h2);
+        check(!cmp_out[5], "force level low");
+
+        // TRIGGERS: pulse at edge 8, output level untouched
+        bus_store(channel_base(6) + CMP_CTRL, 32'h1D);
+        bus_store(channel_base(7) + CMP_CTRL, 32'h1D);
+        bus_store(channel_base(8) + CMP_CTRL, 32'h15);
+        bus_store(channel_base(9) + CMP_CTRL, 32'h0D);
+        deliver(6, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_TRIGGER, 1'b0), 5'd22);
+        wait_edges(3);
+        check(trig_out == 4'h0, "no trigger at edge 7");
+        wait_edges(1);
+        check(trig_out == 4'b1000, "trigger 3 pulses at edge 8");
+        wait_edges(1);
+        check(trig_out == 4'h0, "trigger pulse lasts one cycle");
+        check(!cmp_out[6], "trigger leaves the output level");
+
+        // two channels matching in one cycle on one output give one pulse
+        for (int index = 0; index < 4; index++) begin
+            trigger_pulses[index] = 0;
+        end
+        target = consumer_time + 24'd30;
+        deliver(6, target, 24'h0, control(MATCH_TIME, ACTION_TRIGGER, 1'b0), 5'd22);
+        deliver(7, target, 24'h0, control(MATCH_TIME, ACTION_TRIGGER, 1'b0), 5'd23);
+        deliver(8, target, 24'h0, control(MATCH_TIME, ACTION_TRIGGER, 1'b0), 5'd23);
+        deliver(9, target, 24'h0, control(MATCH_TIME, ACTION_TRIGGER, 1'b0), 5'd23);
+        while (consumer_time != target) begin
+            @(negedge clk);
+        end
+        wait_edges(3);
+        check_equal(trigger_pulses[3], 1, "channels 6 and 7 in one cycle give one pulse on trigger 3");
+        check_equal(trigger_pulses[1], 1, "channel 8 pulses trigger 1");
+        check_equal(trigger_cycle[1], trigger_cycle[3], "both triggers in the same cycle");
+        check_equal(trigger_pulses[0] + trigger_pulses[2], 0, "no other trigger pulses");
+        check(cmp_out[9:6] == 4'h0, "trigger words leave every level");
+        expect_status(9, 32'h0, "trigger word without trigger enable still matches");
+        wait_credits(6);
+        wait_credits(7);
+
+        // QUEUE ORDER AND CREDITS
+        // A word far ahead holds the active slot while the queue fills to its depth.
+        target = consumer_time + 24'd200;
+        deliver(10, target, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd24);
+        wait_edges(3);
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            deliver(10, 24'h0, 24'h0,
+                    control(MATCH_IMMEDIATE, (index % 2 == 0) ? ACTION_LOW : ACTION_HIGH, 1'b0),
+                    5'(25 + index));
+        end
+        wait_edges(2);
+        check_equal(credits[10], 0, "router holds no credit with the queue full");
+        expect_status(10, {28'h0, 2'(QUEUE_DEPTH), 2'b10}, "active word and a full queue");
+        while (consumer_time != target) begin
+            @(negedge clk);
+        end
+        @(negedge clk);
+        check(cmp_out[10], "queued words wait for the active word");
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            wait_edges(1);
+            wait_edges(1);
+            check_equal(cmp_out[10], (index % 2 == 0) ? 1'b0 : 1'b1, $sformatf("queued word %0d in order", index));
+        end
+        wait_credits(10);
+        expect_status(10, {31'h0, cmp_out[10]}, "queue empty");
+
+        // FLUSH
+        deliver(11, consumer_time + 24'h1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd26);
+        wait_edges(3);
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            deliver(11, consumer_time + 24'h1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd27);
+        end
+        wait_edges(2);
+        bus_store(channel_base(11) + CMP_COMMAND, 32'h1);
+        expect_status(11, 32'h0, "flush empties the active word and the queue");
+        wait_credits(11);
+        check_equal(returns[11], deliveries[11], "every delivered word returned its credit");
+
+        // FLUSH AND DELIVERY TOGETHER
+        // The word is delivered at an offset from the cycle in which the flush request is on
+        // the bus. From that cycle on it is kept, and before it the flush takes it.
+        for (int offset = -3; offset <= 2; offset++) begin
+            logic [31:0] active_control;
+            deliver(12, consumer_time + 24'h1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd28);
+            wait_edges(3);
+            for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
+                deliver(12, consumer_time + 24'h1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd28);
+            end
+            wait_edges(2);
+            check_equal(credits[12], 1, "one credit left before the flush");
+            credits[12]--;
+            deliveries[12]++;
+            for (int step = -3; step <= 3; step++) begin
+                delivery_valid = 16'h0;
+                if (step == offset) begin
+                    delivery_valid[12] = 1'b1;
+                    delivery_word = {consumer_time + 24'h1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0)};
+                    delivery_source = 5'd31;
+                end
+                bus_select = (step == 0);
+                bus_write = (step == 0);
+                bus_address = channel_base(12) + CMP_COMMAND;
+                bus_write_data = 32'h1;
+                bus_write_strobe = 4'hF;
+                @(negedge clk);
+            end
+            delivery_valid = 16'h0;
+            bus_select = 1'b0;
+            bus_write = 1'b0;
+            wait_edges(4);
+            bus_load(channel_base(12) + CMP_ACTIVE_CONTROL, active_control);
+            if (offset >= 0) begin
+                expect_status(12, 32'h2, $sformatf("offset %0d: delivered word kept and active", offset));
+                check_equal(active_control[12:8], 5'd31, $sformatf("offset %0d: kept word is the late one", offset));
+                bus_store(channel_base(12) + CMP_COMMAND, 32'h1);
+            end else begin
+                expect_status(12, 32'h0, $sformatf("offset %0d: earlier word flushed", offset));
+            end
+            wait_credits(12);
+        end
+
+        // DISABLED CHANNEL KEEPS ITS WORDS AND DOES NOT MATCH
+        bus_store(channel_base(13) + CMP_CTRL, 32'h0);
+        deliver(13, consumer_time - 24'd5, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd29);
+        wait_edges(10);
+        check(!cmp_out[13], "disabled channel does not match");
+        expect_status(13, 32'h2, "disabled channel keeps its active word");
+        bus_store(channel_base(13) + CMP_CTRL, 32'h1);
+        wait_edges(1);
+        check(cmp_out[13], "passed target matches once enabled");
+
+        // SHUTDOWN FORCE INPUT: safe level at the next edge, compare logic goes on underneath
+        bus_store(channel_base(14) + CMP_CTRL, 32'h3);
+        @(negedge clk);
+        shutdown_force[14] = 1'b1;
+        @(negedge clk);
+        check(cmp_out[14], "forced to safe level 1 at the next edge");
+        expect_status(14, 32'h21, "forced by shutdown");
+        deliver(14, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_HIGH, 1'b0), 5'd30);
+        deliver(14, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_LOW, 1'b0), 5'd30);
+        deliver(14, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_TOGGLE, 1'b0), 5'd30);
+        wait_edges(6);
+        check(cmp_out[14], "still forced");
+        shutdown_force[14] = 1'b0;
+        @(negedge clk);
+        check(cmp_out[14], "released to the compare level, toggled high underneath");
+        bus_store(channel_base(14) + CMP_CTRL, 32'h1);
+        shutdown_force[14] = 1'b1;
+        @(negedge clk);
+        check(!cmp_out[14], "forced to safe level 0");
+        shutdown_force[14] = 1'b0;
+        @(negedge clk);
+        check(cmp_out[14], "back to the compare level");
+
+        // RANDOM TRAFFIC WITH FLUSHES: every credit comes back
+        for (int round = 0; round < 400; round++) begin
+            int target_channel;
+            target_channel = $urandom_range(0, 15);
+            if ($urandom_range(0, 5) == 0) begin
+                bus_store(channel_base(target_channel) + CMP_COMMAND, 32'h1);
+            end else if (credits[target_channel] > 0) begin
+                deliver(target_channel, consumer_time + 24'($urandom_range(0, 60)) - 24'd20,
+                        consumer_angle, control(2'($urandom_range(0, 3)), 2'($urandom_range(0, 3)), 1'b1),
+                        5'($urandom_range(0, 31)));
+            end else begin
+                @(negedge clk);
+            end
+        end
+        wait_edges(200);
+        for (channel = 0; channel < 16; channel++) begin
+            bus_store(channel_base(channel) + CMP_CTRL, 32'h1);
+            bus_store(channel_base(channel) + CMP_COMMAND, 32'h1);
+        end
+        for (channel = 0; channel < 16; channel++) begin
+            wait_credits(channel);
+            check_equal(returns[channel], deliveries[channel], $sformatf("channel %0d credits balance", channel));
+        end
+
+        finish_test($sformatf("tb_compare depth %0d", QUEUE_DEPTH));
+    end
+
+endmodule

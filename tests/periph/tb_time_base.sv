@@ -1,0 +1,146 @@
+`timescale 1ns/1ps
+
+module tb_time_base;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        bus_select = 1'b0;
+    logic        bus_write = 1'b0;
+    logic [15:0] bus_address = 16'h0;
+    logic [31:0] bus_write_data = 32'h0;
+    logic [3:0]  bus_write_strobe = 4'h0;
+    logic        bus_ready;
+    logic [31:0] bus_read_data;
+    logic        bus_error;
+    logic [23:0] time_value;
+    logic        time_tick;
+
+    always #5 clk = ~clk;
+
+    initial #1 rst_n = 1'b0;
+
+    etu_time_base u_time_base (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .bus_select       (bus_select),
+        .bus_write        (bus_write),
+        .bus_address      (bus_address),
+        .bus_write_data   (bus_write_data),
+        .bus_write_strobe (bus_write_strobe),
+        .bus_ready        (bus_ready),
+        .bus_read_data    (bus_read_data),
+        .bus_error        (bus_error),
+        .time_value       (time_value),
+        .time_tick        (time_tick)
+    );
+
+    `include "tb_common.svh"
+
+    localparam logic [15:0] TB_CTRL = 16'h0100;
+    localparam logic [15:0] TB_TIME = 16'h0104;
+
+    // The tick must be high exactly in the cycles in which the time has just advanced.
+    logic [23:0] previous_time;
+    logic        previous_valid = 1'b0;
+    logic        time_loaded = 1'b0;
+
+    always @(negedge clk) begin
+        if (rst_n && previous_valid && !time_loaded) begin
+            if (time_tick) begin
+                check_equal(time_value, 24'(previous_time + 24'd1), "time advances by one with the tick");
+            end else begin
+                check_equal(time_value, previous_time, "time holds without the tick");
+            end
+        end
+        previous_time  <= time_value;
+        previous_valid <= rst_n;
+    end
+
+    task automatic measure_spacing(input int prescaler);
+        int first;
+        int cycle;
+        int spacing;
+        int ticks;
+        bus_store(TB_CTRL, 32'h1 | (prescaler << 8));
+        first = -1;
+        ticks = 0;
+        for (cycle = 0; cycle < 8 * (prescaler + 1) + 4; cycle++) begin
+            @(negedge clk);
+            if (time_tick) begin
+                if (first >= 0 && ticks > 0) begin
+                    spacing = cycle - first;
+                    check_equal(spacing, prescaler + 1, $sformatf("tick spacing at prescaler %0d", prescaler));
+                end
+                first = cycle;
+                ticks++;
+            end
+        end
+        check(ticks >= 7, $sformatf("ticks seen at prescaler %0d", prescaler));
+    endtask
+
+    initial begin
+        logic [31:0] data;
+        logic [23:0] held;
+
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+
+        // RESET VALUES
+        bus_expect(TB_CTRL, 32'h0000_0001, "TB_CTRL reset");
+        bus_load(TB_TIME, data);
+        check(data[23:0] > 24'd0 && data[31:24] == 8'h0, "time runs from reset with prescaler 0");
+
+        // PRESCALER
+        measure_spacing(0);
+        measure_spacing(1);
+        measure_spacing(4);
+        measure_spacing(255);
+
+        // DISABLE HOLDS THE TIME
+        bus_store(TB_CTRL, 32'h0000_0300);
+        held = time_value;
+        repeat (20) @(negedge clk);
+        check_equal(time_value, held, "time holds while disabled");
+        check(!time_tick, "no tick while disabled");
+
+        // LOAD
+        time_loaded = 1'b1;
+        bus_store(TB_TIME, 32'hAB12_3456);
+        @(negedge clk);
+        check_equal(time_value, 24'h123456, "TB_TIME write loads the counter");
+        bus_expect(TB_TIME, 32'h0012_3456, "TB_TIME reads the loaded value");
+        @(negedge clk);
+        time_loaded = 1'b0;
+
+        // ENABLE AFTER LOAD: first advance P + 1 cycles after the enable
+        bus_store(TB_CTRL, 32'h0000_0301);
+        begin
+            int cycles = 0;
+            while (!time_tick && cycles < 10) begin
+                @(negedge clk);
+                cycles++;
+            end
+            check_equal(time_value, 24'h123457, "first advance after enable");
+        end
+
+        // WRAP
+        time_loaded = 1'b1;
+        bus_store(TB_CTRL, 32'h0000_0001);
+        bus_store(TB_TIME, 32'h00FF_FFFE);
+        @(negedge clk);
+        time_loaded = 1'b0;
+        repeat (4) @(negedge clk);
+        check(time_value < 24'd8, "time wraps modulo 2^24");
+
+        // IGNORED WRITES
+        begin
+            logic error;
+            bus_access(1'b1, TB_CTRL, 32'h0000_0000, 4'h0, data, error);
+            bus_expect(TB_CTRL, 32'h0000_0001, "write with no strobe is ignored");
+        end
+        bus_expect(16'h0108, 32'h0, "unused word reads zero");
+
+        finish_test("tb_time_base");
+    end
+
+endmodule
