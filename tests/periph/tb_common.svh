@@ -97,3 +97,13 @@ always @(posedge clk) begin
         end
     end
 end
+
+// WATCHDOG
+longint watchdog_cycles = 1000000;
+
+initial begin
+    #1;
+    repeat (watchdog_cycles) @(posedge clk);
+    $display("FAIL at %0t: watchdog after %0d cycles", $time, watchdog_cycles);
+    $fatal(1, "watchdog");
+end
