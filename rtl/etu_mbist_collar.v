@@ -53,23 +53,23 @@ module etu_mbist_collar #(
     end
 
     // BIST_EN SEQUENCE
-    // The macro allows no access in the cycle before and after BIST_EN changes, so both
-    // enables stay low until request, enabled and enabled_before agree.
-    reg enabled;
-    reg enabled_before;
+    // The macro allows no access in the cycle before and the cycle after a BIST_EN change.
+    // Both enables therefore wait until the request and three samples of the pin agree.
+    reg       enabled;
+    reg [1:0] enabled_history;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enabled <= 1'b0;
-            enabled_before <= 1'b0;
+            enabled_history <= 2'b00;
         end else begin
             enabled <= request;
-            enabled_before <= enabled;
+            enabled_history <= {enabled_history[0], enabled};
         end
     end
 
-    wire steady = request & enabled & enabled_before;
-    wire quiet = ~request & ~enabled & ~enabled_before;
+    wire steady = request & enabled & (&enabled_history);
+    wire quiet = ~request & ~enabled & ~(|enabled_history);
 
     // MACRO PINS
     assign bist_enable = enabled & ~test_mode;

@@ -30,6 +30,10 @@ module sram_tb;
         .write_mask(a_write_mask), .read_data(single_read_data),
         .mbist_command(mbist_command), .mbist_select(mbist_select), .mbist_mismatch(mismatch_single));
 
+    bist_guard guard_a (clk, u_two.u_macro.A_BIST_EN, u_two.u_macro.A_MEN, u_two.u_macro.A_BIST_MEN, test_mode);
+    bist_guard guard_b (clk, u_two.u_macro.B_BIST_EN, u_two.u_macro.B_MEN, u_two.u_macro.B_BIST_MEN, test_mode);
+    bist_guard guard_single (clk, u_single.u_macro.A_BIST_EN, u_single.u_macro.A_MEN, u_single.u_macro.A_BIST_MEN, test_mode);
+
     task automatic step;
         @(posedge clk);
         #1;
@@ -70,15 +74,14 @@ module sram_tb;
         a_enable = 0;
         check(single_read_data == 32'hCAFE_5523, "single-port macro sees the same writes");
 
-        // BIST_EN RISES: FUNCTIONAL ENABLE IS BLOCKED AT ONCE
+        // BIST_EN RISES WITH AN ACCESS AND A FUNCTIONAL WRITE PENDING
+        // The collar must hold both enables low for the guard cycles by itself.
         mbist_select = 1;
-        mbist_command = 14'h2000;
-        step;
+        mbist_command = command(1, 1, 0, 1, 9'h123);
         a_enable = 1; a_write = 1; a_address = 9'h010; a_write_data = 32'h1111_1111; a_write_mask = '1;
         step;
-        check(u_two.a_memory_enable == 0, "functional enable held low around BIST_EN");
-        step;
-        step;
+        check(u_two.a_memory_enable == 0, "functional enable held low once BIST is requested");
+        repeat (6) step;
         a_enable = 0; a_write = 0;
 
         // BIST WRITES OF BOTH BACKGROUNDS, THEN READS
@@ -99,12 +102,13 @@ module sram_tb;
         end
         check(mismatch_seen, "reading 0 from a word of ones is a mismatch");
 
-        // BIST_EN FALLS, FUNCTIONAL READ BACK
+        // BIST_EN FALLS WITH A FUNCTIONAL READ WAITING
         mbist_command = 14'h0000;
+        a_enable = 1; a_write = 0; a_address = 9'h010;
         step;
-        step;
-        step;
-        step;
+        check(u_two.a_memory_enable == 0, "functional enable held low after BIST is released");
+        repeat (4) step;
+        a_enable = 0;
         a_enable = 1; a_write = 0; a_address = 9'h123;
         #1;
         check(u_two.a_memory_enable == 1, "enable follows the unit once BIST_EN has settled");
@@ -116,12 +120,18 @@ module sram_tb;
         test_mode = 1;
         mbist_command = command(1, 1, 0, 0, 9'h123);
         a_enable = 1;
-        step;
-        check(u_two.a_memory_enable == 0 && u_two.bist_enable == 0 && u_two.a_bist_memory_enable == 0,
-              "test_mode holds enables low");
-        test_mode = 0;
-        a_enable = 0;
+        repeat (6) begin
+            step;
+            check(u_two.a_memory_enable == 0 && u_two.bist_enable == 0 && u_two.a_bist_memory_enable == 0,
+                  "test_mode holds enables low");
+        end
         mbist_command = 0;
+        a_enable = 0;
+        repeat (5) step;
+        test_mode = 0;
+
+        check(guard_a.violations + guard_b.violations + guard_single.violations == 0, "no access next to a BIST_EN change");
+        check(guard_a.changes == 2 && guard_single.changes == 2, "monitors saw both BIST_EN changes");
 
         if (errors == 0)
             $display("sram_tb: 1 passed, 0 failed");
