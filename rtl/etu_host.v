@@ -6,7 +6,7 @@ module etu_host #(
     input              clk_axi,
     input              rst_core_n,         // synchronized, asynchronous assertion
     input              rst_axi_n,
-    input              rst_core_sync_n,    // the same synchronizer outputs, used as synchronous resets
+    input              rst_core_sync_n,    // asserted and released on the clock, for flops the other domain samples
     input              rst_axi_sync_n,
 
     input      [15:0]  s_axi_awaddr,

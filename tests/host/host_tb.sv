@@ -15,18 +15,28 @@ module host_tb;
     end
 
     // RESET PINS AND SYNCHRONIZERS
+    // Two flops with a clear give the normal reset; a third flop without one gives the
+    // synchronous copy, asserted and released on the clock.
     reg rst_core_pin = 0;
     reg rst_axi_pin = 0;
     reg [1:0] core_sync = 0;
     reg [1:0] axi_sync = 0;
+    reg core_sync_stage = 0;
+    reg axi_sync_stage = 0;
 
     always @(posedge clk_core or negedge rst_core_pin)
         if (!rst_core_pin) core_sync <= 0; else core_sync <= {core_sync[0], 1'b1};
     always @(posedge clk_axi or negedge rst_axi_pin)
         if (!rst_axi_pin) axi_sync <= 0; else axi_sync <= {axi_sync[0], 1'b1};
+    always @(posedge clk_core)
+        core_sync_stage <= core_sync[1];
+    always @(posedge clk_axi)
+        axi_sync_stage <= axi_sync[1];
 
     wire rst_core_n = core_sync[1];
     wire rst_axi_n = axi_sync[1];
+    wire rst_core_sync_n = core_sync_stage;
+    wire rst_axi_sync_n = axi_sync_stage;
 
     // AXI MASTER SIGNALS
     reg  [15:0] awaddr = 0;
@@ -63,7 +73,7 @@ module host_tb;
     etu_host #(.COMPARE_QUEUE_DEPTH(2)) u_host (
         .clk_core(clk_core), .clk_axi(clk_axi),
         .rst_core_n(rst_core_n), .rst_axi_n(rst_axi_n),
-        .rst_core_sync_n(rst_core_n), .rst_axi_sync_n(rst_axi_n),
+        .rst_core_sync_n(rst_core_sync_n), .rst_axi_sync_n(rst_axi_sync_n),
         .s_axi_awaddr(awaddr), .s_axi_awprot(3'd0), .s_axi_awvalid(awvalid), .s_axi_awready(awready),
         .s_axi_wdata(wdata), .s_axi_wstrb(wstrb), .s_axi_wvalid(wvalid), .s_axi_wready(wready),
         .s_axi_bresp(bresp), .s_axi_bvalid(bvalid), .s_axi_bready(bready),
