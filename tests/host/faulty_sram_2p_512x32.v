@@ -1,6 +1,7 @@
 // Two-port 512 x 32 memory model with one planted fault, under the kit macro's name.
 // Fault 1 holds bit 13 of word 0x1A7 at 0; fault 2 forces bit 31 of port B's read data
-// to 1 when it reads word 0x002; fault 0 leaves the model fault-free.
+// to 1 when it reads word 0x002; fault 3 inverts bit 0 of the fifth port A read of word
+// 0x0F0, which March C- makes in its last element; fault 0 leaves the model fault-free.
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
     input         A_CLK,
     input         A_MEN,
@@ -45,6 +46,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
 
     reg [31:0] cells [0:511];
+    integer    weak_reads = 0;
     reg [31:0] a_out;
     reg [31:0] b_out;
 
@@ -73,8 +75,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     always @(posedge a_clock) begin
         if (a_active && a_write)
             cells[a_address] <= stored(a_address, (cells[a_address] & ~a_mask) | (a_data & a_mask));
-        else if (a_active && a_read)
+        else if (a_active && a_read) begin
             a_out <= cells[a_address];
+            if (fault == 3 && a_address == 9'h0F0) begin
+                weak_reads = weak_reads + 1;
+                if (weak_reads == 5)
+                    a_out <= cells[a_address] ^ 32'h0000_0001;
+            end
+        end
     end
 
     always @(posedge b_clock) begin

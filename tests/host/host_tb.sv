@@ -582,6 +582,20 @@ module host_tb;
         join
         seq0_enable = 0;
         seq1_enable = 0;
+        // sequencer 0 reads the word on port A while port B is free
+        seq0_enable = 1; seq0_address = 9'h004;
+        count_before = write_responses;
+        fork
+            expect_write(16'h1010, 32'h0000_0044, 4'hF, OKAY, "table write held for port A's read");
+            begin
+                core_cycles(40);
+                check(!bvalid && write_responses == count_before, "table write waits while port A reads its word");
+                seq0_address = 9'h005;
+            end
+        join
+        seq0_enable = 0;
+        expect_read(16'h1010, 32'h0000_0044, OKAY, "write held for port A landed");
+
         // alternating reads of the word on port B: the write goes in a free cycle of port B or a
         // cycle in which port B reads another word
         seq0_enable = 1; seq0_address = 9'h010;

@@ -88,6 +88,18 @@ module mbist_tb;
     bist_guard g_table_b (clk, u_table.u_macro.B_BIST_EN, u_table.u_macro.B_MEN, u_table.u_macro.B_BIST_MEN, test_mode);
     bist_guard g_tooth (clk, u_tooth.u_macro.A_BIST_EN, u_tooth.u_macro.A_MEN, u_tooth.u_macro.A_BIST_MEN, test_mode);
 
+    // LOCK DURATION
+    integer lock_cycles = 0;
+    integer last_lock_cycles = 0;
+    always @(posedge clk) begin
+        if (bist_lock != 0)
+            lock_cycles = lock_cycles + 1;
+        else if (lock_cycles != 0) begin
+            last_lock_cycles = lock_cycles;
+            lock_cycles = 0;
+        end
+    end
+
     // BENCH HELPERS
     integer errors = 0;
     integer checks = 0;
@@ -188,6 +200,11 @@ module mbist_tb;
         check(!write_error, "clear status answers OKAY");
         register_read(STATUS);
         check(read_value == 32'h0, "clear status clears refused");
+        register_write(CONTROL, 32'h3);
+        check(write_error, "start with clear and nothing selected answers SLVERR");
+        register_read(STATUS);
+        check(read_value == 32'h8, "the clear goes first, then the refused start sets refused");
+        register_write(CONTROL, 32'h2);
 
         register_write(SELECT, 32'hFFFF_FFFF);
         register_read(SELECT);
@@ -199,6 +216,11 @@ module mbist_tb;
         register_write(SELECT, 32'h200);
         register_write(CONTROL, 32'h1);
         check(write_error, "tooth RAM start refused while the angle unit runs");
+        register_write(SELECT, 32'h100);
+        owner_ready = 3'b101;
+        register_write(CONTROL, 32'h1);
+        check(write_error, "table RAM start refused while sequencer 1 runs");
+        owner_ready = 3'b011;
         register_write(SELECT, 32'h0FF);
         register_write(CONTROL, 32'h3);
         check(!write_error && bist_lock == 10'h0FF, "sequencer macros start while the angle unit runs");
@@ -219,9 +241,14 @@ module mbist_tb;
         check(write_error, "second start refused while busy");
         register_read(STATUS);
         check(read_value == 32'h9, "busy and refused");
+        register_write(CONTROL, 32'h2);
+        check(write_error, "clear status refused while busy");
+        register_read(STATUS);
+        check(read_value == 32'h9, "clear status while busy changes nothing");
         run_to_done(run_cycles);
         run_cycles = $rtoi(($realtime - start_time) / 8.333);
-        $display("full run: %0d core cycles", run_cycles);
+        $display("full run: %0d core cycles to the status read, lock held %0d cycles", run_cycles, last_lock_cycles);
+        check(last_lock_cycles == 10252, "lock held from the accepting edge for 4 + 2 x 5120 + 8 cycles");
         check(bist_lock == 0, "lock released at done");
         check(irq, "done raises the interrupt");
         if (fault == 0) begin
@@ -235,8 +262,10 @@ module mbist_tb;
             register_read(FAIL_ADDRESS + 4 * 8);
             if (fault == 1)
                 check(read_value == 32'h8000_01A7, "first failure at word 0x1A7 on port A");
-            else
+            else if (fault == 2)
                 check(read_value == 32'h8000_0202, "first failure at word 0x002 on port B");
+            else
+                check(read_value == 32'h8000_00F0, "failure in the last element at word 0x0F0 on port A");
             register_read(FAIL_ADDRESS + 4 * 7);
             check(read_value == 0, "passing macro reports no address");
         end

@@ -53,6 +53,7 @@ module sram_tb;
 
     integer i;
     reg mismatch_seen;
+    integer mismatch_count;
 
     initial begin
         step;
@@ -102,6 +103,37 @@ module sram_tb;
         end
         check(mismatch_seen, "reading 0 from a word of ones is a mismatch");
 
+        // EVERY BYTE GROUP OF BOTH PORTS IS CHECKED
+        // Words 0x040-0x047 get a zero background by BIST, then one functional bit in byte
+        // g of word 0x040+g (port A) and 0x044+g (port B), and BIST reads them back as zero.
+        for (i = 0; i < 8; i = i + 1) begin
+            mbist_command = command(1, 1, i[2], 0, 9'h040 + i[8:0]);
+            step;
+        end
+        mbist_command = 14'h0000;
+        repeat (5) step;
+        for (i = 0; i < 8; i = i + 1) begin
+            a_enable = 1; a_write = 1; a_address = 9'h040 + i[8:0]; a_write_mask = '1;
+            a_write_data = 32'h1 << (8 * (i % 4) + i);
+            step;
+        end
+        a_enable = 0; a_write = 0;
+        mbist_command = 14'h2000;
+        repeat (4) step;
+        mismatch_count = 0;
+        for (i = 0; i < 8; i = i + 1) begin
+            mbist_command = command(1, 0, i[2], 0, 9'h040 + i[8:0]);
+            step;
+            mbist_command = 14'h2000;
+            repeat (5) begin
+                step;
+                if (mismatch_two) mismatch_count = mismatch_count + 1;
+            end
+        end
+        check(mismatch_count == 8, "one mismatch for each byte group of each port");
+        mbist_command = 14'h2000;
+        step;
+
         // BIST_EN FALLS WITH A FUNCTIONAL READ WAITING
         mbist_command = 14'h0000;
         a_enable = 1; a_write = 0; a_address = 9'h010;
@@ -131,7 +163,7 @@ module sram_tb;
         test_mode = 0;
 
         check(guard_a.violations + guard_b.violations + guard_single.violations == 0, "no access next to a BIST_EN change");
-        check(guard_a.changes == 2 && guard_single.changes == 2, "monitors saw both BIST_EN changes");
+        check(guard_a.changes == 4 && guard_single.changes == 4, "monitors saw all four BIST_EN changes");
 
         if (errors == 0)
             $display("sram_tb: 1 passed, 0 failed");
