@@ -15,6 +15,7 @@ module sram_tb;
     reg         mbist_select = 0;
     wire        mismatch_two, mismatch_single;
     integer     errors = 0;
+    integer     checks = 0;
 
     etu_sram_2p_512x32 u_two (
         .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
@@ -40,6 +41,7 @@ module sram_tb;
     endtask
 
     task automatic check(input bit condition, input string what);
+        checks = checks + 1;
         if (!condition) begin
             errors = errors + 1;
             $display("FAIL %0t %s", $time, what);
@@ -166,9 +168,9 @@ module sram_tb;
         check(guard_a.changes == 4 && guard_single.changes == 4, "monitors saw all four BIST_EN changes");
 
         if (errors == 0)
-            $display("sram_tb: 1 passed, 0 failed");
+            $display("sram_tb: %0d passed, 0 failed", checks);
         else
-            $display("sram_tb: 0 passed, 1 failed");
+            $display("sram_tb: %0d passed, %0d failed", checks - errors, errors);
         $finish;
     end
 endmodule
