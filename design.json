@@ -21,6 +21,8 @@
     "rtl/etu_compare.v",
     "rtl/etu_shutdown.v",
     "rtl/etu_angle.v",
+    "rtl/etu_router_arbiter.v",
+    "rtl/etu_router_group.v",
     "rtl/etu_router.v",
     "rtl/etu_seq_alu.v",
     "rtl/etu_seq_decode.v",

@@ -118,7 +118,7 @@ them as follows.
 Verification
 ------------
 
-``tests/host/run`` builds three benches with Verilator on four threads. At commit f71b8ba all
+``tests/host/run`` builds three benches with Verilator on four threads. At commit a380474 all
 runs passed:
 
 ==========================  =============================================================  ======
