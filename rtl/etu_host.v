@@ -47,11 +47,7 @@ module etu_host #(
     localparam [1:0] SLVERR = 2'b10;
     localparam [1:0] DECERR = 2'b11;
 
-    // =========================================================================================
-    // AXI DOMAIN
-    // =========================================================================================
-
-    // PORT REGISTERS
+    // AXI PORT REGISTERS
     reg        aw_valid;
     reg        w_valid;
     reg        ar_valid;
@@ -144,6 +140,7 @@ module etu_host #(
                         end
                     end
                 end
+                // bready and rready act unregistered, or one response would be taken twice
                 WRITE_RESPONSE: begin
                     if (s_axi_bready) begin
                         s_axi_bvalid <= 1'b0;
@@ -217,11 +214,7 @@ module etu_host #(
             irq <= irq_pending;
     end
 
-    // =========================================================================================
-    // CORE DOMAIN
-    // =========================================================================================
-
-    // AXI PHASE
+    // AXI PHASE SEEN FROM THE CORE
     reg  phase_sample;
     reg  phase_previous;
 
