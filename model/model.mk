@@ -1,0 +1,8 @@
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model
+model:
+	MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	  model/check_models.sh model/runs.txt
