@@ -113,6 +113,15 @@ module etu_router #(
   assert property (@(posedge clk) disable iff (!rst_n)
     {1'b0, capture_valid} + {1'b0, seq0_valid} + {1'b0, seq1_valid} <= 2'd1);
 
+  // A source holds its word until the grant reaches it.
+  genvar s;
+  generate
+    for (s = 0; s < 32; s = s + 1) begin : word_check
+      assert property (@(posedge clk) disable iff (!rst_n)
+        source_valid[s] && !source_grant[s] |=> $stable(source_word[53*s +: 53]));
+    end
+  endgenerate
+
   // DELIVERED COUNT
   reg [31:0] delivered_count;
 

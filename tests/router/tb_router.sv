@@ -280,6 +280,14 @@ module tb_router;
     value = credit_of(field, d);
   endtask
 
+  function automatic string grants_to(int d);
+    string text = "";
+    foreach (grant_log_source[i])
+      if (grant_log_dest[i] == d)
+        text = {text, $sformatf(" %0d", grant_log_source[i])};
+    return text;
+  endfunction
+
   // TEST FRAME
   task automatic start(string name);
     test_name = name;
@@ -443,10 +451,10 @@ module tb_router;
     if (most_overtaken[0] > 1 || most_overtaken[17] > 1)
       fail($sformatf("overtaken %0d and %0d times, at most once expected",
                      most_overtaken[0], most_overtaken[17]));
-    if (grant_count[0] < words - 1)
-      fail($sformatf("source 0 granted %0d times of %0d", grant_count[0], words));
     cancel_pending(16);
     drain(2000);
+    if (grant_count[0] != words || grant_count[17] != words)
+      fail($sformatf("sources 0 and 17 granted %0d and %0d times of %0d", grant_count[0], grant_count[17], words));
     finish_test($sformatf("(sources 0 and 17 granted %0d and %0d times)", grant_count[0], grant_count[17]));
   endtask
 
@@ -511,7 +519,7 @@ module tb_router;
     if (most_overtaken[26] > BOUND)
       fail($sformatf("thread 26 overtaken %0d times", most_overtaken[26]));
     drain(200);
-    finish_test($sformatf("(thread 26 overtaken %0d times)", most_overtaken[26]));
+    finish_test($sformatf("(grants to mailbox 22:%s)", grants_to(22)));
   endtask
 
   // Status registers, unused words, writes and the bus handshake.
