@@ -1,6 +1,6 @@
 // Engine timer unit: one flat level joining the units, the table and tooth RAMs and the clock and reset roots.
 module etu #(
-    parameter COMPARE_QUEUE_DEPTH = 2
+    parameter COMPARE_QUEUE_DEPTH = 1
 ) (
     input         clk_core,
     input         clk_axi,
