@@ -2,3 +2,22 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include model/model.mk
+include tb/bench.mk
+
+SIGNOFF_CONFIG = signoff/etu.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench function ci test
+
+# FUNCTION
+# The bench on the RTL, with the lock check; mutants join once the bench passes.
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# CONTINUOUS INTEGRATION
+# Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off.
+ci test: check-programs function place flow-faults eqcheck early check-floorplan check-floorplan-fault
