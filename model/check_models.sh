@@ -22,12 +22,17 @@ check() {
   shift 2
   local log=$build/$name.log
   local verifier=$build/$name
+  local run_threads=$threads
+
+  # A broken variant runs on one thread, so that the search order and the
+  # first error found are the same in every run.
+  [ "$expect" != pass ] && run_threads=1
 
   # PREPROCESS, GENERATE, COMPILE
   [ -f "$model" ] || { failed "$model not found"; return; }
   "$cc" -E -P -x c -undef -nostdinc "$@" "$model" -o "$verifier.m" 2>"$log" \
     || { failed "preprocessor, see $log"; return; }
-  "$rumur" --threads "$threads" --deadlock-detection off "$verifier.m" -o "$verifier.c" >>"$log" 2>&1 \
+  "$rumur" --threads "$run_threads" --deadlock-detection off "$verifier.m" -o "$verifier.c" >>"$log" 2>&1 \
     || { failed "model generation, see $log"; return; }
   "$cc" -std=c11 -O2 -mcx16 "$verifier.c" -o "$verifier" -lpthread >>"$log" 2>&1 \
     || { failed "compile, see $log"; return; }
