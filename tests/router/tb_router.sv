@@ -493,7 +493,7 @@ module tb_router;
   endtask
 
   // Threads 25 and 27 of the second sequencer wait for a full mailbox and
-  // form a round. Thread 26 arrives later. The plan's rule asks that a
+  // form a round. Thread 26 arrives later. Design review finding R2 asks that a
   // source granted while 26 waits is not granted again before 26.
   task automatic test_strict_order();
     start("strict_order");
