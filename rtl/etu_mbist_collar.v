@@ -82,40 +82,44 @@ module etu_mbist_collar #(
     assign bist_data = {32{data_bit}};
 
     // READ CHECK
-    // DOUT settles late in the cycle, so only one XOR and an eight-bit OR sit before the
-    // group flops, and the groups are combined one cycle later.
+    // DOUT settles late in the cycle, so each byte only passes one OR or AND tree into its
+    // group flop, and the compare with the expected bit follows one cycle later.
     reg       a_check;
     reg       b_check;
+    reg       a_check_delayed;
+    reg       b_check_delayed;
     reg       expected;
-    reg [3:0] a_group;
-    reg [3:0] b_group;
-
-    wire [31:0] a_difference = a_read_data ^ {32{expected}};
-    wire [31:0] b_difference = b_read_data ^ {32{expected}};
+    reg       expected_delayed;
+    reg [3:0] a_any_one;
+    reg [3:0] a_all_ones;
+    reg [3:0] b_any_one;
+    reg [3:0] b_all_ones;
 
     always @(posedge clk) begin
         expected <= data_bit;
+        expected_delayed <= expected;
+        a_any_one <= {|a_read_data[31:24], |a_read_data[23:16], |a_read_data[15:8], |a_read_data[7:0]};
+        a_all_ones <= {&a_read_data[31:24], &a_read_data[23:16], &a_read_data[15:8], &a_read_data[7:0]};
+        b_any_one <= {|b_read_data[31:24], |b_read_data[23:16], |b_read_data[15:8], |b_read_data[7:0]};
+        b_all_ones <= {&b_read_data[31:24], &b_read_data[23:16], &b_read_data[15:8], &b_read_data[7:0]};
     end
+
+    wire a_wrong = expected_delayed ? ~(&a_all_ones) : (|a_any_one);
+    wire b_wrong = expected_delayed ? ~(&b_all_ones) : (|b_any_one);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             a_check <= 1'b0;
             b_check <= 1'b0;
-            a_group <= 4'd0;
-            b_group <= 4'd0;
+            a_check_delayed <= 1'b0;
+            b_check_delayed <= 1'b0;
             mbist_mismatch <= 1'b0;
         end else begin
             a_check <= a_bist_memory_enable & ~write;
             b_check <= b_bist_memory_enable & ~write;
-            a_group[0] <= a_check & (|a_difference[7:0]);
-            a_group[1] <= a_check & (|a_difference[15:8]);
-            a_group[2] <= a_check & (|a_difference[23:16]);
-            a_group[3] <= a_check & (|a_difference[31:24]);
-            b_group[0] <= b_check & (|b_difference[7:0]);
-            b_group[1] <= b_check & (|b_difference[15:8]);
-            b_group[2] <= b_check & (|b_difference[23:16]);
-            b_group[3] <= b_check & (|b_difference[31:24]);
-            mbist_mismatch <= (|a_group) | (|b_group);
+            a_check_delayed <= a_check;
+            b_check_delayed <= b_check;
+            mbist_mismatch <= (a_check_delayed & a_wrong) | (b_check_delayed & b_wrong);
         end
     end
 

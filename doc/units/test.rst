@@ -72,8 +72,10 @@ Edge  Collar
 1     command word registered in the collar
 2     the macro samples the BIST pins, which are gates on the collar flops; for a
       read, the expected bit and a check flag are registered
-3     each byte of DOUT is compared with the expected bit and ORed into a group flop
-4     ``mbist_mismatch`` is the OR of the four group flops (eight for two ports)
+3     each byte of DOUT is reduced by an OR and by an AND into two group flops, and
+      the expected bit and check flag move one stage on
+4     ``mbist_mismatch`` is set when a checked read had any one bit against an expected
+      0, or not all ones against an expected 1
 ====  ==============================================================================
 
 Edge 1 follows the edge that loaded ``mbist_command`` in ``u_test``. The controller keeps
@@ -94,10 +96,12 @@ macro switches its clock between the two pins with BIST_EN. ``*_DLY`` is tied to
 ``*_BIST_BM`` to all ones. The wrapper adds nothing on ``DOUT``, and the collar's compare is a
 second load on it.
 
-The 512x32 macros leave about 1 ns after their slow-corner clock-to-output. The compare adds an
-XOR and an eight-input OR in front of the group flops, about 0.4 ns, against a direct capture.
-This path has not been timed yet. If it fails, the group flops can capture ``DOUT`` directly and
-compare one cycle later, at the cost of 32 flops per port.
+The 512x32 macros leave about 1 ns after their slow-corner clock-to-output, so only an
+eight-input OR or AND sits between ``DOUT`` and the group flops. A first synthesis of
+``etu_sram_2p_512x32`` alone at the slow corner estimated 1.13 ns to spare on that path, against
+0.85 ns for an XOR in front of each OR, which was the first version. Clock uncertainty and the
+placed wires are not in that figure. If the path fails after layout, the collar can capture
+``DOUT`` directly and compare one cycle later, at the cost of 32 flops per port.
 
 Register rules
 --------------
@@ -124,9 +128,9 @@ runs passed:
 ==========================  =============================================================  ======
 Run                         Content                                                        Checks
 ==========================  =============================================================  ======
-wrapper bench               functional and BIST access, BIST_EN raised and dropped with    16
-                            accesses pending, one planted bit in each byte of each port,
-                            ``test_mode``
+wrapper bench               functional and BIST access, BIST_EN raised and dropped with    17
+                            accesses pending, one flipped bit in each byte of each port
+                            on both backgrounds, ``test_mode``
 BIST, kit models            refusals, a run of eight macros, a run of all ten, lock time,  31
                             clear status, a functional read after the run
 BIST, fault 1               bit 13 of word 0x1A7 stuck at 0: only the table RAM fails,     33

@@ -105,26 +105,27 @@ module sram_tb;
         end
         check(mismatch_seen, "reading 0 from a word of ones is a mismatch");
 
-        // EVERY BYTE GROUP OF BOTH PORTS IS CHECKED
-        // Words 0x040-0x047 get a zero background by BIST, then one functional bit in byte
-        // g of word 0x040+g (port A) and 0x044+g (port B), and BIST reads them back as zero.
-        for (i = 0; i < 8; i = i + 1) begin
-            mbist_command = command(1, 1, i[2], 0, 9'h040 + i[8:0]);
+        // EVERY BYTE GROUP OF BOTH PORTS IS CHECKED AGAINST BOTH BACKGROUNDS
+        // Words 0x040-0x04F get a background by BIST (zeros below 0x048, ones above), then
+        // one functional bit flipped in byte g, and BIST reads them back: words 0x040+g and
+        // 0x048+g on port A, 0x044+g and 0x04C+g on port B.
+        for (i = 0; i < 16; i = i + 1) begin
+            mbist_command = command(1, 1, i[2], i[3], 9'h040 + i[8:0]);
             step;
         end
         mbist_command = 14'h0000;
         repeat (5) step;
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < 16; i = i + 1) begin
             a_enable = 1; a_write = 1; a_address = 9'h040 + i[8:0]; a_write_mask = '1;
-            a_write_data = 32'h1 << (8 * (i % 4) + i);
+            a_write_data = (32'h1 << (8 * (i % 4) + (i % 8))) ^ {32{i[3]}};
             step;
         end
         a_enable = 0; a_write = 0;
         mbist_command = 14'h2000;
         repeat (4) step;
         mismatch_count = 0;
-        for (i = 0; i < 8; i = i + 1) begin
-            mbist_command = command(1, 0, i[2], 0, 9'h040 + i[8:0]);
+        for (i = 0; i < 16; i = i + 1) begin
+            mbist_command = command(1, 0, i[2], i[3], 9'h040 + i[8:0]);
             step;
             mbist_command = 14'h2000;
             repeat (5) begin
@@ -132,8 +133,16 @@ module sram_tb;
                 if (mismatch_two) mismatch_count = mismatch_count + 1;
             end
         end
-        check(mismatch_count == 8, "one mismatch for each byte group of each port");
+        check(mismatch_count == 16, "one mismatch for each byte group of each port on both backgrounds");
+        mbist_command = command(1, 0, 0, 1, 9'h123);
+        step;
         mbist_command = 14'h2000;
+        mismatch_count = 0;
+        repeat (5) begin
+            step;
+            if (mismatch_two) mismatch_count = mismatch_count + 1;
+        end
+        check(mismatch_count == 0, "a matching read of ones gives no mismatch");
         step;
 
         // BIST_EN FALLS WITH A FUNCTIONAL READ WAITING
