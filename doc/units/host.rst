@@ -189,7 +189,7 @@ Verification
 ------------
 
 ``tests/host/run`` builds the benches with Verilator on four threads and runs them. At commit
-a380474 the host bench passed all 397 of its checks:
+0cdd0ae the host bench passed all 397 of its checks:
 
 * the address map, including both ends of every range and the DECERR holes;
 * ``ID``, ``CONFIG``, ``SCRATCH`` byte strobes, ``IRQ_STATUS``, ``IRQ_ENABLE``, the ``irq`` pin and

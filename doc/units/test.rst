@@ -122,7 +122,7 @@ them as follows.
 Verification
 ------------
 
-``tests/host/run`` builds three benches with Verilator on four threads. At commit a380474 all
+``tests/host/run`` builds three benches with Verilator on four threads. At commit 0cdd0ae all
 runs passed:
 
 ==========================  =============================================================  ======
