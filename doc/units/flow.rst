@@ -98,8 +98,9 @@ endpoint is constrained.
 Exceptions, each with its reason in the SDC:
 
 * func holds ``test_mode``, ``scan_en`` and the four scan clock pins at 0.
-* func bounds ``rst_core_n`` and ``rst_axi_n`` with ``set_max_delay 2.0 -ignore_clock_latency`` and
-  removes their hold check. They reach only the synchronizers in this mode, which sit beside the pins.
+* func bounds ``rst_core_n`` and ``rst_axi_n`` with ``set_max_delay 3.0 -ignore_clock_latency`` and
+  removes their hold check. They reach only the synchronizers and their bypass gates in this mode, which
+  sit beside the pins.
 * shift holds ``test_mode`` and ``scan_en`` at 1 and both resets released. Both test modes hold
   ``clk_core`` and ``clk_axi`` at 0, as the tester does.
 * capture holds only ``test_mode``. ``scan_en`` and both resets are timed inputs.
@@ -183,7 +184,9 @@ the two register rows and the two program and data rows, so the trunks between t
 middle band keep their tracks. The west, east, host, sequencer and south bands are regions that hold
 their units' cells. The sequencer regions also take in the open part of their program and data rows.
 The middle band's units and the router are not held, because the router's group registers belong near
-their sources in other bands.
+their sources in other bands. The regions guide global placement only. The legalizer keeps every cell
+that is not a member out of a region, so repair buffers would be thrown far from their nets, and the
+regions are removed before repair.
 
 Pins
 ~~~~
@@ -236,7 +239,8 @@ Target           Writes                      Work
 ``pdn``          ``3_pdn``                   supply connections, core and macro grids, edge taps
 ``scan``         ``4_scan``                  every flop to its scan twin with ``SCE`` on ``scan_en``
 ``place``        ``5_global_place``          first placement, scan groups and chains, timing-driven
-                                             placement, port buffers, design repair
+                                             placement, port buffers, design repair with repeaters
+                                             every 400 um, setup repair
 ``detail_place`` ``6_detail_place``          legal placement, supply and timing reports
 ``eqcheck``      ``build/equivalence``       placed netlist against the RTL
 ``check-floorplan``                          the floorplan and scan check below
@@ -313,38 +317,53 @@ and resets are not looked at there.
 Results
 -------
 
-The unit RTL was not yet on the main branch when the flow was written. It was run on a stand-in top
-in the build folder, which has the real port list, the ten macros at their real paths, the clock and
-reset unit of this repository and about 9,500 flops of adders and compares spread over the units.
-Its figures show that the flow works at the etu's size. Its timing is that of the stand-in's logic, not
-the etu's.
+The figures below come from an integration preview: the flow at commit c61734e on the units of the
+integration branch at cf8de0f, with the router RTL as it stood before its first commit. They will move
+when the units settle and the flow runs on the main branch.
 
 =======================================  ===============================================
-Stand-in run (commit a3e07c4)            Figure
+Integration preview                      Figure
 =======================================  ===============================================
-synthesized cells                        72,435, 9,514 flops
-cell area with scan flops, macro area    1,193,986 um2, 843,622 um2
-core                                     2,401.4 x 1,606.5 um
-utilization, placed with repair          55%
-bands (density over free row area)       west 0.67, east 0.67, sequencers 0.45 to 0.53,
-                                         middle 0.33, host 0.26
-scan chains                              8, of 1,189 or 1,190 flops
-clk_core slack, slow corner, placed      -2.02 ns, in a stand-in adder between bands
-reset release (recovery), placed         -0.60 ns at the host band
+synthesized cells                        63,950, 13,409 flops (the plan has 33,000 and 9,200)
+cell area with scan flops, macro area    1,300,502 um2, 843,622 um2
+core, die                                2,463.8 x 1,651.9 um, 2,484.0 x 1,674.5 um
+bands                                    west 253 um, east 327 um, host 94.5 um,
+                                         sequencers 177.7 um, middle 457.4 um, south 79.4 um
+utilization, placed with repair          55.2%
+band density over free row area          west 0.69, east 0.67, host 0.38, seq0 0.47,
+                                         seq1 0.43, program and data rows 0.52 and 0.56,
+                                         middle 0.36, register rows 0.12 and 0.15
+scan chains                              8, of 1,676 or 1,677 flops
+clk_core slack, slow corner, placed      +0.12 ns, TNS 0 (ideal clocks, scan flops, clock
+                                         gates, 5% OCV and uncertainty in)
+clk_axi slack                            +3.27 ns
+reset release (recovery)                 +1.10 ns
+legalization after repair                2.5 um mean, 202 um largest move
 equivalence                              proved
 floorplan check                          passed
-run time on 8 threads                    synthesis 9 s, floorplan to detailed placement
-                                         19 s, floorplan check 30 s, equivalence 8 s
+early sign-off of the three modes        passed (sdc, constrained, exceptions)
+run time on 8 threads                    synthesis 8 s, floorplan, grid and scan swap 2 s,
+                                         global placement with repair 31 s, detailed
+                                         placement 2 s, floorplan check 110 s,
+                                         equivalence 16 s, early sign-off 220 s
 =======================================  ===============================================
 
-A setup repair pass after design repair was tried in the placement stage. It strung chains of
-buffers on the reset net and made both figures worse, so the stage has none.
+Two runs from scratch gave the same placed DEF, byte for byte.
 
-The released reset must reach every flop within one core cycle, from the synchronizer in the south
-band to the far side of the host band, about 1.6 mm. On the stand-in that misses by 0.6 ns with only
-design repair's buffers. The reset net needs a buffer tree of its own, built like a clock tree, at
-the clock tree stage.
+.. image:: flow_placed.png
 
-Not run yet: the flow on the etu's RTL, clock tree synthesis and the insertion-delay balance of the two
-roots at the host band, hold repair, routing, the fast corner, and sign-off beyond the early check. The
-early check of all three modes (``make early``) passed on the stand-in.
+The picture is made by ``make image`` (``flow/image.tcl``) from the preview's placed DEF, without the
+supply straps.
+
+What we learned on the way:
+
+* With the band regions kept through legalization, 4,400 cells moved over 100 um, most of them repair
+  buffers thrown out of the regions, and clk_core ended at -2.7 ns. Dropping the regions before repair
+  brought the largest move from 825 um to 202 um.
+* Setup repair strings buffers along the reset trees when it may. Run with those nets free, it took the
+  reset release from -1.9 ns to -4.7 ns, so the reset trees' nets are held while it runs.
+
+Not run yet: the flow on the main branch, clock tree synthesis and the insertion-delay balance of the two
+roots at the host band, hold repair, routing, the fast corner, and sign-off beyond the early check. A
+stand-in top of the same size (72,000 cells) exercised the scan and check scripts before the units
+arrived.
