@@ -363,6 +363,15 @@ What we learned on the way:
 * Setup repair strings buffers along the reset trees when it may. Run with those nets free, it took the
   reset release from -1.9 ns to -4.7 ns, so the reset trees' nets are held while it runs.
 
+Weak points seen in the preview:
+
+* ``scan_en`` reaches its 13,409 scan flops and clock gates through a buffer tree of 3,266 nets, built
+  by design repair for fan-out 8 alone. It is 31 buffers deep, which capture mode's 16 ns budget
+  allows, but it is not balanced. The net at the pin itself, under case analysis in func, is left
+  unrepaired.
+* Synthesis builds the reset bypass of ``etu_reset_sync`` from gates rather than one mux cell, so it
+  could glitch if ``test_mode`` and a reset changed together. ``test_mode`` is static in every mode.
+
 Not run yet: the flow on the main branch, clock tree synthesis and the insertion-delay balance of the two
 roots at the host band, hold repair, routing, the fast corner, and sign-off beyond the early check. A
 stand-in top of the same size (72,000 cells) exercised the scan and check scripts before the units
