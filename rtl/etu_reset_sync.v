@@ -28,7 +28,19 @@ module etu_reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_n = test_mode ? rst_pin_n : second_stage;
-  assign rst_sync_n = test_mode ? rst_pin_n : sync_stage;
+  // Kit mux cells, so that the clear never passes through gates that could pulse as test_mode changes.
+  etu_clock_mux u_bypass (
+    .clk0    (second_stage),
+    .clk1    (rst_pin_n),
+    .select  (test_mode),
+    .clk_out (rst_n)
+  );
+
+  etu_clock_mux u_sync_bypass (
+    .clk0    (sync_stage),
+    .clk1    (rst_pin_n),
+    .select  (test_mode),
+    .clk_out (rst_sync_n)
+  );
 
 endmodule
