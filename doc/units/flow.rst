@@ -317,35 +317,36 @@ and resets are not looked at there.
 Results
 -------
 
-The figures below come from an integration preview: the flow at commit c61734e on the units of the
+The figures below come from an integration preview: the flow at commit f356745 on the units of the
 integration branch at cf8de0f, with the router RTL as it stood before its first commit. They will move
 when the units settle and the flow runs on the main branch.
 
 =======================================  ===============================================
 Integration preview                      Figure
 =======================================  ===============================================
-synthesized cells                        63,950, 13,409 flops (the plan has 33,000 and 9,200)
-cell area with scan flops, macro area    1,300,502 um2, 843,622 um2
-core, die                                2,463.8 x 1,651.9 um, 2,484.0 x 1,674.5 um
+synthesized cells                        63,768, 13,409 flops (the plan has 33,000 and 9,200)
+cell area with scan flops, macro area    1,298,962 um2, 843,622 um2
+core, die                                2,462.9 x 1,648.1 um, 2,483.0 x 1,670.8 um
 bands                                    west 253 um, east 327 um, host 94.5 um,
-                                         sequencers 177.7 um, middle 457.4 um, south 79.4 um
-utilization, placed with repair          55.2%
-band density over free row area          west 0.69, east 0.67, host 0.38, seq0 0.47,
-                                         seq1 0.43, program and data rows 0.52 and 0.56,
-                                         middle 0.36, register rows 0.12 and 0.15
+                                         sequencers 177.7 um, middle 453.6 um, south 79.4 um
+utilization, placed with repair          55.6%
+band density over free row area          west 0.69, east 0.68, host 0.38, seq0 0.48,
+                                         seq1 0.43, program and data rows 0.55 and 0.54,
+                                         middle 0.37, register rows 0.14 and 0.19
 scan chains                              8, of 1,676 or 1,677 flops
-clk_core slack, slow corner, placed      +0.12 ns, TNS 0 (ideal clocks, scan flops, clock
+clk_core slack, slow corner, placed      +0.01 ns, TNS 0 (ideal clocks, scan flops, clock
                                          gates, 5% OCV and uncertainty in)
-clk_axi slack                            +3.27 ns
-reset release (recovery)                 +1.10 ns
-legalization after repair                2.5 um mean, 202 um largest move
+clk_axi slack                            +3.23 ns
+reset release (recovery)                 +0.14 ns
+legalization after repair                2.5 um mean, 205 um largest move
 equivalence                              proved
 floorplan check                          passed
-early sign-off of the three modes        passed (sdc, constrained, exceptions)
-run time on 8 threads                    synthesis 8 s, floorplan, grid and scan swap 2 s,
-                                         global placement with repair 31 s, detailed
+early sign-off of the three modes        passed at commit c61734e (sdc, constrained,
+                                         exceptions)
+run time on 8 threads                    synthesis 11 s, floorplan, grid and scan swap 2 s,
+                                         global placement with repair 29 s, detailed
                                          placement 2 s, floorplan check 110 s,
-                                         equivalence 16 s, early sign-off 220 s
+                                         equivalence 19 s, early sign-off 220 s
 =======================================  ===============================================
 
 Two runs from scratch gave the same placed DEF, byte for byte.
@@ -369,8 +370,8 @@ Weak points seen in the preview:
   by design repair for fan-out 8 alone. It is 31 buffers deep, which capture mode's 16 ns budget
   allows, but it is not balanced. The net at the pin itself, under case analysis in func, is left
   unrepaired.
-* Synthesis builds the reset bypass of ``etu_reset_sync`` from gates rather than one mux cell, so it
-  could glitch if ``test_mode`` and a reset changed together. ``test_mode`` is static in every mode.
+* Synthesis still warns of a choice built of gates in front of a clear or a synchronizer's first stage
+  outside the clock and reset unit, whose reset bypass now uses kept mux cells. It was not traced.
 
 Not run yet: the flow on the main branch, clock tree synthesis and the insertion-delay balance of the two
 roots at the host band, hold repair, routing, the fast corner, and sign-off beyond the early check. A
