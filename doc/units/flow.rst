@@ -3,9 +3,8 @@ Clocking, constraints and the layout flow
 
 The etu is built flat: one synthesis of the whole RTL for the slow corner, then a layout flow that
 draws the floorplan from the synthesized netlist, builds the power grid, turns every flop into a scan
-flop, stitches eight scan chains and places the cells. This note covers the clock and reset unit that
-the flow relies on, the constraints of the three modes, how the floorplan follows from cell area, and
-what each stage does and checks. Clock tree synthesis, routing and sign-off come after it.
+flop, stitches eight scan chains and places the cells. Clock tree synthesis, routing and sign-off come
+after it.
 
 The commands are in ``Makefile``. The tool that runs each step is named in the tools folder's
 README, and the tools' own command lines live beside it.
@@ -42,7 +41,8 @@ group 0 is the northmost group, where the host band lies.
 Each reset synchronizer (``etu_reset_sync``) has two flops cleared by the pin and a third flop without a
 clear that samples the second. The first output is the usual one for ordinary flops. The second changes
 only on a clock edge, so flops that the other domain samples can be reset from it and their crossings
-stay synchronous paths. In test modes both outputs follow the pin.
+stay synchronous paths. In test modes both outputs follow the pin, through kept mux cells, so that no
+clear passes through gates that could pulse.
 
 The wrappers used across the design:
 
@@ -50,7 +50,7 @@ The wrappers used across the design:
 Module              Ports                                          Contents
 ==================  =============================================  ======================================
 ``etu_clock_mux``   ``clk0``, ``clk1``, ``select``, ``clk_out``    one kept ``sg13g2_mux2_2``
-``etu_clock_gate``  ``clk``, ``enable``, ``scan_enable``,          one ``sg13g2_slgcp_1``; ``scan_enable``
+``etu_clock_gate``  ``clk``, ``enable``, ``scan_enable``,          one kept ``sg13g2_slgcp_1``; ``scan_enable``
                     ``gated_clk``                                  goes to ``scan_en``
 ``etu_sync``        ``clk``, ``rst_n``, ``data_in``, ``data_out``  two flops per bit (``WIDTH``, default
                                                                    1), cleared to 0
@@ -92,8 +92,8 @@ Ports                                           Edge      Budget         Clock
 ``scan_in``, ``scan_out`` (func)                south     4.0 each way   ``clk_core``
 ==============================================  ========  =============  ========================
 
-The scan port budget in func has no limit of its own. We give those ports half the period so that every
-endpoint is constrained.
+The specification gives the scan ports no budget in func. The sign-off configuration gives them 4.0 ns
+each way there, about half the period, so that every endpoint is constrained.
 
 Exceptions, each with its reason in the SDC:
 
@@ -105,8 +105,10 @@ Exceptions, each with its reason in the SDC:
   ``clk_core`` and ``clk_axi`` at 0, as the tester does.
 * capture holds only ``test_mode``. ``scan_en`` and both resets are timed inputs.
 * In the test modes a port that reaches several groups (``scan_en``, ``rst_core_n``) gets a budget
-  against each group's clock. The paths from one group's budget to another group's registers are false,
-  because the tester sets the port against every group's own edge.
+  against each group's clock, because the tester sets it against every group's own edge. A path from
+  one group's budget to another group's registers is bounded by one scan period
+  (``set_max_delay 40.0 -ignore_clock_latency``) and has no hold check, since its hold is checked
+  against its own group. Cutting these paths outright would leave them with no bound at all.
 
 No multicycle path and no false path inside one clock is used.
 
