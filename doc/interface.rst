@@ -52,8 +52,8 @@ Core reset alone (``rst_core_n`` low, ``rst_axi_n`` high):
 
 * All core registers return to their reset values. Memory contents are kept but are not
   guaranteed to be valid. ``cmp_out`` and ``trig_out`` are driven low.
-* The host unit holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while the core
-  is in reset and until the core has left reset.
+* The host unit drops ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` as soon as the core
+  reset asserts, and holds them low until the core has left reset.
 * A transaction that was accepted before the core reset asserts completes with SLVERR (read data
   0).
 
@@ -172,7 +172,10 @@ to the RAM windows of the selected macros, and writes that would set an owner ru
 (``SEQ_CTRL.run``, ``ANGLE_CTRL.enable``), are answered with SLVERR and have no effect. A host
 access that is in progress when the start is written finishes first, since the host serves one
 transaction at a time. ``clear status`` clears ``done``, ``fail``, ``refused``, ``BIST_FAIL``
-and every ``BIST_FAIL_ADDRESS``. A run of all ten macros takes about 10,300 core cycles.
+and every ``BIST_FAIL_ADDRESS``. While the test is busy, writes of ``clear status`` and of
+``BIST_SELECT`` are refused with SLVERR. When one write sets both start and clear, the clear acts
+first. An accepted start clears the results of the previous run but not ``refused``. The test
+unit's interrupt is ``done``. A run of all ten macros takes about 10,300 core cycles.
 
 Capture channels (0x0400 + 64 c)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
