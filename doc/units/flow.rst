@@ -343,12 +343,11 @@ reset release (recovery)                 +0.14 ns
 legalization after repair                2.5 um mean, 205 um largest move
 equivalence                              proved
 floorplan check                          passed
-early sign-off of the three modes        passed at commit c61734e (sdc, constrained,
-                                         exceptions)
+early sign-off of the three modes        passed (sdc, constrained, exceptions)
 run time on 8 threads                    synthesis 11 s, floorplan, grid and scan swap 2 s,
                                          global placement with repair 29 s, detailed
                                          placement 2 s, floorplan check 110 s,
-                                         equivalence 19 s, early sign-off 220 s
+                                         equivalence 19 s, early sign-off 200 s
 =======================================  ===============================================
 
 Two runs from scratch gave the same placed DEF, byte for byte.
