@@ -1,6 +1,3 @@
-# Flat synthesis of the etu for the slow corner.
-# Variables come from tools.mk: TOP, RTL_FILES, SDC_FILE, SLOW_LIBS, LEF_FILES, THREADS, OUT_DIR.
-
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
