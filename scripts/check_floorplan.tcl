@@ -1,5 +1,3 @@
-# Holds a placed design to the floorplan and scan targets of flow/settings.tcl.
-# Inputs from the environment: LEF_FILES, DEF_FILE and FLOORPLAN_REPORT (the band edges of the floorplan stage).
 source flow/settings.tcl
 foreach lef $::env(LEF_FILES) {
     read_lef $lef

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Turn output ports of a flat structural Verilog netlist into plain wires.
-
-Usage: drop_ports.py NAME... < netlist.v > copy.v
-"""
 import re
 import sys
 
@@ -10,7 +6,7 @@ import sys
 def main():
     names = set(sys.argv[1:])
     if not names:
-        sys.exit("drop_ports.py: name at least one port")
+        sys.exit("usage: drop_ports.py OUTPUT... < netlist.v > copy.v")
     text = sys.stdin.read()
     header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
     if not header:

@@ -1,12 +1,11 @@
 #!/bin/sh
-# Each case damages one input of a layout stage, which must then fail. Needs the placed checkpoints of BUILD.
-# Cases run in folders of their own, and make is told not to remake the checkpoints they start from.
 build=${BUILD:-build}
 place=$build/place
 scratch=$build/faults
 status=0
 rm -rf "$scratch"
 
+# Make must not remake the checkpoint that a case starts from.
 run_case() {
     name=$1
     start=$2

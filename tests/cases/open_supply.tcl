@@ -1,6 +1,6 @@
-# Drops the rule that joins the memories' array supply to VDD and opens that pin on one memory.
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
+# GRID RULES WITHOUT VDDARRAY
 set rules {}
 foreach rule [$block getGlobalConnects] {
     if {[$rule getPinPattern] ne {^VDDARRAY!$}} {
@@ -12,5 +12,7 @@ foreach rule $rules {
     lassign $rule instances pins net
     $block addGlobalConnect NULL $instances $pins $net 0
 }
+
+# OPEN PIN
 [[$block findInst u_table_ram.u_macro] findITerm VDDARRAY!] disconnect
 write_db $::env(OUTPUT_DB)

@@ -1,4 +1,3 @@
-# func.sdc without the east edge's output delays.
 # CLOCKS
 create_clock -name clk_core -period 8.333 -waveform {0 4.1665} [get_ports clk_core]
 create_clock -name clk_axi -period 16.666 -waveform {0 8.333} [get_ports clk_axi]
