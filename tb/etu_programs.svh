@@ -2,11 +2,13 @@
 // assembled with scripts/rv32i_asm.py. Do not edit: run 'make -f tb/bench.mk programs'.
 
 // tests/cases/flood.s
-localparam int FLOOD_WORDS = 25;
-localparam bit [31:0] FLOOD [25] = '{32'h00002437, 32'h00000313, 32'h006563b3, 32'h02742423, 32'h00130313, 32'h01f37313, 32'hff1ff06f, 32'h00002437, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h0000006f};
+localparam int FLOOD_WORDS = 31;
+localparam bit [31:0] FLOOD [31] = '{32'h00002437, 32'h00000313, 32'h006563b3, 32'h02742423, 32'h00130313, 32'h01f37313, 32'hff1ff06f, 32'h00002437, 32'h00000313, 32'h02642023, 32'h02a42423, 32'h00130313, 32'hff5ff06f, 32'h00002437, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h02a42423, 32'h0000006f};
 localparam int FLOOD_MMIO = 'h2000;
-localparam int FLOOD_BURST = 'h1c;
-localparam int FLOOD_PARK = 'h60;
+localparam int FLOOD_BURST = 'h34;
+localparam int FLOOD_PARK = 'h78;
+localparam int FLOOD_STEADY = 'h1c;
+localparam int FLOOD_STEADY_LOOP = 'h24;
 localparam int FLOOD_STREAM = 'h0;
 localparam int FLOOD_STREAM_LOOP = 'h8;
 

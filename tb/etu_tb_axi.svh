@@ -143,6 +143,10 @@
           fail("a read was accepted before a write presented with it");
       end
 
+      if (s_axi_bvalid && write_outstanding.size() > 0)
+        if (write_outstanding[0].valid_cycle == 0) write_outstanding[0].valid_cycle = cycle;
+      if (s_axi_rvalid && read_outstanding.size() > 0)
+        if (read_outstanding[0].valid_cycle == 0) read_outstanding[0].valid_cycle = cycle;
       if (s_axi_bvalid && s_axi_bready) begin
         if (write_outstanding.size() == 0) fail("bvalid without a write in progress");
         else begin
@@ -203,12 +207,12 @@
       end
     end
     if (!transfer.abandoned && !ram_window(transfer.address))
-      latency_count[transfer.done_cycle - transfer.accept_cycle > 15 ? 15
-                    : transfer.done_cycle - transfer.accept_cycle]++;
+      latency_count[transfer.valid_cycle - transfer.accept_cycle > 15 ? 15
+                    : transfer.valid_cycle - transfer.accept_cycle]++;
     if (check_latency && !transfer.abandoned && !ram_window(transfer.address)
-        && transfer.done_cycle - transfer.accept_cycle > 8)
+        && transfer.valid_cycle - transfer.accept_cycle > 8)
       fail($sformatf("%s of 0x%04h took %0d cycles", transfer.write ? "write" : "read",
-                     transfer.address, transfer.done_cycle - transfer.accept_cycle));
+                     transfer.address, transfer.valid_cycle - transfer.accept_cycle));
   endtask
 
   // BUS OPERATIONS

@@ -94,12 +94,30 @@
     check(ANGLE_CTRL, 0, '1, "ANGLE_CTRL after a refused enable");
     check(seq_base(1) + SEQ_CTRL, 32'hFF00, '1, "SEQ_CTRL after a refused run command");
     check(HOST_ID, ID_VALUE, '1, "ID during the BIST");
+    write(BIST_CTRL, 32'h2, 4'hF, SLVERR);
+    write(BIST_SELECT, 32'h1, 4'hF, SLVERR);
+    check(BIST_SELECT, 32'h3FF, '1, "BIST_SELECT after a refused write");
+    check(HOST_IRQ_STATUS, 0, 32'h10, "test interrupt while busy");
     bist_wait_done(20_000, took);
     took = cycle - start.accept_cycle;
     $display("BIST of all ten macros: %0d cycles", took);
     expect_range("cycles of a BIST of all ten macros", took, 9_300, 11_300);
     check(BIST_STATUS, 32'h2, 32'hF, "done");
     bist_results("all macros");
+    check(HOST_IRQ_STATUS, 32'h10, 32'h10, "test interrupt when done");
+
+    // start and clear in one write: the clear acts first, and a start keeps refused
+    write(BIST_SELECT, 32'h200);
+    write(BIST_CTRL, 32'h3);
+    check(BIST_STATUS, 32'h1, 32'hF, "busy after start and clear together");
+    check(HOST_IRQ_STATUS, 0, 32'h10, "test interrupt after a new start");
+    write(BIST_CTRL, 32'h1, 4'hF, SLVERR);
+    bist_wait_done(20_000, took);
+    check(BIST_STATUS, 32'hA, 32'hF, "done with refused from the start during the run");
+    write(BIST_CTRL, 32'h1);
+    check(BIST_STATUS, 32'h9, 32'hF, "an accepted start keeps refused and clears done");
+    bist_wait_done(20_000, took);
+    bist_results("tooth RAM");
 
     // WINDOWS AND OWNERS ARE FREE AGAIN
     write_table(7, 32'h5EED_0007);

@@ -28,6 +28,11 @@ package etu_tb_pkg;
   localparam logic [15:0] ANGLE_TOOTH        = 16'h0C0C;
   localparam logic [15:0] ANGLE_PERIOD       = 16'h0C10;
   localparam logic [15:0] ROUTER_BASE        = 16'h0E00;
+  localparam logic [15:0] ROUTER_SOURCE_VALID = 16'h0E00;
+  localparam logic [15:0] ROUTER_DELIVERED   = 16'h0E04;
+  localparam logic [15:0] ROUTER_ROUND_ACTIVE = 16'h0E08;
+  localparam logic [15:0] ROUTER_ROUND_MEMBER = 16'h0E0C;
+  localparam logic [15:0] ROUTER_CREDIT      = 16'h0E10;   // four words, a nibble for each destination
   localparam logic [15:0] TABLE_WINDOW       = 16'h1000;
   localparam logic [15:0] TOOTH_WINDOW       = 16'h1800;
 
@@ -67,8 +72,14 @@ package etu_tb_pkg;
   localparam logic [1:0] DECERR = 2'd3;
 
   localparam int ID_VALUE = 32'h45545501;
-  localparam int QUEUE_DEPTH = 2;      // COMPARE_QUEUE_DEPTH as built
+  localparam int QUEUE_DEPTH = 1;      // COMPARE_QUEUE_DEPTH as built
   localparam logic [31:0] JUMP_TO_SELF = 32'h0000006F;
+
+  // pipeline counts from the capture and compare unit sections: a capture word is in the channel's
+  // output register at edge N + 1 after the pin sample at edge 1 (route edge 1), and an immediate
+  // word drives cmp_out at route edge 7, three edges after the compare input register
+  localparam int COMPARE_EDGES = 3;
+  localparam int ROUTE_CYCLES = 4;     // in the input register at most 4 cycles after it is sent
 
   // compare control fields
   localparam logic [1:0] MATCH_TIME      = 2'd0;
@@ -140,6 +151,7 @@ package etu_tb_pkg;
     longint      present_cycle;
     longint      accept_cycle;
     longint      done_cycle;
+    longint      valid_cycle;            // response first seen valid
     bit          accepted;
     bit          done;
     bit          abandoned;
