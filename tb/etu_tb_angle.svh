@@ -61,7 +61,7 @@
       for (int p = 0; p < 58; p++) begin
         int at = 60 * round + p;
         longint length = pitch;
-        if (round == 0 && (p == 5 || p == 11)) length = 3 * pitch / 2;
+        if (round == 0 && (p == 0 || p == 5 || p == 11)) length = 3 * pitch / 2;
         if (round == 0 && p == 8) length = 3 * pitch / 5;
         if (p == 57) length = 3 * pitch;
         angle_interval(length, (at + (p == 57 ? 3 : 1)) % 120);
@@ -80,6 +80,11 @@
     angle_state(sync_index, 100, 32'h1, 32'h9, 0, "first tooth after the gap");
 
     // PAUSE, CATCHING UP AND INTERPOLATION
+    // The tooth after the gap is forecast from the gap period per pitch, so its ticks are all out
+    // after one pitch.
+    angle_state(sync_index, pitch * 5 / 4, 32'h3, 32'hF, 0, "pause after the first tooth");
+    check(ANGLE_VALUE, 256, '1, "angle at a pause after the first tooth");
+    check(ANGLE_PERIOD, 3 * pitch, '1, "ANGLE_PERIOD of the gap");
     angle_state(sync_index + 5, pitch * 5 / 4, 32'h3, 32'hF, 5, "pause after tooth 5");
     check(ANGLE_VALUE, 256 * 6, '1, "angle at a pause");
     check(ANGLE_PERIOD, pitch, '1, "ANGLE_PERIOD");
@@ -103,6 +108,7 @@
       expected = 256 * p + (256 * longint'(sample_time - edge_time)) / pitch;
       if (lag == NO_LAG) begin
         lag = expected - sample_angle;
+        $display("the angle lags the stamp of its tooth edge by %0d ticks", lag);
         expect_range("ticks the angle lags its tooth edge's stamp", lag, -1, 8);
       end
       expect_range($sformatf("interpolated angle %0d time units after tooth %0d",

@@ -84,6 +84,9 @@
 
   initial begin
     axi_accepts = 0;
+    core_release_edges = 0;
+    axi_release_edges = 0;
+    foreach (latency_count[i]) latency_count[i] = 0;
     forever begin
       axi_tick();
       if (!rst_axi_n) begin

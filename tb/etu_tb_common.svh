@@ -1,5 +1,7 @@
   // SHARED STEPS
   etu_program_model model = new();
+  int depth;                             // compare queue depth from CONFIG
+  logic [31:0] config_word;
 
   // Reset pins change a quarter period after a falling edge, away from every sampling point.
   task automatic set_resets(bit core_n, bit axi_n);
@@ -16,6 +18,9 @@
     tick(8);
     set_resets(1, 1);
     check(HOST_ID, ID_VALUE, '1, "ID after reset");
+    read(HOST_CONFIG, config_word);
+    depth = config_word[1:0];
+    expect_equal("compare queue depth in CONFIG", depth, QUEUE_DEPTH);
   endtask
 
   task automatic drive_cap(int channel, bit level);

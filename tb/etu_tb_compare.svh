@@ -4,7 +4,6 @@
   // channel with a full queue and a full send slot, flush (also with a delivery in the same
   // cycle), triggers and their OR, the match flag and its interrupt.
 
-  int depth;
 
   function automatic logic [4:0] word_control(logic [1:0] match, logic [1:0] action, bit notify = 0);
     return {notify, action, match};
@@ -43,9 +42,6 @@
     longint rise;
     int boundary;
     watchdog_cycles = 150_000;
-    read(HOST_CONFIG, value);
-    depth = value[1:0];
-    expect_equal("compare queue depth", depth, QUEUE_DEPTH);
 
     write(TB_CTRL, 32'h0301);
     for (int s = 0; s < 2; s++) begin
@@ -269,5 +265,73 @@
     write(cmp_register(15, CMP_STATUS), 32'h10);
     check(HOST_IRQ_STATUS, 0, 32'h2, "compare interrupt after clearing the flag");
     write(HOST_IRQ_ENABLE, 0);
+
+    // TIME MATCHES ON EVERY CHANNEL
+    clear_plans();
+    for (int c = 0; c < 16; c++) begin
+      write(cmp_register(c, CMP_CTRL), 32'h1);
+      write(cmp_register(c, CMP_COMMAND), 32'h7);
+      plan_word(c < 8 ? 0 : 8, c, word_control(MATCH_TIME, ACTION_LOW), 500 + 2 * (c % 8));
+    end
+    tick(10);
+    clear_output_log();
+    start_senders(0, 8'h01);
+    start_senders(1, 8'h01);
+    wait_sent(0, 8, 3000, progress);
+    wait_sent(8, 8, 3000, progress);
+    tick(1500);
+    for (int g = 0; g < 16; g += 8) begin
+      sender_start_time(g, start);
+      for (int c = g; c < g + 8; c++) begin
+        expect_equal($sformatf("changes of channel %0d on its time", c), changes_since(c, 0), 1);
+        expect_equal($sformatf("cycles from channel %0d to channel %0d", g, c),
+                     first_change_since(c, 0) - first_change_since(g, 0), 8 * (c - g));
+        check(cmp_register(c, CMP_MATCH_TIME), 32'(start + 24'(500 + 2 * (c - g))), '1,
+              $sformatf("CMP_MATCH_TIME of channel %0d", c));
+      end
+    end
     write(TB_CTRL, 32'h1);
+
+    // TRIGGERS AND MATCH FLAGS ON EVERY CHANNEL
+    for (int c = 0; c < 16; c++) begin
+      longint driven;
+      write(cmp_register(c, CMP_CTRL), {26'b0, 1'b0, 1'b1, 2'(c % 4), 1'b0, 1'b1});
+      write(cap_register(c, CAP_CTRL), cap_control(1, 2'd1, c, word_control(MATCH_IMMEDIATE, ACTION_TRIGGER, 1)));
+      tick(4);
+      clear_output_log();
+      driven = cycle;
+      cap_in[c] = 1;
+      tick(30);
+      cap_in[c] = 0;
+      expect_equal($sformatf("trigger pulses of channel %0d", c), pulses_since(c % 4, driven), 1);
+      expect_equal($sformatf("cycles to the trigger pulse of channel %0d", c),
+                   first_pulse_since(c % 4, driven) - driven, 2 + COMPARE_EDGES + ROUTE_CYCLES);
+      for (int t = 0; t < 4; t++)
+        if (t != c % 4) expect_equal($sformatf("pulses on trig_out[%0d] from channel %0d", t, c), pulses_since(t, driven), 0);
+      expect_equal($sformatf("output changes from the trigger of channel %0d", c), changes_since(c, driven), 0);
+      compare_status(c, 32'h10, 32'h1F, "after a notify trigger");
+      write(cmp_register(c, CMP_STATUS), 32'h10);
+      compare_status(c, 32'h00, 32'h10, "after clearing the match flag");
+    end
+
+    // READS OF WRITE-ONLY REGISTERS
+    // The write data of the previous transfer is all ones, which as a command would flush the word
+    // and force the output high.
+    for (int c = 0; c < 16; c++) begin
+      write(cmp_register(c, CMP_CTRL), 32'h0);
+      write(cap_register(c, CAP_CTRL), cap_control(1, 2'd1, c, word_control(MATCH_IMMEDIATE, ACTION_TOGGLE)));
+      capture_edge(c);
+      tick(20);
+      write(HOST_SCRATCH, 32'hFFFF_FFFF);
+      read(cmp_register(c, CMP_COMMAND), value);
+      compare_status(c, 32'h2, 32'hF, "after a read of CMP_COMMAND");
+      write(cmp_register(c, CMP_COMMAND), 32'h1);
+      write(cap_register(c, CAP_CTRL), 0);
+    end
+    write(HOST_SCRATCH, 32'hFFFF_FFFF);
+    read(BIST_CTRL, value);
+    check(BIST_STATUS, 0, '1, "BIST_STATUS after a read of BIST_CTRL");
+    write(HOST_SCRATCH, 32'hFFFF_FFFF);
+    read(HOST_SNAPSHOT, value);
+    check(seq_base(0) + SEQ_CYCLES_SNAP, 0, '1, "SEQ_CYCLES_SNAP after a read of SNAPSHOT");
   endtask

@@ -37,8 +37,6 @@
     bit seen [longint];
     int last_control [32];
     watchdog_cycles = 80_000;
-    read(HOST_CONFIG, value);
-    depth = value[1:0];
     check(ROUTER_SOURCE_VALID, 0, '1, "SOURCE_VALID at reset");
     check(ROUTER_DELIVERED, 0, '1, "DELIVERED at reset");
     check(ROUTER_ROUND_ACTIVE, 0, '1, "ROUND_ACTIVE at reset");

@@ -131,31 +131,33 @@ leaf:   addi    t2, ra, 7
         ret
 
 # STORES AND LOADS, INCLUDING SUB-WORD LANES
-stores: sw      a3, 72(s1)
-        sb      a0, 72(s1)
-        sb      a1, 75(s1)
-        sw      a2, 76(s1)
-        sh      a0, 78(s1)
-        sh      a1, 77(s1)              # bit 0 of a halfword address is ignored
-        sw      a1, 82(s1)              # bits 1:0 of a word address are ignored
-        lb      t0, 72(s1)
-        lbu     t1, 73(s1)
+# The base t6 is 61 bytes into the region, so that every address carries out of its low bits.
+stores: addi    t6, s1, 61
+        sw      a3, 11(t6)
+        sb      a0, 11(t6)
+        sb      a1, 14(t6)
+        sw      a2, 15(t6)
+        sh      a0, 17(t6)
+        sh      a1, 16(t6)              # bit 0 of a halfword address is ignored
+        sw      a1, 21(t6)              # bits 1:0 of a word address are ignored
+        lb      t0, 11(t6)
+        lbu     t1, 12(t6)
         slli    t1, t1, 8
         xor     t0, t0, t1
-        lh      t1, 74(s1)
+        lh      t1, 13(t6)
         slli    t1, t1, 3
         xor     t0, t0, t1
-        sw      t0, 84(s1)
-        lhu     t0, 78(s1)
-        lh      t1, 79(s1)
+        sw      t0, 23(t6)
+        lhu     t0, 17(t6)
+        lh      t1, 18(t6)
         sub     t0, t0, t1
-        lb      t1, 75(s1)
+        lb      t1, 14(t6)
         add     t0, t0, t1
-        sw      t0, 88(s1)
-        lw      t0, 83(s1)
-        lbu     t1, 76(s1)
+        sw      t0, 27(t6)
+        lw      t0, 22(t6)
+        lbu     t1, 15(t6)
         add     t0, t0, t1
-        sw      t0, 92(s1)
+        sw      t0, 31(t6)
 
 # REGISTER ZERO AND UNMAPPED ADDRESSES
         addi    zero, a0, 5
