@@ -5,39 +5,6 @@
 
   localparam longint NO_LATENCY = -(64'd1 << 40);
 
-  typedef struct {
-    longint offset;              // clk_core edge of the change, from the first driven cycle
-    bit     level;
-  } accepted_edge_t;
-
-  // filtered edges of a waveform of (level, cycles) steps, starting low
-  function automatic void filter_model(const ref bit levels [$], const ref int lengths [$], input int length,
-                                       ref accepted_edge_t edges [$]);
-    bit port = 0;
-    bit filtered = 0;
-    int held = 1000;
-    longint step = 0;
-    int span = length == 0 ? 1 : length;
-    edges.delete();
-    foreach (levels[i]) begin
-      for (int k = 0; k < lengths[i]; k++) begin
-        step++;
-        if (levels[i] == port) held++;
-        else begin
-          port = levels[i];
-          held = 1;
-        end
-        if (port != filtered && held >= span) begin
-          accepted_edge_t entry;
-          filtered = port;
-          entry.offset = step;
-          entry.level = port;
-          edges.push_back(entry);
-        end
-      end
-    end
-  endfunction
-
   // reads the mailbox log of a full logger thread: {time, angle, info} of word n
   task automatic logged_word(int thread, int index, output logic [31:0] stamp_time,
                              output logic [31:0] stamp_angle, output logic [31:0] info);
@@ -86,7 +53,7 @@
       write(cap_register(c, CAP_FILTER), case_filter[c]);
       write(cap_register(c, CAP_CTRL), cap_control(case_enabled[c], case_edges[c], 16 + c));
       read_data(c / 8, 32 * (c % 8), count[c]);
-      filter_model(case_levels[c], case_lengths[c], case_filter[c], edges[c]);
+      edges[c] = filter_model(case_levels[c], case_lengths[c], case_filter[c]);
       foreach (case_levels[c][i])
         for (int k = 0; k < case_lengths[c][i]; k++) wave[c].push_back(case_levels[c][i]);
       if (wave[c].size() > steps) steps = wave[c].size();

@@ -131,6 +131,43 @@ package etu_tb_pkg;
     return x ^ (x >> 16);
   endfunction
 
+  // CAPTURE FILTER MODEL
+  typedef struct {
+    longint offset;              // clk_core edge of the change, from the first driven cycle
+    bit     level;
+  } accepted_edge_t;
+
+  typedef accepted_edge_t accepted_edges_t [$];
+
+  // filtered edges of a waveform of (level, cycles) steps, starting low: the level is taken once
+  // the port register has held it for the filter length (0 acts as 1)
+  function automatic accepted_edges_t filter_model(bit levels [$], int lengths [$], int length);
+    accepted_edges_t edges;
+    bit port = 0;
+    bit filtered = 0;
+    int held = 1000;
+    longint step = 0;
+    int span = length == 0 ? 1 : length;
+    foreach (levels[i]) begin
+      for (int k = 0; k < lengths[i]; k++) begin
+        step++;
+        if (levels[i] == port) held++;
+        else begin
+          port = levels[i];
+          held = 1;
+        end
+        if (port != filtered && held >= span) begin
+          accepted_edge_t entry;
+          filtered = port;
+          entry.offset = step;
+          entry.level = port;
+          edges.push_back(entry);
+        end
+      end
+    end
+    return edges;
+  endfunction
+
   // EVENT WORD
   typedef struct packed {
     logic [4:0]  source;
