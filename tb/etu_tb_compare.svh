@@ -325,6 +325,18 @@
       write(HOST_SCRATCH, 32'hFFFF_FFFF);
       read(cmp_register(c, CMP_COMMAND), value);
       compare_status(c, 32'h2, 32'hF, "after a read of CMP_COMMAND");
+
+      // fill the queue, then one more word waits at the capture channel without a credit
+      for (int i = 0; i < depth + 1; i++) begin
+        capture_edge(c);
+        tick(20);
+      end
+      compare_status(c, {28'b0, 2'(depth), 2'b10}, 32'hF, "with a full queue");
+      check(cap_register(c, CAP_STATUS), 32'h4, 32'h4, $sformatf("capture channel %0d waiting for credit", c));
+      check(ROUTER_CREDIT + 16'(4 * (c / 8)), 0, 32'hF << (4 * (c % 8)), $sformatf("credits of compare channel %0d", c));
+      write(cmp_register(c, CMP_COMMAND), 32'h1);
+      tick(20);
+      compare_status(c, 32'h2, 32'hF, "after a flush let the waiting word in");
       write(cmp_register(c, CMP_COMMAND), 32'h1);
       write(cap_register(c, CAP_CTRL), 0);
     end
