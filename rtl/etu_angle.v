@@ -246,7 +246,9 @@ module etu_angle (
 
     // INTERPOLATION
     // The excess is the tick accumulator less the forecast duration, so a tick is due while
-    // it is not negative. The commit cycle of an edge emits no tick.
+    // it is not negative. The commit cycle of an edge emits no tick. Whether ticks are owed
+    // or remain is kept in flags beside the counts to keep the counts' compares off the
+    // excess adder path.
     wire commit = edge_valid3;
 
     reg                         forecast_valid;
@@ -254,12 +256,14 @@ module etu_angle (
     reg  [EXCESS_BITS-1:0]      excess;
     reg                         gain_triple;
     reg  [9:0]                  remaining;
+    reg                         remaining_any;
     reg  [11:0]                 owed;
+    reg                         owed_any;
 
-    wire owed_tick   = (owed != 12'd0) & ~commit;
-    wire forecast_tick = (owed == 12'd0) & (remaining != 10'd0) & ~excess[EXCESS_BITS-1] & ~commit;
-    wire tick        = owed_tick | forecast_tick;
-    wire gain        = time_tick_local & (remaining != 10'd0);
+    wire owed_tick     = owed_any & ~commit;
+    wire forecast_tick = ~owed_any & remaining_any & ~excess[EXCESS_BITS-1] & ~commit;
+    wire tick          = owed_tick | forecast_tick;
+    wire gain          = time_tick_local & remaining_any;
 
     wire [EXCESS_BITS-1:0] forecast_start = ~{2'b00, forecast3};
     wire [EXCESS_BITS-1:0] tick_operand   = forecast_tick ? forecast_inverted : {EXCESS_BITS{1'b0}};
@@ -273,33 +277,43 @@ module etu_angle (
             excess            <= {EXCESS_BITS{1'b0}};
             gain_triple       <= 1'b0;
             remaining         <= 10'd0;
+            remaining_any     <= 1'b0;
             owed              <= 12'd0;
+            owed_any          <= 1'b0;
         end else if (!enable) begin
             forecast_valid    <= 1'b0;
             remaining         <= 10'd0;
+            remaining_any     <= 1'b0;
             owed              <= 12'd0;
+            owed_any          <= 1'b0;
         end else if (commit) begin
             forecast_valid    <= 1'b1;
             forecast_inverted <= forecast_start;
             excess            <= forecast_start + {{(EXCESS_BITS-1){1'b0}}, 1'b1};
             gain_triple       <= gain_triple3;
             remaining         <= next_gap3 ? TICKS_GAP : TICKS_PITCH;
+            remaining_any     <= 1'b1;
             if (edge_sync3) begin
-                owed <= 12'd0;
+                owed     <= 12'd0;
+                owed_any <= 1'b0;
             end else if (owed_sum[12]) begin
-                owed <= OWED_LIMIT;
+                owed     <= OWED_LIMIT;
+                owed_any <= 1'b1;
             end else begin
-                owed <= owed_sum[11:0];
+                owed     <= owed_sum[11:0];
+                owed_any <= owed_sum[11:0] != 12'd0;
             end
         end else begin
             if (gain || forecast_tick) begin
                 excess <= excess + tick_operand + gain_operand;
             end
             if (owed_tick) begin
-                owed <= owed - 12'd1;
+                owed     <= owed - 12'd1;
+                owed_any <= owed != 12'd1;
             end
             if (forecast_tick) begin
-                remaining <= remaining - 10'd1;
+                remaining     <= remaining - 10'd1;
+                remaining_any <= remaining != 10'd1;
             end
         end
     end
@@ -317,8 +331,8 @@ module etu_angle (
         end
     end
 
-    wire paused      = forecast_valid & (remaining == 10'd0) & (owed == 12'd0);
-    wire catching_up = owed != 12'd0;
+    wire paused      = forecast_valid & ~remaining_any & ~owed_any;
+    wire catching_up = owed_any;
 
     assign idle = ~enable & ~history_pending & ~edge_valid0 & ~edge_valid1 & ~edge_valid2 & ~edge_valid3;
 

@@ -48,7 +48,7 @@ module etu_capture (
     reg        request_valid;
     reg        request_write;
     reg        request_store;         // write with at least one strobe
-    reg [3:0]  request_channel;
+    reg [15:0] request_channel;       // one-hot, decoded before the register
     reg [3:0]  request_word;
     reg [20:0] request_data;
 
@@ -57,17 +57,17 @@ module etu_capture (
             request_valid   <= 1'b0;
             request_write   <= 1'b0;
             request_store   <= 1'b0;
-            request_channel <= 4'd0;
+            request_channel <= 16'd0;
             request_word    <= 4'd0;
             request_data    <= 21'd0;
         end else begin
-            request_valid <= bus_select;
+            request_valid   <= bus_select;
+            request_channel <= bus_select ? (16'd1 << bus_address[9:6]) : 16'd0;
             if (bus_select) begin
-                request_write   <= bus_write;
-                request_store   <= bus_write & (|bus_write_strobe);
-                request_channel <= bus_address[9:6];
-                request_word    <= bus_address[5:2];
-                request_data    <= bus_write_data[20:0];
+                request_write <= bus_write;
+                request_store <= bus_write & (|bus_write_strobe);
+                request_word  <= bus_address[5:2];
+                request_data  <= bus_write_data[20:0];
             end
         end
     end
@@ -87,7 +87,7 @@ module etu_capture (
                 .cap_in              (cap_in[channel]),
                 .time_local          (time_local),
                 .angle_local         (angle_local),
-                .register_select     (request_valid & (request_channel == channel)),
+                .register_select     (request_channel[channel]),
                 .register_write      (request_store),
                 .register_word       (request_word),
                 .register_write_data (request_data),

@@ -31,7 +31,7 @@ module etu_capture_channel (
     localparam [3:0] WORD_COUNT  = 4'h5;
 
     reg        input_sample;          // port register
-    reg [15:0] stable_count;
+    reg [15:0] hold_count;            // cycles the new level must still be held
     reg [15:0] filter_length;
 
     reg        enable;
@@ -58,25 +58,26 @@ module etu_capture_channel (
     end
 
     // GLITCH FILTER
-    // A length of 0 needs no special case, since stable_count + 1 is never below it.
-    wire        differs      = input_sample ^ level;
-    wire [15:0] count_next   = stable_count + 16'd1;
-    wire        accept       = differs & (count_next >= filter_length);
+    // The count reloads with the filter length while the input agrees with the level and
+    // counts down while it differs, so a new length applies from the next input change.
+    // Lengths 0 and 1 both accept in the first differing cycle.
+    wire differs = input_sample ^ level;
+    wire accept  = differs & (hold_count[15:1] == 15'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stable_count <= 16'd0;
-            level        <= 1'b0;
-            edge_pulse   <= 1'b0;
+            hold_count <= 16'd1;
+            level      <= 1'b0;
+            edge_pulse <= 1'b0;
         end else begin
             edge_pulse <= accept;
             if (accept) begin
                 level <= input_sample;
             end
             if (differs && !accept) begin
-                stable_count <= count_next;
+                hold_count <= hold_count - 16'd1;
             end else begin
-                stable_count <= 16'd0;
+                hold_count <= filter_length;
             end
         end
     end

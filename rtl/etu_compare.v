@@ -64,29 +64,29 @@ module etu_compare #(
     end
 
     // REQUEST REGISTER
-    reg       request_valid;
-    reg       request_write;
-    reg       request_store;          // write with at least one strobe
-    reg [3:0] request_channel;
-    reg [2:0] request_word;
-    reg [5:0] request_data;
+    reg        request_valid;
+    reg        request_write;
+    reg        request_store;         // write with at least one strobe
+    reg [15:0] request_channel;       // one-hot, decoded before the register
+    reg [2:0]  request_word;
+    reg [5:0]  request_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_valid      <= 1'b0;
-            request_write      <= 1'b0;
-            request_store      <= 1'b0;
-            request_channel    <= 4'd0;
-            request_word       <= 3'd0;
-            request_data       <= 6'd0;
+            request_valid   <= 1'b0;
+            request_write   <= 1'b0;
+            request_store   <= 1'b0;
+            request_channel <= 16'd0;
+            request_word    <= 3'd0;
+            request_data    <= 6'd0;
         end else begin
-            request_valid <= bus_select;
+            request_valid   <= bus_select;
+            request_channel <= bus_select ? (16'd1 << bus_address[8:5]) : 16'd0;
             if (bus_select) begin
-                request_write      <= bus_write;
-                request_store      <= bus_write & (|bus_write_strobe);
-                request_channel    <= bus_address[8:5];
-                request_word       <= bus_address[4:2];
-                request_data       <= bus_write_data[5:0];
+                request_write <= bus_write;
+                request_store <= bus_write & (|bus_write_strobe);
+                request_word  <= bus_address[4:2];
+                request_data  <= bus_write_data[5:0];
             end
         end
     end
@@ -110,7 +110,7 @@ module etu_compare #(
                 .push_word           (input_word),
                 .push_source         (input_source),
                 .credit_return       (credit_return[channel]),
-                .register_select     (request_valid & (request_channel == channel)),
+                .register_select     (request_channel[channel]),
                 .register_write      (request_store),
                 .register_word       (request_word),
                 .register_write_data (request_data),

@@ -90,14 +90,15 @@ module etu_compare_channel #(
 
     // QUEUE
     // The head is entry 0. A flush frees every queued entry but keeps a word pushed in the
-    // same cycle, which then becomes the only entry.
-    wire       pop  = ~active_valid & (queue_count != 2'd0) & ~flush;
+    // same cycle, which then becomes the only entry. The pop is left independent of the
+    // flush to keep the command off the queue's select path, and the flush overrides it.
+    wire       pop  = ~active_valid & (queue_count != 2'd0);
     wire [1:0] fill = pop ? queue_count - 2'd1 : queue_count;
 
     genvar entry;
     generate
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : gen_entry
-            wire load_push = push & (flush ? (entry == 0) : (fill == entry));
+            wire load_push = push & ((flush & (entry == 0)) | (~flush & (fill == entry)));
 
             if (entry < QUEUE_DEPTH - 1) begin : gen_shift
                 always @(posedge clk) begin
@@ -177,13 +178,15 @@ module etu_compare_channel #(
             active_angle   <= 24'd0;
             active_control <= 5'd0;
             active_source  <= 5'd0;
+        end else if (flush) begin
+            active_valid   <= 1'b0;
         end else if (pop) begin
             active_valid   <= 1'b1;
             active_time    <= queue_entry[0][57:34];
             active_angle   <= queue_entry[0][33:10];
             active_control <= queue_entry[0][9:5];
             active_source  <= queue_entry[0][4:0];
-        end else if (match || flush) begin
+        end else if (match) begin
             active_valid   <= 1'b0;
         end
     end

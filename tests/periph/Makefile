@@ -1,5 +1,5 @@
 ROOT    := $(abspath ../..)
-RTL     := $(ROOT)/rtl
+RTL     ?= $(ROOT)/rtl
 BUILD   ?= $(ROOT)/build/tests/periph
 THREADS ?= 4
 
