@@ -383,6 +383,14 @@ module tb_angle;
         // RESET VALUES
         $display("%0t: %s", $time, "RESET VALUES");
         bus_expect(ANGLE_CTRL, 32'h0, "ANGLE_CTRL reset");
+        check_equal(bus_latency, 1, "angle registers answer at the first edge");
+        bus_store(TOOTH_WINDOW + 16'h10, 32'h0102_0304);
+        check_equal(bus_latency, 2, "tooth window full write answers at the second edge");
+        bus_expect(TOOTH_WINDOW + 16'h10, 32'h0102_0304, "tooth window read");
+        check_equal(bus_latency, 4, "tooth window read answers at the fourth edge");
+        bus_access(1'b1, TOOTH_WINDOW + 16'h10, 32'hFF00_0000, 4'b1000, data, error);
+        check_equal(bus_latency, 5, "tooth window byte write answers at the fifth edge");
+        bus_expect(TOOTH_WINDOW + 16'h10, 32'hFF02_0304, "byte write merged");
         bus_expect(ANGLE_STATUS, 32'h0, "ANGLE_STATUS reset");
         bus_expect(ANGLE_VALUE, 32'h0, "ANGLE_VALUE reset");
         bus_expect(ANGLE_TOOTH, 32'h0, "ANGLE_TOOTH reset");

@@ -153,6 +153,7 @@ module tb_capture;
         bus_expect(channel_base(0) + CAP_FILTER, 32'h1, "CAP_FILTER reset");
         bus_expect(channel_base(15) + CAP_FILTER, 32'h1, "CAP_FILTER reset, channel 15");
         bus_expect(channel_base(7) + CAP_STATUS, 32'h0, "CAP_STATUS reset");
+        check_equal(bus_latency, 2, "capture channels answer at the second edge");
         bus_expect(channel_base(3) + 16'h18, 32'h0, "unused word reads zero");
         bus_expect(channel_base(3) + 16'h3C, 32'h0, "last word of a channel reads zero");
 

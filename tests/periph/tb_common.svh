@@ -28,6 +28,8 @@ task automatic finish_test(input string name);
 endtask
 
 // BUS MASTER
+int bus_latency = 0;                  // response edge, counting the edge that samples the request as 1
+
 // Requests are driven after a falling edge, so the unit samples them at the next rising edge.
 task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                           input logic [3:0] strobe, output logic [31:0] read_data,
@@ -51,6 +53,7 @@ task automatic bus_access(input bit write, input logic [15:0] address, input log
         wait_cycles++;
     end
     check(bus_ready, $sformatf("bus response to 0x%04h", address));
+    bus_latency = wait_cycles + 1;
     read_data = bus_read_data;
     error     = bus_error;
 endtask

@@ -143,6 +143,7 @@ module tb_shutdown;
             bus_expect(SCD_MASK0 + 16'(4 * index), 32'h0, "mask reset");
         end
         bus_expect(SCD_STATUS, 32'h0, "status reset");
+        check_equal(bus_latency, 1, "shutdown path answers at the first edge");
         bus_expect(SCD_CTRL, 32'h0, "control reset");
         bus_expect(SCD_RELEASE, 32'h0, "release reads zero");
         bus_expect(16'h0A1C, 32'h0, "unused word reads zero");
@@ -163,6 +164,7 @@ module tb_shutdown;
             check_equal(cmp_out, safe_levels, "forced level holds after the input falls");
             bus_expect(SCD_STATUS, {16'hFFFF, 12'h0, 4'(1 << input_index)}, "forced outputs and detect flag");
             bus_expect(compare_base(3) + 16'h04, 32'h20 | 32'(safe_levels[3]), "CMP_STATUS shows the force");
+        check_equal(bus_latency, 2, "compare channels answer at the second edge");
             bus_store(SCD_RELEASE, 32'hFFFF);
             @(negedge clk);
             check_equal(cmp_out, compare_levels, "release returns the compare levels");

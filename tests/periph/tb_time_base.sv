@@ -87,6 +87,7 @@ module tb_time_base;
 
         // RESET VALUES
         bus_expect(TB_CTRL, 32'h0000_0001, "TB_CTRL reset");
+        check_equal(bus_latency, 1, "time base answers at the first edge");
         bus_load(TB_TIME, data);
         check(data[23:0] > 24'd0 && data[31:24] == 8'h0, "time runs from reset with prescaler 0");
 
