@@ -71,16 +71,16 @@ module etu_angle (
     end
 
     // REGISTER ACCESS
-    wire        window      = bus_address[12];
-    wire [2:0]  word        = bus_address[4:2];
-    wire        in_block    = bus_address[8:5] == 4'd0;
-    wire        store       = bus_write & (|bus_write_strobe);
-    wire        register_access = bus_select & ~window;
-    wire        refuse_ctrl = bist_lock & store & (word == WORD_CTRL) & in_block & bus_write_data[0];
-    wire        write_register  = register_access & store & in_block & ~refuse_ctrl;
-    wire        write_ctrl   = write_register & (word == WORD_CTRL);
-    wire        write_status = write_register & (word == WORD_STATUS);
-    wire        write_value  = write_register & (word == WORD_VALUE);
+    wire       window          = bus_address[12];
+    wire [2:0] word            = bus_address[4:2];
+    wire       in_block        = bus_address[8:5] == 4'd0;
+    wire       store           = bus_write & (|bus_write_strobe);
+    wire       register_access = bus_select & ~window;
+    wire       refuse_ctrl     = bist_lock & store & in_block & (word == WORD_CTRL) & bus_write_data[0];
+    wire       write_register  = register_access & store & in_block & ~refuse_ctrl;
+    wire       write_ctrl      = write_register & (word == WORD_CTRL);
+    wire       write_status    = write_register & (word == WORD_STATUS);
+    wire       write_value     = write_register & (word == WORD_VALUE);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -98,7 +98,7 @@ module etu_angle (
         end
     end
 
-    // EDGE STAGE 0: tooth edge and its time
+    // TOOTH EDGE (STAGE 0)
     reg        edge_valid0;
     reg [23:0] edge_time0;
 
@@ -114,7 +114,7 @@ module etu_angle (
         end
     end
 
-    // EDGE STAGE 1: period
+    // PERIOD (STAGE 1)
     reg        edge_valid1;
     reg [23:0] edge_period1;
     reg [23:0] last_edge_time;
@@ -139,10 +139,9 @@ module etu_angle (
         end
     end
 
-    // EDGE STAGE 2: gap detection, tooth position and synchronization
-    // A period of at least twice the one before marks the first tooth after the gap.
-    wire       gap          = period_valid & ({1'b0, edge_period1} >= {period, 1'b0});
-    wire       gap_expected = (position == GAP_POSITION_FIRST) | (position == GAP_POSITION_SECOND);
+    // GAP, POSITION AND SYNCHRONIZATION (STAGE 2)
+    wire       gap            = period_valid & ({1'b0, edge_period1} >= {period, 1'b0});
+    wire       gap_expected   = (position == GAP_POSITION_FIRST) | (position == GAP_POSITION_SECOND);
     wire [6:0] position_one   = (position == LAST_POSITION) ? 7'd0 : position + 7'd1;
     wire [6:0] position_three = (position == GAP_POSITION_SECOND) ? 7'd0 : position + 7'd3;
 
@@ -150,7 +149,7 @@ module etu_angle (
     reg        edge_sync2;            // this edge synchronizes the unit
     reg        edge_after_gap2;       // the period just ended spans the gap
 
-    // Tooth history write, waiting for the RAM port
+    // history write waiting for the port
     reg        history_pending;
     reg [6:0]  history_position;
     reg [23:0] history_period;
@@ -216,10 +215,10 @@ module etu_angle (
         end
     end
 
-    // EDGE STAGE 3: forecast of the next interval
-    // The next interval spans the gap when it starts at position 57 or 117. A period that
-    // spanned the gap is three pitches long, so the gain is tripled instead of dividing it.
-    wire        next_gap      = synchronized & ((position == GAP_POSITION_FIRST) | (position == GAP_POSITION_SECOND));
+    // FORECAST (STAGE 3)
+    // A period that spanned the gap is three pitches long. The interval after it triples its
+    // gain instead of dividing that period by three.
+    wire        next_gap      = synchronized & gap_expected;
     wire [25:0] period_triple = {period, 1'b0} + {2'b00, period};
 
     reg         edge_valid3;
@@ -245,10 +244,9 @@ module etu_angle (
     end
 
     // INTERPOLATION
-    // The excess is the tick accumulator less the forecast duration, so a tick is due while
-    // it is not negative. The commit cycle of an edge emits no tick. Whether ticks are owed
-    // or remain is kept in flags beside the counts to keep the counts' compares off the
-    // excess adder path.
+    // The excess is the tick accumulator less the forecast duration, so a tick is due while it
+    // is not negative. The owed and remaining counts have flags beside them to keep their
+    // compares off the excess adder path.
     wire commit = edge_valid3;
 
     reg                         forecast_valid;
@@ -483,7 +481,7 @@ module etu_angle (
             bus_ready     <= register_access | window_refused | window_empty_write
                            | window_done_read | window_done_write;
             bus_error     <= (register_access & refuse_ctrl) | window_refused;
-            if (register_access && !bus_write && !refuse_ctrl) begin
+            if (register_access && !bus_write) begin
                 bus_read_data <= read_value;
             end else if (window_done_read) begin
                 bus_read_data <= read_capture;
