@@ -33,7 +33,7 @@ all: | $(BUILD)
 $(BUILD):
 	mkdir -p $@
 
-# build and run one testbench: $(1) name, $(2) source, $(3) RTL files, $(4) extra options
+# one testbench from its name, source, RTL files and options
 define testbench
 $(1): | $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module $(basename $(2)) -Mdir $(BUILD)/$(1) \

@@ -21,6 +21,9 @@ endtask
 
 task automatic finish_test(input string name);
     $display("%s: %0d passed, %0d failed", name, checks_passed, checks_failed);
+    if (checks_passed == 0) begin
+        $fatal(1, "%s ran no check", name);
+    end
     if (checks_failed != 0) begin
         $fatal(1, "%s failed", name);
     end
