@@ -151,7 +151,10 @@ tick, must advance while catching up and must hold while paused. The runs are:
 * an angle load while stopped, falling edges with prescaler 3, the BIST lock and the response
   edges of the registers and the window.
 
-Run it with ``make -C tests/periph tb_angle``.
+Run it with ``make -C tests/periph tb_angle``. At commit 32ba2f6 it passed, and it failed on each
+of five broken copies of the RTL: the second gap expected at position 116, no catch-up, no
+tripled gain after the gap, no restart of a stale byte write, and a missing gap that keeps the
+unit synchronized.
 
 Unit synthesis at commit 5df5791 (slow corner, 8.33 ns, clock gates inferred) gave 1,650 cells,
 423 of them registers, against the planned 2,500 and 400. At speed effort the longest path, the

@@ -89,7 +89,9 @@ records every word it takes. It checks the edge at which the level changes for N
 time and angle, the word for a mailbox and for a compare destination, the four ``edges``
 settings, a disabled channel, the overrun rule (waiting word kept, overrun carried exactly once,
 W1C), the reload in the grant cycle, the interrupts, all sixteen channels firing on one edge,
-and the response edge. Run it with ``make -C tests/periph tb_capture``.
+and the response edge. Run it with ``make -C tests/periph tb_capture``. At commit 32ba2f6 it
+passed, and it failed on each of three broken copies of the RTL: a filter one cycle late, no
+reload in the grant cycle, and no overrun bit in the next word.
 
 Unit synthesis at commit 5df5791 (slow corner, 8.33 ns, clock gates inferred) gave 6,977 cells,
 2,903 of them registers, against the planned 3,900 and 2,000. Each channel holds about 176

@@ -102,7 +102,10 @@ cycle, queue order at full depth, the flush, a delivery at every offset from thr
 to two cycles after the flush request, a disabled channel, the shutdown force input, 400 random
 deliveries and flushes after which every credit must be back, and the response edge. The
 five-edge shutdown latency is checked with the shutdown path in ``tb_shutdown``. Run them with
-``make -C tests/periph tb_compare_depth2`` (or ``depth1``, ``depth3``).
+``make -C tests/periph tb_compare_depth2`` (or ``depth1``, ``depth3``). At commit 32ba2f6 all three
+passed, and depth 2 failed on each of four broken copies of the RTL: a time match on equality
+instead of the half range, a flush that drops the word delivered with it, a flush that returns
+no credits, and trigger outputs without the OR.
 
 Unit synthesis at commit 5df5791 (slow corner, 8.33 ns, clock gates inferred) gave the figures
 below against the planned 8,000 cells and 3,000 registers at depth 2. A queue entry across the

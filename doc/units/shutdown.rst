@@ -66,7 +66,8 @@ input that a one-cycle pulse leaves every output unchanged after edges 1 to 4 an
 level after edge 5, that the level holds after the pin falls, the release, masks that select
 different outputs, a release while the input is high, a partial release, host levels written
 while forced, the interrupts, the core reset and the response edge. Run it with
-``make -C tests/periph tb_shutdown``.
+``make -C tests/periph tb_shutdown``. At commit 32ba2f6 it passed, and it failed on a copy of the
+RTL with one stage left out and on one that ignores the release.
 
 Unit synthesis at commit 5df5791 (slow corner, 8.33 ns, clock gates inferred) gave 384 cells, 158
 of them registers, against the planned 200 and 60. The four masks alone are 64 registers, and the

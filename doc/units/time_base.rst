@@ -49,7 +49,8 @@ Verification
 ``tb_time_base`` checks the tick spacing at prescalers 0, 1, 4 and 255, that the tick is high
 exactly in the cycles in which the time has advanced, holding while disabled, the load, the
 wrap, the first advance after enabling, ignored writes without strobes and the response edge.
-Run it with ``make -C tests/periph tb_time_base``.
+Run it with ``make -C tests/periph tb_time_base``. At commit 32ba2f6 it passed, and it failed on
+a copy of the RTL whose prescaler compare was changed from ``>=`` to ``>``.
 
 Unit synthesis at commit 5df5791 (slow corner, 8.33 ns, clock gates inferred) gave 276 cells, 67
 of them registers, against the planned 150 and 40. The 32 response bits of the register bus are
