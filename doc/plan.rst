@@ -42,10 +42,14 @@ Clock and reset      ``u_clock_reset``             group clock muxes, reset     
 Total                                                                                     32,300    9,200
 ===================  ============================  =====================================  ========  ========
 
-The cell counts are estimates. The first synthesis counts the cells, and the compare queue depth
-(``COMPARE_QUEUE_DEPTH``, 1 to 3, planned 2) is then set to come nearest 33,000 placed cells.
-One queue entry across the sixteen channels is about 1,700 cells. Hold repair into the macros is
-expected to add 1,000 to 1,900 delay cells on top.
+The cell counts in the table are the first estimates. The compare queue depth
+(``COMPARE_QUEUE_DEPTH``, 1 to 3, planned 2) was to be set at the first synthesis to come nearest
+33,000 placed cells. The first synthesis counted 59,292 cells at depth 1, 63,950 at depth 2 and
+68,448 at depth 3, since one queue entry across the sixteen channels costs about 4,600 cells rather
+than 1,700, and the capture and compare channels hold more registers than estimated. Depth 1 comes
+nearest, so the block is built with ``COMPARE_QUEUE_DEPTH = 1``, and the planned size is corrected to
+about 60,000 synthesized cells with no function cut. The record of that synthesis is kept with the
+runs. Hold repair into the macros is expected to add 1,000 to 1,900 delay cells on top.
 
 Memories
 --------
@@ -197,9 +201,10 @@ Floorplan
 ---------
 
 The die follows from the scan-inserted netlist at 53% utilization, counting standard cells and
-macros over the core, as a 1.5:1 rectangle with the long side east-west. The plan's estimate,
-about 860,000 um2 of cells and 844,000 um2 of macros, gives a core near 2,200 x 1,465 um. The
-flow section recomputes these figures from the first synthesis.
+macros over the core, as a 1.5:1 rectangle with the long side east-west. The first estimate,
+about 860,000 um2 of cells and 844,000 um2 of macros, gave a core near 2,200 x 1,465 um. With the
+synthesized cell area the core is about 2,410 x 1,620 um. The flow section derives these figures
+from the synthesized netlist.
 
 ::
 
