@@ -176,7 +176,12 @@ module etu_seq #(
   reg         m_writes_rd;
   reg  [31:0] m_result;
   reg  [31:0] m_store_data;
-  reg         m_taken;
+  reg         m_equal;
+  reg         m_less;
+  reg         m_less_unsigned;
+  reg         m_branch;
+  reg         m_jump;
+  reg  [2:0]  m_condition;
   reg  [8:0]  m_target;
   reg  [8:0]  m_link;
   reg         m_load;
@@ -185,6 +190,7 @@ module etu_seq #(
   reg         m_load_unsigned;
 
   reg         a_write;
+  reg         a_retire;
   reg  [2:0]  a_thread;
   reg  [4:0]  a_rd;
   reg         a_load;
@@ -209,7 +215,7 @@ module etu_seq #(
   reg  [31:0] w_table_read;
 
   assign drained = !run && !(i_valid || d_valid || r_valid || x_valid || m_valid
-                             || a_write || w_write);
+                             || a_write || a_retire || w_write);
 
   // F STAGE
   wire fetch = run && thread_enable[slot] && !fault[slot];
@@ -396,7 +402,9 @@ module etu_seq #(
   wire [31:0] operand_b = x_b_from_register ? x_rs2 : x_b_other;
   wire [31:0] alu_result;
   wire [31:0] alu_sum;
-  wire        alu_taken;
+  wire        alu_equal;
+  wire        alu_less;
+  wire        alu_less_unsigned;
 
   etu_seq_alu u_alu (
     .operand_a            (operand_a),
@@ -413,12 +421,11 @@ module etu_seq #(
     .select_shift_right   (x_select_shift_right),
     .shift_arithmetic     (x_shift_arithmetic),
     .select_link          (x_select_link),
-    .branch               (x_branch),
-    .jump                 (x_jump),
-    .condition            (x_condition),
     .result               (alu_result),
     .sum                  (alu_sum),
-    .taken                (alu_taken)
+    .equal                (alu_equal),
+    .less                 (alu_less),
+    .less_unsigned        (alu_less_unsigned)
   );
 
   always @(posedge clk or negedge rst_n) begin
@@ -436,7 +443,12 @@ module etu_seq #(
     m_writes_rd <= x_writes_rd;
     m_result <= alu_result;
     m_store_data <= x_store_from_register ? x_rs2 : 32'b0;
-    m_taken <= alu_taken;
+    m_equal <= alu_equal;
+    m_less <= alu_less;
+    m_less_unsigned <= alu_less_unsigned;
+    m_branch <= x_branch;
+    m_jump <= x_jump;
+    m_condition <= x_condition;
     m_target <= x_jump_register ? alu_sum[10:2] : x_target;
     m_link <= x_link;
     m_load <= x_load;
@@ -446,6 +458,21 @@ module etu_seq #(
   end
 
   // M STAGE
+  reg condition_holds;
+
+  always @(*) begin
+    case (m_condition)
+      3'b000: condition_holds = m_equal;
+      3'b001: condition_holds = !m_equal;
+      3'b100: condition_holds = m_less;
+      3'b101: condition_holds = !m_less;
+      3'b110: condition_holds = m_less_unsigned;
+      default: condition_holds = !m_less_unsigned;
+    endcase
+  end
+
+  wire m_taken = m_jump || (m_branch && condition_holds);
+
   wire m_memory = m_valid && (m_load || m_store);
   wire in_data = m_result[31:10] == 22'd0;
   wire in_table = m_result[31:11] == 21'd2;
@@ -515,8 +542,10 @@ module etu_seq #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_write <= 1'b0;
+      a_retire <= 1'b0;
     end else begin
       a_write <= m_retire && m_writes_rd;
+      a_retire <= m_retire;
     end
   end
 
@@ -618,7 +647,7 @@ module etu_seq #(
 
       if (run)
         cycles <= cycles + 32'd1;
-      if (m_retire)
+      if (a_retire)
         retired <= retired + 32'd1;
       if (snapshot) begin
         cycles_snapshot <= cycles;

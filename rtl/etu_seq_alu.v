@@ -1,4 +1,4 @@
-// Arithmetic unit and branch condition of the sequencer X stage.
+// Arithmetic unit and branch comparisons of the sequencer X stage.
 module etu_seq_alu (
   input  [31:0] operand_a,
   input  [31:0] operand_b,
@@ -14,12 +14,11 @@ module etu_seq_alu (
   input         select_shift_right,
   input         shift_arithmetic,
   input         select_link,
-  input         branch,
-  input         jump,
-  input  [2:0]  condition,             // branch funct3
   output [31:0] result,
   output [31:0] sum,
-  output        taken
+  output        equal,
+  output        less,
+  output        less_unsigned
 );
 
   // ADDER
@@ -28,9 +27,9 @@ module etu_seq_alu (
   assign sum = total[31:0];
 
   // COMPARISONS
-  wire less_unsigned = !total[32];
-  wire less = (operand_a[31] == operand_b[31]) ? total[31] : operand_a[31];
-  wire equal = operand_a == operand_b;
+  assign less_unsigned = !total[32];
+  assign less = (operand_a[31] == operand_b[31]) ? total[31] : operand_a[31];
+  assign equal = operand_a == operand_b;
 
   // SHIFTS
   wire [4:0]  amount = operand_b[4:0];
@@ -49,21 +48,5 @@ module etu_seq_alu (
                 | ({32{select_shift_left}} & shifted_left)
                 | ({32{select_shift_right}} & shifted_right)
                 | ({32{select_link}} & link);
-
-  // BRANCH
-  reg holds;
-
-  always @(*) begin
-    case (condition)
-      3'b000: holds = equal;
-      3'b001: holds = !equal;
-      3'b100: holds = less;
-      3'b101: holds = !less;
-      3'b110: holds = less_unsigned;
-      default: holds = !less_unsigned;
-    endcase
-  end
-
-  assign taken = jump || (branch && holds);
 
 endmodule

@@ -12,8 +12,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # (file, original text, mutated text)
 MUTANTS = [
     ("etu_seq_alu.v", "{shift_arithmetic & operand_a[31], operand_a}", "{1'b0, operand_a}"),
-    ("etu_seq_alu.v", "3'b101: holds = !less;", "3'b101: holds = less;"),
-    ("etu_seq_alu.v", "wire less_unsigned = !total[32];", "wire less_unsigned = total[32];"),
+    ("etu_seq.v", "3'b101: condition_holds = !m_less;", "3'b101: condition_holds = m_less;"),
+    ("etu_seq_alu.v", "assign less_unsigned = !total[32];", "assign less_unsigned = total[32];"),
     ("etu_seq_alu.v", "? total[31] : operand_a[31]", "? total[31] : operand_b[31]"),
     ("etu_seq.v", "decode_uses_rs1 && d_rs1 != 5'd0", "decode_uses_rs1"),
     ("etu_seq.v", "r_store_from_register <= d_rs2 != 5'd0;", "r_store_from_register <= 1'b1;"),
@@ -29,6 +29,8 @@ MUTANTS = [
     ("etu_seq.v", "m_target <= x_jump_register ? alu_sum[10:2] : x_target;",
      "m_target <= x_target;"),
     ("etu_seq.v", "r_valid <= d_valid && !d_dropped;", "r_valid <= d_valid;"),
+    ("etu_seq.v", "i_valid <= fetch && !program_go;", "i_valid <= fetch;"),
+    ("etu_seq.v", "time_now <= time_value;", "time_now <= time_value + 24'd1;"),
     ("etu_seq.v", "|| (is_pc && bus_write && !drained)", ""),
     ("etu_seq.v", "if (run)\n        cycles <= cycles + 32'd1;", "cycles <= cycles + 32'd1;"),
     ("etu_seq.v", "read_slot_now = slot == read_thread + 3'd1;", "read_slot_now = 1'b1;"),

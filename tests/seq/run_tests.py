@@ -23,7 +23,7 @@ MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.
           "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 DIRECTED = ["throughput", "host", "host_busy", "lock", "send_block", "pop_block", "race", "race_early",
-            "control"]
+            "control", "time"]
 
 
 # BUILD
@@ -31,16 +31,15 @@ DIRECTED = ["throughput", "host", "host_busy", "lock", "send_block", "pop_block"
 def memory_sources():
     """SRAM wrappers of the repository with the kit's macro models, or SEQ_SRAM_MODELS."""
     override = os.environ.get("SEQ_SRAM_MODELS")
+    defines = ["+define+FUNCTIONAL"]
     if override:
         files = override.split()
-        defines = []
     else:
         files = [os.path.join(ROOT, "rtl", name) for name in WRAPPERS]
         extra = [path for path in glob.glob(os.path.join(ROOT, "rtl", "etu_mbist*.v"))]
         kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref",
                            "sg13g2_sram", "verilog")
         files += extra + [os.path.join(kit, name) for name in MACROS]
-        defines = ["+define+FUNCTIONAL"]
     missing = [path for path in files if not os.path.exists(path)]
     if missing:
         sys.exit("missing memory models: " + " ".join(missing))

@@ -635,6 +635,32 @@ module tb_seq;
       check(dut.u_register_ram_a.a_address != dut.u_register_ram_a.b_address,
             "register RAM copy A read and written at one address");
 
+  // TIME_NOW and ANGLE_NOW return the values at the ports one cycle before the load's M stage,
+  // through the unit's distribution register.
+  reg [23:0] time_seen = 0;
+  reg [23:0] angle_seen = 0;
+  reg [23:0] time_before = 0;
+  reg [23:0] angle_before = 0;
+
+  always @(posedge clk) begin
+    time_before <= time_value;
+    angle_before <= angle_value;
+    if (dut.m_valid && dut.m_load && dut.m_result == 32'h2030)
+      time_seen <= time_before;
+    if (dut.m_valid && dut.m_load && dut.m_result == 32'h2034)
+      angle_seen <= angle_before;
+  end
+
+  task automatic test_time();
+    load_images();
+    start();
+    wait_faults(8'h01, 2000);
+    halt();
+    expect_word(DATA_RAM, {8'b0, time_seen}, "TIME_NOW");
+    expect_word(DATA_RAM + 16'd4, {8'b0, angle_seen}, "ANGLE_NOW");
+    check(time_seen != 0 && angle_seen != 0, "time or angle load not seen");
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -654,6 +680,7 @@ module tb_seq;
       "pop_block": test_pop_block();
       "race": test_race();
       "control": test_control();
+      "time": test_time();
       default: check(0, {"unknown test ", name});
     endcase
 
