@@ -386,7 +386,7 @@ module etu #(
         .mbist_command(mbist_command),
         .mbist_select(mbist_select[3:0]),
         .mbist_mismatch(mbist_mismatch[3:0]),
-        .bist_lock(bist_lock[3:0])
+        .bist_lock({bist_lock[8], bist_lock[3:0]})
     );
 
     etu_seq #(
@@ -422,7 +422,7 @@ module etu #(
         .mbist_command(mbist_command),
         .mbist_select(mbist_select[7:4]),
         .mbist_mismatch(mbist_mismatch[7:4]),
-        .bist_lock(bist_lock[7:4])
+        .bist_lock({bist_lock[8], bist_lock[7:4]})
     );
 
     // TABLE RAM

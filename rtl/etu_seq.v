@@ -43,7 +43,7 @@ module etu_seq #(
   input      [13:0]   mbist_command,
   input      [3:0]    mbist_select,     // program, data, register A, register B
   output     [3:0]    mbist_mismatch,
-  input      [3:0]    bist_lock
+  input      [4:0]    bist_lock         // own four macros, then the table RAM
 );
 
   integer t;

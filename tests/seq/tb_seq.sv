@@ -56,7 +56,7 @@ module tb_seq;
   wire [8:0]  table_address;
   reg  [31:0] table_read_data = 0;
   wire [3:0]  mbist_mismatch;
-  reg  [3:0]  bist_lock = 0;
+  reg  [4:0]  bist_lock = 0;
 
   etu_seq #(.sequencer_id(SEQUENCER_ID)) dut (
     .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
@@ -451,7 +451,7 @@ module tb_seq;
     reg [31:0] value;
     expect_word(SEQ_CTRL, 32'hFF00, "SEQ_CTRL reset value");
     expect_word(SEQ_STATUS, 32'h2, "SEQ_STATUS reset value");
-    bist_lock = 4'b0010;
+    bist_lock = 5'b00010;
     expect_refused(0, DATA_RAM, 0);
     expect_refused(1, DATA_RAM, 1);
     read_word(PROGRAM_RAM, value);
@@ -459,10 +459,13 @@ module tb_seq;
     expect_word(SEQ_CTRL, 32'hFF00, "run set during BIST");
     write_word(SEQ_CTRL, 32'h00000F00);
     expect_word(SEQ_CTRL, 32'h0F00, "enable write during BIST");
-    bist_lock = 4'b1000;
+    bist_lock = 5'b01000;
     expect_refused(0, REGISTER_RAM, 0);
-    bist_lock = 4'b0001;
+    bist_lock = 5'b00001;
     expect_refused(0, PROGRAM_RAM, 0);
+    bist_lock = 5'b10000;
+    expect_refused(1, SEQ_CTRL, 32'h0000FF01);
+    read_word(PROGRAM_RAM, value);
     bist_lock = 0;
     write_word(SEQ_CTRL, 32'h0000FF01);
     expect_word(SEQ_CTRL, 32'hFF01, "run set after BIST");
