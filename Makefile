@@ -20,4 +20,17 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off.
-ci test: check-programs function place flow-faults eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS = units check-programs function place flow-faults eqcheck early check-floorplan check-floorplan-fault
+
+ci test: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# UNIT BENCHES
+include tests/router/router.mk
+
+.PHONY: units
+units: test-router
+	python3 tests/asm/test_rv32i_asm.py
+	python3 tests/seq/run_tests.py
+	tests/host/run
+	$(MAKE) -C tests/periph
