@@ -21,6 +21,9 @@ endtask
 
 task automatic finish_test(input string name);
     $display("%s: %0d passed, %0d failed", name, checks_passed, checks_failed);
+    if (checks_passed == 0) begin
+        $fatal(1, "%s ran no check", name);
+    end
     if (checks_failed != 0) begin
         $fatal(1, "%s failed", name);
     end
@@ -28,6 +31,8 @@ task automatic finish_test(input string name);
 endtask
 
 // BUS MASTER
+int bus_latency = 0;                  // response edge, counting the edge that samples the request as 1
+
 // Requests are driven after a falling edge, so the unit samples them at the next rising edge.
 task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                           input logic [3:0] strobe, output logic [31:0] read_data,
@@ -51,6 +56,7 @@ task automatic bus_access(input bit write, input logic [15:0] address, input log
         wait_cycles++;
     end
     check(bus_ready, $sformatf("bus response to 0x%04h", address));
+    bus_latency = wait_cycles + 1;
     read_data = bus_read_data;
     error     = bus_error;
 endtask
