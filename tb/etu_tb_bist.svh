@@ -24,7 +24,7 @@
     logic [31:0] value;
     longint took;
     etu_axi_transfer start;
-    watchdog_cycles = 60_000;
+    watchdog_cycles = 100_000;
 
     for (int s = 0; s < 2; s++) load_program(s, '{JUMP_TO_SELF});
     for (int s = 0; s < 2; s++)
@@ -77,6 +77,32 @@
     check(BIST_STATUS, 0, 32'hF, "BIST_STATUS after clear");
     stop_sequencer(1);
     write(ANGLE_CTRL, 0);
+
+    // TABLE RAM ALONE: both sequencers own it, the angle unit does not
+    write(BIST_SELECT, 32'h100);
+    write(BIST_CTRL, 32'h1);
+    write(seq_base(0) + SEQ_CTRL, 32'hFF01, 4'hF, SLVERR);
+    write(seq_base(1) + SEQ_CTRL, 32'hFF01, 4'hF, SLVERR);
+    check(seq_base(0) + SEQ_STATUS, 32'h2, 32'h3, "sequencer 0 during a table RAM test");
+    check(seq_base(1) + SEQ_STATUS, 32'h2, 32'h3, "sequencer 1 during a table RAM test");
+    write(ANGLE_CTRL, 32'h1);
+    check(ANGLE_CTRL, 32'h1, '1, "ANGLE_CTRL during a table RAM test");
+    write(ANGLE_CTRL, 32'h0);
+    read(seq_base(0) + SEQ_DATA, value);
+    bist_wait_done(20_000, took);
+    check(BIST_STATUS, 32'h2, 32'hF, "done after a table RAM test");
+    write(BIST_CTRL, 32'h2);
+
+    // TOOTH RAM ALONE: the angle unit owns it
+    write(BIST_SELECT, 32'h200);
+    write(BIST_CTRL, 32'h1);
+    write(ANGLE_CTRL, 32'h1, 4'hF, SLVERR);
+    check(ANGLE_CTRL, 0, '1, "ANGLE_CTRL after a refused enable during a tooth RAM test");
+    run_sequencer(0, 8'hFF);
+    stop_sequencer(0);
+    bist_wait_done(20_000, took);
+    check(BIST_STATUS, 32'h2, 32'hF, "done after a tooth RAM test");
+    write(BIST_CTRL, 32'h2);
 
     // ALL TEN MACROS
     write(BIST_SELECT, 32'h3FF);

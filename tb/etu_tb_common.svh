@@ -104,7 +104,7 @@
                          sequencer, t, r, value, model.registers[thread][r]));
         end
       end
-      if (model.enabled[thread] && !model.faulted[thread]) begin
+      if (model.enabled[thread]) begin
         read(seq_base(sequencer) + SEQ_PC + 16'(4 * t), value);
         if ((value & 32'h7FC) !== {21'b0, model.pc[thread]})
           fail($sformatf("%s: sequencer %0d thread %0d pc is 0x%03h, model 0x%03h", what,

@@ -249,8 +249,12 @@
     axi_wait(second);
     expect_equal("ID read presented during the core reset", second.read_data, ID_VALUE);
     expect_equal("ID read response after the core reset", second.response, OKAY);
-    check(seq_base(0) + SEQ_CTRL, 32'hFF00, '1, "SEQ_CTRL after a core reset");
-    for (int i = 0; i < 4; i++) check(SCD_MASK + 16'(4 * i), 0, '1, "SCD_MASK after a core reset");
+    // the core reset cut both sequencers in mid-run: every register is back at its reset value,
+    // and no instruction in flight retired afterwards
+    foreach (registers[i])
+      if (registers[i].address != HOST_SCRATCH)
+        check(registers[i].address, registers[i].reset_value, '1, "after a core reset");
+    check(ROUTER_DELIVERED, 0, '1, "DELIVERED after a core reset");
     first = axi_post_write(SCD_MASK, 32'hABCD);
     reset_after_accept(first, 2, 1);
     axi_wait(first);

@@ -66,6 +66,8 @@
     model.data_ram[0][30][23:16] = 8'h22;
     model.data_ram[0][30][7:0] = 8'h44;
 
+    for (int t = 0; t < 8; t += 7)
+      check(seq_base(1) + SEQ_REGISTERS + 16'(4 * 32 * t), 0, '1, "register 0 through the window");
     start_threads(0, 8'hFF, 0);
     start_threads(1, 8'h7F, 0);
     length = model.run(100_000);
@@ -162,6 +164,10 @@
     start_threads(1, 8'hFF, 0);
     length = model.run(10_000);
     tick(int'(length) + 200);
+    // a fault bit cleared while running restarts the thread on its faulting instruction
+    write(seq_base(0) + SEQ_STATUS, 32'h0100);
+    tick(40);
+    check(seq_base(0) + SEQ_STATUS, 32'hFF01, 32'hFF03, "fault bit after a restart on ECALL");
     for (int s = 0; s < 2; s++) begin
       check(seq_base(s) + SEQ_STATUS, 32'hFF00, 32'hFF00, "fault bits");
       stop_sequencer(s);
