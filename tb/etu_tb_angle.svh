@@ -92,6 +92,12 @@
     check(ANGLE_PERIOD, pitch, '1, "ANGLE_PERIOD after a slow tooth and a normal one");
     angle_state(sync_index + 11, pitch * 5 / 4, 32'h3, 32'hF, 11, "pause after tooth 11");
     check(ANGLE_VALUE, 256 * 12, '1, "angle at a pause after catching up");
+
+    // host traffic on unused tooth RAM words while the unit writes its history at each edge
+    for (int p = 120; p < 200; p++) begin
+      write(TOOTH_WINDOW + 16'(4 * p), mix(9000 + p));
+      check(TOOTH_WINDOW + 16'(4 * p), mix(9000 + p), '1, $sformatf("tooth RAM word %0d under angle traffic", p));
+    end
     // Samples across one interval each: the angle unit starts an interval a few cycles after the
     // capture stamp of its edge, so the first sample sets that lag and the others must keep it.
     tooth_high = 300;

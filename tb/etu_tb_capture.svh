@@ -110,7 +110,10 @@
     longint since;
     watchdog_cycles = 120_000;
 
+    // time and angle patterns that set every stamp bit one way here and the other way in the
+    // overrun phase
     write(ANGLE_VALUE, 32'hFFAB_CDEF);
+    write(TB_TIME, 32'h5A_5A00);
     for (int s = 0; s < 2; s++) begin
       load_program(s, LOGGER);
       start_threads(s, 8'hFF, LOGGER_FULL);
@@ -148,6 +151,8 @@
     stop_sequencer(0);
     stop_sequencer(1);
     write(HOST_IRQ_ENABLE, 32'h1);
+    write(ANGLE_VALUE, 32'h54_3210);
+    write(TB_TIME, 32'hA5_A500);
     for (int i = 0; i < 4; i++) all_inputs(i % 2 == 0, 40);
     for (int c = 0; c < 16; c++) begin
       check(cap_register(c, CAP_STATUS), 32'h6, 32'h7, $sformatf("channel %0d: CAP_STATUS after dropped edges", c));
@@ -172,6 +177,9 @@
         logged_word(c, count[c] + i, stamp_time[0], stamp_angle, info);
         expect_equal($sformatf("channel %0d: control of overrun word %0d", c, i), info,
                      {19'b0, 5'(c), 6'b0, i == 2, i % 2 == 0});
+        expect_equal($sformatf("channel %0d: angle of overrun word %0d", c, i), stamp_angle, 32'h54_3210);
+        expect_range($sformatf("channel %0d: time of overrun word %0d", c, i), stamp_time[0],
+                     32'hA5_A500, 32'hA5_A500 + 2000);
       end
       write(cap_register(c, CAP_STATUS), 32'hA);
       check(cap_register(c, CAP_STATUS), 0, 32'hF, $sformatf("channel %0d: CAP_STATUS after clearing", c));

@@ -92,6 +92,8 @@
         check(entry.address, entry.reset_value & ~entry.writable, '1, "a write with one strobe");
       write(entry.address, entry.reset_value);
     end
+    // a write that also lands on another register shows here
+    foreach (registers[i]) check(registers[i].address, registers[i].reset_value, '1, "after the write sweep");
   endtask
 
   // a reset pin pulses a given number of cycles after the edge that accepted a write
@@ -144,6 +146,7 @@
     write(TB_TIME, 32'hFF12_3456);
     read(TB_TIME, value);
     expect_range("TB_TIME after a load", value, 32'h12_3456, 32'h12_3456 + 20);
+    check(TB_CTRL, 32'h1, '1, "TB_CTRL after a load of TB_TIME");
     write(TB_CTRL, 32'h0000_0300);
     read(TB_TIME, value);
     tick(40);
@@ -255,6 +258,49 @@
       if (registers[i].address != HOST_SCRATCH)
         check(registers[i].address, registers[i].reset_value, '1, "after a core reset");
     check(ROUTER_DELIVERED, 0, '1, "DELIVERED after a core reset");
+    // CORE RESET UNDER LOAD
+    // Threads store the time and send words, captures route to compares, scd_in pulses and a
+    // register window read is in flight when the core reset asserts, at a different offset in
+    // each round. Afterwards every register is back at reset and no store came after the reset.
+    for (int round = 0; round < 4; round++) begin
+      etu_axi_transfer window_read;
+      for (int s = 0; s < 2; s++) begin
+        load_program(s, BUSY);
+        start_threads(s, 8'hFF, 0);
+      end
+      for (int c = 0; c < 16; c++) begin
+        write(cmp_register(c, CMP_CTRL), 32'h1);
+        write(cap_register(c, CAP_CTRL), cap_control(1, 2'd3, c, word_control(MATCH_IMMEDIATE, ACTION_TOGGLE)));
+      end
+      write(SCD_MASK, 32'hFFFF);
+      write(TB_TIME, 32'h10_0000);
+      tick(300);
+      window_read = axi_post_read(seq_base(round % 2) + SEQ_REGISTERS + 16'(4 * 7 * round));
+      while (!window_read.accepted) tick();
+      while (cycle < window_read.accept_cycle + round + 1) tick();
+      cap_in = 16'hFFFF;
+      scd_in = 4'hF;
+      #(period_ns / 4);
+      rst_core_n = 0;
+      tick();
+      scd_in = 0;
+      cap_in = 0;
+      tick(8);
+      #(period_ns / 4);
+      rst_core_n = 1;
+      axi_wait(window_read);
+      expect_equal("register window read cut by a core reset", window_read.response, SLVERR);
+      check(HOST_ID, ID_VALUE, '1, "ID after a core reset under load");
+      foreach (registers[i])
+        if (registers[i].address != HOST_SCRATCH)
+          check(registers[i].address, registers[i].reset_value, '1, $sformatf("after core reset %0d under load", round));
+      for (int g = 0; g < 16; g++) begin
+        read_data(g / 8, 32 * (g % 8), value);
+        expect_range($sformatf("time stored by thread %0d before core reset %0d", g, round), value,
+                     32'h10_0000, 32'h10_0000 + 100_000);
+      end
+    end
+
     first = axi_post_write(SCD_MASK, 32'hABCD);
     reset_after_accept(first, 2, 1);
     axi_wait(first);
