@@ -32,21 +32,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_axi", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axi_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "etu_tb",
-    "files": ["tb/etu_tb_pkg.sv", "tb/etu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/etu_tb_pkg.sv",
+      "tb/etu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=capture",
+      "+test=angle",
+      "+test=compare",
+      "+test=router",
+      "+test=shutdown",
+      "+test=host",
+      "+test=bist",
+      "+test=sequencer"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/etu_tb_pkg.sv",
@@ -57,7 +88,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_retired_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_retired_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
