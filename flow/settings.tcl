@@ -4,7 +4,7 @@ set core_aspect 1.5                 ;# width over height
 set band_density 0.70               ;# highest local density a logic band is sized for
 set core_space 10.0
 set macro_halo 20.0
-set spine_width 60.0
+set spine_width 240.0
 
 # BANDS
 # Units go to a band by the first part of their instance names; every other unit goes to the middle band.
