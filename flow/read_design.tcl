@@ -5,8 +5,18 @@ if {[info exists ::env(EXTRA_SETTINGS)]} {
 }
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+if {[info exists ::env(FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(INPUT_DB)]} {
@@ -19,8 +29,28 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(TOP)
 }
 
+# Behind the clock tree the port budgets count from the tree's mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# RC CORNERS
+# The slow corner takes maximum and the fast corner minimum capacitance, 12% either side of the nominal values,
+# as sign-off extracts them.
+if {[info exists ::env(FAST_LIBS)]} {
+    set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set rc_commands [lsearch -all -inline -regexp [split [read $rc_file] \n] {^set_(layer|wire)_rc .*-capacitance}]
+    close $rc_file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach command $rc_commands {
+            set at [expr {[lsearch $command -capacitance] + 1}]
+            lset command $at [expr {[lindex $command $at] * $scale}]
+            {*}$command -corner $corner
+        }
+    }
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
