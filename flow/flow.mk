@@ -6,11 +6,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
 FUNC_SDC = constraints/func.sdc
 SDC_FILES = $(FUNC_SDC) constraints/environment.sdc
 SYNTH_DIR = $(BUILD)/synth
 PLACE_DIR = $(BUILD)/place
+LAYOUT_DIR = $(BUILD)/layout
 
 export TOP THREADS PLATFORM_DIR SLOW_LIBS LEF_FILES
 export RTL_FILES
@@ -24,6 +26,10 @@ INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl
 INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl flow/supply_check.tcl
 INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
 INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl flow/supply_check.tcl
+BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/supply_check.tcl flow/constraint_check.tcl
+INPUTS_cts = $(PLACE_DIR)/6_detail_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl flow/clock_figures.tcl
+INPUTS_global_route = $(LAYOUT_DIR)/7_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/global_route.tcl
+INPUTS_detail_route = $(LAYOUT_DIR)/8_global_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/detail_route.tcl flow/extract.tcl
 
 .SECONDEXPANSION:
 $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
@@ -33,7 +39,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place eqcheck image check-floorplan check-floorplan-fault early flow-faults
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eqcheck image check-floorplan check-floorplan-fault early flow-faults
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -75,6 +81,29 @@ detail_place: $(PLACE_DIR)/6_detail_place.odb
 
 $(PLACE_DIR)/6_detail_place.odb: $(STAMP)/detail_place.sum
 	$(call layout_stage,detail_place,INPUT_DB=$(PLACE_DIR)/5_global_place.odb)
+
+# CLOCK TREE AND ROUTING
+# Both corners from the clock tree on, and port budgets against the built tree after it.
+define backend_stage
+	@mkdir -p $(LAYOUT_DIR)
+	SDC_FILE=$(FUNC_SDC) OUT_DIR=$(LAYOUT_DIR) FAST_LIBS="$(FAST_LIBS)" $(2) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@! grep -E $(PNR_FAILURES) $(LAYOUT_DIR)/$(1).log
+endef
+
+cts: $(LAYOUT_DIR)/7_cts.odb
+
+$(LAYOUT_DIR)/7_cts.odb: $(STAMP)/cts.sum
+	$(call backend_stage,cts,INPUT_DB=$(PLACE_DIR)/6_detail_place.odb)
+
+global_route: $(LAYOUT_DIR)/8_global_route.odb
+
+$(LAYOUT_DIR)/8_global_route.odb: $(STAMP)/global_route.sum
+	$(call backend_stage,global_route,INPUT_DB=$(LAYOUT_DIR)/7_cts.odb CLOCK_TREE_BUILT=1)
+
+detail_route: $(LAYOUT_DIR)/9_route.odb
+
+$(LAYOUT_DIR)/9_route.odb: $(STAMP)/detail_route.sum
+	$(call backend_stage,detail_route,INPUT_DB=$(LAYOUT_DIR)/8_global_route.odb CLOCK_TREE_BUILT=1)
 
 # PICTURE
 IMAGE ?= $(PLACE_DIR)/placed.png

@@ -1,0 +1,102 @@
+source flow/read_design.tcl
+source flow/clock_figures.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# CLOCK TREES
+# clk_core has one tree below its four group muxes, which the tree builder balances together, and clk_axi one
+# below its own mux. The scan clocks reach the same trees through the muxes. The tree builder would copy a group
+# mux to split its load and hang flops of several groups on one copy, so gates are never copied.
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_limit -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLK_AXI BALANCE
+# The clk_axi tree is far smaller than clk_core's and comes out early. Buffers go in at its root, next to the
+# mux, while they bring the larger of the two corners' offsets at the host closer to zero.
+set axi_root [root_net $axi_group_driver]
+set mux_box [[$block findInst $axi_group_driver] getBBox]
+set balance_cells {}
+set offsets [lmap corner {slow fast} { axi_offset [clock_latencies] $corner }]
+puts "clk_axi against clk_core at the host: slow [lindex $offsets 0] fast [lindex $offsets 1]"
+for {set step 0} {$step < $axi_balance_steps} {incr step} {
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    set cell [insert_buffer -net $axi_root -buffer_cell $axi_balance_cell -buffer_name axi_balance$step \
+        -net_name axi_balance$step -location [list [microns [$mux_box xMax]] [microns [$mux_box yMin]]]]
+    estimate_parasitics -placement
+    set trial [lmap corner {slow fast} { axi_offset [clock_latencies] $corner }]
+    if {[tcl::mathfunc::max {*}[lmap offset $trial { expr {abs($offset)} }]] >= $worst} {
+        remove_buffers [list $cell]
+        estimate_parasitics -placement
+        break
+    }
+    lappend balance_cells $cell
+    set offsets $trial
+    puts "clk_axi balance buffer $step: slow [lindex $offsets 0] fast [lindex $offsets 1]"
+}
+if {[llength $balance_cells]} {
+    set_dont_touch $balance_cells
+}
+
+# CONSTRAINTS AGAINST THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+set before [llength [$block getInsts]]
+repair_timing -setup
+set setup_cells [expr {[llength [$block getInsts]] - $before}]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend hold_cells $inst
+    }
+}
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+source flow/supply_check.tcl
+
+# REPORTS
+estimate_parasitics -placement
+source flow/constraint_check.tcl
+write_clock_figures $::env(OUT_DIR)/7_clock.rpt
+report_cts -out_file $::env(OUT_DIR)/7_cts.rpt
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set hold_area 0.0
+foreach inst $hold_cells {
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set record [open $::env(OUT_DIR)/7_repair.rpt w]
+puts $record [format "setup repair cells added       %8d" $setup_cells]
+puts $record [format "hold repair cells added        %8d" [llength $hold_cells]]
+puts $record [format "hold repair cell area          %8.0f um2, %.2f%% of %.0f um2" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+close $record
+
+foreach corner {slow fast} {
+    report_checks -scene $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_setup_$corner.rpt
+    report_checks -scene $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_hold_$corner.rpt
+    report_checks -scenes $corner -path_delay min_max -format end -group_path_count 1
+}
+report_tns
+report_design_area
+
+write_checkpoint_files 7_cts
