@@ -8,7 +8,7 @@ include tb/bench.mk
 SIGNOFF_CONFIG = signoff/etu.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench function ci test
+.PHONY: bench function ci test signoff
 
 # FUNCTION
 # The bench on the RTL, with the lock check; mutants join once the bench passes.
@@ -17,6 +17,18 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# SIGN-OFF
+# The level from the sources to GDS, the ECO included, then the whole sign-off run and the project's own checks,
+# which the target named by PROJECT_CHECKS runs. Both run, and either failing fails the target.
+PROJECT_CHECKS ?= checks
+
+signoff: gds
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/failed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || touch $(BUILD)/signoff/failed
+	$(MAKE) $(PROJECT_CHECKS) || touch $(BUILD)/signoff/failed
+	@test ! -e $(BUILD)/signoff/failed
 
 # CONTINUOUS INTEGRATION
 # Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off.

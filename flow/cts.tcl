@@ -1,4 +1,5 @@
 source flow/read_design.tcl
+source flow/route_settings.tcl
 source flow/clock_figures.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -4,6 +4,7 @@ TOP ?= etu
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PYTHON_EXE ?= python3
 MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
@@ -26,10 +27,11 @@ INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl
 INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl flow/supply_check.tcl
 INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
 INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl flow/supply_check.tcl
-BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/supply_check.tcl flow/constraint_check.tcl
+BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/route_settings.tcl flow/supply_check.tcl flow/constraint_check.tcl
 INPUTS_cts = $(PLACE_DIR)/6_detail_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl flow/clock_figures.tcl
 INPUTS_global_route = $(LAYOUT_DIR)/7_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/global_route.tcl
 INPUTS_detail_route = $(LAYOUT_DIR)/8_global_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/detail_route.tcl flow/extract.tcl
+INPUTS_eco = $(LAYOUT_DIR)/9_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/clock_figures.tcl
 
 .SECONDEXPANSION:
 $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
@@ -39,7 +41,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eqcheck image check-floorplan check-floorplan-fault early flow-faults
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds eqcheck image layout-image check-floorplan check-floorplan-fault early flow-faults
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -105,13 +107,36 @@ detail_route: $(LAYOUT_DIR)/9_route.odb
 $(LAYOUT_DIR)/9_route.odb: $(STAMP)/detail_route.sum
 	$(call backend_stage,detail_route,INPUT_DB=$(LAYOUT_DIR)/8_global_route.odb CLOCK_TREE_BUILT=1)
 
-# PICTURE
+eco: $(LAYOUT_DIR)/10_eco.odb
+
+$(LAYOUT_DIR)/10_eco.odb: $(STAMP)/eco.sum
+	$(call backend_stage,eco,INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1)
+
+# GDS
+# The kit's cell and memory layouts merged into the streamed DEF.
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+GDS_FILE = $(LAYOUT_DIR)/$(TOP).gds
+
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(LAYOUT_DIR)/10_eco.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/10_eco.def --lef $(LEF_FILES) --gds $(CELL_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/gds.log
+
+# PICTURES
 IMAGE ?= $(PLACE_DIR)/placed.png
+LAYOUT_IMAGE ?= $(LAYOUT_DIR)/routed.png
 
 image: $(IMAGE)
 
 $(IMAGE): $(PLACE_DIR)/6_detail_place.odb flow/image.tcl
 	DEF_FILE=$(PLACE_DIR)/6_detail_place.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
+
+layout-image: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(LAYOUT_DIR)/10_eco.odb flow/image.tcl
+	DEF_FILE=$(LAYOUT_DIR)/10_eco.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
 
 # EQUIVALENCE
 # The netlist of the CI flow against the RTL in functional mode. The checker wants its inputs one folder below

@@ -1,3 +1,4 @@
+source flow/route_settings.tcl
 source flow/read_design.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

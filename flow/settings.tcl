@@ -86,22 +86,3 @@ set axi_scan_group 0
 # PLACEMENT
 set place_density 0.62
 set max_wire_length 400.0           ;# um; register bus and router wires cross up to 2.3 mm
-
-# CLOCK TREE
-set clock_fanout 8                  ;# the kit's fanout limit binds clock nets too
-set clock_skew_limit 0.3            ;# ns, half the 0.6 ns allowed within a shift group
-set axi_balance_cell sg13g2_buf_2
-set axi_balance_steps 6             ;# most delay buffers ahead of the clk_axi tree
-set hold_margin 0.1                 ;# ns, for hold into the SRAMs at the fast corner
-
-# GLOBAL ROUTE
-# Capacity held back for the detailed router. The usual reserve of 0.65 on Metal2 and 0.5 on Metal3 left about
-# 5,000 tracks of overflow round the spine and the table RAM, so only the pin layers keep a small one.
-set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0}
-set diode_cell sg13g2_antennanp
-set antenna_margin 30               ;# percent below the antenna ratio limits
-set route_setup_margin 0.1          ;# ns that setup may miss by at global route before detailed routing starts
-
-# DETAILED ROUTE AND FILL
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break rule M1.b
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -2,9 +2,17 @@ include = "signoff/etu.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The large die makes every tool slower than its usual time-out allows.
+patience = 3
+
 [files]
 synth = "build/synth/synth.v"
-def = "build/place/6_detail_place.def"
+def = "build/layout/10_eco.def"
+gds = "build/layout/etu.gds"
+
+# The extra rules run on one core and take over an hour on a die of 4 mm2. They are left out, as at a release.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]

@@ -1,0 +1,146 @@
+source flow/route_settings.tcl
+source flow/read_design.tcl
+source flow/extract.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ENDPOINTS
+# Timing on the extracted routes names the endpoints that still miss: hold at either corner under the ECO margin,
+# and setup at the slow corner.
+read_extraction 10_eco_start
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc failing_endpoints {corner side limit} {
+    with_output_to_variable text {report_checks -scenes $corner -path_delay $side -slack_max $limit \
+        -group_path_count 100000 -endpoint_path_count 1 -format end}
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(} $line -> pin required actual slack]} {
+            dict set found $pin $slack
+        } elseif {[regexp {^(\S+)\s+\((output|input)\)\s+} $line -> pin]} {
+            dict set found $pin 0
+        }
+    }
+    return $found
+}
+
+proc worst_setup_at {pin} {
+    with_output_to_variable text {report_checks -to $pin -scenes slow -path_delay max -format end}
+    if {![regexp {\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \(} $text -> slack]} {
+        return 1e9
+    }
+    return $slack
+}
+
+set hold_ends {}
+foreach corner {fast slow} {
+    dict for {pin slack} [failing_endpoints $corner min $eco_hold_margin] {
+        if {![dict exists $hold_ends $pin] || $slack < [dict get $hold_ends $pin]} {
+            dict set hold_ends $pin $slack
+        }
+    }
+}
+set setup_ends [failing_endpoints slow max 0.0]
+set record [open $::env(OUT_DIR)/10_eco.rpt w]
+puts $record "hold endpoints under $eco_hold_margin ns: [dict size $hold_ends]"
+dict for {pin slack} $hold_ends {
+    puts $record [format "  hold %-70s %7.3f" $pin $slack]
+}
+puts $record "setup endpoints under 0 ns: [dict size $setup_ends]"
+dict for {pin slack} $setup_ends {
+    puts $record [format "  setup %-69s %7.3f" $pin $slack]
+}
+
+# EDITS
+# A delay cell goes in front of each hold endpoint that is not a port; setup misses get a repair of the failing
+# paths alone. Cells that were there keep their places.
+if {[dict size $hold_ends] || [dict size $setup_ends]} {
+    set old_cells {}
+    foreach inst [$block getInsts] {
+        dict set old_cells [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+
+    # A delay cell adds about 0.3 ns at the slow corner, so an endpoint with less setup slack than that is left
+    # to the report.
+    set index 0
+    dict for {name slack} $hold_ends {
+        if {[string first / $name] < 0} continue
+        set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
+        if {[llength $pin] != 1} {
+            error "eco: no single pin $name"
+        }
+        set setup [worst_setup_at $pin]
+        if {$setup < $eco_setup_room} {
+            puts $record "  left: $name has $setup ns of setup slack"
+            continue
+        }
+        insert_buffer -load_pins $pin -buffer_cell $eco_hold_cell -buffer_name eco_hold_$index -net_name eco_hold_$index
+        incr index
+    }
+    if {[dict size $setup_ends]} {
+        repair_timing -setup -few_cells -skip_cell_moves
+    }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $old_cells [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # The nets of every new or resized cell are routed again.
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    puts $record "cells added or resized: [llength $changed], nets routed again: [dict size $touched]"
+
+    detailed_route -output_drc $::env(OUT_DIR)/10_eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+}
+close $record
+check_placement -verbose
+source flow/supply_check.tcl
+set antennas [check_antennas -report_file $::env(OUT_DIR)/10_antenna.rpt]
+puts "antenna violations: $antennas"
+
+write_checkpoint_files 10_eco
+write_verilog $::env(OUT_DIR)/10_eco.v
+
+# REPORTS
+read_extraction 10_eco
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/constraint_check.tcl
+source flow/clock_figures.tcl
+write_clock_figures $::env(OUT_DIR)/10_clock.rpt
+foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/10_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/10_hold_$corner.rpt
+    report_checks -scenes $corner -path_delay min_max -format slack_only
+}
+report_design_area
