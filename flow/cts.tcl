@@ -1,9 +1,18 @@
-source flow/read_design.tcl
 source flow/route_settings.tcl
+source flow/read_design.tcl
 source flow/clock_figures.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+
+# SCAN CLOCK PINS
+# Port buffering left out the scan clock pins, which func mode holds at 0, so each gets a buffer next to its pin,
+# ahead of its muxes.
+foreach port $scan_clock_ports {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -net $port -buffer_cell $scan_clock_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered \
+        -location [list [microns [$pin_box xMin]] [expr {[microns [$pin_box yMax]] + 20.0}]]
+}
 
 # CLOCK TREES
 # clk_core has one tree below its four group muxes, which the tree builder balances together, and clk_axi one
@@ -39,6 +48,9 @@ for {set step 0} {$step < $axi_balance_steps} {incr step} {
 if {[llength $balance_cells]} {
     set_dont_touch $balance_cells
 }
+
+# Repair keeps its hands off the muxes, which stay the kit cells that the RTL names.
+set_dont_touch [concat $core_group_drivers $axi_group_driver]
 
 # CONSTRAINTS AGAINST THE TREE
 set ::clock_tree_built 1

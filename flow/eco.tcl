@@ -5,8 +5,8 @@ source flow/extract.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ENDPOINTS
-# Timing on the extracted routes names the endpoints that still miss: hold at either corner under the ECO margin,
-# and setup at the slow corner.
+# Timing on the extracted routes names the endpoints that still miss: hold at either corner, in every mode, and
+# setup at the slow corner, each under its ECO margin.
 read_extraction 10_eco_start
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -41,21 +41,37 @@ foreach corner {fast slow} {
         }
     }
 }
-set setup_ends [failing_endpoints slow max 0.0]
+foreach list_file $::env(MODE_ENDPOINTS) {
+    set list_channel [open $list_file]
+    foreach line [split [string trim [read $list_channel]] \n] {
+        if {$line eq ""} continue
+        lassign $line pin slack
+        if {![dict exists $hold_ends $pin] || $slack < [dict get $hold_ends $pin]} {
+            dict set hold_ends $pin $slack
+        }
+    }
+    close $list_channel
+}
+set setup_ends [failing_endpoints slow max $eco_setup_margin]
+
+# Slew and load limits on the extracted wires, at the slow corner where they bind.
+with_output_to_variable limit_text {report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators}
+set limit_misses [regexp -all -line {\(VIOLATED\)} $limit_text]
 set record [open $::env(OUT_DIR)/10_eco.rpt w]
 puts $record "hold endpoints under $eco_hold_margin ns: [dict size $hold_ends]"
 dict for {pin slack} $hold_ends {
     puts $record [format "  hold %-70s %7.3f" $pin $slack]
 }
-puts $record "setup endpoints under 0 ns: [dict size $setup_ends]"
+puts $record "setup endpoints under $eco_setup_margin ns: [dict size $setup_ends]"
 dict for {pin slack} $setup_ends {
     puts $record [format "  setup %-69s %7.3f" $pin $slack]
 }
+puts $record "slew, load and fanout misses: $limit_misses"
 
 # EDITS
-# A delay cell goes in front of each hold endpoint that is not a port; setup misses get a repair of the failing
-# paths alone. Cells that were there keep their places.
-if {[dict size $hold_ends] || [dict size $setup_ends]} {
+# A delay cell goes in front of each hold endpoint that is not a port, design repair mends the limits, and setup
+# misses get a repair of the failing paths alone. Cells that were there keep their places.
+if {[dict size $hold_ends] || [dict size $setup_ends] || $limit_misses} {
     set old_cells {}
     foreach inst [$block getInsts] {
         dict set old_cells [$inst getName] [[$inst getMaster] getName]
@@ -77,11 +93,14 @@ if {[dict size $hold_ends] || [dict size $setup_ends]} {
             puts $record "  left: $name has $setup ns of setup slack"
             continue
         }
-        insert_buffer -load_pins $pin -buffer_cell $eco_hold_cell -buffer_name eco_hold_$index -net_name eco_hold_$index
+        set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $eco_hold_cell -buffer_name eco_hold_$index -net_name eco_hold_$index]
         incr index
     }
+    if {$limit_misses} {
+        repair_design
+    }
     if {[dict size $setup_ends]} {
-        repair_timing -setup -few_cells -skip_cell_moves
+        repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
     }
 
     set changed {}

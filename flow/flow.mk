@@ -31,7 +31,8 @@ BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/route_settings.tcl
 INPUTS_cts = $(PLACE_DIR)/6_detail_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl flow/clock_figures.tcl
 INPUTS_global_route = $(LAYOUT_DIR)/7_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/global_route.tcl
 INPUTS_detail_route = $(LAYOUT_DIR)/8_global_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/detail_route.tcl flow/extract.tcl
-INPUTS_eco = $(LAYOUT_DIR)/9_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/extract.tcl flow/clock_figures.tcl
+TEST_SDC_FILES = constraints/shift.sdc constraints/capture.sdc constraints/scan_budgets.tcl
+INPUTS_eco = $(LAYOUT_DIR)/9_route.odb $(SDC_FILES) $(TEST_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/mode_endpoints.tcl flow/extract.tcl flow/clock_figures.tcl
 
 .SECONDEXPANSION:
 $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
@@ -109,8 +110,17 @@ $(LAYOUT_DIR)/9_route.odb: $(STAMP)/detail_route.sum
 
 eco: $(LAYOUT_DIR)/10_eco.odb
 
+# The test modes' hold and removal endpoints are listed first, each in a session of its own.
+TEST_MODES = shift capture
+
 $(LAYOUT_DIR)/10_eco.odb: $(STAMP)/eco.sum
-	$(call backend_stage,eco,INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1)
+	@for mode in $(TEST_MODES); do \
+		echo "mode endpoints: $$mode"; \
+		SDC_FILE=constraints/$$mode.sdc MODE=$$mode OUT_DIR=$(LAYOUT_DIR) FAST_LIBS="$(FAST_LIBS)" INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1 \
+			$(PNR_RUN) flow/mode_endpoints.tcl > $(LAYOUT_DIR)/mode_endpoints_$$mode.log 2>&1 || { tail -30 $(LAYOUT_DIR)/mode_endpoints_$$mode.log; exit 1; }; \
+		! grep -E $(PNR_FAILURES) $(LAYOUT_DIR)/mode_endpoints_$$mode.log || exit 1; \
+	done
+	$(call backend_stage,eco,INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1 MODE_ENDPOINTS="$(TEST_MODES:%=$(LAYOUT_DIR)/10_%_hold.txt)")
 
 # GDS
 # The kit's cell and memory layouts merged into the streamed DEF.

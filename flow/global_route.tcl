@@ -17,7 +17,7 @@ foreach corner {slow fast} {
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $route_repair_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

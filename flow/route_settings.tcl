@@ -1,4 +1,6 @@
 # CLOCK TREE
+set scan_clock_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+set scan_clock_buffer sg13g2_buf_8
 set clock_fanout 8                  ;# the kit's fanout limit binds clock nets too
 set clock_skew_limit 0.3            ;# ns, half the 0.6 ns allowed within a shift group
 set axi_balance_cell sg13g2_buf_2
@@ -11,6 +13,7 @@ set hold_margin 0.1                 ;# ns, for hold into the SRAMs at the fast c
 set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0}
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the antenna ratio limits
+set route_repair_margin 0.3         ;# ns; extracted routes read the router's arbiter up to 1 ns later than the global routes
 set route_setup_margin 0.1          ;# ns that setup may miss by at global route before detailed routing starts
 
 # DETAILED ROUTE AND FILL
@@ -18,6 +21,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ECO
-set eco_hold_margin 0.03            ;# ns of hold slack that the extracted routes must show
+# Sign-off read setup 0.06 ns and hold up to 0.03 ns worse than the flow's own extraction.
+set eco_setup_margin 0.1            ;# ns of setup slack that the extracted routes must show
+set eco_hold_margin 0.05            ;# ns of hold slack that the extracted routes must show
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_setup_room 0.5              ;# ns of setup slack an endpoint needs before it takes a delay cell

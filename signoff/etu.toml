@@ -14,6 +14,19 @@ gds = "build/layout/etu.gds"
 [decks]
 extra_rules = false
 
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"
