@@ -11,6 +11,11 @@ PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # Log lines that fail a layout stage: errors, constraints that match nothing, unconstrained endpoints.
 PNR_FAILURES = '\[ERROR|^Error|\[WARNING STA-[0-9]+\] .*(not found|is empty|does nothing)|unconstrained endpoints|PSM-0039|PSM-0038'
+# Global route lines: overflow over the adjusted capacity, the words that say every such edge still has free
+# tracks, and wires that left the tracks.
+PNR_OVERFLOW = 'GRT-9010'
+PNR_OVERFLOW_ON_TRACKS = 'all have free tracks'
+PNR_OFF_TRACK = 'GRT-9013'
 
 EQUIV = eqcheck
 EQUIV_JOB = tools/eqcheck.yaml
