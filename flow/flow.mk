@@ -102,6 +102,8 @@ global_route: $(LAYOUT_DIR)/8_global_route.odb
 
 $(LAYOUT_DIR)/8_global_route.odb: $(STAMP)/global_route.sum
 	$(call backend_stage,global_route,INPUT_DB=$(LAYOUT_DIR)/7_cts.odb CLOCK_TREE_BUILT=1)
+	@! grep -E $(PNR_OFF_TRACK) $(LAYOUT_DIR)/global_route.log
+	@grep -E $(PNR_OVERFLOW) $(LAYOUT_DIR)/global_route.log | tail -1 | tee $(LAYOUT_DIR)/8_overflow.rpt | { ! grep -v $(PNR_OVERFLOW_ON_TRACKS); }
 
 detail_route: $(LAYOUT_DIR)/9_route.odb
 
