@@ -206,14 +206,14 @@ flow section recomputes these figures from the first synthesis.
                           north: AXI pins at the centre
      +--------+------------------------------------------------+--------+
      |        | host band: AXI slave, register bus        100  |        |
-     |        | R0a, pins S  | spine 60 |  R0b, pins S    137  |        |
+     |        | R0a, pins S  | spine 240 | R0b, pins S    137  |        |
      | west   | seq0 logic band                           170  | east   |
      | 300    |  ..  P0, pins N  ..  gap  ..  D0, pins N  191  | 320    |
      | capture| J 685x220, pins S     T 417x119, pins S        | compare|
      | scd_in | router centre, table ports, angle, shutdown 320| trig   |
      |        |  ..  P1, pins S  ..  gap  ..  D1, pins S  191  |        |
      |        | seq1 logic band                           170  |        |
-     |        | R1a, pins N  | spine 60 |  R1b, pins N    137  |        |
+     |        | R1a, pins N  | spine 240 | R1b, pins N    137  |        |
      |        | south band: clock root, group muxes        50  |        |
      +--------+------------------------------------------------+--------+
                      south: clocks, resets, scan pins

@@ -173,7 +173,7 @@ P1, D1                        inner row     R0           south, into the seq1 ba
 R1a, R1b                      outer row     MX           north, into the seq1 band
 ============================  ============  ===========  =====================================
 
-The register copies are centred in the middle column with a 60 um spine between them. P and J sit
+The register copies are centred in the middle column with a 240 um spine between them. P and J sit
 against the west end of the middle column, D and T against the east end, and J and T touch the top
 of the middle band. Sequencer 1's macros mirror sequencer 0's about the middle band. Every macro is
 found by its hierarchical name, placed exactly on the row and site grid, and fixed.
