@@ -147,8 +147,8 @@ $(IMAGE): $(PLACE_DIR)/6_detail_place.odb flow/image.tcl
 
 layout-image: $(LAYOUT_IMAGE)
 
-$(LAYOUT_IMAGE): $(LAYOUT_DIR)/10_eco.odb flow/image.tcl
-	DEF_FILE=$(LAYOUT_DIR)/10_eco.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
+$(LAYOUT_IMAGE): $(LAYOUT_DIR)/10_eco.odb flow/layout_image.tcl
+	DEF_FILE=$(LAYOUT_DIR)/10_eco.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
 
 # EQUIVALENCE
 # The netlist of the CI flow against the RTL in functional mode. The checker wants its inputs one folder below

@@ -61,6 +61,12 @@ from = ["rst_core_n", "rst_axi_n"]
 modes = ["shift", "capture"]
 reason = "in test modes the reset pins bypass the synchronizers and are timed against the scan clocks"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the interface specification ignores awprot and arprot, and every register access is a whole aligned word, so address bits 1:0 are not read"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
