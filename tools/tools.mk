@@ -19,3 +19,10 @@ EQUIV_RUN = $(EQUIV) --config
 # Pictures and checks run in the open tool.
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# NETLIST SIMULATION
+# Verilator builds the netlist testbench, two-state from a random start. The simulator runs it in four states
+# from X with the kit's cell models and no timing.
+NETSIM_BUILD = verilator --binary --timing -j $(THREADS) --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique
+NETSIM_START = +verilator+rand+reset+2 +verilator+seed+
+XSIM_RUN = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
