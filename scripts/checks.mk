@@ -1,0 +1,178 @@
+# INPUTS
+# Each check reads the layout stage named here; point them at the clock tree and routed stages where those exist.
+CHECKS_DIR = $(BUILD)/checks
+CHECK_FLOORPLAN_DEF ?= $(PLACE_DIR)/4_scan.def
+CHECK_PRE_REPAIR_DEF ?= $(PLACE_DIR)/6_detail_place.def
+CHECK_CLOCK_DEF ?= $(PLACE_DIR)/6_detail_place.def
+CHECK_FINAL_DEF ?= $(PLACE_DIR)/6_detail_place.def
+CHECK_FINAL_NETLIST ?= $(PLACE_DIR)/6_detail_place.v
+CHECK_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.rpt
+CHECK_SPEF_slow ?=
+CHECK_SPEF_fast ?=
+CHECK_SEED ?= 7
+
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+CELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+NETLIST_BENCH = tests/netlist/clock_gate_cells.v tests/netlist/sram_models.v
+NETLIST_TB = tests/netlist/netlist_tb.sv
+CHAIN_LENGTHS = $$(awk '{ printf "+length%s=%s ", $$2, $$6 }' $(CHECK_CHAIN_LIST))
+
+# A check passes only when its result ends in a PASS line; a crash or a missing result fails it.
+define check_passed
+	@tail -1 $(1) | grep -q '^PASS ' || { echo "no PASS line in $(1)"; exit 1; }
+endef
+
+.PHONY: checks checks-faults checks-record check-clocks check-hold check-utilization check-chains \
+        check-scan-shift check-reset-x check-mbist check-clocks-fault check-hold-fault check-utilization-fault \
+        check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault
+
+checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist
+
+checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
+               check-reset-x-fault check-mbist-fault
+
+# CLOCKS
+# Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
+CLOCK_RESULTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DIR)/clock_$(mode)_$(corner).txt))
+
+check-clocks: $(CLOCK_RESULTS)
+	@grep -h -E '^(PASS|FAIL)' $(CLOCK_RESULTS)
+	$(foreach result,$(CLOCK_RESULTS),$(call check_passed,$(result))
+	)
+
+# A run that ends without a verdict leaves one saying so.
+$(CHECKS_DIR)/clock_%.txt: $(CHECK_CLOCK_DEF) scripts/clock_figures.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$(CHECK_CLOCK_DEF) RESULT_FILE=$@ \
+	  SPEF_FILE=$(CHECK_SPEF_$(word 2,$(subst _, ,$*))) \
+	  CORNER_LIBS="$(if $(filter %_slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
+	  $(CHECK_RUN) scripts/clock_figures.tcl > $(@:.txt=.log) 2>&1 || true
+	@tail -1 $@ 2>/dev/null | grep -q -E '^(PASS|FAIL) ' || echo "FAIL clock $(subst _, ,$*): no verdict, see $(@:.txt=.log)" >> $@
+
+# The same check with one flop of group 1 clocked straight from its group's mux must fail on its skew.
+check-clocks-fault: $(CHECK_CLOCK_DEF)
+	@mkdir -p $(CHECKS_DIR)/fault
+	python3 tests/damage_layout.py move-clock --flop "$$(awk '$$2 == 2 { print $$8 }' $(CHECK_CHAIN_LIST))" \
+	  --root u_clock_reset.u_core_mux1.u_cell $(CHECK_CLOCK_DEF) $(CHECKS_DIR)/fault/moved_clock.def
+	! MODE=shift CORNER=slow DEF_FILE=$(CHECKS_DIR)/fault/moved_clock.def RESULT_FILE=$(CHECKS_DIR)/fault/moved_clock.txt \
+	  CORNER_LIBS="$(SLOW_LIBS)" $(CHECK_RUN) scripts/clock_figures.tcl > $(CHECKS_DIR)/fault/moved_clock.log 2>&1
+	grep 'FAIL clock shift slow: shift group 1 skew' $(CHECKS_DIR)/fault/moved_clock.txt
+
+# HOLD BUFFERS, UTILIZATION AND CHAINS
+check-hold: $(CHECK_PRE_REPAIR_DEF) $(CHECK_FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/def_figures.py --lef "$(LEF_FILES)" hold $(CHECK_PRE_REPAIR_DEF) $(CHECK_FINAL_DEF) > $(CHECKS_DIR)/hold.txt || true
+	@cat $(CHECKS_DIR)/hold.txt
+	$(call check_passed,$(CHECKS_DIR)/hold.txt)
+
+check-hold-fault: $(CHECK_PRE_REPAIR_DEF) $(CHECK_FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/fault
+	python3 tests/damage_layout.py extra-hold --lef "$(LEF_FILES)" $(CHECK_FINAL_DEF) $(CHECKS_DIR)/fault/extra_hold.def
+	! python3 scripts/def_figures.py --lef "$(LEF_FILES)" hold $(CHECK_PRE_REPAIR_DEF) $(CHECKS_DIR)/fault/extra_hold.def > $(CHECKS_DIR)/fault/extra_hold.txt
+	grep 'FAIL hold buffers: hold buffers take' $(CHECKS_DIR)/fault/extra_hold.txt
+
+check-utilization: $(CHECK_FLOORPLAN_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/def_figures.py --lef "$(LEF_FILES)" utilization $(CHECK_FLOORPLAN_DEF) > $(CHECKS_DIR)/utilization.txt || true
+	@cat $(CHECKS_DIR)/utilization.txt
+	$(call check_passed,$(CHECKS_DIR)/utilization.txt)
+
+check-utilization-fault: $(CHECK_FLOORPLAN_DEF)
+	@mkdir -p $(CHECKS_DIR)/fault
+	python3 tests/damage_layout.py short-core $(CHECK_FLOORPLAN_DEF) $(CHECKS_DIR)/fault/short_core.def
+	! python3 scripts/def_figures.py --lef "$(LEF_FILES)" utilization $(CHECKS_DIR)/fault/short_core.def > $(CHECKS_DIR)/fault/short_core.txt
+	grep 'FAIL utilization: utilization' $(CHECKS_DIR)/fault/short_core.txt
+
+check-chains: $(CHECK_CHAIN_LIST) $(CHECK_FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/chain_lengths.py $(CHECK_CHAIN_LIST) --def-file $(CHECK_FINAL_DEF) > $(CHECKS_DIR)/chains.txt || true
+	@cat $(CHECKS_DIR)/chains.txt
+	$(call check_passed,$(CHECKS_DIR)/chains.txt)
+
+check-chains-fault: $(CHECK_CHAIN_LIST)
+	@mkdir -p $(CHECKS_DIR)/fault
+	python3 tests/damage_layout.py longer-chain --chain 3 $(CHECK_CHAIN_LIST) $(CHECKS_DIR)/fault/longer_chain.rpt
+	! python3 scripts/chain_lengths.py $(CHECKS_DIR)/fault/longer_chain.rpt > $(CHECKS_DIR)/fault/longer_chain.txt
+	grep 'FAIL chain lengths: chain lengths' $(CHECKS_DIR)/fault/longer_chain.txt
+
+# NETLIST SIMULATION
+# Cell models come from the slow Liberty, since the kit's own models are not Verilator's to read. The clock gate
+# cells, which that leaves out, and the SRAM macros have models of our own.
+$(CHECKS_DIR)/netsim/kit_cells.v: $(CELL_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $(CELL_LIBERTY); write_verilog -noattr $@"
+
+# netlist_build NETLIST FOLDER
+define netlist_build
+	@mkdir -p $(2)
+	$(NETSIM_BUILD) --top-module netlist_tb -Mdir $(2)/obj $(CHECKS_DIR)/netsim/kit_cells.v $(NETLIST_BENCH) $(1) \
+	  $(NETLIST_TB) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+$(CHECKS_DIR)/netsim/obj/Vnetlist_tb: $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/netsim/kit_cells.v $(NETLIST_BENCH) $(NETLIST_TB)
+	$(call netlist_build,$(CHECK_FINAL_NETLIST),$(CHECKS_DIR)/netsim)
+
+# Every chain is flushed with its own pattern, which must come out after exactly its listed length, while no SRAM
+# enable rises.
+check-scan-shift: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb $(CHECK_CHAIN_LIST)
+	$< +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/scan_shift.log 2>&1 || true
+	grep -E '^(chain|macro|PASS|FAIL)' $(CHECKS_DIR)/scan_shift.log | tee $(CHECKS_DIR)/scan_shift.txt
+	$(call check_passed,$(CHECKS_DIR)/scan_shift.txt)
+
+# One flop taken out of its chain and the tooth RAM's BIST_EN on scan_en: both faults must show.
+SHIFT_FAULT_DIR = $(CHECKS_DIR)/fault/netsim
+check-scan-shift-fault: $(CHECKS_DIR)/netsim/kit_cells.v $(CHECK_CHAIN_LIST)
+	@mkdir -p $(SHIFT_FAULT_DIR)
+	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(SHIFT_FAULT_DIR)/damaged.v \
+	  --bypass "$$(awk '$$2 == 5 { print $$8 }' $(CHECK_CHAIN_LIST) | sed 's/\\//g')" \
+	  --tie u_tooth_ram.u_macro A_BIST_EN scan_en
+	$(call netlist_build,$(SHIFT_FAULT_DIR)/damaged.v,$(SHIFT_FAULT_DIR))
+	! $(SHIFT_FAULT_DIR)/obj/Vnetlist_tb +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(SHIFT_FAULT_DIR)/shift.log 2>&1
+	grep 'FAIL .*: chain 5 gives its pattern back after' $(SHIFT_FAULT_DIR)/shift.log
+	grep 'ENABLE .* at .*u_tooth_ram' $(SHIFT_FAULT_DIR)/shift.log | head -1
+
+# The memory BIST of all ten macros, started and read from AXI. The fault run plants a stuck bit in the tooth RAM
+# and must fail, naming that macro and the first failing address.
+check-mbist: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
+	$< +test=mbist $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/mbist.log 2>&1 || true
+	grep -E '^(BIST|PASS|FAIL)' $(CHECKS_DIR)/mbist.log | tee $(CHECKS_DIR)/mbist.txt
+	$(call check_passed,$(CHECKS_DIR)/mbist.txt)
+
+check-mbist-fault: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
+	@mkdir -p $(CHECKS_DIR)/fault
+	! $< +test=mbist $(NETSIM_START)$(CHECK_SEED) +fault_macro=u_tooth_ram.u_macro +fault_address=165 +fault_bit=7 \
+	  +fault_value=0 > $(CHECKS_DIR)/fault/mbist.log 2>&1
+	grep -x 'BIST_FAIL 0x200' $(CHECKS_DIR)/fault/mbist.log
+	grep -x 'BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A' $(CHECKS_DIR)/fault/mbist.log
+
+# CONTROL OUTPUTS FROM X
+check-reset-x: $(CHECK_FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
+	  $(CHECK_FINAL_NETLIST) $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/reset_x.log 2>&1 || true
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/reset_x.log | tee $(CHECKS_DIR)/reset_x.txt
+	$(call check_passed,$(CHECKS_DIR)/reset_x.txt)
+
+# s_axi_bvalid's flop without its reset must leave that output unknown.
+check-reset-x-fault: $(CHECK_FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/fault
+	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/fault/unreset.v --unreset 'u_host.s_axi_bvalid$$_DFFE_PP0P_'
+	! $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
+	  $(CHECKS_DIR)/fault/unreset.v $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/fault/reset_x.log 2>&1
+	grep -m1 'unknown control output .* bvalid x' $(CHECKS_DIR)/fault/reset_x.log
+
+# RECORD
+# The figures and verdicts of the last run, with the commit and the inputs, for runs/.
+CHECK_RESULTS = $(CLOCK_RESULTS) $(CHECKS_DIR)/hold.txt $(CHECKS_DIR)/utilization.txt $(CHECKS_DIR)/chains.txt \
+                $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/reset_x.txt $(CHECKS_DIR)/mbist.txt
+
+checks-record:
+	@{ echo "Written by make checks-record from $(CHECKS_DIR), commit $$(git rev-parse --short HEAD)."; \
+	  echo "floorplan $(CHECK_FLOORPLAN_DEF)"; echo "before repair $(CHECK_PRE_REPAIR_DEF)"; \
+	  echo "clock trees $(CHECK_CLOCK_DEF)"; echo "final layout $(CHECK_FINAL_DEF)"; \
+	  echo "final netlist $(CHECK_FINAL_NETLIST)"; echo "chain list $(CHECK_CHAIN_LIST)"; \
+	  for file in $(CHECK_RESULTS); do echo; echo "$$(basename $$file .txt)"; cat $$file 2>/dev/null || echo "FAIL: no result"; done; \
+	} > runs/checks.txt
+	@cat runs/checks.txt
