@@ -38,8 +38,7 @@ CLOCK_RESULTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DI
 
 check-clocks: $(CLOCK_RESULTS)
 	@grep -h -E '^(PASS|FAIL)' $(CLOCK_RESULTS)
-	$(foreach result,$(CLOCK_RESULTS),$(call check_passed,$(result))
-	)
+	@for result in $(CLOCK_RESULTS); do tail -1 $$result | grep -q '^PASS ' || exit 1; done
 
 # A run that ends without a verdict leaves one saying so.
 $(CHECKS_DIR)/clock_%.txt: $(CHECK_CLOCK_DEF) scripts/clock_figures.tcl FORCE
