@@ -162,16 +162,46 @@ check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 	  $(CHECKS_DIR)/fault/unreset.v $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/fault/reset_x.log 2>&1
 	grep -m1 'unknown control output .* bvalid x' $(CHECKS_DIR)/fault/reset_x.log
 
+# SHIFT-MODE DROP AND IR MAPS
+# The sign-off command measures power and drop in shift mode through its second configuration, whose bench
+# shifts random bits through every chain. The maps are drawn from the voltage tables of that run and of the main
+# configuration's run, which has the func workload.
+SHIFT_SIGNOFF_DIR = $(BUILD)/signoff/etu-shift
+FUNC_SIGNOFF_DIR ?= $(BUILD)/signoff/etu
+IR_MAP_DIR = doc/units/ir
+
+.PHONY: ir-shift ir-maps
+
+ir-shift: $(CHECK_FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/shift_design.py design.json $(CHECKS_DIR)/etu_shift.json
+	signoff run signoff/etu_shift.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
+	  -D shift_design=$(CHECKS_DIR)/etu_shift.json --out $(SHIFT_SIGNOFF_DIR)
+
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map.py $(FUNC_SIGNOFF_DIR)/ir/$$net.voltage.csv $(IR_MAP_DIR)/func_$$net.png --net $$net || exit 1; \
+	  python3 scripts/ir_map.py $(SHIFT_SIGNOFF_DIR)/ir/$$net.voltage.csv $(IR_MAP_DIR)/shift_$$net.png --net $$net || exit 1; \
+	done
+
 # RECORD
-# The figures and verdicts of the last run, with the commit and the inputs, for runs/.
+# The figures and verdicts of the last run, with the commit and the inputs, for runs/. CHECK_RUN_NOTE says where
+# the layout files came from.
 CHECK_RESULTS = $(CLOCK_RESULTS) $(CHECKS_DIR)/hold.txt $(CHECKS_DIR)/utilization.txt $(CHECKS_DIR)/chains.txt \
                 $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/reset_x.txt $(CHECKS_DIR)/mbist.txt
+CHECK_RUN_NOTE ?= layout files of this worktree's flow
+SHIFT_ITEMS = import json, sys; report = json.load(open(sys.argv[1])); \
+              [print(check, item["status"].upper(), item["name"], item["text"]) for check in ("power", "ir") for item in report["checks"][check]["items"]]
 
 checks-record:
 	@{ echo "Written by make checks-record from $(CHECKS_DIR), commit $$(git rev-parse --short HEAD)."; \
+	  echo "Layout files: $(CHECK_RUN_NOTE)."; \
 	  echo "floorplan $(CHECK_FLOORPLAN_DEF)"; echo "before repair $(CHECK_PRE_REPAIR_DEF)"; \
 	  echo "clock trees $(CHECK_CLOCK_DEF)"; echo "final layout $(CHECK_FINAL_DEF)"; \
 	  echo "final netlist $(CHECK_FINAL_NETLIST)"; echo "chain list $(CHECK_CHAIN_LIST)"; \
 	  for file in $(CHECK_RESULTS); do echo; echo "$$(basename $$file .txt)"; cat $$file 2>/dev/null || echo "FAIL: no result"; done; \
+	  echo; echo "shift power and drop, sign-off run $(SHIFT_SIGNOFF_DIR)"; \
+	  python3 -c '$(SHIFT_ITEMS)' $(SHIFT_SIGNOFF_DIR)/report.json 2>/dev/null || echo "FAIL: no shift sign-off report"; \
 	} > runs/checks.txt
 	@cat runs/checks.txt

@@ -116,7 +116,8 @@ def hold_share(arguments, sizes, classes):
     _, _, before = read_def(arguments.before)
     _, _, after = read_def(arguments.after)
     cells, _, count = split_area(after, sizes, classes, arguments.after)
-    added = {name: master for name, master in after.items() if name not in before}
+    added = {name: master for name, master in after.items()
+             if name not in before and classes.get(master, "") not in ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")}
     hold = {name: master for name, master in added.items()
             if HOLD_MASTERS.match(master) and (name.startswith("hold") or master.startswith("sg13g2_dlygate"))}
     named = sum(1 for name in hold if name.startswith("hold"))
@@ -125,7 +126,7 @@ def hold_share(arguments, sizes, classes):
     share = 100.0 * hold_area / cells
     print(f"cells after repair        {count:10d}")
     print(f"cell area after repair    {cells:10.0f} um2")
-    print(f"cells added               {len(added):10d}")
+    print(f"cells added, no fill      {len(added):10d}")
     print(f"clock cells added         {clock:10d}")
     print(f"hold cells                {len(hold):10d}")
     print(f"hold cells named hold*    {named:10d}")

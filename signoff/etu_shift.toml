@@ -1,8 +1,10 @@
 include = "signoff/etu.limits.toml"
 name = "etu-shift"
-design = "build/checks/etu_shift.json"
+design = "$shift_design"
 
+# The design description is written by scripts/shift_design.py from design.json; make ir-shift passes both paths.
 [vars]
+shift_design = "build/checks/etu_shift.json"
 layout = "build/place/6_detail_place.def"
 
 [files]

@@ -28,32 +28,32 @@ Variable                  Content                                             De
 ``CHECK_FINAL_DEF``       the final layout                                    placed design
 ``CHECK_FINAL_NETLIST``   the final netlist                                   placed netlist
 ``CHECK_CHAIN_LIST``      the chain description of the scan stage             ``build/place/scan_chains.rpt``
-``CHECK_SPEF_slow``,      extracted parasitics for the clock check; without   none
-``CHECK_SPEF_fast``       them it estimates from placement
+``CHECK_SPEF_<corner>``   extracted parasitics of each corner for the clock   none
+                          check, which otherwise estimates from placement
 ========================  ==================================================  ==============================
 
 Checks
 ------
 
-=====================  ===============================================================  ====================
-Check                  Figure                                                           Limit
-=====================  ===============================================================  ====================
-``check-clocks``       ``clk_core`` insertion delay, slow corner (latest arrival at     3.0 ns
-                       any register or macro clock pin)
-                       skew within each shift group, both corners                       0.6 ns
-                       separation of the shift groups' edges at their flops, both       at least 2.0 ns
+=====================  ==============================================================  ================
+Check                  Figure                                                          Limit
+=====================  ==============================================================  ================
+``check-clocks``       ``clk_core`` insertion delay at the slow corner, the latest     3.0 ns
+                       arrival at any register or macro clock pin
+``check-clocks``       skew within each shift group, both corners                      0.6 ns
+``check-clocks``       separation of the shift groups' edges at their flops, both      at least 2.0 ns
                        corners
-                       mean ``clk_axi`` arrival against the mean ``clk_core`` arrival   0.2 ns
+``check-clocks``       mean ``clk_axi`` arrival against the mean ``clk_core`` arrival  0.2 ns
                        at the host's flops, both corners
-``check-hold``         hold repair cells as a share of the final cell area              under 8%
-``check-utilization``  cells and macros over the core, with scan flops                  53% within 1 point
-``check-chains``       eight chains, two per group, longest over shortest; the chains   1%
-                       hold every scan flop of the final layout
-``check-scan-shift``   each chain's pattern comes out after exactly its length; no      exact, none
-                       SRAM enable during shift
-``check-reset-x``      control outputs known from three cycles into reset on            none unknown
-``check-mbist``        March C- on all ten macros from AXI                              no failure
-=====================  ===============================================================  ====================
+``check-hold``         hold repair cells as a share of the final cell area             under 8%
+``check-utilization``  cells and macros over the core, with scan flops                 53% within 1 point
+``check-chains``       eight chains, two per group, longest over shortest, and the     1%
+                       chains hold every scan flop of the final layout
+``check-scan-shift``   each chain's pattern comes out after exactly its length, and    exact, none
+                       no SRAM enable is seen during shift
+``check-reset-x``      control outputs known from three cycles into reset on           none unknown
+``check-mbist``        March C- on all ten macros from AXI                             no failure
+=====================  ==============================================================  ================
 
 Clocks
 ~~~~~~
@@ -131,3 +131,81 @@ Target                         Damage                                           
 =============================  ===================================================  ===============================
 
 The damage scripts are ``tests/damage_layout.py`` and ``tests/damage_netlist.py``.
+
+Shift-mode drop and IR maps
+---------------------------
+
+The sign-off command can take the shift workload, so the shift-mode figure is its own power and drop check on a
+second configuration, ``signoff/etu_shift.toml``. It includes the locked limits (1.6% at the simulated power),
+sets ``[power] mode = "shift"`` and takes its bench from a design description that
+``scripts/shift_design.py`` writes from ``design.json``, with the four scan clocks and the bench
+``tests/netlist/shift_power_tb.sv``. That bench pulses both resets, then holds ``test_mode`` and ``scan_en``
+high and shifts random bits into all eight chains for 4,000 cycles of the shift waveforms (group g high from
+10g to 10g + 5 ns in each 40 ns period). Every flop toggles in half of the cycles, the functional inputs rest
+and the macros stay idle. Power is counted over the shifting only. ``make ir-shift`` runs it on
+``CHECK_FINAL_DEF`` with ``--only power,ir``. The configuration serves only these two checks.
+
+``make ir-maps`` draws one picture for each mode and supply net from the voltage tables of the sign-off runs
+(``scripts/ir_map.py``). Each bin of about 12 um shows the largest drop of the pins inside it, on a colour scale
+from the net's smallest drop to its largest. Macros and empty areas stay grey.
+
+Results
+-------
+
+The checks ran at commit db3dac4 of this branch on the back end's layout at its commit 8d5b3a7 (stages
+``4_scan``, ``6_detail_place`` and ``10_eco``, its SPEF for both corners and its chain description), copied
+into the build folder. ``runs/checks.txt`` holds the full record.
+
+==============================================  ================================================  ==========
+Figure                                          Result                                            Limit
+==============================================  ================================================  ==========
+``clk_core`` insertion delay, latest            1.729 ns slow, 0.707 ns fast                      3.0 ns
+``clk_axi`` against ``clk_core`` at the host    +0.016 ns slow, -0.002 ns fast                    0.2 ns
+largest shift group skew (group 0)              0.238 ns slow, 0.092 ns fast                      0.6 ns
+least edge separation (group 0 fall, 1 rise)    4.443 ns slow, 4.783 ns fast                      2.0 ns
+hold cells (416, all named ``hold*``)           0.37% of 1,328,039 um2                            8%
+utilization of the scan floorplan               52.55%                                            53 +- 1%
+chain lengths                                   1,560 to 1,561 flops, 0.06%                       1%
+scan flush                                      all eight chains exact, no SRAM enable
+memory BIST from AXI                            done after about 10,280 cycles, no failure
+control outputs after reset                     none unknown
+shift power (sign-off, typical corner)          40.85 mW
+shift drop (sign-off)                           ``VDD`` 0.355% (4.26 mV), ``VSS`` 0.308%          1.6%
+                                                (3.69 mV)
+==============================================  ================================================  ==========
+
+Every damaged input failed as required on the same files, with these lines:
+
+* clocks: ``FAIL clock shift slow: shift group 1 skew 1.054 ns is over 0.6 ns``
+* hold: ``FAIL hold buffers: hold buffers take 8.60% of cell area, the limit is under 8.0%``
+* utilization: ``FAIL utilization: utilization 58.40% at the floorplan is over 1.0 point from 53.0%``
+* chains: ``FAIL chain lengths: chain lengths 1560 to 1591 differ by 1.99%, over 1.0%``
+* scan flush: ``chain 5 gives its pattern back after 1559 edges, not 1560`` and an enable at the tooth RAM
+  during shift
+* reset: ``s_axi_bvalid`` unknown from the first check on
+* BIST: ``BIST_FAIL 0x200`` and ``BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A``
+
+.. figure:: ir/shift_VDD.png
+
+   ``VDD`` drop in shift mode, sign-off run ``etu-shift`` on the back end's commit 8d5b3a7, drawn by
+   ``make ir-maps`` at commit db3dac4. The three north taps and the two south taps show as the lowest drops.
+
+.. figure:: ir/shift_VSS.png
+
+   ``VSS`` drop in shift mode, same run.
+
+Open points
+-----------
+
+* No func-mode IR map is drawn. The main configuration's power run needs the top-level bench's workload to
+  pass, and at this commit its default run fails on the RTL itself (``sequencer 0 thread 0 x6 is
+  0x0000228c, model 0x000004f8`` at 19,903 ns). ``make ir-maps`` draws the func maps once that run passes.
+* The clock check reads the back end's SPEF. Without one it estimates wires from placement, which gives
+  different figures.
+* The hold share counts cells added after ``CHECK_PRE_REPAIR_DEF`` that are named ``hold*`` or are delay cells.
+  A repair that named its buffers otherwise would be missed, so the clock and other added cells are printed
+  beside it.
+* The netlist runs have no cell delays. The scan flush shows the chains' order and length, not their hold
+  timing, which the sign-off timing of shift mode covers.
+* The BIST fault run plants one stuck bit. Faults that only a later March element finds, and faults on port B,
+  are covered by the unit bench of the test controller, not on the netlist.
