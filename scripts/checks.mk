@@ -180,9 +180,10 @@ ir-shift: $(CHECK_FINAL_DEF)
 
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
-	for net in VDD VSS; do \
-	  python3 scripts/ir_map.py $(FUNC_SIGNOFF_DIR)/ir/$$net.voltage.csv $(IR_MAP_DIR)/func_$$net.png --net $$net || exit 1; \
-	  python3 scripts/ir_map.py $(SHIFT_SIGNOFF_DIR)/ir/$$net.voltage.csv $(IR_MAP_DIR)/shift_$$net.png --net $$net || exit 1; \
+	for run in shift:$(SHIFT_SIGNOFF_DIR) func:$(FUNC_SIGNOFF_DIR); do \
+	  for net in VDD VSS; do \
+	    python3 scripts/ir_map.py $${run#*:}/ir/$$net.voltage.csv $(IR_MAP_DIR)/$${run%%:*}_$$net.png --net $$net || exit 1; \
+	  done; \
 	done
 
 # RECORD

@@ -152,26 +152,26 @@ from the net's smallest drop to its largest. Macros and empty areas stay grey.
 Results
 -------
 
-The checks ran at commit db3dac4 of this branch on the back end's layout at its commit 8d5b3a7 (stages
-``4_scan``, ``6_detail_place`` and ``10_eco``, its SPEF for both corners and its chain description), copied
-into the build folder. ``runs/checks.txt`` holds the full record.
+The checks ran at commit eb9f93a of this branch on the back end's layout files of 07:40, when the head of
+its branch was 3ec410c: stages ``4_scan``, ``6_detail_place`` and ``10_eco``, the SPEF of both corners and the
+chain description, copied into the build folder. ``runs/checks.txt`` holds the full record.
 
 ==============================================  ================================================  ==========
 Figure                                          Result                                            Limit
 ==============================================  ================================================  ==========
-``clk_core`` insertion delay, latest            1.729 ns slow, 0.707 ns fast                      3.0 ns
-``clk_axi`` against ``clk_core`` at the host    +0.016 ns slow, -0.002 ns fast                    0.2 ns
-largest shift group skew (group 0)              0.238 ns slow, 0.092 ns fast                      0.6 ns
-least edge separation (group 0 fall, 1 rise)    4.443 ns slow, 4.783 ns fast                      2.0 ns
-hold cells (416, all named ``hold*``)           0.37% of 1,328,039 um2                            8%
+``clk_core`` insertion delay, latest            1.700 ns slow, 0.700 ns fast                      3.0 ns
+``clk_axi`` against ``clk_core`` at the host    +0.002 ns slow, -0.007 ns fast                    0.2 ns
+largest shift group skew (group 0)              0.231 ns slow, 0.090 ns fast                      0.6 ns
+least edge separation (group 0 fall, 1 rise)    4.396 ns slow, 4.764 ns fast                      2.0 ns
+hold cells (415 named ``hold*``, 4 delay)       0.38% of 1,331,282 um2                            8%
 utilization of the scan floorplan               52.55%                                            53 +- 1%
 chain lengths                                   1,560 to 1,561 flops, 0.06%                       1%
 scan flush                                      all eight chains exact, no SRAM enable
 memory BIST from AXI                            done after about 10,280 cycles, no failure
 control outputs after reset                     none unknown
-shift power (sign-off, typical corner)          40.85 mW
-shift drop (sign-off)                           ``VDD`` 0.355% (4.26 mV), ``VSS`` 0.308%          1.6%
-                                                (3.69 mV)
+shift power (sign-off, typical corner)          40.94 mW
+shift drop (sign-off)                           ``VDD`` 0.349% (4.19 mV), ``VSS`` 0.331%          1.6%
+                                                (3.97 mV)
 ==============================================  ================================================  ==========
 
 Every damaged input failed as required on the same files, with these lines:
@@ -187,12 +187,12 @@ Every damaged input failed as required on the same files, with these lines:
 
 .. figure:: ir/shift_VDD.png
 
-   ``VDD`` drop in shift mode, sign-off run ``etu-shift`` on the back end's commit 8d5b3a7, drawn by
-   ``make ir-maps`` at commit db3dac4. The three north taps and the two south taps show as the lowest drops.
+   ``VDD`` drop in shift mode, sign-off run ``etu-shift`` on the layout of the results above, drawn by
+   ``make ir-maps`` at commit eb9f93a. The three north taps and the two south taps show as the lowest drops.
 
 .. figure:: ir/shift_VSS.png
 
-   ``VSS`` drop in shift mode, same run.
+   ``VSS`` drop in shift mode, same run. Here the two north taps and the three south taps show.
 
 Open points
 -----------
