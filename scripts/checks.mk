@@ -10,6 +10,8 @@ CHECK_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.rpt
 CHECK_SPEF_slow ?=
 CHECK_SPEF_fast ?=
 CHECK_SEED ?= 7
+# A run that takes longer has hung, and fails its check.
+CHECK_TIMEOUT = timeout 1800
 
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
 CELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -47,7 +49,7 @@ $(CHECKS_DIR)/clock_%.txt: $(CHECK_CLOCK_DEF) scripts/clock_figures.tcl FORCE
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$(CHECK_CLOCK_DEF) RESULT_FILE=$@ \
 	  SPEF_FILE=$(CHECK_SPEF_$(word 2,$(subst _, ,$*))) \
 	  CORNER_LIBS="$(if $(filter %_slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
-	  $(CHECK_RUN) scripts/clock_figures.tcl > $(@:.txt=.log) 2>&1 || true
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/clock_figures.tcl > $(@:.txt=.log) 2>&1 || true
 	@tail -1 $@ 2>/dev/null | grep -q -E '^(PASS|FAIL) ' || echo "FAIL clock $(subst _, ,$*): no verdict, see $(@:.txt=.log)" >> $@
 
 # The same check with one flop of group 1 clocked straight from its group's mux must fail on its skew.
@@ -56,7 +58,7 @@ check-clocks-fault: $(CHECK_CLOCK_DEF)
 	python3 tests/damage_layout.py move-clock --flop "$$(awk '$$2 == 2 { print $$8 }' $(CHECK_CHAIN_LIST))" \
 	  --root u_clock_reset.u_core_mux1.u_cell $(CHECK_CLOCK_DEF) $(CHECKS_DIR)/fault/moved_clock.def
 	! MODE=shift CORNER=slow DEF_FILE=$(CHECKS_DIR)/fault/moved_clock.def RESULT_FILE=$(CHECKS_DIR)/fault/moved_clock.txt \
-	  CORNER_LIBS="$(SLOW_LIBS)" $(CHECK_RUN) scripts/clock_figures.tcl > $(CHECKS_DIR)/fault/moved_clock.log 2>&1
+	  CORNER_LIBS="$(SLOW_LIBS)" $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/clock_figures.tcl > $(CHECKS_DIR)/fault/moved_clock.log 2>&1
 	grep 'FAIL clock shift slow: shift group 1 skew' $(CHECKS_DIR)/fault/moved_clock.txt
 
 # HOLD BUFFERS, UTILIZATION AND CHAINS
@@ -106,7 +108,7 @@ $(CHECKS_DIR)/netsim/kit_cells.v: $(CELL_LIBERTY)
 # netlist_build NETLIST FOLDER
 define netlist_build
 	@mkdir -p $(2)
-	$(NETSIM_BUILD) --top-module netlist_tb -Mdir $(2)/obj $(CHECKS_DIR)/netsim/kit_cells.v $(NETLIST_BENCH) $(1) \
+	$(CHECK_TIMEOUT) $(NETSIM_BUILD) --top-module netlist_tb -Mdir $(2)/obj $(CHECKS_DIR)/netsim/kit_cells.v $(NETLIST_BENCH) $(1) \
 	  $(NETLIST_TB) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
 endef
 
@@ -116,7 +118,7 @@ $(CHECKS_DIR)/netsim/obj/Vnetlist_tb: $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/netsi
 # Every chain is flushed with its own pattern, which must come out after exactly its listed length, while no SRAM
 # enable rises.
 check-scan-shift: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb $(CHECK_CHAIN_LIST)
-	$< +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/scan_shift.log 2>&1 || true
+	$(CHECK_TIMEOUT) $< +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/scan_shift.log 2>&1 || true
 	grep -E '^(chain|macro|PASS|FAIL)' $(CHECKS_DIR)/scan_shift.log | tee $(CHECKS_DIR)/scan_shift.txt
 	$(call check_passed,$(CHECKS_DIR)/scan_shift.txt)
 
@@ -128,20 +130,20 @@ check-scan-shift-fault: $(CHECKS_DIR)/netsim/kit_cells.v $(CHECK_CHAIN_LIST)
 	  --bypass "$$(awk '$$2 == 5 { print $$8 }' $(CHECK_CHAIN_LIST) | sed 's/\\//g')" \
 	  --tie u_tooth_ram.u_macro A_BIST_EN scan_en
 	$(call netlist_build,$(SHIFT_FAULT_DIR)/damaged.v,$(SHIFT_FAULT_DIR))
-	! $(SHIFT_FAULT_DIR)/obj/Vnetlist_tb +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(SHIFT_FAULT_DIR)/shift.log 2>&1
+	! $(CHECK_TIMEOUT) $(SHIFT_FAULT_DIR)/obj/Vnetlist_tb +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(SHIFT_FAULT_DIR)/shift.log 2>&1
 	grep 'FAIL .*: chain 5 gives its pattern back after' $(SHIFT_FAULT_DIR)/shift.log
 	grep 'ENABLE .* at .*u_tooth_ram' $(SHIFT_FAULT_DIR)/shift.log | head -1
 
 # The memory BIST of all ten macros, started and read from AXI. The fault run plants a stuck bit in the tooth RAM
 # and must fail, naming that macro and the first failing address.
 check-mbist: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
-	$< +test=mbist $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/mbist.log 2>&1 || true
+	$(CHECK_TIMEOUT) $< +test=mbist $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/mbist.log 2>&1 || true
 	grep -E '^(BIST|PASS|FAIL)' $(CHECKS_DIR)/mbist.log | tee $(CHECKS_DIR)/mbist.txt
 	$(call check_passed,$(CHECKS_DIR)/mbist.txt)
 
 check-mbist-fault: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
 	@mkdir -p $(CHECKS_DIR)/fault
-	! $< +test=mbist $(NETSIM_START)$(CHECK_SEED) +fault_macro=u_tooth_ram.u_macro +fault_address=165 +fault_bit=7 \
+	! $(CHECK_TIMEOUT) $< +test=mbist $(NETSIM_START)$(CHECK_SEED) +fault_macro=u_tooth_ram.u_macro +fault_address=165 +fault_bit=7 \
 	  +fault_value=0 > $(CHECKS_DIR)/fault/mbist.log 2>&1
 	grep -x 'BIST_FAIL 0x200' $(CHECKS_DIR)/fault/mbist.log
 	grep -x 'BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A' $(CHECKS_DIR)/fault/mbist.log
@@ -149,7 +151,7 @@ check-mbist-fault: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
 # CONTROL OUTPUTS FROM X
 check-reset-x: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
-	$(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
+	$(CHECK_TIMEOUT) $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
 	  $(CHECK_FINAL_NETLIST) $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/reset_x.log 2>&1 || true
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/reset_x.log | tee $(CHECKS_DIR)/reset_x.txt
 	$(call check_passed,$(CHECKS_DIR)/reset_x.txt)
@@ -158,7 +160,7 @@ check-reset-x: $(CHECK_FINAL_NETLIST)
 check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fault
 	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/fault/unreset.v --unreset 'u_host.s_axi_bvalid$$_DFFE_PP0P_'
-	! $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
+	! $(CHECK_TIMEOUT) $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
 	  $(CHECKS_DIR)/fault/unreset.v $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/fault/reset_x.log 2>&1
 	grep -m1 'unknown control output .* bvalid x' $(CHECKS_DIR)/fault/reset_x.log
 
