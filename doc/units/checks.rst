@@ -4,8 +4,8 @@ Own sign-off checks
 The sign-off command judges timing, layout, power and drop in its own terms, but some figures of the plan
 lie outside it: the clock tree's insertion delay and the shift groups' timing, the share of hold buffers, the
 utilization the floorplan was drawn at, the scan chains' lengths and function, the reset state of the control
-outputs, the memory BIST on the real netlist and the drop in shift mode. We measure these with short scripts
-of our own. Each check prints its figures and ends with one ``PASS`` or ``FAIL`` line, and each has a second
+outputs and the memory BIST on the real netlist. We measure these with short scripts of our own. The drop in
+shift mode is measured by the sign-off command itself, through a second configuration. Each check prints its figures and ends with one ``PASS`` or ``FAIL`` line, and each has a second
 make target that feeds it a damaged input and requires it to fail.
 
 The targets are in ``scripts/checks.mk``. ``make checks`` runs every check (use ``-k`` to see them all when one
@@ -83,8 +83,9 @@ Hold buffers, utilization and chains
 before repair lacks and that are buffers named ``hold*`` by the repair, or delay cells. Their area is taken over
 the final standard cell area, without fill, decap, tap and diode cells. Utilization is the cell and macro area
 over the box of the rows, on the floorplan after the scan swap, since that is the netlist the floorplan was
-sized for. ``scripts/chain_lengths.py`` reads the chain description and compares its flop total with the scan
-flops in the final layout.
+sized for. The floorplan stage rounds the core up to whole rows and sites and grows it until the bands fit, so
+the figure lands a little under 53%, and the check allows one point either way. ``scripts/chain_lengths.py``
+reads the chain description and compares its flop total with the scan flops in the final layout.
 
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
