@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/etu.toml
 SIGNOFF_JOBS ?= 8
