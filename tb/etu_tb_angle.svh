@@ -121,6 +121,14 @@
                              sample_time - edge_time, p), sample_angle, expected - lag - 1, expected - lag + 1);
     end
 
+    // Byte writes from the host to the position that each edge's history write goes to, at
+    // offsets from 8 cycles before the edge to 11 after. Either write may come last, but the
+    // history's low bytes must never be lost to the host's read-modify-write.
+    for (int p = 30; p < 50; p++) begin
+      wait_edge(sync_index + p + 1, p - 38);
+      write(TOOTH_WINDOW + 16'(4 * p), 32'hA500_0000, 4'b1000);
+    end
+
     // BOTH EXPECTED GAPS
     angle_state(sync_index + 58, 100, 32'h1, 32'h9, 60, "first tooth of the second revolution");
     angle_state(sync_index + 116, 100, 32'h1, 32'h9, 0, "first tooth of the third revolution");
@@ -131,7 +139,10 @@
     end
     for (int p = 0; p < 120; p++) begin
       if (!written[p]) continue;
-      check(TOOTH_WINDOW + 16'(4 * p), expected_tooth[p], 32'hFF_FFFF, $sformatf("tooth RAM position %0d", p));
+      read(TOOTH_WINDOW + 16'(4 * p), value);
+      expect_equal($sformatf("tooth RAM position %0d", p), value[23:0], expected_tooth[p]);
+      if (value[31:24] != 0 && !(p >= 30 && p < 50 && value[31:24] == 8'hA5))
+        fail($sformatf("tooth RAM position %0d has 0x%02h in its top byte", p, value[31:24]));
     end
     write(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678);
     check(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678, '1, "tooth RAM word written by the host");

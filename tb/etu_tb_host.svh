@@ -301,6 +301,21 @@
       end
     end
 
+    // Inputs high through the core reset and until the edge at which the core leaves it are not
+    // seen: the port registers are still in reset at that edge.
+    cap_in = 16'hFFFF;
+    scd_in = 4'hF;
+    set_resets(0, 1);
+    tick(6);
+    set_resets(1, 1);
+    tick(2);
+    scd_in = 0;
+    cap_in = 0;
+    tick(30);
+    check(SCD_STATUS, 0, '1, "SCD_STATUS after scd_in high through a core reset");
+    for (int c = 0; c < 16; c++)
+      check(cap_register(c, CAP_COUNT), 0, '1, "CAP_COUNT after cap_in high through a core reset");
+
     first = axi_post_write(SCD_MASK, 32'hABCD);
     reset_after_accept(first, 2, 1);
     axi_wait(first);
