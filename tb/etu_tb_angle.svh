@@ -146,6 +146,16 @@
     end
     write(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678);
     check(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678, '1, "tooth RAM word written by the host");
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'hAABB_CCDD, 4'b0101);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'h12BB_56DD, '1, "tooth RAM word after a byte write");
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'h0099_0000, 4'b0000);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'h12BB_56DD, '1, "tooth RAM word after a write with no strobe");
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'hEE00_0011, 4'b1001);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'hEEBB_5611, '1, "tooth RAM word after a second byte write");
+    write(TOOTH_WINDOW + 16'(4 * 201), 32'h0000_7700, 4'b0010);
+    write(TOOTH_WINDOW + 16'(4 * 201), 32'h3300_0000, 4'b1000);
+    read(TOOTH_WINDOW + 16'(4 * 201), value);
+    expect_equal("tooth RAM bytes written one at a time", value[31:8] & 24'hFF_00FF, 24'h33_0077);
 
     // GAP AT A WRONG POSITION
     write(ANGLE_STATUS, 32'h10);

@@ -181,6 +181,9 @@
         expect_range($sformatf("channel %0d: time of overrun word %0d", c, i), stamp_time[0],
                      32'hA5_A500, 32'hA5_A500 + 2000);
       end
+      check(cap_register(c, CAP_ANGLE), 32'h54_3210, '1, $sformatf("channel %0d: CAP_ANGLE", c));
+      read(cap_register(c, CAP_TIME), value);
+      expect_range($sformatf("channel %0d: CAP_TIME", c), value, 32'hA5_A500, 32'hA5_A500 + 2000);
       write(cap_register(c, CAP_STATUS), 32'hA);
       check(cap_register(c, CAP_STATUS), 0, 32'hF, $sformatf("channel %0d: CAP_STATUS after clearing", c));
     end

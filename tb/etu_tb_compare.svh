@@ -267,27 +267,31 @@
     write(HOST_IRQ_ENABLE, 0);
 
     // TIME MATCHES ON EVERY CHANNEL
-    clear_plans();
-    for (int c = 0; c < 16; c++) begin
-      write(cmp_register(c, CMP_CTRL), 32'h1);
-      write(cmp_register(c, CMP_COMMAND), 32'h7);
-      plan_word(c < 8 ? 0 : 8, c, word_control(MATCH_TIME, ACTION_LOW), 500 + 2 * (c % 8));
-    end
-    tick(10);
-    clear_output_log();
-    start_senders(0, 8'h01);
-    start_senders(1, 8'h01);
-    wait_sent(0, 8, 3000, progress);
-    wait_sent(8, 8, 3000, progress);
-    tick(1500);
-    for (int g = 0; g < 16; g += 8) begin
-      sender_start_time(g, start);
-      for (int c = g; c < g + 8; c++) begin
-        expect_equal($sformatf("changes of channel %0d on its time", c), changes_since(c, 0), 1);
-        expect_equal($sformatf("cycles from channel %0d to channel %0d", g, c),
-                     first_change_since(c, 0) - first_change_since(g, 0), 8 * (c - g));
-        check(cmp_register(c, CMP_MATCH_TIME), 32'(start + 24'(500 + 2 * (c - g))), '1,
-              $sformatf("CMP_MATCH_TIME of channel %0d", c));
+    // Two rounds from time bases that set every match time bit one way and then the other.
+    for (int round = 0; round < 2; round++) begin
+      clear_plans();
+      write(TB_TIME, round == 0 ? 32'h5A_5A00 : 32'hA5_A5F0);
+      for (int c = 0; c < 16; c++) begin
+        write(cmp_register(c, CMP_CTRL), 32'h1);
+        write(cmp_register(c, CMP_COMMAND), 32'h7);
+        plan_word(c < 8 ? 0 : 8, c, word_control(MATCH_TIME, ACTION_LOW), 500 + 2 * (c % 8));
+      end
+      tick(10);
+      clear_output_log();
+      start_senders(0, 8'h01);
+      start_senders(1, 8'h01);
+      wait_sent(0, 8, 3000, progress);
+      wait_sent(8, 8, 3000, progress);
+      tick(1500);
+      for (int g = 0; g < 16; g += 8) begin
+        sender_start_time(g, start);
+        for (int c = g; c < g + 8; c++) begin
+          expect_equal($sformatf("changes of channel %0d on its time", c), changes_since(c, 0), 1);
+          expect_equal($sformatf("cycles from channel %0d to channel %0d", g, c),
+                       first_change_since(c, 0) - first_change_since(g, 0), 8 * (c - g));
+          check(cmp_register(c, CMP_MATCH_TIME), 32'(start + 24'(500 + 2 * (c - g))), '1,
+                $sformatf("CMP_MATCH_TIME of channel %0d", c));
+        end
       end
     end
     write(TB_CTRL, 32'h1);
@@ -320,8 +324,22 @@
     for (int c = 0; c < 16; c++) begin
       write(cmp_register(c, CMP_CTRL), 32'h0);
       write(cap_register(c, CAP_CTRL), cap_control(1, 2'd1, c, word_control(MATCH_IMMEDIATE, ACTION_TOGGLE)));
-      capture_edge(c);
-      tick(20);
+
+      // the active word registers with every bit one way and then the other
+      for (int round = 0; round < 2; round++) begin
+        logic [23:0] pattern = round == 0 ? 24'h5A_5A5A : 24'hA5_A5A5;
+        logic [23:0] inverse = ~pattern;
+        write(ANGLE_VALUE, pattern);
+        write(TB_TIME, inverse);
+        capture_edge(c);
+        tick(20);
+        check(cmp_register(c, CMP_ACTIVE_ANGLE), pattern, '1, $sformatf("CMP_ACTIVE_ANGLE of channel %0d", c));
+        read(cmp_register(c, CMP_ACTIVE_TIME), value);
+        expect_range($sformatf("CMP_ACTIVE_TIME of channel %0d", c), value, inverse, inverse + 40);
+        check(cmp_register(c, CMP_ACTIVE_CONTROL), {19'b0, 5'(c), 3'b0, word_control(MATCH_IMMEDIATE, ACTION_TOGGLE)},
+              '1, $sformatf("CMP_ACTIVE_CONTROL of channel %0d", c));
+        if (round == 0) write(cmp_register(c, CMP_COMMAND), 32'h1);
+      end
       write(HOST_SCRATCH, 32'hFFFF_FFFF);
       read(cmp_register(c, CMP_COMMAND), value);
       compare_status(c, 32'h2, 32'hF, "after a read of CMP_COMMAND");

@@ -151,6 +151,10 @@
     read(TB_TIME, value);
     tick(40);
     check(TB_TIME, value, '1, "TB_TIME while disabled");
+    write(TB_CTRL, 32'h0000_0000);
+    read(TB_TIME, value);
+    tick(40);
+    check(TB_TIME, value, '1, "TB_TIME while disabled at prescaler 0");
     write(TB_CTRL, 32'h0000_0301);
     first = axi_post_read(TB_TIME);
     axi_wait(first);
