@@ -2,9 +2,30 @@ include = "signoff/etu.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The large die makes every tool slower than its usual time-out allows.
+patience = 3
+
 [files]
 synth = "build/synth/synth.v"
-def = "build/place/6_detail_place.def"
+def = "build/layout/10_eco.def"
+gds = "build/layout/etu.gds"
+
+# The extra rules run on one core and take over an hour on a die of 4 mm2. They are left out, as at a release.
+[decks]
+extra_rules = false
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # MODES
 [[mode]]
@@ -39,6 +60,12 @@ scheme = "other"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["shift", "capture"]
 reason = "in test modes the reset pins bypass the synchronizers and are timed against the scan clocks"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the interface specification ignores awprot and arprot, and every register access is a whole aligned word, so address bits 1:0 are not read"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,211 @@
+Own sign-off checks
+===================
+
+The sign-off command judges timing, layout, power and drop in its own terms, but some figures of the plan
+lie outside it: the clock tree's insertion delay and the shift groups' timing, the share of hold buffers, the
+utilization the floorplan was drawn at, the scan chains' lengths and function, the reset state of the control
+outputs, the memory BIST on the real netlist and the drop in shift mode. We measure these with short scripts
+of our own. Each check prints its figures and ends with one ``PASS`` or ``FAIL`` line, and each has a second
+make target that feeds it a damaged input and requires it to fail.
+
+The targets are in ``scripts/checks.mk``. ``make checks`` runs every check (use ``-k`` to see them all when one
+fails), ``make checks-faults`` every damaged input, and ``make checks-record`` writes the figures and verdicts of
+the last run, with the commit and the files read, to ``runs/checks.txt``. A check that cannot run (a missing
+file, a crash of the tool, an unparsed line, no verdict) fails.
+
+Inputs
+------
+
+The make variables below name the layout files. Their defaults point at the placed design, so on a flow that
+stops at placement the clock check fails for want of a tree and the hold share reads zero.
+
+========================  ==================================================  ==============================
+Variable                  Content                                             Default
+========================  ==================================================  ==============================
+``CHECK_FLOORPLAN_DEF``   floorplan with the scan flops swapped in            ``build/place/4_scan.def``
+``CHECK_PRE_REPAIR_DEF``  the layout before clock tree and repair             ``build/place/6_detail_place.def``
+``CHECK_CLOCK_DEF``       a layout with clock trees                           placed design
+``CHECK_FINAL_DEF``       the final layout                                    placed design
+``CHECK_FINAL_NETLIST``   the final netlist                                   placed netlist
+``CHECK_CHAIN_LIST``      the chain description of the scan stage             ``build/place/scan_chains.rpt``
+``CHECK_SPEF_<corner>``   extracted parasitics of each corner for the clock   none
+                          check, which otherwise estimates from placement
+========================  ==================================================  ==============================
+
+Checks
+------
+
+=====================  ==============================================================  ================
+Check                  Figure                                                          Limit
+=====================  ==============================================================  ================
+``check-clocks``       ``clk_core`` insertion delay at the slow corner, the latest     3.0 ns
+                       arrival at any register or macro clock pin
+``check-clocks``       skew within each shift group, both corners                      0.6 ns
+``check-clocks``       separation of the shift groups' edges at their flops, both      at least 2.0 ns
+                       corners
+``check-clocks``       mean ``clk_axi`` arrival against the mean ``clk_core`` arrival  0.2 ns
+                       at the host's flops, both corners
+``check-hold``         hold repair cells as a share of the final cell area             under 8%
+``check-utilization``  cells and macros over the core, with scan flops                 53% within 1 point
+``check-chains``       eight chains, two per group, longest over shortest, and the     1%
+                       chains hold every scan flop of the final layout
+``check-scan-shift``   each chain's pattern comes out after exactly its length, and    exact, none
+                       no SRAM enable is seen during shift
+``check-reset-x``      control outputs known from three cycles into reset on           none unknown
+``check-mbist``        March C- on all ten macros from AXI                             no failure
+=====================  ==============================================================  ================
+
+Clocks
+~~~~~~
+
+``scripts/clock_figures.tcl`` runs in OpenROAD once for each mode and corner, with that corner's Liberty only,
+the mode's SDC and propagated clocks. The group of a register is the mux it hangs under: the script walks the
+clock nets from the four group muxes and the ``clk_axi`` mux through buffers, inverters and clock gates, and a
+copy of a mux made by the tree builder counts as that mux. The ``clk_axi`` flops belong to group 0. Arrivals are
+the timer's pin arrivals, which include the derates of the SDC.
+
+* Insertion delay is the latest rising arrival of ``clk_core`` at any register or macro clock pin in func.
+* Group skew is the spread of the late rising arrivals over the group's flops in shift. Macro clock pins are
+  left out of the skew.
+* Each group's rising and falling edge reach its flops over a window from the earliest early arrival to the
+  latest late one, placed at 10g and 10g + 5 ns by the shift waveforms. The separation is the smallest gap
+  between windows of different groups over the 40 ns period, the wrap from group 3 to group 0 included.
+* The ``clk_axi`` offset is the mean late arrival at the ``clk_axi`` flops less the mean late arrival at the
+  ``clk_core`` flops of ``u_host``.
+
+The check also fails when a register clock pin has no clock, hangs under no mux or under two, or when a clock
+net drives more than 32 pins, which means no tree was built.
+
+Hold buffers, utilization and chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/def_figures.py`` reads DEF and LEF. Hold cells are the cells of the final layout that the layout
+before repair lacks and that are buffers named ``hold*`` by the repair, or delay cells. Their area is taken over
+the final standard cell area, without fill, decap, tap and diode cells. Utilization is the cell and macro area
+over the box of the rows, on the floorplan after the scan swap, since that is the netlist the floorplan was
+sized for. ``scripts/chain_lengths.py`` reads the chain description and compares its flop total with the scan
+flops in the final layout.
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+``tests/netlist/netlist_tb.sv`` instantiates the final netlist and has three runs:
+
+* ``+test=shift`` holds ``test_mode`` and ``scan_en`` high and both resets released, and clocks group g at
+  10g ns in each 40 ns period. Each chain shifts its own pseudo-random bits for its length plus 256 edges, and
+  the bits seen at ``scan_out`` after edge k must be those sent in at edge k - L + 1, where L is the chain's
+  length in the chain description. A chain that fails is searched for the delay it does have. The SRAM models
+  count every rise of ``MEN``, ``BIST_MEN`` or ``BIST_EN`` and every clock edge with one of them high, from
+  20 ns into shift mode on, and the count must stay 0.
+* ``+test=mbist`` resets the design in func, writes 0x3FF to ``BIST_SELECT`` and 1 to ``BIST_CTRL`` over AXI,
+  reads ``BIST_STATUS`` every 500 core cycles until ``done``, then reads ``BIST_FAIL`` and every
+  ``BIST_FAIL_ADDRESS``. It passes with ``done`` set and no failure or refusal.
+* ``+test=reset`` runs func from X with both resets asserted for 20 core cycles and checks ``cmp_out``,
+  ``trig_out``, ``irq`` and the AXI ready and valid outputs at every falling ``clk_core`` edge, from the third
+  cycle of reset to 200 cycles after its release.
+
+The shift and BIST runs are built with Verilator from a random start, with cell models made from the slow
+Liberty by Yosys's Liberty reader, our own model of the clock gate cells, which that reader leaves out, and the
+SRAM models in ``tests/netlist/sram_models.v``. These are behavioural models of our own with the macros' pins.
+A stuck bit is planted in the macro whose path contains ``+fault_macro=``, at ``+fault_address=``, bit
+``+fault_bit=``. The reset run uses the simulator in four states with the kit's cell models and no timing.
+
+Damaged inputs
+--------------
+
+=============================  ===================================================  ===============================
+Target                         Damage                                               Failure required
+=============================  ===================================================  ===============================
+``check-clocks-fault``         the first flop of chain 2 (group 1) clocked from     group 1 skew over 0.6 ns
+                               its group mux's output net
+``check-hold-fault``           delay cells named ``hold_extra_*`` added to the      hold share over 8%
+                               final layout up to 9% of its cell area
+``check-utilization-fault``    the top tenth of the rows removed                    utilization out of its band
+``check-chains-fault``         chain 3 listed 2% longer                             spread over 1%
+``check-scan-shift-fault``     the first flop of chain 5 bypassed in its chain,     chain 5 back after L - 1
+                               and the tooth RAM's ``A_BIST_EN`` tied to            edges, an enable at the tooth
+                               ``scan_en``                                          RAM during shift
+``check-reset-x-fault``        the ``s_axi_bvalid`` flop without its reset          ``s_axi_bvalid`` unknown
+``check-mbist-fault``          bit 7 of word 0x0A5 of the tooth RAM stuck at 0      ``BIST_FAIL`` 0x200, macro 9 first
+                                                                                    at 0x0A5 on port A
+=============================  ===================================================  ===============================
+
+The damage scripts are ``tests/damage_layout.py`` and ``tests/damage_netlist.py``.
+
+Shift-mode drop and IR maps
+---------------------------
+
+The sign-off command can take the shift workload, so the shift-mode figure is its own power and drop check on a
+second configuration, ``signoff/etu_shift.toml``. It includes the locked limits (1.6% at the simulated power),
+sets ``[power] mode = "shift"`` and takes its bench from a design description that
+``scripts/shift_design.py`` writes from ``design.json``, with the four scan clocks and the bench
+``tests/netlist/shift_power_tb.sv``. That bench pulses both resets, then holds ``test_mode`` and ``scan_en``
+high and shifts random bits into all eight chains for 4,000 cycles of the shift waveforms (group g high from
+10g to 10g + 5 ns in each 40 ns period). Every flop toggles in half of the cycles, the functional inputs rest
+and the macros stay idle. Power is counted over the shifting only. ``make ir-shift`` runs it on
+``CHECK_FINAL_DEF`` with ``--only power,ir``. The configuration serves only these two checks.
+
+``make ir-maps`` draws one picture for each mode and supply net from the voltage tables of the sign-off runs
+(``scripts/ir_map.py``). Each bin of about 12 um shows the largest drop of the pins inside it, on a colour scale
+from the net's smallest drop to its largest. Macros and empty areas stay grey.
+
+Results
+-------
+
+The checks ran at commit db3dac4 of this branch on the back end's layout at its commit 8d5b3a7 (stages
+``4_scan``, ``6_detail_place`` and ``10_eco``, its SPEF for both corners and its chain description), copied
+into the build folder. ``runs/checks.txt`` holds the full record.
+
+==============================================  ================================================  ==========
+Figure                                          Result                                            Limit
+==============================================  ================================================  ==========
+``clk_core`` insertion delay, latest            1.729 ns slow, 0.707 ns fast                      3.0 ns
+``clk_axi`` against ``clk_core`` at the host    +0.016 ns slow, -0.002 ns fast                    0.2 ns
+largest shift group skew (group 0)              0.238 ns slow, 0.092 ns fast                      0.6 ns
+least edge separation (group 0 fall, 1 rise)    4.443 ns slow, 4.783 ns fast                      2.0 ns
+hold cells (416, all named ``hold*``)           0.37% of 1,328,039 um2                            8%
+utilization of the scan floorplan               52.55%                                            53 +- 1%
+chain lengths                                   1,560 to 1,561 flops, 0.06%                       1%
+scan flush                                      all eight chains exact, no SRAM enable
+memory BIST from AXI                            done after about 10,280 cycles, no failure
+control outputs after reset                     none unknown
+shift power (sign-off, typical corner)          40.85 mW
+shift drop (sign-off)                           ``VDD`` 0.355% (4.26 mV), ``VSS`` 0.308%          1.6%
+                                                (3.69 mV)
+==============================================  ================================================  ==========
+
+Every damaged input failed as required on the same files, with these lines:
+
+* clocks: ``FAIL clock shift slow: shift group 1 skew 1.054 ns is over 0.6 ns``
+* hold: ``FAIL hold buffers: hold buffers take 8.60% of cell area, the limit is under 8.0%``
+* utilization: ``FAIL utilization: utilization 58.40% at the floorplan is over 1.0 point from 53.0%``
+* chains: ``FAIL chain lengths: chain lengths 1560 to 1591 differ by 1.99%, over 1.0%``
+* scan flush: ``chain 5 gives its pattern back after 1559 edges, not 1560`` and an enable at the tooth RAM
+  during shift
+* reset: ``s_axi_bvalid`` unknown from the first check on
+* BIST: ``BIST_FAIL 0x200`` and ``BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A``
+
+.. figure:: ir/shift_VDD.png
+
+   ``VDD`` drop in shift mode, sign-off run ``etu-shift`` on the back end's commit 8d5b3a7, drawn by
+   ``make ir-maps`` at commit db3dac4. The three north taps and the two south taps show as the lowest drops.
+
+.. figure:: ir/shift_VSS.png
+
+   ``VSS`` drop in shift mode, same run.
+
+Open points
+-----------
+
+* No func-mode IR map is drawn. The main configuration's power run needs the top-level bench's workload to
+  pass, and at this commit its default run fails on the RTL itself (``sequencer 0 thread 0 x6 is
+  0x0000228c, model 0x000004f8`` at 19,903 ns). ``make ir-maps`` draws the func maps once that run passes.
+* The clock check reads the back end's SPEF. Without one it estimates wires from placement, which gives
+  different figures.
+* The hold share counts cells added after ``CHECK_PRE_REPAIR_DEF`` that are named ``hold*`` or are delay cells.
+  A repair that named its buffers otherwise would be missed, so the clock and other added cells are printed
+  beside it.
+* The netlist runs have no cell delays. The scan flush shows the chains' order and length, not their hold
+  timing, which the sign-off timing of shift mode covers.
+* The BIST fault run plants one stuck bit. Faults that only a later March element finds, and faults on port B,
+  are covered by the unit bench of the test controller, not on the netlist.
