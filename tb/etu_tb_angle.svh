@@ -1,8 +1,4 @@
   // ANGLE RUN
-  // A 60-2 wheel at 400 cycles a pitch and prescaler 0, so time units are cycles: synchronization
-  // at the first tooth after the gap, exact angles at pauses (slower teeth), catching up after
-  // early teeth, interpolation sampled by a capture stamp, both expected gaps over two
-  // revolutions, the tooth RAM, a gap at a wrong position, a missing gap and the falling edge.
 
   localparam int ANGLE_PITCH = 400;
   localparam longint NO_LAG = -1000;

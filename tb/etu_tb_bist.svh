@@ -1,7 +1,4 @@
   // BIST RUN
-  // Refused starts (a running sequencer, no macro, an enabled angle unit, a busy test), the
-  // lock on the selected macros' windows and owners' run commands, a partial run beside a running
-  // sequencer, and a full run of all ten macros: duration, done and no failure.
 
   task automatic bist_wait_done(longint limit, output longint took);
     longint begun = cycle;

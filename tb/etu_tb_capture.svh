@@ -1,7 +1,4 @@
   // CAPTURE RUN
-  // Filter lengths and glitches, edge selection, stamps against the driven input timing at
-  // prescalers 0 and 3, CAP_COUNT, the event words in the mailboxes, the overrun rule, direct
-  // routing to a compare channel and the capture interrupts.
 
   localparam longint NO_LATENCY = -(64'd1 << 40);
 

@@ -1,9 +1,4 @@
   // COMPARE RUN
-  // Every action and match kind, exact spacing of time matches, angle and either matches on a
-  // moving angle, late words (also an off word and words waiting in the queue), the disabled
-  // channel with a full queue and a full send slot, flush (also with a delivery in the same
-  // cycle), triggers and their OR, the match flag and its interrupt.
-
 
   function automatic logic [4:0] word_control(logic [1:0] match, logic [1:0] action, bit notify = 0);
     return {notify, action, match};

@@ -1,7 +1,4 @@
   // HOST RUN
-  // Reset values and writable bits of every register, strobes, DECERR and unused words, write
-  // before read, each reset alone in mid-transfer, the access right after each reset, the stale
-  // response case and table writes under sequencer load.
 
   typedef struct {
     logic [15:0] address;

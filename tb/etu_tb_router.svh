@@ -1,8 +1,4 @@
   // ROUTER RUN
-  // End-to-end latency from cap_in to cmp_out on all sixteen routes, one word per cycle when
-  // all sixteen edges come together, round robin among three always-waiting sources of one
-  // mailbox (the starving pattern of a capture channel against two threads), per-source order,
-  // and back-to-back sends of one thread to one compare channel, counted, with the credits back.
 
   localparam int FLOOD_AT = 128;        // program RAM word of the flood program
 

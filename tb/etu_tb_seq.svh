@@ -1,6 +1,4 @@
   // SEQUENCER RUN
-  // RV32I results of every instruction kind, mailboxes and send slots, faults, halting with
-  // resumption, window refusals while running, and the cycle and retirement counters.
 
   task automatic check_sequencer_reset(int s);
     check(seq_base(s) + SEQ_CTRL, 32'hFF00, '1, "SEQ_CTRL reset");

@@ -1,7 +1,4 @@
   // SHUTDOWN RUN
-  // scd_in sampled at edge 1 forces the masked outputs to their safe levels at edge 5, exactly,
-  // on every output. Masks, safe levels, the forced status, release, release while the input is
-  // still high, the compare logic underneath, simultaneous inputs and the interrupt.
 
   localparam logic [15:0] SCD_MASKS [4] = '{16'h010F, 16'h00F0, 16'h0F01, 16'hF000};
   localparam logic [15:0] SAFE_LEVELS = 16'b1001_0010_0100_1001;

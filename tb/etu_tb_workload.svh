@@ -35,8 +35,8 @@
   endfunction
 
   // WORKLOAD RUN
-  // All sixteen threads inject at 3,500 rpm: the wheel starts at tooth 56, synchronizes at
-  // tooth 0, and each thread switches its injector on and off on the angle within tooth 1.
+  // The wheel starts at tooth 56, so that it synchronizes at tooth 0 after four pitches, and
+  // every injection lies within tooth 1, after the catch-up at its edge.
   task automatic test_workload();
     longint pitch = longint'(60.0e9 / 3500.0 / 60.0 / period_ns + 0.5);
     longint first_rise = 400;
