@@ -1,8 +1,4 @@
   // ANGLE RUN
-  // A 60-2 wheel at 400 cycles a pitch and prescaler 0, so time units are cycles: synchronization
-  // at the first tooth after the gap, exact angles at pauses (slower teeth), catching up after
-  // early teeth, interpolation sampled by a capture stamp, both expected gaps over two
-  // revolutions, the tooth RAM, a gap at a wrong position, a missing gap and the falling edge.
 
   localparam int ANGLE_PITCH = 400;
   localparam longint NO_LAG = -1000;
@@ -121,6 +117,14 @@
                              sample_time - edge_time, p), sample_angle, expected - lag - 1, expected - lag + 1);
     end
 
+    // Byte writes from the host to the position that each edge's history write goes to, at
+    // offsets from 8 cycles before the edge to 11 after. Either write may come last, but the
+    // history's low bytes must never be lost to the host's read-modify-write.
+    for (int p = 30; p < 50; p++) begin
+      wait_edge(sync_index + p + 1, p - 38);
+      write(TOOTH_WINDOW + 16'(4 * p), 32'hA500_0000, 4'b1000);
+    end
+
     // BOTH EXPECTED GAPS
     angle_state(sync_index + 58, 100, 32'h1, 32'h9, 60, "first tooth of the second revolution");
     angle_state(sync_index + 116, 100, 32'h1, 32'h9, 0, "first tooth of the third revolution");
@@ -131,10 +135,23 @@
     end
     for (int p = 0; p < 120; p++) begin
       if (!written[p]) continue;
-      check(TOOTH_WINDOW + 16'(4 * p), expected_tooth[p], 32'hFF_FFFF, $sformatf("tooth RAM position %0d", p));
+      read(TOOTH_WINDOW + 16'(4 * p), value);
+      expect_equal($sformatf("tooth RAM position %0d", p), value[23:0], expected_tooth[p]);
+      if (value[31:24] != 0 && !(p >= 30 && p < 50 && value[31:24] == 8'hA5))
+        fail($sformatf("tooth RAM position %0d has 0x%02h in its top byte", p, value[31:24]));
     end
     write(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678);
     check(TOOTH_WINDOW + 16'(4 * 200), 32'h1234_5678, '1, "tooth RAM word written by the host");
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'hAABB_CCDD, 4'b0101);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'h12BB_56DD, '1, "tooth RAM word after a byte write");
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'h0099_0000, 4'b0000);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'h12BB_56DD, '1, "tooth RAM word after a write with no strobe");
+    write(TOOTH_WINDOW + 16'(4 * 200), 32'hEE00_0011, 4'b1001);
+    check(TOOTH_WINDOW + 16'(4 * 200), 32'hEEBB_5611, '1, "tooth RAM word after a second byte write");
+    write(TOOTH_WINDOW + 16'(4 * 201), 32'h0000_7700, 4'b0010);
+    write(TOOTH_WINDOW + 16'(4 * 201), 32'h3300_0000, 4'b1000);
+    read(TOOTH_WINDOW + 16'(4 * 201), value);
+    expect_equal("tooth RAM bytes written one at a time", value[31:8] & 24'hFF_00FF, 24'h33_0077);
 
     // GAP AT A WRONG POSITION
     write(ANGLE_STATUS, 32'h10);
