@@ -68,7 +68,7 @@ module etu_seq #(
   reg [7:0]  fault;
   reg [7:0]  irq_flags;
   reg [7:0]  irq_enable;
-  reg [8:0]  program_counter [0:7];   // word address, byte address bits [10:2]
+  reg [71:0] program_counter;         // nine bits a thread, word address, byte address bits [10:2]
   reg [2:0]  slot;
 
   // MEMORY PORTS
@@ -230,7 +230,7 @@ module etu_seq #(
       slot <= slot + 3'd1;
       i_valid <= fetch && !program_go;
       i_thread <= slot;
-      i_pc <= program_counter[slot];
+      i_pc <= program_counter[9*slot +: 9];
     end
   end
 
@@ -627,7 +627,7 @@ module etu_seq #(
       cycles_snapshot <= 32'b0;
       retired_snapshot <= 32'b0;
       for (t = 0; t < 8; t = t + 1)
-        program_counter[t] <= 9'd0;
+        program_counter[9*t +: 9] <= 9'd0;
     end else begin
       if (register_write && register_index == 4'd0) begin
         run <= request_data[0];
@@ -656,9 +656,9 @@ module etu_seq #(
 
       for (t = 0; t < 8; t = t + 1) begin
         if (register_write && register_index == {1'b1, t[2:0]})
-          program_counter[t] <= request_data[10:2];
+          program_counter[9*t +: 9] <= request_data[10:2];
         else if (m_retire && m_thread == t[2:0])
-          program_counter[t] <= m_taken ? m_target : m_link;
+          program_counter[9*t +: 9] <= m_taken ? m_target : m_link;
       end
     end
   end
@@ -741,7 +741,7 @@ module etu_seq #(
         4'd5: register_read_data = retired;
         4'd6: register_read_data = cycles_snapshot;
         4'd7: register_read_data = retired_snapshot;
-        default: register_read_data = {21'b0, program_counter[register_index[2:0]], 2'b00};
+        default: register_read_data = {21'b0, program_counter[9*register_index[2:0] +: 9], 2'b00};
       endcase
     end
   end
@@ -781,7 +781,7 @@ module etu_seq #(
     .test_mode      (test_mode),
     .enable         (program_go || fetch),
     .write          (program_go && request_write),
-    .address        (program_go ? request_offset[10:2] : program_counter[slot]),
+    .address        (program_go ? request_offset[10:2] : program_counter[9*slot +: 9]),
     .write_data     (request_data),
     .write_mask     (request_mask),
     .read_data      (program_read_data),
