@@ -1,6 +1,7 @@
 include = "signoff/etu.limits.toml"
 design = "design.json"
-related_clocks = [["clk_core", "clk_axi"]]
+# The tester drives the four scan clocks with fixed offsets of 10 ns, and the SDC times paths between groups.
+related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 # The large die makes every tool slower than its usual time-out allows.
 patience = 3
@@ -69,7 +70,7 @@ reason = "the interface specification ignores awprot and arprot, and every regis
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement, which also moves clock leaves to the group muxes that pass clk_core while test_mode is 0"
