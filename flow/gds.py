@@ -69,7 +69,10 @@ def main():
     if [cell.name for cell in layout.top_cells()] != [args.top]:
         sys.exit(f"gds: top cells {[cell.name for cell in layout.top_cells()]}, expected only {args.top}")
 
-    layout.write(args.out)
+    # No time stamps, so that the same DEF always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {args.out}, {len(masters)} cell kinds, {top.bbox().width() * layout.dbu:.2f} x "
           f"{top.bbox().height() * layout.dbu:.2f} um")
 
