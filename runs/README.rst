@@ -1,0 +1,33 @@
+Runs
+====
+
+The back-end runs of the etu, from the first global route to the recorded sign-off run. Setup is the
+worst at the slow corner and hold the worst at any corner, in ns. Figures marked (f) come from the flow's
+own estimates or extraction, the others from sign-off. Overflow is the number of tracks over the adjusted
+capacity at the end of global routing. Area is standard cell area without fill, in mm2.
+
+===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
+Run  Commit                 Stage reached   Setup     TNS        Hold      Overflow  DRC  Area   Record
+===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
+A    458e5d5, 60 um spine   global route    +0.10 f   0          +0.10 f   2,737     \-   1.317  spine_overflow
+B    8d5b3a7                GDS             +0.012    0          -0.029    26        0    1.328  first_route
+C    8d5b3a7 and changes    GDS             -0.037    -0.060     +0.017    \-        0    \-     first_route
+D    774b9c9                GDS             +0.136    0          +0.045    5         0    1.331  first_route
+E    1bb053a                whole run       +0.136    0          +0.045    5         0    1.331  full_signoff
+F    4c96a20                whole run       +0.136    0          +0.045    5         0    1.331  full_signoff
+===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
+
+* A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
+  off the tracks. Not routed in detail.
+* B to D: the whole back end, each followed by sign-off's timing checks alone. C is the working tree
+  between 8d5b3a7 and 774b9c9, and its overflow and area were not kept.
+* D, E and F share one layout. A rebuild from scratch at 4c96a20 gave the same DEF files, byte for byte,
+  and run F is the recorded one (``runs/signoff.csv``).
+* DRC is the count of routing violations for B to D and of the kit's deck markers for E and F.
+
+Records:
+
+* ``spine_overflow.rst``: the spine and the global route's reserve
+* ``clock_tree.rst``: group muxes copied by the tree builder, and the clk_axi balance
+* ``first_route.rst``: extraction against global routes, test-mode removal, the ECO margins
+* ``full_signoff.rst``: the whole sign-off runs and what they leave open
