@@ -42,7 +42,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds eqcheck image layout-image check-floorplan check-floorplan-fault early flow-faults
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds eqcheck image layout-image check-floorplan check-floorplan-fault early flow-faults backend-faults
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -185,3 +185,8 @@ early: $(PLACE_DIR)/6_detail_place.odb
 # macros and an open supply pin.
 flow-faults: $(PLACE_DIR)/5_global_place.odb
 	BUILD=$(BUILD) PNR_RUN="$(PNR_RUN)" sh tests/flow_faults.sh
+
+# The back-end stages must fail on an unconstrained endpoint, a global route out of tracks, timing too far off
+# for detailed routing and a GDS merge without the memory layouts.
+backend-faults: $(GDS_FILE)
+	BUILD=$(BUILD) sh tests/backend_faults.sh
