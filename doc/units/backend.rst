@@ -1,0 +1,256 @@
+Clock trees, routing and sign-off
+=================================
+
+The back end takes the placed etu from ``6_detail_place`` to a routed, filled database and its GDS. Five
+stages follow detailed placement, each a script in ``flow/`` of OpenROAD commands that reads the stage
+before and writes its own ``.odb`` and ``.def`` in ``build/layout``. Make reruns a stage when the hash of
+one of its inputs changes, as for placement. The settings of these stages are in
+``flow/route_settings.tcl``, so that a change there does not restart placement.
+
+================  ===================  ==========================================================
+Target            Writes               Work
+================  ===================  ==========================================================
+``cts``           ``7_cts``            scan clock pin buffers, clock trees, clk_axi balance,
+                                       setup and hold repair, legal placement
+``global_route``  ``8_global_route``   global route, setup and hold repair, antenna diodes
+``detail_route``  ``9_route``          start condition, fill cells, detailed route, extraction
+``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, incremental route,
+                                       fill
+``gds``           ``etu.gds``          the kit's cell and memory layouts merged into the DEF
+``signoff``                            all of the above, the sign-off run and the project's checks
+================  ===================  ==========================================================
+
+From the clock tree on, every stage times both corners in one session:
+
+=======  ===============================  =======================================================
+Corner   Libraries                        Parasitics
+=======  ===============================  =======================================================
+slow     1.08 V, 125 C                    maximum: capacitance 12% over nominal
+fast     1.32 V, -40 C (memories -55 C)   minimum: capacitance 12% under nominal
+=======  ===============================  =======================================================
+
+Estimates scale the platform's layer values, and extraction scales the kit's nominal rules, in the same
+way as sign-off reads the routed design. Behind the tree the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers.
+
+Clock trees
+-----------
+
+``clk_core`` reaches its registers through the four group muxes in ``u_clock_reset``, and ``clk_axi``
+through its own mux. The scan clocks use the same muxes, so each group has one tree in every mode. In
+func all four groups are ``clk_core`` and paths cross between them, so the tree builder builds one tree
+under the four muxes and balances them together.
+
+* Leaves drive at most 8 sinks, the kit's fanout limit, which binds clock nets too.
+* Skew is bounded to 0.3 ns, half of the 0.6 ns allowed within a shift group, to leave room for routing.
+  Without a bound the builder spends skew on timing.
+* The builder may copy a gate to split its load. It copied the group muxes and hung flops of several
+  groups on one copy, 4,248 flops in all, which would have clocked them from the wrong scan clock in
+  shift. The trees are built with no gate copies.
+* The memories stay on the balanced tree. Their hold is closed with delay cells on the inputs.
+* Port buffering leaves out the scan clock pins, which func holds at 0. Each gets a ``sg13g2_buf_8`` next
+  to its pin, because sign-off wants a buffer at every port that switches.
+* Repair is kept off the five muxes, which had resized one of them, so they stay the kit cells that the
+  RTL names.
+
+``clk_axi`` clocks 169 flops of the host, far fewer than ``clk_core``, and its tree comes out 0.36 to
+0.41 ns earlier than the host's ``clk_core`` flops at the slow corner. The two clocks form one
+synchronous system with about 150 crossings, and the limit at the host is 0.2 ns. The stage puts
+``sg13g2_buf_2`` cells at the root of the ``clk_axi`` tree, next to its mux, one at a time, while the
+larger of the two corners' offsets keeps shrinking. The offset is the mean ``clk_axi`` arrival less the
+mean arrival at the ``clk_core`` flops of ``u_host``, each the midpoint of early and late. In the final
+run four buffers took the offset from -0.37 to +0.01 ns at the slow corner and from -0.18 to -0.02 ns at
+the fast one.
+
+``flow/clock_figures.tcl`` finds each root's sinks through the tree's buffers and inverters and writes
+``7_clock.rpt`` and ``10_clock.rpt``: for each root and corner the sink count, the earliest early arrival,
+the mean and latest late arrival, and the skew as the spread of late arrivals.
+
+Timing repair
+-------------
+
+* After the tree: setup repair, then hold repair with 0.1 ns in hand at both corners, then legal
+  placement. Hold into the memories' data and mask pins is the largest share.
+* After global routing: setup repair with 0.3 ns in hand and hold repair again. Extraction of the first
+  routed design read the router's arbiter up to 1 ns later than the global routes did (-0.92 ns against
+  +0.12 ns), so the repair at global route keeps that much in hand.
+* Every hold cell counts against the 8% hold-buffer limit: the repair's buffers and delay cells, the
+  ECO's delay cells and the input buffers that repair turned into delay cells.
+
+Global and detailed routing
+---------------------------
+
+Signals route on Metal2 to Metal5 and clocks on Metal3 to Metal5. Pins were placed with the floorplan.
+
+The trunks from the host band to the rest of the die pass the upper register row through the spine
+between the register copies. With the 60 um spine of the plan, global routing overflowed there by about
+60 tracks in every row of gcells, whatever capacity was held back, and routed Metal4 off its tracks.
+A 120 um spine still overflowed. At 240 um the spine carries the trunks, and the floorplan setting was
+changed to that.
+
+The usual reserve for the detailed router on this kit (0.65 of Metal2, 0.5 of Metal3, 0.15 above) left
+thousands of tracks of overflow round the spine, the table RAM and the east band at the etu's wire
+density. The stage holds back 0.2 of Metal2 and 0.1 of Metal3 only. In the final run 23 edges were over
+the adjusted capacity after the first pass and 5 after repair, each by one track, at the table RAM's lower
+right corner and the west band's edge, and all still had free tracks. The stage fails if any edge runs out
+of tracks or wires leave the tracks.
+
+Antennas get ``sg13g2_antennanp`` diodes with 30% below the limits after global routing, then the
+detailed router cures those that its own wires make.
+
+Detailed routing starts only when setup at global route misses by under 0.1 ns and hold meets at both
+corners. Plain fill cells (``sg13g2_fill_1`` to ``_8``) go in before it, since decap cells break rule
+M1.b.
+
+ECO
+---
+
+The ECO stage works on the routed database and is redone by make like the others.
+
+* Shift and capture are timed in sessions of their own on extracted parasitics, and their hold and
+  removal endpoints under 0.05 ns are listed.
+* The func session extracts the routes and names the endpoints under the margins: hold under 0.05 ns at
+  either corner, with the test modes' lists added, and setup under 0.1 ns at the slow corner. Each goes
+  to ``10_eco.rpt``.
+* A ``sg13g2_dlygate4sd1_1`` goes in front of each hold endpoint that has 0.5 ns of setup slack to spare.
+  Design repair mends slew and load limits on the extracted wires, and setup repair works on the failing
+  paths alone without moving cells.
+* The cells that were there are locked while the new ones are legalized. The nets of every new or resized
+  cell lose their wires and are routed again, and fill goes back in.
+
+The margins come from the first sign-off timing runs, which read setup 0.06 ns and hold up to 0.03 ns
+worse than the flow's own extraction. That first run also failed removal of ``rst_axi_n`` at the AXI reset
+synchronizer in capture by 0.03 ns, which func timing never sees, hence the test-mode lists.
+
+GDS
+---
+
+``flow/gds.py`` streams ``10_eco.def`` with KLayout. The LEF files are named with their full paths, so
+vias do not depend on the folder of the DEF, and the kit's layer map puts pins on each metal's pin
+datatype (2) and their names on its text datatype (25). The cell views that the DEF reader draws from
+LEF are emptied and the kit's standard cell and memory layouts are read into the same cells by name.
+Library cells that the design does not use are dropped. The script fails on a cell with no layout or on
+a second top cell.
+
+Checks
+------
+
+Each stage fails, and so does the make run, on:
+
+* the log patterns of the placement stages: errors, constraints that match nothing, unconstrained
+  endpoints
+* an unconstrained endpoint other than an input port that drives nothing (``flow/constraint_check.tcl``;
+  behind the tree the router lists the ten unread AXI inputs there)
+* an edge of the global route with no free track, or wires off the tracks
+* setup at global route more than 0.1 ns short, or hold short at either corner, before detailed routing
+* an open supply pin or an illegal placement after each stage that adds cells
+* a cell without a layout in the GDS merge
+
+``tests/backend_faults.sh`` damages one input of each kind and requires the stage to fail with the
+expected words: func constraints without the east edge's output delays, a global route with 0.85 of every
+layer held back, a start condition that asks for 2 ns of setup slack, and a GDS merge without the memory
+layouts. Each case runs in a folder of its own under ``build/backend_faults``.
+
+``make signoff`` builds the level from the sources to GDS, the ECO included, then runs the whole sign-off
+configuration and the project's own checks, which the target named by ``PROJECT_CHECKS`` (``checks``)
+runs. Both always run, and either failing fails the target.
+
+Results
+-------
+
+The figures come from the recorded sign-off run F at 4c96a20 (``runs/full_signoff.rst``), and from the
+flow's own reports of the same layout where sign-off gives none.
+
+.. image:: ../etu_layout.png
+
+The picture is made by ``make layout-image`` (``flow/layout_image.tcl``) from ``10_eco.def`` of that
+layout, without the supply straps.
+
+=======================================  ===========================================================
+Figure                                   Value
+=======================================  ===========================================================
+die, core                                2,432.6 x 1,644.3 um, 2,412.5 x 1,621.6 um
+placed cells, cell area                  73,322 (no fill), 1.331 mm2, macros 0.844 mm2
+utilization                              55.6% (cells and macros over the core)
+hold cells                               463, 5,683 um2, 0.43% of the cell area (limit 8%)
+antenna diodes                           2
+wire length, vias                        6.92 m (Metal2 1.29, Metal3 1.93, Metal4 2.06, Metal5
+                                         1.64), 668,449
+global route overflow                    5 tracks on 5 edges over the adjusted capacity, none over
+                                         the tracks
+routing violations, DRC, LVS, antennas   0, 0 markers (extra rules and density not run), passed,
+                                         passed
+=======================================  ===========================================================
+
+Slack from sign-off, in ns, with recovery and removal included in setup and hold:
+
+=======  ======  =========  =========
+Mode     Corner  Setup      Hold
+=======  ======  =========  =========
+func     slow    +0.136     +0.074
+func     typ     +2.071     +0.061
+func     fast    +2.393     +0.045
+shift    slow    +0.813     +0.214
+shift    typ     +3.986     +0.127
+shift    fast    +5.724     +0.059
+capture  slow    +0.813     +0.179
+capture  typ     +3.986     +0.112
+capture  fast    +5.724     +0.059
+=======  ======  =========  =========
+
+The worst setup path runs from the table RAM's read data to its collar, and the worst func hold at the
+fast corner from ``u_seq0.r_illegal`` to ``u_seq0.x_illegal``.
+
+Clock figures from ``10_clock.rpt`` (flow extraction), in ns:
+
+========  ======  =========  ======  ================
+Root      Corner  Latest     Skew    Sinks
+========  ======  =========  ======  ================
+group 0   slow    1.653      0.295   2,960
+group 1   slow    1.639      0.320   3,130
+group 2   slow    1.692      0.293   3,124
+group 3   slow    1.643      0.301   3,128
+clk_axi   slow    1.602      0.028   169
+group 0   fast    0.682      0.130   2,960
+group 1   fast    0.700      0.139   3,130
+group 2   fast    0.670      0.103   3,124
+group 3   fast    0.668      0.117   3,128
+clk_axi   fast    0.655      0.022   169
+========  ======  =========  ======  ================
+
+* Insertion delay is at most 1.69 ns at the slow corner, against 3.0 ns. Sign-off's clock latency figure
+  is 1.76 ns (``scan_clk0`` in shift, slow), its skew 0.22 ns and its clock pin slew 64 ps.
+* Skew within a group is at most 0.32 ns against 0.6 ns.
+* ``clk_axi`` against ``clk_core`` at the host: +0.002 ns slow, -0.006 ns fast. Sign-off's mean
+  arrivals of the two clocks over all their registers differ by 0.004 ns slow and 0.033 ns fast.
+
+Run times on 8 threads, from scratch at 4c96a20:
+
+=================  ======
+Stage              Time
+=================  ======
+synthesis          6 s
+floorplan to scan  2 s
+global placement   19 s
+detailed place.    1 s
+clock tree         42 s
+global route       21 s
+detailed route     94 s
+ECO                70 s
+GDS                12 s
+sign-off, whole    21 min
+=================  ======
+
+Open
+----
+
+* Global routing ends 5 tracks over the adjusted capacity rather than at none, because so little
+  capacity is held back.
+* The flow's extraction and sign-off's differ by up to 0.1 ns in setup, and the ECO margins cover only the
+  runs seen so far.
+* Hold-buffer area is far under the plan's estimate of 2 to 3.6% (about 1,000 to 1,900 pins). Hold into the
+  memories closed with the repair's own delay cells.
+* The kit's extra DRC rules, the density rules and metal fill were not run. Power, IR drop and gate-level
+  simulation wait for a passing bench.
+* Skew and insertion delay are the flow's own figures and sign-off's. The project's own checks of them
+  hook into ``make signoff`` through ``PROJECT_CHECKS`` and were not run here.
