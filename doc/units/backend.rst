@@ -139,8 +139,8 @@ Each stage fails, and so does the make run, on:
 
 * the log patterns of the placement stages: errors, constraints that match nothing, unconstrained
   endpoints
-* an unconstrained endpoint other than an input port that drives nothing (``flow/constraint_check.tcl``;
-  behind the tree the router lists the ten unread AXI inputs there)
+* an unconstrained endpoint other than an input port that drives nothing (``flow/constraint_check.tcl``),
+  since behind the tree the router lists the ten unread AXI inputs there
 * an edge of the global route with no free track, or wires off the tracks
 * setup at global route more than 0.1 ns short, or hold short at either corner, before detailed routing
 * an open supply pin or an illegal placement after each stage that adds cells
