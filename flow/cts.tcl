@@ -99,14 +99,14 @@ foreach inst $hold_cells {
     set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set record [open $::env(OUT_DIR)/7_repair.rpt w]
-puts $record [format "setup repair cells added       %8d" $setup_cells]
+puts $record [format "setup repair, cells net        %8d" $setup_cells]
 puts $record [format "hold repair cells added        %8d" [llength $hold_cells]]
 puts $record [format "hold repair cell area          %8.0f um2, %.2f%% of %.0f um2" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 close $record
 
 foreach corner {slow fast} {
-    report_checks -scene $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_setup_$corner.rpt
-    report_checks -scene $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_hold_$corner.rpt
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_hold_$corner.rpt
     report_checks -scenes $corner -path_delay min_max -format end -group_path_count 1
 }
 report_tns

@@ -150,6 +150,26 @@ puts "antenna violations: $antennas"
 write_checkpoint_files 10_eco
 write_verilog $::env(OUT_DIR)/10_eco.v
 
+# HOLD CELLS
+# Every cell that serves hold counts against the hold-buffer limit: the repairs' buffers and delay cells, the
+# ECO's delay cells and the port buffers that repair turned into delay cells.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match sg13g2_dlygate* [$master getName]] || [string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+set record [open $::env(OUT_DIR)/10_hold_cells.rpt w]
+puts $record [format "hold cells %d, %.0f um2, %.2f%% of %.0f um2 of cells" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+close $record
+
 # REPORTS
 read_extraction 10_eco
 read_sdc $::env(SDC_FILE)

@@ -75,7 +75,8 @@ Timing repair
   routed design read the router's arbiter up to 1 ns later than the global routes did (-0.92 ns against
   +0.12 ns), so the repair at global route keeps that much in hand.
 * Every hold cell counts against the 8% hold-buffer limit: the repair's buffers and delay cells, the
-  ECO's delay cells and the input buffers that repair turned into delay cells.
+  ECO's delay cells and the input buffers that repair turned into delay cells. The ECO stage counts them
+  in ``10_hold_cells.rpt``.
 
 Global and detailed routing
 ---------------------------
