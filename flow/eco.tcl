@@ -18,8 +18,6 @@ proc failing_endpoints {corner side limit} {
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(} $line -> pin required actual slack]} {
             dict set found $pin $slack
-        } elseif {[regexp {^(\S+)\s+\((output|input)\)\s+} $line -> pin]} {
-            dict set found $pin 0
         }
     }
     return $found

@@ -147,10 +147,12 @@ Each stage fails, and so does the make run, on:
 * an open supply pin or an illegal placement after each stage that adds cells
 * a cell without a layout in the GDS merge
 
-``tests/backend_faults.sh`` damages one input of each kind and requires the stage to fail with the
-expected words: func constraints without the east edge's output delays, a global route with 0.85 of every
-layer held back, a start condition that asks for 2 ns of setup slack, and a GDS merge without the memory
-layouts. Each case runs in a folder of its own under ``build/backend_faults``.
+``make backend-faults`` (``tests/backend_faults.sh``) damages one input of each kind and requires the stage
+to fail with the expected words: func constraints without the east edge's output delays, a global route
+with 0.85 of every layer held back, a start condition that asks for 2 ns of setup slack, and a GDS merge
+without the memory layouts. Each case runs in a folder of its own under ``build/backend_faults``. The
+crowded route fails on wires that leave the tracks. The test for an edge with no free track was seen to
+fail only on a line written for it, since no run has reached that state without also leaving the tracks.
 
 ``make signoff`` builds the level from the sources to GDS, the ECO included, then runs the whole sign-off
 configuration and the project's own checks, which the target named by ``PROJECT_CHECKS`` (``checks``)
