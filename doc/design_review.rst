@@ -23,8 +23,11 @@ Serious findings
        since the source still requested in the cycle after its grant.
      - A source granted in one cycle is not eligible in the next. The cycle model runs at
        capacities one and two and checks duplication and credit conservation.
-     - Murphi cycle model (``make model``); bench run ``router`` (back-to-back sends to one
-       compare channel, deliveries counted, credits back to capacity).
+     - Murphi cycle model (``make model``) at capacities one and two; the router's unit bench
+       at queue depths 1 to 3; bench run ``router`` (back-to-back sends to one compare channel,
+       deliveries counted, credits back to capacity). The block is built with a queue depth of
+       1, so at its ports a compare channel has one credit and the double grant cannot arise
+       there.
    * - S2
      - With a single-port table RAM, thread k of both sequencers read the table in the same cycle
        and the loser replayed, giving about 969 retirements per 1000 cycles.
@@ -92,9 +95,14 @@ Serious findings
      - Round robin over credited sources starves a capture channel that waits for a full mailbox
        while a thread source, found first after each grant to a third source, takes every freed
        credit.
-     - Round-robin order kept per destination, so a source waiting for a credit goes before one
-       served since it began waiting. The model checks progress with three sources.
-     - Murphi progress check; bench run ``router`` (the starving pattern).
+     - Sources waiting for one destination are served in rounds: while a destination's round
+       is open only its members take that destination's credits, and each at most once, so a
+       waiting source is passed at most 2N - 3 times. The models check progress with three
+       sources. The stricter order of the suggested fix (a waiting source before any source
+       served since it began waiting) is not built, because it needs a 32-input search for each
+       destination in the credit loop.
+     - Murphi progress check; bench run ``router`` (the starving pattern); the router unit
+       bench's ``strict_order`` case stays as a listed miss.
    * - R3
      - Nothing locked a macro after its BIST started: a host program write got OKAY and was lost,
        and a run command then executed invalid instructions.
