@@ -19,12 +19,12 @@ SIGNOFF_JOBS ?= 8
 .PHONY: bench function ci test signoff
 
 # FUNCTION
-# The bench on the RTL, with the lock check; mutants join once the bench passes.
+# The bench on the RTL with the lock check, then coverage and mutants.
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # SIGN-OFF
 # The level from the sources to GDS, the ECO included, then the whole sign-off run and the project's own checks,
