@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     if {![string match _* $name]} {
-        dict set band_of $name [unit_band [lindex [split $name .] 0]]
+        dict set band_of $name [unit_band [join [lrange [split $name .] 0 1] .]]
     }
 }
 

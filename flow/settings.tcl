@@ -7,14 +7,16 @@ set macro_halo 20.0
 set spine_width 240.0
 
 # BANDS
-# Units go to a band by the first part of their instance names; every other unit goes to the middle band.
+# Units go to a band by the first two parts of their instance names; every other unit goes to the middle band.
+# Each router group register joins the band of its sources, so the sixteen capture words converge in the west
+# band rather than at the mouth of the middle band.
 set band_units {
-    host    {u_host u_test}
-    west    {u_capture*}
-    east    {u_compare*}
-    seq0    {u_seq0}
-    seq1    {u_seq1}
-    south   {u_clock_reset}
+    host    {u_host.* u_test.*}
+    west    {u_capture.* u_router.u_group_capture*}
+    east    {u_compare.*}
+    seq0    {u_seq0.* u_router.u_group_seq0*}
+    seq1    {u_seq1.* u_router.u_group_seq1*}
+    south   {u_clock_reset.*}
 }
 set south_band_least 50.0
 # Units of these bands are held inside them. The middle band's units and the router are left free, since the
