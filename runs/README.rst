@@ -15,14 +15,17 @@ C    8d5b3a7 and changes    GDS             -0.037    -0.060     +0.017    \-   
 D    774b9c9                GDS             +0.136    0          +0.045    5         0    1.331  first_route
 E    1bb053a                whole run       +0.136    0          +0.045    5         0    1.331  full_signoff
 F    4c96a20                whole run       +0.136    0          +0.045    5         0    1.331  full_signoff
+G    2933dd3                make signoff    +0.136    0          +0.045    5         0    1.331  full_signoff
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
   off the tracks. Not routed in detail.
 * B to D: the whole back end, each followed by sign-off's timing checks alone. C is the working tree
   between 8d5b3a7 and 774b9c9, and its overflow and area were not kept.
-* D, E and F share one layout. A rebuild from scratch at 4c96a20 gave the same DEF files, byte for byte,
-  and run F is the recorded one (``runs/signoff.csv``).
+* D to G share one layout. Rebuilds from scratch at 4c96a20 and at 2933dd3 gave the same DEF and GDS
+  files, byte for byte. Run F is the recorded one (``runs/signoff.csv``).
+* G is ``make signoff`` from an empty build folder: GDS, then the whole sign-off run, then the project's
+  checks, whose make target did not exist yet in this branch.
 * DRC is the count of routing violations for B to D and of the kit's deck markers for E and F.
 
 Records:

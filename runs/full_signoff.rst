@@ -3,7 +3,8 @@ Whole sign-off runs
 
 Run E: ``signoff run signoff/etu.toml -j 8`` on the layout of 774b9c9 with the configuration of 1bb053a.
 Run F: the same with ``--record`` at 4c96a20, on a rebuild from scratch that gave the same DEF files as
-run E's layout. Each took 21 to 25 minutes on 8 cores.
+run E's layout. Run G: ``make signoff`` from an empty build folder at 2933dd3, which rebuilt the same DEF
+and GDS files. Each sign-off run took 21 to 25 minutes on 8 cores, and run G 26 minutes in all.
 
 Cause
 -----
@@ -88,4 +89,12 @@ Open and unchecked
 * The kit's extra DRC rules and the density rules were not run, and there is no metal fill.
 * The memories are the kit's black boxes for DRC and LVS.
 * Power and IR drop were not measured, since the workload is the failing bench run.
-* ``record`` compared nothing in run F, which wrote the first ``runs/signoff.csv``.
+* ``record`` compared nothing in run F, which wrote the first ``runs/signoff.csv``. In run G it passed
+  (14 of 14 figures), and with every miss on the pending list the verdict was::
+
+    SIGNOFF OPEN etu (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, rtl, power, ir,
+             goals; not applicable: lock, frozen, rebuilt, levels, faults
+    make[1]: *** No rule to make target 'checks'.  Stop.
+
+  ``make signoff`` therefore failed on its last step, the project's own checks, which are not in this
+  branch yet.

@@ -162,7 +162,11 @@ Results
 -------
 
 The figures come from the recorded sign-off run F at 4c96a20 (``runs/full_signoff.rst``), and from the
-flow's own reports of the same layout where sign-off gives none.
+flow's own reports of the same layout where sign-off gives none. ``make signoff`` from scratch at 2933dd3
+rebuilt the same layout, byte for byte, and gave the verdict OPEN: 21 checks passed, and the eight that
+failed are on the pending list (the bench and the six checks that need a passing bench run, and ``rtl``
+on the sequencers' program counters). It then stopped at the project's own checks, which have no make
+target in this branch yet.
 
 .. image:: ../etu_layout.png
 
