@@ -9,6 +9,7 @@ SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP) --threads $(THREADS)
 
 PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+export PNR_HOOKS = tools/pnr_hooks.tcl
 # Log lines that fail a layout stage: errors, constraints that match nothing, unconstrained endpoints.
 PNR_FAILURES = '\[ERROR|^Error|\[WARNING STA-[0-9]+\] .*(not found|is empty|does nothing)|unconstrained endpoints|PSM-0039|PSM-0038'
 # Global route lines: overflow over the adjusted capacity, the words that say every such edge still has free
