@@ -1,6 +1,7 @@
 source flow/route_settings.tcl
 source flow/read_design.tcl
 source flow/clock_figures.tcl
+source $::env(PNR_HOOKS)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
@@ -17,8 +18,9 @@ foreach port $scan_clock_ports {
 # CLOCK TREES
 # clk_core has one tree below its four group muxes, which the tree builder balances together, and clk_axi one
 # below its own mux. The scan clocks reach the same trees through the muxes. The tree builder would copy a group
-# mux to split its load and hang flops of several groups on one copy, so gates are never copied.
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_limit -no_gate_clones
+# mux to split its load and hang flops of several groups on one copy, so gates are never copied, and it spends
+# skew on timing unless the skew is bounded.
+clock_tree_synthesis -sink_clustering_size $clock_fanout {*}[clock_tree_options $clock_skew_limit]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

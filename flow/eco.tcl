@@ -1,6 +1,7 @@
 source flow/route_settings.tcl
 source flow/read_design.tcl
 source flow/extract.tcl
+source $::env(PNR_HOOKS)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -98,7 +99,7 @@ if {[dict size $hold_ends] || [dict size $setup_ends] || $limit_misses} {
         repair_design
     }
     if {[dict size $setup_ends]} {
-        repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
+        repair_timing -setup -setup_margin $eco_setup_margin {*}[path_repair_options]
     }
 
     set changed {}

@@ -27,7 +27,7 @@ INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl
 INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl flow/supply_check.tcl
 INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
 INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl flow/supply_check.tcl
-BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/route_settings.tcl flow/supply_check.tcl flow/constraint_check.tcl
+BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/route_settings.tcl flow/supply_check.tcl flow/constraint_check.tcl $(PNR_HOOKS)
 INPUTS_cts = $(PLACE_DIR)/6_detail_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl flow/clock_figures.tcl
 INPUTS_global_route = $(LAYOUT_DIR)/7_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/global_route.tcl
 INPUTS_detail_route = $(LAYOUT_DIR)/8_global_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/detail_route.tcl flow/extract.tcl
@@ -189,4 +189,4 @@ flow-faults: $(PLACE_DIR)/5_global_place.odb
 # The back-end stages must fail on an unconstrained endpoint, a global route out of tracks, timing too far off
 # for detailed routing and a GDS merge without the memory layouts.
 backend-faults: $(GDS_FILE)
-	BUILD=$(BUILD) sh tests/backend_faults.sh
+	BUILD=$(BUILD) OFF_TRACK=$(PNR_OFF_TRACK) sh tests/backend_faults.sh

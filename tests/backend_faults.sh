@@ -1,5 +1,6 @@
 #!/bin/sh
-# Each case damages one input of a back-end stage, which must then fail. Needs the checkpoints of BUILD.
+# Each case damages one input of a back-end stage, which must then fail. Needs the checkpoints of BUILD, and
+# OFF_TRACK, the words with which the router says that wires left the tracks.
 build=${BUILD:-build}
 layout=$build/layout
 scratch=$build/backend_faults
@@ -25,7 +26,7 @@ run_case() {
 }
 
 run_case unconstrained "$layout/7_cts.odb" "unconstrained endpoints" global_route FUNC_SDC=tests/cases/unconstrained.sdc
-run_case crowded_route "$layout/7_cts.odb" "GRT-9013" global_route EXTRA_SETTINGS=tests/cases/crowded_route.tcl
+run_case crowded_route "$layout/7_cts.odb" "$OFF_TRACK" global_route EXTRA_SETTINGS=tests/cases/crowded_route.tcl
 run_case route_margin "$layout/8_global_route.odb" "too far off" detail_route EXTRA_SETTINGS=tests/cases/route_margin.tcl
 run_case no_memory_layout "$layout/10_eco.odb" "have no layout" gds CELL_GDS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
