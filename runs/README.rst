@@ -6,17 +6,17 @@ worst at the slow corner and hold the worst at any corner, in ns. Figures marked
 own estimates or extraction, the others from sign-off. Overflow is the number of tracks over the adjusted
 capacity at the end of global routing. Area is standard cell area without fill, in mm2.
 
-===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
-Run  Commit                 Stage reached   Setup     TNS        Hold      Overflow  DRC  Area   Record
-===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
-A    458e5d5, 60 um spine   global route    +0.10 f   0          +0.10 f   2,737     \-   1.317  spine_overflow
-B    8d5b3a7                GDS             +0.012    0          -0.029    26        0    1.328  first_route
-C    8d5b3a7 and changes    GDS             -0.037    -0.060     +0.017    \-        0    \-     first_route
-D    774b9c9                GDS             +0.136    0          +0.045    5         0    1.331  first_route
-E    1bb053a                whole run       +0.136    0          +0.045    5         0    1.331  full_signoff
-F    4c96a20                whole run       +0.136    0          +0.045    5         0    1.331  full_signoff
-G    2933dd3                make signoff    +0.136    0          +0.045    5         0    1.331  full_signoff
-===  =====================  ==============  ========  =========  ========  ========  ===  =====  ===============
+===  =====================  ==============  ========  =========  ========  ========  ===  =====
+Run  Commit                 Stage reached   Setup     TNS        Hold      Overflow  DRC  Area
+===  =====================  ==============  ========  =========  ========  ========  ===  =====
+A    458e5d5, 60 um spine   global route    +0.10 f   0          +0.10 f   2,737     \-   1.317
+B    8d5b3a7                GDS             +0.012    0          -0.029    26        0    1.328
+C    8d5b3a7 and changes    GDS             -0.037    -0.060     +0.017    \-        0    \-
+D    774b9c9                GDS             +0.136    0          +0.045    5         0    1.331
+E    1bb053a                whole run       +0.136    0          +0.045    5         0    1.331
+F    4c96a20                whole run       +0.136    0          +0.045    5         0    1.331
+G    2933dd3                make signoff    +0.136    0          +0.045    5         0    1.331
+===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
   off the tracks. Not routed in detail.
@@ -26,11 +26,11 @@ G    2933dd3                make signoff    +0.136    0          +0.045    5    
   files, byte for byte. Run F is the recorded one (``runs/signoff.csv``).
 * G is ``make signoff`` from an empty build folder: GDS, then the whole sign-off run, then the project's
   checks, whose make target did not exist yet in this branch.
-* DRC is the count of routing violations for B to D and of the kit's deck markers for E and F.
+* DRC is the count of routing violations for B to D and of the kit's deck markers for E to G.
 
-Records:
+The records in this folder, by title:
 
-* ``spine_overflow.rst``: the spine and the global route's reserve
-* ``clock_tree.rst``: group muxes copied by the tree builder, and the clk_axi balance
-* ``first_route.rst``: extraction against global routes, test-mode removal, the ECO margins
-* ``full_signoff.rst``: the whole sign-off runs and what they leave open
+* Clock tree: group muxes and the clk_axi balance, from the runs before A
+* Global route overflow at the spine, run A
+* First routed design and its sign-off timing, runs B to D
+* Whole sign-off runs, runs E to G

@@ -84,8 +84,8 @@ Open and unchecked
 
 * Every miss of run F is a row of ``signoff/pending``: the bench and the six checks that need a passing
   bench run, and ``rtl`` on the sequencers' program counters, which synthesis names per thread where the
-  RTL has packed bits. The equivalence checker proves the placed netlist equal to the RTL in func
-  (``make eqcheck`` at 4c96a20), but the registers are not listed under ``[[retimed]]``.
+  RTL has packed bits. The project's equivalence check proves the placed netlist equal to the RTL in func
+  (at 4c96a20), but the registers are not listed under ``[[retimed]]``.
 * The kit's extra DRC rules and the density rules were not run, and there is no metal fill.
 * The memories are the kit's black boxes for DRC and LVS.
 * Power and IR drop were not measured, since the workload is the failing bench run.

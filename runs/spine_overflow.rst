@@ -8,12 +8,10 @@ Metal5. The experiments below each ran one global route on a copy of that stage'
 Cause
 -----
 
-Global routing ended with overflow on 1,255 gcell edges, and the router moved Metal4 off its tracks to
-get there::
-
-    [WARNING GRT-9013] The tracks can't carry the wires: upper layers are routed off them, at the least pitch ...
-    [INFO GRT-9010] 1255 gcell edges exceed the adjusted capacity by 2737 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1166.4, 1396.8) (1195.2, 1425.6) um: 134% of what detailed routing can fill
+Global routing ended 2,737 tracks over the adjusted capacity on 1,255 gcell edges, and the router moved
+Metal4 off its tracks to get there. Its tightest area, at (1166, 1397) to (1195, 1426) um, needed 134% of
+what detailed routing can fill. The router's own lines are in the tools folder's log excerpts, under
+Global route overflow at the spine.
 
 Two thirds of the overflow lay in the spine between the upper register copies (x 1188 to 1249 um,
 y 1395 to 1535 um), all of it vertical. Every row of gcells across the spine wanted about 63 tracks more

@@ -161,7 +161,7 @@ runs. Both always run, and either failing fails the target.
 Results
 -------
 
-The figures come from the recorded sign-off run F at 4c96a20 (``runs/full_signoff.rst``), and from the
+The figures come from the recorded sign-off run F at 4c96a20 (the run record Whole sign-off runs), and from the
 flow's own reports of the same layout where sign-off gives none. ``make signoff`` from scratch at 2933dd3
 rebuilt the same layout, byte for byte, and gave the verdict OPEN: 21 checks passed, and the eight that
 failed are on the pending list (the bench and the six checks that need a passing bench run, and ``rtl``
