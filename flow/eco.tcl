@@ -68,78 +68,75 @@ dict for {pin slack} $setup_ends {
 puts $record "slew, load and fanout misses: $limit_misses"
 
 # EDITS
-# A delay cell goes in front of each hold endpoint that is not a port, design repair mends the limits, and setup
-# misses get a repair of the failing paths alone. Cells that were there keep their places.
-if {[dict size $hold_ends] || [dict size $setup_ends] || $limit_misses} {
-    set old_cells {}
-    foreach inst [$block getInsts] {
-        dict set old_cells [$inst getName] [[$inst getMaster] getName]
-    }
-    remove_fillers
-    global_route -start_incremental
-
-    # A delay cell adds about 0.3 ns at the slow corner, so an endpoint with less setup slack than that is left
-    # to the report.
-    set index 0
-    dict for {name slack} $hold_ends {
-        if {[string first / $name] < 0} continue
-        set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
-        if {[llength $pin] != 1} {
-            error "eco: no single pin $name"
-        }
-        set setup [worst_setup_at $pin]
-        if {$setup < $eco_setup_room} {
-            puts $record "  left: $name has $setup ns of setup slack"
-            continue
-        }
-        set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $eco_hold_cell -buffer_name eco_hold_$index -net_name eco_hold_$index]
-        incr index
-    }
-    if {$limit_misses} {
-        repair_design
-    }
-    if {[dict size $setup_ends]} {
-        repair_timing -setup -setup_margin $eco_setup_margin {*}[path_repair_options]
-    }
-
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        } else {
-            lappend changed $inst
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $old_cells [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-
-    # The nets of every new or resized cell are routed again.
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    puts $record "cells added or resized: [llength $changed], nets routed again: [dict size $touched]"
-
-    detailed_route -output_drc $::env(OUT_DIR)/10_eco_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
+# A delay cell goes in front of each hold endpoint that is not a port, design repair mends the limits with a
+# margin under them, and setup misses get a repair of the failing paths alone. Cells that were there keep their
+# places. Every ECO runs design repair, so it always routes its changes again.
+set old_cells {}
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
+remove_fillers
+global_route -start_incremental
+
+# A delay cell adds about 0.3 ns at the slow corner, so an endpoint with less setup slack than that is left
+# to the report.
+set index 0
+dict for {name slack} $hold_ends {
+    if {[string first / $name] < 0} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
+    if {[llength $pin] != 1} {
+        error "eco: no single pin $name"
+    }
+    set setup [worst_setup_at $pin]
+    if {$setup < $eco_setup_room} {
+        puts $record "  left: $name has $setup ns of setup slack"
+        continue
+    }
+    set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $eco_hold_cell -buffer_name eco_hold_$index -net_name eco_hold_$index]
+    incr index
+}
+repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+if {[dict size $setup_ends]} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}[path_repair_options]
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $old_cells [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The nets of every new or resized cell are routed again.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+puts $record "cells added or resized: [llength $changed], nets routed again: [dict size $touched]"
+
+detailed_route -output_drc $::env(OUT_DIR)/10_eco_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
 close $record
 check_placement -verbose
 source flow/supply_check.tcl

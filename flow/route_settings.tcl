@@ -26,3 +26,4 @@ set eco_setup_margin 0.1            ;# ns of setup slack that the extracted rout
 set eco_hold_margin 0.05            ;# ns of hold slack that the extracted routes must show
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_setup_room 0.5              ;# ns of setup slack an endpoint needs before it takes a delay cell
+set eco_limit_margin 3              ;# percent kept under the load and slew limits, since sign-off's extraction reads some loads about 1% above the flow's
