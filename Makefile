@@ -40,7 +40,7 @@ signoff: gds
 
 # CONTINUOUS INTEGRATION
 # Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off.
-CI_STEPS = units check-programs function place flow-faults eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS = units check-programs function place flow-faults equivalence early check-floorplan check-floorplan-fault
 
 ci test: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

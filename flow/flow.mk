@@ -42,7 +42,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds eqcheck image layout-image check-floorplan check-floorplan-fault early flow-faults backend-faults
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds equivalence image layout-image check-floorplan check-floorplan-fault early flow-faults backend-faults
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -155,7 +155,7 @@ $(LAYOUT_IMAGE): $(LAYOUT_DIR)/10_eco.odb flow/layout_image.tcl
 # a real working folder, and the scan outputs off both designs.
 EQUIV_DIR = $(BUILD)/equivalence
 
-eqcheck: $(PLACE_DIR)/5_global_place.odb
+equivalence: $(PLACE_DIR)/5_global_place.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_REFERENCE) $(SLOW_LIBS:%=--lib %) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }

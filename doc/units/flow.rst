@@ -244,7 +244,7 @@ Target           Writes                      Work
                                              placement, port buffers, design repair with repeaters
                                              every 400 um, setup repair
 ``detail_place`` ``6_detail_place``          legal placement, supply and timing reports
-``eqcheck``      ``build/equivalence``       placed netlist against the RTL
+``equivalence``  ``build/equivalence``       placed netlist against the RTL
 ``check-floorplan``                          the floorplan and scan check below
 ``image``        ``placed.png``              a picture of the placed design
 ===============  ==========================  ========================================================
@@ -312,7 +312,7 @@ output delays, a spine width that pulls each sequencer's register copies over ea
 whose rule for ``VDDARRAY!`` is gone with that pin opened on the table RAM. Each case runs in a folder
 of its own under ``build/faults`` and starts from a checkpoint of the real run.
 
-``make eqcheck`` proves the netlist of the CI flow equal to the RTL in functional mode, with
+``make equivalence`` proves the netlist of the CI flow equal to the RTL in functional mode, with
 ``scan_en`` and ``test_mode`` held at 0 and the scan outputs taken off both designs. Glitches on clocks
 and resets are not looked at there.
 
