@@ -16,6 +16,8 @@ D    774b9c9                GDS             +0.136    0          +0.045    5    
 E    1bb053a                whole run       +0.136    0          +0.045    5         0    1.331
 F    4c96a20                whole run       +0.136    0          +0.045    5         0    1.331
 G    2933dd3                make signoff    +0.136    0          +0.045    5         0    1.331
+H    4053ac9, merged RTL    global route    \- f      -137.1 f   \-        1,190     \-   \-
+I    770468f                whole run       +0.217    0          +0.064    15        0    1.330
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -23,10 +25,16 @@ G    2933dd3                make signoff    +0.136    0          +0.045    5    
 * B to D: the whole back end, each followed by sign-off's timing checks alone. C is the working tree
   between 8d5b3a7 and 774b9c9, and its overflow and area were not kept.
 * D to G share one layout. Rebuilds from scratch at 4c96a20 and at 2933dd3 gave the same DEF and GDS
-  files, byte for byte. Run F is the recorded one (``runs/signoff.csv``).
+  files, byte for byte. Run F was recorded until run I.
 * G is ``make signoff`` from an empty build folder: GDS, then the whole sign-off run, then the project's
   checks, whose make target did not exist yet in this branch.
-* DRC is the count of routing violations for B to D and of the kit's deck markers for E to G.
+* DRC is the count of routing violations for B to D and of the kit's deck markers for E to I.
+* H is the first ``make signoff`` on main after the merge of every unit's final RTL. Global routing
+  stopped with edges short of tracks where the capture words met the middle band
+  (the record on the capture words).
+* I is ``make signoff`` from the sources on main with the group registers in their sources' bands and
+  a design-repair margin in the ECO, then ``signoff run --record``. It is the recorded run
+  (``runs/signoff.csv``): SIGNOFF OPEN with 28 checks passed and the RTL comparison open.
 
 The records in this folder, by title:
 
@@ -34,3 +42,6 @@ The records in this folder, by title:
 * Global route overflow at the spine, run A
 * First routed design and its sign-off timing, runs B to D
 * Whole sign-off runs, runs E to G
+* Capture words at the middle band's west mouth, runs H and I
+* Compare queue depth from the first synthesis, before the layout runs
+* The project's own checks on the layout of run I (``checks.txt``)
