@@ -33,7 +33,7 @@ Sign-off figures come from run I of the run table: `make signoff` from the sourc
 | Outline | 1.5:1, 53% at the floorplan | core 2,412.5 x 1,617.8 um (1.49:1), die 2,432.6 x 1,640.5 um, 52.7% | own check, run I |
 | Layers | signals Metal1 to Metal5 | routing check passes with Metal5 as the top layer | sign-off, run I |
 | IR drop, func | 2% at 1.25 x power, so 1.6% at the simulated power | 0.88% at 101.1 mW | sign-off, run I |
-| IR drop, shift | as above | SHIFT_IR | shift configuration, run I |
+| IR drop, shift | as above | 0.35% (VSS), 0.34% (VDD) at 39.8 mW, all chains shifting | shift configuration on the layout of run I |
 | DRC, LVS, antennas | none | 0 markers, LVS clean, antennas clean | sign-off, run I |
 | Size | about 33,000 cells planned | 58,506 synthesized at queue depth 1 (plan corrected) | sign-off `size`, run I |
 
