@@ -65,3 +65,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_retired_per_kcycle"  # the lower sequencer over the workload window, every slot retiring
 min = 1000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization, fixed at RTL freeze (2,432.6 x 1,640.5 um)
+max = 4.0e6
