@@ -66,7 +66,7 @@ module etu_seq_io #(
   end
 
   // MAILBOXES
-  reg        mailbox_full [0:7];
+  reg [7:0]  mailbox_full;
   reg [23:0] mailbox_time [0:7];
   reg [23:0] mailbox_angle [0:7];
   reg [4:0]  mailbox_control [0:7];
