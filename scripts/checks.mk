@@ -32,7 +32,7 @@ endef
 checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
-               check-reset-x-fault check-mbist-fault
+               check-reset-x-fault check-mbist-fault check-ir-fault
 
 # CLOCKS
 # Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
@@ -167,21 +167,35 @@ check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 # SHIFT-MODE DROP AND IR MAPS
 # The sign-off command measures power and drop in shift mode through its second configuration, whose bench
 # shifts random bits through every chain. The maps are drawn from the voltage tables of that run and of the main
-# configuration's run, which has the func workload.
+# configuration's run, which has the func workload. Each run must have passed both its power and its drop check.
 SHIFT_SIGNOFF_DIR = $(BUILD)/signoff/etu-shift
-FUNC_SIGNOFF_DIR ?= $(BUILD)/signoff/etu
-IR_MAP_DIR = doc/units/ir
+FUNC_SIGNOFF_DIR ?= $(BUILD)/signoff/full
+IR_MAP_DIR ?= $(CHECKS_DIR)/ir
+IR_PASSED = import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+            bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
+            print("drop in " + sys.argv[2] + ": " + ("FAIL " + " ".join(bad) if bad else "PASS")); sys.exit(1 if bad else 0)
 
-.PHONY: ir-shift ir-maps
+.PHONY: ir-shift ir-maps check-ir-fault
 
 ir-shift: $(CHECK_FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/shift_design.py design.json $(CHECKS_DIR)/etu_shift.json
 	signoff run signoff/etu_shift.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
 	  -D shift_design=$(CHECKS_DIR)/etu_shift.json --out $(SHIFT_SIGNOFF_DIR)
+	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
+
+# A sign-off report whose drop check failed must fail the same test.
+check-ir-fault:
+	@mkdir -p $(CHECKS_DIR)/fault
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["ir"]["status"] = "fail"; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SHIFT_SIGNOFF_DIR)/report.json $(CHECKS_DIR)/fault/ir_failed.json
+	! python3 -c '$(IR_PASSED)' $(CHECKS_DIR)/fault/ir_failed.json shift > $(CHECKS_DIR)/fault/ir_failed.txt
+	grep 'drop in shift: FAIL ir' $(CHECKS_DIR)/fault/ir_failed.txt
 
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
+	python3 -c '$(IR_PASSED)' $(FUNC_SIGNOFF_DIR)/report.json func
+	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
 	for run in shift:$(SHIFT_SIGNOFF_DIR) func:$(FUNC_SIGNOFF_DIR); do \
 	  for net in VDD VSS; do \
 	    python3 scripts/ir_map.py $${run#*:}/ir/$$net.voltage.csv $(IR_MAP_DIR)/$${run%%:*}_$$net.png --net $$net || exit 1; \
@@ -208,3 +222,5 @@ checks-record:
 	  python3 -c '$(SHIFT_ITEMS)' $(SHIFT_SIGNOFF_DIR)/report.json 2>/dev/null || echo "FAIL: no shift sign-off report"; \
 	} > runs/checks.txt
 	@cat runs/checks.txt
+	mkdir -p doc/units/ir
+	cp $(IR_MAP_DIR)/func_VDD.png $(IR_MAP_DIR)/func_VSS.png $(IR_MAP_DIR)/shift_VDD.png $(IR_MAP_DIR)/shift_VSS.png doc/units/ir/
