@@ -148,16 +148,16 @@ same cycle.
 Test controller (0x0200)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ======================  ======  =====  ============================================
-Offset  Name                    Access  Reset  Bits
-======  ======================  ======  =====  ============================================
-0x00    ``BIST_CTRL``           WO      \-     [0] start, [1] clear status
-0x04    ``BIST_SELECT``         RW      0      [9:0] macros taking part
-0x08    ``BIST_STATUS``         RO      0      [0] busy, [1] done, [2] fail, [3] refused
-0x0C    ``BIST_FAIL``           RO      0      [9:0] macros with a failure
-0x40+4m ``BIST_FAIL_ADDRESS``   RO      0      macro m: [8:0] first failing address,
-                                               [9] port (0 A, 1 B), [31] valid
-======  ======================  ======  =====  ============================================
+=======  ======================  ======  =====  ============================================
+Offset   Name                    Access  Reset  Bits
+=======  ======================  ======  =====  ============================================
+0x00     ``BIST_CTRL``           WO      \-     [0] start, [1] clear status
+0x04     ``BIST_SELECT``         RW      0      [9:0] macros taking part
+0x08     ``BIST_STATUS``         RO      0      [0] busy, [1] done, [2] fail, [3] refused
+0x0C     ``BIST_FAIL``           RO      0      [9:0] macros with a failure
+0x40+4m  ``BIST_FAIL_ADDRESS``   RO      0      macro m: [8:0] first failing address,
+                                                [9] port (0 A, 1 B), [31] valid
+=======  ======================  ======  =====  ============================================
 
 Macro numbers: 0 to 3 are the program RAM, data RAM and register RAM copies A and B of
 sequencer 0, 4 to 7 the same of sequencer 1, 8 the table RAM and 9 the tooth RAM. The test runs

@@ -11,7 +11,8 @@ the east edge, which drive the injector outputs and the converter triggers. A ho
 register and memory over AXI4-Lite on the north edge. Clocks, resets and the scan tester enter
 on the south edge.
 
-The block is built on IHP SG13G2 at 120 MHz, about 33,000 placed cells and ten SRAM macros, and
+The block is built on IHP SG13G2 at 120 MHz, about 60,000 synthesized cells (about 72,500 placed,
+with the clock tree and repair) and ten SRAM macros, and
 is implemented flat as one level ``etu`` with top module ``etu``. The ports and registers are
 specified in the interface specification. This note gives the structure behind them, the
 floorplan and the clocking, and the budgets they rest on.
@@ -19,30 +20,39 @@ floorplan and the clocking, and the budgets they rest on.
 Units
 -----
 
-===================  ============================  =====================================  ========  ========
-Unit                 Instance                      Function                               Cells     Flops
-===================  ============================  =====================================  ========  ========
-Capture              ``u_capture``                 16 channels: port register, filter,    3,900     2,000
-                                                   edge select, stamps, event source
-Angle unit           ``u_angle``                   60-2 wheel, tooth periods, gap,        2,500     400
-                                                   tooth history, ticks, pause, catch-up
-Time base            ``u_time_base``               24-bit time, 8-bit prescaler           150       40
-Sequencer            ``u_seq0``, ``u_seq1``        barrel RV32I, 8 threads, mailboxes,    2 x 6,000 2 x 1,400
-                                                   send slots, counters
-Event router         ``u_router``                  one word per cycle, credits per        2,500     300
-                                                   destination
-Compare              ``u_compare``                 16 channels: queue, active word,       8,000     3,000
-                                                   match, outputs and triggers
-Shutdown path        ``u_shutdown``                ``scd_in`` to every compare output     200       60
-Host                 ``u_host``                    AXI4-Lite slave, register bus, irq     1,500     250
-Test                 ``u_test``                    MBIST controller, test registers       1,500     350
-Table access         ``u_table_access``            host use of the table RAM's idle port  (host)    (host)
-Clock and reset      ``u_clock_reset``             group clock muxes, reset               50        8
-                                                   synchronizers with test bypass
-Total                                                                                     32,300    9,200
-===================  ============================  =====================================  ========  ========
+The first two count columns are the first estimates. The last two are counted in the synthesized
+netlist at ``COMPARE_QUEUE_DEPTH = 1`` by ``scripts/unit_counts.py``, which gives each unnamed gate the
+unit of the cells it drives. The sequencer figures include the macro wrappers and collars of that
+sequencer.
 
-The cell counts in the table are the first estimates. The compare queue depth
+===================  ============================  =====================================  =========  =========  =========  =========
+Unit                 Instance                      Function                               Cells      Flops      Cells      Flops
+                                                                                          (est.)     (est.)     (synth.)   (synth.)
+===================  ============================  =====================================  =========  =========  =========  =========
+Capture              ``u_capture``                 16 channels: port register, filter,    3,900      2,000      12,127     2,927
+                                                   edge select, stamps, event source
+Angle unit           ``u_angle``                   60-2 wheel, tooth periods, gap,        2,500      400        2,123      424
+                                                   tooth history, ticks, pause, catch-up
+Time base            ``u_time_base``               24-bit time, 8-bit prescaler           150        40         302        75
+Sequencer            ``u_seq0``, ``u_seq1``        barrel RV32I, 8 threads, mailboxes,    2 x 6,000  2 x 1,400  9,699 +    2 x 2,527
+                                                   send slots, counters                                         9,627
+Event router         ``u_router``                  one word per cycle, credits per        2,500      300        7,513      433
+                                                   destination
+Compare              ``u_compare``                 16 channels: queue, active word,       8,000      3,000      12,867     2,732
+                                                   match, outputs and triggers
+Shutdown path        ``u_shutdown``                ``scd_in`` to every compare output     200        60         565        158
+Host                 ``u_host``                    AXI4-Lite slave, register bus, irq     1,500      250        1,175      348
+Test                 ``u_test``                    MBIST controller, test registers       1,500      350        937        249
+Table access         ``u_table_access``            host use of the table RAM's idle port  (host)     (host)     378        148
+Table and tooth RAM  ``u_table_ram``,              macro wrappers and MBIST collars       (test)     (test)     194        79
+                     ``u_tooth_ram``
+Clock and reset      ``u_clock_reset``             group clock muxes, reset               50         8          16         6
+                                                   synchronizers with test bypass
+Not assigned                                       ties and port logic with no unit                             983        0
+Total                                                                                     32,300     9,200      58,506     12,633
+===================  ============================  =====================================  =========  =========  =========  =========
+
+The compare queue depth
 (``COMPARE_QUEUE_DEPTH``, 1 to 3, planned 2) was to be set at the first synthesis to come nearest
 33,000 placed cells. The first synthesis counted 59,292 cells at depth 1, 63,950 at depth 2 and
 68,448 at depth 3, since one queue entry across the sixteen channels costs about 4,600 cells rather
@@ -142,14 +152,14 @@ level holds until the host releases it. The path has no glitch filter.
 Clocks, resets and modes
 ------------------------
 
-============================  ==========================================  ===============
-Clock                         Period                                      Modes
-============================  ==========================================  ===============
-``clk_core``                  8.333 ns                                    func
-``clk_axi``                   16.666 ns, rising with every other          func
-                              ``clk_core`` rising edge at the port
-``scan_clk0`` to ``scan_clk3``  40 ns                                     shift, capture
-============================  ==========================================  ===============
+================================  ==========================================  ===============
+Clock                             Period                                      Modes
+================================  ==========================================  ===============
+``clk_core``                      8.333 ns                                    func
+``clk_axi``                       16.666 ns, rising with every other          func
+                                  ``clk_core`` rising edge at the port
+``scan_clk0`` to ``scan_clk3``    40 ns                                       shift, capture
+================================  ==========================================  ===============
 
 ``clk_axi`` is a second input because the chip's clock generator owns the 60 MHz bus clock. Both
 clocks are created from zero in the constraints, so the crossings between them are timed as
@@ -200,11 +210,24 @@ Resets of one domain
 Floorplan
 ---------
 
-The die follows from the scan-inserted netlist at 53% utilization, counting standard cells and
-macros over the core, as a 1.5:1 rectangle with the long side east-west. The first estimate,
-about 860,000 um2 of cells and 844,000 um2 of macros, gave a core near 2,200 x 1,465 um. With the
-synthesized cell area the core is about 2,410 x 1,620 um. The flow section derives these figures
-from the synthesized netlist.
+The outline is fixed, since the chip top places the block by it. It was derived once, from the
+first scan-inserted netlist, at 53% utilization counting standard cells and macros over the core,
+as a 1.5:1 rectangle with the long side east-west. That netlist holds 1,212,571 um2 of cells with
+scan flops and 843,622 um2 of macros, so the core needs 3.880 mm2, or 2,412.3 x 1,608.2 um. The
+core width is rounded to the site grid (2,412.48 um). The height is the sum of the bands below,
+each on whole rows, and came to 1,617.84 um (428 rows), so the core is 1.49:1 at 52.7%. A margin
+of 10 um, rounded up to the site and row grid, gives the die.
+
+===========  ========================================  ===========
+Outline      Corners (um)                              Area
+===========  ========================================  ===========
+Die          (0, 0) to (2,432.64, 1,640.52)            3.991 mm2
+Core         (10.08, 11.34) to (2,422.56, 1,629.18)    3.903 mm2
+===========  ========================================  ===========
+
+The die area stays under the specification's 4.0 mm2. The floorplan stage takes these figures as
+settings and fails when the bands no longer fit in them at the band density. The first estimate,
+about 860,000 um2 of cells and 844,000 um2 of macros, had given a core near 2,200 x 1,465 um.
 
 ::
 

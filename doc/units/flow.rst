@@ -230,24 +230,24 @@ before and writes its own ``.odb`` and ``.def`` in ``build/place``. A stage runs
 content of one of its inputs changes: make keeps a hash of the inputs in ``build/stamps``, and the
 stamp's date moves only when the hash does.
 
-===============  ==========================  ========================================================
-Target           Writes                      Work
-===============  ==========================  ========================================================
-``synth``        ``build/synth/synth.v``     flat synthesis for the slow corner with func
-                                             constraints, register names and polarity kept, clock
-                                             gates and clock muxes kept
-``floorplan``    ``2_floorplan``             die and bands from cell area, tracks, macros, row cuts,
-                                             spine blockages, band regions, pins
-``pdn``          ``3_pdn``                   supply connections, core and macro grids, edge taps
-``scan``         ``4_scan``                  every flop to its scan twin with ``SCE`` on ``scan_en``
-``place``        ``5_global_place``          first placement, scan groups and chains, timing-driven
-                                             placement, port buffers, design repair with repeaters
-                                             every 400 um, setup repair
-``detail_place`` ``6_detail_place``          legal placement, supply and timing reports
-``equivalence``  ``build/equivalence``       placed netlist against the RTL
-``check-floorplan``                          the floorplan and scan check below
-``image``        ``placed.png``              a picture of the placed design
-===============  ==========================  ========================================================
+===================  ==========================  ========================================================
+Target               Writes                      Work
+===================  ==========================  ========================================================
+``synth``            ``build/synth/synth.v``     flat synthesis for the slow corner with func
+                                                 constraints, register names and polarity kept, clock
+                                                 gates and clock muxes kept
+``floorplan``        ``2_floorplan``             die and bands from cell area, tracks, macros, row cuts,
+                                                 spine blockages, band regions, pins
+``pdn``              ``3_pdn``                   supply connections, core and macro grids, edge taps
+``scan``             ``4_scan``                  every flop to its scan twin with ``SCE`` on ``scan_en``
+``place``            ``5_global_place``          first placement, scan groups and chains, timing-driven
+                                                 placement, port buffers, design repair with repeaters
+                                                 every 400 um, setup repair
+``detail_place``     ``6_detail_place``          legal placement, supply and timing reports
+``equivalence``      ``build/equivalence``       placed netlist against the RTL
+``check-floorplan``                              the floorplan and scan check below
+``image``            ``placed.png``              a picture of the placed design
+===================  ==========================  ========================================================
 
 ``make place`` is the CI flow. It runs through global placement with repair.
 

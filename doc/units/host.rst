@@ -123,21 +123,21 @@ Register bus
 
 The host sends one request at a time and decodes the range into one ``bus_select`` bit:
 
-====  ==============================  ===================
-Bit   Range                           Unit
-====  ==============================  ===================
-\-    0x0000-0x00FF                   host registers
-0     0x0100-0x01FF                   ``u_time_base``
-1     0x0200-0x03FF                   ``u_test``
-2     0x0400-0x07FF                   ``u_capture``
-3     0x0800-0x09FF                   ``u_compare``
-4     0x0A00-0x0AFF                   ``u_shutdown``
-5     0x0C00-0x0DFF and 0x1800-0x1BFF ``u_angle``
-6     0x0E00-0x0FFF                   ``u_router``
-7     0x1000-0x17FF                   ``u_table_access``
-8     0x2000-0x3FFF                   ``u_seq0``
-9     0x4000-0x5FFF                   ``u_seq1``
-====  ==============================  ===================
+====  ================================  ===================
+Bit   Range                             Unit
+====  ================================  ===================
+\-    0x0000-0x00FF                     host registers
+0     0x0100-0x01FF                     ``u_time_base``
+1     0x0200-0x03FF                     ``u_test``
+2     0x0400-0x07FF                     ``u_capture``
+3     0x0800-0x09FF                     ``u_compare``
+4     0x0A00-0x0AFF                     ``u_shutdown``
+5     0x0C00-0x0DFF and 0x1800-0x1BFF   ``u_angle``
+6     0x0E00-0x0FFF                     ``u_router``
+7     0x1000-0x17FF                     ``u_table_access``
+8     0x2000-0x3FFF                     ``u_seq0``
+9     0x4000-0x5FFF                     ``u_seq1``
+====  ================================  ===================
 
 Any other address is answered DECERR by the host itself one edge after the request is taken,
 without a select. Responses of the units are ORed, which relies on every unit driving zero

@@ -14,52 +14,52 @@ RAM is at the top level and is reached through the ``table_*`` port.
 Ports
 -----
 
-==================  =====  ========  ==============================================================
-Port                Dir    Width     Function
-==================  =====  ========  ==============================================================
-``clk``             in     1         core clock
-``rst_n``           in     1         synchronized core reset
-``test_mode``       in     1         passed to the SRAM wrappers
-``bus_*``           both   \-        register bus of the sequencer's range
-``time_value``      in     24        time base, registered once in the unit
-``angle_value``     in     24        angle, registered once in the unit
-``snapshot``        in     1         copies both counters into the snapshot registers
-``drained``         out    1         halted and nothing in flight
-``irq``             out    1         OR of ``SEQ_IRQ & SEQ_IRQ_ENABLE``, registered
-``event_valid``     out    8         send slot of thread t holds a word
-``event_dest``      out    8 x 5     destination of each slot
-``event_word``      out    8 x 53    word of each slot
-``event_grant``     in     8         the router takes the slot's word at the next edge
-``delivery_valid``  in     8         a word for mailbox t, captured at the next edge
-``delivery_word``   in     53        shared by the eight mailboxes
-``delivery_source`` in     5         source of the delivered word
-``credit_return``   out    8         one-cycle pulse when mailbox t is freed
-``table_enable``    out    1         table RAM read, driven in M
-``table_address``   out    9         table RAM word, driven in M
-``table_read_data`` in     32        raw macro output, captured in A
-``mbist_command``   in     14        BIST broadcast to the four wrappers
-``mbist_select``    in     4         program, data, register copy A, register copy B
-``mbist_mismatch``  out    4         same order
-``bist_lock``       in     4         same order, the macro is under BIST
-==================  =====  ========  ==============================================================
+===================  =====  ========  ==============================================================
+Port                 Dir    Width     Function
+===================  =====  ========  ==============================================================
+``clk``              in     1         core clock
+``rst_n``            in     1         synchronized core reset
+``test_mode``        in     1         passed to the SRAM wrappers
+``bus_*``            both   \-        register bus of the sequencer's range
+``time_value``       in     24        time base, registered once in the unit
+``angle_value``      in     24        angle, registered once in the unit
+``snapshot``         in     1         copies both counters into the snapshot registers
+``drained``          out    1         halted and nothing in flight
+``irq``              out    1         OR of ``SEQ_IRQ & SEQ_IRQ_ENABLE``, registered
+``event_valid``      out    8         send slot of thread t holds a word
+``event_dest``       out    8 x 5     destination of each slot
+``event_word``       out    8 x 53    word of each slot
+``event_grant``      in     8         the router takes the slot's word at the next edge
+``delivery_valid``   in     8         a word for mailbox t, captured at the next edge
+``delivery_word``    in     53        shared by the eight mailboxes
+``delivery_source``  in     5         source of the delivered word
+``credit_return``    out    8         one-cycle pulse when mailbox t is freed
+``table_enable``     out    1         table RAM read, driven in M
+``table_address``    out    9         table RAM word, driven in M
+``table_read_data``  in     32        raw macro output, captured in A
+``mbist_command``    in     14        BIST broadcast to the four wrappers
+``mbist_select``     in     4         program, data, register copy A, register copy B
+``mbist_mismatch``   out    4         same order
+``bist_lock``        in     4         same order, the macro is under BIST
+===================  =====  ========  ==============================================================
 
 The parameter ``sequencer_id`` (0 or 1) only sets bit 3 of ``THREAD_ID``.
 
 Pipeline
 --------
 
-=====  =============================================================================  ==============
-Stage  Work                                                                           Thread
-=====  =============================================================================  ==============
-F      slot thread's PC (or a host address) to the program RAM                         slot
-I      program RAM read, instruction flop at the macro                                slot - 1
-D      decode, ``{thread, rs1}`` and ``{thread, rs2}`` to the two register copies      slot - 2
-R      register RAM read, operand flops at the macros, branch target and link          slot - 3
-X      operand select, ALU, compare flags, JALR target                                slot - 4
-M      branch decision, next PC, data RAM, table port and I/O access, block and fault  slot - 5
-A      data or table RAM read, flop at the macro, retirement count                    slot - 6
-W      load alignment, write to both register copies                                  slot - 7
-=====  =============================================================================  ==============
+=====  ===============================================================================  ==============
+Stage  Work                                                                             Thread
+=====  ===============================================================================  ==============
+F      slot thread's PC (or a host address) to the program RAM                           slot
+I      program RAM read, instruction flop at the macro                                  slot - 1
+D      decode, ``{thread, rs1}`` and ``{thread, rs2}`` to the two register copies        slot - 2
+R      register RAM read, operand flops at the macros, branch target and link            slot - 3
+X      operand select, ALU, compare flags, JALR target                                  slot - 4
+M      branch decision, next PC, data RAM, table port and I/O access, block and fault    slot - 5
+A      data or table RAM read, flop at the macro, retirement count                      slot - 6
+W      load alignment, write to both register copies                                    slot - 7
+=====  ===============================================================================  ==============
 
 A free-running 3-bit counter names the slot thread. F issues when ``run`` is set and the thread
 is enabled and has no fault. Stages I to M carry a valid bit and the thread number, and A and W

@@ -27,15 +27,15 @@ Port                        Dir    Function
 Pipeline
 --------
 
-====  ===========================  ==========  =============================================
-Edge  Register                     Placement   Contents
-====  ===========================  ==========  =============================================
-1     ``detect_sample``            west edge   ``scd_in``
-2     ``request_stage``            middle, W   OR over i of ``scd_in[i]`` AND ``SCD_MASKi``
-3     ``carry_stage``              middle, E   copy of edge 2
-4     ``gen_group[g].force_state`` east band   edge 3 OR (forced AND NOT release)
-5     ``cmp_out`` port registers   east edge   safe level where forced
-====  ===========================  ==========  =============================================
+====  ============================  ==========  =============================================
+Edge  Register                      Placement   Contents
+====  ============================  ==========  =============================================
+1     ``detect_sample``             west edge   ``scd_in``
+2     ``request_stage``             middle, W   OR over i of ``scd_in[i]`` AND ``SCD_MASKi``
+3     ``carry_stage``               middle, E   copy of edge 2
+4     ``gen_group[g].force_state``  east band   edge 3 OR (forced AND NOT release)
+5     ``cmp_out`` port registers    east edge   safe level where forced
+====  ============================  ==========  =============================================
 
 A pin that is high before edge 1 drives every masked output to its channel's safe level at edge
 5, and not earlier. The detect flags are set at edge 2 and ``irq`` follows at edge 3.
