@@ -89,61 +89,65 @@ if {[llength $macros] != [dict size $macro_inst]} {
 }
 
 # CORE AND BANDS
-# The core holds cells and macros at the target utilization as a rectangle of the target aspect. Logic bands are
-# sized for the band density, and what is left of the height and width is spread over the logic bands.
+# The core is fixed. Logic bands are sized for the band density, and what is left of the height is spread over
+# the logic bands. The cells must still fit at that density, or the outline no longer holds them.
 set row_height 3.78
 set site_width 0.48
+lassign $die_size die_width die_height
+lassign $core_box margin_x margin_y core_right core_top
+set core_width [expr {$core_right - $margin_x}]
+set core_height [expr {$core_top - $margin_y}]
 proc up_to {value step} {
     return [expr {ceil($value / $step - 1e-6) * $step}]
 }
-
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
+proc down_to {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+puts [format "floorplan: core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set register_row [up_to [dict get $macro_height register_ram_0a] $row_height]
 set program_row [up_to [dict get $macro_height program_ram_0] $row_height]
 set register_pair [expr {[dict get $macro_width register_ram_0a] + $spine_width + [dict get $macro_width register_ram_0b]}]
 
-for {set attempt 0} {$attempt < 200} {incr attempt} {
-    set west_width [up_to [expr {[dict get $band_area west] / ($band_density * $core_height) + $macro_halo}] $site_width]
-    set east_width [up_to [expr {[dict get $band_area east] / ($band_density * $core_height) + $macro_halo}] $site_width]
-    set middle_width [expr {$core_width - $west_width - $east_width}]
-    set open_width [expr {$middle_width - [dict get $macro_width program_ram_0] - [dict get $macro_width data_ram_0]}]
+set west_width [up_to [expr {[dict get $band_area west] / ($band_density * $core_height) + $macro_halo}] $site_width]
+set east_width [up_to [expr {[dict get $band_area east] / ($band_density * $core_height) + $macro_halo}] $site_width]
+set middle_width [expr {$core_width - $west_width - $east_width}]
+set open_width [expr {$middle_width - [dict get $macro_width program_ram_0] - [dict get $macro_width data_ram_0]}]
 
-    set host_height [expr {[dict get $band_area host] / ($band_density * $middle_width) + $macro_halo}]
-    set seq_least 0.0
-    foreach seq {seq0 seq1} {
-        set open_area [expr {($open_width - 2 * $macro_halo - $spine_width) * $program_row}]
-        set need [expr {([dict get $band_area $seq] / $band_density - $open_area) / $middle_width + 2 * $macro_halo}]
-        set seq_least [expr {max($seq_least, $need, 3 * $macro_halo)}]
-    }
-    set fixed_middle [expr {([dict get $macro_width table_ram] + 2 * $macro_halo) * ([dict get $macro_height table_ram] + $macro_halo)
-        + ([dict get $macro_width tooth_ram] + 2 * $macro_halo) * ([dict get $macro_height tooth_ram] + $macro_halo)}]
-    set middle_height [expr {max(([dict get $band_area middle] / $band_density + $fixed_middle) / $middle_width + $macro_halo,
-        [dict get $macro_height table_ram] + 3 * $macro_halo)}]
-    set south_height [expr {max($south_band_least, [dict get $band_area south] / ($band_density * $middle_width) + $macro_halo)}]
-    set stacked [expr {$host_height + 2 * $register_row + 2 * $seq_least + 2 * $program_row + $middle_height + $south_height}]
+set host_height [expr {[dict get $band_area host] / ($band_density * $middle_width) + $macro_halo}]
+set seq_least 0.0
+foreach seq {seq0 seq1} {
+    set open_area [expr {($open_width - 2 * $macro_halo - $spine_width) * $program_row}]
+    set need [expr {([dict get $band_area $seq] / $band_density - $open_area) / $middle_width + 2 * $macro_halo}]
+    set seq_least [expr {max($seq_least, $need, 3 * $macro_halo)}]
+}
+set fixed_middle [expr {([dict get $macro_width table_ram] + 2 * $macro_halo) * ([dict get $macro_height table_ram] + $macro_halo)
+    + ([dict get $macro_width tooth_ram] + 2 * $macro_halo) * ([dict get $macro_height tooth_ram] + $macro_halo)}]
+set middle_height [expr {max(([dict get $band_area middle] / $band_density + $fixed_middle) / $middle_width + $macro_halo,
+    [dict get $macro_height table_ram] + 3 * $macro_halo)}]
+set south_height [expr {max($south_band_least, [dict get $band_area south] / ($band_density * $middle_width) + $macro_halo)}]
+set stacked [expr {$host_height + 2 * $register_row + 2 * $seq_least + 2 * $program_row + $middle_height + $south_height}]
 
-    set fits_width [expr {$middle_width >= $register_pair + 2 * $macro_halo
-        && $middle_width >= [dict get $macro_width table_ram] + [dict get $macro_width tooth_ram] + 2 * $macro_halo
-        && $open_width >= $spine_width + 2 * $macro_halo}]
-    if {$fits_width && $stacked <= $core_height} break
-    set core_width [expr {$core_width * 1.01}]
-    set core_height [expr {$core_height * 1.01}]
+if {$middle_width < $register_pair + 2 * $macro_halo
+        || $middle_width < [dict get $macro_width table_ram] + [dict get $macro_width tooth_ram] + 2 * $macro_halo
+        || $open_width < $spine_width + 2 * $macro_halo} {
+    error [format "floorplan: the side bands leave %.1f um for the middle, too little for the macro rows" $middle_width]
+}
+if {$stacked > $core_height} {
+    error [format "floorplan: the bands need %.1f um of height at density %.2f, the fixed core has %.1f" \
+        $stacked $band_density $core_height]
 }
 
-# The height left over goes to the logic bands in proportion to their least heights.
+# The height left over goes to the logic bands in proportion to their least heights, on whole rows, and the
+# middle band takes what rounding leaves.
 set spare [expr {$core_height - $stacked}]
 set logic_least [expr {$host_height + 2 * $seq_least + $middle_height + $south_height}]
 set grow [expr {1.0 + $spare / $logic_least}]
-set host_height [up_to [expr {$host_height * $grow}] $row_height]
-set seq_height [up_to [expr {$seq_least * $grow}] $row_height]
-set middle_height [up_to [expr {$middle_height * $grow}] $row_height]
-set south_height [up_to [expr {$south_height * $grow}] $row_height]
-set core_height [expr {$host_height + 2 * $register_row + 2 * $seq_height + 2 * $program_row + $middle_height + $south_height}]
-set core_width [up_to $core_width $site_width]
-set middle_width [expr {$core_width - $west_width - $east_width}]
+set host_height [down_to [expr {$host_height * $grow}] $row_height]
+set seq_height [down_to [expr {$seq_least * $grow}] $row_height]
+set south_height [down_to [expr {$south_height * $grow}] $row_height]
+set middle_height [expr {$core_height - $host_height - 2 * $register_row - 2 * $seq_height - 2 * $program_row - $south_height}]
 
 # Band edges from the south, in core coordinates.
 set y 0.0
@@ -154,11 +158,6 @@ foreach {band height} [list south $south_height register_1 $register_row seq1 $s
     set y [expr {$y + $height}]
 }
 
-# The core's corner sits on the site grid, so that rows, bands and macros share one grid.
-set margin_x [up_to $core_space $site_width]
-set margin_y [up_to $core_space $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
     -site CoreSite

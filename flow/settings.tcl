@@ -1,8 +1,12 @@
-# FLOOR PLAN TARGETS
+# OUTLINE
+# Fixed for the chip top. The plan derives it once from the first scan netlist at 53% utilization and 1.5:1.
+set die_size {2432.64 1640.52}
+set core_box {10.08 11.34 2422.56 1629.18}   ;# corner on the site grid, 10 um margin rounded up
 set core_utilization 0.53
 set core_aspect 1.5                 ;# width over height
+
+# FLOOR PLAN TARGETS
 set band_density 0.70               ;# highest local density a logic band is sized for
-set core_space 10.0
 set macro_halo 20.0
 set spine_width 240.0
 
@@ -65,7 +69,7 @@ set strap_width 10.0                ;# TopMetal1 and TopMetal2
 set strap_pitch 150.0
 set macro_strap_width 2.0           ;# Metal5 over the macros
 set macro_strap_pitch 20.0
-set tap_length 10.0                 ;# equal to the core space, so taps stay clear of the core straps
+set tap_length 10.0                 ;# within the core margin, so taps stay clear of the core straps
 set tap_sides {
     north {VDD VSS VDD VSS VDD}
     south {VSS VDD VSS VDD VSS}

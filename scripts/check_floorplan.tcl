@@ -21,6 +21,13 @@ proc overlap {a b} {
 }
 
 # LIMITS
+# The die area limit is the specification's, read from the limits file.
+set limits [open signoff/etu.limits.toml]
+regexp {figure = "die_area_um2"[^\n]*\nmax = ([0-9.e+]+)} [read $limits] -> die_area_limit
+close $limits
+if {![info exists die_area_limit]} {
+    error "check_floorplan: no die_area_um2 goal in signoff/etu.limits.toml"
+}
 # Buffering and repair may raise the planned utilization by a few points.
 set utilization_limit [expr {$core_utilization + 0.06}]
 set band_limit [expr {$band_density + 0.05}]
@@ -135,6 +142,15 @@ if {$utilization > $utilization_limit} {
     fail [format "utilization %.3f is over %.3f" $utilization $utilization_limit]
 }
 set die [$block getDieArea]
+set outline [lmap value [list 0 0 {*}$die_size {*}$core_box] { expr {round($value * $dbu)} }]
+set drawn [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+if {$drawn ne $outline} {
+    fail "die and core are [lmap value $drawn { microns $value }], the fixed outline [concat 0 0 $die_size $core_box]"
+}
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {$die_area > $die_area_limit} {
+    fail [format "die area %.0f um2 is over %.0f um2" $die_area $die_area_limit]
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $core_aspect) > 0.05} {
     fail [format "the core's aspect is %.2f, the plan %.2f" $aspect $core_aspect]
