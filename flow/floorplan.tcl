@@ -103,8 +103,8 @@ proc up_to {value step} {
 proc down_to {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
-puts [format "floorplan: core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set register_row [up_to [dict get $macro_height register_ram_0a] $row_height]
 set program_row [up_to [dict get $macro_height program_ram_0] $row_height]
