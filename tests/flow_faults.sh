@@ -19,7 +19,7 @@ run_case() {
     fi
 }
 
-for name in unmatched unconstrained overlap supply; do
+for name in unmatched unconstrained overlap small_core supply; do
     mkdir -p "$scratch/$name"
 done
 cp "$place/5_global_place.odb" "$scratch/unmatched/"
@@ -29,6 +29,7 @@ INPUT_DB="$place/3_pdn.odb" OUTPUT_DB="$scratch/supply/3_pdn.odb" $PNR_RUN tests
 run_case unmatched "$scratch/unmatched/5_global_place.odb" "not found" detail_place FUNC_SDC=tests/cases/unmatched.sdc
 run_case unconstrained "$scratch/unconstrained/5_global_place.odb" "unconstrained endpoints" detail_place FUNC_SDC=tests/cases/unconstrained.sdc
 run_case overlap "$build/synth/synth.v" "^Error" floorplan EXTRA_SETTINGS=tests/cases/overlapping_macros.tcl
+run_case small_core "$build/synth/synth.v" "the bands need" floorplan EXTRA_SETTINGS=tests/cases/small_core.tcl
 run_case supply "$scratch/supply/3_pdn.odb" "open supply" scan
 
 exit $status
