@@ -87,6 +87,7 @@ its inputs changes.
 
 - [Plan](doc/plan.rst): the specification, with floorplan, clocking and budgets
 - [Interface specification](doc/interface.rst): ports, registers, and the outcome where requests meet
+- [Integration notes](doc/integration.rst): pins and budgets, supply taps and drop, clocks, resets, test and the hand-off views
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Unit notes](doc/units): each unit, the flow, the back end and the own checks
 - [Runs](runs/README.rst): the run table and the record of each run that decided something
