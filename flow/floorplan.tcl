@@ -103,8 +103,8 @@ proc up_to {value step} {
 proc down_to {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
-    $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set register_row [up_to [dict get $macro_height register_ram_0a] $row_height]
 set program_row [up_to [dict get $macro_height program_ram_0] $row_height]
@@ -230,6 +230,28 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # passes the register rows and the program and data rows.
 foreach band {register_0 register_1 program_0 program_1} {
     set blockage [odb::dbBlockage_create $block [dbu $spine_left] [dbu [core_y $band bottom]] [dbu $spine_right] [dbu [core_y $band top]]]
+}
+
+# The table RAM's pins face south, and its port A nets turn the macro's south-east corner on their way north to
+# seq0. Along the halo on that side and under the corner a strip is kept free of cells and a wider one at half
+# density, so that cell pins leave those nets their tracks.
+set table_box [[dict get $macro_inst table_ram] getBBox]
+set corner_x [microns [$table_box xMax]]
+set corner_y [microns [$table_box yMin]]
+proc corner_boxes {width} {
+    set x1 [expr {$::corner_x + $::macro_halo + $width}]
+    set y0 [expr {$::corner_y - $::macro_halo}]
+    return [list [list [expr {$::corner_x + $::macro_halo}] $y0 $x1 [core_y middle top]] \
+        [list [expr {$::corner_x - $::corner_reach}] [expr {$y0 - $width}] $x1 $y0]]
+}
+foreach box [corner_boxes $corner_density_width] {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity $corner_density
+}
+foreach box [corner_boxes $corner_channel] {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 
 # FENCES

@@ -9,6 +9,10 @@ set core_aspect 1.5                 ;# width over height
 set band_density 0.70               ;# highest local density a logic band is sized for
 set macro_halo 20.0
 set spine_width 240.0
+set corner_channel 20.0             ;# free of cells beyond the halo, east of and under the table RAM's pin corner
+set corner_density_width 80.0       ;# at half density beyond the halo
+set corner_reach 200.0              ;# how far under the table RAM the lower strip runs
+set corner_density 50.0             ;# percent
 
 # BANDS
 # Units go to a band by the first two parts of their instance names; every other unit goes to the middle band.
@@ -67,6 +71,7 @@ set top_signal_layer Metal5
 set rail_width 0.44
 set strap_width 10.0                ;# TopMetal1 and TopMetal2
 set strap_pitch 150.0
+set rail_via_columns 2              ;# cuts across a strap from each rail
 set macro_strap_width 2.0           ;# Metal5 over the macros
 set macro_strap_pitch 20.0
 set tap_length 10.0                 ;# within the core margin, so taps stay clear of the core straps
