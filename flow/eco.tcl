@@ -78,8 +78,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A delay cell adds about 0.3 ns at the slow corner, so an endpoint with less setup slack than that is left
-# to the report.
+proc hold_cell_for {shortfall} {
+    foreach {covers cell room} $::eco_hold_cells {
+        if {$shortfall <= $covers} {
+            return [list $cell $room]
+        }
+    }
+    return [list $cell $room]
+}
+
 set index 0
 dict for {name slack} $hold_ends {
     if {[string first / $name] < 0} continue
@@ -87,12 +94,13 @@ dict for {name slack} $hold_ends {
     if {[llength $pin] != 1} {
         error "eco: no single pin $name"
     }
+    lassign [hold_cell_for [expr {$eco_hold_margin - $slack}]] cell room
     set setup [worst_setup_at $pin]
-    if {$setup < $eco_setup_room} {
-        puts $record "  left: $name has $setup ns of setup slack"
+    if {$setup < $room} {
+        puts $record "  left: $name has $setup ns of setup slack, short of $room for $cell"
         continue
     }
-    set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $eco_hold_cell -buffer_name eco_hold_$index -net_name eco_hold_$index]
+    set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$index -net_name eco_hold_$index]
     incr index
 }
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin

@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
     -offset [expr {$strap_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $horizontal_offset
-# A rail carries a few tens of microamperes into each strap, so two columns of cuts serve. A stack as wide as
+# A rail carries a few tens of microamperes into each strap, so four columns of cuts serve. A stack as wide as
 # the strap would close every Metal2 and Metal4 track under it.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

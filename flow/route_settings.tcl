@@ -21,9 +21,15 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ECO
-# Sign-off read setup 0.06 ns and hold up to 0.03 ns worse than the flow's own extraction.
-set eco_setup_margin 0.1            ;# ns of setup slack that the extracted routes must show
-set eco_hold_margin 0.05            ;# ns of hold slack that the extracted routes must show
-set eco_hold_cell sg13g2_dlygate4sd1_1
-set eco_setup_room 0.5              ;# ns of setup slack an endpoint needs before it takes a delay cell
+# Sign-off read setup 0.06 ns and hold up to 0.03 ns worse than the flow's own extraction, and the ECO keeps the
+# layout at least 0.2 ns of setup and 0.06 ns of hold above zero at sign-off.
+set eco_setup_margin 0.3            ;# ns of setup slack that the extracted routes must show
+set eco_hold_margin 0.1             ;# ns of hold slack that the extracted routes must show
+# A hold endpoint takes the smallest delay cell that covers its shortfall at the fast corner (about 0.12, 0.16
+# and 0.29 ns there), and only if its setup slack leaves room for that cell's slow delay and the setup margin.
+set eco_hold_cells {
+    0.10 sg13g2_dlygate4sd1_1 0.6
+    0.14 sg13g2_dlygate4sd2_1 0.7
+    0.28 sg13g2_dlygate4sd3_1 1.0
+}
 set eco_limit_margin 3              ;# percent kept under the load and slew limits, since sign-off's extraction reads some loads about 1% above the flow's

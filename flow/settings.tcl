@@ -71,7 +71,7 @@ set top_signal_layer Metal5
 set rail_width 0.44
 set strap_width 10.0                ;# TopMetal1 and TopMetal2
 set strap_pitch 150.0
-set rail_via_columns 2              ;# cuts across a strap from each rail
+set rail_via_columns 4              ;# cuts across a strap from each rail
 set macro_strap_width 2.0           ;# Metal5 over the macros
 set macro_strap_pitch 20.0
 set tap_length 10.0                 ;# within the core margin, so taps stay clear of the core straps
