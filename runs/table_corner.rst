@@ -42,20 +42,37 @@ K   20 um free of cells there                           +0.30     +0.10     6 ed
 L   both strips of J and K                              +0.38     +0.10     4 edges, 4 tracks
 M   two columns of cuts from rail to strap, no strips   +0.27     +0.10     5 edges, 8 tracks
 N   both strips and two columns of cuts                 +0.29     +0.10     none
+O   both strips and four columns of cuts                +0.31     +0.10     none
 ==  =================================================  ========  ========  ====================
 
 Setup and hold are the flow's own figures after repair at global route. In J to L the remaining
-edges were under straps, in M at the corner. N needed 6 of the 50 extra passes, where run I had
-needed 26, and routed in detail with 0 violations and 0 antenna violations.
+edges were under straps, in M at the corner. N and O needed 6 of the 50 extra passes, where run I
+had needed 26, and routed in detail with 0 violations and 0 antenna violations.
+
+N and O were taken to GDS and read by sign-off's slack and drop checks alone:
+
+==  ========================  ==============  ==============  =========
+    ECO                       Setup, slow     Hold, worst     Drop, VDD
+==  ========================  ==============  ==============  =========
+N   margins 0.1 and 0.05 ns   +0.136          +0.025          1.35%
+N   margins 0.3 and 0.1 ns    +0.228          +0.068          1.35%
+O   margins 0.3 and 0.1 ns    +0.286          +0.073          1.10%
+==  ========================  ==============  ==============  =========
+
+The worst hold of the first N was the removal of ``rst_axi_n`` at the AXI reset synchronizer in
+capture mode at the fast corner. One small delay cell had left it 0.04 ns short of run I's +0.064.
+The ECO now repairs setup to 0.3 ns and hold to 0.1 ns on its own extraction, and gives each hold
+endpoint the smallest of three delay cells that covers its shortfall. The two columns of cuts had
+raised the func drop from run I's 0.88% to 1.35%, so O uses four, which still leaves no overflow.
 
 Fix
 ---
 
 The floorplan keeps a 20 um strip beyond J's halo on its east side and under its corner free of
-cells, and an 80 um strip at half density (8f73aed). The rail-to-strap connection is limited to two
-columns of cuts. A rail carries a few tens of microamperes into each strap (84 mA of VDD current at
-101 mW over about 3,400 rail and strap crossings), so the via resistance adds little to the drop.
-Sign-off's drop check on the final layout confirms it; the figures are in the runs table.
+cells, and an 80 um strip at half density (8f73aed). The rail-to-strap connection is limited to four
+columns of cuts (b807d8a). A rail carries a few tens of microamperes into each strap (84 mA of VDD
+current at 101 mW over about 3,400 rail and strap crossings), yet the thinner stacks cost 0.2
+points of drop, so they are not thinned further.
 
 The band densities and the placement are otherwise those of the fixed outline. No layer
 adjustment was changed.
