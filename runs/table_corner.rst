@@ -42,7 +42,7 @@ K   20 um free of cells there                           +0.30     +0.10     6 ed
 L   both strips of J and K                              +0.38     +0.10     4 edges, 4 tracks
 M   two columns of cuts from rail to strap, no strips   +0.27     +0.10     5 edges, 8 tracks
 N   both strips and two columns of cuts                 +0.29     +0.10     none
-O   both strips and four columns of cuts                +0.31     +0.10     none
+O   both strips and four columns of cuts                +0.28     +0.10     none
 ==  =================================================  ========  ========  ====================
 
 Setup and hold are the flow's own figures after repair at global route. In J to L the remaining
