@@ -54,3 +54,5 @@ units: test-router
 	python3 tests/seq/run_tests.py
 	tests/host/run
 	$(MAKE) -C tests/periph
+
+include flow/views.mk
