@@ -31,7 +31,8 @@ define view_session
 	@! grep -E $(PNR_FAILURES) $(2)
 endef
 
-.PHONY: views
+.PHONY: views check-views check-views-timing check-views-abstract views-faults check-views-timing-fault \
+        check-views-abstract-fault
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -76,3 +77,63 @@ $(VIEWS_DIR)/ir_%.png: $$(wildcard $(IR_MAP_DIR)/$$*.png)
 	@mkdir -p $(@D)
 	@test -f $(IR_MAP_DIR)/$*.png || { echo "views: no IR map $(IR_MAP_DIR)/$*.png; draw the maps of both modes first (make ir-maps), or name their folder in IR_MAP_DIR"; exit 1; }
 	cp $(IR_MAP_DIR)/$*.png $@
+
+# CHECKS
+# The timing models in a top with the block as its one instance, against the block's own timing at each corner,
+# and the abstract against the final layout. A run that ends without a verdict leaves one saying so.
+VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
+VIEW_TIMING_RESULTS = $(VIEW_CORNERS:%=$(VIEW_CHECKS_DIR)/timing_%.txt)
+TECH_LEF = $(firstword $(LEF_FILES))
+
+check-views: check-views-timing check-views-abstract
+
+check-views-timing: $(VIEW_TIMING_RESULTS)
+	@grep -h -E '^(PASS|FAIL)' $(VIEW_TIMING_RESULTS)
+	@for result in $(VIEW_TIMING_RESULTS); do tail -1 $$result | grep -q '^PASS ' || exit 1; done
+
+# block_timing CORNER
+define block_timing
+	CORNER_LIBS="$(VIEW_LIBS_$(1))" LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(1).spef \
+	  SDC_FILE=$(FUNC_SDC) OUT_PREFIX=$(VIEW_CHECKS_DIR)/block_$(1) \
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/block_port_timing.tcl > $(VIEW_CHECKS_DIR)/block_$(1).log 2>&1 || true
+endef
+
+# model_timing CORNER MODEL RESULT
+define model_timing
+	TOP=$(TOP) CORNER=$(1) LEF_FILES="$(TECH_LEF) $(VIEWS_DIR)/$(TOP).lef" CORNER_LIBS="$(VIEW_LIBS_$(1))" MODEL_LIB=$(2) \
+	  BLOCK_PREFIX=$(VIEW_CHECKS_DIR)/block_$(1) RESULT_FILE=$(3) \
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/check_views_timing.tcl > $(3:.txt=.log) 2>&1 || true
+endef
+
+$(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(FINAL_DEF) \
+                                  scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@ $(VIEW_CHECKS_DIR)/block_$*.*
+	$(call block_timing,$*)
+	$(call model_timing,$*,$(VIEWS_DIR)/$(TOP)_$*.lib,$@)
+	@tail -1 $@ 2>/dev/null | grep -q -E '^(PASS|FAIL) ' || echo "FAIL views timing $*: no verdict, see $(@:.txt=.log) and $(VIEW_CHECKS_DIR)/block_$*.log" >> $@
+
+# The fast model against the block's slow timing must fail.
+check-views-timing-fault: $(VIEW_CHECKS_DIR)/timing_slow.txt
+	@mkdir -p $(VIEW_CHECKS_DIR)/fault
+	$(call model_timing,slow,$(VIEWS_DIR)/$(TOP)_fast.lib,$(VIEW_CHECKS_DIR)/fault/fast_model.txt)
+	grep '^FAIL views timing slow: [0-9]* port slacks differ' $(VIEW_CHECKS_DIR)/fault/fast_model.txt
+
+check-views-abstract: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) > $(VIEW_CHECKS_DIR)/abstract.txt || true
+	@cat $(VIEW_CHECKS_DIR)/abstract.txt
+	$(call check_passed,$(VIEW_CHECKS_DIR)/abstract.txt)
+
+# cap_in[3] moved 8.4 um along the west edge must fail.
+check-views-abstract-fault: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
+	@mkdir -p $(VIEW_CHECKS_DIR)/fault
+	python3 scripts/move_lef_pin.py $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECKS_DIR)/fault/moved_pin.lef --pin 'cap_in[3]' --dy 8.4
+	! python3 scripts/check_abstract.py $(VIEW_CHECKS_DIR)/fault/moved_pin.lef $(FINAL_DEF) > $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
+	grep '^  pin cap_in\[3\] shapes differ' $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
+	tail -1 $(VIEW_CHECKS_DIR)/fault/moved_pin.txt | grep '^FAIL abstract'
+
+views-faults: check-views-timing-fault check-views-abstract-fault
+
+# The sign-off target runs these with the project's other checks.
+PROJECT_CHECKS += check-views
