@@ -1,0 +1,180 @@
+Hand-off views
+==============
+
+The chip team integrates the etu from a set of views of its final layout, the routed and filled database
+of the ECO stage. ``make views`` writes all of them into ``build/views/`` in a few router sessions and
+short scripts, from ``10_eco.odb``, its DEF, the corner parasitics of the last stage and the GDS. The views
+are built outputs and none is committed. ``MANIFEST.txt`` in the folder names the commit and gives a
+checksum for each file, and ``NOTES.txt`` holds the integration notes (``flow/views_notes.txt``).
+
+Views
+-----
+
+=============================  ===============================================  ====================================
+File                           Content                                          Written by
+=============================  ===============================================  ====================================
+``etu.gds``                    the block's GDS                                  a copy of the ``gds`` target's file
+``etu.v``                      final netlist with the scan chains               ``flow/views.tcl``
+``etu_pg.v``                   the same with ``VDD`` and ``VSS`` on every       ``flow/views.tcl``
+                               cell, fill cells included, and on each macro's
+                               ``VDD!``, ``VDDARRAY!`` and ``VSS!``, for LVS
+``etu.lef``                    abstract: outline, pins, supply taps,            ``flow/views.tcl``
+                               obstructions
+``etu_<corner>.lib``           timing model of func mode at the slow,           ``flow/timing_model.tcl``, one
+                               typical and fast corners                         session per corner
+``etu_<corner>.spef``          parasitics of the final layout                   ``flow/views.tcl`` (typical),
+                                                                                ``flow/scale_spef.py``
+``etu_<mode>.sdc``             func, shift and capture constraints with every   ``flow/mode_sdc.tcl``, one session
+                               helper resolved                                  per mode
+``etu_scan.yaml``              chains, groups, waveforms and test protocol      ``flow/views.tcl`` (trace),
+                                                                                ``flow/scan_description.py``
+``ir_<mode>_<net>.png``        drop maps of both rails in func and shift        copies from ``IR_MAP_DIR``
+=============================  ===============================================  ====================================
+
+Abstract and netlists
+~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is written with every layer that the block uses blocked over the whole outline, which covers
+Metal1 to Metal5 and the grid's TopMetal1 and TopMetal2. The 187 signal pins keep the shapes and layers
+they were placed with (Metal3 on the west and east edges, Metal4 on the north and south edges), with the
+antenna figures of each. ``VDD`` and ``VSS`` are pins with the ten 10 um tap squares on TopMetal2 at the
+north and south edges.
+
+Parasitics
+~~~~~~~~~~
+
+The typical file is a fresh extraction of the final database with the kit's nominal rules. The slow and
+fast files take its values times the capacitance unit that the final stage's own corner files carry
+(1.12 and 0.88). Those files state the scale in their unit line, which the SPEF standard does not allow,
+so the views write every capacitance out in 1 pF.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own with only its corner's libraries and parasitics loaded, so
+no corner takes another's clock-to-output. The constraints are ``constraints/model.sdc``: the func
+clocks, case analysis and derates and the reset pins' hold exception, without the ports' driving cells,
+which the model would otherwise count into every arc. Port budgets shape no arc and are left out. The
+typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was never
+repaired or signed off there, so that model's comment and the notes call its figures estimates. Each
+model's comment gives the mean clock arrival at the registers at its corner, from which the budgets count.
+
+The models carry no derate on their clock-to-output arcs, while their setup and hold arcs include the
+block's 5% derates. A top must therefore time them with the derates of the func constraints.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's constraints are read once on the final database with both signed-off corners and their
+parasitics loaded, and written back by the timer. Clocks, uncertainty, derates, case analysis, driving
+cells, loads and port budgets are then literal. A budget keeps its ``-reference_pin`` on the register that
+the budget helper chose, which is standard SDC. The writer names the slow library on each driving cell,
+and the views drop that name, so that every corner finds its own cell. The constraints are read only after
+the parasitics, because a second reading in one session adds each scan-mode port's early budget again from
+another register.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+Each chain is followed on the final database from its ``scan_in`` pin through the scan data pins of its
+flops to its ``scan_out`` pin, across the buffers, inverters and delay cells that repair added. The shift
+constraints give each flop's clock, and a chain with more than one clock stops the build. The description
+must agree with the stitching stage's list in each chain's group, length and end flops. On this layout
+the eight chains hold 12,633 flops, 1,579 each and 1,580 in chain 1, and every inverter on a chain is one
+of a pair, so no flop holds the complement of its bit. The groups' waveforms and the held pins come from
+the written shift and capture constraints. That capture holds ``scan_en`` low and both reset pins released
+is the plan's test protocol, since the capture constraints leave those pins as timed inputs.
+
+IR maps
+~~~~~~~
+
+The maps are copied from ``IR_MAP_DIR``, which the project's checks set to the folder that ``make ir-maps``
+draws into. ``make views`` starts no sign-off run and fails, naming the missing file, when a map is absent.
+
+Checks
+------
+
+``make check-views`` runs both checks, and ``make signoff`` runs it with the project's other checks.
+``make views-faults`` feeds each check its damaged view. Each check ends with a ``PASS`` or ``FAIL`` line,
+and a run that leaves no verdict gets a ``FAIL`` line from make.
+
+==========================  ============================================================  ====================
+Check                       Comparison                                                    Limit
+==========================  ============================================================  ====================
+``check-views-timing``      setup and hold slack of every port with the model in a top,   20 ps
+                            against the block's own timing, at each corner
+``check-views-abstract``    the LEF's outline, pins, shapes, sides and layers against     exact
+                            the final DEF, and an obstruction over the whole outline on
+                            every layer with wires in it
+==========================  ============================================================  ====================
+
+The timing check runs two OpenROAD sessions per corner (``scripts/block_port_timing.tcl`` and
+``scripts/check_views_timing.tcl``). The first reads the final DEF with the corner's libraries and
+parasitics and ``constraints/func.sdc``, and writes each port's worst setup and hold slack, the
+constraints as the timer holds them, and the early and late clock arrival at each register that a budget
+counts from. The second builds a top with the block as its one instance from the technology LEF, the
+abstract and the model, and reads those constraints. Each budget is moved by its register's arrival, late
+for setup and early for hold, and the derates stay. Some ports are only named:
+
+* the clock pins, whose slack in the block is that of every path they clock;
+* the scan clocks, ``scan_en`` and ``test_mode``, held by case analysis in func;
+* ten AXI address and protection inputs that drive nothing;
+* ``rst_core_n`` and ``rst_axi_n``, under a 3.0 ns limit that leaves out the clock latency. The model can
+  only check them against its clock pin with the latency included. Both slacks are printed.
+
+The abstract check is ``scripts/check_abstract.py``. It fails on any LEF or DEF statement it does not read.
+
+Results
+-------
+
+``make views``, ``make check-views`` and ``make views-faults`` ran with ``THREADS=4`` at commit 65f9637 on
+the layout built by ``make gds`` at da2f3ee, whose layout inputs the later commits do not change. The
+views took 111 s, the checks 189 s and the damaged views 66 s.
+
+=======  ========  ==================================  ==================================  =======
+Corner   Slacks    Largest setup difference            Largest hold difference             Verdict
+=======  ========  ==================================  ==================================  =======
+slow     334       +12.3 ps (``scan_out[1]``)          +12.6 ps (``s_axi_wdata[29]``)      PASS
+typ      334       -6.0 ps (``scan_out[6]``)           +6.3 ps (``scan_in[3]``)            PASS
+fast     334       -5.8 ps (``scan_out[6]``)           +5.1 ps (``cmp_out[12]``)           PASS
+=======  ========  ==================================  ==================================  =======
+
+Each corner compared the setup and hold slack of 167 ports. The reset pins, not compared:
+
+=======  ==============================  ==============================
+Corner   ``rst_core_n`` model / block     ``rst_axi_n`` model / block
+=======  ==============================  ==============================
+slow     3.671 / 2.405 ns                3.816 / 2.448 ns
+typ      3.433 / 2.638 ns                3.499 / 2.663 ns
+fast     3.294 / 2.763 ns                3.322 / 2.777 ns
+=======  ==============================  ==============================
+
+The abstract matched the DEF: outline 2,432.64 x 1,640.52 um, 189 pins with 197 shapes (west 20, east 20,
+north 123 and south 28, the supply pins counted on both edges), and Metal1 to TopMetal2 both wired and
+blocked.
+
+========================================  ===============================================================
+Damaged view                              Result
+========================================  ===============================================================
+the fast model against the block's slow   FAIL, all 334 compared slacks off by more than 20 ps,
+timing                                    up to +2.414 ns setup and -2.037 ns hold at ``scan_out[3]``
+``cap_in[3]`` moved 8.4 um along the      FAIL, naming the pin and both shapes
+west edge in the LEF
+========================================  ===============================================================
+
+By hand, the abstract check also failed on a missing LEF, a LEF cut off inside a pin and a polygon pin
+shape, and the timing check left no verdict on a missing LEF, which make turns into a ``FAIL`` line.
+
+Open points
+-----------
+
+* No check reads the three SDC views back or times the shift and capture modes against them. The timing
+  check uses its own reading of ``constraints/func.sdc`` in a single-corner session, whose budget
+  registers can differ from those in ``etu_func.sdc``, which were chosen with both corners loaded.
+* ``etu_pg.v`` has not been through LVS, and the scan description has not been simulated. The netlist
+  flush check still takes its lengths from the stitching stage's list.
+* The reset pins' limit cannot be expressed in the models, which read their setup slack better than the
+  block by 0.5 to 1.4 ns.
+* Typical figures are estimates.
+* The IR maps are only as recent as the last ``make ir-maps``. With the project's ``IR_MAP_DIR`` they are
+  the committed maps of run I's layout, not maps drawn from this build's layout.
