@@ -27,7 +27,7 @@ link_design $::env(TOP)_top
 # CONSTRAINTS
 # The block's constraints as its own timing read them. A budget that counts from a register's clock arrival
 # counts here from the clock edge, moved by that register's arrival: late for setup and early for hold, as the
-# timer takes it. Derates stay out, since the model's arcs already carry them.
+# timer takes it. The derates stay, since the model's output arcs carry none and its input checks need none.
 set latency {}
 set channel [open $prefix.latency]
 foreach line [split [string trim [read $channel]] \n] {
