@@ -6,11 +6,29 @@ read_spef $::env(VIEWS_DIR)/${top}_$corner.spef
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format slack_only
 
-# The model's comment gives the mean clock arrival at the registers, from which the port budgets count. It is
-# counted from the clock pins, since the model has no driver on them.
-source /opt/signoff/sdc.tcl
-set arrivals [lmap clock {clk_core clk_axi} { format "%s %.3f ns" $clock [mean_clock_arrival $clock] }]
-set comment "$top at the $corner corner, func mode. Mean clock arrival at the registers from the clock pins: [join $arrivals {, }]."
+# The model's comment names the registers that the func budgets count from, with their clock arrival from the
+# block's clock pins at this corner. A top adds its own clock arrival at the pins.
+set channel [open $::env(VIEWS_DIR)/${top}_func.sdc]
+set references {}
+foreach {match clock name} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\]\s+(?:-m(?:in|ax)\s+)?(?:-add_delay\s+)?-reference_pin \[get_pins \{([^\}]+)\}\]} [read $channel]] {
+    lappend references [list $clock $name]
+}
+close $channel
+set arrivals {}
+foreach reference [lsort -unique $references] {
+    lassign $reference clock name
+    set pin [get_pins $name]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[llength $pin] != 1 || ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "views: no clock arrival at the budget register $name"
+    }
+    lappend arrivals [format "%s from %s, reached %.3f ns early and %.3f ns late" $clock $name $early $late]
+}
+if {![llength $arrivals]} {
+    error "views: the func constraints name no budget register"
+}
+set comment "$top at the $corner corner, func mode. Port budgets count from the clock of a register: [join $arrivals {; }]."
 if {[info exists ::env(MODEL_NOTE)]} {
     append comment " $::env(MODEL_NOTE)"
 }
@@ -22,9 +40,12 @@ set channel [open $draft]
 set text [read $channel]
 close $channel
 file delete $draft
-if {![regsub -line {^(\s*comment : )"";$} $text "\\1\"$comment\";" text]} {
+set empty {comment : "";}
+set at [string first $empty $text]
+if {$at < 0} {
     error "views: no empty library comment in the written model"
 }
+set text [string replace $text $at [expr {$at + [string length $empty] - 1}] "comment : \"$comment\";"]
 set channel [open $::env(OUT_FILE) w]
 puts -nonewline $channel $text
 close $channel

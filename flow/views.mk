@@ -58,8 +58,8 @@ $(PHYSICAL_VIEWS) $(CHAIN_TRACE) &: $(FINAL_DB) flow/views.tcl flow/read_design.
 $(SCALED_SPEF): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/10_eco_%.spef flow/scale_spef.py
 	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/10_eco_$*.spef $@
 
-$(MODELS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef flow/timing_model.tcl flow/read_design.tcl flow/settings.tcl \
-                                      constraints/model.sdc
+$(MODELS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl \
+                                      flow/read_design.tcl flow/settings.tcl constraints/model.sdc
 	$(call view_session,flow/timing_model.tcl,$(VIEWS_WORK)/model_$*.log,SDC_FILE=constraints/model.sdc CLOCK_TREE_BUILT=1 \
 	  CORNER=$* OUT_FILE=$@ SLOW_LIBS="$(VIEW_LIBS_$*)" $(if $(MODEL_NOTE_$*),MODEL_NOTE="$(MODEL_NOTE_$*)"))
 
