@@ -57,7 +57,8 @@ clocks, case analysis and derates and the reset pins' hold exception, without th
 which the model would otherwise count into every arc. Port budgets shape no arc and are left out. The
 typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was never
 repaired or signed off there, so that model's comment and the notes call its figures estimates. Each
-model's comment gives the mean clock arrival at the registers at its corner, from which the budgets count.
+model's comment names the registers that the budgets of ``etu_func.sdc`` count from, with their early and
+late clock arrival from the block's clock pins at its corner.
 
 The models carry no derate on their clock-to-output arcs, while their setup and hold arcs include the
 block's 5% derates. A top must therefore time them with the derates of the func constraints.
@@ -127,9 +128,10 @@ The abstract check is ``scripts/check_abstract.py``. It fails on any LEF or DEF 
 Results
 -------
 
-``make views``, ``make check-views`` and ``make views-faults`` ran with ``THREADS=4`` at commit 65f9637 on
-the layout built by ``make gds`` at da2f3ee, whose layout inputs the later commits do not change. The
-views took 111 s, the checks 189 s and the damaged views 66 s.
+``make views``, ``make check-views`` and ``make views-faults`` ran from an empty views folder with
+``THREADS=4`` at commit 67e9d95 on the layout built by ``make gds`` at da2f3ee, whose layout inputs the later
+commits do not change. The views took 96 s, the checks 156 s and the damaged views 53 s. The folder holds
+528 MB, most of it the three SPEF files (138 MB each) and the GDS (101 MB).
 
 =======  ========  ==================================  ==================================  =======
 Corner   Slacks    Largest setup difference            Largest hold difference             Verdict
@@ -169,8 +171,12 @@ Open points
 -----------
 
 * No check reads the three SDC views back or times the shift and capture modes against them. The timing
-  check uses its own reading of ``constraints/func.sdc`` in a single-corner session, whose budget
-  registers can differ from those in ``etu_func.sdc``, which were chosen with both corners loaded.
+  check uses its own reading of ``constraints/func.sdc`` in a single-corner session, and its budget
+  registers differ from those in ``etu_func.sdc``, which were chosen with both corners loaded. At the slow
+  corner the views' ``clk_core`` register is reached about 20 to 30 ps earlier than the check's, by the
+  arrivals in the slow model's comment with the clock pin's driver added. A top that keeps the views'
+  budgets then reads input setup and output hold that much better, and input hold and output setup that
+  much worse, than a single-corner reading.
 * ``etu_pg.v`` has not been through LVS, and the scan description has not been simulated. The netlist
   flush check still takes its lengths from the stitching stage's list.
 * The reset pins' limit cannot be expressed in the models, which read their setup slack better than the
