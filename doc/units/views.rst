@@ -123,7 +123,8 @@ for setup and early for hold, and the derates stay. Some ports are only named:
 * ``rst_core_n`` and ``rst_axi_n``, under a 3.0 ns limit that leaves out the clock latency. The model can
   only check them against its clock pin with the latency included. Both slacks are printed.
 
-The abstract check is ``scripts/check_abstract.py``. It fails on any LEF or DEF statement it does not read.
+The abstract check is ``scripts/check_abstract.py``. It fails on any statement of the LEF, or of the DEF's
+pins, that it does not read.
 
 Results
 -------
