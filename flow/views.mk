@@ -1,0 +1,139 @@
+# HAND-OFF VIEWS
+# Every view of the final layout in one folder. Timing models and constraints are written one corner or mode to a
+# session.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift capture
+IR_MAPS = func_VDD func_VSS shift_VDD shift_VSS
+IR_MAP_DIR ?= $(BUILD)/checks/ir
+FINAL_DB = $(LAYOUT_DIR)/10_eco.odb
+FINAL_DEF = $(LAYOUT_DIR)/10_eco.def
+
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+MODEL_NOTE_typ = Typical figures are estimates: the block was repaired and signed off at the slow and fast corners only.
+
+PHYSICAL_VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP)_typ.spef
+SCALED_SPEF = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+MODE_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+CHAIN_TRACE = $(VIEWS_WORK)/chains.trace
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(PHYSICAL_VIEWS) $(SCALED_SPEF) $(MODELS) $(MODE_SDC) $(VIEWS_DIR)/$(TOP)_scan.yaml \
+             $(IR_MAPS:%=$(VIEWS_DIR)/ir_%.png) $(VIEWS_DIR)/NOTES.txt
+
+# view_session SCRIPT LOG VARIABLES
+define view_session
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(FINAL_DB) $(3) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@! grep -E $(PNR_FAILURES) $(2)
+endef
+
+.PHONY: views check-views check-views-timing check-views-abstract views-faults check-views-timing-fault \
+        check-views-abstract-fault
+
+views: $(VIEWS_DIR)/MANIFEST.txt
+
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES)
+	@{ echo "$(TOP) views, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"; \
+	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)); } > $@
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES)) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+$(VIEWS_DIR)/$(TOP).gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/NOTES.txt: flow/views_notes.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract, both netlists, the typical parasitics and the chain trace, which follows each flop's clock in shift.
+$(PHYSICAL_VIEWS) $(CHAIN_TRACE) &: $(FINAL_DB) flow/views.tcl flow/read_design.tcl flow/settings.tcl flow/route_settings.tcl \
+                                     constraints/shift.sdc constraints/environment.sdc constraints/scan_budgets.tcl
+	$(call view_session,flow/views.tcl,$(VIEWS_WORK)/views.log,SDC_FILE=constraints/shift.sdc CLOCK_TREE_BUILT=1 CHAIN_TRACE=$(CHAIN_TRACE))
+
+# Slow and fast parasitics are the typical extraction with the capacitance scale of the flow's own corner files.
+$(SCALED_SPEF): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/10_eco_%.spef flow/scale_spef.py
+	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/10_eco_$*.spef $@
+
+$(MODELS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl \
+                                      flow/read_design.tcl flow/settings.tcl constraints/model.sdc
+	$(call view_session,flow/timing_model.tcl,$(VIEWS_WORK)/model_$*.log,SDC_FILE=constraints/model.sdc CLOCK_TREE_BUILT=1 \
+	  CORNER=$* OUT_FILE=$@ SLOW_LIBS="$(VIEW_LIBS_$*)" $(if $(MODEL_NOTE_$*),MODEL_NOTE="$(MODEL_NOTE_$*)"))
+
+$(MODE_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(SCALED_SPEF) flow/mode_sdc.tcl constraints/%.sdc constraints/environment.sdc \
+                                        constraints/scan_budgets.tcl
+	$(call view_session,flow/mode_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,SDC_FILE=constraints/$*.sdc OUT_FILE=$@ FAST_LIBS="$(FAST_LIBS)")
+
+$(VIEWS_DIR)/$(TOP)_scan.yaml: $(CHAIN_TRACE) $(PLACE_DIR)/scan_chains.rpt $(VIEWS_DIR)/$(TOP)_shift.sdc \
+                               $(VIEWS_DIR)/$(TOP)_capture.sdc flow/scan_description.py
+	python3 flow/scan_description.py --trace $(CHAIN_TRACE) --stitching $(PLACE_DIR)/scan_chains.rpt --design $(TOP) \
+	  --shift $(VIEWS_DIR)/$(TOP)_shift.sdc --capture $(VIEWS_DIR)/$(TOP)_capture.sdc --out $@
+
+# The maps are drawn from the sign-off runs of both modes, which views do not start.
+$(VIEWS_DIR)/ir_%.png: $$(wildcard $(IR_MAP_DIR)/$$*.png)
+	@mkdir -p $(@D)
+	@test -f $(IR_MAP_DIR)/$*.png || { echo "views: no IR map $(IR_MAP_DIR)/$*.png; draw the maps of both modes first (make ir-maps), or name their folder in IR_MAP_DIR"; exit 1; }
+	cp $(IR_MAP_DIR)/$*.png $@
+
+# CHECKS
+# The timing models in a top with the block as its one instance, against the block's own timing at each corner,
+# and the abstract against the final layout. A run that ends without a verdict leaves one saying so.
+VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
+VIEW_TIMING_RESULTS = $(VIEW_CORNERS:%=$(VIEW_CHECKS_DIR)/timing_%.txt)
+TECH_LEF = $(firstword $(LEF_FILES))
+
+check-views: check-views-timing check-views-abstract
+
+check-views-timing: $(VIEW_TIMING_RESULTS)
+	@grep -h -E '^(PASS|FAIL)' $(VIEW_TIMING_RESULTS)
+	@for result in $(VIEW_TIMING_RESULTS); do tail -1 $$result | grep -q '^PASS ' || exit 1; done
+
+# block_timing CORNER
+define block_timing
+	CORNER_LIBS="$(VIEW_LIBS_$(1))" LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(1).spef \
+	  SDC_FILE=$(FUNC_SDC) OUT_PREFIX=$(VIEW_CHECKS_DIR)/block_$(1) \
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/block_port_timing.tcl > $(VIEW_CHECKS_DIR)/block_$(1).log 2>&1 || true
+endef
+
+# model_timing CORNER MODEL RESULT
+define model_timing
+	TOP=$(TOP) CORNER=$(1) LEF_FILES="$(TECH_LEF) $(VIEWS_DIR)/$(TOP).lef" CORNER_LIBS="$(VIEW_LIBS_$(1))" MODEL_LIB=$(2) \
+	  BLOCK_PREFIX=$(VIEW_CHECKS_DIR)/block_$(1) RESULT_FILE=$(3) \
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/check_views_timing.tcl > $(3:.txt=.log) 2>&1 || true
+endef
+
+$(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(FINAL_DEF) \
+                                  scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
+	@mkdir -p $(@D)
+	rm -f $@ $(VIEW_CHECKS_DIR)/block_$*.*
+	$(call block_timing,$*)
+	$(call model_timing,$*,$(VIEWS_DIR)/$(TOP)_$*.lib,$@)
+	@tail -1 $@ 2>/dev/null | grep -q -E '^(PASS|FAIL) ' || echo "FAIL views timing $*: no verdict, see $(@:.txt=.log) and $(VIEW_CHECKS_DIR)/block_$*.log" >> $@
+
+# The fast model against the block's slow timing must fail.
+check-views-timing-fault: $(VIEW_CHECKS_DIR)/timing_slow.txt
+	@mkdir -p $(VIEW_CHECKS_DIR)/fault
+	$(call model_timing,slow,$(VIEWS_DIR)/$(TOP)_fast.lib,$(VIEW_CHECKS_DIR)/fault/fast_model.txt)
+	grep '^FAIL views timing slow: [0-9]* port slacks differ' $(VIEW_CHECKS_DIR)/fault/fast_model.txt
+
+check-views-abstract: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) > $(VIEW_CHECKS_DIR)/abstract.txt || true
+	@cat $(VIEW_CHECKS_DIR)/abstract.txt
+	$(call check_passed,$(VIEW_CHECKS_DIR)/abstract.txt)
+
+# cap_in[3] moved 8.4 um along the west edge must fail.
+check-views-abstract-fault: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
+	@mkdir -p $(VIEW_CHECKS_DIR)/fault
+	python3 scripts/move_lef_pin.py $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECKS_DIR)/fault/moved_pin.lef --pin 'cap_in[3]' --dy 8.4
+	! python3 scripts/check_abstract.py $(VIEW_CHECKS_DIR)/fault/moved_pin.lef $(FINAL_DEF) > $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
+	grep '^  pin cap_in\[3\] shapes differ' $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
+	tail -1 $(VIEW_CHECKS_DIR)/fault/moved_pin.txt | grep '^FAIL abstract'
+
+views-faults: check-views-timing-fault check-views-abstract-fault
+
+# The sign-off target runs these with the project's other checks.
+PROJECT_CHECKS += check-views
