@@ -28,8 +28,9 @@ function:
 
 # SIGN-OFF
 # The level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode power and drop
-# through the second configuration, the IR maps of both modes from those two runs, and the project's own checks,
-# which the target named by PROJECT_CHECKS runs. Every step runs, and any one failing fails the target.
+# through the second configuration, the IR maps of both modes from those two runs, the hand-off views, and the
+# project's own checks, which the target named by PROJECT_CHECKS runs. Every step runs, and any one failing fails
+# the target.
 PROJECT_CHECKS ?= checks
 
 signoff: gds
@@ -38,6 +39,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || touch $(BUILD)/signoff/failed
 	$(MAKE) ir-shift || touch $(BUILD)/signoff/failed
 	$(MAKE) ir-maps || touch $(BUILD)/signoff/failed
+	$(MAKE) views || touch $(BUILD)/signoff/failed
 	$(MAKE) $(PROJECT_CHECKS) || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
