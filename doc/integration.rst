@@ -385,7 +385,7 @@ it is not committed.
      - ``etu_func.sdc``, ``etu_shift.sdc``, ``etu_capture.sdc``
      - each mode's clocks, budgets, case analysis and exceptions in one file, with nothing sourced
    * - Scan description
-     - ``etu_scan.txt``
+     - ``etu_scan.yaml``
      - the chains with their groups, scan clocks, ports and flop order
    * - IR maps
      - ``ir_func_VDD.png``, ``ir_func_VSS.png``, ``ir_shift_VDD.png``, ``ir_shift_VSS.png``
