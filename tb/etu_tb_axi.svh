@@ -92,6 +92,9 @@
       if (!rst_axi_n) begin
         axi_abandon();
         if (s_axi_bvalid || s_axi_rvalid) fail("a response is valid during the host reset");
+        if (s_axi_bresp != OKAY || s_axi_rresp != OKAY || s_axi_rdata != 0)
+          fail($sformatf("bresp %0d, rresp %0d and rdata 0x%08h during the host reset", s_axi_bresp,
+                         s_axi_rresp, s_axi_rdata));
         continue;
       end
 

@@ -201,6 +201,18 @@
       check(TABLE_WINDOW + 16'(4 * (340 + i)), merged, '1, "table word with strobes");
     end
 
+    // RESPONSE PORTS THROUGH A HOST RESET
+    // The response fields hold between responses; the reset must clear them.
+    write(16'h6000, 32'h1, 4'hF, DECERR);
+    check(HOST_SCRATCH, 32'h0000_BEEF, '1, "SCRATCH before a host reset");
+    set_resets(1, 0);
+    tick(4);
+    set_resets(1, 1);
+    read(16'h6000, value, DECERR);
+    set_resets(1, 0);
+    tick(4);
+    set_resets(1, 1);
+
     // HOST RESET IN MID-TRANSFER
     for (int offset = 2; offset < 6; offset++) begin
       first = axi_post_write(TABLE_WINDOW + 16'(4 * (400 + offset)), mix(8000 + offset));
