@@ -76,7 +76,8 @@
       "+test=shutdown",
       "+test=host",
       "+test=bist",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",
