@@ -77,6 +77,7 @@
       "+test=host",
       "+test=bist",
       "+test=sequencer",
+      "+test=bist_fault",
       "+test=testmode"
     ]
   },

@@ -155,14 +155,15 @@ module etu_tb;
   `include "etu_tb_host.svh"
   `include "etu_tb_bist.svh"
   `include "etu_tb_testmode.svh"
+  `include "etu_tb_bist_fault.svh"
 
   // TEST SELECTION
   // Each run sits in its own process, which keeps the code the simulator generates for one
   // process small.
   bit test_started = 0;
   bit test_finished = 0;
-  string test_names [10] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
-                             "bist", "sequencer", "testmode"};
+  string test_names [11] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
+                             "bist", "sequencer", "bist_fault", "testmode"};
 
   initial begin wait (test_started); if (test_name == "workload") begin test_workload(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "capture") begin test_capture(); test_finished = 1; end end
@@ -173,6 +174,7 @@ module etu_tb;
   initial begin wait (test_started); if (test_name == "host") begin test_host(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "bist") begin test_bist(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "sequencer") begin test_sequencer(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "bist_fault") begin test_bist_fault(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "testmode") begin test_testmode(); test_finished = 1; end end
 
   initial begin
