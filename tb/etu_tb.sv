@@ -43,6 +43,7 @@ module etu_tb;
   wire  [15:0] cmp_out;
   wire  [3:0]  trig_out;
   wire         irq;
+  bit          scan_shift = 0;         // chains may be shifting, so the outputs carry chain data
   logic [15:0] s_axi_awaddr;
   logic [2:0]  s_axi_awprot;
   logic        s_axi_awvalid;

@@ -89,6 +89,7 @@
     foreach (latency_count[i]) latency_count[i] = 0;
     forever begin
       axi_tick();
+      if (scan_shift) continue;
       if (!rst_axi_n) begin
         axi_abandon();
         if (s_axi_bvalid || s_axi_rvalid) fail("a response is valid during the host reset");

@@ -15,7 +15,7 @@
     trig_width_check = 1;
     forever begin
       tick();
-      if (monitor_on) begin
+      if (monitor_on && !scan_shift) begin
         if ($isunknown({cmp_out, trig_out, irq, s_axi_awready, s_axi_wready, s_axi_arready,
                         s_axi_bvalid, s_axi_rvalid}))
           fail("an output is unknown after reset");

@@ -158,9 +158,11 @@
     check(HOST_IRQ_ENABLE, 0, '1, "IRQ_ENABLE after a reset in test mode");
 
     // SHIFT
-    // scan_en has no load in the RTL. A scan netlist shifts here, and the reset that follows has
-    // scan clock edges, so that the synchronously reset flops clear as well.
+    // scan_en has no load in the RTL. A scan netlist shifts here, its outputs carry chain data
+    // until the reset that follows, and that reset has scan clock edges, so that the
+    // synchronously reset flops clear as well.
     set_test_mode(1);
+    scan_shift = 1;
     scan_en = 1;
     scan_pulse(16);
     scan_en = 0;
@@ -170,6 +172,7 @@
     rst_core_n = 1;
     rst_axi_n = 1;
     scan_pulse(4);
+    scan_shift = 0;
     set_test_mode(0);
     tick(10);
     check(HOST_ID, ID_VALUE, '1, "ID after the shift and a reset in test mode");
