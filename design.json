@@ -76,7 +76,9 @@
       "+test=shutdown",
       "+test=host",
       "+test=bist",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=bist_fault",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",
