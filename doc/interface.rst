@@ -61,7 +61,8 @@ Host reset alone (``rst_axi_n`` low, ``rst_core_n`` high):
 
 * The transaction in progress on AXI is abandoned without a response. A request that reached the
   core whole before the reset completes there (a write takes effect), and its response is
-  discarded.
+  discarded. While the host domain is in reset, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
+  ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0.
 * After the host domain leaves reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
   stay low until the core reports that no earlier host request is in progress. A response that
   arrives before then is discarded, so an old response never answers a new request.

@@ -18,6 +18,9 @@ F    4c96a20                whole run       +0.136    0          +0.045    5    
 G    2933dd3                make signoff    +0.136    0          +0.045    5         0    1.331
 H    4053ac9, merged RTL    global route    \- f      -137.1 f   \-        1,190     \-   \-
 I    770468f                whole run       +0.217    0          +0.064    15        0    1.330
+J-M  outline and corner     global route    +0.23 f   0          +0.10 f   2 to 8    \-   \-
+N    8f73aed and changes    slack and drop  +0.228    0          +0.068    0         0    1.325
+O    8f73aed and changes    slack and drop  +0.286    0          +0.073    0         0    \-
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -36,6 +39,11 @@ I    770468f                whole run       +0.217    0          +0.064    15   
   a design-repair margin in the ECO, then ``signoff run --record``. It is the recorded run
   (``runs/signoff.csv``): SIGNOFF OPEN with 28 checks passed and the RTL comparison open.
 
+* J to M are global routes of the fixed outline with the RTL of 0485724, each with one remedy for the
+  overflow of run I at the table RAM's corner or under the straps; setup there is the worst of the four
+  (+0.23 to +0.38, flow). N and O add both remedies, with two and four columns of cuts from rail to strap,
+  and were taken to GDS and read by sign-off's slack and drop checks alone. DRC for N is the router's count.
+
 The records in this folder, by title:
 
 * Clock tree: group muxes and the clk_axi balance, from the runs before A
@@ -44,4 +52,6 @@ The records in this folder, by title:
 * Whole sign-off runs, runs E to G
 * Capture words at the middle band's west mouth, runs H and I
 * Compare queue depth from the first synthesis, before the layout runs
-* The project's own checks on the layout of run I (``checks.txt``)
+* RTL comparison of the mailbox flags, after run I
+* Global route overflow at the table RAM corner and under the straps, runs J to O
+* The project's own checks on the recorded run (``checks.txt``)
