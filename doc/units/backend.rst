@@ -109,19 +109,22 @@ ECO
 The ECO stage works on the routed database and is redone by make like the others.
 
 * Shift and capture are timed in sessions of their own on extracted parasitics, and their hold and
-  removal endpoints under 0.05 ns are listed.
-* The func session extracts the routes and names the endpoints under the margins: hold under 0.05 ns at
-  either corner, with the test modes' lists added, and setup under 0.1 ns at the slow corner. Each goes
+  removal endpoints under 0.1 ns are listed.
+* The func session extracts the routes and names the endpoints under the margins: hold under 0.1 ns at
+  either corner, with the test modes' lists added, and setup under 0.3 ns at the slow corner. Each goes
   to ``10_eco.rpt``.
-* A ``sg13g2_dlygate4sd1_1`` goes in front of each hold endpoint that has 0.5 ns of setup slack to spare.
-  Design repair mends slew and load limits on the extracted wires, and setup repair works on the failing
-  paths alone without moving cells.
+* Each hold endpoint gets the smallest of three delay cells (``sg13g2_dlygate4sd1_1``, ``sd2_1``,
+  ``sd3_1``, about 0.12, 0.16 and 0.29 ns at the fast corner) that covers its shortfall, where its setup
+  slack leaves room for that cell's slow delay and the setup margin. Design repair mends slew and load
+  limits on the extracted wires, and setup repair works on the failing paths alone without moving cells.
 * The cells that were there are locked while the new ones are legalized. The nets of every new or resized
   cell lose their wires and are routed again, and fill goes back in.
 
-The margins come from the first sign-off timing runs, which read setup 0.06 ns and hold up to 0.03 ns
-worse than the flow's own extraction. That first run also failed removal of ``rst_axi_n`` at the AXI reset
-synchronizer in capture by 0.03 ns, which func timing never sees, hence the test-mode lists.
+The margins come from the sign-off timing runs, which read setup 0.06 ns and hold up to 0.03 ns worse
+than the flow's own extraction, and keep the layout at least run I's setup and hold at sign-off. The first
+run failed removal of ``rst_axi_n`` at the AXI reset synchronizer in capture by 0.03 ns, which func timing
+never sees, hence the test-mode lists. Run N showed that one small delay cell left that endpoint 0.04 ns
+under run I's hold, hence the cells sized to the shortfall.
 
 GDS
 ---

@@ -132,12 +132,11 @@ Floorplan
 Die and bands
 ~~~~~~~~~~~~~
 
-The floorplan stage counts the cell area of the synthesized netlist, with every flop at the area of its
-scan twin, and the area of the ten macros. The core is sized for 53% utilization as a 1.5:1 rectangle:
-
-* core area ``A = (A_cells + A_macros) / 0.53``, width ``W = sqrt(1.5 A)``, height ``H = A / W``
-* with the plan's estimate of 860,000 um2 of cells and 843,622 um2 of macros: ``A`` = 3,214,400 um2,
-  ``W`` = 2,196 um, ``H`` = 1,464 um
+The outline is fixed for the chip top. The plan derives it once from the first scan netlist at 53%
+utilization and 1.5:1, and ``flow/settings.tcl`` holds the result: die 2,432.64 x 1,640.52 um, core
+from (10.08, 11.34) to (2,422.56, 1,629.18) um. The floorplan stage counts the cell area of the
+synthesized netlist, with every flop at the area of its scan twin, and the area of the ten macros, and
+prints the utilization that the fixed core gives (52.7% at queue depth 1).
 
 The cells are split by unit. Registers, clock gates and kept cells carry their unit in the first part of
 their flat name. Unnamed logic takes the unit of the cells it drives, found by repeated passes over the
@@ -157,11 +156,11 @@ Each band is sized for its cell area at 70% density, and each band next to a mac
 * macro rows: the register row is 139.86 um (137 um rounded up to rows) and the program and data row
   192.78 um
 
-The stacked heights must fit in ``H`` and the middle column must hold the two register copies with the
-spine and halos. Where they do not, ``W`` and ``H`` grow by 1% together until they do. The height left
-over is spread over the logic bands in proportion to their least heights, so a band's density ends
-at or below 70%. All edges are rounded to whole rows and sites, and the core's corner sits on the site
-grid. The figures go to ``build/place/floorplan.rpt``.
+The stacked heights must fit in the core height and the middle column must hold the two register
+copies with the spine and halos. Where they do not, the stage stops, since the outline can no longer
+hold the cells at the band density. The height left over is spread over the logic bands in proportion
+to their least heights, on whole rows, and the middle band takes what rounding leaves, so a band's
+density ends at or below 70%. The figures go to ``build/place/floorplan.rpt``.
 
 Macros and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +182,9 @@ found by its hierarchical name, placed exactly on the row and site grid, and fix
 
 Rows are cut 20 um around every macro. Four hard placement blockages cover the spine where it passes
 the two register rows and the two program and data rows, so the trunks between the host band and the
-middle band keep their tracks. The west, east, host, sequencer and south bands are regions that hold
+middle band keep their tracks. J's port A nets leave its south pins and turn its south-east corner on
+their way to seq0, so a 20 um strip beyond the halo east of J and under that corner is free of cells, and
+an 80 um strip there holds cells at half density (runs J to O in the run table). The west, east, host, sequencer and south bands are regions that hold
 their units' cells. The sequencer regions also take in the open part of their program and data rows.
 The middle band's units and the router are not held, because the router's group registers belong near
 their sources in other bands. The regions guide global placement only. The legalizer keeps every cell
@@ -210,7 +211,8 @@ Signals route on Metal2 to Metal5, clocks on Metal3 to Metal5.
 Power grid
 ~~~~~~~~~~
 
-* Metal1 rails, 0.44 um, on every row.
+* Metal1 rails, 0.44 um, on every row, joined to each TopMetal1 strap they cross by a via stack of four
+  columns of cuts. A stack as wide as the strap closed every Metal2 and Metal4 track under it.
 * TopMetal1 straps, vertical, 10 um wide, a ``VDD`` and ``VSS`` pair every 150 um, reaching the north
   and south edges of the die.
 * TopMetal2 straps, horizontal, 10 um wide, a pair every 150 um, centred in the core with at least
