@@ -29,9 +29,8 @@ File                           Contents
 The AXI agent checks every cycle that ``awready`` equals ``wready``, that no ready is high while
 either domain is in reset, that no response comes without an accepted transfer, and that a
 register access is answered within 8 core cycles. During a host reset it also requires both
-valids low, ``bresp`` and ``rresp`` at OKAY and ``rdata`` at 0. The interface specification leaves
-the response fields open outside their valid, but they hold their last value there, and
-sign-off counts an output in every cycle. The monitor fails on any unknown output after reset and
+valids low, ``bresp`` and ``rresp`` at OKAY and ``rdata`` at 0, as the interface specification
+states for a host reset. The monitor fails on any unknown output after reset and
 on a compare output or trigger that is not low during a core reset.
 
 Runs
