@@ -21,6 +21,8 @@ I    770468f                whole run       +0.217    0          +0.064    15   
 J-M  outline and corner     global route    +0.23 f   0          +0.10 f   2 to 8    \-   \-
 N    8f73aed and changes    slack and drop  +0.228    0          +0.068    0         0    1.325
 O    8f73aed and changes    slack and drop  +0.286    0          +0.073    0         0    \-
+P    4360cb6                make signoff    +0.286    0          +0.073    0         0    1.329
+Q    25d1b98, P's layout    whole run       +0.286    0          +0.073    0         0    1.329
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -43,6 +45,12 @@ O    8f73aed and changes    slack and drop  +0.286    0          +0.073    0    
   overflow of run I at the table RAM's corner or under the straps; setup there is the worst of the four
   (+0.23 to +0.38, flow). N and O add both remedies, with two and four columns of cuts from rail to strap,
   and were taken to GDS and read by sign-off's slack and drop checks alone. DRC for N is the router's count.
+
+* P is ``make signoff`` from an empty build folder: GDS, the whole sign-off run (SIGNOFF PASS, 29 checks
+  passed), the shift-mode drop, the IR maps of both modes, the hand-off views and the own checks, all
+  passing, in 38 minutes on 8 threads. Its bench had nine runs.
+* Q is ``signoff run --record`` on P's layout with the bench of eleven runs (the merged test-mode and BIST
+  fault runs): SIGNOFF PASS, 29 checks passed. It wrote ``runs/signoff.csv``.
 
 The records in this folder, by title:
 
