@@ -5,7 +5,8 @@ The chip team integrates the etu from a set of views of its final layout, the ro
 of the ECO stage. ``make views`` writes all of them into ``build/views/`` in a few router sessions and
 short scripts, from ``10_eco.odb``, its DEF, the corner parasitics of the last stage and the GDS. The views
 are built outputs and none is committed. ``MANIFEST.txt`` in the folder names the commit and gives a
-checksum for each file, and ``NOTES.txt`` holds the integration notes (``flow/views_notes.txt``).
+checksum for each other file, and ``NOTES.txt`` is a short text version of the integration notes
+(``flow/views_notes.txt``). ``make signoff`` builds the views after the IR maps of its own run.
 
 Views
 -----
@@ -29,6 +30,8 @@ File                           Content                                          
 ``etu_scan.yaml``              chains, groups, waveforms and test protocol      ``flow/views.tcl`` (trace),
                                                                                 ``flow/scan_description.py``
 ``ir_<mode>_<net>.png``        drop maps of both rails in func and shift        copies from ``IR_MAP_DIR``
+``NOTES.txt``                  the integration notes in short                   a copy of ``flow/views_notes.txt``
+``MANIFEST.txt``               the commit and a checksum of each other file     ``flow/views.mk``
 =============================  ===============================================  ====================================
 
 Abstract and netlists
@@ -55,8 +58,10 @@ Each model is written in a session of its own with only its corner's libraries a
 no corner takes another's clock-to-output. The constraints are ``constraints/model.sdc``: the func
 clocks, case analysis and derates and the reset pins' hold exception, without the ports' driving cells,
 which the model would otherwise count into every arc. Port budgets shape no arc and are left out. The
-typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was never
-repaired or signed off there, so that model's comment and the notes call its figures estimates. Each
+typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was repaired
+at the slow and fast corners only, so the notes call that model's figures estimates. Sign-off times the
+typical corner as well and passed there in run P, but the model's comment, which ``flow/views.mk`` sets,
+still says that the block was signed off at the slow and fast corners only. Each
 model's comment names the registers that the budgets of ``etu_func.sdc`` count from, with their early and
 late clock arrival from the block's clock pins at its corner.
 
@@ -66,7 +71,7 @@ block's 5% derates. A top must therefore time them with the derates of the func 
 Constraints
 ~~~~~~~~~~~
 
-Each mode's constraints are read once on the final database with both signed-off corners and their
+Each mode's constraints are read once on the final database with the slow and fast corners and their
 parasitics loaded, and written back by the timer. Clocks, uncertainty, derates, case analysis, driving
 cells, loads and port budgets are then literal. A budget keeps its ``-reference_pin`` on the register that
 the budget helper chose, which is standard SDC. The writer names the slow library on each driving cell,
@@ -80,17 +85,18 @@ Scan description
 Each chain is followed on the final database from its ``scan_in`` pin through the scan data pins of its
 flops to its ``scan_out`` pin, across the buffers, inverters and delay cells that repair added. The shift
 constraints give each flop's clock, and a chain with more than one clock stops the build. The description
-must agree with the stitching stage's list in each chain's group, length and end flops. On this layout
-the eight chains hold 12,633 flops, 1,579 each and 1,580 in chain 1, and every inverter on a chain is one
-of a pair, so no flop holds the complement of its bit. The groups' waveforms and the held pins come from
+must agree with the stitching stage's list in each chain's group, length and end flops. On run P's
+layout the eight chains hold 12,633 flops, 1,579 each and 1,580 in chain 1, and the description lists no
+flop that holds the complement of its bit. The groups' waveforms and the held pins come from
 the written shift and capture constraints. That capture holds ``scan_en`` low and both reset pins released
 is the plan's test protocol, since the capture constraints leave those pins as timed inputs.
 
 IR maps
 ~~~~~~~
 
-The maps are copied from ``IR_MAP_DIR``, which the project's checks set to the folder that ``make ir-maps``
-draws into. ``make views`` starts no sign-off run and fails, naming the missing file, when a map is absent.
+The maps are copied from ``IR_MAP_DIR``, by default the folder that ``make ir-maps`` draws into.
+``make views`` starts no sign-off run and fails, naming the missing file, when a map is absent. In
+``make signoff`` the maps are drawn from the same run's drop results before the views are built.
 
 Checks
 ------
@@ -129,32 +135,35 @@ pins, that it does not read.
 Results
 -------
 
-``make views``, ``make check-views`` and ``make views-faults`` ran from an empty views folder with
-``THREADS=4`` at commit 67e9d95 on the layout built by ``make gds`` at da2f3ee, whose layout inputs the later
-commits do not change. The views took 96 s, the checks 156 s and the damaged views 53 s. The folder holds
-528 MB, most of it the three SPEF files (138 MB each) and the GDS (101 MB).
+Run P, ``make signoff`` from an empty build folder at 4360cb6, built the views on its own layout and ran
+``make check-views`` on them. The run did not record how long the two steps took. The folder holds
+520 MB, most of it the three SPEF files (129 MB each) and the GDS (95 MB).
 
 =======  ========  ==================================  ==================================  =======
 Corner   Slacks    Largest setup difference            Largest hold difference             Verdict
 =======  ========  ==================================  ==================================  =======
-slow     334       +12.3 ps (``scan_out[1]``)          +12.6 ps (``s_axi_wdata[29]``)      PASS
-typ      334       -6.0 ps (``scan_out[6]``)           +6.3 ps (``scan_in[3]``)            PASS
-fast     334       -5.8 ps (``scan_out[6]``)           +5.1 ps (``cmp_out[12]``)           PASS
+slow     334       +7.7 ps (``scan_out[1]``)           +8.3 ps (``s_axi_araddr[13]``)      PASS
+typ      334       +5.9 ps (``scd_in[1]``)             +5.5 ps (``cmp_out[8]``)            PASS
+fast     334       +5.2 ps (``scan_in[6]``)            +5.4 ps (``scan_out[0]``)           PASS
 =======  ========  ==================================  ==================================  =======
 
-Each corner compared the setup and hold slack of 167 ports. The reset pins, not compared:
+Each corner compared the setup and hold slack of 167 ports and moved 354 budgets by their register's
+arrival. The reset pins, not compared:
 
 =======  ==============================  ==============================
 Corner   ``rst_core_n`` model / block     ``rst_axi_n`` model / block
 =======  ==============================  ==============================
-slow     3.671 / 2.405 ns                3.816 / 2.448 ns
-typ      3.433 / 2.638 ns                3.499 / 2.663 ns
-fast     3.294 / 2.763 ns                3.322 / 2.777 ns
+slow     3.504 / 2.243 ns                3.460 / 2.051 ns
+typ      3.345 / 2.543 ns                3.296 / 2.411 ns
+fast     3.249 / 2.705 ns                3.198 / 2.602 ns
 =======  ==============================  ==============================
 
 The abstract matched the DEF: outline 2,432.64 x 1,640.52 um, 189 pins with 197 shapes (west 20, east 20,
 north 123 and south 28, the supply pins counted on both edges), and Metal1 to TopMetal2 both wired and
 blocked.
+
+``make views-faults`` is not part of ``make signoff`` and was not run on run P's layout. Its last run, at
+67e9d95 on an earlier layout, gave:
 
 ========================================  ===============================================================
 Damaged view                              Result
@@ -172,16 +181,16 @@ Open points
 -----------
 
 * No check reads the three SDC views back or times the shift and capture modes against them. The timing
-  check uses its own reading of ``constraints/func.sdc`` in a single-corner session, and its budget
-  registers differ from those in ``etu_func.sdc``, which were chosen with both corners loaded. At the slow
-  corner the views' ``clk_core`` register is reached about 20 to 30 ps earlier than the check's, by the
-  arrivals in the slow model's comment with the clock pin's driver added. A top that keeps the views'
-  budgets then reads input setup and output hold that much better, and input hold and output setup that
-  much worse, than a single-corner reading.
+  check uses its own reading of ``constraints/func.sdc`` in a single-corner session, so its budget
+  registers can differ from those in ``etu_func.sdc``, which were chosen with both corners loaded. On run
+  P's layout they differ, but a one-off read of both with the check's inputs puts their clock arrivals at
+  most 1.1 ps apart at the slow and fast corners. The typical corner was not read. On another layout the gap
+  can be larger, and a top that keeps the views' budgets then reads the ports' slack that much apart from
+  a single-corner reading.
 * ``etu_pg.v`` has not been through LVS, and the scan description has not been simulated. The netlist
   flush check still takes its lengths from the stitching stage's list.
 * The reset pins' limit cannot be expressed in the models, which read their setup slack better than the
   block by 0.5 to 1.4 ns.
 * Typical figures are estimates.
-* The IR maps are only as recent as the last ``make ir-maps``. With the project's ``IR_MAP_DIR`` they are
-  the committed maps of run I's layout, not maps drawn from this build's layout.
+* Outside ``make signoff`` the IR maps are only as recent as the last ``make ir-maps`` in the build
+  folder, and ``make views`` does not check that they were drawn from the same layout.
