@@ -14,7 +14,7 @@ TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(SRA
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
-MODEL_NOTE_typ = Typical figures are estimates: the block was repaired and signed off at the slow and fast corners only.
+MODEL_NOTE_typ = Typical figures are estimates: the block was repaired at the slow and fast corners only.
 
 PHYSICAL_VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_DIR)/$(TOP)_typ.spef
 SCALED_SPEF = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef

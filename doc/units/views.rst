@@ -59,10 +59,10 @@ no corner takes another's clock-to-output. The constraints are ``constraints/mod
 clocks, case analysis and derates and the reset pins' hold exception, without the ports' driving cells,
 which the model would otherwise count into every arc. Port budgets shape no arc and are left out. The
 typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was repaired
-at the slow and fast corners only, so the notes call that model's figures estimates. Sign-off times the
-typical corner as well and passed there in run P, but the model's comment, which ``flow/views.mk`` sets,
-still says that the block was signed off at the slow and fast corners only. Each
-model's comment names the registers that the budgets of ``etu_func.sdc`` count from, with their early and
+at the slow and fast corners only, so the notes and the model's own comment call that model's figures
+estimates. Sign-off times the typical corner as well and passed there in run P. The views of run P still
+carry an older comment that said the block was signed off at the slow and fast corners only. Each model's
+comment names the registers that the budgets of ``etu_func.sdc`` count from, with their early and
 late clock arrival from the block's clock pins at its corner.
 
 The models carry no derate on their clock-to-output arcs, while their setup and hold arcs include the
