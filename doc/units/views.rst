@@ -60,7 +60,7 @@ clocks, case analysis and derates and the reset pins' hold exception, without th
 which the model would otherwise count into every arc. Port budgets shape no arc and are left out. The
 typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was repaired
 at the slow and fast corners only, so the notes and the model's own comment call that model's figures
-estimates. Sign-off times the typical corner as well and passed there in run P. The views of run P still
+estimates. Sign-off times the typical corner as well and passed there in run P. The views of runs P and R still
 carry an older comment that said the block was signed off at the slow and fast corners only. Each model's
 comment names the registers that the budgets of ``etu_func.sdc`` count from, with their early and
 late clock arrival from the block's clock pins at its corner.
