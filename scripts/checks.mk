@@ -132,7 +132,7 @@ check-scan-shift-fault: $(CHECKS_DIR)/netsim/kit_cells.v $(CHECK_CHAIN_LIST)
 	$(call netlist_build,$(SHIFT_FAULT_DIR)/damaged.v,$(SHIFT_FAULT_DIR))
 	! $(CHECK_TIMEOUT) $(SHIFT_FAULT_DIR)/obj/Vnetlist_tb +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(SHIFT_FAULT_DIR)/shift.log 2>&1
 	grep 'FAIL .*: chain 5 gives its pattern back after' $(SHIFT_FAULT_DIR)/shift.log
-	grep 'ENABLE .* at .*u_tooth_ram' $(SHIFT_FAULT_DIR)/shift.log | head -1
+	grep -m1 'ENABLE .* at .*u_tooth_ram' $(SHIFT_FAULT_DIR)/shift.log
 
 # The memory BIST of all ten macros, started and read from AXI. The fault run plants a stuck bit in the tooth RAM
 # and must fail, naming that macro and the first failing address.
@@ -156,10 +156,12 @@ check-reset-x: $(CHECK_FINAL_NETLIST)
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/reset_x.log | tee $(CHECKS_DIR)/reset_x.txt
 	$(call check_passed,$(CHECKS_DIR)/reset_x.txt)
 
-# s_axi_bvalid's flop without its reset must leave that output unknown.
+# s_axi_bvalid's flop without its reset must leave that output unknown. The flop is found by name, since its
+# suffix follows the cell that synthesis chose.
 check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fault
-	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/fault/unreset.v --unreset 'u_host.s_axi_bvalid$$_DFFE_PP0P_'
+	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/fault/unreset.v \
+	  --unreset "$$(grep -o 'u_host\.s_axi_bvalid\$$_DFF[A-Z0-9_]*' $(CHECK_FINAL_NETLIST) | head -1)"
 	! $(CHECK_TIMEOUT) $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
 	  $(CHECKS_DIR)/fault/unreset.v $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/fault/reset_x.log 2>&1
 	grep -m1 'unknown control output .* bvalid x' $(CHECKS_DIR)/fault/reset_x.log
