@@ -13,8 +13,9 @@ the ports' function and the registers.
 
 Every measured figure below comes from run P, ``make signoff`` from an empty build folder at commit
 4360cb6, which passed sign-off. The figures are read from its sign-off report, from the project's own
-checks and the flow's reports on its layout, and from its final DEF. Later commits change the bench,
-documents and records only, so the layout and the hand-off views are those of run P.
+checks and the flow's reports on its layout, and from its final DEF. Release 1.0 (run R, commit 79a125f)
+rebuilt the same layout byte for byte and gave the same sign-off figures, so they hold for the released
+views.
 
 Pins
 ----

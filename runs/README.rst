@@ -23,6 +23,7 @@ N    8f73aed and changes    slack and drop  +0.228    0          +0.068    0    
 O    8f73aed and changes    slack and drop  +0.286    0          +0.073    0         0    \-
 P    4360cb6                make signoff    +0.286    0          +0.073    0         0    1.329
 Q    25d1b98, P's layout    whole run       +0.286    0          +0.073    0         0    1.329
+R    79a125f, release 1.0   make signoff    +0.286    0          +0.073    0         0    1.329
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -51,6 +52,13 @@ Q    25d1b98, P's layout    whole run       +0.286    0          +0.073    0    
   passing, in 38 minutes on 8 threads. Its bench had nine runs.
 * Q is ``signoff run --record`` on P's layout with the bench of eleven runs (the merged test-mode and BIST
   fault runs): SIGNOFF PASS, 29 checks passed. It wrote ``runs/signoff.csv``.
+
+* R is release 1.0: ``make signoff`` from a clean checkout of 79a125f with an empty build folder (30
+  minutes on 8 threads, SIGNOFF PASS with 30 checks, every own check and both view checks passing), then
+  ``signoff run --release`` (SIGNOFF PASS, 30 checks, 19 minutes). Its GDS and final DEF are byte for
+  byte those of run P, and every sign-off figure equals run Q's. ``make checks-faults views-faults`` on
+  its layout stopped at one fault case that named a flop by an older netlist's name; with that case and
+  one more fixed (3c2c016), every fault case failed as it must. ``runs/checks.txt`` holds its own checks.
 
 The records in this folder, by title:
 
