@@ -34,8 +34,8 @@ The own checks of run R are in `runs/checks.txt`.
 | Throughput | 1000 retired per 1000 cycles | 1000 for both sequencers | bench run `workload`, goal |
 | Outline | 1.5:1, 53% at the floorplan, die at most 4.0 mm2 | fixed: core 2,412.48 x 1,617.84 um (1.49:1), die 2,432.64 x 1,640.52 um (3.991 mm2), 52.7% | own check, goal |
 | Layers | signals Metal1 to Metal5 | routing check passes with Metal5 as the top layer | sign-off |
-| IR drop, func | 2% at 1.25 x power, so 1.6% at the simulated power | 1.10% (VDD), 0.98% (VSS) at 100.6 mW | sign-off |
-| IR drop, shift | as above | 0.41% (VDD), 0.37% (VSS) at 39.5 mW, all chains shifting | second configuration, in `make signoff` |
+| IR drop, func | 2% at 1.25 x power, so 1.6% at the simulated power | 1.10% (VDD), 0.98% (VSS) at 100.6 mW | sign-off, run R |
+| IR drop, shift | as above | 0.41% (VDD), 0.37% (VSS) at 39.5 mW, all chains shifting | second configuration in `make signoff`, run R |
 | DRC, LVS, antennas | none | 0 markers, LVS clean, antennas clean | sign-off |
 | Global route | no overflow | none, after 6 of 50 passes | flow |
 | Size | about 33,000 cells planned | 58,506 synthesized at queue depth 1 (plan corrected to about 60,000) | sign-off `size` |
