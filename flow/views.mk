@@ -6,7 +6,6 @@ VIEWS_WORK = $(BUILD)/views_work
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift capture
 IR_MAPS = func_VDD func_VSS shift_VDD shift_VSS
-IR_MAP_DIR ?= $(BUILD)/checks/ir
 FINAL_DB = $(LAYOUT_DIR)/10_eco.odb
 FINAL_DEF = $(LAYOUT_DIR)/10_eco.def
 
