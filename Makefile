@@ -43,6 +43,15 @@ signoff: gds
 	$(MAKE) $(PROJECT_CHECKS) || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
+# WHOLE DRC DECK
+# The kit's DRC deck with its extra rules, on the GDS that the sign-off run reads. The second configuration
+# differs from the first in that setting alone. It runs for over an hour, so it stays out of make signoff and CI.
+DRC_CONFIG = signoff/etu_drc.toml
+
+.PHONY: drc-deck
+drc-deck: gds
+	signoff run $(DRC_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/drc_deck
+
 # CONTINUOUS INTEGRATION
 # Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off.
 CI_STEPS = units check-programs function place flow-faults equivalence early check-floorplan check-floorplan-fault
