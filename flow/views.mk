@@ -30,8 +30,8 @@ define view_session
 	@! grep -E $(PNR_FAILURES) $(2)
 endef
 
-.PHONY: views check-views check-views-timing check-views-abstract views-faults check-views-timing-fault \
-        check-views-abstract-fault
+.PHONY: views check-views check-views-timing check-views-abstract check-views-netlist views-faults \
+        check-views-timing-fault check-views-abstract-fault check-views-netlist-fault
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -84,7 +84,7 @@ VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
 VIEW_TIMING_RESULTS = $(VIEW_CORNERS:%=$(VIEW_CHECKS_DIR)/timing_%.txt)
 TECH_LEF = $(firstword $(LEF_FILES))
 
-check-views: check-views-timing check-views-abstract
+check-views: check-views-timing check-views-abstract check-views-netlist
 
 check-views-timing: $(VIEW_TIMING_RESULTS)
 	@grep -h -E '^(PASS|FAIL)' $(VIEW_TIMING_RESULTS)
@@ -132,7 +132,39 @@ check-views-abstract-fault: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
 	grep '^  pin cap_in\[3\] shapes differ' $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
 	tail -1 $(VIEW_CHECKS_DIR)/fault/moved_pin.txt | grep '^FAIL abstract'
 
-views-faults: check-views-timing-fault check-views-abstract-fault
+# The netlist with supply pins against the final netlist, instance by instance and pin by pin, with every supply
+# pin of the LEF on its rail.
+CELL_LEF = $(wordlist 2,$(words $(LEF_FILES)),$(LEF_FILES))
+
+check-views-netlist: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v scripts/check_views_netlist.py
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	python3 scripts/check_views_netlist.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v --lef $(CELL_LEF) \
+	  > $(VIEW_CHECKS_DIR)/netlist.txt || true
+	@cat $(VIEW_CHECKS_DIR)/netlist.txt
+	$(call check_passed,$(VIEW_CHECKS_DIR)/netlist.txt)
+
+# Three damaged copies must fail: two nets swapped on the first a22oi, an extra buffer, and a flop's VSS on VDD.
+# pg_fault DAMAGE NAME
+define pg_fault
+	python3 scripts/damage_pg_netlist.py $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_CHECKS_DIR)/fault/$(2).v $(1)
+	! python3 scripts/check_views_netlist.py $(VIEWS_DIR)/$(TOP).v $(VIEW_CHECKS_DIR)/fault/$(2).v --lef $(CELL_LEF) \
+	  > $(VIEW_CHECKS_DIR)/fault/$(2).txt
+	rm $(VIEW_CHECKS_DIR)/fault/$(2).v
+	tail -1 $(VIEW_CHECKS_DIR)/fault/$(2).txt | grep '^FAIL views netlist: '
+endef
+
+check-views-netlist-fault: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v scripts/check_views_netlist.py \
+                           scripts/damage_pg_netlist.py
+	@mkdir -p $(VIEW_CHECKS_DIR)/fault
+	$(call pg_fault,--swap sg13g2_a22oi_1 A1 B1,pg_swapped)
+	grep '^  instance .* (sg13g2_a22oi_1) pin A1: ' $(VIEW_CHECKS_DIR)/fault/pg_swapped.txt
+	$(call pg_fault,--extra-cell,pg_extra_cell)
+	grep '^  instance extra_buffer (sg13g2_buf_1) only in pg_extra_cell.v' $(VIEW_CHECKS_DIR)/fault/pg_extra_cell.txt
+	$(call pg_fault,--wrong-rail sg13g2_sdfrbpq_1,pg_wrong_rail)
+	grep '^  instance .* (sg13g2_sdfrbpq_1) ground pin VSS: VDD in pg_wrong_rail.v, not VSS' \
+	  $(VIEW_CHECKS_DIR)/fault/pg_wrong_rail.txt
+
+views-faults: check-views-timing-fault check-views-abstract-fault check-views-netlist-fault
 
 # The sign-off target runs these with the project's other checks.
 PROJECT_CHECKS += check-views
