@@ -304,7 +304,8 @@ File                    Content
 ``etu.gds``             the merged GDS with the kit's cell and memory layouts and fill cells in the
                         rows, without metal fill, the file that sign-off read
 ``etu.v``               the final netlist after the ECO, with the scan chains, without supplies
-``etu_pg.v``            the same with ``VDD`` and ``VSS`` on every cell and macro, for the chip's LVS
+``etu_pg.v``            the same with ``VDD`` and ``VSS`` on every cell and macro, for the chip's LVS,
+                        compared pin by pin with ``etu.v`` but not through LVS itself
 ``etu.lef``             the abstract: outline, signal pins with their antenna figures, supply taps,
                         and obstructions on Metal1 to TopMetal2 over the whole outline
 ``etu_slow.lib``        the timing model of func mode at 1.08 V and 125 C

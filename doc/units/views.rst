@@ -101,7 +101,7 @@ The maps are copied from ``IR_MAP_DIR``, by default the folder that ``make ir-ma
 Checks
 ------
 
-``make check-views`` runs both checks, and ``make signoff`` runs it with the project's other checks.
+``make check-views`` runs the three checks, and ``make signoff`` runs it with the project's other checks.
 ``make views-faults`` feeds each check its damaged view. Each check ends with a ``PASS`` or ``FAIL`` line,
 and a run that leaves no verdict gets a ``FAIL`` line from make.
 
@@ -113,6 +113,9 @@ Check                       Comparison                                          
 ``check-views-abstract``    the LEF's outline, pins, shapes, sides and layers against     exact
                             the final DEF, and an obstruction over the whole outline on
                             every layer with wires in it
+``check-views-netlist``     ``etu_pg.v`` against ``etu.v``: modules, ports, wires,        exact
+                            instances and masters, the nets on every signal pin bit by
+                            bit, and every supply pin of the LEF on its rail
 ==========================  ============================================================  ====================
 
 The timing check runs two OpenROAD sessions per corner (``scripts/block_port_timing.tcl`` and
@@ -131,6 +134,24 @@ for setup and early for hold, and the derates stay. Some ports are only named:
 
 The abstract check is ``scripts/check_abstract.py``. It fails on any statement of the LEF, or of the DEF's
 pins, that it does not read.
+
+The netlist check is ``scripts/check_views_netlist.py``. It reads both netlists with its own reader for the
+structural Verilog that the writer produces: module headers, port and wire declarations, ``assign``
+statements and instances with named connections. Any other statement, a file that ends inside a statement,
+a netlist without a module or without instances fails the check. Connections are expanded to bits,
+so a bus named whole, by range or as a concatenation compares equal. The check requires:
+
+* the same modules, and in each the same ports with the same directions and ranges, in the same order,
+  once ``VDD`` and ``VSS`` are taken out of ``etu_pg.v``'s list;
+* ``VDD`` and ``VSS`` as scalar ``inout`` ports of ``etu_pg.v`` only, and the same wires in both;
+* the same instances with the same masters, and on every signal pin the same nets, bit for bit, with as
+  many bits as the LEF pin has;
+* every pin that the cell and macro LEFs mark ``USE POWER`` on ``VDD`` and every ``USE GROUND`` pin on
+  ``VSS`` in ``etu_pg.v`` (the cells' ``VDD`` and ``VSS``, the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!``),
+  no supply pin connected in ``etu.v``, and no signal pin on a supply net.
+
+The check compares the two files with each other only. That ``etu.v`` is the layout's netlist rests on the
+writer, and no LVS has read ``etu_pg.v``.
 
 Results
 -------
@@ -174,6 +195,41 @@ timing                                    up to +2.414 ns setup and -2.037 ns ho
 west edge in the LEF
 ========================================  ===============================================================
 
+The netlist check was added after release 1.0. It ran at f1a415e on run R's views, the set that
+``make signoff`` at 79a125f built, where ``etu.v`` is byte for byte the ECO stage's netlist. It took
+about 15 seconds and passed:
+
+=======================================  ===========================================================
+Figure                                   Run R's views
+=======================================  ===========================================================
+modules                                  1, ``etu``
+ports                                    36 names, 187 bits, and ``VDD`` and ``VSS`` in ``etu_pg.v``
+wires                                    72,938
+instances                                193,277: 72,530 cells, 10 macros and 120,737 fill cells,
+                                         which have supply pins only
+signal pin connections                   263,463 pins, 266,006 bits, all equal
+supply pin connections                   193,287 on ``VDD`` (the ten macros' ``VDDARRAY!`` included),
+                                         193,277 on ``VSS``
+=======================================  ===========================================================
+
+``make check-views-netlist-fault`` at the same commit on the same views failed each damaged copy:
+
+==========================================  ============================================================
+Damaged ``etu_pg.v``                        Result
+==========================================  ============================================================
+the nets on ``A1`` and ``B1`` of the first  ``FAIL views netlist: 2 differences``, naming
+``sg13g2_a22oi_1`` swapped                  ``_046841_`` and both nets on each pin
+an ``sg13g2_buf_1`` named ``extra_buffer``  ``FAIL views netlist: 1 difference``,
+added on an existing net                    ``instance extra_buffer (sg13g2_buf_1) only in
+                                            pg_extra_cell.v``
+``VSS`` of the first ``sg13g2_sdfrbpq_1``   ``FAIL views netlist: 1 difference``, naming the flop's
+on ``VDD``                                  ground pin on ``VDD``
+==========================================  ============================================================
+
+By hand, the check also failed on a missing file, an empty file (``no module``), a file cut off inside an
+instance, a module without instances, and an ``always`` statement or an instance with a parameter list
+added to ``etu_pg.v``, the last two naming the file and line.
+
 By hand, the abstract check also failed on a missing LEF, a LEF cut off inside a pin and a polygon pin
 shape, and the timing check left no verdict on a missing LEF, which make turns into a ``FAIL`` line.
 
@@ -187,8 +243,9 @@ Open points
   most 1.1 ps apart at the slow and fast corners. The typical corner was not read. On another layout the gap
   can be larger, and a top that keeps the views' budgets then reads the ports' slack that much apart from
   a single-corner reading.
-* ``etu_pg.v`` has not been through LVS, and the scan description has not been simulated. The netlist
-  flush check still takes its lengths from the stitching stage's list.
+* ``etu_pg.v`` has not been through LVS. The netlist check ties it to ``etu.v`` but compares neither with
+  the layout. The scan description has not been simulated, and the netlist flush check still takes its
+  lengths from the stitching stage's list.
 * The reset pins' limit cannot be expressed in the models, which read their setup slack better than the
   block by 0.5 to 1.4 ns.
 * Typical figures are estimates.
