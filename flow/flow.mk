@@ -138,7 +138,7 @@ $(GDS_FILE): $(LAYOUT_DIR)/10_eco.odb flow/gds.py
 
 # PICTURES
 IMAGE ?= $(PLACE_DIR)/placed.png
-LAYOUT_IMAGE ?= $(LAYOUT_DIR)/routed.png
+LAYOUT_IMAGE ?= $(LAYOUT_DIR)/layout.jpg
 
 image: $(IMAGE)
 

@@ -171,10 +171,11 @@ failed are on the pending list (the bench and the six checks that need a passing
 on the sequencers' program counters). It then stopped at the project's own checks, which have no make
 target in this branch yet.
 
-.. image:: ../etu_layout.png
+.. image:: ../etu_layout.jpg
 
-The picture is made by ``make layout-image`` (``flow/layout_image.tcl``) from ``10_eco.def`` of that
-layout, without the supply straps.
+The picture is made by ``make layout-image`` (``flow/layout_image.tcl``) from ``10_eco.def``, here that of
+release 1.0 (run R) rather than run F. Signal wires are hidden, the flops are coloured by unit, and the
+supply straps are drawn see-through.
 
 =======================================  ===========================================================
 Figure                                   Value

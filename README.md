@@ -8,7 +8,11 @@ between capture channels, threads and sixteen compare channels, which drive the 
 converter triggers. A host reaches every register and memory over AXI4-Lite. The block is one flat level,
 `etu`, of about 58,500 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
 
-![Routed layout of the etu, run R](doc/etu_layout.png)
+![Layout of the etu, release 1.0 (run R)](doc/etu_layout.jpg)
+
+Release 1.0's layout without its signal wires, drawn by `make layout-image`: macros in white, the flops of
+each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
+red, and the pins and supply taps at the edges.
 
 ## Release 1.0
 
