@@ -51,6 +51,14 @@ if {[llength $balance_cells]} {
     set_dont_touch $balance_cells
 }
 
+# SPARE FLOPS
+# The spare flops stay free until the tree builder has hung them on its leaves, and are held from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Repair keeps its hands off the muxes, which stay the kit cells that the RTL names.
 set_dont_touch [concat $core_group_drivers $axi_group_driver]
 

@@ -25,7 +25,7 @@ INPUTS_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan = $(SYNTH_DIR)/synth.v $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/floorplan.tcl
 INPUTS_pdn = $(PLACE_DIR)/2_floorplan.odb flow/read_design.tcl flow/settings.tcl flow/pdn.tcl flow/supply_check.tcl
 INPUTS_scan = $(PLACE_DIR)/3_pdn.odb flow/read_design.tcl flow/settings.tcl flow/scan_swap.tcl flow/supply_check.tcl
-INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/supply_check.tcl
+INPUTS_global_place = $(PLACE_DIR)/4_scan.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/supply_check.tcl flow/spare_cells.tcl
 INPUTS_detail_place = $(PLACE_DIR)/5_global_place.odb $(SDC_FILES) flow/read_design.tcl flow/settings.tcl flow/detail_place.tcl flow/supply_check.tcl
 BACKEND_SCRIPTS = flow/read_design.tcl flow/settings.tcl flow/route_settings.tcl flow/supply_check.tcl flow/constraint_check.tcl $(PNR_HOOKS)
 INPUTS_cts = $(PLACE_DIR)/6_detail_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/cts.tcl flow/clock_figures.tcl
@@ -124,13 +124,21 @@ $(LAYOUT_DIR)/10_eco.odb: $(STAMP)/eco.sum
 	done
 	$(call backend_stage,eco,INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1 MODE_ENDPOINTS="$(TEST_MODES:%=$(LAYOUT_DIR)/10_%_hold.txt)")
 
+# SPARE REPORT
+# Every spare of the final layout with its kind, band and place, for a fix in the metal layers.
+SPARE_REPORT = $(LAYOUT_DIR)/spares.rpt
+
+$(SPARE_REPORT): $(LAYOUT_DIR)/10_eco.odb flow/spare_report.tcl flow/settings.tcl
+	INPUT_DB=$(LAYOUT_DIR)/10_eco.odb SPARE_REPORT=$@ $(PNR_RUN) flow/spare_report.tcl > $(LAYOUT_DIR)/spare_report.log 2>&1 || { rm -f $@; tail -20 $(LAYOUT_DIR)/spare_report.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/spare_report.log
+
 # GDS
 # The kit's cell and memory layouts merged into the streamed DEF.
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
 LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 GDS_FILE = $(LAYOUT_DIR)/$(TOP).gds
 
-gds: $(GDS_FILE)
+gds: $(GDS_FILE) $(SPARE_REPORT)
 
 $(GDS_FILE): $(LAYOUT_DIR)/10_eco.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/10_eco.def --lef $(LEF_FILES) --gds $(CELL_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }

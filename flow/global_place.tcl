@@ -63,6 +63,9 @@ set_dont_touch $held
 repair_timing -setup
 unset_dont_touch $held
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+
 # CHECKS
 global_connect
 source flow/supply_check.tcl

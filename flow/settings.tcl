@@ -97,3 +97,23 @@ set axi_scan_group 0
 # PLACEMENT
 set place_density 0.62
 set max_wire_length 400.0           ;# um; register bus and router wires cross up to 2.3 mm
+
+# SPARE CELLS
+# Clusters for a later fix in the metal layers, placed after global placement. The tie cells hold every input.
+set spare_reach 200.0               ;# um along the routes from any cell to a spare of each kind, half of max_wire_length
+set spare_mix {
+    nand2  sg13g2_nand2_1    2
+    nor2   sg13g2_nor2_1     2
+    aoi21  sg13g2_a21oi_1    1
+    oai21  sg13g2_o21ai_1    1
+    inv    sg13g2_inv_1      2
+    mux2   sg13g2_mux2_1     1
+    buf    sg13g2_buf_2      1
+    flop   sg13g2_sdfrbpq_1  1
+    tie    sg13g2_tielo      3
+}
+set spare_tie_fanout 8              ;# the kit's fanout limit
+set spare_clusters {
+    west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 19
+    program_1 8  seq1 11  register_1 2  south 7
+}
