@@ -27,12 +27,16 @@ def read_chains(path):
 
 
 def scan_flops_in_def(path):
+    """Scan flops of the layout, and apart from them the spare flops, which stand on no chain."""
     count = 0
+    spares = 0
     with open(path) as stream:
         for line in stream:
-            if re.match(r"\s*- \S+ sg13g2_sdf", line):
+            if re.match(r"\s*- spare_\S+ sg13g2_sdf", line):
+                spares += 1
+            elif re.match(r"\s*- \S+ sg13g2_sdf", line):
                 count += 1
-    return count
+    return count, spares
 
 
 def main():
@@ -68,11 +72,12 @@ def main():
         failures.append("a chain has no flops")
     if arguments.def_file:
         try:
-            placed = scan_flops_in_def(arguments.def_file)
+            placed, spares = scan_flops_in_def(arguments.def_file)
         except OSError as error:
             failures.append(f"cannot read the layout: {error}")
         else:
             print(f"scan flops in the layout   {placed}")
+            print(f"spare flops, on no chain   {spares}")
             if placed != sum(lengths):
                 failures.append(f"the chains hold {sum(lengths)} flops, the layout has {placed} scan flops")
 

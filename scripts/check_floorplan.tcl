@@ -371,9 +371,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "chain $chain group $group flops $length inverters $inversions"
     set inversions 0
 }
+
+# Spare flops are on no chain.
 set scan_flops 0
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $chained [$inst getName]]} {
+            fail "spare flop [$inst getName] stands in chain [dict get $chained [$inst getName]]"
+        }
+        incr spare_flops [string match sg13g2_sdf* [[$inst getMaster] getName]]
+        continue
+    }
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         incr scan_flops
         if {![dict exists $chained [$inst getName]]} {
@@ -385,6 +395,7 @@ foreach inst [$block getInsts] {
         fail "flop [$inst getName] is no scan flop"
     }
 }
+puts "scan flops $scan_flops, spare flops on no chain $spare_flops"
 if {[llength $chain_lengths] == $chain_count && [tcl::mathfunc::min {*}$chain_lengths] > 0} {
     set spread [expr {double([tcl::mathfunc::max {*}$chain_lengths]) / [tcl::mathfunc::min {*}$chain_lengths] - 1}]
     if {$spread > $chain_spread} {

@@ -27,12 +27,12 @@ endef
 
 .PHONY: checks checks-faults checks-record check-clocks check-hold check-utilization check-chains \
         check-scan-shift check-reset-x check-mbist check-clocks-fault check-hold-fault check-utilization-fault \
-        check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault
+        check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault check-spares check-spares-fault
 
-checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist
+checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist check-spares
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
-               check-reset-x-fault check-mbist-fault check-ir-fault
+               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault
 
 # CLOCKS
 # Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
@@ -97,6 +97,37 @@ check-chains-fault: $(CHECK_CHAIN_LIST)
 	python3 tests/damage_layout.py longer-chain --chain 3 $(CHECK_CHAIN_LIST) $(CHECKS_DIR)/fault/longer_chain.rpt
 	! python3 scripts/chain_lengths.py $(CHECKS_DIR)/fault/longer_chain.rpt > $(CHECKS_DIR)/fault/longer_chain.txt
 	grep 'FAIL chain lengths: chain lengths' $(CHECKS_DIR)/fault/longer_chain.txt
+
+# SPARE CELLS
+# The spare report of the final layout against the counts of each kind in each band and the reach of the settings.
+CHECK_SPARE_REPORT ?= $(LAYOUT_DIR)/spares.rpt
+CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings.tcl --floorplan $(PLACE_DIR)/floorplan.rpt --lef "$(LEF_FILES)" \
+  --placed-def $(CHECK_PRE_REPAIR_DEF)
+
+check-spares: $(CHECK_SPARE_REPORT) $(CHECK_FINAL_DEF) $(CHECK_PRE_REPAIR_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SPARES) --def-file $(CHECK_FINAL_DEF) $(CHECK_SPARE_REPORT) > $(CHECKS_DIR)/spares.txt || true
+	@cat $(CHECKS_DIR)/spares.txt
+	$(call check_passed,$(CHECKS_DIR)/spares.txt)
+
+# The host band's spares taken out of the layout and the report must fail on their count and reach, and a report
+# that is missing, empty or holds a line of another form must fail too.
+SPARE_FAULT_DIR = $(CHECKS_DIR)/fault/spares
+check-spares-fault: $(CHECK_SPARE_REPORT) $(CHECK_FINAL_DEF) $(CHECK_PRE_REPAIR_DEF)
+	@mkdir -p $(SPARE_FAULT_DIR)
+	python3 tests/damage_layout.py drop-spares --band host --report $(CHECK_SPARE_REPORT) \
+	  --report-target $(SPARE_FAULT_DIR)/no_host.rpt $(CHECK_FINAL_DEF) $(SPARE_FAULT_DIR)/no_host.def
+	! $(CHECK_SPARES) --def-file $(SPARE_FAULT_DIR)/no_host.def $(SPARE_FAULT_DIR)/no_host.rpt > $(SPARE_FAULT_DIR)/no_host.txt
+	grep 'FAIL spare cells: band host has 0 nand2, the plan' $(SPARE_FAULT_DIR)/no_host.txt
+	grep -m1 'FAIL spare cells: .* from the nearest spare .*, over' $(SPARE_FAULT_DIR)/no_host.txt
+	! $(CHECK_SPARES) --def-file $(CHECK_FINAL_DEF) $(SPARE_FAULT_DIR)/missing.rpt > $(SPARE_FAULT_DIR)/missing.txt
+	grep 'FAIL spare cells: cannot run: .*No such file' $(SPARE_FAULT_DIR)/missing.txt
+	: > $(SPARE_FAULT_DIR)/empty.rpt
+	! $(CHECK_SPARES) --def-file $(CHECK_FINAL_DEF) $(SPARE_FAULT_DIR)/empty.rpt > $(SPARE_FAULT_DIR)/empty.txt
+	grep 'FAIL spare cells: cannot run: .* lists no spare cells' $(SPARE_FAULT_DIR)/empty.txt
+	{ cat $(CHECK_SPARE_REPORT); echo 'spare_host_0_nand2_0 nand2 sg13g2_nand2_1 host'; } > $(SPARE_FAULT_DIR)/short_line.rpt
+	! $(CHECK_SPARES) --def-file $(CHECK_FINAL_DEF) $(SPARE_FAULT_DIR)/short_line.rpt > $(SPARE_FAULT_DIR)/short_line.txt
+	grep 'FAIL spare cells: cannot run: .* unparsed line' $(SPARE_FAULT_DIR)/short_line.txt
 
 # NETLIST SIMULATION
 # Cell models come from the slow Liberty, since the kit's own models are not Verilator's to read. The clock gate
@@ -208,7 +239,7 @@ ir-maps:
 # The figures and verdicts of the last run, with the commit and the inputs, for runs/. CHECK_RUN_NOTE says where
 # the layout files came from.
 CHECK_RESULTS = $(CLOCK_RESULTS) $(CHECKS_DIR)/hold.txt $(CHECKS_DIR)/utilization.txt $(CHECKS_DIR)/chains.txt \
-                $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/reset_x.txt $(CHECKS_DIR)/mbist.txt
+                $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/reset_x.txt $(CHECKS_DIR)/mbist.txt $(CHECKS_DIR)/spares.txt
 CHECK_RUN_NOTE ?= layout files of this worktree's flow
 SHIFT_ITEMS = import json, sys; report = json.load(open(sys.argv[1])); \
               [print(check, item["status"].upper(), item["name"], item["text"]) for check in ("power", "ir") for item in report["checks"][check]["items"]]

@@ -102,6 +102,26 @@ def short_core(arguments):
     print(f"damage: rows from y = {cut} up removed")
 
 
+# One band's spares taken out of the layout's components and out of the spare report.
+def drop_spares(arguments):
+    text = read(arguments.source)
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail("no COMPONENTS section")
+    band = re.compile(r"^\s*- spare_" + re.escape(arguments.band) + r"_\d+_\S+ ")
+    kept = [line for line in section.group(2).splitlines(keepends=True) if not band.match(line)]
+    removed = len(section.group(2).splitlines()) - len(kept)
+    if not removed:
+        fail(f"no spares of band {arguments.band} in {arguments.source}")
+    declared = int(section.group(1))
+    text = (text[:section.start()] + f"COMPONENTS {declared - removed} ;\n" + "".join(kept) + text[section.end(2):])
+    write(arguments.target, text)
+    report = [line for line in read(arguments.report).splitlines(keepends=True)
+              if line.split()[3:4] != [arguments.band]]
+    write(arguments.report_target, "".join(report))
+    print(f"damage: {removed} spares of band {arguments.band} removed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -114,12 +134,16 @@ def main():
     command.add_argument("--lef", required=True)
     command.add_argument("--share", type=float, default=9.0)
     commands.add_parser("short-core")
+    command = commands.add_parser("drop-spares")
+    command.add_argument("--band", required=True)
+    command.add_argument("--report", required=True)
+    command.add_argument("--report-target", required=True)
     for command in commands.choices.values():
         command.add_argument("source")
         command.add_argument("target")
     arguments = parser.parse_args()
     {"longer-chain": longer_chain, "move-clock": move_clock, "extra-hold": extra_hold,
-     "short-core": short_core}[arguments.command](arguments)
+     "short-core": short_core, "drop-spares": drop_spares}[arguments.command](arguments)
     return 0
 
 
