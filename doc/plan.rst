@@ -286,6 +286,88 @@ Test
   started from the test controller's registers. The interface specification gives the start,
   refusal and lock rules.
 
+Spare cells
+-----------
+
+Release 1.1 is the base-layer release, so it carries spare cells that let a later functional fix be made in
+the metal layers alone. Such a fix most likely lands in control logic: the sequencers' decode and thread
+control, the router's arbiter and credits, and the host's register bus. Synthesis builds that logic mostly
+from inverters, two-input NAND and NOR gates, AOI and OAI gates and reset flops (release 1.0 holds about
+14,900 inverters, 2,400 each of ``nand2`` and ``nor2``, 2,000 ``o21ai`` and 700 ``a21oi``), and a fix often
+needs a select or a stronger driver as well. Each cluster holds the same mix:
+
+=====  ====================  =====
+Kind   Cell                  Count
+=====  ====================  =====
+nand2  ``sg13g2_nand2_1``    2
+nor2   ``sg13g2_nor2_1``     2
+aoi21  ``sg13g2_a21oi_1``    1
+oai21  ``sg13g2_o21ai_1``    1
+inv    ``sg13g2_inv_1``      2
+mux2   ``sg13g2_mux2_1``     1
+buf    ``sg13g2_buf_2``      1
+flop   ``sg13g2_sdfrbpq_1``  1
+tie    ``sg13g2_tielo``      3
+=====  ====================  =====
+
+The flop is the scan twin with a reset and a single output, the kind that the scan stage makes of almost
+every flop in the design. The cluster has 24 inputs besides the flop's clock, and the three tie cells hold
+them low at the kit's fanout limit of 8. Outputs are left open. The fourteen cells fill two rows, 23.0 um
+long, and take 170.6 um2.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A fix brings a signal to a spare and takes its output back to the logic. Design repair puts a repeater on
+every wire over 400 um, so we hold each leg to half of that: no standard cell may lie more than 200 um from
+the nearest spare of each kind, measured along the routes (x plus y) between cell centres. A fix then needs
+no new buffer. At the platform's Metal2 values such a leg is about 34 fF.
+
+Each band is cut into a grid of equal tiles, and one cluster sits as near each tile's centre as the free rows
+allow. The farthest point of a tile of width w and height h lies (w + h) / 2 from its centre, and the farthest
+cell of a cluster lies 15.3 um from the cluster's centre (half its length and one row). The tiles must
+therefore keep
+
+    (w + h) / 2 <= 200 - 15.3 = 184.7 um
+
+and each band takes the grid with the fewest tiles that does. A tile whose rows lie wholly under a macro, its
+halo or a placement blockage gets no cluster. The register rows keep only their two ends, and the program and
+data rows lose the tiles over P and D.
+
+============  =======  ==============  ========
+Band          Tiles    Tile (um)       Clusters
+============  =======  ==============  ========
+west          2 x 7    133.7 x 231.1   14
+east          1 x 14   252.5 x 115.6   14
+host          7 x 1    270.4 x 83.2    7
+register_0    9 x 1    210.3 x 139.9   2
+seq0          11 x 1   172.1 x 192.8   11
+program_0     11 x 1   172.1 x 192.8   8
+middle        12 x 2   157.7 x 206.0   19
+program_1     11 x 1   172.1 x 192.8   8
+seq1          11 x 1   172.1 x 192.8   11
+register_1    9 x 1    210.3 x 139.9   2
+south         7 x 1    270.4 x 71.8    7
+total                                  103
+============  =======  ==============  ========
+
+The 103 clusters hold 1,442 cells and 17,567 um2, or 1.97% of the placed cells and 1.3% of the cell area.
+The reach, the mix and the clusters of each band are settings of the flow, which stops when a band takes
+another count, and the spare check holds the final layout to them.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock pin hangs on the clock tree, and its reset, data, scan data and scan enable are tied
+low. A flop whose clock pin is tied would be an unclocked register, which leaves the timer's setup check
+unclean and fails sign-off's constraint check and our own clock check. On a leaf it is timed and balanced
+with the flops around it, and a fix finds its clock in place. Its clock pin joins the root of the scan group
+nearest to it, so the tree builder puts it on a local leaf. The asserted reset holds its output at 0 whatever
+the clock does, so it costs only its clock pin's load.
+
+The spare flops are on no scan chain. A fix that uses one reconnects its scan data and enable in metal if it
+is to join a chain, and the chains' 1% rule leaves room for it.
+
 Verification and sign-off
 -------------------------
 

@@ -16,7 +16,8 @@ Target            Writes               Work
 ``detail_route``  ``9_route``          start condition, fill cells, detailed route, extraction
 ``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, incremental route,
                                        fill
-``gds``           ``etu.gds``          the kit's cell and memory layouts merged into the DEF
+``gds``           ``etu.gds``,         the kit's cell and memory layouts merged into the DEF, and
+                  ``spares.rpt``       the spare cells of the final database
 ``signoff``                            all of the above, the sign-off run and the project's checks
 ================  ===================  ==========================================================
 
@@ -125,6 +126,28 @@ than the flow's own extraction, and keep the layout at least run I's setup and h
 run failed removal of ``rst_axi_n`` at the AXI reset synchronizer in capture by 0.03 ns, which func timing
 never sees, hence the test-mode lists. Run N showed that one small delay cell left that endpoint 0.04 ns
 under run I's hold, hence the cells sized to the shortfall.
+
+Spare report
+------------
+
+``flow/spare_report.tcl`` reads ``10_eco.odb`` and writes ``build/layout/spares.rpt``, the input of a later
+fix in the metal layers. It has one line for each spare cell, sorted by name, with six fields separated by
+single spaces:
+
+=======  ======================================================  ==========================
+Field    Content                                                 Example
+=======  ======================================================  ==========================
+name     instance name                                           ``spare_seq0_4_mux2_0``
+kind     kind of the plan's mix                                  ``mux2``
+cell     kit cell                                                ``sg13g2_mux2_1``
+band     band of the floorplan                                   ``seq0``
+x, y     lower left corner of the placed cell, um, three         ``1040.160 1307.880``
+         decimals
+=======  ======================================================  ==========================
+
+The script stops on a spare that is not fixed or not held, on a cell whose name or kind the settings do not
+know, and on a layout without spares. The clock tree stage holds the spare flops once the tree builder has
+hung them on its leaves. Every other stage leaves the spares alone, since they are fixed and held.
 
 GDS
 ---

@@ -4,7 +4,7 @@ Own sign-off checks
 The sign-off command judges timing, layout, power and drop in its own terms, but some figures of the plan
 lie outside it: the clock tree's insertion delay and the shift groups' timing, the share of hold buffers, the
 utilization the floorplan was drawn at, the scan chains' lengths and function, the reset state of the control
-outputs and the memory BIST on the real netlist. We measure these with short scripts of our own. The drop in
+outputs, the memory BIST on the real netlist and the spare cells. We measure these with short scripts of our own. The drop in
 shift mode is measured by the sign-off command itself, through a second configuration. Each check prints its figures and ends with one ``PASS`` or ``FAIL`` line, and each has a second
 make target that feeds it a damaged input and requires it to fail.
 
@@ -30,6 +30,7 @@ Variable                  Content                                             De
 ``CHECK_CHAIN_LIST``      the chain description of the scan stage             ``build/place/scan_chains.rpt``
 ``CHECK_SPEF_<corner>``   extracted parasitics of each corner for the clock   none
                           check, which otherwise estimates from placement
+``CHECK_SPARE_REPORT``    the spare report of the final database              ``build/layout/spares.rpt``
 ========================  ==================================================  ==============================
 
 Checks
@@ -48,11 +49,15 @@ Check                  Figure                                                   
 ``check-hold``         hold repair cells as a share of the final cell area             under 8%
 ``check-utilization``  cells and macros over the core, with scan flops                 53% within 1 point
 ``check-chains``       eight chains, two per group, longest over shortest, and the     1%
-                       chains hold every scan flop of the final layout
+                       chains hold every scan flop of the final layout but the
+                       spare flops
 ``check-scan-shift``   each chain's pattern comes out after exactly its length, and    exact, none
                        no SRAM enable is seen during shift
 ``check-reset-x``      control outputs known from three cycles into reset on           none unknown
 ``check-mbist``        March C- on all ten macros from AXI                             no failure
+``check-spares``       spares of each kind in each band                                as planned
+``check-spares``       distance from any standard cell to the nearest spare of each    200 um
+                       kind, x plus y between centres
 =====================  ==============================================================  ================
 
 Clocks
@@ -85,7 +90,25 @@ the final standard cell area, without fill, decap, tap and diode cells. Utilizat
 over the box of the rows, on the floorplan after the scan swap, since that is the netlist the floorplan was
 sized for. The floorplan stage rounds the core up to whole rows and sites and grows it until the bands fit, so
 the figure lands a little under 53%, and the check allows one point either way. ``scripts/chain_lengths.py``
-reads the chain description and compares its flop total with the scan flops in the final layout.
+reads the chain description and compares its flop total with the scan flops in the final layout, counting the
+spare flops apart.
+
+Spare cells
+~~~~~~~~~~~
+
+``scripts/check_spares.py`` reads the spare report, the final DEF, the placed DEF, the band lines of the
+floorplan report and the LEF files. The reach, the mix and the clusters of each band are read from
+``flow/settings.tcl`` by Tcl itself, so the figures stand in one place. The check fails when:
+
+* a spare's kind and cell do not match the mix, its band is unknown, or it lies outside its band
+* a spare of the report is missing from the layout, is not fixed there, or sits elsewhere or as another cell,
+  or a spare of the layout is not in the report
+* a spare moved or changed between the placed DEF and the final one
+* a band holds another count of a kind than its clusters times the mix
+* any standard cell other than fill lies farther than the reach from the nearest spare of a kind
+
+It prints the counts by band and kind and, for each kind, the largest distance and the cell where it occurs.
+A report that is missing or empty, or holds a line of another form, fails as a check that cannot run.
 
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
@@ -129,6 +152,9 @@ Target                         Damage                                           
 ``check-reset-x-fault``        the ``s_axi_bvalid`` flop without its reset          ``s_axi_bvalid`` unknown
 ``check-mbist-fault``          bit 7 of word 0x0A5 of the tooth RAM stuck at 0      ``BIST_FAIL`` 0x200, macro 9 first
                                                                                     at 0x0A5 on port A
+``check-spares-fault``         the host band's spares taken out of the final DEF    host band short of every kind,
+                               and the report; a missing, an empty and a            a cell over 200 um from a
+                               malformed report                                     spare; cannot run, three times
 =============================  ===================================================  ===============================
 
 The damage scripts are ``tests/damage_layout.py`` and ``tests/damage_netlist.py``.
@@ -194,6 +220,15 @@ Every damaged input failed as required on the same files, with these lines:
 .. figure:: ir/shift_VSS.png
 
    ``VSS`` drop in shift mode, same run. Here the two north taps and the three south taps show.
+
+The spare check ran on the layout of run S (the run record Spare cells for a metal-only fix) and passed
+with the largest distance 191.1 um (``mux2``). Its damaged inputs failed with these lines:
+
+* ``FAIL spare cells: band host has 0 nand2, the plan 14``
+* ``FAIL spare cells: u_host.s_axi_rdata\[30\]$_DFFE_PN0P_ lies 402.2 um from the nearest spare nand2, over
+  200.0 um``
+* ``FAIL spare cells: cannot run:`` for the missing file, for the report that ``lists no spare cells`` and for
+  the ``unparsed line`` of four fields
 
 Open points
 -----------

@@ -244,7 +244,7 @@ Target               Writes                      Work
 ``scan``             ``4_scan``                  every flop to its scan twin with ``SCE`` on ``scan_en``
 ``place``            ``5_global_place``          first placement, scan groups and chains, timing-driven
                                                  placement, port buffers, design repair with repeaters
-                                                 every 400 um, setup repair
+                                                 every 400 um, setup repair, spare cells
 ``detail_place``     ``6_detail_place``          legal placement, supply and timing reports
 ``equivalence``      ``build/equivalence``       placed netlist against the RTL
 ``check-floorplan``                              the floorplan and scan check below
@@ -274,6 +274,25 @@ directions. ``SCD`` takes the previous flop's ``Q``. The tie cell behind each ``
 the port takes the last flop's ``Q``. A chain never ends on a synchronizer's first stage. The chains'
 lengths go to ``build/place/scan_chains.rpt``.
 
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters of the plan go in at the end of global placement, after setup repair
+(``flow/spare_cells.tcl``). The band edges come from ``floorplan.rpt``. For each band the script takes the
+grid of the plan, and for each tile it searches the rows inside the tile for two stacked free pieces that hold
+the whole cluster, and takes the spot whose centre lies nearest the tile's centre. Free pieces are the rows
+that the macro halos left, less every placement blockage, the half-density strips at the table RAM's corner
+included, and less the clusters already placed. The cells are laid into the two rows longest first, each into
+the shorter row, on the site grid and in the row's orientation.
+
+Every spare is fixed (``FIXED`` in the DEF), so detailed placement, the tree builder and the ECO's locking
+of the old cells leave it where it is. The gates, the tie cells and the tie nets are marked dont_touch at
+once. A flop's clock pin joins the group root of the nearest cell on one of the four roots, and the flops are
+marked dont_touch only after the tree is built (``flow/cts.tcl``), since the tree builder cannot move the
+clock pin of a held cell. Spares are named ``spare_<band>_<cluster>_<kind>_<index>`` and their tie nets
+``spare_<band>_<cluster>_low_<index>``. The stage stops when a band takes another number of clusters than
+the settings give, and prints each band's grid and count to its log.
+
 Checks
 ~~~~~~
 
@@ -302,8 +321,8 @@ OpenROAD and fails on:
 * a pin on another edge or layer than planned, a signal pin above Metal5, signal layers above Metal5, or
   a wrong number of TopMetal2 taps on the north or south edge
 * a chain that does not run from its ``scan_in`` to its ``scan_out`` through scan flops and buffers, a
-  flop clocked from another group's root, a flop in two chains or none, a plain flop, a chain ending on a
-  synchronizer's first stage, or chain lengths apart by more than 1%
+  flop clocked from another group's root, a flop in two chains or none, a spare flop in a chain, a plain
+  flop, a chain ending on a synchronizer's first stage, or chain lengths apart by more than 1%
 
 ``make check-floorplan-fault`` turns the table RAM over in a copy of the placed DEF and requires the
 check to fail on it.
