@@ -55,6 +55,10 @@ project's own checks, and the hand-off views with their checks.
 
 Open:
 
+- Release 1.1, the base-layer release, carries 103 clusters of spare cells (1,442 cells, 1.3% of the cell
+  area) within 200 um of every cell, for a later fix in the metal layers. Its layout (run S) passed the flow,
+  the own checks of the back end and sign-off's timing, limits, equivalence, RTL, structure and crossing
+  checks. Its whole sign-off run, power, drop, DRC and LVS have not been run yet.
 - The kit's extra DRC rules, density rules and metal fill were not run; the GDS is unfilled. The
   integration notes leave them to the chip.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
