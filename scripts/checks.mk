@@ -14,9 +14,8 @@ CHECK_SEED ?= 7
 CHECK_TIMEOUT = timeout 1800
 
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
-CELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-NETLIST_BENCH = tests/netlist/clock_gate_cells.v tests/netlist/sram_models.v
+NETLIST_MODELS = $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v
 NETLIST_TB = tests/netlist/netlist_tb.sv
 CHAIN_LENGTHS = $$(awk '{ printf "+length%s=%s ", $$2, $$6 }' $(CHECK_CHAIN_LIST))
 
@@ -99,60 +98,49 @@ check-chains-fault: $(CHECK_CHAIN_LIST)
 	grep 'FAIL chain lengths: chain lengths' $(CHECKS_DIR)/fault/longer_chain.txt
 
 # NETLIST SIMULATION
-# Cell models come from the slow Liberty, since the kit's own models are not Verilator's to read. The clock gate
-# cells, which that leaves out, and the SRAM macros have models of our own.
-$(CHECKS_DIR)/netsim/kit_cells.v: $(CELL_LIBERTY)
-	@mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $(CELL_LIBERTY); write_verilog -noattr $@"
-
-# netlist_build NETLIST FOLDER
-define netlist_build
-	@mkdir -p $(2)
-	$(CHECK_TIMEOUT) $(NETSIM_BUILD) --top-module netlist_tb -Mdir $(2)/obj $(CHECKS_DIR)/netsim/kit_cells.v $(NETLIST_BENCH) $(1) \
-	  $(NETLIST_TB) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
-endef
-
-$(CHECKS_DIR)/netsim/obj/Vnetlist_tb: $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/netsim/kit_cells.v $(NETLIST_BENCH) $(NETLIST_TB)
-	$(call netlist_build,$(CHECK_FINAL_NETLIST),$(CHECKS_DIR)/netsim)
+# Every run starts from X, with the kit's cell models and no timing. The SRAM macros have models of our own, which
+# watch the enables and can hold a stuck bit.
+# netlist_run NETLIST TEST LOG
+netlist_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_TOP)netlist_tb $(NETLIST_MODELS) $(1) $(NETLIST_TB) +test=$(2) > $(3) 2>&1
 
 # Every chain is flushed with its own pattern, which must come out after exactly its listed length, while no SRAM
 # enable rises.
-check-scan-shift: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb $(CHECK_CHAIN_LIST)
-	$(CHECK_TIMEOUT) $< +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/scan_shift.log 2>&1 || true
+check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_CHAIN_LIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(call netlist_run,$(CHECK_FINAL_NETLIST),shift $(CHAIN_LENGTHS),$(CHECKS_DIR)/scan_shift.log) || true
 	grep -E '^(chain|macro|PASS|FAIL)' $(CHECKS_DIR)/scan_shift.log | tee $(CHECKS_DIR)/scan_shift.txt
 	$(call check_passed,$(CHECKS_DIR)/scan_shift.txt)
 
 # One flop taken out of its chain and the tooth RAM's BIST_EN on scan_en: both faults must show.
 SHIFT_FAULT_DIR = $(CHECKS_DIR)/fault/netsim
-check-scan-shift-fault: $(CHECKS_DIR)/netsim/kit_cells.v $(CHECK_CHAIN_LIST)
+check-scan-shift-fault: $(CHECK_FINAL_NETLIST) $(CHECK_CHAIN_LIST)
 	@mkdir -p $(SHIFT_FAULT_DIR)
 	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(SHIFT_FAULT_DIR)/damaged.v \
 	  --bypass "$$(awk '$$2 == 5 { print $$8 }' $(CHECK_CHAIN_LIST) | sed 's/\\//g')" \
 	  --tie u_tooth_ram.u_macro A_BIST_EN scan_en
-	$(call netlist_build,$(SHIFT_FAULT_DIR)/damaged.v,$(SHIFT_FAULT_DIR))
-	! $(CHECK_TIMEOUT) $(SHIFT_FAULT_DIR)/obj/Vnetlist_tb +test=shift $(CHAIN_LENGTHS) $(NETSIM_START)$(CHECK_SEED) > $(SHIFT_FAULT_DIR)/shift.log 2>&1
+	! $(call netlist_run,$(SHIFT_FAULT_DIR)/damaged.v,shift $(CHAIN_LENGTHS),$(SHIFT_FAULT_DIR)/shift.log)
 	grep 'FAIL .*: chain 5 gives its pattern back after' $(SHIFT_FAULT_DIR)/shift.log
 	grep -m1 'ENABLE .* at .*u_tooth_ram' $(SHIFT_FAULT_DIR)/shift.log
 
 # The memory BIST of all ten macros, started and read from AXI. The fault run plants a stuck bit in the tooth RAM
 # and must fail, naming that macro and the first failing address.
-check-mbist: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
-	$(CHECK_TIMEOUT) $< +test=mbist $(NETSIM_START)$(CHECK_SEED) > $(CHECKS_DIR)/mbist.log 2>&1 || true
+check-mbist: $(CHECK_FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(call netlist_run,$(CHECK_FINAL_NETLIST),mbist,$(CHECKS_DIR)/mbist.log) || true
 	grep -E '^(BIST|PASS|FAIL)' $(CHECKS_DIR)/mbist.log | tee $(CHECKS_DIR)/mbist.txt
 	$(call check_passed,$(CHECKS_DIR)/mbist.txt)
 
-check-mbist-fault: $(CHECKS_DIR)/netsim/obj/Vnetlist_tb
+check-mbist-fault: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fault
-	! $(CHECK_TIMEOUT) $< +test=mbist $(NETSIM_START)$(CHECK_SEED) +fault_macro=u_tooth_ram.u_macro +fault_address=165 +fault_bit=7 \
-	  +fault_value=0 > $(CHECKS_DIR)/fault/mbist.log 2>&1
+	! $(call netlist_run,$(CHECK_FINAL_NETLIST),mbist +fault_macro=u_tooth_ram.u_macro +fault_address=165 +fault_bit=7 \
+	  +fault_value=0,$(CHECKS_DIR)/fault/mbist.log)
 	grep -x 'BIST_FAIL 0x200' $(CHECKS_DIR)/fault/mbist.log
 	grep -x 'BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A' $(CHECKS_DIR)/fault/mbist.log
 
 # CONTROL OUTPUTS FROM X
 check-reset-x: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_TIMEOUT) $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
-	  $(CHECK_FINAL_NETLIST) $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/reset_x.log 2>&1 || true
+	$(call netlist_run,$(CHECK_FINAL_NETLIST),reset,$(CHECKS_DIR)/reset_x.log) || true
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/reset_x.log | tee $(CHECKS_DIR)/reset_x.txt
 	$(call check_passed,$(CHECKS_DIR)/reset_x.txt)
 
@@ -162,8 +150,7 @@ check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fault
 	python3 tests/damage_netlist.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/fault/unreset.v \
 	  --unreset "$$(grep -o 'u_host\.s_axi_bvalid\$$_DFF[A-Z0-9_]*' $(CHECK_FINAL_NETLIST) | head -1)"
-	! $(CHECK_TIMEOUT) $(XSIM_RUN) --top netlist_tb $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v tests/netlist/sram_models.v \
-	  $(CHECKS_DIR)/fault/unreset.v $(NETLIST_TB) +test=reset > $(CHECKS_DIR)/fault/reset_x.log 2>&1
+	! $(call netlist_run,$(CHECKS_DIR)/fault/unreset.v,reset,$(CHECKS_DIR)/fault/reset_x.log)
 	grep -m1 'unknown control output .* bvalid x' $(CHECKS_DIR)/fault/reset_x.log
 
 # SHIFT-MODE DROP AND IR MAPS

@@ -1,11 +1,8 @@
 ROOT    := $(abspath ../..)
 RTL     ?= $(ROOT)/rtl
 BUILD   ?= $(ROOT)/build/tests/periph
-THREADS ?= 4
 
-VERILATOR       ?= verilator
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
-                   --x-assign unique --x-initial unique --timescale 1ns/1ps -I$(CURDIR)
+include $(ROOT)/tools/tools.mk
 
 TESTS := tb_time_base tb_capture tb_compare_depth1 tb_compare_depth2 tb_compare_depth3 \
          tb_shutdown tb_angle
@@ -36,16 +33,14 @@ $(BUILD):
 # one testbench from its name, source, RTL files and options
 define testbench
 $(1): | $(BUILD)
-	$(VERILATOR) $(VERILATOR_FLAGS) $(4) --top-module $(basename $(2)) -Mdir $(BUILD)/$(1) \
-	    $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2) -o $(1)
-	$(BUILD)/$(1)/$(1) +verilator+rand+reset+2
+	$(SIM_RUN) $(SIM_INCLUDE)$(CURDIR) $(4) $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2)
 endef
 
 $(eval $(call testbench,tb_time_base,tb_time_base.sv,$(RTL_time_base),))
 $(eval $(call testbench,tb_capture,tb_capture.sv,$(RTL_capture),))
-$(eval $(call testbench,tb_compare_depth1,tb_compare.sv,$(RTL_compare),-GQUEUE_DEPTH=1))
-$(eval $(call testbench,tb_compare_depth2,tb_compare.sv,$(RTL_compare),-GQUEUE_DEPTH=2))
-$(eval $(call testbench,tb_compare_depth3,tb_compare.sv,$(RTL_compare),-GQUEUE_DEPTH=3))
+$(eval $(call testbench,tb_compare_depth1,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=1))
+$(eval $(call testbench,tb_compare_depth2,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=2))
+$(eval $(call testbench,tb_compare_depth3,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=3))
 $(eval $(call testbench,tb_shutdown,tb_shutdown.sv,$(RTL_shutdown),))
 $(eval $(call testbench,tb_angle,tb_angle.sv,$(RTL_angle),))
 

@@ -9,7 +9,7 @@ tests=10
 [ -f "$log" ] || { echo "$log not found"; exit 1; }
 [ -f "$misses" ] || { echo "$misses not found"; exit 1; }
 grep -q '^DONE ' "$log" || { echo "$log: the bench did not finish"; exit 1; }
-if grep -q -E '%Error|Assertion failed' "$log"; then
+if grep -q -E "${SIM_ERRORS:?no simulator error lines: run the bench through make}" "$log"; then
   echo "$log: simulator error or failed assertion"
   exit 1
 fi

@@ -1,14 +1,12 @@
 #!/usr/bin/env bash
-# usage: run_mutants.sh BUILD THREADS
+# usage: run_mutants.sh BUILD
 # Each mutant breaks one rule of the router. The bench must fail on every
 # one of them.
 set -u
 build=$1
-threads=$2
 here=$(dirname "$0")
-verilator=${VERILATOR:-verilator}
 
-command -v "$verilator" >/dev/null || { echo "$verilator not found"; exit 1; }
+[ -n "${SIM_RUN:-}" ] || { echo "no simulator command line: run the mutants through make"; exit 1; }
 mkdir -p "$build"
 survivors=0
 
@@ -37,9 +35,8 @@ for entry in "${mutants[@]}"; do
   fi
   TEXT=$text REPLACEMENT=$replacement perl -0pi -e 's/\Q$ENV{TEXT}\E/$ENV{REPLACEMENT}/' "$folder/rtl/$file"
 
-  if ! "$verilator" --binary --timing --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET \
-      -j "$threads" --top-module tb_router -GDEPTH=2 -Mdir "$folder/obj" \
-      "$here/tb_router.sv" "$folder"/rtl/*.v >"$folder/build.log" 2>&1; then
+  options="${SIM_TOP}tb_router ${SIM_PARAMETER}DEPTH=2 $here/tb_router.sv $folder/rtl/*.v"
+  if ! $SIM_CHECK $options >"$folder/build.log" 2>&1; then
     echo "$name: FAIL (build, see $folder/build.log)"
     survivors=$((survivors + 1))
     continue
@@ -48,13 +45,13 @@ for entry in "${mutants[@]}"; do
   verdict=""
   for mode in bench assertions; do
     extra=""
-    [ $mode = bench ] && extra="+verilator+noassert"
-    timeout 120 "$folder/obj/Vtb_router" +seed=1 $extra >"$folder/$mode.log" 2>&1
+    [ $mode = bench ] && extra=$SIM_NO_ASSERT
+    timeout 120 $SIM_RUN $extra $options +seed=1 >"$folder/$mode.log" 2>&1
     if "$here/check_bench.sh" "$folder/$mode.log" "$here/known_misses.txt" >/dev/null 2>&1; then
       verdict="$verdict, $mode: SURVIVED"
       [ $mode = bench ] && survivors=$((survivors + 1))
     else
-      first=$(grep -m1 -E 'error at|Assertion failed|%Error' "$folder/$mode.log" | sed 's/^ *//; s/ in tb_router.*//')
+      first=$(grep -m1 -E "error at|$SIM_ERRORS" "$folder/$mode.log" | sed "s/^ *//; s/ in tb_router.*//; s|$folder/rtl/||")
       verdict="$verdict, $mode: killed ($first)"
     fi
   done

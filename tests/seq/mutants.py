@@ -48,7 +48,6 @@ MUTANTS = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "seq_mutants"))
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", type=int, nargs="*", help="mutant numbers to run")
     arguments = parser.parse_args()
 
@@ -69,8 +68,7 @@ def main():
             handle.write(text.replace(original, mutated))
         environment = dict(os.environ, SEQ_RTL_DIR=rtl)
         result = subprocess.run([sys.executable, os.path.join(ROOT, "tests", "seq", "run_tests.py"),
-                                 "--build", os.path.join(directory, "build"),
-                                 "--threads", str(arguments.threads), "--random", "6"],
+                                 "--build", os.path.join(directory, "build"), "--random", "6"],
                                 env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True)
         caught = result.returncode != 0

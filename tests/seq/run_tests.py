@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Build the sequencer unit testbench with Verilator and run its tests."""
+"""Build the sequencer unit testbench in the simulator and run its tests."""
 
 import argparse
 import glob
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 
@@ -28,10 +29,17 @@ DIRECTED = ["throughput", "host", "host_busy", "lock", "send_block", "pop_block"
 
 # BUILD
 
+def simulator(name):
+    """One of the simulator's command lines or option prefixes, which make passes in the environment."""
+    if name not in os.environ:
+        sys.exit("%s is not set: run the suite through make units" % name)
+    return os.environ[name]
+
+
 def memory_sources():
     """SRAM wrappers of the repository with the kit's macro models, or SEQ_SRAM_MODELS."""
     override = os.environ.get("SEQ_SRAM_MODELS")
-    defines = ["+define+FUNCTIONAL"]
+    defines = [simulator("SIM_DEFINE") + "FUNCTIONAL"]
     if override:
         files = override.split()
     else:
@@ -46,22 +54,21 @@ def memory_sources():
     return files, defines
 
 
-def build(build_dir, sequencer_id, threads):
+def build(build_dir, sequencer_id):
+    """Check that the bench compiles and return the command that compiles and runs it."""
     files, defines = memory_sources()
-    obj = os.path.join(build_dir, "obj%d" % sequencer_id)
-    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "tb_seq",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "-GSEQUENCER_ID=%d" % sequencer_id, "-Mdir", obj,
-               "--build-jobs", str(threads)] + defines
+    options = [simulator("SIM_TOP") + "tb_seq", simulator("SIM_PARAMETER") + "SEQUENCER_ID=%d" % sequencer_id]
+    options += defines
     rtl = os.environ.get("SEQ_RTL_DIR", os.path.join(ROOT, "rtl"))
-    command += [os.path.join(rtl, name) for name in RTL] + files
-    command += [os.path.join(ROOT, "tests", "seq", "tb_seq.sv")]
+    options += [os.path.join(rtl, name) for name in RTL] + files
+    options += [os.path.join(ROOT, "tests", "seq", "tb_seq.sv")]
     log = os.path.join(build_dir, "build%d.log" % sequencer_id)
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(shlex.split(simulator("SIM_CHECK")) + options, stdout=handle,
+                                stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        sys.exit("Verilator build failed, see " + log)
-    return os.path.join(obj, "Vtb_seq")
+        sys.exit("build failed, see " + log)
+    return shlex.split(simulator("SIM_RUN")) + options
 
 
 # PROGRAMS
@@ -106,9 +113,9 @@ def prepare(case_dir, source, data=None, registers=None):
     return arguments, words, data, registers, pcs, int(settings["enable"], 16)
 
 
-def simulate(binary, arguments, log):
+def simulate(command, arguments, log):
     with open(log, "w") as handle:
-        result = subprocess.run([binary] + arguments, stdout=handle, stderr=subprocess.STDOUT,
+        result = subprocess.run(command + arguments, stdout=handle, stderr=subprocess.STDOUT,
                                 timeout=600)
     with open(log) as handle:
         text = handle.read()
@@ -164,11 +171,11 @@ def compare(model, state, enable):
     return problems
 
 
-def run_model_case(binary, build_dir, name, source, sequencer_id, data=None, registers=None):
+def run_model_case(command, build_dir, name, source, sequencer_id, data=None, registers=None):
     case_dir = os.path.join(build_dir, "cases%d" % sequencer_id, name)
     arguments, words, data, registers, pcs, enable = prepare(case_dir, source, data, registers)
     dump = os.path.join(case_dir, "dump.txt")
-    ok, text = simulate(binary, ["+test=model", "+dump=" + dump] + arguments,
+    ok, text = simulate(command, ["+test=model", "+dump=" + dump] + arguments,
                         os.path.join(case_dir, "sim.log"))
     if not ok:
         return ["simulation failed:"] + [line for line in text.splitlines() if "ERROR" in line][:10]
@@ -278,7 +285,6 @@ def random_case(seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "seq"))
-    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--random", type=int, default=20, help="random programs to run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", help="run only tests whose name contains this")
@@ -298,14 +304,14 @@ def main():
         return not arguments.only or arguments.only in name
 
     for sequencer_id in (0, 1):
-        binary = build(arguments.build, sequencer_id, arguments.threads)
+        command = build(arguments.build, sequencer_id)
         os.makedirs(os.path.join(arguments.build, "cases%d" % sequencer_id), exist_ok=True)
 
         for path in sorted(glob.glob(os.path.join(CASES, "model_*.s"))):
             name = "seq%d %s" % (sequencer_id, os.path.basename(path)[:-2])
             if wanted(name):
                 with open(path) as handle:
-                    record(name, run_model_case(binary, arguments.build, os.path.basename(path)[:-2],
+                    record(name, run_model_case(command, arguments.build, os.path.basename(path)[:-2],
                                                 handle.read(), sequencer_id))
 
         for index in range(arguments.random if sequencer_id == 0 else 2):
@@ -313,7 +319,7 @@ def main():
             name = "seq%d random_%d" % (sequencer_id, seed)
             if wanted(name):
                 source, data, registers = random_case(seed)
-                record(name, run_model_case(binary, arguments.build, "random_%d" % seed, source,
+                record(name, run_model_case(command, arguments.build, "random_%d" % seed, source,
                                             sequencer_id, data, registers))
 
         for test in DIRECTED:
@@ -329,7 +335,7 @@ def main():
                                         handle.read())
             if test == "race_early":
                 extra.append("+early")
-            ok, text = simulate(binary, ["+test=" + program] + extra,
+            ok, text = simulate(command, ["+test=" + program] + extra,
                                 os.path.join(arguments.build, "cases%d" % sequencer_id,
                                              test + ".log"))
             print_lines = [line for line in text.splitlines()
