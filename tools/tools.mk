@@ -31,7 +31,7 @@ CHECK_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 # from the environment. The compile check stops before the run, so that a bench that does not build is told apart
 # from one that fails.
 SIM = poppy
-SIM_RUN = $(SIM) sim --timescale 1ns/1ps
+SIM_RUN = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps
 SIM_CHECK = $(SIM_RUN) --lint-only
 # Option prefixes, each followed at once by its value: the top module, a parameter, a define, an include folder.
 SIM_TOP = --top=
@@ -44,11 +44,7 @@ SIM_ERRORS = ^(ERROR|FATAL):
 export SIM_RUN SIM_CHECK SIM_TOP SIM_PARAMETER SIM_DEFINE SIM_INCLUDE SIM_NO_ASSERT SIM_ERRORS
 
 # NETLIST SIMULATION
-# Verilator builds the netlist testbench, two-state from a random start. The simulator runs it in four states
-# from X with the kit's cell models and no timing.
-NETSIM_BUILD = verilator --binary --timing -j $(THREADS) --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique --x-assign unique
-NETSIM_START = +verilator+rand+reset+2 +verilator+seed+
-XSIM_RUN = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
-# The final netlist in four states from X, without timing. The seed is that of $urandom.
-NETSIM_RUN = $(SIM_RUN) -nospecify --threads $(THREADS)
+# The final netlist in four states from X, with the kit's cell models and without timing. The seed is that of
+# $urandom.
+NETSIM_RUN = $(SIM_RUN) -nospecify
 NETSIM_SEED = --seed=
