@@ -53,11 +53,14 @@ ci test: $(CI_STEPS)
 # UNIT BENCHES
 include tests/router/router.mk
 
-.PHONY: units
+.PHONY: units test-seq-mutants
 units: test-router
 	python3 tests/asm/test_rv32i_asm.py
 	python3 tests/seq/run_tests.py
 	tests/host/run
 	$(MAKE) -C tests/periph
+
+test-seq-mutants:
+	python3 tests/seq/mutants.py
 
 include flow/views.mk
