@@ -5,8 +5,9 @@ Top-level testbench
 ``clk_axi`` at twice that period, rising with every other core edge, and holds both resets low
 for about 13 core cycles at the start of every run. One run is chosen with ``+test=NAME``. It prints
 ``BENCH PASS`` or a ``BENCH FAIL`` line for each miss, and a watchdog on core cycles ends a run that
-hangs. Sign-off builds the bench with Verilator and runs the eleven runs that design.json lists,
-and every run also passes in the simulator.
+hangs. Sign-off's bench check builds the bench in a simulator of its own (see ``tools/README.rst``)
+and runs the eleven runs that design.json lists, so the bench must keep building there. Every run
+also passes in our simulator, four-state from X with the kit's cell and macro models.
 
 Structure
 ---------
@@ -36,7 +37,7 @@ on a compare output or trigger that is not low during a core reset.
 Runs
 ----
 
-Cycles and wall-clock seconds are those of sign-off's Verilator build at commit 92a64cd
+Cycles and wall-clock seconds are those of sign-off's own build at commit 92a64cd
 (``signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants``), with the mutant runs
 sharing the machine. All eleven runs take 9.8 s together.
 

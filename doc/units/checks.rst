@@ -105,11 +105,12 @@ Netlist simulation
   ``trig_out``, ``irq`` and the AXI ready and valid outputs at every falling ``clk_core`` edge, from the third
   cycle of reset to 200 cycles after its release.
 
-The shift and BIST runs are built with Verilator from a random start, with cell models made from the slow
-Liberty by Yosys's Liberty reader, our own model of the clock gate cells, which that reader leaves out, and the
-SRAM models in ``tests/netlist/sram_models.v``. These are behavioural models of our own with the macros' pins.
-A stuck bit is planted in the macro whose path contains ``+fault_macro=``, at ``+fault_address=``, bit
-``+fault_bit=``. The reset run uses the simulator in four states with the kit's cell models and no timing.
+All three runs use the simulator in four states from X, with the kit's cell models, its clock gate cells
+included, and no timing. ``CHECK_SEED`` (7) seeds the simulator. The SRAM macros have the models in
+``tests/netlist/sram_models.v``, behavioural models of our own with the macros' pins, because the checks need
+an enable watch and a stuck bit that the kit's models lack. A stuck bit is planted in the macro whose path
+contains ``+fault_macro=``, at ``+fault_address=``, bit ``+fault_bit=``. On the release-1.0 netlist the shift,
+BIST and reset runs take about 3, 4 and 1 s, and each fault case about as long.
 
 Damaged inputs
 --------------

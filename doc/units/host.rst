@@ -188,8 +188,9 @@ These points are not fixed by the interface specification. We chose them as foll
 Verification
 ------------
 
-``tests/host/run`` builds the benches with Verilator on four threads and runs them. At commit
-0cdd0ae the host bench passed all 397 of its checks:
+``tests/host/run`` builds the benches in the simulator and runs them, with the simulator's command
+lines from ``make units``. At commit 0cdd0ae, and again at 238820c, the host bench passed all 397
+of its checks:
 
 * the address map, including both ends of every range and the DECERR holes;
 * ``ID``, ``CONFIG``, ``SCRATCH`` byte strobes, ``IRQ_STATUS``, ``IRQ_ENABLE``, the ``irq`` pin and

@@ -343,10 +343,13 @@ sources with three seeds.
 Unit bench results
 ------------------
 
-``make test-router`` builds the bench for depths 1, 2 and 3 and runs three
-seeds each (about 2 minutes on 4 threads). On commit 5dc39c8 every test passes
-in all nine runs except strict_order, the listed miss. The random test sends
-1,280 words, and no source was passed more than 13 times.
+``make test-router`` runs the bench in the simulator for depths 1, 2 and 3
+with three seeds each (about 2 s). On commit 5dc39c8 every test passes in all
+nine runs except strict_order, the listed miss. The random test sends 1,280
+words, and no source was passed more than 13 times. The random traffic comes
+from the simulator's generator, so its figures move with the simulator: at
+commit 238820c the verdicts are the same, and no source was passed more than
+11 times.
 
 ``make test-router-mutants`` breaks one rule at a time in a copy of the RTL and
 runs the bench on it, once with the RTL assertions off and once with them on.
@@ -365,8 +368,9 @@ wrong_source        group register reports its first source           unexpected
 no_round_close      rounds held open while any source waits           not drained, in fairness
 ==================  ================================================  ===============================================
 
-The RTL assertions also stop no_grant_mask, no_credit_check, member_kept and
-no_round_close at once.
+The RTL assertions also fail no_grant_mask, no_credit_check, member_kept and
+no_round_close. At commit 238820c all eight mutants are killed in both modes,
+by the failures listed above (about 5 s for all eight).
 
 Open points
 -----------

@@ -225,7 +225,7 @@ Verification
 ------------
 
 ``tests/seq/run_tests.py`` assembles the programs in ``tests/cases/seq`` with the RV32I
-assembler, builds ``tests/seq/tb_seq.sv`` with Verilator for both sequencer ids and runs:
+assembler, builds ``tests/seq/tb_seq.sv`` in the simulator for both sequencer ids and runs:
 
 * Model cases are directed and random programs whose registers, data RAM, PCs, fault bits,
   retired count, interrupt flags and sent words are compared with the instruction model in
@@ -243,7 +243,9 @@ keeps one credit for each mailbox.
 
 ``tests/seq/mutants.py`` reruns the suite on mutated copies of the RTL (24 mutants, among them
 sign and compare errors, lost register 0 muxing, store masks, blocking and drop rules, address
-decode aliasing and host refusals). A surviving mutant is to be met with a better test.
+decode aliasing and host refusals). A surviving mutant is to be met with a better test. Both
+scripts take the simulator's command lines from make, so they run as ``make units`` and
+``make test-seq-mutants``.
 
 ======================================================================  ====================
 Run at commit ae1cb87                                                   Result
@@ -252,6 +254,10 @@ unit suite, SRAM wrappers with the kit's behavioural macro models       54 passe
 (20 random programs for sequencer 0, 2 for sequencer 1)
 mutants                                                                 24 caught of 24
 ======================================================================  ====================
+
+At commit 238820c the suite again gave 54 passed, 0 failed, and the mutants 24 caught of 24, each
+with the same count of failed cases as before. The suite takes about 7 s and the mutants about
+2 minutes.
 
 Not covered by the unit test: MBIST through the wrappers (the wrappers' own tests cover it),
 ``test_mode``, reset in the middle of a run, the exact cycle of ``snapshot`` against the host

@@ -122,8 +122,8 @@ them as follows.
 Verification
 ------------
 
-``tests/host/run`` builds three benches with Verilator on four threads. At commit 0cdd0ae all
-runs passed:
+``tests/host/run`` builds three benches in the simulator. At commit 0cdd0ae, and again at 238820c,
+all runs passed:
 
 ==========================  =============================================================  ======
 Run                         Content                                                        Checks

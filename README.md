@@ -73,10 +73,9 @@ report that called for it.
 
 ## Using the repository
 
-The flow needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
-listed with their versions and steps in [tools/README.rst](tools/README.rst), OpenROAD, KLayout and
-Verilator, the IHP SG13G2 kit (`PDK_ROOT`) and the flow platform files (`FLOW_HOME`). `make model` also
-needs the Murphi model checker (Debian package `rumur`).
+The flow needs the sign-off command `signoff`, the tools listed with their versions and the steps they
+run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and the flow platform files
+(`FLOW_HOME`). `make model` also needs the Murphi model checker (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
@@ -86,7 +85,7 @@ needs the Murphi model checker (Debian package `rumur`).
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
 | `make ir-shift`, `make ir-maps` | the shift-mode power and drop, and IR maps of both modes |
 | `make model` | the Murphi models of the router's credit protocol |
-| `make units` | the unit benches |
+| `make units` | the unit benches in the simulator (about 20 s) |
 
 `build/` holds every generated file and is not committed. A stage runs again when the content of one of
 its inputs changes.
