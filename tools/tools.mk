@@ -43,6 +43,12 @@ SIM_NO_ASSERT = --no-assert
 SIM_ERRORS = ^(ERROR|FATAL):
 export SIM_RUN SIM_CHECK SIM_TOP SIM_PARAMETER SIM_DEFINE SIM_INCLUDE SIM_NO_ASSERT SIM_ERRORS
 
+# A second start: the named modules begin in two states with random values from the seed that follows, and
+# the fast forms keep the netlist runs within a few minutes.
+SIM_RANDOM_START = --two-state-fast --two-state=random:
+SIM_RANDOM_MODULE = --two-state-module=
+export SIM_RANDOM_START SIM_RANDOM_MODULE
+
 # NETLIST SIMULATION
 # The final netlist in four states from X, with the kit's cell models and without timing. The seed is that of
 # $urandom.
