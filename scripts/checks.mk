@@ -134,6 +134,11 @@ check-spares-fault: $(CHECK_SPARE_REPORT) $(CHECK_FINAL_DEF) $(CHECK_PRE_REPAIR_
 # netlist_run NETLIST TEST LOG
 netlist_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_TOP)netlist_tb $(NETLIST_MODELS) $(1) $(NETLIST_TB) +test=$(2) > $(3) 2>&1
 
+# The scan flush and the BIST also run from a random start of every flop and latch in the block, drawn from the
+# same seed, so that neither depends on X alone.
+netlist_random_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_RANDOM_START)$(CHECK_SEED) $(SIM_RANDOM_MODULE)$(TOP) \
+  $(SIM_TOP)netlist_tb $(NETLIST_MODELS) $(1) $(NETLIST_TB) +test=$(2) > $(3) 2>&1
+
 # Every chain is flushed with its own pattern, which must come out after exactly its listed length, while no SRAM
 # enable rises.
 check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_CHAIN_LIST)
@@ -141,6 +146,9 @@ check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_CHAIN_LIST)
 	$(call netlist_run,$(CHECK_FINAL_NETLIST),shift $(CHAIN_LENGTHS),$(CHECKS_DIR)/scan_shift.log) || true
 	grep -E '^(chain|macro|PASS|FAIL)' $(CHECKS_DIR)/scan_shift.log | tee $(CHECKS_DIR)/scan_shift.txt
 	$(call check_passed,$(CHECKS_DIR)/scan_shift.txt)
+	$(call netlist_random_run,$(CHECK_FINAL_NETLIST),shift $(CHAIN_LENGTHS),$(CHECKS_DIR)/scan_shift_random.log) || true
+	grep -E '^(chain|macro|PASS|FAIL)' $(CHECKS_DIR)/scan_shift_random.log | tee $(CHECKS_DIR)/scan_shift_random.txt
+	$(call check_passed,$(CHECKS_DIR)/scan_shift_random.txt)
 
 # One flop taken out of its chain and the tooth RAM's BIST_EN on scan_en: both faults must show.
 SHIFT_FAULT_DIR = $(CHECKS_DIR)/fault/netsim
@@ -160,6 +168,9 @@ check-mbist: $(CHECK_FINAL_NETLIST)
 	$(call netlist_run,$(CHECK_FINAL_NETLIST),mbist,$(CHECKS_DIR)/mbist.log) || true
 	grep -E '^(BIST|PASS|FAIL)' $(CHECKS_DIR)/mbist.log | tee $(CHECKS_DIR)/mbist.txt
 	$(call check_passed,$(CHECKS_DIR)/mbist.txt)
+	$(call netlist_random_run,$(CHECK_FINAL_NETLIST),mbist,$(CHECKS_DIR)/mbist_random.log) || true
+	grep -E '^(BIST|PASS|FAIL)' $(CHECKS_DIR)/mbist_random.log | tee $(CHECKS_DIR)/mbist_random.txt
+	$(call check_passed,$(CHECKS_DIR)/mbist_random.txt)
 
 check-mbist-fault: $(CHECK_FINAL_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fault

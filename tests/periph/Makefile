@@ -30,19 +30,24 @@ all: | $(BUILD)
 $(BUILD):
 	mkdir -p $@
 
-# one testbench from its name, source, RTL files and options
+# Each bench runs from X, and again with its units starting from random values.
+RANDOM_SEED ?= 2
+
+# one testbench from its name, source, RTL files, options and units under test
 define testbench
 $(1): | $(BUILD)
 	$(SIM_RUN) $(SIM_INCLUDE)$(CURDIR) $(4) $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2)
+	$(SIM_RUN) $(SIM_RANDOM_START)$(RANDOM_SEED) $(addprefix $(SIM_RANDOM_MODULE),$(5)) $(SIM_INCLUDE)$(CURDIR) $(4) \
+	  $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2)
 endef
 
-$(eval $(call testbench,tb_time_base,tb_time_base.sv,$(RTL_time_base),))
-$(eval $(call testbench,tb_capture,tb_capture.sv,$(RTL_capture),))
-$(eval $(call testbench,tb_compare_depth1,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=1))
-$(eval $(call testbench,tb_compare_depth2,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=2))
-$(eval $(call testbench,tb_compare_depth3,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=3))
-$(eval $(call testbench,tb_shutdown,tb_shutdown.sv,$(RTL_shutdown),))
-$(eval $(call testbench,tb_angle,tb_angle.sv,$(RTL_angle),))
+$(eval $(call testbench,tb_time_base,tb_time_base.sv,$(RTL_time_base),,etu_time_base))
+$(eval $(call testbench,tb_capture,tb_capture.sv,$(RTL_capture),,etu_capture))
+$(eval $(call testbench,tb_compare_depth1,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=1,etu_compare))
+$(eval $(call testbench,tb_compare_depth2,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=2,etu_compare))
+$(eval $(call testbench,tb_compare_depth3,tb_compare.sv,$(RTL_compare),$(SIM_PARAMETER)QUEUE_DEPTH=3,etu_compare))
+$(eval $(call testbench,tb_shutdown,tb_shutdown.sv,$(RTL_shutdown),,etu_shutdown etu_compare))
+$(eval $(call testbench,tb_angle,tb_angle.sv,$(RTL_angle),,etu_angle etu_capture etu_time_base))
 
 clean:
 	rm -rf $(BUILD)
