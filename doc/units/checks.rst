@@ -135,6 +135,9 @@ an enable watch and a stuck bit that the kit's models lack. A stuck bit is plant
 contains ``+fault_macro=``, at ``+fault_address=``, bit ``+fault_bit=``. On the release-1.0 netlist the shift,
 BIST and reset runs take about 3, 4 and 1 s, and each fault case about as long.
 
+The shift and BIST runs are made a second time with every flop and latch of ``etu`` starting two-state from
+random values drawn from the same seed, and must pass there too. These starts take 2 to 5 minutes each.
+
 Damaged inputs
 --------------
 
