@@ -1,5 +1,6 @@
 source flow/route_settings.tcl
 source flow/read_design.tcl
+source flow/corner_reports.tcl
 source flow/clock_figures.tcl
 source $::env(PNR_HOOKS)
 
@@ -106,11 +107,7 @@ puts $record [format "hold repair cells added        %8d" [llength $hold_cells]]
 puts $record [format "hold repair cell area          %8.0f um2, %.2f%% of %.0f um2" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 close $record
 
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_setup_$corner.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/7_hold_$corner.rpt
-    report_checks -scenes $corner -path_delay min_max -format end -group_path_count 1
-}
+report_corners 7
 report_tns
 report_design_area
 

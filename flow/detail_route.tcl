@@ -1,5 +1,6 @@
 source flow/route_settings.tcl
 source flow/read_design.tcl
+source flow/corner_reports.tcl
 source flow/extract.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -37,9 +38,5 @@ read_extraction 9_route
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/constraint_check.tcl
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/9_setup_$corner.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/9_hold_$corner.rpt
-    report_checks -scenes $corner -path_delay min_max -format slack_only
-}
+report_corners 9
 report_design_area

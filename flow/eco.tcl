@@ -1,5 +1,6 @@
 source flow/route_settings.tcl
 source flow/read_design.tcl
+source flow/corner_reports.tcl
 source flow/extract.tcl
 source $::env(PNR_HOOKS)
 
@@ -181,9 +182,5 @@ set_propagated_clock [all_clocks]
 source flow/constraint_check.tcl
 source flow/clock_figures.tcl
 write_clock_figures $::env(OUT_DIR)/10_clock.rpt
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/10_setup_$corner.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/10_hold_$corner.rpt
-    report_checks -scenes $corner -path_delay min_max -format slack_only
-}
+report_corners 10
 report_design_area

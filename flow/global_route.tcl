@@ -1,5 +1,6 @@
 source flow/route_settings.tcl
 source flow/read_design.tcl
+source flow/corner_reports.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -35,11 +36,7 @@ source flow/supply_check.tcl
 # REPORTS
 estimate_parasitics -global_routing
 source flow/constraint_check.tcl
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/8_setup_$corner.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/8_hold_$corner.rpt
-    report_checks -scenes $corner -path_delay min_max -format end -group_path_count 1
-}
+report_corners 8
 report_tns
 report_design_area
 
