@@ -1,3 +1,4 @@
+set constraints_after_parasitics 1
 source flow/route_settings.tcl
 source flow/read_design.tcl
 source flow/extract.tcl

@@ -29,11 +29,15 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(TOP)
 }
 
-# Behind the clock tree the port budgets count from the tree's mean arrival.
+# Behind the clock tree the port budgets count from the tree's mean arrival. A session that reads its
+# parasitics first reads the constraints itself, once, since the test modes add each port's budgets to those
+# already there.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+if {![info exists constraints_after_parasitics]} {
+    read_sdc $::env(SDC_FILE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # RC CORNERS
