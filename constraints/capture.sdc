@@ -8,6 +8,8 @@ set_clock_uncertainty -setup 1.2 $scan_clocks
 set_clock_uncertainty -hold 0.05 $scan_clocks
 set_clock_uncertainty -setup 1.2 -from $scan_clocks -to $scan_clocks
 set_clock_uncertainty -hold 0.05 -from $scan_clocks -to $scan_clocks
+# The scan clocks share the trees below the group muxes and are held to the same 0.25 ns as the functional ones.
+set_max_transition -clock_path 0.25 $scan_clocks
 
 # MODE
 # Capture mode holds test_mode high. The tester drives scan_en and the reset pins, so they are timed as inputs.

@@ -9,6 +9,8 @@ set_clock_uncertainty -setup 0.5 -from [get_clocks clk_core] -to [get_clocks clk
 set_clock_uncertainty -setup 0.5 -from [get_clocks clk_axi] -to [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 -from [get_clocks clk_core] -to [get_clocks clk_axi]
 set_clock_uncertainty -hold 0.05 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+# Clock edges are held to 0.25 ns, which keeps the registers' clock pins near 150 ps at the typical corner.
+set_max_transition -clock_path 0.25 [get_clocks {clk_core clk_axi}]
 
 # MODE
 # Functional mode holds the test pins low, so the group muxes pass clk_core and clk_axi and the reset synchronizers are in use.

@@ -20,3 +20,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 # PORTS
 # No driving cells, since the model would count the clock pin's driver into every arc, and the top gives its
 # own drivers and loads. Port budgets shape no arc of the model and are left to the top as well.
+
+# TRANSITIONS
+# The data limit goes onto every pin of the model, so that the top drives the block no slower. The model has no
+# place for the tighter clock limit, which the integration notes give.
+set_max_transition 0.75 [current_design]

@@ -75,7 +75,8 @@ In func the west and east budgets are against ``clk_core`` and the north ones ag
 test modes each port is timed against the scan clock of the group whose registers it reaches. The block was
 timed with each clock pin driven by an ``sg13g2_buf_8``, each other input by an ``sg13g2_buf_4`` and each
 output loaded with 20 fF. The chip must buffer its wires at the boundary to meet these, which matters most
-for the long west inputs.
+for the long west inputs. The block's constraints hold data edges to 0.75 ns and clock edges to 0.25 ns at
+every corner, and the chip should drive the pins no slower. The timing model carries only the data limit.
 
 Supply
 ------

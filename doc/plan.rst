@@ -207,6 +207,36 @@ Resets of one domain
   completes with SLVERR.
 * No port accepts a transfer while the logic behind it is in reset.
 
+Transitions
+-----------
+
+Every net has a maximum transition in all three modes, set in the constraints, so that the layout repairs
+to it and sign-off checks it. Release 1.0 had none. The worst func path of its run R carried data edges of
+0.71 to 1.01 ns, and the slow edge raised the capture flop's setup time to 0.547 ns at the slow corner.
+
+=============  =========  ====================================================================
+Nets           Limit      Derivation
+=============  =========  ====================================================================
+data           0.75 ns    a tenth of the 8.333 ns core period is 0.833 ns, less a tenth of that
+                          for the difference between the flow's extraction and sign-off's
+clock          0.25 ns    sign-off allows 150 ps at the registers' clock pins at the typical
+                          corner, and an edge at the slow corner is about 1.5 times its typical
+                          one (the kit's ``sg13g2_buf_8`` tables), so about 0.23 ns there
+memory inputs  0.595 ns   the macros' own Liberty limit
+=============  =========  ====================================================================
+
+* The data limit holds in every mode and at every corner, on ports as well. At the slow corner a scan
+  flop's setup time grows by about 0.03 ns for each 0.1 ns of data edge up to 0.5 ns and half that
+  beyond, so an edge at the limit costs about 0.2 ns of setup against a sharp one.
+* The clock limit holds on every net of the clock trees, from the clock and scan clock pins through the
+  group muxes to the registers. The registers' clock pins themselves are bound more tightly by sign-off,
+  and the tree builder aims at 84 ps there, the libraries' own pace.
+* The constraints can put a limit on clocks, ports and the whole design only, so the memory inputs keep
+  their Liberty limit, which is tighter than the data limit and which sign-off checks as well.
+* The repairs hold a margin under each limit: 10% at placement, where wires are estimated, 5% from the
+  tree to global routing and 3% in the ECO on the extracted wires.
+* The timing model of the views carries the data limit on every pin. It has no place for the clock limit.
+
 Floorplan
 ---------
 
