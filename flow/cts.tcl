@@ -21,7 +21,7 @@ foreach port $scan_clock_ports {
 # below its own mux. The scan clocks reach the same trees through the muxes. The tree builder would copy a group
 # mux to split its load and hang flops of several groups on one copy, so gates are never copied, and it spends
 # skew on timing unless the skew is bounded.
-clock_tree_synthesis -sink_clustering_size $clock_fanout {*}[clock_tree_options $clock_skew_limit]
+clock_tree_synthesis -sink_clustering_size $clock_fanout {*}[clock_tree_options $clock_skew_limit $clock_sink_slew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -104,6 +104,9 @@ foreach inst $hold_cells {
 set record [open $::env(OUT_DIR)/7_repair.rpt w]
 puts $record [format "setup repair, cells net        %8d" $setup_cells]
 puts $record [format "hold repair cells added        %8d" [llength $hold_cells]]
+# DESIGN REPAIR
+repair_design -slew_margin $route_slew_margin
+
 puts $record [format "hold repair cell area          %8.0f um2, %.2f%% of %.0f um2" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 close $record
 

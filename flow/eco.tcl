@@ -104,6 +104,52 @@ dict for {name slack} $hold_ends {
     set_dont_touch [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$index -net_name eco_hold_$index]
     incr index
 }
+
+# CONSTANT NETS
+# Repair buffers the tie nets into set and reset pins and the nets of the pins that case analysis holds. The
+# layout timer sees no edge there and passes over their slews, which sign-off's timer reads as up to 1.1 ns.
+# Each buffer and inverter on them is sized to its extracted load at the slow corner.
+proc net_load {net} {
+    with_output_to_variable text {report_net -corner slow [get_nets [string map {[ \\[ ] \\]} [$net getName]]]}
+    if {![regexp {Total capacitance:\s+([0-9.]+)} $text -> load]} {
+        error "eco: no load reported for [$net getName]"
+    }
+    return $load
+}
+set queue {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        lappend queue [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+    }
+}
+foreach port $constant_ports {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+set seen {}
+set constant_cells {}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
+        set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$output eq "NULL"} continue
+        lappend queue $output
+        set load [net_load $output]
+        foreach size {1 2 4 8 16} {
+            if {$load <= $constant_load_per_drive * $size} break
+        }
+        if {$size > $drive && ![$inst isDoNotTouch]} {
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] sg13g2_${kind}_$size
+            lappend constant_cells [$inst getName]
+        }
+    }
+}
+puts $record "buffers and inverters on constant nets sized to their loads: [llength $constant_cells]"
+
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 if {[dict size $setup_ends]} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}[path_repair_options]

@@ -24,7 +24,7 @@ foreach region [$block getRegions] {
 }
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $place_slew_margin
 
 # SETUP REPAIR
 # Repair would string buffers along the reset trees to chase their recovery checks, so the reset trees' nets are

@@ -18,6 +18,7 @@ foreach corner {slow fast} {
 
 # TIMING REPAIR
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_repair_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,9 +4,11 @@ set scan_clock_buffer sg13g2_buf_8
 set clock_fanout 8                  ;# the kit's fanout limit binds clock nets too
 set clock_skew_limit 0.3            ;# ns, half the 0.6 ns allowed within a shift group
 set axi_balance_cell sg13g2_buf_2
+set clock_sink_slew 0.084           ;# ns aimed at the registers' clock pins, the libraries' own pace, well inside the clock limit
 set axi_balance_steps 6             ;# most delay buffers ahead of the clk_axi tree
 set hold_margin 0.1                 ;# ns, for hold into the SRAMs at the fast corner
 
+set route_slew_margin 5             ;# percent under the slew limits in the repairs from the tree to global route
 # GLOBAL ROUTE
 # Capacity held back for the detailed router. The usual reserve of 0.65 on Metal2 and 0.5 on Metal3 left about
 # 5,000 tracks of overflow round the spine and the table RAM, so only the pin layers keep a small one.
@@ -33,3 +35,5 @@ set eco_hold_cells {
     0.28 sg13g2_dlygate4sd3_1 1.0
 }
 set eco_limit_margin 3              ;# percent kept under the load and slew limits, since sign-off's extraction reads some loads about 1% above the flow's
+set constant_ports {test_mode scan_en}
+set constant_load_per_drive 0.09    ;# pF for each unit of drive on a constant net, about 0.6 ns of slew at the slow corner

@@ -97,3 +97,4 @@ set axi_scan_group 0
 # PLACEMENT
 set place_density 0.62
 set max_wire_length 400.0           ;# um; register bus and router wires cross up to 2.3 mm
+set place_slew_margin 10            ;# percent under the slew limits, since routed wires load more than the estimates
