@@ -80,6 +80,16 @@ proc axi_offset {latencies corner} {
     return [expr {[mean $axi] - [mean $host]}]
 }
 
+# clk_axi against group 0 below their muxes, the two trees that scan_clk0 reaches at once in shift.
+proc axi_tree_offset {latencies corner} {
+    set below {}
+    foreach {root clock driver} [list group0 clk_core [lindex $::core_group_drivers 0] clk_axi clk_axi $::axi_group_driver] {
+        set sinks [lmap sink [dict get $latencies $root,$corner] { mean [lrange $sink 1 2] }]
+        lappend below [expr {[mean $sinks] - [mean [sink_latency $corner [get_pins $driver/X] $clock]]}]
+    }
+    return [expr {[lindex $below 1] - [lindex $below 0]}]
+}
+
 proc write_clock_figures {file_name} {
     set latencies [clock_latencies]
     set report [open $file_name w]

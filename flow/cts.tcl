@@ -26,31 +26,75 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # CLK_AXI BALANCE
-# The clk_axi tree is far smaller than clk_core's and comes out early. Buffers go in at its root, next to the
-# mux, while they bring the larger of the two corners' offsets at the host closer to zero.
-set axi_root [root_net $axi_group_driver]
-set mux_box [[$block findInst $axi_group_driver] getBBox]
-set balance_cells {}
-set offsets [lmap corner {slow fast} { axi_offset [clock_latencies] $corner }]
-puts "clk_axi against clk_core at the host: slow [lindex $offsets 0] fast [lindex $offsets 1]"
-for {set step 0} {$step < $axi_balance_steps} {incr step} {
-    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
-    set cell [insert_buffer -net $axi_root -buffer_cell $axi_balance_cell -buffer_name axi_balance$step \
-        -net_name axi_balance$step -location [list [microns [$mux_box xMax]] [microns [$mux_box yMin]]]]
-    estimate_parasitics -placement
-    set trial [lmap corner {slow fast} { axi_offset [clock_latencies] $corner }]
-    if {[tcl::mathfunc::max {*}[lmap offset $trial { expr {abs($offset)} }]] >= $worst} {
-        remove_buffers [list $cell]
+# The clk_axi tree is far smaller than clk_core's and comes out early. Buffers go in next to its mux, one at a
+# time, while the larger of the two corners' offsets keeps shrinking. Behind the mux they match the clk_axi tree
+# to group 0's tree below its own mux, because in shift both muxes of group 0 take scan_clk0 at once. On the mux's
+# clk_axi input they then match clk_axi to the host's clk_core flops in func, which clk_core reaches later
+# through its part of the tree above the group muxes.
+proc balance_axi {offset_proc target name} {
+    set mux_box [[$::block findInst $::axi_group_driver] getBBox]
+    set offsets [lmap corner {slow fast} { $offset_proc [clock_latencies] $corner }]
+    puts "$offset_proc: slow [lindex $offsets 0] fast [lindex $offsets 1]"
+    set cells {}
+    for {set step 0} {$step < $::axi_balance_steps} {incr step} {
+        set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+        set cell [insert_buffer {*}$target -buffer_cell $::axi_balance_cell -buffer_name $name$step -net_name $name$step \
+            -location [list [microns [$mux_box xMin]] [microns [$mux_box yMin]]]]
         estimate_parasitics -placement
-        break
+        set trial [lmap corner {slow fast} { $offset_proc [clock_latencies] $corner }]
+        if {[tcl::mathfunc::max {*}[lmap offset $trial { expr {abs($offset)} }]] >= $worst} {
+            remove_buffers [list $cell]
+            estimate_parasitics -placement
+            break
+        }
+        lappend cells $cell
+        set offsets $trial
+        puts "$name$step: slow [lindex $offsets 0] fast [lindex $offsets 1]"
     }
-    lappend balance_cells $cell
-    set offsets $trial
-    puts "clk_axi balance buffer $step: slow [lindex $offsets 0] fast [lindex $offsets 1]"
+    return $cells
 }
-if {[llength $balance_cells]} {
-    set_dont_touch $balance_cells
+set held_cells [balance_axi axi_tree_offset [list -net [root_net $axi_group_driver]] axi_tree_balance]
+lappend held_cells {*}[balance_axi axi_offset [list -load_pins [get_pins $axi_group_driver/A0]] axi_balance]
+
+# SCAN CLOCK REPEATERS
+# The tree builder moves each mux to the middle of its flops, up to 1.4 mm from the scan clock pins, which left
+# 0.32 ns edges at the muxes in shift. Each scan clock gets a chain of repeaters from its pin buffer to the middle
+# of the muxes that it feeds, so that both muxes of group 0 take their edge from one net.
+proc box_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+foreach port $scan_clock_ports {
+    set pin_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set net [[$pin_buffer findITerm X] getNet]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [box_center [$iterm getInst]] from_x from_y
+            continue
+        }
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [box_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set to_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set to_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set length [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+    set count [expr {int(ceil($length / $scan_clock_repeater_spacing))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {double($index) / $count}]
+        set name ${port}_repeater$index
+        set cell [insert_buffer -load_pins $loads -buffer_cell $scan_clock_buffer -buffer_name $name -net_name $name \
+            -location [list [microns [expr {$to_x + $share * ($from_x - $to_x)}]] [microns [expr {$to_y + $share * ($from_y - $to_y)}]]]]
+        lappend held_cells $cell
+        set loads [get_pins [get_full_name $cell]/A]
+    }
+    puts "$port: [format %.0f $length] um from its pin buffer to its muxes, $count repeaters"
+}
+set_dont_touch $held_cells
 
 # Repair keeps its hands off the muxes, which stay the kit cells that the RTL names.
 set_dont_touch [concat $core_group_drivers $axi_group_driver]
@@ -59,6 +103,9 @@ set_dont_touch [concat $core_group_drivers $axi_group_driver]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# DESIGN REPAIR
+repair_design -slew_margin $route_slew_margin
 
 # TIMING REPAIR
 set before [llength [$block getInsts]]
@@ -104,9 +151,6 @@ foreach inst $hold_cells {
 set record [open $::env(OUT_DIR)/7_repair.rpt w]
 puts $record [format "setup repair, cells net        %8d" $setup_cells]
 puts $record [format "hold repair cells added        %8d" [llength $hold_cells]]
-# DESIGN REPAIR
-repair_design -slew_margin $route_slew_margin
-
 puts $record [format "hold repair cell area          %8.0f um2, %.2f%% of %.0f um2" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 close $record
 

@@ -1,14 +1,15 @@
 # CLOCK TREE
 set scan_clock_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set scan_clock_buffer sg13g2_buf_8
+set scan_clock_repeater_spacing 500.0  ;# um between repeaters from a scan clock pin to its muxes
 set clock_fanout 8                  ;# the kit's fanout limit binds clock nets too
 set clock_skew_limit 0.3            ;# ns, half the 0.6 ns allowed within a shift group
-set axi_balance_cell sg13g2_buf_2
 set clock_sink_slew 0.084           ;# ns aimed at the registers' clock pins, the libraries' own pace, well inside the clock limit
-set axi_balance_steps 6             ;# most delay buffers ahead of the clk_axi tree
+set axi_balance_cell sg13g2_buf_2
+set axi_balance_steps 6             ;# most delay buffers in each of the two clk_axi balance steps
 set hold_margin 0.1                 ;# ns, for hold into the SRAMs at the fast corner
-
 set route_slew_margin 5             ;# percent under the slew limits in the repairs from the tree to global route
+
 # GLOBAL ROUTE
 # Capacity held back for the detailed router. The usual reserve of 0.65 on Metal2 and 0.5 on Metal3 left about
 # 5,000 tracks of overflow round the spine and the table RAM, so only the pin layers keep a small one.
