@@ -221,7 +221,8 @@ data           0.75 ns    a tenth of the 8.333 ns core period is 0.833 ns, less 
                           for the difference between the flow's extraction and sign-off's
 clock          0.25 ns    sign-off allows 150 ps at the registers' clock pins at the typical
                           corner, and an edge at the slow corner is about 1.5 times its typical
-                          one (the kit's ``sg13g2_buf_8`` tables), so about 0.23 ns there
+                          one (the kit's ``sg13g2_buf_8`` tables), so about 0.23 ns there,
+                          rounded to 3% of the core period
 memory inputs  0.595 ns   the macros' own Liberty limit
 =============  =========  ====================================================================
 

@@ -24,6 +24,7 @@ O    8f73aed and changes    slack and drop  +0.286    0          +0.073    0    
 P    4360cb6                make signoff    +0.286    0          +0.073    0         0    1.329
 Q    25d1b98, P's layout    whole run       +0.286    0          +0.073    0         0    1.329
 R    79a125f, release 1.0   make signoff    +0.286    0          +0.073    0         0    1.329
+T    766fc5f, limits        four checks     +0.328    0          +0.089    0         0    1.385
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -60,6 +61,10 @@ R    79a125f, release 1.0   make signoff    +0.286    0          +0.073    0    
   its layout stopped at one fault case that named a flop by an older netlist's name; with that case and
   one more fixed (3c2c016), every fault case failed as it must. ``runs/checks.txt`` holds its own checks.
 
+* T is release 1.0's build taken to GDS with the transition limits and the balance of shift group 0
+  (766fc5f), then read by sign-off's slack, electrical, clocks and power checks alone, and by the own
+  clock, hold and chain checks. DRC is the router's count.
+
 The records in this folder, by title:
 
 * Clock tree: group muxes and the clk_axi balance, from the runs before A
@@ -71,3 +76,4 @@ The records in this folder, by title:
 * RTL comparison of the mailbox flags, after run I
 * Global route overflow at the table RAM corner and under the straps, runs J to O
 * The project's own checks on the recorded run (``checks.txt``)
+* Transition limits and the skew of shift group 0, run T

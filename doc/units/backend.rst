@@ -11,11 +11,13 @@ one of its inputs changes, as for placement. The settings of these stages are in
 Target            Writes               Work
 ================  ===================  ==========================================================
 ``cts``           ``7_cts``            scan clock pin buffers, clock trees, clk_axi balance,
-                                       setup and hold repair, legal placement
-``global_route``  ``8_global_route``   global route, setup and hold repair, antenna diodes
+                                       scan clock repeaters, design, setup and hold repair,
+                                       legal placement
+``global_route``  ``8_global_route``   global route, design, setup and hold repair, antenna
+                                       diodes
 ``detail_route``  ``9_route``          start condition, fill cells, detailed route, extraction
-``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, incremental route,
-                                       fill
+``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, constant nets,
+                                       incremental route, fill
 ``gds``           ``etu.gds``          the kit's cell and memory layouts merged into the DEF
 ``signoff``                            all of the above, the sign-off run and the project's checks
 ================  ===================  ==========================================================
@@ -31,7 +33,9 @@ fast     1.32 V, -40 C (memories -55 C)   minimum: capacitance 12% under nominal
 
 Estimates scale the platform's layer values, and extraction scales the kit's nominal rules, in the same
 way as sign-off reads the routed design. Behind the tree the constraints are read again with
-``clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers.
+``clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers. Each
+stage writes the five worst setup and hold paths of each corner to its reports, and the worst endpoint and
+the worst slew, load and fanout to its log, with one procedure (``flow/corner_reports.tcl``).
 
 Clock trees
 -----------
@@ -42,6 +46,9 @@ func all four groups are ``clk_core`` and paths cross between them, so the tree 
 under the four muxes and balances them together.
 
 * Leaves drive at most 8 sinks, the kit's fanout limit, which binds clock nets too.
+* The builder takes its slew aim at the registers from the constraints' clock limit, which made it
+  0.167 ns and the largest slew at a register 0.19 ns. It is given the libraries' own pace of 0.084 ns
+  instead, as before the limit.
 * Skew is bounded to 0.3 ns, half of the 0.6 ns allowed within a shift group, to leave room for routing.
   Without a bound the builder spends skew on timing.
 * The builder may copy a gate to split its load. It copied the group muxes and hung flops of several
@@ -50,17 +57,34 @@ under the four muxes and balances them together.
 * The memories stay on the balanced tree. Their hold is closed with delay cells on the inputs.
 * Port buffering leaves out the scan clock pins, which func holds at 0. Each gets a ``sg13g2_buf_8`` next
   to its pin, because sign-off wants a buffer at every port that switches.
+* The builder moves each group mux to the middle of its flops, 0.4 to 1.4 mm from the scan clock pins.
+  One buffer drove that wire with 0.32 ns edges at the muxes in shift, over the clock limit. Behind the
+  tree each scan clock gets a chain of ``sg13g2_buf_8`` repeaters, at most 500 um apart, on the straight
+  line from its pin buffer to the middle of the muxes that it feeds. The last repeater drives both muxes
+  of group 0, so that they take ``scan_clk0`` at the same time.
 * Repair is kept off the five muxes, which had resized one of them, so they stay the kit cells that the
   RTL names.
 
-``clk_axi`` clocks 169 flops of the host, far fewer than ``clk_core``, and its tree comes out 0.36 to
-0.41 ns earlier than the host's ``clk_core`` flops at the slow corner. The two clocks form one
-synchronous system with about 150 crossings, and the limit at the host is 0.2 ns. The stage puts
-``sg13g2_buf_2`` cells at the root of the ``clk_axi`` tree, next to its mux, one at a time, while the
-larger of the two corners' offsets keeps shrinking. The offset is the mean ``clk_axi`` arrival less the
-mean arrival at the ``clk_core`` flops of ``u_host``, each the midpoint of early and late. In the final
-run four buffers took the offset from -0.37 to +0.01 ns at the slow corner and from -0.18 to -0.02 ns at
-the fast one.
+``clk_axi`` clocks 169 flops of the host, far fewer than ``clk_core``, and its tree can come out up to
+0.4 ns earlier than the host's ``clk_core`` flops at the slow corner. The two clocks form one synchronous
+system with about 150 crossings, and the limit at the host is 0.2 ns. Part of that offset lies below the
+muxes, where the ``clk_axi`` tree is shallower than the group trees, and part above them, where ``clk_core``
+reaches the group muxes through its own tree (0.40 ns at the slow corner in run R, against 0.19 ns for
+``clk_axi`` at its mux). In shift both muxes of group 0 take ``scan_clk0`` at once, so only the part below
+the muxes may be made up behind the ``clk_axi`` mux. The stage balances in two steps, each adding
+``sg13g2_buf_2`` cells next to the ``clk_axi`` mux one at a time while the larger of the two corners'
+offsets keeps shrinking:
+
+#. behind the mux, against group 0's tree: the mean ``clk_axi`` arrival less that at the mux output,
+   against the same for the group 0 sinks and their mux
+#. on the mux's ``clk_axi`` input, against the host: the mean ``clk_axi`` arrival less the mean arrival at
+   the ``clk_core`` flops of ``u_host``
+
+Arrivals are the midpoint of early and late. Run R put all five of its buffers behind the mux. They met
+the limit in func (+0.13 ns) but left the ``clk_axi`` flops 0.33 ns after the rest of group 0 in shift, and
+the group's skew at 0.422 ns. In run T the builder's own ``clk_axi`` tree came out 0.12 ns later below the
+mux than group 0's, which no buffer can take back, and -0.02 ns against the host, so neither step kept a
+buffer.
 
 ``flow/clock_figures.tcl`` finds each root's sinks through the tree's buffers and inverters and writes
 ``7_clock.rpt`` and ``10_clock.rpt``: for each root and corner the sink count, the earliest early arrival,
@@ -69,9 +93,12 @@ the mean and latest late arrival, and the skew as the spread of late arrivals.
 Timing repair
 -------------
 
-* After the tree: setup repair, then hold repair with 0.1 ns in hand at both corners, then legal
-  placement. Hold into the memories' data and mask pins is the largest share.
-* After global routing: setup repair with 0.3 ns in hand and hold repair again. Extraction of the first
+* Every repair works to the constraints' transition limits (0.75 ns for data, 0.25 ns for clocks, the
+  memories' own 0.595 ns on their inputs) with a margin under them: 10% at placement, 5% after the tree
+  and at global routing, and 3% in the ECO.
+* After the tree: design repair, setup repair, then hold repair with 0.1 ns in hand at both corners, then
+  legal placement. Hold into the memories' data and mask pins is the largest share.
+* After global routing: design repair, setup repair with 0.3 ns in hand and hold repair again. Extraction of the first
   routed design read the router's arbiter up to 1 ns later than the global routes did (-0.92 ns against
   +0.12 ns), so the repair at global route keeps that much in hand.
 * Every hold cell counts against the 8% hold-buffer limit: the repair's buffers and delay cells, the
@@ -109,7 +136,8 @@ ECO
 The ECO stage works on the routed database and is redone by make like the others.
 
 * Shift and capture are timed in sessions of their own on extracted parasitics, and their hold and
-  removal endpoints under 0.1 ns are listed.
+  removal endpoints under 0.1 ns are listed. Those sessions read their constraints once, after the
+  extraction, because the test modes add each port's early budgets to those already there.
 * The func session extracts the routes and names the endpoints under the margins: hold under 0.1 ns at
   either corner, with the test modes' lists added, and setup under 0.3 ns at the slow corner. Each goes
   to ``10_eco.rpt``.
@@ -117,6 +145,11 @@ The ECO stage works on the routed database and is redone by make like the others
   ``sd3_1``, about 0.12, 0.16 and 0.29 ns at the fast corner) that covers its shortfall, where its setup
   slack leaves room for that cell's slow delay and the setup margin. Design repair mends slew and load
   limits on the extracted wires, and setup repair works on the failing paths alone without moving cells.
+* Repair buffers the tie nets into set and reset pins, and the nets of ``test_mode`` and ``scan_en``,
+  which case analysis holds in func. The layout timer sees no edge on those nets and passes over their
+  slews, but sign-off's timer gives them the slew of their load, up to 1.1 ns. Each buffer and inverter
+  on them is sized to its extracted load at the slow corner, at most 90 fF for each unit of drive, about
+  0.6 ns of slew.
 * The cells that were there are locked while the new ones are legalized. The nets of every new or resized
   cell lose their wires and are routed again, and fill goes back in.
 
@@ -251,8 +284,38 @@ GDS                12 s
 sign-off, whole    21 min
 =================  ======
 
+Run T
+~~~~~
+
+Run T (766fc5f, the run record Transition limits and the skew of shift group 0) took the stages above to
+GDS with the transition limits and the two-step ``clk_axi`` balance, and passed sign-off's slack,
+electrical, clocks and power checks. The figures below are its own, against run R of release 1.0.
+
+==========================================  ============  ============
+Figure                                      Run R         Run T
+==========================================  ============  ============
+pins over 0.5 ns, slow, flow extraction     15,835        782
+pins over 0.75 ns                           4,286         0
+setup, sign-off                             +0.286 ns     +0.328 ns
+hold, sign-off                              +0.073 ns     +0.089 ns
+skew of group 0 in shift, slow / fast       0.422 ns /    0.160 ns /
+                                            0.164 ns      0.051 ns
+largest group skew in shift, slow           0.422 ns      0.160 ns
+``clk_axi`` against the host, slow / fast   +0.129 ns /   -0.051 ns /
+                                            +0.058 ns     -0.036 ns
+standard cells, area without fill           72,530,       77,846,
+                                            1.329 mm2     1.385 mm2
+power, func workload                        100.6 mW      99.6 mW
+==========================================  ============  ============
+
 Open
 ----
+
+* The tree builder's own ``clk_axi`` tree came out 0.13 ns early below the mux on run R's placement and
+  0.12 ns late in run T. The balance makes up only the early case, so a later placement can leave the
+  ``clk_axi`` flops late against group 0 in shift again, within the 0.3 ns bound in run T.
+* The constant-net sizing covers the tie nets and the nets of ``test_mode`` and ``scan_en``. Another net
+  that case analysis holds in func would again be left to sign-off to find.
 
 * Global routing ends 5 tracks over the adjusted capacity rather than at none, because so little
   capacity is held back.
