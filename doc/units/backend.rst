@@ -98,9 +98,9 @@ Timing repair
   and at global routing, and 3% in the ECO.
 * After the tree: design repair, setup repair, then hold repair with 0.1 ns in hand at both corners, then
   legal placement. Hold into the memories' data and mask pins is the largest share.
-* After global routing: design repair, setup repair with 0.3 ns in hand and hold repair again. Extraction of the first
-  routed design read the router's arbiter up to 1 ns later than the global routes did (-0.92 ns against
-  +0.12 ns), so the repair at global route keeps that much in hand.
+* After global routing: design repair, setup repair with 0.3 ns in hand and hold repair again.
+  Extraction of the first routed design read the router's arbiter up to 1 ns later than the global routes
+  did (-0.92 ns against +0.12 ns), so the repair at global route keeps that much in hand.
 * Every hold cell counts against the 8% hold-buffer limit: the repair's buffers and delay cells, the
   ECO's delay cells and the input buffers that repair turned into delay cells. The ECO stage counts them
   in ``10_hold_cells.rpt``.
