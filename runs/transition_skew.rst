@@ -132,10 +132,10 @@ the port-register skew down.
 Not checked
 -----------
 
-* Sign-off ran the slack, electrical, clocks and power checks alone. DRC, LVS, antennas, routing, drop,
-  the RTL and netlist comparisons, the bench on the netlist and the constraint checks (``sdc``,
-  ``constrained``, ``exceptions``) were not run on this layout, nor ``make backend-faults`` or
-  ``make checks-faults``.
+* Sign-off ran the slack, electrical, clocks and power checks, and in a second run the constraint checks
+  ``sdc``, ``constrained`` and ``exceptions`` (all three passed). DRC, LVS, antennas, routing, drop, the
+  RTL and netlist comparisons and the bench on the netlist were not run on this layout, nor
+  ``make backend-faults`` or ``make checks-faults``.
 * The hand-off views were not rebuilt, and the integration notes still give run R's clock figures.
 * ``scripts/slew_counts.tcl`` gives a distribution and no verdict. Its stop on a design with no slew was
   not tried.
