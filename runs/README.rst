@@ -25,6 +25,7 @@ P    4360cb6                make signoff    +0.286    0          +0.073    0    
 Q    25d1b98, P's layout    whole run       +0.286    0          +0.073    0         0    1.329
 R    79a125f, release 1.0   make signoff    +0.286    0          +0.073    0         0    1.329
 S    e31e88e, spare cells   slack and more  +0.291    0          +0.060    0         0    1.341
+T    766fc5f, limits        four checks     +0.328    0          +0.089    0         0    1.385
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -65,6 +66,10 @@ S    e31e88e, spare cells   slack and more  +0.291    0          +0.060    0    
   threads and read by sign-off's slack, electrical, equivalence, RTL, structure and crossing checks. DRC is
   the router's count.
 
+* T is release 1.0's build taken to GDS with the transition limits and the balance of shift group 0
+  (766fc5f), then read by sign-off's slack, electrical, clocks and power checks alone, and by the own
+  clock, hold and chain checks. DRC is the router's count.
+
 The records in this folder, by title:
 
 * Clock tree: group muxes and the clk_axi balance, from the runs before A
@@ -77,3 +82,4 @@ The records in this folder, by title:
 * Global route overflow at the table RAM corner and under the straps, runs J to O
 * Spare cells for a metal-only fix, run S
 * The project's own checks on the recorded run (``checks.txt``)
+* Transition limits and the skew of shift group 0, run T
