@@ -11,11 +11,12 @@ scan clocks, and its ten SRAM macros are tested by a memory BIST that the host s
 These notes give what the chip needs at the boundary. The interface specification remains the reference for
 the ports' function and the registers.
 
-Every measured figure below comes from run P, ``make signoff`` from an empty build folder at commit
-4360cb6, which passed sign-off. The figures are read from its sign-off report, from the project's own
-checks and the flow's reports on its layout, and from its final DEF. Release 1.0 (run R, commit 79a125f)
-rebuilt the same layout byte for byte and gave the same sign-off figures, so they hold for the released
-views.
+Every measured figure below comes from run U, ``make signoff`` from an empty build folder at 70549c2,
+the layout of release 1.1. The figures are read from its sign-off report, from the project's own checks
+and the flow's reports on its layout, and from its final DEF. Sign-off passed every check that applied
+except the record of figures, which failed because the cell area (1.4285e6 um2) and the wire length
+(6.7073e6 um) moved beyond the figures recorded from release 1.0. The project's own checks and the view
+checks all passed. The pins and supply taps of the final DEF are the same as release 1.0's.
 
 Pins
 ----
@@ -77,6 +78,8 @@ timed with each clock pin driven by an ``sg13g2_buf_8``, each other input by an 
 output loaded with 20 fF. The chip must buffer its wires at the boundary to meet these, which matters most
 for the long west inputs. The block's constraints hold data edges to 0.75 ns and clock edges to 0.25 ns at
 every corner, and the chip should drive the pins no slower. The timing model carries only the data limit.
+In run U the slowest data edge inside the block was 0.732 ns at the slow corner, and the slowest clock
+edge at a register 55 ps at the typical corner.
 
 Supply
 ------
@@ -115,17 +118,17 @@ of the 2% (24 mV) left to the chip's grid at 1.25 times the block's load. Curren
 Mode   Power, mW   Rail  Drop at simulated    Drop at 1.25 x  Current at 1.25 x  Left to chip
                          power                                                   at 1.25 x
 =====  ==========  ====  ===================  ==============  =================  ===================
-func   100.6       VDD   1.10% (13.2 mV)      1.38%           105 mA             0.62% (7.5 mV)
-func   100.6       VSS   0.98% (11.8 mV)      1.22%           105 mA             0.78% (9.3 mV)
-shift  39.5        VDD   0.41% (4.90 mV)      0.51%           41 mA              1.49% (17.9 mV)
-shift  39.5        VSS   0.37% (4.48 mV)      0.47%           41 mA              1.53% (18.4 mV)
+func   101.3       VDD   1.18% (14.2 mV)      1.48%           106 mA             0.52% (6.2 mV)
+func   101.3       VSS   0.97% (11.7 mV)      1.22%           106 mA             0.78% (9.4 mV)
+shift  40.4        VDD   0.45% (5.39 mV)      0.56%           42 mA              1.44% (17.3 mV)
+shift  40.4        VSS   0.39% (4.67 mV)      0.49%           42 mA              1.51% (18.2 mV)
 =====  ==========  ====  ===================  ==============  =================  ===================
 
 Func binds, so the chip's grid may drop no more than the last column of the func rows from its supply to
 the block's taps while the block draws its func current. How that current divides among the five taps of a
 rail was not recorded. The maps show the lowest drop at the taps. The worst ``VDD`` drop lies along the west
-band, at (249.4, 453.1) um in both modes, and the worst ``VSS`` drop in the north half of the east band, at
-(2,421.6, 1,168.2) um in func.
+band, at (244.3, 475.8) um in both modes, and the worst ``VSS`` drop in the east band just north of its
+middle, at (2,412.4, 925.7) um in func.
 
 Clocks
 ------
@@ -143,17 +146,17 @@ DEF with OpenROAD and the flow's extraction, one corner to a session, with the f
 ==================================  ==============  ==============
 Crossing                            Slow, ns        Fast, ns
 ==================================  ==============  ==============
-``clk_core`` to ``clk_axi``         +0.496          +0.165
-``clk_axi`` to ``clk_core``         +0.455          +0.163
+``clk_core`` to ``clk_axi``         +0.330          +0.109
+``clk_axi`` to ``clk_core``         +0.419          +0.147
 ==================================  ==============  ==============
 
 A late ``clk_axi`` pin takes its offset off the first row and a late ``clk_core`` pin off the second. In
-both directions the binding path ends on the scan data pin of a host flop (``u_host.axi_toggle`` and
-``u_host.response_data[30]``), which func timing checks as well. The same reads put the block's worst func
-hold at +0.098 ns at the fast corner, where sign-off reports +0.080 ns, so the flow's extraction reads hold
-about 0.02 ns better than sign-off. Sign-off does not report the crossings apart. The offset between the
-two pins must therefore stay well below 0.14 ns either way, the smaller fast-corner slack less that
-difference.
+both directions the binding path ends on the scan data pin of a host flop (``u_host.request_address[6]``
+and ``u_host.response_data[9]`` at the fast corner), which func timing checks as well. The same reads put
+the block's worst func hold at +0.100 ns at the fast corner, where sign-off reports +0.080 ns, so the
+flow's extraction reads hold about 0.02 ns better than sign-off. Sign-off does not report the crossings
+apart. The offset between the two pins must therefore stay well below 0.09 ns either way, the smaller
+fast-corner slack less that difference.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -165,22 +168,22 @@ own clock check's, from late arrivals. In func, in ns:
 ===================================================  ======  =======  ======
 Figure                                               Slow    Typical  Fast
 ===================================================  ======  =======  ======
-``clk_core``, mean                                   1.456   0.951    0.660
-``clk_axi``, mean                                    1.595   1.023    0.704
-``clk_core``, latest at any register or macro        1.537   \-       0.645
+``clk_core``, mean                                   1.497   0.959    0.652
+``clk_axi``, mean                                    1.545   0.983    0.662
+``clk_core``, latest at any register or macro        1.623   \-       0.644
 clock pin (limit 3.0)
-``clk_core``, mean at the host's flops               1.498   \-       0.629
-``clk_axi``, mean at its flops                       1.626   \-       0.687
-``clk_axi`` less ``clk_core`` at the host            +0.129  \-       +0.058
+``clk_core``, mean at the host's flops               1.514   \-       0.621
+``clk_axi``, mean at its flops                       1.571   \-       0.642
+``clk_axi`` less ``clk_core`` at the host            +0.057  \-       +0.021
 (limit 0.2)
 ===================================================  ======  =======  ======
 
-In sign-off no port register lies more than 0.034 ns from its clock's mean in func, and its clock latency
-figure is 1.609 ns, the mean arrival of ``scan_clk0`` at the slow corner. The flow's clock report gives the
-four group trees, which all carry ``clk_core`` in func, mean late arrivals of 1.434 to 1.483 ns (slow) and
-0.616 to 0.619 ns (fast), with skews up to 0.260 and 0.120 ns. The ``clk_axi`` tree of 169 sinks has means
-of 1.616 and 0.684 ns and skews of 0.045 and 0.015 ns. By the mean of early and late arrival the same report
-puts ``clk_axi`` 0.123 ns (slow) and 0.056 ns (fast) after ``clk_core`` at the host.
+In sign-off no port register lies more than 0.090 ns from its clock's mean in func, and its clock latency
+figure is 1.843 ns, the mean arrival of ``scan_clk0`` at the slow corner. The flow's clock report gives the
+four group trees, which all carry ``clk_core`` in func, mean late arrivals of 1.483 to 1.537 ns (slow) and
+0.603 to 0.623 ns (fast), with skews up to 0.314 and 0.127 ns. The ``clk_axi`` tree of 169 sinks has means
+of 1.569 and 0.642 ns and skews of 0.056 and 0.009 ns. By the mean of early and late arrival the same report
+puts ``clk_axi`` 0.055 ns (slow) and 0.019 ns (fast) after ``clk_core`` at the host.
 
 Scan clocks
 ~~~~~~~~~~~
@@ -191,24 +194,27 @@ the capture cycle.
 
 The 10 ns offsets give each functional path between groups more time than it has in func, and keep a short
 path between groups independent of how closely the tester's channels agree. Sign-off times the offsets as
-exact, with 1.2 ns setup and 0.05 ns hold uncertainty. The worst setup path in shift and capture runs
-between groups, from a capture channel flop in group 1 into the router's arbiter in group 2, so a mismatch
-between the chip's four scan clock paths comes off its slack of +0.759 ns at the slow corner. Hold in both
-modes is +0.073 ns at the fast corner, from ``s_axi_wdata[15]`` into its host flop. The rising edge reaches
-each group's flops within these windows, measured in shift and given less the group's offset, in ns:
+exact, with 1.2 ns setup and 0.05 ns hold uncertainty. The worst setup path in shift and capture at the
+slow corner runs from the table RAM's read data into its collar, with +0.827 ns. Sign-off names only the
+worst path of each mode and corner, so every path between groups has at least that slack, and a mismatch
+between the chip's four scan clock paths comes off it. Hold in both modes is +0.098 ns at the fast corner,
+from ``s_axi_wdata[8]`` into its host flop. The rising edge reaches each group's flops within these
+windows, measured in shift and given less the group's offset, in ns:
 
 =====  ==============  ==============  ==========  ==========
 Group  Slow            Fast            Skew, slow  Skew, fast
 =====  ==============  ==============  ==========  ==========
-0      1.317 to 1.888  0.568 to 0.796  0.422       0.164
-1      1.378 to 1.631  0.583 to 0.684  0.104       0.038
-2      1.190 to 1.416  0.491 to 0.586  0.096       0.042
-3      1.008 to 1.209  0.426 to 0.510  0.085       0.037
+0      1.600 to 1.915  0.648 to 0.781  0.143       0.063
+1      1.505 to 1.810  0.628 to 0.741  0.141       0.045
+2      1.374 to 1.690  0.570 to 0.686  0.166       0.055
+3      1.169 to 1.414  0.478 to 0.581  0.122       0.052
 =====  ==============  ==============  ==========  ==========
 
-Group 0, which also holds the ``clk_axi`` flops, has the widest window. The skew limit within a group is
-0.6 ns. The closest edges of different groups are group 0's fall and group 1's rise, 4.445 ns apart at the
-slow corner and 4.757 ns at the fast one, against a limit of 2 ns.
+Group 0 also holds the ``clk_axi`` flops. In release 1.0 (run R) they came 0.33 ns after the rest of the
+group in shift, and the group's skew was 0.422 ns at the slow corner. In run U it is 0.143 ns, and group 2
+has the largest skew of the four. The skew limit within a group is 0.6 ns. The closest edges of different
+groups are group 2's fall and group 3's rise, 4.447 ns apart at the slow corner and 4.776 ns at the fast
+one, against a limit of 2 ns.
 
 Pin states
 ~~~~~~~~~~
@@ -261,8 +267,8 @@ north to south, so group 0 is the northmost and holds the host band and all ``cl
 shifts on the rising edge of ``scan_clk<g>`` and holds chains 2g (its west half) and 2g + 1 (its east
 half). A chain runs from ``scan_in[c]`` to ``scan_out[c]``, and clock gates open on ``scan_en``. Chain 1
 holds 1,580 flops and every other chain 1,579, so the chains hold all 12,633 scan flops of the layout. The
-netlist's shift check saw each chain return its pattern after exactly its length in edges, and no SRAM
-enable during shift.
+103 spare flops are on no chain. The netlist's shift check saw each chain return its pattern after exactly
+its length in edges, and no SRAM enable during shift.
 
 A pattern is loaded with ``test_mode`` and ``scan_en`` at 1 over 1,580 shift cycles. ``scan_en`` then
 falls, one capture cycle pulses the four groups in order, group 0 first, and ``scan_en`` rises again to
@@ -297,7 +303,7 @@ Hand-off views
 --------------
 
 ``make signoff`` builds the hand-off set into ``build/views`` from the final layout, after the IR maps, and
-``make views`` builds it alone. Like all build outputs it is not committed. Run P's set holds these files:
+``make views`` builds it alone. Like all build outputs it is not committed. Run U's set holds these files:
 
 ======================  ============================================================================
 File                    Content
@@ -329,6 +335,11 @@ File                    Content
 ``MANIFEST.txt``        the commit the views were built from and the SHA-256 checksum of every other
                         file
 ======================  ============================================================================
+
+The layout also carries 1,442 spare cells in 103 clusters for a later fix in the metal layers. They are in
+the netlists and the GDS like any other cell, with their inputs tied low, their outputs open and the spare
+flops' clock pins on the tree. The flow lists each spare with its kind, band and position in
+``build/layout/spares.rpt``, which is not part of the hand-off set.
 
 Left to the chip
 ----------------
