@@ -220,93 +220,104 @@ runs. Both always run, and either failing fails the target.
 Results
 -------
 
-The figures come from the recorded sign-off run F at 4c96a20 (the run record Whole sign-off runs), and from the
-flow's own reports of the same layout where sign-off gives none. ``make signoff`` from scratch at 2933dd3
-rebuilt the same layout, byte for byte, and gave the verdict OPEN: 21 checks passed, and the eight that
-failed are on the pending list (the bench and the six checks that need a passing bench run, and ``rtl``
-on the sequencers' program counters). It then stopped at the project's own checks, which have no make
-target in this branch yet.
+The figures come from run U, ``make signoff`` from an empty build folder at 70549c2, the layout of
+release 1.1, and from the flow's own reports of the same layout where sign-off gives none. Sign-off passed
+every check that applied except the record of figures, because the cell area and the wire length moved
+beyond the figures recorded from release 1.0. The project's own checks and the view checks all passed.
 
 .. image:: ../etu_layout.jpg
 
 The picture is made by ``make layout-image`` (``flow/layout_image.tcl``) from ``10_eco.def``, here that of
-release 1.0 (run R) rather than run F. Signal wires are hidden, the flops are coloured by unit, and the
+release 1.0 (run R) rather than run U. Signal wires are hidden, the flops are coloured by unit, and the
 supply straps are drawn see-through.
 
 =======================================  ===========================================================
 Figure                                   Value
 =======================================  ===========================================================
-die, core                                2,432.6 x 1,644.3 um, 2,412.5 x 1,621.6 um
-placed cells, cell area                  73,322 (no fill), 1.331 mm2, macros 0.844 mm2
-utilization                              55.6% (cells and macros over the core)
-hold cells                               463, 5,683 um2, 0.43% of the cell area (limit 8%)
+die, core                                2,432.6 x 1,640.5 um, 2,412.5 x 1,617.8 um
+placed cells, cell area                  82,484 (no fill, 1,442 spare cells included), 1.429 mm2,
+                                         macros 0.844 mm2
+utilization                              58.2% (cells and macros over the core)
+hold cells                               553, 7,288 um2, 0.51% of the cell area (limit 8%)
 antenna diodes                           2
-wire length, vias                        6.92 m (Metal2 1.29, Metal3 1.93, Metal4 2.06, Metal5
-                                         1.64), 668,449
-global route overflow                    5 tracks on 5 edges over the adjusted capacity, none over
+wire length, vias                        6.71 m (Metal2 1.25, Metal3 1.98, Metal4 1.93, Metal5
+                                         1.55), 666,722
+global route overflow                    2 tracks on 1 edge over the adjusted capacity, none over
                                          the tracks
 routing violations, DRC, LVS, antennas   0, 0 markers (extra rules and density not run), passed,
                                          passed
 =======================================  ===========================================================
+
+The hold cells are those of ``10_hold_cells.rpt``. The own hold check counts only the cells added after
+detailed placement and finds 488 of them, 6,321 um2 or 0.44%. The first global routes overflowed by
+12,811 tracks on 7,734 edges, and the router's further passes brought that down to the one edge, which still
+has free tracks.
 
 Slack from sign-off, in ns, with recovery and removal included in setup and hold:
 
 =======  ======  =========  =========
 Mode     Corner  Setup      Hold
 =======  ======  =========  =========
-func     slow    +0.136     +0.074
-func     typ     +2.071     +0.061
-func     fast    +2.393     +0.045
-shift    slow    +0.813     +0.214
-shift    typ     +3.986     +0.127
-shift    fast    +5.724     +0.059
-capture  slow    +0.813     +0.179
-capture  typ     +3.986     +0.112
-capture  fast    +5.724     +0.059
+func     slow    +0.308     +0.272
+func     typ     +2.326     +0.159
+func     fast    +2.737     +0.080
+shift    slow    +0.827     +0.282
+shift    typ     +4.029     +0.155
+shift    fast    +5.811     +0.098
+capture  slow    +0.827     +0.282
+capture  typ     +4.029     +0.155
+capture  fast    +5.811     +0.098
 =======  ======  =========  =========
 
 The worst setup path runs from the table RAM's read data to its collar, and the worst func hold at the
-fast corner from ``u_seq0.r_illegal`` to ``u_seq0.x_illegal``.
+fast corner from ``u_seq0.a_value[19]`` to ``u_seq0.w_value[19]``.
 
 Clock figures from ``10_clock.rpt`` (flow extraction), in ns:
 
 ========  ======  =========  ======  ================
 Root      Corner  Latest     Skew    Sinks
 ========  ======  =========  ======  ================
-group 0   slow    1.653      0.295   2,960
-group 1   slow    1.639      0.320   3,130
-group 2   slow    1.692      0.293   3,124
-group 3   slow    1.643      0.301   3,128
-clk_axi   slow    1.602      0.028   169
-group 0   fast    0.682      0.130   2,960
-group 1   fast    0.700      0.139   3,130
-group 2   fast    0.670      0.103   3,124
-group 3   fast    0.668      0.117   3,128
-clk_axi   fast    0.655      0.022   169
+group 0   slow    1.552      0.294   3,025
+group 1   slow    1.587      0.294   3,187
+group 2   slow    1.619      0.314   3,190
+group 3   slow    1.551      0.291   3,195
+clk_axi   slow    1.573      0.056   169
+group 0   fast    0.638      0.127   3,025
+group 1   fast    0.640      0.103   3,187
+group 2   fast    0.644      0.116   3,190
+group 3   fast    0.620      0.111   3,195
+clk_axi   fast    0.643      0.009   169
 ========  ======  =========  ======  ================
 
-* Insertion delay is at most 1.69 ns at the slow corner, against 3.0 ns. Sign-off's clock latency figure
-  is 1.76 ns (``scan_clk0`` in shift, slow), its skew 0.22 ns and its clock pin slew 64 ps.
-* Skew within a group is at most 0.32 ns against 0.6 ns.
-* ``clk_axi`` against ``clk_core`` at the host: +0.002 ns slow, -0.006 ns fast. Sign-off's mean
-  arrivals of the two clocks over all their registers differ by 0.004 ns slow and 0.033 ns fast.
+* The own clock check puts the latest ``clk_core`` arrival at any register or macro at 1.623 ns (slow) and
+  0.644 ns (fast), against 3.0 ns. Sign-off's clock latency figure is 1.84 ns (``scan_clk0`` in shift,
+  slow), its skew 0.18 ns and its clock pin slew 55 ps.
+* Skew within a shift group is at most 0.166 ns (group 2, slow) and 0.063 ns (group 0, fast) in the own
+  check, against 0.6 ns.
+* ``clk_axi`` against ``clk_core`` at the host: +0.057 ns slow, +0.021 ns fast in the own check, against
+  0.2 ns. Sign-off's mean arrivals of the two clocks over all their registers differ by 0.048 ns slow and
+  0.010 ns fast.
 
-Run times on 8 threads, from scratch at 4c96a20:
+Run U's stage times on 8 threads, read from the dates of each stage's first and last files:
 
 =================  ======
 Stage              Time
 =================  ======
-synthesis          6 s
-floorplan to scan  2 s
-global placement   19 s
+synthesis          7 s
+floorplan to scan  1 s
+global placement   24 s
 detailed place.    1 s
-clock tree         42 s
-global route       21 s
-detailed route     94 s
-ECO                70 s
-GDS                12 s
-sign-off, whole    21 min
+clock tree         47 s
+global route       13 s
+detailed route     18 s
+ECO                43 s
+GDS, spare report  10 s
 =================  ======
+
+The build folder was created at 17:41:44 and the GDS written at 17:44:29, so the flow took under 3 minutes
+to GDS.
+The two sign-off runs wrote their first files at 17:44 and the full report at 18:07, about 23 minutes. The
+views and the project's checks ran after that and were not timed apart.
 
 Run T
 ~~~~~
