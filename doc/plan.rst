@@ -382,7 +382,8 @@ south         7 x 1    270.4 x 71.8    7
 total                                  103
 ============  =======  ==============  ========
 
-The 103 clusters hold 1,442 cells and 17,567 um2, or 1.97% of the placed cells and 1.3% of the cell area.
+The 103 clusters hold 1,442 cells and 17,567 um2. In run U, ``make signoff`` from an empty build folder at
+70549c2, that is 1.75% of the 82,484 placed cells and 1.23% of the 1.429 mm2 cell area.
 The reach, the mix and the clusters of each band are settings of the flow, which stops when a band takes
 another count, and the spare check holds the final layout to them.
 

@@ -60,8 +60,9 @@ clocks, case analysis and derates and the reset pins' hold exception, without th
 which the model would otherwise count into every arc. Port budgets shape no arc and are left out. The
 typical corner uses the cells at 1.20 V and 25 C and the memories' typical views. The block was repaired
 at the slow and fast corners only, so the notes and the model's own comment call that model's figures
-estimates. Sign-off times the typical corner as well and passed there in run P. The views of runs P and R still
-carry an older comment that said the block was signed off at the slow and fast corners only. Each model's
+estimates. Sign-off times the typical corner as well and passed there in run U. The views of run U carry
+that comment, while those of runs P and R still carry an older one that said the block was signed off at the
+slow and fast corners only. Each model's
 comment names the registers that the budgets of ``etu_func.sdc`` count from, with their early and
 late clock arrival from the block's clock pins at its corner.
 
@@ -85,9 +86,10 @@ Scan description
 Each chain is followed on the final database from its ``scan_in`` pin through the scan data pins of its
 flops to its ``scan_out`` pin, across the buffers, inverters and delay cells that repair added. The shift
 constraints give each flop's clock, and a chain with more than one clock stops the build. The description
-must agree with the stitching stage's list in each chain's group, length and end flops. On run P's
+must agree with the stitching stage's list in each chain's group, length and end flops. On run U's
 layout the eight chains hold 12,633 flops, 1,579 each and 1,580 in chain 1, and the description lists no
-flop that holds the complement of its bit. The groups' waveforms and the held pins come from
+flop that holds the complement of its bit. It is the same file, byte for byte, as run R's, and the 103 spare
+flops are on no chain. The groups' waveforms and the held pins come from
 the written shift and capture constraints. That capture holds ``scan_en`` low and both reset pins released
 is the plan's test protocol, since the capture constraints leave those pins as timed inputs.
 
@@ -156,16 +158,16 @@ writer, and no LVS has read ``etu_pg.v``.
 Results
 -------
 
-Run P, ``make signoff`` from an empty build folder at 4360cb6, built the views on its own layout and ran
-``make check-views`` on them. The run did not record how long the two steps took. The folder holds
-520 MB, most of it the three SPEF files (129 MB each) and the GDS (95 MB).
+Run U, ``make signoff`` from an empty build folder at 70549c2, built the views on its own layout and ran
+``make check-views`` on them, and all three checks passed. The run did not time the two steps. The folder
+holds 566 MB, most of it the three SPEF files (141 MB each) and the GDS (103 MB).
 
 =======  ========  ==================================  ==================================  =======
 Corner   Slacks    Largest setup difference            Largest hold difference             Verdict
 =======  ========  ==================================  ==================================  =======
-slow     334       +7.7 ps (``scan_out[1]``)           +8.3 ps (``s_axi_araddr[13]``)      PASS
-typ      334       +5.9 ps (``scd_in[1]``)             +5.5 ps (``cmp_out[8]``)            PASS
-fast     334       +5.2 ps (``scan_in[6]``)            +5.4 ps (``scan_out[0]``)           PASS
+slow     334       -9.1 ps (``scan_out[6]``)           +7.5 ps (``cmp_out[5]``)            PASS
+typ      334       +6.6 ps (``scan_in[0]``)            +6.3 ps (``scan_out[0]``)           PASS
+fast     334       -5.3 ps (``cmp_out[12]``)           +5.0 ps (``cmp_out[6]``)            PASS
 =======  ========  ==================================  ==================================  =======
 
 Each corner compared the setup and hold slack of 167 ports and moved 354 budgets by their register's
@@ -174,16 +176,16 @@ arrival. The reset pins, not compared:
 =======  ==============================  ==============================
 Corner   ``rst_core_n`` model / block     ``rst_axi_n`` model / block
 =======  ==============================  ==============================
-slow     3.504 / 2.243 ns                3.460 / 2.051 ns
-typ      3.345 / 2.543 ns                3.296 / 2.411 ns
-fast     3.249 / 2.705 ns                3.198 / 2.602 ns
+slow     3.671 / 2.395 ns                3.727 / 2.364 ns
+typ      3.427 / 2.639 ns                3.467 / 2.607 ns
+fast     3.281 / 2.769 ns                3.309 / 2.737 ns
 =======  ==============================  ==============================
 
 The abstract matched the DEF: outline 2,432.64 x 1,640.52 um, 189 pins with 197 shapes (west 20, east 20,
 north 123 and south 28, the supply pins counted on both edges), and Metal1 to TopMetal2 both wired and
 blocked.
 
-``make views-faults`` is not part of ``make signoff`` and was not run on run P's layout. Its last run, at
+``make views-faults`` is not part of ``make signoff`` and was not part of run U. Its last recorded run, at
 67e9d95 on an earlier layout, gave:
 
 ========================================  ===============================================================
@@ -195,24 +197,25 @@ timing                                    up to +2.414 ns setup and -2.037 ns ho
 west edge in the LEF
 ========================================  ===============================================================
 
-The netlist check was added after release 1.0. It ran at f1a415e on run R's views, the set that
-``make signoff`` at 79a125f built, where ``etu.v`` is byte for byte the ECO stage's netlist. It took
-about 15 seconds and passed:
+The netlist check was added after release 1.0. On run U's views, where ``etu.v`` is byte for byte the ECO
+stage's netlist, it passed:
 
 =======================================  ===========================================================
-Figure                                   Run R's views
+Figure                                   Run U's views
 =======================================  ===========================================================
 modules                                  1, ``etu``
 ports                                    36 names, 187 bits, and ``VDD`` and ``VSS`` in ``etu_pg.v``
-wires                                    72,938
-instances                                193,277: 72,530 cells, 10 macros and 120,737 fill cells,
+wires                                    81,759
+instances                                198,738: 82,484 cells, 10 macros and 116,244 fill cells,
                                          which have supply pins only
-signal pin connections                   263,463 pins, 266,006 bits, all equal
-supply pin connections                   193,287 on ``VDD`` (the ten macros' ``VDDARRAY!`` included),
-                                         193,277 on ``VSS``
+signal pin connections                   283,328 pins, 285,871 bits, all equal
+supply pin connections                   198,748 on ``VDD`` (the ten macros' ``VDDARRAY!`` included),
+                                         198,738 on ``VSS``
 =======================================  ===========================================================
 
-``make check-views-netlist-fault`` at the same commit on the same views failed each damaged copy:
+It first ran at f1a415e on run R's views, the set that ``make signoff`` at 79a125f built, where it took
+about 15 seconds. ``make check-views-netlist-fault`` at the same commit on the same views failed each
+damaged copy:
 
 ==========================================  ============================================================
 Damaged ``etu_pg.v``                        Result
