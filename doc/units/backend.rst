@@ -228,7 +228,7 @@ beyond the figures recorded from release 1.0. The project's own checks and the v
 .. image:: ../etu_layout.jpg
 
 The picture is made by ``make layout-image`` (``flow/layout_image.tcl``) from ``10_eco.def``, here that of
-release 1.0 (run R) rather than run U. Signal wires are hidden, the flops are coloured by unit, and the
+run U. Signal wires are hidden, the flops are coloured by unit, and the
 supply straps are drawn see-through.
 
 =======================================  ===========================================================
@@ -315,9 +315,8 @@ GDS, spare report  10 s
 =================  ======
 
 The build folder was created at 17:41:44 and the GDS written at 17:44:29, so the flow took under 3 minutes
-to GDS.
-The two sign-off runs wrote their first files at 17:44 and the full report at 18:07, about 23 minutes. The
-views and the project's checks ran after that and were not timed apart.
+to GDS. The sign-off run took 24 minutes. The views and the project's checks ran beside and after it and
+were not timed apart.
 
 Run T
 ~~~~~
@@ -352,13 +351,11 @@ Open
 * The constant-net sizing covers the tie nets and the nets of ``test_mode`` and ``scan_en``. Another net
   that case analysis holds in func would again be left to sign-off to find.
 
-* Global routing ends 5 tracks over the adjusted capacity rather than at none, because so little
-  capacity is held back.
+* Global routing of run U ends 2 tracks over the adjusted capacity on one Metal3 edge, where the tracks
+  themselves have room, because so little capacity is held back. Release 1.0 ended at none.
 * The flow's extraction and sign-off's differ by up to 0.1 ns in setup, and the ECO margins cover only the
   runs seen so far.
 * Hold-buffer area is far under the plan's estimate of 2 to 3.6% (about 1,000 to 1,900 pins). Hold into the
   memories closed with the repair's own delay cells.
-* The kit's extra DRC rules, the density rules and metal fill were not run. Power, IR drop and gate-level
-  simulation wait for a passing bench.
-* Skew and insertion delay are the flow's own figures and sign-off's. The project's own checks of them
-  hook into ``make signoff`` through ``PROJECT_CHECKS`` and were not run here.
+* The kit's extra DRC rules run only in ``make drc-deck``, outside ``make signoff``, for their run time.
+  The density rules and metal fill are left to the chip.
