@@ -26,6 +26,9 @@ Q    25d1b98, P's layout    whole run       +0.286    0          +0.073    0    
 R    79a125f, release 1.0   make signoff    +0.286    0          +0.073    0         0    1.329
 S    e31e88e, spare cells   slack and more  +0.291    0          +0.060    0         0    1.341
 T    766fc5f, limits        four checks     +0.328    0          +0.089    0         0    1.385
+U    70549c2, spares and    make signoff    +0.308    0          +0.080    2         0    1.429
+     limits
+V    U's layout             whole run       +0.308    0          +0.080    2         0    1.429
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -70,6 +73,11 @@ T    766fc5f, limits        four checks     +0.328    0          +0.089    0    
   (766fc5f), then read by sign-off's slack, electrical, clocks and power checks alone, and by the own
   clock, hold and chain checks. DRC is the router's count.
 
+* U is the first layout with both the spare cells and the transition limits, from a clean clone of 70549c2.
+  Its sign-off run was refused a folder that still held files of a stopped run and was made again by hand;
+  every check passed but ``record``, whose figures had moved. V recorded them (``--record``, SIGNOFF PASS).
+  Its overflow is 2 tracks on one edge over the adjusted capacity, with free tracks left there.
+
 The records in this folder, by title:
 
 * Clock tree: group muxes and the clk_axi balance, from the runs before A
@@ -83,3 +91,4 @@ The records in this folder, by title:
 * Spare cells for a metal-only fix, run S
 * The project's own checks on the recorded run (``checks.txt``)
 * Transition limits and the skew of shift group 0, run T
+* Release 1.1, the base-layer release, runs U to X

@@ -3,16 +3,16 @@ etu,bench_cycles,207361
 etu,bench_retired_per_kcycle,1000
 etu,bench_window_end_ns,1.71014e+06
 etu,bench_window_start_ns,1.15703e+06
-etu,cell_area_um2,1.32875e+06
+etu,cell_area_um2,1.42853e+06
 etu,core_area_um2,3.90301e+06
 etu,die_area_um2,3.99079e+06
 etu,excepted_endpoints,134416
 etu,exceptions,13
-etu,hold_slack_ns,0.072694
+etu,hold_slack_ns,0.079927
 etu,max_delays_ns,43
 etu,period_ns,8.333
-etu,power_mw,100.62
-etu,setup_slack_ns,0.286493
+etu,power_mw,101.326
+etu,setup_slack_ns,0.307645
 etu,synth_cells,58506
 etu,timed_endpoints,109295
-etu,wire_length_um,6.17339e+06
+etu,wire_length_um,6.7073e+06
