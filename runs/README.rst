@@ -29,6 +29,8 @@ T    766fc5f, limits        four checks     +0.328    0          +0.089    0    
 U    70549c2, spares and    make signoff    +0.308    0          +0.080    2         0    1.429
      limits
 V    U's layout             whole run       +0.308    0          +0.080    2         0    1.429
+W    4e8a98f, release 1.1   make signoff    +0.308    0          +0.080    2         0    1.429
+X    4e8a98f, W's layout    release run     +0.308    0          +0.080    2         0    1.429
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -77,6 +79,10 @@ V    U's layout             whole run       +0.308    0          +0.080    2    
   Its sign-off run was refused a folder that still held files of a stopped run and was made again by hand;
   every check passed but ``record``, whose figures had moved. V recorded them (``--record``, SIGNOFF PASS).
   Its overflow is 2 tracks on one edge over the adjusted capacity, with free tracks left there.
+* W is release 1.1: ``make signoff`` from a clean clone of 4e8a98f, SIGNOFF PASS with every own check and
+  view check, its layout byte for byte U's. X is ``--release`` on it (SIGNOFF PASS, 30 checks). ``make
+  drc-deck`` on U's GDS ran all 862 rules of the kit's deck with no marker. ``runs/checks.txt`` holds W's own
+  checks.
 
 The records in this folder, by title:
 
@@ -92,3 +98,4 @@ The records in this folder, by title:
 * The project's own checks on the recorded run (``checks.txt``)
 * Transition limits and the skew of shift group 0, run T
 * Release 1.1, the base-layer release, runs U to X
+* The kit's whole DRC deck, on release 1.0's and release 1.1's GDS

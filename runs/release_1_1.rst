@@ -28,6 +28,16 @@ Runs
   minutes. It rewrote ``runs/signoff.csv`` (cell area 1.42853e6 um2, wire length 6.7073e6 um, setup
   +0.308 ns, hold +0.080 ns, power 101.3 mW).
 
+* **W**: ``make signoff`` from a clean clone of 4e8a98f, the release commit, with an empty build folder:
+  SIGNOFF PASS, 30 checks with ``record`` among them, then the shift-mode drop, the IR maps, the views, every
+  own check and every view check passed, in 44 minutes on 8 threads with run X beside it for the last 19.
+  Its GDS and final DEF are byte for byte run U's, and every sign-off figure and own check equals U's. ``make
+  checks-faults views-faults`` on its layout failed as each case must (``runs/checks.txt`` holds its own
+  checks).
+* **X**: ``signoff run signoff/etu.toml --release`` in W's clone: SIGNOFF PASS, 30 checks, in 19 minutes. It
+  notes that the kit's extra rules were not run, since the release is over 10,000 cells; ``make drc-deck`` ran
+  them on U's GDS with no marker (the record The kit's whole DRC deck).
+
 Release 1.0 against release 1.1
 --------------------------------
 
@@ -70,8 +80,28 @@ The global route ended with one Metal3 edge at (1051, 1008) um two tracks over t
 back for the detailed router, where the tracks themselves still had room. The flow accepts an edge with free
 tracks, and detailed routing finished with no violation. Run R ended with none.
 
+Slews from ``scripts/slew_counts.tcl`` at the slow corner on the final DEF with the flow's extraction, worst
+of rise and fall at each pin:
+
+==========================  ==============  ==============  ==============
+Pins                        Run R           Run T           Run U
+==========================  ==============  ==============  ==============
+pins read                   652,570         667,150         684,490
+over 0.5 ns                 15,835          782             3,808
+over 0.75 ns                4,286           0               0
+worst pin                   1.684 ns        0.677 ns        0.728 ns
+worst clock pin             0.167 ns        0.168 ns        0.181 ns
+worst memory pin            0.385 ns        0.367 ns        0.344 ns
+==========================  ==============  ==============  ==============
+
+Every pin stays under the 0.75 ns limit. Behind the two worst pins, run U's list is led by scan enable pins
+of the sequencers' flops at 0.70 ns, on the ``scan_en`` tree, which func holds at 0. Why run U has more pins
+over 0.5 ns than run T was not looked into.
+
 Not run
 -------
 
 * U's sign-off ran by hand after ``make signoff`` had been refused its folder, so U alone is not a clean
-  ``make signoff``.
+  ``make signoff``; W is.
+* The whole DRC deck ran on U's GDS, not again on W's identical copy.
+* No fix was made with the spare cells.

@@ -8,63 +8,85 @@ between capture channels, threads and sixteen compare channels, which drive the 
 converter triggers. A host reaches every register and memory over AXI4-Lite. The block is one flat level,
 `etu`, of about 58,500 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
 
-![Layout of the etu, release 1.0 (run R)](doc/etu_layout.jpg)
+![Layout of the etu, release 1.1 (run U, the same as run W)](doc/etu_layout.jpg)
 
-Release 1.0's layout without its signal wires, drawn by `make layout-image`: macros in white, the flops of
+Release 1.1's layout without its signal wires, drawn by `make layout-image`: macros in white, the flops of
 each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
 red, and the pins and supply taps at the edges.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 79a125f. From a clean checkout of that commit, `make signoff` (run R of the run
-table) ends SIGNOFF PASS with every own check passing, builds the hand-off views and passes their checks,
-and `signoff run signoff/etu.toml --release` passes. The pending list is empty. The figures below are those
-of run R, whose layout is byte for byte that of runs P and Q (`runs/signoff.csv` was recorded by run Q).
-The own checks of run R are in `runs/checks.txt`.
+Release 1.1 is commit 4e8a98f, the base-layer release. It keeps release 1.0's RTL, ports, pins, outline,
+clocks, modes and targets, and adds what a later fix in the metal layers needs and what the base masks
+must pass:
+
+- 103 clusters of spare cells, 1,442 cells of nine kinds (1.75% of the placed cells, 1.2% of the cell area),
+  within 200 um of every standard cell, with their report for a fix and a check of their own
+- maximum transitions in the constraints of every mode (0.75 ns on data, 0.25 ns on the clock trees), with
+  repair to them at every stage
+- shift group 0's skew brought from 0.422 ns to 0.143 ns (slow corner) by balancing `clk_axi` below and above
+  its mux apart, and repeaters on the scan clocks
+- the kit's whole DRC deck, extra rules included, as `make drc-deck`
+- the unit benches and the netlist checks in the team's simulator ([tools/README.rst](tools/README.rst))
+
+From a clean checkout of that commit, `make signoff` (run W) ends SIGNOFF PASS with every own check and
+view check passing, `make checks-faults views-faults` fail as each case must, `signoff run
+signoff/etu.toml --release` passes (run X). `make drc-deck` found no marker in the deck's 862 rules on run
+U's GDS (70549c2), which run W rebuilt byte for byte. The figures below are run W's, each equal to run U's;
+`runs/signoff.csv` was recorded by run V on U's layout. The record "Release 1.1, the base-layer release" in `runs/` sets them beside release 1.0's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.286 ns slow, hold +0.080 ns fast | sign-off |
-| AXI clock | 60 MHz, synchronous half of the core clock | timed with func above; clk_axi against clk_core at the host +0.129 ns slow, +0.058 ns fast (limit 0.2) | sign-off, own check |
-| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +0.759 ns, hold +0.073 ns; capture the same | sign-off |
-| Shift edge separation | at least 2 ns | 4.445 ns slow, 4.757 ns fast | own check |
-| Core insertion delay | at most 3.0 ns | 1.54 ns (own check), 1.61 ns (sign-off) | own check, sign-off |
-| Skew within a shift group | at most 0.6 ns | 0.422 ns slow, 0.164 ns fast | own check |
-| Hold buffers | under 8% of cell area | 0.53% | own check |
-| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.320 ns | sign-off `sdc`, `clocks` |
-| Scan chains | 8, two per group, lengths within 1% | 8 chains of 1,579 or 1,580 flops (spread 0.06%), flush exact, no SRAM enable in shift | own checks |
+| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.308 ns slow, hold +0.080 ns fast | sign-off |
+| AXI clock | 60 MHz, synchronous half of the core clock | timed with func above; clk_axi against clk_core at the host +0.057 ns slow, +0.021 ns fast (limit 0.2) | sign-off, own check |
+| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +0.827 ns, hold +0.098 ns; capture the same | sign-off |
+| Shift edge separation | at least 2 ns | 4.447 ns slow, 4.776 ns fast | own check |
+| Core insertion delay | at most 3.0 ns | 1.62 ns (own check), 1.84 ns (sign-off, `scan_clk0` in shift) | own check, sign-off |
+| Skew within a shift group | at most 0.6 ns | 0.166 ns slow, 0.063 ns fast | own check |
+| Hold buffers | under 8% of cell area | 0.44% | own check |
+| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | sign-off `electrical` |
+| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.090 ns | sign-off `sdc`, `clocks` |
+| Scan chains | 8, two per group, lengths within 1% | 8 chains of 1,579 or 1,580 flops (spread 0.06%), flush exact from X and from a random start, no SRAM enable in shift | own checks |
+| Spare cells | each kind within 200 um of every cell | 103 clusters, farthest cell 191.1 um from a `mux2` | own check |
 | Short-circuit latency | at most 5 cycles | `scd_in` at edge 1, outputs forced at edge 5 | bench run `shutdown` |
 | Routed event latency | at most 4 cycles without contention | 4 cycles | bench run `router` |
 | Throughput | 1000 retired per 1000 cycles | 1000 for both sequencers | bench run `workload`, goal |
 | Outline | 1.5:1, 53% at the floorplan, die at most 4.0 mm2 | fixed: core 2,412.48 x 1,617.84 um (1.49:1), die 2,432.64 x 1,640.52 um (3.991 mm2), 52.7% | own check, goal |
 | Layers | signals Metal1 to Metal5 | routing check passes with Metal5 as the top layer | sign-off |
-| IR drop, func | 2% at 1.25 x power, so 1.6% at the simulated power | 1.10% (VDD), 0.98% (VSS) at 100.6 mW | sign-off, run R |
-| IR drop, shift | as above | 0.41% (VDD), 0.37% (VSS) at 39.5 mW, all chains shifting | second configuration in `make signoff`, run R |
-| DRC, LVS, antennas | none | 0 markers, LVS clean, antennas clean | sign-off |
-| Global route | no overflow | none, after 6 of 50 passes | flow |
-| Size | about 33,000 cells planned | 58,506 synthesized at queue depth 1 (plan corrected to about 60,000) | sign-off `size` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30 and 19 of 20 (seed 4: 27 and 20) | sign-off |
+| IR drop, func | 2% at 1.25 x power, so 1.6% at the simulated power | 1.18% (VDD), 0.97% (VSS) at 101.3 mW | sign-off |
+| IR drop, shift | as above | 0.45% (VDD), 0.39% (VSS) at 40.4 mW, all chains shifting | second configuration in `make signoff` |
+| DRC, LVS, antennas | none | 0 markers (main rules in sign-off, all 862 rules in `make drc-deck`), LVS clean, antennas clean | sign-off |
+| Global route | no overflow | 2 tracks over the adjusted capacity on one Metal3 edge, none over the tracks; 0 routing violations | flow |
+| Size | about 33,000 cells planned | 58,506 synthesized at queue depth 1 (plan corrected to about 60,000), 82,484 placed | sign-off `size` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30 and 19 of 20 | sign-off |
 
-Slack is the worst over the corners unless a corner is named. The worst hold of all is an AXI input port
-(`s_axi_wdata[15]`) into its port register in shift and capture at the fast corner (+0.073 ns).
-Typical-corner figures rest on the macros' typical views and are estimates.
+Slack is the worst over the corners unless a corner is named. The worst setup path runs from the table
+RAM's read data into its collar, and the worst hold is a func path at the fast corner. Typical-corner
+figures rest on the macros' typical views and are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 79a125f, signed off by run R (`make signoff` from a clean checkout, SIGNOFF PASS, and
+`signoff run signoff/etu.toml --release`). It has no spare cells and no transition limits. To rebuild it,
+check out that commit into a clean clone with an empty build folder and run `make signoff`: its unit
+benches and netlist checks run in Verilator, with cell models that Yosys writes from the Liberty, so both
+must be installed too. Its figures are
+in the runs table and in the release 1.1 record beside run U's.
 
 ## Status
 
 Closed: the RTL of every unit at full size, the top-level bench (eleven runs, coverage and mutants in CI),
-the Murphi models of the router protocol, constraints for func, shift and capture, the flow from synthesis
-to GDS with an ECO stage on a fixed outline, timing in every mode and corner, DRC, LVS, antennas, power and
-drop in both modes, sign-off's RTL comparison (the mailbox flags are now a packed vector, see the runs), the
-project's own checks, and the hand-off views with their checks.
+the Murphi models of the router protocol, constraints for func, shift and capture with transition limits,
+the flow from synthesis to GDS with spare cells and an ECO stage on a fixed outline, timing in every mode
+and corner, DRC with the whole deck, LVS, antennas, power and drop in both modes, the project's own checks,
+and the hand-off views with their checks.
 
 Open:
 
-- Release 1.1, the base-layer release, carries 103 clusters of spare cells (1,442 cells, 1.3% of the cell
-  area) within 200 um of every cell, for a later fix in the metal layers. Its layout (run S) passed the flow,
-  the own checks of the back end and sign-off's timing, limits, equivalence, RTL, structure and crossing
-  checks. Its whole sign-off run, power, drop, DRC and LVS have not been run yet.
-- The kit's extra DRC rules, density rules and metal fill were not run; the GDS is unfilled. The
-  integration notes leave them to the chip.
+- Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
+- Global routing ends two tracks over the adjusted capacity on one edge, where release 1.0 ended at none.
+  The tracks themselves have room, and detailed routing has no violation.
+- No fix has yet been made with the spare cells, so their reach has not been tried by a routed change.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
 - At a queue depth of 1 the double grant of review finding S1 cannot arise at the block's ports, so it is
@@ -72,9 +94,10 @@ Open:
 - Four mutants of the default draw and two of seed 4 survive and are listed as equivalent at the ports in
   the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
   bench loses March writes instead, and the netlist BIST check plants a faulty memory model.
-- The typical-corner timing model and parasitics are estimates, `etu_pg.v` has not been through LVS, and
-  the reset pins' timing arcs are not compared by the views' timing check (the model cannot express their
-  limit); the views note says so.
+- The typical-corner timing model and parasitics are estimates. `etu_pg.v` is compared pin by pin with the
+  final netlist but has not been through LVS, and the reset pins' timing arcs are not compared by the
+  views' timing check (the model cannot express their limit); the views note says so.
+- The random start of the simulator's netlist and peripheral runs is a trial option of its release.
 
 RTL freeze: commit 2c477cc. The one later RTL change, the packed mailbox flags (0485724), names the sign-off
 report that called for it.
@@ -92,8 +115,19 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make views` | the hand-off views in `build/views`: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
 | `make ir-shift`, `make ir-maps` | the shift-mode power and drop, and IR maps of both modes |
+| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the GDS, through `signoff/etu_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
+| `make layout-image` | the README picture from the final layout |
 | `make model` | the Murphi models of the router's credit protocol |
 | `make units` | the unit benches in the simulator (about 20 s) |
+
+A release is made in this order, each step from a clean clone with an empty build folder:
+
+1. `make signoff`, then `make checks-faults views-faults`, which must fail as each case says
+2. `signoff run signoff/etu.toml --record`, whose `runs/signoff.csv` is committed when the figures move, and
+   `make signoff` again at that commit
+3. `signoff run signoff/etu.toml --release`
+4. `make drc-deck`
+5. the README's targets table and the runs table from those runs, and `make layout-image`
 
 `build/` holds every generated file and is not committed. A stage runs again when the content of one of
 its inputs changes.
