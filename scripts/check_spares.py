@@ -6,6 +6,8 @@ import sys
 
 import numpy
 
+from def_figures import CheckError, read_lef_macros
+
 REPORT_LINE = re.compile(r"^(spare_\S+) (\S+) (\S+) (\S+) (-?\d+\.\d+) (-?\d+\.\d+)$")
 BAND_LINE = re.compile(r"^band (\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$")
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap)")
@@ -18,10 +20,6 @@ puts "fanout $spare_tie_fanout"
 foreach {{kind cell count}} $spare_mix {{ puts "mix $kind $cell $count" }}
 foreach {{band clusters}} $spare_clusters {{ puts "clusters $band $clusters" }}
 """
-
-
-class CheckError(Exception):
-    pass
 
 
 def read_settings(path):
@@ -73,26 +71,6 @@ def read_bands(path):
     return bands
 
 
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    if not sizes:
-        raise CheckError("no cell sizes in the LEF files")
-    return sizes
-
-
 def read_components(path):
     with open(path) as stream:
         text = stream.read()
@@ -133,7 +111,7 @@ def check(arguments):
     reach, mix, clusters = read_settings(arguments.settings)
     spares = read_report(arguments.report)
     bands = read_bands(arguments.floorplan)
-    sizes = read_lef_sizes(arguments.lef.split())
+    sizes, _ = read_lef_macros(arguments.lef.split())
     components = read_components(arguments.def_file)
 
     # REPORT AGAINST THE LAYOUT

@@ -13,7 +13,8 @@ class CheckError(Exception):
     pass
 
 
-def read_lef_sizes(paths):
+def read_lef_macros(paths):
+    """Width and height of every macro in the LEF files, and its class."""
     sizes = {}
     classes = {}
     for path in paths:
@@ -28,12 +29,17 @@ def read_lef_sizes(paths):
                 elif macro and words[0] == "CLASS":
                     classes[macro] = " ".join(word for word in words[1:] if word != ";")
                 elif macro and words[0] == "SIZE":
-                    sizes[macro] = float(words[1]) * float(words[3])
+                    sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     if not sizes:
         raise CheckError("no cell sizes in the LEF files")
     return sizes, classes
+
+
+def read_lef_sizes(paths):
+    sizes, classes = read_lef_macros(paths)
+    return {macro: width * height for macro, (width, height) in sizes.items()}, classes
 
 
 def read_def(path):
