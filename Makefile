@@ -13,27 +13,34 @@ CHECK_SPEF_slow = $(LAYOUT_DIR)/10_eco_slow.spef
 CHECK_SPEF_fast = $(LAYOUT_DIR)/10_eco_fast.spef
 include scripts/checks.mk
 
-SIGNOFF_CONFIG = signoff/etu.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: bench function ci test signoff
 
 # FUNCTION
 # The bench on the RTL with the lock check, then coverage and mutants.
-bench:
+bench: $(LEVEL_TOP_FILE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-function:
+function: $(LEVEL_TOP_FILE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # SIGN-OFF
-# The level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode power and drop
+# Each level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode power and drop
 # through the second configuration, the IR maps of both modes from those two runs, the hand-off views, and the
-# project's own checks, which the target named by PROJECT_CHECKS runs. Every step runs, and any one failing fails
-# the target.
+# project's own checks, which the target named by PROJECT_CHECKS runs. Every step of every level runs, and any one
+# failing fails the target.
 PROJECT_CHECKS ?= checks
+SIGNOFF_LEVELS ?= $(LEVELS)
 
-signoff: gds
+.PHONY: signoff-level
+signoff:
+	@failed=""; for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) LEVEL=$$level signoff-level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
+
+signoff-level: gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/failed
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || touch $(BUILD)/signoff/failed
@@ -46,7 +53,7 @@ signoff: gds
 # WHOLE DRC DECK
 # The kit's DRC deck with its extra rules, on the GDS that the sign-off run reads. The second configuration
 # differs from the first in that setting alone. It runs for over an hour, so it stays out of make signoff and CI.
-DRC_CONFIG = signoff/etu_drc.toml
+DRC_CONFIG = signoff/$(LEVEL)_drc.toml
 
 .PHONY: drc-deck
 drc-deck: gds

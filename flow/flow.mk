@@ -1,7 +1,25 @@
+# LEVELS
+# etu is the block. A derivative is the same RTL under its own top name with other parameter defaults, which are
+# written into a copy of the top in the derivative's own build folder.
+LEVEL ?= etu
+LEVELS = etu etu_queue2
+LEVEL_PARAMETERS_etu_queue2 = COMPARE_QUEUE_DEPTH=2
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error no level $(LEVEL): the levels are $(LEVELS))
+endif
+
 # SETTINGS
-BUILD ?= build
-TOP ?= etu
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+TOP = $(LEVEL)
+BUILD ?= build$(if $(filter-out etu,$(LEVEL)),/$(LEVEL))
+RTL_SOURCES = $(sort $(wildcard rtl/*.v))
+ifeq ($(LEVEL),etu)
+RTL_FILES ?= $(RTL_SOURCES)
+else
+LEVEL_TOP_FILE = $(BUILD)/rtl/$(LEVEL).v
+RTL_FILES ?= $(filter-out rtl/etu.v,$(RTL_SOURCES)) $(LEVEL_TOP_FILE)
+endif
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+DESIGN_JSON = $(if $(filter etu,$(LEVEL)),design.json,designs/$(LEVEL).json)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON_EXE ?= python3
@@ -46,6 +64,15 @@ FORCE:
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
+
+ifneq ($(LEVEL),etu)
+.PHONY: level-top
+level-top: $(LEVEL_TOP_FILE)
+
+$(LEVEL_TOP_FILE): rtl/etu.v scripts/level_top.py flow/flow.mk
+	@mkdir -p $(@D)
+	python3 scripts/level_top.py rtl/etu.v $@ --module etu --level $(LEVEL) $(LEVEL_PARAMETERS_$(LEVEL):%=--parameter %)
+endif
 
 $(SYNTH_DIR)/synth.v: $(STAMP)/synth.sum
 	@mkdir -p $(@D)
@@ -190,7 +217,7 @@ check-floorplan-fault: $(PLACE_DIR)/6_detail_place.odb
 # EARLY SIGN-OFF
 # Constraints of all three modes on the placed design, before the clock tree.
 early: $(PLACE_DIR)/6_detail_place.odb
-	signoff run signoff/etu.toml --early $(PLACE_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_detail_place.def
 
 # FAULTS
 # The layout stages must fail on a constraint that matches nothing, an unconstrained endpoint, overlapping

@@ -1,7 +1,15 @@
 # OUTLINE
-# Fixed for the chip top. The plan derives it once from the first scan netlist at 53% utilization and 1.5:1.
-set die_size {2432.64 1640.52}
-set core_box {10.08 11.34 2422.56 1629.18}   ;# corner on the site grid, 10 um margin rounded up
+# Fixed for the chip top. The plan derives each level's once from its first scan netlist at 53% utilization and
+# 1.5:1. The core's corner is on the site grid, 10 um from the die's rounded up.
+set level_outlines {
+    etu        {die {2432.64 1640.52} core {10.08 11.34 2422.56 1629.18}}
+    etu_queue2 {die {2488.80 1670.76} core {10.08 11.34 2478.72 1659.42}}
+}
+if {![dict exists $level_outlines $::env(TOP)]} {
+    error "settings: no outline for level $::env(TOP)"
+}
+set die_size [dict get $level_outlines $::env(TOP) die]
+set core_box [dict get $level_outlines $::env(TOP) core]
 set core_utilization 0.53
 set core_aspect 1.5                 ;# width over height
 
@@ -114,7 +122,15 @@ set spare_mix {
     tie    sg13g2_tielo      3
 }
 set spare_tie_fanout 8              ;# the kit's fanout limit
-set spare_clusters {
-    west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 19
-    program_1 8  seq1 11  register_1 2  south 7
+# Clusters each band takes at each level's outline, which the spare stage checks.
+set level_spare_clusters {
+    etu {
+        west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 19
+        program_1 8  seq1 11  register_1 2  south 7
+    }
+    etu_queue2 {
+        west 14  east 18  host 7  register_0 2  seq0 11  program_0 8  middle 19
+        program_1 8  seq1 11  register_1 2  south 7
+    }
 }
+set spare_clusters [dict get $level_spare_clusters $::env(TOP)]

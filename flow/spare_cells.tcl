@@ -250,7 +250,10 @@ dict for {band box} $bands {
     }
     puts "spare cells: band $band, $columns x $rows tiles, $placed clusters"
     if {$placed != [dict get $spare_clusters $band]} {
-        error "spare cells: band $band takes $placed clusters, the settings [dict get $spare_clusters $band]"
+        lappend miscounts "band $band takes $placed clusters, the settings [dict get $spare_clusters $band]"
     }
+}
+if {[info exists miscounts]} {
+    error "spare cells: [join $miscounts {; }]"
 }
 puts "spare cells: $spare_count cells"

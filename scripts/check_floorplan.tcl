@@ -22,11 +22,12 @@ proc overlap {a b} {
 
 # LIMITS
 # The die area limit is the specification's, read from the limits file.
-set limits [open signoff/etu.limits.toml]
+set limits_file signoff/$::env(TOP).limits.toml
+set limits [open $limits_file]
 regexp {figure = "die_area_um2"[^\n]*\nmax = ([0-9.e+]+)} [read $limits] -> die_area_limit
 close $limits
 if {![info exists die_area_limit]} {
-    error "check_floorplan: no die_area_um2 goal in signoff/etu.limits.toml"
+    error "check_floorplan: no die_area_um2 goal in $limits_file"
 }
 # Buffering and repair may raise the planned utilization by a few points.
 set utilization_limit [expr {$core_utilization + 0.06}]

@@ -132,11 +132,11 @@ check-spares-fault: $(CHECK_SPARE_REPORT) $(CHECK_FINAL_DEF) $(CHECK_PRE_REPAIR_
 # Every run starts from X, with the kit's cell models and no timing. The SRAM macros have models of our own, which
 # watch the enables and can hold a stuck bit.
 # netlist_run NETLIST TEST LOG
-netlist_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_TOP)netlist_tb $(NETLIST_MODELS) $(1) $(NETLIST_TB) +test=$(2) > $(3) 2>&1
+netlist_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_DEFINE)ETU_TOP=$(TOP) $(SIM_TOP)netlist_tb $(NETLIST_MODELS) $(1) $(NETLIST_TB) +test=$(2) > $(3) 2>&1
 
 # The scan flush and the BIST also run from a random start of every flop and latch in the block, drawn from the
 # same seed, so that neither depends on X alone.
-netlist_random_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_RANDOM_START)$(CHECK_SEED) $(SIM_RANDOM_MODULE)$(TOP) \
+netlist_random_run = $(CHECK_TIMEOUT) $(NETSIM_RUN) $(NETSIM_SEED)$(CHECK_SEED) $(SIM_RANDOM_START)$(CHECK_SEED) $(SIM_RANDOM_MODULE)$(TOP) $(SIM_DEFINE)ETU_TOP=$(TOP) \
   $(SIM_TOP)netlist_tb $(NETLIST_MODELS) $(1) $(NETLIST_TB) +test=$(2) > $(3) 2>&1
 
 # Every chain is flushed with its own pattern, which must come out after exactly its listed length, while no SRAM
@@ -199,7 +199,7 @@ check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 # The sign-off command measures power and drop in shift mode through its second configuration, whose bench
 # shifts random bits through every chain. The maps are drawn from the voltage tables of that run and of the main
 # configuration's run, which has the func workload. Each run must have passed both its power and its drop check.
-SHIFT_SIGNOFF_DIR = $(BUILD)/signoff/etu-shift
+SHIFT_SIGNOFF_DIR = $(BUILD)/signoff/$(LEVEL)-shift
 FUNC_SIGNOFF_DIR ?= $(BUILD)/signoff/full
 IR_MAP_DIR ?= $(CHECKS_DIR)/ir
 IR_PASSED = import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
@@ -210,9 +210,9 @@ IR_PASSED = import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
 
 ir-shift: $(CHECK_FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/shift_design.py design.json $(CHECKS_DIR)/etu_shift.json
-	signoff run signoff/etu_shift.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
-	  -D shift_design=$(CHECKS_DIR)/etu_shift.json --out $(SHIFT_SIGNOFF_DIR)
+	python3 scripts/shift_design.py $(DESIGN_JSON) $(CHECKS_DIR)/$(LEVEL)_shift.json
+	signoff run signoff/$(LEVEL)_shift.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
+	  -D shift_design=$(CHECKS_DIR)/$(LEVEL)_shift.json --out $(SHIFT_SIGNOFF_DIR)
 	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
 
 # A sign-off report whose drop check failed must fail the same test.
@@ -243,6 +243,9 @@ CHECK_RUN_NOTE ?= layout files of this worktree's flow
 SHIFT_ITEMS = import json, sys; report = json.load(open(sys.argv[1])); \
               [print(check, item["status"].upper(), item["name"], item["text"]) for check in ("power", "ir") for item in report["checks"][check]["items"]]
 
+CHECKS_RECORD = runs/checks$(if $(filter-out etu,$(LEVEL)),_$(LEVEL)).txt
+IR_RECORD_DIR = doc/units/ir$(if $(filter-out etu,$(LEVEL)),_$(LEVEL))
+
 checks-record:
 	@{ echo "Written by make checks-record from $(CHECKS_DIR), commit $$(git rev-parse --short HEAD)."; \
 	  echo "Layout files: $(CHECK_RUN_NOTE)."; \
@@ -252,7 +255,7 @@ checks-record:
 	  for file in $(CHECK_RESULTS); do echo; echo "$$(basename $$file .txt)"; cat $$file 2>/dev/null || echo "FAIL: no result"; done; \
 	  echo; echo "shift power and drop, sign-off run $(SHIFT_SIGNOFF_DIR)"; \
 	  python3 -c '$(SHIFT_ITEMS)' $(SHIFT_SIGNOFF_DIR)/report.json 2>/dev/null || echo "FAIL: no shift sign-off report"; \
-	} > runs/checks.txt
-	@cat runs/checks.txt
-	mkdir -p doc/units/ir
-	cp $(IR_MAP_DIR)/func_VDD.png $(IR_MAP_DIR)/func_VSS.png $(IR_MAP_DIR)/shift_VDD.png $(IR_MAP_DIR)/shift_VSS.png doc/units/ir/
+	} > $(CHECKS_RECORD)
+	@cat $(CHECKS_RECORD)
+	mkdir -p $(IR_RECORD_DIR)
+	cp $(IR_MAP_DIR)/func_VDD.png $(IR_MAP_DIR)/func_VSS.png $(IR_MAP_DIR)/shift_VDD.png $(IR_MAP_DIR)/shift_VSS.png $(IR_RECORD_DIR)/

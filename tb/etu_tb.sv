@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The level under test: etu, or a derivative named by the design's defines.
+`ifndef ETU_TOP
+`define ETU_TOP etu
+`endif
+
 module etu_tb;
   import etu_tb_pkg::*;
 
@@ -64,7 +69,7 @@ module etu_tb;
   wire         s_axi_rvalid;
   logic        s_axi_rready;
 
-  etu dut (
+  `ETU_TOP dut (
     .clk_core      (clk_core),
     .clk_axi       (clk_axi),
     .rst_core_n    (rst_core_n),

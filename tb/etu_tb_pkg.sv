@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef ETU_QUEUE_DEPTH
+`define ETU_QUEUE_DEPTH 1
+`endif
+
 package etu_tb_pkg;
 
   // HOST MAP
@@ -72,7 +76,7 @@ package etu_tb_pkg;
   localparam logic [1:0] DECERR = 2'd3;
 
   localparam int ID_VALUE = 32'h45545501;
-  localparam int QUEUE_DEPTH = 1;      // COMPARE_QUEUE_DEPTH as built
+  localparam int QUEUE_DEPTH = `ETU_QUEUE_DEPTH;   // COMPARE_QUEUE_DEPTH as built
   localparam logic [31:0] JUMP_TO_SELF = 32'h0000006F;
 
   // pipeline counts from the capture and compare unit sections: a capture word is in the channel's

@@ -1,5 +1,9 @@
 // Netlist testbench of the etu: scan flush, memory BIST from AXI, and control outputs after reset.
 `timescale 1ns/1ps
+`ifndef ETU_TOP
+`define ETU_TOP etu
+`endif
+
 module netlist_tb;
     // PORTS
     reg         clk_core = 0;
@@ -36,7 +40,7 @@ module netlist_tb;
     reg         s_axi_rready = 1;
     wire        irq;
 
-    etu dut (
+    `ETU_TOP dut (
         .clk_core(clk_core), .clk_axi(clk_axi), .rst_core_n(rst_core_n), .rst_axi_n(rst_axi_n),
         .test_mode(test_mode), .scan_en(scan_en),
         .scan_clk0(scan_clk[0]), .scan_clk1(scan_clk[1]), .scan_clk2(scan_clk[2]), .scan_clk3(scan_clk[3]),

@@ -1,5 +1,9 @@
 // Shift-mode power workload: all eight chains shift random bits on the plan's scan clock waveforms.
 `timescale 1ns/1ps
+`ifndef ETU_TOP
+`define ETU_TOP etu
+`endif
+
 module shift_power_tb;
     reg         clk_core = 0;
     reg         clk_axi = 0;
@@ -23,7 +27,7 @@ module shift_power_tb;
     wire        irq;
 
     // Functional inputs rest at 0 and both ready inputs at 1, as the tester holds them.
-    etu dut (
+    `ETU_TOP dut (
         .clk_core(clk_core), .clk_axi(clk_axi), .rst_core_n(rst_core_n), .rst_axi_n(rst_axi_n),
         .test_mode(test_mode), .scan_en(scan_en),
         .scan_clk0(scan_clk[0]), .scan_clk1(scan_clk[1]), .scan_clk2(scan_clk[2]), .scan_clk3(scan_clk[3]),
