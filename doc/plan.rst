@@ -400,6 +400,104 @@ the clock does, so it costs only its clock pin's load.
 The spare flops are on no scan chain. A fix that uses one reconnects its scan data and enable in metal if it
 is to join a chain, and the chains' 1% rule leaves room for it.
 
+Derivative ``etu_queue2``
+-------------------------
+
+``etu_queue2`` is a second level of the same RTL at ``COMPARE_QUEUE_DEPTH = 2``, the depth first planned, on
+an outline of its own. Each compare channel holds its active word and two queued words, so a compare
+destination has two credits at the router, and the router's second-credit case (design review finding S1)
+can be driven from the block's ports. The RTL files are the same. The flow writes a copy of the top under the
+name ``etu_queue2`` with the depth set there, so the derivative's netlists, abstract and timing models carry
+that name and can sit in one library with ``etu``.
+
+What stays as in ``etu``: every port with its edge, order and budget, the clocks, modes and waveforms, the
+transition limits, the ten macros and their rows, the data flow of the floorplan (capture band west, compare
+band east, host north, the sequencers' macro rows, router, tables and shutdown stages in the middle band), the
+power grid's pattern and taps, the scan structure (eight chains, two a group, groups 10 ns apart) and the spare
+mix and reach. The flow, the constraints and the checks are the same scripts, run with ``LEVEL=etu_queue2``.
+
+Size
+~~~~
+
+Both levels were synthesized by the same script for the slow corner. The second queue entry adds a 53-bit word
+and its source to each of the sixteen compare channels, and nothing else grows:
+
+==================================  ============  ============  ===========
+Synthesized netlist                 ``etu``       Derivative    Change
+==================================  ============  ============  ===========
+Cells                               58,516        63,699        +5,183
+Registers                           12,633        13,561        +928
+Area with macros (um2)              1,872,272     1,955,364     +4.4%
+Cells with scan flops (um2)         1,212,571     1,309,160     +8.0%
+Compare band cells (um2)            263,035       354,868       +34.9%
+==================================  ============  ============  ===========
+
+The compare band row is the floorplan's count of ``u_compare`` with the logic that drives only it. The other
+bands change by 2.2% or less. The limits file scaled ``etu``'s die by 4.0%, the area that the second entry
+added in the first synthesis of each depth. The RTL has grown a little since, and the second entry now adds
+4.4%.
+
+Outline
+~~~~~~~
+
+The outline is derived as ``etu``'s was, from the first scan netlist at 53% utilization counting standard
+cells and macros over the core, as a 1.5:1 rectangle with the long side east-west:
+
+* 1,309,160 um2 of cells and 843,622 um2 of macros need a core of 4.062 mm2, or 2,468.4 x 1,645.6 um.
+* The width is rounded up to the site grid (2,468.64 um, 5,143 sites) and the height to whole rows (1,648.08 um,
+  436 rows), so the core is 1.50:1 at 52.9%.
+* The same 10 um margin, rounded up to the site and row grid, gives the die.
+
+===========  ========================================  ===========
+Outline      Corners (um)                              Area
+===========  ========================================  ===========
+Die          (0, 0) to (2,488.80, 1,670.76)            4.158 mm2
+Core         (10.08, 11.34) to (2,478.72, 1,659.42)    4.069 mm2
+===========  ========================================  ===========
+
+The die stays under the specification's 4.2 mm2 for the derivative. The outline is a setting of the level,
+like ``etu``'s, and the floorplan stage derives everything else from it.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage sizes the bands from the derivative's own unit areas at 70% density and spreads the height
+left over, as for ``etu``. From the first floorplan of the derivative:
+
+==============  =================  =================
+Band            ``etu`` (um)       Derivative (um)
+==============  =================  =================
+west width      267.36             263.52
+east width      252.48             327.84
+middle column   1,892.64           1,877.28
+host height     83.16              86.94
+seq0, seq1      192.78             200.34
+middle height   412.02             423.36
+south height    71.82              71.82
+==============  =================  =================
+
+The register and program rows keep their heights, since they follow the macros. The east band takes the whole
+growth, and its width follows its area at the same density, so its local density is the same as ``etu``'s. Its
+928 added flops and their muxes sit beside the east pins, where the compare outputs leave.
+
+* West and east pins are spread over the core height, so their pitch grows from 76.86 um to 78.12 um. North and
+  south pins keep their pitch (4.2 and 8.4 um) and stay centred on the middle column.
+* The supply taps stay at sixths of the die's width, now 2,488.80 um.
+* The chains hold 13,561 flops, 1,695 or 1,696 a chain (0.06% apart).
+* The spare grid of each band follows the same rule on the new bands. The east band takes 2 x 9 tiles of
+  163.9 x 183.1 um and 18 clusters, and each sequencer band 12 x 1 tiles and 12 clusters, so the derivative has
+  109 clusters and 1,526 spare cells.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The second entries load a word only when a channel has two words waiting, so in the func workload they add
+mostly clock and leakage power. The 928 added flops are 7.3% more than ``etu``'s, so we expect the func power to
+grow by less than that from ``etu``'s 101.3 mW, and the shift power, in which every flop toggles, by about that
+much from 40.4 mW. Static drop follows current over a grid that is 2% wider and 2%
+taller, so the func drop should stay near ``etu``'s 1.18% and the shift drop near 0.45%, both under 1.6%. These
+are estimates until sign-off of the derivative measures them.
+
 Verification and sign-off
 -------------------------
 
