@@ -60,11 +60,14 @@ drc-deck: gds
 	signoff run $(DRC_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/drc_deck
 
 # CONTINUOUS INTEGRATION
-# Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off.
+# Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off,
+# for etu and then for the derivative, whose steps run in a make of their own.
 CI_STEPS = units check-programs function place flow-faults equivalence early check-floorplan check-floorplan-fault
+CI_DERIVATIVE_STEPS = function place equivalence early check-floorplan check-floorplan-fault
 
 ci test: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	$(MAKE) LEVEL=etu_queue2 $(CI_DERIVATIVE_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) steps of etu and $(words $(CI_DERIVATIVE_STEPS)) of etu_queue2 passed, 0 failed"
 
 # UNIT BENCHES
 include tests/router/router.mk

@@ -204,13 +204,14 @@ check-floorplan: $(PLACE_DIR)/6_detail_place.odb
 	DEF_FILE=$(PLACE_DIR)/6_detail_place.def FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.rpt $(CHECK_RUN) scripts/check_floorplan.tcl
 
 # The same check on a copy of the placed design with the table RAM turned over must fail, and so must one whose
-# die is wider than the fixed outline.
+# die is 60 um wider than the fixed outline.
 check-floorplan-fault: $(PLACE_DIR)/6_detail_place.odb
 	sed 's/^\( *- u_table_ram\.u_macro RM_[^ ]* + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FS ;/' $(PLACE_DIR)/6_detail_place.def > $(PLACE_DIR)/fault_turned_macro.def
 	! cmp -s $(PLACE_DIR)/6_detail_place.def $(PLACE_DIR)/fault_turned_macro.def
 	! DEF_FILE=$(PLACE_DIR)/fault_turned_macro.def FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.rpt $(CHECK_RUN) scripts/check_floorplan.tcl > $(PLACE_DIR)/fault_turned_macro.log 2>&1
 	grep 'FAIL macro u_table_ram.u_macro is turned' $(PLACE_DIR)/fault_turned_macro.log
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2500000 1640520 ) ;/' $(PLACE_DIR)/6_detail_place.def > $(PLACE_DIR)/fault_wide_die.def
+	awk '/^DIEAREA / { $$7 += 60000 } { print }' $(PLACE_DIR)/6_detail_place.def > $(PLACE_DIR)/fault_wide_die.def
+	! cmp -s $(PLACE_DIR)/6_detail_place.def $(PLACE_DIR)/fault_wide_die.def
 	! DEF_FILE=$(PLACE_DIR)/fault_wide_die.def FLOORPLAN_REPORT=$(PLACE_DIR)/floorplan.rpt $(CHECK_RUN) scripts/check_floorplan.tcl > $(PLACE_DIR)/fault_wide_die.log 2>&1
 	grep 'FAIL die and core are' $(PLACE_DIR)/fault_wide_die.log
 
