@@ -26,12 +26,14 @@ endef
 
 .PHONY: checks checks-faults checks-record check-clocks check-hold check-utilization check-chains \
         check-scan-shift check-reset-x check-mbist check-clocks-fault check-hold-fault check-utilization-fault \
-        check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault check-spares check-spares-fault
+        check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault check-spares check-spares-fault \
+        crossing-table crossing-table-fault
 
-checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist check-spares
+checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist check-spares \
+        crossing-table
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
-               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault
+               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault
 
 # CLOCKS
 # Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
@@ -59,6 +61,52 @@ check-clocks-fault: $(CHECK_CLOCK_DEF)
 	! MODE=shift CORNER=slow DEF_FILE=$(CHECKS_DIR)/fault/moved_clock.def RESULT_FILE=$(CHECKS_DIR)/fault/moved_clock.txt \
 	  CORNER_LIBS="$(SLOW_LIBS)" $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/clock_figures.tcl > $(CHECKS_DIR)/fault/moved_clock.log 2>&1
 	grep 'FAIL clock shift slow: shift group 1 skew' $(CHECKS_DIR)/fault/moved_clock.txt
+
+# CLOCK CROSSINGS
+# The worst hold path from clk_core to clk_axi and back at each corner, on the final layout with the flow's
+# extraction and the func constraints, for the integration notes. The table has no limit and so no verdict. It
+# fails when a figure cannot be read.
+CROSSING_REPORTS = $(CHECKS_DIR)/crossing_slow.rpt $(CHECKS_DIR)/crossing_fast.rpt
+CROSSING_TABLE = $(CHECKS_DIR)/crossing_table.txt
+# crossing_run CORNER REPORT SPEF SDC
+crossing_run = CORNER=$(1) REPORT_FILE=$(2) DEF_FILE=$(CHECK_FINAL_DEF) SPEF_FILE=$(3) SDC_FILE=$(4) \
+  CORNER_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
+  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/crossing_hold.tcl > $(2:.rpt=.log) 2>&1
+
+crossing-table: $(CROSSING_TABLE)
+	@cat $<
+
+$(CROSSING_TABLE): $(CROSSING_REPORTS) scripts/crossing_table.py
+	python3 scripts/crossing_table.py --slow $(CHECKS_DIR)/crossing_slow.rpt --fast $(CHECKS_DIR)/crossing_fast.rpt > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@{ echo "Written by make crossing-table, commit $$(git rev-parse --short HEAD)."; cat $@.new; } > $@
+	@rm $@.new
+
+$(CHECKS_DIR)/crossing_%.rpt: $(CHECK_FINAL_DEF) scripts/crossing_hold.tcl FORCE
+	@mkdir -p $(@D)
+	$(call crossing_run,$*,$@,$(CHECK_SPEF_$*),$(FUNC_SDC)) || { tail -5 $(@:.rpt=.log); exit 1; }
+
+# A run without parasitics must stop, a hold false path from clk_axi to clk_core must leave that row without a
+# path, and a slack that is not a number must not be read. The folder is emptied first, so that no earlier
+# result can answer a grep.
+CROSSING_FAULT_DIR = $(CHECKS_DIR)/fault/crossing
+crossing-table-fault: $(CHECK_FINAL_DEF)
+	rm -rf $(CROSSING_FAULT_DIR)
+	@mkdir -p $(CROSSING_FAULT_DIR)
+	! $(call crossing_run,slow,$(CROSSING_FAULT_DIR)/no_parasitics.rpt,$(CROSSING_FAULT_DIR)/missing.spef,$(FUNC_SDC))
+	grep 'crossing hold slow: cannot read .*/missing.spef' $(CROSSING_FAULT_DIR)/no_parasitics.log
+	{ echo 'source $(FUNC_SDC)'; echo 'set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_core]'; } \
+	  > $(CROSSING_FAULT_DIR)/false_path.sdc
+	$(call crossing_run,slow,$(CROSSING_FAULT_DIR)/false_path.rpt,$(CHECK_SPEF_slow),$(CROSSING_FAULT_DIR)/false_path.sdc)
+	sed 's/^corner slow$$/corner fast/' $(CROSSING_FAULT_DIR)/false_path.rpt > $(CROSSING_FAULT_DIR)/false_path_fast.rpt
+	! python3 scripts/crossing_table.py --slow $(CROSSING_FAULT_DIR)/false_path.rpt --fast $(CROSSING_FAULT_DIR)/false_path_fast.rpt \
+	  > $(CROSSING_FAULT_DIR)/false_path.txt
+	grep 'crossing table: no path from clk_axi to clk_core at the slow corner' $(CROSSING_FAULT_DIR)/false_path.txt
+	sed '0,/slack (MET)/s/^\( *\)[-0-9.]*\( *slack (MET)\)/\1n\/a\2/' $(CROSSING_FAULT_DIR)/false_path.rpt \
+	  > $(CROSSING_FAULT_DIR)/bad_slack.rpt
+	! python3 scripts/crossing_table.py --slow $(CROSSING_FAULT_DIR)/bad_slack.rpt --fast $(CROSSING_FAULT_DIR)/false_path_fast.rpt \
+	  > $(CROSSING_FAULT_DIR)/bad_slack.txt
+	grep 'crossing table: unparsed line at .*bad_slack.rpt line [0-9]*: .*n/a *slack (MET)' $(CROSSING_FAULT_DIR)/bad_slack.txt
 
 # HOLD BUFFERS, UTILIZATION AND CHAINS
 check-hold: $(CHECK_PRE_REPAIR_DEF) $(CHECK_FINAL_DEF)
