@@ -90,17 +90,17 @@ check-views-timing: $(VIEW_TIMING_RESULTS)
 	@grep -h -E '^(PASS|FAIL)' $(VIEW_TIMING_RESULTS)
 	@for result in $(VIEW_TIMING_RESULTS); do tail -1 $$result | grep -q '^PASS ' || exit 1; done
 
-# block_timing CORNER
+# block_timing CORNER PREFIX
 define block_timing
 	CORNER_LIBS="$(VIEW_LIBS_$(1))" LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-	  SDC_FILE=$(FUNC_SDC) OUT_PREFIX=$(VIEW_CHECKS_DIR)/block_$(1) \
-	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/block_port_timing.tcl > $(VIEW_CHECKS_DIR)/block_$(1).log 2>&1 || true
+	  SDC_FILE=$(FUNC_SDC) OUT_PREFIX=$(2) \
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/block_port_timing.tcl > $(2).log 2>&1 || true
 endef
 
-# model_timing CORNER MODEL RESULT
+# model_timing CORNER MODEL RESULT BLOCK_PREFIX
 define model_timing
 	TOP=$(TOP) CORNER=$(1) LEF_FILES="$(TECH_LEF) $(VIEWS_DIR)/$(TOP).lef" CORNER_LIBS="$(VIEW_LIBS_$(1))" MODEL_LIB=$(2) \
-	  BLOCK_PREFIX=$(VIEW_CHECKS_DIR)/block_$(1) RESULT_FILE=$(3) \
+	  BLOCK_PREFIX=$(4) RESULT_FILE=$(3) \
 	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/check_views_timing.tcl > $(3:.txt=.log) 2>&1 || true
 endef
 
@@ -108,14 +108,18 @@ $(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.l
                                   scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
 	@mkdir -p $(@D)
 	rm -f $@ $(VIEW_CHECKS_DIR)/block_$*.*
-	$(call block_timing,$*)
-	$(call model_timing,$*,$(VIEWS_DIR)/$(TOP)_$*.lib,$@)
+	$(call block_timing,$*,$(VIEW_CHECKS_DIR)/block_$*)
+	$(call model_timing,$*,$(VIEWS_DIR)/$(TOP)_$*.lib,$@,$(VIEW_CHECKS_DIR)/block_$*)
 	@tail -1 $@ 2>/dev/null | grep -q -E '^(PASS|FAIL) ' || echo "FAIL views timing $*: no verdict, see $(@:.txt=.log) and $(VIEW_CHECKS_DIR)/block_$*.log" >> $@
 
-# The fast model against the block's slow timing must fail.
-check-views-timing-fault: $(VIEW_CHECKS_DIR)/timing_slow.txt
+# The fast model against the block's slow timing must fail. The block's timing is read again into the fault
+# folder rather than taken from the check, whose rule always runs and would rewrite the build's slow results.
+check-views-timing-fault: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_slow.spef $(FINAL_DEF) \
+                          scripts/block_port_timing.tcl scripts/check_views_timing.tcl
 	@mkdir -p $(VIEW_CHECKS_DIR)/fault
-	$(call model_timing,slow,$(VIEWS_DIR)/$(TOP)_fast.lib,$(VIEW_CHECKS_DIR)/fault/fast_model.txt)
+	rm -f $(VIEW_CHECKS_DIR)/fault/block_slow.* $(VIEW_CHECKS_DIR)/fault/fast_model.*
+	$(call block_timing,slow,$(VIEW_CHECKS_DIR)/fault/block_slow)
+	$(call model_timing,slow,$(VIEWS_DIR)/$(TOP)_fast.lib,$(VIEW_CHECKS_DIR)/fault/fast_model.txt,$(VIEW_CHECKS_DIR)/fault/block_slow)
 	grep '^FAIL views timing slow: [0-9]* port slacks differ' $(VIEW_CHECKS_DIR)/fault/fast_model.txt
 
 check-views-abstract: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
