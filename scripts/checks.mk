@@ -286,7 +286,7 @@ ir-maps:
 # the layout files came from.
 CHECK_RESULTS = $(CLOCK_RESULTS) $(CHECKS_DIR)/hold.txt $(CHECKS_DIR)/utilization.txt $(CHECKS_DIR)/chains.txt \
                 $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/scan_shift_random.txt $(CHECKS_DIR)/reset_x.txt $(CHECKS_DIR)/mbist.txt \
-                $(CHECKS_DIR)/mbist_random.txt $(CHECKS_DIR)/spares.txt
+                $(CHECKS_DIR)/mbist_random.txt $(CHECKS_DIR)/spares.txt $(CROSSING_TABLE)
 CHECK_RUN_NOTE ?= layout files of this worktree's flow
 SHIFT_ITEMS = import json, sys; report = json.load(open(sys.argv[1])); \
               [print(check, item["status"].upper(), item["name"], item["text"]) for check in ("power", "ir") for item in report["checks"][check]["items"]]
