@@ -139,24 +139,25 @@ clock generator must derive ``clk_axi`` from the same source and deliver both ri
 block's pins. The constraints create both clocks at time 0 at their pins.
 
 Inside the block the ``clk_axi`` tree is balanced to the host's ``clk_core`` flops within 0.2 ns. Any offset
-between the two pins adds to that. The crossings' hold slack is the room for it. We read it on the final
-DEF with OpenROAD and the flow's extraction, one corner to a session, with the func constraints and
-``report_checks -path_delay min`` from each clock to the other:
+between the two pins adds to that. The crossings' hold slack is the room for it. ``make crossing-table``
+reads it on the final DEF with OpenROAD and the flow's extraction, one corner to a session, with the func
+constraints and ``report_checks -path_delay min`` from each clock to the other. The table below is its
+output at 690c706 on run W's layout (release 1.1, commit 4e8a98f), which is run U's byte for byte. It
+gives the same four figures as the earlier reading by hand on run U's layout.
 
-==================================  ==============  ==============
-Crossing                            Slow, ns        Fast, ns
-==================================  ==============  ==============
-``clk_core`` to ``clk_axi``         +0.330          +0.109
-``clk_axi`` to ``clk_core``         +0.419          +0.147
-==================================  ==============  ==============
+============================  ========  ========  ==========================================================
+Crossing                      Slow, ns  Fast, ns  Binding endpoint, slow and fast
+============================  ========  ========  ==========================================================
+``clk_core`` to ``clk_axi``   +0.330    +0.109    ``u_host.ar_address[6]`` and ``u_host.request_address[6]``
+``clk_axi`` to ``clk_core``   +0.419    +0.147    ``u_host.response_data[30]`` and ``u_host.response_data[9]``
+============================  ========  ========  ==========================================================
 
-A late ``clk_axi`` pin takes its offset off the first row and a late ``clk_core`` pin off the second. In
-both directions the binding path ends on the scan data pin of a host flop (``u_host.request_address[6]``
-and ``u_host.response_data[9]`` at the fast corner), which func timing checks as well. The same reads put
-the block's worst func hold at +0.100 ns at the fast corner, where sign-off reports +0.080 ns, so the
-flow's extraction reads hold about 0.02 ns better than sign-off. Sign-off does not report the crossings
-apart. The offset between the two pins must therefore stay well below 0.09 ns either way, the smaller
-fast-corner slack less that difference.
+A late ``clk_axi`` pin takes its offset off the first row and a late ``clk_core`` pin off the second. Every
+binding path ends on the scan data pin (``SCD``) of a host flop, which func timing checks as well. The
+same target puts the block's worst func hold at +0.100 ns at the fast corner, where sign-off reports
++0.080 ns, so the flow's extraction reads hold about 0.02 ns better than sign-off. Sign-off does not report
+the crossings apart. The offset between the two pins must therefore stay well below 0.09 ns either way, the
+smaller fast-corner slack less that difference.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
