@@ -9,9 +9,9 @@ shift mode is measured by the sign-off command itself, through a second configur
 make target that feeds it a damaged input and requires it to fail.
 
 The targets are in ``scripts/checks.mk``. ``make checks`` runs every check (use ``-k`` to see them all when one
-fails), ``make checks-faults`` every damaged input, and ``make checks-record`` writes the figures and verdicts of
-the last run, with the commit and the files read, to ``runs/checks.txt``. A check that cannot run (a missing
-file, a crash of the tool, an unparsed line, no verdict) fails.
+fails) and builds the crossing table, ``make checks-faults`` every damaged input, and ``make checks-record``
+writes the figures and verdicts of the last run, with the commit and the files read, to ``runs/checks.txt``. A
+check that cannot run (a missing file, a crash of the tool, an unparsed line, no verdict) fails.
 
 Inputs
 ------
@@ -110,6 +110,23 @@ floorplan report and the LEF files. The reach, the mix and the clusters of each 
 It prints the counts by band and kind and, for each kind, the largest distance and the cell where it occurs.
 A report that is missing or empty, or holds a line of another form, fails as a check that cannot run.
 
+Crossing table
+~~~~~~~~~~~~~~
+
+``make crossing-table`` writes the hold slack of the crossings between ``clk_core`` and ``clk_axi``, in both
+directions and at both corners, to ``crossing_table.txt`` in the checks folder. The integration notes take
+their table from it. ``scripts/crossing_hold.tcl`` runs in OpenROAD once for each corner, with that corner's
+Liberty, ``CHECK_FINAL_DEF``, ``CHECK_SPEF_<corner>``, ``constraints/func.sdc`` and propagated clocks. It
+writes ``crossing_<corner>.rpt`` with the output of ``report_checks -path_delay min`` from each clock to the
+other and the block's worst hold. ``scripts/crossing_table.py`` reads both reports. A direction has one path
+for each path group, and the least slack of them binds. From ``clk_core`` to ``clk_axi`` that includes a removal
+check from the core reset synchronizer to the host's ``clk_axi`` flops. The table gives each binding path's
+start point and endpoint pin.
+
+The table has no limit, since sign-off judges hold, so it has no verdict and is not one of the checks above. It
+fails when an input is missing, when a session stops before the last line of its report, when a direction
+has no path, and on a start point, endpoint, arrival or slack line that does not read.
+
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
 
@@ -159,6 +176,9 @@ Target                         Damage                                           
 ``check-spares-fault``         the host band's spares taken out of the final DEF    host band short of every kind,
                                and the report; a missing, an empty and a            a cell over 200 um from a
                                malformed report                                     spare; cannot run, three times
+``crossing-table-fault``       no slow SPEF; a hold false path from ``clk_axi`` to  the session stops naming the
+                               ``clk_core`` added to the func constraints; in that  file; no path from ``clk_axi``
+                               report, the first slack replaced by ``n/a``          to ``clk_core``; unparsed line
 =============================  ===================================================  ===============================
 
 The damage scripts are ``tests/damage_layout.py`` and ``tests/damage_netlist.py``.
@@ -233,6 +253,16 @@ with the largest distance 191.1 um (``mux2``). Its damaged inputs failed with th
   200.0 um``
 * ``FAIL spare cells: cannot run:`` for the missing file, for the report that ``lists no spare cells`` and for
   the ``unparsed line`` of four fields
+
+The crossing table ran at 690c706 on run W's final DEF and SPEF files, copied into the build folder, and gave
++0.330 and +0.109 ns (slow and fast) from ``clk_core`` to ``clk_axi``, +0.419 and +0.147 ns back, and a worst
+block hold of +0.289 and +0.100 ns. Each corner's session took about 50 s. Its fault target on the same files
+failed each case with these lines:
+
+* ``Error: crossing_hold.tcl, 11 crossing hold slow: cannot read build/checks/fault/crossing/missing.spef``
+* ``crossing table: no path from clk_axi to clk_core at the slow corner``
+* ``crossing table: unparsed line at build/checks/fault/crossing/bad_slack.rpt line 58: '            n/a   slack
+  (MET)'``
 
 Open points
 -----------

@@ -114,6 +114,7 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make signoff` | the level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode drop, the IR maps of both modes, the hand-off views and the project's own checks with the views' checks (about 40 minutes on 8 cores) |
 | `make views` | the hand-off views in `build/views`: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
+| `make crossing-table` | the hold slack between `clk_core` and `clk_axi` at both corners with the binding paths, for the integration notes (`make checks` builds it too) |
 | `make ir-shift`, `make ir-maps` | the shift-mode power and drop, and IR maps of both modes |
 | `make drc-deck` | the kit's whole DRC deck, extra rules included, on the GDS, through `signoff/etu_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
 | `make layout-image` | the README picture from the final layout |
