@@ -134,6 +134,12 @@ for setup and early for hold, and the derates stay. Some ports are only named:
 * ``rst_core_n`` and ``rst_axi_n``, under a 3.0 ns limit that leaves out the clock latency. The model can
   only check them against its clock pin with the latency included. Both slacks are printed.
 
+``make check-views-timing-fault`` runs the same two sessions at the slow corner with the fast model in
+place of the slow one, and both write only under ``fault/`` in the view checks' folder. The block's timing
+is read there again rather than taken from ``check-views-timing``, whose rule always runs and would
+rewrite its slow results. It therefore needs no earlier run of the check and leaves its results as they
+were.
+
 The abstract check is ``scripts/check_abstract.py``. It fails on any statement of the LEF, or of the DEF's
 pins, that it does not read.
 
@@ -196,6 +202,14 @@ timing                                    up to +2.414 ns setup and -2.037 ns ho
 ``cap_in[3]`` moved 8.4 um along the      FAIL, naming the pin and both shapes
 west edge in the LEF
 ========================================  ===============================================================
+
+The timing fault case ran again with the rule of d96cbec on run W's views and final DEF, copied into the
+build folder, right after ``make check-views-timing``, whose three result files matched run W's byte for
+byte. In about a minute it failed with ``FAIL views timing slow: 333 port slacks differ by more than 0.020
+ns or are missing``, up to +2.749 ns setup and -2.479 ns hold at ``scan_out[2]``. The 24 files of the view checks' folder
+outside ``fault/`` kept their SHA-256 sums and modification times. Before d96cbec the same sequence
+deleted and rewrote the seven slow-corner files (``block_slow.*`` and ``timing_slow.*``), and
+``block_slow.sdc`` came back with a new date line. The abstract and netlist fault cases were not run again.
 
 The netlist check was added after release 1.0. On run U's views, where ``etu.v`` is byte for byte the ECO
 stage's netlist, it passed:
