@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Horizontal straps are centred in the core with at least 20 um to its edges, which keeps the edge taps clear.
+# The two nets' straps alternate at half the pitch, so the grid is counted in half pitches.
 set core [$block getCoreArea]
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 set room [expr {$core_height - $strap_width - 40.0}]
-set horizontal_count [expr {int(floor($room / $strap_pitch)) + 1}]
-set horizontal_offset [expr {20.0 + ($room - ($horizontal_count - 1) * $strap_pitch) / 2}]
+set horizontal_count [expr {int(floor($room / ($strap_pitch / 2))) + 1}]
+set horizontal_offset [expr {20.0 + ($room - ($horizontal_count - 1) * $strap_pitch / 2) / 2}]
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 define_pdn_grid -name core -voltage_domains CORE
