@@ -124,7 +124,10 @@ until it is granted. The central arbiter in the middle band keeps a credit count
 destination, equal to the room there (the compare queue depth, or one mailbox entry), and grants
 one source per cycle. A grant spends the credit at once and the destination returns it when it
 frees the entry. A source granted in one cycle is not eligible in the next, because its request
-is still visible until the grant reaches it.
+is still visible until the grant reaches it. In every cycle a count moves by the credit returned
+less the credit spent, so a grant and a return for one destination in the same cycle leave it
+unchanged. A compare channel that frees several entries at once (a flush) owes them and returns
+them one a cycle.
 
 ====  ===================================================================
 Edge  Where the word is
@@ -419,8 +422,10 @@ mix and reach. The flow, the constraints and the checks are the same scripts, ru
 Size
 ~~~~
 
-Both levels were synthesized by the same script for the slow corner. The second queue entry adds a 53-bit word
-and its source to each of the sixteen compare channels, and nothing else grows:
+Both levels were synthesized by the same script for the slow corner, ``etu`` at release 1.1 (4e8a98f) and the
+derivative from the same RTL. The second queue entry adds a 53-bit word and its 5-bit source to each of the
+sixteen compare channels (16 x 58 = 928 flops). The credit counters and the channels' owed-credit counters are
+two bits wide at every depth, so they do not grow:
 
 ==================================  ============  ============  ===========
 Synthesized netlist                 ``etu``       Derivative    Change
@@ -432,10 +437,12 @@ Cells with scan flops (um2)         1,212,571     1,309,160     +8.0%
 Compare band cells (um2)            263,035       354,868       +34.9%
 ==================================  ============  ============  ===========
 
-The compare band row is the floorplan's count of ``u_compare`` with the logic that drives only it. The other
-bands change by 2.2% or less. The limits file scaled ``etu``'s die by 4.0%, the area that the second entry
-added in the first synthesis of each depth. The RTL has grown a little since, and the second entry now adds
-4.4%.
+The compare band row is the floorplan's count of ``u_compare`` with the logic that drives only it. It takes
+91,833 of the 96,589 um2 added, and the other bands change by 2.2% or less. The units table above counts 58,506
+cells for ``etu``, on the netlist of an earlier commit. The limits file scaled ``etu``'s die by 4.0%, the area
+that the second entry added in the first synthesis of each depth. The design has changed at both depths since,
+and the second entry now adds 4.4% of the synthesized area. The die follows the cells with scan flops and the
+macros, which grow by 4.7% (2,056,193 to 2,152,782 um2).
 
 Outline
 ~~~~~~~
@@ -455,8 +462,10 @@ Die          (0, 0) to (2,488.80, 1,670.76)            4.158 mm2
 Core         (10.08, 11.34) to (2,478.72, 1,659.42)    4.069 mm2
 ===========  ========================================  ===========
 
-The die stays under the specification's 4.2 mm2 for the derivative. The outline is a setting of the level,
-like ``etu``'s, and the floorplan stage derives everything else from it.
+The die stays under the specification's 4.2 mm2 for the derivative. At 53% it would reach that bound with
+about 1,334,000 um2 of cells with scan flops, 1.9% more than the derivative has, so the goal leaves little room
+for later growth of the RTL. The outline is a setting of the level, like ``etu``'s, and the floorplan stage
+derives everything else from it.
 
 Floorplan
 ~~~~~~~~~

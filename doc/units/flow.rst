@@ -9,6 +9,27 @@ after it.
 The commands are in ``Makefile``. The tool that runs each step is named in the tools folder's
 README, and the tools' own command lines live beside it.
 
+Levels
+------
+
+The same RTL is built at two levels, chosen by ``LEVEL``:
+
+===============  ==========================  ======================  ==================================
+Level            Top module                  Build folder            Sign-off configurations
+===============  ==========================  ======================  ==================================
+``etu``          ``etu`` (depth 1)           ``build``               ``signoff/etu*.toml``
+``etu_queue2``   ``etu_queue2`` (depth 2)    ``build/etu_queue2``    ``signoff/etu_queue2*.toml``
+===============  ==========================  ======================  ==================================
+
+The derivative's top is written by ``scripts/level_top.py`` from ``rtl/etu.v`` into its build folder: the same
+module under the level's name, with the parameter defaults that ``flow/flow.mk`` gives the level
+(``COMPARE_QUEUE_DEPTH=2``). The RTL files are not edited. Its design description for sign-off
+(``designs/etu_queue2.json``) lists that copy in place of ``rtl/etu.v``, and its bench defines (``ETU_TOP``,
+``ETU_QUEUE_DEPTH``) name the top and depth to the testbench. The settings give each level its fixed outline
+and the spare clusters of its bands. Every other setting, script and constraint is shared, so a stage of one
+level never reads the other's outputs. ``make LEVEL=etu_queue2 place`` builds the derivative, and
+``make signoff`` signs off both levels in turn.
+
 Clock and reset unit
 --------------------
 
