@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=sequencer",
       "+test=bist_fault",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=queue"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=sequencer",
       "+test=bist_fault",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=queue"
     ],
     "defines": [
       "ETU_TOP=etu_queue2",

@@ -162,14 +162,15 @@ module etu_tb;
   `include "etu_tb_bist.svh"
   `include "etu_tb_testmode.svh"
   `include "etu_tb_bist_fault.svh"
+  `include "etu_tb_queue.svh"
 
   // TEST SELECTION
   // Each run sits in its own process, which keeps the code the simulator generates for one
   // process small.
   bit test_started = 0;
   bit test_finished = 0;
-  string test_names [11] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
-                             "bist", "sequencer", "bist_fault", "testmode"};
+  string test_names [12] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
+                             "bist", "sequencer", "bist_fault", "testmode", "queue"};
 
   initial begin wait (test_started); if (test_name == "workload") begin test_workload(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "capture") begin test_capture(); test_finished = 1; end end
@@ -182,6 +183,7 @@ module etu_tb;
   initial begin wait (test_started); if (test_name == "sequencer") begin test_sequencer(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "bist_fault") begin test_bist_fault(); test_finished = 1; end end
   initial begin wait (test_started); if (test_name == "testmode") begin test_testmode(); test_finished = 1; end end
+  initial begin wait (test_started); if (test_name == "queue") begin test_queue(); test_finished = 1; end end
 
   initial begin
     errors = 0;
