@@ -89,6 +89,7 @@
 
   task automatic command_sweep(int channel, int thread, logic [31:0] command, int first, int last,
                                longint lag, string what);
+    bit flushes = command[0];
     sweep_history.delete();
     sweep_flag.delete();
     for (int offset = first; offset <= last; offset++) begin
@@ -125,8 +126,14 @@
       if (history != "" && first_change_since(channel, since) != posted + offset)
         fail($sformatf("%s, offset %0d: word A drove cmp_out at %0d, expected %0d", what, offset,
                        first_change_since(channel, since) - posted, offset));
-      if (value[3:1] != 3'b000)
+      if (flushes && value[3:1] != 3'b000)
         fail($sformatf("%s, offset %0d: CMP_STATUS 0x%02h after the flush", what, offset, value));
+      if (!flushes) begin
+        if (value[3:1] != 3'b001)
+          fail($sformatf("%s, offset %0d: CMP_STATUS 0x%02h with word B left", what, offset, value));
+        check(cmp_register(channel, CMP_ACTIVE_TIME), target + 24'h40_0000, '1,
+              $sformatf("%s, offset %0d: word B active", what, offset));
+      end
       read(cmp_register(channel, CMP_MATCH_TIME), value);
       if ((value[23:0] == target) != sweep_flag[offset])
         fail($sformatf("%s, offset %0d: match flag %0d with CMP_MATCH_TIME 0x%06h for a target 0x%06h", what,
@@ -135,6 +142,65 @@
         fail($sformatf("%s, offset %0d: the action was applied without the match flag", what, offset));
       check_credit(channel, depth, $sformatf("%s, offset %0d", what, offset));
     end
+  endtask
+
+  // A capture word pushed around the cycle in which word B moves into the active word after word A
+  // matched, with a force level written in the cycle of the move. B must end as the active word
+  // and the capture word queued behind it. B and the capture word match on angle, held where
+  // neither is reached; moving it to 0x7FFFFF then reaches B but not the capture word, which is
+  // half a range on.
+  task automatic push_sweep(int channel, int thread, int capture, int first, int last, longint lag,
+                            int command_cycle);
+    localparam logic [23:0] CAPTURE_ANGLE = 24'hBF_FFFF;
+    localparam logic [4:0] B_CONTROL = 5'(word_control(MATCH_ANGLE, ACTION_TOGGLE));
+    for (int offset = first; offset <= last; offset++) begin
+      etu_axi_transfer post;
+      logic [23:0] target;
+      logic [31:0] progress;
+      logic [31:0] stamp;
+      longint posted;
+      longint since;
+      string what = $sformatf("push at offset %0d", offset);
+      write(cmp_register(channel, CMP_COMMAND), 32'h3);
+      write(ANGLE_VALUE, CAPTURE_ANGLE);
+      axi_tick();
+      tick();
+      posted = cycle + 1200;
+      target = 24'(posted + command_cycle - 1 - lag);
+      clear_plans();
+      plan_word(thread, channel, word_control(MATCH_TIME, ACTION_HIGH), target, 0);
+      plan_word(thread, channel, B_CONTROL, 0, 0, 0, 0);
+      start_senders(thread / 8, 8'(1 << (thread % 8)));
+      wait_sent(thread, 2, 1000, progress);
+      since = cycle;
+      if (cycle > posted - 100) fail($sformatf("%s: set up too late", what));
+      post = null;
+      while (post == null || cycle <= posted + offset) begin
+        if (cycle == posted + offset) cap_in[capture] = 1;
+        if (cycle == posted) post = axi_post_write(cmp_register(channel, CMP_COMMAND), 32'h2);
+        tick();
+      end
+      axi_wait(post);
+      tick(20);
+      read(cap_register(capture, CAP_TIME), stamp);
+      cap_in[capture] = 0;
+      tick(20);
+      expect_history(channel, since, "10", what);
+      check_queue(channel, 1, 1, what);
+      check(cmp_register(channel, CMP_ACTIVE_CONTROL), {19'b0, 5'(16 + thread), 3'b0, B_CONTROL}, '1,
+            {what, ": word B active"});
+
+      write(ANGLE_VALUE, 24'h7F_FFFF);
+      tick(20);
+      expect_history(channel, since, "101", {what, ", B matched"});
+      check_queue(channel, 1, 0, {what, ", B matched"});
+      check(cmp_register(channel, CMP_ACTIVE_CONTROL), {19'b0, 5'(capture), 3'b0,
+            word_control(MATCH_ANGLE, ACTION_TOGGLE)}, '1, {what, ": capture word active"});
+      check(cmp_register(channel, CMP_ACTIVE_ANGLE), CAPTURE_ANGLE, '1, {what, ": capture word active"});
+      check(cmp_register(channel, CMP_ACTIVE_TIME), stamp, '1, {what, ": time stamp of the capture word"});
+    end
+    write(cmp_register(channel, CMP_COMMAND), 32'h3);
+    write(ANGLE_VALUE, EARLY);
   endtask
 
   task automatic test_queue();
@@ -326,6 +392,20 @@
           fail($sformatf("flush, offset %0d: history %0d, flag %0d, expected the match %s", offset,
                          sweep_history[offset], sweep_flag[offset], applied ? "applied" : "flushed"));
       end
+
+      // force alone: the forced level hides a match in its cycle, which still takes the word
+      command_sweep(4, 3, 32'h2, same_cycle - 1, same_cycle + 1, lag, "force");
+      for (int offset = same_cycle - 1; offset <= same_cycle + 1; offset++) begin
+        int history = offset < same_cycle ? 2 : offset == same_cycle ? 0 : 1;
+        if (sweep_history[offset] != history || !sweep_flag[offset])
+          fail($sformatf("force, offset %0d: history %0d, flag %0d, expected history %0d with the flag",
+                         offset, sweep_history[offset], sweep_flag[offset], history));
+      end
+
+      // pushes swept over the match of A, the move of B and the force write
+      write(cap_register(10, CAP_CTRL), cap_control(1, 2'd1, 4, word_control(MATCH_ANGLE, ACTION_TOGGLE)));
+      push_sweep(4, 3, 10, same_cycle - 12, same_cycle, lag, same_cycle);
+      write(cap_register(10, CAP_CTRL), 0);
     end
     write(cmp_register(4, CMP_COMMAND), 32'h3);
     write(cmp_register(4, CMP_STATUS), 32'h10);
