@@ -254,10 +254,44 @@ the time. A trigger pulse leaves the output level alone and, when trigger enable
 output, which then shows the OR.
 
 A queue entry is freed, and its credit returned to the router, when its word moves into the
-active word or is flushed. ``flush`` empties the active word and the queue. A word that the
-router delivers in the same cycle as a flush is kept (it arrives after the flush). ``force level``
-sets the output to ``level`` at once. A disabled channel keeps its queue and active word and
-does not match.
+active word or is flushed. The head moves into an empty active word whether or not the channel is
+enabled, so a channel holds up to ``COMPARE_QUEUE_DEPTH`` + 1 words and the next word waits at its
+source. ``flush`` empties the active word and the queue. ``force level`` sets the output to
+``level`` at once. A disabled channel keeps its queue and active word and does not match.
+
+A host write to a compare channel takes effect in one core cycle, and a flush and a force level
+written together take effect in the same cycle. Where requests meet on the queue and the active
+word in one cycle, the outcome is the same at every queue depth:
+
+=============================  ===============================================================
+Requests in one cycle          Outcome
+=============================  ===============================================================
+push and move                  The head becomes the active word and the pushed word joins the
+                               queue behind the words already in it. At a depth of 1 the two
+                               cannot meet, because the pushed word needs the credit that the
+                               move returns.
+push and match                 Both take effect. The pushed word joins the queue.
+push and flush                 The pushed word is kept as the only queued word, since it
+                               arrives after the flush.
+push and force level           The pushed word joins the queue and the output takes the
+                               forced level.
+move and match                 They cannot meet on one word. A word matches at the earliest in
+                               the cycle after it moves into the active word, so a channel
+                               matches at most one word every two cycles.
+move on a disabled channel     The head moves into the empty active word and its credit is
+                               returned. The word does not match until the channel is
+                               enabled.
+move and force level           The head moves into the active word and the output takes the
+                               forced level.
+move and flush                 The moving word is discarded with the queue, the active word
+                               stays empty and the entry returns one credit.
+match and flush                The match's action is applied, the match flag is set (for a
+                               word with notify) and ``CMP_MATCH_TIME`` records the time. The
+                               flush empties the queue and leaves the active word empty.
+match and force level          The output takes the forced level. The match still empties the
+                               active word, sets the match flag (notify) and records
+                               ``CMP_MATCH_TIME``.
+=============================  ===============================================================
 
 Shutdown path (0x0A00)
 ~~~~~~~~~~~~~~~~~~~~~~
