@@ -347,6 +347,36 @@
     check_queue(5, 0, 0, "after the release");
     check_credit(5, depth, "after the release");
 
+    // ORDER IN EVERY CHANNEL
+    // Each capture channel fills its own compare channel with words that drive high and low in
+    // turn, one more than the channel holds. A word lost or doubled in the queue breaks the pattern.
+    for (int c = 0; c < 16; c++) begin
+      write(cmp_register(c, CMP_CTRL), 32'h0);
+      write(cmp_register(c, CMP_COMMAND), 32'h3);
+    end
+    tick(10);
+    since = cycle;
+    for (int i = 0; i < depth + 2; i++) begin
+      for (int c = 0; c < 16; c++)
+        write(cap_register(c, CAP_CTRL), cap_control(1, 2'd1, c, word_control(MATCH_IMMEDIATE, i % 2 ? ACTION_LOW : ACTION_HIGH)));
+      cap_in = 16'hFFFF;
+      tick(6);
+      cap_in = 0;
+      tick(40);
+    end
+    for (int c = 0; c < 16; c++) check_queue(c, 1, depth, $sformatf("channel %0d filled from its capture channel", c));
+    for (int c = 0; c < 16; c++) write(cmp_register(c, CMP_CTRL), 32'h1);
+    tick(60);
+    for (int c = 0; c < 16; c++) begin
+      string pattern = "";
+      for (int i = 0; i < depth + 2; i++) pattern = {pattern, i % 2 ? "0" : "1"};
+      expect_history(c, since, pattern, $sformatf("words queued in channel %0d", c));
+      check_queue(c, 0, 0, $sformatf("channel %0d after its words", c));
+      write(cap_register(c, CAP_CTRL), 0);
+      write(cmp_register(c, CMP_COMMAND), 32'h3);
+    end
+    check_credits("after every channel was filled", 32'h0000_FFFF);
+
     // COMMANDS AGAINST A MATCH
     // The time base runs at one unit a cycle. A first word measures the lag from its target to
     // the change of cmp_out.
