@@ -24,10 +24,13 @@ Serious findings
      - A source granted in one cycle is not eligible in the next. The cycle model runs at
        capacities one and two and checks duplication and credit conservation.
      - Murphi cycle model (``make model``) at capacities one and two; the router's unit bench
-       at queue depths 1 to 3; bench run ``router`` (back-to-back sends to one compare channel,
-       deliveries counted, credits back to capacity). The block is built with a queue depth of
-       1, so at its ports a compare channel has one credit and the double grant cannot arise
-       there.
+       at queue depths 1 to 3; bench run ``queue`` at the ports of both levels (a lone thread
+       word meeting every credit of a channel, back-to-back sends from one thread, threads of
+       both sequencers and two capture channels racing for the last credit, each word matched
+       once and in the order sent, ``CMP_STATUS`` queued-word counts and the credits back at
+       the depth). On ``etu_queue2`` (depth 2) a second grant shows as a second queued word,
+       and a copy of the RTL without the rule fails there. On ``etu`` (depth 1) the channel
+       has one credit, so the double grant cannot arise and the run checks the same outcome.
    * - S2
      - With a single-port table RAM, thread k of both sequencers read the table in the same cycle
        and the loser replayed, giving about 969 retirements per 1000 cycles.

@@ -1,13 +1,18 @@
 Top-level testbench
 ===================
 
-``etu_tb`` drives ``etu`` at its ports and nowhere else. It makes ``clk_core`` at 8.333 ns and
+``etu_tb`` drives the block at its ports and nowhere else. It makes ``clk_core`` at 8.333 ns and
 ``clk_axi`` at twice that period, rising with every other core edge, and holds both resets low
 for about 13 core cycles at the start of every run. One run is chosen with ``+test=NAME``. It prints
 ``BENCH PASS`` or a ``BENCH FAIL`` line for each miss, and a watchdog on core cycles ends a run that
 hangs. Sign-off's bench check builds the bench in a simulator of its own (see ``tools/README.rst``)
-and runs the eleven runs that design.json lists, so the bench must keep building there. Every run
+and runs the twelve runs that design.json lists, so the bench must keep building there. Every run
 also passes in our simulator, four-state from X with the kit's cell and macro models.
+
+The same bench serves both levels. The defines ``ETU_TOP`` and ``ETU_QUEUE_DEPTH`` (``etu`` and 1 by
+default) select the derivative ``etu_queue2`` at a compare queue depth of 2, as designs/etu_queue2.json
+sets them. Every run reads ``CONFIG`` after reset and fails unless it shows the depth of the define,
+and every check that depends on the depth reads it from there.
 
 Structure
 ---------
@@ -37,36 +42,155 @@ on a compare output or trigger that is not low during a core reset.
 Runs
 ----
 
-Cycles and wall-clock seconds are those of sign-off's own build at commit 92a64cd
-(``signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants``), with the mutant runs
-sharing the machine. All eleven runs take 9.8 s together.
+Cycles and wall-clock seconds are those of sign-off's own build at commit cfbdda1
+(``signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants``, and the same with
+``signoff/etu_queue2.toml``), with the mutant runs and other jobs sharing the machine. All twelve
+runs take 6.4 s together on ``etu`` and 7.4 s on ``etu_queue2``. Cycles differ between the levels
+only where a run waits on the queue depth.
 
-==============  ================================================================  =======  =====
-Run             Checks                                                            Cycles   s
-==============  ================================================================  =======  =====
-``workload``    both sequencers on the injection program with the crank wheel     207,361  3.57
-                turning, outputs against the model, ``FIGURE
-                retired_per_kcycle``
-``capture``     filter lengths and edge selection on every channel, overrun,      19,219   0.32
-                prescaler, edge interrupt, direct routing to a compare channel
-``angle``       synchronization, pause and catch-up, the tooth RAM history, both  79,977   1.15
-                gaps, a gap at a wrong position, a missing gap, falling edges
-``compare``     immediate, time, angle and either matches, late words, a full     50,545   0.75
-                queue, flush, triggers and their OR, write-only registers
-``router``      latency without contention, one word a cycle, round robin, a      13,913   0.21
-                starving pattern, back-to-back sends to one compare channel
-``shutdown``    each input and mask, the edge 5 latency, release while high,      4,027    0.08
-                interrupts
-``host``        register sweep, strobes, the address map, write before read,      70,323   0.97
-                table writes under load, host and core resets in mid-transfer,
-                the stale response, response fields through a host reset
-``bist``        refused starts, the lock of each owner, runs of single macros     63,673   1.03
-                and of all ten, start and clear together, all with no fault
-``sequencer``   every instruction kind against the model, counters, mailboxes,    56,591   1.00
-                send slots, thread faults
-``bist_fault``  five BIST runs that each lose one March write (see below)         53,103   0.71
-``testmode``    test mode on the RTL (see below)                                  1,861    0.03
-==============  ================================================================  =======  =====
+==============  ==================================================  =======  =====  =======  =====
+Run             Checks                                              Depth 1         Depth 2
+--------------  --------------------------------------------------  --------------  --------------
+\               \                                                   Cycles   s      Cycles   s
+==============  ==================================================  =======  =====  =======  =====
+``workload``    both sequencers on the injection program with the   207,361  1.50   207,361  1.78
+                crank wheel turning, outputs against the model,
+                ``FIGURE retired_per_kcycle``
+``capture``     filter lengths and edge selection on every          19,219   0.18   19,219   0.17
+                channel, overrun, prescaler, edge interrupt,
+                direct routing to a compare channel
+``angle``       synchronization, pause and catch-up, the tooth      79,977   0.60   79,977   1.08
+                RAM history, both gaps, a gap at a wrong position,
+                a missing gap, falling edges
+``compare``     immediate, time, angle and either matches, late     50,545   0.41   52,357   0.41
+                words, a full queue, flush, triggers and their OR,
+                write-only registers
+``router``      latency without contention, one word a cycle,       13,913   0.10   13,913   0.22
+                round robin, a starving pattern, back-to-back
+                sends to one compare channel
+``shutdown``    each input and mask, the edge 5 latency, release    4,027    0.03   4,027    0.04
+                while high, interrupts
+``host``        register sweep, strobes, the address map, write     70,323   0.51   70,323   1.22
+                before read, table writes under load, host and
+                core resets in mid-transfer, the stale response,
+                response fields through a host reset
+``bist``        refused starts, the lock of each owner, runs of     63,673   0.93   63,673   0.66
+                single macros and of all ten, start and clear
+                together, all with no fault
+``sequencer``   every instruction kind against the model,           56,591   0.42   56,591   0.44
+                counters, mailboxes, send slots, thread faults
+``bist_fault``  five BIST runs that each lose one March write (see  53,103   0.56   53,103   0.38
+                below)
+``testmode``    test mode on the RTL (see below)                    1,861    0.02   1,861    0.01
+``queue``       single words, back-to-back sends and races for the  78,057   1.16   79,471   1.03
+                last credit of one compare channel, requests that
+                meet on the queue in one cycle (see below)
+==============  ==================================================  =======  =====  =======  =====
+
+Compare queue
+-------------
+
+The ``queue`` run sends words to single compare channels and reads the outcome in ``CMP_STATUS``,
+the active word registers, ``cmp_out`` and the router's ``CREDIT`` and ``DELIVERED`` registers. Its
+checks take the depth from ``CONFIG``, so one run serves both levels. At depth 1 a compare channel
+has a single credit, and the same cases check the same outcomes with it.
+
+Most cases hold the time base (``TB_CTRL`` 0) and the angle below every target and give each word
+a target of its own. The run then matches one word at a time. It reads the active word, checks it
+against the next word that its source sent, moves the time or the angle onto the target and back,
+and checks ``CMP_MATCH_TIME``, one more change of ``cmp_out`` and the queued-word count, which must
+be the smaller of the depth and the words still to come. At the end every word has come exactly once
+and in its source's order, the channel is empty and its credits are back at the depth. Two sources
+whose words may overtake each other send one on time and one on angle, so that matching a word of
+one never reaches a word of the other.
+
+* A disabled, empty channel takes one thread word into its active word and returns the credit. A
+  second word from the same thread then meets every credit, and must leave one queued word and
+  depth - 1 credits. At depth 2 this is the double grant of review finding S1.
+* Thread 0 of each sequencer (sources 16 and 24) sends three words to that channel while it is
+  full, so both wait and race for every credit that a match frees.
+* One thread sends depth + 2 words back to back to the disabled channel. It takes depth + 1, the
+  last waits in the send slot with ``SEND_STATUS`` set and ``SOURCE_VALID`` showing it, and all
+  come out in order once the channel is enabled.
+* Capture channel 9 fills another channel up to its last credit (the second at depth 2), and capture
+  channels 7 and 8 take an edge in the same cycle. Exactly one word is delivered, the other channel
+  shows ``event waiting``, and its word is matched last.
+* A disabled channel holding depth + 1 immediate words is enabled. It must drive ``cmp_out`` depth
+  + 1 times, two cycles apart, and return every credit.
+* Every capture channel sends depth + 2 immediate words to the disabled compare channel of its own
+  number, driving high and low in turn, and the last one waits at its source. Once enabled, every
+  output must go high and low depth + 2 times, so a word lost, doubled or overwritten in any
+  channel's queue shows.
+
+The last cases run the time base at one unit a cycle. A first word measures the lag from its target
+to its change of ``cmp_out``, so that word A (drive high, notify) can be timed to drive ``cmp_out``
+a chosen number of cycles after the run posts a ``CMP_COMMAND`` write. Word B waits behind A and is
+never reached. The offset steps by one cycle.
+
+* Flush and force level in one write, offsets -4 to 20. A match before the command's cycle leaves
+  ``cmp_out`` going high and low with the flag set, and a match after it leaves nothing. At exactly
+  one offset (10 at both depths) the output stays low while the flag and ``CMP_MATCH_TIME`` are set.
+  That is the match in the command's own cycle, whose action the force hides, and it pins the
+  command's cycle.
+* Flush alone, at that offset and two either side. A match in the flush cycle drives the output and
+  sets the flag and the match time, and after every offset the queue and the active word are empty.
+  At the offset before, B moves into the active word in the flush cycle and is discarded.
+* Force level alone, at that offset and one either side. The output goes high and low, stays low,
+  and goes high, and the flag is set each time, with B left as the active word.
+* A capture word pushed at 13 offsets that span A's match and B's move, with a force level written
+  in the cycle of the move. B ends as the active word with the capture word behind it, and once B
+  matches the capture word is active with its own angle and time stamp.
+
+After every offset the channel's credits are back at the depth. The interface specification's
+outcomes for requests that meet in one cycle are checked as follows:
+
+==========================  =========================================================
+Requests in one cycle       Checked by
+==========================  =========================================================
+push and move               ``queue``, the pushed capture word read back
+push and match              ``queue``, the same sweep
+push and flush              ``compare``, the flush swept over the arrival cycle
+push and force level        ``queue``, the pushed capture word read back
+move and match              ``queue``, two cycles between matches after the release
+move on a disabled channel  ``queue``, the first case, and ``compare``, the full queue
+move and force level        ``queue``, the push sweep
+move and flush              ``queue``, the flush sweeps
+match and flush             ``queue``, the flush and force sweep and the flush sweep
+match and force level       ``queue``, the force sweep
+==========================  =========================================================
+
+We ran the run of commit b2fcd2f on broken copies of the RTL in the build folder, at both depths.
+Each was caught by the bench alone:
+
+==========================================  ====================================================
+Copy                                        Failure
+==========================================  ====================================================
+arbiter without the not-eligible-next-      depth 2: the first word delivered twice, active and
+cycle rule                                  queued (depth 1 passes, as the case cannot arise)
+a flush hides a match in its cycle          no match in the command's cycle in the sweep
+a disabled channel keeps its queue          the first word stays queued, no credit back
+a match wins over a force level             no match in the command's cycle in the sweep
+a move in the flush cycle survives it       B left active after the flush, offset 9
+a push during a move lands one entry high   depth 2: a stale word behind B, offset 4 (depth 1
+                                            passes, as push and move cannot meet)
+==========================================  ====================================================
+
+The interface specification does not say what a match does in the cycle of a ``CMP_CTRL`` write
+that changes the enable, or a notify match in the cycle of a write that clears the match flag. The
+bench does not drive either case.
+
+Depth 2
+-------
+
+The workload, router and shutdown runs measure the throughput goal and the two fixed latencies. They
+run unchanged at both levels, and in the logs of both levels at commit cfbdda1 they give the same
+figures:
+
+* ``workload``: ``FIGURE retired_per_kcycle 1000``, and every slot of the window retired.
+* ``router``: ``cap_in to cmp_out through the router: 8 cycles, 4 of them routing`` on every one of the
+  sixteen routes.
+* ``shutdown``: each forced output changes exactly 4 edges after the sampling edge, for every output
+  in the masks, which together cover all sixteen.
 
 Test mode
 ---------
@@ -129,9 +253,9 @@ from the ports.
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The figures are from its
-mutants check without and with ``--seed 4``, before at commit da2f3ee and after at commit
-92a64cd.
+Sign-off draws 30 mutants over all modules and 20 in control logic. The bars are 26 of 30 and 14
+of 20. The figures below are from its mutants check on ``etu`` without and with ``--seed 4``, before
+at commit da2f3ee and after at commit 92a64cd.
 
 ========  ==================  ==================  ==================  ==================
 Draw      All, before         Control, before     All, after          Control, after
@@ -140,7 +264,7 @@ default   26 of 30            17 of 20            27 of 30            19 of 20
 seed 4    24 of 30 (fails)    18 of 20            27 of 30            20 of 20
 ========  ==================  ==================  ==================  ==================
 
-The bars are 26 of 30 and 14 of 20. The new checks caught these survivors:
+The new checks caught these survivors:
 
 * default 28, ``u_host.s_axi_bresp`` never reset: the response fields during a host reset, which
   every run checks from its first cycle.
@@ -170,10 +294,28 @@ These remain, and we list them as equivalent at the ports with the kit's memory 
   be made from the ports.
 * Seed 4 number 2, entry 0 of compare channel 8 loading on every push. At queue depth 1 a word
   arrives only on a credit, which the channel returns once its one entry is free, so the entry is
-  free at every push.
+  free at every push. At depth 2 it is caught (see below).
 * Seed 4 number 3, bit 1 of the credit count of compare channel 6 plus a returned credit stuck at
   0. At queue depth 1 the count and a returned credit are the same single credit, so the sum never
-  reaches 2.
+  reaches 2. At depth 2 the ``router`` run catches it.
+
+With the ``queue`` run, at commit cfbdda1, the draws give:
+
+==============  ========  ========  ========  ============================================
+Level           Draw      All       Control   Survivors
+==============  ========  ========  ========  ============================================
+``etu``         default   27 of 30  19 of 20  9, 20, 21, 94
+``etu_queue2``  default   27 of 30  19 of 20  9, 20, 21, 94
+``etu_queue2``  seed 4    29 of 30  20 of 20  20
+==============  ========  ========  ========  ============================================
+
+The default draw picks the same mutants at both levels, and none of them lies in the second queue
+entry. Its four survivors are those listed above, for the same reasons, since none depends on the
+depth. In the seed 4 draw at depth 2, number 2 is no longer equivalent: entry 0 of channel 8 then
+holds a word when the next one arrives and is overwritten. It survived the first form of the
+``queue`` run (commit b2fcd2f, 28 of 30), which fills only channels 2 to 5, and is caught since
+the run fills every channel with words of alternating action. Sign-off replaced two more mutants
+of that draw as proved equivalent. The seed 4 draw was not run again on ``etu``.
 
 Copies of the RTL in the build folder with the ``clk_axi`` root held on ``clk_axi``, with the
 reset bypass held off and with the group 0 root held on ``clk_core`` each made the ``testmode``
@@ -182,18 +324,25 @@ run fail, and moving the first March edge to 8 or to 10 made ``bist_fault`` fail
 Coverage
 --------
 
-At commit 92a64cd the runs reach 99.6% of the RTL's lines (1,510 of 1,516) and 98.7% of its
-branches (630 of 638), against the 90% bar. Eight branches are not reached. In the angle unit
-they are the tooth position wrap at 119, the limit on owed ticks, a tooth RAM window access that
-waits for its port, and the window's default state. In the host they are an offer that loses
+At commit cfbdda1 the runs reach 99.6% of the RTL's lines (1,510 of 1,516) and 98.7% of its
+branches (630 of 638) on ``etu``, and 99.6% (1,515 of 1,521) and 98.8% (633 of 641) on
+``etu_queue2``, against the 90% bar. The depth of 2 adds five lines and three branches to the count,
+and all of them are reached. The same eight branches are not reached at both levels. In the angle
+unit they are the tooth position wrap at 119, the limit on owed ticks, a tooth RAM window access
+that waits for its port, and the window's default state. In the host they are an offer that loses
 its ready to a core reset, a write response held by ``bready`` low, and the default state.
 
 Open points
 -----------
 
 * No run of this bench fails, so it has no listed misses.
+* A match in the cycle of a ``CMP_CTRL`` write that changes the enable, and a notify match in the
+  cycle of a write that clears the match flag, have no outcome in the interface specification, and
+  no run drives them.
+* The push sweep finds the cycle of a push only through its effect. The broken copy whose push
+  during a move lands one entry high shows that one offset of the sweep meets the move at depth 2.
 * The clock gates' test enable and the muxes of groups 1 to 3 have no load in the RTL, and gatesim
-  has not been run with the two new runs.
+  has not been run with the ``testmode``, ``bist_fault`` and ``queue`` runs.
 * A fault on one port of a two-port macro alone, and a macro that corrupts a word with both ports
   on it, cannot be shown at the ports with the kit models.
 * ``bist_fault`` depends on the March start at edge 9. A change of the host bridge's or the test

@@ -74,7 +74,8 @@ the router, words in flight and words in the queue always add up to the depth.
 Decisions
 ---------
 
-The interface specification leaves these open, and we chose as follows:
+The interface specification states the outcome where requests meet on the queue and the active
+word in one cycle. These are the choices of the unit behind it:
 
 * A flush empties the active word and the queue at response edge 2. A word that the router
   delivers in the same cycle as the host request (``bus_select``) or later is kept. A word

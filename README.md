@@ -75,7 +75,7 @@ in the runs table and in the release 1.1 record beside run U's.
 
 ## Status
 
-Closed: the RTL of every unit at full size, the top-level bench (eleven runs, coverage and mutants in CI),
+Closed: the RTL of every unit at full size, the top-level bench (twelve runs, coverage and mutants in CI),
 the Murphi models of the router protocol, constraints for func, shift and capture with transition limits,
 the flow from synthesis to GDS with spare cells and an ECO stage on a fixed outline, timing in every mode
 and corner, DRC with the whole deck, LVS, antennas, power and drop in both modes, the project's own checks,
@@ -89,8 +89,9 @@ Open:
 - No fix has yet been made with the spare cells, so their reach has not been tried by a routed change.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
-- At a queue depth of 1 the double grant of review finding S1 cannot arise at the block's ports, so it is
-  covered by the models and the router's unit bench only.
+- At a queue depth of 1 the double grant of review finding S1 cannot arise at the block's ports. The bench
+  run `queue` drives it at the ports of the derivative level `etu_queue2` (depth 2), besides the models and
+  the router's unit bench.
 - Four mutants of the default draw and two of seed 4 survive and are listed as equivalent at the ports in
   the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
   bench loses March writes instead, and the netlist BIST check plants a faulty memory model.
