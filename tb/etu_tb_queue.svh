@@ -146,9 +146,9 @@
 
   // A capture word pushed around the cycle in which word B moves into the active word after word A
   // matched, with a force level written in the cycle of the move. B must end as the active word
-  // and the capture word queued behind it. B and the capture word match on angle, held where
-  // neither is reached; moving it to 0x7FFFFF then reaches B but not the capture word, which is
-  // half a range on.
+  // and the capture word queued behind it. B (target 0) and the capture word (0xBFFFFF) match on
+  // angle, held at 0xBFFFFF where B is not reached. Moving the angle to 0x7FFFFF then reaches B but
+  // not the capture word, which lies a quarter of the range ahead.
   task automatic push_sweep(int channel, int thread, int capture, int first, int last, longint lag,
                             int command_cycle);
     localparam logic [23:0] CAPTURE_ANGLE = 24'hBF_FFFF;
