@@ -172,3 +172,65 @@ Minor findings
      - The waiting word is kept, the new edge is dropped, a sticky overrun flag is set for the
        host and carried in the control bits of the channel's next event.
      - Bench run ``capture`` (overrun).
+
+Review of the derivative
+------------------------
+
+The plan's section on the derivative ``etu_queue2`` was reviewed from the requirements and the plan alone,
+after its first synthesis and floorplan and before its layout was closed, by a reviewer who had no part in
+it. The reviewer worked the double grant at two credits, a flush with two queued words, a push, a move into
+the active word and a flush in one cycle, band fill and pin pitch on the new outline and the drop at the new
+size, with a small cycle model of the plan's credit rules. The double grant, the flush cases, the outline,
+the bands, the spare grid, the pins and the drop all held. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - Serious. A flush written in the cycle in which the active word matches had no stated outcome, so
+       an injector output could be driven or not. The same held for a forced level against a match's
+       action, and for a write-1-to-clear of the match flag in the cycle in which a match sets it.
+     - The interface specification states each outcome: the match's action is applied, the flag is set
+       and ``CMP_MATCH_TIME`` records the time, then the flush empties the channel.
+     - Bench run ``queue`` at both levels: flush, force level and both together swept over the
+       cycles around a match, checking ``cmp_out``, the match flag and ``CMP_MATCH_TIME``. A
+       write-1-to-clear of the flag in the cycle of a match is not stated or driven, and stays open.
+   * - Q2
+     - Minor. "A disabled channel keeps its queue and active word" read either as "not cleared" or as "frozen".
+       With three senders to a disabled, empty channel at depth 2 the two readings give different
+       status and a different fate for the third sender.
+     - The interface specification states that the head moves into an empty active word while the
+       channel is disabled and returns its credit, and that a disabled channel does not match.
+     - Bench run ``queue`` at both levels (a word sent to a disabled, empty channel moves into the
+       active word and returns its credit).
+   * - Q3
+     - Minor. The cycle in which a ``CMP_COMMAND`` write acts, and the edge at which a routed word counts as
+       delivered, were not stated, so a word arriving near a flush had no predictable fate.
+     - The interface specification states that a host write to a compare channel takes effect in
+       one core cycle, that a flush and a force level written together act in the same cycle and
+       that a word pushed in the flush's cycle is kept. The core cycle counted from the accepting
+       ``clk_axi`` edge is not stated, and stays open.
+     - Bench run ``queue``: pushes swept around a flush and a move, each pushed word read back.
+   * - Q4
+     - Minor. Depth 2 opens two credit cases that depth 1 cannot reach: a grant and a credit return for the
+       same destination in one cycle, and a flush that frees two queued words at once. An update that
+       gives either priority, or one return pulse for the flush, leaks or exceeds a credit.
+     - The router's count moves by the returns less the grant in every cycle, and a channel that frees
+       several entries at once returns them one a cycle from an owed-credit counter. The plan's router
+       section says so.
+     - Murphi cycle model (credits plus words in flight equal the capacity, at capacities one and
+       two); the arbiter's assertion that a count never exceeds the depth; bench run ``queue`` at
+       depth 2 (a full channel flushed, then the depth sent again and queued). No directed case aims
+       a grant and a return at one cycle.
+   * - Q5
+     - Minor. The plan's section on the derivative said that nothing but the compare band grows, that
+       the RTL had grown since the first synthesis, and quoted the synthesized area's growth (4.4%)
+       where the die follows the cells with scan flops and macros (4.7%).
+     - The section was corrected: the other bands' growth, the changed design at both depths, the 4.7%,
+       the width of the credit counters and the room left under the die goal (1.9%).
+     - None needed (figures in the plan).
