@@ -196,7 +196,7 @@ equivalence: $(PLACE_DIR)/5_global_place.odb
 	$(SYNTH_REFERENCE) $(SLOW_LIBS:%=--lib %) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 scripts/drop_ports.py scan_out < $(PLACE_DIR)/5_global_place.v > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed "s|LIBERTY_FILES|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	sed "s|LIBERTY_FILES|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|; s|TOP_MODULE|$(TOP)|g" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
