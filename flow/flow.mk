@@ -218,7 +218,7 @@ check-floorplan-fault: $(PLACE_DIR)/6_detail_place.odb
 # EARLY SIGN-OFF
 # Constraints of all three modes on the placed design, before the clock tree.
 early: $(PLACE_DIR)/6_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_detail_place.def --out $(BUILD)/signoff/early
 
 # FAULTS
 # The layout stages must fail on a constraint that matches nothing, an unconstrained endpoint, overlapping
