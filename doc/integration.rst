@@ -342,6 +342,40 @@ the netlists and the GDS like any other cell, with their inputs tied low, their 
 flops' clock pins on the tree. The flow lists each spare with its kind, band and position in
 ``build/layout/spares.rpt``, which is not part of the hand-off set.
 
+The derivative ``etu_queue2``
+-----------------------------
+
+``etu_queue2`` is placed like the etu but has an outline of its own, 2,488.80 x 1,670.76 um with the core
+10.08 um inside the west and east edges and 11.34 um inside the north and south edges. Its ports, their
+edges, order, layers and budgets, the clocks, resets, modes and the test protocol are the etu's, and its
+views carry its own name (``etu_queue2.gds``, ``etu_queue2.lef`` and so on, in ``build/etu_queue2/views``),
+so both can sit in one library. The figures below come from run Z, the derivative's layout at 80c972e,
+which release 1.2 rebuilds.
+
+==========================================  =====================================================
+Item                                        etu_queue2
+==========================================  =====================================================
+west and east pins                          y = 1,577.52 to 93.24 um, 78.12 um apart
+north pins                                  x = 960.48 to 1,464.48 um, 3.84 or 4.32 um apart
+south pins                                  x = 1,107.36 to 1,317.12 um, 8.16 or 8.64 um apart
+north taps (VDD, VSS, VDD, VSS, VDD)        x = 422.58, 797.58, 1,172.58, 1,697.58, 2,072.58 um
+south taps (VSS, VDD, VSS, VDD, VSS)        x = 347.58, 872.58, 1,247.58, 1,622.58, 2,147.58 um
+drop, func at 108.2 mW                      0.99% (VDD), 0.96% (VSS)
+drop, shift at 42.6 mW                      0.37% (VDD), 0.38% (VSS)
+``clk_core`` mean insertion, slow / fast    1.500 / 0.626 ns (own check)
+``clk_axi`` less ``clk_core`` at the host   -0.002 / -0.021 ns (limit 0.2)
+crossing hold, ``clk_core`` to ``clk_axi``  +0.374 ns slow, +0.128 ns fast
+crossing hold, ``clk_axi`` to ``clk_core``  +0.454 ns slow, +0.133 ns fast
+scan chains                                 8 of 1,695 or 1,696 flops
+spare cells                                 1,526 in 109 clusters
+==========================================  =====================================================
+
+The crossing rows are ``make LEVEL=etu_queue2 crossing-table`` on run Z's layout. The ``clk_core`` input
+net is longer than in the etu (0.119 pF at the pin in the timing model, against 0.056 pF), and the slow
+timing model reads the outputs' setup slack up to 0.022 ns under the block's own when the pin is driven by
+the constraints' ``sg13g2_buf_8``, so the chip should allow that much at the east outputs or time the block
+from its netlist and parasitics.
+
 Left to the chip
 ----------------
 

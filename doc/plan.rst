@@ -504,8 +504,9 @@ The second entries load a word only when a channel has two words waiting, so in 
 mostly clock and leakage power. The 928 added flops are 7.3% more than ``etu``'s, so we expect the func power to
 grow by less than that from ``etu``'s 101.3 mW, and the shift power, in which every flop toggles, by about that
 much from 40.4 mW. Static drop follows current over a grid that is 2% wider and 2%
-taller, so the func drop should stay near ``etu``'s 1.18% and the shift drop near 0.45%, both under 1.6%. These
-are estimates until sign-off of the derivative measures them.
+taller, so the func drop should stay near ``etu``'s 1.18% and the shift drop near 0.45%, both under 1.6%.
+Sign-off of the derivative's layout (run Z) measured 108.2 mW with drops of 0.99% and 0.96% in func, and
+42.6 mW with 0.37% and 0.38% in shift.
 
 Verification and sign-off
 -------------------------

@@ -1,7 +1,8 @@
 Runs
 ====
 
-The back-end runs of the etu, from the first global route to the recorded sign-off run. Setup is the
+The back-end runs of the etu, from the first global route to the recorded sign-off run, and from run Y on
+those of the derivative ``etu_queue2``, marked by its name. Setup is the
 worst at the slow corner and hold the worst at any corner, in ns. Figures marked (f) come from the flow's
 own estimates or extraction, the others from sign-off. Overflow is the number of tracks over the adjusted
 capacity at the end of global routing. Area is standard cell area without fill, in mm2.
@@ -31,6 +32,9 @@ U    70549c2, spares and    make signoff    +0.308    0          +0.080    2    
 V    U's layout             whole run       +0.308    0          +0.080    2         0    1.429
 W    4e8a98f, release 1.1   make signoff    +0.308    0          +0.080    2         0    1.429
 X    4e8a98f, W's layout    release run     +0.308    0          +0.080    2         0    1.429
+Y    59b8e16 and changes,   whole run       +0.091    0          +0.077    0         5    1.514
+     etu_queue2
+Z    80c972e, etu_queue2    recorded run    +0.233    0          +0.044    0         0    1.498
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -99,3 +103,8 @@ The records in this folder, by title:
 * Transition limits and the skew of shift group 0, run T
 * Release 1.1, the base-layer release, runs U to X
 * The kit's whole DRC deck, on release 1.0's and release 1.1's GDS
+
+* Y and Z are the derivative's first layouts (the record "The derivative etu_queue2, first layouts"). Y
+  failed DRC at the five north supply taps, where the power grid's last strap came too near. Z is the
+  layout after the grid's fix, recorded by ``signoff run --record`` (SIGNOFF PASS, 29 checks). DRC for Z is
+  also the whole deck, 862 rules, with no marker.

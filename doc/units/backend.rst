@@ -342,6 +342,15 @@ standard cells, area without fill           72,530,       77,846,
 power, func workload                        100.6 mW      99.6 mW
 ==========================================  ============  ============
 
+The derivative
+--------------
+
+The derivative ``etu_queue2`` runs through the same stages with ``LEVEL=etu_queue2`` on its own outline. Its
+first layouts, the power grid's fix that they called for and a table against etu's run W are in the record
+"The derivative etu_queue2, first layouts". Its worst setup path runs from a capture channel's pending
+destination through the router's credit test and round robin (+0.233 ns at sign-off), and its worst hold is
+a collar flop into a program RAM's BIST pin at the fast corner (+0.044 ns).
+
 Open
 ----
 

@@ -266,5 +266,11 @@ Open points
 * The reset pins' limit cannot be expressed in the models, which read their setup slack better than the
   block by 0.5 to 1.4 ns.
 * Typical figures are estimates.
+* On the derivative's layout (run Z) the slow timing model misses the check at nine output ports, reading
+  their setup slack 0.020 to 0.022 ns under the block's, over the 0.020 ns tolerance. Its ``clk_core`` pin
+  lumps 0.119 pF, twice etu's, and the check's driving cell sees that load where the block spreads it along
+  the net to the root inverter 711 um away. Starting the model's clocks from the block's arrival at the pin
+  without the driving cell made the gap larger (0.061 ns), so the check was left as it is and the miss is
+  listed in ``signoff/pending``.
 * Outside ``make signoff`` the IR maps are only as recent as the last ``make ir-maps`` in the build
   folder, and ``make views`` does not check that they were drawn from the same layout.
