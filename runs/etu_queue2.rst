@@ -63,6 +63,11 @@ Runs
   later. A trial that started the model's clocks from the block's own arrival at the pin, without the driving
   cell, left the differences at up to 0.061 ns and was dropped. The miss stands in ``signoff/pending``.
 
+.. image:: ../doc/etu_queue2_layout.jpg
+
+Run Z's layout without its signal wires, drawn by ``make LEVEL=etu_queue2 layout-image``: the compare band on
+the east edge is 75 um wider than etu's, and the rest of the floorplan keeps etu's order.
+
 etu against the derivative
 --------------------------
 
