@@ -13,10 +13,10 @@ TOP = $(LEVEL)
 BUILD ?= build$(if $(filter-out etu,$(LEVEL)),/$(LEVEL))
 RTL_SOURCES = $(sort $(wildcard rtl/*.v))
 ifeq ($(LEVEL),etu)
-RTL_FILES ?= $(RTL_SOURCES)
+RTL_FILES = $(RTL_SOURCES)
 else
 LEVEL_TOP_FILE = $(BUILD)/rtl/$(LEVEL).v
-RTL_FILES ?= $(filter-out rtl/etu.v,$(RTL_SOURCES)) $(LEVEL_TOP_FILE)
+RTL_FILES = $(filter-out rtl/etu.v,$(RTL_SOURCES)) $(LEVEL_TOP_FILE)
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 DESIGN_JSON = $(if $(filter etu,$(LEVEL)),design.json,designs/$(LEVEL).json)
