@@ -90,10 +90,24 @@ check-views-timing: $(VIEW_TIMING_RESULTS)
 	@grep -h -E '^(PASS|FAIL)' $(VIEW_TIMING_RESULTS)
 	@for result in $(VIEW_TIMING_RESULTS); do tail -1 $$result | grep -q '^PASS ' || exit 1; done
 
+# The func constraints with the clock pins driven ideally, as the timing models were written. A model lumps its
+# clock pin's load, which a driving cell would see in place of the block's clock net (0.02 ns late on
+# etu_queue2's long clk_core input net at the slow corner).
+VIEW_CHECK_SDC = $(VIEW_CHECKS_DIR)/func_ideal_clocks.sdc
+CLOCK_DRIVERS = ^set_driving_cell .*clk_core
+ENVIRONMENT_SOURCE = ^source constraints/environment.sdc$$
+
+$(VIEW_CHECK_SDC): $(FUNC_SDC) constraints/environment.sdc
+	@mkdir -p $(@D)
+	grep -q '$(CLOCK_DRIVERS)' constraints/environment.sdc
+	sed '/$(CLOCK_DRIVERS)/d' constraints/environment.sdc > $(@D)/environment_ideal_clocks.sdc
+	grep -q '$(ENVIRONMENT_SOURCE)' $(FUNC_SDC)
+	sed 's|$(ENVIRONMENT_SOURCE)|source $(@D)/environment_ideal_clocks.sdc|' $(FUNC_SDC) > $@
+
 # block_timing CORNER PREFIX
 define block_timing
 	CORNER_LIBS="$(VIEW_LIBS_$(1))" LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-	  SDC_FILE=$(FUNC_SDC) OUT_PREFIX=$(2) \
+	  SDC_FILE=$(VIEW_CHECK_SDC) OUT_PREFIX=$(2) \
 	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/block_port_timing.tcl > $(2).log 2>&1 || true
 endef
 
@@ -105,7 +119,7 @@ define model_timing
 endef
 
 $(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(FINAL_DEF) \
-                                  scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
+                                  $(VIEW_CHECK_SDC) scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
 	@mkdir -p $(@D)
 	rm -f $@ $(VIEW_CHECKS_DIR)/block_$*.*
 	$(call block_timing,$*,$(VIEW_CHECKS_DIR)/block_$*)
@@ -115,7 +129,7 @@ $(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.l
 # The fast model against the block's slow timing must fail. The block's timing is read again into the fault
 # folder rather than taken from the check, whose rule always runs and would rewrite the build's slow results.
 check-views-timing-fault: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_slow.spef $(FINAL_DEF) \
-                          scripts/block_port_timing.tcl scripts/check_views_timing.tcl
+                          $(VIEW_CHECK_SDC) scripts/block_port_timing.tcl scripts/check_views_timing.tcl
 	@mkdir -p $(VIEW_CHECKS_DIR)/fault
 	rm -f $(VIEW_CHECKS_DIR)/fault/block_slow.* $(VIEW_CHECKS_DIR)/fault/fast_model.*
 	$(call block_timing,slow,$(VIEW_CHECKS_DIR)/fault/block_slow)
