@@ -371,10 +371,10 @@ spare cells                                 1,526 in 109 clusters
 ==========================================  =====================================================
 
 The crossing rows are ``make LEVEL=etu_queue2 crossing-table`` on run Z's layout. The ``clk_core`` input
-net is longer than in the etu (0.119 pF at the pin in the timing model, against 0.056 pF), and the slow
-timing model reads the outputs' setup slack up to 0.022 ns under the block's own when the pin is driven by
-the constraints' ``sg13g2_buf_8``, so the chip should allow that much at the east outputs or time the block
-from its netlist and parasitics.
+net is longer than in the etu (0.119 pF at the pin in the timing model, against 0.056 pF). A timing model
+lumps that load at the pin, so a chip that drives the pin through ``sg13g2_buf_8`` reads the block's clock
+about 0.02 ns late at the slow corner, and the east outputs' setup slack that much low. The chip should
+allow for it or time the block from its netlist and parasitics.
 
 Left to the chip
 ----------------

@@ -56,12 +56,15 @@ Runs
       FAIL views timing slow: 9 port slacks differ by more than 0.020 ns or are missing
 
   The nine are output ports (four ``cmp_out``, two ``trig_out``, three ``scan_out``), on which the slow model
-  reads 0.020 to 0.022 ns less slack than the block. etu's largest difference is 0.009 ns. The model's
+  read 0.020 to 0.022 ns less slack than the block. etu's largest difference was 0.009 ns. The model's
   ``clk_core`` pin carries 0.119 pF against etu's 0.056 pF, since the tree builder put the derivative's root
-  inverter 711 um from the pin (x plus y) against 422 um in etu. The check drives the clock pins from the constraints' driving cell, which sees
-  that load lumped at the model's pin but spread along the net in the block, so the model's clock arrives
-  later. A trial that started the model's clocks from the block's own arrival at the pin, without the driving
-  cell, left the differences at up to 0.061 ns and was dropped. The miss stands in ``signoff/pending``.
+  inverter 711 um from the pin (x plus y) against 422 um in etu. The check drove the clock pins from the
+  constraints' driving cell, which sees that load lumped at the model's pin but spread along the net in the
+  block, so the model's clock arrived later. The models are written with ideal clock pins, so the check now
+  reads both the block and the model that way (the views notes, section Clock drive in the timing check). On Z's views the largest difference
+  is then 0.005 ns at the slow corner and 0.003 ns at the others, and the fault case still fails. A first
+  trial that started only the model's clocks from the block's arrival at the pin left differences of up to
+  0.061 ns and was dropped.
 
 .. image:: ../doc/etu_queue2_layout.jpg
 

@@ -7,6 +7,8 @@ sixteen RV32I threads of injection programs, and an event router carries one tim
 between capture channels, threads and sixteen compare channels, which drive the injector outputs and
 converter triggers. A host reaches every register and memory over AXI4-Lite. The block is one flat level,
 `etu`, of about 58,500 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
+A second level, the derivative `etu_queue2`, is the same RTL with two queued words in each compare channel
+on an outline of its own, about 63,700 synthesized cells.
 
 ![Layout of the etu, release 1.1 (run U, the same as run W)](doc/etu_layout.jpg)
 
@@ -14,55 +16,65 @@ Release 1.1's layout without its signal wires, drawn by `make layout-image`: mac
 each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
 red, and the pins and supply taps at the edges.
 
+## Release 1.2
+
+Release 1.2 is commit 3bb61a6. It adds the derivative `etu_queue2` beside `etu`, which stays as release 1.1
+left it: its RTL, scripts' results, layout, views and figures are release 1.1's, and its GDS and final DEF
+are byte for byte run W's. The derivative is the RTL at `COMPARE_QUEUE_DEPTH = 2`, the depth first
+planned, set from outside the RTL files, with its own top name, outline, build folder and sign-off
+configuration. What it adds:
+
+- a second credit at each compare destination, so the router's double grant of review finding S1 is driven
+  from the ports by the new bench run `queue`, which runs at both levels
+- an outline derived as etu's was, from its first scan netlist at 53% and 1.5:1: a die of 2,488.80 x
+  1,670.76 um (4.158 mm2, limit 4.2 mm2), with bands, pins, taps, straps and spares placed by the same scripts
+- the outcome, at every depth, wherever requests meet on a compare channel's queue and active word, in the
+  interface specification, each case checked by the bench
+- the review of the derivative's plan section, with its findings in the design review
+- `make crossing-table`, which makes the integration notes' crossing hold table, and a views fault case
+  that leaves the build's own results alone
+
+@VERDICT@
+
+| Target | Limit | etu (run W) | etu_queue2 (run Z) | Source |
+|---|---|---|---|---|
+| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.308 ns slow, hold +0.080 ns fast | setup +0.233 ns slow, hold +0.044 ns fast | sign-off |
+| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.057 ns slow, +0.021 ns fast (limit 0.2) | clk_axi against clk_core at the host -0.002 ns slow, -0.021 ns fast | sign-off, own check |
+| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +0.827 ns, hold +0.098 ns; capture the same | shift setup +0.734 ns, hold +0.067 ns; capture the same | sign-off |
+| Shift edge separation | at least 2 ns | 4.447 ns slow, 4.776 ns fast | 4.467 ns slow, 4.782 ns fast | own check |
+| Core insertion delay | at most 3.0 ns | 1.62 ns (own check), 1.84 ns (sign-off) | 1.64 ns (own check), 1.89 ns (sign-off) | own check, sign-off |
+| Skew within a shift group | at most 0.6 ns | 0.166 ns slow, 0.063 ns fast | 0.189 ns slow, 0.100 ns fast | own check |
+| Hold buffers | under 8% of cell area | 0.44% | 0.33% | own check |
+| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
+| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.090 ns | constraints pass; port-register skew 0.127 ns | sign-off `sdc`, `clocks` |
+| Scan chains | 8, two per group, lengths within 1% | 1,579 or 1,580 flops (0.06%), flush exact | 1,695 or 1,696 flops (0.06%), flush exact | own checks |
+| Spare cells | each kind within 200 um of every cell | 103 clusters, farthest 191.1 um | 109 clusters, farthest 188.0 um | own check |
+| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
+| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
+| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
+| Outline | 1.5:1, 53% at the floorplan; die at most 4.0 mm2 (etu), 4.2 mm2 (etu_queue2) | die 2,432.64 x 1,640.52 um (3.991 mm2), 52.7% | die 2,488.80 x 1,670.76 um (4.158 mm2), 52.9% | own check, goal |
+| IR drop, func | 1.6% at the simulated power | 1.18% (VDD), 0.97% (VSS) at 101.3 mW | 0.99% (VDD), 0.96% (VSS) at 108.2 mW | sign-off |
+| IR drop, shift | as above | 0.45% (VDD), 0.39% (VSS) at 40.4 mW | 0.37% (VDD), 0.38% (VSS) at 42.6 mW | second configuration |
+| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
+| Global route | no overflow | 2 tracks over the adjusted capacity on one Metal3 edge | no overflow | flow |
+| Size | about 33,000 cells planned | 58,506 synthesized, 82,484 placed | 63,689 synthesized, 84,728 placed | sign-off `size` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.8%; mutants 27 of 30, 19 of 20 | sign-off |
+
+Slack is the worst over the corners unless a corner is named. etu's worst setup path runs from the table
+RAM's read data into its collar. The derivative's runs from a capture channel's pending destination through
+the router's credit test and round robin (the record "The derivative etu_queue2, first layouts" in `runs/`).
+Typical-corner figures rest on the macros' typical views and are estimates.
+
 ## Release 1.1
 
-Release 1.1 is commit 4e8a98f, the base-layer release. It keeps release 1.0's RTL, ports, pins, outline,
-clocks, modes and targets, and adds what a later fix in the metal layers needs and what the base masks
-must pass:
-
-- 103 clusters of spare cells, 1,442 cells of nine kinds (1.75% of the placed cells, 1.2% of the cell area),
-  within 200 um of every standard cell, with their report for a fix and a check of their own
-- maximum transitions in the constraints of every mode (0.75 ns on data, 0.25 ns on the clock trees), with
-  repair to them at every stage
-- shift group 0's skew brought from 0.422 ns to 0.143 ns (slow corner) by balancing `clk_axi` below and above
-  its mux apart, and repeaters on the scan clocks
-- the kit's whole DRC deck, extra rules included, as `make drc-deck`
-- the unit benches and the netlist checks in the team's simulator ([tools/README.rst](tools/README.rst))
-
-From a clean checkout of that commit, `make signoff` (run W) ends SIGNOFF PASS with every own check and
-view check passing, `make checks-faults views-faults` fail as each case must, `signoff run
-signoff/etu.toml --release` passes (run X). `make drc-deck` found no marker in the deck's 862 rules on run
-U's GDS (70549c2), which run W rebuilt byte for byte. The figures below are run W's, each equal to run U's;
-`runs/signoff.csv` was recorded by run V on U's layout. The record "Release 1.1, the base-layer release" in `runs/` sets them beside release 1.0's.
-
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.308 ns slow, hold +0.080 ns fast | sign-off |
-| AXI clock | 60 MHz, synchronous half of the core clock | timed with func above; clk_axi against clk_core at the host +0.057 ns slow, +0.021 ns fast (limit 0.2) | sign-off, own check |
-| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +0.827 ns, hold +0.098 ns; capture the same | sign-off |
-| Shift edge separation | at least 2 ns | 4.447 ns slow, 4.776 ns fast | own check |
-| Core insertion delay | at most 3.0 ns | 1.62 ns (own check), 1.84 ns (sign-off, `scan_clk0` in shift) | own check, sign-off |
-| Skew within a shift group | at most 0.6 ns | 0.166 ns slow, 0.063 ns fast | own check |
-| Hold buffers | under 8% of cell area | 0.44% | own check |
-| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | sign-off `electrical` |
-| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.090 ns | sign-off `sdc`, `clocks` |
-| Scan chains | 8, two per group, lengths within 1% | 8 chains of 1,579 or 1,580 flops (spread 0.06%), flush exact from X and from a random start, no SRAM enable in shift | own checks |
-| Spare cells | each kind within 200 um of every cell | 103 clusters, farthest cell 191.1 um from a `mux2` | own check |
-| Short-circuit latency | at most 5 cycles | `scd_in` at edge 1, outputs forced at edge 5 | bench run `shutdown` |
-| Routed event latency | at most 4 cycles without contention | 4 cycles | bench run `router` |
-| Throughput | 1000 retired per 1000 cycles | 1000 for both sequencers | bench run `workload`, goal |
-| Outline | 1.5:1, 53% at the floorplan, die at most 4.0 mm2 | fixed: core 2,412.48 x 1,617.84 um (1.49:1), die 2,432.64 x 1,640.52 um (3.991 mm2), 52.7% | own check, goal |
-| Layers | signals Metal1 to Metal5 | routing check passes with Metal5 as the top layer | sign-off |
-| IR drop, func | 2% at 1.25 x power, so 1.6% at the simulated power | 1.18% (VDD), 0.97% (VSS) at 101.3 mW | sign-off |
-| IR drop, shift | as above | 0.45% (VDD), 0.39% (VSS) at 40.4 mW, all chains shifting | second configuration in `make signoff` |
-| DRC, LVS, antennas | none | 0 markers (main rules in sign-off, all 862 rules in `make drc-deck`), LVS clean, antennas clean | sign-off |
-| Global route | no overflow | 2 tracks over the adjusted capacity on one Metal3 edge, none over the tracks; 0 routing violations | flow |
-| Size | about 33,000 cells planned | 58,506 synthesized at queue depth 1 (plan corrected to about 60,000), 82,484 placed | sign-off `size` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30 and 19 of 20 | sign-off |
-
-Slack is the worst over the corners unless a corner is named. The worst setup path runs from the table
-RAM's read data into its collar, and the worst hold is a func path at the fast corner. Typical-corner
-figures rest on the macros' typical views and are estimates.
+Release 1.1 is commit 4e8a98f, the base-layer release of `etu`: 103 clusters of spare cells, transition
+limits in the constraints of every mode with repair to them, shift group 0's skew brought from 0.422 ns to
+0.143 ns, the kit's whole DRC deck as `make drc-deck`, and the unit benches and netlist checks in the team's
+simulator. From a clean checkout of that commit `make signoff` (run W) ends SIGNOFF PASS with every own
+check and view check passing, and `signoff run signoff/etu.toml --release` passes (run X). Its figures are
+the etu column above, which release 1.2 keeps. To rebuild it, check out that commit into a clean clone with
+an empty build folder and run `make signoff`. The record "Release 1.1, the base-layer release" in `runs/`
+sets it beside release 1.0.
 
 ## Release 1.0
 
@@ -75,23 +87,33 @@ in the runs table and in the release 1.1 record beside run U's.
 
 ## Status
 
-Closed: the RTL of every unit at full size, the top-level bench (twelve runs, coverage and mutants in CI),
-the Murphi models of the router protocol, constraints for func, shift and capture with transition limits,
-the flow from synthesis to GDS with spare cells and an ECO stage on a fixed outline, timing in every mode
-and corner, DRC with the whole deck, LVS, antennas, power and drop in both modes, the project's own checks,
-and the hand-off views with their checks.
+Closed, at both levels: the RTL of every unit at full size, the top-level bench (twelve runs, coverage and
+mutants in CI), the Murphi models of the router protocol, constraints for func, shift and capture with
+transition limits, the flow from synthesis to GDS with spare cells and an ECO stage on a fixed outline,
+timing in every mode and corner, DRC with the whole deck, LVS, antennas, power and drop in both modes, the
+project's own checks, and the hand-off views with their checks.
 
 Open:
 
+- The timing models lump each clock pin's load (0.119 pF at the derivative's `clk_core`, 0.056 pF at etu's),
+  so a chip that drives the pins through its own tree reads the block's clock up to about 0.02 ns late at the
+  slow corner. The view check reads the models with ideal clock pins, as they were written.
+- The derivative closes with less room than etu: setup +0.233 ns through the router's credit test and
+  round robin, and func hold +0.044 ns at the fast corner.
+- The interface specification does not state the core cycle in which a compare channel's command acts,
+  counted from the accepting `clk_axi` edge, nor a match in the cycle of a write that clears its flag or
+  changes the channel's enable. The bench finds the command's cycle by a sweep and drives neither of the
+  other two cases.
+- The interface rows for a push against a move and a move against a flush were written after the RTL had
+  been read to build faulty copies for the bench, so they were not set down from the specification alone.
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
-- Global routing ends two tracks over the adjusted capacity on one edge, where release 1.0 ended at none.
-  The tracks themselves have room, and detailed routing has no violation.
+- etu's global routing ends two tracks over the adjusted capacity on one edge, where release 1.0 ended at
+  none. The tracks themselves have room, and detailed routing has no violation. The derivative has none.
 - No fix has yet been made with the spare cells, so their reach has not been tried by a routed change.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
-- At a queue depth of 1 the double grant of review finding S1 cannot arise at the block's ports. The bench
-  run `queue` drives it at the ports of the derivative level `etu_queue2` (depth 2), besides the models and
-  the router's unit bench.
+- At a queue depth of 1 the double grant of review finding S1 cannot arise at etu's ports. The bench run
+  `queue` drives it at the ports of the derivative, besides the models and the router's unit bench.
 - Four mutants of the default draw and two of seed 4 survive and are listed as equivalent at the ports in
   the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
   bench loses March writes instead, and the netlist BIST check plants a faulty memory model.
@@ -111,24 +133,26 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench with coverage and mutants, the flow through placement with its fault cases, equivalence of the placed netlist with the RTL, the early sign-off in all three modes, and the floorplan and scan check with its fault cases |
-| `make signoff` | the level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode drop, the IR maps of both modes, the hand-off views and the project's own checks with the views' checks (about 40 minutes on 8 cores) |
-| `make views` | the hand-off views in `build/views`: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
+| `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench with coverage and mutants, the flow through placement with its fault cases, equivalence of the placed netlist with the RTL, the early sign-off in all three modes, and the floorplan and scan check with its fault cases, for `etu`; then the derivative's bench with coverage and mutants, placement, equivalence, early sign-off and floorplan check with its fault cases |
+| `make signoff` | each level in turn from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode drop, the IR maps of both modes, the hand-off views and the project's own checks with the views' checks (about 45 minutes a level on 8 cores) |
+| `make LEVEL=etu_queue2 ...` | any target below for the derivative, in `build/etu_queue2` (the default level is `etu`, in `build`) |
+| `make views` | the hand-off views in the level's `views` folder: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
 | `make crossing-table` | the hold slack between `clk_core` and `clk_axi` at both corners with the binding paths, for the integration notes (`make checks` builds it too) |
 | `make ir-shift`, `make ir-maps` | the shift-mode power and drop, and IR maps of both modes |
-| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the GDS, through `signoff/etu_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
-| `make layout-image` | the README picture from the final layout |
+| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
+| `make layout-image` | a picture of the level's final layout, such as the one above |
 | `make model` | the Murphi models of the router's credit protocol |
 | `make units` | the unit benches in the simulator (about 20 s) |
 
 A release is made in this order, each step from a clean clone with an empty build folder:
 
-1. `make signoff`, then `make checks-faults views-faults`, which must fail as each case says
-2. `signoff run signoff/etu.toml --record`, whose `runs/signoff.csv` is committed when the figures move, and
-   `make signoff` again at that commit
-3. `signoff run signoff/etu.toml --release`
-4. `make drc-deck`
+1. `make signoff`, then `make checks-faults views-faults` and the same with `LEVEL=etu_queue2`, which must fail
+   as each case says
+2. `signoff run signoff/LEVEL.toml --record` for a level whose figures moved, whose `runs/signoff.csv` is
+   committed, and `make signoff` again at that commit
+3. `signoff run signoff/etu.toml --release` and `signoff run signoff/etu_queue2.toml --release`
+4. `make drc-deck` for each level whose GDS changed
 5. the README's targets table and the runs table from those runs, and `make layout-image`
 
 `build/` holds every generated file and is not committed. A stage runs again when the content of one of
