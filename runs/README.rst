@@ -35,6 +35,10 @@ X    4e8a98f, W's layout    release run     +0.308    0          +0.080    2    
 Y    59b8e16 and changes,   whole run       +0.091    0          +0.077    0         5    1.514
      etu_queue2
 Z    80c972e, etu_queue2    recorded run    +0.233    0          +0.044    0         0    1.498
+AA   65525bb, release 1.2   make signoff    +0.308    0          +0.080    2         0    1.429
+AB   65525bb, etu_queue2    make signoff    +0.233    0          +0.044    0         0    1.498
+AC   65525bb, AA's layout   release run     +0.308    0          +0.080    2         0    1.429
+AD   65525bb, AB's layout   release run     +0.233    0          +0.044    0         0    1.498
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -108,3 +112,7 @@ The records in this folder, by title:
   failed DRC at the five north supply taps, where the power grid's last strap came too near. Z is the
   layout after the grid's fix, recorded by ``signoff run --record`` (SIGNOFF PASS, 29 checks). DRC for Z is
   also the whole deck, 862 rules, with no marker.
+
+* AA to AD are release 1.2 (the record "Release 1.2, the derivative etu_queue2"): one ``make signoff`` from a
+  clean clone of 65525bb that signed off etu (AA, run W's layout byte for byte) and the derivative (AB, run Z's
+  layout byte for byte), and the release runs of both levels. DRC for AB is also the whole deck.

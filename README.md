@@ -10,15 +10,15 @@ converter triggers. A host reaches every register and memory over AXI4-Lite. The
 A second level, the derivative `etu_queue2`, is the same RTL with two queued words in each compare channel
 on an outline of its own, about 63,700 synthesized cells.
 
-![Layout of the etu, release 1.1 (run U, the same as run W)](doc/etu_layout.jpg)
+![Layout of the etu, releases 1.1 and 1.2 (runs U, W and AA, byte for byte the same)](doc/etu_layout.jpg)
 
-Release 1.1's layout without its signal wires, drawn by `make layout-image`: macros in white, the flops of
+The etu layout of releases 1.1 and 1.2 without its signal wires, drawn by `make layout-image`: macros in white, the flops of
 each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
 red, and the pins and supply taps at the edges.
 
 ## Release 1.2
 
-Release 1.2 is commit 3bb61a6. It adds the derivative `etu_queue2` beside `etu`, which stays as release 1.1
+Release 1.2 is commit 65525bb. It adds the derivative `etu_queue2` beside `etu`, which stays as release 1.1
 left it: its RTL, scripts' results, layout, views and figures are release 1.1's, and its GDS and final DEF
 are byte for byte run W's. The derivative is the RTL at `COMPARE_QUEUE_DEPTH = 2`, the depth first
 planned, set from outside the RTL files, with its own top name, outline, build folder and sign-off
@@ -31,12 +31,20 @@ configuration. What it adds:
 - the outcome, at every depth, wherever requests meet on a compare channel's queue and active word, in the
   interface specification, each case checked by the bench
 - the review of the derivative's plan section, with its findings in the design review
-- `make crossing-table`, which makes the integration notes' crossing hold table, and a views fault case
-  that leaves the build's own results alone
+- `make crossing-table`, which makes the integration notes' crossing hold table, a views fault case that
+  leaves the build's own results alone, and a views timing check that reads the models with ideal clock pins,
+  as they are written
 
-@VERDICT@
+From a clean clone of that commit with an empty build folder, `make signoff` signs off both levels: etu
+(run AA) and etu_queue2 (run AB) each end SIGNOFF PASS with 30 checks, `record` among them, and every own
+check and view check passes. etu's GDS and final DEF are byte for byte release 1.1's (run W), and the
+derivative's are byte for byte run Z's, which recorded its rows of `runs/signoff.csv`. In the same clone
+`make checks-faults views-faults` fail as each case must at both levels, `signoff run --release` passes for
+both (runs AC and AD), and `make LEVEL=etu_queue2 drc-deck` found no marker in the deck's 862 rules. The
+records "The derivative etu_queue2, first layouts" and "Release 1.2, the derivative etu_queue2" in `runs/` give
+the runs, and `runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
 
-| Target | Limit | etu (run W) | etu_queue2 (run Z) | Source |
+| Target | Limit | etu (runs W and AA) | etu_queue2 (runs Z and AB) | Source |
 |---|---|---|---|---|
 | Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.308 ns slow, hold +0.080 ns fast | setup +0.233 ns slow, hold +0.044 ns fast | sign-off |
 | AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.057 ns slow, +0.021 ns fast (limit 0.2) | clk_axi against clk_core at the host -0.002 ns slow, -0.021 ns fast | sign-off, own check |
