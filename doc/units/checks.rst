@@ -236,6 +236,10 @@ Every damaged input failed as required on the same files, with these lines:
 * reset: ``s_axi_bvalid`` unknown from the first check on
 * BIST: ``BIST_FAIL 0x200`` and ``BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A``
 
+The same checks run on the derivative with ``LEVEL=etu_queue2``. Those of release 1.2 (runs AA and AB, 65525bb)
+are in ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt``, and the derivative's maps of both modes in
+``doc/units/ir_etu_queue2``. On both levels every damaged input failed as required.
+
 .. figure:: ir/shift_VDD.png
 
    ``VDD`` drop in shift mode, sign-off run ``etu-shift`` on the layout of the results above, drawn by
