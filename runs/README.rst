@@ -39,6 +39,7 @@ AA   65525bb, release 1.2   make signoff    +0.308    0          +0.080    2    
 AB   65525bb, etu_queue2    make signoff    +0.233    0          +0.044    0         0    1.498
 AC   65525bb, AA's layout   release run     +0.308    0          +0.080    2         0    1.429
 AD   65525bb, AB's layout   release run     +0.233    0          +0.044    0         0    1.498
+AE   65525bb, AB's layout   recorded run    +0.233    0          +0.044    0         0    1.498
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -115,4 +116,5 @@ The records in this folder, by title:
 
 * AA to AD are release 1.2 (the record "Release 1.2, the derivative etu_queue2"): one ``make signoff`` from a
   clean clone of 65525bb that signed off etu (AA, run W's layout byte for byte) and the derivative (AB, run Z's
-  layout byte for byte), and the release runs of both levels. DRC for AB is also the whole deck.
+  layout byte for byte), and the release runs of both levels. AE recorded the derivative's figures again,
+  equal to run Z's. DRC for AB is also the whole deck.

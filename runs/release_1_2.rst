@@ -25,7 +25,8 @@ Runs
   must, at both levels.
 * **AC** and **AD**: ``signoff run signoff/etu.toml --release`` and ``signoff run signoff/etu_queue2.toml
   --release``: SIGNOFF PASS, 30 checks each.
-* **AE**: ``signoff run signoff/etu_queue2.toml --record`` on AB's layout. @AE@
+* **AE**: ``signoff run signoff/etu_queue2.toml --record`` on AB's layout: SIGNOFF PASS, 29 checks, and the 17 figures it wrote equal,
+  digit for digit, the derivative's rows that run Z had recorded, so ``runs/signoff.csv`` did not change.
 * ``make LEVEL=etu_queue2 drc-deck`` on AB's GDS: all 862 rules of the kit's deck, extra rules included, with no
   marker, in 2,925 s on 4 cores. etu's GDS is release 1.1's, on which the deck found no marker (the record on
   the kit's whole DRC deck).

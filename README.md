@@ -40,7 +40,7 @@ From a clean clone of that commit with an empty build folder, `make signoff` sig
 check and view check passes. etu's GDS and final DEF are byte for byte release 1.1's (run W), and the
 derivative's are byte for byte run Z's, which recorded its rows of `runs/signoff.csv`. In the same clone
 `make checks-faults views-faults` fail as each case must at both levels, `signoff run --release` passes for
-both (runs AC and AD), and `make LEVEL=etu_queue2 drc-deck` found no marker in the deck's 862 rules. The
+both (runs AC and AD), `--record` for the derivative (run AE) rewrote its rows unchanged, and `make LEVEL=etu_queue2 drc-deck` found no marker in the deck's 862 rules. The
 records "The derivative etu_queue2, first layouts" and "Release 1.2, the derivative etu_queue2" in `runs/` give
 the runs, and `runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
 
