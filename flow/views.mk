@@ -119,7 +119,7 @@ define model_timing
 endef
 
 $(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(FINAL_DEF) \
-                                  $(VIEW_CHECK_SDC) scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
+                                  $(VIEW_CHECK_SDC) scripts/read_block.tcl scripts/block_port_timing.tcl scripts/check_views_timing.tcl FORCE
 	@mkdir -p $(@D)
 	rm -f $@ $(VIEW_CHECKS_DIR)/block_$*.*
 	$(call block_timing,$*,$(VIEW_CHECKS_DIR)/block_$*)
@@ -129,7 +129,7 @@ $(VIEW_CHECKS_DIR)/timing_%.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_%.l
 # The fast model against the block's slow timing must fail. The block's timing is read again into the fault
 # folder rather than taken from the check, whose rule always runs and would rewrite the build's slow results.
 check-views-timing-fault: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_slow.spef $(FINAL_DEF) \
-                          $(VIEW_CHECK_SDC) scripts/block_port_timing.tcl scripts/check_views_timing.tcl
+                          $(VIEW_CHECK_SDC) scripts/read_block.tcl scripts/block_port_timing.tcl scripts/check_views_timing.tcl
 	@mkdir -p $(VIEW_CHECKS_DIR)/fault
 	rm -f $(VIEW_CHECKS_DIR)/fault/block_slow.* $(VIEW_CHECKS_DIR)/fault/fast_model.*
 	$(call block_timing,slow,$(VIEW_CHECKS_DIR)/fault/block_slow)

@@ -1,15 +1,4 @@
-# DESIGN
-foreach lib $::env(CORNER_LIBS) {
-    read_liberty $lib
-}
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source scripts/read_block.tcl
 set prefix $::env(OUT_PREFIX)
 
 # CONSTRAINTS AS READ

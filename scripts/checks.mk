@@ -82,7 +82,7 @@ $(CROSSING_TABLE): $(CROSSING_REPORTS) scripts/crossing_table.py
 	@{ echo "Written by make crossing-table, commit $$(git rev-parse --short HEAD)."; cat $@.new; } > $@
 	@rm $@.new
 
-$(CHECKS_DIR)/crossing_%.rpt: $(CHECK_FINAL_DEF) scripts/crossing_hold.tcl FORCE
+$(CHECKS_DIR)/crossing_%.rpt: $(CHECK_FINAL_DEF) scripts/read_block.tcl scripts/crossing_hold.tcl FORCE
 	@mkdir -p $(@D)
 	$(call crossing_run,$*,$@,$(CHECK_SPEF_$*),$(FUNC_SDC)) || { tail -5 $(@:.rpt=.log); exit 1; }
 

@@ -10,18 +10,7 @@ foreach file [concat $::env(CORNER_LIBS) $::env(LEF_FILES) [list $::env(DEF_FILE
     }
 }
 
-# DESIGN
-foreach lib $::env(CORNER_LIBS) {
-    read_liberty $lib
-}
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source scripts/read_block.tcl
 
 # CROSSINGS
 # The worst hold path from each clock to the other, then the worst hold of the whole block. The report is
