@@ -68,5 +68,5 @@ min = 1000
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization; etu's 3.99e6 scaled by the second queue entry's 4.0% of synthesized area is 4.14e6
+figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization; etu's 3.99e6 scaled by the second queue entry's 4.0% of synthesized area is 4.15e6
 max = 4.2e6
