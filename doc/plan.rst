@@ -305,6 +305,101 @@ heaviest load of each mode. Static drop scales with current, so the limit is 1.6
 simulated power itself. The func load is all sixteen threads injecting at 3,500 rpm, and the
 shift load is all chains shifting a 50% toggle pattern with the macros idle.
 
+Power
+-----
+
+Sign-off measures power at the typical corner over the whole workload run of the testbench (program load,
+wheel synchronization and the injection window), with the activity of every pin from that run on the final
+netlist. ``scripts/power_breakdown.py`` sums a run's ``power/instances.tsv`` by unit with the unit rule of
+``scripts/unit_counts.py``, splits each unit into flops, clock tree, logic and macros, counts the registers
+behind a clock gate, and gives each macro port's enable and write rates from the same activity. Release 1.2
+(runs AA and AB, commit 65525bb) reads:
+
+================  =========  ============  =============================================
+Group (mW)        ``etu``    Derivative    What it holds
+================  =========  ============  =============================================
+sequential        63.97      68.81         flops, almost all of it their clock pins
+clock             25.26      27.34         tree buffers, inverters and the group muxes
+macro             10.86      10.86         the ten SRAMs
+combinational     1.23       1.19          logic
+total             101.33     108.20
+================  =========  ============  =============================================
+
+==================  ======  ============  ==========  =========  =============
+Unit (``etu``)      Total   Flops         Tree        Registers  Seldom loaded
+==================  ======  ============  ==========  =========  =============
+``u_capture``       20.49   15.02         5.33        2,927      2,923
+``u_seq0``          23.37   12.74         5.24        2,527      2,495
+``u_seq1``          23.40   12.75         5.26        2,527      2,495
+``u_compare``       18.98   13.64         5.22        2,732      2,728
+the rest            15.09   9.82          4.21        2,023      1,997
+==================  ======  ============  ==========  =========  =============
+
+No register is behind a clock gate. A flop costs 5.02 uW whatever its data does (63.97 mW over 12,736 flops,
+spares included), because its clock pin switches on every edge, and the tree adds 1.98 uW for each sink. A
+register counts as seldom loaded when its output moves in fewer than 5% of the core cycles, and 12,638 of the
+12,736 do. The logic is nearly idle, so power follows the number of flops that see the clock, not what they
+compute. The derivative's compare unit holds 3,660 flops and 25.44 mW. The memories are enabled only for the
+accesses that their function needs: a fetch for each issue slot of a running thread (0.33 of the cycles over
+the run, since the threads run for a third of it), a register read only for an instruction that reads that
+operand (0.33 and 0.17), a write for each retiring result (0.19), and data and table accesses only for loads,
+stores and host transfers (0.0004 and 0.03). None of the 10.86 mW is spent on a read that nobody uses.
+
+Changes
+~~~~~~~
+
+The channels hold most of the seldom-loaded bits in a few wide registers, each with one load condition
+already in the RTL. Each such register moves behind an ``etu_clock_gate`` whose enable is that condition,
+and its hold multiplexer goes, since a gated register keeps its value without one. Registers of a few bits,
+and the ones that load in most cycles (the glitch filter's count, the port and level flops), stay on the
+free clock. The gate's test enable is ``scan_en``, so every gated flop shifts in shift mode, and capture sees
+the functional enables.
+
+A gated flop saves its 5.02 uW and about half of its share of the tree, since the leaf buffers behind a closed
+gate stop too. A gate costs about two flops' clock power (10 uW), because its latch and output gate switch
+with the clock. So a gated bit saves about 6.0 uW and a gate costs 10 uW.
+
+=====  ======================================================  =============  =========  =========  ==========
+Order  Change (breakdown line)                                 Bits           Gates      ``etu``    Derivative
+                                                                                         (mW)       (mW)
+=====  ======================================================  =============  =========  =========  ==========
+1      Compare channels (``u_compare`` flops, 13.64 and 18.45  2,240 / 3,168  48 / 64    -13.0      -18.4
+       mW): each queue entry on its push or move, the active
+       word on its pop, the match time on a match
+2      Capture channels (``u_capture`` flops, 15.02 mW): the   2,480          64         -14.3      -14.3
+       stamps on an accepted edge, the event word and
+       destination on a send, the control word and the filter
+       length on their host writes
+3      Sequencer mailboxes and send slots (``u_seq0`` and      2,624          128        -14.5      -14.5
+       ``u_seq1`` flops): each thread's mailbox on a
+       delivery, its send time and angle on their stores,
+       its slot on a send
+=====  ======================================================  =============  =========  =========  ==========
+
+Where two figures are given, the first is ``etu``'s and the second the derivative's.
+
+The release's bound is 10% at each level (91.2 mW for ``etu`` and 97.4 mW for the derivative). Changes 1 and 2
+together are estimated at -27.3 mW (to about 74 mW) for ``etu`` and -32.7 mW (to about 75.5 mW) for the
+derivative, so they are made first and measured. Change 3 touches the sequencers, whose paths set the clock,
+and is made only if the first two miss the bound.
+
+Costs:
+
+* Cells: one gate for each bank, and each gated bit loses its hold multiplexer, so the cell count and area
+  go down (about 4,700 multiplexers for 112 gates in ``etu``).
+* Timing: a gate's enable must reach its latch before the clock edge at the gate, which lies earlier in the tree
+  than at the flops behind it by that leaf's own delay (0.2 to 0.4 ns). The enables are the load conditions
+  of today's registers: the filter's accept, the router grant into a send, the delivery into a push, the
+  queue's pop, the host's register write and the match compare. None lies on the critical paths of release
+  1.2, which run through the router arbiter and the sequencers' ALU. Data paths into the gated flops lose
+  their multiplexer.
+* Shift power: in shift every gate is open, so the gates' own clock power is added. At 25 MHz that is about
+  2 uW a gate, 0.2 to 0.3 mW in all, within the shift bound of 41.2 and 43.5 mW.
+* Test: scan builds its groups from whole clock leaves and reconnects only gate and ungated flop clock pins, so
+  each gate keeps its flops in one shift group. The chain flush, the MBIST and the four-state reset run on the
+  final netlist, the equivalence check and the bench at both levels hold the change. The unit benches get a
+  case for each gated bank, checking that it loads on its condition and holds otherwise.
+
 Test
 ----
 
