@@ -39,9 +39,11 @@ SIM_PARAMETER = -G
 SIM_DEFINE = -D
 SIM_INCLUDE = -I
 SIM_NO_ASSERT = --no-assert
+# Kit cell models without their timing checks, for benches that hold a clock gate cell.
+SIM_NO_TIMING = -nospecify
 # Log lines of a failed assertion, an $error or a $fatal.
 SIM_ERRORS = ^(ERROR|FATAL):
-export SIM_RUN SIM_CHECK SIM_TOP SIM_PARAMETER SIM_DEFINE SIM_INCLUDE SIM_NO_ASSERT SIM_ERRORS
+export SIM_RUN SIM_CHECK SIM_TOP SIM_PARAMETER SIM_DEFINE SIM_INCLUDE SIM_NO_ASSERT SIM_NO_TIMING SIM_ERRORS
 
 # A second start: the named modules begin in two states with random values from the seed that follows, and
 # the fast forms keep the netlist runs within a few minutes.
