@@ -125,8 +125,8 @@ set spare_tie_fanout 8              ;# the kit's fanout limit
 # Clusters each band takes at each level's outline, which the spare stage checks.
 set level_spare_clusters {
     etu {
-        west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 19
-        program_1 8  seq1 11  register_1 2  south 7
+        west 12  east 11  host 7  register_0 2  seq0 11  program_0 10  middle 21
+        program_1 10  seq1 11  register_1 2  south 7
     }
     etu_queue2 {
         west 14  east 18  host 7  register_0 2  seq0 12  program_0 8  middle 19

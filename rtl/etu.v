@@ -233,6 +233,7 @@ module etu #(
     etu_capture u_capture (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_enable(scan_en),
         .bus_select(bus_select[2]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -277,6 +278,7 @@ module etu #(
     ) u_compare (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_enable(scan_en),
         .bus_select(bus_select[3]),
         .bus_write(bus_write),
         .bus_address(bus_address),

@@ -2,6 +2,7 @@
 module etu_capture (
     input              clk,
     input              rst_n,
+    input              scan_enable,
 
     input              bus_select,
     input              bus_write,
@@ -84,6 +85,7 @@ module etu_capture (
             etu_capture_channel u_channel (
                 .clk                 (clk),
                 .rst_n               (rst_n),
+                .scan_enable         (scan_enable),
                 .cap_in              (cap_in[channel]),
                 .time_local          (time_local),
                 .angle_local         (angle_local),

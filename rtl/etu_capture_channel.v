@@ -2,6 +2,7 @@
 module etu_capture_channel (
     input             clk,
     input             rst_n,
+    input             scan_enable,
 
     input             cap_in,
     input      [23:0] time_local,
@@ -82,13 +83,27 @@ module etu_capture_channel (
         end
     end
 
+    // CLOCK GATES
+    // Each gate also opens while the reset is asserted, so that its registers take their reset
+    // values at a clock edge too. A simulation that starts in reset sees no falling reset edge.
+    wire in_reset = ~rst_n;
+
     // STAMPS
-    always @(posedge clk or negedge rst_n) begin
+    wire stamp_clk;
+
+    etu_clock_gate u_stamp_gate (
+        .clk         (clk),
+        .enable      (accept | in_reset),
+        .scan_enable (scan_enable),
+        .gated_clk   (stamp_clk)
+    );
+
+    always @(posedge stamp_clk or negedge rst_n) begin
         if (!rst_n) begin
             stamp_time  <= 24'd0;
             stamp_angle <= 24'd0;
             edge_count  <= 16'd0;
-        end else if (accept) begin
+        end else begin
             stamp_time  <= time_local;
             stamp_angle <= angle_local;
             edge_count  <= edge_count + 16'd1;
@@ -108,14 +123,10 @@ module etu_capture_channel (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_valid <= 1'b0;
-            event_dest  <= 5'd0;
-            event_word  <= 53'd0;
             dropped     <= 1'b0;
         end else begin
             if (send) begin
                 event_valid <= 1'b1;
-                event_dest  <= destination;
-                event_word  <= {time_local, angle_local, send_control};
             end else if (event_grant) begin
                 event_valid <= 1'b0;
             end
@@ -127,12 +138,40 @@ module etu_capture_channel (
         end
     end
 
+    wire event_clk;
+
+    etu_clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (send | in_reset),
+        .scan_enable (scan_enable),
+        .gated_clk   (event_clk)
+    );
+
+    always @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_dest <= 5'd0;
+            event_word <= 53'd0;
+        end else begin
+            event_dest <= destination;
+            event_word <= {time_local, angle_local, send_control};
+        end
+    end
+
     // REGISTERS
     wire write_ctrl   = register_select & register_write & (register_word == WORD_CTRL);
     wire write_filter = register_select & register_write & (register_word == WORD_FILTER);
     wire write_status = register_select & register_write & (register_word == WORD_STATUS);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire ctrl_clk;
+
+    etu_clock_gate u_ctrl_gate (
+        .clk         (clk),
+        .enable      (write_ctrl | in_reset),
+        .scan_enable (scan_enable),
+        .gated_clk   (ctrl_clk)
+    );
+
+    always @(posedge ctrl_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable             <= 1'b0;
             edge_select        <= 2'd0;
@@ -140,7 +179,7 @@ module etu_capture_channel (
             edge_irq_enable    <= 1'b0;
             destination        <= 5'd0;
             compare_control    <= 5'd0;
-        end else if (write_ctrl) begin
+        end else begin
             enable             <= register_write_data[0];
             edge_select        <= register_write_data[2:1];
             overrun_irq_enable <= register_write_data[3];
@@ -150,10 +189,19 @@ module etu_capture_channel (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire filter_clk;
+
+    etu_clock_gate u_filter_gate (
+        .clk         (clk),
+        .enable      (write_filter | in_reset),
+        .scan_enable (scan_enable),
+        .gated_clk   (filter_clk)
+    );
+
+    always @(posedge filter_clk or negedge rst_n) begin
         if (!rst_n) begin
             filter_length <= 16'd1;
-        end else if (write_filter) begin
+        end else begin
             filter_length <= register_write_data[15:0];
         end
     end

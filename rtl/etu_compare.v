@@ -4,6 +4,7 @@ module etu_compare #(
 ) (
     input              clk,
     input              rst_n,
+    input              scan_enable,
 
     input              bus_select,
     input              bus_write,
@@ -104,6 +105,7 @@ module etu_compare #(
             ) u_channel (
                 .clk                 (clk),
                 .rst_n               (rst_n),
+                .scan_enable         (scan_enable),
                 .time_local          (time_local),
                 .angle_local         (angle_local),
                 .push                (input_valid[channel]),

@@ -4,6 +4,7 @@ module etu_compare_channel #(
 ) (
     input             clk,
     input             rst_n,
+    input             scan_enable,
 
     input      [23:0] time_local,
     input      [23:0] angle_local,
@@ -65,6 +66,11 @@ module etu_compare_channel #(
     reg  [23:0]          match_time;
     reg  [1:0]           credit_pending;
 
+    // CLOCK GATES
+    // Each gate also opens while the reset is asserted, so that its registers take their reset
+    // values at a clock edge too. A simulation that starts in reset sees no falling reset edge.
+    wire in_reset = ~rst_n;
+
     // HOST COMMANDS
     wire write_ctrl    = register_select & register_write & (register_word == WORD_CTRL);
     wire write_status  = register_select & register_write & (register_word == WORD_STATUS);
@@ -95,24 +101,34 @@ module etu_compare_channel #(
     wire       pop  = ~active_valid & (queue_count != 2'd0);
     wire [1:0] fill = pop ? queue_count - 2'd1 : queue_count;
 
+    // Each entry is clocked only when it loads. Entries below the last also move up on a pop.
     genvar entry;
     generate
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : gen_entry
             wire load_push = push & ((flush & (entry == 0)) | (~flush & (fill == entry)));
+            wire entry_clk;
 
             if (entry < QUEUE_DEPTH - 1) begin : gen_shift
-                always @(posedge clk) begin
-                    if (load_push) begin
-                        queue_entry[entry] <= {push_word, push_source};
-                    end else if (pop) begin
-                        queue_entry[entry] <= queue_entry[entry + 1];
-                    end
+                etu_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (load_push | pop),
+                    .scan_enable (scan_enable),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    queue_entry[entry] <= load_push ? {push_word, push_source} : queue_entry[entry + 1];
                 end
             end else begin : gen_last
-                always @(posedge clk) begin
-                    if (load_push) begin
-                        queue_entry[entry] <= {push_word, push_source};
-                    end
+                etu_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (load_push),
+                    .scan_enable (scan_enable),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    queue_entry[entry] <= {push_word, push_source};
                 end
             end
         end
@@ -173,28 +189,54 @@ module etu_compare_channel #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active_valid   <= 1'b0;
+            active_valid <= 1'b0;
+        end else if (flush) begin
+            active_valid <= 1'b0;
+        end else if (pop) begin
+            active_valid <= 1'b1;
+        end else if (match) begin
+            active_valid <= 1'b0;
+        end
+    end
+
+    // The active word loads on a pop that no flush overrides, so a flush leaves the old word readable.
+    wire load_active = pop & ~flush;
+    wire active_clk;
+
+    etu_clock_gate u_active_gate (
+        .clk         (clk),
+        .enable      (load_active | in_reset),
+        .scan_enable (scan_enable),
+        .gated_clk   (active_clk)
+    );
+
+    always @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n) begin
             active_time    <= 24'd0;
             active_angle   <= 24'd0;
             active_control <= 5'd0;
             active_source  <= 5'd0;
-        end else if (flush) begin
-            active_valid   <= 1'b0;
-        end else if (pop) begin
-            active_valid   <= 1'b1;
+        end else begin
             active_time    <= queue_entry[0][57:34];
             active_angle   <= queue_entry[0][33:10];
             active_control <= queue_entry[0][9:5];
             active_source  <= queue_entry[0][4:0];
-        end else if (match) begin
-            active_valid   <= 1'b0;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire match_clk;
+
+    etu_clock_gate u_match_gate (
+        .clk         (clk),
+        .enable      (match | in_reset),
+        .scan_enable (scan_enable),
+        .gated_clk   (match_clk)
+    );
+
+    always @(posedge match_clk or negedge rst_n) begin
         if (!rst_n) begin
             match_time <= 24'd0;
-        end else if (match) begin
+        end else begin
             match_time <= time_local;
         end
     end

@@ -7,9 +7,13 @@ include $(ROOT)/tools/tools.mk
 TESTS := tb_time_base tb_capture tb_compare_depth1 tb_compare_depth2 tb_compare_depth3 \
          tb_shutdown tb_angle
 
+# The channels' clock gates are kit cells, so their benches read the kit's cell models.
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELLS := $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v
+
 RTL_time_base := etu_time_base.v
-RTL_capture   := etu_capture.v etu_capture_channel.v
-RTL_compare   := etu_compare.v etu_compare_channel.v
+RTL_capture   := etu_capture.v etu_capture_channel.v etu_clock_gate.v
+RTL_compare   := etu_compare.v etu_compare_channel.v etu_clock_gate.v
 RTL_shutdown  := etu_shutdown.v $(RTL_compare)
 RTL_angle     := etu_angle.v etu_time_base.v $(RTL_capture)
 
@@ -36,9 +40,10 @@ RANDOM_SEED ?= 2
 # one testbench from its name, source, RTL files, options and units under test
 define testbench
 $(1): | $(BUILD)
-	$(SIM_RUN) $(SIM_INCLUDE)$(CURDIR) $(4) $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2)
-	$(SIM_RUN) $(SIM_RANDOM_START)$(RANDOM_SEED) $(addprefix $(SIM_RANDOM_MODULE),$(5)) $(SIM_INCLUDE)$(CURDIR) $(4) \
-	  $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) $(CURDIR)/$(2)
+	$(SIM_RUN) $(SIM_NO_TIMING) $(SIM_INCLUDE)$(CURDIR) $(4) $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) \
+	  $(CELLS) $(CURDIR)/$(2)
+	$(SIM_RUN) $(SIM_NO_TIMING) $(SIM_RANDOM_START)$(RANDOM_SEED) $(addprefix $(SIM_RANDOM_MODULE),$(5)) \
+	  $(SIM_INCLUDE)$(CURDIR) $(4) $(SIM_TOP)$(basename $(2)) $(addprefix $(RTL)/,$(3)) $(CELLS) $(CURDIR)/$(2)
 endef
 
 $(eval $(call testbench,tb_time_base,tb_time_base.sv,$(RTL_time_base),,etu_time_base))

@@ -75,6 +75,7 @@ module tb_angle;
     etu_capture u_capture (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_enable      (1'b0),
         .bus_select       (capture_select),
         .bus_write        (bus_write),
         .bus_address      (bus_address),

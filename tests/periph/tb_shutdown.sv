@@ -60,6 +60,7 @@ module tb_shutdown;
     etu_compare u_compare (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_enable      (1'b0),
         .bus_select       (compare_select),
         .bus_write        (bus_write),
         .bus_address      (bus_address),
