@@ -346,6 +346,120 @@ module tb_capture;
             check_equal(word[52:5], {stamp_time, stamp_angle}, "same stamps on every channel");
         end
 
+        // STAMPS HOLD OVER IDLE CYCLES AND A REJECTED GLITCH
+        auto_grant = 16'h0;
+        bus_store(channel_base(6) + CAP_CTRL, 32'h0);
+        bus_store(channel_base(6) + CAP_FILTER, 32'h3);
+        pin_step(6, ~cap_in[6], 3, stamp_time, stamp_angle);
+        bus_load(channel_base(6) + CAP_COUNT, data);
+        count = data;
+        repeat (20) @(negedge clk);
+        expect_stamps(6, stamp_time, stamp_angle, "stamps hold over idle cycles");
+        bus_expect(channel_base(6) + CAP_COUNT, count, "CAP_COUNT holds over idle cycles");
+        cap_in[6] = ~cap_in[6];
+        repeat (2) @(negedge clk);
+        cap_in[6] = ~cap_in[6];
+        repeat (6) @(negedge clk);
+        expect_stamps(6, stamp_time, stamp_angle, "stamps hold over a rejected glitch");
+        bus_expect(channel_base(6) + CAP_COUNT, count, "CAP_COUNT holds over a rejected glitch");
+
+        // EVENT WORD AND DESTINATION LOAD ON A SEND ONLY
+        // The waiting word keeps its destination over a host change of the destination and over
+        // a dropped edge. A send at the edge of its grant loads the new word and destination.
+        bus_store(channel_base(10) + CAP_CTRL, 32'h0);
+        bus_store(channel_base(10) + CAP_FILTER, 32'h1);
+        cap_in[10] = 1'b0;
+        repeat (4) @(negedge clk);
+        check(!event_valid[10], "channel 10 idle");
+        received[10].delete();
+        bus_store(channel_base(10) + CAP_CTRL, 32'h0000_1A07);
+        pin_step(10, 1'b1, 1, first_time, first_angle);
+        @(negedge clk);
+        check(event_valid[10], "first word waiting");
+        check_equal(event_dest[10*5 +: 5], 5'd26, "waiting destination");
+        check_equal(event_word[10*53 +: 53], {first_time, first_angle, 5'b00001}, "waiting word");
+        bus_store(channel_base(10) + CAP_CTRL, 32'h0014_0407);
+        pin_step(10, 1'b0, 1, stamp_time, stamp_angle);
+        repeat (5) @(negedge clk);
+        check_equal(event_dest[10*5 +: 5], 5'd26, "destination kept over a host write and a dropped edge");
+        check_equal(event_word[10*53 +: 53], {first_time, first_angle, 5'b00001}, "word kept over a dropped edge");
+        cap_in[10] = 1'b1;
+        manual_grant[10] = 1'b1;
+        @(negedge clk);
+        manual_grant[10] = 1'b0;
+        stamp_time  = consumer_time;
+        stamp_angle = consumer_angle;
+        @(negedge clk);
+        check(event_valid[10], "new word loaded at the edge of the grant");
+        check_equal(event_dest[10*5 +: 5], 5'd4, "new destination loaded with the word");
+        check_equal(event_word[10*53 +: 53], {stamp_time, stamp_angle, 5'h14}, "new word carries the new edge");
+        check_equal(received[10].size(), 1, "old word granted once");
+        word = received[10].pop_front();
+        check_equal(word, {5'd26, first_time, first_angle, 5'b00001}, "granted word is the old one");
+        bus_store(channel_base(10) + CAP_CTRL, 32'h0000_1B07);
+        repeat (5) @(negedge clk);
+        check_equal(event_dest[10*5 +: 5], 5'd4, "destination kept over a second host write");
+        auto_grant[10] = 1'b1;
+        repeat (4) @(negedge clk);
+        check_equal(received[10].size(), 1, "new word routed");
+        word = received[10].pop_front();
+        check_equal(word, {5'd4, stamp_time, stamp_angle, 5'h14}, "routed word and destination");
+        auto_grant[10] = 1'b0;
+
+        // CONTROL AND FILTER LOAD ON THEIR OWN WRITES ONLY
+        bus_store(channel_base(11) + CAP_CTRL, 32'h001A_1D0D);
+        bus_store(channel_base(11) + CAP_FILTER, 32'h0000_0005);
+        bus_store(channel_base(11) + CAP_STATUS, 32'hFFFF_FFFF);
+        bus_store(channel_base(11) + 16'h18, 32'hFFFF_FFFF);
+        bus_store(channel_base(11) + 16'h3C, 32'hFFFF_FFFF);
+        bus_store(channel_base(12) + CAP_CTRL, 32'h001F_1F1F);
+        bus_store(channel_base(12) + CAP_FILTER, 32'h0000_FFFF);
+        bus_expect(channel_base(11) + CAP_CTRL, 32'h001A_1D0D, "CAP_CTRL holds over other writes");
+        bus_expect(channel_base(11) + CAP_FILTER, 32'h0000_0005, "CAP_FILTER holds over other writes");
+        bus_store(channel_base(11) + CAP_FILTER, 32'h0000_0009);
+        bus_expect(channel_base(11) + CAP_CTRL, 32'h001A_1D0D, "CAP_CTRL holds over a filter write");
+        bus_store(channel_base(11) + CAP_CTRL, 32'h0013_1B0B);
+        bus_expect(channel_base(11) + CAP_FILTER, 32'h0000_0009, "CAP_FILTER holds over a control write");
+        bus_expect(channel_base(11) + CAP_CTRL, 32'h0013_1B0B, "CAP_CTRL takes its write");
+        bus_store(channel_base(12) + CAP_CTRL, 32'h0);
+        bus_store(channel_base(12) + CAP_FILTER, 32'h1);
+
+        // RESET IN MID-TRAFFIC
+        // Every channel sends on both edges while its pin toggles, and the reset falls in the
+        // middle of it. Control and filter come back at their reset values. The stand-in stops
+        // granting two cycles before, since a grant over the reset would meet no word.
+        for (int channel = 0; channel < 16; channel++) begin
+            bus_store(channel_base(channel) + CAP_FILTER, 32'(2 + channel % 3));
+            bus_store(channel_base(channel) + CAP_CTRL, 32'h0015_0017 | (channel << 8));
+        end
+        auto_grant = 16'hFFFF;
+        for (int step = 0; step < 60; step++) begin
+            @(negedge clk);
+            cap_in = 16'($urandom);
+            if (step == 28) begin
+                auto_grant = 16'h0;
+            end
+            if (step == 30) begin
+                rst_n = 1'b0;
+            end
+            if (step == 33) begin
+                rst_n = 1'b1;
+            end
+        end
+        cap_in = 16'h0;
+        auto_grant = 16'h0;
+        repeat (8) @(negedge clk);
+        for (int channel = 0; channel < 16; channel++) begin
+            bus_expect(channel_base(channel) + CAP_CTRL, 32'h0, $sformatf("channel %0d CAP_CTRL reset in mid-traffic", channel));
+            bus_expect(channel_base(channel) + CAP_FILTER, 32'h1, $sformatf("channel %0d CAP_FILTER reset in mid-traffic", channel));
+        end
+        check(event_valid == 16'h0, "no word waiting after the reset");
+        crank_edges = 0;
+        pin_step(0, 1'b1, 1, stamp_time, stamp_angle);
+        repeat (4) @(negedge clk);
+        check_equal(crank_edges, 1, "filter length 1 after the reset");
+        check(event_valid == 16'h0, "disabled after the reset, nothing sent");
+
         finish_test("tb_capture");
     end
 

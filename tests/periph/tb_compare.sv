@@ -162,6 +162,25 @@ module tb_compare #(
         bus_expect(channel_base(channel) + CMP_STATUS, expected, what);
     endtask
 
+    task automatic wait_time(input logic [23:0] when);
+        int waited;
+        waited = 0;
+        while (consumer_time != when && waited < 20000) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(consumer_time == when, $sformatf("time 0x%06h reached", when));
+    endtask
+
+    task automatic expect_active(input int channel, input logic [23:0] target_time,
+                                 input logic [23:0] target_angle, input logic [4:0] word_control,
+                                 input logic [4:0] source, input string what);
+        bus_expect(channel_base(channel) + CMP_ACTIVE_TIME, {8'h0, target_time}, {what, ": CMP_ACTIVE_TIME"});
+        bus_expect(channel_base(channel) + CMP_ACTIVE_ANGLE, {8'h0, target_angle}, {what, ": CMP_ACTIVE_ANGLE"});
+        bus_expect(channel_base(channel) + CMP_ACTIVE_CONTROL, {19'h0, source, 3'h0, word_control},
+                   {what, ": CMP_ACTIVE_CONTROL"});
+    endtask
+
     task automatic wait_credits(input int channel);
         int waited;
         waited = 0;
@@ -458,6 +477,120 @@ module tb_compare #(
         shutdown_force[14] = 1'b0;
         @(negedge clk);
         check(cmp_out[14], "back to the compare level");
+
+        // FULL QUEUE HOLDS ITS WORDS
+        // The queue stays full through a long wait of the active word, then each word moves up
+        // and is read back whole, 40 cycles apart.
+        target = consumer_time + 24'd120;
+        deliver(0, target, 24'h0A0000, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd1);
+        wait_edges(3);
+        for (int index = 1; index <= QUEUE_DEPTH; index++) begin
+            deliver(0, target + 24'(40 * index), 24'h0A0000 + 24'(index),
+                    control(MATCH_TIME, ACTION_TOGGLE, 1'b1), 5'(1 + index));
+        end
+        wait_edges(2);
+        expect_status(0, {28'h0, 2'(QUEUE_DEPTH), 2'b10}, "active word and a full queue");
+        expect_active(0, target, 24'h0A0000, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd1, "first word active");
+        for (int index = 1; index <= QUEUE_DEPTH; index++) begin
+            wait_time(target + 24'(40 * (index - 1)) + 24'd12);
+            expect_active(0, target + 24'(40 * index), 24'h0A0000 + 24'(index),
+                          control(MATCH_TIME, ACTION_TOGGLE, 1'b1), 5'(1 + index),
+                          $sformatf("queued word %0d after the wait", index));
+        end
+        wait_time(target + 24'(40 * QUEUE_DEPTH) + 24'd2);
+        bus_load(channel_base(0) + CMP_STATUS, data);
+        check_equal(data[3:1], 3'b000, "full queue drained");
+        wait_credits(0);
+
+        // PUSH AND MOVE IN ONE CYCLE
+        // The last word is delivered at an offset from the match of the active word, so that at
+        // one offset its push meets the move of the head. The words must come out in order.
+        for (int offset = -2; offset <= 2; offset++) begin
+            target = consumer_time + 24'd60;
+            deliver(1, target, 24'h0B0000, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd1);
+            wait_edges(3);
+            for (int index = 1; index < QUEUE_DEPTH; index++) begin
+                deliver(1, target + 24'(40 * index), 24'h0B0000 + 24'(index),
+                        control(MATCH_TIME, ACTION_TOGGLE, 1'b0), 5'(1 + index));
+            end
+            wait_edges(2);
+            expect_active(1, target, 24'h0B0000, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd1,
+                          $sformatf("offset %0d: head before the move", offset));
+            wait_time(target + 24'(offset));
+            deliver(1, target + 24'(40 * QUEUE_DEPTH), 24'h0B00FF, control(MATCH_TIME, ACTION_LOW, 1'b1), 5'd31);
+            for (int index = 1; index < QUEUE_DEPTH; index++) begin
+                wait_time(target + 24'(40 * (index - 1)) + 24'd12);
+                expect_active(1, target + 24'(40 * index), 24'h0B0000 + 24'(index),
+                              control(MATCH_TIME, ACTION_TOGGLE, 1'b0), 5'(1 + index),
+                              $sformatf("offset %0d: queued word %0d", offset, index));
+            end
+            wait_time(target + 24'(40 * (QUEUE_DEPTH - 1)) + 24'd12);
+            expect_active(1, target + 24'(40 * QUEUE_DEPTH), 24'h0B00FF, control(MATCH_TIME, ACTION_LOW, 1'b1),
+                          5'd31, $sformatf("offset %0d: pushed word last", offset));
+            wait_time(target + 24'(40 * QUEUE_DEPTH) + 24'd2);
+            bus_load(channel_base(1) + CMP_STATUS, data);
+            check_equal(data[3:1], 3'b000, $sformatf("offset %0d: queue drained", offset));
+            wait_credits(1);
+        end
+
+        // FLUSH WITH THE MOVE
+        // The flush request is on the bus at an offset from the match cycle of the active word.
+        // At offset 0 the flush meets the move of the head: the head is discarded and the active
+        // registers still read the matched word. At offset 1 the head has moved in first.
+        for (int offset = -1; offset <= 1; offset++) begin
+            logic [23:0] head_time;
+            target = consumer_time + 24'd40;
+            head_time = consumer_time + 24'h400000;
+            deliver(15, target, 24'h0C0000 + 24'(offset + 1), control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd3);
+            wait_edges(3);
+            deliver(15, head_time, 24'h0C1000, control(MATCH_TIME, ACTION_TOGGLE, 1'b1), 5'd4);
+            wait_time(target + 24'(offset));
+            bus_select = 1'b1;
+            bus_write = 1'b1;
+            bus_address = channel_base(15) + CMP_COMMAND;
+            bus_write_data = 32'h1;
+            bus_write_strobe = 4'hF;
+            @(negedge clk);
+            bus_select = 1'b0;
+            bus_write = 1'b0;
+            wait_edges(4);
+            expect_status(15, 32'h1, $sformatf("offset %0d: matched, then flushed empty", offset));
+            bus_expect(channel_base(15) + CMP_MATCH_TIME, {8'h0, target}, $sformatf("offset %0d: CMP_MATCH_TIME", offset));
+            if (offset <= 0) begin
+                expect_active(15, target, 24'h0C0000 + 24'(offset + 1), control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd3,
+                              $sformatf("offset %0d: flushed head never loaded", offset));
+            end else begin
+                expect_active(15, head_time, 24'h0C1000, control(MATCH_TIME, ACTION_TOGGLE, 1'b1), 5'd4,
+                              $sformatf("offset %0d: head loaded before the flush", offset));
+            end
+            wait_credits(15);
+        end
+
+        // MATCH TIME HOLDS BETWEEN MATCHES
+        // A waiting word, a disabled channel over a passed target, a forced level and a flush
+        // must all leave CMP_MATCH_TIME alone.
+        bus_store(channel_base(0) + CMP_STATUS, 32'h10);
+        target = consumer_time + 24'd20;
+        deliver(0, target, 24'h0, control(MATCH_TIME, ACTION_LOW, 1'b0), 5'd5);
+        wait_time(target + 24'd2);
+        bus_expect(channel_base(0) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME of the match");
+        deliver(0, consumer_time + 24'h300000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd6);
+        wait_edges(30);
+        expect_status(0, 32'h2, "later word waiting");
+        bus_expect(channel_base(0) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME holds while a word waits");
+        bus_store(channel_base(0) + CMP_COMMAND, 32'h1);
+        bus_store(channel_base(0) + CMP_CTRL, 32'h0);
+        deliver(0, consumer_time - 24'd10, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd7);
+        wait_edges(20);
+        expect_status(0, 32'h2, "disabled channel holds a passed word");
+        bus_expect(channel_base(0) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME holds on a disabled channel");
+        bus_store(channel_base(0) + CMP_COMMAND, 32'h6);
+        bus_store(channel_base(0) + CMP_COMMAND, 32'h1);
+        bus_store(channel_base(0) + CMP_CTRL, 32'h1);
+        wait_edges(10);
+        expect_status(0, 32'h1, "forced high and flushed");
+        bus_expect(channel_base(0) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME holds over force and flush");
+        wait_credits(0);
 
         // RANDOM TRAFFIC WITH FLUSHES: every credit comes back
         for (int round = 0; round < 400; round++) begin
