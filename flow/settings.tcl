@@ -129,8 +129,8 @@ set level_spare_clusters {
         program_1 10  seq1 11  register_1 2  south 7
     }
     etu_queue2 {
-        west 14  east 18  host 7  register_0 2  seq0 12  program_0 8  middle 19
-        program_1 8  seq1 12  register_1 2  south 7
+        west 12  east 16  host 7  register_0 2  seq0 12  program_0 10  middle 21
+        program_1 10  seq1 12  register_1 2  south 7
     }
 }
 set spare_clusters [dict get $level_spare_clusters $::env(TOP)]
