@@ -234,3 +234,60 @@ the bands, the spare grid, the pins and the drop all held. The findings:
      - The section was corrected: the other bands' growth, the changed design at both depths, the 4.7%,
        the width of the credit counters and the room left under the die goal (1.9%).
      - None needed (figures in the plan).
+
+Review of the power changes
+---------------------------
+
+The plan's Power section was reviewed before its RTL change, by a reviewer who had no part in it and worked
+from the requirements, the plan and the interface specification alone. The reviewer worked each gated bank
+against the same-cycle outcomes of the interface specification, the memories' enables, the enable timing at
+the slow corner, scan shift and capture, the MBIST, resets in mid-traffic, and the savings and shift-power
+figures. Every same-cycle meeting at a gated register held, since each enable is the register's own load
+condition and the valid bits stay on the free clock. The memories, scan, the MBIST, the resets and the
+savings arithmetic held as well. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Serious. The plan said that no enable lay on a critical path, yet the router grant into a capture
+       channel's send crosses the hop of up to 2.3 mm from the middle band, and the gate's clock comes
+       0.2 to 0.4 ns earlier than the flops' along with its own setup. An enable with less than about
+       0.5 ns of slack in release 1.2 would fail.
+     - The plan names the grant and the match compare as the enables to watch, states the margin, and
+       gives the remedy for a bank that cannot keep it (an earlier enable covering every load, or no gate).
+     - Sign-off's gating checks in func, shift and capture at both corners, and the list of the worst
+       enable paths in the release record.
+   * - P2
+     - Minor. The interface specification did not say whether a capture word taken by the router in the
+       cycle of a new edge still counts as waiting, so the event bank's enable could not be written from it.
+     - The interface specification states that the new edge's word replaces the taken word at that edge,
+       and that a waiting word keeps the destination and control it was formed with. The same question for
+       a thread's send slot belongs to change 3, which was not made.
+     - Unit bench ``tb_capture`` (the event word and destination load in the grant cycle and hold over a
+       dropped edge and a ``CAP_CTRL`` write).
+   * - P3
+     - Minor. The bit and gate counts did not follow from the register widths: a capture channel gates 153
+       bits, not 155, and change 3 needs 64 gates, not 128.
+     - The plan's table and totals were recounted (-14.1 and -15.1 mW for changes 2 and 3).
+     - None needed (figures in the plan); the power breakdown of the gated runs counts the registers behind
+       gates.
+   * - P4
+     - Minor. The shift-power estimate left out change 3 and did not derive its bound.
+     - The plan gives the gates' shift power for each change set and states the bound as release 1.2's
+       shift power plus 2%.
+     - Shift power from sign-off of the gated layouts at both levels.
+
+The unit benches add a case for each gated bank: each queue entry on a push or a move (with a push and a
+move in one cycle at depths 2 and 3), the active word on a move that no flush overrides, the match time on a
+match only, the stamps across idle cycles and a rejected glitch, the event word in the grant cycle, and the
+control word and filter length on their own writes and after a reset in mid-traffic. Ten of eleven wrong
+enables planted in a copy of the RTL failed these cases. The survivor drops the reset term from the control
+and filter gates' enables while keeping the flops' asynchronous reset: every unit bench gives the reset a
+falling edge, so the term matters only to a simulation that starts in reset. The top-level bench starts so,
+and its ``host`` run failed on exactly that (``CAP_FILTER`` read 0 after reset) before the term was added.

@@ -211,7 +211,10 @@ sends an event word to ``destination``:
 
 Each channel holds one waiting word. An edge that finds the word still waiting for the router is
 dropped: the waiting word is kept, ``overrun`` is set for the host, and the channel's next event
-carries overrun in its control bits. Capture channel 0 is also the crank input of the angle unit.
+carries overrun in its control bits. A word that the router takes in the cycle of a new edge no
+longer counts as waiting, so the new edge's word replaces it at that edge and is not dropped. A
+waiting word keeps the destination and control bits it was formed with, whatever the host writes
+to ``CAP_CTRL`` while it waits. Capture channel 0 is also the crank input of the angle unit.
 
 Compare channels (0x0800 + 32 c)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,6 +261,9 @@ active word or is flushed. The head moves into an empty active word whether or n
 enabled, so a channel holds up to ``COMPARE_QUEUE_DEPTH`` + 1 words and the next word waits at its
 source. ``flush`` empties the active word and the queue. ``force level`` sets the output to
 ``level`` at once. A disabled channel keeps its queue and active word and does not match.
+``CMP_ACTIVE_TIME``, ``CMP_ACTIVE_ANGLE`` and ``CMP_ACTIVE_CONTROL`` show the last word that
+moved into the active word, also after it has matched or been flushed. A word discarded by a
+flush in the cycle of its move does not reach them.
 
 A host write to a compare channel takes effect in one core cycle, and a flush and a force level
 written together take effect in the same cycle. Where requests meet on the queue and the active

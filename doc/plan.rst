@@ -366,11 +366,11 @@ Order  Change (breakdown line)                                 Bits           Ga
 1      Compare channels (``u_compare`` flops, 13.64 and 18.45  2,240 / 3,168  48 / 64    -13.0      -18.4
        mW): each queue entry on its push or move, the active
        word on its pop, the match time on a match
-2      Capture channels (``u_capture`` flops, 15.02 mW): the   2,480          64         -14.3      -14.3
+2      Capture channels (``u_capture`` flops, 15.02 mW): the   2,448          64         -14.1      -14.1
        stamps on an accepted edge, the event word and
        destination on a send, the control word and the filter
        length on their host writes
-3      Sequencer mailboxes and send slots (``u_seq0`` and      2,624          128        -14.5      -14.5
+3      Sequencer mailboxes and send slots (``u_seq0`` and      2,624          64         -15.1      -15.1
        ``u_seq1`` flops): each thread's mailbox on a
        delivery, its send time and angle on their stores,
        its slot on a send
@@ -378,9 +378,14 @@ Order  Change (breakdown line)                                 Bits           Ga
 
 Where two figures are given, the first is ``etu``'s and the second the derivative's.
 
+A capture channel gates 153 bits: the stamps (24 + 24 + 16), the event word and its destination (53 + 5), the
+stored control fields (15) and the filter length (16). A compare channel gates 140 bits at depth 1 (one 58-bit
+entry, the 58-bit active word and the 24-bit match time) and 198 at depth 2.
+
 The release's bound is 10% at each level (91.2 mW for ``etu`` and 97.4 mW for the derivative). Changes 1 and 2
-together are estimated at -27.3 mW (to about 74 mW) for ``etu`` and -32.7 mW (to about 75.5 mW) for the
-derivative, so they are made first and measured. Change 3 touches the sequencers, whose paths set the clock,
+together are estimated at -27.1 mW (to about 74 mW) for ``etu`` and -32.5 mW (to about 76 mW) for the
+derivative, so they are made first and measured. With no saving in the tree at all and 12 uW a gate, they would
+still reach about 79 and 81 mW. Change 3 touches the sequencers, whose paths set the clock,
 and is made only if the first two miss the bound.
 
 Costs:
@@ -388,13 +393,19 @@ Costs:
 * Cells: one gate for each bank, and each gated bit loses its hold multiplexer, so the cell count and area
   go down (about 4,700 multiplexers for 112 gates in ``etu``).
 * Timing: a gate's enable must reach its latch before the clock edge at the gate, which lies earlier in the tree
-  than at the flops behind it by that leaf's own delay (0.2 to 0.4 ns). The enables are the load conditions
-  of today's registers: the filter's accept, the router grant into a send, the delivery into a push, the
-  queue's pop, the host's register write and the match compare. None lies on the critical paths of release
-  1.2, which run through the router arbiter and the sequencers' ALU. Data paths into the gated flops lose
+  than at the flops behind it by that leaf's own delay (0.2 to 0.4 ns), so an enable needs about 0.5 ns more
+  than the multiplexer select it replaces. The enables are the load conditions of today's registers: the
+  filter's accept, the router grant into a send, the delivery into a push, the queue's pop, the host's register
+  write and the match compare. The grant crosses the router's hop of up to 2.3 mm from the middle band to the
+  west band, and the match compare starts at the time stage of the compare band, so these two are the ones to
+  watch. Sign-off times every gate's enable (the gating check), and the release record lists the worst enable
+  paths. A bank whose enable cannot keep that margin gets an earlier enable that covers every load, with the
+  late term left in its data multiplexer, or stays on the free clock. Data paths into the gated flops lose
   their multiplexer.
 * Shift power: in shift every gate is open, so the gates' own clock power is added. At 25 MHz that is about
-  2 uW a gate, 0.2 to 0.3 mW in all, within the shift bound of 41.2 and 43.5 mW.
+  2 uW a gate: 0.23 mW for ``etu``'s 112 gates and 0.27 mW for the derivative's 128, and 0.37 and 0.40 mW more
+  with change 3. The shift bounds (41.2 and 43.5 mW) are release 1.2's shift power plus 2%, which leaves 0.8
+  and 0.9 mW.
 * Test: scan builds its groups from whole clock leaves and reconnects only gate and ungated flop clock pins, so
   each gate keeps its flops in one shift group. The chain flush, the MBIST and the four-state reset run on the
   final netlist, the equivalence check and the bench at both levels hold the change. The unit benches get a
