@@ -15,6 +15,9 @@ set core_aspect 1.5                 ;# width over height
 
 # FLOOR PLAN TARGETS
 set band_density 0.70               ;# highest local density a logic band is sized for
+# The compare band is sized for as many registers per area as before its clock gates, which took out the hold
+# multiplexers but none of the wiring. At 0.70 its west edge beside the program_1 row ran one track short.
+set east_band_density 0.58
 set macro_halo 20.0
 set spine_width 240.0
 set corner_channel 20.0             ;# free of cells beyond the halo, east of and under the table RAM's pin corner

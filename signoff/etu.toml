@@ -15,6 +15,11 @@ gds = "build/layout/etu.gds"
 [decks]
 extra_rules = false
 
+# POWER
+[[goal]]
+figure = "power_mw"  # func at the workload, 10% under release 1.2's 101.3 mW
+max = 91.2
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

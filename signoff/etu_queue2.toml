@@ -15,6 +15,11 @@ gds = "build/etu_queue2/layout/etu_queue2.gds"
 [decks]
 extra_rules = false
 
+# POWER
+[[goal]]
+figure = "power_mw"  # func at the workload, 10% under release 1.2's 108.2 mW
+max = 97.4
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
