@@ -128,12 +128,12 @@ set spare_tie_fanout 8              ;# the kit's fanout limit
 # Clusters each band takes at each level's outline, which the spare stage checks.
 set level_spare_clusters {
     etu {
-        west 12  east 11  host 7  register_0 2  seq0 11  program_0 10  middle 21
-        program_1 10  seq1 11  register_1 2  south 7
+        west 12  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 21
+        program_1 8  seq1 11  register_1 2  south 7
     }
     etu_queue2 {
-        west 12  east 16  host 7  register_0 2  seq0 12  program_0 10  middle 21
-        program_1 10  seq1 12  register_1 2  south 7
+        west 12  east 18  host 7  register_0 2  seq0 12  program_0 8  middle 21
+        program_1 8  seq1 12  register_1 2  south 7
     }
 }
 set spare_clusters [dict get $level_spare_clusters $::env(TOP)]

@@ -27,10 +27,10 @@ endef
 .PHONY: checks checks-faults checks-record check-clocks check-hold check-utilization check-chains \
         check-scan-shift check-reset-x check-mbist check-clocks-fault check-hold-fault check-utilization-fault \
         check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault check-spares check-spares-fault \
-        crossing-table crossing-table-fault
+        crossing-table crossing-table-fault gate-enables
 
 checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist check-spares \
-        crossing-table
+        crossing-table gate-enables
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
                check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault
@@ -85,6 +85,21 @@ $(CROSSING_TABLE): $(CROSSING_REPORTS) scripts/crossing_table.py
 $(CHECKS_DIR)/crossing_%.rpt: $(CHECK_FINAL_DEF) scripts/read_block.tcl scripts/crossing_hold.tcl FORCE
 	@mkdir -p $(@D)
 	$(call crossing_run,$*,$@,$(CHECK_SPEF_$*),$(FUNC_SDC)) || { tail -5 $(@:.rpt=.log); exit 1; }
+
+# CLOCK GATE ENABLES
+# Every gate's enable slack, setup at the slow corner and hold at the fast one, with the worst paths, on the final
+# layout with the flow's extraction and the func constraints. Sign-off judges the slacks; this lists them.
+GATE_ENABLE_REPORTS = $(CHECKS_DIR)/gate_enables_slow.rpt $(CHECKS_DIR)/gate_enables_fast.rpt
+
+gate-enables: $(GATE_ENABLE_REPORTS)
+	@for report in $^; do tail -1 $$report | grep -q '^end of report' || { echo "no end in $$report"; exit 1; }; done
+	@for report in $^; do head -8 $$report; done
+
+$(CHECKS_DIR)/gate_enables_%.rpt: $(CHECK_FINAL_DEF) scripts/read_block.tcl scripts/gate_enables.tcl FORCE
+	@mkdir -p $(@D)
+	CORNER=$* REPORT_FILE=$@ DEF_FILE=$(CHECK_FINAL_DEF) SPEF_FILE=$(CHECK_SPEF_$*) SDC_FILE=$(FUNC_SDC) \
+	  CORNER_LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
+	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/gate_enables.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); exit 1; }
 
 # A run without parasitics must stop, a hold false path from clk_axi to clk_core must leave that row without a
 # path, and a slack that is not a number must not be read. The folder is emptied first, so that no earlier
@@ -253,6 +268,12 @@ IR_MAP_DIR ?= $(CHECKS_DIR)/ir
 IR_PASSED = import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
             bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
             print("drop in " + sys.argv[2] + ": " + ("FAIL " + " ".join(bad) if bad else "PASS")); sys.exit(1 if bad else 0)
+# Shift power at most release 1.2's plus 2%. The shift run has no bench figure, so its goals cannot be judged there.
+SHIFT_POWER_LIMIT_etu = 41.2
+SHIFT_POWER_LIMIT_etu_queue2 = 43.5
+SHIFT_POWER_PASSED = import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+            limit = float(sys.argv[2]); ok = power <= limit; \
+            print("shift power: %s %.2f mW, limit %.1f" % ("PASS" if ok else "FAIL", power, limit)); sys.exit(0 if ok else 1)
 
 .PHONY: ir-shift ir-maps check-ir-fault
 
@@ -262,14 +283,21 @@ ir-shift: $(CHECK_FINAL_DEF)
 	signoff run signoff/$(LEVEL)_shift.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
 	  -D shift_design=$(CHECKS_DIR)/$(LEVEL)_shift.json --out $(SHIFT_SIGNOFF_DIR)
 	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
+	python3 -c '$(SHIFT_POWER_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json $(SHIFT_POWER_LIMIT_$(LEVEL))
 
-# A sign-off report whose drop check failed must fail the same test.
+# A sign-off report whose drop check failed must fail the same test, and so must one over the shift power limit.
 check-ir-fault:
 	@mkdir -p $(CHECKS_DIR)/fault
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["ir"]["status"] = "fail"; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(SHIFT_SIGNOFF_DIR)/report.json $(CHECKS_DIR)/fault/ir_failed.json
 	! python3 -c '$(IR_PASSED)' $(CHECKS_DIR)/fault/ir_failed.json shift > $(CHECKS_DIR)/fault/ir_failed.txt
 	grep 'drop in shift: FAIL ir' $(CHECKS_DIR)/fault/ir_failed.txt
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = float(sys.argv[3]) + 0.1; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SHIFT_SIGNOFF_DIR)/report.json $(CHECKS_DIR)/fault/shift_power.json \
+	  $(SHIFT_POWER_LIMIT_$(LEVEL))
+	! python3 -c '$(SHIFT_POWER_PASSED)' $(CHECKS_DIR)/fault/shift_power.json $(SHIFT_POWER_LIMIT_$(LEVEL)) \
+	  > $(CHECKS_DIR)/fault/shift_power.txt
+	grep 'shift power: FAIL' $(CHECKS_DIR)/fault/shift_power.txt
 
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
