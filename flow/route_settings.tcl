@@ -4,7 +4,10 @@ set scan_clock_buffer sg13g2_buf_8
 set scan_clock_repeater_spacing 500.0  ;# um between repeaters from a scan clock pin to its muxes
 set clock_fanout 8                  ;# the kit's fanout limit binds clock nets too
 set clock_skew_limit 0.3            ;# ns, half the 0.6 ns allowed within a shift group
-set clock_sink_slew 0.084           ;# ns aimed at the registers' clock pins, the libraries' own pace, well inside the clock limit
+# At the libraries' own pace of 0.084 ns the builder put three levels of 2- to 4-way sg13g2_buf_8 behind each clock
+# gate, which cost 1.6 mW in shift, where every gate is open. At 0.12 ns, under half the clock limit, it takes
+# fewer and smaller cells.
+set clock_sink_slew 0.12            ;# ns aimed at the registers' clock pins
 set axi_balance_cell sg13g2_buf_2
 set axi_balance_steps 6             ;# most delay buffers in each of the two clk_axi balance steps
 set hold_margin 0.1                 ;# ns, for hold into the SRAMs at the fast corner

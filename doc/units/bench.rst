@@ -309,6 +309,11 @@ Level           Draw      All       Control   Survivors
 ``etu_queue2``  seed 4    29 of 30  20 of 20  20
 ==============  ========  ========  ========  ============================================
 
+With the clock-gated channels of release 2.0 the default draw at both levels gives 27 of 30 and 19 of 20
+again, with survivors numbered 9, 22, 23 and 93. The changed line numbers renumber the draw, but these are
+the same four mutants as 9, 20, 21 and 94 above (the table RAM's ``b_enable``, ``A_BIST_REN`` with a BIST
+write, ``u_router.bus_ready`` and the collar's ``port``), and none of them lies in a gated bank.
+
 The default draw picks the same mutants at both levels, and none of them lies in the second queue
 entry. Its four survivors are those listed above, for the same reasons, since none depends on the
 depth. In the seed 4 draw at depth 2, number 2 is no longer equivalent: entry 0 of channel 8 then
