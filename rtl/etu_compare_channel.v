@@ -52,7 +52,9 @@ module etu_compare_channel #(
     reg                  trigger_enable;
     reg                  match_irq_enable;
 
-    reg  [ENTRY_BITS-1:0] queue_entry [0:QUEUE_DEPTH-1];
+    // Entry e is bits [58e +: 58]. Each entry is a register of its own on its own gated clock, so the queue
+    // is no memory array, which a flow could not map with one write clock an entry.
+    wire [ENTRY_BITS*QUEUE_DEPTH-1:0] queue_words;
     reg  [1:0]           queue_count;
 
     reg                  active_valid;
@@ -107,6 +109,9 @@ module etu_compare_channel #(
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : gen_entry
             wire load_push = push & ((flush & (entry == 0)) | (~flush & (fill == entry)));
             wire entry_clk;
+            reg  [ENTRY_BITS-1:0] word;
+
+            assign queue_words[ENTRY_BITS*entry +: ENTRY_BITS] = word;
 
             if (entry < QUEUE_DEPTH - 1) begin : gen_shift
                 etu_clock_gate u_gate (
@@ -117,7 +122,7 @@ module etu_compare_channel #(
                 );
 
                 always @(posedge entry_clk) begin
-                    queue_entry[entry] <= load_push ? {push_word, push_source} : queue_entry[entry + 1];
+                    word <= load_push ? {push_word, push_source} : queue_words[ENTRY_BITS*(entry + 1) +: ENTRY_BITS];
                 end
             end else begin : gen_last
                 etu_clock_gate u_gate (
@@ -128,7 +133,7 @@ module etu_compare_channel #(
                 );
 
                 always @(posedge entry_clk) begin
-                    queue_entry[entry] <= {push_word, push_source};
+                    word <= {push_word, push_source};
                 end
             end
         end
@@ -217,10 +222,10 @@ module etu_compare_channel #(
             active_control <= 5'd0;
             active_source  <= 5'd0;
         end else begin
-            active_time    <= queue_entry[0][57:34];
-            active_angle   <= queue_entry[0][33:10];
-            active_control <= queue_entry[0][9:5];
-            active_source  <= queue_entry[0][4:0];
+            active_time    <= queue_words[57:34];
+            active_angle   <= queue_words[33:10];
+            active_control <= queue_words[9:5];
+            active_source  <= queue_words[4:0];
         end
     end
 
