@@ -110,8 +110,8 @@ set register_row [up_to [dict get $macro_height register_ram_0a] $row_height]
 set program_row [up_to [dict get $macro_height program_ram_0] $row_height]
 set register_pair [expr {[dict get $macro_width register_ram_0a] + $spine_width + [dict get $macro_width register_ram_0b]}]
 
-set west_width [up_to [expr {[dict get $band_area west] / ($band_density * $core_height) + $macro_halo}] $site_width]
-set east_width [up_to [expr {[dict get $band_area east] / ($east_band_density * $core_height) + $macro_halo}] $site_width]
+set west_width [up_to [expr {[dict get $band_area west] / ($side_band_density * $core_height) + $macro_halo}] $site_width]
+set east_width [up_to [expr {[dict get $band_area east] / ($side_band_density * $core_height) + $macro_halo}] $site_width]
 set middle_width [expr {$core_width - $west_width - $east_width}]
 set open_width [expr {$middle_width - [dict get $macro_width program_ram_0] - [dict get $macro_width data_ram_0]}]
 

@@ -15,9 +15,10 @@ set core_aspect 1.5                 ;# width over height
 
 # FLOOR PLAN TARGETS
 set band_density 0.70               ;# highest local density a logic band is sized for
-# The compare band is sized for as many registers per area as before its clock gates, which took out the hold
-# multiplexers but none of the wiring. At 0.70 its west edge beside the program_1 row ran one track short.
-set east_band_density 0.58
+# The channel bands are sized for as many registers per area as before their clock gates, which took out the
+# hold multiplexers but none of the wiring. At 0.70 the compare band's west edge beside the program_1 row ran
+# one track short, and the derivative's capture band two tracks short on two edges.
+set side_band_density 0.58
 set macro_halo 20.0
 set spine_width 240.0
 set corner_channel 20.0             ;# free of cells beyond the halo, east of and under the table RAM's pin corner
@@ -128,11 +129,11 @@ set spare_tie_fanout 8              ;# the kit's fanout limit
 # Clusters each band takes at each level's outline, which the spare stage checks.
 set level_spare_clusters {
     etu {
-        west 12  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 21
+        west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 19
         program_1 8  seq1 11  register_1 2  south 7
     }
     etu_queue2 {
-        west 12  east 18  host 7  register_0 2  seq0 12  program_0 8  middle 21
+        west 16  east 18  host 7  register_0 2  seq0 12  program_0 8  middle 19
         program_1 8  seq1 12  register_1 2  south 7
     }
 }

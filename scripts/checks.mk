@@ -335,6 +335,8 @@ checks-record:
 	  echo "clock trees $(CHECK_CLOCK_DEF)"; echo "final layout $(CHECK_FINAL_DEF)"; \
 	  echo "final netlist $(CHECK_FINAL_NETLIST)"; echo "chain list $(CHECK_CHAIN_LIST)"; \
 	  for file in $(CHECK_RESULTS); do echo; echo "$$(basename $$file .txt)"; cat $$file 2>/dev/null || echo "FAIL: no result"; done; \
+	  for report in $(GATE_ENABLE_REPORTS); do echo; echo "$$(basename $$report .rpt), the ten worst"; \
+	    head -13 $$report 2>/dev/null || echo "FAIL: no report"; done; \
 	  echo; echo "shift power and drop, sign-off run $(SHIFT_SIGNOFF_DIR)"; \
 	  python3 -c '$(SHIFT_ITEMS)' $(SHIFT_SIGNOFF_DIR)/report.json 2>/dev/null || echo "FAIL: no shift sign-off report"; \
 	} > $(CHECKS_RECORD)

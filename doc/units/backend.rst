@@ -48,8 +48,12 @@ under the four muxes and balances them together.
 
 * Leaves drive at most 8 sinks, the kit's fanout limit, which binds clock nets too.
 * The builder takes its slew aim at the registers from the constraints' clock limit, which made it
-  0.167 ns and the largest slew at a register 0.19 ns. It is given the libraries' own pace of 0.084 ns
-  instead, as before the limit.
+  0.167 ns and the largest slew at a register 0.19 ns. Up to release 1.2 it was given the libraries' own
+  pace of 0.084 ns instead. Behind the clock gates of release 2.0 that pace built three levels of 2- to
+  4-way ``sg13g2_buf_8`` under each gate, which cost 1.6 mW in shift, where every gate is open. The aim is
+  now 0.12 ns, under half the 0.25 ns limit.
+* A clock gate is a sink of the tree above it, and the builder builds and balances the tree behind it. The
+  gates are never copied.
 * Skew is bounded to 0.3 ns, half of the 0.6 ns allowed within a shift group, to leave room for routing.
   Without a bound the builder spends skew on timing.
 * The builder may copy a gate to split its load. It copied the group muxes and hung flops of several
