@@ -411,6 +411,35 @@ Costs:
   final netlist, the equivalence check and the bench at both levels hold the change. The unit benches get a
   case for each gated bank, checking that it loads on its condition and holds otherwise.
 
+Results
+~~~~~~~
+
+Changes 1 and 2 were made, with two changes to the layout that their first runs called for, and change 3 was
+not needed. Release 2.0's sign-off runs, against release 1.2's (runs AA and AB), in mW:
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      ``etu``     ``etu``     Derivative  Derivative
+                            1.2         2.0         1.2         2.0
+==========================  ==========  ==========  ==========  ==========
+func power (bound)          101.33      69.26       108.20      69.47
+                                        (91.2)                  (97.4)
+flops                       63.97       40.62       68.81       40.59
+clock tree                  25.26       16.52       27.34       16.80
+shift power (bound)         40.44       40.54       42.60       43.07
+                                        (41.2)                  (43.5)
+==========================  ==========  ==========  ==========  ==========
+
+The gated units fell from 20.49 to 4.69 mW (capture) and from 18.98 to 4.23 mW (compare) in ``etu``, close to
+the estimates, since each gated bit saved its flop's clock power and most of its share of the tree. The gates'
+subtrees cost more than estimated in shift: at the libraries' 0.084 ns edge aim the tree builder put three
+levels of buffers behind each gate, and the first gated layout drew 42.00 mW in shift. The trees now aim at
+0.12 ns at the registers, and the insertion delay rose from about 1.6 to 2.1 ns at the slow corner, within the
+3.0 ns limit. The channel bands lost their hold multiplexers but none of their wiring, and were first sized
+narrower, which left one or two tracks of global-route overflow at their edges. They are sized for release
+1.2's registers per area. The utilization of the fixed outlines fell to 50.4% (``etu``) and 50.3%
+(derivative), against the 53% at which they were derived, and stays open. The release record gives the runs.
+
+
 Test
 ----
 

@@ -178,7 +178,7 @@ def main():
     print()
 
     # MEMORIES
-    print("## Memories (accesses per core cycle over the workload window)")
+    print("## Memories (accesses per core cycle over the whole workload run)")
     print()
     print(f"{'macro':34s} {'port':4s} {'MEN_high':>8s} {'WEN_high':>8s} {'mW':>6s}")
     for name, master in sorted(masters.items()):

@@ -123,6 +123,30 @@ for each path group, and the least slack of them binds. From ``clk_core`` to ``c
 check from the core reset synchronizer to the host's ``clk_axi`` flops. The table gives each binding path's
 start point and endpoint pin.
 
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+``make gate-enables`` lists the setup slack of every clock gate's enable at the slow corner and its hold slack
+at the fast corner, worst first, with the three worst paths in full, in ``gate_enables_<corner>.rpt``.
+``scripts/gate_enables.tcl`` reads the final layout as the crossing table does and takes each
+``sg13g2_slgcp_1``'s ``GATE`` pin. Sign-off judges these slacks, so the list has no limit. It stops when the
+design has no gate or a pin has no slack, and the report ends with ``end of report`` only when it is whole.
+
+Shift power
+~~~~~~~~~~~
+
+``make ir-shift`` also holds the shift run's ``power_mw`` to release 1.2's figure plus 2% (41.2 mW for
+``etu``, 43.5 mW for the derivative). The shift run has no bench figure, so its goals cannot be judged by
+sign-off there. A copy of the report with the power set over the bound must fail (``check-ir-fault``).
+
+Utilization
+~~~~~~~~~~~
+
+Since release 2.0 the utilization check fails at both levels (50.42% and 50.32% against 53% within one point),
+because the clock gates took out the channels' hold multiplexers inside the fixed outlines. The miss stands in
+``tb/pending`` under the key ``utilization``. Make reads a ``FAIL`` verdict of a check whose key that file lists
+as open and goes on, and a check that gives no verdict still fails.
+
 The table has no limit, since sign-off judges hold, so it has no verdict and is not one of the checks above. It
 fails when an input is missing, when a session stops before the last line of its report, when a direction
 has no path, and on a start point, endpoint, arrival or slack line that does not read.
@@ -236,8 +260,8 @@ Every damaged input failed as required on the same files, with these lines:
 * reset: ``s_axi_bvalid`` unknown from the first check on
 * BIST: ``BIST_FAIL 0x200`` and ``BIST fault in macro 9 (u_tooth_ram) first at address 0x0a5 port A``
 
-The same checks run on the derivative with ``LEVEL=etu_queue2``. Those of release 1.2 (runs AA and AB, 65525bb)
-are in ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt``, and the derivative's maps of both modes in
+The same checks run on the derivative with ``LEVEL=etu_queue2``. Those of release 2.0 (runs AT and AU) are in
+``runs/checks.txt`` and ``runs/checks_etu_queue2.txt``, with the maps of both modes in ``doc/units/ir`` and
 ``doc/units/ir_etu_queue2``. On both levels every damaged input failed as required.
 
 .. figure:: ir/shift_VDD.png
