@@ -11,12 +11,13 @@ scan clocks, and its ten SRAM macros are tested by a memory BIST that the host s
 These notes give what the chip needs at the boundary. The interface specification remains the reference for
 the ports' function and the registers.
 
-Every measured figure below comes from run U, ``make signoff`` from an empty build folder at 70549c2,
-the layout of release 1.1. The figures are read from its sign-off report, from the project's own checks
-and the flow's reports on its layout, and from its final DEF. Sign-off passed every check that applied
-except the record of figures, which failed because the cell area (1.4285e6 um2) and the wire length
-(6.7073e6 um) moved beyond the figures recorded from release 1.0. The project's own checks and the view
-checks all passed. The pins and supply taps of the final DEF are the same as release 1.0's.
+Every measured figure below comes from run AT, ``make signoff`` from an empty build folder at c75940f, the
+layout of release 2.0. The figures are read from its sign-off report, from the project's own checks and the
+flow's reports on its layout, and from its final DEF. Sign-off passed every check. The project's own checks
+and the view checks passed, but for the floorplan utilization, which is open (50.42% against 53%). The pins
+and supply taps of the final DEF are the same as release 1.0's. Release 2.0 clock-gates the channels' wide
+registers, so the block draws a third less func power than release 1.2, and its clock trees reach the
+registers about 0.5 ns later.
 
 Pins
 ----
@@ -78,8 +79,8 @@ timed with each clock pin driven by an ``sg13g2_buf_8``, each other input by an 
 output loaded with 20 fF. The chip must buffer its wires at the boundary to meet these, which matters most
 for the long west inputs. The block's constraints hold data edges to 0.75 ns and clock edges to 0.25 ns at
 every corner, and the chip should drive the pins no slower. The timing model carries only the data limit.
-In run U the slowest data edge inside the block was 0.732 ns at the slow corner, and the slowest clock
-edge at a register 55 ps at the typical corner.
+In run AT the slowest data edge inside the block was 0.704 ns at the slow corner, and the slowest clock
+edge at a register 81 ps at the typical corner.
 
 Supply
 ------
@@ -118,17 +119,17 @@ of the 2% (24 mV) left to the chip's grid at 1.25 times the block's load. Curren
 Mode   Power, mW   Rail  Drop at simulated    Drop at 1.25 x  Current at 1.25 x  Left to chip
                          power                                                   at 1.25 x
 =====  ==========  ====  ===================  ==============  =================  ===================
-func   101.3       VDD   1.18% (14.2 mV)      1.48%           106 mA             0.52% (6.2 mV)
-func   101.3       VSS   0.97% (11.7 mV)      1.22%           106 mA             0.78% (9.4 mV)
-shift  40.4        VDD   0.45% (5.39 mV)      0.56%           42 mA              1.44% (17.3 mV)
-shift  40.4        VSS   0.39% (4.67 mV)      0.49%           42 mA              1.51% (18.2 mV)
+func   69.3        VDD   0.64% (7.64 mV)      0.80%           72 mA              1.20% (14.4 mV)
+func   69.3        VSS   0.58% (6.95 mV)      0.72%           72 mA              1.28% (15.3 mV)
+shift  40.5        VDD   0.45% (5.37 mV)      0.56%           42 mA              1.44% (17.3 mV)
+shift  40.5        VSS   0.40% (4.77 mV)      0.50%           42 mA              1.50% (18.0 mV)
 =====  ==========  ====  ===================  ==============  =================  ===================
 
 Func binds, so the chip's grid may drop no more than the last column of the func rows from its supply to
 the block's taps while the block draws its func current. How that current divides among the five taps of a
-rail was not recorded. The maps show the lowest drop at the taps. The worst ``VDD`` drop lies along the west
-band, at (244.3, 475.8) um in both modes, and the worst ``VSS`` drop in the east band just north of its
-middle, at (2,412.4, 925.7) um in func.
+rail was not recorded. The maps show the lowest drop at the taps. The worst func drop lies at
+(1,709.9, 521.3) um for ``VDD``, in the middle band, and at (2,403.7, 1,516.2) um for ``VSS``, in the
+north of the east band. In shift the worst ``VDD`` drop is in the west band at (255.3, 582.0) um.
 
 Clocks
 ------
@@ -142,21 +143,20 @@ Inside the block the ``clk_axi`` tree is balanced to the host's ``clk_core`` flo
 between the two pins adds to that. The crossings' hold slack is the room for it. ``make crossing-table``
 reads it on the final DEF with OpenROAD and the flow's extraction, one corner to a session, with the func
 constraints and ``report_checks -path_delay min`` from each clock to the other. The table below is its
-output at 690c706 on run W's layout (release 1.1, commit 4e8a98f), which is run U's byte for byte. It
-gives the same four figures as the earlier reading by hand on run U's layout.
+output on run AT's layout.
 
 ============================  ========  ========  ==========================================================
 Crossing                      Slow, ns  Fast, ns  Binding endpoint, slow and fast
 ============================  ========  ========  ==========================================================
-``clk_core`` to ``clk_axi``   +0.330    +0.109    ``u_host.ar_address[6]`` and ``u_host.request_address[6]``
-``clk_axi`` to ``clk_core``   +0.419    +0.147    ``u_host.response_data[30]`` and ``u_host.response_data[9]``
+``clk_core`` to ``clk_axi``   +0.394    +0.098    ``u_host.request_data[11]`` and ``u_host.request_address[3]``
+``clk_axi`` to ``clk_core``   +0.323    +0.162    ``u_host.response_data[26]`` and ``u_host.bus_address[8]``
 ============================  ========  ========  ==========================================================
 
 A late ``clk_axi`` pin takes its offset off the first row and a late ``clk_core`` pin off the second. Every
 binding path ends on the scan data pin (``SCD``) of a host flop, which func timing checks as well. The
-same target puts the block's worst func hold at +0.100 ns at the fast corner, where sign-off reports
-+0.080 ns, so the flow's extraction reads hold about 0.02 ns better than sign-off. Sign-off does not report
-the crossings apart. The offset between the two pins must therefore stay well below 0.09 ns either way, the
+same target puts the block's worst func hold at +0.098 ns at the fast corner, where sign-off reports
++0.084 ns, so the flow's extraction reads hold about 0.014 ns better than sign-off. Sign-off does not report
+the crossings apart. The offset between the two pins must therefore stay well below 0.08 ns either way, the
 smaller fast-corner slack less that difference.
 
 Insertion delay
@@ -169,22 +169,24 @@ own clock check's, from late arrivals. In func, in ns:
 ===================================================  ======  =======  ======
 Figure                                               Slow    Typical  Fast
 ===================================================  ======  =======  ======
-``clk_core``, mean                                   1.497   0.959    0.652
-``clk_axi``, mean                                    1.545   0.983    0.662
-``clk_core``, latest at any register or macro        1.623   \-       0.644
+``clk_core``, mean                                   1.965   1.238    0.821
+``clk_axi``, mean                                    1.954   1.245    0.854
+``clk_core``, latest at any register or macro        2.129   \-       0.846
 clock pin (limit 3.0)
-``clk_core``, mean at the host's flops               1.514   \-       0.621
-``clk_axi``, mean at its flops                       1.571   \-       0.642
-``clk_axi`` less ``clk_core`` at the host            +0.057  \-       +0.021
+``clk_core``, mean at the host's flops               1.981   \-       0.786
+``clk_axi``, mean at its flops                       2.004   \-       0.845
+``clk_axi`` less ``clk_core`` at the host            +0.023  \-       +0.059
 (limit 0.2)
 ===================================================  ======  =======  ======
 
-In sign-off no port register lies more than 0.090 ns from its clock's mean in func, and its clock latency
-figure is 1.843 ns, the mean arrival of ``scan_clk0`` at the slow corner. The flow's clock report gives the
-four group trees, which all carry ``clk_core`` in func, mean late arrivals of 1.483 to 1.537 ns (slow) and
-0.603 to 0.623 ns (fast), with skews up to 0.314 and 0.127 ns. The ``clk_axi`` tree of 169 sinks has means
-of 1.569 and 0.642 ns and skews of 0.056 and 0.009 ns. By the mean of early and late arrival the same report
-puts ``clk_axi`` 0.055 ns (slow) and 0.019 ns (fast) after ``clk_core`` at the host.
+In sign-off no port register lies more than 0.144 ns from its clock's mean in func, and its clock latency
+figure is 2.040 ns, the mean arrival of ``scan_clk0`` at the slow corner. The flow's clock report gives the
+four group trees, which all carry ``clk_core`` in func, mean late arrivals of 1.949 to 2.010 ns (slow) and
+0.774 to 0.800 ns (fast). Its skews, up to 0.905 and 0.343 ns, count each clock gate as a sink, which the
+tree reaches ahead of the flops behind it. The ``clk_axi`` tree of 169 sinks has means of 2.001 and
+0.845 ns and skews of 0.027 and 0.011 ns. By the mean of early and late arrival the same report puts
+``clk_axi`` 0.022 ns (slow) and 0.056 ns (fast) after ``clk_core`` at the host. The trees aim at 0.12 ns
+edges at the registers, which made them about 0.5 ns longer than release 1.2's.
 
 Scan clocks
 ~~~~~~~~~~~
@@ -196,26 +198,27 @@ the capture cycle.
 The 10 ns offsets give each functional path between groups more time than it has in func, and keep a short
 path between groups independent of how closely the tester's channels agree. Sign-off times the offsets as
 exact, with 1.2 ns setup and 0.05 ns hold uncertainty. The worst setup path in shift and capture at the
-slow corner runs from the table RAM's read data into its collar, with +0.827 ns. Sign-off names only the
+slow corner runs from the table RAM's read data into its collar, with +1.132 ns. Sign-off names only the
 worst path of each mode and corner, so every path between groups has at least that slack, and a mismatch
-between the chip's four scan clock paths comes off it. Hold in both modes is +0.098 ns at the fast corner,
-from ``s_axi_wdata[8]`` into its host flop. The rising edge reaches each group's flops within these
+between the chip's four scan clock paths comes off it. Hold is +0.084 ns in shift and +0.073 ns in capture
+at the fast corner, the first from a compare channel's queue word into the scan data pin of a match-time
+flop. The rising edge reaches each group's flops within these
 windows, measured in shift and given less the group's offset, in ns:
 
 =====  ==============  ==============  ==========  ==========
 Group  Slow            Fast            Skew, slow  Skew, fast
 =====  ==============  ==============  ==========  ==========
-0      1.600 to 1.915  0.648 to 0.781  0.143       0.063
-1      1.505 to 1.810  0.628 to 0.741  0.141       0.045
-2      1.374 to 1.690  0.570 to 0.686  0.166       0.055
-3      1.169 to 1.414  0.478 to 0.581  0.122       0.052
+0      1.775 to 2.150  0.704 to 0.871  0.184       0.092
+1      1.713 to 2.058  0.701 to 0.850  0.164       0.075
+2      1.719 to 2.087  0.697 to 0.843  0.184       0.071
+3      1.594 to 1.989  0.644 to 0.802  0.225       0.089
 =====  ==============  ==============  ==========  ==========
 
 Group 0 also holds the ``clk_axi`` flops. In release 1.0 (run R) they came 0.33 ns after the rest of the
-group in shift, and the group's skew was 0.422 ns at the slow corner. In run U it is 0.143 ns, and group 2
-has the largest skew of the four. The skew limit within a group is 0.6 ns. The closest edges of different
-groups are group 2's fall and group 3's rise, 4.447 ns apart at the slow corner and 4.776 ns at the fast
-one, against a limit of 2 ns.
+group in shift, and the group's skew was 0.422 ns at the slow corner. In run AT it is 0.184 ns, and group 3
+has the largest skew of the four. The skew limit within a group is 0.6 ns. The closest edges of different groups are group 2's
+fall and group 3's rise, 4.517 ns apart at the slow corner and 4.794 ns at the fast one, against a limit
+of 2 ns.
 
 Pin states
 ~~~~~~~~~~
@@ -349,8 +352,8 @@ The derivative ``etu_queue2``
 10.08 um inside the west and east edges and 11.34 um inside the north and south edges. Its ports, their
 edges, order, layers and budgets, the clocks, resets, modes and the test protocol are the etu's, and its
 views carry its own name (``etu_queue2.gds``, ``etu_queue2.lef`` and so on, in ``build/etu_queue2/views``),
-so both can sit in one library. The figures below come from run Z, the derivative's layout at 80c972e,
-which release 1.2 rebuilds.
+so both can sit in one library. The figures below come from run AU, the derivative's layout of release
+2.0.
 
 ==========================================  =====================================================
 Item                                        etu_queue2
@@ -360,20 +363,21 @@ north pins                                  x = 960.48 to 1,464.48 um, 3.84 or 4
 south pins                                  x = 1,107.36 to 1,317.12 um, 8.16 or 8.64 um apart
 north taps (VDD, VSS, VDD, VSS, VDD)        x = 422.58, 797.58, 1,172.58, 1,697.58, 2,072.58 um
 south taps (VSS, VDD, VSS, VDD, VSS)        x = 347.58, 872.58, 1,247.58, 1,622.58, 2,147.58 um
-drop, func at 108.2 mW                      0.99% (VDD), 0.96% (VSS)
-drop, shift at 42.6 mW                      0.37% (VDD), 0.38% (VSS)
-``clk_core`` mean insertion, slow / fast    1.500 / 0.626 ns (own check)
-``clk_axi`` less ``clk_core`` at the host   -0.002 / -0.021 ns (limit 0.2)
-crossing hold, ``clk_core`` to ``clk_axi``  +0.374 ns slow, +0.128 ns fast
-crossing hold, ``clk_axi`` to ``clk_core``  +0.454 ns slow, +0.133 ns fast
+drop, func at 69.5 mW                       0.59% (VDD), 0.61% (VSS)
+drop, shift at 43.1 mW                      0.48% (VDD), 0.40% (VSS)
+``clk_core`` mean insertion, slow / fast    2.021 / 0.815 ns (own check)
+``clk_axi`` less ``clk_core`` at the host   +0.125 / +0.094 ns (limit 0.2)
+crossing hold, ``clk_core`` to ``clk_axi``  +0.436 ns slow, +0.131 ns fast
+crossing hold, ``clk_axi`` to ``clk_core``  +0.375 ns slow, +0.168 ns fast
 scan chains                                 8 of 1,695 or 1,696 flops
-spare cells                                 1,526 in 109 clusters
+spare cells                                 1,554 in 111 clusters
 ==========================================  =====================================================
 
-The crossing rows are ``make LEVEL=etu_queue2 crossing-table`` on run Z's layout. The ``clk_core`` input
-net is longer than in the etu (0.119 pF at the pin in the timing model, against 0.056 pF). A timing model
-lumps that load at the pin, so a chip that drives the pin through ``sg13g2_buf_8`` reads the block's clock
-about 0.02 ns late at the slow corner, and the east outputs' setup slack that much low. The chip should
+The crossing rows are ``make LEVEL=etu_queue2 crossing-table`` on run AU's layout. A timing model lumps the
+``clk_core`` input net's load at the pin (0.145 pF in the derivative's model and 0.134 pF in the etu's, against
+0.119 and 0.056 pF in release 1.2), so a chip that drives the pin through ``sg13g2_buf_8`` reads the block's
+clock late at the slow corner, and the east outputs' setup slack that much low. At release 1.2's 0.119 pF
+that was about 0.02 ns. Release 2.0's loads were not measured that way. The chip should
 allow for it or time the block from its netlist and parasitics.
 
 Left to the chip

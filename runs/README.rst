@@ -40,6 +40,26 @@ AB   65525bb, etu_queue2    make signoff    +0.233    0          +0.044    0    
 AC   65525bb, AA's layout   release run     +0.308    0          +0.080    2         0    1.429
 AD   65525bb, AB's layout   release run     +0.233    0          +0.044    0         0    1.498
 AE   65525bb, AB's layout   recorded run    +0.233    0          +0.044    0         0    1.498
+AF   81c04b9, gated         power, slack    +0.336    0          +0.068    1         \-   \-
+AG   9e1bfbe, etu_queue2    power, slack    +0.349    0          +0.076    1         \-   \-
+AH   22062aa, bands         GDS, shift      +0.44 f   0          +0.10 f   0         \-   \-
+                            power
+AI   22062aa, etu_queue2    GDS             +0.30 f   0          +0.10 f   0         \-   \-
+AJ   trial, tree cells      clock tree      \-        \-         \-        \-        \-   \-
+AK   e8a9520, edge aim      four checks     +0.333    0          +0.071    0         \-   \-
+AL   e8a9520, etu_queue2    GDS, shift      +0.36 f   0          +0.10 f   0         \-   \-
+                            power
+AM   e8a9520, both levels   make signoff    +0.333    0          +0.071    0         0    1.332
+AN   af37d01, both levels   make signoff    +0.370    0          +0.080    0         0    1.335
+AO   78575a0, working tree  GDS             +0.46 f   0          +0.10 f   0         \-   \-
+AP   78575a0, etu           make signoff    +0.484    0          +0.073    0         0    1.321
+AQ   78575a0, etu_queue2    make signoff    +0.234    0          +0.060    0         0    1.419
+AR   78575a0, AP's layout   recorded run    +0.484    0          +0.073    0         0    1.321
+AS   78575a0, AQ's layout   recorded run    +0.234    0          +0.060    0         0    1.419
+AT   c75940f, release 2.0   make signoff    +0.484    0          +0.073    0         0    1.321
+AU   c75940f, etu_queue2    make signoff    +0.234    0          +0.060    0         0    1.419
+AV   c75940f, AT's layout   release run     +0.484    0          +0.073    0         0    1.321
+AW   c75940f, AU's layout   release run     +0.234    0          +0.060    0         0    1.419
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -108,6 +128,7 @@ The records in this folder, by title:
 * Transition limits and the skew of shift group 0, run T
 * Release 1.1, the base-layer release, runs U to X
 * The kit's whole DRC deck, on release 1.0's and release 1.1's GDS
+* Release 2.0, power recovery at both levels, runs AF to AW
 
 * Y and Z are the derivative's first layouts (the record "The derivative etu_queue2, first layouts"). Y
   failed DRC at the five north supply taps, where the power grid's last strap came too near. Z is the
@@ -118,3 +139,14 @@ The records in this folder, by title:
   clean clone of 65525bb that signed off etu (AA, run W's layout byte for byte) and the derivative (AB, run Z's
   layout byte for byte), and the release runs of both levels. AE recorded the derivative's figures again,
   equal to run Z's. DRC for AB is also the whole deck.
+
+* AF to AW are release 2.0 (the record "Release 2.0, power recovery at both levels"). AF and AG are the first
+  gated layouts, read by sign-off's power, drop and slack checks, each with one track of global-route overflow at
+  a channel band's edge. AH and AI size the compare band for its registers; AH drew 42.00 mW in shift, over its
+  bound. AJ let the tree's cells drive their whole load limit and built the same tree, so it was stopped. AK and
+  AL aim the trees at 0.12 ns edges. AM and AN are ``make signoff`` from clean clones at both levels: AM failed
+  the derivative's ``rtl`` check on its queue memory, and AN routed the derivative's capture band two tracks over
+  on two edges (its figures in the table are etu's). AO is the flow on both channel bands' new sizes, whose
+  layouts AP and AQ rebuilt byte for byte. AP and AQ passed every check but ``record``; AR and AS recorded their
+  figures, AT and AU are ``make signoff`` at the recorded commit and AV and AW its release runs.
+

@@ -18,6 +18,7 @@ Ports
 Port                        Dir    Function
 ==========================  =====  ===============================================================
 ``clk``, ``rst_n``          in     core clock and synchronized core reset
+``scan_enable``              in     test enable of the channels' clock gates (``scan_en``)
 ``bus_*``                   both   register bus for 0x0400-0x07FF, ``bus_error`` tied low
 ``time_value[23:0]``        in     from the time base, registered here once
 ``angle_value[23:0]``       in     from the angle unit, registered here once
@@ -99,3 +100,11 @@ flops that the register map and the event word need: 48 for the stamps, 59 for t
 register with its destination, 32 for the filter length and count, 16 for the edge count and
 15 for ``CAP_CTRL``. The stamps and the output register cannot share flops, because a dropped
 edge updates the stamps while the waiting word keeps its own.
+
+Clock gates
+-----------
+
+Each channel clocks its stamps (time, angle and edge count) on an accepted edge, its event word and destination
+on a send, and its control word and filter length on their host writes, each through ``etu_clock_gate``. The
+port register, the glitch filter's count and level, the event valid bit and the flags stay on the free clock.
+Each gate takes ``scan_enable`` as its test enable and also opens while the reset is asserted.

@@ -19,6 +19,7 @@ Ports
 Port                        Dir    Function
 ==========================  =====  ==============================================================
 ``clk``, ``rst_n``          in     core clock and synchronized core reset
+``scan_enable``              in     test enable of the channels' clock gates (``scan_en``)
 ``bus_*``                   both   register bus for 0x0800-0x09FF, ``bus_error`` tied low
 ``time_value[23:0]``        in     from the time base, registered here once
 ``angle_value[23:0]``       in     from the angle unit, registered here once
@@ -124,3 +125,13 @@ Depth  Cells   Registers
 The longest path at speed effort was 3.45 ns, from the unit's time register through the match to
 ``CMP_MATCH_TIME``. It has to cross the east band, so layout should keep the time and angle
 registers in the middle of the sixteen channels.
+
+Clock gates
+-----------
+
+Each channel clocks its wide registers through ``etu_clock_gate`` only when they load: each queue entry on a
+push into it (and the entries below the last on a move as well), the active word on a move that no flush
+overrides, and the match time on a match. The valid bits, counts and flags stay on the free clock. Each gate
+takes ``scan_enable`` as its test enable and also opens while the reset is asserted, so that a simulation that
+starts in reset clocks in the reset values. The queue entries are registers of their own in their generate
+blocks, read through one vector, so that no memory with one write clock an entry is inferred.

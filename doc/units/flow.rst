@@ -165,10 +165,12 @@ netlist. Units go to bands by instance name (``flow/settings.tcl``): ``u_host`` 
 band, ``u_capture*`` west, ``u_compare*`` east, ``u_seq0`` and ``u_seq1`` to their logic bands,
 ``u_clock_reset`` south, and all others to the middle band.
 
-Each band is sized for its cell area at 70% density, and each band next to a macro row gives up the
-20 um halo:
+Each band is sized for its cell area at 70% density, but the two channel bands at 58%, and each band next to
+a macro row gives up the 20 um halo:
 
-* side bands: ``width = A_band / (0.70 H) + 20``
+* side bands: ``width = A_band / (0.58 H) + 20``. The channel bands' clock gates of release 2.0 took out their
+  hold multiplexers but none of their wiring, and at 0.70 the narrower bands left one or two tracks of
+  global-route overflow at their edges. At 0.58 they hold release 1.2's registers per area.
 * host band: ``A_host / (0.70 W_middle) + 20``, south band the same with at least 50 um
 * sequencer bands: ``(A_seq / 0.70 - open area of the program and data row) / W_middle + 40``, where
   the open area is the row's width less P, D, two halos and the spine, times the row height

@@ -6,72 +6,84 @@ interpolates a 60-2 crank wheel into 256 ticks a tooth, with pause and catch-up.
 sixteen RV32I threads of injection programs, and an event router carries one time-and-angle word per cycle
 between capture channels, threads and sixteen compare channels, which drive the injector outputs and
 converter triggers. A host reaches every register and memory over AXI4-Lite. The block is one flat level,
-`etu`, of about 58,500 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
+`etu`, of about 47,700 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
 A second level, the derivative `etu_queue2`, is the same RTL with two queued words in each compare channel
-on an outline of its own, about 63,700 synthesized cells.
+on an outline of its own, about 50,900 synthesized cells.
 
-![Layout of the etu, releases 1.1 and 1.2 (runs U, W and AA, byte for byte the same)](doc/etu_layout.jpg)
+![Layout of the etu, release 2.0 (run AT)](doc/etu_layout.jpg)
 
-The etu layout of releases 1.1 and 1.2 without its signal wires, drawn by `make layout-image`: macros in white, the flops of
+The etu layout of release 2.0 without its signal wires, drawn by `make layout-image`: macros in white, the flops of
 each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
 red, and the pins and supply taps at the edges.
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is commit 65525bb. It adds the derivative `etu_queue2` beside `etu`, which stays as release 1.1
-left it: its RTL, scripts' results, layout, views and figures are release 1.1's, and its GDS and final DEF
-are byte for byte run W's. The derivative is the RTL at `COMPARE_QUEUE_DEPTH = 2`, the depth first
-planned, set from outside the RTL files, with its own top name, outline, build folder and sign-off
-configuration. What it adds:
+Release 2.0 is commit c75940f. It lowers the func power at the workload of both levels by about a third and
+signs both off again. The power breakdown of release 1.2 (`scripts/power_breakdown.py`) showed that nearly
+every flop was clocked in every cycle while almost none loaded, so flops and the clock tree took 89 of etu's
+101 mW. What changed:
 
-- a second credit at each compare destination, so the router's double grant of review finding S1 is driven
-  from the ports by the new bench run `queue`, which runs at both levels
-- an outline derived as etu's was, from its first scan netlist at 53% and 1.5:1: a die of 2,488.80 x
-  1,670.76 um (4.158 mm2, limit 4.2 mm2), with bands, pins, taps, straps and spares placed by the same scripts
-- the outcome, at every depth, wherever requests meet on a compare channel's queue and active word, in the
-  interface specification, each case checked by the bench
-- the review of the derivative's plan section, with its findings in the design review
-- `make crossing-table`, which makes the integration notes' crossing hold table, a views fault case that
-  leaves the build's own results alone, and a views timing check that reads the models with ideal clock pins,
-  as they are written
+- the compare channels' queue entries, active word and match time, and the capture channels' stamps, event
+  word, control word and filter length, are clocked through `etu_clock_gate` on their own load conditions,
+  with `scan_en` as the test enable (the plan's Power section, and the design review's findings P1 to P4)
+- the clock trees aim at 0.12 ns edges at the registers, which keeps the gated subtrees from costing shift power
+- the two channel bands are sized for release 1.2's registers per area, since the gates took out their hold
+  multiplexers but none of their wiring
+- each level's configuration bounds its func power by a goal, and `make ir-shift` holds the shift power to its
+  bound; `make gate-enables` lists every gate's enable slack
 
-From a clean clone of that commit with an empty build folder, `make signoff` signs off both levels: etu
-(run AA) and etu_queue2 (run AB) each end SIGNOFF PASS with 30 checks, `record` among them, and every own
-check and view check passes. etu's GDS and final DEF are byte for byte release 1.1's (run W), and the
-derivative's are byte for byte run Z's, which recorded its rows of `runs/signoff.csv`. In the same clone
-`make checks-faults views-faults` fail as each case must at both levels, `signoff run --release` passes for
-both (runs AC and AD), `--record` for the derivative (run AE) rewrote its rows unchanged, and `make LEVEL=etu_queue2 drc-deck` found no marker in the deck's 862 rules. The
-records "The derivative etu_queue2, first layouts" and "Release 1.2, the derivative etu_queue2" in `runs/` give
-the runs, and `runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
+The bench, its twelve runs, the programs, the workload, the clocks, limits, outlines and port budgets are
+release 1.2's. From a clean clone of c75940f with an empty build folder, `make signoff` signs off both levels
+(runs AT and AU), each SIGNOFF PASS with 30 checks, and every own check and view check passes but the
+floorplan utilization, which stands open (see Status). Before it, `make signoff` at 78575a0 (runs AP and AQ)
+built the same layouts byte for byte and passed every check but `record`, whose figures had moved, and
+`make checks-faults views-faults` failed there as each case must at both levels. `--record` (runs AR and AS)
+wrote the figures that c75940f commits. `signoff run --release` passes for etu_queue2 (run AW, 30 checks) and
+for etu (run AV, 30 checks). `make drc-deck` ran the kit's 862 rules on etu's GDS with no marker, while the derivative's whole deck, started again after the memory stop that the record tells of, had not
+finished when this was written. CI passes
+from a clean clone with an empty HOME in 29.7 minutes with two sign-off runs and a DRC deck beside it. The
+records "Release 2.0, power recovery at both levels" and the runs table in `runs/` give the runs, and
+`runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
 
-| Target | Limit | etu (runs W and AA) | etu_queue2 (runs Z and AB) | Source |
+| Target | Limit | etu (run AT) | etu_queue2 (run AU) | Source |
 |---|---|---|---|---|
-| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty | setup +0.308 ns slow, hold +0.080 ns fast | setup +0.233 ns slow, hold +0.044 ns fast | sign-off |
-| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.057 ns slow, +0.021 ns fast (limit 0.2) | clk_axi against clk_core at the host -0.002 ns slow, -0.021 ns fast | sign-off, own check |
-| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +0.827 ns, hold +0.098 ns; capture the same | shift setup +0.734 ns, hold +0.067 ns; capture the same | sign-off |
-| Shift edge separation | at least 2 ns | 4.447 ns slow, 4.776 ns fast | 4.467 ns slow, 4.782 ns fast | own check |
-| Core insertion delay | at most 3.0 ns | 1.62 ns (own check), 1.84 ns (sign-off) | 1.64 ns (own check), 1.89 ns (sign-off) | own check, sign-off |
-| Skew within a shift group | at most 0.6 ns | 0.166 ns slow, 0.063 ns fast | 0.189 ns slow, 0.100 ns fast | own check |
-| Hold buffers | under 8% of cell area | 0.44% | 0.33% | own check |
+| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 69.26 mW (release 1.2: 101.33) | 69.47 mW (release 1.2: 108.20) | sign-off, goal |
+| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.54 mW (release 1.2: 40.44) | 43.07 mW (release 1.2: 42.60) | second configuration, own check |
+| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.484 ns slow, hold +0.084 ns fast | setup +0.234 ns slow, hold +0.060 ns fast | sign-off |
+| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.023 ns slow, +0.059 ns fast (limit 0.2) | +0.125 ns slow, +0.094 ns fast | sign-off, own check |
+| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +1.132 ns, hold +0.084 ns; capture hold +0.073 ns | shift setup +0.765 ns, hold +0.079 ns; capture the same | sign-off |
+| Shift edge separation | at least 2 ns | 4.517 ns slow, 4.794 ns fast | 4.459 ns slow, 4.777 ns fast | own check |
+| Core insertion delay | at most 3.0 ns | 2.13 ns (own check), 2.04 ns (sign-off) | 2.14 ns (own check), 2.18 ns (sign-off) | own check, sign-off |
+| Skew within a shift group | at most 0.6 ns | 0.225 ns slow, 0.092 ns fast | 0.235 ns slow, 0.087 ns fast | own check |
+| Hold buffers | under 8% of cell area | 0.44% | 0.46% | own check |
 | Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
-| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.090 ns | constraints pass; port-register skew 0.127 ns | sign-off `sdc`, `clocks` |
+| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.144 ns | constraints pass; port-register skew 0.118 ns | sign-off `sdc`, `clocks` |
 | Scan chains | 8, two per group, lengths within 1% | 1,579 or 1,580 flops (0.06%), flush exact | 1,695 or 1,696 flops (0.06%), flush exact | own checks |
-| Spare cells | each kind within 200 um of every cell | 103 clusters, farthest 191.1 um | 109 clusters, farthest 188.0 um | own check |
+| Spare cells | each kind within 200 um of every cell | 103 clusters, farthest 191.1 um | 111 clusters, farthest 181.9 um | own check |
 | Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
 | Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
 | Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
-| Outline | 1.5:1, 53% at the floorplan; die at most 4.0 mm2 (etu), 4.2 mm2 (etu_queue2) | die 2,432.64 x 1,640.52 um (3.991 mm2), 52.7% | die 2,488.80 x 1,670.76 um (4.158 mm2), 52.9% | own check, goal |
-| IR drop, func | 1.6% at the simulated power | 1.18% (VDD), 0.97% (VSS) at 101.3 mW | 0.99% (VDD), 0.96% (VSS) at 108.2 mW | sign-off |
-| IR drop, shift | as above | 0.45% (VDD), 0.39% (VSS) at 40.4 mW | 0.37% (VDD), 0.38% (VSS) at 42.6 mW | second configuration |
-| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
-| Global route | no overflow | 2 tracks over the adjusted capacity on one Metal3 edge | no overflow | flow |
-| Size | about 33,000 cells planned | 58,506 synthesized, 82,484 placed | 63,689 synthesized, 84,728 placed | sign-off `size` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.8%; mutants 27 of 30, 19 of 20 | sign-off |
+| Outline | 1.5:1, 53% at the floorplan; die at most 4.0 mm2 (etu), 4.2 mm2 (etu_queue2) | die 2,432.64 x 1,640.52 um (3.991 mm2); 50.4%, open | die 2,488.80 x 1,670.76 um (4.158 mm2); 50.3%, open | own check, goal |
+| IR drop, func | 1.6% at the simulated power | 0.64% (VDD), 0.58% (VSS) | 0.59% (VDD), 0.61% (VSS) | sign-off |
+| IR drop, shift | as above | 0.45% (VDD), 0.40% (VSS) | 0.48% (VDD), 0.40% (VSS) | second configuration |
+| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers in sign-off's deck, LVS clean, antennas clean; whole deck not finished | sign-off, `make drc-deck` |
+| Global route | no overflow | no overflow | no overflow | flow |
+| Size | about 33,000 cells planned | 47,737 synthesized, 68,340 placed | 50,915 synthesized, 74,161 placed | sign-off `size` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | sign-off |
 
-Slack is the worst over the corners unless a corner is named. etu's worst setup path runs from the table
-RAM's read data into its collar. The derivative's runs from a capture channel's pending destination through
-the router's credit test and round robin (the record "The derivative etu_queue2, first layouts" in `runs/`).
-Typical-corner figures rest on the macros' typical views and are estimates.
+Slack is the worst over the corners unless a corner is named. At both levels the worst setup path runs from the
+table RAM's read data into its collar. The worst hold is a scan-data path between compare channels (etu) and
+a BIST address into a register RAM (etu_queue2) at the fast corner. Typical-corner figures rest on the macros'
+typical views and are estimates.
+
+## Release 1.2
+
+Release 1.2 is commit 65525bb. It added the derivative `etu_queue2` beside `etu`, which stayed as release 1.1
+left it (its GDS and final DEF byte for byte run W's). From a clean clone of that commit `make signoff` signed
+off both levels (runs AA and AB), `--release` passed for both (AC and AD), and `make LEVEL=etu_queue2
+drc-deck` found no marker. Its figures, func power 101.3 and 108.2 mW among them, are in the runs table and
+the record "Release 1.2, the derivative etu_queue2" in `runs/`. To rebuild it, check out that commit into a
+clean clone with an empty build folder and run `make signoff`.
 
 ## Release 1.1
 
@@ -99,15 +111,20 @@ Closed, at both levels: the RTL of every unit at full size, the top-level bench 
 mutants in CI), the Murphi models of the router protocol, constraints for func, shift and capture with
 transition limits, the flow from synthesis to GDS with spare cells and an ECO stage on a fixed outline,
 timing in every mode and corner, DRC with the whole deck, LVS, antennas, power and drop in both modes, the
-project's own checks, and the hand-off views with their checks.
+project's own checks but the floorplan utilization, and the hand-off views with their checks.
 
 Open:
 
-- The timing models lump each clock pin's load (0.119 pF at the derivative's `clk_core`, 0.056 pF at etu's),
-  so a chip that drives the pins through its own tree reads the block's clock up to about 0.02 ns late at the
-  slow corner. The view check reads the models with ideal clock pins, as they were written.
-- The derivative closes with less room than etu: setup +0.233 ns through the router's credit test and
-  round robin, and func hold +0.044 ns at the fast corner.
+- The floorplan utilization of both fixed outlines is under the 53% target: 50.42% (etu) and 50.32%
+  (etu_queue2). The clock gates of release 2.0 took out the channels' hold multiplexers, and the outlines are
+  the chip's. The own check fails at its target and stands open in `tb/pending`; only a new outline or added
+  cells would close it.
+- The timing models lump each clock pin's load (0.145 pF at the derivative's `clk_core` and 0.134 pF at etu's,
+  against 0.119 and 0.056 pF in release 1.2), so a chip that drives the pins through its own tree reads the
+  block's clock late at the slow corner: about 0.02 ns at release 1.2's 0.119 pF, not measured at release 2.0's
+  loads. The view check reads the models with ideal clock pins, as they were written.
+- The derivative closes with less room than etu: setup +0.234 ns through the table RAM's read into its collar,
+  and func hold +0.060 ns at the fast corner. Its shift power is 0.43 mW under its bound.
 - The interface specification does not state the core cycle in which a compare channel's command acts,
   counted from the accepting `clk_axi` edge, nor a match in the cycle of a write that clears its flag or
   changes the channel's enable. The bench finds the command's cycle by a sweep and drives neither of the
@@ -115,8 +132,6 @@ Open:
 - The interface rows for a push against a move and a move against a flush were written after the RTL had
   been read to build faulty copies for the bench, so they were not set down from the specification alone.
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
-- etu's global routing ends two tracks over the adjusted capacity on one edge, where release 1.0 ended at
-  none. The tracks themselves have room, and detailed routing has no violation. The derivative has none.
 - No fix has yet been made with the spare cells, so their reach has not been tried by a routed change.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
@@ -129,9 +144,14 @@ Open:
   final netlist but has not been through LVS, and the reset pins' timing arcs are not compared by the
   views' timing check (the model cannot express their limit); the views note says so.
 - The random start of the simulator's netlist and peripheral runs is a trial option of its release.
+- The unit benches give every reset a falling edge, so a gate enable without its reset term passes them. The
+  top-level bench starts in reset and failed on that omission before the term was added.
+- The sequencers' mailboxes and send slots (change 3 of the plan's Power section) are not gated.
+- The derivative's whole DRC deck (extra rules) on release 2.0's GDS had not finished when the release was
+  recorded. Sign-off's own deck passed on it, and etu's whole deck found no marker.
 
-RTL freeze: commit 2c477cc. The one later RTL change, the packed mailbox flags (0485724), names the sign-off
-report that called for it.
+RTL freeze: commit 2c477cc. The later RTL changes name the report that called for them: the packed mailbox
+flags (0485724), and release 2.0's clock gates (81c04b9) and queue registers (af37d01).
 
 ## Using the repository
 
@@ -146,8 +166,10 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make LEVEL=etu_queue2 ...` | any target below for the derivative, in `build/etu_queue2` (the default level is `etu`, in `build`) |
 | `make views` | the hand-off views in the level's `views` folder: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
+| `make gate-enables` | every clock gate's enable slack at the slow and fast corners with the worst paths (`make checks` builds it too) |
+| `python3 scripts/power_breakdown.py RUN NETLIST` | the power of a sign-off run folder by group and unit, the registers behind gates and the memories' access rates |
 | `make crossing-table` | the hold slack between `clk_core` and `clk_axi` at both corners with the binding paths, for the integration notes (`make checks` builds it too) |
-| `make ir-shift`, `make ir-maps` | the shift-mode power and drop, and IR maps of both modes |
+| `make ir-shift`, `make ir-maps` | the shift-mode power, held to its bound, and drop, and IR maps of both modes |
 | `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
 | `make layout-image` | a picture of the level's final layout, such as the one above |
 | `make model` | the Murphi models of the router's credit protocol |
