@@ -175,7 +175,8 @@ each other.
 * ``make drc-deck`` on AP's GDS, which AT's equals byte for byte: all 862 rules of the kit's deck, extra rules
   included, with no marker (3,960 s on 3 cores, with other runs beside it).
 * ``make LEVEL=etu_queue2 drc-deck`` on AQ's GDS, which AU's equals byte for byte, was stopped to free memory for
-  AT's sign-off run and started again. It had not finished when this record was written.
+  AT's sign-off run and started again: all 862 rules with no marker (4,326 s on 3 cores, with other runs beside
+  it).
 * CI from a clean clone of c75940f with an empty HOME: ``ci: 9 steps of etu and 6 of etu_queue2 passed``, in
   1,785 s with two release runs and a DRC deck beside it.
 

@@ -39,8 +39,7 @@ floorplan utilization, which stands open (see Status). Before it, `make signoff`
 built the same layouts byte for byte and passed every check but `record`, whose figures had moved, and
 `make checks-faults views-faults` failed there as each case must at both levels. `--record` (runs AR and AS)
 wrote the figures that c75940f commits. `signoff run --release` passes for etu_queue2 (run AW, 30 checks) and
-for etu (run AV, 30 checks). `make drc-deck` ran the kit's 862 rules on etu's GDS with no marker, while the derivative's whole deck, started again after the memory stop that the record tells of, had not
-finished when this was written. CI passes
+for etu (run AV, 30 checks). `make drc-deck` ran the kit's 862 rules with no marker on both levels' GDS. CI passes
 from a clean clone with an empty HOME in 29.7 minutes with two sign-off runs and a DRC deck beside it. The
 records "Release 2.0, power recovery at both levels" and the runs table in `runs/` give the runs, and
 `runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
@@ -66,7 +65,7 @@ records "Release 2.0, power recovery at both levels" and the runs table in `runs
 | Outline | 1.5:1, 53% at the floorplan; die at most 4.0 mm2 (etu), 4.2 mm2 (etu_queue2) | die 2,432.64 x 1,640.52 um (3.991 mm2); 50.4%, open | die 2,488.80 x 1,670.76 um (4.158 mm2); 50.3%, open | own check, goal |
 | IR drop, func | 1.6% at the simulated power | 0.64% (VDD), 0.58% (VSS) | 0.59% (VDD), 0.61% (VSS) | sign-off |
 | IR drop, shift | as above | 0.45% (VDD), 0.40% (VSS) | 0.48% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers in sign-off's deck, LVS clean, antennas clean; whole deck not finished | sign-off, `make drc-deck` |
+| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
 | Global route | no overflow | no overflow | no overflow | flow |
 | Size | about 33,000 cells planned | 47,737 synthesized, 68,340 placed | 50,915 synthesized, 74,161 placed | sign-off `size` |
 | Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | sign-off |
@@ -147,8 +146,6 @@ Open:
 - The unit benches give every reset a falling edge, so a gate enable without its reset term passes them. The
   top-level bench starts in reset and failed on that omission before the term was added.
 - The sequencers' mailboxes and send slots (change 3 of the plan's Power section) are not gated.
-- The derivative's whole DRC deck (extra rules) on release 2.0's GDS had not finished when the release was
-  recorded. Sign-off's own deck passed on it, and etu's whole deck found no marker.
 
 RTL freeze: commit 2c477cc. The later RTL changes name the report that called for them: the packed mailbox
 flags (0485724), and release 2.0's clock gates (81c04b9) and queue registers (af37d01).
