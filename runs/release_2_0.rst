@@ -125,8 +125,10 @@ AL   e8a9520, etu_queue2        clock edge aim 0.12 ns              \-         4
 * **AK and AL** aim the trees at 0.12 ns at the registers, under half the 0.25 ns limit. Shift power fell to
   40.58 mW (etu) and 43.07 mW (derivative), under 41.2 and 43.5. Sign-off's clocks, electrical and slack
   checks passed on AK.
-* AK's layout also passed the own clock, hold-buffer, chain, scan flush, four-state reset and MBIST checks in the
-  working tree. Its floorplan utilization was 50.42%, against the 53% target (see Open).
+* The own clock, hold-buffer, chain, scan flush, four-state reset and MBIST checks passed in the working tree
+  on a gated etu layout. That make rebuilt the layout after the edge aim changed while it ran, so whether they
+  read AH's or AK's layout was not pinned down; the own checks of AP and AT are the ones the release rests on.
+  The floorplan utilization was 50.42%, against the 53% target (see What failed or went unchecked).
 
 Sign-off runs
 -------------
