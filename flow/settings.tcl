@@ -1,9 +1,9 @@
 # OUTLINE
-# Fixed for the chip top. The plan derives each level's once from its first scan netlist at 53% utilization and
+# Fixed for the chip top. The plan derives each level's from its release 2.0 scan netlist at 53% utilization and
 # 1.5:1. The core's corner is on the site grid, 10 um from the die's rounded up.
 set level_outlines {
-    etu        {die {2432.64 1640.52} core {10.08 11.34 2422.56 1629.18}}
-    etu_queue2 {die {2488.80 1670.76} core {10.08 11.34 2478.72 1659.42}}
+    etu        {die {2380.32 1598.94} core {10.08 11.34 2370.24 1587.60}}
+    etu_queue2 {die {2427.84 1629.18} core {10.08 11.34 2417.76 1617.84}}
 }
 if {![dict exists $level_outlines $::env(TOP)]} {
     error "settings: no outline for level $::env(TOP)"
@@ -64,7 +64,7 @@ set macro_orientation {
 
 # PINS
 set pin_layer_side {west Metal3 east Metal3 north Metal4 south Metal4}
-set pin_pitch_side {west 0 east 0 north 4.2 south 8.4}   ;# 0 spreads the pins over the edge
+set pin_pitch_side {west 0 east 0 north 4.32 south 8.64} ;# whole tracks; 0 spreads the pins over the edge
 set side_ports {
     west  {cap_in scd_in}
     east  {cmp_out trig_out}
@@ -129,12 +129,12 @@ set spare_tie_fanout 8              ;# the kit's fanout limit
 # Clusters each band takes at each level's outline, which the spare stage checks.
 set level_spare_clusters {
     etu {
-        west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 19
-        program_1 8  seq1 11  register_1 2  south 7
+        west 14  east 14  host 7  register_0 2  seq0 11  program_0 8  middle 18
+        program_1 8  seq1 11  register_1 2  south 6
     }
     etu_queue2 {
-        west 16  east 18  host 7  register_0 2  seq0 12  program_0 8  middle 19
-        program_1 8  seq1 12  register_1 2  south 7
+        west 14  east 18  host 7  register_0 2  seq0 11  program_0 8  middle 18
+        program_1 8  seq1 11  register_1 2  south 6
     }
 }
 set spare_clusters [dict get $level_spare_clusters $::env(TOP)]

@@ -20,6 +20,11 @@ extra_rules = false
 figure = "power_mw"  # func at the workload, 10% under release 1.2's 108.2 mW
 max = 97.4
 
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"  # release 3.0 outline at 53% of release 2.0's scan netlist (4.158 mm2 before)
+max = 3.97e6
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
