@@ -97,10 +97,15 @@ set worst {setup {0 ""} hold {0 ""}}
 set compared 0
 set untimed 0
 set named {clock 0 constant 0 unloaded 0}
+set clock_names {}
+set port_lines {}
 set channel [open $prefix.slack]
 foreach line [split [string trim [read $channel]] \n] {
     if {[regexp {^port (\S+) (clock|constant|unloaded)$} $line -> name kind]} {
         dict incr named $kind
+        if {$kind eq "clock"} {
+            lappend clock_names $name
+        }
         continue
     }
     if {[regexp {^port (\S+) limit setup (\S+) hold (\S+)$} $line -> name block_setup block_hold]} {
@@ -130,6 +135,7 @@ foreach line [split [string trim [read $channel]] \n] {
             continue
         }
         incr compared
+        lappend port_lines [format "port %s %s %s model %.4f block %.4f" $name [get_property $port direction] $side $top_slack $block_slack]
         set difference [expr {$top_slack - $block_slack}]
         if {abs($difference) > abs([lindex [dict get $worst $side] 0])} {
             dict set worst $side [list $difference $name]
@@ -145,6 +151,18 @@ report "not compared: clock pins [dict get $named clock], pins under case analys
 dict for {side item} $worst {
     lassign $item difference name
     report [format "largest %s difference %+.4f ns at %s" $side $difference $name]
+}
+
+# PORT FILE
+if {[info exists ::env(PORT_FILE)]} {
+    set channel [open $::env(PORT_FILE) w]
+    puts $channel [join $port_lines \n]
+    foreach name $clock_names {
+        set pin [get_pins u_block/$name]
+        puts $channel [format "clock %s early %.4f late %.4f" $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    puts $channel "end [llength $port_lines] ports [llength $clock_names] clocks"
+    close $channel
 }
 
 # VERDICT
