@@ -31,7 +31,7 @@ define view_session
 endef
 
 .PHONY: views check-views check-views-timing check-views-abstract check-views-netlist views-faults \
-        check-views-timing-fault check-views-abstract-fault check-views-netlist-fault
+        check-views-timing-fault check-views-abstract-fault check-views-netlist-fault clock-pin-load clock-pin-load-fault
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -104,17 +104,17 @@ $(VIEW_CHECK_SDC): $(FUNC_SDC) constraints/environment.sdc
 	grep -q '$(ENVIRONMENT_SOURCE)' $(FUNC_SDC)
 	sed 's|$(ENVIRONMENT_SOURCE)|source $(@D)/environment_ideal_clocks.sdc|' $(FUNC_SDC) > $@
 
-# block_timing CORNER PREFIX
+# block_timing CORNER PREFIX [SDC]
 define block_timing
 	CORNER_LIBS="$(VIEW_LIBS_$(1))" LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_$(1).spef \
-	  SDC_FILE=$(VIEW_CHECK_SDC) OUT_PREFIX=$(2) \
+	  SDC_FILE=$(or $(3),$(VIEW_CHECK_SDC)) OUT_PREFIX=$(2) \
 	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/block_port_timing.tcl > $(2).log 2>&1 || true
 endef
 
-# model_timing CORNER MODEL RESULT BLOCK_PREFIX
+# model_timing CORNER MODEL RESULT BLOCK_PREFIX [VARIABLES]
 define model_timing
 	TOP=$(TOP) CORNER=$(1) LEF_FILES="$(TECH_LEF) $(VIEWS_DIR)/$(TOP).lef" CORNER_LIBS="$(VIEW_LIBS_$(1))" MODEL_LIB=$(2) \
-	  BLOCK_PREFIX=$(4) RESULT_FILE=$(3) \
+	  BLOCK_PREFIX=$(4) RESULT_FILE=$(3) $(5) \
 	  $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/check_views_timing.tcl > $(3:.txt=.log) 2>&1 || true
 endef
 
@@ -135,6 +135,56 @@ check-views-timing-fault: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_fast.lib $
 	$(call block_timing,slow,$(VIEW_CHECKS_DIR)/fault/block_slow)
 	$(call model_timing,slow,$(VIEWS_DIR)/$(TOP)_fast.lib,$(VIEW_CHECKS_DIR)/fault/fast_model.txt,$(VIEW_CHECKS_DIR)/fault/block_slow)
 	grep '^FAIL views timing slow: [0-9]* port slacks differ' $(VIEW_CHECKS_DIR)/fault/fast_model.txt
+
+# CLOCK PIN LOAD
+# The models against the block at the slow and fast corners, once with ideal clock pins as the views check runs
+# them and once with the func drivers on the clock pins. A driver sees each model's lumped pin load where the block
+# has its clock input nets, so the second comparison less the first is what the lumped load costs a top. This is a
+# measurement with no limit. It fails only when a run, a file or a figure is missing.
+CLOCK_LOAD_DIR = $(VIEW_CHECKS_DIR)/clock_pin_load
+CLOCK_LOAD_CORNERS = slow fast
+CLOCK_LOAD_RUNS = $(foreach corner,$(CLOCK_LOAD_CORNERS),ideal_$(corner) driven_$(corner))
+CLOCK_LOAD_SDC_ideal = $(VIEW_CHECK_SDC)
+CLOCK_LOAD_SDC_driven = $(FUNC_SDC)
+CLOCK_LOAD_RESULT = $(VIEW_CHECKS_DIR)/clock_pin_load.txt
+CLOCK_LOAD_MODELS = $(CLOCK_LOAD_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+run_clocks = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports): $(CLOCK_LOAD_DIR)/model_%.ports: \
+    $$(VIEWS_DIR)/$$(TOP)_$$(call run_corner,$$*).lib $$(VIEWS_DIR)/$$(TOP)_$$(call run_corner,$$*).spef \
+    $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) $(VIEW_CHECK_SDC) $(FUNC_SDC) constraints/environment.sdc \
+    scripts/read_block.tcl scripts/block_port_timing.tcl scripts/check_views_timing.tcl
+	@mkdir -p $(@D)
+	rm -f $@ $(CLOCK_LOAD_DIR)/block_$*.* $(CLOCK_LOAD_DIR)/model_$*.*
+	$(call block_timing,$(call run_corner,$*),$(CLOCK_LOAD_DIR)/block_$*,$(CLOCK_LOAD_SDC_$(call run_clocks,$*)))
+	$(call model_timing,$(call run_corner,$*),$(VIEWS_DIR)/$(TOP)_$(call run_corner,$*).lib,$(CLOCK_LOAD_DIR)/model_$*.txt,$(CLOCK_LOAD_DIR)/block_$*,PORT_FILE=$@)
+
+# clock_load_table MODELS RUNS RESULT
+define clock_load_table
+	python3 scripts/clock_pin_load.py --design $(TOP) --layout $(FINAL_DEF) --commit $$(git rev-parse --short HEAD) \
+	  --runs $(2) $(foreach corner,$(CLOCK_LOAD_CORNERS),--corner $(corner) $(filter %_$(corner).lib,$(1))) > $(3) || true
+endef
+
+clock-pin-load: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLOCK_LOAD_MODELS) scripts/clock_pin_load.py
+	$(call clock_load_table,$(CLOCK_LOAD_MODELS),$(CLOCK_LOAD_DIR),$(CLOCK_LOAD_RESULT))
+	@cat $(CLOCK_LOAD_RESULT)
+	@tail -1 $(CLOCK_LOAD_RESULT) | grep -q '^MEASURED ' || { echo "no MEASURED line in $(CLOCK_LOAD_RESULT)"; exit 1; }
+
+# The slow model with its clk_core capacitance line taken out must fail, and so must a port file cut short.
+clock-pin-load-fault: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLOCK_LOAD_MODELS) scripts/clock_pin_load.py
+	rm -rf $(CLOCK_LOAD_DIR)/fault
+	mkdir -p $(CLOCK_LOAD_DIR)/fault/cut
+	sed '/pin("clk_core")/,/capacitance :/{/^ *capacitance :/d}' $(VIEWS_DIR)/$(TOP)_slow.lib > $(CLOCK_LOAD_DIR)/fault/$(TOP)_slow.lib
+	! cmp -s $(VIEWS_DIR)/$(TOP)_slow.lib $(CLOCK_LOAD_DIR)/fault/$(TOP)_slow.lib
+	$(call clock_load_table,$(CLOCK_LOAD_DIR)/fault/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib,$(CLOCK_LOAD_DIR),$(CLOCK_LOAD_DIR)/fault/no_capacitance.txt)
+	rm $(CLOCK_LOAD_DIR)/fault/$(TOP)_slow.lib
+	tail -1 $(CLOCK_LOAD_DIR)/fault/no_capacitance.txt | grep '^FAIL clock pin load $(TOP): no capacitance for clock pin clk_core'
+	cp $(foreach run,$(CLOCK_LOAD_RUNS),$(foreach kind,slack latency sdc,$(CLOCK_LOAD_DIR)/block_$(run).$(kind)) $(CLOCK_LOAD_DIR)/model_$(run).ports) \
+	  $(CLOCK_LOAD_DIR)/fault/cut
+	head -n -3 $(CLOCK_LOAD_DIR)/model_driven_fast.ports > $(CLOCK_LOAD_DIR)/fault/cut/model_driven_fast.ports
+	$(call clock_load_table,$(CLOCK_LOAD_MODELS),$(CLOCK_LOAD_DIR)/fault/cut,$(CLOCK_LOAD_DIR)/fault/cut_port_file.txt)
+	tail -1 $(CLOCK_LOAD_DIR)/fault/cut_port_file.txt | grep '^FAIL clock pin load $(TOP): no end line in .*/model_driven_fast.ports'
 
 check-views-abstract: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
 	@mkdir -p $(VIEW_CHECKS_DIR)
