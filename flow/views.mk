@@ -91,8 +91,8 @@ check-views-timing: $(VIEW_TIMING_RESULTS)
 	@for result in $(VIEW_TIMING_RESULTS); do tail -1 $$result | grep -q '^PASS ' || exit 1; done
 
 # The func constraints with the clock pins driven ideally, as the timing models were written. A model lumps its
-# clock pin's load, which a driving cell would see in place of the block's clock net (0.02 ns late on
-# etu_queue2's long clk_core input net at the slow corner).
+# clock pin's load, which a driving cell would see in place of the block's clock net. The clock pin load
+# measurement below gives what that costs.
 VIEW_CHECK_SDC = $(VIEW_CHECKS_DIR)/func_ideal_clocks.sdc
 CLOCK_DRIVERS = ^set_driving_cell .*clk_core
 ENVIRONMENT_SOURCE = ^source constraints/environment.sdc$$

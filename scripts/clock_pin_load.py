@@ -54,7 +54,6 @@ def block_clocks(prefix):
 
 
 def block_arrivals(prefix):
-    """Clock arrival at each clock's budget register, from the block's own timing."""
     pins = {}
     for line in read_lines(prefix + ".latency"):
         found = re.match(r"pin (\S+) early (-?[0-9.]+) late (-?[0-9.]+)$", line)
