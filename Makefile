@@ -27,9 +27,9 @@ function: $(LEVEL_TOP_FILE)
 
 # SIGN-OFF
 # Each level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode power and drop
-# through the second configuration, the IR maps of both modes from those two runs, the hand-off views, and the
-# project's own checks, which the target named by PROJECT_CHECKS runs. Every step of every level runs, and any one
-# failing fails the target.
+# through the second configuration, the func power and drop over the workload's window through the third, the IR
+# maps of both modes from the last two, the hand-off views, and the project's own checks, which the target named
+# by PROJECT_CHECKS runs. Every step of every level runs, and any one failing fails the target.
 PROJECT_CHECKS ?= checks
 SIGNOFF_LEVELS ?= $(LEVELS)
 
@@ -45,6 +45,7 @@ signoff-level: gds
 	@rm -f $(BUILD)/signoff/failed
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || touch $(BUILD)/signoff/failed
 	$(MAKE) ir-shift || touch $(BUILD)/signoff/failed
+	$(MAKE) ir-window || touch $(BUILD)/signoff/failed
 	$(MAKE) ir-maps || touch $(BUILD)/signoff/failed
 	$(MAKE) views || touch $(BUILD)/signoff/failed
 	$(MAKE) $(PROJECT_CHECKS) || touch $(BUILD)/signoff/failed

@@ -264,11 +264,14 @@ check-reset-x-fault: $(CHECK_FINAL_NETLIST)
 	! $(call netlist_run,$(CHECKS_DIR)/fault/unreset.v,reset,$(CHECKS_DIR)/fault/reset_x.log)
 	grep -m1 'unknown control output .* bvalid x' $(CHECKS_DIR)/fault/reset_x.log
 
-# SHIFT-MODE DROP AND IR MAPS
+# SHIFT-MODE DROP, FUNC DROP AT THE HEAVIEST LOAD AND IR MAPS
 # The sign-off command measures power and drop in shift mode through its second configuration, whose bench
-# shifts random bits through every chain. The maps are drawn from the voltage tables of that run and of the main
-# configuration's run, which has the func workload. Each run must have passed both its power and its drop check.
+# shifts random bits through every chain. The main configuration averages the func workload over the whole run,
+# of which the threads inject for about a third, so a third configuration measures the func drop over the
+# workload's window alone. The maps are drawn from the voltage tables of the shift run and of the window run.
+# Each run must have passed both its power and its drop check.
 SHIFT_SIGNOFF_DIR = $(BUILD)/signoff/$(LEVEL)-shift
+WINDOW_SIGNOFF_DIR = $(BUILD)/signoff/$(LEVEL)-window
 FUNC_SIGNOFF_DIR ?= $(BUILD)/signoff/full
 IR_MAP_DIR ?= $(CHECKS_DIR)/ir
 IR_PASSED = import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
@@ -281,7 +284,7 @@ SHIFT_POWER_PASSED = import json, sys; power = json.load(open(sys.argv[1]))["fig
             limit = float(sys.argv[2]); ok = power <= limit; \
             print("shift power: %s %.2f mW, limit %.1f" % ("PASS" if ok else "FAIL", power, limit)); sys.exit(0 if ok else 1)
 
-.PHONY: ir-shift ir-maps check-ir-fault
+.PHONY: ir-shift ir-window ir-maps check-ir-fault
 
 ir-shift: $(CHECK_FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -290,6 +293,11 @@ ir-shift: $(CHECK_FINAL_DEF)
 	  -D shift_design=$(CHECKS_DIR)/$(LEVEL)_shift.json --out $(SHIFT_SIGNOFF_DIR)
 	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
 	python3 -c '$(SHIFT_POWER_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json $(SHIFT_POWER_LIMIT_$(LEVEL))
+
+ir-window: $(CHECK_FINAL_DEF)
+	signoff run signoff/$(LEVEL)_window.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
+	  --out $(WINDOW_SIGNOFF_DIR)
+	python3 -c '$(IR_PASSED)' $(WINDOW_SIGNOFF_DIR)/report.json func-window
 
 # A sign-off report whose drop check failed must fail the same test, and so must one over the shift power limit.
 check-ir-fault:
@@ -308,8 +316,9 @@ check-ir-fault:
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
 	python3 -c '$(IR_PASSED)' $(FUNC_SIGNOFF_DIR)/report.json func
+	python3 -c '$(IR_PASSED)' $(WINDOW_SIGNOFF_DIR)/report.json func-window
 	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
-	for run in shift:$(SHIFT_SIGNOFF_DIR) func:$(FUNC_SIGNOFF_DIR); do \
+	for run in shift:$(SHIFT_SIGNOFF_DIR) func:$(WINDOW_SIGNOFF_DIR); do \
 	  for net in VDD VSS; do \
 	    python3 scripts/ir_map.py $${run#*:}/ir/$$net.voltage.csv $(IR_MAP_DIR)/$${run%%:*}_$$net.png --net $$net || exit 1; \
 	  done; \
@@ -339,6 +348,8 @@ checks-record:
 	    head -13 $$report 2>/dev/null || echo "FAIL: no report"; done; \
 	  echo; echo "shift power and drop, sign-off run $(SHIFT_SIGNOFF_DIR)"; \
 	  python3 -c '$(SHIFT_ITEMS)' $(SHIFT_SIGNOFF_DIR)/report.json 2>/dev/null || echo "FAIL: no shift sign-off report"; \
+	  echo; echo "func power and drop over the workload's window, sign-off run $(WINDOW_SIGNOFF_DIR)"; \
+	  python3 -c '$(SHIFT_ITEMS)' $(WINDOW_SIGNOFF_DIR)/report.json 2>/dev/null || echo "FAIL: no window sign-off report"; \
 	} > $(CHECKS_RECORD)
 	@cat $(CHECKS_RECORD)
 	mkdir -p $(IR_RECORD_DIR)
