@@ -60,7 +60,7 @@ $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
 
 FORCE:
 
-.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds equivalence image layout-image check-floorplan check-floorplan-fault early flow-faults backend-faults
+.PHONY: FORCE synth floorplan pdn scan global_place place detail_place cts global_route detail_route eco gds equivalence image layout-image check-floorplan check-floorplan-fault early flow-faults backend-faults congestion-image
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -174,6 +174,7 @@ $(GDS_FILE): $(LAYOUT_DIR)/10_eco.odb flow/gds.py
 # PICTURES
 IMAGE ?= $(PLACE_DIR)/placed.png
 LAYOUT_IMAGE ?= $(LAYOUT_DIR)/layout.jpg
+CONGESTION_IMAGE ?= $(LAYOUT_DIR)/congestion.png
 
 image: $(IMAGE)
 
@@ -184,6 +185,12 @@ layout-image: $(LAYOUT_IMAGE)
 
 $(LAYOUT_IMAGE): $(LAYOUT_DIR)/10_eco.odb flow/layout_image.tcl
 	DEF_FILE=$(LAYOUT_DIR)/10_eco.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
+
+# The global route's congestion before detailed routing, from the database that the detailed router starts on.
+congestion-image: $(CONGESTION_IMAGE)
+
+$(CONGESTION_IMAGE): $(LAYOUT_DIR)/8_global_route.odb flow/congestion_image.tcl flow/settings.tcl flow/route_settings.tcl
+	DEF_FILE=$(LAYOUT_DIR)/8_global_route.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/congestion_image.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
 
 # EQUIVALENCE
 # The netlist of the CI flow against the RTL in functional mode. The checker wants its inputs one folder below
