@@ -234,7 +234,8 @@ memory inputs  0.595 ns   the macros' own Liberty limit
   beyond, so an edge at the limit costs about 0.2 ns of setup against a sharp one.
 * The clock limit holds on every net of the clock trees, from the clock and scan clock pins through the
   group muxes to the registers. The registers' clock pins themselves are bound more tightly by sign-off,
-  and the tree builder aims at 84 ps there, the libraries' own pace.
+  and the tree builder aims at 0.12 ns there. The libraries' own pace of 84 ps put three levels of
+  buffers behind each clock gate and cost shift power over its bound (see Power).
 * The constraints can put a limit on clocks, ports and the whole design only, so the memory inputs keep
   their Liberty limit, which is tighter than the data limit and which sign-off checks as well.
 * The repairs hold a margin under each limit: 10% at placement, where wires are estimated, 5% from the
@@ -244,54 +245,119 @@ memory inputs  0.595 ns   the macros' own Liberty limit
 Floorplan
 ---------
 
-The outline is fixed, since the chip top places the block by it. It was derived once, from the
-first scan-inserted netlist, at 53% utilization counting standard cells and macros over the core,
-as a 1.5:1 rectangle with the long side east-west. That netlist holds 1,212,571 um2 of cells with
-scan flops and 843,622 um2 of macros, so the core needs 3.880 mm2, or 2,412.3 x 1,608.2 um. The
-core width is rounded to the site grid (2,412.48 um). The height is the sum of the bands below,
-each on whole rows, and came to 1,617.84 um (428 rows), so the core is 1.49:1 at 52.7%. A margin
+The outline is fixed for each release, since the chip top places the block by it. Release 3.0 derives it
+from release 2.0's scan-inserted netlist (commit c75940f), at 53% utilization counting standard cells and
+macros over the core, as a 1.5:1 rectangle with the long side east-west. That netlist holds 1,124,356 um2 of
+cells with scan flops and 843,622 um2 of macros (the own utilization check of run AT), so the core needs
+1,967,978 / 0.53 = 3.713 mm2, or 2,360.0 x 1,573.4 um. The width is rounded up to the site grid (2,360.16 um,
+4,917 sites) and the height to whole rows (1,576.26 um, 417 rows), so the core is 1.497:1 at 52.90%. A margin
 of 10 um, rounded up to the site and row grid, gives the die.
 
 ===========  ========================================  ===========
 Outline      Corners (um)                              Area
 ===========  ========================================  ===========
-Die          (0, 0) to (2,432.64, 1,640.52)            3.991 mm2
-Core         (10.08, 11.34) to (2,422.56, 1,629.18)    3.903 mm2
+Die          (0, 0) to (2,380.32, 1,598.94)            3.806 mm2
+Core         (10.08, 11.34) to (2,370.24, 1,587.60)    3.720 mm2
 ===========  ========================================  ===========
 
-The die area stays under the specification's 4.0 mm2. The floorplan stage takes these figures as
-settings and fails when the bands no longer fit in them at the band density. The first estimate,
-about 860,000 um2 of cells and 844,000 um2 of macros, had given a core near 2,200 x 1,465 um.
+The die stays under the release's goal of 3.82 mm2 and the specification's 4.0 mm2. Releases 1.0 to 2.0 used
+an outline of 2,432.64 x 1,640.52 um (3.991 mm2), derived from the first scan netlist of release 1.0 at 52.7%.
+The clock gates of release 2.0 took 7% of the cell area out of that netlist, which left the old outline at
+50.4%. The floorplan stage takes the outline as a setting and fails when the bands no longer fit in it at the
+band density. The first estimate, about 860,000 um2 of cells and 844,000 um2 of macros, had given a core near
+2,200 x 1,465 um.
 
 ::
 
                           north: AXI pins at the centre
      +--------+------------------------------------------------+--------+
-     |        | host band: AXI slave, register bus        100  |        |
-     |        | R0a, pins S  | spine 240 | R0b, pins S    137  |        |
-     | west   | seq0 logic band                           170  | east   |
-     | 300    |  ..  P0, pins N  ..  gap  ..  D0, pins N  191  | 320    |
+     |        | host band: AXI slave, register bus         79  |        |
+     |        | R0a, pins S  | spine 240 | R0b, pins S    140  |        |
+     | west   | seq0 logic band                           193  | east   |
+     | 280    |  ..  P0, pins N  ..  gap  ..  D0, pins N  193  | 259    |
      | capture| J 685x220, pins S     T 417x119, pins S        | compare|
-     | scd_in | router centre, table ports, angle, shutdown 320| trig   |
-     |        |  ..  P1, pins S  ..  gap  ..  D1, pins S  191  |        |
-     |        | seq1 logic band                           170  |        |
-     |        | R1a, pins N  | spine 240 | R1b, pins N    137  |        |
-     |        | south band: clock root, group muxes        50  |        |
+     | scd_in | router centre, table ports, angle, shutdown 382| trig   |
+     |        |  ..  P1, pins S  ..  gap  ..  D1, pins S  193  |        |
+     |        | seq1 logic band                           193  |        |
+     |        | R1a, pins N  | spine 240 | R1b, pins N    140  |        |
+     |        | south band: clock root, group muxes        64  |        |
      +--------+------------------------------------------------+--------+
                      south: clocks, resets, scan pins
 
 * Each sequencer's four macros face its logic band from both sides, so fetch, register read and
   data access stay within one band. The register copies sit side by side on the outer side. P and
-  D sit on the inner side with about 740 um of the row left open, which the band's logic uses and
-  through which the router, table and host buses reach the middle band.
+  D sit on the inner side at the two ends of the middle column, with 947 um of the row open between
+  their halos, which the band's logic uses and through which the router, table and host buses reach
+  the middle band.
 * The middle band holds J and T against its top edge with their pins down, the router centre,
   the table RAM's port logic and read flops, the angle unit under T and the shutdown stages.
 * Capture channels line the west edge and compare channels the east edge in pin order. The host
   band reaches the side bands directly and the middle of the block through the spine.
 * Macros keep a 20 um halo and sit on the placement grid. Placement blockages keep cells out of
-  the spine and the crossing gaps.
+  the spine and the crossing gaps. The halo keeps cells from a macro's edge, and two macros may abut
+  where neither edge has pins: P0's south edge lies 1.44 um above J's north edge, since J stands
+  against the top of the middle band and P0 fills its row, and both keep their pins on the far sides.
 * Pins are on Metal3 on the west and east edges, and on Metal2 or Metal4 on the north and south
   edges. Signals are routed on Metal1 to Metal5.
+
+Sizes that follow the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the outline and the spare counts are settings of a release. The floorplan stage derives every band from the
+core and the netlist's unit areas, and the grid, pins and spare tiles follow from the bands. From the first
+floorplans of release 3.0 (this commit's flow on release 2.0's netlists), against release 2.0's:
+
+==========================  ==========  ==========  ==========  ==========  =========================================
+Size (um)                   ``etu``     ``etu``     Derivative  Derivative  Rule
+                            2.0         3.0         2.0         3.0
+==========================  ==========  ==========  ==========  ==========  =========================================
+west band width             273.60      280.32      268.32      275.04      unit area at 0.58 over the core height,
+                                                                            plus the halo
+east band width             252.96      259.20      332.16      340.32      as the west band
+middle column               1,885.92    1,820.64    1,868.16    1,792.32    what the side bands leave
+host band                   83.16       79.38       86.94       79.38       unit area at 0.70, then the height left
+                                                                            over shared by the logic bands
+register rows               139.86      139.86      139.86      139.86      macro height on whole rows
+seq0 and seq1 bands         192.78      192.78      204.12      204.12      as the host band, less the open part of
+                                                                            the P and D row
+P and D rows                192.78      192.78      192.78      192.78      macro height on whole rows
+middle band                 412.02      381.78      415.80      389.34      what the other bands leave
+south band                  71.82       64.26       71.82       64.26       as the host band, at least 50
+==========================  ==========  ==========  ==========  ==========  =========================================
+
+* The side bands keep a density of 0.58. It was chosen in release 2.0 so that the channel bands keep release
+  1.2's registers per area, since their clock gates took out the hold multiplexers but none of the wiring, and
+  the bands routed without overflow at it. The bands hold the same units, so at the same density they hold the
+  same wiring per area, and 0.58 still holds. The core is 2.6% (``etu``) and 2.5% (derivative) lower, so each
+  side band widens by 6.2 to 8.2 um, and the middle column gives up 65.3 and 75.8 um.
+* The logic bands of the middle column fill to 0.47 (host), 0.56 (sequencers) and 0.36 (middle band) in ``etu``,
+  against 0.43, 0.53 and 0.31 in release 2.0, and to 0.48, 0.54 to 0.55 and 0.36 in the derivative. All stay
+  under the band density of 0.70.
+* The register pair (two 702.83 um macros and the 240 um spine) keeps 87.5 um to each side of the middle column
+  (derivative 73.3 um), against 120.1 um before. The open part of the P and D row between the halos is 947.4 um
+  (derivative 919.0 um), and the gap between J and T is 718.5 um (derivative 690.2 um).
+* The spine stays 240 um and the table RAM's corner channel 20 um with its 80 um strip at half density, since
+  they are sized by the nets that cross them, which have not changed. The halos stay 20 um.
+* West and east pins are spread over the core height, so their pitch falls from 76.86 to 74.76 um (derivative
+  78.12 to 76.44 um). North pins take a pitch of 4.32 um (121 pins over 518 um) and south pins 8.64 um (26
+  pins over 216 um), centred on the middle column, so both groups fit the shorter edges with room. Both are
+  whole numbers of the 0.48 um track pitch on which the pins' vertical layer lies, where the 4.2 and 8.4 um of
+  release 2.0 alternated between 3.84 and 4.32 um, and 8.16 and 8.64 um, once snapped to the tracks. The west and
+  east pitches are whole numbers of the 0.42 um horizontal tracks.
+* The grid keeps its 150 um strap pitch. The core takes 31 TopMetal1 straps (32 before, derivative 32 and 33) and
+  21 TopMetal2 straps (derivative 21 and 22), and Metal5 stays over the macros alone. The taps stay at sixths of
+  the die's width, on the nearest strap of their net. The release 2.0 drops of ``etu`` were 0.64% (``VDD``) and
+  0.58% (``VSS``) in func and 0.45% and 0.40% in shift, and the derivative's 0.59% and 0.61% and 0.48% and
+  0.40%, against 1.6%. Each strap now serves about the same area, and the current per area rises by 4.9%
+  (``etu``) and 5.1% (derivative) as the die shrinks, so we expect the drops to stay near release 2.0's.
+* Those func drops were measured at the power averaged over the whole workload run, in which the threads
+  inject for about a third of the time. The heaviest func load is the run's measured window, in which all
+  sixteen threads inject, so from release 3.0 the func drop is also measured over that window alone (``make
+  ir-window``), and the func drop maps are drawn from that run.
+* The spare tiles follow the same rule on the new bands. ``etu`` takes 101 clusters (103 before): the middle band
+  11 x 2 tiles and 18 clusters, and the south band 6 x 1 tiles and 6 clusters. The derivative takes 105 (111
+  before): 14 in the west band, 18 in the east band, 11 in each sequencer band, 18 in the middle band and 6 in the
+  south band.
 
 Power grid and IR drop
 ----------------------
@@ -500,8 +566,11 @@ therefore keep
     (w + h) / 2 <= 200 - 15.3 = 184.7 um
 
 and each band takes the grid with the fewest tiles that does. A tile whose rows lie wholly under a macro, its
-halo or a placement blockage gets no cluster. The register rows keep only their two ends, and the program and
-data rows lose the tiles over P and D.
+halo or a placement blockage gets no cluster, and a cluster must find two free rows inside its tile. The
+register rows keep only their two ends. The program and data rows lose the tiles wholly under P and the tile
+wholly under the spine's blockage, and keep those over D, whose clusters sit in the free rows beside it. The
+middle band loses the tiles wholly under J and its halo, and, in release 1.2, also the tile east of J whose free
+part lay under the half-density strip at the table RAM's corner.
 
 ============  =======  ==============  ========
 Band          Tiles    Tile (um)       Clusters
@@ -582,31 +651,33 @@ macros, which grow by 4.7% (2,056,193 to 2,152,782 um2).
 Outline
 ~~~~~~~
 
-The outline is derived as ``etu``'s was, from the first scan netlist at 53% utilization counting standard
-cells and macros over the core, as a 1.5:1 rectangle with the long side east-west:
+The outline is derived as ``etu``'s is, from release 2.0's scan netlist of the level at 53% utilization counting
+standard cells and macros over the core, as a 1.5:1 rectangle with the long side east-west:
 
-* 1,309,160 um2 of cells and 843,622 um2 of macros need a core of 4.062 mm2, or 2,468.4 x 1,645.6 um.
-* The width is rounded up to the site grid (2,468.64 um, 5,143 sites) and the height to whole rows (1,648.08 um,
-  436 rows), so the core is 1.50:1 at 52.9%.
+* 1,203,849 um2 of cells and 843,622 um2 of macros (the own utilization check of run AU) need a core of
+  3.863 mm2, or 2,407.2 x 1,604.8 um.
+* The width is rounded up to the site grid (2,407.68 um, 5,016 sites) and the height to whole rows (1,606.50 um,
+  425 rows), so the core is 1.499:1 at 52.93%.
 * The same 10 um margin, rounded up to the site and row grid, gives the die.
 
 ===========  ========================================  ===========
 Outline      Corners (um)                              Area
 ===========  ========================================  ===========
-Die          (0, 0) to (2,488.80, 1,670.76)            4.158 mm2
-Core         (10.08, 11.34) to (2,478.72, 1,659.42)    4.069 mm2
+Die          (0, 0) to (2,427.84, 1,629.18)            3.955 mm2
+Core         (10.08, 11.34) to (2,417.76, 1,617.84)    3.868 mm2
 ===========  ========================================  ===========
 
-The die stays under the specification's 4.2 mm2 for the derivative. At 53% it would reach that bound with
-about 1,334,000 um2 of cells with scan flops, 1.9% more than the derivative has, so the goal leaves little room
-for later growth of the RTL. The outline is a setting of the level, like ``etu``'s, and the floorplan stage
-derives everything else from it.
+The die stays under the release's goal of 3.97 mm2 and the specification's 4.2 mm2 for the derivative.
+Releases 1.2 and 2.0 used 2,488.80 x 1,670.76 um (4.158 mm2), derived from release 1.2's first scan netlist
+(1,309,160 um2 of cells) at 52.9%. The outline is a setting of the level, like ``etu``'s, and the floorplan
+stage derives everything else from it.
 
 Floorplan
 ~~~~~~~~~
 
-The floorplan stage sizes the bands from the derivative's own unit areas at 70% density and spreads the height
-left over, as for ``etu``. From the first floorplan of the derivative:
+The floorplan stage sizes the bands from the derivative's own unit areas and spreads the height left over, as
+for ``etu``. From the first floorplan of the derivative, in release 1.2 (release 3.0's bands are in the table
+of sizes that follow the core):
 
 ==============  =================  =================
 Band            ``etu`` (um)       Derivative (um)
@@ -623,6 +694,9 @@ south height    71.82              71.82
 The register and program rows keep their heights, since they follow the macros. The east band takes the whole
 growth, and its width follows its area at the same density, so its local density is the same as ``etu``'s. Its
 928 added flops and their muxes sit beside the east pins, where the compare outputs leave.
+
+The rest of this subsection and the next give release 1.2's figures for the record. Release 3.0's pins, taps,
+spares and drops are in the Floorplan section above.
 
 * West and east pins are spread over the core height, so their pitch grows from 76.86 um to 78.12 um. North and
   south pins keep their pitch (4.2 and 8.4 um) and stay centred on the middle column.
