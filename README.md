@@ -10,11 +10,69 @@ converter triggers. A host reaches every register and memory over AXI4-Lite. The
 A second level, the derivative `etu_queue2`, is the same RTL with two queued words in each compare channel
 on an outline of its own, about 50,900 synthesized cells.
 
-![Layout of the etu, release 2.0 (run AT)](doc/etu_layout.jpg)
+![Layout of the etu, release 3.0 (run BD)](doc/etu_layout.jpg)
 
-The etu layout of release 2.0 without its signal wires, drawn by `make layout-image`: macros in white, the flops of
+The etu layout of release 3.0 without its signal wires, drawn by `make layout-image`: macros in white, the flops of
 each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
 red, and the pins and supply taps at the edges.
+
+## Release 3.0
+
+Release 3.0 is commit RELEASE_COMMIT. It gives both levels a smaller outline, derived from release 2.0's scan
+netlists at 53% utilization and 1.5:1, and signs both off on it: etu's die falls from 3.991 to 3.806 mm2 and
+the derivative's from 4.158 to 3.955 mm2, so the floorplan utilization, open in release 2.0, is met. The plan's
+Floorplan section derives the outlines and every size that follows from the core, and the design review's
+section on the release 3.0 outlines gives the review of that plan (findings R1 to R7). What changed besides the
+outlines:
+
+- the spare clusters follow the tile rule on the new bands (101 for etu, 105 for etu_queue2)
+- the north and south pins take whole-track pitches (4.32 and 8.64 um)
+- each level's configuration holds its die area by a goal (3.82 and 3.97 mm2)
+- `make ir-window` measures the func power and drop over the workload's window alone, where all sixteen threads
+  inject, besides the whole run that sign-off averages, and the func IR maps come from it
+- `make congestion-image` draws the global route's congestion before detailed routing, and `make clock-pin-load`
+  measures what the timing models' lumped clock pin load costs a chip
+
+The RTL, the bench and its twelve runs, the programs, the workload and its window, the power settings, clocks,
+limits and port budgets are release 2.0's. RELEASE_VERDICTS The record "Release 3.0, area recovery on new
+outlines" and the runs table in `runs/` give the runs, with the layouts and congestion maps before and after, and
+`runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
+
+| Target | Limit | etu (run BD) | etu_queue2 (run BE) | Source |
+|---|---|---|---|---|
+| Outline | 1.5:1, 53% within 1 point at the floorplan | 2,380.32 x 1,598.94 um, 52.90% (release 2.0: 50.42%) | 2,427.84 x 1,629.18 um, 52.93% (release 2.0: 50.32%) | own check |
+| Die area | at most 3.82 mm2 (etu), 3.97 mm2 (etu_queue2); the specification's 4.0 and 4.2 mm2 | 3.806 mm2 (release 2.0: 3.991) | 3.955 mm2 (release 2.0: 4.158) | sign-off, goal |
+| Cell area | none | 1.332 mm2, 70,091 placed cells (release 2.0: 1.321, 68,340) | 1.419 mm2, 74,295 placed cells (release 2.0: 1.419, 74,161) | sign-off `size` |
+| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 68.70 mW (release 2.0: 69.26); window 88.33 mW | 68.84 mW (release 2.0: 69.47); window 88.52 mW | sign-off, goal; `make ir-window` |
+| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.57 mW (release 2.0: 40.54) | 42.97 mW (release 2.0: 43.07) | second configuration, own check |
+| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.268 ns slow, hold +0.083 ns fast | setup +0.222 ns slow, hold +0.083 ns fast | sign-off |
+| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.064 ns slow, +0.034 ns fast (limit 0.2) | +0.006 ns slow, +0.066 ns fast | sign-off, own check |
+| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | setup +0.867 ns; shift hold +0.084 ns, capture hold +0.084 ns | setup +0.919 ns; shift hold +0.083 ns, capture hold +0.074 ns | sign-off |
+| Shift edge separation | at least 2 ns | 4.467 ns slow, 4.785 ns fast | 4.500 ns slow, 4.761 ns fast | own check |
+| Core insertion delay | at most 3.0 ns | 2.25 ns (own check, max) | 2.03 ns | own check |
+| Skew within a shift group | at most 0.6 ns | 0.219 ns slow, 0.085 ns fast | 0.230 ns slow, 0.092 ns fast | own check |
+| Hold buffers | under 8% of cell area | 0.44% | 0.45% | own check |
+| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
+| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.125 ns | constraints pass; port-register skew 0.131 ns | sign-off `sdc`, `clocks` |
+| Scan chains | 8, two per group, lengths within 1% | 1,579 or 1,580 flops (0.06%), flush exact | 1,695 or 1,696 flops (0.06%), flush exact | own checks |
+| Spare cells | each kind within 200 um of every cell | 101 clusters, farthest 188.3 um | 105 clusters, farthest 188.0 um | own check |
+| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
+| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
+| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
+| IR drop, func | 1.6% at the simulated power | whole run 0.62% (VDD), 0.59% (VSS); window 0.75%, 0.69% | whole run 0.63%, 0.58%; window 0.78%, 0.69% | sign-off, `make ir-window` |
+| IR drop, shift | as above | 0.47% (VDD), 0.34% (VSS) | 0.44% (VDD), 0.40% (VSS) | second configuration |
+| DRC, LVS, antennas | none | DRC_ETU, LVS clean, antennas clean | DRC_Q2, LVS clean, antennas clean | sign-off, `make drc-deck` |
+| Global route | no overflow | no overflow | no overflow | flow |
+| Size | about 33,000 cells planned | 47,737 synthesized, 70,091 placed | 50,915 synthesized, 74,295 placed | sign-off `size` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | sign-off |
+
+Slack is the worst over the corners unless a corner is named. etu's worst setup path runs from the table RAM's
+read data into its collar, and the derivative's from a capture channel's destination into the router arbiter's
+credit count. The worst hold is a compare band data path (etu, func) and the tester-timed `rst_core_n` into the
+core reset synchronizer (etu_queue2, capture), at the fast corner. Typical-corner figures rest on the macros'
+typical views and are estimates. Through the timing models, a chip that drives the clock pins with
+`sg13g2_buf_8` reads the block's port slacks up to CLOCK_PIN_SLOW ns off at the slow corner and CLOCK_PIN_FAST ns at
+the fast corner, against the block's own timing (`make clock-pin-load`, the integration notes).
 
 ## Release 2.0
 
@@ -35,45 +93,15 @@ every flop was clocked in every cycle while almost none loaded, so flops and the
 The bench, its twelve runs, the programs, the workload, the clocks, limits, outlines and port budgets are
 release 1.2's. From a clean clone of c75940f with an empty build folder, `make signoff` signs off both levels
 (runs AT and AU), each SIGNOFF PASS with 30 checks, and every own check and view check passes but the
-floorplan utilization, which stands open (see Status). Before it, `make signoff` at 78575a0 (runs AP and AQ)
+floorplan utilization, which stayed open until release 3.0. Before it, `make signoff` at 78575a0 (runs AP and AQ)
 built the same layouts byte for byte and passed every check but `record`, whose figures had moved, and
 `make checks-faults views-faults` failed there as each case must at both levels. `--record` (runs AR and AS)
 wrote the figures that c75940f commits. `signoff run --release` passes for etu_queue2 (run AW, 30 checks) and
 for etu (run AV, 30 checks). `make drc-deck` ran the kit's 862 rules with no marker on both levels' GDS. CI passes
-from a clean clone with an empty HOME in 29.7 minutes with two sign-off runs and a DRC deck beside it. The
-records "Release 2.0, power recovery at both levels" and the runs table in `runs/` give the runs, and
-`runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
-
-| Target | Limit | etu (run AT) | etu_queue2 (run AU) | Source |
-|---|---|---|---|---|
-| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 69.26 mW (release 1.2: 101.33) | 69.47 mW (release 1.2: 108.20) | sign-off, goal |
-| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.54 mW (release 1.2: 40.44) | 43.07 mW (release 1.2: 42.60) | second configuration, own check |
-| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.484 ns slow, hold +0.084 ns fast | setup +0.234 ns slow, hold +0.060 ns fast | sign-off |
-| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.023 ns slow, +0.059 ns fast (limit 0.2) | +0.125 ns slow, +0.094 ns fast | sign-off, own check |
-| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | shift setup +1.132 ns, hold +0.084 ns; capture hold +0.073 ns | shift setup +0.765 ns, hold +0.079 ns; capture the same | sign-off |
-| Shift edge separation | at least 2 ns | 4.517 ns slow, 4.794 ns fast | 4.459 ns slow, 4.777 ns fast | own check |
-| Core insertion delay | at most 3.0 ns | 2.13 ns (own check), 2.04 ns (sign-off) | 2.14 ns (own check), 2.18 ns (sign-off) | own check, sign-off |
-| Skew within a shift group | at most 0.6 ns | 0.225 ns slow, 0.092 ns fast | 0.235 ns slow, 0.087 ns fast | own check |
-| Hold buffers | under 8% of cell area | 0.44% | 0.46% | own check |
-| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
-| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.144 ns | constraints pass; port-register skew 0.118 ns | sign-off `sdc`, `clocks` |
-| Scan chains | 8, two per group, lengths within 1% | 1,579 or 1,580 flops (0.06%), flush exact | 1,695 or 1,696 flops (0.06%), flush exact | own checks |
-| Spare cells | each kind within 200 um of every cell | 103 clusters, farthest 191.1 um | 111 clusters, farthest 181.9 um | own check |
-| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
-| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
-| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
-| Outline | 1.5:1, 53% at the floorplan; die at most 4.0 mm2 (etu), 4.2 mm2 (etu_queue2) | die 2,432.64 x 1,640.52 um (3.991 mm2); 50.4%, open | die 2,488.80 x 1,670.76 um (4.158 mm2); 50.3%, open | own check, goal |
-| IR drop, func | 1.6% at the simulated power | 0.64% (VDD), 0.58% (VSS) | 0.59% (VDD), 0.61% (VSS) | sign-off |
-| IR drop, shift | as above | 0.45% (VDD), 0.40% (VSS) | 0.48% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
-| Global route | no overflow | no overflow | no overflow | flow |
-| Size | about 33,000 cells planned | 47,737 synthesized, 68,340 placed | 50,915 synthesized, 74,161 placed | sign-off `size` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | sign-off |
-
-Slack is the worst over the corners unless a corner is named. At both levels the worst setup path runs from the
-table RAM's read data into its collar. The worst hold is a scan-data path between compare channels (etu) and
-a BIST address into a register RAM (etu_queue2) at the fast corner. Typical-corner figures rest on the macros'
-typical views and are estimates.
+from a clean clone with an empty HOME in 29.7 minutes with two sign-off runs and a DRC deck beside it. Its
+figures are in the record "Release 2.0, power recovery at both levels" and the runs table, and its own checks in
+`runs/checks.txt` and `runs/checks_etu_queue2.txt` as committed at c75940f. To rebuild it, check out c75940f
+into a clean clone with an empty build folder and run `make signoff`.
 
 ## Release 1.2
 
@@ -108,22 +136,21 @@ in the runs table and in the release 1.1 record beside run U's.
 
 Closed, at both levels: the RTL of every unit at full size, the top-level bench (twelve runs, coverage and
 mutants in CI), the Murphi models of the router protocol, constraints for func, shift and capture with
-transition limits, the flow from synthesis to GDS with spare cells and an ECO stage on a fixed outline,
-timing in every mode and corner, DRC with the whole deck, LVS, antennas, power and drop in both modes, the
-project's own checks but the floorplan utilization, and the hand-off views with their checks.
+transition limits, the flow from synthesis to GDS with spare cells and an ECO stage on each level's outline at
+53% utilization, timing in every mode and corner, DRC with the whole deck, LVS, antennas, power and drop in both
+modes (func also over the workload's window), every own check, and the hand-off views with their checks.
 
 Open:
 
-- The floorplan utilization of both fixed outlines is under the 53% target: 50.42% (etu) and 50.32%
-  (etu_queue2). The clock gates of release 2.0 took out the channels' hold multiplexers, and the outlines are
-  the chip's. The own check fails at its target and stands open in `tb/pending`; only a new outline or added
-  cells would close it.
-- The timing models lump each clock pin's load (0.145 pF at the derivative's `clk_core` and 0.134 pF at etu's,
-  against 0.119 and 0.056 pF in release 1.2), so a chip that drives the pins through its own tree reads the
-  block's clock late at the slow corner: about 0.02 ns at release 1.2's 0.119 pF, not measured at release 2.0's
-  loads. The view check reads the models with ideal clock pins, as they were written.
-- The derivative closes with less room than etu: setup +0.234 ns through the table RAM's read into its collar,
-  and func hold +0.060 ns at the fast corner. Its shift power is 0.43 mW under its bound.
+- The timing models lump each clock pin's load (0.124 pF at etu's `clk_core` and 0.123 pF at the derivative's,
+  at the slow corner), so a chip that drives the pins through its own tree reads the block's port slacks up to
+  CLOCK_PIN_SLOW ns off at the slow corner, more than the views check's 0.020 ns tolerance, which it applies with
+  ideal clock pins as the models were written. `make clock-pin-load` gives the figures by port and check, and
+  the integration notes tell the chip how to allow for them.
+- Setup margins are thin against the release's +0.20 ns target: +0.268 ns at etu (the table RAM's read into its
+  collar, 0.22 ns less than in release 2.0) and +0.222 ns at the derivative (a capture channel's destination
+  into the router's credit count). The derivative's shift power is 0.53 mW under its bound.
+- etu's insertion delay rose from 2.13 to 2.25 ns although the die shrank; the cause was not traced.
 - The interface specification does not state the core cycle in which a compare channel's command acts,
   counted from the accepting `clk_axi` edge, nor a match in the cycle of a write that clears its flag or
   changes the channel's enable. The bench finds the command's cycle by a sweep and drives neither of the
@@ -159,14 +186,16 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | Command | What it does |
 |---|---|
 | `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench with coverage and mutants, the flow through placement with its fault cases, equivalence of the placed netlist with the RTL, the early sign-off in all three modes, and the floorplan and scan check with its fault cases, for `etu`; then the derivative's bench with coverage and mutants, placement, equivalence, early sign-off and floorplan check with its fault cases |
-| `make signoff` | each level in turn from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode drop, the IR maps of both modes, the hand-off views and the project's own checks with the views' checks (about 45 minutes a level on 8 cores) |
+| `make signoff` | each level in turn from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode drop, the func drop over the workload's window, the IR maps of both modes, the hand-off views and the project's own checks with the views' checks (about 70 minutes a level on 7 cores with both levels side by side) |
 | `make LEVEL=etu_queue2 ...` | any target below for the derivative, in `build/etu_queue2` (the default level is `etu`, in `build`) |
 | `make views` | the hand-off views in the level's `views` folder: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
 | `make gate-enables` | every clock gate's enable slack at the slow and fast corners with the worst paths (`make checks` builds it too) |
 | `python3 scripts/power_breakdown.py RUN NETLIST` | the power of a sign-off run folder by group and unit, the registers behind gates and the memories' access rates |
 | `make crossing-table` | the hold slack between `clk_core` and `clk_axi` at both corners with the binding paths, for the integration notes (`make checks` builds it too) |
-| `make ir-shift`, `make ir-maps` | the shift-mode power, held to its bound, and drop, and IR maps of both modes |
+| `make ir-shift`, `make ir-window`, `make ir-maps` | the shift-mode power, held to its bound, and drop; the func power and drop over the workload's window alone; and IR maps of both modes |
+| `make congestion-image` | the global route's congestion before detailed routing, as a picture |
+| `make clock-pin-load` | what the timing models' lumped clock pin load costs a chip at every port, at the slow and fast corners (outside `make signoff`) |
 | `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
 | `make layout-image` | a picture of the level's final layout, such as the one above |
 | `make model` | the Murphi models of the router's credit protocol |
