@@ -139,13 +139,23 @@ Shift power
 ``etu``, 43.5 mW for the derivative). The shift run has no bench figure, so its goals cannot be judged by
 sign-off there. A copy of the report with the power set over the bound must fail (``check-ir-fault``).
 
+Func drop at the heaviest load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off averages the func power over the whole workload run, in which the threads inject for about a third of
+the time. ``make ir-window`` runs sign-off's power and drop checks through a third configuration
+(``signoff/LEVEL_window.toml``) whose activity is the workload's measured window alone, from its
+``window_start_ns`` to its ``window_end_ns`` figure, where all sixteen threads inject. It must pass both checks,
+by the same test as the shift run, whose fault case covers it. The func drop maps are drawn from this run.
+
 Utilization
 ~~~~~~~~~~~
 
-Since release 2.0 the utilization check fails at both levels (50.42% and 50.32% against 53% within one point),
-because the clock gates took out the channels' hold multiplexers inside the fixed outlines. The miss stands in
-``tb/pending`` under the key ``utilization``. Make reads a ``FAIL`` verdict of a check whose key that file lists
-as open and goes on, and a check that gives no verdict still fails.
+Release 2.0's utilization check failed at both levels (50.42% and 50.32% against 53% within one point), because
+the clock gates took out the channels' hold multiplexers inside the fixed outlines. Release 3.0's outlines are
+derived from those netlists and give 52.90% and 52.93%, so the check passes and ``tb/pending`` is empty. Make
+reads a ``FAIL`` verdict of a check whose key that file lists as open and goes on, and a check that gives no
+verdict still fails.
 
 The table has no limit, since sign-off judges hold, so it has no verdict and is not one of the checks above. It
 fails when an input is missing, when a session stops before the last line of its report, when a direction

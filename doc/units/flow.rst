@@ -153,11 +153,11 @@ Floorplan
 Die and bands
 ~~~~~~~~~~~~~
 
-The outline is fixed for the chip top. The plan derives it once from the first scan netlist at 53%
-utilization and 1.5:1, and ``flow/settings.tcl`` holds the result: die 2,432.64 x 1,640.52 um, core
-from (10.08, 11.34) to (2,422.56, 1,629.18) um. The floorplan stage counts the cell area of the
-synthesized netlist, with every flop at the area of its scan twin, and the area of the ten macros, and
-prints the utilization that the fixed core gives (52.7% at queue depth 1).
+The outline is fixed for the chip top within a release. The plan derives each level's from a scan netlist at
+53% utilization and 1.5:1 (release 3.0's from release 2.0's), and ``flow/settings.tcl`` holds the result: etu's
+die is 2,380.32 x 1,598.94 um with its core from (10.08, 11.34) to (2,370.24, 1,587.60) um. The floorplan stage
+counts the cell area of the synthesized netlist, with every flop at the area of its scan twin, and the area of
+the ten macros, and prints the utilization that the fixed core gives (52.9% at both levels).
 
 The cells are split by unit. Registers, clock gates and kept cells carry their unit in the first part of
 their flat name. Unnamed logic takes the unit of the cells it drives, found by repeated passes over the
@@ -222,11 +222,11 @@ Edge       Layer       Ports, in order
 =========  ==========  ==============================================================================
 west       Metal3      ``cap_in[0..15]``, ``scd_in[0..3]`` from north to south, spread over the edge
 east       Metal3      ``cmp_out[0..15]``, ``trig_out[0..3]`` from north to south, spread over the edge
-north      Metal4      the AXI ports in the interface specification's order, then ``irq``, 4.2 um
-                       apart at the centre of the middle column
+north      Metal4      the AXI ports in the interface specification's order, then ``irq``, 4.32 um
+                       (9 tracks) apart at the centre of the middle column
 south      Metal4      ``scan_in``, ``scan_out``, ``scan_clk0``, ``scan_clk1``, ``clk_axi``,
                        ``rst_axi_n``, ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``,
-                       ``scan_clk2``, ``scan_clk3``, 8.4 um apart at the centre
+                       ``scan_clk2``, ``scan_clk3``, 8.64 um (18 tracks) apart at the centre
 =========  ==========  ==============================================================================
 
 Signals route on Metal2 to Metal5, clocks on Metal3 to Metal5.

@@ -187,7 +187,7 @@ typ      3.427 / 2.639 ns                3.467 / 2.607 ns
 fast     3.281 / 2.769 ns                3.309 / 2.737 ns
 =======  ==============================  ==============================
 
-The abstract matched the DEF: outline 2,432.64 x 1,640.52 um, 189 pins with 197 shapes (west 20, east 20,
+The abstract matched the DEF: outline 2,432.64 x 1,640.52 um (release 3.0's is 2,380.32 x 1,598.94 um), 189 pins with 197 shapes (west 20, east 20,
 north 123 and south 28, the supply pins counted on both edges), and Metal1 to TopMetal2 both wired and
 blocked.
 
@@ -262,7 +262,18 @@ the check with the driving cell read nine output slacks of the slow model 0.020 
 block's, over the 0.020 ns tolerance. With the ideal drive the largest difference at the three corners is
 0.005 ns, and the fault case (the fast model against the slow block) still fails at 332 ports. The chip sees
 the lumped load too, so a top that drives these pins through its own tree reads the block's clock up to
-that much late at the slow corner; the integration notes say so.
+that much late at the slow corner.
+
+``make clock-pin-load`` measures that cost at every data port. It runs the block and the model at the slow and
+fast corners twice, once with the ideal clock drive of the check and once with the func constraints' own
+``sg13g2_buf_8`` on each clock pin, and ``scripts/clock_pin_load.py`` gives the models' clock pin loads, the
+clock arrivals, and the largest and median port slack difference by check, with the change from ideal to
+driven port by port. The change is what the lumped load costs, since the two runs differ only in the clock
+drivers. On release 3.0's layouts the largest change is 0.021 ns at the slow corner and 0.014 ns at the fast
+corner at both levels, and the integration notes give the table. It is a measurement without a limit, and
+fails only on a missing file, run or figure; ``make clock-pin-load-fault`` feeds it a model without the
+``clk_core`` capacitance and a port file cut short, and both must fail. It takes about three minutes a level
+and stays out of ``make signoff``.
 
 Open points
 -----------
