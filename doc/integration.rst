@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The etu is placed in the chip as one hard block of 2,432.64 x 1,640.52 um with its origin at the lower
+The etu is placed in the chip as one hard block of 2,380.32 x 1,598.94 um with its origin at the lower
 left corner. Its core sits 10.08 um inside the west and east edges and 11.34 um inside the north and south
 edges. Signal pins lie on all four edges, and supply enters at ten TopMetal2 taps on the north and south
 edges. Signals use Metal1 to Metal5 and the supply grid has straps on TopMetal1 and TopMetal2 across the
@@ -11,13 +11,17 @@ scan clocks, and its ten SRAM macros are tested by a memory BIST that the host s
 These notes give what the chip needs at the boundary. The interface specification remains the reference for
 the ports' function and the registers.
 
-Every measured figure below comes from run AT, ``make signoff`` from an empty build folder at c75940f, the
-layout of release 2.0. The figures are read from its sign-off report, from the project's own checks and the
-flow's reports on its layout, and from its final DEF. Sign-off passed every check. The project's own checks
-and the view checks passed, but for the floorplan utilization, which is open (50.42% against 53%). The pins
-and supply taps of the final DEF are the same as release 1.0's. Release 2.0 clock-gates the channels' wide
-registers, so the block draws a third less func power than release 1.2, and its clock trees reach the
-registers about 0.5 ns later.
+Every measured figure below comes from run BD, ``make signoff`` from a clean clone of RELEASE_COMMIT, the
+layout of release 3.0. The figures are read from its sign-off report, from the project's own checks and the
+flow's reports on its layout, and from its final DEF. In the build that these figures were read from,
+sign-off passed every check but its record check, which compares the figures with the project's run record
+and failed because the record still held release 2.0's die and core areas and setup slack. The project's own
+checks and the view checks passed, the floorplan utilization among them (52.90% against 53%).
+
+Release 3.0 gives the block a smaller outline, 4.6% less area than release 2.0's 2,432.64 x 1,640.52 um, on the
+same RTL, constraints, clocks and budgets. Every signal pin moved with the outline, the north and south pins now
+sit at whole-track pitches, and two supply taps moved. The func drop is now also measured over the workload's
+window, where all sixteen threads inject.
 
 Pins
 ----
@@ -25,25 +29,25 @@ Pins
 Each data port has a port register at its pin. The pins were placed with the floorplan and sit at the die
 edge. Positions are the pin centres.
 
-=====  ======  =============================================================  =========================
-Edge   Layer   Ports in order                                                 Position, um
-=====  ======  =============================================================  =========================
-west   Metal3  ``cap_in[0..15]``, ``scd_in[0..3]``, from north to south       y = 1,550.64 to 90.30,
-                                                                              76.86 apart
-east   Metal3  ``cmp_out[0..15]``, ``trig_out[0..3]``, from north to south    as on the west edge
-north  Metal4  the ``s_axi_*`` ports in the interface specification's order,  x = 972.00 to 1,476.00,
-               then ``irq``, from west to east                                3.84 or 4.32 apart
-south  Metal4  ``scan_in[0..7]``, ``scan_out[0..7]``, ``scan_clk0``,          x = 1,118.88 to 1,328.64,
-               ``scan_clk1``, ``clk_axi``, ``rst_axi_n``, ``clk_core``,       8.16 or 8.64 apart
+=====  ======  =============================================================  ======================  =========
+Edge   Layer   Ports in order                                                 First and last, um      Pitch, um
+=====  ======  =============================================================  ======================  =========
+west   Metal3  ``cap_in[0..15]``, ``scd_in[0..3]``, from north to south       y = 1,509.90 to 89.46   74.76
+east   Metal3  ``cmp_out[0..15]``, ``trig_out[0..3]``, from north to south    as on the west edge     74.76
+north  Metal4  the ``s_axi_*`` ports in the interface specification's order,  x = 941.76 to 1,460.16   4.32
+               then ``irq``, from west to east
+south  Metal4  ``scan_in[0..7]``, ``scan_out[0..7]``, ``scan_clk0``,          x = 1,092.96 to         8.64
+               ``scan_clk1``, ``clk_axi``, ``rst_axi_n``, ``clk_core``,       1,308.96
                ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_clk2``,
                ``scan_clk3``, from west to east
-=====  ======  =============================================================  =========================
+=====  ======  =============================================================  ======================  =========
 
 Pin shapes are 0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the north and south edges.
-North and south pins lie on the 0.48 um track grid. Two supply taps lie over signal pins: the middle north
-``VDD`` tap over ``s_axi_wdata[26..28]`` and the middle south ``VSS`` tap over ``scan_out[7]``. The taps are
-on TopMetal2, so the chip reaches those pins on Metal4 beneath its supply wires. The chip's clock generator
-and tester sit to the south, beside the clock and test pins.
+North and south pins lie on the 0.48 um track grid at one pitch of whole tracks (nine north, eighteen south),
+where release 2.0's alternated between 3.84 and 4.32 um and between 8.16 and 8.64 um. Two supply taps lie over
+signal pins: the middle north ``VDD`` tap over ``s_axi_wstrb[0]`` and ``s_axi_wstrb[1]``, and the middle south
+``VSS`` tap over ``clk_axi``. The taps are on TopMetal2, so the chip reaches those pins on Metal4 beneath its
+supply wires. The chip's clock generator and tester sit to the south, beside the clock and test pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -79,8 +83,8 @@ timed with each clock pin driven by an ``sg13g2_buf_8``, each other input by an 
 output loaded with 20 fF. The chip must buffer its wires at the boundary to meet these, which matters most
 for the long west inputs. The block's constraints hold data edges to 0.75 ns and clock edges to 0.25 ns at
 every corner, and the chip should drive the pins no slower. The timing model carries only the data limit.
-In run AT the slowest data edge inside the block was 0.704 ns at the slow corner, and the slowest clock
-edge at a register 81 ps at the typical corner.
+In run BD the slowest data edge inside the block was 0.731 ns at the slow corner, and the slowest clock
+edge at a register 80 ps at the typical corner.
 
 Supply
 ------
@@ -93,13 +97,14 @@ the macros. ``VDDARRAY!`` of each macro is joined to ``VDD``. Supply enters only
 =====  =======================  ==================================================
 Edge   Nets from west to east   Centre x, um
 =====  =======================  ==================================================
-north  VDD, VSS, VDD, VSS, VDD  422.58, 797.58, 1,172.58, 1,547.58, 2,072.58
-south  VSS, VDD, VSS, VDD, VSS  347.58, 872.58, 1,247.58, 1,622.58, 1,997.58
+north  VDD, VSS, VDD, VSS, VDD  422.58, 797.58, 1,172.58, 1,547.58, 1,922.58
+south  VSS, VDD, VSS, VDD, VSS  347.58, 722.58, 1,247.58, 1,622.58, 1,997.58
 =====  =======================  ==================================================
 
-Tap centres are at y = 1,635.52 um on the north edge and y = 5.0 um on the south edge. The taps of an edge
+Tap centres are at y = 1,593.94 um on the north edge and y = 5.0 um on the south edge. The taps of an edge
 are nominally at 1/6 to 5/6 of the width, and each takes the TopMetal1 strap of its net nearest to that
-position, so it can lie up to 75 um from it.
+position, so it can lie up to 75 um from it. Against release 2.0, the east ``VDD`` tap of the north edge and
+the west ``VDD`` tap of the south edge moved 150 um west, and the others kept their positions.
 
 IR drop
 ~~~~~~~
@@ -107,29 +112,38 @@ IR drop
 The limit is 2% of the 1.20 V supply per rail at 1.25 times the heaviest load of each mode. Sign-off
 measures the static drop at the simulated power itself, at the typical corner, with the ten taps as ideal
 sources. Static drop scales with current, so the drop at 1.25 times is the measured figure times 1.25, and
-the block's limit at the simulated power is 1.6%. The func load is all sixteen threads injecting at
-3,500 rpm, and the shift load is all chains shifting a 50% toggle pattern with the macros idle. The func
-rows are from the sign-off run itself and the shift rows from its second configuration, on the same layout.
+the block's limit at the simulated power is 1.6%. The heaviest func load is all sixteen threads injecting at
+3,500 rpm, which the workload does over its window, about a third of the run. Sign-off's own func figure
+averages the whole run, so a third configuration measures power and drop over the window alone (``make
+ir-window``). The shift load is all chains shifting a 50% toggle pattern with the macros idle. The func rows
+are from the sign-off run itself, the shift rows from its second configuration and the window rows from its
+third, all on the same layout.
 
 The chip's grid drop from its supply to the taps adds to the block's drop. The last column is the share
 of the 2% (24 mV) left to the chip's grid at 1.25 times the block's load. Currents are the power over
 1.20 V.
 
-=====  ==========  ====  ===================  ==============  =================  ===================
-Mode   Power, mW   Rail  Drop at simulated    Drop at 1.25 x  Current at 1.25 x  Left to chip
-                         power                                                   at 1.25 x
-=====  ==========  ====  ===================  ==============  =================  ===================
-func   69.3        VDD   0.64% (7.64 mV)      0.80%           72 mA              1.20% (14.4 mV)
-func   69.3        VSS   0.58% (6.95 mV)      0.72%           72 mA              1.28% (15.3 mV)
-shift  40.5        VDD   0.45% (5.37 mV)      0.56%           42 mA              1.44% (17.3 mV)
-shift  40.5        VSS   0.40% (4.77 mV)      0.50%           42 mA              1.50% (18.0 mV)
-=====  ==========  ====  ===================  ==============  =================  ===================
+============  ==========  ====  ===================  ==============  =================  ===================
+Mode          Power, mW   Rail  Drop at simulated    Drop at 1.25 x  Current at 1.25 x  Left to chip
+                                power                                                   at 1.25 x
+============  ==========  ====  ===================  ==============  =================  ===================
+func          68.7        VDD   0.62% (7.42 mV)      0.77%           72 mA              1.23% (14.7 mV)
+func          68.7        VSS   0.59% (7.09 mV)      0.74%           72 mA              1.26% (15.1 mV)
+func, window  88.3        VDD   0.75% (9.04 mV)      0.94%           92 mA              1.06% (12.7 mV)
+func, window  88.3        VSS   0.69% (8.23 mV)      0.86%           92 mA              1.14% (13.7 mV)
+shift         40.6        VDD   0.47% (5.69 mV)      0.59%           42 mA              1.41% (16.9 mV)
+shift         40.6        VSS   0.34% (4.13 mV)      0.43%           42 mA              1.57% (18.8 mV)
+============  ==========  ====  ===================  ==============  =================  ===================
 
-Func binds, so the chip's grid may drop no more than the last column of the func rows from its supply to
-the block's taps while the block draws its func current. How that current divides among the five taps of a
-rail was not recorded. The maps show the lowest drop at the taps. The worst func drop lies at
-(1,709.9, 521.3) um for ``VDD``, in the middle band, and at (2,403.7, 1,516.2) um for ``VSS``, in the
-north of the east band. In shift the worst ``VDD`` drop is in the west band at (255.3, 582.0) um.
+The window binds, so the chip's grid may drop no more than the last column of the window rows from its supply
+to the block's taps while the block draws its func current over the window. How that current divides among the
+five taps of a rail was not recorded. The func maps of the views are drawn from the window run, and the maps
+show the lowest drop at the taps. Over the window the worst ``VDD`` drop lies at (743.5, 454.0) um, in sequencer
+1's macro row east of its program RAM, and the worst ``VSS`` drop at (1,648.7, 1,039.9) um, in sequencer 0's
+macro row west of its data RAM. Over the whole run the worst ``VSS`` drop is at the same place and the worst
+``VDD`` drop at (740.6, 1,013.2) um, in sequencer 0's macro row east of its program RAM. In shift both rails
+drop most at the east edge of the compare band, at (2,367.3, 673.3) um for ``VDD`` and (2,361.1, 692.0) um for
+``VSS``.
 
 Clocks
 ------
@@ -143,20 +157,20 @@ Inside the block the ``clk_axi`` tree is balanced to the host's ``clk_core`` flo
 between the two pins adds to that. The crossings' hold slack is the room for it. ``make crossing-table``
 reads it on the final DEF with OpenROAD and the flow's extraction, one corner to a session, with the func
 constraints and ``report_checks -path_delay min`` from each clock to the other. The table below is its
-output on run AT's layout.
+output on run BD's layout.
 
-============================  ========  ========  ==========================================================
+============================  ========  ========  ================================================================
 Crossing                      Slow, ns  Fast, ns  Binding endpoint, slow and fast
-============================  ========  ========  ==========================================================
-``clk_core`` to ``clk_axi``   +0.394    +0.098    ``u_host.request_data[11]`` and ``u_host.request_address[3]``
-``clk_axi`` to ``clk_core``   +0.323    +0.162    ``u_host.response_data[26]`` and ``u_host.bus_address[8]``
-============================  ========  ========  ==========================================================
+============================  ========  ========  ================================================================
+``clk_core`` to ``clk_axi``   +0.437    +0.141    ``u_host.request_valid`` and ``u_host.request_address[11]``
+``clk_axi`` to ``clk_core``   +0.439    +0.152    ``u_host.response_data[10]`` and ``u_host.bus_write_data[22]``
+============================  ========  ========  ================================================================
 
 A late ``clk_axi`` pin takes its offset off the first row and a late ``clk_core`` pin off the second. Every
 binding path ends on the scan data pin (``SCD``) of a host flop, which func timing checks as well. The
-same target puts the block's worst func hold at +0.098 ns at the fast corner, where sign-off reports
-+0.084 ns, so the flow's extraction reads hold about 0.014 ns better than sign-off. Sign-off does not report
-the crossings apart. The offset between the two pins must therefore stay well below 0.08 ns either way, the
+same target puts the block's worst func hold at +0.101 ns at the fast corner, where sign-off reports
++0.083 ns, so the flow's extraction reads hold about 0.018 ns better than sign-off. Sign-off does not report
+the crossings apart. The offset between the two pins must therefore stay well below 0.12 ns either way, the
 smaller fast-corner slack less that difference.
 
 Insertion delay
@@ -169,24 +183,24 @@ own clock check's, from late arrivals. In func, in ns:
 ===================================================  ======  =======  ======
 Figure                                               Slow    Typical  Fast
 ===================================================  ======  =======  ======
-``clk_core``, mean                                   1.965   1.238    0.821
-``clk_axi``, mean                                    1.954   1.245    0.854
-``clk_core``, latest at any register or macro        2.129   \-       0.846
+``clk_core``, mean                                   2.043   1.283    0.849
+``clk_axi``, mean                                    2.081   1.303    0.866
+``clk_core``, latest at any register or macro        2.249   \-       0.885
 clock pin (limit 3.0)
-``clk_core``, mean at the host's flops               1.981   \-       0.786
-``clk_axi``, mean at its flops                       2.004   \-       0.845
-``clk_axi`` less ``clk_core`` at the host            +0.023  \-       +0.059
+``clk_core``, mean at the host's flops               2.103   \-       0.847
+``clk_axi``, mean at its flops                       2.167   \-       0.881
+``clk_axi`` less ``clk_core`` at the host            +0.064  \-       +0.034
 (limit 0.2)
 ===================================================  ======  =======  ======
 
-In sign-off no port register lies more than 0.144 ns from its clock's mean in func, and its clock latency
-figure is 2.040 ns, the mean arrival of ``scan_clk0`` at the slow corner. The flow's clock report gives the
-four group trees, which all carry ``clk_core`` in func, mean late arrivals of 1.949 to 2.010 ns (slow) and
-0.774 to 0.800 ns (fast). Its skews, up to 0.905 and 0.343 ns, count each clock gate as a sink, which the
-tree reaches ahead of the flops behind it. The ``clk_axi`` tree of 169 sinks has means of 2.001 and
-0.845 ns and skews of 0.027 and 0.011 ns. By the mean of early and late arrival the same report puts
-``clk_axi`` 0.022 ns (slow) and 0.056 ns (fast) after ``clk_core`` at the host. The trees aim at 0.12 ns
-edges at the registers, which made them about 0.5 ns longer than release 1.2's.
+In sign-off no port register lies more than 0.125 ns from its clock's mean in func, and its clock latency
+figure is 2.156 ns, the mean arrival of ``scan_clk0`` at the slow corner. The flow's clock report gives the
+four group trees, which all carry ``clk_core`` in func, mean late arrivals of 2.066 to 2.093 ns (slow) and
+0.812 to 0.838 ns (fast). Its skews, up to 0.909 and 0.349 ns, count each clock gate as a sink, which the
+tree reaches ahead of the flops behind it. The ``clk_axi`` tree of 169 sinks has means of 2.162 and
+0.881 ns and skews of 0.092 and 0.014 ns. By the mean of early and late arrival the same report puts
+``clk_axi`` 0.058 ns (slow) and 0.032 ns (fast) after ``clk_core`` at the host. The trees aim at 0.12 ns
+edges at the registers.
 
 Scan clocks
 ~~~~~~~~~~~
@@ -198,27 +212,26 @@ the capture cycle.
 The 10 ns offsets give each functional path between groups more time than it has in func, and keep a short
 path between groups independent of how closely the tester's channels agree. Sign-off times the offsets as
 exact, with 1.2 ns setup and 0.05 ns hold uncertainty. The worst setup path in shift and capture at the
-slow corner runs from the table RAM's read data into its collar, with +1.132 ns. Sign-off names only the
+slow corner runs from the table RAM's read data into its collar, with +0.867 ns. Sign-off names only the
 worst path of each mode and corner, so every path between groups has at least that slack, and a mismatch
-between the chip's four scan clock paths comes off it. Hold is +0.084 ns in shift and +0.073 ns in capture
-at the fast corner, the first from a compare channel's queue word into the scan data pin of a match-time
-flop. The rising edge reaches each group's flops within these
-windows, measured in shift and given less the group's offset, in ns:
+between the chip's four scan clock paths comes off it. Hold is +0.084 ns in both shift and capture at the fast
+corner, on the same path from a host request strobe flop into the scan data pin of a host write data flop. The
+rising edge reaches each group's flops within these windows, measured in shift and given less the group's
+offset, in ns:
 
 =====  ==============  ==============  ==========  ==========
 Group  Slow            Fast            Skew, slow  Skew, fast
 =====  ==============  ==============  ==========  ==========
-0      1.775 to 2.150  0.704 to 0.871  0.184       0.092
-1      1.713 to 2.058  0.701 to 0.850  0.164       0.075
-2      1.719 to 2.087  0.697 to 0.843  0.184       0.071
-3      1.594 to 1.989  0.644 to 0.802  0.225       0.089
+0      1.873 to 2.294  0.753 to 0.906  0.219       0.073
+1      1.715 to 2.102  0.691 to 0.849  0.200       0.084
+2      1.724 to 2.086  0.691 to 0.835  0.174       0.070
+3      1.595 to 1.941  0.638 to 0.791  0.173       0.085
 =====  ==============  ==============  ==========  ==========
 
-Group 0 also holds the ``clk_axi`` flops. In release 1.0 (run R) they came 0.33 ns after the rest of the
-group in shift, and the group's skew was 0.422 ns at the slow corner. In run AT it is 0.184 ns, and group 3
-has the largest skew of the four. The skew limit within a group is 0.6 ns. The closest edges of different groups are group 2's
-fall and group 3's rise, 4.517 ns apart at the slow corner and 4.794 ns at the fast one, against a limit
-of 2 ns.
+Group 0 also holds the ``clk_axi`` flops, which in release 1.0 (run R) came 0.33 ns after the rest of the
+group in shift. In run BD group 0 has the largest skew of the four at the slow corner and group 3 at the fast
+one. The skew limit within a group is 0.6 ns. The closest edges of different groups are group 0's fall and
+group 1's rise, 4.467 ns apart at the slow corner and 4.785 ns at the fast one, against a limit of 2 ns.
 
 Pin states
 ~~~~~~~~~~
@@ -271,7 +284,7 @@ north to south, so group 0 is the northmost and holds the host band and all ``cl
 shifts on the rising edge of ``scan_clk<g>`` and holds chains 2g (its west half) and 2g + 1 (its east
 half). A chain runs from ``scan_in[c]`` to ``scan_out[c]``, and clock gates open on ``scan_en``. Chain 1
 holds 1,580 flops and every other chain 1,579, so the chains hold all 12,633 scan flops of the layout. The
-103 spare flops are on no chain. The netlist's shift check saw each chain return its pattern after exactly
+101 spare flops are on no chain. The netlist's shift check saw each chain return its pattern after exactly
 its length in edges, and no SRAM enable during shift.
 
 A pattern is loaded with ``test_mode`` and ``scan_en`` at 1 over 1,580 shift cycles. ``scan_en`` then
@@ -307,7 +320,7 @@ Hand-off views
 --------------
 
 ``make signoff`` builds the hand-off set into ``build/views`` from the final layout, after the IR maps, and
-``make views`` builds it alone. Like all build outputs it is not committed. Run U's set holds these files:
+``make views`` builds it alone. Like all build outputs it is not committed. Run BD's set holds these files:
 
 ======================  ============================================================================
 File                    Content
@@ -331,8 +344,8 @@ File                    Content
 ``etu_capture.sdc``     the same for capture
 ``etu_scan.yaml``       the chains with their ports, groups, scan clocks and flop order, the groups'
                         waveforms, and the shift and capture protocol
-``ir_func_VDD.png``     the ``VDD`` drop map in func
-``ir_func_VSS.png``     the ``VSS`` drop map in func
+``ir_func_VDD.png``     the ``VDD`` drop map in func, over the workload's window
+``ir_func_VSS.png``     the ``VSS`` drop map in func, over the workload's window
 ``ir_shift_VDD.png``    the ``VDD`` drop map in shift
 ``ir_shift_VSS.png``    the ``VSS`` drop map in shift
 ``NOTES.txt``           a short text version of these notes
@@ -340,45 +353,82 @@ File                    Content
                         file
 ======================  ============================================================================
 
-The layout also carries 1,442 spare cells in 103 clusters for a later fix in the metal layers. They are in
+The layout also carries 1,414 spare cells in 101 clusters for a later fix in the metal layers. They are in
 the netlists and the GDS like any other cell, with their inputs tied low, their outputs open and the spare
 flops' clock pins on the tree. The flow lists each spare with its kind, band and position in
 ``build/layout/spares.rpt``, which is not part of the hand-off set.
 
+Clock pin load of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing model lumps each clock input net's load at the pin. With ideal clock pins, as the models were written,
+every port slack of a model lies within 0.020 ns of the block's own timing (the views check). A chip that drives
+the clock pins through its own tree sees more than that. ``make clock-pin-load`` times every data port through
+the model and through the block's netlist and parasitics, once with ideal clock pins and once with each clock
+pin driven by ``sg13g2_buf_8``, at the slow and fast corners. The table gives the models' clock pin loads and,
+for each check, the largest and the median change from ideal to driven clock pins of the model's port slack
+less the block's, over 97 inputs and 70 outputs. The figures are from run BD's and run BE's layouts.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              etu, slow        etu, fast        etu_queue2,      etu_queue2,
+                                                                      slow             fast
+==================================  ===============  ===============  ===============  ===============
+``clk_core`` pin load, pF           0.124            0.100            0.123            0.103
+``clk_axi`` pin load, pF            0.101            0.085            0.105            0.089
+input setup, largest / median, ps   +19.4 / +14.8    +12.1 / +9.6     +18.5 / +14.1    +12.2 / +9.5
+input hold, largest / median, ps    -21.4 / -16.3    -13.3 / -10.6    -20.5 / -15.6    -13.5 / -10.5
+output setup, largest / median, ps  -21.4 / -16.3    -13.3 / -10.6    -20.5 / -15.6    -13.5 / -10.5
+output hold, largest / median, ps   +19.5 / +14.8    +12.1 / +9.6     +18.5 / +14.1    +12.3 / +9.5
+==================================  ===============  ===============  ===============  ===============
+
+A positive change means that the model reads the check better than the block's own timing. Through the
+model the block's registers seem to take their clock later than they do, so input setup and output hold read
+better and input hold and output setup worse. A chip that times the block through the models should take the
+largest change at its corner off its margins for input setup and output hold, 19.5 ps at the slow corner and
+12.3 ps at the fast one at either level, or time the block from its netlist and parasitics. Input hold and
+output setup read through the model err on the safe side.
+
 The derivative ``etu_queue2``
 -----------------------------
 
-``etu_queue2`` is placed like the etu but has an outline of its own, 2,488.80 x 1,670.76 um with the core
+``etu_queue2`` is placed like the etu but has an outline of its own, 2,427.84 x 1,629.18 um with the core
 10.08 um inside the west and east edges and 11.34 um inside the north and south edges. Its ports, their
 edges, order, layers and budgets, the clocks, resets, modes and the test protocol are the etu's, and its
 views carry its own name (``etu_queue2.gds``, ``etu_queue2.lef`` and so on, in ``build/etu_queue2/views``),
-so both can sit in one library. The figures below come from run AU, the derivative's layout of release
-2.0.
+so both can sit in one library. The figures below come from run BE, ``make signoff`` from a clean clone of
+RELEASE_COMMIT, the derivative's layout of release 3.0. In the build read, its sign-off likewise passed every
+check but the record check, which failed on the die and core areas alone.
 
-==========================================  =====================================================
-Item                                        etu_queue2
-==========================================  =====================================================
-west and east pins                          y = 1,577.52 to 93.24 um, 78.12 um apart
-north pins                                  x = 960.48 to 1,464.48 um, 3.84 or 4.32 um apart
-south pins                                  x = 1,107.36 to 1,317.12 um, 8.16 or 8.64 um apart
-north taps (VDD, VSS, VDD, VSS, VDD)        x = 422.58, 797.58, 1,172.58, 1,697.58, 2,072.58 um
-south taps (VSS, VDD, VSS, VDD, VSS)        x = 347.58, 872.58, 1,247.58, 1,622.58, 2,147.58 um
-drop, func at 69.5 mW                       0.59% (VDD), 0.61% (VSS)
-drop, shift at 43.1 mW                      0.48% (VDD), 0.40% (VSS)
-``clk_core`` mean insertion, slow / fast    2.021 / 0.815 ns (own check)
-``clk_axi`` less ``clk_core`` at the host   +0.125 / +0.094 ns (limit 0.2)
-crossing hold, ``clk_core`` to ``clk_axi``  +0.436 ns slow, +0.131 ns fast
-crossing hold, ``clk_axi`` to ``clk_core``  +0.375 ns slow, +0.168 ns fast
-scan chains                                 8 of 1,695 or 1,696 flops
-spare cells                                 1,554 in 111 clusters
-==========================================  =====================================================
+==============================================  ======================================================
+Item                                            etu_queue2
+==============================================  ======================================================
+west and east pins                              y = 1,540.98 to 88.62 um, 76.44 um apart
+north pins                                      x = 922.08 to 1,440.48 um, 4.32 um apart
+south pins                                      x = 1,073.28 to 1,289.28 um, 8.64 um apart
+north taps (VDD, VSS, VDD, VSS, VDD)            x = 422.58, 797.58, 1,172.58, 1,547.58, 2,072.58 um,
+                                                at y = 1,624.18 um
+south taps (VSS, VDD, VSS, VDD, VSS)            x = 347.58, 872.58, 1,247.58, 1,622.58, 1,997.58 um,
+                                                at y = 5.0 um
+taps over signal pins                           middle north ``VDD`` over ``s_axi_wvalid``,
+                                                ``s_axi_wready`` and ``s_axi_bresp[0]``, middle south
+                                                ``VSS`` over ``clk_core``
+drop, func at 68.8 mW                           0.63% (VDD), 0.58% (VSS)
+drop, func over the window at 88.5 mW           0.78% (VDD), 0.69% (VSS)
+drop, shift at 43.0 mW                          0.44% (VDD), 0.40% (VSS)
+left to the chip at 1.25 x the window load      1.03% (12.4 mV, VDD), 1.14% (13.7 mV, VSS)
+``clk_core`` and ``clk_axi`` mean, slow / fast  1.868 / 0.781 and 1.937 / 0.845 ns (sign-off)
+``clk_core`` mean insertion, slow / fast        1.918 / 0.764 ns (own check)
+``clk_axi`` less ``clk_core`` at the host       +0.006 / +0.066 ns (limit 0.2)
+crossing hold, ``clk_core`` to ``clk_axi``      +0.453 ns slow, +0.102 ns fast
+crossing hold, ``clk_axi`` to ``clk_core``      +0.304 ns slow, +0.160 ns fast
+scan chains                                     8 of 1,695 or 1,696 flops
+spare cells                                     1,470 in 105 clusters
+==============================================  ======================================================
 
-The crossing rows are ``make LEVEL=etu_queue2 crossing-table`` on run AU's layout. A timing model lumps the
-``clk_core`` input net's load at the pin (0.145 pF in the derivative's model and 0.134 pF in the etu's, against
-0.119 and 0.056 pF in release 1.2), so a chip that drives the pin through ``sg13g2_buf_8`` reads the block's
-clock late at the slow corner, and the east outputs' setup slack that much low. At release 1.2's 0.119 pF
-that was about 0.02 ns. Release 2.0's loads were not measured that way. The chip should
-allow for it or time the block from its netlist and parasitics.
+Against release 2.0 the east ``VSS`` tap of each edge moved 150 um west, and the others kept their positions.
+The crossing rows are ``make LEVEL=etu_queue2 crossing-table`` on run BE's layout. The same target puts the
+derivative's worst func hold at +0.099 ns at the fast corner, where sign-off reports +0.083 ns, so the offset
+between its ``clk_core`` and ``clk_axi`` pins must stay well below 0.09 ns, tighter than at the etu.
 
 Left to the chip
 ----------------
@@ -400,4 +450,6 @@ ideal taps. The following were not checked at the block level and fall to the ch
 * **Current density and dynamic drop.** Sign-off judges static drop only.
 * **Timing in the chip.** The block was timed with coincident ``clk_core`` and ``clk_axi`` pins, ideal scan
   clock offsets, ``sg13g2_buf_4`` drivers and 20 fF loads. The chip's timing with the views above must show
-  that its clocks, drivers and loads stay within these.
+  that its clocks, drivers and loads stay within these. Through the timing models it must also allow for the
+  clock pin load, up to 19.5 ps on input setup and output hold at the slow corner (see Clock pin load of the
+  timing models).
