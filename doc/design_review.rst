@@ -313,7 +313,7 @@ delay (the longest root-to-sink distance 2.4% shorter) held. The findings:
      - Failing case
      - Fix
      - Covered by
-   * - R1
+   * - O1
      - Serious as reported. The plan said that the program and data rows lose the tiles over P and D, which
        gives 7 clusters a row where the flow's settings hold 8, and the free rows beside D would then lie
        230 um from the nearest cluster and up to 245.5 um from a spare of each kind, against 200 um. The
@@ -323,7 +323,7 @@ delay (the longest root-to-sink distance 2.4% shorter) held. The findings:
        1.2's middle band took 19 rather than 20. No change to the flow.
      - The spare stage's count check on both levels' first placements (runs AX and AY), and the own spare
        reach check on their final layouts.
-   * - R2
+   * - O2
      - Serious. The func drop was measured at the power averaged over the whole workload run, in which the
        threads inject for about a third of the time, not at the heaviest load that the limit names (all
        sixteen threads injecting). The reviewer estimated 0.98% (``VDD``) and 0.89% (``VSS``) at that load,
@@ -331,28 +331,28 @@ delay (the longest root-to-sink distance 2.4% shorter) held. The findings:
      - A third configuration per level measures power and drop over the workload's window alone (``make
        ir-window``, part of ``make signoff``), and the func drop maps are drawn from it.
      - ``make ir-window`` at both levels in the release runs.
-   * - R3
+   * - O3
      - Minor. The Transitions section still gave the tree's 84 ps aim at the registers, which cost shift power
        over its bound in release 2.0.
      - The section gives the 0.12 ns aim and its reason.
      - None needed (text); the flow's setting is 0.12 ns.
-   * - R4
+   * - O4
      - Minor. The derivative's floorplan and power subsections still gave release 1.2's pin pitch, tap
        spacing, spare count and drop baselines as if current.
      - They are marked as release 1.2's, and the Floorplan section gives release 3.0's with the derivative's
        release 2.0 drops.
      - None needed (text).
-   * - R5
+   * - O5
      - Minor. The north and south pin pitches (4.2 and 8.4 um) were not whole numbers of the 0.48 um tracks
        of the pins' vertical layer, so the pins alternated between two pitches once snapped.
      - North pins take 4.32 um and south pins 8.64 um, whole tracks.
      - The floorplan check on the first floorplans and the pin positions in the integration notes.
-   * - R6
+   * - O6
      - Minor. P0 lies 1.44 um above J, against the stated 20 um halo.
      - The plan states that the halo keeps cells from a macro's edge and that P0 and J abut on edges without
        pins, as in every release. No change.
      - DRC with the whole deck on the release GDS.
-   * - R7
+   * - O7
      - Minor. The current per area rises by 4.9%, not 4.6%, as the die shrinks by 4.6%.
      - Corrected (4.9% and 5.1%).
      - None needed.

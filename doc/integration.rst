@@ -11,12 +11,10 @@ scan clocks, and its ten SRAM macros are tested by a memory BIST that the host s
 These notes give what the chip needs at the boundary. The interface specification remains the reference for
 the ports' function and the registers.
 
-Every measured figure below comes from run BD, ``make signoff`` from a clean clone of RELEASE_COMMIT, the
+Every measured figure below comes from run BD, ``make signoff`` from a clean clone of 656a086, the
 layout of release 3.0. The figures are read from its sign-off report, from the project's own checks and the
-flow's reports on its layout, and from its final DEF. In the build that these figures were read from,
-sign-off passed every check but its record check, which compares the figures with the project's run record
-and failed because the record still held release 2.0's die and core areas and setup slack. The project's own
-checks and the view checks passed, the floorplan utilization among them (52.90% against 53%).
+flow's reports on its layout, and from its final DEF. Sign-off passed every check, and so did the project's
+own checks and the view checks, the floorplan utilization among them (52.90% against 53%).
 
 Release 3.0 gives the block a smaller outline, 4.6% less area than release 2.0's 2,432.64 x 1,640.52 um, on the
 same RTL, constraints, clocks and budgets. Every signal pin moved with the outline, the north and south pins now
@@ -396,8 +394,8 @@ The derivative ``etu_queue2``
 edges, order, layers and budgets, the clocks, resets, modes and the test protocol are the etu's, and its
 views carry its own name (``etu_queue2.gds``, ``etu_queue2.lef`` and so on, in ``build/etu_queue2/views``),
 so both can sit in one library. The figures below come from run BE, ``make signoff`` from a clean clone of
-RELEASE_COMMIT, the derivative's layout of release 3.0. In the build read, its sign-off likewise passed every
-check but the record check, which failed on the die and core areas alone.
+656a086, the derivative's layout of release 3.0, which passed sign-off and every own check and view
+check.
 
 ==============================================  ======================================================
 Item                                            etu_queue2

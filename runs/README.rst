@@ -60,6 +60,17 @@ AT   c75940f, release 2.0   make signoff    +0.484    0          +0.073    0    
 AU   c75940f, etu_queue2    make signoff    +0.234    0          +0.060    0         0    1.419
 AV   c75940f, AT's layout   release run     +0.484    0          +0.073    0         0    1.321
 AW   c75940f, AU's layout   release run     +0.234    0          +0.060    0         0    1.419
+AX   f0edddc, etu on its    make signoff    +0.268    0          +0.083    0         0    1.332
+     3.0 outline
+AY   f0edddc, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
+AZ   f7d8ef9, etu           make signoff    +0.268    0          +0.083    0         0    1.332
+BA   f7d8ef9, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
+BB   f7d8ef9, AZ's layout   recorded run    +0.268    0          +0.083    0         0    1.332
+BC   f7d8ef9, BA's layout   recorded run    +0.222    0          +0.074    0         0    1.419
+BD   656a086, release 3.0   make signoff    +0.268    0          +0.083    0         0    1.332
+BE   656a086, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
+BF   656a086, BD's layout   release run     +0.268    0          +0.083    0         0    1.332
+BG   656a086, BE's layout   release run     +0.222    0          +0.074    0         0    1.419
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -129,6 +140,7 @@ The records in this folder, by title:
 * Release 1.1, the base-layer release, runs U to X
 * The kit's whole DRC deck, on release 1.0's and release 1.1's GDS
 * Release 2.0, power recovery at both levels, runs AF to AW
+* Release 3.0, area recovery on new outlines, runs AX to BG
 
 * Y and Z are the derivative's first layouts (the record "The derivative etu_queue2, first layouts"). Y
   failed DRC at the five north supply taps, where the power grid's last strap came too near. Z is the
@@ -150,3 +162,9 @@ The records in this folder, by title:
   layouts AP and AQ rebuilt byte for byte. AP and AQ passed every check but ``record``; AR and AS recorded their
   figures, AT and AU are ``make signoff`` at the recorded commit and AV and AW its release runs.
 
+* AX to BG are release 3.0 (the record "Release 3.0, area recovery on new outlines"). AX and AY are the first
+  layouts on the new outlines, judged at placement and global route and then taken through ``make signoff`` in
+  the working tree, with the layout inputs of 51582e6. AZ and BA are ``make signoff`` from a clean clone, whose
+  layouts are AX's and AY's byte for byte; both passed every check but ``record``. BB and BC recorded their
+  figures, BD and BE are ``make signoff`` at the recorded commit, and BF and BG its release runs. DRC for AZ
+  and BA is also the whole deck.

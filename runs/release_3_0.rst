@@ -1,7 +1,7 @@
 Release 3.0, area recovery on new outlines
 ==========================================
 
-Release 3.0 is commit RELEASE_COMMIT. It gives both levels a smaller outline, derived from release 2.0's
+Release 3.0 is commit 656a086. It gives both levels a smaller outline, derived from release 2.0's
 scan-inserted netlists at 53% utilization and 1.5:1, lays both out again on it and signs them off. The RTL, the
 bench and its twelve runs, the programs, the workload and its window, the power settings, clocks, periods,
 uncertainties, derates, transition limits and port budgets are release 2.0's. Only the outlines, the spare
@@ -34,13 +34,13 @@ before), found by running the spare stage's count on the first floorplans before
 
 The plan was reviewed before the first layout (the design review's section on the release 3.0 outlines). Of
 its seven findings, two changed the flow or the checks: the north and south pins now take whole-track pitches
-(R5), and the func drop is now also measured over the workload's window, where all sixteen threads inject
-(R2, ``make ir-window``). The others corrected the plan's text.
+(O5), and the func drop is now also measured over the workload's window, where all sixteen threads inject
+(O2, ``make ir-window``). The others corrected the plan's text.
 
 Floorplan before and after
 --------------------------
 
-Release 2.0 (run AT) and release 3.0 (run RELEASE_RUN_ETU) of etu, drawn by ``make layout-image`` at the same
+Release 2.0 (run AT) and release 3.0 (run BD) of etu, drawn by ``make layout-image`` at the same
 scale per die:
 
 .. image:: pictures/layout_2_0_etu.jpg
@@ -48,7 +48,7 @@ scale per die:
 .. image:: ../doc/etu_layout.jpg
    :width: 48%
 
-The same for the derivative (runs AU and RELEASE_RUN_Q2):
+The same for the derivative (runs AU and BE):
 
 .. image:: pictures/layout_2_0_etu_queue2.jpg
    :width: 48%
@@ -64,18 +64,18 @@ Congestion before detailed routing
 Both levels were judged at placement and global route before detailed routing, in the working tree (runs AX and
 AY). Global routing ended with no overflow at either level:
 
-===================================  ==============  ==============  ==============  ==============
-Figure                               etu 2.0 (AT)    etu 3.0 (AX)    Deriv. 2.0 (AU) Deriv. 3.0 (AY)
-===================================  ==============  ==============  ==============  ==============
-placed setup, slow (flow)            +1.21 ns        +1.20 ns        +1.29 ns        +1.04 ns
-global-route setup, slow (flow)      +1.56 ns        +1.17 ns        +1.12 ns        +1.05 ns
-overflow                             none            none            none            none
-die above 100% of routable           2.2%            3.3%            2.3%            3.2%
-tightest gcell area                  121%            118%            118%            120%
-layer use, Metal2 to Metal5          20 to 28%       21 to 30%       20 to 29%       21 to 30%
-global-route wire length             7.75 m          7.90 m          8.23 m          8.29 m
-placement utilization                55.1%           57.9%           55.0%           57.9%
-===================================  ==============  ==============  ==============  ==============
+===============================  ============  ============  ===============  ===============
+Figure                           etu 2.0 (AT)  etu 3.0 (AX)  Deriv. 2.0 (AU)  Deriv. 3.0 (AY)
+===============================  ============  ============  ===============  ===============
+placed setup, slow (flow)        +1.21 ns      +1.20 ns      +1.29 ns         +1.04 ns
+global-route setup, slow (flow)  +1.56 ns      +1.17 ns      +1.12 ns         +1.05 ns
+overflow                         none          none          none             none
+die above 100% of routable       2.2%          3.3%          2.3%             3.2%
+tightest gcell area              121%          118%          118%             120%
+layer use, Metal2 to Metal5      20 to 28%     21 to 30%     20 to 29%        21 to 30%
+global-route wire length         7.75 m        7.90 m        8.23 m           8.29 m
+placement utilization            55.1%         57.9%         55.0%            57.9%
+===============================  ============  ============  ===============  ===============
 
 ``make congestion-image`` draws the global router's demand against capacity per gcell from the database that
 the detailed router starts on (left release 2.0, right release 3.0; etu above, the derivative below):
@@ -98,38 +98,38 @@ halo or pin group had to move.
 Before and after
 ----------------
 
-Sign-off and own-check figures of release 2.0 (runs AT and AU) and release 3.0 (runs RELEASE_RUNS, whose
+Sign-off and own-check figures of release 2.0 (runs AT and AU) and release 3.0 (runs BD and BE, whose
 layouts are AX's and AY's byte for byte). Slack is the worst over the corners unless a corner is named.
 
-==========================================  ==============  ==============  ==============  ==============
-Figure                                      etu 2.0         etu 3.0         Deriv. 2.0      Deriv. 3.0
-==========================================  ==============  ==============  ==============  ==============
-die area                                    3.991 mm2       3.806 mm2       4.158 mm2       3.955 mm2
-utilization at the floorplan                50.42%          52.90%          50.32%          52.93%
-placed cells                                68,340          70,091          74,161          74,295
-cell area                                   1.321 mm2       1.332 mm2       1.419 mm2       1.419 mm2
-wire length                                 6.21 m          6.31 m          6.58 m          6.61 m
-func power, whole workload (goal)           69.26 mW        68.70 mW (91.2) 69.47 mW        68.84 mW (97.4)
-func power, workload window                 not measured    88.33 mW        not measured    88.52 mW
-shift power (bound)                         40.54 mW        40.57 mW (41.2) 43.07 mW        42.97 mW (43.5)
-setup, func, slow                           +0.484 ns       +0.268 ns       +0.234 ns       +0.222 ns
-setup, shift and capture, slow              +1.132 ns       +0.867 ns       +0.765 ns       +0.919 ns
-hold, func, fast                            +0.084 ns       +0.083 ns       +0.060 ns       +0.083 ns
-hold, shift, fast                           +0.084 ns       +0.084 ns       +0.079 ns       +0.083 ns
-hold, capture, fast                         +0.073 ns       +0.084 ns       +0.079 ns       +0.074 ns
-insertion delay, slow (own check, max)      2.13 ns         2.25 ns         2.14 ns         2.03 ns
-skew in a shift group, slow / fast          0.225 / 0.092   0.219 / 0.085   0.235 / 0.087   0.230 / 0.092
-shift edge separation, slow / fast          4.517 / 4.794   4.467 / 4.785   4.459 / 4.777   4.500 / 4.761
-clk_axi less clk_core at the host, slow     +0.023 ns       +0.064 ns       +0.125 ns       +0.006 ns
-drop, func, whole workload (VDD / VSS)      0.64 / 0.58%    0.62 / 0.59%    0.59 / 0.61%    0.63 / 0.58%
-drop, func, window (VDD / VSS)              not measured    0.75 / 0.69%    not measured    0.78 / 0.69%
-drop, shift (VDD / VSS)                     0.45 / 0.40%    0.47 / 0.34%    0.48 / 0.40%    0.44 / 0.40%
-hold buffers                                0.44%           0.44%           0.46%           0.45%
-spare clusters, farthest reach              103, 191.1 um   101, 188.3 um   111, 181.9 um   105, 188.0 um
-clock pin load of the slow model, clk_core  0.134 pF        0.124 pF        0.145 pF        CLK_Q2_SLOW
-flow, synthesis to GDS                      RUNTIME_20      about 3 min     RUNTIME_20      about 3 min
-sign-off run                                RUNTIME_S20     about 34 min    RUNTIME_S20     about 34 min
-==========================================  ==============  ==============  ==============  ==============
+==========================================  =============  ===============  =============  ===============
+Figure                                      etu 2.0        etu 3.0          Deriv. 2.0     Deriv. 3.0
+==========================================  =============  ===============  =============  ===============
+die area                                    3.991 mm2      3.806 mm2        4.158 mm2      3.955 mm2
+utilization at the floorplan                50.42%         52.90%           50.32%         52.93%
+placed cells                                68,340         70,091           74,161         74,295
+cell area                                   1.321 mm2      1.332 mm2        1.419 mm2      1.419 mm2
+wire length                                 6.21 m         6.31 m           6.58 m         6.61 m
+func power, whole workload (goal)           69.26 mW       68.70 mW (91.2)  69.47 mW       68.84 mW (97.4)
+func power, workload window                 not measured   88.33 mW         not measured   88.52 mW
+shift power (bound)                         40.54 mW       40.57 mW (41.2)  43.07 mW       42.97 mW (43.5)
+setup, func, slow                           +0.484 ns      +0.268 ns        +0.234 ns      +0.222 ns
+setup, shift and capture, slow              +1.132 ns      +0.867 ns        +0.765 ns      +0.919 ns
+hold, func, fast                            +0.084 ns      +0.083 ns        +0.060 ns      +0.083 ns
+hold, shift, fast                           +0.084 ns      +0.084 ns        +0.079 ns      +0.083 ns
+hold, capture, fast                         +0.073 ns      +0.084 ns        +0.079 ns      +0.074 ns
+insertion delay, slow (own check, max)      2.13 ns        2.25 ns          2.14 ns        2.03 ns
+skew in a shift group, slow / fast          0.225 / 0.092  0.219 / 0.085    0.235 / 0.087  0.230 / 0.092
+shift edge separation, slow / fast          4.517 / 4.794  4.467 / 4.785    4.459 / 4.777  4.500 / 4.761
+clk_axi less clk_core at the host, slow     +0.023 ns      +0.064 ns        +0.125 ns      +0.006 ns
+drop, func, whole workload (VDD / VSS)      0.64 / 0.58%   0.62 / 0.59%     0.59 / 0.61%   0.63 / 0.58%
+drop, func, window (VDD / VSS)              not measured   0.75 / 0.69%     not measured   0.78 / 0.69%
+drop, shift (VDD / VSS)                     0.45 / 0.40%   0.47 / 0.34%     0.48 / 0.40%   0.44 / 0.40%
+hold buffers                                0.44%          0.44%            0.46%          0.45%
+spare clusters, farthest reach              103, 191.1 um  101, 188.3 um    111, 181.9 um  105, 188.0 um
+clock pin load of the slow model, clk_core  0.134 pF       0.124 pF         0.145 pF       0.123 pF
+flow, synthesis to GDS                      about 3 min    about 3 min      about 3 min    about 3 min
+sign-off run                                run again      34 min           34 min         33 min
+==========================================  =============  ===============  =============  ===============
 
 * The die is 4.6% (etu) and 4.9% (derivative) smaller. The cell area grew by 0.8% in etu, where the tree and
   the repairs added 7,319 cells against release 2.0's 5,753 (265 more clock cells, 30 more hold cells, the rest
@@ -177,7 +177,18 @@ once with ideal clock pins, as the views check runs, and once with each clock pi
 specification's clock driver. The difference between the two is what the model's lumped pin load costs a chip
 that drives the pin through its own tree. On release 3.0's layouts:
 
-CLOCK_PIN_TABLE
+======  ======  ======================  ===========  ==========  ============  ===========  ==============
+Level   Corner  clk_core, clk_axi (pF)  Input setup  Input hold  Output setup  Output hold  Median
+======  ======  ======================  ===========  ==========  ============  ===========  ==============
+etu     slow    0.124, 0.101            +0.019       -0.021      -0.021        +0.020       0.015 to 0.016
+etu     fast    0.100, 0.085            +0.012       -0.013      -0.013        +0.012       0.010 to 0.011
+deriv.  slow    0.123, 0.105            +0.019       -0.021      -0.021        +0.019       0.014 to 0.016
+deriv.  fast    0.103, 0.089            +0.012       -0.014      -0.014        +0.012       0.010 to 0.011
+======  ======  ======================  ===========  ==========  ============  ===========  ==============
+
+The four check columns give the largest change of port slack, model less block, from ideal to driven clock
+pins, in ns, over 97 inputs and 70 outputs. The last column is the median change's size. With ideal clock
+pins the model and the block agree within 0.013 ns (etu, slow) and 0.006 ns (derivative).
 
 Through the model, the block's registers appear to take their clock later than they do, so a chip reading the
 model sees input setup and output hold better, and input hold and output setup worse, than the block's own
@@ -187,9 +198,58 @@ the slow corner.
 Sign-off runs
 -------------
 
-SIGNOFF_RUNS
+Every run below but AX and AY is from a clean clone with an empty build folder, on 7 threads, with the two
+levels' runs beside each other.
+
+* **AX** and **AY**: the first layouts on the new outlines, in the working tree with the layout inputs of
+  51582e6. They were judged at placement and global route (above) and then taken through ``make signoff`` at
+  f0edddc. Every sign-off check passed but ``record``, whose figures had moved, and every own check and view
+  check passed, the utilization among them.
+* **AZ** and **BA**: ``make signoff`` from a clean clone of f7d8ef9. Their GDS and final DEF are AX's and AY's
+  byte for byte. Every check passed but ``record``:
+
+  ::
+
+      SIGNOFF FAIL etu (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF FAIL etu_queue2 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+      shift power: PASS 40.57 mW, limit 41.2
+      shift power: PASS 42.97 mW, limit 43.5
+      drop in func-window: PASS
+      PASS utilization
+
+  FAULTS_LINE
+* **BB** and **BC**: ``signoff run --record`` on AZ's and BA's layouts, SIGNOFF PASS with 29 checks each. Their
+  rows of ``runs/signoff.csv`` were committed as 656a086, release 3.0.
+* **BD** and **BE**: ``make signoff`` from a clean clone of 656a086, release 3.0. BDBE_LINE
+* **BF** and **BG**: ``signoff run signoff/etu.toml --release`` and ``signoff run signoff/etu_queue2.toml
+  --release`` on BD's and BE's build. BFBG_LINE
+* DRC_LINE
+* CI_LINE
 
 What failed or went unchecked
 -----------------------------
 
-FAILED_UNCHECKED
+* The first ``make signoff`` at each level (AX and AY, then AZ and BA) fails ``record``, since the figures it
+  compares with are release 2.0's. That is the expected order of a release; BB and BC recorded the new figures.
+* The floorplan stage, the grid and the scan swap ran on the new outlines, and the spare stage's count was run
+  on those floorplans in a scratch session, before the review, to give the plan its band, strap and spare
+  figures. Placement and everything after it waited for the review.
+* The congestion pictures come from the open-source global router, run again in the picture session with the
+  flow's layers and reserves, not from the flow's own global route, whose congestion report is kept as text.
+  The two ended with no overflow at both levels.
+* ``make ir-window`` has no fault case of its own. It judges its report by the same test as the shift run, whose
+  fault case fails on a report with a failed drop check.
+* The window's power (88.3 and 88.5 mW) has no bound. The release's goal stays on the whole workload, as in
+  release 2.0.
+* The clock pin load measurement gives the port slack change that the lumped load causes. Its clock arrival
+  table shows the block's registers 0.118 ns later with the driver than without, and the model's pin 0.079 ns
+  later, which taken alone would make the model's outputs early rather than late. The slack columns are the
+  measured figures, and the difference between the two readings was not traced.
+* The derivative's sign-off reads a data transition limit of 0.476 ns at the typical corner where etu's reads
+  0.75 ns. Both pass, and the cause was not traced.
+* Setup is 0.068 ns (etu) and 0.022 ns (derivative) above the release's +0.20 ns target, and no fix was tried.
+  etu's insertion delay rose by 0.12 ns for a reason not traced.
+* etu's release 2.0 sign-off run was killed at the memory limit and run again, so its run time was not kept.
+* The carried-over open points stay: the interface cases not stated or driven, the equivalent mutants, the
+  strict order of the router, typical views as estimates, ``*_pg.v`` not through LVS, the simulator's trial
+  random start, no fix yet made with the spares, and the sequencers' mailboxes not gated.

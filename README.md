@@ -18,11 +18,11 @@ red, and the pins and supply taps at the edges.
 
 ## Release 3.0
 
-Release 3.0 is commit RELEASE_COMMIT. It gives both levels a smaller outline, derived from release 2.0's scan
+Release 3.0 is commit 656a086. It gives both levels a smaller outline, derived from release 2.0's scan
 netlists at 53% utilization and 1.5:1, and signs both off on it: etu's die falls from 3.991 to 3.806 mm2 and
 the derivative's from 4.158 to 3.955 mm2, so the floorplan utilization, open in release 2.0, is met. The plan's
 Floorplan section derives the outlines and every size that follows from the core, and the design review's
-section on the release 3.0 outlines gives the review of that plan (findings R1 to R7). What changed besides the
+section on the release 3.0 outlines gives the review of that plan (findings O1 to O7). What changed besides the
 outlines:
 
 - the spare clusters follow the tile rule on the new bands (101 for etu, 105 for etu_queue2)
@@ -71,7 +71,7 @@ read data into its collar, and the derivative's from a capture channel's destina
 credit count. The worst hold is a compare band data path (etu, func) and the tester-timed `rst_core_n` into the
 core reset synchronizer (etu_queue2, capture), at the fast corner. Typical-corner figures rest on the macros'
 typical views and are estimates. Through the timing models, a chip that drives the clock pins with
-`sg13g2_buf_8` reads the block's port slacks up to CLOCK_PIN_SLOW ns off at the slow corner and CLOCK_PIN_FAST ns at
+`sg13g2_buf_8` reads the block's port slacks up to 0.021 ns off at the slow corner and 0.014 ns at
 the fast corner, against the block's own timing (`make clock-pin-load`, the integration notes).
 
 ## Release 2.0
@@ -144,7 +144,7 @@ Open:
 
 - The timing models lump each clock pin's load (0.124 pF at etu's `clk_core` and 0.123 pF at the derivative's,
   at the slow corner), so a chip that drives the pins through its own tree reads the block's port slacks up to
-  CLOCK_PIN_SLOW ns off at the slow corner, more than the views check's 0.020 ns tolerance, which it applies with
+  0.021 ns off at the slow corner, more than the views check's 0.020 ns tolerance, which it applies with
   ideal clock pins as the models were written. `make clock-pin-load` gives the figures by port and check, and
   the integration notes tell the chip how to allow for them.
 - Setup margins are thin against the release's +0.20 ns target: +0.268 ns at etu (the table RAM's read into its
