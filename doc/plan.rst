@@ -503,7 +503,8 @@ levels of buffers behind each gate, and the first gated layout drew 42.00 mW in 
 3.0 ns limit. The channel bands lost their hold multiplexers but none of their wiring, and were first sized
 narrower, which left one or two tracks of global-route overflow at their edges. They are sized for release
 1.2's registers per area. The utilization of the fixed outlines fell to 50.4% (``etu``) and 50.3%
-(derivative), against the 53% at which they were derived, and stays open. The release record gives the runs.
+(derivative), against the 53% at which they were derived, until release 3.0 gave both levels new outlines
+(the Floorplan section). The release record gives the runs.
 
 
 Test

@@ -166,5 +166,5 @@ The records in this folder, by title:
   layouts on the new outlines, judged at placement and global route and then taken through ``make signoff`` in
   the working tree, with the layout inputs of 51582e6. AZ and BA are ``make signoff`` from a clean clone, whose
   layouts are AX's and AY's byte for byte; both passed every check but ``record``. BB and BC recorded their
-  figures, BD and BE are ``make signoff`` at the recorded commit, and BF and BG its release runs. DRC for AZ
-  and BA is also the whole deck.
+  figures, BD and BE are ``make signoff`` at the recorded commit, and BF and BG its release runs. The whole DRC
+  deck ran on BD's and BE's GDS.

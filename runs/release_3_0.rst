@@ -99,7 +99,7 @@ Before and after
 ----------------
 
 Sign-off and own-check figures of release 2.0 (runs AT and AU) and release 3.0 (runs BD and BE, whose
-layouts are AX's and AY's byte for byte). Slack is the worst over the corners unless a corner is named.
+sign-off figures are AX's and AY's). Slack is the worst over the corners unless a corner is named.
 
 ==========================================  =============  ===============  =============  ===============
 Figure                                      etu 2.0        etu 3.0          Deriv. 2.0     Deriv. 3.0
@@ -125,10 +125,10 @@ drop, func, whole workload (VDD / VSS)      0.64 / 0.58%   0.62 / 0.59%     0.59
 drop, func, window (VDD / VSS)              not measured   0.75 / 0.69%     not measured   0.78 / 0.69%
 drop, shift (VDD / VSS)                     0.45 / 0.40%   0.47 / 0.34%     0.48 / 0.40%   0.44 / 0.40%
 hold buffers                                0.44%          0.44%            0.46%          0.45%
-spare clusters, farthest reach              103, 191.1 um  101, 188.3 um    111, 181.9 um  105, 188.0 um
+spare clusters, farthest reach              103, 191.1 um  101, 188.3 um    111, 181.9 um  105, 190.7 um
 clock pin load of the slow model, clk_core  0.134 pF       0.124 pF         0.145 pF       0.123 pF
 flow, synthesis to GDS                      about 3 min    about 3 min      about 3 min    about 3 min
-sign-off run                                run again      34 min           34 min         33 min
+sign-off run                                run again      26 min           34 min         26 min
 ==========================================  =============  ===============  =============  ===============
 
 * The die is 4.6% (etu) and 4.9% (derivative) smaller. The cell area grew by 0.8% in etu, where the tree and
@@ -140,6 +140,8 @@ sign-off run                                run again      34 min           34 m
 * The drops stay near release 2.0's, as the plan expected. Over the workload's window, with all sixteen threads
   injecting, the macros draw 29.62 mW instead of 10.86 mW and the drops rise to 0.75% and 0.78% on ``VDD``, still
   under half of the 1.6% limit.
+* The sign-off run times depend on what else ran on the machine: release 2.0's derivative ran beside other runs,
+  and BD and BE ran beside each other alone, on 7 threads each.
 * Insertion delay rose at etu by 0.12 ns although the longest distance fell by 2.4%. It stays 0.75 ns under the
   3.0 ns limit, and the cause was not traced.
 
@@ -217,13 +219,29 @@ levels' runs beside each other.
       drop in func-window: PASS
       PASS utilization
 
-  FAULTS_LINE
+  In the same clone, ``make checks-faults views-faults clock-pin-load-fault`` at both levels ended with exit
+  status 0: every own check, view check and the clock pin load measurement failed on its damaged input, as
+  each case must.
 * **BB** and **BC**: ``signoff run --record`` on AZ's and BA's layouts, SIGNOFF PASS with 29 checks each. Their
   rows of ``runs/signoff.csv`` were committed as 656a086, release 3.0.
-* **BD** and **BE**: ``make signoff`` from a clean clone of 656a086, release 3.0. BDBE_LINE
+* **BD** and **BE**: ``make signoff`` from a clean clone of 656a086, release 3.0, 71 minutes a level with
+  both side by side. SIGNOFF PASS with 30 checks at each level, ``record`` among them (19 of 19 items against the
+  figures that BB and BC recorded), and every own check and view check passed:
+
+  ::
+
+      SIGNOFF PASS etu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS etu_queue2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The machine was replaced between BC and BD, so BD's and BE's GDS could not be compared byte for byte with
+  AZ's and BA's. ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt`` are their own checks, and the layout
+  pictures are drawn from them.
 * **BF** and **BG**: ``signoff run signoff/etu.toml --release`` and ``signoff run signoff/etu_queue2.toml
   --release`` on BD's and BE's build. BFBG_LINE
-* DRC_LINE
+* The whole DRC deck on BD's and BE's GDS: the command of ``make drc-deck`` (``signoff run
+  signoff/LEVEL_drc.toml --only drc``), started by hand in BD's clone on 3 cores each while BD's and BE's own
+  checks ran, to keep a second make out of the build folder. The kit's 862 rules gave no marker at either level
+  (64 and 68 minutes). The SRAM macros are checked as the kit's black boxes, and density is left to the chip.
 * CI_LINE
 
 What failed or went unchecked

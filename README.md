@@ -55,13 +55,13 @@ outlines" and the runs table in `runs/` give the runs, with the layouts and cong
 | Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
 | Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.125 ns | constraints pass; port-register skew 0.131 ns | sign-off `sdc`, `clocks` |
 | Scan chains | 8, two per group, lengths within 1% | 1,579 or 1,580 flops (0.06%), flush exact | 1,695 or 1,696 flops (0.06%), flush exact | own checks |
-| Spare cells | each kind within 200 um of every cell | 101 clusters, farthest 188.3 um | 105 clusters, farthest 188.0 um | own check |
+| Spare cells | each kind within 200 um of every cell | 101 clusters, farthest 188.3 um | 105 clusters, farthest 190.7 um | own check |
 | Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
 | Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
 | Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
 | IR drop, func | 1.6% at the simulated power | whole run 0.62% (VDD), 0.59% (VSS); window 0.75%, 0.69% | whole run 0.63%, 0.58%; window 0.78%, 0.69% | sign-off, `make ir-window` |
 | IR drop, shift | as above | 0.47% (VDD), 0.34% (VSS) | 0.44% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | DRC_ETU, LVS clean, antennas clean | DRC_Q2, LVS clean, antennas clean | sign-off, `make drc-deck` |
+| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
 | Global route | no overflow | no overflow | no overflow | flow |
 | Size | about 33,000 cells planned | 47,737 synthesized, 70,091 placed | 50,915 synthesized, 74,295 placed | sign-off `size` |
 | Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20 | sign-off |
