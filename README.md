@@ -34,7 +34,14 @@ outlines:
   measures what the timing models' lumped clock pin load costs a chip
 
 The RTL, the bench and its twelve runs, the programs, the workload and its window, the power settings, clocks,
-limits and port budgets are release 2.0's. RELEASE_VERDICTS The record "Release 3.0, area recovery on new
+limits and port budgets are release 2.0's. From a clean clone of 656a086 with an empty build folder, `make signoff`
+signs off both levels (runs BD and BE), each SIGNOFF PASS with 30 checks, and every own check and view check
+passes, the floorplan utilization among them. Before it, `make signoff` at f7d8ef9 (runs AZ and BA) passed every
+check but `record`, whose figures had moved, and `make checks-faults views-faults clock-pin-load-fault` failed
+there as each case must at both levels. `--record` (runs BB and BC) wrote the figures that 656a086 commits.
+`signoff run --release` passes for both levels (runs BF and BG, 30 checks each), and the kit's whole DRC deck of
+862 rules gives no marker on either level's GDS. CI passes from a clean clone with an empty HOME in 25.4
+minutes. The record "Release 3.0, area recovery on new
 outlines" and the runs table in `runs/` give the runs, with the layouts and congestion maps before and after, and
 `runs/checks.txt` and `runs/checks_etu_queue2.txt` the own checks.
 
@@ -196,7 +203,7 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make ir-shift`, `make ir-window`, `make ir-maps` | the shift-mode power, held to its bound, and drop; the func power and drop over the workload's window alone; and IR maps of both modes |
 | `make congestion-image` | the global route's congestion before detailed routing, as a picture |
 | `make clock-pin-load` | what the timing models' lumped clock pin load costs a chip at every port, at the slow and fast corners (outside `make signoff`) |
-| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 45 minutes on 4 cores, outside CI and `make signoff`) |
+| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 65 minutes on 3 cores, outside CI and `make signoff`) |
 | `make layout-image` | a picture of the level's final layout, such as the one above |
 | `make model` | the Murphi models of the router's credit protocol |
 | `make units` | the unit benches in the simulator (about 20 s) |
