@@ -177,7 +177,8 @@ Clock pin load of the timing models
 ``make clock-pin-load`` compares each timing model with the block's netlist and parasitics at every data port,
 once with ideal clock pins, as the views check runs, and once with each clock pin driven by ``sg13g2_buf_8``, the
 specification's clock driver. The difference between the two is what the model's lumped pin load costs a chip
-that drives the pin through its own tree. On release 3.0's layouts:
+that drives the pin through its own tree. On the layouts of runs AZ and BA, and again on BD's and BE's with the
+same figures:
 
 ======  ======  ======================  ===========  ==========  ============  ===========  ==============
 Level   Corner  clk_core, clk_axi (pF)  Input setup  Input hold  Output setup  Output hold  Median
@@ -200,8 +201,8 @@ the slow corner.
 Sign-off runs
 -------------
 
-Every run below but AX and AY is from a clean clone with an empty build folder, on 7 threads, with the two
-levels' runs beside each other.
+Every run below but AX and AY is from a clean clone with an empty build folder, on 7 threads unless it says
+otherwise, with the two levels' runs beside each other.
 
 * **AX** and **AY**: the first layouts on the new outlines, in the working tree with the layout inputs of
   51582e6. They were judged at placement and global route (above) and then taken through ``make signoff`` at
@@ -233,8 +234,7 @@ levels' runs beside each other.
       SIGNOFF PASS etu: 30 passed; not applicable: frozen, rebuilt, levels, faults
       SIGNOFF PASS etu_queue2: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-  The machine was replaced between BC and BD, so BD's and BE's GDS could not be compared byte for byte with
-  AZ's and BA's. ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt`` are their own checks, and the layout
+  AZ's and BA's build folders were gone before BD and BE ran, so their GDS could not be compared byte for byte. ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt`` are their own checks, and the layout
   pictures are drawn from them.
 * **BF** and **BG**: ``signoff run signoff/etu.toml --release`` and ``signoff run signoff/etu_queue2.toml
   --release`` on BD's and BE's build, on 4 cores each beside the DRC decks: SIGNOFF PASS with 30 checks each,

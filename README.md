@@ -79,7 +79,7 @@ credit count. The worst hold is a compare band data path (etu, func) and the tes
 core reset synchronizer (etu_queue2, capture), at the fast corner. Typical-corner figures rest on the macros'
 typical views and are estimates. Through the timing models, a chip that drives the clock pins with
 `sg13g2_buf_8` reads the block's port slacks up to 0.021 ns off at the slow corner and 0.014 ns at
-the fast corner, against the block's own timing (`make clock-pin-load`, the integration notes).
+the fast corner, against the block's own timing (`make clock-pin-load` on the layouts of runs BD and BE, the integration notes).
 
 ## Release 2.0
 
