@@ -19,10 +19,10 @@ SIGNOFF_JOBS ?= 8
 
 # FUNCTION
 # The bench on the RTL with the lock check, then coverage and mutants.
-bench: $(LEVEL_TOP_FILE)
+bench: $(LEVEL_TOP_FILE) $(ECO_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-function: $(LEVEL_TOP_FILE)
+function: $(LEVEL_TOP_FILE) $(ECO_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # SIGN-OFF

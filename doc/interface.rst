@@ -117,7 +117,9 @@ Host registers (0x0000)
 ======  ==============  ======  ===========  =================================================
 Offset  Name            Access  Reset        Bits
 ======  ==============  ======  ===========  =================================================
-0x00    ``ID``          RO      0x45545501   identification
+0x00    ``ID``          RO      0x45545502   identification: [31:8] 0x455455, [7:0] layout
+                                             revision (0x01 up to release 3.0, 0x02 from
+                                             release 3.1)
 0x04    ``CONFIG``      RO      see bits     [1:0] compare queue depth, [15:8] capture
                                              channels (16), [23:16] compare channels (16)
 0x08    ``SCRATCH``     RW      0            free for software
@@ -309,7 +311,8 @@ Offset  Name              Access  Reset  Bits
 0x04    ``SCD_MASK1``     RW      0      for ``scd_in[1]``
 0x08    ``SCD_MASK2``     RW      0      for ``scd_in[2]``
 0x0C    ``SCD_MASK3``     RW      0      for ``scd_in[3]``
-0x10    ``SCD_STATUS``    RO/W1C  0      [3:0] detect flags (W1C), [31:16] forced outputs (RO)
+0x10    ``SCD_STATUS``    RO/W1C  0      [3:0] detect flags (W1C), [7:4] input levels (RO),
+                                         [31:16] forced outputs (RO)
 0x14    ``SCD_RELEASE``   WO      \-     [15:0] release these forced outputs
 0x18    ``SCD_CTRL``      RW      0      [3:0] interrupt enable per input
 ======  ================  ======  =====  ===================================================
@@ -318,6 +321,11 @@ When ``scd_in[i]`` is high at a rising edge of ``clk_core`` (edge 1), every outp
 ``SCD_MASKi`` is driven to its channel's safe level at edge 5, whatever the compare logic does,
 and stays forced until the host releases it. A release while the input is still high is
 overridden by the next sample. The path has no glitch filter.
+
+``SCD_STATUS[7:4]`` shows ``scd_in[3:0]`` as the port register sampled it at edge 1, so software
+can see whether an input is still high before it writes ``SCD_RELEASE``. A read returns the
+level sampled at the core edge before the one at which the unit takes the read data (see Host
+writes and events). The bits read 0 in reset and from release 3.1 on (layout revision 0x02).
 
 Angle unit (0x0C00)
 ~~~~~~~~~~~~~~~~~~~
@@ -469,6 +477,83 @@ placed in a source register at one edge is in the destination's input register t
 later (four cycles from the edge before). Sources waiting for one destination are served in
 round-robin order, so a waiting source is never passed over for ever while its destination
 keeps freeing room.
+
+Host writes and events
+----------------------
+
+Edges are counted on ``clk_core`` from the ``clk_axi`` rising edge that accepts a request, which
+is core edge 0. The core registers the request at edge 1 and the addressed unit acts on it at
+edge 2:
+
+* A write takes effect at edge 2. The register holds the new value from edge 2 on, and the logic
+  that it controls works with the new value in the cycle that starts at edge 2.
+* A read takes its data at edge 2, so it returns the value held in the cycle that ends there. The
+  host serves one transaction at a time, so a read accepted after a write's response always
+  returns the written value.
+* The cycle of a write is the cycle that ends at its edge 2. An event in that cycle meets the
+  write: it is judged with the old register value, and the write then takes effect.
+
+Each write's effect, counted from edge 0:
+
+====================  =======================================================================
+Write                 Effect
+====================  =======================================================================
+``CMP_COMMAND``       A flush empties the active word and the queue at edge 2. A force level
+                      sets the channel's level at edge 2, and ``cmp_out`` follows at edge 3
+                      through its port register.
+``CMP_CTRL``          Enable, safe level, trigger fields and interrupt enable apply from edge 2.
+                      A word whose target has passed matches in the cycle that starts at edge
+                      2 when the write enables the channel.
+``CAP_CTRL``          Enable, edges, interrupt enables, destination and compare control apply
+                      to edges accepted in the cycle that starts at edge 2 and later.
+``SCD_RELEASE``       The named forced outputs are released at edge 2 and ``cmp_out`` follows
+                      at edge 3, unless a detect request reaches the force register at edge 2.
+``TB_TIME``           The time takes the written value at edge 2. An advance due in the cycle
+                      of the write is lost, and the prescaler keeps counting, so the next
+                      advance comes at most P + 1 cycles after edge 2.
+``SEQ_CTRL``          Run and thread enables apply from edge 2: each thread's next slot after
+                      edge 2 issues or stops issuing.
+``ANGLE_CTRL``        Enable and tooth edge polarity apply to tooth edges accepted in the cycle
+                      that starts at edge 2 and later.
+``SCD_MASKi``         The new mask applies to inputs sampled at edge 2 and later.
+====================  =======================================================================
+
+A W1C write and the setting of the same flag in its cycle leave the flag set, so that no event is
+lost. The flag is cleared at edge 2 only when nothing sets it in the cycle of the write:
+
+=========================  ==================================================================
+Flag                       A set in the cycle of its clear
+=========================  ==================================================================
+``CMP_STATUS[4]``          a match of a word with notify: the flag stays set
+``CAP_STATUS[1]``          an edge dropped as overrun: the flag stays set
+``CAP_STATUS[3]``          an accepted edge: the flag stays set
+``SCD_STATUS[3:0]``        a high sample of the input: the flag stays set
+``ANGLE_STATUS[3]``        a gap error: the flag stays set
+``SEQ_STATUS[15:8]``       a thread fault: the flag stays set
+``SEQ_IRQ[7:0]``           a thread's store to ``IRQ``: the flag stays set
+``BIST_STATUS``            ``clear status`` is refused while the test is busy, also in the cycle
+                           in which the test ends, so a ``done`` or ``fail`` set then stays set
+=========================  ==================================================================
+
+An event in the cycle of a write that changes its channel's or unit's enable:
+
+==================================  ========================================================
+Event in the cycle of the write     Outcome
+==================================  ========================================================
+compare match, write disables       The match takes effect, since the channel is still
+                                    enabled in that cycle.
+compare match, write enables        No match in that cycle. The word matches in the cycle
+                                    that starts at edge 2, since its target has passed.
+capture edge, write disables        The edge is judged as enabled: the channel sends its
+                                    word. The edge still updates the stamps and the flag.
+capture edge, write enables         The edge updates the stamps, count and edge flag but
+                                    sends no word.
+tooth edge, write disables          The edge still counts as a tooth edge of the enabled unit.
+tooth edge, write enables           The edge is not a tooth edge. The unit sees tooth edges
+                                    from the cycle that starts at edge 2.
+compare match and ``CMP_COMMAND``   As in the compare channels' table: match and flush, and
+                                    match and force level, both take effect.
+==================================  ========================================================
 
 Fixed latencies
 ---------------

@@ -8,15 +8,30 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error no level $(LEVEL): the levels are $(LEVELS))
 endif
 
+# SOURCES
+# rtl/ and tb/ hold release 3.0's sources, from which make rebuilds the base layers unchanged. Release 3.1 is a
+# metal-only change on those layers: its RTL and bench changes are the patches in eco/, which make applies to a
+# copy in the level's build folder. SOURCES=patched runs the whole flow on that copy, in a build folder of its own.
+SOURCES ?= frozen
+ifeq ($(filter $(SOURCES),frozen patched),)
+$(error SOURCES is frozen or patched, not $(SOURCES))
+endif
+LEVEL_BUILD = build$(if $(filter-out etu,$(LEVEL)),/$(LEVEL))
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_DIR = $(LEVEL_BUILD)/eco/src
+ECO_SOURCES = $(ECO_SOURCE_DIR)/sources.sum
+ECO_DESIGN_JSON = $(ECO_SOURCE_DIR)/$(DESIGN_JSON)
+
 # SETTINGS
 TOP = $(LEVEL)
-BUILD ?= build$(if $(filter-out etu,$(LEVEL)),/$(LEVEL))
-RTL_SOURCES = $(sort $(wildcard rtl/*.v))
+BUILD ?= $(LEVEL_BUILD)$(if $(filter patched,$(SOURCES)),/next)
+RTL_DIR = $(if $(filter patched,$(SOURCES)),$(ECO_SOURCE_DIR)/rtl,rtl)
+RTL_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.v)))
 ifeq ($(LEVEL),etu)
 RTL_FILES = $(RTL_SOURCES)
 else
-LEVEL_TOP_FILE = $(BUILD)/rtl/$(LEVEL).v
-RTL_FILES = $(filter-out rtl/etu.v,$(RTL_SOURCES)) $(LEVEL_TOP_FILE)
+LEVEL_TOP_FILE = $(if $(filter patched,$(SOURCES)),$(ECO_SOURCE_DIR)/rtl,$(BUILD)/rtl)/$(LEVEL).v
+RTL_FILES = $(filter-out $(RTL_DIR)/etu.v,$(RTL_SOURCES)) $(LEVEL_TOP_FILE)
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 DESIGN_JSON = $(if $(filter etu,$(LEVEL)),design.json,designs/$(LEVEL).json)
@@ -69,10 +84,40 @@ ifneq ($(LEVEL),etu)
 .PHONY: level-top
 level-top: $(LEVEL_TOP_FILE)
 
+ifeq ($(SOURCES),frozen)
 $(LEVEL_TOP_FILE): rtl/etu.v scripts/level_top.py flow/flow.mk
 	@mkdir -p $(@D)
 	python3 scripts/level_top.py rtl/etu.v $@ --module etu --level $(LEVEL) $(LEVEL_PARAMETERS_$(LEVEL):%=--parameter %)
+else
+$(LEVEL_TOP_FILE): $(ECO_SOURCES)
 endif
+endif
+
+# PATCHED SOURCES
+# A copy of rtl/, tb/ and the design descriptions with eco/'s patches applied, the derivative's top written from
+# the patched etu.v, and the copied description's paths pointed into the copy. The sum file changes only when the
+# content of an input does.
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*)) design.json $(wildcard designs/*.json) \
+                    scripts/level_top.py scripts/eco_design.py
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): $(ECO_SOURCE_DIR)/inputs.sum
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(ECO_SOURCE_DIR)/designs $(ECO_SOURCE_DIR)/design.json
+	cp -r rtl tb designs design.json $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(if $(filter-out etu,$(LEVEL)),python3 scripts/level_top.py $(ECO_SOURCE_DIR)/rtl/etu.v $(ECO_SOURCE_DIR)/rtl/$(LEVEL).v \
+	  --module etu --level $(LEVEL) $(LEVEL_PARAMETERS_$(LEVEL):%=--parameter %))
+	python3 scripts/eco_design.py $(ECO_DESIGN_JSON) --source-dir $(ECO_SOURCE_DIR) --level-top $(LEVEL_BUILD)/rtl/$(LEVEL).v
+	cp $< $@
+
+$(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(sort $(wildcard rtl/*.v))) $(ECO_DESIGN_JSON): $(ECO_SOURCES) ;
+
+$(ECO_SOURCE_DIR)/inputs.sum: $(ECO_SOURCE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_SOURCE_INPUTS); echo '$(LEVEL) $(LEVEL_PARAMETERS_$(LEVEL))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/synth.v: $(STAMP)/synth.sum
 	@mkdir -p $(@D)

@@ -1,5 +1,5 @@
 include = "signoff/etu.limits.toml"
-design = "design.json"
+design = "build/eco/src/design.json"
 # The tester drives the four scan clocks with fixed offsets of 10 ns, and the SDC times paths between groups.
 related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 

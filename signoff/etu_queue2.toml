@@ -1,5 +1,5 @@
 include = "signoff/etu_queue2.limits.toml"
-design = "designs/etu_queue2.json"
+design = "build/etu_queue2/eco/src/designs/etu_queue2.json"
 # The tester drives the four scan clocks with fixed offsets of 10 ns, and the SDC times paths between groups.
 related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
