@@ -6,11 +6,11 @@ include model/model.mk
 include tb/bench.mk
 
 # The own checks read the back end's layout.
-CHECK_CLOCK_DEF = $(LAYOUT_DIR)/10_eco.def
-CHECK_FINAL_DEF = $(LAYOUT_DIR)/10_eco.def
-CHECK_FINAL_NETLIST = $(LAYOUT_DIR)/10_eco.v
-CHECK_SPEF_slow = $(LAYOUT_DIR)/10_eco_slow.spef
-CHECK_SPEF_fast = $(LAYOUT_DIR)/10_eco_fast.spef
+CHECK_CLOCK_DEF = $(LAYOUT_DIR)/$(FINAL_STAGE).def
+CHECK_FINAL_DEF = $(LAYOUT_DIR)/$(FINAL_STAGE).def
+CHECK_FINAL_NETLIST = $(LAYOUT_DIR)/$(FINAL_STAGE).v
+CHECK_SPEF_slow = $(LAYOUT_DIR)/$(FINAL_STAGE)_slow.spef
+CHECK_SPEF_fast = $(LAYOUT_DIR)/$(FINAL_STAGE)_fast.spef
 include scripts/checks.mk
 
 SIGNOFF_JOBS ?= 8

@@ -112,7 +112,10 @@ $(ECO_SOURCES): $(ECO_SOURCE_DIR)/inputs.sum
 	python3 scripts/eco_design.py $(ECO_DESIGN_JSON) --source-dir $(ECO_SOURCE_DIR) --level-top $(LEVEL_BUILD)/rtl/$(LEVEL).v
 	cp $< $@
 
-$(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(sort $(wildcard rtl/*.v))) $(ECO_DESIGN_JSON): $(ECO_SOURCES) ;
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(filter-out $(if $(filter-out etu,$(LEVEL)),rtl/etu.v),$(sort $(wildcard rtl/*.v)))) \
+                $(if $(filter-out etu,$(LEVEL)),$(ECO_SOURCE_DIR)/rtl/$(LEVEL).v)
+
+$(sort $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(wildcard rtl/*.v)) $(ECO_RTL_FILES)) $(ECO_DESIGN_JSON): $(ECO_SOURCES) ;
 
 $(ECO_SOURCE_DIR)/inputs.sum: $(ECO_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -196,12 +199,43 @@ $(LAYOUT_DIR)/10_eco.odb: $(STAMP)/eco.sum
 	done
 	$(call backend_stage,eco,INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1 MODE_ENDPOINTS="$(TEST_MODES:%=$(LAYOUT_DIR)/10_%_hold.txt)")
 
+# METAL-ONLY PATCH
+# The patched RTL is synthesized as the base layers were, for the patched layout's equivalence and to find the
+# logic that differs. The patch stage then joins spare cells to the routed database by the nets that the netlist
+# search names, and routes the changed nets in the signal layers; it adds, removes and moves no cell.
+ECO_DIR = $(BUILD)/eco
+ECO_SYNTH = $(ECO_DIR)/synth/synth.v
+ECO_NETS = $(LAYOUT_DIR)/11_eco_nets.tcl
+FINAL_STAGE = 11_metal_eco
+INPUTS_eco_synth = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+INPUTS_metal_eco = $(LAYOUT_DIR)/10_eco.odb $(ECO_NETS) $(SDC_FILES) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/extract.tcl \
+                   flow/clock_figures.tcl
+
+.PHONY: eco-synth metal-eco
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(STAMP)/eco_synth.sum
+	@mkdir -p $(@D)
+	RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+$(ECO_NETS): $(LAYOUT_DIR)/10_eco.odb $(ECO_SYNTH) scripts/eco_nets.py
+	python3 scripts/eco_nets.py --liberty $(word 1,$(SLOW_LIBS)) --routed $(LAYOUT_DIR)/10_eco.v --resynthesized $(ECO_SYNTH) \
+	  --nets $@.new --report $(LAYOUT_DIR)/11_eco_logic.rpt
+	mv $@.new $@
+	@cat $(LAYOUT_DIR)/11_eco_logic.rpt
+
+metal-eco: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+
+$(LAYOUT_DIR)/$(FINAL_STAGE).odb: $(STAMP)/metal_eco.sum
+	$(call backend_stage,metal_eco,INPUT_DB=$(LAYOUT_DIR)/10_eco.odb CLOCK_TREE_BUILT=1 ECO_NETS=$(ECO_NETS))
+
 # SPARE REPORT
 # Every spare of the final layout with its kind, band and place, for a fix in the metal layers.
 SPARE_REPORT = $(LAYOUT_DIR)/spares.rpt
 
-$(SPARE_REPORT): $(LAYOUT_DIR)/10_eco.odb flow/spare_report.tcl flow/settings.tcl
-	INPUT_DB=$(LAYOUT_DIR)/10_eco.odb SPARE_REPORT=$@ $(PNR_RUN) flow/spare_report.tcl > $(LAYOUT_DIR)/spare_report.log 2>&1 || { rm -f $@; tail -20 $(LAYOUT_DIR)/spare_report.log; exit 1; }
+$(SPARE_REPORT): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/spare_report.tcl flow/settings.tcl
+	INPUT_DB=$(LAYOUT_DIR)/$(FINAL_STAGE).odb SPARE_REPORT=$@ $(PNR_RUN) flow/spare_report.tcl > $(LAYOUT_DIR)/spare_report.log 2>&1 || { rm -f $@; tail -20 $(LAYOUT_DIR)/spare_report.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/spare_report.log
 
 # GDS
@@ -212,8 +246,8 @@ GDS_FILE = $(LAYOUT_DIR)/$(TOP).gds
 
 gds: $(GDS_FILE) $(SPARE_REPORT)
 
-$(GDS_FILE): $(LAYOUT_DIR)/10_eco.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/10_eco.def --lef $(LEF_FILES) --gds $(CELL_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+$(GDS_FILE): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --lef $(LEF_FILES) --gds $(CELL_GDS) --map $(LAYER_MAP) --top $(TOP) --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/gds.log
 
 # PICTURES
@@ -228,8 +262,8 @@ $(IMAGE): $(PLACE_DIR)/6_detail_place.odb flow/image.tcl
 
 layout-image: $(LAYOUT_IMAGE)
 
-$(LAYOUT_IMAGE): $(LAYOUT_DIR)/10_eco.odb flow/layout_image.tcl
-	DEF_FILE=$(LAYOUT_DIR)/10_eco.def IMAGE_FILE=$@ $(VIEWER_RUN) flow/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
+$(LAYOUT_IMAGE): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/layout_image.tcl
+	DEF_FILE=$(LAYOUT_DIR)/$(FINAL_STAGE).def IMAGE_FILE=$@ $(VIEWER_RUN) flow/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
 
 # The global route's congestion before detailed routing, from the database that the detailed router starts on.
 congestion-image: $(CONGESTION_IMAGE)

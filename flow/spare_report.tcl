@@ -1,5 +1,6 @@
 # SPARE REPORT
-# One line for each spare of the final layout: name, kind, cell, band, and the lower left corner in um.
+# One line for each spare of the final layout: name, kind, cell, band, the lower left corner in um, and whether a
+# metal-only change uses it.
 read_db $::env(INPUT_DB)
 source flow/settings.tcl
 set block [ord::get_db_block]
@@ -27,9 +28,16 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
         error "spare report: $name is not fixed and held"
     }
+    # A spare whose output drives a net carries a metal-only change; a tie cell holds inputs and is never used.
+    set use free
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict get $kind_of $cell] ne "tie"} {
+            set use used
+        }
+    }
     set box [$inst getBBox]
-    lappend lines [format "%s %s %s %s %.3f %.3f" $name [dict get $kind_of $cell] $cell $band \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    lappend lines [format "%s %s %s %s %.3f %.3f %s" $name [dict get $kind_of $cell] $cell $band \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $use]
 }
 if {![llength $lines]} {
     error "spare report: the layout has no spare cells"

@@ -6,8 +6,8 @@ VIEWS_WORK = $(BUILD)/views_work
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift capture
 IR_MAPS = func_VDD func_VSS shift_VDD shift_VSS
-FINAL_DB = $(LAYOUT_DIR)/10_eco.odb
-FINAL_DEF = $(LAYOUT_DIR)/10_eco.def
+FINAL_DB = $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+FINAL_DEF = $(LAYOUT_DIR)/$(FINAL_STAGE).def
 
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
 VIEW_LIBS_slow = $(SLOW_LIBS)
@@ -54,8 +54,8 @@ $(PHYSICAL_VIEWS) $(CHAIN_TRACE) &: $(FINAL_DB) flow/views.tcl flow/read_design.
 	$(call view_session,flow/views.tcl,$(VIEWS_WORK)/views.log,SDC_FILE=constraints/shift.sdc CLOCK_TREE_BUILT=1 CHAIN_TRACE=$(CHAIN_TRACE))
 
 # Slow and fast parasitics are the typical extraction with the capacitance scale of the flow's own corner files.
-$(SCALED_SPEF): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/10_eco_%.spef flow/scale_spef.py
-	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/10_eco_$*.spef $@
+$(SCALED_SPEF): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/$(FINAL_STAGE)_%.spef flow/scale_spef.py
+	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ.spef $(LAYOUT_DIR)/$(FINAL_STAGE)_$*.spef $@
 
 $(MODELS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl \
                                       flow/read_design.tcl flow/settings.tcl constraints/model.sdc

@@ -8,7 +8,7 @@ import numpy
 
 from def_figures import CheckError, read_lef_macros
 
-REPORT_LINE = re.compile(r"^(spare_\S+) (\S+) (\S+) (\S+) (-?\d+\.\d+) (-?\d+\.\d+)$")
+REPORT_LINE = re.compile(r"^(spare_\S+) (\S+) (\S+) (\S+) (-?\d+\.\d+) (-?\d+\.\d+) (used|free)$")
 BAND_LINE = re.compile(r"^band (\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$")
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap)")
 
@@ -50,10 +50,10 @@ def read_report(path):
             match = REPORT_LINE.match(line)
             if not match:
                 raise CheckError(f"{path}:{number}: unparsed line '{line[:80]}'")
-            name, kind, cell, band, x, y = match.groups()
+            name, kind, cell, band, x, y, use = match.groups()
             if name in spares:
                 raise CheckError(f"{path}:{number}: {name} listed twice")
-            spares[name] = (kind, cell, band, float(x), float(y))
+            spares[name] = (kind, cell, band, float(x), float(y), use)
     if not spares:
         raise CheckError(f"{path} lists no spare cells")
     return spares
@@ -115,7 +115,7 @@ def check(arguments):
     components = read_components(arguments.def_file)
 
     # REPORT AGAINST THE LAYOUT
-    for name, (kind, cell, band, x, y) in sorted(spares.items()):
+    for name, (kind, cell, band, x, y, _) in sorted(spares.items()):
         if kind not in mix or mix[kind][0] != cell:
             failures.append(f"{name} is a {cell} listed as {kind}, which the mix does not hold")
         if band not in clusters:
@@ -147,14 +147,14 @@ def check(arguments):
     print(f"{'band':<12} " + " ".join(f"{kind:>6}" for kind in mix))
     for band in clusters:
         counts = {kind: 0 for kind in mix}
-        for kind, _, spare_band, _, _ in spares.values():
+        for kind, _, spare_band, _, _, _ in spares.values():
             if spare_band == band and kind in counts:
                 counts[kind] += 1
         print(f"{band:<12} " + " ".join(f"{counts[kind]:>6}" for kind in mix))
         for kind, (_, per_cluster) in mix.items():
             if counts[kind] != clusters[band] * per_cluster:
                 failures.append(f"band {band} has {counts[kind]} {kind}, the plan {clusters[band] * per_cluster}")
-    spare_area = sum(sizes[cell][0] * sizes[cell][1] for _, cell, _, _, _ in spares.values() if cell in sizes)
+    spare_area = sum(sizes[cell][0] * sizes[cell][1] for _, cell, _, _, _, _ in spares.values() if cell in sizes)
     print(f"spare cells {len(spares)}, {spare_area:.0f} um2")
 
     # REACH
@@ -165,17 +165,24 @@ def check(arguments):
         raise CheckError(f"{arguments.def_file} has no standard cells")
     centres = numpy.array([(x + sizes[master][0] / 2, y + sizes[master][1] / 2) for _, master, x, y in logic])
     print(f"standard cells {len(logic)}, spares {100.0 * len(spares) / (len(logic) + len(spares)):.2f}% of all")
+    # The reach counts the spares that no metal-only change has used yet. Its misses are told apart, since a
+    # change that used spares may leave one open.
+    reach_failures = []
+    used = {kind: sum(1 for spare in spares.values() if spare[0] == kind and spare[5] == "used") for kind in mix}
+    print("spares used: " + (", ".join(f"{count} {kind}" for kind, count in used.items() if count) or "none"))
     for kind in mix:
         points = [(x + sizes[cell][0] / 2, y + sizes[cell][1] / 2)
-                  for spare_kind, cell, _, x, y in spares.values() if spare_kind == kind and cell in sizes]
+                  for spare_kind, cell, _, x, y, use in spares.values()
+                  if spare_kind == kind and cell in sizes and use == "free"]
         if not points:
-            failures.append(f"no spare {kind} in the report")
+            failures.append(f"no free spare {kind} in the report")
             continue
         distance, index = largest_distance(centres, numpy.array(points))
-        print(f"reach {kind:<6} {distance:7.1f} um, at {logic[index][0]}")
+        print(f"reach {kind:<6} {distance:7.1f} um over the free spares, at {logic[index][0]}")
         if distance > reach:
-            failures.append(f"{logic[index][0]} lies {distance:.1f} um from the nearest spare {kind}, over {reach} um")
-    return failures
+            reach_failures.append(f"{logic[index][0]} lies {distance:.1f} um from the nearest free spare {kind}, "
+                                  f"over {reach} um")
+    return failures, reach_failures
 
 
 def main():
@@ -189,13 +196,15 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        failures = check(arguments)
+        failures, reach_failures = check(arguments)
     except (OSError, ValueError, CheckError) as error:
         print(f"FAIL spare cells: cannot run: {error}")
         return 1
+    for failure in reach_failures:
+        print(f"FAIL spare reach: {failure}")
     for failure in failures:
         print(f"FAIL spare cells: {failure}")
-    if failures:
+    if failures or reach_failures:
         return 1
     print("PASS spare cells")
     return 0
