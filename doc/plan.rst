@@ -608,6 +608,64 @@ the clock does, so it costs only its clock pin's load.
 The spare flops are on no scan chain. A fix that uses one reconnects its scan data and enable in metal if it
 is to join a chain, and the chains' 1% rule leaves room for it.
 
+Release 3.1 patch
+~~~~~~~~~~~~~~~~~
+
+Release 3.1 adds two read-only fields and changes nothing else: ``SCD_STATUS[7:4]`` read the shutdown unit's
+port register of ``scd_in`` (edge 1), and ``ID[7:0]``, the layout revision, reads 0x02. The base layers,
+placement, pins, clock tree and supply grid stay release 3.0's, so the change is made in the metal layers alone
+with the spares. The RTL change is a patch to release 3.0's sources, and the flow applies it to a copy.
+
+We resynthesize the patched RTL with the base layers' script and compare the next-state function of every
+register of both netlists by simulating them side by side from the same random register, macro and port
+values (32,768 patterns). At both levels exactly six registers differ: ``u_shutdown.bus_read_data[7:4]`` and
+``u_host.host_read_data[1:0]``. No register is added, so no spare flop is needed.
+
+Each change is one multiplexer in front of a register's data pin:
+
+* ``u_shutdown.bus_read_data[4+i]`` takes ``S ? detect_sample[i] : D``, where ``S`` is the read select of
+  ``SCD_STATUS`` and ``D`` the register's old data net. Bits [7:4] of the old read word carry only the mask
+  words, which are 0 whenever ``S`` is high, so this equals the old data ORed with the sampled level.
+* ``u_host.host_read_data[0]`` takes ``S ? 0 : D`` with ``S`` the read select of ``ID``; the multiplexer's A1
+  input stays on its tie cell.
+* ``u_host.host_read_data[1]`` takes ``S ? S : D``, which is ``D | S``.
+
+The selects are found by function, not by name: among the nets of the two units' read logic, the one equal to
+the select, or else two whose NOR equals it, which then takes a spare ``nor2``. At etu the status select is a
+net of the netlist and the ID select is the NOR of ``u_host.bus_address[2]`` and a net of the host's decode; at
+``etu_queue2`` both are nets. Each signal may be tapped at any of its copies behind buffers or inverter pairs,
+whichever lies nearest the spare.
+
+Spares are found by query and chosen together for the gates that share an end. For each gate we take the five
+free spares of its kind whose farthest end is nearest, and of all sets of distinct spares the one whose longest
+leg is shortest. A leg is measured from the spare to the nearest cell already on the net it joins (x plus y,
+cell centres), since that is where the new wire taps it. A leg over the 200 um reach goes through a spare
+``buf`` where one brings both halves within 200 um. Where no buffer does, the leg stays longer and is listed.
+No leg may pass the 400 um longest wire of placement.
+
+The four status multiplexers compete for the ``mux2`` spares around the shutdown read registers: the middle
+band holds one ``mux2`` every 160 to 330 um, so the fourth lies farther and some legs pass 200 um. The trial
+patch on release 3.0's databases gave:
+
+====================================  ==========================  ==========================
+Figure                                etu                         etu_queue2
+====================================  ==========================  ==========================
+spares used                           6 ``mux2``, 1 ``nor2``,     6 ``mux2``, 1 ``buf``
+                                      3 ``buf``
+legs over 200 um, longest             4, 305.6 um                 6, 305.7 um
+nets routed again                     33                          27
+worst setup through a used spare      +1.50 ns (slow)             +2.15 ns (slow)            
+worst hold through a used spare       +0.38 ns (fast)             +0.36 ns (fast)
+reach left, ``mux2``                  387.2 um                    381.8 um
+reach left, ``buf``                   235.3 um                    181.8 um
+reach left, other kinds               at most 188.3 um            at most 190.7 um
+====================================  ==========================  ==========================
+
+The new paths are short register-to-register paths in the core clock, so they have setup to spare in every
+mode. Scan is untouched: the multiplexers sit in front of the data pins, and the chains run through the scan
+data pins. The remaining ``mux2`` reach is over 200 um after the patch, because the middle band's
+multiplexers nearest the shutdown unit are used; a later fix there needs a buffer or another kind.
+
 Derivative ``etu_queue2``
 -------------------------
 

@@ -229,8 +229,9 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
-# A leg longer than the spare reach goes through a spare buffer between its ends, where one shortens it. A leg
-# that no buffer shortens stays as it is and is reported; none may pass the placement's longest wire.
+# A leg longer than the spare reach goes through a spare buffer between its ends, where one brings both halves
+# within the reach. A leg that no buffer splits so stays as it is and is reported; none may pass the placement's
+# longest wire.
 set leg_buffers 0
 
 proc leg_buffer {from_place to} {
@@ -249,7 +250,7 @@ proc join_pin {inst pin net} {
     lassign [nearest [centre $inst] $net] length net
     if {$length > $::spare_reach} {
         lassign [leg_buffer [centre $inst] $net] shorter buffer
-        if {$shorter < $length} {
+        if {$shorter <= $::spare_reach} {
             claim $buffer buf
             join_pin $buffer A $net
             set net [odb::dbNet_create $::block eco_leg_[incr ::leg_buffers]]
@@ -282,7 +283,7 @@ proc drive_register_data {spare output flop name} {
     set length [distance [centre $spare] [centre $flop]]
     if {$length > $::spare_reach} {
         lassign [leg_buffer [centre $spare] $flop] shorter buffer
-        if {$shorter < $length} {
+        if {$shorter <= $::spare_reach} {
             claim $buffer buf
             [$buffer findITerm X] connect $new
             lappend ::legs [list [$buffer getName]/X $name [distance [centre $buffer] [centre $flop]]]
