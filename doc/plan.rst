@@ -654,7 +654,7 @@ spares used                           6 ``mux2``, 1 ``nor2``,     6 ``mux2``, 1 
                                       3 ``buf``
 legs over 200 um, longest             4, 305.6 um                 6, 305.7 um
 nets routed again                     33                          27
-worst setup through a used spare      +1.50 ns (slow)             +2.15 ns (slow)            
+worst setup through a used spare      +1.50 ns (slow)             +2.15 ns (slow)
 worst hold through a used spare       +0.38 ns (fast)             +0.36 ns (fast)
 reach left, ``mux2``                  387.2 um                    381.8 um
 reach left, ``buf``                   235.3 um                    181.8 um
