@@ -26,10 +26,11 @@ function: $(LEVEL_TOP_FILE) $(ECO_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # SIGN-OFF
-# Each level from the sources to GDS, the ECO included, then the whole sign-off run, the shift-mode power and drop
-# through the second configuration, the func power and drop over the workload's window through the third, the IR
-# maps of both modes from the last two, the hand-off views, and the project's own checks, which the target named
-# by PROJECT_CHECKS runs. Every step of every level runs, and any one failing fails the target.
+# Each level from the frozen sources to release 3.0's routed database, the metal-only patch and GDS, then the whole
+# sign-off run, the shift-mode power and drop through the second configuration, the func power and drop over the
+# workload's window through the third, the IR maps of both modes from the last two, the hand-off views, the
+# project's own checks, which the target named by PROJECT_CHECKS runs, and the mutants of the release 3.1
+# change. Every step of every level runs, and any one failing fails the target.
 PROJECT_CHECKS ?= checks
 SIGNOFF_LEVELS ?= $(LEVELS)
 
@@ -49,7 +50,16 @@ signoff-level: gds
 	$(MAKE) ir-maps || touch $(BUILD)/signoff/failed
 	$(MAKE) views || touch $(BUILD)/signoff/failed
 	$(MAKE) $(PROJECT_CHECKS) || touch $(BUILD)/signoff/failed
+	$(MAKE) patch-mutants || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
+
+# PATCH MUTANTS
+# Mutants of the release 3.1 change, each in a copy of the patched sources, which the bench's revision run must
+# fail, while the unmutated copy passes.
+.PHONY: patch-mutants
+patch-mutants: $(ECO_SOURCES)
+	LEVEL=$(LEVEL) SOURCE_DIR=$(ECO_SOURCE_DIR) DESIGN=$(ECO_DESIGN_JSON) SCRATCH=$(BUILD)/patch_mutants JOBS=$(SIGNOFF_JOBS) \
+	  sh tests/patch_mutants.sh
 
 # WHOLE DRC DECK
 # The kit's DRC deck with its extra rules, on the GDS that the sign-off run reads. The second configuration
@@ -61,14 +71,23 @@ drc-deck: gds
 	signoff run $(DRC_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/drc_deck
 
 # CONTINUOUS INTEGRATION
-# Function on the RTL, then the flow through placement with its own checks, equivalence and the early sign-off,
-# for etu and then for the derivative, whose steps run in a make of their own.
-CI_STEPS = units check-programs function place flow-faults equivalence early check-floorplan check-floorplan-fault
-CI_DERIVATIVE_STEPS = function place equivalence early check-floorplan check-floorplan-fault
+# Function on the patched sources, then etu's metal-only patch on the rebuilt release 3.0 database with sign-off's
+# frozen and equivalence checks, and the whole flow through placement from the patched sources with its own checks,
+# equivalence and the early sign-off, for etu and then for the derivative, whose steps run in makes of their own.
+CI_STEPS = units check-programs function patch-check
+CI_PLACE_STEPS = place flow-faults equivalence early check-floorplan check-floorplan-fault
+CI_DERIVATIVE_PLACE_STEPS = place equivalence early check-floorplan check-floorplan-fault
 
+.PHONY: patch-check
 ci test: $(CI_STEPS)
-	$(MAKE) LEVEL=etu_queue2 $(CI_DERIVATIVE_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) steps of etu and $(words $(CI_DERIVATIVE_STEPS)) of etu_queue2 passed, 0 failed"
+	$(MAKE) SOURCES=patched $(CI_PLACE_STEPS)
+	$(MAKE) LEVEL=etu_queue2 function
+	$(MAKE) LEVEL=etu_queue2 SOURCES=patched $(CI_DERIVATIVE_PLACE_STEPS)
+	@echo "ci: $(words $(CI_STEPS) $(CI_PLACE_STEPS)) steps of etu and $(words function $(CI_DERIVATIVE_PLACE_STEPS)) of etu_queue2 passed, 0 failed"
+
+# The patched layout against its start and against the resynthesized patched RTL.
+patch-check: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,equiv --out $(BUILD)/signoff/patch_check
 
 # UNIT BENCHES
 include tests/router/router.mk

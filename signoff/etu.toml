@@ -1,10 +1,14 @@
 include = "signoff/etu.limits.toml"
-design = "build/eco/src/design.json"
+design = "$design_file"
 # The tester drives the four scan clocks with fixed offsets of 10 ns, and the SDC times paths between groups.
 related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 # The large die makes every tool slower than its usual time-out allows.
 patience = 3
+
+# The patched sources' description; the patch's mutants name copies of their own.
+[vars]
+design_file = "build/eco/src/design.json"
 
 [files]
 synth = "build/eco/synth/synth.v"

@@ -1,10 +1,14 @@
 include = "signoff/etu_queue2.limits.toml"
-design = "build/etu_queue2/eco/src/designs/etu_queue2.json"
+design = "$design_file"
 # The tester drives the four scan clocks with fixed offsets of 10 ns, and the SDC times paths between groups.
 related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 # The large die makes every tool slower than its usual time-out allows.
 patience = 3
+
+# The patched sources' description; the patch's mutants name copies of their own.
+[vars]
+design_file = "build/etu_queue2/eco/src/designs/etu_queue2.json"
 
 [files]
 synth = "build/etu_queue2/eco/synth/synth.v"
