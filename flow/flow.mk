@@ -265,6 +265,15 @@ layout-image: $(LAYOUT_IMAGE)
 $(LAYOUT_IMAGE): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/layout_image.tcl
 	DEF_FILE=$(LAYOUT_DIR)/$(FINAL_STAGE).def IMAGE_FILE=$@ $(VIEWER_RUN) flow/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
 
+# The area of the metal-only patch, with the spares that it uses and the nets that they drive.
+PATCH_IMAGE ?= $(LAYOUT_DIR)/patch.png
+
+.PHONY: patch-image
+patch-image: $(PATCH_IMAGE)
+
+$(PATCH_IMAGE): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/patch_image.tcl
+	DEF_FILE=$(LAYOUT_DIR)/$(FINAL_STAGE).def IMAGE_FILE=$@ $(VIEWER_RUN) flow/patch_image.tcl > $(LAYOUT_DIR)/patch_image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/patch_image.log; exit 1; }
+
 # The global route's congestion before detailed routing, from the database that the detailed router starts on.
 congestion-image: $(CONGESTION_IMAGE)
 
