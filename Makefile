@@ -29,8 +29,8 @@ function: $(LEVEL_TOP_FILE) $(ECO_SOURCES)
 # Each level from the frozen sources to release 3.0's routed database, the metal-only patch and GDS, then the whole
 # sign-off run, the shift-mode power and drop through the second configuration, the func power and drop over the
 # workload's window through the third, the IR maps of both modes from the last two, the hand-off views, the
-# project's own checks, which the target named by PROJECT_CHECKS runs, and the mutants of the release 3.1
-# change. Every step of every level runs, and any one failing fails the target.
+# project's own checks, which the target named by PROJECT_CHECKS runs, the mutants of the release 3.1 change and
+# the interface rows that the RTL misses. Every step of every level runs, and any one failing fails the target.
 PROJECT_CHECKS ?= checks
 SIGNOFF_LEVELS ?= $(LEVELS)
 
@@ -51,6 +51,7 @@ signoff-level: gds
 	$(MAKE) views || touch $(BUILD)/signoff/failed
 	$(MAKE) $(PROJECT_CHECKS) || touch $(BUILD)/signoff/failed
 	$(MAKE) patch-mutants || touch $(BUILD)/signoff/failed
+	$(MAKE) check-write-edges || touch $(BUILD)/signoff/failed
 	@test ! -e $(BUILD)/signoff/failed
 
 # PATCH MUTANTS
@@ -60,6 +61,18 @@ signoff-level: gds
 patch-mutants: $(ECO_SOURCES)
 	LEVEL=$(LEVEL) SOURCE_DIR=$(ECO_SOURCE_DIR) DESIGN=$(ECO_DESIGN_JSON) SCRATCH=$(BUILD)/patch_mutants JOBS=$(SIGNOFF_JOBS) \
 	  sh tests/patch_mutants.sh
+
+# INTERFACE ROWS THAT THE RTL MISSES
+# The bench's write_edges test alone, through sign-off's bench check. Its rows stay open in tb/pending until the
+# next base-layer revision meets them; a run without a verdict fails.
+WRITE_EDGES_RESULT = $(BUILD)/checks/write_edges.txt
+
+.PHONY: check-write-edges
+check-write-edges: $(ECO_SOURCES)
+	@mkdir -p $(dir $(WRITE_EDGES_RESULT))
+	LEVEL=$(LEVEL) DESIGN=$(ECO_DESIGN_JSON) SCRATCH=$(BUILD)/write_edges RESULT=$(WRITE_EDGES_RESULT) JOBS=$(SIGNOFF_JOBS) \
+	  sh tests/write_edges.sh
+	$(call check_passed_or_open,$(WRITE_EDGES_RESULT),write-edges)
 
 # WHOLE DRC DECK
 # The kit's DRC deck with its extra rules, on the GDS that the sign-off run reads. The second configuration
@@ -74,16 +87,16 @@ drc-deck: gds
 # Function on the patched sources, then etu's metal-only patch on the rebuilt release 3.0 database with sign-off's
 # frozen and equivalence checks, and the whole flow through placement from the patched sources with its own checks,
 # equivalence and the early sign-off, for etu and then for the derivative, whose steps run in makes of their own.
-CI_STEPS = units check-programs function patch-check
+CI_STEPS = units check-programs function check-write-edges patch-check
 CI_PLACE_STEPS = place flow-faults equivalence early check-floorplan check-floorplan-fault
 CI_DERIVATIVE_PLACE_STEPS = place equivalence early check-floorplan check-floorplan-fault
 
 .PHONY: patch-check
 ci test: $(CI_STEPS)
 	$(MAKE) SOURCES=patched $(CI_PLACE_STEPS)
-	$(MAKE) LEVEL=etu_queue2 function
+	$(MAKE) LEVEL=etu_queue2 function check-write-edges
 	$(MAKE) LEVEL=etu_queue2 SOURCES=patched $(CI_DERIVATIVE_PLACE_STEPS)
-	@echo "ci: $(words $(CI_STEPS) $(CI_PLACE_STEPS)) steps of etu and $(words function $(CI_DERIVATIVE_PLACE_STEPS)) of etu_queue2 passed, 0 failed"
+	@echo "ci: $(words $(CI_STEPS) $(CI_PLACE_STEPS)) steps of etu and $(words function check-write-edges $(CI_DERIVATIVE_PLACE_STEPS)) of etu_queue2 passed, 0 failed"
 
 # The patched layout against its start and against the resynthesized patched RTL.
 patch-check: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
