@@ -1,7 +1,7 @@
 Clock trees, routing and sign-off
 =================================
 
-The back end takes the placed etu from ``6_detail_place`` to a routed, filled database and its GDS. Five
+The back end takes the placed etu from ``6_detail_place`` to a routed, filled database and its GDS. Six
 stages follow detailed placement, each a script in ``flow/`` of OpenROAD commands that reads the stage
 before and writes its own ``.odb`` and ``.def`` in ``build/layout``. Make reruns a stage when the hash of
 one of its inputs changes, as for placement. The settings of these stages are in
@@ -18,6 +18,8 @@ Target            Writes               Work
 ``detail_route``  ``9_route``          start condition, fill cells, detailed route, extraction
 ``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, constant nets,
                                        incremental route, fill
+``metal-eco``     ``11_metal_eco``     release 3.1's metal-only patch: spares joined to the
+                                       logic, the changed nets routed again
 ``gds``           ``etu.gds``,         the kit's cell and memory layouts merged into the DEF, and
                   ``spares.rpt``       the spare cells of the final database
 ``signoff``                            all of the above, the sign-off run and the project's checks
@@ -164,11 +166,35 @@ run failed removal of ``rst_axi_n`` at the AXI reset synchronizer in capture by 
 never sees, hence the test-mode lists. Run N showed that one small delay cell left that endpoint 0.04 ns
 under run I's hold, hence the cells sized to the shortfall.
 
+Metal-only patch
+----------------
+
+Release 3.1 is release 3.0's routed database (``10_eco``) with a functional change made in the metal layers
+alone. ``10_eco`` is rebuilt from the frozen sources in ``rtl/`` and ``tb/``, and the change comes from the
+patches in ``eco/``, which make applies to a copy of the sources in ``build/eco/src``.
+
+* ``make eco-synth`` synthesizes the patched copy with the base layers' script into ``build/eco/synth``.
+  Sign-off's equivalence check compares the patched layout with this netlist.
+* ``scripts/eco_nets.py`` simulates ``10_eco.v`` and the new netlist side by side, with the same random
+  values on every register, macro and port, and lists the registers whose next state differs in
+  ``11_eco_logic.rpt``. It then finds, by function, the select nets that the patch needs among the nets of
+  the read logic, and writes them to ``11_eco_nets.tcl``. It stops if the change adds a register or a select
+  is neither a net nor the NOR of two.
+* ``flow/metal_eco.tcl`` finds the registers, their data nets and the free spares by query, chooses the spares
+  of each group of gates together so that the longest leg is shortest, joins them, and routes every changed
+  net again (incremental global route, the wires of the changed nets destroyed, detailed route). It adds,
+  removes and moves no cell and leaves fill alone. It stops on an antenna violation and on a leg longer than
+  placement's 400 um wire limit, and writes ``11_metal_eco.rpt`` (spares, legs, nets routed again) and
+  ``11_eco_paths.rpt`` (setup and hold through every used spare).
+
+The plan's section on spare cells gives the patch and why each gate has its form. ``make patch-image``
+draws the patched area.
+
 Spare report
 ------------
 
-``flow/spare_report.tcl`` reads ``10_eco.odb`` and writes ``build/layout/spares.rpt``, the input of a later
-fix in the metal layers. It has one line for each spare cell, sorted by name, with six fields separated by
+``flow/spare_report.tcl`` reads the final database and writes ``build/layout/spares.rpt``, the input of a later
+fix in the metal layers. It has one line for each spare cell, sorted by name, with seven fields separated by
 single spaces:
 
 =======  ======================================================  ==========================
@@ -180,6 +206,8 @@ cell     kit cell                                                ``sg13g2_mux2_1
 band     band of the floorplan                                   ``seq0``
 x, y     lower left corner of the placed cell, um, three         ``1040.160 1307.880``
          decimals
+use      ``used`` where a metal-only change drives a net from     ``free``
+         the spare's output, else ``free``
 =======  ======================================================  ==========================
 
 The script stops on a spare that is not fixed or not held, on a cell whose name or kind the settings do not
@@ -189,7 +217,7 @@ hung them on its leaves. Every other stage leaves the spares alone, since they a
 GDS
 ---
 
-``flow/gds.py`` streams ``10_eco.def`` with KLayout. The LEF files are named with their full paths, so
+``flow/gds.py`` streams the final DEF, ``11_metal_eco.def``, with KLayout. The LEF files are named with their full paths, so
 vias do not depend on the folder of the DEF, and the kit's layer map puts pins on each metal's pin
 datatype (2) and their names on its text datatype (25). The cell views that the DEF reader draws from
 LEF are emptied and the kit's standard cell and memory layouts are read into the same cells by name.

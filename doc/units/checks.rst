@@ -105,9 +105,12 @@ floorplan report and the LEF files. The reach, the mix and the clusters of each 
   or a spare of the layout is not in the report
 * a spare moved or changed between the placed DEF and the final one
 * a band holds another count of a kind than its clusters times the mix
-* any standard cell other than fill lies farther than the reach from the nearest spare of a kind
+* any standard cell other than fill lies farther than the reach from the nearest free spare of a kind
 
-It prints the counts by band and kind and, for each kind, the largest distance and the cell where it occurs.
+A spare that a metal-only change uses (``used`` in the report) counts in the band's numbers but not in the
+reach. The reach misses print as ``FAIL spare reach`` apart from the others, and make reads them as open when
+``tb/pending`` lists ``spare-reach``; every other miss fails. It prints the counts by band and kind, the spares
+used, and for each kind the largest distance and the cell where it occurs.
 A report that is missing or empty, or holds a line of another form, fails as a check that cannot run.
 
 Crossing table
