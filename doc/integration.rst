@@ -16,6 +16,19 @@ layout of release 3.0. The figures are read from its sign-off report, from the p
 flow's reports on its layout, and from its final DEF. Sign-off passed every check, and so did the project's
 own checks and the view checks, the floorplan utilization among them (52.90% against 53%).
 
+Release 3.1 is a metal-only change of release 3.0. Only Metal1 to Metal5 and their vias differ: cells,
+placement, pins, outline, clock tree and the supply layers are release 3.0's, and so are the port budgets and
+the supply taps, so a chip built around release 3.0's abstract takes release 3.1's GDS unchanged. Software sees
+two read-only fields:
+
+=========================  =====  ==================================================================
+Register                   Bits   Release 3.1
+=========================  =====  ==================================================================
+``ID`` (0x0000)            [7:0]  layout revision 0x02 (0x01 up to release 3.0), so ``ID`` reads
+                                  0x45545502
+``SCD_STATUS`` (0x0A10)    [7:4]  ``scd_in[3:0]`` as the port register sampled it at edge 1
+=========================  =====  ==================================================================
+
 Release 3.0 gives the block a smaller outline, 4.6% less area than release 2.0's 2,432.64 x 1,640.52 um, on the
 same RTL, constraints, clocks and budgets. Every signal pin moved with the outline, the north and south pins now
 sit at whole-track pitches, and two supply taps moved. The func drop is now also measured over the workload's

@@ -48,6 +48,15 @@ proc pin_net {inst pin} {
     return [$iterm getNet]
 }
 
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "metal eco: net [$net getName] has no driving cell"
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -58,17 +67,62 @@ proc distance {from to} {
     lassign $to x1 y1
     return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
-
 # SPARES
-# A spare is free while its output is open. The spare of a kind nearest the logic that it joins carries each gate.
+# A spare is free while its output is open. Spares sit in clusters, one of each kind's cells near the centre of
+# each tile, and the gates of one changed bit come from one cluster.
 set spare_cell {}
 foreach {kind cell count} $spare_mix {
     dict set spare_cell $kind $cell
 }
 set output_pin {mux2 X nand2 Y nor2 Y aoi21 Y oai21 Y inv Y buf X}
+set fanout_limit $spare_tie_fanout  ;# the kit's fanout limit
 set taken {}
 
-# Copies of a signal: the nets behind its buffers and behind pairs of its inverters, which repair added.
+set clusters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(spare_.+_[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} continue
+    if {![dict exists $output_pin $kind] || [[$inst getMaster] getName] ne [dict get $spare_cell $kind]} continue
+    if {[[$inst findITerm [dict get $output_pin $kind]] getNet] ne "NULL"} continue
+    dict lappend clusters $cluster $kind $inst
+}
+if {![dict size $clusters]} {
+    error "metal eco: no free spare in the layout"
+}
+
+proc free_of {cluster kind} {
+    set found {}
+    foreach {spare_kind inst} [dict get $::clusters $cluster] {
+        if {$spare_kind eq $kind && ![dict exists $::taken [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc cluster_centre {cluster} {
+    set xs {}
+    set ys {}
+    foreach {kind inst} [dict get $::clusters $cluster] {
+        lassign [centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc claim {inst} {
+    regexp {_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+    dict set ::taken [$inst getName] $kind
+    $inst setDoNotTouch 0
+    return $inst
+}
+
+# COPIES
+# A signal may be tapped on its own net or on a copy behind its buffers or pairs of its inverters, whichever
+# lies nearest and still has a load to spare under the fanout limit.
+set copy_cache {}
+
 proc copies {net} {
     if {[dict exists $::copy_cache $net]} {
         return [dict get $::copy_cache $net]
@@ -93,16 +147,21 @@ proc copies {net} {
     dict set ::copy_cache $net $found
     return $found
 }
-set copy_cache {}
 
-# How far a place is from what a spare joins: a cell, or the nearest cell already on a net or on one of its copies,
-# where the new wire can tap the signal. The copy is returned with the length.
-proc nearest {place end} {
-    if {[string match *dbInst* $end]} {
-        return [list [distance $place [centre $end]] $end]
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
     }
+    return $count
+}
+
+proc tap {place signal} {
     set best ""
-    foreach copy [copies $end] {
+    foreach copy [copies $signal] {
+        if {[loads $copy] >= $::fanout_limit} continue
         foreach iterm [$copy getITerms] {
             set length [distance $place [centre [$iterm getInst]]]
             if {$best eq "" || $length < [lindex $best 0]} {
@@ -111,95 +170,94 @@ proc nearest {place end} {
         }
     }
     if {$best eq ""} {
-        error "metal eco: net [$end getName] has no cell"
+        error "metal eco: no copy of [$signal getName] with a load to spare"
     }
     return $best
 }
 
 proc reach {place end} {
-    return [lindex [nearest $place $end] 0]
-}
-
-proc free_spares {kind} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![string match spare_* $name] || [[$inst getMaster] getName] ne [dict get $::spare_cell $kind]} continue
-        if {[dict exists $::taken $name] || [[$inst findITerm [dict get $::output_pin $kind]] getNet] ne "NULL"} continue
-        lappend found $inst
+    if {[string match *dbInst* $end]} {
+        return [distance $place [centre $end]]
     }
-    if {![llength $found]} {
-        error "metal eco: no free $kind spare"
-    }
-    return $found
+    return [lindex [tap $place $end] 0]
 }
 
-proc claim {inst kind} {
-    dict set ::taken [$inst getName] $kind
-    $inst setDoNotTouch 0
-    return $inst
-}
+# CARRIERS
+# Each changed bit names the gates of each form that can carry it and the cells and signals that it joins. Of
+# the few clusters nearest each bit, the best set carries the bits, as long as each cluster has the gates that
+# its bits take.
+set carrier_choices 6
 
-# The free spare of a kind whose farthest end is nearest.
-proc take_spare {kind ends} {
-    set best ""
-    foreach inst [free_spares $kind] {
-        set place [centre $inst]
-        set length 0.0
-        foreach end $ends {
-            set length [expr {max($length, [reach $place $end])}]
+# Sets are compared by their longest leg where it passes the reach, then by the kinds they leave no spare of
+# in a cluster, which is where the reach of later fixes suffers, then by longest leg and total.
+proc better {score other} {
+    foreach value $score reference $other {
+        if {$value < $reference} {
+            return 1
         }
-        if {$best eq "" || $length < [lindex $best 0]} {
-            set best [list $length $inst]
+        if {$value > $reference} {
+            return 0
         }
     }
-    return [claim [lindex $best 1] $kind]
+    return 0
 }
 
-# Gates that join each other are placed together: each gate is {kind ends}, where an end "gate N" is the Nth gate
-# of the group. Of the few spares of each kind nearest each gate's own ends, the set whose longest leg is shortest
-# carries the group.
-set group_choices 5
-
-proc take_group {gates} {
+proc carry {bits} {
     set options {}
-    foreach gate $gates {
-        lassign $gate kind ends
+    foreach bit $bits {
+        lassign $bit forms ends
         set scored {}
-        foreach inst [free_spares $kind] {
-            set place [centre $inst]
-            set length 0.0
+        foreach cluster [dict keys $::clusters] {
+            set place [cluster_centre $cluster]
+            set longest 0.0
+            set total 0.0
             foreach end $ends {
-                if {[lindex $end 0] ne "gate"} {
-                    set length [expr {max($length, [reach $place $end])}]
-                }
+                set length [reach $place $end]
+                set longest [expr {max($longest, $length)}]
+                set total [expr {$total + $length}]
             }
-            lappend scored [list $length $inst]
-        }
-        lappend options [lrange [lsort -real -index 0 $scored] 0 [expr {$::group_choices - 1}]]
-    }
-    set best ""
-    set choice [lrepeat [llength $gates] 0]
-    while 1 {
-        set picked {}
-        set length 0.0
-        foreach gate $gates index $choice options_of_gate $options {
-            lassign [lindex $options_of_gate $index] own inst
-            lappend picked $inst
-            set length [expr {max($length, $own)}]
-        }
-        if {[llength [lsort -unique $picked]] == [llength $picked]} {
-            foreach gate $gates inst $picked {
-                foreach end [lindex $gate 1] {
-                    if {[lindex $end 0] eq "gate"} {
-                        set other [lindex $picked [lindex $end 1]]
-                        set length [expr {max($length, [distance [centre $inst] [centre $other]])}]
+            foreach form $forms {
+                set fits 1
+                foreach kind [lsort -unique $form] {
+                    if {[llength [free_of $cluster $kind]] < [llength [lsearch -all $form $kind]]} {
+                        set fits 0
                     }
                 }
+                if {$fits} {
+                    lappend scored [list $longest $total $cluster $form]
+                }
             }
-            if {$best eq "" || $length < [lindex $best 0]} {
-                set best [list $length $picked]
+        }
+        set scored [lsort -real -index 1 $scored]
+        lappend options [lrange [lsort -real -index 0 $scored] 0 [expr {$::carrier_choices - 1}]]
+    }
+    set best ""
+    set choice [lrepeat [llength $bits] 0]
+    while 1 {
+        set longest 0.0
+        set total 0.0
+        set needed {}
+        foreach index $choice bit_options $options {
+            lassign [lindex $bit_options $index] bit_longest bit_total cluster form
+            set longest [expr {max($longest, $bit_longest)}]
+            set total [expr {$total + $bit_total}]
+            foreach kind $form {
+                dict incr needed "$cluster $kind"
             }
+        }
+        set fits 1
+        set emptied 0
+        dict for {key count} $needed {
+            set free [llength [free_of {*}$key]]
+            if {$free < $count} {
+                set fits 0
+            } elseif {$free == $count} {
+                incr emptied
+            }
+        }
+        set score [list [expr {max($longest, $::spare_reach)}] $emptied $longest $total]
+        if {$fits && ($best eq "" || [better $score [lindex $best 0]])} {
+            set best [list $score $choice]
         }
         set position 0
         while {$position < [llength $choice]} {
@@ -211,54 +269,33 @@ proc take_group {gates} {
         if {$position == [llength $choice]} break
     }
     if {$best eq ""} {
-        error "metal eco: no set of distinct spares for the group"
+        error "metal eco: no clusters hold the gates of these bits"
     }
-    set claimed {}
-    foreach gate $gates inst [lindex $best 1] {
-        lappend claimed [claim $inst [lindex $gate 0]]
+    set carried {}
+    foreach index [lindex $best 1] bit_options $options {
+        lassign [lindex $bit_options $index] bit_longest bit_total cluster form
+        set gates {}
+        foreach kind $form {
+            lappend gates [claim [lindex [free_of $cluster $kind] 0]]
+        }
+        lappend carried [list $form $gates]
     }
-    return $claimed
+    return $carried
 }
 
+# WIRING
 # Each spare pin that the patch joins leaves its tie net, whose wires are routed again with those of every net
-# that gains or loses a pin. Every such connection is a leg, measured from the spare to the cell at its other end.
+# that gains or loses a pin. Every connection to a signal of the netlist is a leg, measured from the spare to
+# the nearest cell already on the copy it taps.
 set touched {}
 set legs {}
+set leg_buffers 0
 
 proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
-# A leg longer than the spare reach goes through a spare buffer between its ends, where one brings both halves
-# within the reach. A leg that no buffer splits so stays as it is and is reported; none may pass the placement's
-# longest wire.
-set leg_buffers 0
-
-proc leg_buffer {from_place to} {
-    set best ""
-    foreach inst [free_spares buf] {
-        set place [centre $inst]
-        set length [expr {max([distance $place $from_place], [reach $place $to])}]
-        if {$best eq "" || $length < [lindex $best 0]} {
-            set best [list $length $inst]
-        }
-    }
-    return $best
-}
-
-proc join_pin {inst pin net} {
-    lassign [nearest [centre $inst] $net] length net
-    if {$length > $::spare_reach} {
-        lassign [leg_buffer [centre $inst] $net] shorter buffer
-        if {$shorter <= $::spare_reach} {
-            claim $buffer buf
-            join_pin $buffer A $net
-            set net [odb::dbNet_create $::block eco_leg_[incr ::leg_buffers]]
-            [$buffer findITerm X] connect $net
-            touch $net
-            set length [distance [centre $inst] [centre $buffer]]
-        }
-    }
+proc free_pin {inst pin} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -266,9 +303,50 @@ proc join_pin {inst pin net} {
         touch $old
         $iterm disconnect
     }
-    $iterm connect $net
+    return $iterm
+}
+
+proc connect_pin {inst pin net} {
+    [free_pin $inst $pin] connect $net
     touch $net
-    lappend ::legs [list [$inst getName]/$pin [$net getName] $length]
+}
+
+proc new_net {name inst pin} {
+    set net [odb::dbNet_create $::block $name]
+    connect_pin $inst $pin $net
+    return $net
+}
+
+# A leg longer than the spare reach goes through a spare buffer between its ends, where one brings both halves
+# within the reach. A leg that no buffer splits so stays as it is and is reported; none may pass the placement's
+# longest wire.
+proc leg_buffer {from_place signal} {
+    set best ""
+    dict for {cluster members} $::clusters {
+        foreach inst [free_of $cluster buf] {
+            set place [centre $inst]
+            set length [expr {max([distance $place $from_place], [reach $place $signal])}]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $inst]
+            }
+        }
+    }
+    return $best
+}
+
+proc join_pin {inst pin signal} {
+    lassign [tap [centre $inst] $signal] length copy
+    if {$length > $::spare_reach} {
+        lassign [leg_buffer [centre $inst] $signal] shorter buffer
+        if {$shorter ne "" && $shorter <= $::spare_reach} {
+            claim $buffer
+            join_pin $buffer A $signal
+            set copy [new_net eco_leg_[incr ::leg_buffers] $buffer X]
+            set length [distance [centre $inst] [centre $buffer]]
+        }
+    }
+    connect_pin $inst $pin $copy
+    lappend ::legs [list [$inst getName]/$pin [$copy getName] $length]
 }
 
 # A spare's output takes over the data pin of a register; the net that fed the pin is returned.
@@ -280,89 +358,126 @@ proc drive_register_data {spare output flop name} {
     set new [odb::dbNet_create $::block $name]
     $data connect $new
     touch $new
-    set length [distance [centre $spare] [centre $flop]]
-    if {$length > $::spare_reach} {
-        lassign [leg_buffer [centre $spare] $flop] shorter buffer
-        if {$shorter <= $::spare_reach} {
-            claim $buffer buf
-            [$buffer findITerm X] connect $new
-            lappend ::legs [list [$buffer getName]/X $name [distance [centre $buffer] [centre $flop]]]
-            set new [odb::dbNet_create $::block eco_leg_[incr ::leg_buffers]]
-            [$spare findITerm $output] connect $new
-            lappend ::legs [list [$spare getName]/$output [$new getName] [distance [centre $spare] [centre $buffer]]]
-            join_pin $buffer A $new
-            return $old
-        }
-    }
-    [$spare findITerm $output] connect $new
-    lappend ::legs [list [$spare getName]/$output [$new getName] $length]
+    connect_pin $spare $output $new
+    lappend ::legs [list [$spare getName]/$output $name [distance [centre $spare] [centre $flop]]]
     return $old
 }
 
 global_route -start_incremental
 
-# A select that is no single net is the NOR of two, on a spare placed with the multiplexers that it drives.
-proc select_gates {form} {
-    lassign $form kind first second
-    if {$kind eq "net"} {
-        return [list {} [net $first]]
-    }
-    if {$kind ne "nor2"} {
-        error "metal eco: no select of the form $kind"
-    }
-    return [list [list [list nor2 [list [net $first] [net $second]]]] {gate 0}]
-}
-
-proc select_net {form gates name} {
-    lassign $form kind first second
-    if {$kind eq "net"} {
-        return [net $first]
-    }
-    set gate [lindex $gates 0]
-    set output [odb::dbNet_create $::block $name]
-    join_pin $gate A [net $first]
-    join_pin $gate B [net $second]
-    [$gate findITerm Y] connect $output
-    touch $output
-    return $output
-}
-
 # SHUTDOWN INPUT LEVELS
 # SCD_STATUS[7:4] read the port register of scd_in. The read data bits [7:4] carry the mask words alone, which
-# are 0 whenever the status word is read, so a multiplexer on the status select passes the port register there.
-lassign [select_gates $eco_select(status_select)] gates select_end
+# are 0 whenever the status word is read, so each bit becomes S ? level : D, a multiplexer, or equally
+# D | (S & level), an AOI gate and an inverter. S is the status select; one spare buffer near the four bits
+# drives it to them, so the select's own net gains one load.
+lassign $eco_select(status_select) form select_name
+if {$form ne "net"} {
+    error "metal eco: the status select is expected as a net of the netlist, not $form"
+}
+set select [net $select_name]
+set bits {}
 set status_flops {}
 foreach bit {0 1 2 3} {
     set flop [register u_shutdown.bus_read_data\[[expr {$bit + 4}]\]]
     lappend status_flops $flop
-    dict set sample $bit [pin_net [register u_shutdown.detect_sample\[$bit\]] Q]
-    lappend gates [list mux2 [list $flop [pin_net $flop D] [dict get $sample $bit] $select_end]]
+    dict set level $bit [pin_net [register u_shutdown.detect_sample\[$bit\]] Q]
+    lappend bits [list {{mux2} {aoi21 inv}} [list $flop [driver [pin_net $flop D]] [dict get $level $bit] $select]]
 }
-set status_gates [take_group $gates]
-set status_select [select_net $eco_select(status_select) $status_gates eco_status_select]
-foreach flop $status_flops bit {0 1 2 3} mux [lrange $status_gates end-3 end] {
-    set old [drive_register_data $mux X $flop eco_scd_level_$bit]
-    join_pin $mux A0 $old
-    join_pin $mux A1 [dict get $sample $bit]
-    join_pin $mux S $status_select
+set carried [carry $bits]
+
+set xs {}
+set ys {}
+foreach flop $status_flops {
+    lassign [centre $flop] x y
+    lappend xs $x
+    lappend ys $y
+}
+set middle [list [expr {[tcl::mathop::+ {*}$xs] / 4.0}] [expr {[tcl::mathop::+ {*}$ys] / 4.0}]]
+set best ""
+dict for {cluster members} $clusters {
+    foreach inst [free_of $cluster buf] {
+        set length [distance [centre $inst] $middle]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $inst]
+        }
+    }
+}
+set select_buffer [claim [lindex $best 1]]
+join_pin $select_buffer A $select
+set status_select [new_net eco_status_select $select_buffer X]
+
+foreach flop $status_flops bit {0 1 2 3} carrier $carried {
+    lassign $carrier form gates
+    if {$form eq "mux2"} {
+        set mux [lindex $gates 0]
+        set old [drive_register_data $mux X $flop eco_scd_level_$bit]
+        join_pin $mux A0 $old
+        join_pin $mux A1 [dict get $level $bit]
+        connect_pin $mux S $status_select
+    } else {
+        lassign $gates gate inverter
+        set old [drive_register_data $inverter Y $flop eco_scd_level_$bit]
+        set inner [new_net eco_scd_inner_$bit $gate Y]
+        connect_pin $inverter A $inner
+        connect_pin $gate A1 $status_select
+        join_pin $gate A2 [dict get $level $bit]
+        join_pin $gate B1 $old
+    }
+    lappend ::legs [list [[lindex $gates 0] getName]/select eco_status_select \
+        [distance [centre [lindex $gates 0]] [centre $select_buffer]]]
 }
 
 # LAYOUT REVISION
-# ID[7:0] goes from 0x01 to 0x02: on a read of ID, bit 0 takes the spare's tied-low input and bit 1 the select.
-lassign [select_gates $eco_select(id_select)] gates select_end
+# ID[7:0] goes from 0x01 to 0x02, so on a read of ID bit 0 falls and bit 1 rises. With the select s a net of
+# the netlist, bit 0 becomes NOR(NOT D, s) and bit 1 NOT NOR(D, s). With s the NOR of p and q, bit 0 becomes
+# NOT OAI(p, q, D) and bit 1 OAI(p, q, NOT D). The host band's multiplexers stay free for a later fix there.
 set id_flops [list [register u_host.host_read_data\[0\]] [register u_host.host_read_data\[1\]]]
-foreach flop $id_flops {
-    lappend gates [list mux2 [list $flop [pin_net $flop D] $select_end]]
+lassign $eco_select(id_select) form first second
+if {$form eq "net"} {
+    set signals [list [net $first]]
+    set forms {{inv nor2} {nor2 inv}}
+} elseif {$form eq "nor2"} {
+    set signals [list [net $first] [net $second]]
+    set forms {{oai21 inv} {inv oai21}}
+} else {
+    error "metal eco: no ID select of the form $form"
 }
-set id_gates [take_group $gates]
-set id_select [select_net $eco_select(id_select) $id_gates eco_id_select]
-foreach flop $id_flops bit {0 1} mux [lrange $id_gates end-1 end] {
-    set old [drive_register_data $mux X $flop eco_id_bit_$bit]
-    join_pin $mux A0 $old
-    if {$bit == 1} {
-        join_pin $mux A1 $id_select
+set bits {}
+foreach flop $id_flops form_of_bit $forms {
+    lappend bits [list [list $form_of_bit] [concat [list $flop [driver [pin_net $flop D]]] $signals]]
+}
+set carried [carry $bits]
+foreach flop $id_flops bit {0 1} carrier $carried {
+    lassign $carrier gate_form gates
+    lassign $gates first_gate second_gate
+    if {$bit == 0} {
+        # the second gate drives the register
+        set old [drive_register_data $second_gate Y $flop eco_id_bit_$bit]
+        set inner [new_net eco_id_inner_$bit $first_gate Y]
+        if {$form eq "net"} {
+            connect_pin $second_gate A $inner
+            join_pin $first_gate A $old
+            join_pin $second_gate B [lindex $signals 0]
+        } else {
+            connect_pin $second_gate A $inner
+            join_pin $first_gate A1 [lindex $signals 0]
+            join_pin $first_gate A2 [lindex $signals 1]
+            join_pin $first_gate B1 $old
+        }
+    } else {
+        set old [drive_register_data $second_gate Y $flop eco_id_bit_$bit]
+        set inner [new_net eco_id_inner_$bit $first_gate Y]
+        if {$form eq "net"} {
+            connect_pin $second_gate A $inner
+            join_pin $first_gate A $old
+            join_pin $first_gate B [lindex $signals 0]
+        } else {
+            connect_pin $second_gate B1 $inner
+            join_pin $first_gate A $old
+            join_pin $second_gate A1 [lindex $signals 0]
+            join_pin $second_gate A2 [lindex $signals 1]
+        }
     }
-    join_pin $mux S $id_select
 }
 
 # Used spares and their tie nets stay held, as the spare stage left them.
@@ -433,6 +548,15 @@ source flow/clock_figures.tcl
 write_clock_figures $::env(OUT_DIR)/11_clock.rpt
 report_corners 11
 report_design_area
+
+# Slew, load and fanout limits on the extracted wires at both corners, which release 3.0 met.
+with_output_to_variable limit_text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limit_misses [regexp -all -line {\(VIOLATED\)} $limit_text]
+puts "slew, load and fanout misses: $limit_misses"
+if {$limit_misses} {
+    puts $limit_text
+    error "metal eco: $limit_misses slew, load or fanout misses after the patch"
+}
 
 # Setup at the slow corner and hold at the fast one through every spare that the patch used.
 set paths [open $::env(OUT_DIR)/11_eco_paths.rpt w]
