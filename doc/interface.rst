@@ -325,7 +325,8 @@ overridden by the next sample. The path has no glitch filter.
 ``SCD_STATUS[7:4]`` shows ``scd_in[3:0]`` as the port register sampled it at edge 1, so software
 can see whether an input is still high before it writes ``SCD_RELEASE``. A read returns the
 level sampled at the core edge before the one at which the unit takes the read data (see Host
-writes and events). The bits read 0 in reset and from release 3.1 on (layout revision 0x02).
+writes and events). The port register is cleared by the core reset, so the first read after a reset shows
+the inputs as sampled after it. The bits exist from release 3.1 (layout revision 0x02) and read 0 before it.
 
 Angle unit (0x0C00)
 ~~~~~~~~~~~~~~~~~~~

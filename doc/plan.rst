@@ -590,8 +590,10 @@ south         7 x 1    270.4 x 71.8    7
 total                                  103
 ============  =======  ==============  ========
 
-The 103 clusters hold 1,442 cells and 17,567 um2. In run U, ``make signoff`` from an empty build folder at
-70549c2, that is 1.75% of the 82,484 placed cells and 1.23% of the 1.429 mm2 cell area.
+The table is release 1.1's. The 103 clusters held 1,442 cells and 17,567 um2, in run U (``make signoff`` from
+an empty build folder at 70549c2) 1.75% of the 82,484 placed cells and 1.23% of the 1.429 mm2 cell area. On
+release 3.0's outlines etu takes 101 clusters of 1,414 cells and ``etu_queue2`` 105 clusters of 1,470 cells, as
+the Floorplan section derives them.
 The reach, the mix and the clusters of each band are settings of the flow, which stops when a band takes
 another count, and the spare check holds the final layout to them.
 
@@ -621,50 +623,57 @@ register of both netlists by simulating them side by side from the same random r
 values (32,768 patterns). At both levels exactly six registers differ: ``u_shutdown.bus_read_data[7:4]`` and
 ``u_host.host_read_data[1:0]``. No register is added, so no spare flop is needed.
 
-Each change is one multiplexer in front of a register's data pin:
+Each change is a gate or two in front of a register's data pin, with ``D`` the register's old data net:
 
 * ``u_shutdown.bus_read_data[4+i]`` takes ``S ? detect_sample[i] : D``, where ``S`` is the read select of
-  ``SCD_STATUS`` and ``D`` the register's old data net. Bits [7:4] of the old read word carry only the mask
-  words, which are 0 whenever ``S`` is high, so this equals the old data ORed with the sampled level.
-* ``u_host.host_read_data[0]`` takes ``S ? 0 : D`` with ``S`` the read select of ``ID``; the multiplexer's A1
-  input stays on its tie cell.
-* ``u_host.host_read_data[1]`` takes ``S ? S : D``, which is ``D | S``.
+  ``SCD_STATUS``. Bits [7:4] of the old read word carry only the mask words, which are 0 whenever ``S`` is
+  high, so this equals ``D | (S & detect_sample[i])``. A bit takes either a ``mux2`` or an ``aoi21`` with an
+  ``inv``, whichever its nearest clusters hold.
+* ``u_host.host_read_data[0]`` takes ``D & ~S`` and ``u_host.host_read_data[1]`` takes ``D | S``, with ``S``
+  the read select of ``ID``. Where ``S`` is a net of the netlist, bit 0 is ``nor2(inv(D), S)`` and bit 1
+  ``inv(nor2(D, S))``. Where ``S`` is the NOR of two nets ``p`` and ``q``, bit 0 is ``inv(oai21(p, q, D))``
+  and bit 1 ``oai21(p, q, inv(D))``. The host band's multiplexers stay free, since its clusters lie up to
+  270 um apart and a used one leaves a hole in the ``mux2`` reach at the AXI inputs.
 
 The selects are found by function, not by name: among the nets of the two units' read logic, the one equal to
-the select, or else two whose NOR equals it, which then takes a spare ``nor2``. At etu the status select is a
-net of the netlist and the ID select is the NOR of ``u_host.bus_address[2]`` and a net of the host's decode; at
-``etu_queue2`` both are nets. Each signal may be tapped at any of its copies behind buffers or inverter pairs,
-whichever lies nearest the spare.
+the select, or else two whose NOR equals it. At etu the status select is a net of the netlist and the ID select
+is the NOR of ``u_host.bus_address[2]`` and a net of the host's decode; at ``etu_queue2`` both are nets. A
+signal may be tapped on its own net or on any copy behind buffers or inverter pairs, whichever lies nearest
+and still drives fewer than the kit's eight loads. One spare ``buf`` near the four status bits drives the
+status select to them, so the select's own net, whose driver is a small gate, gains one load.
 
-Spares are found by query and chosen together for the gates that share an end. For each gate we take the five
-free spares of its kind whose farthest end is nearest, and of all sets of distinct spares the one whose longest
-leg is shortest. A leg is measured from the spare to the nearest cell already on the net it joins (x plus y,
-cell centres), since that is where the new wire taps it. A leg over the 200 um reach goes through a spare
-``buf`` where one brings both halves within 200 um. Where no buffer does, the leg stays longer and is listed.
-No leg may pass the 400 um longest wire of placement.
+Spares are found by query. The gates of one bit come from one cluster, and the clusters of the bits of one
+change are chosen together: of the six clusters nearest each bit, the set in which each cluster holds the gates
+of its bits, with the shortest longest leg where it passes 200 um, then the fewest kinds left with no spare in
+a cluster, then the shortest longest leg and total. A leg is measured from the spare to the nearest cell
+already on the net it joins (x plus y, cell centres), since that is where the new wire taps it. A leg over the
+200 um reach goes through a spare ``buf`` where one brings both halves within 200 um. Where no buffer does,
+the leg stays longer and is listed. No leg may pass the 400 um longest wire of placement, and the stage fails
+on any slew, load or fanout miss after it has routed and extracted the patch.
 
-The four status multiplexers compete for the ``mux2`` spares around the shutdown read registers: the middle
-band holds one ``mux2`` every 160 to 330 um, so the fourth lies farther and some legs pass 200 um. The trial
-patch on release 3.0's databases gave:
+The four status bits compete for the spares around the shutdown read registers, where the middle band's
+clusters lie 160 to 330 um apart. The trial patch on release 3.0's databases gave:
 
-====================================  ==========================  ==========================
-Figure                                etu                         etu_queue2
-====================================  ==========================  ==========================
-spares used                           6 ``mux2``, 1 ``nor2``,     6 ``mux2``, 1 ``buf``
-                                      3 ``buf``
-legs over 200 um, longest             4, 305.6 um                 6, 305.7 um
-nets routed again                     33                          27
-worst setup through a used spare      +1.50 ns (slow)             +2.15 ns (slow)
-worst hold through a used spare       +0.38 ns (fast)             +0.36 ns (fast)
-reach left, ``mux2``                  387.2 um                    381.8 um
-reach left, ``buf``                   235.3 um                    181.8 um
-reach left, other kinds               at most 188.3 um            at most 190.7 um
-====================================  ==========================  ==========================
+====================================  ==============================  ==============================
+Figure                                etu                             etu_queue2
+====================================  ==============================  ==============================
+spares used                           2 ``mux2``, 2 ``aoi21``,        2 ``mux2``, 2 ``aoi21``,
+                                      2 ``oai21``, 4 ``inv``,         2 ``nor2``, 4 ``inv``,
+                                      1 ``buf``                       1 ``buf``
+legs over 200 um, longest             1, 230.9 um                     none, 160.5 um
+worst setup through a used spare      +1.37 ns (slow)                 +3.01 ns (slow)
+worst hold through a used spare       +0.37 ns (fast)                 +0.33 ns (fast)
+reach left over 200 um                ``aoi21`` 244.6, ``oai21``      ``nor2`` 288.9, ``aoi21``
+                                      388.0, ``mux2`` 244.3 um        240.8, ``inv`` 288.4,
+                                                                      ``mux2`` 240.5 um
+reach left, other kinds               at most 188.3 um                at most 188.0 um
+====================================  ==============================  ==============================
 
 The new paths are short register-to-register paths in the core clock, so they have setup to spare in every
-mode. Scan is untouched: the multiplexers sit in front of the data pins, and the chains run through the scan
-data pins. The remaining ``mux2`` reach is over 200 um after the patch, because the middle band's
-multiplexers nearest the shutdown unit are used; a later fix there needs a buffer or another kind.
+mode. Scan is untouched: the gates sit in front of the data pins, and the chains run through the scan data
+pins. Every kind with one spare a cluster loses reach where the patch uses it, and at ``etu_queue2`` the two ID
+bits take both ``nor2`` and both ``inv`` of one host cluster, since any other set has a leg over 200 um. These
+reaches are listed as open; a later fix there takes a buffer or another kind of gate.
 
 Derivative ``etu_queue2``
 -------------------------
