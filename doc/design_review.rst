@@ -356,3 +356,87 @@ delay (the longest root-to-sink distance 2.4% shorter) held. The findings:
      - Minor. The current per area rises by 4.9%, not 4.6%, as the die shrinks by 4.6%.
      - Corrected (4.9% and 5.1%).
      - None needed.
+
+Review of the release 3.1 patch
+-------------------------------
+
+Release 3.1's interface rows, the patch plan in the plan's section on spare cells and the trial patch on both
+levels were reviewed by a reviewer who had no part in them and worked from the requirements, the new rows and
+the plan, with the RTL, the stage's scripts and the trial's reports to check the plan against. The reviewer
+simulated the changed registers' next states, timed the new cells in all three modes at both corners at etu
+(func only at the derivative) and compared the trial's DEF with release 3.0's. The patch logic (the same next
+states as the resynthesized RTL in every input case, bits [7:4] of the old shutdown read word 0 whenever the
+status select is high), the base layers (no cell, fill, pin or supply net changed, no wire on TopMetal1 or
+TopMetal2), the test modes and the timing of the new cells (setup at least +1.50 ns, hold at least +0.38 ns in
+every mode) held. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious at the time. The patches in ``eco/`` changed only the RTL: the bench still expected ``ID``
+       0x45545501, so every run would fail its reset check on the patched RTL, no run read
+       ``SCD_STATUS[7:4]`` with an input high, and the patch mutants named a run that did not exist.
+     - The bench change is a patch of its own: the new ``ID``, the ``revision`` and ``interface`` tests, and
+       the ``SCD_STATUS`` read with ``scd_in[0]`` high now checks bits [7:4]. The unit benches stay on the
+       frozen RTL; the patched host and shutdown units are covered by the top-level bench.
+     - The bench check on the patched sources at both levels, and ``make patch-mutants`` (six mutants of
+       the change, each caught by the revision run, the unmutated copy passing).
+   * - E2
+     - Serious. The trial broke slew and fanout limits that release 3.0 met: 12 pins over 0.75 ns at the slow
+       corner (the status select's driver at 0.79 ns, the ID select's spare ``nor2`` at 0.81 ns) and a fanout
+       of 9 at one tapped copy on each level. Legs were judged one at a time, but four shared the status
+       select, whose net grew from 110 um to 630 um, and taps took copies already at eight loads.
+     - Taps take only copies with a load to spare, one spare buffer drives the status select to the four
+       bits, the ID bits no longer share a select gate, and the stage fails on any slew, load or fanout miss
+       after extraction.
+     - The stage's own limit check (0 misses at both levels) and sign-off's ``electrical`` check.
+   * - E3
+     - Serious. The rows give edge 2 for every write, but the compare, capture and sequencer units register
+       the request once more. The reviewer simulated ``CMP_CTRL`` and ``CAP_CTRL`` enables changing at edge
+       3.
+     - The rows stand as a user expects them, and the RTL's misses are defects. The bench's ``write_edges``
+       test found the misses at the ports: ``CAP_CTRL`` and the ``CAP_STATUS`` clears at edge 3, ``CMP_CTRL``'s
+       safe level on ``cmp_out`` at edge 4, ``TB_TIME`` at edge 3, and ``ANGLE_CTRL``'s enable and disable.
+       None can be mended with the spares, so they stay open for the next base-layer revision. The compare
+       rows that the bench drives at the ports otherwise meet the table, and the sequencer rows cannot be
+       placed from the ports.
+     - ``make check-write-edges`` at both levels (open in ``tb/pending`` as ``write-edges``).
+   * - E4
+     - Minor. The ``TB_TIME`` row says the prescaler keeps counting, but the RTL restarts it at the write.
+     - Part of E3's defect list; the row stands.
+     - ``make check-write-edges``.
+   * - E5
+     - Serious. After the trial patch the spare check failed with no pending row: ``mux2`` 387.2 um and
+       ``buf`` 235.3 um at etu, ``mux2`` 381.8 um at the derivative. The ``mux2`` hole lay in the host band at
+       the AXI inputs, where the ID change had used both nearby multiplexers, not in the middle band as the
+       plan said.
+     - The ID bits use ``nand2``, ``nor2``, ``oai21`` and ``inv`` gates, the cluster choice prefers sets that
+       leave a spare of each kind in a cluster, the plan names the holes, and the reach that remains over
+       200 um is listed in ``tb/pending`` as ``spare-reach``.
+     - ``make check-spares`` at both levels.
+   * - E6
+     - Minor. The buffer search for a long leg looked behind the nearest copy of the signal only, so a leg of
+       217.9 um kept no buffer where one over all copies gave halves of 174.0 and 179.5 um.
+     - The search runs over every copy.
+     - The leg list of ``11_metal_eco.rpt``.
+   * - E7
+     - Minor. The plan's spare table gave release 1.1's 103 clusters and 1,442 cells; etu has 101 clusters of
+       1,414 cells and the derivative 105 of 1,470.
+     - The table is marked as release 1.1's and the text gives both levels' counts.
+     - The spare check's counts.
+   * - E8
+     - Minor. The stage's count of nets routed again was 33 and 27, while a DEF comparison finds 34 and 29,
+       because the router also moved a few untouched nets.
+     - The record gives sign-off's ``nets_rerouted`` figure from the frozen check.
+     - Sign-off's ``frozen`` check.
+   * - E9
+     - Minor. "The bits read 0 in reset and from release 3.1 on" read as if the bits were always 0 from release
+       3.1, and no read can happen in reset.
+     - Reworded.
+     - None needed (text).
