@@ -26,11 +26,12 @@ function: $(LEVEL_TOP_FILE) $(ECO_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # SIGN-OFF
-# Each level from the frozen sources to release 3.0's routed database, the metal-only patch and GDS, then the whole
-# sign-off run, the shift-mode power and drop through the second configuration, the func power and drop over the
-# workload's window through the third, the IR maps of both modes from the last two, the hand-off views, the
-# project's own checks, which the target named by PROJECT_CHECKS runs, the mutants of the release 3.1 change and
-# the interface rows that the RTL misses. Every step of every level runs, and any one failing fails the target.
+# Each level from the frozen sources to release 3.0's routed database, held to its digests, the metal-only patch
+# and GDS, then the whole sign-off run, the shift-mode power and drop through the second configuration, the func
+# power and drop over the workload's window through the third, the IR maps of both modes from the last two, the
+# hand-off views, the project's own checks, which the target named by PROJECT_CHECKS runs, the mutants of the
+# release 3.1 change and the interface rows that the RTL misses. Every step of every level runs, and any one
+# failing fails the target.
 PROJECT_CHECKS ?= checks
 SIGNOFF_LEVELS ?= $(LEVELS)
 
@@ -44,6 +45,7 @@ signoff:
 signoff-level: gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/failed
+	$(MAKE) check-base || touch $(BUILD)/signoff/failed
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full || touch $(BUILD)/signoff/failed
 	$(MAKE) ir-shift || touch $(BUILD)/signoff/failed
 	$(MAKE) ir-window || touch $(BUILD)/signoff/failed

@@ -227,6 +227,20 @@ $(ECO_NETS): $(LAYOUT_DIR)/10_eco.odb $(ECO_SYNTH) scripts/eco_nets.py
 
 metal-eco: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 
+# The patch starts from release 3.0's routed database: the rebuilt DEF and netlist must have its digests. The
+# fault case changes one digest, which must fail.
+BASE_DIGESTS = eco/release_3_0.sha256
+
+.PHONY: check-base check-base-fault
+check-base: $(LAYOUT_DIR)/10_eco.odb
+	@grep -q ' $(LEVEL)/' $(BASE_DIGESTS) || { echo "check-base: no digest of $(LEVEL) in $(BASE_DIGESTS)"; exit 1; }
+	grep ' $(LEVEL)/' $(BASE_DIGESTS) | sed 's| $(LEVEL)/| $(LAYOUT_DIR)/|' | sha256sum -c -
+
+check-base-fault: $(LAYOUT_DIR)/10_eco.odb
+	@mkdir -p $(BUILD)/faults
+	grep ' $(LEVEL)/' $(BASE_DIGESTS) | sed 's| $(LEVEL)/| $(LAYOUT_DIR)/|; 1s|^.|0|' > $(BUILD)/faults/base_digests.txt
+	! sha256sum -c $(BUILD)/faults/base_digests.txt
+
 $(LAYOUT_DIR)/$(FINAL_STAGE).odb: $(STAMP)/metal_eco.sum
 	$(call backend_stage,metal_eco,INPUT_DB=$(LAYOUT_DIR)/10_eco.odb CLOCK_TREE_BUILT=1 ECO_NETS=$(ECO_NETS))
 

@@ -39,7 +39,7 @@ checks: check-clocks check-hold check-utilization check-chains check-scan-shift 
         crossing-table gate-enables
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
-               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault
+               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault check-base-fault
 
 # CLOCKS
 # Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
