@@ -280,7 +280,7 @@ $(LAYOUT_IMAGE): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/layout_image.tcl
 	DEF_FILE=$(LAYOUT_DIR)/$(FINAL_STAGE).def IMAGE_FILE=$@ $(VIEWER_RUN) flow/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/image.log; exit 1; }
 
 # The area of the metal-only patch, with the spares that it uses and the nets that they drive.
-PATCH_IMAGE ?= $(LAYOUT_DIR)/patch.png
+PATCH_IMAGE ?= $(LAYOUT_DIR)/patch.jpg
 
 .PHONY: patch-image
 patch-image: $(PATCH_IMAGE)

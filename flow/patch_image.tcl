@@ -64,10 +64,13 @@ gui::show {
         dict lappend clusters $cluster $kind
         dict set place_of $cluster [$inst getLocation]
     }
+    # Labels of clusters in one row step up so that they do not overlap.
+    set index 0
     dict for {cluster kinds} $clusters {
         lassign [dict get $place_of $cluster] x y
-        gui::add_label [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 6}] \
+        gui::add_label [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 6 + 14 * ($index % 2)}] \
             "$cluster: [join [lsort $kinds] {, }]" "left center" yellow 11
+        incr index
     }
 
     save_image -area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
