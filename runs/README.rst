@@ -71,6 +71,12 @@ BD   656a086, release 3.0   make signoff    +0.268    0          +0.083    0    
 BE   656a086, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
 BF   656a086, BD's layout   release run     +0.268    0          +0.083    0         0    1.332
 BG   656a086, BE's layout   release run     +0.222    0          +0.074    0         0    1.419
+BH   f09ac12, first patch   whole run       +0.268    0          +0.083    0         \-   1.332
+BI   f09ac12, etu_queue2    flow, stopped   \-        \-         \-        \-        \-   \-
+BJ   de82b84, release 3.1   make signoff    +0.268    0          +0.083    0         0    1.332
+BK   de82b84, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
+BL   de82b84, BJ's layout   recorded run    +0.268    0          +0.083    0         0    1.332
+BM   de82b84, BK's layout   recorded run    +0.222    0          +0.074    0         0    1.419
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -168,3 +174,9 @@ The records in this folder, by title:
   layouts are AX's and AY's byte for byte; both passed every check but ``record``. BB and BC recorded their
   figures, BD and BE are ``make signoff`` at the recorded commit, and BF and BG its release runs. The whole DRC
   deck ran on BD's and BE's GDS.
+
+* BH to BM are release 3.1 (the record "Release 3.1, a metal-only change on release 3.0's base layers"), whose
+  layouts are release 3.0's routed databases with a patch in the metal layers. BH took the first form of the
+  patch through the sign-off run, which failed ``electrical`` on slew and fanout misses, and BI, the derivative
+  beside it, was stopped. BJ and BK are ``make signoff`` from a clean clone with the patch as released, and BL
+  and BM recorded their figures.

@@ -191,7 +191,7 @@ check-spares-fault: $(CHECK_SPARE_REPORT) $(CHECK_FINAL_DEF) $(CHECK_PRE_REPAIR_
 	  --report-target $(SPARE_FAULT_DIR)/no_host.rpt $(CHECK_FINAL_DEF) $(SPARE_FAULT_DIR)/no_host.def
 	! $(CHECK_SPARES) --def-file $(SPARE_FAULT_DIR)/no_host.def $(SPARE_FAULT_DIR)/no_host.rpt > $(SPARE_FAULT_DIR)/no_host.txt
 	grep 'FAIL spare cells: band host has 0 nand2, the plan' $(SPARE_FAULT_DIR)/no_host.txt
-	grep -m1 'FAIL spare cells: .* from the nearest spare .*, over' $(SPARE_FAULT_DIR)/no_host.txt
+	grep -m1 'FAIL spare reach: .* from the nearest free spare .*, over' $(SPARE_FAULT_DIR)/no_host.txt
 	! $(CHECK_SPARES) --def-file $(CHECK_FINAL_DEF) $(SPARE_FAULT_DIR)/missing.rpt > $(SPARE_FAULT_DIR)/missing.txt
 	grep 'FAIL spare cells: cannot run: .*No such file' $(SPARE_FAULT_DIR)/missing.txt
 	: > $(SPARE_FAULT_DIR)/empty.rpt
