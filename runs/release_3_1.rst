@@ -28,8 +28,9 @@ fields, match interrupt enable
 ``CMP_STATUS[4]`` clear against a match     ``interface``     met
 ``SCD_RELEASE``, ``SCD_MASK0``,             ``interface``     met
 ``SCD_STATUS[3:0]`` clear
-``ANGLE_CTRL`` polarity, ``ANGLE_STATUS[3]``  ``interface``   met
-clear against a gap error
+``ANGLE_CTRL`` polarity,                    ``interface``     met
+``ANGLE_STATUS[3]`` clear against a gap
+error
 ``SEQ_CTRL`` run and thread enables         ``interface``     start and stop agree with one slot; the slot's
                                                               edge cannot be seen at the ports
 ``CMP_CTRL`` safe level                     ``write_edges``   missed: ``cmp_out`` follows at edge 4, not 3
@@ -182,16 +183,16 @@ cell area                                   1.332 mm2        1.332 mm2        1.
 wire length                                 6.31 m           6.31 m           6.61 m           6.62 m
 synthesized cells                           47,737           47,730           50,915           50,879
 func power, whole workload (goal)           68.70 mW (91.2)  68.70 mW (91.2)  68.84 mW (97.4)  68.84 mW (97.4)
-func power, workload window                 88.33 mW         WINE             88.52 mW         WINQ
+func power, workload window                 88.33 mW         88.33 mW         88.52 mW         88.52 mW
 shift power (bound)                         40.57 mW (41.2)  40.57 mW (41.2)  42.97 mW (43.5)  42.97 mW (43.5)
 setup, func, slow                           +0.268 ns        +0.268 ns        +0.222 ns        +0.222 ns
 setup, shift and capture, slow              +0.867 ns        +0.867 ns        +0.919 ns        +0.919 ns
 hold, func, fast                            +0.083 ns        +0.083 ns        +0.083 ns        +0.083 ns
 hold, shift / capture, fast                 +0.084 / +0.084  +0.085 / +0.085  +0.083 / +0.074  +0.083 / +0.074
 drop, func, whole workload (VDD)            0.62%            0.62%            0.63%            0.63%
-drop, shift (VDD / VSS)                     0.47 / 0.34%     DROPSE           0.44 / 0.40%     DROPSQ
-insertion delay, slow (own check, max)      2.25 ns          INSE             2.03 ns          INSQ
-hold buffers                                0.44%            HBE              0.45%            HBQ
+drop, shift (VDD / VSS)                     0.47 / 0.34%     0.47 / 0.34%     0.44 / 0.40%     0.44 / 0.40%
+insertion delay, slow (own check, max)      2.25 ns          2.25 ns          2.03 ns          2.03 ns
+hold buffers                                0.44%            0.44%            0.45%            0.45%
 mutants (all, control)                      27/30, 19/20     27/30, 19/20     27/30, 19/20     27/30, 19/20
 coverage, lines / branches                  99.6 / 98.7%     99.6 / 98.7%     99.6 / 98.7%     99.6 / 98.7%
 sign-off checks                             30, PASS         31, PASS         30, PASS         31, PASS
