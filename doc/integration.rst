@@ -12,7 +12,9 @@ These notes give what the chip needs at the boundary. The interface specificatio
 the ports' function and the registers.
 
 Every measured figure below comes from run BD, ``make signoff`` from a clean clone of 656a086, the
-layout of release 3.0. The figures are read from its sign-off report, from the project's own checks and the
+layout of release 3.0, whose base layers release 3.1 keeps. Release 3.1's runs BJ and BK gave the same sign-off
+figures within 0.002 ns of slack, 0.01 mW of power and 0.01 points of drop (the record "Release 3.1, a metal-only
+change on release 3.0's base layers"). The figures are read from its sign-off report, from the project's own checks and the
 flow's reports on its layout, and from its final DEF. Sign-off passed every check, and so did the project's
 own checks and the view checks, the floorplan utilization among them (52.90% against 53%).
 
