@@ -14,6 +14,31 @@ default) select the derivative ``etu_queue2`` at a compare queue depth of 2, as 
 sets them. Every run reads ``CONFIG`` after reset and fails unless it shows the depth of the define,
 and every check that depends on the depth reads it from there.
 
+Release 3.1 bench
+-----------------
+
+``tb/`` holds release 3.0's bench, which the frozen RTL passes. Release 3.1's bench is the patch
+``eco/release_3_1_bench.patch``, which make applies to a copy with the RTL patch, and is the one
+that sign-off runs on the patched sources. It adds three tests in ``tb/etu_tb_interface.svh``:
+
+=================  ==================================================================================
+Test               Checks
+=================  ==================================================================================
+``revision``       ``ID`` is 0x45545502 and read-only; ``SCD_STATUS[7:4]`` show each input alone and in
+                   six patterns, ignore writes, follow ``scd_in`` while the detect flags stay set, take
+                   the level sampled at edge 1 (a sweep of the input's edge around the read), and read
+                   the inputs after a core reset
+``interface``      the rows of the interface specification's section on host writes and events that the
+                   RTL meets, each write timed to a planned accepting edge and swept over offsets
+                   around the event
+``write_edges``    the rows that the RTL misses, run alone by ``make check-write-edges``
+=================  ==================================================================================
+
+A run may name several tests separated by commas, which follow each other with a reset of both
+domains between them, and each test's watchdog counts from its own start. The runs
+``+test=shutdown,revision`` and ``+test=host,interface`` keep the bench within sign-off's twelve runs.
+The shutdown test's read of ``SCD_STATUS`` while ``scd_in[0]`` is high now checks bits [7:4] as well.
+
 Structure
 ---------
 
