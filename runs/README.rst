@@ -77,6 +77,10 @@ BJ   de82b84, release 3.1   make signoff    +0.268    0          +0.083    0    
 BK   de82b84, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
 BL   de82b84, BJ's layout   recorded run    +0.268    0          +0.083    0         0    1.332
 BM   de82b84, BK's layout   recorded run    +0.222    0          +0.074    0         0    1.419
+BN   83608a4, release 3.1   make signoff    +0.268    0          +0.083    0         0    1.332
+BO   83608a4, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
+BP   83608a4, BN's layout   release run     RELP
+BQ   83608a4, BO's layout   release run     RELQ
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -179,4 +183,5 @@ The records in this folder, by title:
   layouts are release 3.0's routed databases with a patch in the metal layers. BH took the first form of the
   patch through the sign-off run, which failed ``electrical`` on slew and fanout misses, and BI, the derivative
   beside it, was stopped. BJ and BK are ``make signoff`` from a clean clone with the patch as released, and BL
-  and BM recorded their figures.
+  and BM recorded their figures. BN and BO are ``make signoff`` at the recorded commit, whose layouts and GDS are
+  BJ's and BK's byte for byte, and BP and BQ its release runs. The whole DRC deck ran on BN's and BO's GDS.

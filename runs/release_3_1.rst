@@ -233,7 +233,17 @@ Runs
 * BJ and BK: ``make signoff`` from a clean clone of de82b84 with an empty build folder, both levels side by side
   on 7 threads each: SIGNOFF PASS with 31 checks at both levels, ``record`` included, and every own check and
   view check passing but the two open rows.
-* BL and BM: ``--record`` on BJ's and BK's builds.
+* BL and BM: ``--record`` on BJ's and BK's builds, each in a clone of its own; the figures moved by less than
+  0.1% (power 68.696 to 68.698 mW at etu, wire length 6.307 to 6.309 m) and were committed as 83608a4.
+* BN and BO: ``make signoff`` from a clean clone of 83608a4, the release commit: SIGNOFF PASS with 31 checks at
+  both levels, ``record`` passing its 19 items, the final DEF and GDS byte for byte BJ's and BK's, and every own
+  check and view check passing but the open ``write-edges`` and ``spare-reach`` rows. ``make checks-record``
+  wrote ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt`` and the IR maps from them.
+* BP and BQ: ``signoff run --release`` on BN's and BO's builds.
+* The whole DRC deck (the ``drc-deck`` target's command on BN's and BO's GDS) and ``make checks-faults views-faults``
+  at both levels in the same clone.
+* CI (``.ci/run``) from a clean clone of baeb89d with an empty HOME passed in 31.5 minutes, with BN and BO running
+  beside it.
 
 What was not run or not judged
 ------------------------------
