@@ -79,8 +79,8 @@ BL   de82b84, BJ's layout   recorded run    +0.268    0          +0.083    0    
 BM   de82b84, BK's layout   recorded run    +0.222    0          +0.074    0         0    1.419
 BN   83608a4, release 3.1   make signoff    +0.268    0          +0.083    0         0    1.332
 BO   83608a4, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
-BP   83608a4, BN's layout   release run     RELP
-BQ   83608a4, BO's layout   release run     RELQ
+BP   83608a4, BN's layout   release run     +0.268    0          +0.083    0         0    1.332
+BQ   83608a4, BO's layout   release run     +0.222    0          +0.074    0         0    1.419
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4

@@ -239,9 +239,10 @@ Runs
   both levels, ``record`` passing its 19 items, the final DEF and GDS byte for byte BJ's and BK's, and every own
   check and view check passing but the open ``write-edges`` and ``spare-reach`` rows. ``make checks-record``
   wrote ``runs/checks.txt`` and ``runs/checks_etu_queue2.txt`` and the IR maps from them.
-* BP and BQ: ``signoff run --release`` on BN's and BO's builds.
-* The whole DRC deck (the ``drc-deck`` target's command on BN's and BO's GDS) and ``make checks-faults views-faults``
-  at both levels in the same clone.
+* BP and BQ: ``signoff run --release`` on BN's and BO's builds: SIGNOFF PASS with 31 checks at both levels.
+* ``make checks-faults views-faults`` at both levels in the same clone: every fault case failed as it must,
+  ``check-base-fault`` (one digest changed) among them.
+* The whole DRC deck (the ``drc-deck`` target's command on BN's and BO's GDS): DRCRESULT
 * CI (``.ci/run``) from a clean clone of baeb89d with an empty HOME passed in 31.5 minutes, with BN and BO running
   beside it.
 

@@ -43,8 +43,11 @@ event (its section on host writes and events). What changed:
 From a clean clone of de82b84 with an empty build folder, `make signoff` signed off both levels (runs BJ and
 BK): SIGNOFF PASS with 31 checks each (`frozen` is new), and every own check and view check passes but two rows
 that `tb/pending` lists as open, `write-edges` and `spare-reach` (below). `--record` wrote the figures that
-83608a4 commits (runs BL and BM); they moved by less than 0.1%. `make signoff` at 83608a4 and the release runs
-follow in the record. The review of the rows and the patch plan is the design review's section on the release
+83608a4 commits (runs BL and BM); they moved by less than 0.1%. `make signoff` from a clean clone of 83608a4
+(runs BN and BO) built the same layouts and GDS byte for byte and passed again, and `make checks-faults
+views-faults` failed there as each case must at both levels. `signoff run --release` passes for both levels
+(runs BP and BQ, 31 checks each). CI passes from a clean clone with an empty HOME in 31.5 minutes, with BN and BO
+running beside it. The review of the rows and the patch plan is the design review's section on the release
 3.1 patch (findings E1 to E9).
 
 CI runs the patch path at etu: the frozen sources to release 3.0's routed database, the resynthesis, the patch
