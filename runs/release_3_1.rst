@@ -242,7 +242,9 @@ Runs
 * BP and BQ: ``signoff run --release`` on BN's and BO's builds: SIGNOFF PASS with 31 checks at both levels.
 * ``make checks-faults views-faults`` at both levels in the same clone: every fault case failed as it must,
   ``check-base-fault`` (one digest changed) among them.
-* The whole DRC deck (the ``drc-deck`` target's command on BN's and BO's GDS): DRCRESULT
+* The whole DRC deck (the ``drc-deck`` target's command on BN's and BO's GDS, 3 cores each): 862 rules, no
+  marker at either level, in 44 and 45 minutes. The SRAM macros are the kit's black boxes and density is left to
+  the chip, as in every release.
 * CI (``.ci/run``) from a clean clone of baeb89d with an empty HOME passed in 31.5 minutes, with BN and BO running
   beside it.
 

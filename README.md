@@ -46,7 +46,8 @@ that `tb/pending` lists as open, `write-edges` and `spare-reach` (below). `--rec
 83608a4 commits (runs BL and BM); they moved by less than 0.1%. `make signoff` from a clean clone of 83608a4
 (runs BN and BO) built the same layouts and GDS byte for byte and passed again, and `make checks-faults
 views-faults` failed there as each case must at both levels. `signoff run --release` passes for both levels
-(runs BP and BQ, 31 checks each). CI passes from a clean clone with an empty HOME in 31.5 minutes, with BN and BO
+(runs BP and BQ, 31 checks each), and the kit's whole DRC deck of 862 rules gives no marker on either level's
+GDS. CI passes from a clean clone with an empty HOME in 31.5 minutes, with BN and BO
 running beside it. The review of the rows and the patch plan is the design review's section on the release
 3.1 patch (findings E1 to E9).
 
@@ -79,7 +80,7 @@ the patched layouts, the views, the own checks and `make patch-mutants`.
 | Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
 | IR drop, func | 1.6% at the simulated power | whole run 0.62% (VDD), 0.59% (VSS); window 0.75%, 0.69% | whole run 0.63%, 0.58%; window 0.78%, 0.69% | sign-off, `make ir-window` |
 | IR drop, shift | as above | 0.47% (VDD), 0.34% (VSS) | 0.44% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | 0 markers, LVS clean, antennas clean | 0 markers, LVS clean, antennas clean | sign-off, `make drc-deck` |
+| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
 | Global route | no overflow | no overflow | no overflow | flow |
 | Size | about 33,000 cells planned | 47,730 synthesized (patched RTL), 70,091 placed | 50,879 synthesized, 74,295 placed | sign-off `size` |
 | Metal-only change | base layers, placement, pins, clock tree and supply layers of release 3.0 | 0 cells added, removed, resized or moved; 38 nets routed again; longest leg 230.9 um | 0 cells added, removed, resized or moved; 32 nets routed again; longest leg 160.5 um | sign-off `frozen`, patch stage |
