@@ -232,7 +232,9 @@ Runs
 * BI: the same for the derivative, stopped during its flow.
 * BJ and BK: ``make signoff`` from a clean clone of de82b84 with an empty build folder, both levels side by side
   on 7 threads each: SIGNOFF PASS with 31 checks at both levels, ``record`` included, and every own check and
-  view check passing but the two open rows.
+  view check passing but the two open rows. ``make checks-faults views-faults`` in that clone failed at the spare
+  check's fault case, whose ``grep`` still read the reach miss in its old form; 83608a4 reads the new form, and
+  every other case failed as it must.
 * BL and BM: ``--record`` on BJ's and BK's builds, each in a clone of its own; the figures moved by less than
   0.1% (power 68.696 to 68.698 mW at etu, wire length 6.307 to 6.309 m) and were committed as 83608a4.
 * BN and BO: ``make signoff`` from a clean clone of 83608a4, the release commit: SIGNOFF PASS with 31 checks at
