@@ -40,9 +40,10 @@ event (its section on host writes and events). What changed:
   mutants of the change, each caught
 - the spare report marks used spares, and the spare check measures each kind's reach over the free ones
 
-From a clean clone of de82b84 with an empty build folder, `make signoff` signed off both levels (runs BJ and
-BK): SIGNOFF PASS with 31 checks each (`frozen` is new), and every own check and view check passes but two rows
-that `tb/pending` lists as open, `write-edges` and `spare-reach` (below). `--record` wrote the figures that
+From a clean clone of de82b84 with an empty build folder, `make signoff` gives SIGNOFF PASS at both levels (runs
+BJ and BK, 31 checks each, `frozen` new), and every own check and view check passes but two that `tb/pending`
+lists as open, `write-edges` and `spare-reach` (below). Since those two own checks do not pass, release 3.1 is
+not signed off in full: the sign-off command passes it, and the open rows wait for the next base-layer revision. `--record` wrote the figures that
 83608a4 commits (runs BL and BM); they moved by less than 0.1%. `make signoff` from a clean clone of 83608a4
 (runs BN and BO) built the same layouts and GDS byte for byte and passed again, and `make checks-faults
 views-faults` failed there as each case must at both levels. `signoff run --release` passes for both levels
