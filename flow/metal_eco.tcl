@@ -67,9 +67,21 @@ proc distance {from to} {
     lassign $to x1 y1
     return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
+
+proc middle_of {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # SPARES
-# A spare is free while its output is open. Spares sit in clusters, one of each kind's cells near the centre of
-# each tile, and the gates of one changed bit come from one cluster.
+# A spare is free while its output is open. Spares sit in clusters of the plan's mix near the centre of each tile,
+# and the gates of one changed bit come from one cluster.
 set spare_cell {}
 foreach {kind cell count} $spare_mix {
     dict set spare_cell $kind $cell
@@ -101,14 +113,11 @@ proc free_of {cluster kind} {
 }
 
 proc cluster_centre {cluster} {
-    set xs {}
-    set ys {}
+    set insts {}
     foreach {kind inst} [dict get $::clusters $cluster] {
-        lassign [centre $inst] x y
-        lappend xs $x
-        lappend ys $y
+        lappend insts $inst
     }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    return [middle_of $insts]
 }
 
 proc claim {inst} {
@@ -385,14 +394,7 @@ foreach bit {0 1 2 3} {
 }
 set carried [carry $bits]
 
-set xs {}
-set ys {}
-foreach flop $status_flops {
-    lassign [centre $flop] x y
-    lappend xs $x
-    lappend ys $y
-}
-set middle [list [expr {[tcl::mathop::+ {*}$xs] / 4.0}] [expr {[tcl::mathop::+ {*}$ys] / 4.0}]]
+set middle [middle_of $status_flops]
 set best ""
 dict for {cluster members} $clusters {
     foreach inst [free_of $cluster buf] {
@@ -448,35 +450,27 @@ foreach flop $id_flops form_of_bit $forms {
 }
 set carried [carry $bits]
 foreach flop $id_flops bit {0 1} carrier $carried {
-    lassign $carrier gate_form gates
-    lassign $gates first_gate second_gate
-    if {$bit == 0} {
-        # the second gate drives the register
-        set old [drive_register_data $second_gate Y $flop eco_id_bit_$bit]
-        set inner [new_net eco_id_inner_$bit $first_gate Y]
-        if {$form eq "net"} {
-            connect_pin $second_gate A $inner
-            join_pin $first_gate A $old
-            join_pin $second_gate B [lindex $signals 0]
-        } else {
-            connect_pin $second_gate A $inner
-            join_pin $first_gate A1 [lindex $signals 0]
-            join_pin $first_gate A2 [lindex $signals 1]
-            join_pin $first_gate B1 $old
-        }
+    lassign [lindex $carrier 1] first_gate second_gate
+    set old [drive_register_data $second_gate Y $flop eco_id_bit_$bit]
+    set inner [new_net eco_id_inner_$bit $first_gate Y]
+    if {$form eq "net" && $bit == 0} {
+        connect_pin $second_gate A $inner
+        join_pin $first_gate A $old
+        join_pin $second_gate B [lindex $signals 0]
+    } elseif {$form eq "net"} {
+        connect_pin $second_gate A $inner
+        join_pin $first_gate A $old
+        join_pin $first_gate B [lindex $signals 0]
+    } elseif {$bit == 0} {
+        connect_pin $second_gate A $inner
+        join_pin $first_gate A1 [lindex $signals 0]
+        join_pin $first_gate A2 [lindex $signals 1]
+        join_pin $first_gate B1 $old
     } else {
-        set old [drive_register_data $second_gate Y $flop eco_id_bit_$bit]
-        set inner [new_net eco_id_inner_$bit $first_gate Y]
-        if {$form eq "net"} {
-            connect_pin $second_gate A $inner
-            join_pin $first_gate A $old
-            join_pin $first_gate B [lindex $signals 0]
-        } else {
-            connect_pin $second_gate B1 $inner
-            join_pin $first_gate A $old
-            join_pin $second_gate A1 [lindex $signals 0]
-            join_pin $second_gate A2 [lindex $signals 1]
-        }
+        connect_pin $second_gate B1 $inner
+        join_pin $first_gate A $old
+        join_pin $second_gate A1 [lindex $signals 0]
+        join_pin $second_gate A2 [lindex $signals 1]
     }
 }
 
@@ -498,15 +492,13 @@ dict for {name kind} $taken {
     puts $record [format "  %-6s %-32s at %8.2f %8.2f um" $kind $name $x $y]
 }
 set longest 0.0
+set over 0
 puts $record "legs (um from the spare to the nearest cell already on the net, limit $spare_reach):"
 foreach leg $legs {
     lassign $leg pin net length
     puts $record [format "  %-40s %-32s %7.1f" $pin $net $length]
     set longest [expr {max($longest, $length)}]
-}
-set over 0
-foreach leg $legs {
-    if {[lindex $leg 2] > $spare_reach} {
+    if {$length > $spare_reach} {
         incr over
     }
 }
