@@ -247,6 +247,8 @@ Runs
 * The whole DRC deck (the ``drc-deck`` target's command on BN's and BO's GDS, 3 cores each): 862 rules, no
   marker at either level, in 44 and 45 minutes. The SRAM macros are the kit's black boxes and density is left to
   the chip, as in every release.
+* After the release, 1e97b58 simplified the patch stage's script without a change of behaviour; run again on the
+  release 3.0 databases it wrote both levels' ``11_metal_eco.def`` and reports byte for byte as BN and BO did.
 * CI (``.ci/run``) from a clean clone of baeb89d with an empty HOME passed in 31.5 minutes, with BN and BO running
   beside it.
 

@@ -58,7 +58,7 @@ with coverage and mutants, `make check-write-edges` and the flow through placeme
 both levels. Only `make signoff` runs the derivative's patch, the digests of the base, the rest of sign-off on
 the patched layouts, the views, the own checks and `make patch-mutants`.
 
-| Target | Limit | etu (run BJ) | etu_queue2 (run BK) | Source |
+| Target | Limit | etu (run BJ at de82b84) | etu_queue2 (run BK at de82b84) | Source |
 |---|---|---|---|---|
 | Outline | 1.5:1, 53% within 1 point at the floorplan | 2,380.32 x 1,598.94 um, 52.90% (release 2.0: 50.42%) | 2,427.84 x 1,629.18 um, 52.93% (release 2.0: 50.32%) | own check |
 | Die area | at most 3.82 mm2 (etu), 3.97 mm2 (etu_queue2); the specification's 4.0 and 4.2 mm2 | 3.806 mm2 (release 2.0: 3.991) | 3.955 mm2 (release 2.0: 4.158) | sign-off, goal |
@@ -88,7 +88,9 @@ the patched layouts, the views, the own checks and `make patch-mutants`.
 | Interface rows | the interface specification's host writes and events | 22 checks of the `write_edges` test missed (open) | the same | `make check-write-edges` |
 | Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20; the change's 6 mutants caught | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20; 6 of 6 | sign-off, `make patch-mutants` |
 
-Slack is the worst over the corners unless a corner is named. etu's worst setup path runs from the table RAM's
+Runs BN and BO at 83608a4 built the same layouts and GDS byte for byte, and the own-check figures (`runs/checks.txt`,
+`runs/checks_etu_queue2.txt`) and the whole DRC deck come from them. Slack is the worst over the corners unless a
+corner is named. etu's worst setup path runs from the table RAM's
 read data into its collar, and the derivative's from a capture channel's destination into the router arbiter's
 credit count. The worst hold is a compare band data path (etu, func) and the tester-timed `rst_core_n` into the
 core reset synchronizer (etu_queue2, capture), at the fast corner. Typical-corner figures rest on the macros'
