@@ -250,7 +250,7 @@ Runs
 * After the release, 1e97b58 simplified the patch stage's script without a change of behaviour; run again on the
   release 3.0 databases it wrote both levels' ``11_metal_eco.def`` and reports byte for byte as BN and BO did.
 * CI (``.ci/run``) from a clean clone of baeb89d with an empty HOME passed in 31.5 minutes, with BN and BO running
-  beside it.
+  beside it, and from a clean clone of 1e97b58 in 23.8 minutes with nothing else running.
 
 What was not run or not judged
 ------------------------------

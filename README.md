@@ -49,7 +49,8 @@ not signed off in full: the sign-off command passes it, and the open rows wait f
 views-faults` failed there as each case must at both levels. `signoff run --release` passes for both levels
 (runs BP and BQ, 31 checks each), and the kit's whole DRC deck of 862 rules gives no marker on either level's
 GDS. CI passes from a clean clone with an empty HOME in 31.5 minutes, with BN and BO
-running beside it. The review of the rows and the patch plan is the design review's section on the release
+running beside it, and from a clean clone of 1e97b58, after the patch stage's script was simplified, in 23.8
+minutes alone. The review of the rows and the patch plan is the design review's section on the release
 3.1 patch (findings E1 to E9).
 
 CI runs the patch path at etu: the frozen sources to release 3.0's routed database, the resynthesis, the patch
