@@ -73,8 +73,8 @@
       "+test=angle",
       "+test=compare",
       "+test=router",
-      "+test=shutdown",
-      "+test=host",
+      "+test=shutdown,revision",
+      "+test=host,interface,write_edges",
       "+test=bist",
       "+test=sequencer",
       "+test=bist_fault",

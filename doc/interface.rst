@@ -117,9 +117,9 @@ Host registers (0x0000)
 ======  ==============  ======  ===========  =================================================
 Offset  Name            Access  Reset        Bits
 ======  ==============  ======  ===========  =================================================
-0x00    ``ID``          RO      0x45545502   identification: [31:8] 0x455455, [7:0] layout
-                                             revision (0x01 up to release 3.0, 0x02 from
-                                             release 3.1)
+0x00    ``ID``          RO      0x45545503   identification: [31:8] 0x455455, [7:0] layout
+                                             revision (0x01 up to release 3.0, 0x02 in
+                                             release 3.1, 0x03 from release 4.0)
 0x04    ``CONFIG``      RO      see bits     [1:0] compare queue depth, [15:8] capture
                                              channels (16), [23:16] compare channels (16)
 0x08    ``SCRATCH``     RW      0            free for software

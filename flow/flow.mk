@@ -9,9 +9,9 @@ $(error no level $(LEVEL): the levels are $(LEVELS))
 endif
 
 # SOURCES
-# rtl/ and tb/ hold release 3.0's sources, from which make rebuilds the base layers unchanged. Release 3.1 is a
-# metal-only change on those layers: its RTL and bench changes are the patches in eco/, which make applies to a
-# copy in the level's build folder. SOURCES=patched runs the whole flow on that copy, in a build folder of its own.
+# rtl/ and tb/ hold the sources of the base layers. A metal-only change on their routed database keeps them as
+# they are and puts its RTL and bench changes into patches in eco/, which make applies to a copy in the level's
+# build folder. SOURCES=patched runs the whole flow on that copy, in a build folder of its own.
 SOURCES ?= frozen
 ifeq ($(filter $(SOURCES),frozen patched),)
 $(error SOURCES is frozen or patched, not $(SOURCES))
@@ -21,6 +21,9 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_DIR = $(LEVEL_BUILD)/eco/src
 ECO_SOURCES = $(ECO_SOURCE_DIR)/sources.sum
 ECO_DESIGN_JSON = $(ECO_SOURCE_DIR)/$(DESIGN_JSON)
+
+# The layout ends with the ECO stage, or with the metal-only patch while eco/ holds patches.
+FINAL_STAGE = $(if $(ECO_PATCHES),11_metal_eco,10_eco)
 
 # SETTINGS
 TOP = $(LEVEL)
@@ -206,7 +209,6 @@ $(LAYOUT_DIR)/10_eco.odb: $(STAMP)/eco.sum
 ECO_DIR = $(BUILD)/eco
 ECO_SYNTH = $(ECO_DIR)/synth/synth.v
 ECO_NETS = $(LAYOUT_DIR)/11_eco_nets.tcl
-FINAL_STAGE = 11_metal_eco
 INPUTS_eco_synth = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 INPUTS_metal_eco = $(LAYOUT_DIR)/10_eco.odb $(ECO_NETS) $(SDC_FILES) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/extract.tcl \
                    flow/clock_figures.tcl
@@ -227,12 +229,13 @@ $(ECO_NETS): $(LAYOUT_DIR)/10_eco.odb $(ECO_SYNTH) scripts/eco_nets.py
 
 metal-eco: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 
-# The patch starts from release 3.0's routed database: the rebuilt DEF and netlist must have its digests. The
-# fault case changes one digest, which must fail.
-BASE_DIGESTS = eco/release_3_0.sha256
+# A patch starts from the released routed database: the rebuilt DEF and netlist must have the digests that the
+# patch commits beside it. The fault case changes one digest, which must fail.
+BASE_DIGESTS = $(firstword $(wildcard eco/*.sha256) eco/base.sha256)
 
 .PHONY: check-base check-base-fault
 check-base: $(LAYOUT_DIR)/10_eco.odb
+	@test -f $(BASE_DIGESTS) || { echo "check-base: no digests in eco/"; exit 1; }
 	@grep -q ' $(LEVEL)/' $(BASE_DIGESTS) || { echo "check-base: no digest of $(LEVEL) in $(BASE_DIGESTS)"; exit 1; }
 	grep ' $(LEVEL)/' $(BASE_DIGESTS) | sed 's| $(LEVEL)/| $(LAYOUT_DIR)/|' | sha256sum -c -
 

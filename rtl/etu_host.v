@@ -279,7 +279,7 @@ module etu_host #(
     end
 
     // HOST REGISTERS
-    localparam [31:0] IDENTIFICATION = 32'h4554_5501;
+    localparam [31:0] IDENTIFICATION = 32'h4554_5503;  // [7:0] layout revision
     localparam [31:0] CONFIGURATION = {8'd0, 8'd16, 8'd16, 6'd0, COMPARE_QUEUE_DEPTH[1:0]};
 
     reg  [31:0] scratch;

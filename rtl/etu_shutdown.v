@@ -140,7 +140,7 @@ module etu_shutdown (
             WORD_MASK1:  read_value = {16'd0, mask1};
             WORD_MASK2:  read_value = {16'd0, mask2};
             WORD_MASK3:  read_value = {16'd0, mask3};
-            WORD_STATUS: read_value = {shutdown_force, 12'd0, detect_flag};
+            WORD_STATUS: read_value = {shutdown_force, 8'd0, detect_sample, detect_flag};
             WORD_CTRL:   read_value = {28'd0, irq_enable};
             default:     read_value = 32'd0;
         endcase

@@ -39,7 +39,7 @@ checks: check-clocks check-hold check-utilization check-chains check-scan-shift 
         crossing-table gate-enables
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
-               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault check-base-fault
+               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault
 
 # CLOCKS
 # Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
@@ -172,15 +172,11 @@ CHECK_SPARE_REPORT ?= $(LAYOUT_DIR)/spares.rpt
 CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings.tcl --floorplan $(PLACE_DIR)/floorplan.rpt --lef "$(LEF_FILES)" \
   --placed-def $(CHECK_PRE_REPAIR_DEF)
 
-# The reach over the spares left after a metal-only change may be listed as open in tb/pending; every other miss
-# fails.
 check-spares: $(CHECK_SPARE_REPORT) $(CHECK_FINAL_DEF) $(CHECK_PRE_REPAIR_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_SPARES) --def-file $(CHECK_FINAL_DEF) $(CHECK_SPARE_REPORT) > $(CHECKS_DIR)/spares.txt || true
 	@cat $(CHECKS_DIR)/spares.txt
-	@tail -1 $(CHECKS_DIR)/spares.txt | grep -q '^PASS ' || { ! grep -q '^FAIL spare cells' $(CHECKS_DIR)/spares.txt \
-	  && grep -q '^spare-reach ' tb/pending && echo "OPEN spare-reach (tb/pending): $$(grep -c '^FAIL spare reach' $(CHECKS_DIR)/spares.txt) kinds"; } \
-	  || { echo "no PASS line in $(CHECKS_DIR)/spares.txt"; exit 1; }
+	$(call check_passed,$(CHECKS_DIR)/spares.txt)
 
 # The host band's spares taken out of the layout and the report must fail on their count and reach, and a report
 # that is missing, empty or holds a line of another form must fail too.
@@ -290,15 +286,15 @@ SHIFT_POWER_PASSED = import json, sys; power = json.load(open(sys.argv[1]))["fig
 
 .PHONY: ir-shift ir-window ir-maps check-ir-fault
 
-ir-shift: $(CHECK_FINAL_DEF) $(ECO_SOURCES)
+ir-shift: $(CHECK_FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/shift_design.py $(ECO_DESIGN_JSON) $(CHECKS_DIR)/$(LEVEL)_shift.json
+	python3 scripts/shift_design.py $(DESIGN_JSON) $(CHECKS_DIR)/$(LEVEL)_shift.json
 	signoff run signoff/$(LEVEL)_shift.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
 	  -D shift_design=$(CHECKS_DIR)/$(LEVEL)_shift.json --out $(SHIFT_SIGNOFF_DIR)
 	python3 -c '$(IR_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json shift
 	python3 -c '$(SHIFT_POWER_PASSED)' $(SHIFT_SIGNOFF_DIR)/report.json $(SHIFT_POWER_LIMIT_$(LEVEL))
 
-ir-window: $(CHECK_FINAL_DEF) $(ECO_SOURCES)
+ir-window: $(CHECK_FINAL_DEF)
 	signoff run signoff/$(LEVEL)_window.toml -j $(THREADS) --only power,ir -D layout=$(CHECK_FINAL_DEF) \
 	  --out $(WINDOW_SIGNOFF_DIR)
 	python3 -c '$(IR_PASSED)' $(WINDOW_SIGNOFF_DIR)/report.json func-window

@@ -68,5 +68,5 @@ min = 1000
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization, fixed at RTL freeze (2,432.6 x 1,640.5 um)
-max = 4.0e6
+figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization: release 3.0's outline is 2,380.32 x 1,598.94 um (3.806e6), with room for 2.5% more cells
+max = 3.9e6

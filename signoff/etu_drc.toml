@@ -1,5 +1,5 @@
 include = "signoff/etu.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 # The tester drives the four scan clocks with fixed offsets of 10 ns, and the SDC times paths between groups.
 related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
@@ -7,8 +7,8 @@ related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2
 patience = 3
 
 [files]
-synth = "build/eco/synth/synth.v"
-def = "build/layout/11_metal_eco.def"
+synth = "build/synth/synth.v"
+def = "build/layout/10_eco.def"
 gds = "build/layout/etu.gds"
 
 # The whole deck: the extra rules run on one core and take over an hour on a die of 4 mm2.

@@ -68,5 +68,5 @@ min = 1000
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization; etu's 3.99e6 scaled by the second queue entry's 4.0% of synthesized area is 4.15e6
-max = 4.2e6
+figure = "die_area_um2"  # 1.5:1 rectangle at 53% starting utilization: release 3.0's outline is 2,427.84 x 1,629.18 um (3.955e6), with room for 2.5% more cells
+max = 4.05e6

@@ -6,21 +6,14 @@ related_clocks = [["clk_core", "clk_axi"], ["scan_clk0", "scan_clk1", "scan_clk2
 # The large die makes every tool slower than its usual time-out allows.
 patience = 3
 
-# The patched sources' description; the patch's mutants name copies of their own.
+# The change's mutants name copies of the design description of their own.
 [vars]
-design_file = "build/etu_queue2/eco/src/designs/etu_queue2.json"
+design_file = "designs/etu_queue2.json"
 
 [files]
-synth = "build/etu_queue2/eco/synth/synth.v"
-def = "build/etu_queue2/layout/11_metal_eco.def"
+synth = "build/etu_queue2/synth/synth.v"
+def = "build/etu_queue2/layout/10_eco.def"
 gds = "build/etu_queue2/layout/etu_queue2.gds"
-
-# Release 3.1 is a metal-only change on release 3.0's routed database, which make rebuilds from the frozen sources.
-[frozen]
-start = "build/etu_queue2/layout/10_eco.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "the patch joins spare cells by wires in Metal1 to Metal5 and their vias; cells, placement, pins, the clock tree and the supply layers stay release 3.0's"
 
 # The extra rules run on one core and take over an hour on a die of 4 mm2. They are left out, as at a release.
 [decks]

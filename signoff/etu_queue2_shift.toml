@@ -8,7 +8,7 @@ shift_design = "build/etu_queue2/checks/etu_queue2_shift.json"
 layout = "build/etu_queue2/place/6_detail_place.def"
 
 [files]
-synth = "build/etu_queue2/eco/synth/synth.v"
+synth = "build/etu_queue2/synth/synth.v"
 def = "$layout"
 
 # MACROS

@@ -1,13 +1,13 @@
 include = "signoff/etu_queue2.limits.toml"
 name = "etu_queue2-window"
-design = "build/etu_queue2/eco/src/designs/etu_queue2.json"
+design = "designs/etu_queue2.json"
 
 # make ir-window passes the final layout.
 [vars]
-layout = "build/etu_queue2/layout/11_metal_eco.def"
+layout = "build/etu_queue2/layout/10_eco.def"
 
 [files]
-synth = "build/etu_queue2/eco/synth/synth.v"
+synth = "build/etu_queue2/synth/synth.v"
 def = "$layout"
 
 # MACROS

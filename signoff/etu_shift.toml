@@ -8,7 +8,7 @@ shift_design = "build/checks/etu_shift.json"
 layout = "build/place/6_detail_place.def"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/synth/synth.v"
 def = "$layout"
 
 # MACROS

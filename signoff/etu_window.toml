@@ -1,13 +1,13 @@
 include = "signoff/etu.limits.toml"
 name = "etu-window"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # make ir-window passes the final layout.
 [vars]
-layout = "build/layout/11_metal_eco.def"
+layout = "build/layout/10_eco.def"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/synth/synth.v"
 def = "$layout"
 
 # MACROS

@@ -127,11 +127,14 @@ module etu_tb;
       fail($sformatf("%s is %0d, expected %0d to %0d", what, actual, low, high));
   endfunction
 
+  // Each test's limit counts from its start; the first test starts at cycle 0.
+  longint test_start_cycle = 0;
+
   initial begin
     watchdog_cycles = 400_000;
     forever begin
       @(negedge clk_core);
-      if (cycle > watchdog_cycles) begin
+      if (cycle - test_start_cycle > watchdog_cycles) begin
         $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
         $finish;
       end
@@ -163,27 +166,35 @@ module etu_tb;
   `include "etu_tb_testmode.svh"
   `include "etu_tb_bist_fault.svh"
   `include "etu_tb_queue.svh"
+  `include "etu_tb_interface.svh"
 
   // TEST SELECTION
-  // Each run sits in its own process, which keeps the code the simulator generates for one
-  // process small.
-  bit test_started = 0;
+  // Each test sits in its own process, which keeps the code the simulator generates for one
+  // process small. A run may name several tests, separated by commas, which follow each other
+  // with a reset of both domains between them.
   bit test_finished = 0;
-  string test_names [12] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
-                             "bist", "sequencer", "bist_fault", "testmode", "queue"};
+  int test_index;
+  event test_go;
+  string tests [$];
+  string test_names [15] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
+                             "bist", "sequencer", "bist_fault", "testmode", "queue", "revision", "interface",
+                             "write_edges"};
 
-  initial begin wait (test_started); if (test_name == "workload") begin test_workload(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "capture") begin test_capture(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "angle") begin test_angle(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "compare") begin test_compare(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "router") begin test_router(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "shutdown") begin test_shutdown(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "host") begin test_host(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "bist") begin test_bist(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "sequencer") begin test_sequencer(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "bist_fault") begin test_bist_fault(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "testmode") begin test_testmode(); test_finished = 1; end end
-  initial begin wait (test_started); if (test_name == "queue") begin test_queue(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 0) begin test_workload(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 1) begin test_capture(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 2) begin test_angle(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 3) begin test_compare(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 4) begin test_router(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 5) begin test_shutdown(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 6) begin test_host(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 7) begin test_bist(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 8) begin test_sequencer(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 9) begin test_bist_fault(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 10) begin test_testmode(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 11) begin test_queue(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 12) begin test_revision(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 13) begin test_interface(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 14) begin test_write_edges(); test_finished = 1; end end
 
   initial begin
     errors = 0;
@@ -200,14 +211,39 @@ module etu_tb;
     rst_axi_n = 0;
     axi_idle();
     if (!$value$plusargs("test=%s", test_name)) test_name = "sequencer";
-    if (!(test_name inside {test_names})) begin
-      $display("BENCH FAIL: unknown test %s", test_name);
-      $finish;
+    begin
+      string name = "";
+      foreach (test_name[i]) begin
+        if (test_name[i] == ",") begin
+          tests.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name[i]};
+        end
+      end
+      tests.push_back(name);
+    end
+    foreach (tests[i]) begin
+      if (!(tests[i] inside {test_names})) begin
+        $display("BENCH FAIL: unknown test %s", tests[i]);
+        $finish;
+      end
     end
 
     reset_both();
-    test_started = 1;
-    wait (test_finished);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        test_start_cycle = cycle;
+        watchdog_cycles = 400_000;
+        reset_both();
+        clear_output_log();
+      end
+      test_finished = 0;
+      test_name = tests[i];
+      foreach (test_names[k]) if (test_names[k] == tests[i]) test_index = k;
+      ->test_go;
+      wait (test_finished);
+    end
     tick(4);
     begin
       string text = "";

@@ -104,7 +104,8 @@
       if (all_masked[c] && cmp_change_cycle[c].size() != 1)
         fail($sformatf("cmp_out[%0d] changed %0d times around a release with scd_in[0] high", c,
                        cmp_change_cycle[c].size()));
-    check(SCD_STATUS, {all_masked, 16'h0001}, 32'hFFFF_000F, "SCD_STATUS after an overridden release");
+    // scd_in[0] is still high, so the input level in [7:4] reads 1 beside its detect flag
+    check(SCD_STATUS, {all_masked, 8'h00, 4'b0001, 4'b0001}, '1, "SCD_STATUS after an overridden release");
     scd_in = 0;
     tick(8);
     write(SCD_RELEASE, 32'hFFFF);

@@ -371,8 +371,8 @@ module host_tb;
             @(posedge clk_axi);
             n = n + 1;
         end while (!rvalid && n < TIMEOUT);
-        check(n < TIMEOUT && rdata == 32'h4554_5501 && rresp == 2'b00, {what, ": ID read back"});
-        if (rdata != 32'h4554_5501)
+        check(n < TIMEOUT && rdata == 32'h4554_5503 && rresp == 2'b00, {what, ": ID read back"});
+        if (rdata != 32'h4554_5503)
             $display("      got 0x%08h resp %0d", rdata, rresp);
         #1;
         rready = 0;
@@ -392,7 +392,7 @@ module host_tb;
     endtask
 
     // TESTS
-    localparam [31:0] ID = 32'h4554_5501;
+    localparam [31:0] ID = 32'h4554_5503;
     localparam [1:0] OKAY = 2'b00;
     localparam [1:0] SLVERR = 2'b10;
     localparam [1:0] DECERR = 2'b11;
