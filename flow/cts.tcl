@@ -7,12 +7,12 @@ source $::env(PNR_HOOKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# SCAN CLOCK PINS
-# Port buffering left out the scan clock pins, which func mode holds at 0, so each gets a buffer next to its pin,
-# ahead of its muxes.
-foreach port $scan_clock_ports {
+# CLOCK PINS
+# Each clock input drives one buffer next to its pin, ahead of its muxes, so that a chip's clock tree sees one cell
+# input at the pin and the timing models' lumped pin load is the block's own. Port buffering left these pins out.
+foreach port [concat $func_clock_ports $scan_clock_ports] {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    insert_buffer -net $port -buffer_cell $scan_clock_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered \
+    insert_buffer -net $port -buffer_cell $clock_pin_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered \
         -location [list [microns [$pin_box xMin]] [expr {[microns [$pin_box yMax]] + 20.0}]]
 }
 
@@ -87,7 +87,7 @@ foreach port $scan_clock_ports {
     for {set index 0} {$index < $count} {incr index} {
         set share [expr {double($index) / $count}]
         set name ${port}_repeater$index
-        set cell [insert_buffer -load_pins $loads -buffer_cell $scan_clock_buffer -buffer_name $name -net_name $name \
+        set cell [insert_buffer -load_pins $loads -buffer_cell $clock_pin_buffer -buffer_name $name -net_name $name \
             -location [list [microns [expr {$to_x + $share * ($from_x - $to_x)}]] [microns [expr {$to_y + $share * ($from_y - $to_y)}]]]]
         lappend held_cells $cell
         set loads [get_pins [get_full_name $cell]/A]

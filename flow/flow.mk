@@ -227,7 +227,7 @@ $(ECO_NETS): $(LAYOUT_DIR)/10_eco.odb $(ECO_SYNTH) scripts/eco_nets.py
 	mv $@.new $@
 	@cat $(LAYOUT_DIR)/11_eco_logic.rpt
 
-metal-eco: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+metal-eco: $(LAYOUT_DIR)/11_metal_eco.odb
 
 # A patch starts from the released routed database: the rebuilt DEF and netlist must have the digests that the
 # patch commits beside it. The fault case changes one digest, which must fail.
@@ -244,7 +244,8 @@ check-base-fault: $(LAYOUT_DIR)/10_eco.odb
 	grep ' $(LEVEL)/' $(BASE_DIGESTS) | sed 's| $(LEVEL)/| $(LAYOUT_DIR)/|; 1s|^.|0|' > $(BUILD)/faults/base_digests.txt
 	! sha256sum -c $(BUILD)/faults/base_digests.txt
 
-$(LAYOUT_DIR)/$(FINAL_STAGE).odb: $(STAMP)/metal_eco.sum
+$(LAYOUT_DIR)/11_metal_eco.odb: $(STAMP)/metal_eco.sum
+	@test -n "$(ECO_PATCHES)" || { echo "metal-eco: no patch in eco/"; exit 1; }
 	$(call backend_stage,metal_eco,INPUT_DB=$(LAYOUT_DIR)/10_eco.odb CLOCK_TREE_BUILT=1 ECO_NETS=$(ECO_NETS))
 
 # SPARE REPORT

@@ -1,6 +1,7 @@
 # CLOCK TREE
 set scan_clock_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
-set scan_clock_buffer sg13g2_buf_8
+set func_clock_ports {clk_core clk_axi}
+set clock_pin_buffer sg13g2_buf_8
 set scan_clock_repeater_spacing 500.0  ;# um between repeaters from a scan clock pin to its muxes
 set clock_fanout 8                  ;# the kit's fanout limit binds clock nets too
 set clock_skew_limit 0.3            ;# ns, half the 0.6 ns allowed within a shift group

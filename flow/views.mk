@@ -31,7 +31,8 @@ define view_session
 endef
 
 .PHONY: views check-views check-views-timing check-views-abstract check-views-netlist views-faults \
-        check-views-timing-fault check-views-abstract-fault check-views-netlist-fault clock-pin-load clock-pin-load-fault
+        check-views-timing-fault check-views-abstract-fault check-views-netlist-fault clock-pin-load clock-pin-load-fault \
+        check-views-footprint check-views-footprint-fault
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 
@@ -84,7 +85,7 @@ VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
 VIEW_TIMING_RESULTS = $(VIEW_CORNERS:%=$(VIEW_CHECKS_DIR)/timing_%.txt)
 TECH_LEF = $(firstword $(LEF_FILES))
 
-check-views: check-views-timing check-views-abstract check-views-netlist
+check-views: check-views-timing check-views-abstract check-views-footprint check-views-netlist clock-pin-load
 
 check-views-timing: $(VIEW_TIMING_RESULTS)
 	@grep -h -E '^(PASS|FAIL)' $(VIEW_TIMING_RESULTS)
@@ -160,18 +161,21 @@ $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports): $(CLOCK_LOAD_DIR)/model_%.
 	$(call block_timing,$(call run_corner,$*),$(CLOCK_LOAD_DIR)/block_$*,$(CLOCK_LOAD_SDC_$(call run_clocks,$*)))
 	$(call model_timing,$(call run_corner,$*),$(VIEWS_DIR)/$(TOP)_$(call run_corner,$*).lib,$(CLOCK_LOAD_DIR)/model_$*.txt,$(CLOCK_LOAD_DIR)/block_$*,PORT_FILE=$@)
 
-# clock_load_table MODELS RUNS RESULT
+CLOCK_LOAD_TOLERANCE = $(shell sed -n 's/^set slack_tolerance \([0-9.]*\).*/\1/p' scripts/check_views_timing.tcl)
+
+# clock_load_table MODELS RUNS RESULT [TOLERANCE]
 define clock_load_table
 	python3 scripts/clock_pin_load.py --design $(TOP) --layout $(FINAL_DEF) --commit $$(git rev-parse --short HEAD) \
-	  --runs $(2) $(foreach corner,$(CLOCK_LOAD_CORNERS),--corner $(corner) $(filter %_$(corner).lib,$(1))) > $(3) || true
+	  --tolerance $(if $(4),$(4),$(CLOCK_LOAD_TOLERANCE)) --runs $(2) $(foreach corner,$(CLOCK_LOAD_CORNERS),--corner $(corner) $(filter %_$(corner).lib,$(1))) > $(3) || true
 endef
 
 clock-pin-load: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLOCK_LOAD_MODELS) scripts/clock_pin_load.py
 	$(call clock_load_table,$(CLOCK_LOAD_MODELS),$(CLOCK_LOAD_DIR),$(CLOCK_LOAD_RESULT))
 	@cat $(CLOCK_LOAD_RESULT)
-	@tail -1 $(CLOCK_LOAD_RESULT) | grep -q '^MEASURED ' || { echo "no MEASURED line in $(CLOCK_LOAD_RESULT)"; exit 1; }
+	$(call check_passed,$(CLOCK_LOAD_RESULT))
 
-# The slow model with its clk_core capacitance line taken out must fail, and so must a port file cut short.
+# The slow model with its clk_core capacitance line taken out must fail, and so must a port file cut short and
+# a tolerance of 0.1 ps.
 clock-pin-load-fault: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLOCK_LOAD_MODELS) scripts/clock_pin_load.py
 	rm -rf $(CLOCK_LOAD_DIR)/fault
 	mkdir -p $(CLOCK_LOAD_DIR)/fault/cut
@@ -185,6 +189,8 @@ clock-pin-load-fault: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLO
 	head -n -3 $(CLOCK_LOAD_DIR)/model_driven_fast.ports > $(CLOCK_LOAD_DIR)/fault/cut/model_driven_fast.ports
 	$(call clock_load_table,$(CLOCK_LOAD_MODELS),$(CLOCK_LOAD_DIR)/fault/cut,$(CLOCK_LOAD_DIR)/fault/cut_port_file.txt)
 	tail -1 $(CLOCK_LOAD_DIR)/fault/cut_port_file.txt | grep '^FAIL clock pin load $(TOP): no end line in .*/model_driven_fast.ports'
+	$(call clock_load_table,$(CLOCK_LOAD_MODELS),$(CLOCK_LOAD_DIR),$(CLOCK_LOAD_DIR)/fault/tight.txt,0.0001)
+	tail -1 $(CLOCK_LOAD_DIR)/fault/tight.txt | grep '^FAIL clock pin load $(TOP): [0-9]* of [0-9]* port slacks .* by more than 0.000 ns'
 
 check-views-abstract: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
 	@mkdir -p $(VIEW_CHECKS_DIR)
@@ -199,6 +205,27 @@ check-views-abstract-fault: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF)
 	! python3 scripts/check_abstract.py $(VIEW_CHECKS_DIR)/fault/moved_pin.lef $(FINAL_DEF) > $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
 	grep '^  pin cap_in\[3\] shapes differ' $(VIEW_CHECKS_DIR)/fault/moved_pin.txt
 	tail -1 $(VIEW_CHECKS_DIR)/fault/moved_pin.txt | grep '^FAIL abstract'
+
+# The abstract's outline, pins, pin layers and supply taps against release 3.0's, which the chip's floorplan holds.
+# The reference is written by the same script from release 3.0's layout.
+FOOTPRINT_REFERENCE = tests/cases/footprint_$(TOP).txt
+
+check-views-footprint: $(VIEWS_DIR)/$(TOP).lef $(FOOTPRINT_REFERENCE) scripts/check_footprint.py
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	python3 scripts/check_footprint.py check $(VIEWS_DIR)/$(TOP).lef $(FOOTPRINT_REFERENCE) > $(VIEW_CHECKS_DIR)/footprint.txt || true
+	@cat $(VIEW_CHECKS_DIR)/footprint.txt
+	$(call check_passed,$(VIEW_CHECKS_DIR)/footprint.txt)
+
+# cap_in[3] moved 8.4 um along the west edge must fail, and so must a reference that is missing.
+check-views-footprint-fault: $(VIEWS_DIR)/$(TOP).lef $(FOOTPRINT_REFERENCE)
+	@mkdir -p $(VIEW_CHECKS_DIR)/fault
+	python3 scripts/move_lef_pin.py $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECKS_DIR)/fault/moved_pin.lef --pin 'cap_in[3]' --dy 8.4
+	! python3 scripts/check_footprint.py check $(VIEW_CHECKS_DIR)/fault/moved_pin.lef $(FOOTPRINT_REFERENCE) \
+	  > $(VIEW_CHECKS_DIR)/fault/footprint_moved.txt
+	grep '^  pin cap_in\[3\]: reference' $(VIEW_CHECKS_DIR)/fault/footprint_moved.txt
+	! python3 scripts/check_footprint.py check $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECKS_DIR)/fault/no_reference.txt \
+	  > $(VIEW_CHECKS_DIR)/fault/footprint_missing.txt
+	tail -1 $(VIEW_CHECKS_DIR)/fault/footprint_missing.txt | grep '^FAIL footprint: cannot run: .*No such file'
 
 # The netlist with supply pins against the final netlist, instance by instance and pin by pin, with every supply
 # pin of the LEF on its rail.
@@ -232,7 +259,8 @@ check-views-netlist-fault: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v script
 	grep '^  instance .* (sg13g2_sdfrbpq_1) ground pin VSS: VDD in pg_wrong_rail.v, not VSS' \
 	  $(VIEW_CHECKS_DIR)/fault/pg_wrong_rail.txt
 
-views-faults: check-views-timing-fault check-views-abstract-fault check-views-netlist-fault
+views-faults: check-views-timing-fault check-views-abstract-fault check-views-footprint-fault check-views-netlist-fault \
+              clock-pin-load-fault
 
 # The sign-off target runs these with the project's other checks.
 PROJECT_CHECKS += check-views

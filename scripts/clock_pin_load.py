@@ -113,6 +113,7 @@ def table(arguments):
     loads_rows = []
     arrival_rows = []
     slack_rows = []
+    worst = []
     compared = 0
     for corner, model in arguments.corner:
         runs = {}
@@ -154,6 +155,7 @@ def table(arguments):
                     values = [runs["driven"][1][key] - runs["ideal"][1][key] for key in runs["ideal"][1] if key[1:] == group]
                 else:
                     values = [difference for key, difference in runs[label][1].items() if key[1:] == group]
+                    worst += [(corner, label, key, difference) for key, difference in runs[label][1].items() if key[1:] == group]
                     compared += len(values)
                 slack_rows.append(f"{corner:6s}  {label:6s}  {group[0]:6s}  {group[1]:5s}  "
                                   + figures(values, group, f"the {label} run at {corner}"))
@@ -165,7 +167,16 @@ def table(arguments):
     out += ["Port slack, model less block (ns); change is driven less ideal, port by port",
             "corner  clocks  ports   check  count   largest    median"] + slack_rows + [""]
     corners = " and ".join(corner for corner, _ in arguments.corner)
-    out.append(f"MEASURED clock pin load {arguments.design}: {corners}, {compared} port slacks in {2 * len(arguments.corner)} runs")
+    over = [(corner, clocks, key, difference) for corner, clocks, key, difference in worst if abs(difference) > arguments.tolerance]
+    for corner, clocks, (name, direction, side), difference in sorted(over, key=lambda item: -abs(item[3]))[:10]:
+        out.append(f"  {corner} {clocks} {name} {direction} {side}: model less block {difference:+.4f} ns")
+    if over:
+        out.append(f"FAIL clock pin load {arguments.design}: {len(over)} of {compared} port slacks at {corners} "
+                   f"differ from the block's by more than {arguments.tolerance:.3f} ns")
+    else:
+        largest = max(abs(item[3]) for item in worst)
+        out.append(f"PASS clock pin load {arguments.design}: {compared} port slacks at {corners} in {2 * len(arguments.corner)} runs, "
+                   f"ideal and driven clock pins, within {arguments.tolerance:.3f} ns of the block's (largest {largest:.4f} ns)")
     return out
 
 
@@ -175,6 +186,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--runs", required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="ns between a model's port slack and the block's")
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("CORNER", "MODEL"))
     arguments = parser.parse_args()
     try:
