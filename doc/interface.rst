@@ -275,9 +275,9 @@ word in one cycle, the outcome is the same at every queue depth:
 Requests in one cycle          Outcome
 =============================  ===============================================================
 push and move                  The head becomes the active word and the pushed word joins the
-                               queue behind the words already in it. At a depth of 1 the two
-                               cannot meet, because the pushed word needs the credit that the
-                               move returns.
+                               queue behind the words already in it. The move returns one
+                               credit and the push none. At a depth of 1 the two cannot meet,
+                               because the pushed word needs the credit that the move returns.
 push and match                 Both take effect. The pushed word joins the queue.
 push and flush                 The pushed word is kept as the only queued word, since it
                                arrives after the flush.
@@ -291,8 +291,9 @@ move on a disabled channel     The head moves into the empty active word and its
                                enabled.
 move and force level           The head moves into the active word and the output takes the
                                forced level.
-move and flush                 The moving word is discarded with the queue, the active word
-                               stays empty and the entry returns one credit.
+move and flush                 The moving word is discarded with the queue and the active word
+                               stays empty. Every discarded word returns one credit, the moving
+                               one included, and ``CMP_ACTIVE_*`` keep the word before it.
 match and flush                The match's action is applied, the match flag is set (for a
                                word with notify) and ``CMP_MATCH_TIME`` records the time. The
                                flush empties the queue and leaves the active word empty.

@@ -10,7 +10,7 @@ one of its inputs changes, as for placement. The settings of these stages are in
 ================  ===================  ==========================================================
 Target            Writes               Work
 ================  ===================  ==========================================================
-``cts``           ``7_cts``            scan clock pin buffers, clock trees, clk_axi balance,
+``cts``           ``7_cts``            clock pin buffers, clock trees, clk_axi balance,
                                        scan clock repeaters, design, setup and hold repair,
                                        legal placement
 ``global_route``  ``8_global_route``   global route, design, setup and hold repair, antenna
@@ -18,8 +18,8 @@ Target            Writes               Work
 ``detail_route``  ``9_route``          start condition, fill cells, detailed route, extraction
 ``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, constant nets,
                                        incremental route, fill
-``metal-eco``     ``11_metal_eco``     release 3.1's metal-only patch: spares joined to the
-                                       logic, the changed nets routed again
+``metal-eco``     ``11_metal_eco``     a metal-only patch, while ``eco/`` holds one: spares
+                                       joined to the logic, the changed nets routed again
 ``gds``           ``etu.gds``,         the kit's cell and memory layouts merged into the DEF, and
                   ``spares.rpt``       the spare cells of the final database
 ``signoff``                            all of the above, the sign-off run and the project's checks
@@ -62,8 +62,11 @@ under the four muxes and balances them together.
   groups on one copy, 4,248 flops in all, which would have clocked them from the wrong scan clock in
   shift. The trees are built with no gate copies.
 * The memories stay on the balanced tree. Their hold is closed with delay cells on the inputs.
-* Port buffering leaves out the scan clock pins, which func holds at 0. Each gets a ``sg13g2_buf_8`` next
-  to its pin, because sign-off wants a buffer at every port that switches.
+* Port buffering leaves out the clock pins. Each of the six gets a ``sg13g2_buf_8`` next to its pin,
+  because sign-off wants a buffer at every port that switches, and because a chip that drives the pins
+  then sees one cell input at each, which the timing models' lumped pin load describes. Until release 3.0
+  ``clk_core`` and ``clk_axi`` went straight to their muxes, and a driven pin saw the whole root net (0.12
+  pF), which put the models' port slacks up to 0.021 ns off the block's own.
 * The builder moves each group mux to the middle of its flops, 0.4 to 1.4 mm from the scan clock pins.
   One buffer drove that wire with 0.32 ns edges at the muxes in shift, over the clock limit. Behind the
   tree each scan clock gets a chain of ``sg13g2_buf_8`` repeaters, at most 500 um apart, on the straight
@@ -169,12 +172,20 @@ under run I's hold, hence the cells sized to the shortfall.
 Metal-only patch
 ----------------
 
-Release 3.1 is release 3.0's routed database (``10_eco``) with a functional change made in the metal layers
-alone. ``10_eco`` is rebuilt from the frozen sources in ``rtl/`` and ``tb/``, and the change comes from the
-patches in ``eco/``, which make applies to a copy of the sources in ``build/eco/src``.
+Release 3.1 was release 3.0's routed database (``10_eco``) with a functional change made in the metal layers
+alone, and release 4.0 took its changes into the sources. The stage stays for the next metal-only change on
+release 4.0's database, which starts the same way:
 
-* ``make eco-synth`` synthesizes the patched copy with the base layers' script into ``build/eco/synth``.
-  Sign-off's equivalence check compares the patched layout with this netlist.
+* The RTL and bench changes go into patches in ``eco/``, and the digests of the release's ``10_eco.def`` and
+  ``10_eco.v`` of each level (``sha256sum`` of a clean build of the release commit, paths under the level's
+  name) into a ``.sha256`` file beside them. With a patch in ``eco/`` the layout ends with ``11_metal_eco``,
+  which GDS, views and checks then read, and ``make check-base`` holds the rebuilt base to the digests.
+* Each level's sign-off configuration gets release 3.1's form (commit 83608a4): the patched sources'
+  description, the resynthesized netlist, ``11_metal_eco.def`` and a ``[frozen]`` table that starts from
+  ``10_eco.def``.
+* Make applies the patches to a copy of the sources in ``build/eco/src``, and ``make eco-synth``
+  synthesizes the copy with the base layers' script into ``build/eco/synth``. Sign-off's equivalence check
+  compares the patched layout with this netlist.
 * ``scripts/eco_nets.py`` simulates ``10_eco.v`` and the new netlist side by side, with the same random
   values on every register, macro and port, and lists the registers whose next state differs in
   ``11_eco_logic.rpt``. It then finds, by function, the select nets that the patch needs among the nets of
@@ -185,9 +196,10 @@ patches in ``eco/``, which make applies to a copy of the sources in ``build/eco/
   net again (incremental global route, the wires of the changed nets destroyed, detailed route). It adds,
   removes and moves no cell and leaves fill alone. It stops on an antenna violation and on a leg longer than
   placement's 400 um wire limit, and writes ``11_metal_eco.rpt`` (spares, legs, nets routed again) and
-  ``11_eco_paths.rpt`` (setup and hold through every used spare).
+  ``11_eco_paths.rpt`` (setup and hold through every used spare). Its groups of gates are release 3.1's (a
+  read-word select and the ``ID`` bits); a change of another form adds groups of its own.
 
-The plan's section on spare cells gives the patch and why each gate has its form. ``make patch-image``
+The plan's section on spare cells gives release 3.1's patch and why each gate has its form. ``make patch-image``
 draws the patched area.
 
 Spare report
@@ -217,7 +229,7 @@ hung them on its leaves. Every other stage leaves the spares alone, since they a
 GDS
 ---
 
-``flow/gds.py`` streams the final DEF, ``11_metal_eco.def``, with KLayout. The LEF files are named with their full paths, so
+``flow/gds.py`` streams the final DEF, ``10_eco.def`` (``11_metal_eco.def`` after a metal-only patch), with KLayout. The LEF files are named with their full paths, so
 vias do not depend on the folder of the DEF, and the kit's layer map puts pins on each metal's pin
 datatype (2) and their names on its text datatype (25). The cell views that the DEF reader draws from
 LEF are emptied and the kit's standard cell and memory layouts are read into the same cells by name.
