@@ -75,8 +75,8 @@
       "+test=router",
       "+test=shutdown,revision",
       "+test=host,interface,write_edges",
-      "+test=bist",
-      "+test=sequencer",
+      "+test=bist,bist_edges",
+      "+test=sequencer,seq_edges",
       "+test=bist_fault",
       "+test=testmode",
       "+test=queue"

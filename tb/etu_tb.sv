@@ -167,6 +167,7 @@ module etu_tb;
   `include "etu_tb_bist_fault.svh"
   `include "etu_tb_queue.svh"
   `include "etu_tb_interface.svh"
+  `include "etu_tb_edges.svh"
 
   // TEST SELECTION
   // Each test sits in its own process, which keeps the code the simulator generates for one
@@ -176,9 +177,9 @@ module etu_tb;
   int test_index;
   event test_go;
   string tests [$];
-  string test_names [15] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
+  string test_names [17] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
                              "bist", "sequencer", "bist_fault", "testmode", "queue", "revision", "interface",
-                             "write_edges"};
+                             "write_edges", "seq_edges", "bist_edges"};
 
   initial forever begin @(test_go); if (test_index == 0) begin test_workload(); test_finished = 1; end end
   initial forever begin @(test_go); if (test_index == 1) begin test_capture(); test_finished = 1; end end
@@ -195,6 +196,8 @@ module etu_tb;
   initial forever begin @(test_go); if (test_index == 12) begin test_revision(); test_finished = 1; end end
   initial forever begin @(test_go); if (test_index == 13) begin test_interface(); test_finished = 1; end end
   initial forever begin @(test_go); if (test_index == 14) begin test_write_edges(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 15) begin test_seq_edges(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 16) begin test_bist_edges(); test_finished = 1; end end
 
   initial begin
     errors = 0;
