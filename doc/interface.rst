@@ -531,7 +531,10 @@ Flag                       A set in the cycle of its clear
 ``CAP_STATUS[3]``          an accepted edge: the flag stays set
 ``SCD_STATUS[3:0]``        a high sample of the input: the flag stays set
 ``ANGLE_STATUS[3]``        a gap error: the flag stays set
-``SEQ_STATUS[15:8]``       a thread fault: the flag stays set
+``SEQ_STATUS[15:8]``       a thread fault: the flag stays set. The order is free, since a clear
+                           that acted first would restart the thread, which faults again on the
+                           same instruction 8 cycles later, before a host read can follow the
+                           clear.
 ``SEQ_IRQ[7:0]``           a thread's store to ``IRQ``: the flag stays set
 ``BIST_STATUS``            ``clear status`` is refused while the test is busy, also in the cycle
                            in which the test ends, so a ``done`` or ``fail`` set then stays set
