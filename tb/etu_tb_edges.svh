@@ -1,5 +1,4 @@
   // SEQUENCER AND BIST EDGES
-  // The SEQ_CTRL row and the SEQ_IRQ and BIST_STATUS flag rows of the section "Host writes and events".
   // Each flag case is run twice with the same timing: once with a timed read, which takes its data at
   // edge 2, and once with the timed write. The read tells on which side of edge 2 the event fell, so
   // the write's outcome is known in every attempt, including the one that meets the event.

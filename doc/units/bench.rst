@@ -39,6 +39,60 @@ domains between them, and each test's watchdog counts from its own start. The ru
 ``+test=shutdown,revision`` and ``+test=host,interface`` keep the bench within sign-off's twelve runs.
 The shutdown test's read of ``SCD_STATUS`` while ``scd_in[0]`` is high now checks bits [7:4] as well.
 
+Sequencer and BIST edges
+------------------------
+
+Two more tests in ``tb/etu_tb_edges.svh`` drive the ``SEQ_CTRL`` row and the ``SEQ_IRQ`` and
+``BIST_STATUS`` flag rows of the interface specification's section on host writes and events at
+their exact cycles. They join the existing runs as ``+test=sequencer,seq_edges`` and
+``+test=bist,bist_edges``.
+
+==============  =================================================================================
+Test            Checks
+==============  =================================================================================
+``seq_edges``   Every thread of sequencer 0 loads ``TIME_NOW`` as its first instruction. With the
+                prescaler at 0 and the load's time taken in M, five cycles after F, the stamps
+                give each thread's first issue cycle. A start by ``run`` or by the thread enables
+                must issue the eight threads in the cycles that start at edges 2 to 9, one each,
+                and a stop must let through exactly the slots that start before edge 2, counted by
+                ``SEQ_RETIRED``. Start edges at all four clk_axi phases modulo 8 and two stop
+                distances are used. The eight threads then store to ``IRQ`` in eight consecutive
+                cycles, and a ``SEQ_IRQ`` clear is swept over them in steps of two cycles.
+``bist_edges``  A ``clear status`` is swept over the end of a tooth RAM test, once the end has been
+                bracketed by polled reads.
+==============  =================================================================================
+
+Each flag sweep runs twice with the same timing, once with a read at the planned edge 0 and once
+with the write. A read takes its data at edge 2, so it shows on which side of the write's cycle
+every event fell, and the write's outcome is predicted from it: a flag that the read did not see
+must survive the clear, and a ``clear status`` must be refused exactly where the read found the test
+busy. Whenever two threads straddle the read's edge 2, one of them stores to ``IRQ`` in the cycle of
+the clear. Every host access is accepted on a clk_axi edge, so a ``clear status`` meets the end of the
+test only when the test's length from its start edge is even, which no port shows. A temporary probe
+of the test controller's ``done`` in a local build of commit be6b0d7 found it set 10,254 cycles after
+the start edge for every selection tried (the tooth RAM, the table RAM, one and two macros of
+sequencer 0, and all ten), so the attempt at start + 10,252 meets the end. The probe is not part of
+the bench, since the bench reaches the design only at its ports.
+
+The ``SEQ_STATUS`` fault row is not swept. A clear that wins over a fault restarts the thread on its
+faulting instruction, which faults again one slot later, and the host's next read after a clear is
+accepted 12 cycles after it. Both orders therefore end with the bit set, and the interface
+specification lists that order as free.
+
+Each new check was seen to fail once with a deliberately wrong expectation in a local build: an issue
+cycle one later (all sixteen start and stop cases fail), a ``SEQ_IRQ`` clear judged one cycle later
+(four attempts fail), and a ``clear status`` judged one cycle later (the attempt at start + 10,252
+fails). With ``make bench SIGNOFF_JOBS=4`` at be6b0d7 both new tests pass at both levels:
+
+======================================  =========  ==================================
+Run                                     Cycles     Result (``etu`` and ``etu_queue2``)
+======================================  =========  ==================================
+``+test=sequencer,seq_edges``           78,451     BENCH PASS
+``+test=bist,bist_edges``               218,153    BENCH PASS
+======================================  =========  ==================================
+
+The longer run took 3.4 s of wall-clock time when the bench binary of that build was run alone.
+
 Structure
 ---------
 

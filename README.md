@@ -206,8 +206,10 @@ Open:
   `ANGLE_CTRL`'s disable drops tooth edges accepted just before the write while its enable counts the edge of the
   write's cycle. The bench's `write_edges` test shows the 22 missed checks at both levels (`make
   check-write-edges`, `write-edges` in `tb/pending`). None can be mended with the spares; the next base-layer
-  revision, whose RTL starts from the patched sources, must meet them. The sequencer and BIST clear rows are not
-  driven, since no port shows when a thread's slot or the test's end falls against a write.
+  revision, whose RTL starts from the patched sources, must meet them. The `SEQ_CTRL` row and the `SEQ_IRQ` and
+  `BIST_STATUS` clear rows are driven at their cycles by the bench's `seq_edges` and `bist_edges` tests, which
+  join the sequencer and bist runs and pass at both levels. The `SEQ_STATUS` fault row's order is free, as the
+  specification states, since a thread whose bit is cleared faults again before a host read can follow.
 - After the patch some spare kinds lie over the plan's 200 um from a cell: at etu `aoi21` 244.6, `oai21` 388.0
   and `mux2` 244.3 um, at the derivative `nor2` 288.9, `aoi21` 240.8, `inv` 288.4 and `mux2` 240.5 um
   (`spare-reach` in `tb/pending`). One leg of etu's patch is 230.9 um, over the plan's 200 um and under the
