@@ -69,10 +69,10 @@ must survive the clear, and a ``clear status`` must be refused exactly where the
 busy. Whenever two threads straddle the read's edge 2, one of them stores to ``IRQ`` in the cycle of
 the clear. Every host access is accepted on a clk_axi edge, so a ``clear status`` meets the end of the
 test only when the test's length from its start edge is even, which no port shows. A temporary probe
-of the test controller's ``done`` in a local build of commit be6b0d7 found it set 10,254 cycles after
-the start edge for every selection tried (the tooth RAM, the table RAM, one and two macros of
-sequencer 0, and all ten), so the attempt at start + 10,252 meets the end. The probe is not part of
-the bench, since the bench reaches the design only at its ports.
+of the test controller's ``done`` in a local build on the RTL of be6b0d7 found it set 10,254 cycles
+after the start edge for every selection tried (the tooth RAM, the table RAM, the program RAM and the
+data RAM of sequencer 0 each alone, and all ten), so the attempt at start + 10,252 meets the end. The
+probe is not part of the bench, since the bench reaches the design only at its ports.
 
 The ``SEQ_STATUS`` fault row is not swept. A clear that wins over a fault restarts the thread on its
 faulting instruction, which faults again one slot later, and the host's next read after a clear is
