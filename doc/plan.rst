@@ -186,8 +186,10 @@ from its neighbours. Capture uses the same 10 ns spacing, so a short path betwee
 never depends on four tester channels arriving within the 50 ps hold uncertainty. The tester
 and the pattern generator model the four captures in sequence, group 0 first. Each group's
 clock comes from a clock mux at the tree root (``clk_core`` or ``scan_clk<g>``), and one more
-mux serves the ``clk_axi`` flops, which all belong to one group. The muxes sit together in the
-south band, beside the scan clock pins.
+mux serves the ``clk_axi`` flops, which all belong to one group. Each of the six clock inputs
+drives one buffer placed next to its pin, so that the chip's clock tree sees one cell input at
+every clock pin, and the timing models can lump that load without error. The buffers feed the
+muxes, which the tree builder places among their flops.
 
 ``rst_core_n`` and ``rst_axi_n`` are asserted asynchronously and released through two-flop
 synchronizers (``etu_reset_sync``) in their own domains. Every flop that the other domain

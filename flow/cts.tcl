@@ -10,11 +10,19 @@ estimate_parasitics -placement
 # CLOCK PINS
 # Each clock input drives one buffer next to its pin, ahead of its muxes, so that a chip's clock tree sees one cell
 # input at the pin and the timing models' lumped pin load is the block's own. Port buffering left these pins out.
+# The tree builder moved the clk_core and clk_axi buffers up to 1.2 mm towards their flops, so each is legalized
+# where it was put and then held there.
+set pin_buffers {}
 foreach port [concat $func_clock_ports $scan_clock_ports] {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    insert_buffer -net $port -buffer_cell $clock_pin_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered \
-        -location [list [microns [$pin_box xMin]] [expr {[microns [$pin_box yMax]] + 20.0}]]
+    lappend pin_buffers [insert_buffer -net $port -buffer_cell $clock_pin_buffer -buffer_name ${port}_buffer \
+        -net_name ${port}_buffered -location [list [microns [$pin_box xMin]] [expr {[microns [$pin_box yMax]] + 20.0}]]]
 }
+detailed_placement
+foreach cell $pin_buffers {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
+set_dont_touch $pin_buffers
 
 # CLOCK TREES
 # clk_core has one tree below its four group muxes, which the tree builder balances together, and clk_axi one

@@ -330,7 +330,7 @@ foreach {side bases} $side_ports {
             place_pin -pin_name [lindex $names $index] -layer $layer -location [list $x $y] -force_to_die_boundary
         }
     } else {
-        set start [expr {$left + $middle_width / 2 - ($count - 1) * $pitch / 2}]
+        set start [expr {$pin_centre - ($count - 1) * $pitch / 2}]
         set y [expr {$side eq "north" ? $die_height : 0.0}]
         for {set index 0} {$index < $count} {incr index} {
             set x [expr {$start + $index * $pitch}]

@@ -1,15 +1,17 @@
 # OUTLINE
 # Fixed for the chip top. The plan derives each level's from its release 2.0 scan netlist at 53% utilization and
-# 1.5:1. The core's corner is on the site grid, 10 um from the die's rounded up.
+# 1.5:1. The core's corner is on the site grid, 10 um from the die's rounded up. The north and south pin rows are
+# centred where release 3.0 put them, at the middle of its middle band, which moves with the units' cell areas.
 set level_outlines {
-    etu        {die {2380.32 1598.94} core {10.08 11.34 2370.24 1587.60}}
-    etu_queue2 {die {2427.84 1629.18} core {10.08 11.34 2417.76 1617.84}}
+    etu        {die {2380.32 1598.94} core {10.08 11.34 2370.24 1587.60} pin_centre 1200.96}
+    etu_queue2 {die {2427.84 1629.18} core {10.08 11.34 2417.76 1617.84} pin_centre 1181.28}
 }
 if {![dict exists $level_outlines $::env(TOP)]} {
     error "settings: no outline for level $::env(TOP)"
 }
 set die_size [dict get $level_outlines $::env(TOP) die]
 set core_box [dict get $level_outlines $::env(TOP) core]
+set pin_centre [dict get $level_outlines $::env(TOP) pin_centre]  ;# um, x of the north and south pin rows' middle
 set core_utilization 0.53
 set core_aspect 1.5                 ;# width over height
 
