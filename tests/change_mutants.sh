@@ -60,17 +60,26 @@ PY
     esac > "$copy/verdict"
 }
 
-# The list: name | tests | file | from | to, one mutant a line.
+# The list: name | tests | file | from | to, one mutant a line. The unmutated copy runs first, in
+# the same batches of at most JOBS runs, and the loop's own shell waits for its last batch.
 all_tests=$(grep -v -e '^#' -e '^ *$' "$mutants" | cut -d'|' -f2 | tr -d ' ' | tr ',' '\n' | sort -u | paste -sd, -)
-run_mutant unmutated "$all_tests" &
-count=1
-grep -v -e '^#' -e '^ *$' "$mutants" | while IFS='|' read -r name tests file from to; do
-    run_mutant "$(echo $name)" "$(echo $tests)" "$(echo $file)" "$(echo "$from" | sed 's/^ //; s/ $//')" \
-      "$(echo "$to" | sed 's/^ //; s/ $//')" &
-    count=$((count + 1))
-    [ $((count % jobs)) -eq 0 ] && wait
-done
-wait
+trim() {
+    printf '%s\n' "$1" | sed 's/^ *//; s/ *$//'
+}
+{
+    printf 'unmutated | %s | | |\n' "$all_tests"
+    grep -v -e '^#' -e '^ *$' "$mutants"
+} | {
+    count=0
+    while IFS='|' read -r name tests file from to; do
+        run_mutant "$(trim "$name")" "$(trim "$tests")" "$(trim "$file")" "$(trim "$from")" "$(trim "$to")" &
+        count=$((count + 1))
+        if [ $((count % jobs)) -eq 0 ]; then
+            wait
+        fi
+    done
+    wait
+}
 status=0
 for verdict in "$scratch"/*/verdict; do
     cat "$verdict"
