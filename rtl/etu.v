@@ -75,6 +75,11 @@ module etu #(
     wire [15:0]  bus_address;
     wire [31:0]  bus_write_data;
     wire [3:0]   bus_write_strobe;
+    wire [9:0]   request_select;
+    wire         request_write;
+    wire [15:0]  request_address;
+    wire [31:0]  request_data;
+    wire [3:0]   request_strobe;
     wire [9:0]   unit_ready;
     wire [319:0] unit_read_data;
     wire [9:0]   unit_error;
@@ -127,6 +132,11 @@ module etu #(
         .bus_address(bus_address),
         .bus_write_data(bus_write_data),
         .bus_write_strobe(bus_write_strobe),
+        .request_select(request_select),
+        .request_write(request_write),
+        .request_address(request_address),
+        .request_data(request_data),
+        .request_strobe(request_strobe),
         .unit_ready(unit_ready),
         .unit_read_data(unit_read_data),
         .unit_error(unit_error),
@@ -149,6 +159,11 @@ module etu #(
         .bus_ready(unit_ready[0]),
         .bus_read_data(unit_read_data[0 * 32 +: 32]),
         .bus_error(unit_error[0]),
+        .request_select(request_select[0]),
+        .request_write(request_write),
+        .request_address(request_address),
+        .request_data(request_data),
+        .request_strobe(request_strobe),
         .time_value(time_value),
         .time_tick(time_tick)
     );

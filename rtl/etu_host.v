@@ -35,6 +35,11 @@ module etu_host #(
     output reg [15:0]  bus_address,
     output reg [31:0]  bus_write_data,
     output reg [3:0]   bus_write_strobe,
+    output     [9:0]   request_select,     // bus_select one edge early, for units that register the bus again
+    output reg         request_write,
+    output reg [15:0]  request_address,
+    output reg [31:0]  request_data,
+    output reg [3:0]   request_strobe,
     input      [9:0]   unit_ready,
     input      [319:0] unit_read_data,
     input      [9:0]   unit_error,
@@ -180,10 +185,6 @@ module etu_host #(
     // registered before the reset stays whole for its one clk_axi cycle.
     reg        axi_toggle;
     reg        request_valid;
-    reg        request_write;
-    reg [15:0] request_address;
-    reg [31:0] request_data;
-    reg [3:0]  request_strobe;
 
     always @(posedge clk_axi) begin
         if (!rst_axi_sync_n) begin
@@ -253,6 +254,10 @@ module etu_host #(
     assign unit_hit[9] = address[15:13] == 3'h2;
 
     wire decode_miss = ~host_hit & ~(|unit_hit);
+
+    // A unit that registers the bus once more in its own band takes the request here instead, so
+    // that its writes still take effect at the edge after bus_select.
+    assign request_select = take ? unit_hit : 10'd0;
 
     reg host_select;
     reg decode_error;

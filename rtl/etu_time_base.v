@@ -12,6 +12,12 @@ module etu_time_base (
     output reg [31:0] bus_read_data,
     output            bus_error,
 
+    input             request_select,     // the host's request, one edge ahead of bus_select
+    input             request_write,
+    input      [15:0] request_address,
+    input      [31:0] request_data,
+    input      [3:0]  request_strobe,
+
     output reg [23:0] time_value,
     output reg        time_tick
 );
@@ -28,7 +34,11 @@ module etu_time_base (
     wire       read_access  = bus_select & ~bus_write;
     wire [5:0] word         = bus_address[7:2];
     wire       write_ctrl   = write_access & (word == WORD_CTRL);
-    wire       write_time   = write_access & (word == WORD_TIME);
+
+    // Consumers see the counter one edge late, so a TB_TIME write loads it from the host's
+    // request, one edge ahead of the bus, and consumers see the new time at the bus edge.
+    wire       load_time    = request_select & request_write & (|request_strobe)
+                            & (request_address[7:2] == WORD_TIME);
 
     reg [31:0] read_value;
 
@@ -64,13 +74,14 @@ module etu_time_base (
 
     // PRESCALER AND COUNTER
     // The count is compared with >= so that a prescaler lowered below the running count
-    // takes effect at once instead of after a wrap of the count.
+    // takes effect at once instead of after a wrap of the count. A load keeps the count
+    // running and wins over an advance in the same cycle.
     wire advance = enable & (prescale_count >= prescaler);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prescale_count <= 8'd0;
-        end else if (!enable || advance || write_time) begin
+        end else if (!enable || advance) begin
             prescale_count <= 8'd0;
         end else begin
             prescale_count <= prescale_count + 8'd1;
@@ -82,9 +93,9 @@ module etu_time_base (
             time_value <= 24'd0;
             time_tick  <= 1'b0;
         end else begin
-            time_tick <= advance & ~write_time;
-            if (write_time) begin
-                time_value <= bus_write_data[23:0];
+            time_tick <= advance & ~load_time;
+            if (load_time) begin
+                time_value <= request_data[23:0];
             end else if (advance) begin
                 time_value <= time_value + 24'd1;
             end

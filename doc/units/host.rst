@@ -27,6 +27,11 @@ Port                    Dir    Width  Clock      Function
 ``bus_address``         out    16     clk_core   byte address with bits 1:0 cleared
 ``bus_write_data``      out    32     clk_core
 ``bus_write_strobe``    out    4      clk_core
+``request_select``      out    10     clk_core   ``bus_select`` one edge early, from the request stage
+``request_write``       out    1      clk_axi    the AXI side's request fields, valid with a
+``request_address``     out    16     clk_axi    ``request_select`` bit
+``request_data``        out    32     clk_axi
+``request_strobe``      out    4      clk_axi
 ``unit_ready``          in     10     clk_core   responses of the ten units, ORed here
 ``unit_read_data``      in     320    clk_core   32 bits per unit, unit 0 in the low bits
 ``unit_error``          in     10     clk_core
@@ -139,6 +144,14 @@ Bit   Range                             Unit
 9     0x4000-0x5FFF                     ``u_seq1``
 ====  ================================  ===================
 
+The same decode leaves the host unregistered as ``request_select``, in the core cycle that
+takes the request, together with the AXI side's request flops. A unit that registers the bus
+again in its own band takes this request stage instead of the bus, so its register stage loads
+at edge 1 and its writes still take effect at edge 2. The capture unit does so for the whole
+range, and the time base for its ``TB_TIME`` load (see their notes). The path from the request
+flops through the decode to the capture unit's register in the west band replaces the path from
+``bus_select`` to that register, and adds only the range decode.
+
 Any other address is answered DECERR by the host itself one edge after the request is taken,
 without a select. Responses of the units are ORed, which relies on every unit driving zero
 outside its ``bus_ready`` cycle. A unit error gives SLVERR. Read data is forced to 0 with any
@@ -207,8 +220,9 @@ of its checks:
 
 Monitors check that ``awready`` equals ``wready``, that no ready signal is high while either
 domain is in reset or a transaction is open, that no response arrives without an accepted
-transfer, that the register bus never carries two requests, and that no table write meets a read
-of the same word. Hand-made changes to the bridge (no ``core_busy`` check, no phase check, no
+transfer, that the register bus never carries two requests, that every bus request is the
+request stage of the edge before with the same fields, and that no table write meets a read of
+the same word. Hand-made changes to the bridge (no ``core_busy`` check, no phase check, no
 ready check at the accepting edge, no SLVERR on a lost core, no read-after-write priority) each
 made the bench fail.
 

@@ -19,6 +19,7 @@ Port                  Dir    Function
 ====================  =====  ======================================================
 ``clk``, ``rst_n``    in     core clock and synchronized core reset
 ``bus_*``             both   register bus for 0x0100-0x01FF, ``bus_error`` tied low
+``request_*``         in     the host's request stage, one edge ahead of ``bus_*``
 ``time_value[23:0]``  out    counter register
 ``time_tick``         out    high in the cycle after each advance
 ====================  =====  ======================================================
@@ -30,8 +31,12 @@ Timing
   and a write takes effect at that edge.
 * The counter changes at edge k and the consumer time at edge k + 1.
 * After an enabling write the first advance comes P + 1 edges later.
-* A ``TB_TIME`` write loads the counter at response edge 1 and restarts the prescaler, so the
-  next advance is again P + 1 edges later.
+* A ``TB_TIME`` write loads the counter from the host's request stage, one edge before response
+  edge 1, so the consumer time takes the written value at response edge 1 (edge 2 of the
+  interface's count). The load wins over an advance in the same cycle, which is lost, and the
+  prescaler keeps counting, so the next advance comes at most P + 1 edges after the consumer
+  time took the value. Until release 4.0 the counter loaded from the bus, the consumer time
+  followed one edge late, and the load restarted the prescaler.
 
 Decisions
 ---------
@@ -49,6 +54,9 @@ Verification
 ``tb_time_base`` checks the tick spacing at prescalers 0, 1, 4 and 255, that the tick is high
 exactly in the cycles in which the time has advanced, holding while disabled, the load, the
 wrap, the first advance after enabling, ignored writes without strobes and the response edge.
+The bench drives the request stage and registers it once for the unit's bus, as the host does.
+It loads ``TB_TIME`` at every phase of prescaler 3 and at prescalers 0 and 1, and checks the time
+and the tick at each of the 15 edges after the load against the advances of the old schedule.
 Run it with ``make -C tests/periph tb_time_base``. At commit 32ba2f6 it passed, and it failed on
 a copy of the RTL whose prescaler compare was changed from ``>=`` to ``>``.
 

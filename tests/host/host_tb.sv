@@ -64,6 +64,11 @@ module host_tb;
     wire [15:0]  bus_address;
     wire [31:0]  bus_write_data;
     wire [3:0]   bus_write_strobe;
+    wire [9:0]   request_select;
+    wire         request_write;
+    wire [15:0]  request_address;
+    wire [31:0]  request_data;
+    wire [3:0]   request_strobe;
     wire [9:0]   unit_ready;
     wire [319:0] unit_read_data;
     wire [9:0]   unit_error;
@@ -82,6 +87,8 @@ module host_tb;
         .irq(irq),
         .bus_select(bus_select), .bus_write(bus_write), .bus_address(bus_address),
         .bus_write_data(bus_write_data), .bus_write_strobe(bus_write_strobe),
+        .request_select(request_select), .request_write(request_write), .request_address(request_address),
+        .request_data(request_data), .request_strobe(request_strobe),
         .unit_ready(unit_ready), .unit_read_data(unit_read_data), .unit_error(unit_error),
         .snapshot(snapshot), .unit_irq(unit_irq));
 
@@ -262,6 +269,32 @@ module host_tb;
                 end
             end
         end
+    end
+
+    // REQUEST STAGE MONITOR: every bus request is the request stage of the edge before, whole
+    integer    request_mismatches = 0;
+    integer    request_selects_total = 0;
+    reg [9:0]  request_select_seen = 0;
+    reg        request_write_seen = 0;
+    reg [15:0] request_address_seen = 0;
+    reg [31:0] request_data_seen = 0;
+    reg [3:0]  request_strobe_seen = 0;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n) begin
+            if (|request_select)
+                request_selects_total = request_selects_total + 1;
+            if (bus_select != request_select_seen)
+                request_mismatches = request_mismatches + 1;
+            else if (|bus_select && (bus_write != request_write_seen || bus_address != {request_address_seen[15:2], 2'b00}
+                                     || bus_write_data != request_data_seen || bus_write_strobe != request_strobe_seen))
+                request_mismatches = request_mismatches + 1;
+        end
+        request_select_seen <= rst_core_n ? request_select : 10'd0;
+        request_write_seen <= request_write;
+        request_address_seen <= request_address;
+        request_data_seen <= request_data;
+        request_strobe_seen <= request_strobe;
     end
 
     // SNAPSHOT MONITOR
@@ -767,6 +800,9 @@ module host_tb;
         check(table_conflicts == 0, "table port monitor clean");
         check(accepted_writes + accepted_reads >= write_responses + read_responses, "no response without a request");
         check(bus_overlaps == 0, "one bus request at a time");
+        check(request_mismatches == 0, "bus requests follow the request stage one edge later");
+        // a core reset can fall between a request stage and its bus request
+        check(request_selects_total >= bus_selects_total && bus_selects_total > 0, "a request stage for each bus request");
         $display("accepted %0d writes, %0d reads; %0d write and %0d read responses", accepted_writes, accepted_reads,
                  write_responses, read_responses);
         if (errors == 0)

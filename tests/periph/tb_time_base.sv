@@ -15,6 +15,23 @@ module tb_time_base;
     logic [23:0] time_value;
     logic        time_tick;
 
+    // HOST STAGES
+    // The bus master below drives the host's request stage, and the unit's register bus is its
+    // copy one edge later, as the host registers it.
+    logic        unit_select = 1'b0;
+    logic        unit_write = 1'b0;
+    logic [15:0] unit_address = 16'h0;
+    logic [31:0] unit_write_data = 32'h0;
+    logic [3:0]  unit_write_strobe = 4'h0;
+
+    always @(posedge clk) begin
+        unit_select       <= bus_select;
+        unit_write        <= bus_write;
+        unit_address      <= bus_address;
+        unit_write_data   <= bus_write_data;
+        unit_write_strobe <= bus_write_strobe;
+    end
+
     always #5 clk = ~clk;
 
     initial #1 rst_n = 1'b0;
@@ -22,14 +39,19 @@ module tb_time_base;
     etu_time_base u_time_base (
         .clk              (clk),
         .rst_n            (rst_n),
-        .bus_select       (bus_select),
-        .bus_write        (bus_write),
-        .bus_address      (bus_address),
-        .bus_write_data   (bus_write_data),
-        .bus_write_strobe (bus_write_strobe),
+        .bus_select       (unit_select),
+        .bus_write        (unit_write),
+        .bus_address      (unit_address),
+        .bus_write_data   (unit_write_data),
+        .bus_write_strobe (unit_write_strobe),
         .bus_ready        (bus_ready),
         .bus_read_data    (bus_read_data),
         .bus_error        (bus_error),
+        .request_select   (bus_select),
+        .request_write    (bus_write),
+        .request_address  (bus_address),
+        .request_data     (bus_write_data),
+        .request_strobe   (bus_write_strobe),
         .time_value       (time_value),
         .time_tick        (time_tick)
     );
@@ -78,6 +100,51 @@ module tb_time_base;
         check(ticks >= 7, $sformatf("ticks seen at prescaler %0d", prescaler));
     endtask
 
+    // A TB_TIME load at request edge L, with the advances of prescaler P at edges a + (P + 1) n.
+    // The counter takes the value at L, an advance due at L is lost and raises no tick, and the
+    // prescaler keeps its count, so the advances go on at the same edges.
+    task automatic load_against_advance(input int prescaler, input int offset);
+        logic [23:0] seen [0:15];
+        logic        ticked [0:15];
+        logic [23:0] loaded;
+        int          period;
+        int          wait_cycles;
+        period = prescaler + 1;
+        loaded = 24'h5A0000 + 24'(16 * prescaler + offset);
+        bus_store(TB_CTRL, 32'h1 | (prescaler << 8));
+        wait_cycles = 0;
+        while (!time_tick && wait_cycles < 600) begin
+            @(negedge clk);
+            wait_cycles++;
+        end
+        // the last advance was at the edge before this negedge, call it a = 0
+        repeat ((offset + period * 4 - 2) % period) @(negedge clk);
+        time_loaded = 1'b1;
+        fork
+            bus_store(TB_TIME, {8'h0, loaded});
+            for (int index = 0; index < 16; index++) begin
+                @(negedge clk);
+                seen[index]   = time_value;
+                ticked[index] = time_tick;
+            end
+        join
+        // seen[i] follows edge L - 1 + i, and L - a is offset modulo the period
+        for (int index = 1; index < 16; index++) begin
+            int after = index - 1;
+            int advances = 0;
+            for (int step = 1; step <= after; step++) begin
+                if ((offset + step) % period == 0) begin
+                    advances++;
+                end
+            end
+            check_equal(seen[index], 24'(loaded + advances),
+                        $sformatf("P %0d, load %0d edges after an advance: time %0d edges after the load", prescaler, offset, after));
+            check_equal(ticked[index], (after > 0) && ((offset + after) % period == 0),
+                        $sformatf("P %0d, load %0d edges after an advance: tick %0d edges after the load", prescaler, offset, after));
+        end
+        time_loaded = 1'b0;
+    endtask
+
     initial begin
         logic [31:0] data;
         logic [23:0] held;
@@ -87,7 +154,7 @@ module tb_time_base;
 
         // RESET VALUES
         bus_expect(TB_CTRL, 32'h0000_0001, "TB_CTRL reset");
-        check_equal(bus_latency, 1, "time base answers at the first edge");
+        check_equal(bus_latency, 2, "time base answers one edge after the host's bus register");
         bus_load(TB_TIME, data);
         check(data[23:0] > 24'd0 && data[31:24] == 8'h0, "time runs from reset with prescaler 0");
 
@@ -110,6 +177,18 @@ module tb_time_base;
         @(negedge clk);
         check_equal(time_value, 24'h123456, "TB_TIME write loads the counter");
         bus_expect(TB_TIME, 32'h0012_3456, "TB_TIME reads the loaded value");
+        @(negedge clk);
+        time_loaded = 1'b0;
+
+        // LOAD AGAINST AN ADVANCE: every phase of the prescaler, the load on an advance included
+        for (int offset = 0; offset < 4; offset++) begin
+            load_against_advance(3, offset);
+        end
+        load_against_advance(0, 0);
+        load_against_advance(1, 1);
+        bus_store(TB_CTRL, 32'h0000_0300);
+        time_loaded = 1'b1;
+        bus_store(TB_TIME, 32'h0012_3456);
         @(negedge clk);
         time_loaded = 1'b0;
 
