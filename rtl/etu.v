@@ -241,6 +241,8 @@ module etu #(
     );
 
     // CAPTURE
+    // The unit registers its bus once more in the west band, so it takes the host's request, one
+    // edge ahead of the register bus, and its writes take effect at the same edge as elsewhere.
     wire [23:0] angle_value;
     wire        crank_level;
     wire        crank_edge;
@@ -249,11 +251,11 @@ module etu #(
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_enable(scan_en),
-        .bus_select(bus_select[2]),
-        .bus_write(bus_write),
-        .bus_address(bus_address),
-        .bus_write_data(bus_write_data),
-        .bus_write_strobe(bus_write_strobe),
+        .bus_select(request_select[2]),
+        .bus_write(request_write),
+        .bus_address(request_address),
+        .bus_write_data(request_data),
+        .bus_write_strobe(request_strobe),
         .bus_ready(unit_ready[2]),
         .bus_read_data(unit_read_data[2 * 32 +: 32]),
         .bus_error(unit_error[2]),

@@ -5,8 +5,10 @@ The capture unit (``u_capture``, module ``etu_capture``) holds sixteen ``etu_cap
 instances along the west edge in pin order. Each channel has a port register on its ``cap_in``
 pin, a glitch filter, the time and angle stamps of the last accepted edge, an edge counter and an
 output register that is its router source. The unit registers ``time_value`` and
-``angle_value`` once for all sixteen channels, and it registers the host bus once because the
-channels span the whole edge.
+``angle_value`` once for all sixteen channels, and it registers its bus once because the
+channels span the whole edge. Its bus is the host's request stage, one edge ahead of the
+register bus, so that the register stage in the west band loads at the edge at which the other
+units see ``bus_select``.
 
 Channel 0 also feeds the angle unit. Its filtered level leaves as ``crank_level`` and its
 accepted edges as one-cycle ``crank_edge`` pulses, whatever ``CAP_CTRL`` holds.
@@ -19,7 +21,8 @@ Port                        Dir    Function
 ==========================  =====  ===============================================================
 ``clk``, ``rst_n``          in     core clock and synchronized core reset
 ``scan_enable``              in     test enable of the channels' clock gates (``scan_en``)
-``bus_*``                   both   register bus for 0x0400-0x07FF, ``bus_error`` tied low
+``bus_*``                   both   the host's request stage for 0x0400-0x07FF, ``bus_error``
+                                   tied low
 ``time_value[23:0]``        in     from the time base, registered here once
 ``angle_value[23:0]``       in     from the angle unit, registered here once
 ``cap_in[15:0]``            in     pins, one port register each
@@ -61,7 +64,13 @@ register at the next edge. If the channel accepts an edge at that same edge, it 
 word in place of the old one, and nothing is dropped.
 
 Register accesses are registered once in the unit. A write takes effect at response edge 2,
-where response edge 1 samples ``bus_select``, and ``bus_ready`` rises at that edge.
+where response edge 1 samples the unit's ``bus_select``, and ``bus_ready`` rises at that edge.
+At the top the unit's select is the host's ``request_select``, taken one edge before the
+register bus, so a write takes effect at edge 2 of the interface's count and a read takes its
+data there. ``CAP_CTRL`` then applies to edges accepted in the cycle that starts at that edge,
+and a W1C clear of ``overrun`` or the edge flag meets a set of the cycle before, which wins.
+Until release 4.0 the unit registered the register bus itself, so every write, and the clears
+with it, took effect one edge late, and an edge accepted in the cycle of a clear was lost.
 
 Decisions
 ---------
@@ -90,7 +99,10 @@ records every word it takes. It checks the edge at which the level changes for N
 time and angle, the word for a mailbox and for a compare destination, the four ``edges``
 settings, a disabled channel, the overrun rule (waiting word kept, overrun carried exactly once,
 W1C), the reload in the grant cycle, the interrupts, all sixteen channels firing on one edge,
-and the response edge. Run it with ``make -C tests/periph tb_capture``. At commit 32ba2f6 it
+the response edge, and writes that meet an edge: ``CAP_CTRL`` enable and disable against an edge
+sampled one edge before and at the write's edge, and the W1C clears of the edge flag and of
+``overrun`` against a set in the clear's cycle and in the cycle before. Run it with ``make -C
+tests/periph tb_capture``. At commit 32ba2f6 it
 passed, and it failed on each of three broken copies of the RTL: a filter one cycle late, no
 reload in the grant cycle, and no overrun bit in the next word.
 

@@ -130,6 +130,23 @@ module tb_capture;
         end
     endtask
 
+    // Store a word whose request the unit registers at edge 1, while a pin changes so that its
+    // port register takes the new level at edge `sampled` (0 or later). The channel acts on the
+    // write at edge 2, so an edge sampled at edge 2 is judged with the new value.
+    task automatic store_with_pin(input logic [15:0] address, input logic [31:0] data,
+                                  input int channel, input logic value, input int sampled);
+        fork
+            begin
+                @(negedge clk);
+                bus_store(address, data);
+            end
+            begin
+                repeat (sampled + 1) @(negedge clk);
+                cap_in[channel] = value;
+            end
+        join
+    endtask
+
     task automatic expect_stamps(input int channel, input logic [23:0] stamp_time,
                                  input logic [23:0] stamp_angle, input string what);
         bus_expect(channel_base(channel) + CAP_TIME, {8'h0, stamp_time}, {what, ": CAP_TIME"});
@@ -423,6 +440,56 @@ module tb_capture;
         bus_expect(channel_base(11) + CAP_CTRL, 32'h0013_1B0B, "CAP_CTRL takes its write");
         bus_store(channel_base(12) + CAP_CTRL, 32'h0);
         bus_store(channel_base(12) + CAP_FILTER, 32'h1);
+
+        // WRITE AND EDGE IN ONE CYCLE
+        // CAP_CTRL applies to edges sampled at edge 2 and later. A W1C clear acts at edge 2, and
+        // a set in the same cycle (an edge sampled at edge 1) wins.
+        bus_store(channel_base(13) + CAP_FILTER, 32'h1);
+        auto_grant[13] = 1'b1;
+        for (int sampled = 1; sampled <= 2; sampled++) begin
+            for (int enabling = 0; enabling <= 1; enabling++) begin
+                int expected;
+                cap_in[13] = 1'b0;
+                bus_store(channel_base(13) + CAP_CTRL, enabling ? 32'h0 : 32'h0000_1D03);
+                repeat (4) @(negedge clk);
+                received[13].delete();
+                store_with_pin(channel_base(13) + CAP_CTRL, enabling ? 32'h0000_1D03 : 32'h0, 13, 1'b1, sampled);
+                repeat (6) @(negedge clk);
+                expected = (sampled >= 2) ? enabling : !enabling;
+                check_equal(received[13].size(), expected,
+                            $sformatf("CAP_CTRL %s, edge sampled at edge %0d: words sent", enabling ? "enable" : "disable", sampled));
+            end
+        end
+        cap_in[13] = 1'b0;
+        bus_store(channel_base(13) + CAP_CTRL, 32'h0);
+        repeat (4) @(negedge clk);
+        received[13].delete();
+        for (int sampled = 0; sampled <= 1; sampled++) begin
+            pin_step(13, ~cap_in[13], 1, stamp_time, stamp_angle);
+            bus_expect(channel_base(13) + CAP_STATUS, {28'h0, 1'b1, 2'b00, cap_in[13]}, "edge flag set before its clear");
+            store_with_pin(channel_base(13) + CAP_STATUS, 32'h8, 13, ~cap_in[13], sampled);
+            repeat (2) @(negedge clk);
+            bus_load(channel_base(13) + CAP_STATUS, data);
+            check_equal(data[3], sampled == 1, $sformatf("CAP_STATUS[3] after its clear, edge sampled at edge %0d", sampled));
+        end
+        auto_grant[13] = 1'b0;
+        bus_store(channel_base(13) + CAP_CTRL, 32'h0000_1D07);
+        for (int sampled = 0; sampled <= 1; sampled++) begin
+            pin_step(13, ~cap_in[13], 1, stamp_time, stamp_angle);
+            pin_step(13, ~cap_in[13], 1, stamp_time, stamp_angle);
+            bus_load(channel_base(13) + CAP_STATUS, data);
+            check_equal(data[2:1], 2'b11, "word waiting and overrun before the clear");
+            store_with_pin(channel_base(13) + CAP_STATUS, 32'h2, 13, ~cap_in[13], sampled);
+            repeat (2) @(negedge clk);
+            bus_load(channel_base(13) + CAP_STATUS, data);
+            check_equal(data[1], sampled == 1, $sformatf("CAP_STATUS[1] after its clear, edge dropped at edge %0d", sampled));
+            auto_grant[13] = 1'b1;
+            repeat (4) @(negedge clk);
+            auto_grant[13] = 1'b0;
+            received[13].delete();
+            bus_store(channel_base(13) + CAP_STATUS, 32'hA);
+        end
+        bus_store(channel_base(13) + CAP_CTRL, 32'h0);
 
         // RESET IN MID-TRAFFIC
         // Every channel sends on both edges while its pin toggles, and the reset falls in the
