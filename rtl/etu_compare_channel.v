@@ -261,7 +261,10 @@ module etu_compare_channel #(
     // OUTPUT
     // A forced level from the host wins over a match in the same cycle. The port register
     // takes the safe level while the shutdown path forces it, and the compare logic goes on
-    // underneath.
+    // underneath. It takes a CMP_CTRL write's safe level in the write's own cycle, as it does
+    // a force level, since the safe level register loads only at the port register's edge.
+    wire safe_level_next = write_ctrl ? register_write_data[1] : safe_level;
+
     reg level_next;
 
     always @(*) begin
@@ -285,7 +288,7 @@ module etu_compare_channel #(
             cmp_out <= 1'b0;
         end else begin
             level   <= level_next;
-            cmp_out <= shutdown_force ? safe_level : level_next;
+            cmp_out <= shutdown_force ? safe_level_next : level_next;
         end
     end
 

@@ -63,6 +63,11 @@ after the force falls.
 
 Register accesses are registered once in the unit. Response edge 1 samples ``bus_select``, and a
 write, a flush and a forced level take effect at response edge 2, where ``bus_ready`` rises.
+The port register is the level that the specification counts, so it takes a forced level and the
+safe level of a ``CMP_CTRL`` write from the request register in the write's own cycle. A forced
+output therefore shows a new safe level at response edge 2 (edge 3 of the interface's count),
+the same edge as a force level. Until release 4.0 the port register read the safe level register,
+which loads at that edge, and the output followed one edge later.
 
 Credits
 -------
@@ -101,7 +106,8 @@ the output and of the credit for an immediate word, a time match ahead, a late w
 just under and just over half the range ahead, angle and either matches across the angle wrap,
 toggles and forced levels, trigger pulses at edge 8 with two channels on one output in the same
 cycle, queue order at full depth, the flush, a delivery at every offset from three cycles before
-to two cycles after the flush request, a disabled channel, the shutdown force input, 400 random
+to two cycles after the flush request, a disabled channel, the shutdown force input, a safe level
+written while the output is forced (old level before the response edge, new level at it), 400 random
 deliveries and flushes after which every credit must be back, and the response edge. The
 five-edge shutdown latency is checked with the shutdown path in ``tb_shutdown``. Run them with
 ``make -C tests/periph tb_compare_depth2`` (or ``depth1``, ``depth3``). At commit 32ba2f6 all three

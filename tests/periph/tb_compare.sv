@@ -478,6 +478,28 @@ module tb_compare #(
         @(negedge clk);
         check(cmp_out[14], "back to the compare level");
 
+        // SAFE LEVEL WRITE WHILE FORCED: cmp_out follows at the response edge, as a force level does
+        shutdown_force[14] = 1'b1;
+        @(negedge clk);
+        check(!cmp_out[14], "forced to safe level 0 before the write");
+        for (int level = 1; level >= 0; level--) begin
+            fork
+                bus_store(channel_base(14) + CMP_CTRL, 32'h1 | (level << 1));
+                begin
+                    @(negedge clk);
+                    @(negedge clk);
+                    check_equal(cmp_out[14], !level, $sformatf("safe level %0d: cmp_out before the response edge", level));
+                end
+            join
+            check_equal(bus_latency, 2, "safe level write answered at the second edge");
+            check_equal(cmp_out[14], level, $sformatf("safe level %0d: cmp_out at the response edge", level));
+        end
+        bus_store(channel_base(14) + CMP_COMMAND, 32'h6);
+        check(!cmp_out[14], "force level stays under the shutdown force");
+        shutdown_force[14] = 1'b0;
+        @(negedge clk);
+        check(cmp_out[14], "released to the forced level");
+
         // FULL QUEUE HOLDS ITS WORDS
         // The queue stays full through a long wait of the active word, then each word moves up
         // and is read back whole, 40 cycles apart.
