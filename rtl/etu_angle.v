@@ -49,6 +49,8 @@ module etu_angle (
 
     reg        enable;
     reg        falling;
+    reg        edge_enable;           // ANGLE_CTRL in the accept cycle of crank_edge
+    reg        edge_falling;
     reg        irq_enable;
     reg        gap_error;
     reg        synchronized;
@@ -99,15 +101,27 @@ module etu_angle (
     end
 
     // TOOTH EDGE (STAGE 0)
+    // crank_edge comes one edge after the capture channel accepted the edge, so it is judged
+    // with the control bits of that cycle, registered once here.
     reg        edge_valid0;
     reg [23:0] edge_time0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_enable  <= 1'b0;
+            edge_falling <= 1'b0;
+        end else begin
+            edge_enable  <= enable;
+            edge_falling <= falling;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_valid0 <= 1'b0;
             edge_time0  <= 24'd0;
         end else begin
-            edge_valid0 <= enable & crank_edge & (crank_level ^ falling);
+            edge_valid0 <= edge_enable & crank_edge & (crank_level ^ edge_falling);
             if (crank_edge) begin
                 edge_time0 <= time_local;
             end
@@ -115,6 +129,8 @@ module etu_angle (
     end
 
     // PERIOD (STAGE 1)
+    // A disable clears the stages only behind the last tooth edge that entered stage 0, which
+    // still counts for the enabled unit.
     reg        edge_valid1;
     reg [23:0] edge_period1;
     reg [23:0] last_edge_time;
@@ -126,15 +142,14 @@ module etu_angle (
             edge_period1    <= 24'd0;
             last_edge_time  <= 24'd0;
             last_edge_valid <= 1'b0;
-        end else if (!enable) begin
-            edge_valid1     <= 1'b0;
-            last_edge_valid <= 1'b0;
         end else begin
             edge_valid1 <= edge_valid0 & last_edge_valid;
             if (edge_valid0) begin
                 edge_period1    <= edge_time0 - last_edge_time;
                 last_edge_time  <= edge_time0;
                 last_edge_valid <= 1'b1;
+            end else if (!edge_enable) begin
+                last_edge_valid <= 1'b0;
             end
         end
     end
@@ -169,10 +184,7 @@ module etu_angle (
             edge_valid2     <= enable & edge_valid1;
             edge_sync2      <= edge_valid1 & gap & ~synchronized;
             edge_after_gap2 <= edge_valid1 & gap;
-            if (!enable) begin
-                synchronized <= 1'b0;
-                period_valid <= 1'b0;
-            end else if (edge_valid1) begin
+            if (edge_valid1) begin
                 period       <= edge_period1;
                 period_valid <= 1'b1;
                 if (!synchronized) begin
@@ -190,8 +202,11 @@ module etu_angle (
                         synchronized <= 1'b0;
                     end
                 end
+            end else if (!edge_enable && !edge_valid0) begin
+                synchronized <= 1'b0;
+                period_valid <= 1'b0;
             end
-            if (enable && edge_valid1 && synchronized && (gap ^ gap_expected)) begin
+            if (edge_valid1 && synchronized && (gap ^ gap_expected)) begin
                 gap_error <= 1'b1;
             end else if (write_status && bus_write_data[3]) begin
                 gap_error <= 1'b0;
@@ -205,7 +220,7 @@ module etu_angle (
             history_position <= 7'd0;
             history_period   <= 24'd0;
         end else begin
-            if (enable && edge_valid1 && synchronized) begin
+            if (edge_valid1 && synchronized) begin
                 history_pending  <= 1'b1;
                 history_position <= position;
                 history_period   <= edge_period1;
@@ -332,7 +347,7 @@ module etu_angle (
     wire paused      = forecast_valid & ~remaining_any & ~owed_any;
     wire catching_up = owed_any;
 
-    assign idle = ~enable & ~history_pending & ~edge_valid0 & ~edge_valid1 & ~edge_valid2 & ~edge_valid3;
+    assign idle = ~enable & ~edge_enable & ~history_pending & ~edge_valid0 & ~edge_valid1 & ~edge_valid2 & ~edge_valid3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

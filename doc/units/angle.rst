@@ -52,6 +52,16 @@ F + 5  commit: the ticks left of the ended interval become owed, the new interva
 
 The history write is issued in the cycle after F + 3 and always has the port first.
 
+``crank_edge`` comes one edge after the cycle in which channel 0 accepted the edge, so stage 0
+judges it with ``ANGLE_CTRL`` as it was in that cycle, from a copy of ``enable`` and the
+polarity registered once in the unit. A write of ``ANGLE_CTRL`` therefore applies to tooth edges
+accepted in the cycle that starts at its edge and later, as the interface specification asks.
+A disable stops new edges at stage 0, and an edge already in stages 0 to 2 still counts. The
+stages clear behind it: stage 1 forgets the last edge time once the copied enable is low, and
+stage 2 drops synchronization and the period history once stage 0 is empty as well. Until
+release 4.0 stage 0 used the enable of the cycle after the accept and the stages cleared at once,
+so a write applied one cycle early and a disable dropped up to three edges accepted before it.
+
 Tooth rules
 -----------
 
@@ -124,7 +134,8 @@ The interface specification leaves these open, and we chose as follows:
 * Owed ticks saturate at 4,095. That is only reached with tooth edges less than about 800 core
   cycles apart, far beyond any crank speed.
 * Clearing ``ANGLE_CTRL.enable`` clears synchronization, the period history, the owed and
-  remaining ticks and the edge pipeline. The angle, the position and ``ANGLE_PERIOD`` are kept.
+  remaining ticks and the edge pipeline, behind the edges already in stages 0 to 2. The angle,
+  the position and ``ANGLE_PERIOD`` are kept.
 * A write of ``ANGLE_VALUE`` wins over a tick or a synchronization in the same cycle. A gap error
   in the same cycle as its W1C stays set.
 
@@ -149,7 +160,11 @@ tick, must advance while catching up and must hold while paused. The runs are:
 * a tooth missing at position 20 (gap error, position 0, still synchronized, interrupt);
 * teeth in the gap (gap error, synchronization lost, found again at the next gap);
 * an angle load while stopped, falling edges with prescaler 3, the BIST lock and the response
-  edges of the registers and the window.
+  edges of the registers and the window;
+* ``ANGLE_CTRL`` writes (disable, enable, rising to falling) against a tooth edge sampled two
+  edges before to one edge after the write's edge, on a synchronized unit. The edge must give its
+  period and advance the position exactly when the value it is judged with lets it count, and
+  after a disable the first edge must give no period.
 
 Run it with ``make -C tests/periph tb_angle``. At commit 32ba2f6 it passed, and it failed on each
 of five broken copies of the RTL: the second gap expected at position 116, no catch-up, no

@@ -68,6 +68,11 @@ module tb_angle;
         .bus_ready        (time_ready),
         .bus_read_data    (time_read_data),
         .bus_error        (time_error),
+        .request_select   (time_select),
+        .request_write    (bus_write),
+        .request_address  (bus_address),
+        .request_data     (bus_write_data),
+        .request_strobe   (bus_write_strobe),
         .time_value       (time_value),
         .time_tick        (time_tick)
     );
@@ -357,6 +362,31 @@ module tb_angle;
         check(idle, "idle once disabled");
     endtask
 
+    // Write ANGLE_CTRL, which the unit takes at the edge that samples the request (edge 1),
+    // while the crank pin rises so that its port register takes it at edge `sampled` (-1 or
+    // later). A tooth edge sampled at edge 1 or later is judged with the new value.
+    task automatic ctrl_against_tooth(input logic [31:0] value, input int sampled, output int rise_cycle);
+        fork
+            begin
+                @(negedge clk);
+                bus_store(ANGLE_CTRL, value);
+            end
+            begin
+                repeat (sampled + 1) @(negedge clk);
+                cap_in[0] = 1'b1;
+                rise_cycle = cycle;
+            end
+        join
+    endtask
+
+    task automatic crank_pulse(input int low_cycles, output int rise_cycle);
+        repeat (low_cycles) @(negedge clk);
+        cap_in[0] = 1'b1;
+        rise_cycle = cycle;
+        repeat (10) @(negedge clk);
+        cap_in[0] = 1'b0;
+    endtask
+
     task automatic run_teeth(input int teeth);
         int target;
         target = model_edges + teeth;
@@ -398,6 +428,74 @@ module tb_angle;
         bus_expect(ANGLE_PERIOD, 32'h0, "ANGLE_PERIOD reset");
         bus_expect(16'h0C14, 32'h0, "unused word reads zero");
         check(idle, "idle after reset");
+
+        // WRITES AGAINST A TOOTH EDGE
+        // Edges 40 and 120 cycles apart synchronize the unit at position 0 with a period of 120,
+        // then the write meets an edge about 90 cycles later. Disable and polarity: the edge gives
+        // its own period and position 1 only when judged with the old value. Enable: a second
+        // edge 60 cycles later gives a period of 60 only when the first one counted. After a
+        // disable the unit keeps no edge, whenever the last one came.
+        $display("%0t: %s", $time, "WRITES AGAINST A TOOTH EDGE");
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int sampled = -2; sampled <= 2; sampled++) begin
+                logic [31:0] old_value;
+                logic [31:0] new_value;
+                string       name;
+                bit          counts;
+                int          last_rise;
+                int          rise;
+                int          period;
+                case (kind)
+                    0: begin old_value = 32'h1; new_value = 32'h0; name = "disable"; end
+                    1: begin old_value = 32'h0; new_value = 32'h1; name = "enable"; end
+                    default: begin old_value = 32'h1; new_value = 32'h3; name = "rising to falling"; end
+                endcase
+                counts = (sampled >= 1) ? (new_value[0] && !new_value[1]) : (old_value[0] && !old_value[1]);
+                cap_in[0] = 1'b0;
+                bus_store(ANGLE_CTRL, 32'h0);
+                bus_store(ANGLE_CTRL, 32'h1);
+                crank_pulse(4, last_rise);
+                crank_pulse(30, last_rise);
+                crank_pulse(110, last_rise);
+                repeat (20) @(negedge clk);
+                bus_expect(ANGLE_PERIOD, 32'd120, $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: period before", name, sampled));
+                bus_expect(ANGLE_STATUS, 32'h1, $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: synchronized before", name, sampled));
+                bus_expect(ANGLE_TOOTH, 32'h0, $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: position before", name, sampled));
+                bus_store(ANGLE_CTRL, old_value);
+                repeat (40) @(negedge clk);
+                ctrl_against_tooth(new_value, sampled, rise);
+                period = rise - last_rise;
+                repeat (12) @(negedge clk);
+                if (kind == 1) begin
+                    cap_in[0] = 1'b0;
+                    crank_pulse(rise + 60 - cycle, last_rise);
+                    repeat (20) @(negedge clk);
+                    bus_load(ANGLE_PERIOD, data);
+                    check_equal(data == 32'd60, counts,
+                                $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: counted", name, sampled));
+                end else begin
+                    bus_load(ANGLE_PERIOD, data);
+                    check_equal(data, counts ? period : 120,
+                                $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: ANGLE_PERIOD", name, sampled));
+                    bus_expect(ANGLE_TOOTH, counts ? 32'h1 : 32'h0,
+                               $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: ANGLE_TOOTH", name, sampled));
+                    cap_in[0] = 1'b0;
+                end
+                if (kind == 0) begin
+                    repeat (4) @(negedge clk);
+                    check(idle, "idle after the disable");
+                    bus_store(ANGLE_CTRL, 32'h1);
+                    crank_pulse(4, last_rise);
+                    repeat (20) @(negedge clk);
+                    bus_expect(ANGLE_PERIOD, counts ? period : 120,
+                               $sformatf("ANGLE_CTRL disable, edge sampled at edge %0d: no period from the first edge after it", sampled));
+                end
+                bus_store(ANGLE_CTRL, 32'h0);
+            end
+        end
+        cap_in[0] = 1'b0;
+        repeat (20) @(negedge clk);
+        bus_store(ANGLE_VALUE, 32'h0);
 
         wheel_running = 1'b1;
         model_angle = 0;
