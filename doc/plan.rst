@@ -677,6 +677,32 @@ pins. Every kind with one spare a cluster loses reach where the patch uses it, a
 bits take both ``nor2`` and both ``inv`` of one host cluster, since any other set has a leg over 200 um. These
 reaches are listed as open; a later fix there takes a buffer or another kind of gate.
 
+Release 4.0 host writes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is a base-layer revision that makes every unit meet the write edges of the interface
+specification's section on host writes and events. The host registers each request into the core at edge 1 and
+drives the register bus from it, and a unit acts on the bus at edge 2. Four units acted one edge late, because
+they registered the bus once more in their own band or judged an event with a control bit of the wrong cycle.
+Each is fixed where the extra edge arose:
+
+* The capture unit's bus register stage in the west band takes the host's request stage (the request flops on
+  the ``clk_axi`` side and the unit decode of the accepting cycle) in place of the register bus, so its writes
+  and W1C clears act at edge 2. A clear then meets the set of its own cycle, and the set wins, as the channel
+  logic already had it. Capture reads also return one cycle sooner.
+* The time base loads ``TB_TIME`` from the request stage too, so the consumers, which register the time once
+  more in their bands, see the written value from edge 2. The load no longer restarts the prescaler.
+* A compare channel's port register takes a ``CMP_CTRL`` write's safe level in the write's cycle, as it takes
+  a force level, so a forced ``cmp_out`` follows at edge 3.
+* The angle unit registers ``ANGLE_CTRL`` once beside the tooth edge, which arrives one edge after the capture
+  channel accepted it, so an edge is judged with the enable and polarity of its accept cycle. A disable clears
+  the period stages only behind the edges already in them.
+
+The request stage is a ``clk_axi`` to ``clk_core`` path of one core cycle, from the host band to the west band
+and the time base. The fixed latencies do not change: no stage is added on the short-circuit path or the
+router's path. The layout keeps release 3.0's outline, pins, pin layers and supply taps at both levels, and each
+clock input drives one buffer at its pin.
+
 Derivative ``etu_queue2``
 -------------------------
 

@@ -18,86 +18,18 @@ red, and the pins and supply taps at the edges. Release 3.1 changes only signal 
 
 ## Release 3.1
 
-Release 3.1 is commit 83608a4. It is a metal-only change of release 3.0 at both levels: the base layers,
-placement, pins, outline, clock tree and supply grid are release 3.0's, and only Metal1 to Metal5 and their vias
-differ. Software sees two new read-only fields: `SCD_STATUS[7:4]` read the level of `scd_in[3:0]` at the port
-register, so that a host can see an input still high before it writes `SCD_RELEASE`, and `ID[7:0]`, the layout
-revision, reads 0x02 (`ID` 0x45545502). The interface specification now also states where a host write meets an
-event (its section on host writes and events). What changed:
-
-- `rtl/` and `tb/` stay release 3.0's sources, from which make rebuilds the base layers; `make check-base` holds
-  the rebuilt routed database to release 3.0's digests. The RTL and bench changes are patches in `eco/`, which
-  make applies to a copy (`make eco-sources`), and `SOURCES=patched` runs the whole flow on that copy
-- the patch stage (`make metal-eco`, `flow/metal_eco.tcl`) finds the logic that differs by simulating the
-  resynthesized patched RTL beside the routed netlist (six registers at each level), finds the select nets by
-  function, joins eleven spare cells by query and routes the changed nets again; it adds, removes and moves no
-  cell (the plan's section on spare cells, and the record "Release 3.1, a metal-only change on release 3.0's base
-  layers")
-- each level's sign-off configuration has a `[frozen]` table with release 3.0's database as its start, and
-  `equiv` and `rtl` prove the patch against the resynthesized and the patched RTL
-- the bench has the tests `revision` and `interface`, which follow the shutdown and host tests in their runs, and
-  `write_edges`, the rows the RTL misses, runs alone as `make check-write-edges`; `make patch-mutants` plants six
-  mutants of the change, each caught
-- the spare report marks used spares, and the spare check measures each kind's reach over the free ones
-
-From a clean clone of de82b84 with an empty build folder, `make signoff` gives SIGNOFF PASS at both levels (runs
-BJ and BK, 31 checks each, `frozen` new), and every own check and view check passes but two that `tb/pending`
-lists as open, `write-edges` and `spare-reach` (below). Since those two own checks do not pass, release 3.1 is
-not signed off in full: the sign-off command passes it, and the open rows wait for the next base-layer revision. `--record` wrote the figures that
-83608a4 commits (runs BL and BM); they moved by less than 0.1%. `make signoff` from a clean clone of 83608a4
-(runs BN and BO) built the same layouts and GDS byte for byte and passed again, and `make checks-faults
-views-faults` failed there as each case must at both levels. `signoff run --release` passes for both levels
-(runs BP and BQ, 31 checks each), and the kit's whole DRC deck of 862 rules gives no marker on either level's
-GDS. CI passes from a clean clone with an empty HOME in 31.5 minutes, with BN and BO
-running beside it, and from a clean clone of 1e97b58, after the patch stage's script was simplified, in 23.8
-minutes alone. The review of the rows and the patch plan is the design review's section on the release
-3.1 patch (findings E1 to E9).
-
-CI runs the patch path at etu: the frozen sources to release 3.0's routed database, the resynthesis, the patch
-and sign-off's `frozen` and `equiv` checks on it (`make patch-check`), besides the bench on the patched sources
-with coverage and mutants, `make check-write-edges` and the flow through placement from the patched sources at
-both levels. Only `make signoff` runs the derivative's patch, the digests of the base, the rest of sign-off on
-the patched layouts, the views, the own checks and `make patch-mutants`.
-
-| Target | Limit | etu (run BJ at de82b84) | etu_queue2 (run BK at de82b84) | Source |
-|---|---|---|---|---|
-| Outline | 1.5:1, 53% within 1 point at the floorplan | 2,380.32 x 1,598.94 um, 52.90% (release 2.0: 50.42%) | 2,427.84 x 1,629.18 um, 52.93% (release 2.0: 50.32%) | own check |
-| Die area | at most 3.82 mm2 (etu), 3.97 mm2 (etu_queue2); the specification's 4.0 and 4.2 mm2 | 3.806 mm2 (release 2.0: 3.991) | 3.955 mm2 (release 2.0: 4.158) | sign-off, goal |
-| Cell area | none | 1.332 mm2, 70,091 placed cells, as release 3.0 | 1.419 mm2, 74,295 placed cells, as release 3.0 | sign-off `size` |
-| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 68.70 mW (release 2.0: 69.26); window 88.33 mW | 68.84 mW (release 2.0: 69.47); window 88.52 mW | sign-off, goal; `make ir-window` |
-| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.57 mW (release 2.0: 40.54) | 42.97 mW (release 2.0: 43.07) | second configuration, own check |
-| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.268 ns slow, hold +0.083 ns fast | setup +0.222 ns slow, hold +0.083 ns fast | sign-off |
-| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.066 ns slow, +0.035 ns fast (limit 0.2) | +0.006 ns slow, +0.066 ns fast | sign-off, own check |
-| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | setup +0.867 ns; shift hold +0.085 ns, capture hold +0.085 ns | setup +0.919 ns; shift hold +0.083 ns, capture hold +0.074 ns | sign-off |
-| Shift edge separation | at least 2 ns | 4.467 ns slow, 4.785 ns fast | 4.500 ns slow, 4.761 ns fast | own check |
-| Core insertion delay | at most 3.0 ns | 2.25 ns (own check, max) | 2.03 ns | own check |
-| Skew within a shift group | at most 0.6 ns | 0.217 ns slow, 0.085 ns fast | 0.230 ns slow, 0.092 ns fast | own check |
-| Hold buffers | under 8% of cell area | 0.44% | 0.45% | own check |
-| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
-| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.125 ns | constraints pass; port-register skew 0.131 ns | sign-off `sdc`, `clocks` |
-| Scan chains | 8, two per group, lengths within 1% | 1,579 or 1,580 flops (0.06%), flush exact | 1,695 or 1,696 flops (0.06%), flush exact | own checks |
-| Spare cells | each kind within 200 um of every cell | 101 clusters, 11 spares used; over the free spares aoi21 244.6 um, oai21 388.0 um, mux2 244.3 um, the others at most 188.3 um (open) | 105 clusters, 11 spares used; nor2 288.9 um, aoi21 240.8 um, inv 288.4 um, mux2 240.5 um, the others at most 188.0 um (open) | own check |
-| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
-| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
-| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
-| IR drop, func | 1.6% at the simulated power | whole run 0.62% (VDD), 0.59% (VSS); window 0.75%, 0.69% | whole run 0.63%, 0.58%; window 0.78%, 0.69% | sign-off, `make ir-window` |
-| IR drop, shift | as above | 0.47% (VDD), 0.34% (VSS) | 0.44% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | 0 markers (all 862 rules), LVS clean, antennas clean | 0 markers (all 862 rules), LVS clean, antennas clean | sign-off, `make drc-deck` |
-| Global route | no overflow | no overflow | no overflow | flow |
-| Size | about 33,000 cells planned | 47,730 synthesized (patched RTL), 70,091 placed | 50,879 synthesized, 74,295 placed | sign-off `size` |
-| Metal-only change | base layers, placement, pins, clock tree and supply layers of release 3.0 | 0 cells added, removed, resized or moved; 38 nets routed again; longest leg 230.9 um | 0 cells added, removed, resized or moved; 32 nets routed again; longest leg 160.5 um | sign-off `frozen`, patch stage |
-| Interface rows | the interface specification's host writes and events | 22 checks of the `write_edges` test missed (open) | the same | `make check-write-edges` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20; the change's 6 mutants caught | lines 99.6%, branches 98.7%; mutants 27 of 30, 19 of 20; 6 of 6 | sign-off, `make patch-mutants` |
-
-Runs BN and BO at 83608a4 built the same layouts and GDS byte for byte, and the own-check figures (`runs/checks.txt`,
-`runs/checks_etu_queue2.txt`) and the whole DRC deck come from them. Slack is the worst over the corners unless a
-corner is named. etu's worst setup path runs from the table RAM's
-read data into its collar, and the derivative's from a capture channel's destination into the router arbiter's
-credit count. The worst hold is a compare band data path (etu, func) and the tester-timed `rst_core_n` into the
-core reset synchronizer (etu_queue2, capture), at the fast corner. Typical-corner figures rest on the macros'
-typical views and are estimates. Through the timing models, a chip that drives the clock pins with
-`sg13g2_buf_8` reads the block's port slacks up to 0.021 ns off at the slow corner and 0.014 ns at
-the fast corner, against the block's own timing (`make clock-pin-load` on the layouts of runs BD and BE, whose base layers release 3.1 keeps, the integration notes).
+Release 3.1 is commit 83608a4, a metal-only change of release 3.0 at both levels: the base layers, placement,
+pins, outline, clock tree and supply grid were release 3.0's, and only Metal1 to Metal5 and their vias differed.
+It added `SCD_STATUS[7:4]` (the level of `scd_in[3:0]` at the port register) and read `ID` as 0x45545502. The RTL
+and bench changes were patches in `eco/`, applied by make to a copy, and the patch stage (`flow/metal_eco.tcl`)
+joined eleven spare cells at each level. `make signoff` from a clean clone of de82b84 and of 83608a4 gave SIGNOFF
+PASS at both levels (runs BJ, BK, BN and BO, 31 checks each with `frozen`), `--release` passed (BP and BQ) and the
+whole DRC deck gave no marker, but two own checks stayed open (`write-edges`, the host-write rows that the RTL
+missed, and `spare-reach`), so it was not signed off in full. Release 4.0 meets both. The record "Release 3.1, a
+metal-only change on release 3.0's base layers" in `runs/` gives its figures, and the design review's section on
+the release 3.1 patch its review (E1 to E9). To rebuild it, check out 83608a4 into a clean clone with an empty
+build folder and run `make signoff`: make rebuilds release 3.0's database from the sources, holds it to the
+digests in `eco/`, and applies the patch.
 
 ## Release 3.0
 
@@ -256,8 +188,8 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench on the patched sources with coverage and mutants, the interface rows that the RTL misses, the metal-only patch on the rebuilt release 3.0 database with sign-off's frozen and equivalence checks, then the flow through placement from the patched sources with its fault cases, equivalence of the placed netlist with the patched RTL, the early sign-off in all three modes, and the floorplan and scan check with its fault cases, for `etu`; then the derivative's bench, interface rows, placement, equivalence, early sign-off and floorplan check with its fault cases |
-| `make signoff` | each level in turn from the frozen sources to release 3.0's routed database, held to its digests, the metal-only patch and GDS, then the whole sign-off run, the shift-mode drop, the func drop over the workload's window, the IR maps of both modes, the hand-off views, the project's own checks with the views' checks, the change's mutants and the interface rows (about 75 minutes a level on 7 cores with both levels side by side) |
+| `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench with coverage and mutants, the release 4.0 change's mutants, then the flow through placement with its fault cases, equivalence of the placed netlist with the RTL, the early sign-off in all three modes, and the floorplan and scan check with its fault cases, for `etu`; then the derivative's bench, change mutants, placement, equivalence, early sign-off and floorplan check with its fault cases |
+| `make signoff` | each level in turn from the sources to the routed database and GDS, then the whole sign-off run, the shift-mode drop, the func drop over the workload's window, the IR maps of both modes, the hand-off views, the project's own checks with the views' checks (the footprint and clock pin load among them) and the change's mutants (about 75 minutes a level on 6 cores with both levels side by side) |
 | `make LEVEL=etu_queue2 ...` | any target below for the derivative, in `build/etu_queue2` (the default level is `etu`, in `build`) |
 | `make views` | the hand-off views in the level's `views` folder: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
 | `make checks-faults`, `make views-faults` | each own check and each view check on a damaged input, which must fail |
@@ -266,12 +198,10 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make crossing-table` | the hold slack between `clk_core` and `clk_axi` at both corners with the binding paths, for the integration notes (`make checks` builds it too) |
 | `make ir-shift`, `make ir-window`, `make ir-maps` | the shift-mode power, held to its bound, and drop; the func power and drop over the workload's window alone; and IR maps of both modes |
 | `make congestion-image` | the global route's congestion before detailed routing, as a picture |
-| `make clock-pin-load` | what the timing models' lumped clock pin load costs a chip at every port, at the slow and fast corners (outside `make signoff`) |
+| `make clock-pin-load`, `make check-views-footprint` | the timing models against the block at every port with ideal and driven clock pins, within the views' 0.020 ns; the abstract's outline, pins, pin layers and supply taps against release 3.0's (both in `make check-views`) |
 | `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 65 minutes on 3 cores, outside CI and `make signoff`) |
-| `make eco-sources`, `make eco-synth` | the sources with `eco/`'s patches applied, in the level's `eco/src`, and their synthesis |
-| `make metal-eco`, `make patch-image` | the metal-only patch on the routed database (`11_metal_eco`), and a picture of the patched area |
-| `make check-base`, `make patch-mutants`, `make check-write-edges` | the rebuilt release 3.0 database against its digests; the change's mutants, each of which the revision test must fail; the interface rows that the RTL misses (open) |
-| `make SOURCES=patched ...` | any flow target on the patched sources, in the level's `next` build folder |
+| `make change-mutants` | the mutants of the release 4.0 change listed in `tests/cases/change_mutants.txt`, each planted in a copy of the sources, which the bench runs named beside it must fail |
+| `make metal-eco`, `make patch-image` | a later metal-only patch on the routed database (`11_metal_eco`), while `eco/` holds one, and a picture of the patched area (the back end's unit note says how such a patch starts) |
 | `make layout-image` | a picture of the level's final layout, such as the one above |
 | `make model` | the Murphi models of the router's credit protocol |
 | `make units` | the unit benches in the simulator (about 20 s) |
@@ -279,7 +209,7 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 A release is made in this order, each step from a clean clone with an empty build folder:
 
 1. `make signoff`, then `make checks-faults views-faults` and the same with `LEVEL=etu_queue2`, which must fail
-   as each case says (`checks-faults` includes `check-base-fault`)
+   as each case says
 2. `signoff run signoff/LEVEL.toml --record` for a level whose figures moved, whose `runs/signoff.csv` is
    committed, and `make signoff` again at that commit
 3. `signoff run signoff/etu.toml --release` and `signoff run signoff/etu_queue2.toml --release`
