@@ -22,8 +22,14 @@ ECO_SOURCE_DIR = $(LEVEL_BUILD)/eco/src
 ECO_SOURCES = $(ECO_SOURCE_DIR)/sources.sum
 ECO_DESIGN_JSON = $(ECO_SOURCE_DIR)/$(DESIGN_JSON)
 
-# The layout ends with the ECO stage, or with the metal-only patch while eco/ holds patches.
+# The layout ends with the ECO stage, or with the metal-only patch while eco/ holds patches. A patch needs its own
+# sign-off configuration, which must then read the patched layout.
 FINAL_STAGE = $(if $(ECO_PATCHES),11_metal_eco,10_eco)
+ifneq ($(ECO_PATCHES),)
+ifeq ($(shell grep -c '11_metal_eco.def' signoff/$(LEVEL).toml),0)
+$(error eco/ holds patches, but signoff/$(LEVEL).toml does not read 11_metal_eco.def)
+endif
+endif
 
 # SETTINGS
 TOP = $(LEVEL)

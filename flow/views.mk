@@ -140,8 +140,8 @@ check-views-timing-fault: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_fast.lib $
 # CLOCK PIN LOAD
 # The models against the block at the slow and fast corners, once with ideal clock pins as the views check runs
 # them and once with the func drivers on the clock pins. A driver sees each model's lumped pin load where the block
-# has its clock input nets, so the second comparison less the first is what the lumped load costs a top. This is a
-# measurement with no limit. It fails only when a run, a file or a figure is missing.
+# has its clock input nets, so the second comparison less the first is what the lumped load costs a top. Every
+# port slack of both runs must stay within the views check's tolerance, and a missing run, file or figure fails.
 CLOCK_LOAD_DIR = $(VIEW_CHECKS_DIR)/clock_pin_load
 CLOCK_LOAD_CORNERS = slow fast
 CLOCK_LOAD_RUNS = $(foreach corner,$(CLOCK_LOAD_CORNERS),ideal_$(corner) driven_$(corner))
@@ -161,6 +161,10 @@ $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports): $(CLOCK_LOAD_DIR)/model_%.
 	$(call block_timing,$(call run_corner,$*),$(CLOCK_LOAD_DIR)/block_$*,$(CLOCK_LOAD_SDC_$(call run_clocks,$*)))
 	$(call model_timing,$(call run_corner,$*),$(VIEWS_DIR)/$(TOP)_$(call run_corner,$*).lib,$(CLOCK_LOAD_DIR)/model_$*.txt,$(CLOCK_LOAD_DIR)/block_$*,PORT_FILE=$@)
 
+HEAVY_CLOCK_PIN = import re, sys; text = open(sys.argv[1]).read(); start = text.index("pin(\"clk_core\")"); \
+  end = text.index("timing()", start); scaled = lambda found: "%.6f" % (10 * float(found.group(0))); \
+  part = re.sub(r"(?<=capacitance : )[0-9.]+|(?<=capacitance_range \()[0-9.]+|(?<=, )[0-9.]+(?=\);)", scaled, text[start:end]); \
+  open(sys.argv[2], "w").write(text[:start] + part + text[end:])
 CLOCK_LOAD_TOLERANCE = $(shell sed -n 's/^set slack_tolerance \([0-9.]*\).*/\1/p' scripts/check_views_timing.tcl)
 
 # clock_load_table MODELS RUNS RESULT [TOLERANCE]
@@ -174,8 +178,9 @@ clock-pin-load: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLOCK_LOA
 	@cat $(CLOCK_LOAD_RESULT)
 	$(call check_passed,$(CLOCK_LOAD_RESULT))
 
-# The slow model with its clk_core capacitance line taken out must fail, and so must a port file cut short and
-# a tolerance of 0.1 ps.
+# The slow model with its clk_core capacitance line taken out must fail, and so must a port file cut short, a
+# tolerance of 0.1 ps, and a slow model whose clk_core pin load is ten times the block's, timed again with driven
+# clock pins.
 clock-pin-load-fault: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLOCK_LOAD_MODELS) scripts/clock_pin_load.py
 	rm -rf $(CLOCK_LOAD_DIR)/fault
 	mkdir -p $(CLOCK_LOAD_DIR)/fault/cut
@@ -191,6 +196,13 @@ clock-pin-load-fault: $(CLOCK_LOAD_RUNS:%=$(CLOCK_LOAD_DIR)/model_%.ports) $(CLO
 	tail -1 $(CLOCK_LOAD_DIR)/fault/cut_port_file.txt | grep '^FAIL clock pin load $(TOP): no end line in .*/model_driven_fast.ports'
 	$(call clock_load_table,$(CLOCK_LOAD_MODELS),$(CLOCK_LOAD_DIR),$(CLOCK_LOAD_DIR)/fault/tight.txt,0.0001)
 	tail -1 $(CLOCK_LOAD_DIR)/fault/tight.txt | grep '^FAIL clock pin load $(TOP): [0-9]* of [0-9]* port slacks .* by more than 0.000 ns'
+	mkdir -p $(CLOCK_LOAD_DIR)/fault/heavy
+	python3 -c '$(HEAVY_CLOCK_PIN)' $(VIEWS_DIR)/$(TOP)_slow.lib $(CLOCK_LOAD_DIR)/fault/heavy/$(TOP)_slow.lib
+	cp $(foreach run,$(CLOCK_LOAD_RUNS),$(foreach kind,slack latency sdc,$(CLOCK_LOAD_DIR)/block_$(run).$(kind)) $(CLOCK_LOAD_DIR)/model_$(run).ports) \
+	  $(CLOCK_LOAD_DIR)/fault/heavy
+	$(call model_timing,slow,$(CLOCK_LOAD_DIR)/fault/heavy/$(TOP)_slow.lib,$(CLOCK_LOAD_DIR)/fault/heavy/model_driven_slow.txt,$(CLOCK_LOAD_DIR)/block_driven_slow,PORT_FILE=$(CLOCK_LOAD_DIR)/fault/heavy/model_driven_slow.ports)
+	$(call clock_load_table,$(CLOCK_LOAD_DIR)/fault/heavy/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib,$(CLOCK_LOAD_DIR)/fault/heavy,$(CLOCK_LOAD_DIR)/fault/heavy_pin.txt)
+	tail -1 $(CLOCK_LOAD_DIR)/fault/heavy_pin.txt | grep '^FAIL clock pin load $(TOP): [0-9]* of [0-9]* port slacks .* by more than 0.020 ns'
 
 check-views-abstract: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) scripts/check_abstract.py
 	@mkdir -p $(VIEW_CHECKS_DIR)
