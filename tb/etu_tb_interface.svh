@@ -822,78 +822,148 @@
     write(TB_CTRL, 32'h1);
   endtask
 
-  // ANGLE_CTRL: the tooth period as the witness of whether an edge counted as a tooth edge. An edge
-  // sampled at edge k is accepted in the cycle that ends at k + 1, so it sees the new value when k >= 2.
+  // ANGLE_CTRL
+  // An edge sampled at edge k is accepted in the cycle that ends at k + 1, so it is judged with the
+  // new value when k >= 2. Each tooth whose counting is in question ends a period that differs from
+  // the periods around it, so ANGLE_PERIOD, ANGLE_TOOTH and ANGLE_STATUS show whether it counted.
   task automatic tooth(longint sampled, int high = 10);
+    if (cycle > sampled - 1) fail($sformatf("a tooth sampled at edge %0d is already past", sampled));
     while (cycle < sampled - 1) tick();
     cap_in[0] = 1;
     tick(high);
     cap_in[0] = 0;
   endtask
 
-  task automatic iface_angle(bit enables);
+  // teeth 100, 300 and 120 cycles apart on a freshly enabled unit: the gap synchronizes it at
+  // position 0 and the last tooth, sampled at edge `last`, moves it to 1
+  task automatic angle_synchronize(longint last, string what);
+    tooth(last - 520);
+    tooth(last - 420);
+    tooth(last - 120);
+    tooth(last);
+    tick(10);
+    check(ANGLE_STATUS, 32'h1, 32'h9, {what, ": ANGLE_STATUS before the write"});
+    check(ANGLE_TOOTH, 1, '1, {what, ": ANGLE_TOOTH before the write"});
+    check(ANGLE_PERIOD, 120, '1, {what, ": ANGLE_PERIOD before the write"});
+  endtask
+
+  function automatic string tooth_edge_verdict(bit counts);
+    string verdict = "is no tooth edge";
+    if (counts) verdict = "counts";
+    return verdict;
+  endfunction
+
+  function automatic void expect_tooth_edge(string what, string register, logic [31:0] actual, logic [31:0] expected,
+                                            bit counts);
+    if (actual !== expected)
+      fail($sformatf("%s: %s is %0d, expected %0d as the edge %s", what, register, actual, expected,
+                     tooth_edge_verdict(counts)));
+  endfunction
+
+  // Disable: a synchronized unit at position 1 after a period of 120, and an edge 170 cycles later,
+  // or 290 cycles later for a gap at the wrong position. Falling: the same edge is a rise with its fall
+  // 50 cycles on, so the fall alone ends a period of 220 and both end 170 and 50. Enable: after the
+  // edge come teeth 150, 400, 250 and 200 cycles apart, and the gap of 400 synchronizes the unit only
+  // if the edge started the timing.
+  task automatic iface_angle_control();
+    etu_axi_transfer transfer;
+    logic [31:0] period;
+    logic [31:0] position;
+    logic [31:0] status;
+    write(cap_register(0, CAP_CTRL), 0);
+    write(cap_register(0, CAP_FILTER), 1);
+    for (int kind = 0; kind < 4; kind++) begin
+      string name;
+      string counted = "";
+      logic [31:0] new_value;
+      int spacing;
+      case (kind)
+        0: begin name = "disable"; new_value = 32'h0; spacing = 170; end
+        1: begin name = "disable at a gap"; new_value = 32'h0; spacing = 290; end
+        2: begin name = "enable"; new_value = 32'h1; spacing = 0; end
+        default: begin name = "tooth edge rising to falling"; new_value = 32'h3; spacing = 170; end
+      endcase
+      for (int k = -2; k <= 4; k++) begin
+        bit counts = kind == 2 ? k >= 2 : k <= 1;
+        string what = $sformatf("ANGLE_CTRL %s, edge sampled at edge %0d", name, k);
+        logic [31:0] position_before;
+        longint edge0;
+        longint at;
+        write(ANGLE_CTRL, 32'h0);
+        write(ANGLE_STATUS, 32'h08);
+        write(ANGLE_CTRL, 32'h1);
+        if (kind == 2) begin
+          angle_synchronize(cycle + 530, what);
+          write(ANGLE_CTRL, 32'h0);
+          check(ANGLE_STATUS, 32'h0, 32'h1, {what, ": ANGLE_STATUS[0] once disabled"});
+          read(ANGLE_TOOTH, position_before);
+          if (position_before == 2) fail({what, ": ANGLE_TOOTH is 2 before the write, so the case cannot tell"});
+          edge0 = edge0_after(12);
+        end else begin
+          edge0 = axi_edge_from(cycle + 530 + spacing - k);
+          angle_synchronize(edge0 + k - spacing, what);
+        end
+        at = edge0 + k;
+        pulse_at(at, 0, 0, kind == 3 ? 50 : 10);
+        timed_write(edge0, ANGLE_CTRL, new_value, edge0 + 20, transfer, what);
+
+        // the unit is enabled now, so the next tooth gives a period only if the edge counted
+        if (kind == 2) begin
+          tooth(at + 150);
+          tick(20);
+          read(ANGLE_PERIOD, period);
+          if ((period == 150) != counts)
+            fail($sformatf("%s: ANGLE_PERIOD is %0d after a tooth 150 cycles on, so the edge %s, expected that it %s", what,
+                           period, tooth_edge_verdict(period == 150), tooth_edge_verdict(counts)));
+          if (period == 150) counted = {counted, $sformatf(" %0d", k)};
+          tooth(at + 550);
+          tooth(at + 800);
+          tooth(at + 1000);
+        end
+        tick(20);
+        read(ANGLE_PERIOD, period);
+        read(ANGLE_TOOTH, position);
+        read(ANGLE_STATUS, status);
+        case (kind)
+          0: begin
+            expect_tooth_edge(what, "ANGLE_PERIOD", period, counts ? 170 : 120, counts);
+            expect_tooth_edge(what, "ANGLE_TOOTH", position, counts ? 2 : 1, counts);
+            expect_tooth_edge(what, "ANGLE_STATUS[3]", status[3], 0, counts);
+            if (period == 170) counted = {counted, $sformatf(" %0d", k)};
+          end
+          1: begin
+            expect_tooth_edge(what, "ANGLE_PERIOD", period, counts ? 290 : 120, counts);
+            expect_tooth_edge(what, "ANGLE_TOOTH", position, counts ? 0 : 1, counts);
+            expect_tooth_edge(what, "ANGLE_STATUS[3]", status[3], counts, counts);
+            if (period == 290) counted = {counted, $sformatf(" %0d", k)};
+          end
+          2: begin
+            expect_tooth_edge(what, "ANGLE_PERIOD", period, 200, counts);
+            expect_tooth_edge(what, "ANGLE_TOOTH", position, counts ? 2 : position_before, counts);
+            expect_tooth_edge(what, "ANGLE_STATUS[0]", status[0], counts, counts);
+            expect_tooth_edge(what, "ANGLE_STATUS[3]", status[3], 0, counts);
+          end
+          default: begin
+            expect_tooth_edge(what, "ANGLE_PERIOD", period, counts ? 50 : 220, counts);
+            expect_tooth_edge(what, "ANGLE_TOOTH", position, counts ? 3 : 2, counts);
+            expect_tooth_edge(what, "ANGLE_STATUS[0]", status[0], 1, counts);
+            expect_tooth_edge(what, "ANGLE_STATUS[3]", status[3], 0, counts);
+            if (period == 50) counted = {counted, $sformatf(" %0d", k)};
+          end
+        endcase
+        write(ANGLE_CTRL, 32'h0);
+      end
+      $display("ANGLE_CTRL %s: the edges sampled at edges%s counted", name, counted == "" ? " (none)" : counted);
+    end
+  endtask
+
+  // ANGLE_STATUS[3] W1C
+  task automatic iface_angle_status();
     etu_axi_transfer transfer;
     logic [31:0] value;
     longint edge0;
     longint last;
-    write(cap_register(0, CAP_CTRL), 0);
-    write(cap_register(0, CAP_FILTER), 1);
-    for (int kind = enables ? 0 : 2; kind < (enables ? 2 : 3); kind++) begin
-      for (int k = -2; k <= 4; k++) begin
-        bit is_new = k >= 2;
-        bit counts;
-        longint period;
-        longint wanted;
-        logic [31:0] old_value;
-        logic [31:0] new_value;
-        string name;
-        case (kind)
-          0: begin old_value = 32'h1; new_value = 32'h0; name = "disable"; end
-          1: begin old_value = 32'h0; new_value = 32'h1; name = "enable"; end
-          default: begin old_value = 32'h1; new_value = 32'h3; name = "tooth edge rising to falling"; end
-        endcase
-        counts = is_new ? (new_value[0] && !new_value[1]) : (old_value[0] && !old_value[1]);
-        write(ANGLE_CTRL, 32'h1);
-        write(ANGLE_CTRL, 32'h0);
-        write(ANGLE_CTRL, 32'h1);
-        last = cycle + 10;
-        tooth(last);
-        tooth(last + 77);
-        tooth(last + 77 + 66);
-        last = last + 77 + 66;
-        tick(20);
-        check(ANGLE_PERIOD, 66, '1, $sformatf("ANGLE_CTRL %s, edge at %0d: ANGLE_PERIOD before", name, k));
-        write(ANGLE_CTRL, old_value);
-        edge0 = edge0_after(12);
-        pin_at(edge0 + k, 0, 0, 1);
-        timed_write(edge0, ANGLE_CTRL, new_value, edge0 + 20, transfer, {"ANGLE_CTRL ", name});
-        if (kind == 1) begin
-          // enabled now: a second edge gives a period only if the first one counted
-          while (cycle < edge0 + k + 29) tick();
-          cap_in[0] = 0;
-          tooth(edge0 + k + 60);
-          tick(20);
-          read(ANGLE_PERIOD, value);
-          if ((value == 60) != counts)
-            fail($sformatf("ANGLE_CTRL enable, edge sampled at edge %0d: ANGLE_PERIOD %0d after the next edge 60 later, so the edge %s; expected it %s",
-                           k, value, value == 60 ? "counted" : "was no tooth edge", counts ? "to count" : "not to count"));
-        end else begin
-          read(ANGLE_PERIOD, value);
-          period = value;
-          wanted = edge0 + k - last;
-          if ((period == wanted) != counts || (!counts && period != 66))
-            fail($sformatf("ANGLE_CTRL %s, edge sampled at edge %0d: ANGLE_PERIOD %0d, expected %0d", name, k, value,
-                           counts ? edge0 + k - last : 66));
-        end
-        cap_in[0] = 0;
-        tick(10);
-        write(ANGLE_CTRL, 0);
-      end
-    end
-
-    if (enables) return;
-
-    // ANGLE_STATUS[3] W1C: a gap error at an edge accepted in the cycle that ends at F is judged in
+    // a gap error at an edge accepted in the cycle that ends at F is judged in
     // the cycle that ends at F + 3 (the angle unit's gap test), so an edge sampled at k = F - 1 meets
     // the clear for k = -2; the flag must end set for k >= -2
     for (int k = -5; k <= 1; k++) begin
@@ -999,8 +1069,8 @@
     iface_compare(5);
     $display("@%0d SCD_RELEASE, SCD_MASK0 and SCD_STATUS", cycle);
     iface_shutdown(11);
-    $display("@%0d ANGLE_CTRL polarity and ANGLE_STATUS", cycle);
-    iface_angle(0);
+    $display("@%0d ANGLE_STATUS", cycle);
+    iface_angle_status();
     $display("@%0d SEQ_CTRL", cycle);
     iface_sequencer();
   endtask
@@ -1018,6 +1088,6 @@
     $display("@%0d TB_TIME", cycle);
     iface_time(0, 2);
     iface_time(2, 6);
-    $display("@%0d ANGLE_CTRL enable and disable", cycle);
-    iface_angle(1);
+    $display("@%0d ANGLE_CTRL enable, disable and tooth edge", cycle);
+    iface_angle_control();
   endtask
