@@ -166,12 +166,12 @@ tick, must advance while catching up and must hold while paused. The runs are:
   period and advance the position exactly when the value it is judged with lets it count, and
   after a disable the first edge must give no period.
 
-The top-level bench's ``ANGLE_CTRL`` cases cannot tell whether the edge sampled one edge before
-the write counted, because in its runs at both levels that edge ends a period of 66 cycles, the
-same as the period before it. Three mutants of release 4.0's fix pass the top-level bench for
-that reason and fail ``tb_angle``: stage 0 with the polarity of the cycle after the accept, and
-stage 1 or stage 2 clearing at once on a disable. They are not in the change's mutant list,
-which runs the top-level bench only.
+The top-level bench's ``ANGLE_CTRL`` cases give the edge in question a period that differs from
+the periods around it, so they tell whether an edge sampled just before the write counted (the
+top-level testbench notes, section "Angle control edges"). Three mutants of release 4.0's fix
+are in the change's mutant list for that reason: stage 0 with the polarity of the cycle after the
+accept, and stage 1 or stage 2 clearing at once on a disable. Since commit 7f01b51 the top-level
+bench catches each of them at both levels.
 
 Run it with ``make -C tests/periph tb_angle``. At commit 32ba2f6 it passed, and it failed on each
 of five broken copies of the RTL: the second gap expected at position 116, no catch-up, no

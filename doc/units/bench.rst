@@ -31,7 +31,8 @@ Test               Checks
 ``interface``      the rows of the interface specification's section on host writes and events that the
                    RTL meets, each write timed to a planned accepting edge and swept over offsets
                    around the event
-``write_edges``    the rows that the RTL misses, run alone by ``make check-write-edges``
+``write_edges``    the rows that the RTL missed at release 3.1, and every ``ANGLE_CTRL`` case (see
+                   "Angle control edges" below), in the run ``+test=host,interface,write_edges``
 =================  ==================================================================================
 
 A run may name several tests separated by commas, which follow each other with a reset of both
@@ -92,6 +93,57 @@ Run                                     Cycles     Result (``etu`` and ``etu_que
 ======================================  =========  ==================================
 
 The longer run took 3.4 s of wall-clock time when the bench binary of that build was run alone.
+
+Angle control edges
+-------------------
+
+The ``ANGLE_CTRL`` cases of ``write_edges`` place one edge of capture channel 0 at each sampling edge
+from -2 to 4 around the write. An edge sampled at edge 1 is accepted in the cycle of the write and is
+judged with the old value, and one sampled at edge 2 is judged with the new value. The edge in
+question always ends a period that differs from the periods around it, so ``ANGLE_PERIOD``,
+``ANGLE_TOOTH`` and ``ANGLE_STATUS`` read afterwards show whether it counted as a tooth edge. The
+disable and polarity cases start from a synchronized unit at position 1 after a period of 120 cycles.
+
+==========================  ========================================  ==============================  ==============================
+Write                       Edge in question                          It counts                       It does not count
+==========================  ========================================  ==============================  ==============================
+disable                     170 cycles after the last tooth           period 170, position 2          period 120, position 1
+disable at a gap            290 cycles after the last tooth           period 290, position 0, gap     period 120, position 1
+                                                                      error set
+rising to falling           a rise 170 cycles after the last tooth,   period 50, position 3           period 220, position 2
+                            its fall 50 cycles later
+enable                      followed by teeth 150, 400, 250 and 200   period 150 after the next       another period then,
+                            cycles apart                              tooth, then synchronized at     not synchronized, position
+                                                                      position 2                      unchanged
+==========================  ========================================  ==============================  ==============================
+
+The fall in the polarity case is sampled after edge 2 in every case, so it is a tooth edge either way
+and only the rise is in question. In the enable case the tooth after the edge ends a period only when
+the edge started the timing, and only then is the gap of 400 the third tooth edge, which synchronizes
+the unit. The interface specification does not say what a disable does to synchronization, the
+position and ``ANGLE_PERIOD``, so the cases follow the angle unit's decisions. A disable keeps the
+position and ``ANGLE_PERIOD``, which the disable cases read after the write, and it clears
+synchronization, which the enable case checks before its write.
+
+The edges sampled at -2 to 1 count for a disable and a polarity write, and those at 2 to 4 for an
+enable, at both levels. Every new check was seen to fail once in a local build, first with the
+expected outcome of every edge inverted and then with wrong values for the registers that do not
+depend on it (the state before the write, the final period of the enable case and the status bits),
+which also set off the checks against a tooth placed too late and a position that cannot tell.
+With the cases at commit 7f01b51, ``make bench SIGNOFF_JOBS=4`` passes every run at both levels, and
+``+test=host,interface,write_edges`` takes 121,439 cycles at ``etu`` (about 98,000 before). ``make
+change-mutants SIGNOFF_JOBS=4`` catches all fourteen mutants at both levels with the unmutated copy
+passing. The three angle mutants that the earlier cases missed now fail as follows:
+
+=============================================  ================================================
+Mutant                                         Edges that fail, by sampling edge
+=============================================  ================================================
+polarity of the cycle after the accept         1 of the polarity case
+disable drops an edge whose period is being    0 and 1 of both disable cases
+measured
+disable drops a measured edge before it        -1 to 1 of both disable cases
+reaches ``ANGLE_PERIOD``
+=============================================  ================================================
 
 Structure
 ---------
