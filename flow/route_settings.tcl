@@ -41,4 +41,4 @@ set eco_hold_cells {
 }
 set eco_limit_margin 3              ;# percent kept under the load and slew limits, since sign-off's extraction reads some loads about 1% above the flow's
 set constant_ports {test_mode scan_en}
-set constant_load_per_drive 0.09    ;# pF for each unit of drive on a constant net, about 0.6 ns of slew at the slow corner
+set constant_load_per_drive 0.03    ;# pF for each unit of drive on a constant net, about 0.2 ns of slew at the slow corner
