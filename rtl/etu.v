@@ -290,17 +290,19 @@ module etu #(
         .irq(shutdown_irq)
     );
 
+    // The compare unit registers its bus once more in the east band, so it takes the host's
+    // request as the capture unit does.
     etu_compare #(
         .COMPARE_QUEUE_DEPTH(COMPARE_QUEUE_DEPTH)
     ) u_compare (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_enable(scan_en),
-        .bus_select(bus_select[3]),
-        .bus_write(bus_write),
-        .bus_address(bus_address),
-        .bus_write_data(bus_write_data),
-        .bus_write_strobe(bus_write_strobe),
+        .bus_select(request_select[3]),
+        .bus_write(request_write),
+        .bus_address(request_address),
+        .bus_write_data(request_data),
+        .bus_write_strobe(request_strobe),
         .bus_ready(unit_ready[3]),
         .bus_read_data(unit_read_data[3 * 32 +: 32]),
         .bus_error(unit_error[3]),

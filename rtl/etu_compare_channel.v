@@ -260,11 +260,8 @@ module etu_compare_channel #(
 
     // OUTPUT
     // A forced level from the host wins over a match in the same cycle. The port register
-    // takes the safe level while the shutdown path forces it, and the compare logic goes on
-    // underneath. It takes a CMP_CTRL write's safe level in the write's own cycle, as it does
-    // a force level, since the safe level register loads only at the port register's edge.
-    wire safe_level_next = write_ctrl ? register_write_data[1] : safe_level;
-
+    // follows the level one edge later and takes the safe level while the shutdown path
+    // forces it, and the compare logic goes on underneath.
     reg level_next;
 
     always @(*) begin
@@ -288,7 +285,7 @@ module etu_compare_channel #(
             cmp_out <= 1'b0;
         end else begin
             level   <= level_next;
-            cmp_out <= shutdown_force ? safe_level_next : level_next;
+            cmp_out <= shutdown_force ? safe_level : level;
         end
     end
 

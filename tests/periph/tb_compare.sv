@@ -233,7 +233,7 @@ module tb_compare #(
             bus_store(channel_base(channel) + CMP_CTRL, 32'h1);
         end
 
-        // IMMEDIATE WORD: input register at edge 4, output at edge 7, credit after edge 6
+        // IMMEDIATE WORD: input register at edge 4, level at edge 7, output at edge 8, credit after edge 6
         deliver(2, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_HIGH, 1'b0), 5'd17);
         check(!cmp_out[2], "output unchanged after edge 4");
         wait_edges(1);
@@ -243,12 +243,14 @@ module tb_compare #(
         check(!cmp_out[2], "output unchanged after edge 6");
         check(credit_return[2], "credit returned as the word becomes active");
         wait_edges(1);
-        check(cmp_out[2], "output high at edge 7");
+        check(!cmp_out[2], "output unchanged after edge 7");
         check(!credit_return[2], "credit pulse lasts one cycle");
+        wait_edges(1);
+        check(cmp_out[2], "output high at edge 8");
         expect_status(2, 32'h1, "output level 1, active word empty");
         bus_expect(channel_base(2) + CMP_ACTIVE_CONTROL, 32'h0000_1107, "active control and source");
 
-        // TIME MATCH AHEAD: output changes at the end of the cycle in which the time is the target
+        // TIME MATCH AHEAD: output changes one edge after the end of the target cycle
         target = consumer_time + 24'd40;
         deliver(2, target, 24'h0, control(MATCH_TIME, ACTION_LOW, 1'b1), 5'd18);
         while (consumer_time != target) begin
@@ -257,7 +259,9 @@ module tb_compare #(
         end
         check(cmp_out[2], "output holds in the target cycle");
         @(negedge clk);
-        check(!cmp_out[2], "output low at the edge after the target cycle");
+        check(cmp_out[2], "output holds at the end of the target cycle");
+        @(negedge clk);
+        check(!cmp_out[2], "output low one edge after the end of the target cycle");
         bus_expect(channel_base(2) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME");
         bus_expect(channel_base(2) + CMP_ACTIVE_TIME, {8'h0, target}, "CMP_ACTIVE_TIME keeps the last word");
         expect_status(2, 32'h10, "match flag");
@@ -270,12 +274,12 @@ module tb_compare #(
         check(!irq, "match interrupt cleared");
         expect_status(2, 32'h0, "match flag cleared");
 
-        // LATE WORD: a target that has passed matches at once, at edge 7
+        // LATE WORD: a target that has passed matches at once, output at edge 8
         deliver(2, consumer_time - 24'd1000, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd18);
-        wait_edges(2);
-        check(!cmp_out[2], "late word, output unchanged after edge 6");
+        wait_edges(3);
+        check(!cmp_out[2], "late word, output unchanged after edge 7");
         wait_edges(1);
-        check(cmp_out[2], "late word matches at edge 7");
+        check(cmp_out[2], "late word shows at edge 8");
 
         // HALF RANGE: just under 2^23 ahead waits, just over 2^23 ahead has passed
         deliver(3, consumer_time + 24'h7FFF00, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd19);
@@ -284,7 +288,7 @@ module tb_compare #(
         expect_status(3, 32'h2, "word still active");
         bus_store(channel_base(3) + CMP_COMMAND, 32'h1);
         deliver(3, consumer_time + 24'h800100, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b0), 5'd19);
-        wait_edges(3);
+        wait_edges(4);
         check(cmp_out[3], "target over half the range ahead counts as passed");
         wait_credits(3);
 
@@ -299,7 +303,7 @@ module tb_compare #(
             angle_value = angle_value + 24'd1;
             check(!cmp_out[4] || consumer_angle == 24'h000005, "output holds before the target angle");
         end
-        @(negedge clk);
+        wait_edges(2);
         check(cmp_out[4], "angle match across the wrap of the angle");
 
         // EITHER: time far ahead, angle reached
@@ -318,17 +322,21 @@ module tb_compare #(
 
         // TOGGLE AND FORCE LEVEL
         deliver(5, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_TOGGLE, 1'b0), 5'd21);
-        wait_edges(3);
+        wait_edges(4);
         check(cmp_out[5], "toggle from low");
         deliver(5, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_TOGGLE, 1'b0), 5'd21);
-        wait_edges(3);
+        wait_edges(4);
         check(!cmp_out[5], "toggle from high");
         bus_store(channel_base(5) + CMP_COMMAND, 32'h6);
-        check(cmp_out[5], "force level high");
+        check(!cmp_out[5], "force level high: output unchanged at the response edge");
+        wait_edges(1);
+        check(cmp_out[5], "force level high at the edge after the response");
         bus_store(channel_base(5) + CMP_COMMAND, 32'h2);
-        check(!cmp_out[5], "force level low");
+        check(cmp_out[5], "force level low: output unchanged at the response edge");
+        wait_edges(1);
+        check(!cmp_out[5], "force level low at the edge after the response");
 
-        // TRIGGERS: pulse at edge 8, output level untouched
+        // TRIGGERS: pulse at edge 8 like an output change, output level untouched
         bus_store(channel_base(6) + CMP_CTRL, 32'h1D);
         bus_store(channel_base(7) + CMP_CTRL, 32'h1D);
         bus_store(channel_base(8) + CMP_CTRL, 32'h15);
@@ -380,7 +388,7 @@ module tb_compare #(
         while (consumer_time != target) begin
             @(negedge clk);
         end
-        @(negedge clk);
+        wait_edges(2);
         check(cmp_out[10], "queued words wait for the active word");
         for (int index = 0; index < QUEUE_DEPTH; index++) begin
             wait_edges(1);
@@ -453,6 +461,8 @@ module tb_compare #(
         expect_status(13, 32'h2, "disabled channel keeps its active word");
         bus_store(channel_base(13) + CMP_CTRL, 32'h1);
         wait_edges(1);
+        check(!cmp_out[13], "passed target: output unchanged at the edge after the enable");
+        wait_edges(1);
         check(cmp_out[13], "passed target matches once enabled");
 
         // SHUTDOWN FORCE INPUT: safe level at the next edge, compare logic goes on underneath
@@ -478,7 +488,7 @@ module tb_compare #(
         @(negedge clk);
         check(cmp_out[14], "back to the compare level");
 
-        // SAFE LEVEL WRITE WHILE FORCED: cmp_out follows at the response edge, as a force level does
+        // SAFE LEVEL WRITE WHILE FORCED: cmp_out follows one edge after the response, as for a force level
         shutdown_force[14] = 1'b1;
         @(negedge clk);
         check(!cmp_out[14], "forced to safe level 0 before the write");
@@ -492,7 +502,9 @@ module tb_compare #(
                 end
             join
             check_equal(bus_latency, 2, "safe level write answered at the second edge");
-            check_equal(cmp_out[14], level, $sformatf("safe level %0d: cmp_out at the response edge", level));
+            check_equal(cmp_out[14], !level, $sformatf("safe level %0d: cmp_out at the response edge", level));
+            wait_edges(1);
+            check_equal(cmp_out[14], level, $sformatf("safe level %0d: cmp_out at the edge after the response", level));
         end
         bus_store(channel_base(14) + CMP_COMMAND, 32'h6);
         check(!cmp_out[14], "force level stays under the shutdown force");
@@ -613,6 +625,54 @@ module tb_compare #(
         expect_status(0, 32'h1, "forced high and flushed");
         bus_expect(channel_base(0) + CMP_MATCH_TIME, {8'h0, target}, "CMP_MATCH_TIME holds over force and flush");
         wait_credits(0);
+
+        // ENABLE OVER A PASSED WORD
+        // The unit samples the request at edge 1 and the enable applies from edge 2, so an
+        // immediate word held by the disabled channel matches in the cycle that starts at edge 2.
+        // Its level changes at edge 3 and cmp_out at edge 4.
+        bus_store(channel_base(15) + CMP_CTRL, 32'h0);
+        bus_store(channel_base(15) + CMP_COMMAND, 32'h3);
+        bus_store(channel_base(15) + CMP_STATUS, 32'h10);
+        deliver(15, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_HIGH, 1'b1), 5'd9);
+        wait_edges(6);
+        expect_status(15, 32'h2, "disabled channel holds an immediate word");
+        bus_store(channel_base(15) + CMP_CTRL, 32'h1);
+        target = consumer_time;
+        check(!cmp_out[15], "enable over a passed word: output unchanged at edge 2");
+        wait_edges(1);
+        check(!cmp_out[15], "enable over a passed word: output unchanged at edge 3");
+        wait_edges(1);
+        check(cmp_out[15], "enable over a passed word: output high at edge 4");
+        bus_expect(channel_base(15) + CMP_MATCH_TIME, {8'h0, target},
+                   "enable over a passed word: CMP_MATCH_TIME of the cycle that starts at edge 2");
+        expect_status(15, 32'h11, "enable over a passed word: match flag");
+
+        // MATCH FLAG CLEAR AGAINST A MATCH
+        // A notify word matches at an offset from the cycle of the W1C clear, the cycle that ends
+        // at edge 2. A match in that cycle or later leaves the flag set.
+        for (int offset = -1; offset <= 1; offset++) begin
+            deliver(15, 24'h0, 24'h0, control(MATCH_IMMEDIATE, ACTION_LOW, 1'b1), 5'd9);
+            wait_edges(6);
+            expect_status(15, 32'h10, $sformatf("clear at offset %0d: flag set before", offset));
+            target = consumer_time + 24'd30;
+            deliver(15, target, 24'h0, control(MATCH_TIME, ACTION_HIGH, 1'b1), 5'd10);
+            wait_time(target - 24'd1 - 24'(offset));
+            bus_select = 1'b1;
+            bus_write = 1'b1;
+            bus_address = channel_base(15) + CMP_STATUS;
+            bus_write_data = 32'h10;
+            bus_write_strobe = 4'hF;
+            @(negedge clk);
+            bus_select = 1'b0;
+            bus_write = 1'b0;
+            wait_edges(4);
+            bus_load(channel_base(15) + CMP_STATUS, data);
+            check_equal(data[4], offset >= 0, $sformatf("match %0d cycles after the cycle of the clear: CMP_STATUS[4]", offset));
+            check_equal(data[0], 1'b1, $sformatf("clear at offset %0d: word matched", offset));
+            bus_expect(channel_base(15) + CMP_MATCH_TIME, {8'h0, target}, $sformatf("clear at offset %0d: CMP_MATCH_TIME", offset));
+            bus_store(channel_base(15) + CMP_STATUS, 32'h10);
+            wait_credits(15);
+        end
 
         // RANDOM TRAFFIC WITH FLUSHES: every credit comes back
         for (int round = 0; round < 400; round++) begin
