@@ -28,6 +28,7 @@ module etu_time_base (
     reg        enable;
     reg  [7:0] prescaler;
     reg  [7:0] prescale_count;
+    reg [23:0] time_held;             // the time as every consumer holds it
 
     // REGISTER ACCESS
     wire       write_access = bus_select & bus_write & (|bus_write_strobe);
@@ -45,7 +46,7 @@ module etu_time_base (
     always @(*) begin
         case (word)
             WORD_CTRL: read_value = {16'd0, prescaler, 7'd0, enable};
-            WORD_TIME: read_value = {8'd0, time_value};
+            WORD_TIME: read_value = {8'd0, time_held};
             default:   read_value = 32'd0;
         endcase
     end
@@ -85,6 +86,16 @@ module etu_time_base (
             prescale_count <= 8'd0;
         end else begin
             prescale_count <= prescale_count + 8'd1;
+        end
+    end
+
+    // A read returns the copy, one edge behind the counter, since the counter loads one edge
+    // ahead of the consumers and the time stamps hold the consumers' value.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            time_held <= 24'd0;
+        end else begin
+            time_held <= time_value;
         end
     end
 

@@ -61,6 +61,17 @@ module tb_time_base;
     localparam logic [15:0] TB_CTRL = 16'h0100;
     localparam logic [15:0] TB_TIME = 16'h0104;
 
+    // EDGE COUNT
+    int edge_count = 0;
+    int request_edge = 0;             // the edge that sampled the last request
+
+    always @(posedge clk) begin
+        edge_count++;
+        if (bus_select) begin
+            request_edge = edge_count;
+        end
+    end
+
     // The tick must be high exactly in the cycles in which the time has just advanced.
     logic [23:0] previous_time;
     logic        previous_valid = 1'b0;
@@ -179,6 +190,26 @@ module tb_time_base;
         bus_expect(TB_TIME, 32'h0012_3456, "TB_TIME reads the loaded value");
         @(negedge clk);
         time_loaded = 1'b0;
+
+        // READ AFTER A LOAD
+        // At prescaler 0 the time holds the written value W from edge 2 and advances each cycle,
+        // and a read returns the value of the cycle that ends at its own edge 2, so a read whose
+        // request is sampled d edges after the write's returns W + d - 1.
+        bus_store(TB_CTRL, 32'h0000_0001);
+        time_loaded = 1'b1;
+        bus_store(TB_TIME, 32'h0023_4500);
+        begin
+            int write_edge;
+            write_edge = request_edge;
+            @(negedge clk);
+            time_loaded = 1'b0;
+            for (int gap = 0; gap < 3; gap++) begin
+                repeat (gap) @(negedge clk);
+                bus_load(TB_TIME, data);
+                check_equal(data, 32'h0023_4500 + request_edge - write_edge - 1,
+                            $sformatf("TB_TIME read %0d edges after the load", request_edge - write_edge));
+            end
+        end
 
         // LOAD AGAINST AN ADVANCE: every phase of the prescaler, the load on an advance included
         for (int offset = 0; offset < 4; offset++) begin
