@@ -129,8 +129,9 @@ module etu_angle (
     end
 
     // PERIOD (STAGE 1)
-    // A disable clears the stages only behind the last tooth edge that entered stage 0, which
-    // still counts for the enabled unit.
+    // A disable clears the stages only behind the last tooth edge that entered stage 0. An edge
+    // that entered with the unit enabled goes through every stage, the angle reset included,
+    // so the later stages do not look at the enable again.
     reg        edge_valid1;
     reg [23:0] edge_period1;
     reg [23:0] last_edge_time;
@@ -181,7 +182,7 @@ module etu_angle (
             period_valid    <= 1'b0;
             gap_error       <= 1'b0;
         end else begin
-            edge_valid2     <= enable & edge_valid1;
+            edge_valid2     <= edge_valid1;
             edge_sync2      <= edge_valid1 & gap & ~synchronized;
             edge_after_gap2 <= edge_valid1 & gap;
             if (edge_valid1) begin
@@ -250,7 +251,7 @@ module etu_angle (
             gain_triple3 <= 1'b0;
             forecast3    <= 26'd0;
         end else begin
-            edge_valid3  <= enable & edge_valid2;
+            edge_valid3  <= edge_valid2;
             edge_sync3   <= edge_sync2;
             next_gap3    <= next_gap;
             gain_triple3 <= next_gap | edge_after_gap2;
@@ -337,7 +338,7 @@ module etu_angle (
             angle_value <= 24'd0;
         end else if (write_value) begin
             angle_value <= bus_write_data[23:0];
-        end else if (enable && commit && edge_sync3) begin
+        end else if (commit && edge_sync3) begin
             angle_value <= 24'd0;
         end else if (enable && tick) begin
             angle_value <= angle_value + 24'd1;

@@ -358,7 +358,7 @@ module tb_angle;
         model_active = 1'b0;
         rules_active = 1'b0;
         angle_check_pending = 1'b0;
-        repeat (4) @(negedge clk);
+        repeat (5) @(negedge clk);
         check(idle, "idle once disabled");
     endtask
 
@@ -492,6 +492,50 @@ module tb_angle;
                 end
                 bus_store(ANGLE_CTRL, 32'h0);
             end
+        end
+
+        // DISABLE AGAINST A SYNCHRONIZING EDGE
+        // Edges 40 cycles apart give a period and no synchronization, then a gap edge meets a
+        // disable. An edge sampled at edge 0 or before counts for the enabled unit: it gives its
+        // period, and as the first synchronizing edge it sets the angle to 0 through the last
+        // stage. A later edge leaves the period and the angle as they were. The last edge that
+        // counts leaves stage 3 at the fifth edge after the response, and the unit is idle then.
+        $display("%0t: %s", $time, "DISABLE AGAINST A SYNCHRONIZING EDGE");
+        for (int sampled = -4; sampled <= 1; sampled++) begin
+            int  last_rise;
+            int  rise;
+            bit  counts;
+            counts = sampled <= 0;
+            cap_in[0] = 1'b0;
+            bus_store(ANGLE_CTRL, 32'h0);
+            repeat (20) @(negedge clk);
+            bus_store(ANGLE_CTRL, 32'h1);
+            bus_store(ANGLE_VALUE, 32'h155);
+            crank_pulse(4, last_rise);
+            crank_pulse(30, last_rise);
+            repeat (20) @(negedge clk);
+            bus_expect(ANGLE_PERIOD, 32'd40, $sformatf("disable, sync edge sampled at edge %0d: period before", sampled));
+            bus_expect(ANGLE_STATUS, 32'h0, $sformatf("disable, sync edge sampled at edge %0d: not synchronized before", sampled));
+            repeat (60) @(negedge clk);
+            fork
+                begin
+                    repeat (4) @(negedge clk);
+                    bus_store(ANGLE_CTRL, 32'h0);
+                end
+                begin
+                    repeat (sampled + 4) @(negedge clk);
+                    cap_in[0] = 1'b1;
+                    rise = cycle;
+                end
+            join
+            repeat (5) @(negedge clk);
+            check(idle, $sformatf("disable, sync edge sampled at edge %0d: idle 5 edges after the response", sampled));
+            repeat (15) @(negedge clk);
+            bus_expect(ANGLE_PERIOD, counts ? rise - last_rise : 40,
+                       $sformatf("disable, sync edge sampled at edge %0d: ANGLE_PERIOD", sampled));
+            bus_load(ANGLE_VALUE, data);
+            check_equal(data == 32'h0, counts, $sformatf("disable, sync edge sampled at edge %0d: ANGLE_VALUE 0", sampled));
+            cap_in[0] = 1'b0;
         end
         cap_in[0] = 1'b0;
         repeat (20) @(negedge clk);
