@@ -691,15 +691,23 @@ Each is fixed where the extra edge arose:
   and W1C clears act at edge 2. A clear then meets the set of its own cycle, and the set wins, as the channel
   logic already had it. Capture reads also return one cycle sooner.
 * The time base loads ``TB_TIME`` from the request stage too, so the consumers, which register the time once
-  more in their bands, see the written value from edge 2. The load no longer restarts the prescaler.
-* A compare channel's port register takes a ``CMP_CTRL`` write's safe level in the write's cycle, as it takes
-  a force level, so a forced ``cmp_out`` follows at edge 3.
+  more in their bands, see the written value from edge 2. The load no longer restarts the prescaler. A
+  ``TB_TIME`` read returns a copy of the counter one edge behind it, the consumer time, so that reads agree
+  with the stamps.
+* The compare unit's request register takes the request stage as well, so ``CMP_CTRL``, ``CMP_COMMAND`` and the
+  ``CMP_STATUS`` clear act at edge 2. Each channel's port register follows the level and the safe level
+  registers, so a force level, a safe level and a match reach ``cmp_out`` one edge after the level, at edge 3
+  for a write. The short-circuit force still goes straight to the port register.
 * The angle unit registers ``ANGLE_CTRL`` once beside the tooth edge, which arrives one edge after the capture
-  channel accepted it, so an edge is judged with the enable and polarity of its accept cycle. A disable clears
-  the period stages only behind the edges already in them.
+  channel accepted it, so an edge is judged with the enable and polarity of its accept cycle. An edge that
+  entered stage 0 completes every stage, the angle reset included, and a disable clears the period stages only
+  behind the edges already in them.
 
-The request stage is a ``clk_axi`` to ``clk_core`` path of one core cycle, from the host band to the west band
-and the time base. The fixed latencies do not change: no stage is added on the short-circuit path or the
+The sequencers still register the register bus once more, so ``SEQ_CTRL`` applies from edge 3. The bench's
+``seq_edges`` test shows it once ``TB_TIME`` reads return the consumer time.
+
+The request stage is a ``clk_axi`` to ``clk_core`` path of one core cycle, from the host band to the west band,
+the east band and the time base. Only the unit decode lies after the request flops on these paths. The fixed latencies do not change: no stage is added on the short-circuit path or the
 router's path. The layout keeps release 3.0's outline, pins, pin layers and supply taps at both levels, and each
 clock input drives one buffer at its pin.
 

@@ -56,11 +56,17 @@ The history write is issued in the cycle after F + 3 and always has the port fir
 judges it with ``ANGLE_CTRL`` as it was in that cycle, from a copy of ``enable`` and the
 polarity registered once in the unit. A write of ``ANGLE_CTRL`` therefore applies to tooth edges
 accepted in the cycle that starts at its edge and later, as the interface specification asks.
-A disable stops new edges at stage 0, and an edge already in stages 0 to 2 still counts. The
-stages clear behind it: stage 1 forgets the last edge time once the copied enable is low, and
-stage 2 drops synchronization and the period history once stage 0 is empty as well. Until
-release 4.0 stage 0 used the enable of the cycle after the accept and the stages cleared at once,
-so a write applied one cycle early and a disable dropped up to three edges accepted before it.
+A disable stops new edges at stage 0. Only an edge accepted with the unit enabled enters stage
+0, so the valid bit of each later stage carries that enable with the edge, and an edge already in
+the stages completes all of them, up to the angle reset at F + 5, without looking at the enable
+again. The stages clear behind it: stage 1 forgets the last edge time once the copied enable is
+low, and stage 2 drops synchronization and the period history once stage 0 is empty as well. The
+interpolation stops at once, so an edge that commits after the disable starts no interval. The
+unit is idle at most five edges after the response of the disable. Until release 4.0 stage 0 used
+the enable of the cycle after the accept and the stages cleared at once, so a write applied one
+cycle early and a disable dropped up to three edges accepted before it. The first 4.0 fix still
+gated stages 2 and 3 and the angle reset with the enable, so a synchronizing edge accepted just
+before a disable gave its period but left the angle where it was.
 
 Tooth rules
 -----------
@@ -134,8 +140,9 @@ The interface specification leaves these open, and we chose as follows:
 * Owed ticks saturate at 4,095. That is only reached with tooth edges less than about 800 core
   cycles apart, far beyond any crank speed.
 * Clearing ``ANGLE_CTRL.enable`` clears synchronization, the period history, the owed and
-  remaining ticks and the edge pipeline, behind the edges already in stages 0 to 2. The angle,
-  the position and ``ANGLE_PERIOD`` are kept.
+  remaining ticks and the edge pipeline, behind the edges already in the stages. The angle,
+  the position and ``ANGLE_PERIOD`` are kept, except that an edge already in the stages still
+  sets them.
 * A write of ``ANGLE_VALUE`` wins over a tick or a synchronization in the same cycle. A gap error
   in the same cycle as its W1C stays set.
 
@@ -164,14 +171,20 @@ tick, must advance while catching up and must hold while paused. The runs are:
 * ``ANGLE_CTRL`` writes (disable, enable, rising to falling) against a tooth edge sampled two
   edges before to one edge after the write's edge, on a synchronized unit. The edge must give its
   period and advance the position exactly when the value it is judged with lets it count, and
-  after a disable the first edge must give no period.
+  after a disable the first edge must give no period;
+* a disable against a synchronizing gap edge sampled four edges before to one edge after the
+  edge at which the unit takes the write, on an unsynchronized unit with a period of 40. An edge
+  sampled at that edge or before must give its period and set the angle to 0, a later one must
+  change neither, and the unit must be idle five edges after the response. At commit 42e918f the
+  bench passed, and on the RTL of the commit before it the angle stayed at its old value for the
+  five edges that count.
 
 The top-level bench's ``ANGLE_CTRL`` cases give the edge in question a period that differs from
 the periods around it, so they tell whether an edge sampled just before the write counted (the
-top-level testbench notes, section "Angle control edges"). Three mutants of release 4.0's fix
-are in the change's mutant list for that reason: stage 0 with the polarity of the cycle after the
-accept, and stage 1 or stage 2 clearing at once on a disable. Since commit 7f01b51 the top-level
-bench catches each of them at both levels.
+top-level testbench notes, section "Angle control edges"). The change's mutant list runs the
+top-level bench only. Three mutants of the stage fix, which gate stage 2, stage 3 or the angle
+reset with the enable again, pass the bench's ``write_edges`` and ``angle`` runs at commit 42e918f,
+because the bench then read no angle after a disable. They fail ``tb_angle``.
 
 Run it with ``make -C tests/periph tb_angle``. At commit 32ba2f6 it passed, and it failed on each
 of five broken copies of the RTL: the second gap expected at position 116, no catch-up, no

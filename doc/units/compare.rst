@@ -20,7 +20,8 @@ Port                        Dir    Function
 ==========================  =====  ==============================================================
 ``clk``, ``rst_n``          in     core clock and synchronized core reset
 ``scan_enable``              in     test enable of the channels' clock gates (``scan_en``)
-``bus_*``                   both   register bus for 0x0800-0x09FF, ``bus_error`` tied low
+``bus_*``                   both   the host's request stage for 0x0800-0x09FF, ``bus_error``
+                                   tied low
 ``time_value[23:0]``        in     from the time base, registered here once
 ``angle_value[23:0]``       in     from the angle unit, registered here once
 ``delivery_valid[15:0]``    in     one-hot, captured at the next edge
@@ -45,14 +46,14 @@ Edge   What happens
 5      word at the tail of the channel's queue
 6      head of the queue moves into the active word if the active word is empty, and
        ``credit_return`` is high in the following cycle
-7      a word whose target has been reached (immediate, or a target already passed) drives
-       ``cmp_out``
-8      a trigger word pulses ``trig_out``
+7      a word whose target has been reached (immediate, or a target already passed) sets the
+       channel's level
+8      ``cmp_out`` follows the level, and a trigger word pulses ``trig_out``
 =====  =========================================================================================
 
 A word waiting for its target matches in the first cycle in which the consumer time (or angle)
-is less than 2^23 past the target, and ``cmp_out`` changes at the edge that ends that cycle. That
-is two edges after the time base counter reaches the target. ``CMP_MATCH_TIME`` takes the
+is less than 2^23 past the target. The level changes at the edge that ends that cycle and
+``cmp_out`` one edge later, three edges after the time base counter reaches the target. ``CMP_MATCH_TIME`` takes the
 consumer time of that cycle. The active word is refilled only in the cycle after it empties, so
 a channel matches at most one word every two cycles.
 
@@ -61,13 +62,21 @@ register takes the safe level at the next edge (edge 5 of that path) and keeps i
 is high. The compare logic goes on underneath, and the port shows its level again at the edge
 after the force falls.
 
-Register accesses are registered once in the unit. Response edge 1 samples ``bus_select``, and a
-write, a flush and a forced level take effect at response edge 2, where ``bus_ready`` rises.
-The port register is the level that the specification counts, so it takes a forced level and the
-safe level of a ``CMP_CTRL`` write from the request register in the write's own cycle. A forced
-output therefore shows a new safe level at response edge 2 (edge 3 of the interface's count),
-the same edge as a force level. Until release 4.0 the port register read the safe level register,
-which loads at that edge, and the output followed one edge later.
+Register accesses are registered once in the unit. Response edge 1 samples the unit's
+``bus_select``, and a write, a flush and a forced level take effect at response edge 2, where
+``bus_ready`` rises. At the top the unit's select is the host's ``request_select``, taken one edge
+before the register bus as in the capture unit, so the response edges are those of the
+interface's count. Only the channel decode lies between the request flops and the unit's
+request register. ``CMP_CTRL`` then applies from edge 2, a passed word matches in the cycle that
+starts at edge 2 when the write enables the channel, and a match in the cycle of a
+``CMP_STATUS[4]`` clear leaves the flag set.
+
+The port register follows the level and the safe level registers one edge later, so a force
+level, a safe level written while the output is forced and the action of a match all reach
+``cmp_out`` one edge after the level (edge 3 for a write). The shutdown force goes straight to the
+port register and keeps its five edges. Until release 4.0 the unit registered the register bus
+itself and every write and clear acted at edge 3, while the port register took the level's next
+value, which hid the late write at ``cmp_out``.
 
 Credits
 -------
@@ -104,16 +113,21 @@ Verification
 each channel and fails when a channel returns a credit it does not owe. It checks the edge of
 the output and of the credit for an immediate word, a time match ahead, a late word, targets
 just under and just over half the range ahead, angle and either matches across the angle wrap,
-toggles and forced levels, trigger pulses at edge 8 with two channels on one output in the same
-cycle, queue order at full depth, the flush, a delivery at every offset from three cycles before
-to two cycles after the flush request, a disabled channel, the shutdown force input, a safe level
-written while the output is forced (old level before the response edge, new level at it), 400 random
+toggles and forced levels (old level at the response edge, new level one edge later), trigger
+pulses at edge 8 with two channels on one output in the same cycle, queue order at full depth,
+the flush, a delivery at every offset from three cycles before to two cycles after the flush
+request, a disabled channel, the shutdown force input, a safe level written while the output is
+forced (new level one edge after the response), an enable over a passed immediate word (its
+``CMP_MATCH_TIME`` is the consumer time of the cycle that starts at the response edge), a match
+flag clear against a match in the cycle before, in and after the clear's cycle, 400 random
 deliveries and flushes after which every credit must be back, and the response edge. The
 five-edge shutdown latency is checked with the shutdown path in ``tb_shutdown``. Run them with
 ``make -C tests/periph tb_compare_depth2`` (or ``depth1``, ``depth3``). At commit 32ba2f6 all three
 passed, and depth 2 failed on each of four broken copies of the RTL: a time match on equality
 instead of the half range, a flush that drops the word delivered with it, a flush that returns
-no credits, and trigger outputs without the OR.
+no credits, and trigger outputs without the OR. At commit 3fc2b78 all three depths and
+``tb_shutdown`` passed, and depth 2 failed on the RTL of the commit before it at every ``cmp_out``
+edge after a force, a safe level and a match.
 
 Unit synthesis at commit 5df5791 (slow corner, 8.33 ns, clock gates inferred) gave the figures
 below against the planned 8,000 cells and 3,000 registers at depth 2. A queue entry across the

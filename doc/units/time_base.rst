@@ -29,6 +29,9 @@ Timing
 
 * A register access is answered at the edge that samples ``bus_select`` (response edge 1),
   and a write takes effect at that edge.
+* A ``TB_TIME`` read returns a copy of the counter one edge behind it, which is the consumer
+  time. A read therefore takes the value that the stamps and every consumer hold in the cycle
+  that ends at response edge 1.
 * The counter changes at edge k and the consumer time at edge k + 1.
 * After an enabling write the first advance comes P + 1 edges later.
 * A ``TB_TIME`` write loads the counter from the host's request stage, one edge before response
@@ -36,7 +39,9 @@ Timing
   interface's count). The load wins over an advance in the same cycle, which is lost, and the
   prescaler keeps counting, so the next advance comes at most P + 1 edges after the consumer
   time took the value. Until release 4.0 the counter loaded from the bus, the consumer time
-  followed one edge late, and the load restarted the prescaler.
+  followed one edge late, and the load restarted the prescaler. When the load moved to the
+  request stage, reads still returned the counter, one more than the consumer time, until the
+  copy was added.
 
 Decisions
 ---------
@@ -57,6 +62,11 @@ wrap, the first advance after enabling, ignored writes without strobes and the r
 The bench drives the request stage and registers it once for the unit's bus, as the host does.
 It loads ``TB_TIME`` at every phase of prescaler 3 and at prescalers 0 and 1, and checks the time
 and the tick at each of the 15 edges after the load against the advances of the old schedule.
+At prescaler 0 it reads ``TB_TIME`` one, two and three cycles after a load, and a read sampled
+d edges after the write must return the written value plus d - 1. At commit f168854 it passed,
+and it failed on the RTL of the commit before it, whose reads were one higher. No top-level bench
+run reads ``TB_TIME`` at a known edge after a load, so a mutant that reads the counter passes the
+bench's ``host`` and ``write_edges`` runs and is not in the change's mutant list.
 Run it with ``make -C tests/periph tb_time_base``. At commit 32ba2f6 it passed, and it failed on
 a copy of the RTL whose prescaler compare was changed from ``>=`` to ``>``.
 

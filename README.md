@@ -132,6 +132,15 @@ over the workload's window), the hand-off views with their checks, and every own
 
 Open:
 
+- After release 4.0's compare, time base and angle corrections, two top-level bench runs fail at both levels.
+  In `sequencer,seq_edges` the 32 `SEQ_CTRL` checks fail: `TB_TIME` reads now return the consumer time, and
+  with it the threads are seen to start in the cycles from r + 3 to r + 10, not r + 2 to r + 9. The sequencer
+  registers the register bus once more, so `SEQ_CTRL` applies from edge 3, which the reads, one high until
+  then, had hidden. In `router` the check that routing takes at most 4 cycles derives the route from `cmp_out`
+  with three compare edges, but `cmp_out` now follows the channel's level one edge later. The specification
+  bounds only the input register, so the bench's count is to follow it. The enable of the angle unit's stages 2
+  and 3, the angle reset and the `TB_TIME` read have mutants that only the unit benches catch, so they are not
+  in the change's mutant list.
 - The RTL misses rows of the interface specification's section on host writes and events: `CAP_CTRL` and the
   `CAP_STATUS` clears act at edge 3, not 2, so an edge accepted in the write's cycle is cleared; `CMP_CTRL`'s
   safe level reaches `cmp_out` at edge 4, not 3; `TB_TIME` loads at edge 3 and restarts its prescaler; and
