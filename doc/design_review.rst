@@ -440,3 +440,77 @@ every mode) held. The findings:
        3.1, and no read can happen in reset.
      - Reworded.
      - None needed (text).
+
+Review of release 4.0
+---------------------
+
+Release 4.0's change to the host-write paths of the capture, compare, time base and angle units, the sources'
+new form (release 3.1's patches folded into ``rtl/`` and ``tb/``, ``eco/`` emptied, the change's mutants) and
+the clock inputs' new structure were reviewed by a reviewer who had no part in them and judged them against the
+requirements, the plan and the interface specification alone. The reviewer worked cases by hand through the
+RTL change and confirmed them with short simulations: unit benches of the angle unit and probes in a copy of
+the top-level bench. Layout and timing were not part of the review. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Serious. Compare host writes still took effect at edge 3: the unit registered the bus once more, and
+       the port register's use of the level's next value hid it at ``cmp_out``. A ``CMP_CTRL`` enable over an
+       immediate word recorded ``CMP_MATCH_TIME`` one cycle late, and a ``CMP_STATUS[4]`` clear met by a match
+       in its own cycle left the flag 0, so the event was lost.
+     - The compare unit's request register takes the host's request stage, as the capture unit does, and the
+       port register follows the level and safe level registers, so a force, a safe level and a match show at
+       ``cmp_out`` one edge after the level. The short-circuit path is unchanged (edge 5).
+     - The compare unit bench (output edges, enable over a passed word, clear against a match), the top-level
+       ``write_edges`` and ``interface`` tests, and three change mutants.
+   * - H2
+     - Serious. An ``ANGLE_CTRL`` disable still cut off a tooth edge accepted before it: only the first stage
+       used the enable of the edge's accept cycle, so a synchronizing gap edge sampled at edges -3 to 1 gave
+       its period but left the angle at 154 to 158 instead of 0.
+     - Each edge carries its own enable through every stage, the angle reset included.
+     - The angle unit bench (a synchronizing edge from four edges before to one after the disable) and the
+       top-level ``write_edges`` angle cases.
+   * - H3
+     - Serious. A ``TB_TIME`` read returned the counter, which leads the consumers by one edge since the load
+       moved to edge 1, so a read sampled 24 edges after a write of W returned W + 24 where the stamps and the
+       interface row give W + 23.
+     - Reads return a copy of the time one edge behind the counter, the value that every consumer holds.
+       With the read corrected, the bench's ``seq_edges`` test showed that ``SEQ_CTRL`` also acted one edge
+       late, which the old read had cancelled out; the sequencer is fixed as the other units are.
+     - The time base unit bench (reads one to three cycles after a load), the top-level ``seq_edges`` test,
+       and the change mutants.
+   * - H4
+     - Minor. The change's mutants left out the logic that failed (the angle stages' enable, the ``TB_TIME``
+       read), and two of them mutate a file that the change did not touch.
+     - Mutants of the angle stages, the read and the compare request stage join the list, each caught by a
+       top-level test. The capture channel mutants stay, since the change made their set-over-clear logic
+       reachable.
+     - ``make change-mutants`` at both levels.
+   * - H5
+     - Minor. The clock pin load check was never seen to fail on a wrong pin load, only on missing figures,
+       and a model lumping several cell inputs at the pin could pass it. Its comment still called it a
+       measurement with no limit.
+     - A fault case scales the slow model's ``clk_core`` load by ten and times it again with driven pins; it
+       must fail (it failed on 108 of 1,336 port slacks at etu). The comment states the limit.
+     - ``make clock-pin-load-fault`` (in ``make views-faults``).
+   * - H6
+     - Minor, latent. The sign-off configurations name ``10_eco.def``, while make would end the layout with
+       ``11_metal_eco`` as soon as ``eco/`` held a patch, so a later patch would be signed off unpatched.
+     - Make stops while ``eco/`` holds a patch and the level's configuration does not read
+       ``11_metal_eco.def``.
+     - Seen to stop with a trial patch in ``eco/``.
+
+The interface rows for a push against a move and a move against a flush had been written after the RTL was
+read. They were written again from the plan and the interface specification alone, without the RTL, and
+compared. The outcomes agree: in both the head moves and the pushed word queues behind the words already
+there, the two cannot meet at a depth of 1, and a flush discards the moving word with the queue. The new rows
+also state that the move returns one credit and the push none, that every discarded word returns one credit,
+and that ``CMP_ACTIVE_*`` keep the word that moved in before; these sentences were added to the rows. The
+rewrite also noted that the documents do not say how long a returned credit takes to reach the router; the
+rows need no such figure, since the credit count and the no-loss rule fix the outcome, so nothing was added.
