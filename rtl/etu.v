@@ -367,6 +367,8 @@ module etu #(
     );
 
     // SEQUENCERS
+    // Each sequencer registers its bus once more in its own band, so both take the host's
+    // request as the capture and compare units do.
     wire        seq0_table_enable;
     wire [8:0]  seq0_table_address;
     wire        seq1_table_enable;
@@ -380,11 +382,11 @@ module etu #(
         .clk(clk),
         .rst_n(core_rst_n),
         .test_mode(test_mode),
-        .bus_select(bus_select[8]),
-        .bus_write(bus_write),
-        .bus_address(bus_address),
-        .bus_write_data(bus_write_data),
-        .bus_write_strobe(bus_write_strobe),
+        .bus_select(request_select[8]),
+        .bus_write(request_write),
+        .bus_address(request_address),
+        .bus_write_data(request_data),
+        .bus_write_strobe(request_strobe),
         .bus_ready(unit_ready[8]),
         .bus_read_data(unit_read_data[8 * 32 +: 32]),
         .bus_error(unit_error[8]),
@@ -416,11 +418,11 @@ module etu #(
         .clk(clk),
         .rst_n(core_rst_n),
         .test_mode(test_mode),
-        .bus_select(bus_select[9]),
-        .bus_write(bus_write),
-        .bus_address(bus_address),
-        .bus_write_data(bus_write_data),
-        .bus_write_strobe(bus_write_strobe),
+        .bus_select(request_select[9]),
+        .bus_write(request_write),
+        .bus_address(request_address),
+        .bus_write_data(request_data),
+        .bus_write_strobe(request_strobe),
         .bus_ready(unit_ready[9]),
         .bus_read_data(unit_read_data[9 * 32 +: 32]),
         .bus_error(unit_error[9]),

@@ -6,7 +6,7 @@ module etu_seq #(
   input               rst_n,
   input               test_mode,
 
-  // register bus
+  // host request stage, one edge ahead of the register bus
   input               bus_select,
   input               bus_write,
   input      [15:0]   bus_address,
@@ -83,12 +83,12 @@ module etu_seq #(
   reg  [12:0] request_offset;
   reg  [31:0] request_data;
   reg  [3:0]  request_strobe;
-  reg         request_refused;
-  reg         program_go;
-  reg         data_go;
-  reg         register_write_go;
+  wire        request_refused;
+  wire        program_go;
+  wire        data_go;
+  wire        register_write_go;
   reg         register_read_wait;
-  reg         register_read_go;
+  wire        register_read_go;
 
   wire [31:0] request_mask = {{8{request_strobe[3]}}, {8{request_strobe[2]}},
                               {8{request_strobe[1]}}, {8{request_strobe[0]}}};
@@ -664,25 +664,8 @@ module etu_seq #(
   end
 
   // HOST ACCESS
-  wire [12:0] offset = bus_address[12:0];
-  wire        window_data = offset[12:10] == 3'b001;
-  wire        window_program = offset[12:11] == 2'b01;
-  wire        window_register = offset[12:10] == 3'b100;
-  wire        is_control = offset[12:2] == 11'd0;
-  wire        is_pc = offset[12:5] == 8'd1;
-
-  wire refuse = (window_program && ((bus_write && !drained) || bist_lock[0]))
-             || (window_data && ((bus_write && !drained) || bist_lock[1]))
-             || (window_register && ((bus_write && !drained) || bist_lock[2] || bist_lock[3]))
-             || (is_pc && bus_write && !drained)
-             || (is_control && bus_write && |bus_write_strobe && bus_write_data[0] && |bist_lock);
-
-  wire accept = bus_select && !refuse;
-  wire register_read_start = accept && window_register && !bus_write;
-  wire [2:0] read_thread = register_read_start ? offset[9:7] : request_offset[9:7];
-  wire read_slot_now = slot == read_thread + 3'd1;
-  wire read_waiting = register_read_start || register_read_wait;
-
+  // The request register takes the host's request stage, so the refusal and the RAM port
+  // selects below act in the cycle that ends at edge 2.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
@@ -690,27 +673,46 @@ module etu_seq #(
       request_offset <= 13'd0;
       request_data <= 32'b0;
       request_strobe <= 4'b0;
-      request_refused <= 1'b0;
-      program_go <= 1'b0;
-      data_go <= 1'b0;
-      register_write_go <= 1'b0;
-      register_read_wait <= 1'b0;
-      register_read_go <= 1'b0;
     end else begin
       request <= bus_select;
       if (bus_select) begin
         request_write <= bus_write;
-        request_offset <= offset;
+        request_offset <= bus_address[12:0];
         request_data <= bus_write_data;
         request_strobe <= bus_write_strobe;
-        request_refused <= refuse;
       end
-      program_go <= accept && window_program;
-      data_go <= accept && window_data;
-      register_write_go <= accept && window_register && bus_write;
-      register_read_go <= read_waiting && read_slot_now;
-      register_read_wait <= read_waiting && !read_slot_now;
     end
+  end
+
+  wire window_data = request_offset[12:10] == 3'b001;
+  wire window_program = request_offset[12:11] == 2'b01;
+  wire window_register = request_offset[12:10] == 3'b100;
+  wire is_control = request_offset[12:2] == 11'd0;
+  wire is_pc = request_offset[12:5] == 8'd1;
+
+  assign request_refused =
+       (window_program && ((request_write && !drained) || bist_lock[0]))
+    || (window_data && ((request_write && !drained) || bist_lock[1]))
+    || (window_register && ((request_write && !drained) || bist_lock[2] || bist_lock[3]))
+    || (is_pc && request_write && !drained)
+    || (is_control && request_write && |request_strobe && request_data[0] && |bist_lock);
+
+  wire accept = request && !request_refused;
+  wire register_read_start = accept && window_register && !request_write;
+  wire read_waiting = register_read_start || register_read_wait;
+
+  assign program_go = accept && window_program;
+  assign data_go = accept && window_data;
+  assign register_write_go = accept && window_register && request_write;
+
+  // A register RAM read takes port B of copy A in the cycle in which its thread is in D.
+  assign register_read_go = read_waiting && slot == request_offset[9:7] + 3'd2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      register_read_wait <= 1'b0;
+    else
+      register_read_wait <= read_waiting && !register_read_go;
   end
 
   // read response pipeline: program, data, register
