@@ -24,7 +24,7 @@ MACROS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.
           "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 DIRECTED = ["throughput", "host", "host_busy", "lock", "send_block", "pop_block", "race", "race_early",
-            "control", "time"]
+            "control", "time", "edges"]
 
 
 # BUILD

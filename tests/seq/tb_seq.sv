@@ -664,6 +664,121 @@ module tb_seq;
     check(time_seen != 0 && angle_seen != 0, "time or angle load not seen");
   endtask
 
+  // HOST WRITE AND READ EDGES
+  // The bus ports carry the host's request stage, high in the cycle that ends at edge 1.
+  task automatic request_stage(input bit write, input [15:0] address, input [31:0] data);
+    @(negedge clk);
+    #1;
+    request_now(write, address, data);
+  endtask
+
+  task automatic request_now(input bit write, input [15:0] address, input [31:0] data);
+    check(!outstanding, "request while another is outstanding");
+    bus_select = 1;
+    bus_write = write;
+    bus_address = address;
+    bus_write_data = data;
+    bus_write_strobe = 4'hF;
+    outstanding = 1;
+    @(posedge clk);
+    #1;
+    bus_select = 0;
+    bus_write = 0;
+    bus_write_data = 0;
+  endtask
+
+  task automatic answer_at_edge_2(input bit error, input string what);
+    @(posedge clk);
+    #1;
+    check(bus_ready && bus_error == error,
+          $sformatf("%s: no %s answer at edge 2", what, error ? "SLVERR" : "OKAY"));
+  endtask
+
+  task automatic test_edges();
+    reg [31:0] cycles_held;
+    int waited;
+    load_images();
+
+    request_stage(1, SEQ_PC + 16'd20, 32'h40);
+    check(dut.program_counter[9*5 +: 9] == 9'd0, "SEQ_PC taken before edge 2");
+    answer_at_edge_2(0, "SEQ_PC write");
+    check(dut.program_counter[9*5 +: 9] == 9'h10, "SEQ_PC not taken at edge 2");
+
+    request_stage(1, DATA_RAM + 16'h20, 32'h600D_0020);
+    check(dut.u_data_ram.enable && dut.u_data_ram.write && dut.u_data_ram.address == 8'd8,
+          "data RAM window write not in the cycle that ends at edge 2");
+    answer_at_edge_2(0, "data RAM window write");
+    @(negedge clk);
+    expect_word(DATA_RAM + 16'h20, 32'h600D_0020, "data RAM window write");
+
+    // run at edge 2, so the slot that starts there issues
+    request_stage(1, SEQ_CTRL, {16'b0, enable, 8'h01});
+    check(!dut.run, "SEQ_CTRL run taken before edge 2");
+    answer_at_edge_2(0, "SEQ_CTRL write");
+    check(dut.run && !dut.i_valid, "SEQ_CTRL run not taken at edge 2");
+    @(posedge clk);
+    #1;
+    check(dut.i_valid, "no issue in the first slot after edge 2");
+
+    request_stage(0, SEQ_CYCLES, 0);
+    cycles_held = dut.cycles;
+    answer_at_edge_2(0, "SEQ_CYCLES read");
+    check(bus_read_data == cycles_held,
+          $sformatf("SEQ_CYCLES read 0x%08x, held 0x%08x before edge 2", bus_read_data, cycles_held));
+
+    request_stage(1, SEQ_PC + 16'd20, 32'h80);
+    answer_at_edge_2(1, "SEQ_PC write while running");
+
+    request_stage(1, SEQ_IRQ_ENABLE, 32'h5A);
+    check(dut.irq_enable == 8'h00, "SEQ_IRQ_ENABLE taken before edge 2");
+    answer_at_edge_2(0, "SEQ_IRQ_ENABLE write");
+    check(dut.irq_enable == 8'h5A, "SEQ_IRQ_ENABLE not taken at edge 2");
+
+    // A clear against a set in its own cycle leaves the flag set.
+    @(negedge clk);
+    force dut.irq_set = 8'h08;
+    @(negedge clk);
+    release dut.irq_set;
+    request_stage(1, SEQ_IRQ, 32'h0C);
+    force dut.irq_set = 8'h04;
+    answer_at_edge_2(0, "SEQ_IRQ clear");
+    release dut.irq_set;
+    check(dut.irq_flags == 8'h04,
+          $sformatf("SEQ_IRQ 0x%02x after a clear of 0x0C against a set of 0x04, expected 0x04",
+                    dut.irq_flags));
+
+    @(negedge clk);
+    force dut.fault = 8'h10;
+    @(negedge clk);
+    release dut.fault;
+    request_stage(1, SEQ_STATUS, 32'h1000);
+    check(dut.fault == 8'h10, "SEQ_STATUS clear taken before edge 2");
+    answer_at_edge_2(0, "SEQ_STATUS clear");
+    check(dut.fault == 8'h00, "SEQ_STATUS clear not taken at edge 2");
+
+    request_stage(1, SEQ_CTRL, {16'b0, enable, 8'h00});
+    answer_at_edge_2(0, "SEQ_CTRL write");
+    check(!dut.run, "SEQ_CTRL run clear not taken at edge 2");
+    @(posedge clk);
+    #1;
+    check(!dut.i_valid, "issue in the first slot after edge 2 of a stop");
+
+    // The drained state of the cycle that ends at edge 2 decides a refusal, so a SEQ_PC write
+    // whose request stage is the last cycle before the drain is taken.
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #1;
+      waited++;
+    end while (waited < 20 && (dut.run || drained || dut.i_valid || dut.d_valid || dut.r_valid
+                               || dut.x_valid || dut.m_valid || dut.a_write));
+    check(waited < 20, "no cycle before the drain seen");
+    request_now(1, SEQ_PC + 16'd24, 32'h100);
+    check(drained, "not drained in the cycle that ends at edge 2");
+    answer_at_edge_2(0, "SEQ_PC write drained in the cycle that ends at edge 2");
+    check(dut.program_counter[9*6 +: 9] == 9'h40, "SEQ_PC write drained at edge 2 not taken");
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -684,6 +799,7 @@ module tb_seq;
       "race": test_race();
       "control": test_control();
       "time": test_time();
+      "edges": test_edges();
       default: check(0, {"unknown test ", name});
     endcase
 
