@@ -682,7 +682,7 @@ Release 4.0 host writes
 
 Release 4.0 is a base-layer revision that makes every unit meet the write edges of the interface
 specification's section on host writes and events. The host registers each request into the core at edge 1 and
-drives the register bus from it, and a unit acts on the bus at edge 2. Four units acted one edge late, because
+drives the register bus from it, and a unit acts on the bus at edge 2. Five units acted one edge late, because
 they registered the bus once more in their own band or judged an event with a control bit of the wrong cycle.
 Each is fixed where the extra edge arose:
 
@@ -702,12 +702,13 @@ Each is fixed where the extra edge arose:
   channel accepted it, so an edge is judged with the enable and polarity of its accept cycle. An edge that
   entered stage 0 completes every stage, the angle reset included, and a disable clears the period stages only
   behind the edges already in them.
-
-The sequencers still register the register bus once more, so ``SEQ_CTRL`` applies from edge 3. The bench's
-``seq_edges`` test shows it once ``TB_TIME`` reads return the consumer time.
+* Both sequencers' request registers take the request stage too. The refusal and the RAM port selects are
+  decoded from the request register in the cycle that ends at edge 2, so ``SEQ_CTRL``, ``SEQ_PC``,
+  ``SEQ_IRQ_ENABLE``, the ``SEQ_STATUS`` and ``SEQ_IRQ`` clears and the RAM window writes act at edge 2, a write
+  is still judged by ``drained`` in that cycle, and every sequencer response reaches the host one edge sooner.
 
 The request stage is a ``clk_axi`` to ``clk_core`` path of one core cycle, from the host band to the west band,
-the east band and the time base. Only the unit decode lies after the request flops on these paths. The fixed latencies do not change: no stage is added on the short-circuit path or the
+the east band, the sequencer bands and the time base. Only the unit decode lies after the request flops on these paths. The fixed latencies do not change: no stage is added on the short-circuit path or the
 router's path. The layout keeps release 3.0's outline, pins, pin layers and supply taps at both levels, and each
 clock input drives one buffer at its pin.
 

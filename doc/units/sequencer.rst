@@ -20,7 +20,7 @@ Port                 Dir    Width     Function
 ``clk``              in     1         core clock
 ``rst_n``            in     1         synchronized core reset
 ``test_mode``        in     1         passed to the SRAM wrappers
-``bus_*``            both   \-        register bus of the sequencer's range
+``bus_*``            both   \-        host request stage of the sequencer's range
 ``time_value``       in     24        time base, registered once in the unit
 ``angle_value``      in     24        angle, registered once in the unit
 ``snapshot``         in     1         copies both counters into the snapshot registers
@@ -150,9 +150,13 @@ the 11-bit PC, zero-extended.
 Host access
 -----------
 
-The host request is latched at the edge after ``bus_select``, and the refusal is decided from
-the bus inputs in the same cycle. Writes to ``SEQ_PC`` and to the RAM windows are refused unless
-``drained`` is high. A RAM window access to a macro whose ``bist_lock`` bit is set is refused,
+The sequencer bands register the bus once more, so the ``bus_*`` inputs carry the host's
+request stage, one edge ahead of the register bus, as for the capture and compare units. Only the
+host's unit decode lies before the request register, which loads at edge 1. The refusal and the
+RAM port selects are decoded from the request register in the cycle that ends at edge 2, so
+register writes, W1C clears and RAM window writes take effect at edge 2, and register reads take
+their data there. A clear and a set of the same flag in that cycle leave the flag set. Writes to
+``SEQ_PC`` and to the RAM windows are refused unless ``drained`` is high in that cycle. A RAM window access to a macro whose ``bist_lock`` bit is set is refused,
 and so is a write to ``SEQ_CTRL`` with ``run`` set and a strobe while any lock bit is set. A
 refused write has no effect.
 
@@ -166,7 +170,9 @@ cycle and the pipeline's use of it in that cycle is dropped:
   the host's read away from that thread's write in W.
 
 A read of register 0 through the window returns 0. Response times, counted in edges from the
-cycle of ``bus_select`` to the cycle of ``bus_ready``, are:
+cycle of ``bus_select`` to the cycle of ``bus_ready``, are given below. Because ``bus_select`` is
+the request stage, every response reaches the host one edge sooner than in release 3.1, and the
+host still serves one transaction at a time.
 
 ==============================================  ======
 Access                                          Edges
@@ -236,6 +242,11 @@ assembler, builds ``tests/seq/tb_seq.sv`` in the simulator for both sequencer id
   reads of all three RAMs against threads that count in memory and in a register, blocking
   send and pop, the mailbox race in both orders, drain time, interrupts and fault clearing,
   BIST locks, and ``TIME_NOW`` and ``ANGLE_NOW``.
+* The edges case drives the bus as the request stage and checks that ``SEQ_CTRL`` (start and
+  stop), ``SEQ_PC``, ``SEQ_IRQ_ENABLE``, the ``SEQ_STATUS`` clear and a data RAM window write act
+  at edge 2, that a ``SEQ_CYCLES`` read and a refused write are answered there, that the first
+  slot after edge 2 issues, that a ``SEQ_IRQ`` clear against a set of its own cycle keeps the
+  flag, and that a ``SEQ_PC`` write is judged by ``drained`` in the cycle that ends at edge 2.
 
 The suite needs the SRAM wrappers in ``rtl`` and the kit's macro models, and stops with an error
 when one is missing. The bench's router grants and delivers with the edge timing of the interface specification and
@@ -258,6 +269,16 @@ mutants                                                                 24 caugh
 At commit 238820c the suite again gave 54 passed, 0 failed, and the mutants 24 caught of 24, each
 with the same count of failed cases as before. The suite takes about 7 s and the mutants about
 2 minutes.
+
+At commit 2dab01a the suite gave 56 passed, 0 failed, the edges case included for both ids. The
+edges case fails on the ``etu_seq.v`` of commit b605106 driven the same way, because that unit
+judged the refusal by ``drained`` one cycle early and refused the ``SEQ_PC`` write made just
+before the drain. Its other checks pass there, since that unit already acted one edge after its
+bus inputs. The top-level wiring is checked by the bench's ``seq_edges`` run, which covers
+sequencer 0 only. With the RTL of commit 99baa08 it passed at both levels, and at commit ece8005
+it caught both change mutants of the sequencer at etu (sequencer 0 on the register bus, and a
+``SEQ_IRQ`` clear that wins over a set of its own cycle). The unit mutants were not rerun after
+this change.
 
 Not covered by the unit test: MBIST through the wrappers (the wrappers' own tests cover it),
 ``test_mode``, reset in the middle of a run, the exact cycle of ``snapshot`` against the host

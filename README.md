@@ -129,14 +129,13 @@ transition limits, the flow from synthesis to GDS with spare cells and an ECO st
 53% utilization, release 3.1's metal-only patch on release 3.0's base layers with sign-off's frozen and
 equivalence checks, timing in every mode and corner, DRC, LVS, antennas, power and drop in both modes (func also
 over the workload's window), the hand-off views with their checks, and every own check but the two below.
+Both sequencers take the host's request stage since 99baa08, so `SEQ_CTRL` and the other sequencer writes act at
+edge 2, and the bench's `sequencer,seq_edges` run passes at both levels there.
 
 Open:
 
-- After release 4.0's compare, time base and angle corrections, two top-level bench runs fail at both levels.
-  In `sequencer,seq_edges` the 32 `SEQ_CTRL` checks fail: `TB_TIME` reads now return the consumer time, and
-  with it the threads are seen to start in the cycles from r + 3 to r + 10, not r + 2 to r + 9. The sequencer
-  registers the register bus once more, so `SEQ_CTRL` applies from edge 3, which the reads, one high until
-  then, had hidden. In `router` the check that routing takes at most 4 cycles derives the route from `cmp_out`
+- After release 4.0's compare, time base and angle corrections, the top-level bench's `router` run fails at
+  both levels. The check that routing takes at most 4 cycles derives the route from `cmp_out`
   with three compare edges, but `cmp_out` now follows the channel's level one edge later. The specification
   bounds only the input register, so the bench's count is to follow it. The enable of the angle unit's stages 2
   and 3, the angle reset and the `TB_TIME` read have mutants that only the unit benches catch, so they are not
