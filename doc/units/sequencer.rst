@@ -277,8 +277,9 @@ before the drain. Its other checks pass there, since that unit already acted one
 bus inputs. The top-level wiring is checked by the bench's ``seq_edges`` run, which covers
 sequencer 0 only. With the RTL of commit 99baa08 it passed at both levels, and at commit ece8005
 it caught both change mutants of the sequencer at etu (sequencer 0 on the register bus, and a
-``SEQ_IRQ`` clear that wins over a set of its own cycle). The unit mutants were not rerun after
-this change.
+``SEQ_IRQ`` clear that wins over a set of its own cycle). At commit ff0a4e9 the unit mutants, whose
+``SEQ_PC`` refusal and register read slot mutants now take the text of the request register
+decode, gave 24 caught of 24.
 
 Not covered by the unit test: MBIST through the wrappers (the wrappers' own tests cover it),
 ``test_mode``, reset in the middle of a run, the exact cycle of ``snapshot`` against the host
