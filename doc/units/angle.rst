@@ -183,8 +183,10 @@ The top-level bench's ``ANGLE_CTRL`` cases give the edge in question a period th
 the periods around it, so they tell whether an edge sampled just before the write counted (the
 top-level testbench notes, section "Angle control edges"). The change's mutant list runs the
 top-level bench only. Three mutants of the stage fix, which gate stage 2, stage 3 or the angle
-reset with the enable again, pass the bench's ``write_edges`` and ``angle`` runs at commit 42e918f,
-because the bench then read no angle after a disable. They fail ``tb_angle``.
+reset with the enable again, passed the bench's ``write_edges`` and ``angle`` runs at commit 42e918f,
+because the bench then read no angle after a disable. Since the bench reads the angle after a
+disable met by a synchronizing edge, its ``write_edges`` run catches all three, and they are in
+the list.
 
 Run it with ``make -C tests/periph tb_angle``. At commit 32ba2f6 it passed, and it failed on each
 of five broken copies of the RTL: the second gap expected at position 116, no catch-up, no
