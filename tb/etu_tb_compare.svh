@@ -304,7 +304,7 @@
       cap_in[c] = 0;
       expect_equal($sformatf("trigger pulses of channel %0d", c), pulses_since(c % 4, driven), 1);
       expect_equal($sformatf("cycles to the trigger pulse of channel %0d", c),
-                   first_pulse_since(c % 4, driven) - driven, 2 + COMPARE_EDGES + ROUTE_CYCLES);
+                   first_pulse_since(c % 4, driven) - driven, 1 + ROUTE_CYCLES + COMPARE_EDGES);
       for (int t = 0; t < 4; t++)
         if (t != c % 4) expect_equal($sformatf("pulses on trig_out[%0d] from channel %0d", t, c), pulses_since(t, driven), 0);
       expect_equal($sformatf("output changes from the trigger of channel %0d", c), changes_since(c, driven), 0);

@@ -79,10 +79,11 @@ package etu_tb_pkg;
   localparam int QUEUE_DEPTH = `ETU_QUEUE_DEPTH;   // COMPARE_QUEUE_DEPTH as built
   localparam logic [31:0] JUMP_TO_SELF = 32'h0000006F;
 
-  // pipeline counts from the capture and compare unit sections: a capture word is in the channel's
-  // output register at edge N + 1 after the pin sample at edge 1 (route edge 1), and an immediate
-  // word drives cmp_out at route edge 7, three edges after the compare input register
-  localparam int COMPARE_EDGES = 3;
+  // The fewest edges from the compare input register to cmp_out that the interface specification
+  // allows: the push into the queue, the move into the active word, the match in the cycle after the
+  // move, which sets the level, and the port register, which follows the level one edge later.
+  // Taking the fewest bounds the routing time from above.
+  localparam int COMPARE_EDGES = 4;
   localparam int ROUTE_CYCLES = 4;     // in the input register at most 4 cycles after it is sent
 
   // compare control fields

@@ -51,13 +51,13 @@
       latency[c] = first_change_since(c, driven) - driven;
       expect_equal($sformatf("toggles of route %0d", c), changes_since(c, driven), 1);
     end
-    // the pin is driven one cycle before its sample at capture edge 1, and the word is sent at
-    // edge N = 1
+    // The pin is driven one cycle before its sample at capture edge 1, and the word is sent at
+    // edge N = 1. The input register holds the word at least COMPARE_EDGES edges before cmp_out.
     reference = latency[1];
-    $display("cap_in to cmp_out through the router: %0d cycles, %0d of them routing", reference,
-             reference - 1 - COMPARE_EDGES);
+    $display("cap_in to cmp_out through the router: %0d cycles, the word in the compare input register by edge %0d, %0d cycles after it was sent",
+             reference, reference - COMPARE_EDGES, reference - 1 - COMPARE_EDGES);
     if (reference - 1 - COMPARE_EDGES > ROUTE_CYCLES)
-      fail($sformatf("routing took %0d cycles", reference - 1 - COMPARE_EDGES));
+      fail($sformatf("routing took up to %0d cycles, more than %0d", reference - 1 - COMPARE_EDGES, ROUTE_CYCLES));
     for (int c = 0; c < 16; c++)
       expect_equal($sformatf("latency of route %0d", c), latency[c], reference);
 
