@@ -822,6 +822,89 @@
     write(TB_CTRL, 32'h1);
   endtask
 
+  // TB_TIME read after a load. A read accepted d edges after the write's edge 0 takes its data at
+  // d + 2, so it returns the time held from edge d + 1 on, which is also the stamp of an edge sampled
+  // at d + 1. Channels 0 to 7 are sampled at edges -8 to -1 for the advances before the write, and
+  // channels 8 to 15 at edges d - 6 to d + 1. The host serves one transaction at a time, so the
+  // shortest d is the write's response time, and d is even because both are accepted on clk_axi edges.
+  task automatic iface_time_read(int prescaler);
+    etu_axi_transfer write_transfer;
+    etu_axi_transfer read_transfer;
+    logic [31:0] stamp [16];
+    longint edge0;
+    int shortest;
+    write(TB_CTRL, {16'b0, 8'(prescaler), 8'h01});
+    for (int c = 0; c < 16; c++) begin
+      write(cap_register(c, CAP_CTRL), 0);
+      write(cap_register(c, CAP_FILTER), 1);
+    end
+
+    // shortest distance, with the read posted together with the write
+    edge0 = edge0_after(20);
+    while (cycle < edge0 - accept_delay) tick();
+    write_transfer = axi_post_write(TB_TIME, 32'h0);
+    read_transfer = axi_post_read(TB_TIME);
+    axi_wait(read_transfer);
+    shortest = int'(read_transfer.accept_cycle - write_transfer.accept_cycle);
+
+    for (int lag = 0; lag < 4; lag++) begin
+      logic [23:0] loaded = 24'h60_0000 + 24'(lag * 24'h1_0000);
+      int d = shortest + 2 * lag;
+      longint write_post;
+      longint read_post;
+      longint first_advance = -100;
+      logic [23:0] expected;
+      string what = $sformatf("TB_TIME read at P %0d, d %0d after a load", prescaler, d);
+      edge0 = edge0_after(30);
+      write_post = edge0 - accept_delay;
+      read_post = lag == 0 ? write_post : edge0 + d - accept_delay;
+      for (int c = 0; c < 8; c++) pin_at(edge0 - 8 + c, 0, c, 1);
+      for (int c = 8; c < 16; c++) pin_at(edge0 + d - 14 + c, 0, c, 1);
+      write_transfer = null;
+      read_transfer = null;
+      while (read_transfer == null || !read_transfer.done || cycle < edge0 + d + 4) begin
+        foreach (pin_steps[i])
+          if (pin_steps[i].sampled - 1 == cycle) cap_in[pin_steps[i].index] = pin_steps[i].value;
+        if (cycle == write_post) write_transfer = axi_post_write(TB_TIME, {8'h00, loaded});
+        if (cycle == read_post) read_transfer = axi_post_read(TB_TIME);
+        tick();
+        if (cycle - write_post > 400) begin
+          fail({what, ": no response"});
+          break;
+        end
+      end
+      pin_steps.delete();
+      for (int c = 0; c < 16; c++) read(cap_register(c, CAP_TIME), stamp[c]);
+      cap_in = 0;
+      if (write_transfer.accept_cycle != edge0 || read_transfer.accept_cycle != edge0 + d)
+        fail($sformatf("%s: write accepted at %0d and read at %0d, expected %0d and %0d", what,
+                       write_transfer.accept_cycle, read_transfer.accept_cycle, edge0, edge0 + d));
+
+      // the time from edge 2, one advance every P + 1 edges in the phase of the old advances, none at edge 2
+      for (int c = 1; c < 8; c++)
+        if (first_advance < 0 && stamp[c] != stamp[c - 1]) first_advance = c - 8;
+      if (first_advance < -8) begin
+        fail({what, ": no advance seen before the write"});
+        continue;
+      end
+      expected = loaded;
+      for (int e = 3; e <= d + 1; e++)
+        if (((e - first_advance) % (prescaler + 1)) == 0) expected++;
+      if (read_transfer.read_data !== {8'h00, expected})
+        fail($sformatf("%s: read 0x%06h, the written value + %0d, expected + %0d", what,
+                       read_transfer.read_data[23:0], $signed(read_transfer.read_data[23:0] - loaded),
+                       expected - loaded));
+      if (read_transfer.read_data[23:0] !== stamp[15][23:0])
+        fail($sformatf("%s: read 0x%06h, while an edge accepted in the read's cycle is stamped 0x%06h", what,
+                       read_transfer.read_data[23:0], stamp[15][23:0]));
+      $display("%s: read the written value + %0d, stamps of edges %0d to %0d + %0d to + %0d", what,
+               $signed(read_transfer.read_data[23:0] - loaded), d - 6, d + 1,
+               $signed(stamp[8][23:0] - loaded), $signed(stamp[15][23:0] - loaded));
+      tick(10);
+    end
+    write(TB_CTRL, 32'h1);
+  endtask
+
   // ANGLE_CTRL
   // An edge sampled at edge k is accepted in the cycle that ends at k + 1, so it is judged with the
   // new value when k >= 2. Each tooth whose counting is in question ends a period that differs from
@@ -1088,6 +1171,8 @@
     $display("@%0d TB_TIME", cycle);
     iface_time(0, 2);
     iface_time(2, 6);
+    iface_time_read(0);
+    iface_time_read(2);
     $display("@%0d ANGLE_CTRL enable, disable and tooth edge", cycle);
     iface_angle_control();
   endtask
