@@ -1040,6 +1040,60 @@
     end
   endtask
 
+  // ANGLE_CTRL disable against the first synchronizing edge. A unit synchronized at position 1 is
+  // disabled and enabled again, which drops synchronization and keeps the position, and its angle is
+  // loaded. Teeth 100 cycles apart are then followed by a gap of 300 sampled at edge k of the
+  // disable. An edge that counts synchronizes the unit, so the position and the angle become 0 and
+  // the disabled unit keeps them. A later edge leaves both.
+  task automatic iface_angle_disable_sync();
+    localparam logic [23:0] LOADED_ANGLE = 24'h50_0000;
+    etu_axi_transfer transfer;
+    logic [31:0] angle;
+    logic [31:0] position;
+    logic [31:0] period;
+    logic [31:0] position_before;
+    string counted = "";
+    for (int k = -4; k <= 3; k++) begin
+      bit counts = k <= 1;
+      string what = $sformatf("ANGLE_CTRL disable, first synchronizing edge sampled at edge %0d", k);
+      longint edge0;
+      longint at;
+      write(ANGLE_CTRL, 32'h0);
+      write(ANGLE_STATUS, 32'h08);
+      write(ANGLE_CTRL, 32'h1);
+      angle_synchronize(cycle + 530, what);
+      write(ANGLE_CTRL, 32'h0);
+      write(ANGLE_CTRL, 32'h1);
+      write(ANGLE_VALUE, {8'h00, LOADED_ANGLE});
+      check(ANGLE_STATUS, 32'h0, 32'h1, {what, ": ANGLE_STATUS[0] after the enable"});
+      read(ANGLE_TOOTH, position_before);
+      if (position_before == 0) fail({what, ": ANGLE_TOOTH is 0 before the write, so the case cannot tell"});
+
+      edge0 = axi_edge_from(cycle + 520 - k);
+      at = edge0 + k;
+      tooth(at - 500);
+      tooth(at - 400);
+      tooth(at - 300);
+      pulse_at(at, 0, 0, 10);
+      timed_write(edge0, ANGLE_CTRL, 32'h0, edge0 + 20, transfer, what);
+      tick(20);
+      read(ANGLE_VALUE, angle);
+      read(ANGLE_TOOTH, position);
+      read(ANGLE_PERIOD, period);
+      expect_tooth_edge(what, "ANGLE_TOOTH", position, counts ? 0 : position_before, counts);
+      expect_tooth_edge(what, "ANGLE_PERIOD", period, counts ? 300 : 100, counts);
+      if (counts && angle !== 0)
+        fail($sformatf("%s: ANGLE_VALUE is 0x%06h, expected 0 as the edge counts", what, angle));
+      if (!counts && (angle[31:24] !== 0 || angle[23:0] < LOADED_ANGLE))
+        fail($sformatf("%s: ANGLE_VALUE is 0x%06h, expected the loaded 0x%06h or more as the edge %s", what,
+                       angle, LOADED_ANGLE, tooth_edge_verdict(counts)));
+      if (angle == 0 && position == 0) counted = {counted, $sformatf(" %0d", k)};
+    end
+    write(ANGLE_CTRL, 32'h0);
+    $display("ANGLE_CTRL disable at the first synchronizing edge: the edges sampled at edges%s set the angle and the position to 0",
+             counted == "" ? " (none)" : counted);
+  endtask
+
   // ANGLE_STATUS[3] W1C
   task automatic iface_angle_status();
     etu_axi_transfer transfer;
@@ -1175,4 +1229,5 @@
     iface_time_read(2);
     $display("@%0d ANGLE_CTRL enable, disable and tooth edge", cycle);
     iface_angle_control();
+    iface_angle_disable_sync();
   endtask
