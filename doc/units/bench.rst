@@ -31,8 +31,9 @@ Test               Checks
 ``interface``      the rows of the interface specification's section on host writes and events that the
                    RTL meets, each write timed to a planned accepting edge and swept over offsets
                    around the event
-``write_edges``    the rows that the RTL missed at release 3.1, and every ``ANGLE_CTRL`` case (see
-                   "Angle control edges" below), in the run ``+test=host,interface,write_edges``
+``write_edges``    the rows that the RTL missed at release 3.1, every ``ANGLE_CTRL`` case (see
+                   "Angle control edges" below) and the ``TB_TIME`` reads after a load (see "Release
+                   4.0 corrections"), in the run ``+test=host,interface,write_edges``
 =================  ==================================================================================
 
 A run may name several tests separated by commas, which follow each other with a reset of both
@@ -144,6 +145,67 @@ measured
 disable drops a measured edge before it        -1 to 1 of both disable cases
 reaches ``ANGLE_PERIOD``
 =============================================  ================================================
+
+Release 4.0 corrections
+-----------------------
+
+After the release 4.0 RTL changes we corrected one check and added two, so that each follows the
+interface specification rather than a unit note.
+
+The ``router`` run times ``cap_in`` to ``cmp_out`` on an uncontended route and takes off the fewest
+edges from the compare input register to ``cmp_out`` that the specification allows. These are the
+push into the queue, the move into the active word, the match in the cycle after the move, which
+sets the level, and the port register, which follows the level one edge later (``COMPARE_EDGES`` =
+4). What is left bounds the time from the send to the input register from above, and it must not
+exceed the specification's 4 cycles. The bench had taken three compare edges from a unit note, so
+the same 9 cycles read as 5 cycles of routing once ``cmp_out`` followed the level. The ``compare``
+run's trigger pulse check keeps its 9 cycles, now written as 1 + 4 + 4.
+
+``write_edges`` reads ``TB_TIME`` after a load at prescaler 0 and 2. A read accepted d edges after
+the write's edge 0 takes its data at edge d + 2, so it returns the time held from edge d + 1. That
+is the written value plus the advances at edges 3 to d + 1, in the phase of the advances before
+the write, since the advance due at edge 2 is lost. At prescaler 0 it is W + d - 1. The read must
+also equal the stamp of a capture edge sampled at d + 1, which is accepted in the read's cycle. The
+host serves one transaction at a time and accepts on ``clk_axi`` edges, so d is even and at least
+the write's response time. The reads are taken at d = 10 (posted with the write), 12, 14 and 16.
+
+``write_edges`` also disables the angle unit against its first synchronizing edge, sampled at each
+edge from -4 to 3 around the write. The unit is first synchronized at position 1, then disabled and
+enabled again, which drops synchronization and keeps the position, and its angle is loaded with
+0x500000. Teeth 100 cycles apart are followed by the gap of 300 in question:
+
+==================  ==================================  ==================================
+Register            It counts (sampled at 1 or before)  It does not count (2 or later)
+==================  ==================================  ==================================
+``ANGLE_VALUE``     0                                   0x500000 or more
+``ANGLE_TOOTH``     0                                   unchanged (1)
+``ANGLE_PERIOD``    300                                 100
+==================  ==================================  ==================================
+
+The disabled unit keeps the angle and the position that the last edge set, as the angle unit note
+decides, so they can be read after the write.
+
+Each check was seen to fail once with a wrong expectation in a local build: a routing limit of 3
+cycles, a read one above the time (W + d at prescaler 0, all eight reads fail), and the edge sampled
+at edge 1 judged with the new value (three registers fail). With the checks at commit 0686755,
+``make bench SIGNOFF_JOBS=4`` and ``make LEVEL=etu_queue2 bench SIGNOFF_JOBS=4`` pass every run but
+``+test=sequencer,seq_edges``, which fails on the ``SEQ_CTRL`` start edge (see Open points). The
+router run gives ``cap_in to cmp_out through the router: 9 cycles, the word in the compare input
+register by edge 5, 4 cycles after it was sent`` at both levels, and
+``+test=host,interface,write_edges`` takes 132,165 cycles at ``etu`` and 132,177 at ``etu_queue2``.
+``make change-mutants SIGNOFF_JOBS=4`` at the same commit catches all nineteen mutants at both levels
+with the unmutated copy passing. The three new ones fail first as follows:
+
+======================================  =================================================================
+Mutant                                  First failure in ``write_edges``
+======================================  =================================================================
+stage 2 gated with the enable           synchronizing edge sampled at -1, ``ANGLE_VALUE`` 0x50018b
+stage 3 gated with the enable           synchronizing edge sampled at -2, ``ANGLE_VALUE`` 0x50018c
+``TB_TIME`` read of the counter         read at d = 10 and prescaler 0 gives W + 10, not W + 9
+======================================  =================================================================
+
+A mutant that gates the angle reset with the enable, tried once in a local build and not in the
+list, fails at the synchronizing edge sampled at -3 with ``ANGLE_VALUE`` 0x50018d.
 
 Structure
 ---------
@@ -471,7 +533,9 @@ its ready to a core reset, a write response held by ``bready`` low, and the defa
 Open points
 -----------
 
-* No run of this bench fails, so it has no listed misses.
+* ``+test=sequencer,seq_edges`` fails at both levels and stays as a listed miss: the sequencer
+  registers the register bus once more, so ``SEQ_CTRL`` applies from edge 3, not 2.
+* The ``TB_TIME`` reads cannot follow the load closer than the write's response, 10 edges.
 * A match in the cycle of a ``CMP_CTRL`` write that changes the enable, and a notify match in the
   cycle of a write that clears the match flag, have no outcome in the interface specification, and
   no run drives them.
