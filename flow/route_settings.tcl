@@ -16,8 +16,10 @@ set route_slew_margin 5             ;# percent under the slew limits in the repa
 
 # GLOBAL ROUTE
 # Capacity held back for the detailed router. The usual reserve of 0.65 on Metal2 and 0.5 on Metal3 left about
-# 5,000 tracks of overflow round the spine and the table RAM, so only the pin layers keep a small one.
-set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+# 5,000 tracks of overflow round the spine and the table RAM, so only the pin layer keeps a small one. Release
+# 4.0's etu ran short of horizontal tracks where the capture channels' words cross into the middle band (x 281 to
+# 295 um, y 597 to 756 um) with 0.1 held back on Metal3, and the router left its tracks there.
+set layer_adjustments {Metal2 0.2 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the antenna ratio limits
 set route_repair_margin 0.3         ;# ns; extracted routes read the router's arbiter up to 1 ns later than the global routes
