@@ -52,7 +52,7 @@ their exact cycles. They join the existing runs as ``+test=sequencer,seq_edges``
 ==============  =================================================================================
 Test            Checks
 ==============  =================================================================================
-``seq_edges``   Every thread of sequencer 0 loads ``TIME_NOW`` as its first instruction. With the
+``seq_edges``   Every thread of a sequencer loads ``TIME_NOW`` as its first instruction. With the
                 prescaler at 0 and the load's time taken in M, five cycles after F, the stamps
                 give each thread's first issue cycle. A start by ``run`` or by the thread enables
                 must issue the eight threads in the cycles that start at edges 2 to 9, one each,
@@ -94,6 +94,11 @@ Run                                     Cycles     Result (``etu`` and ``etu_que
 ======================================  =========  ==================================
 
 The longer run took 3.4 s of wall-clock time when the bench binary of that build was run alone.
+
+Since commit 7e5d667 ``seq_edges`` runs every case on sequencer 0 and then on sequencer 1, and with
+``make bench SIGNOFF_JOBS=3`` its run takes 90,381 cycles (about 1.1 s) and passes at both levels.
+Each check on sequencer 1 was seen to fail once with a wrong expectation in a local build, and the
+change mutant that feeds sequencer 1 from the register bus fails its 16 start and 16 stop cases.
 
 Angle control edges
 -------------------
