@@ -274,10 +274,11 @@ At commit 2dab01a the suite gave 56 passed, 0 failed, the edges case included fo
 edges case fails on the ``etu_seq.v`` of commit b605106 driven the same way, because that unit
 judged the refusal by ``drained`` one cycle early and refused the ``SEQ_PC`` write made just
 before the drain. Its other checks pass there, since that unit already acted one edge after its
-bus inputs. The top-level wiring is checked by the bench's ``seq_edges`` run, which covers
-sequencer 0 only. With the RTL of commit 99baa08 it passed at both levels, and at commit ece8005
-it caught both change mutants of the sequencer at etu (sequencer 0 on the register bus, and a
-``SEQ_IRQ`` clear that wins over a set of its own cycle). At commit ff0a4e9 the unit mutants, whose
+bus inputs. The top-level wiring is checked by the bench's ``seq_edges`` run, which covered
+sequencer 0 only at first and drives both sequencers since the bench's commit 7e5d667. With the
+RTL of commit 99baa08 it passed at both levels, and it catches the change mutants of the sequencer
+(either sequencer on the register bus, and a ``SEQ_IRQ`` clear that wins over a set of its own
+cycle). At commit ff0a4e9 the unit mutants, whose
 ``SEQ_PC`` refusal and register read slot mutants now take the text of the request register
 decode, gave 24 caught of 24.
 
