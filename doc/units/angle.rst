@@ -175,7 +175,7 @@ tick, must advance while catching up and must hold while paused. The runs are:
 * a disable against a synchronizing gap edge sampled four edges before to one edge after the
   edge at which the unit takes the write, on an unsynchronized unit with a period of 40. An edge
   sampled at that edge or before must give its period and set the angle to 0, a later one must
-  change neither, and the unit must be idle five edges after the response. At commit 42e918f the
+  change neither, and the unit must be idle five edges after the response. At commit f75a5d7 the
   bench passed, and on the RTL of the commit before it the angle stayed at its old value for the
   five edges that count.
 
@@ -183,7 +183,7 @@ The top-level bench's ``ANGLE_CTRL`` cases give the edge in question a period th
 the periods around it, so they tell whether an edge sampled just before the write counted (the
 top-level testbench notes, section "Angle control edges"). The change's mutant list runs the
 top-level bench only. Three mutants of the stage fix, which gate stage 2, stage 3 or the angle
-reset with the enable again, passed the bench's ``write_edges`` and ``angle`` runs at commit 42e918f,
+reset with the enable again, passed the bench's ``write_edges`` and ``angle`` runs at commit f75a5d7,
 because the bench then read no angle after a disable. Since the bench reads the angle after a
 disable met by a synchronizing edge, its ``write_edges`` run catches all three, and they are in
 the list.

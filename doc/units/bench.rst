@@ -71,7 +71,7 @@ must survive the clear, and a ``clear status`` must be refused exactly where the
 busy. Whenever two threads straddle the read's edge 2, one of them stores to ``IRQ`` in the cycle of
 the clear. Every host access is accepted on a clk_axi edge, so a ``clear status`` meets the end of the
 test only when the test's length from its start edge is even, which no port shows. A temporary probe
-of the test controller's ``done`` in a local build on the RTL of be6b0d7 found it set 10,254 cycles
+of the test controller's ``done`` in a local build on the RTL of 3654251 found it set 10,254 cycles
 after the start edge for every selection tried (the tooth RAM, the table RAM, the program RAM and the
 data RAM of sequencer 0 each alone, and all ten), so the attempt at start + 10,252 meets the end. The
 probe is not part of the bench, since the bench reaches the design only at its ports.
@@ -84,7 +84,7 @@ specification lists that order as free.
 Each new check was seen to fail once with a deliberately wrong expectation in a local build: an issue
 cycle one later (all sixteen start and stop cases fail), a ``SEQ_IRQ`` clear judged one cycle later
 (four attempts fail), and a ``clear status`` judged one cycle later (the attempt at start + 10,252
-fails). With ``make bench SIGNOFF_JOBS=4`` at be6b0d7 both new tests pass at both levels:
+fails). With ``make bench SIGNOFF_JOBS=4`` at 3654251 both new tests pass at both levels:
 
 ======================================  =========  ==================================
 Run                                     Cycles     Result (``etu`` and ``etu_queue2``)
@@ -95,7 +95,7 @@ Run                                     Cycles     Result (``etu`` and ``etu_que
 
 The longer run took 3.4 s of wall-clock time when the bench binary of that build was run alone.
 
-Since commit 7e5d667 ``seq_edges`` runs every case on sequencer 0 and then on sequencer 1, and with
+Since commit 7c1f7b4 ``seq_edges`` runs every case on sequencer 0 and then on sequencer 1, and with
 ``make bench SIGNOFF_JOBS=3`` its run takes 90,381 cycles (about 1.1 s) and passes at both levels.
 Each check on sequencer 1 was seen to fail once with a wrong expectation in a local build, and the
 change mutant that feeds sequencer 1 from the register bus fails its 16 start and 16 stop cases.
@@ -136,7 +136,7 @@ enable, at both levels. Every new check was seen to fail once in a local build, 
 expected outcome of every edge inverted and then with wrong values for the registers that do not
 depend on it (the state before the write, the final period of the enable case and the status bits),
 which also set off the checks against a tooth placed too late and a position that cannot tell.
-With the cases at commit 7f01b51, ``make bench SIGNOFF_JOBS=4`` passes every run at both levels, and
+With the cases at commit ba5720c, ``make bench SIGNOFF_JOBS=4`` passes every run at both levels, and
 ``+test=host,interface,write_edges`` takes 121,439 cycles at ``etu`` (about 98,000 before). ``make
 change-mutants SIGNOFF_JOBS=4`` catches all fourteen mutants at both levels with the unmutated copy
 passing. The three angle mutants that the earlier cases missed now fail as follows:
@@ -192,7 +192,7 @@ decides, so they can be read after the write.
 
 Each check was seen to fail once with a wrong expectation in a local build: a routing limit of 3
 cycles, a read one above the time (W + d at prescaler 0, all eight reads fail), and the edge sampled
-at edge 1 judged with the new value (three registers fail). With the checks at commit 0686755,
+at edge 1 judged with the new value (three registers fail). With the checks at commit f7c5bce,
 ``make bench SIGNOFF_JOBS=4`` and ``make LEVEL=etu_queue2 bench SIGNOFF_JOBS=4`` pass every run but
 ``+test=sequencer,seq_edges``, which fails on the ``SEQ_CTRL`` start edge (see Open points). The
 router run gives ``cap_in to cmp_out through the router: 9 cycles, the word in the compare input

@@ -125,7 +125,7 @@ five-edge shutdown latency is checked with the shutdown path in ``tb_shutdown``.
 ``make -C tests/periph tb_compare_depth2`` (or ``depth1``, ``depth3``). At commit 32ba2f6 all three
 passed, and depth 2 failed on each of four broken copies of the RTL: a time match on equality
 instead of the half range, a flush that drops the word delivered with it, a flush that returns
-no credits, and trigger outputs without the OR. At commit 3fc2b78 all three depths and
+no credits, and trigger outputs without the OR. At commit 79a6dca all three depths and
 ``tb_shutdown`` passed, and depth 2 failed on the RTL of the commit before it at every ``cmp_out``
 edge after a force, a safe level and a match.
 

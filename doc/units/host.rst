@@ -151,7 +151,7 @@ at edge 1 and its writes still take effect at edge 2. The capture unit does so f
 range, and the time base for its ``TB_TIME`` load (see their notes). The path from the request
 flops through the decode to the capture unit's register in the west band replaces the path from
 ``bus_select`` to that register, and adds only the range decode. After detailed placement at the
-slow corner with estimated wires and ideal clocks (``make detail_place`` at 6a30593), the worst
+slow corner with estimated wires and ideal clocks (``make detail_place`` at 3d1371e), the worst
 path from the request flops has 3.89 ns of slack into the capture unit's register stage and 2.12
 ns into the time counter at ``etu`` (2.42 and 1.09 ns at the derivative). At 784a7ba the bus
 flops reached the capture unit's register stage with 2.69 ns at ``etu``. The block's worst

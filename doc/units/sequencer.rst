@@ -270,15 +270,15 @@ At commit 238820c the suite again gave 54 passed, 0 failed, and the mutants 24 c
 with the same count of failed cases as before. The suite takes about 7 s and the mutants about
 2 minutes.
 
-At commit 2dab01a the suite gave 56 passed, 0 failed, the edges case included for both ids. The
+At commit 788b380 the suite gave 56 passed, 0 failed, the edges case included for both ids. The
 edges case fails on the ``etu_seq.v`` of commit b605106 driven the same way, because that unit
 judged the refusal by ``drained`` one cycle early and refused the ``SEQ_PC`` write made just
 before the drain. Its other checks pass there, since that unit already acted one edge after its
 bus inputs. The top-level wiring is checked by the bench's ``seq_edges`` run, which covered
-sequencer 0 only at first and drives both sequencers since the bench's commit 7e5d667. With the
-RTL of commit 99baa08 it passed at both levels, and it catches the change mutants of the sequencer
+sequencer 0 only at first and drives both sequencers since the bench's commit 7c1f7b4. With the
+RTL of commit 61f8382 it passed at both levels, and it catches the change mutants of the sequencer
 (either sequencer on the register bus, and a ``SEQ_IRQ`` clear that wins over a set of its own
-cycle). At commit ff0a4e9 the unit mutants, whose
+cycle). At commit f64d8c5 the unit mutants, whose
 ``SEQ_PC`` refusal and register read slot mutants now take the text of the request register
 decode, gave 24 caught of 24.
 

@@ -63,7 +63,7 @@ The bench drives the request stage and registers it once for the unit's bus, as 
 It loads ``TB_TIME`` at every phase of prescaler 3 and at prescalers 0 and 1, and checks the time
 and the tick at each of the 15 edges after the load against the advances of the old schedule.
 At prescaler 0 it reads ``TB_TIME`` one, two and three cycles after a load, and a read sampled
-d edges after the write must return the written value plus d - 1. At commit f168854 it passed,
+d edges after the write must return the written value plus d - 1. At commit a2e6507 it passed,
 and it failed on the RTL of the commit before it, whose reads were one higher. No top-level bench
 run reads ``TB_TIME`` at a known edge after a load, so a mutant that reads the counter passes the
 bench's ``host`` and ``write_edges`` runs and is not in the change's mutant list.

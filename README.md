@@ -123,70 +123,47 @@ in the runs table and in the release 1.1 record beside run U's.
 
 ## Status
 
-Closed, at both levels: the RTL of every unit at full size, the top-level bench (twelve runs, coverage and
-mutants in CI), the Murphi models of the router protocol, constraints for func, shift and capture with
-transition limits, the flow from synthesis to GDS with spare cells and an ECO stage on each level's outline at
-53% utilization, release 3.1's metal-only patch on release 3.0's base layers with sign-off's frozen and
-equivalence checks, timing in every mode and corner, DRC, LVS, antennas, power and drop in both modes (func also
-over the workload's window), the hand-off views with their checks, and every own check but the two below.
-Both sequencers take the host's request stage since 99baa08, so `SEQ_CTRL` and the other sequencer writes act at
-edge 2, and the bench's `sequencer,seq_edges` run passes at both levels there.
+Closed, at both levels: the RTL of every unit at full size, with every row of the interface specification's
+section on host writes and events met since release 4.0; the top-level bench (twelve runs, coverage and
+mutants in CI, the `write_edges`, `seq_edges` and `bist_edges` tests of those rows among them) and the release
+4.0 change's mutants; the Murphi models of the router protocol; constraints for func, shift and capture with
+transition limits; the flow from synthesis to GDS with spare cells and an ECO stage on release 3.0's outline,
+pins and supply taps at 53% utilization, each clock input behind one buffer at its pin; timing in every mode and
+corner, DRC, LVS, antennas, power and drop in both modes (func also over the workload's window); the hand-off
+views with their checks, the footprint and clock pin load among them; and every own check.
 
 Open:
 
-- After release 4.0's compare, time base and angle corrections, the top-level bench's `router` run fails at
-  both levels. The check that routing takes at most 4 cycles derives the route from `cmp_out`
-  with three compare edges, but `cmp_out` now follows the channel's level one edge later. The specification
-  bounds only the input register, so the bench's count is to follow it. The enable of the angle unit's stages 2
-  and 3, the angle reset and the `TB_TIME` read have mutants that only the unit benches catch, so they are not
-  in the change's mutant list.
-- The RTL misses rows of the interface specification's section on host writes and events: `CAP_CTRL` and the
-  `CAP_STATUS` clears act at edge 3, not 2, so an edge accepted in the write's cycle is cleared; `CMP_CTRL`'s
-  safe level reaches `cmp_out` at edge 4, not 3; `TB_TIME` loads at edge 3 and restarts its prescaler; and
-  `ANGLE_CTRL`'s disable drops tooth edges accepted just before the write while its enable counts the edge of the
-  write's cycle. The bench's `write_edges` test shows the 22 missed checks at both levels (`make
-  check-write-edges`, `write-edges` in `tb/pending`). None can be mended with the spares; the next base-layer
-  revision, whose RTL starts from the patched sources, must meet them. The `SEQ_CTRL` row and the `SEQ_IRQ` and
-  `BIST_STATUS` clear rows are driven at their cycles by the bench's `seq_edges` and `bist_edges` tests, which
-  join the sequencer and bist runs and pass at both levels. The `SEQ_STATUS` fault row's order is free, as the
-  specification states, since a thread whose bit is cleared faults again before a host read can follow.
-- After the patch some spare kinds lie over the plan's 200 um from a cell: at etu `aoi21` 244.6, `oai21` 388.0
-  and `mux2` 244.3 um, at the derivative `nor2` 288.9, `aoi21` 240.8, `inv` 288.4 and `mux2` 240.5 um
-  (`spare-reach` in `tb/pending`). One leg of etu's patch is 230.9 um, over the plan's 200 um and under the
-  400 um wire limit.
-- The timing models lump each clock pin's load (0.124 pF at etu's `clk_core` and 0.123 pF at the derivative's,
-  at the slow corner), so a chip that drives the pins through its own tree reads the block's port slacks up to
-  0.021 ns off at the slow corner, more than the views check's 0.020 ns tolerance, which it applies with
-  ideal clock pins as the models were written. `make clock-pin-load` gives the figures by port and check, and
-  the integration notes tell the chip how to allow for them.
-- Setup margins are thin against the release's +0.20 ns target: +0.268 ns at etu (the table RAM's read into its
-  collar) and +0.222 ns at the derivative (a capture channel's destination into the router's credit count). The
-  derivative's shift power is 0.53 mW under its bound.
-- The interface rows for a push against a move and a move against a flush were written after the RTL had
-  been read to build faulty copies for the bench, so they were not set down from the specification alone.
+- Setup margins are thin against the release's +0.20 ns target (the targets table gives them), and the
+  derivative's shift power lies close under its bound.
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
 - At a queue depth of 1 the double grant of review finding S1 cannot arise at etu's ports. The bench run
   `queue` drives it at the ports of the derivative, besides the models and the router's unit bench.
-- Four mutants of the default draw and two of seed 4 survive and are listed as equivalent at the ports in
-  the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
+- Four mutants of sign-off's default draw and two of seed 4 survive and are listed as equivalent at the ports
+  in the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
   bench loses March writes instead, and the netlist BIST check plants a faulty memory model.
 - The typical-corner timing model and parasitics are estimates. `etu_pg.v` is compared pin by pin with the
   final netlist but has not been through LVS, and the reset pins' timing arcs are not compared by the
   views' timing check (the model cannot express their limit); the views note says so.
 - The random start of the simulator's netlist and peripheral runs is a trial option of its release.
 - The unit benches give every reset a falling edge, so a gate enable without its reset term passes them. The
-  top-level bench starts in reset and failed on that omission before the term was added. They run on the frozen
-  RTL, so the release 3.1 change is covered by the top-level bench and its mutants only.
+  top-level bench starts in reset and failed on that omission before the term was added.
 - The sequencers' mailboxes and send slots (change 3 of the plan's Power section) are not gated.
-
-Release 3.1 traced why etu's insertion delay rose from 2.13 to 2.25 ns in release 3.0: the latest sink moved to
-compare channel 15 at the east edge, behind one more buffer level at the tree's root and a weaker last level on
-the route east (the record "Release 3.1, a metal-only change on release 3.0's base layers").
+- The `SEQ_STATUS` fault row's order is free, as the specification states, since a thread whose bit is
+  cleared faults again before a host read can follow. The bench's angle cases rely on the angle unit note
+  for what a disable leaves in the position and `ANGLE_PERIOD`, which the specification does not state, and
+  test only the rising-to-falling polarity write.
+- The scan enable and reset nets carry long chains of repair buffers, which make the capture mode's scan
+  enable budget and the middle band's west mouth the tightest spots of etu's layout.
 
 RTL freeze: commit 2c477cc. The later RTL changes name the report that called for them: the packed mailbox
-flags (0485724), and release 2.0's clock gates (81c04b9) and queue registers (af37d01).
+flags (0485724), release 2.0's clock gates (81c04b9) and queue registers (af37d01), release 3.1's two read-only
+fields (83608a4), and release 4.0's host-write change set, for which the freeze was reopened with the bench's
+`write_edges` report and release 3.1's open rows as its reason: 784a7ba (release 3.1's fields taken
+into the sources, `ID` 0x45545503) and 8f089f5 to 61f8382 (time base, capture, compare, angle unit and sequencers,
+with the review's corrections).
 
 ## Using the repository
 
