@@ -13,10 +13,13 @@ export PNR_HOOKS = tools/pnr_hooks.tcl
 # Log lines that fail a layout stage: errors, constraints that match nothing, unconstrained endpoints.
 PNR_FAILURES = '\[ERROR|^Error|\[WARNING STA-[0-9]+\] .*(not found|is empty|does nothing)|unconstrained endpoints|PSM-0039|PSM-0038'
 # Global route lines: overflow over the adjusted capacity, the words that say every such edge still has free
-# tracks, and wires that left the tracks.
+# tracks, wires that left the tracks, the overflow after each round, and the words of a round that ends with no
+# edge short of tracks.
 PNR_OVERFLOW = 'GRT-9010'
 PNR_OVERFLOW_ON_TRACKS = 'all have free tracks'
 PNR_OFF_TRACK = 'GRT-9013'
+PNR_ROUND_OVERFLOW = 'GRT-9038'
+PNR_NO_SHORT_EDGES = ' 0 edges short of tracks'
 
 EQUIV = eqcheck
 EQUIV_JOB = tools/eqcheck.yaml
