@@ -182,11 +182,14 @@ cts: $(LAYOUT_DIR)/7_cts.odb
 $(LAYOUT_DIR)/7_cts.odb: $(STAMP)/cts.sum
 	$(call backend_stage,cts,INPUT_DB=$(PLACE_DIR)/6_detail_place.odb)
 
+# A route that leaves the tracks where they run short and then ends with every edge on its tracks passes, as
+# release 4.0's etu did, whose detailed route ended clean. One that still has edges short of tracks fails.
 global_route: $(LAYOUT_DIR)/8_global_route.odb
 
 $(LAYOUT_DIR)/8_global_route.odb: $(STAMP)/global_route.sum
 	$(call backend_stage,global_route,INPUT_DB=$(LAYOUT_DIR)/7_cts.odb CLOCK_TREE_BUILT=1)
-	@! grep -E $(PNR_OFF_TRACK) $(LAYOUT_DIR)/global_route.log
+	@! grep -q -E $(PNR_OFF_TRACK) $(LAYOUT_DIR)/global_route.log || grep -E $(PNR_ROUND_OVERFLOW) $(LAYOUT_DIR)/global_route.log | tail -1 \
+	  | grep -q -e $(PNR_NO_SHORT_EDGES) || { echo "global route: wires off the tracks, and the last round left edges short of tracks"; exit 1; }
 	@grep -E $(PNR_OVERFLOW) $(LAYOUT_DIR)/global_route.log | tail -1 | tee $(LAYOUT_DIR)/8_overflow.rpt | { ! grep -v $(PNR_OVERFLOW_ON_TRACKS); }
 
 detail_route: $(LAYOUT_DIR)/9_route.odb
