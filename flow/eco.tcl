@@ -125,32 +125,42 @@ foreach inst [$block getInsts] {
 foreach port $constant_ports {
     lappend queue [[$block findBTerm $port] getNet]
 }
-set seen {}
+# A larger cell loads its driver more, so the walk repeats until no cell grows.
+set roots $queue
 set constant_cells {}
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
-        set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-        if {$output eq "NULL"} continue
-        lappend queue $output
-        set load [net_load $output]
-        foreach size {1 2 4 8 16} {
-            if {$load <= $constant_load_per_drive * $size} break
-        }
-        if {$size > $drive && ![$inst isDoNotTouch]} {
-            replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] sg13g2_${kind}_$size
-            lappend constant_cells [$inst getName]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set queue $roots
+    set seen {}
+    set grown 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
+            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {$output eq "NULL"} continue
+            lappend queue $output
+            set load [net_load $output]
+            foreach size {1 2 4 8 16} {
+                if {$load <= $constant_load_per_drive * $size} break
+            }
+            if {$size > $drive && ![$inst isDoNotTouch]} {
+                replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] sg13g2_${kind}_$size
+                lappend constant_cells [$inst getName]
+                incr grown
+            }
         }
     }
+    puts $record "constant nets, pass $pass: $grown buffers and inverters grown to their loads"
+    if {!$grown} break
 }
+set constant_cells [lsort -unique $constant_cells]
 puts $record "buffers and inverters on constant nets sized to their loads: [llength $constant_cells]"
 
-repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+repair_design -cap_margin $eco_limit_margin -slew_margin $eco_slew_margin
 if {[dict size $setup_ends]} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}[path_repair_options]
 }
