@@ -11,25 +11,40 @@ scan clocks, and its ten SRAM macros are tested by a memory BIST that the host s
 These notes give what the chip needs at the boundary. The interface specification remains the reference for
 the ports' function and the registers.
 
-Every measured figure below comes from run BD, ``make signoff`` from a clean clone of 656a086, the
-layout of release 3.0, whose base layers release 3.1 keeps. Release 3.1's runs BJ and BK gave the same sign-off
-figures within 0.002 ns of slack, 0.01 mW of power and 0.01 points of drop (the record "Release 3.1, a metal-only
-change on release 3.0's base layers"). The figures are read from its sign-off report, from the project's own checks and the
-flow's reports on its layout, and from its final DEF. Sign-off passed every check, and so did the project's
-own checks and the view checks, the floorplan utilization among them (52.90% against 53%).
-
-Release 3.1 is a metal-only change of release 3.0. Only Metal1 to Metal5 and their vias differ: cells,
-placement, pins, outline, clock tree and the supply layers are release 3.0's, and so are the port budgets and
-the supply taps, so a chip built around release 3.0's abstract takes release 3.1's GDS unchanged. Software sees
-two read-only fields:
+Release 4.0 is a base-layer revision on release 3.0's footprint. The outline, every pin's position, layer and
+shape, and the ten supply taps are release 3.0's at both levels, which the footprint check holds the abstract to
+(``make check-views-footprint``), so a chip built around release 3.0's or 3.1's abstract takes release 4.0's views
+unchanged. Cells, placement, clock trees and wires are new. What the chip and its software see:
 
 =========================  =====  ==================================================================
-Register                   Bits   Release 3.1
+Item                       Bits   Release 4.0
 =========================  =====  ==================================================================
-``ID`` (0x0000)            [7:0]  layout revision 0x02 (0x01 up to release 3.0), so ``ID`` reads
-                                  0x45545502
-``SCD_STATUS`` (0x0A10)    [7:4]  ``scd_in[3:0]`` as the port register sampled it at edge 1
+``ID`` (0x0000)            [7:0]  layout revision 0x03 (0x02 in release 3.1), so ``ID`` reads
+                                  0x45545503
+``SCD_STATUS`` (0x0A10)    [7:4]  ``scd_in[3:0]`` as the port register sampled it at edge 1, since
+                                  release 3.1
+host writes                \-     every write takes effect at the edge that the interface
+                                  specification's section on host writes and events gives, and a
+                                  W1C clear in the cycle of a set leaves the flag set. Until release
+                                  3.1 ``CAP_CTRL``, the ``CAP_STATUS``, ``CMP_STATUS``, ``SEQ_STATUS``
+                                  and ``SEQ_IRQ`` clears, ``CMP_CTRL``, ``CMP_COMMAND``, ``SEQ_CTRL``,
+                                  ``SEQ_PC`` and ``TB_TIME`` acted one core edge later. Reads of
+                                  the capture, compare and sequencer units answer one core cycle
+                                  sooner.
+compare outputs            \-     a match sets the channel's level at the end of its cycle and
+                                  ``cmp_out`` follows at the next edge through the port register,
+                                  one core cycle later than in release 3.1 for the same target;
+                                  the short-circuit force still reaches ``cmp_out`` at edge 5
+clock pins                 \-     each clock input drives one ``sg13g2_buf_8`` placed at its pin,
+                                  so the pin's load is one cell input (about 0.010 pF)
 =========================  =====  ==================================================================
+
+The figures of the sections below come from run BD, ``make signoff`` from a clean clone of 656a086, the
+layout of release 3.0, except where a section names a release 4.0 run. Release 4.0's own sign-off figures are
+in the README's targets table and the record "Release 4.0, the host-write rows met at both levels"; its
+insertion delay, port timing and drop moved by the amounts given there, and its clock pin load is in the
+section on the timing models below. The figures are read from the sign-off report, from the project's own
+checks and the flow's reports on the layout, and from its final DEF.
 
 Release 3.0 gives the block a smaller outline, 4.6% less area than release 2.0's 2,432.64 x 1,640.52 um, on the
 same RTL, constraints, clocks and budgets. Every signal pin moved with the outline, the north and south pins now

@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
 foreach port $constant_ports {
     lappend queue [[$block findBTerm $port] getNet]
 }
-# A larger cell loads its driver more, so the walk repeats until no cell grows.
+# A larger cell loads its driver more, so the walk repeats, at most four times, until no cell grows.
 set roots $queue
 set constant_cells {}
 for {set pass 1} {$pass <= 4} {incr pass} {

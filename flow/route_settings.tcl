@@ -42,8 +42,9 @@ set eco_hold_cells {
     0.28 sg13g2_dlygate4sd3_1 1.0
 }
 set eco_limit_margin 3              ;# percent kept under the load limits, since sign-off's extraction reads some loads about 1% above the flow's
-# Sign-off read one long net's slew 16% above the flow's (rebuffer31475/A of release 4.0's etu, 0.833 ns against
-# the flow's 0.72 ns), so the ECO keeps its slews further under the limit than its loads.
-set eco_slew_margin 15              ;# percent kept under the slew limits in the ECO
+# Sign-off read long nets' slews up to 20% above the flow's (rebuffer31475/A of release 4.0's etu at 0.833 ns
+# against the flow's 0.72 ns, and with 15% kept under, rebuffer37198/A at 0.760 ns), so the ECO keeps its slews
+# further under the limit than its loads.
+set eco_slew_margin 25              ;# percent kept under the slew limits in the ECO
 set constant_ports {test_mode scan_en}
 set constant_load_per_drive 0.03    ;# pF for each unit of drive on a constant net, about 0.2 ns of slew at the slow corner

@@ -81,6 +81,22 @@ BN   83608a4, release 3.1   make signoff    +0.268    0          +0.083    0    
 BO   83608a4, etu_queue2    make signoff    +0.222    0          +0.074    0         0    1.419
 BP   83608a4, BN's layout   release run     +0.268    0          +0.083    0         0    1.332
 BQ   83608a4, BO's layout   release run     +0.222    0          +0.074    0         0    1.419
+BR   2964292, pin buffers   GDS, views      \-        \-         \-        \-        \-   \-
+BS   trial, buffers held    GDS, views      \-        \-         \-        \-        \-   \-
+BT   8dba3f3, release 4.0   make signoff    -1.263    -41.63     +0.077    0         0    1.339
+     RTL
+BU   8dba3f3, etu_queue2    make signoff    +0.285    0          +0.074    0         0    1.423
+BV   trial, BT's ECO        slack,          +0.369    0          +0.077    0         \-   \-
+                            electrical
+BW   b605106                flow, stopped   \-        \-         \-        \-        \-   \-
+BX   3be94bb, etu_queue2    GDS             \-        \-         \-        0         0    \-
+BZ   3be94bb                global route    \-        \-         \-        \-        \-   \-
+BY   f26791d, etu_queue2    slack,          +0.288    0          +0.052    0         0    \-
+                            electrical
+CA   f26791d, Metal3 free   slack,          +0.264    0          +0.081    0         0    \-
+                            electrical
+CB   ce3751b, release 4.0   make signoff    \-        0          \-        0         0    \-
+CC   ce3751b, etu_queue2    make signoff    \-        0          \-        0         0    \-
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -185,3 +201,20 @@ The records in this folder, by title:
   beside it, was stopped. BJ and BK are ``make signoff`` from a clean clone with the patch as released, and BL
   and BM recorded their figures. BN and BO are ``make signoff`` at the recorded commit, whose layouts and GDS are
   BJ's and BK's byte for byte, and BP and BQ its release runs. The whole DRC deck ran on BN's and BO's GDS.
+
+* BR to CC lead to release 4.0 (the record "Release 4.0, the host-write rows met at both levels"). BR put a
+  buffer at the ``clk_core`` and ``clk_axi`` pins, which the tree builder then moved up to 1.2 mm towards
+  the flops, so the models' pin loads stayed at 0.12 pF and the clock pin load check failed (71 of 1,336
+  port slacks over 0.020 ns). BS held the buffers at their pins and passed it (largest 0.006 ns), but the
+  footprint check found every Metal4 pin one track off release 3.0's, which fixed the pin rows' centre. BT
+  and BU are ``make signoff`` from a clean clone of the first release 4.0 RTL: etu missed capture setup on
+  the scan enable's chain of weak buffers (63 endpoints, -1.263 ns), the derivative passed every check but
+  ``record``, and every own check and view check passed at both levels. BV sized BT's constant nets at 30 fF
+  a unit of drive in the ECO alone and passed slack and transitions. BW was stopped when the review's
+  corrections came in. BX and BZ took the corrected RTL to global route, where etu's router left its tracks
+  at the middle band's west mouth and the stage stopped; CA freed Metal3's reserve, went off the tracks in
+  one round, ended with every edge on its tracks and routed with no violation, but sign-off read one pin
+  0.833 ns against the transition limit of 0.75 ns (the flow read 0.72 ns). BY is the derivative beside it,
+  which passed slack and transitions. CB and CC are ``make signoff`` from a clean clone of ce3751b: the
+  derivative passed, etu failed only ``electrical`` on that pin and ``record``.
+
