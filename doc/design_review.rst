@@ -441,6 +441,10 @@ every mode) held. The findings:
      - Reworded.
      - None needed (text).
 
+The targets that this table names for E1, E3, E4 and E5 (``make patch-mutants``, ``make check-write-edges``
+and the ``spare-reach`` row) belonged to release 3.1's build. Release 4.0 met the rows of E3 and E4 in the RTL
+and the reach of E5 with fresh spares, and its own checks replaced them.
+
 Review of release 4.0
 ---------------------
 

@@ -14,24 +14,23 @@ default) select the derivative ``etu_queue2`` at a compare queue depth of 2, as 
 sets them. Every run reads ``CONFIG`` after reset and fails unless it shows the depth of the define,
 and every check that depends on the depth reads it from there.
 
-Release 3.1 bench
------------------
+Interface tests
+---------------
 
-``tb/`` holds release 3.0's bench, which the frozen RTL passes. Release 3.1's bench is the patch
-``eco/release_3_1_bench.patch``, which make applies to a copy with the RTL patch, and is the one
-that sign-off runs on the patched sources. It adds three tests in ``tb/etu_tb_interface.svh``:
+Release 3.1 added three tests in ``tb/etu_tb_interface.svh``, first as a patch beside its RTL patch,
+and release 4.0 took them into ``tb/`` with the RTL:
 
 =================  ==================================================================================
 Test               Checks
 =================  ==================================================================================
-``revision``       ``ID`` is 0x45545502 and read-only; ``SCD_STATUS[7:4]`` show each input alone and in
+``revision``       ``ID`` is 0x45545503 and read-only; ``SCD_STATUS[7:4]`` show each input alone and in
                    six patterns, ignore writes, follow ``scd_in`` while the detect flags stay set, take
                    the level sampled at edge 1 (a sweep of the input's edge around the read), and read
                    the inputs after a core reset
 ``interface``      the rows of the interface specification's section on host writes and events that the
                    RTL meets, each write timed to a planned accepting edge and swept over offsets
                    around the event
-``write_edges``    the rows that the RTL missed at release 3.1, every ``ANGLE_CTRL`` case (see
+``write_edges``    the rows that the RTL missed until release 4.0, every ``ANGLE_CTRL`` case (see
                    "Angle control edges" below) and the ``TB_TIME`` reads after a load (see "Release
                    4.0 corrections"), in the run ``+test=host,interface,write_edges``
 =================  ==================================================================================

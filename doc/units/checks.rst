@@ -108,8 +108,8 @@ floorplan report and the LEF files. The reach, the mix and the clusters of each 
 * any standard cell other than fill lies farther than the reach from the nearest free spare of a kind
 
 A spare that a metal-only change uses (``used`` in the report) counts in the band's numbers but not in the
-reach. The reach misses print as ``FAIL spare reach`` apart from the others, and make reads them as open when
-``tb/pending`` lists ``spare-reach``; every other miss fails. It prints the counts by band and kind, the spares
+reach. The reach misses print as ``FAIL spare reach`` apart from the others, and every miss fails (release 3.1
+listed its reach misses as open, and release 4.0's fresh spares meet the reach again). It prints the counts by band and kind, the spares
 used, and for each kind the largest distance and the cell where it occurs.
 A report that is missing or empty, or holds a line of another form, fails as a check that cannot run.
 

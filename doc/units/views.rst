@@ -2,8 +2,9 @@ Hand-off views
 ==============
 
 The chip team integrates the etu from a set of views of its final layout, the routed and filled database
-of the metal-only patch stage. ``make views`` writes all of them into ``build/views/`` in a few router sessions
-and short scripts, from ``11_metal_eco.odb``, its DEF, the corner parasitics of the last stage and the GDS. The views
+of the ECO stage (of the metal-only patch stage, after such a patch). ``make views`` writes all of them into
+``build/views/`` in a few router sessions and short scripts, from ``10_eco.odb``, its DEF, the corner parasitics
+of the last stage and the GDS. The views
 are built outputs and none is committed. ``MANIFEST.txt`` in the folder names the commit and gives a
 checksum for each other file, and ``NOTES.txt`` is a short text version of the integration notes
 (``flow/views_notes.txt``). ``make signoff`` builds the views after the IR maps of its own run.
