@@ -66,9 +66,9 @@ Runs
   trial that started only the model's clocks from the block's arrival at the pin left differences of up to
   0.061 ns and was dropped.
 
-.. image:: ../doc/etu_queue2_layout.jpg
+.. image:: pictures/layout_2_0_etu_queue2.jpg
 
-Run Z's layout without its signal wires, drawn by ``make LEVEL=etu_queue2 layout-image``: the compare band on
+Release 2.0's layout of the derivative (the picture of run Z's is no longer kept) without its signal wires, drawn by ``make LEVEL=etu_queue2 layout-image``: the compare band on
 the east edge is 75 um wider than etu's, and the rest of the floorplan keeps etu's order.
 
 etu against the derivative

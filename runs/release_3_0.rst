@@ -45,14 +45,14 @@ scale per die:
 
 .. image:: pictures/layout_2_0_etu.jpg
    :width: 48%
-.. image:: ../doc/etu_layout.jpg
+.. image:: pictures/layout_3_0_etu.jpg
    :width: 48%
 
 The same for the derivative (runs AU and BE):
 
 .. image:: pictures/layout_2_0_etu_queue2.jpg
    :width: 48%
-.. image:: ../doc/etu_queue2_layout.jpg
+.. image:: pictures/layout_3_0_etu_queue2.jpg
    :width: 48%
 
 The structure is release 2.0's: capture band west, compare band east, host band north, clock band south, the

@@ -272,8 +272,8 @@ beyond the figures recorded from release 1.0. The project's own checks and the v
 .. image:: ../etu_layout.jpg
 
 The picture is made by ``make layout-image`` (``flow/layout_image.tcl``) from ``10_eco.def``, now that of
-release 3.0 on its smaller outline, whose figures are in the record "Release 3.0, area recovery on new
-outlines". Signal wires are hidden, the flops are coloured by unit, and the supply straps are drawn
+release 4.0 on release 3.0's outline, whose figures are in the record "Release 4.0, the host-write rows met at
+both levels". Signal wires are hidden, the flops are coloured by unit, and the supply straps are drawn
 see-through. ``make congestion-image`` draws the global route's congestion from ``8_global_route.def`` the same
 way, with the global router run again on the flow's layers and reserves.
 
