@@ -161,6 +161,9 @@ set constant_cells [lsort -unique $constant_cells]
 puts $record "buffers and inverters on constant nets sized to their loads: [llength $constant_cells]"
 
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_slew_margin
+
+# Design repair can speed up a path that the hold cells above covered, so hold is repaired once more.
+repair_timing -hold -hold_margin $eco_hold_margin
 if {[dict size $setup_ends]} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}[path_repair_options]
 }

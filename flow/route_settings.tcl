@@ -12,7 +12,10 @@ set clock_sink_slew 0.12            ;# ns aimed at the registers' clock pins
 set axi_balance_cell sg13g2_buf_2
 set axi_balance_steps 6             ;# most delay buffers in each of the two clk_axi balance steps
 set hold_margin 0.1                 ;# ns, for hold into the SRAMs at the fast corner
-set route_slew_margin 5             ;# percent under the slew limits in the repairs from the tree to global route
+# Sign-off reads long nets' slews up to 20% above the flow's, and design repair in the ECO, after the hold and
+# setup lists are made, cost etu 0.15 ns of setup and 0.07 ns of hold where it buffered them (run CF), so the
+# repairs from the tree to global route keep the wider margin themselves.
+set route_slew_margin 25            ;# percent under the slew limits in the repairs from the tree to global route
 
 # GLOBAL ROUTE
 # Capacity held back for the detailed router. The usual reserve of 0.65 on Metal2 and 0.5 on Metal3 left about
