@@ -95,8 +95,14 @@ BY   f26791d, etu_queue2    slack,          +0.288    0          +0.052    0    
                             electrical
 CA   f26791d, Metal3 free   slack,          +0.264    0          +0.081    0         0    \-
                             electrical
-CB   ce3751b, release 4.0   make signoff    \-        0          \-        0         0    \-
-CC   ce3751b, etu_queue2    make signoff    \-        0          \-        0         0    \-
+CB   ce3751b, release 4.0   make signoff    +0.264    0          +0.081    0         0    \-
+CC   ce3751b, etu_queue2    make signoff    +0.288    0          +0.052    0         0    1.437
+CD   7c4cd56, slews 15%     slack,          +0.099    0          +0.064    0         0    \-
+                            electrical
+CE   trial, slews 25%       slack,          +0.111    0          +0.012    0         0    \-
+                            electrical
+CF   430bdc0, release 4.0   make signoff    +0.111    0          +0.012    0         0    1.389
+CG   430bdc0, etu_queue2    make signoff    +0.280    0          +0.052    0         0    1.437
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -215,6 +221,11 @@ The records in this folder, by title:
   at the middle band's west mouth and the stage stopped; CA freed Metal3's reserve, went off the tracks in
   one round, ended with every edge on its tracks and routed with no violation, but sign-off read one pin
   0.833 ns against the transition limit of 0.75 ns (the flow read 0.72 ns). BY is the derivative beside it,
-  which passed slack and transitions. CB and CC are ``make signoff`` from a clean clone of ce3751b: the
-  derivative passed, etu failed only ``electrical`` on that pin and ``record``.
+  which passed slack and transitions. CB and CC are ``make signoff`` from a clean clone of ce3751b, CB's layout
+  byte for byte CA's: the derivative passed every sign-off check but ``record``, and etu failed ``electrical``
+  on that pin and ``record``; both were stopped in their own checks. CD and CE kept the ECO's slews 15% and 25% under the limit: CD still read one pin at
+  0.760 ns, and CE passed transitions. CF and CG are ``make signoff`` from a clean clone of 430bdc0, with CE's
+  ECO: both passed every sign-off check but ``record`` (the own checks were stopped), but the ECO's buffers on long nets had left etu
+  at +0.111 ns of setup and +0.012 ns of hold, under the release's +0.20 and +0.04 ns, since they came after
+  the ECO's hold and setup lists were made.
 
