@@ -389,32 +389,28 @@ flops' clock pins on the tree. The flow lists each spare with its kind, band and
 Clock pin load of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A timing model lumps each clock input net's load at the pin. With ideal clock pins, as the models were written,
-every port slack of a model lies within 0.020 ns of the block's own timing (the views check). A chip that drives
-the clock pins through its own tree sees more than that. ``make clock-pin-load`` times every data port through
-the model and through the block's netlist and parasitics, once with ideal clock pins and once with each clock
-pin driven by ``sg13g2_buf_8``, at the slow and fast corners. The table gives the models' clock pin loads and,
-for each check, the largest and the median change from ideal to driven clock pins of the model's port slack
-less the block's, over 97 inputs and 70 outputs. The figures are from run BD's and run BE's layouts.
+A timing model lumps each clock input net's load at the pin. Since release 4.0 each clock input drives one
+``sg13g2_buf_8`` placed at its pin, so that load is one cell input and a short wire, and a chip that drives the
+clock pins through its own tree sees what the model describes. ``make clock-pin-load`` times every data port
+through the model and through the block's netlist and parasitics, once with ideal clock pins and once with each
+clock pin driven by ``sg13g2_buf_8``, at the slow and fast corners, and fails when a port slack of the model lies
+more than 0.020 ns from the block's. The figures are from runs CH and CI (release 4.0's layouts), over 97 inputs
+and 70 outputs:
 
 ==================================  ===============  ===============  ===============  ===============
 Figure                              etu, slow        etu, fast        etu_queue2,      etu_queue2,
                                                                       slow             fast
 ==================================  ===============  ===============  ===============  ===============
-``clk_core`` pin load, pF           0.124            0.100            0.123            0.103
-``clk_axi`` pin load, pF            0.101            0.085            0.105            0.089
-input setup, largest / median, ps   +19.4 / +14.8    +12.1 / +9.6     +18.5 / +14.1    +12.2 / +9.5
-input hold, largest / median, ps    -21.4 / -16.3    -13.3 / -10.6    -20.5 / -15.6    -13.5 / -10.5
-output setup, largest / median, ps  -21.4 / -16.3    -13.3 / -10.6    -20.5 / -15.6    -13.5 / -10.5
-output hold, largest / median, ps   +19.5 / +14.8    +12.1 / +9.6     +18.5 / +14.1    +12.3 / +9.5
+``clk_core`` pin load, pF           0.0103           0.0111           0.0110           0.0116
+``clk_axi`` pin load, pF            0.0106           0.0112           0.0103           0.0111
+largest model less block, ps        3.3              1.3              3.1              1.4
+largest change, ideal to driven     0.3              0.2              0.3              0.2
+pins, ps
 ==================================  ===============  ===============  ===============  ===============
 
-A positive change means that the model reads the check better than the block's own timing. Through the
-model the block's registers seem to take their clock later than they do, so input setup and output hold read
-better and input hold and output setup worse. A chip that times the block through the models should take the
-largest change at its corner off its margins for input setup and output hold, 19.5 ps at the slow corner and
-12.3 ps at the fast one at either level, or time the block from its netlist and parasitics. Input hold and
-output setup read through the model err on the safe side.
+Until release 3.1 the clock pins fed their muxes directly, the models lumped 0.124 pF at ``clk_core``, and a
+driven pin moved the port slacks by up to 21.4 ps at the slow corner, over the 0.020 ns tolerance. The chip can
+now time the block through its models with driven clock pins and no allowance.
 
 The derivative ``etu_queue2``
 -----------------------------
@@ -478,6 +474,6 @@ ideal taps. The following were not checked at the block level and fall to the ch
 * **Current density and dynamic drop.** Sign-off judges static drop only.
 * **Timing in the chip.** The block was timed with coincident ``clk_core`` and ``clk_axi`` pins, ideal scan
   clock offsets, ``sg13g2_buf_4`` drivers and 20 fF loads. The chip's timing with the views above must show
-  that its clocks, drivers and loads stay within these. Through the timing models it must also allow for the
-  clock pin load, up to 19.5 ps on input setup and output hold at the slow corner (see Clock pin load of the
-  timing models).
+  that its clocks, drivers and loads stay within these. Through the timing models a driven clock pin now
+  moves no port slack by more than 3.3 ps against the block's own timing (see Clock pin load of the timing
+  models).

@@ -6,15 +6,87 @@ interpolates a 60-2 crank wheel into 256 ticks a tooth, with pause and catch-up.
 sixteen RV32I threads of injection programs, and an event router carries one time-and-angle word per cycle
 between capture channels, threads and sixteen compare channels, which drive the injector outputs and
 converter triggers. A host reaches every register and memory over AXI4-Lite. The block is one flat level,
-`etu`, of about 47,700 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
+`etu`, of about 47,800 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
 A second level, the derivative `etu_queue2`, is the same RTL with two queued words in each compare channel
-on an outline of its own, about 50,900 synthesized cells.
+on an outline of its own, about 51,100 synthesized cells.
 
-![Layout of the etu, release 3.0 (run BD)](doc/etu_layout.jpg)
+![Layout of the etu, release 4.0 (run CH)](doc/etu_layout.jpg)
 
-The etu layout of release 3.0 without its signal wires, drawn by `make layout-image`: macros in white, the flops of
-each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and
-red, and the pins and supply taps at the edges. Release 3.1 changes only signal wires, so its picture is the same.
+The etu layout of release 4.0 without its signal wires, drawn by `make layout-image`: macros in white, the flops
+of each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and red,
+and the pins and supply taps at the edges.
+
+## Release 4.0
+
+Release 4.0 is commit e0cefe1. It is a base-layer revision of both levels from new RTL to GDS, on release 3.0's
+outline, pin positions, pin layers and supply taps, so the chip's floorplan does not change. The RTL meets every
+row of the interface specification's section on host writes and events: every write takes effect at the edge
+that its row gives and a W1C clear in the cycle of a set leaves the flag set, in the capture, compare, time base,
+angle and sequencer units, where release 3.1 missed 22 checks of the bench's `write_edges` test. `ID` reads
+0x45545503. Each clock input drives one buffer held at its pin, so the timing models describe a driven clock
+pin within the views check's 0.020 ns. What changed:
+
+- `rtl/` and `tb/` hold release 3.1's RTL and bench changes with release 4.0's (784a7ba and 8f089f5 to
+  61f8382); `eco/` holds no patch, and the metal-only stage stays for a later patch (the back end's unit note)
+- the capture, compare and sequencer units and the time base take the host's request stage, one edge ahead of
+  the register bus, the angle unit judges each tooth edge with the control of its accept cycle, and a compare
+  match shows at `cmp_out` one core cycle later than before (the plan's subsection "Release 4.0 host
+  writes", the integration notes)
+- the bench runs `write_edges`, `seq_edges` and `bist_edges` inside sign-off's bench check, and
+  `make change-mutants` plants 24 mutants of the change, each caught
+- the north and south pin rows are centred at release 3.0's positions, and `make check-views-footprint` holds
+  each abstract to release 3.0's outline, pins and taps; `make clock-pin-load` is a check against 0.020 ns
+- spare clusters follow the tile rule on the new placement; the ECO sizes constant nets for the scan enable's
+  capture budget and keeps slews 25% under their limits, and global routing keeps no reserve on Metal3
+
+The design review's section on release 4.0 gives the review of the change, the sources' form and the clock
+inputs (findings H1 to H6, all fixed), and the record "Release 4.0, the host-write rows met at both levels" in
+`runs/` the runs, the worst paths and the figures against release 3.1. From a clean clone of bbb2dd3 with an empty build folder, `make signoff` built both layouts (runs CH and CI), and
+every own check and view check passed at both levels, the footprint and the clock pin load among them, with the
+change's 24 mutants caught. etu's sign-off run passed every check but `record`, whose figures had moved, and
+`drc`, whose KLayout run was stopped from outside by a clean-up of other runs on the machine (no marker); the
+derivative's sign-off run was ended by the machine's memory limit, with four sign-off runs sharing it, after 16
+passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIGNOFF PASS with 29 checks each,
+`drc` included, and wrote the figures that e0cefe1 commits. {RELEASE_SENT} {DECK_SENT} {CI_SENT}
+
+| Target | Limit | etu (runs CH and CJ, layout of bbb2dd3) | etu_queue2 (runs CI and CK, layout of bbb2dd3) | Source |
+|---|---|---|---|---|
+| Outline | 1.5:1, 53% within 1 point at the floorplan; release 3.0's | 2,380.32 x 1,598.94 um, 52.94%; outline, pins and taps equal release 3.0's | 2,427.84 x 1,629.18 um, 52.96%; equal release 3.0's | own checks, footprint |
+| Die area | at most 3.82 mm2 (etu), 3.97 mm2 (etu_queue2); the specification's 3.9 and 4.05 mm2 | 3.806 mm2 | 3.955 mm2 | sign-off, goal |
+| Cell area | none | 1.355 mm2, 71,540 placed cells (3.1: 1.332 mm2, 70,091) | 1.449 mm2, 76,268 (3.1: 1.419 mm2, 74,295) | sign-off `size` |
+| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 69.00 mW (3.1: 68.70); window 88.64 mW (3.1: 88.33) | 69.74 mW (3.1: 68.84); window 89.39 mW (3.1: 88.52) | sign-off, goal; `make ir-window` |
+| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.95 mW (3.1: 40.57) | 43.29 mW (3.1: 42.97) | second configuration, own check |
+| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.257 ns slow, hold +0.111 ns fast (3.1: +0.268, +0.083) | setup +0.292 ns, hold +0.105 ns (3.1: +0.222, +0.083) | sign-off |
+| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.037 ns slow, +0.034 ns fast (limit 0.2) | +0.061 ns slow, +0.035 ns fast | sign-off, own check |
+| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | setup +0.577 ns; shift hold +0.111 ns, capture hold +0.063 ns | setup +0.977 ns; shift hold +0.105 ns, capture hold +0.103 ns | sign-off |
+| Shift edge separation | at least 2 ns | 4.252 ns slow, 4.725 ns fast | 4.405 ns slow, 4.745 ns fast | own check |
+| Core insertion delay | at most 3.0 ns | 2.19 ns (3.1: 2.25) | 2.25 ns (3.1: 2.03) | own check |
+| Skew within a shift group | at most 0.6 ns | 0.231 ns slow, 0.079 ns fast | 0.208 ns slow, 0.107 ns fast | own check |
+| Hold buffers | under 8% of cell area | 1.20% (3.1: 0.44%) | 1.45% (3.1: 0.45%) | own check |
+| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
+| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.142 ns | constraints pass; port-register skew 0.106 ns | sign-off `sdc`, `clocks` |
+| Clock pin load | timing models within 0.020 ns of the block with driven clock pins | every port slack within 0.0033 ns with ideal and with driven clock pins (3.1: 0.021 ns over); pin load 0.010 pF (3.1: 0.124) | within 0.0031 ns (3.1: 0.021 ns over); pin load 0.011 pF (3.1: 0.123) | `make clock-pin-load` |
+| Scan chains | 8, two per group, lengths within 1% | 1,580 or 1,581 flops (0.06%), flush exact | 1,696 or 1,697 flops (0.06%), flush exact | own checks |
+| Memory BIST, test controller | all ten macros on the final netlist | done, no macro failing, from both starts of the netlist simulation | the same | own checks |
+| Spare cells | each kind within 200 um of every cell | 101 clusters, none used; farthest 189.5 um (inv) | 105 clusters; farthest 190.9 um (inv) | own check |
+| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
+| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
+| Interface rows | the interface specification's host writes and events | every row of `write_edges`, `seq_edges` and `bist_edges` met | the same | bench |
+| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
+| IR drop, func | 1.6% at the simulated power | whole run 0.59% (VDD), 0.54% (VSS); window 0.73%, 0.65% | whole run 0.60%, 0.60%; window 0.74%, 0.69% | sign-off, `make ir-window` |
+| IR drop, shift | as above | 0.46% (VDD), 0.34% (VSS) | 0.46% (VDD), 0.40% (VSS) | second configuration |
+| DRC, LVS, antennas | none | {EDRC}, LVS clean, antennas clean | {QDRC}, LVS clean, antennas clean | sign-off, `make drc-deck` |
+| Global route | no overflow | no edge short of tracks | no edge short of tracks | flow |
+| Size | about 33,000 cells planned | 47,797 synthesized, 71,540 placed | 51,050 synthesized, 76,268 placed | sign-off `size` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 27 of 30 (90%), 19 of 20 (95%); the change's 24 mutants caught | the same | sign-off, `make change-mutants` |
+
+Slack is the worst over the modes at the named corner. The worst setup at both levels is the table RAM's read
+data into its collar, which the macro's clock-to-output binds. The worst func hold is a capture channel's event
+word into the router's capture group register (etu) and a stamp into a neighbouring channel (derivative), and in
+capture the tester-timed `scan_en` (etu) and `rst_axi_n` (derivative) into the reset synchronizers. The
+derivative's shift power lies 0.21 mW under its bound. Through the timing models, a chip that drives the clock
+pins with `sg13g2_buf_8` now reads every port slack within 0.0033 ns of the block's own timing at both corners
+(`make clock-pin-load`, the integration notes).
 
 ## Release 3.1
 
