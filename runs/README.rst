@@ -103,6 +103,12 @@ CE   trial, slews 25%       slack,          +0.111    0          +0.012    0    
                             electrical
 CF   430bdc0, release 4.0   make signoff    +0.111    0          +0.012    0         0    1.389
 CG   430bdc0, etu_queue2    make signoff    +0.280    0          +0.052    0         0    1.437
+CH   bbb2dd3, release 4.0   make signoff    +0.257    0          +0.063    0         0    1.355
+CI   bbb2dd3, etu_queue2    make signoff    +0.292    0          +0.103    0         0    1.449
+CJ   bbb2dd3, CH's layout   recorded run    +0.257    0          +0.063    0         0    1.355
+CK   bbb2dd3, CI's layout   recorded run    +0.292    0          +0.103    0         0    1.449
+CL   e0cefe1, CH's layout   release run     +0.257    0          +0.063    0         0    1.355
+CM   e0cefe1, CI's layout   release run     +0.292    0          +0.103    0         0    1.449
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -173,6 +179,8 @@ The records in this folder, by title:
 * The kit's whole DRC deck, on release 1.0's and release 1.1's GDS
 * Release 2.0, power recovery at both levels, runs AF to AW
 * Release 3.0, area recovery on new outlines, runs AX to BG
+* Release 3.1, a metal-only change on release 3.0's base layers, runs BH to BQ
+* Release 4.0, the host-write rows met at both levels, runs BR to CM
 
 * Y and Z are the derivative's first layouts (the record "The derivative etu_queue2, first layouts"). Y
   failed DRC at the five north supply taps, where the power grid's last strap came too near. Z is the
@@ -228,4 +236,11 @@ The records in this folder, by title:
   ECO: both passed every sign-off check but ``record`` (the own checks were stopped), but the ECO's buffers on long nets had left etu
   at +0.111 ns of setup and +0.012 ns of hold, under the release's +0.20 and +0.04 ns, since they came after
   the ECO's hold and setup lists were made.
+  CH and CI are ``make signoff`` from a clean clone of bbb2dd3, whose repairs keep slews 25% under the limit
+  from the tree on and whose ECO repairs hold again: both levels met every target, and every own check and
+  view check passed. Their sign-off runs did not give a verdict of the design: etu's passed every check but
+  ``record`` and ``drc``, whose KLayout run was stopped from outside by a clean-up of other runs, and the
+  derivative's was ended by the machine's memory limit after 16 passing checks. CJ and CK recorded the
+  figures of the same layouts with SIGNOFF PASS (29 checks each, ``drc`` included), and CL and CM are the
+  release runs at the recorded commit. {DECKNOTE}
 
