@@ -1,5 +1,5 @@
 Release 4.0, the host-write rows met at both levels
-==================================================
+===================================================
 
 Release 4.0 is a base-layer revision of both levels. Its RTL meets every row of the interface
 specification's section on host writes and events, which release 3.1 stated and its RTL missed in 22

@@ -33,7 +33,7 @@ pin within the views check's 0.020 ns. What changed:
   match shows at `cmp_out` one core cycle later than before (the plan's subsection "Release 4.0 host
   writes", the integration notes)
 - the bench runs `write_edges`, `seq_edges` and `bist_edges` inside sign-off's bench check, and
-  `make change-mutants` plants 24 mutants of the change, each caught
+  `make change-mutants` plants 23 mutants of the change, each caught
 - the north and south pin rows are centred at release 3.0's positions, and `make check-views-footprint` holds
   each abstract to release 3.0's outline, pins and taps; `make clock-pin-load` is a check against 0.020 ns
 - spare clusters follow the tile rule on the new placement; the ECO sizes constant nets for the scan enable's
@@ -43,7 +43,7 @@ The design review's section on release 4.0 gives the review of the change, the s
 inputs (findings H1 to H6, all fixed), and the record "Release 4.0, the host-write rows met at both levels" in
 `runs/` the runs, the worst paths and the figures against release 3.1. From a clean clone of bbb2dd3 with an empty build folder, `make signoff` built both layouts (runs CH and CI), and
 every own check and view check passed at both levels, the footprint and the clock pin load among them, with the
-change's 24 mutants caught. etu's sign-off run passed every check but `record`, whose figures had moved, and
+change's 23 mutants caught. etu's sign-off run passed every check but `record`, whose figures had moved, and
 `drc`, whose KLayout run was stopped from outside by a clean-up of other runs on the machine (no marker); the
 derivative's sign-off run was ended by the machine's memory limit, with four sign-off runs sharing it, after 16
 passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIGNOFF PASS with 29 checks each,
@@ -78,7 +78,7 @@ passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIG
 | DRC, LVS, antennas | none | {EDRC}, LVS clean, antennas clean | {QDRC}, LVS clean, antennas clean | sign-off, `make drc-deck` |
 | Global route | no overflow | no edge short of tracks | no edge short of tracks | flow |
 | Size | about 33,000 cells planned | 47,797 synthesized, 71,540 placed | 51,050 synthesized, 76,268 placed | sign-off `size` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 27 of 30 (90%), 19 of 20 (95%); the change's 24 mutants caught | the same | sign-off, `make change-mutants` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 27 of 30 (90%), 19 of 20 (95%); the change's 23 mutants caught | the same | sign-off, `make change-mutants` |
 
 Slack is the worst over the modes at the named corner. The worst setup at both levels is the table RAM's read
 data into its collar, which the macro's clock-to-output binds. The worst func hold is a capture channel's event
