@@ -94,7 +94,7 @@ release runs are:
   view checks of both levels ran to the end (below).
 * CJ and CK: ``signoff run --record`` on CH's and CI's layouts: SIGNOFF PASS with 29 checks each, ``drc``
   among them. They wrote ``runs/signoff.csv`` (e0cefe1).
-* CL and CM: ``signoff run --release`` on the same layouts at e0cefe1: {RELEASE}
+* CL and CM: ``signoff run --release`` on the same layouts at e0cefe1: SIGNOFF PASS with 30 checks each, ``record`` against the committed figures and ``drc`` among them.
 * The kit's whole DRC deck on both GDS: {DECK}
 
 Figures against release 3.1
