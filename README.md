@@ -47,7 +47,7 @@ change's 23 mutants caught. etu's sign-off run passed every check but `record`, 
 `drc`, whose KLayout run was stopped from outside by a clean-up of other runs on the machine (no marker); the
 derivative's sign-off run was ended by the machine's memory limit, with four sign-off runs sharing it, after 16
 passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIGNOFF PASS with 29 checks each,
-`drc` included, and wrote the figures that e0cefe1 commits. `signoff run --release` at e0cefe1 on those layouts gives SIGNOFF PASS with 30 checks at both levels (runs CL and CM), `record` and `drc` among them. {DECK_SENT} {CI_SENT}
+`drc` included, and wrote the figures that e0cefe1 commits. `signoff run --release` at e0cefe1 on those layouts gives SIGNOFF PASS with 30 checks at both levels (runs CL and CM), `record` and `drc` among them. {DECK_SENT} CI passes from a clean clone of 7b98721 with an empty HOME in 28.4 minutes, with both release runs and both DRC decks running beside it (30.3 minutes at 430bdc0 with two sign-off runs beside it); later commits change only documents.
 
 | Target | Limit | etu (runs CH and CJ, layout of bbb2dd3) | etu_queue2 (runs CI and CK, layout of bbb2dd3) | Source |
 |---|---|---|---|---|
