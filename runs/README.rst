@@ -242,5 +242,5 @@ The records in this folder, by title:
   ``record`` and ``drc``, whose KLayout run was stopped from outside by a clean-up of other runs, and the
   derivative's was ended by the machine's memory limit after 16 passing checks. CJ and CK recorded the
   figures of the same layouts with SIGNOFF PASS (29 checks each, ``drc`` included), and CL and CM are the
-  release runs at the recorded commit. {DECKNOTE}
+  release runs at the recorded commit. The whole DRC deck's extra rules on CH's and CI's GDS had not finished when the release landed; its other parts gave no marker.
 

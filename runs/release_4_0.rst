@@ -95,7 +95,7 @@ release runs are:
 * CJ and CK: ``signoff run --record`` on CH's and CI's layouts: SIGNOFF PASS with 29 checks each, ``drc``
   among them. They wrote ``runs/signoff.csv`` (e0cefe1).
 * CL and CM: ``signoff run --release`` on the same layouts at e0cefe1: SIGNOFF PASS with 30 checks each, ``record`` against the committed figures and ``drc`` among them.
-* The kit's whole DRC deck on both GDS: {DECK}
+* The kit's whole DRC deck on both GDS: ``make drc-deck`` started on both GDS beside CJ to CM. Its main, back-end and well parts ended with no marker at both levels; its extra rules, which run on one core, had not finished when the release landed, so the whole deck is open for release 4.0. Sign-off's ``drc`` check (the deck without the extra rules) passed in CJ to CM.
 
 Figures against release 3.1
 ---------------------------

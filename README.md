@@ -47,7 +47,7 @@ change's 23 mutants caught. etu's sign-off run passed every check but `record`, 
 `drc`, whose KLayout run was stopped from outside by a clean-up of other runs on the machine (no marker); the
 derivative's sign-off run was ended by the machine's memory limit, with four sign-off runs sharing it, after 16
 passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIGNOFF PASS with 29 checks each,
-`drc` included, and wrote the figures that e0cefe1 commits. `signoff run --release` at e0cefe1 on those layouts gives SIGNOFF PASS with 30 checks at both levels (runs CL and CM), `record` and `drc` among them. {DECK_SENT} CI passes from a clean clone of 7b98721 with an empty HOME in 28.4 minutes, with both release runs and both DRC decks running beside it (30.3 minutes at 430bdc0 with two sign-off runs beside it); later commits change only documents.
+`drc` included, and wrote the figures that e0cefe1 commits. `signoff run --release` at e0cefe1 on those layouts gives SIGNOFF PASS with 30 checks at both levels (runs CL and CM), `record` and `drc` among them. `make drc-deck` (the kit's whole deck, extra rules included) ran on both GDS beside them: its main, back-end and well parts gave no marker at both levels, but its extra rules, which run on one core, had not finished when release 4.0 landed, so the whole deck is open for this release. CI passes from a clean clone of 7b98721 with an empty HOME in 28.4 minutes, with both release runs and both DRC decks running beside it (30.3 minutes at 430bdc0 with two sign-off runs beside it); later commits change only documents.
 
 | Target | Limit | etu (runs CH and CJ, layout of bbb2dd3) | etu_queue2 (runs CI and CK, layout of bbb2dd3) | Source |
 |---|---|---|---|---|
@@ -75,7 +75,7 @@ passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIG
 | Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
 | IR drop, func | 1.6% at the simulated power | whole run 0.59% (VDD), 0.54% (VSS); window 0.73%, 0.65% | whole run 0.60%, 0.60%; window 0.74%, 0.69% | sign-off, `make ir-window` |
 | IR drop, shift | as above | 0.46% (VDD), 0.34% (VSS) | 0.46% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | {EDRC}, LVS clean, antennas clean | {QDRC}, LVS clean, antennas clean | sign-off, `make drc-deck` |
+| DRC, LVS, antennas | none | 0 markers (the deck without its extra rules; the extra rules not finished, open), LVS clean, antennas clean | the same | sign-off, `make drc-deck` |
 | Global route | no overflow | no edge short of tracks | no edge short of tracks | flow |
 | Size | about 33,000 cells planned | 47,797 synthesized, 71,540 placed | 51,050 synthesized, 76,268 placed | sign-off `size` |
 | Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 27 of 30 (90%), 19 of 20 (95%); the change's 23 mutants caught | the same | sign-off, `make change-mutants` |
@@ -208,6 +208,13 @@ Open:
 
 - Setup margins are thin against the release's +0.20 ns target (the targets table gives them), and the
   derivative's shift power lies close under its bound.
+- The kit's whole DRC deck with its extra rules has not completed on release 4.0's GDS: its other parts and
+  sign-off's `drc` check gave no marker at both levels, and the extra rules were still running when the release
+  landed.
+- The sign-off runs inside release 4.0's `make signoff` (runs CH and CI) gave no verdict of the design: etu's
+  KLayout DRC run was stopped from outside and the derivative's run was ended by the machine's memory limit.
+  The same layouts passed `--record` and `--release` (runs CJ to CM); a `make signoff` of e0cefe1 alone on the
+  machine has not been run.
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
