@@ -183,7 +183,7 @@ $(LAYOUT_DIR)/7_cts.odb: $(STAMP)/cts.sum
 	$(call backend_stage,cts,INPUT_DB=$(PLACE_DIR)/6_detail_place.odb)
 
 # A route that leaves the tracks where they run short and then ends with every edge on its tracks passes, as
-# release 4.0's etu did, whose detailed route ended clean. One that still has edges short of tracks fails.
+# etu's did in run CA, whose detailed route ended clean. One that still has edges short of tracks fails.
 global_route: $(LAYOUT_DIR)/8_global_route.odb
 
 $(LAYOUT_DIR)/8_global_route.odb: $(STAMP)/global_route.sum
