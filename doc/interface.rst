@@ -52,24 +52,32 @@ Core reset alone (``rst_core_n`` low, ``rst_axi_n`` high):
 
 * All core registers return to their reset values. Memory contents are kept but are not
   guaranteed to be valid. ``cmp_out`` and ``trig_out`` are driven low.
-* The host unit drops ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` as soon as the core
-  reset asserts, and holds them low until the core has left reset.
-* A transaction that was accepted before the core reset asserts completes with SLVERR (read data
-  0).
+* The AXI ready signals change only at ``clk_axi`` edges. An offer can still be made at the first
+  ``clk_axi`` edge after the core reset asserts, and from the second edge on ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` stay low until the core has left reset. A transfer
+  accepted from the assertion on completes with SLVERR (read data 0) and has no effect in the
+  core. An assertion inside an edge's setup window may count from the next edge.
+* A response already presented on ``s_axi_bvalid`` or ``s_axi_rvalid`` keeps its code and data
+  until the master takes it. A transaction still waiting for its response gets the unit's whole
+  answer if that answer reaches the AXI side at the first ``clk_axi`` edge after the assertion,
+  and SLVERR with read data 0 otherwise.
 
 Host reset alone (``rst_axi_n`` low, ``rst_core_n`` high):
 
-* The transaction in progress on AXI is abandoned without a response. A request that reached the
-  core whole before the reset completes there (a write takes effect), and its response is
-  discarded. While the host domain is in reset, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
-  ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0.
+* The transaction in progress on AXI is abandoned without a response. A request that was
+  accepted before the reset, or whose ready signals were high when it asserted, reaches the core
+  whole and completes there (a write takes effect), and its response is discarded. No other
+  request reaches the core. While the host domain is in reset, ``s_axi_bvalid``,
+  ``s_axi_rvalid`` and ``irq`` are low, ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and
+  ``s_axi_rdata`` is 0.
 * After the host domain leaves reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
   stay low until the core reports that no earlier host request is in progress. A response that
   arrives before then is discarded, so an old response never answers a new request.
 * Every other core register and memory keeps its value, and the core keeps running.
 
-No port accepts a transfer while the logic behind it is in reset: AXI ready signals are low while
-either domain is in reset. An access in the first ``clk_axi`` cycle in which ``awready`` or
+No transfer reaches logic in reset: the AXI ready signals are low while the host domain is in
+reset and while the core is in reset, apart from the offer at the first edge described above,
+whose transfer is refused. An access in the first ``clk_axi`` cycle in which ``awready`` or
 ``arready`` is high again is served normally.
 
 Host interface
@@ -84,8 +92,11 @@ writes of the RAM windows and of ``SCRATCH``. Other registers take the whole wor
 ``wstrb`` is not zero, and ignore a write with ``wstrb`` zero.
 
 A host request reaches the core in the ``clk_core`` cycle after the ``clk_axi`` edge that accepts
-it, and is taken there exactly once. Register accesses complete within 8 ``clk_core`` cycles
-unless this note names a wait (RAM windows).
+it, and is taken there exactly once. The response of a register access is presented within 8
+``clk_core`` cycles of that edge (edge 0, see Host writes and events). The RAM windows wait for
+their ports, within these bounds from edge 0: the table RAM 14 cycles (12 for a write), the tooth
+RAM as given under the angle unit, a sequencer's program and data RAM 6 cycles, and its register
+RAM 14 cycles, since a register RAM read waits for the slot of the thread it reads.
 
 Address map
 -----------
@@ -109,6 +120,7 @@ others           DECERR
 ===============  =============================================================
 
 Unused words inside a range read 0 with OKAY, and writes to them or to read-only bits are
+ignored. Write-only registers and undefined bits read 0, and writes to undefined bits are
 ignored. W1C marks bits that a write of 1 clears.
 
 Host registers (0x0000)
@@ -117,9 +129,10 @@ Host registers (0x0000)
 ======  ==============  ======  ===========  =================================================
 Offset  Name            Access  Reset        Bits
 ======  ==============  ======  ===========  =================================================
-0x00    ``ID``          RO      0x45545503   identification: [31:8] 0x455455, [7:0] layout
+0x00    ``ID``          RO      0x45545504   identification: [31:8] 0x455455, [7:0] layout
                                              revision (0x01 up to release 3.0, 0x02 in
-                                             release 3.1, 0x03 from release 4.0)
+                                             release 3.1, 0x03 in release 4.0, 0x04 from
+                                             release 4.1)
 0x04    ``CONFIG``      RO      see bits     [1:0] compare queue depth, [15:8] capture
                                              channels (16), [23:16] compare channels (16)
 0x08    ``SCRATCH``     RW      0            free for software
@@ -128,11 +141,16 @@ Offset  Name            Access  Reset        Bits
 0x14    ``IRQ_ENABLE``  RW      0            same bits
 0x20    ``SNAPSHOT``    WO      \-           any write copies the cycle and retirement counters
                                              of both sequencers into their snapshot registers
-                                             in the same cycle
+                                             as they stand in the cycle that starts at its
+                                             edge 2, so the cycle of the write is counted
 ======  ==============  ======  ===========  =================================================
 
 Each ``IRQ_STATUS`` bit is the OR of that unit's flags under its own enables. ``irq`` is the OR of
-``IRQ_STATUS & IRQ_ENABLE``, registered at the pin.
+``IRQ_STATUS & IRQ_ENABLE``, registered at the pin. ``irq`` changes 4 to 5 core cycles after a
+capture, compare, shutdown, angle or sequencer flag or a unit's interrupt enable changes, 3 to 4
+cycles after the test controller's ``done`` changes, and at edge 4 of an ``IRQ_ENABLE`` write.
+``SCRATCH`` and ``IRQ_ENABLE`` are core registers: a core reset clears them and a host reset
+keeps them.
 
 Time base (0x0100)
 ~~~~~~~~~~~~~~~~~~
@@ -178,7 +196,9 @@ transaction at a time. ``clear status`` clears ``done``, ``fail``, ``refused``, 
 and every ``BIST_FAIL_ADDRESS``. While the test is busy, writes of ``clear status`` and of
 ``BIST_SELECT`` are refused with SLVERR. When one write sets both start and clear, the clear acts
 first. An accepted start clears the results of the previous run but not ``refused``. The test
-unit's interrupt is ``done``. A run of all ten macros takes about 10,300 core cycles.
+unit's interrupt is ``done``. ``done`` is set at edge 2 + 10,252 of the accepted start, whichever
+macros are selected. A BIST of either register RAM copy refuses every access to that
+sequencer's register RAM window.
 
 Capture channels (0x0400 + 64 c)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +212,9 @@ Offset  Name             Access  Reset  Bits
                                         [20:16] compare control
 0x04    ``CAP_FILTER``   RW      1      [15:0] filter length N
 0x08    ``CAP_STATUS``   RO/W1C  0      [0] filtered level (RO), [1] overrun (W1C),
-                                        [2] event waiting (RO), [3] edge flag (W1C)
+                                        [2] event waiting (RO): set while the channel's
+                                        output register holds a word, until the edge after
+                                        the router's grant, [3] edge flag (W1C)
 0x0C    ``CAP_TIME``     RO      0      [23:0] time stamp of the last accepted edge
 0x10    ``CAP_ANGLE``    RO      0      [23:0] angle stamp of the last accepted edge
 0x14    ``CAP_COUNT``    RO      0      [15:0] accepted edges, wrapping
@@ -354,7 +376,8 @@ the unit: the tooth position becomes 0 and the angle becomes 0. After that, each
 advances the position by one, and the edge after the gap by three (58 real teeth, the gap
 spans three pitches), modulo 120. A gap at any other position sets ``gap error`` and sets the
 position to 0. An expected gap that does not come (a normal period after position 57 or 117)
-sets ``gap error`` and clears ``synchronized``.
+sets ``gap error`` and clears ``synchronized``. After any edge found as a gap, the next interval
+takes its period as three pitches (256 ticks at three times the gain).
 
 Between two tooth edges the unit spreads 256 ticks over one pitch (768 over the gap) using the
 last period as its forecast: at every advance of time, the tick accumulator gains 256 times the
@@ -367,7 +390,9 @@ the angle at each tooth edge, once caught up, is exactly 256 times the pitches p
 synchronization. While not synchronized the unit interpolates with a pitch of one.
 
 The tooth RAM keeps the period of each tooth position over two revolutions: at each edge while
-synchronized, the period just ended is written at the position where it began. The host reads
+synchronized, the period just ended is written at the position where it began. An edge writes
+history when the unit was synchronized before it: the edge that finds a missing gap writes at 57
+or 117, and the synchronizing edge writes none. The host reads
 and writes it through 0x1800, waiting for a cycle in which the angle unit does not use the port.
 
 Event router status (0x0E00)
@@ -379,11 +404,14 @@ RAM windows
 ~~~~~~~~~~~
 
 The table RAM (0x1000, 512 words) is read by both sequencers, sequencer 0 on port A and
-sequencer 1 on port B, and written only by the host. A host access takes whichever port has no
-sequencer access in that cycle, and waits while both are busy. A host write is held for one more
-cycle when the other port reads the same address in that cycle, since the macro has no conflict
-handling. A read returns the data as written before or after a same-cycle write, whichever
-order the ports took.
+sequencer 1 on port B, and written only by the host. The table unit takes a host access at
+edge 2 and tries it from the cycle that starts there. A host access takes whichever port has no
+sequencer access in that cycle. A host write also waits while the other port reads the same
+address, since the macro has no conflict handling. After 7 cycles without a port the host takes
+port A in the eighth: sequencer 0's table load in that cycle is blocked, and for a write
+sequencer 1's table load as well, so that no port reads the word as it is written. A table
+access therefore presents its response within 14 core cycles of edge 0, 12 for a write. A read
+returns the data as written before or after a same-cycle write, whichever order the ports took.
 
 The tooth RAM window (0x1800, 256 words, positions 0 to 119 used) is described under the angle
 unit.
@@ -397,8 +425,10 @@ Both sequencers have the same registers, at 0x2000 for sequencer 0 and 0x4000 fo
 Offset         Name                   Access  Reset   Bits
 =============  =====================  ======  ======  ===========================================
 0x0000         ``SEQ_CTRL``           RW      0xFF00  [0] run, [15:8] thread enable
-0x0004         ``SEQ_STATUS``         RO/W1C  0x0002  [0] running, [1] drained,
-                                                      [15:8] thread fault (W1C)
+0x0004         ``SEQ_STATUS``         RO/W1C  0x0002  [0] running: ``SEQ_CTRL.run``, [1] drained:
+                                                      ``run`` clear and no instruction in
+                                                      flight, so drained is 0 while ``run`` is
+                                                      set, [15:8] thread fault (W1C)
 0x0008         ``SEQ_IRQ``            W1C     0       [7:0] thread interrupt flags
 0x000C         ``SEQ_IRQ_ENABLE``     RW      0       [7:0]
 0x0010         ``SEQ_CYCLES``         RO      0       cycles counted while running
@@ -428,7 +458,10 @@ Thread programming model
 Each of the eight threads of a sequencer runs RV32I in its own slot, one slot every eight core
 cycles, with one instruction in flight. Every slot of a thread that has no blocked instruction
 retires one instruction, so a sequencer with all eight threads enabled and never blocked
-retires 1000 instructions per 1000 core cycles. FENCE is executed as no operation. ECALL,
+retires 1000 instructions per 1000 core cycles. This is not so while the host reads the program
+RAM or register RAM window of a running sequencer: a program RAM read takes the slot of the
+thread in fetch, and a register RAM read drops the instruction of the thread it reads when that
+instruction reads rs1. FENCE is executed as no operation. ECALL,
 EBREAK, CSR instructions and undefined encodings stop the thread and set its fault bit. Branch
 and jump targets ignore address bits [1:0]. Loads and stores ignore the address bits below their
 size (a word access at 0x...2 reaches the word at 0x...0). The program counter is 11 bits wide
@@ -460,7 +493,12 @@ others           \-      loads return 0, stores are ignored
 ===============  ======  ==========================================================
 
 Each thread has its own mailbox (one word) and its own send slot (one word). A blocked
-instruction does not retire and issues again in the thread's next slot. The non-blocking status
+instruction does not retire and issues again in the thread's next slot. Blocked are a send to a
+full send slot, ``MBOX_POP`` on an empty mailbox, a data RAM access in a cycle in which the host
+uses the data RAM, and a table load in a cycle in which the host takes its port after waiting
+(RAM windows). After a pop the mailbox fields show the next word as soon as it arrives, which can
+be before the thread's next slot, so a thread reads ``MBOX_TIME`` and ``MBOX_ANGLE`` before its
+``MBOX_POP``. The non-blocking status
 loads let a program poll, and then every slot retires. Mailbox loads other than ``MBOX_POP`` do
 not change the mailbox.
 

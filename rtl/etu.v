@@ -151,6 +151,7 @@ module etu #(
     etu_time_base u_time_base (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .bus_select(bus_select[0]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -181,6 +182,7 @@ module etu #(
     etu_test u_test (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .bus_select(bus_select[1]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -222,6 +224,7 @@ module etu #(
     ) u_router (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .bus_select(bus_select[6]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -250,6 +253,7 @@ module etu #(
     etu_capture u_capture (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .scan_enable(scan_en),
         .bus_select(request_select[2]),
         .bus_write(request_write),
@@ -277,6 +281,7 @@ module etu #(
     etu_shutdown u_shutdown (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .bus_select(bus_select[4]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -297,6 +302,7 @@ module etu #(
     ) u_compare (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .scan_enable(scan_en),
         .bus_select(request_select[3]),
         .bus_write(request_write),
@@ -328,6 +334,7 @@ module etu #(
     etu_angle u_angle (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .bus_select(bus_select[5]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -373,6 +380,8 @@ module etu #(
     wire [8:0]  seq0_table_address;
     wire        seq1_table_enable;
     wire [8:0]  seq1_table_address;
+    wire        seq0_table_block;
+    wire        seq1_table_block;
     wire [31:0] table_a_read_data;
     wire [31:0] table_b_read_data;
 
@@ -381,6 +390,7 @@ module etu #(
     ) u_seq0 (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .test_mode(test_mode),
         .bus_select(request_select[8]),
         .bus_write(request_write),
@@ -405,6 +415,7 @@ module etu #(
         .credit_return(seq0_credit_return),
         .table_enable(seq0_table_enable),
         .table_address(seq0_table_address),
+        .table_block(seq0_table_block),
         .table_read_data(table_a_read_data),
         .mbist_command(mbist_command),
         .mbist_select(mbist_select[3:0]),
@@ -417,6 +428,7 @@ module etu #(
     ) u_seq1 (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .test_mode(test_mode),
         .bus_select(request_select[9]),
         .bus_write(request_write),
@@ -441,6 +453,7 @@ module etu #(
         .credit_return(seq1_credit_return),
         .table_enable(seq1_table_enable),
         .table_address(seq1_table_address),
+        .table_block(seq1_table_block),
         .table_read_data(table_b_read_data),
         .mbist_command(mbist_command),
         .mbist_select(mbist_select[7:4]),
@@ -463,6 +476,7 @@ module etu #(
     etu_table_access u_table_access (
         .clk(clk),
         .rst_n(core_rst_n),
+        .rst_sync_n(core_rst_sync_n),
         .bus_select(bus_select[7]),
         .bus_write(bus_write),
         .bus_address(bus_address),
@@ -476,6 +490,8 @@ module etu #(
         .seq0_table_address(seq0_table_address),
         .seq1_table_enable(seq1_table_enable),
         .seq1_table_address(seq1_table_address),
+        .seq0_table_block(seq0_table_block),
+        .seq1_table_block(seq1_table_block),
         .a_enable(table_a_enable),
         .a_write(table_a_write),
         .a_address(table_a_address),

@@ -4,6 +4,7 @@ module etu_compare #(
 ) (
     input              clk,
     input              rst_n,
+    input              rst_sync_n,   // for the answer, which the host domain samples
     input              scan_enable,
 
     input              bus_select,
@@ -156,16 +157,22 @@ module etu_compare #(
 
     assign bus_error = 1'b0;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // A core reset clears the answer at an edge, so the host domain never samples it half cleared.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
             bus_ready     <= 1'b0;
             bus_read_data <= 32'd0;
-            irq           <= 1'b0;
         end else begin
             bus_ready     <= request_valid;
             bus_read_data <= (request_valid & ~request_write) ? read_value : 32'd0;
-            irq           <= |channel_irq;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            irq <= 1'b0;
+        else
+            irq <= |channel_irq;
     end
 
 endmodule

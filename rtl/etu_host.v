@@ -81,7 +81,6 @@ module etu_host #(
     end
 
     // CORE STATUS SEEN FROM THE AXI SIDE
-    reg         core_running;
     reg         core_busy;
     reg         response_valid;
     reg  [1:0]  response_code;
@@ -100,10 +99,9 @@ module etu_host #(
     reg [2:0] state;
     reg       pending_write;
 
-    // The master holds valid until the handshake, so an offer completes at the next edge
-    // unless a core reset has withdrawn the ready signals in between.
-    wire       write_accepted = (state == WRITE_OFFER) & s_axi_awready;
-    wire       read_accepted = (state == READ_OFFER) & s_axi_arready;
+    // The master holds valid until the handshake, so an offer completes at the next edge.
+    wire       write_accepted = state == WRITE_OFFER;
+    wire       read_accepted = state == READ_OFFER;
     wire       accepted = write_accepted | read_accepted;
     wire       core_answer = (state == WAIT) & (~core_running | response_valid);
     wire [1:0] answer_code = core_running ? response_code : SLVERR;
@@ -164,12 +162,10 @@ module etu_host #(
     end
 
     // READY SIGNALS
-    // The core reset clears them at once as well, since no transfer may be accepted while
-    // the core is in reset and the core status reaches this side one edge late.
-    wire ready_reset_n = rst_axi_n & rst_core_n;
-
-    always @(posedge clk_axi or negedge ready_reset_n) begin
-        if (!ready_reset_n) begin
+    // A core reset does not clear them, so every handshake that the master sees is answered. An
+    // offer made before this side sees the core reset completes, and the core ignores it.
+    always @(posedge clk_axi or negedge rst_axi_n) begin
+        if (!rst_axi_n) begin
             s_axi_awready <= 1'b0;
             s_axi_wready <= 1'b0;
             s_axi_arready <= 1'b0;
@@ -181,25 +177,33 @@ module etu_host #(
     end
 
     // REQUEST TO THE CORE
-    // Flops that the core samples take the host reset synchronously, so a request that was
-    // registered before the reset stays whole for its one clk_axi cycle.
+    // Flops that the core samples change only at clk_axi edges: they take the host reset
+    // synchronously, and the request is loaded from copies of the offer that do the same, since
+    // the state and the ready signals clear at once and would tear the request in mid-cycle.
+    // An offer made before the host reset therefore reaches the core whole.
     reg        axi_toggle;
     reg        request_valid;
+    reg        offer_write;
+    reg        offer_read;
 
     always @(posedge clk_axi) begin
         if (!rst_axi_sync_n) begin
             axi_toggle <= 1'b0;
+            offer_write <= 1'b0;
+            offer_read <= 1'b0;
             request_valid <= 1'b0;
         end else begin
             axi_toggle <= ~axi_toggle;
-            request_valid <= accepted;
+            offer_write <= write_offer;
+            offer_read <= read_offer;
+            request_valid <= offer_write | offer_read;
         end
     end
 
     always @(posedge clk_axi) begin
-        if (accepted) begin
-            request_write <= write_accepted;
-            request_address <= write_accepted ? aw_address : ar_address;
+        if (offer_write | offer_read) begin
+            request_write <= offer_write;
+            request_address <= offer_write ? aw_address : ar_address;
             request_data <= w_data;
             request_strobe <= w_strobe;
         end
@@ -216,27 +220,28 @@ module etu_host #(
     end
 
     // AXI PHASE SEEN FROM THE CORE
+    // axi_toggle has just changed in the core cycle after a clk_axi edge. Comparing it with its
+    // own sample needs no history, so the first cycle after a core reset is judged right too.
+    // Every flop that feeds the core status below takes the core reset synchronously, so a
+    // core reset never changes what the AXI side samples between two edges.
     reg  phase_sample;
-    reg  phase_previous;
+    reg  core_running;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    always @(posedge clk_core) begin
+        if (!rst_core_sync_n)
             phase_sample <= 1'b0;
-            phase_previous <= 1'b0;
-        end else begin
+        else
             phase_sample <= axi_toggle;
-            phase_previous <= phase_sample;
-        end
     end
 
-    wire after_axi_edge = phase_sample == phase_previous;
+    wire after_axi_edge = phase_sample != axi_toggle;
     wire before_axi_edge = ~after_axi_edge;
 
     // REQUEST INTAKE
-    // request_valid stays high for two core cycles, so it is taken only in the first. No
-    // request can be valid in the first cycles after a core reset: the ready signals were
-    // cleared by that reset and are offered again only once core_running has been seen.
-    wire take = request_valid & after_axi_edge;
+    // request_valid stays high for two core cycles, so it is taken only in the first. A request
+    // accepted as the core reset asserts is answered with SLVERR and must not act in the core,
+    // so nothing is taken until core_running is set again.
+    wire take = request_valid & after_axi_edge & core_running;
 
     wire [15:0] address = request_address;
     wire        host_hit = address[15:8] == 8'h00;
@@ -266,12 +271,17 @@ module etu_host #(
         if (!rst_core_n) begin
             bus_select <= 10'd0;
             host_select <= 1'b0;
-            decode_error <= 1'b0;
         end else begin
             bus_select <= take ? unit_hit : 10'd0;
             host_select <= take & host_hit;
-            decode_error <= take & decode_miss;
         end
+    end
+
+    always @(posedge clk_core) begin
+        if (!rst_core_sync_n)
+            decode_error <= 1'b0;
+        else
+            decode_error <= take & decode_miss;
     end
 
     always @(posedge clk_core) begin
@@ -284,7 +294,7 @@ module etu_host #(
     end
 
     // HOST REGISTERS
-    localparam [31:0] IDENTIFICATION = 32'h4554_5503;  // [7:0] layout revision
+    localparam [31:0] IDENTIFICATION = 32'h4554_5504;  // [7:0] layout revision
     localparam [31:0] CONFIGURATION = {8'd0, 8'd16, 8'd16, 6'd0, COMPARE_QUEUE_DEPTH[1:0]};
 
     reg  [31:0] scratch;
@@ -298,22 +308,30 @@ module etu_host #(
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             scratch <= 32'd0;
-            irq_status <= 7'd0;
-            irq_enable <= 7'd0;
             snapshot <= 1'b0;
-            host_ready <= 1'b0;
-            host_read_data <= 32'd0;
         end else begin
-            irq_status <= unit_irq;
             if (host_select & bus_write & (offset == 8'h08)) begin
                 if (bus_write_strobe[0]) scratch[7:0] <= bus_write_data[7:0];
                 if (bus_write_strobe[1]) scratch[15:8] <= bus_write_data[15:8];
                 if (bus_write_strobe[2]) scratch[23:16] <= bus_write_data[23:16];
                 if (bus_write_strobe[3]) scratch[31:24] <= bus_write_data[31:24];
             end
+            snapshot <= host_write & (offset == 8'h20);
+        end
+    end
+
+    // The interrupt state and the answer feed flops that the AXI side samples, so they take
+    // the core reset synchronously.
+    always @(posedge clk_core) begin
+        if (!rst_core_sync_n) begin
+            irq_status <= 7'd0;
+            irq_enable <= 7'd0;
+            host_ready <= 1'b0;
+            host_read_data <= 32'd0;
+        end else begin
+            irq_status <= unit_irq;
             if (host_write & (offset == 8'h14))
                 irq_enable <= bus_write_data[6:0];
-            snapshot <= host_write & (offset == 8'h20);
             host_ready <= host_select;
             host_read_data <= 32'd0;
             if (host_select & ~bus_write) begin

@@ -4,6 +4,7 @@ module etu_router #(
 ) (
   input              clk,
   input              rst_n,
+  input              rst_sync_n,   // for the answer, which the host domain samples
   input       [31:0] source_valid,
   input   [32*5-1:0] source_dest,
   input  [32*53-1:0] source_word,
@@ -160,8 +161,9 @@ module etu_router #(
     end
   endfunction
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A core reset clears the answer at an edge, so the host domain never samples it half cleared.
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
       bus_ready <= 1'b0;
       bus_read_data <= 32'd0;
     end else begin

@@ -4,6 +4,7 @@ module etu_seq #(
 ) (
   input               clk,
   input               rst_n,
+  input               rst_sync_n,         // for the answer, which the host domain samples
   input               test_mode,
 
   // host request stage, one edge ahead of the register bus
@@ -38,6 +39,7 @@ module etu_seq #(
   output              table_enable,
   output     [8:0]    table_address,
   input      [31:0]   table_read_data,
+  input               table_block,        // the host takes the port this cycle
 
   // memory BIST
   input      [13:0]   mbist_command,
@@ -510,12 +512,12 @@ module etu_seq #(
     .credit_return   (credit_return)
   );
 
-  // A host access to the data RAM takes the port, and a thread's data RAM access in the same
-  // cycle is treated as blocked.
-  wire m_blocked = io_blocked || (data_go && m_data_access);
-  wire m_retire = m_valid && !m_illegal && !m_blocked;
-
+  // A host access to the data RAM or to the table RAM takes the port, and a thread's access to
+  // that RAM in the same cycle is treated as blocked.
   assign table_enable = m_valid && m_load && in_table;
+
+  wire m_blocked = io_blocked || (data_go && m_data_access) || (table_block && table_enable);
+  wire m_retire = m_valid && !m_illegal && !m_blocked;
   assign table_address = m_result[10:2];
 
   // store lanes
@@ -759,8 +761,9 @@ module etu_seq #(
                             | ({32{read_second[1]}} & w_data_read)
                             | ({32{read_second[0] && request_offset[6:2] != 5'd0}} & x_rs1);
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A core reset clears the answer at an edge, so the host domain never samples it half cleared.
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
       bus_ready <= 1'b0;
       bus_error <= 1'b0;
       bus_read_data <= 32'b0;

@@ -2,6 +2,7 @@
 module etu_test (
     input             clk,
     input             rst_n,
+    input             rst_sync_n,   // for the answer, which the host domain samples
     input             bus_select,
     input             bus_write,
     input      [15:0] bus_address,
@@ -217,8 +218,10 @@ module etu_test (
     end
 
     // BUS RESPONSE
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+
+    // A core reset clears the answer at an edge, so the host domain never samples it half cleared.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
             bus_ready <= 1'b0;
             bus_read_data <= 32'd0;
             bus_error <= 1'b0;

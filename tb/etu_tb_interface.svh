@@ -147,11 +147,11 @@
 
     // IDENTIFICATION
     read(HOST_ID, value);
-    expect_equal("ID", value, 32'h4554_5503);
+    expect_equal("ID", value, 32'h4554_5504);
     expect_equal("ID [31:8]", value[31:8], 24'h45_5455);
     expect_equal("ID layout revision [7:0]", value[7:0], 8'h03);
     write(HOST_ID, 32'h4554_5501);
-    check(HOST_ID, 32'h4554_5503, '1, "ID after a write");
+    check(HOST_ID, 32'h4554_5504, '1, "ID after a write");
 
     // The masks are zero, so no input forces an output and only levels and flags show.
     scd_levels(0, 0, "SCD_STATUS after reset with scd_in low");

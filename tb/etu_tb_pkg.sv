@@ -75,7 +75,7 @@ package etu_tb_pkg;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
 
-  localparam int ID_VALUE = 32'h45545503;
+  localparam int ID_VALUE = 32'h45545504;
   localparam int QUEUE_DEPTH = `ETU_QUEUE_DEPTH;   // COMPARE_QUEUE_DEPTH as built
   localparam logic [31:0] JUMP_TO_SELF = 32'h0000006F;
 

@@ -119,18 +119,20 @@ module host_tb;
     reg  [8:0]  seq0_address = 0;
     reg         seq1_enable = 0;
     reg  [8:0]  seq1_address = 0;
+    wire        seq0_block, seq1_block;
     wire        a_enable, a_write, b_enable, b_write;
     wire [8:0]  a_address, b_address;
     wire [31:0] a_write_data, a_write_mask, a_read_data, b_write_data, b_write_mask, b_read_data;
 
     etu_table_access u_table_access (
-        .clk(clk_core), .rst_n(rst_core_n),
+        .clk(clk_core), .rst_n(rst_core_n), .rst_sync_n(rst_core_sync_n),
         .bus_select(bus_select[7]), .bus_write(bus_write), .bus_address(bus_address),
         .bus_write_data(bus_write_data), .bus_write_strobe(bus_write_strobe),
         .bus_ready(unit_ready[7]), .bus_read_data(unit_read_data[7 * 32 +: 32]), .bus_error(unit_error[7]),
         .bist_lock(bist_lock),
         .seq0_table_enable(seq0_enable), .seq0_table_address(seq0_address),
         .seq1_table_enable(seq1_enable), .seq1_table_address(seq1_address),
+        .seq0_table_block(seq0_block), .seq1_table_block(seq1_block),
         .a_enable(a_enable), .a_write(a_write), .a_address(a_address), .a_write_data(a_write_data),
         .a_write_mask(a_write_mask), .a_read_data(a_read_data),
         .b_enable(b_enable), .b_write(b_write), .b_address(b_address), .b_write_data(b_write_data),
@@ -404,8 +406,8 @@ module host_tb;
             @(posedge clk_axi);
             n = n + 1;
         end while (!rvalid && n < TIMEOUT);
-        check(n < TIMEOUT && rdata == 32'h4554_5503 && rresp == 2'b00, {what, ": ID read back"});
-        if (rdata != 32'h4554_5503)
+        check(n < TIMEOUT && rdata == 32'h4554_5504 && rresp == 2'b00, {what, ": ID read back"});
+        if (rdata != 32'h4554_5504)
             $display("      got 0x%08h resp %0d", rdata, rresp);
         #1;
         rready = 0;
@@ -425,7 +427,7 @@ module host_tb;
     endtask
 
     // TESTS
-    localparam [31:0] ID = 32'h4554_5503;
+    localparam [31:0] ID = 32'h4554_5504;
     localparam [1:0] OKAY = 2'b00;
     localparam [1:0] SLVERR = 2'b10;
     localparam [1:0] DECERR = 2'b11;

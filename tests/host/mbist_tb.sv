@@ -24,7 +24,7 @@ module mbist_tb;
     wire        irq;
 
     etu_test u_test (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rst_sync_n(rst_n),
         .bus_select(bus_select), .bus_write(bus_write), .bus_address(bus_address),
         .bus_write_data(bus_write_data), .bus_write_strobe(bus_write_strobe),
         .bus_ready(bus_ready), .bus_read_data(bus_read_data), .bus_error(bus_error),

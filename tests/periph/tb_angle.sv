@@ -60,6 +60,7 @@ module tb_angle;
     etu_time_base u_time_base (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .bus_select       (time_select),
         .bus_write        (bus_write),
         .bus_address      (bus_address),
@@ -80,6 +81,7 @@ module tb_angle;
     etu_capture u_capture (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .scan_enable      (1'b0),
         .bus_select       (capture_select),
         .bus_write        (bus_write),
@@ -104,6 +106,7 @@ module tb_angle;
     etu_angle u_angle (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .bus_select       (angle_select),
         .bus_write        (bus_write),
         .bus_address      (bus_address),

@@ -31,6 +31,7 @@ module tb_capture;
     etu_capture u_capture (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .scan_enable      (1'b0),
         .bus_select       (bus_select),
         .bus_write        (bus_write),

@@ -44,6 +44,7 @@ module tb_shutdown;
     etu_shutdown u_shutdown (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .bus_select       (shutdown_select),
         .bus_write        (bus_write),
         .bus_address      (bus_address),
@@ -60,6 +61,7 @@ module tb_shutdown;
     etu_compare u_compare (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .scan_enable      (1'b0),
         .bus_select       (compare_select),
         .bus_write        (bus_write),

@@ -39,6 +39,7 @@ module tb_time_base;
     etu_time_base u_time_base (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_sync_n       (rst_n),
         .bus_select       (unit_select),
         .bus_write        (unit_write),
         .bus_address      (unit_address),

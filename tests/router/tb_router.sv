@@ -41,6 +41,7 @@ module tb_router;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_sync_n(rst_n),
     .source_valid(source_valid),
     .source_dest(source_dest),
     .source_word(source_word),

@@ -59,7 +59,7 @@ module tb_seq;
   reg  [4:0]  bist_lock = 0;
 
   etu_seq #(.sequencer_id(SEQUENCER_ID)) dut (
-    .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
+    .clk (clk), .rst_n (rst_n), .rst_sync_n (rst_n), .test_mode (1'b0),
     .bus_select (bus_select), .bus_write (bus_write), .bus_address (bus_address),
     .bus_write_data (bus_write_data), .bus_write_strobe (bus_write_strobe),
     .bus_ready (bus_ready), .bus_read_data (bus_read_data), .bus_error (bus_error),
@@ -69,7 +69,7 @@ module tb_seq;
     .event_grant (event_grant),
     .delivery_valid (delivery_valid), .delivery_word (delivery_word),
     .delivery_source (delivery_source), .credit_return (credit_return),
-    .table_enable (table_enable), .table_address (table_address),
+    .table_enable (table_enable), .table_address (table_address), .table_block (1'b0),
     .table_read_data (table_read_data),
     .mbist_command (14'b0), .mbist_select (4'b0), .mbist_mismatch (mbist_mismatch),
     .bist_lock (bist_lock)
