@@ -300,6 +300,7 @@ module etu_host #(
     reg  [31:0] scratch;
     reg  [6:0]  irq_status;
     reg  [6:0]  irq_enable;
+    reg  [6:0]  irq_enable_copy;        // for irq_pending
     reg         host_ready;
     reg  [31:0] host_read_data;
     wire        host_write = host_select & bus_write & (|bus_write_strobe);
@@ -308,6 +309,7 @@ module etu_host #(
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             scratch <= 32'd0;
+            irq_enable <= 7'd0;
             snapshot <= 1'b0;
         end else begin
             if (host_select & bus_write & (offset == 8'h08)) begin
@@ -316,22 +318,28 @@ module etu_host #(
                 if (bus_write_strobe[2]) scratch[23:16] <= bus_write_data[23:16];
                 if (bus_write_strobe[3]) scratch[31:24] <= bus_write_data[31:24];
             end
+            if (host_write & (offset == 8'h14))
+                irq_enable <= bus_write_data[6:0];
             snapshot <= host_write & (offset == 8'h20);
         end
     end
 
     // The interrupt state and the answer feed flops that the AXI side samples, so they take
-    // the core reset synchronously.
+    // the core reset synchronously. IRQ_ENABLE itself clears at once, as every register does
+    // when the reset pins pulse in test mode without a clock. Its copy for irq_pending clears
+    // at the edge, takes a write in the same cycle as the register and follows it otherwise.
     always @(posedge clk_core) begin
         if (!rst_core_sync_n) begin
             irq_status <= 7'd0;
-            irq_enable <= 7'd0;
+            irq_enable_copy <= 7'd0;
             host_ready <= 1'b0;
             host_read_data <= 32'd0;
         end else begin
             irq_status <= unit_irq;
             if (host_write & (offset == 8'h14))
-                irq_enable <= bus_write_data[6:0];
+                irq_enable_copy <= bus_write_data[6:0];
+            else
+                irq_enable_copy <= irq_enable;
             host_ready <= host_select;
             host_read_data <= 32'd0;
             if (host_select & ~bus_write) begin
@@ -380,7 +388,7 @@ module etu_host #(
                 response_valid <= 1'b1;
             else if (before_axi_edge)
                 response_valid <= 1'b0;
-            irq_pending <= |(irq_status & irq_enable);
+            irq_pending <= |(irq_status & irq_enable_copy);
         end
     end
 

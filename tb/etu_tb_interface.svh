@@ -149,7 +149,7 @@
     read(HOST_ID, value);
     expect_equal("ID", value, 32'h4554_5504);
     expect_equal("ID [31:8]", value[31:8], 24'h45_5455);
-    expect_equal("ID layout revision [7:0]", value[7:0], 8'h03);
+    expect_equal("ID layout revision [7:0]", value[7:0], 8'h04);
     write(HOST_ID, 32'h4554_5501);
     check(HOST_ID, 32'h4554_5504, '1, "ID after a write");
 
