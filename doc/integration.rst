@@ -11,16 +11,22 @@ scan clocks, and its ten SRAM macros are tested by a memory BIST that the host s
 These notes give what the chip needs at the boundary. The interface specification remains the reference for
 the ports' function and the registers.
 
-Release 4.0 is a base-layer revision on release 3.0's footprint. The outline, every pin's position, layer and
-shape, and the ten supply taps are release 3.0's at both levels, which the footprint check holds the abstract to
-(``make check-views-footprint``), so a chip built around release 3.0's or 3.1's abstract takes release 4.0's views
-unchanged. Cells, placement, clock trees and wires are new. What the chip and its software see:
+Releases 4.0 and 4.1 are base-layer revisions on release 3.0's footprint. The outline, every pin's position,
+layer and shape, and the ten supply taps are release 3.0's at both levels, which the footprint check holds the
+abstract to (``make check-views-footprint``), so a chip built around release 3.0's, 3.1's or 4.0's abstract
+takes release 4.1's views unchanged. Cells, placement, clock trees and wires are new. What the chip and its
+software see:
 
 =========================  =====  ==================================================================
-Item                       Bits   Release 4.0
+Item                       Bits   Releases 4.0 and 4.1
 =========================  =====  ==================================================================
-``ID`` (0x0000)            [7:0]  layout revision 0x03 (0x02 in release 3.1), so ``ID`` reads
-                                  0x45545503
+``ID`` (0x0000)            [7:0]  layout revision 0x04 in release 4.1 (0x03 in release 4.0, 0x02 in
+                                  release 3.1), so ``ID`` reads 0x45545504
+table RAM window           \-     since release 4.1 a host access is answered within 14 core cycles
+                                  of its accepting edge (12 for a write), whatever the threads run;
+                                  a table load of a thread can then be blocked for one slot
+resets                     \-     since release 4.1 each reset can assert with the AXI master in
+                                  mid-transfer (see Resets)
 ``SCD_STATUS`` (0x0A10)    [7:4]  ``scd_in[3:0]`` as the port register sampled it at edge 1, since
                                   release 3.1
 host writes                \-     every write takes effect at the edge that the interface
@@ -295,11 +301,12 @@ while its reset is asserted and released. The flops that the other domain sample
 synchronizer output that asserts on a clock edge, so each reset should be held low for at least two rising
 edges of its own clock. The netlist's reset check holds both for 20 core cycles.
 
-The AXI ready outputs are cleared from the core synchronizer's output as soon as ``rst_core_n`` falls, not
-at a clock edge. A core reset that asserts close to a ``clk_axi`` edge while the master offers a transfer
-can let the master see a ready that the block did not act on. The chip should assert ``rst_core_n`` while
-the AXI master is idle or itself in reset. In the test modes both reset pins bypass the synchronizers and
-reach the flops' clears directly.
+Each reset can assert at any time, with the AXI master in mid-transfer. The AXI outputs change only at
+``clk_axi`` edges under a core reset, and every handshake that the master sees is answered, with SLVERR when
+the core was in reset (the interface specification, Clocks and resets). Since release 4.1 the chip no longer
+needs to hold ``rst_core_n`` high while the master is busy. In the test modes both reset pins bypass the
+synchronizers and reach the flops' clears directly, and the flops with a synchronous reset clear at the next
+scan clock edge.
 
 Test
 ----
@@ -334,7 +341,7 @@ Macros 0 to 3 are the program, data and register RAMs A and B of sequencer 0, 4 
    ``SEQ_STATUS.drained`` in both, and clear ``ANGLE_CTRL.enable`` at 0x0C00.
 2. Write 0x3FF to ``BIST_SELECT`` (0x0204) to take all ten macros, then 1 to ``BIST_CTRL`` (0x0200). A
    refused start answers SLVERR and sets ``BIST_STATUS.refused``.
-3. Wait 10,252 core cycles (85.4 us) for ``BIST_STATUS.done`` (0x0208, bit 1), by polling or with
+3. Wait 10,252 core cycles (85.4 us) from edge 2 of the accepted start for ``BIST_STATUS.done`` (0x0208, bit 1), by polling or with
    ``IRQ_ENABLE[4]`` set and ``irq``.
 4. Read ``BIST_STATUS.fail``, the failing macros in ``BIST_FAIL`` (0x020C) and each failing macro's first
    address and port in ``BIST_FAIL_ADDRESS`` (0x0240 + 4m).

@@ -88,7 +88,9 @@ on the balanced tree and their hold is closed with delay cells on the flop-drive
 1,000 to 1,900 pins or 2 to 3.6% of the cell area, inside the 8% hold-buffer limit.
 
 The table RAM is the two-port macro because both sequencers can read it in every cycle. The host
-takes whichever port has no sequencer access. Both register copies take the same write on port A
+takes whichever port has no sequencer access, and after 7 cycles without one takes port A and
+blocks the sequencers' table loads of that cycle, so that every host access is answered within a
+bound. Both register copies take the same write on port A
 in stage W and serve rs1 and rs2 on port B. A thread writes only its own entries, and no other
 thread reads them in that cycle, so the two ports never meet on one address.
 
@@ -193,24 +195,33 @@ muxes, which the tree builder places among their flops.
 
 ``rst_core_n`` and ``rst_axi_n`` are asserted asynchronously and released through two-flop
 synchronizers (``etu_reset_sync``) in their own domains. Every flop that the other domain
-samples (host request, core response, core-ready flag) is reset synchronously from a second
-output of the synchronizer, which asserts and releases on its own clock edge, and the other side
-acts only on a valid sampled at an edge. The data bits of those transfers have no reset. In
-test modes the reset pins bypass the synchronizers.
+samples (host request, core response, core-ready flag, interrupt) is reset synchronously from a
+second output of the synchronizer, which asserts and releases on its own clock edge, and the other
+side acts only on a valid sampled at an edge. The data bits of those transfers have no reset.
+Because an asynchronous clear changes a flop in mid-cycle, every flop in the input cone of such a
+flop also takes the synchronous reset or none (the units' answers among them), and no flop is
+cleared asynchronously by the other domain's reset. A flop of that cone may take a torn value at
+the first edge after the assertion, and the synchronous reset clears it and what it feeds at the
+next edge, before the other domain can sample it. This rests on the synchronizer's third flop
+seeing each clear no later than the flops it reaches, since every clear is driven from its second
+flop through the reset tree. In test modes the reset pins bypass the synchronizers.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
 * A reset of the host domain alone abandons the transaction in progress without a response. A
-  request that reached the core whole completes there, and its response is discarded. After the
+  request that was accepted, or whose ready signals were high when the reset asserted, reaches
+  the core whole and completes there, and its response is discarded. After the
   host domain leaves reset the ready signals stay low until the core reports that no earlier
   request is in progress, so an old response never answers a new request. Every core register
   and memory keeps its value.
 * A reset of the core domain alone returns all core state to reset and drives the compare outputs
-  and triggers low. The host holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
-  until the core has left reset, and a transaction already accepted when the core reset asserts
-  completes with SLVERR.
-* No port accepts a transfer while the logic behind it is in reset.
+  and triggers low. The AXI ready signals change only at ``clk_axi`` edges: an offer made at the
+  first edge after the assertion still completes, and from the second edge on the ready signals
+  stay low until the core has left reset. A transaction waiting for its response gets the unit's
+  answer if it reaches the AXI side at the first edge, and SLVERR otherwise. A transfer accepted
+  from the assertion on completes with SLVERR, and the core takes no request until it runs again.
+* No transfer reaches logic in reset.
 
 Transitions
 -----------
@@ -711,6 +722,26 @@ The request stage is a ``clk_axi`` to ``clk_core`` path of one core cycle, from 
 the east band, the sequencer bands and the time base. Only the unit decode lies after the request flops on these paths. The fixed latencies do not change: no stage is added on the short-circuit path or the
 router's path. The layout keeps release 3.0's outline, pins, pin layers and supply taps at both levels, and each
 clock input drives one buffer at its pin.
+
+Release 4.1 table waits and reset crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 is a base-layer revision for two faults of release 4.0, on the same outline, pins, pin layers and
+supply taps:
+
+* A host access to the table RAM waited for a port with no limit, so programs that keep both ports busy, or a
+  port reading the word a host write targets, held the host interface for ever. The table unit now counts the
+  cycles a request waits and after 7 of them takes port A, blocking the table loads of that cycle as a host data
+  RAM access blocks a thread's data access. The block signals come from flops in the middle band and reach
+  each sequencer's retirement decision in M, a path of one core cycle.
+* A reset of one domain could change, in mid-cycle, a signal that a flop of the other domain sampled at the next
+  edge: the request flops took the AXI state and ready signals, which the host reset cleared at once; the
+  response and interrupt flops took the units' answers and the host registers, which the core reset cleared at
+  once; and the core reset cleared the AXI ready signals at once, so a master could see a handshake that the
+  block withdrew. The rule given under Clocks, resets and modes now holds for every crossing: the request loads
+  from copies of the offer, every unit answers through flops on the synchronous reset, the interrupt state and
+  the AXI phase sample are on the synchronous reset, the ready signals take only the host reset, and the core
+  takes no request while ``core_running`` is low.
 
 Derivative ``etu_queue2``
 -------------------------

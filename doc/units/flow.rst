@@ -65,7 +65,7 @@ only on a clock edge, so flops that the other domain samples can be reset from i
 stay synchronous paths. In test modes both outputs follow the pin, through kept mux cells, so that no
 clear passes through gates that could pulse.
 
-The wrappers used across the design:
+The wrappers of the design (no module instantiates ``etu_sync`` at present):
 
 ==================  =============================================  ======================================
 Module              Ports                                          Contents
@@ -74,7 +74,8 @@ Module              Ports                                          Contents
 ``etu_clock_gate``  ``clk``, ``enable``, ``scan_enable``,          one kept ``sg13g2_slgcp_1``; ``scan_enable``
                     ``gated_clk``                                  goes to ``scan_en``
 ``etu_sync``        ``clk``, ``rst_n``, ``data_in``, ``data_out``  two flops per bit (``WIDTH``, default
-                                                                   1), cleared to 0
+                                                                   1), cleared asynchronously by
+                                                                   ``rst_n``
 ``etu_reset_sync``  ``clk``, ``rst_pin_n``, ``test_mode``,         as above
                     ``rst_n``, ``rst_sync_n``
 ==================  =============================================  ======================================

@@ -5,7 +5,7 @@ Host unit and table RAM access
 ``clk_axi``, a bridge into the ``clk_core`` domain, the master of the core-side register bus and
 the home of the host registers at 0x0000. ``u_table_access`` (``etu_table_access``) sits beside
 the table RAM in the middle band and lets the host window at 0x1000 use the RAM ports that the
-sequencers leave free. Both follow the interface specification. This note gives their structure,
+sequencers leave free, or takes port A after a bounded wait. Both follow the interface specification. This note gives their structure,
 the timing of a transfer and the rules we had to decide ourselves.
 
 Ports
@@ -63,9 +63,12 @@ Bridge into the core
 The two clocks rise together every other ``clk_core`` edge, so the bridge has no handshake
 synchronizers. Every crossing is a one-cycle path of 8.333 ns and is timed as such.
 
-* The AXI side toggles ``axi_toggle`` at every ``clk_axi`` edge. The core samples it twice in a
-  row, and when both samples are equal the last core edge was a ``clk_axi`` edge.
-* At the accepting ``clk_axi`` edge the AXI side loads ``request_valid`` and the request fields.
+* The AXI side toggles ``axi_toggle`` at every ``clk_axi`` edge. The core samples it at every
+  edge, and when the sample differs from ``axi_toggle`` the last core edge was a ``clk_axi``
+  edge. The comparison needs no history, so it is right from the first cycle after a reset.
+* At the offering ``clk_axi`` edge the AXI side copies the offer into ``offer_write`` or
+  ``offer_read``, and at the accepting edge it loads ``request_valid`` and the request fields from
+  those copies.
   ``request_valid`` stays high for two core cycles, and the core takes it only in the first, so
   every request is taken exactly once.
 * The core registers the decoded ``bus_select`` and the request fields. The units answer with a
@@ -92,36 +95,48 @@ that bound.
 Resets
 ------
 
-The flops that the other domain samples take their reset synchronously from the ``_sync_n``
-outputs, and their data bits have no reset:
+Each reset pin clears its domain at once through the synchronizer's second flop (``rst_n``),
+while its third flop (``rst_sync_n``) asserts at the next edge. A flop that samples a signal
+cleared in mid-cycle can take a mixture of old and new bits, so a flop that the other domain
+samples must change only at clock edges. Every such flop, and every flop in its input cone, takes
+its reset synchronously from ``rst_sync_n`` or has none:
 
 =========================  =======  ==========================================================
 Flop                       Domain   Read by the other side as
 =========================  =======  ==========================================================
 ``axi_toggle``             AXI      the AXI phase
-``request_valid``          AXI      a new request, with ``request_*`` as data
+``request_valid``          AXI      a new request, with ``request_*`` as data, both loaded from
+                                    ``offer_write`` and ``offer_read``
 ``core_running``           core     the core has left reset
 ``core_busy``              core     a request has been taken and not yet answered by a unit
-``response_valid``         core     a response, with ``response_code`` and ``response_data``
-``irq_pending``            core     ``|(IRQ_STATUS & IRQ_ENABLE)``, registered again at the pin
+``response_valid``         core     a response, with ``response_code`` and ``response_data``,
+                                    loaded from the units' answers, the host registers' answer
+                                    and ``decode_error``
+``irq_pending``            core     ``|(IRQ_STATUS & IRQ_ENABLE)``, from ``irq_status`` and a copy
+                                    of ``IRQ_ENABLE``, registered again at the pin
 =========================  =======  ==========================================================
 
-A request that was registered before a host reset stays whole for its ``clk_axi`` cycle, because
-``request_valid`` only clears at an edge. The core takes it, and a write takes effect. The AXI
-side comes out of reset idle and offers nothing while ``core_busy`` is set, so the old response
-passes unused and never answers a new request.
+A flop of that cone may take a torn value at the first edge after the assertion, but the
+synchronous reset clears it, and the flops it feeds, at the second edge, so the other domain
+never samples a torn value. This rests on the synchronizer's third flop seeing the clear no
+later than any flop that the clear reaches, which holds because every clear is driven from its
+second flop through the reset tree. Every unit's answer (``bus_ready``, ``bus_read_data`` and
+``bus_error``) takes ``rst_sync_n`` for this reason. ``make check-reset-crossings`` holds the
+netlists to the rule.
 
-A core reset clears the ready signals at once. They are the only AXI flops with a second
-asynchronous reset (``rst_axi_n & rst_core_n``), because the core status reaches the AXI side one
-edge late and the specification allows no transfer to be accepted while the core is in reset. An
-offer that loses its ready this way is not accepted, and the AXI side goes back to idle and
-offers again later. A transaction accepted before the core reset sees ``core_running`` low while
-it waits and completes with SLVERR and read data 0. The ready signals return only after
-``core_running`` has been seen high and ``core_busy`` low.
+A host reset clears the AXI state and the ready signals at once, but not the offer copies. A
+request whose ready signals were high when the reset asserted is therefore loaded whole at the
+next edge, the core takes it, and a write takes effect. The AXI side comes out of reset idle and
+offers nothing while ``core_busy`` is set, so the old response passes unused and never answers a
+new request.
 
-We checked that the intake needs no ``core_running`` term. A request can be valid only after a
-handshake, and no handshake can happen while the core reset holds the ready signals low or before
-``core_running`` has been seen again, by which time the phase flops hold real samples.
+A core reset does not clear the ready signals, so every handshake that the master sees is
+answered. The AXI side sees ``core_running`` low at the second ``clk_axi`` edge after the
+assertion at the latest, and offers nothing from then until it has seen ``core_running`` high and
+``core_busy`` low again. A transaction that waits for its response when ``core_running`` is seen
+low completes with SLVERR and read data 0. The core takes no request while ``core_running`` is
+low, so a transfer accepted as the core reset asserts, or just after a short reset pulse, has no
+effect in the core.
 
 Register bus
 ------------
@@ -166,8 +181,9 @@ Host registers
 --------------
 
 The registers are as specified. ``IRQ_STATUS`` is a registered copy of ``unit_irq``, and
-``irq`` follows a unit's flag three to four core cycles later (``IRQ_STATUS``, ``irq_pending``,
-the port register). ``SCRATCH`` takes byte strobes, and every other register ignores a write
+``irq`` follows a change of a unit's interrupt line three to four core cycles later
+(``IRQ_STATUS``, ``irq_pending``, the port register). The units register that line one edge after
+the flag, so ``irq`` follows a flag four to five core cycles later. ``SCRATCH`` takes byte strobes, and every other register ignores a write
 with ``wstrb`` zero, including ``SNAPSHOT``.
 
 Table RAM access
@@ -181,6 +197,15 @@ stage M:
 * otherwise port B is used when sequencer 1 does not access it;
 * a write waits while the other port reads the word it would write, because the macro has no
   conflict handling. It is tried again in the next cycle.
+
+A counter stops the wait. After 7 cycles without a port, ``host_turn`` is set for the eighth: the
+host takes port A whatever sequencer 0 does, ``seq0_table_block`` blocks sequencer 0's table load
+of that cycle, and for a write ``seq1_table_block`` blocks sequencer 1's load as well and port B
+stays idle, so no port reads the word as it is written. A blocked load does not retire and
+issues again in the thread's next slot. Both block signals come straight from flops, so they add
+no logic to the sequencers' address paths. The wait of 7 cycles is one rotation of the threads
+less one, so a program that leaves one slot a rotation free of table loads in either sequencer is
+never blocked by a read.
 
 The sequencers' addresses pass to the macro through a multiplexer that only their own enable
 steers, so the host adds one gate to their address path. The port enables also depend on the
@@ -197,7 +222,7 @@ Decisions
 These points are not fixed by the interface specification. We chose them as follows.
 
 * Address bits 1:0 of an AXI address are ignored, so an unaligned address reaches its word.
-* The ready signals fall at once with a core reset (see above).
+* The ready signals change only at ``clk_axi`` edges, also under a core reset (see above).
 * A unit that never answers stalls the host, since the bus rule makes every unit answer each
   select exactly once. There is no time-out.
 * A host write to the table window with ``wstrb`` zero still takes a port and writes nothing.

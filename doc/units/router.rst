@@ -66,7 +66,7 @@ destination:
   A source leaves the round when it is granted, and the round closes when its
   last member leaves.
 - Among eligible sources the arbiter picks the first after the last grant, in
-  index order, as in plain round robin.
+  index order, as in plain round robin. After reset the search starts at source 0.
 
 A word that arrives while a round is open waits for the next round. Each source
 is granted at most once in a round, so a waiting source is passed by at most

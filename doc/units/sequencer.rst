@@ -19,6 +19,7 @@ Port                 Dir    Width     Function
 ===================  =====  ========  ==============================================================
 ``clk``              in     1         core clock
 ``rst_n``            in     1         synchronized core reset
+``rst_sync_n``       in     1         core reset asserted and released at an edge, for the answer
 ``test_mode``        in     1         passed to the SRAM wrappers
 ``bus_*``            both   \-        host request stage of the sequencer's range
 ``time_value``       in     24        time base, registered once in the unit
@@ -37,10 +38,11 @@ Port                 Dir    Width     Function
 ``table_enable``     out    1         table RAM read, driven in M
 ``table_address``    out    9         table RAM word, driven in M
 ``table_read_data``  in     32        raw macro output, captured in A
+``table_block``      in     1         the host takes the table port: a table load in M is blocked
 ``mbist_command``    in     14        BIST broadcast to the four wrappers
 ``mbist_select``     in     4         program, data, register copy A, register copy B
 ``mbist_mismatch``   out    4         same order
-``bist_lock``        in     4         same order, the macro is under BIST
+``bist_lock``        in     5         same order, then the table RAM: the macro is under BIST
 ===================  =====  ========  ==============================================================
 
 The parameter ``sequencer_id`` (0 or 1) only sets bit 3 of ``THREAD_ID``.
@@ -76,6 +78,9 @@ slot, and its later stages do nothing. Blocking cases are:
 * ``MBOX_POP`` on an empty mailbox
 * ``SEND`` while the thread's send slot is full
 * a data RAM access in the cycle in which the host reads the data RAM (see below)
+* a table load in a cycle in which ``table_block`` is high, which the table unit raises when the
+  host has waited 7 cycles for a table port and takes port A (for a write, both sequencers'
+  loads are blocked in that cycle)
 
 Memories
 --------
@@ -115,9 +120,10 @@ next load, one slot later, sees it. Both orders are covered by a test that place
 one cycle apart.
 
 ``MBOX_POP`` frees the mailbox in M and pulses ``credit_return[t]`` in the next cycle.
-``MBOX_TIME``, ``MBOX_ANGLE`` and ``MBOX_INFO`` keep the fields of the last word after the pop
-until the next word arrives, so the usual sequence is a blocking pop followed by reads of the
-time and angle. After reset they read 0.
+After a pop the fields show the next word as soon as it arrives, which can be before the thread's
+next slot, so a thread reads ``MBOX_TIME`` and ``MBOX_ANGLE`` before its ``MBOX_POP`` (polling
+``MBOX_STATUS`` first). Nothing is lost that way, since no word can enter a full mailbox. After
+reset the fields read 0.
 
 Send slots
 ~~~~~~~~~~
@@ -289,10 +295,6 @@ Not covered by the unit test: MBIST through the wrappers (the wrappers' own test
 Open points
 -----------
 
-* During a BIST run of the table RAM alone, a write that sets ``SEQ_CTRL.run`` is not refused,
-  because the unit sees only the lock bits of its own four macros. A fifth lock input, or the
-  test controller's lock of the table RAM added to this unit's bits at the top level for
-  ``SEQ_CTRL`` only, would close this.
 * A fault does not raise an interrupt. Software sees it in ``SEQ_STATUS``.
 * A host read of a RAM window while running costs the thread in the taken slot one slot, so a
   host that polls a RAM window lowers the retirement rate below 1000 per 1000 cycles.
