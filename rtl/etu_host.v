@@ -81,6 +81,7 @@ module etu_host #(
     end
 
     // CORE STATUS SEEN FROM THE AXI SIDE
+    reg         core_running;
     reg         core_busy;
     reg         response_valid;
     reg  [1:0]  response_code;
@@ -98,13 +99,18 @@ module etu_host #(
 
     reg [2:0] state;
     reg       pending_write;
+    reg       first_wait;
 
-    // The master holds valid until the handshake, so an offer completes at the next edge.
+    // The master holds valid until the handshake, so an offer completes at the next edge. A
+    // request that the core takes sets core_busy before the first edge in WAIT. A short core
+    // reset can keep the core from taking it while core_running, seen low only at the accepting
+    // edge, is high again in WAIT, so a request not taken by then is refused.
     wire       write_accepted = state == WRITE_OFFER;
     wire       read_accepted = state == READ_OFFER;
     wire       accepted = write_accepted | read_accepted;
-    wire       core_answer = (state == WAIT) & (~core_running | response_valid);
-    wire [1:0] answer_code = core_running ? response_code : SLVERR;
+    wire       not_taken = first_wait & ~core_busy & ~response_valid;
+    wire       core_answer = (state == WAIT) & (~core_running | response_valid | not_taken);
+    wire [1:0] answer_code = (core_running & ~not_taken) ? response_code : SLVERR;
     wire       write_offer = (state == IDLE) & core_available & aw_valid & w_valid;
     wire       read_offer = (state == IDLE) & core_available & ~(aw_valid & w_valid) & ar_valid;
 
@@ -112,12 +118,14 @@ module etu_host #(
         if (!rst_axi_n) begin
             state <= IDLE;
             pending_write <= 1'b0;
+            first_wait <= 1'b0;
             s_axi_bvalid <= 1'b0;
             s_axi_bresp <= OKAY;
             s_axi_rvalid <= 1'b0;
             s_axi_rresp <= OKAY;
             s_axi_rdata <= 32'd0;
         end else begin
+            first_wait <= accepted;
             case (state)
                 IDLE: begin
                     if (write_offer)
@@ -225,7 +233,6 @@ module etu_host #(
     // Every flop that feeds the core status below takes the core reset synchronously, so a
     // core reset never changes what the AXI side samples between two edges.
     reg  phase_sample;
-    reg  core_running;
 
     always @(posedge clk_core) begin
         if (!rst_core_sync_n)
