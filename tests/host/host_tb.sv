@@ -105,7 +105,7 @@ module host_tb;
         for (g = 0; g < 10; g = g + 1) begin : units
             if (g != 7) begin : model
                 unit_model u_unit (
-                    .clk(clk_core), .rst_n(rst_core_n), .latency(latency[g]),
+                    .clk(clk_core), .rst_n(rst_core_n), .rst_sync_n(rst_core_sync_n), .latency(latency[g]),
                     .bus_select(bus_select[g]), .bus_write(bus_write), .bus_address(bus_address),
                     .bus_write_data(bus_write_data), .bus_write_strobe(bus_write_strobe),
                     .bus_ready(unit_ready[g]), .bus_read_data(unit_read_data[g * 32 +: 32]), .bus_error(unit_error[g]));

@@ -2,6 +2,7 @@
 module unit_model (
     input             clk,
     input             rst_n,
+    input             rst_sync_n,       // for the answer, which the host domain samples
     input      [7:0]  latency,
     input             bus_select,
     input             bus_write,
@@ -21,17 +22,14 @@ module unit_model (
     integer    overlaps = 0;
     reg [15:0] last_address;
 
+    wire answer = !bus_select && busy && count <= 1;
+    wire error_word = address[7:0] == 8'hF0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 0;
-            bus_ready <= 0;
-            bus_read_data <= 0;
-            bus_error <= 0;
             count <= 0;
         end else begin
-            bus_ready <= 0;
-            bus_read_data <= 0;
-            bus_error <= 0;
             if (bus_select) begin
                 selects = selects + 1;
                 last_address = bus_address;
@@ -43,16 +41,25 @@ module unit_model (
                 count <= latency;
                 if (bus_write && bus_address[7:0] != 8'hF0)
                     words[bus_address[5:2]] <= bus_write_data;
+            end else if (answer) begin
+                busy <= 0;
             end else if (busy) begin
-                if (count <= 1) begin
-                    busy <= 0;
-                    bus_ready <= 1;
-                    bus_error <= address[7:0] == 8'hF0;
-                    bus_read_data <= (write || address[7:0] == 8'hF0) ? 32'd0 : words[address[5:2]];
-                end else begin
-                    count <= count - 1;
-                end
+                count <= count - 1;
             end
+        end
+    end
+
+    // ANSWER
+    // Cleared at a clock edge only, as in the real units.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            bus_ready <= 0;
+            bus_read_data <= 0;
+            bus_error <= 0;
+        end else begin
+            bus_ready <= answer;
+            bus_error <= answer && error_word;
+            bus_read_data <= (answer && !write && !error_word) ? words[address[5:2]] : 32'd0;
         end
     end
 endmodule
