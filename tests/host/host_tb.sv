@@ -1033,10 +1033,7 @@ module host_tb;
             join
             hit = read_responses == count_before + 1
                   && ((last_response == OKAY && last_data == ID) || (last_response == SLVERR && last_data == 0));
-            if (offset == 2)
-                listed_miss(hit, "one-cycle core reset after arvalid is registered: the read offered after it is answered");
-            else
-                check(hit, "short core reset: ID or SLVERR, nothing else");
+            check(hit, "short core reset: ID or SLVERR, nothing else");
 
             // A host left waiting for ever is brought back with a host reset, so that the
             // tests below still run.
