@@ -77,9 +77,11 @@ drc-deck: gds
 # its own checks, equivalence and the early sign-off, for etu and then for the derivative, whose steps run in makes
 # of their own.
 CI_STEPS = units check-programs function change-mutants
-CI_PLACE_STEPS = place flow-faults equivalence early check-floorplan check-floorplan-fault
+CI_PLACE_STEPS = place flow-faults equivalence early check-floorplan check-floorplan-fault check-reset-crossings-synth \
+                 check-reset-crossings-fault
 CI_DERIVATIVE_STEPS = function change-mutants
-CI_DERIVATIVE_PLACE_STEPS = place equivalence early check-floorplan check-floorplan-fault
+CI_DERIVATIVE_PLACE_STEPS = place equivalence early check-floorplan check-floorplan-fault check-reset-crossings-synth \
+                            check-reset-crossings-fault
 
 ci test: $(CI_STEPS)
 	$(MAKE) $(CI_PLACE_STEPS)

@@ -33,13 +33,15 @@ endef
 .PHONY: checks checks-faults checks-record check-clocks check-hold check-utilization check-chains \
         check-scan-shift check-reset-x check-mbist check-clocks-fault check-hold-fault check-utilization-fault \
         check-chains-fault check-scan-shift-fault check-reset-x-fault check-mbist-fault check-spares check-spares-fault \
-        crossing-table crossing-table-fault gate-enables
+        crossing-table crossing-table-fault gate-enables check-reset-crossings check-reset-crossings-synth \
+        check-reset-crossings-fault
 
 checks: check-clocks check-hold check-utilization check-chains check-scan-shift check-reset-x check-mbist check-spares \
-        crossing-table gate-enables
+        crossing-table gate-enables check-reset-crossings
 
 checks-faults: check-clocks-fault check-hold-fault check-utilization-fault check-chains-fault check-scan-shift-fault \
-               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault
+               check-reset-x-fault check-mbist-fault check-ir-fault check-spares-fault crossing-table-fault \
+               check-reset-crossings-fault
 
 # CLOCKS
 # Insertion delay and the clk_axi offset in func, group skew and edge separation in shift, at both corners.
@@ -128,6 +130,46 @@ crossing-table-fault: $(CHECK_FINAL_DEF)
 	! python3 scripts/crossing_table.py --slow $(CROSSING_FAULT_DIR)/bad_slack.rpt --fast $(CROSSING_FAULT_DIR)/false_path_fast.rpt \
 	  > $(CROSSING_FAULT_DIR)/bad_slack.txt
 	grep 'crossing table: unparsed line at .*bad_slack.rpt line [0-9]*: .*n/a *slack (MET)' $(CROSSING_FAULT_DIR)/bad_slack.txt
+
+# RESET CROSSINGS
+# No flop that the other clock domain samples, nor any flop in its input cone, may be cleared asynchronously, and
+# no flop may be cleared by the other domain's reset. The netlist is read in func mode, from the func constraints.
+RESET_CROSSINGS = python3 scripts/reset_crossings.py --liberty $(SLOW_LIBS) --sdc $(FUNC_SDC) \
+  --reset clk_core:rst_core_n --reset clk_axi:rst_axi_n \
+  --synchronizer clk_core:u_clock_reset.u_core_reset --synchronizer clk_axi:u_clock_reset.u_axi_reset
+
+check-reset-crossings: $(CHECK_FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_TIMEOUT) $(RESET_CROSSINGS) $(CHECK_FINAL_NETLIST) > $(CHECKS_DIR)/reset_crossings.txt || true
+	@cat $(CHECKS_DIR)/reset_crossings.txt
+	$(call check_passed,$(CHECKS_DIR)/reset_crossings.txt)
+
+check-reset-crossings-synth: $(SYNTH_DIR)/synth.v
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_TIMEOUT) $(RESET_CROSSINGS) $(SYNTH_DIR)/synth.v > $(CHECKS_DIR)/reset_crossings_synth.txt || true
+	@cat $(CHECKS_DIR)/reset_crossings_synth.txt
+	$(call check_passed,$(CHECKS_DIR)/reset_crossings_synth.txt)
+
+# The response valid flop (core) cleared from the core synchronizer and the awready flop (host) from the same
+# stage must fail rules a and b, and a netlist that is missing or holds a line of another form must fail as
+# one that cannot be read. The synthesized netlist is damaged, so that CI can run this after synthesis.
+RESET_FAULT_DIR = $(CHECKS_DIR)/fault/reset_crossings
+RESET_FAULT_CLEAR = .RESET_B(\\u_clock_reset.u_core_reset.second_stage )
+check-reset-crossings-fault: $(SYNTH_DIR)/synth.v
+	rm -rf $(RESET_FAULT_DIR)
+	@mkdir -p $(RESET_FAULT_DIR)
+	sed -e '/u_host\.response_valid\$$_/,/);/s/\.RESET_B([^)]*)/$(RESET_FAULT_CLEAR)/' \
+	  -e '/u_host\.s_axi_awready\$$_/,/);/s/\.RESET_B([^)]*)/$(RESET_FAULT_CLEAR)/' $< > $(RESET_FAULT_DIR)/cleared.v
+	test "$$(grep -c 'RESET_B(.u_clock_reset.u_core_reset.second_stage )' $(RESET_FAULT_DIR)/cleared.v)" = 2
+	! $(RESET_CROSSINGS) $(RESET_FAULT_DIR)/cleared.v > $(RESET_FAULT_DIR)/cleared.txt
+	grep 'u_host\.response_valid.* (clk_core): rule a: cleared asynchronously by the clk_core reset' $(RESET_FAULT_DIR)/cleared.txt
+	grep 'u_host\.s_axi_awready.* (clk_axi): rule b: cleared asynchronously by the clk_core reset' $(RESET_FAULT_DIR)/cleared.txt
+	grep -x 'FAIL reset crossings: [0-9]* violations' $(RESET_FAULT_DIR)/cleared.txt
+	! $(RESET_CROSSINGS) $(RESET_FAULT_DIR)/missing.v > $(RESET_FAULT_DIR)/missing.txt
+	grep 'FAIL reset crossings: cannot run: .*No such file' $(RESET_FAULT_DIR)/missing.txt
+	{ cat $<; echo 'initial $$finish;'; } > $(RESET_FAULT_DIR)/unparsed.v
+	! $(RESET_CROSSINGS) $(RESET_FAULT_DIR)/unparsed.v > $(RESET_FAULT_DIR)/unparsed.txt
+	grep 'FAIL reset crossings: cannot run: unparsed netlist at .*unparsed.v line' $(RESET_FAULT_DIR)/unparsed.txt
 
 # HOLD BUFFERS, UTILIZATION AND CHAINS
 check-hold: $(CHECK_PRE_REPAIR_DEF) $(CHECK_FINAL_DEF)
@@ -329,7 +371,7 @@ ir-maps:
 # the layout files came from.
 CHECK_RESULTS = $(CLOCK_RESULTS) $(CHECKS_DIR)/hold.txt $(CHECKS_DIR)/utilization.txt $(CHECKS_DIR)/chains.txt \
                 $(CHECKS_DIR)/scan_shift.txt $(CHECKS_DIR)/scan_shift_random.txt $(CHECKS_DIR)/reset_x.txt $(CHECKS_DIR)/mbist.txt \
-                $(CHECKS_DIR)/mbist_random.txt $(CHECKS_DIR)/spares.txt $(CROSSING_TABLE)
+                $(CHECKS_DIR)/mbist_random.txt $(CHECKS_DIR)/spares.txt $(CROSSING_TABLE) $(CHECKS_DIR)/reset_crossings.txt
 CHECK_RUN_NOTE ?= layout files of this worktree's flow
 SHIFT_ITEMS = import json, sys; report = json.load(open(sys.argv[1])); \
               [print(check, item["status"].upper(), item["name"], item["text"]) for check in ("power", "ir") for item in report["checks"][check]["items"]]
