@@ -36,29 +36,32 @@ Variable                  Content                                             De
 Checks
 ------
 
-=====================  ==============================================================  ================
-Check                  Figure                                                          Limit
-=====================  ==============================================================  ================
-``check-clocks``       ``clk_core`` insertion delay at the slow corner, the latest     3.0 ns
-                       arrival at any register or macro clock pin
-``check-clocks``       skew within each shift group, both corners                      0.6 ns
-``check-clocks``       separation of the shift groups' edges at their flops, both      at least 2.0 ns
-                       corners
-``check-clocks``       mean ``clk_axi`` arrival against the mean ``clk_core`` arrival  0.2 ns
-                       at the host's flops, both corners
-``check-hold``         hold repair cells as a share of the final cell area             under 8%
-``check-utilization``  cells and macros over the core, with scan flops                 53% within 1 point
-``check-chains``       eight chains, two per group, longest over shortest, and the     1%
-                       chains hold every scan flop of the final layout but the
-                       spare flops
-``check-scan-shift``   each chain's pattern comes out after exactly its length, and    exact, none
-                       no SRAM enable is seen during shift
-``check-reset-x``      control outputs known from three cycles into reset on           none unknown
-``check-mbist``        March C- on all ten macros from AXI                             no failure
-``check-spares``       spares of each kind in each band                                as planned
-``check-spares``       distance from any standard cell to the nearest spare of each    200 um
-                       kind, x plus y between centres
-=====================  ==============================================================  ================
+=========================  ==============================================================  ================
+Check                      Figure                                                          Limit
+=========================  ==============================================================  ================
+``check-clocks``           ``clk_core`` insertion delay at the slow corner, the latest     3.0 ns
+                           arrival at any register or macro clock pin
+``check-clocks``           skew within each shift group, both corners                      0.6 ns
+``check-clocks``           separation of the shift groups' edges at their flops, both      at least 2.0 ns
+                           corners
+``check-clocks``           mean ``clk_axi`` arrival against the mean ``clk_core`` arrival  0.2 ns
+                           at the host's flops, both corners
+``check-hold``             hold repair cells as a share of the final cell area             under 8%
+``check-utilization``      cells and macros over the core, with scan flops                 53% within 1 point
+``check-chains``           eight chains, two per group, longest over shortest, and the     1%
+                           chains hold every scan flop of the final layout but the
+                           spare flops
+``check-scan-shift``       each chain's pattern comes out after exactly its length, and    exact, none
+                           no SRAM enable is seen during shift
+``check-reset-x``          control outputs known from three cycles into reset on           none unknown
+``check-mbist``            March C- on all ten macros from AXI                             no failure
+``check-spares``           spares of each kind in each band                                as planned
+``check-spares``           distance from any standard cell to the nearest spare of each    200 um
+                           kind, x plus y between centres
+``check-reset-crossings``  flops sampled by the other clock domain, or in their input      none
+                           cones, cleared asynchronously by their own reset, and flops
+                           cleared by the other domain's reset
+=========================  ==============================================================  ================
 
 Clocks
 ~~~~~~
@@ -125,6 +128,17 @@ other and the block's worst hold. ``scripts/crossing_table.py`` reads both repor
 for each path group, and the least slack of them binds. From ``clk_core`` to ``clk_axi`` that includes a removal
 check from the core reset synchronizer to the host's ``clk_axi`` flops. The table gives each binding path's
 start point and endpoint pin.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+``scripts/reset_crossings.py`` reads a flat gate netlist, the slow Liberty files and the clocks and case analysis
+of the func constraints, and carries the constants through every cell function, so that only func-mode inputs
+count. A flop whose output reaches a data input of the other domain must not be cleared asynchronously by its own
+reset, nor may any flop in its input cone, and no flop may be cleared by the other domain's reset. The
+synchronizers' own stages are left out. ``check-reset-crossings`` reads ``CHECK_FINAL_NETLIST`` and
+``check-reset-crossings-synth`` the synthesized netlist, which CI checks at both levels. The run record "Reset
+crossing check" gives release 4.0's violations and what the check leaves out.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -195,28 +209,32 @@ random values drawn from the same seed, and must pass there too. These starts ta
 Damaged inputs
 --------------
 
-=============================  ===================================================  ===============================
-Target                         Damage                                               Failure required
-=============================  ===================================================  ===============================
-``check-clocks-fault``         the first flop of chain 2 (group 1) clocked from     group 1 skew over 0.6 ns
-                               its group mux's output net
-``check-hold-fault``           delay cells named ``hold_extra_*`` added to the      hold share over 8%
-                               final layout up to 9% of its cell area
-``check-utilization-fault``    the top tenth of the rows removed                    utilization out of its band
-``check-chains-fault``         chain 3 listed 2% longer                             spread over 1%
-``check-scan-shift-fault``     the first flop of chain 5 bypassed in its chain,     chain 5 back after L - 1
-                               and the tooth RAM's ``A_BIST_EN`` tied to            edges, an enable at the tooth
-                               ``scan_en``                                          RAM during shift
-``check-reset-x-fault``        the ``s_axi_bvalid`` flop without its reset          ``s_axi_bvalid`` unknown
-``check-mbist-fault``          bit 7 of word 0x0A5 of the tooth RAM stuck at 0      ``BIST_FAIL`` 0x200, macro 9 first
-                                                                                    at 0x0A5 on port A
-``check-spares-fault``         the host band's spares taken out of the final DEF    host band short of every kind,
-                               and the report; a missing, an empty and a            a cell over 200 um from a
-                               malformed report                                     spare; cannot run, three times
-``crossing-table-fault``       no slow SPEF; a hold false path from ``clk_axi`` to  the session stops naming the
-                               ``clk_core`` added to the func constraints; in that  file; no path from ``clk_axi``
-                               report, the first slack replaced by ``n/a``          to ``clk_core``; unparsed line
-=============================  ===================================================  ===============================
+===============================  ===================================================  ===============================
+Target                           Damage                                               Failure required
+===============================  ===================================================  ===============================
+``check-clocks-fault``           the first flop of chain 2 (group 1) clocked from     group 1 skew over 0.6 ns
+                                 its group mux's output net
+``check-hold-fault``             delay cells named ``hold_extra_*`` added to the      hold share over 8%
+                                 final layout up to 9% of its cell area
+``check-utilization-fault``      the top tenth of the rows removed                    utilization out of its band
+``check-chains-fault``           chain 3 listed 2% longer                             spread over 1%
+``check-scan-shift-fault``       the first flop of chain 5 bypassed in its chain,     chain 5 back after L - 1
+                                 and the tooth RAM's ``A_BIST_EN`` tied to            edges, an enable at the tooth
+                                 ``scan_en``                                          RAM during shift
+``check-reset-x-fault``          the ``s_axi_bvalid`` flop without its reset          ``s_axi_bvalid`` unknown
+``check-mbist-fault``            bit 7 of word 0x0A5 of the tooth RAM stuck at 0      ``BIST_FAIL`` 0x200, macro 9 first
+                                                                                      at 0x0A5 on port A
+``check-spares-fault``           the host band's spares taken out of the final DEF    host band short of every kind,
+                                 and the report; a missing, an empty and a            a cell over 200 um from a
+                                 malformed report                                     spare; cannot run, three times
+``crossing-table-fault``         no slow SPEF; a hold false path from ``clk_axi`` to  the session stops naming the
+                                 ``clk_core`` added to the func constraints; in that  file; no path from ``clk_axi``
+                                 report, the first slack replaced by ``n/a``          to ``clk_core``; unparsed line
+``check-reset-crossings-fault``  the clears of ``response_valid`` and                 rule (a) and rule (b) lines for
+                                 ``s_axi_awready`` on the core synchronizer's second  the two flops; cannot run,
+                                 stage, in the synthesized netlist; a missing and a   twice
+                                 malformed netlist
+===============================  ===================================================  ===============================
 
 The damage scripts are ``tests/damage_layout.py`` and ``tests/damage_netlist.py``.
 
