@@ -92,17 +92,20 @@ chance.
 Fault case
 ----------
 
-``check-reset-crossings-fault`` reconnects the clear pins of ``u_host.response_valid`` (a core crossing
-register on the synchronous reset) and ``u_host.s_axi_awready`` (a ``clk_axi`` flop) to the core
-synchronizer's second stage, and the check must fail with both lines below. It also runs the check on a
-missing netlist and on one with a line of another form appended, which must fail as unreadable. It passed at
-both levels, in about 10 s:
+``check-reset-crossings-fault`` moves three clears in a copy of the synthesized netlist onto a synchronizer's
+second stage. ``u_host.response_valid`` (a core crossing register on the synchronous reset) and
+``u_host.s_axi_awready`` (a ``clk_axi`` flop) go onto the core's, and ``u_host.offer_write``, which lies in the
+input cone of every request flop, onto the host's. The check must fail with a line for each. It also runs on a
+missing netlist and on one with a line of another form appended, which must fail as unreadable. The fault case
+passed at both levels, in about 10 s, with 54 violations (one line for each of the 52 request flops, the two
+others below):
 
 ::
 
     u_host.s_axi_awready$_DFF_PN0_ (clk_axi): rule b: cleared asynchronously by the clk_core reset (u_clock_reset.u_core_reset.second_stage$_DFF_PN0_)
+    u_host.request_valid$_DFF_P_ (clk_axi): rule a: u_host.offer_write$_SDFF_PP0_ in its input cone cleared asynchronously by their own reset
     u_host.response_valid$_SDFFE_PP0P_ (clk_core): rule a: cleared asynchronously by the clk_core reset
-    FAIL reset crossings: 2 violations
+    FAIL reset crossings: 54 violations
 
 Not covered
 -----------

@@ -150,20 +150,25 @@ check-reset-crossings-synth: $(SYNTH_DIR)/synth.v
 	@cat $(CHECKS_DIR)/reset_crossings_synth.txt
 	$(call check_passed,$(CHECKS_DIR)/reset_crossings_synth.txt)
 
-# The response valid flop (core) cleared from the core synchronizer and the awready flop (host) from the same
-# stage must fail rules a and b, and a netlist that is missing or holds a line of another form must fail as
-# one that cannot be read. The synthesized netlist is damaged, so that CI can run this after synthesis.
+# Three clears moved onto a synchronizer's second stage: the response valid flop (core, a crossing register) and
+# the awready flop (host) onto the core's, which must fail rules a and b, and the host's write offer flop, in the
+# request valid flop's input cone, onto the host's, which must fail rule a for that request flop. A netlist that
+# is missing or holds a line of another form must fail as one that cannot be read. The synthesized netlist is
+# damaged, so that CI can run this after synthesis.
 RESET_FAULT_DIR = $(CHECKS_DIR)/fault/reset_crossings
-RESET_FAULT_CLEAR = .RESET_B(\\u_clock_reset.u_core_reset.second_stage )
+# reset_fault_clear FLOP DOMAIN
+reset_fault_clear = -e '/u_host\.$(1)\$$_/,/);/s/\.RESET_B([^)]*)/.RESET_B(\\u_clock_reset.u_$(2)_reset.second_stage )/'
 check-reset-crossings-fault: $(SYNTH_DIR)/synth.v
 	rm -rf $(RESET_FAULT_DIR)
 	@mkdir -p $(RESET_FAULT_DIR)
-	sed -e '/u_host\.response_valid\$$_/,/);/s/\.RESET_B([^)]*)/$(RESET_FAULT_CLEAR)/' \
-	  -e '/u_host\.s_axi_awready\$$_/,/);/s/\.RESET_B([^)]*)/$(RESET_FAULT_CLEAR)/' $< > $(RESET_FAULT_DIR)/cleared.v
-	test "$$(grep -c 'RESET_B(.u_clock_reset.u_core_reset.second_stage )' $(RESET_FAULT_DIR)/cleared.v)" = 2
+	sed $(call reset_fault_clear,response_valid,core) $(call reset_fault_clear,s_axi_awready,core) \
+	  $(call reset_fault_clear,offer_write,axi) $< > $(RESET_FAULT_DIR)/cleared.v
+	test "$$(grep -c 'RESET_B(.u_clock_reset.u_[a-z]*_reset.second_stage )' $(RESET_FAULT_DIR)/cleared.v)" = 3
 	! $(RESET_CROSSINGS) $(RESET_FAULT_DIR)/cleared.v > $(RESET_FAULT_DIR)/cleared.txt
 	grep 'u_host\.response_valid.* (clk_core): rule a: cleared asynchronously by the clk_core reset' $(RESET_FAULT_DIR)/cleared.txt
 	grep 'u_host\.s_axi_awready.* (clk_axi): rule b: cleared asynchronously by the clk_core reset' $(RESET_FAULT_DIR)/cleared.txt
+	grep 'u_host\.request_valid.* (clk_axi): rule a: u_host\.offer_write.* in its input cone cleared asynchronously' \
+	  $(RESET_FAULT_DIR)/cleared.txt
 	grep -x 'FAIL reset crossings: [0-9]* violations' $(RESET_FAULT_DIR)/cleared.txt
 	! $(RESET_CROSSINGS) $(RESET_FAULT_DIR)/missing.v > $(RESET_FAULT_DIR)/missing.txt
 	grep 'FAIL reset crossings: cannot run: .*No such file' $(RESET_FAULT_DIR)/missing.txt

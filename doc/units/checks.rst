@@ -230,10 +230,11 @@ Target                           Damage                                         
 ``crossing-table-fault``         no slow SPEF; a hold false path from ``clk_axi`` to  the session stops naming the
                                  ``clk_core`` added to the func constraints; in that  file; no path from ``clk_axi``
                                  report, the first slack replaced by ``n/a``          to ``clk_core``; unparsed line
-``check-reset-crossings-fault``  the clears of ``response_valid`` and                 rule (a) and rule (b) lines for
-                                 ``s_axi_awready`` on the core synchronizer's second  the two flops; cannot run,
-                                 stage, in the synthesized netlist; a missing and a   twice
-                                 malformed netlist
+``check-reset-crossings-fault``  the clears of ``response_valid`` and                 rule (a) for ``response_valid``
+                                 ``s_axi_awready`` on the core synchronizer's second  and ``request_valid``, rule (b)
+                                 stage and of ``offer_write`` on the host's, in the   for ``s_axi_awready``; cannot
+                                 synthesized netlist; a missing and a malformed       run, twice
+                                 netlist
 ===============================  ===================================================  ===============================
 
 The damage scripts are ``tests/damage_layout.py`` and ``tests/damage_netlist.py``.
