@@ -305,8 +305,10 @@ Each reset can assert at any time, with the AXI master in mid-transfer. The AXI 
 ``clk_axi`` edges under a core reset, and every handshake that the master sees is answered, with SLVERR when
 the core was in reset (the interface specification, Clocks and resets). Since release 4.1 the chip no longer
 needs to hold ``rst_core_n`` high while the master is busy. In the test modes both reset pins bypass the
-synchronizers and reach the flops' clears directly, and the flops with a synchronous reset clear at the next
-scan clock edge.
+synchronizers and reach the flops' clears directly, and the flops with a synchronous reset clear only at a scan
+clock edge, so a reset pulsed without a clock leaves them as they were. After test mode, the chip must reset
+both domains in functional mode, with both clocks running for at least two edges each while the pins are low,
+before the host uses the block.
 
 Test
 ----

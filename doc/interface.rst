@@ -55,8 +55,9 @@ Core reset alone (``rst_core_n`` low, ``rst_axi_n`` high):
 * The AXI ready signals change only at ``clk_axi`` edges. An offer can still be made at the first
   ``clk_axi`` edge after the core reset asserts, and from the second edge on ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` stay low until the core has left reset. A transfer
-  accepted from the assertion on completes with SLVERR (read data 0) and has no effect in the
-  core. An assertion inside an edge's setup window may count from the next edge.
+  accepted from the assertion until one core cycle after the core has left reset completes with
+  SLVERR (read data 0) and has no effect in the core, and a later one is served. An assertion
+  inside an edge's setup window may count from the next edge.
 * A response already presented on ``s_axi_bvalid`` or ``s_axi_rvalid`` keeps its code and data
   until the master takes it. A transaction still waiting for its response gets the unit's whole
   answer if that answer reaches the AXI side at the first ``clk_axi`` edge after the assertion,
