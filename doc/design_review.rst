@@ -518,3 +518,98 @@ also state that the move returns one credit and the push none, that every discar
 and that ``CMP_ACTIVE_*`` keep the word that moved in before; these sentences were added to the rows. The
 rewrite also noted that the documents do not say how long a returned credit takes to reach the router; the
 rows need no such figure, since the credit count and the no-loss rule fix the outcome, so nothing was added.
+
+Review of release 4.1
+---------------------
+
+Release 4.1 mends two faults of release 4.0 that were found after it landed, each shown with a failing case: a
+host access to the table RAM that could wait for ever (J1), and resets of one domain that could change, in
+mid-cycle, what the other domain sampled at its next edge (J2 to J4). The change was then reviewed by a
+reviewer who had no part in it, against the requirements, the plan and the interface specification, with
+short simulations of the RTL (J5 to J8). Layout and timing were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - Serious. With 512 words of ``lw x5, 0(x2)`` in both program RAMs and every thread running, both table
+       ports were busy in every cycle and a host read of 0x1014 had no response in 20,000 cycles; a host
+       reset did not free the interface. With sequencer 1 alone reading word 5 in every slot, a write of
+       that word waited for ever although port A was free.
+     - After 7 cycles without a port the host takes port A, blocking sequencer 0's table load of that cycle
+       and, for a write, sequencer 1's. A blocked load issues again in the thread's next slot. The
+       specification bounds a table access at 14 core cycles (12 for a write).
+     - The host unit bench (both cases, a sweep of free-port positions, the bound), the top-level
+       ``table_wait`` run, and change mutants.
+   * - J2
+     - Serious. A host reset asserted just before the ``clk_axi`` edge that accepts an offered write cleared
+       the AXI state and ready flops at once, so ``request_valid`` and the 53 request flops, whose
+       synchronous reset comes one edge later, saw their enable fall inside their setup window. The core
+       could take a request with a mixed address and data.
+     - The request loads from copies of the offer that take the host reset synchronously, so an offer made
+       before the reset reaches the core whole.
+     - ``make check-reset-crossings`` (release 4.0 fails it), the host unit bench and the top-level
+       ``reset_edges`` run (an offered write completes across a host reset).
+   * - J3
+     - Serious. A core reset asserted in the cycle of a unit's answer cleared the unit's answer flops at
+       once, while ``response_valid`` and the response data sampled them at the next edge with their
+       synchronous reset still inactive, so the master could get OKAY with part of the data cleared.
+     - Every unit's answer, the host registers' answer, the decode error, the interrupt state and the AXI
+       phase sample take the synchronous reset.
+     - ``make check-reset-crossings``; the host unit bench and ``reset_edges`` (the whole answer when it
+       reaches the AXI side at the first edge, SLVERR otherwise).
+   * - J4
+     - Serious. The core reset cleared the AXI ready outputs at once, so a master whose flops sampled a ready
+       just before it fell completed a handshake that the block had withdrawn, and waited for ever. The
+       integration notes asked the chip to avoid this, which a watchdog cannot.
+     - The ready outputs take only the host reset and change only at ``clk_axi`` edges. A transfer accepted
+       while the core is in reset is refused with SLVERR, and the core takes no request until
+       ``core_running`` is set.
+     - ``make check-reset-crossings`` (rule b), the host unit bench and ``reset_edges`` with a master that
+       samples 0.2 ns before the edge.
+   * - J5
+     - Serious. With J4's fix, a core reset pulse shorter than a core cycle left ``core_running`` low only at
+       the edge that accepted a transfer: the core did not take the request, and the AXI side, seeing
+       ``core_running`` high again, waited for ever (9 of 384 cases of a pulse sweep; the host unit bench's
+       short core reset case).
+     - A request that the core has not taken by the first ``clk_axi`` edge in WAIT is refused with SLVERR.
+       The specification states that a transfer is refused until one core cycle after the core has left
+       reset and served after that.
+     - The host unit bench's short core reset cases and the review's pulse sweep (0 hangs).
+   * - J6
+     - Serious at review, since mended. The RTL change had left the host unit bench and the top-level bench
+       failing on checks that encoded release 4.0's rules, and the top-level stale-response case passed
+       without exercising its rule, with nothing listed.
+     - The checks were brought to the new rules at the same points, and the stale-response case holds a
+       table read that waits.
+     - ``make units`` and the bench check.
+   * - J7
+     - Requirement reading. In the first ``clk_axi`` cycle after a core reset asserts, a ready signal offered
+       at that edge still completes its handshake, while the requirements say no port accepts a transfer
+       while the logic behind it is in reset.
+     - Kept, with its reason: a ready output that falls at once cannot be seen alike by the master and the
+       block inside a setup window (J4), so every handshake that the master can see is answered, and one
+       taken while the core is in reset is refused with SLVERR and has no effect. No transfer reaches logic
+       in reset. The specification states the window exactly.
+     - The host unit bench's protocol monitor (ready only in that window), ``reset_edges``.
+   * - J8
+     - Minor. ``core_running`` was used before its declaration, which strict Verilog tools reject; a reset
+       pulsed in test mode without a clock leaves the synchronously reset flops as they were; the plan and
+       the integration notes still described release 4.0's ready signals.
+     - The declaration moved up; the integration notes ask for a functional reset with both clocks running
+       after test mode; the documents were brought up to date.
+     - Lint; the documents.
+
+The reason given for finding S6 now rests on this rule: a reset's asynchronous clear may change in mid-cycle
+only flops that the other domain never samples and whose value nothing outside the reset keeps. Every flop that
+the other domain samples, and every flop in its input cone, takes the synchronous reset or none, and no flop
+takes the other domain's asynchronous reset. A flop of that cone may take a torn value at the first edge after
+the assertion, and the synchronous reset clears it and what it feeds at the next edge, before the other domain
+samples it. This holds because each synchronizer's third flop sees the clear no later than the flops the clear
+reaches, all of which are driven from its second flop through the reset tree. ``make check-reset-crossings``
+holds the synthesized and the final netlists to the rule.
