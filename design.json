@@ -69,12 +69,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=capture",
       "+test=angle",
       "+test=compare",
-      "+test=router",
+      "+test=capture,router",
       "+test=shutdown,revision",
       "+test=host,interface,write_edges",
+      "+test=table_wait,reset_edges",
       "+test=bist,bist_edges",
       "+test=sequencer,seq_edges",
       "+test=bist_fault",

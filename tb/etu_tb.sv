@@ -168,6 +168,8 @@ module etu_tb;
   `include "etu_tb_queue.svh"
   `include "etu_tb_interface.svh"
   `include "etu_tb_edges.svh"
+  `include "etu_tb_table.svh"
+  `include "etu_tb_reset_edges.svh"
 
   // TEST SELECTION
   // Each test sits in its own process, which keeps the code the simulator generates for one
@@ -177,9 +179,9 @@ module etu_tb;
   int test_index;
   event test_go;
   string tests [$];
-  string test_names [17] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
+  string test_names [19] = '{"workload", "capture", "angle", "compare", "router", "shutdown", "host",
                              "bist", "sequencer", "bist_fault", "testmode", "queue", "revision", "interface",
-                             "write_edges", "seq_edges", "bist_edges"};
+                             "write_edges", "seq_edges", "bist_edges", "table_wait", "reset_edges"};
 
   initial forever begin @(test_go); if (test_index == 0) begin test_workload(); test_finished = 1; end end
   initial forever begin @(test_go); if (test_index == 1) begin test_capture(); test_finished = 1; end end
@@ -198,6 +200,8 @@ module etu_tb;
   initial forever begin @(test_go); if (test_index == 14) begin test_write_edges(); test_finished = 1; end end
   initial forever begin @(test_go); if (test_index == 15) begin test_seq_edges(); test_finished = 1; end end
   initial forever begin @(test_go); if (test_index == 16) begin test_bist_edges(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 17) begin test_table_wait(); test_finished = 1; end end
+  initial forever begin @(test_go); if (test_index == 18) begin test_reset_edges(); test_finished = 1; end end
 
   initial begin
     errors = 0;

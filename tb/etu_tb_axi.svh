@@ -10,6 +10,8 @@
   bit     hold_bready;
   bit     hold_rready;
   bit     check_latency;
+  bit     direct_drive;                  // a test drives the AXI pins itself
+  int     core_reset_axi_edges;          // clk_axi edges since rst_core_n last fell
   int     core_release_edges;
   int     axi_release_edges;
   longint axi_accepts;
@@ -34,12 +36,17 @@
     hold_bready = 0;
     hold_rready = 0;
     check_latency = 1;
+    direct_drive = 0;
   endfunction
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) core_release_edges <= 0;
     else if (core_release_edges < 1000) core_release_edges <= core_release_edges + 1;
   end
+
+  // The ready signals may still offer at the first clk_axi edge after the core reset asserts.
+  always @(negedge rst_core_n) core_reset_axi_edges = 0;
+  always @(posedge clk_axi) if (core_reset_axi_edges < 1000) core_reset_axi_edges++;
 
   always @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) axi_release_edges <= 0;
@@ -86,10 +93,11 @@
     axi_accepts = 0;
     core_release_edges = 0;
     axi_release_edges = 0;
+    core_reset_axi_edges = 1000;
     foreach (latency_count[i]) latency_count[i] = 0;
     forever begin
       axi_tick();
-      if (scan_shift) continue;
+      if (scan_shift || direct_drive) continue;
       if (!rst_axi_n) begin
         axi_abandon();
         if (s_axi_bvalid || s_axi_rvalid) fail("a response is valid during the host reset");
@@ -140,7 +148,7 @@
       // what the next edge does
       if (s_axi_awready != s_axi_wready) fail("awready and wready differ");
       if ((s_axi_awready || s_axi_wready || s_axi_arready)
-          && (!rst_core_n || core_release_edges < 2 || axi_release_edges < 2))
+          && ((!rst_core_n || core_release_edges < 2) && core_reset_axi_edges >= 2 || axi_release_edges < 2))
         fail("a ready signal is high while a domain is in reset");
       write_accept_next = s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready;
       read_accept_next = s_axi_arvalid && s_axi_arready;

@@ -243,9 +243,12 @@
     start_hammer(HAMMER_HEAVY);
     read(TABLE_WINDOW + 16'h20, value);
     tick(100);
+    // The read waits for a port under the heavy hammer, for up to 14 cycles from its edge 0; the
+    // host reset asserts between its edges 4 and 5, while it waits.
     first = axi_post_read(TABLE_WINDOW + 16'h24);
-    tick(200);
-    if (first.done) $display("note: the table read was not held by the sequencers");
+    while (!first.accepted) tick();
+    while (cycle < first.accept_cycle + 3) tick();
+    if (first.done || s_axi_rvalid) fail("the table read under the hammer was answered before the host reset");
     set_resets(1, 0);
     tick(6);
     set_resets(1, 1);
@@ -257,9 +260,17 @@
     $display("ID read accepted %0d cycles after the host reset", second.accept_cycle - released);
 
     // CORE RESET IN MID-TRANSFER
+    // The core reset asserts between edges 2 and 3 of a table write that waits for its port, so
+    // the unit's answer cannot reach the AXI side at edge 4, the first clk_axi edge after the
+    // assertion, and the write is answered SLVERR. A write alone shows that the wait lasts.
     first = axi_post_write(TABLE_WINDOW + 16'h28, 32'h1234_5678);
+    axi_wait(first);
+    if (first.valid_cycle - first.accept_cycle <= 4)
+      fail($sformatf("a table write under the hammer was answered at edge %0d, so a core reset at edge 2 does not cut it",
+                     first.valid_cycle - first.accept_cycle));
+    first = axi_post_write(TABLE_WINDOW + 16'h28, 32'h8765_4321);
     second = axi_post_read(HOST_ID);
-    reset_after_accept(first, 40, 1, 10);
+    reset_after_accept(first, 2, 1, 10);
     axi_wait(first);
     expect_equal("table write cut by a core reset", first.response, SLVERR);
     axi_wait(second);
