@@ -29,7 +29,7 @@ function: $(LEVEL_TOP_FILE)
 # Each level from the sources to the routed database and GDS, then the whole sign-off run, the shift-mode power and
 # drop through the second configuration, the func power and drop over the workload's window through the third, the
 # IR maps of both modes from the last two, the hand-off views, the project's own checks, which the target named by
-# PROJECT_CHECKS runs, and the mutants of the release 4.0 change. Every step of every level runs, and any one
+# PROJECT_CHECKS runs, and the mutants of the release 4.0 and 4.1 changes. Every step of every level runs, and any one
 # failing fails the target.
 PROJECT_CHECKS ?= checks
 SIGNOFF_LEVELS ?= $(LEVELS)
@@ -54,8 +54,8 @@ signoff-level: gds
 	@test ! -e $(BUILD)/signoff/failed
 
 # CHANGE MUTANTS
-# Mutants of the logic that release 4.0 changed, each planted in a copy of the sources, which the bench runs named
-# beside it in the list must fail, while the unmutated copy passes them.
+# Mutants of the logic that releases 4.0 and 4.1 changed, each planted in a copy of the sources, which the bench
+# runs named beside it in the list must fail, while the unmutated copy passes them.
 CHANGE_MUTANTS = tests/cases/change_mutants.txt
 
 .PHONY: change-mutants

@@ -23,7 +23,7 @@ and release 4.0 took them into ``tb/`` with the RTL:
 =================  ==================================================================================
 Test               Checks
 =================  ==================================================================================
-``revision``       ``ID`` is 0x45545503 and read-only; ``SCD_STATUS[7:4]`` show each input alone and in
+``revision``       ``ID`` is 0x45545504 and read-only; ``SCD_STATUS[7:4]`` show each input alone and in
                    six patterns, ignore writes, follow ``scd_in`` while the detect flags stay set, take
                    the level sampled at edge 1 (a sweep of the input's edge around the read), and read
                    the inputs after a core reset
@@ -39,6 +39,36 @@ A run may name several tests separated by commas, which follow each other with a
 domains between them, and each test's watchdog counts from its own start. The runs
 ``+test=shutdown,revision`` and ``+test=host,interface`` keep the bench within sign-off's twelve runs.
 The shutdown test's read of ``SCD_STATUS`` while ``scd_in[0]`` is high now checks bits [7:4] as well.
+
+Table waits and reset edges
+---------------------------
+
+Release 4.1 adds the run ``+test=table_wait,reset_edges`` (``tb/etu_tb_table.svh`` and
+``tb/etu_tb_reset_edges.svh``). To stay within sign-off's twelve runs, ``capture`` and ``router`` now
+share one run.
+
+================  ===============================================================================
+Test              Checks
+================  ===============================================================================
+``table_wait``    both sequencers loading the table in every slot (``tests/cases/table_word0.s``)
+                  and sequencer 1 alone reading the written word (``table_word5.s``): the response
+                  within 14 core cycles of edge 0 for a read and 12 for a write, the data, one lost
+                  retirement of sequencer 0 per forced access and of sequencer 1 per forced write,
+                  every thread's ``x5`` afterwards, an ``ID`` read after a host reset accepted as on
+                  an idle block; the sequencer window bounds (6 and 14 cycles) running and stopped
+``reset_edges``   shutdown mask and ``SCRATCH`` writes with ``rst_axi_n`` falling around the offer
+                  edge (whole or not at all, as the specification gives for the offset); reads
+                  answered around a core reset (the whole answer or SLVERR with 0); a master that
+                  samples ready 0.2 ns before the edge with ``rst_core_n`` falling 0.1 ns before the
+                  handshake, for a long reset and six short pulses, with a control without reset
+================  ===============================================================================
+
+Every case fails on release 4.0's RTL (no table response in 300 cycles, the offered write lost, SLVERR
+where the whole answer is due, a handshake never answered) and passes on release 4.1's at both levels. The
+run measures ``table_response_cycles`` 14, a write 12, program and data RAM reads 6, register RAM reads 14
+and register accesses 4 cycles at both levels. The host run's core reset in mid-transfer now cuts a table
+write between its edges 2 and 3, and its stale-response case resets the host domain while a table read
+still waits.
 
 Sequencer and BIST edges
 ------------------------

@@ -252,7 +252,7 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench with coverage and mutants, the release 4.0 change's mutants, then the flow through placement with its fault cases, equivalence of the placed netlist with the RTL, the early sign-off in all three modes, the floorplan and scan check with its fault cases, and the reset crossing check of the synthesized netlist with its fault case, for `etu`; then the derivative's bench, change mutants, placement, equivalence, early sign-off, floorplan check and reset crossing check with their fault cases |
+| `make test` | the test command, which CI runs through `.ci/run`: unit benches, the top-level bench with coverage and mutants, the mutants of the release 4.0 and 4.1 changes, then the flow through placement with its fault cases, equivalence of the placed netlist with the RTL, the early sign-off in all three modes, the floorplan and scan check with its fault cases, and the reset crossing check of the synthesized netlist with its fault case, for `etu`; then the derivative's bench, change mutants, placement, equivalence, early sign-off, floorplan check and reset crossing check with their fault cases |
 | `make signoff` | each level in turn from the sources to the routed database and GDS, then the whole sign-off run, the shift-mode drop, the func drop over the workload's window, the IR maps of both modes, the hand-off views, the project's own checks with the views' checks (the footprint and clock pin load among them) and the change's mutants (about 75 minutes a level on 6 cores with both levels side by side) |
 | `make LEVEL=etu_queue2 ...` | any target below for the derivative, in `build/etu_queue2` (the default level is `etu`, in `build`) |
 | `make views` | the hand-off views in the level's `views` folder: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC of three modes, the scan description and the IR maps |
@@ -264,7 +264,7 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make congestion-image` | the global route's congestion before detailed routing, as a picture |
 | `make clock-pin-load`, `make check-views-footprint` | the timing models against the block at every port with ideal and driven clock pins, within the views' 0.020 ns; the abstract's outline, pins, pin layers and supply taps against release 3.0's (both in `make check-views`) |
 | `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 65 minutes on 3 cores, outside CI and `make signoff`) |
-| `make change-mutants` | the mutants of the release 4.0 change listed in `tests/cases/change_mutants.txt`, each planted in a copy of the sources, which the bench runs named beside it must fail |
+| `make change-mutants` | the mutants of the release 4.0 and 4.1 changes listed in `tests/cases/change_mutants.txt`, each planted in a copy of the sources, which the bench runs named beside it must fail |
 | `make metal-eco`, `make patch-image` | a later metal-only patch on the routed database (`11_metal_eco`), while `eco/` holds one, and a picture of the patched area (the back end's unit note says how such a patch starts) |
 | `make layout-image` | a picture of the level's final layout, such as the one above |
 | `make model` | the Murphi models of the router's credit protocol |
