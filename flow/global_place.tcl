@@ -24,6 +24,24 @@ foreach region [$block getRegions] {
 }
 estimate_parasitics -placement
 buffer_ports
+
+# PORT BUFFERS
+# Each net between a signal port and its one port buffer is held from here on, so that repair may replace the
+# buffer but never hangs logic on the port. Setup repair before detailed routing removes and replaces buffers
+# wholesale, and at etu_queue2 it hung the reset bypass mux on rst_core_n's port net (run CP), which sign-off
+# fails as a port without a buffer. The clock ports, which the clock tree stage buffers, are not held here.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend port_nets [$net getName]
+    }
+}
+puts "port buffers held: [llength $port_nets] port nets"
+set_dont_touch [get_nets $port_nets]
+
 repair_design -max_wire_length $max_wire_length -slew_margin $place_slew_margin
 
 # SETUP REPAIR
