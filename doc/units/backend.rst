@@ -62,6 +62,10 @@ under the four muxes and balances them together.
   groups on one copy, 4,248 flops in all, which would have clocked them from the wrong scan clock in
   shift. The trees are built with no gate copies.
 * The memories stay on the balanced tree. Their hold is closed with delay cells on the inputs.
+* Every other port gets one buffer, and the net between the port and that buffer is held from then on.
+  Setup repair before detailed routing removes and replaces buffers wholesale, and in release 4.1's first
+  layout of the derivative it hung the reset bypass mux straight on ``rst_core_n``'s port net, which
+  sign-off fails as a port without a buffer.
 * Port buffering leaves out the clock pins. Each of the six gets a ``sg13g2_buf_8`` next to its pin,
   because sign-off wants a buffer at every port that switches, and because a chip that drives the pins
   then sees one cell input at each, which the timing models' lumped pin load describes. Until release 3.0

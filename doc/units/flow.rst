@@ -267,7 +267,8 @@ Target               Writes                      Work
 ``pdn``              ``3_pdn``                   supply connections, core and macro grids, edge taps
 ``scan``             ``4_scan``                  every flop to its scan twin with ``SCE`` on ``scan_en``
 ``place``            ``5_global_place``          first placement, scan groups and chains, timing-driven
-                                                 placement, port buffers, design repair with repeaters
+                                                 placement, port buffers with their port nets held,
+                                                 design repair with repeaters
                                                  every 400 um, setup repair, spare cells
 ``detail_place``     ``6_detail_place``          legal placement, supply and timing reports
 ``equivalence``      ``build/equivalence``       placed netlist against the RTL
