@@ -74,7 +74,7 @@ INPUTS_cts = $(PLACE_DIR)/6_detail_place.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flo
 INPUTS_global_route = $(LAYOUT_DIR)/7_cts.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/global_route.tcl
 INPUTS_detail_route = $(LAYOUT_DIR)/8_global_route.odb $(SDC_FILES) $(BACKEND_SCRIPTS) flow/detail_route.tcl flow/extract.tcl
 TEST_SDC_FILES = constraints/shift.sdc constraints/capture.sdc constraints/scan_budgets.tcl
-INPUTS_eco = $(LAYOUT_DIR)/9_route.odb $(SDC_FILES) $(TEST_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/mode_endpoints.tcl flow/extract.tcl flow/clock_figures.tcl
+INPUTS_eco = $(LAYOUT_DIR)/9_route.odb $(SDC_FILES) $(TEST_SDC_FILES) $(BACKEND_SCRIPTS) flow/eco.tcl flow/mode_endpoints.tcl flow/extract.tcl flow/clock_figures.tcl flow/def_paths.py
 
 .SECONDEXPANSION:
 $(STAMP)/%.sum: $$(INPUTS_$$*) FORCE
@@ -210,6 +210,7 @@ $(LAYOUT_DIR)/10_eco.odb: $(STAMP)/eco.sum
 		! grep -E $(PNR_FAILURES) $(LAYOUT_DIR)/mode_endpoints_$$mode.log || exit 1; \
 	done
 	$(call backend_stage,eco,INPUT_DB=$(LAYOUT_DIR)/9_route.odb CLOCK_TREE_BUILT=1 MODE_ENDPOINTS="$(TEST_MODES:%=$(LAYOUT_DIR)/10_%_hold.txt)")
+	python3 flow/def_paths.py $(LAYOUT_DIR)/10_eco.def
 
 # METAL-ONLY PATCH
 # The patched RTL is synthesized as the base layers were, for the patched layout's equivalence and to find the
@@ -220,7 +221,7 @@ ECO_SYNTH = $(ECO_DIR)/synth/synth.v
 ECO_NETS = $(LAYOUT_DIR)/11_eco_nets.tcl
 INPUTS_eco_synth = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 INPUTS_metal_eco = $(LAYOUT_DIR)/10_eco.odb $(ECO_NETS) $(SDC_FILES) $(BACKEND_SCRIPTS) flow/metal_eco.tcl flow/extract.tcl \
-                   flow/clock_figures.tcl
+                   flow/clock_figures.tcl flow/def_paths.py
 
 .PHONY: eco-synth metal-eco
 eco-synth: $(ECO_SYNTH)
@@ -256,6 +257,7 @@ check-base-fault: $(LAYOUT_DIR)/10_eco.odb
 $(LAYOUT_DIR)/11_metal_eco.odb: $(STAMP)/metal_eco.sum
 	@test -n "$(ECO_PATCHES)" || { echo "metal-eco: no patch in eco/"; exit 1; }
 	$(call backend_stage,metal_eco,INPUT_DB=$(LAYOUT_DIR)/10_eco.odb CLOCK_TREE_BUILT=1 ECO_NETS=$(ECO_NETS))
+	python3 flow/def_paths.py $(LAYOUT_DIR)/11_metal_eco.def
 
 # SPARE REPORT
 # Every spare of the final layout with its kind, band and place, for a fix in the metal layers.
