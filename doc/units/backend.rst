@@ -17,7 +17,7 @@ Target            Writes               Work
                                        diodes
 ``detail_route``  ``9_route``          start condition, fill cells, detailed route, extraction
 ``eco``           ``10_eco``           test-mode hold lists, endpoint fixes, constant nets,
-                                       incremental route, fill
+                                       incremental route, fill, wiring paths in a joined order
 ``metal-eco``     ``11_metal_eco``     a metal-only patch, while ``eco/`` holds one: spares
                                        joined to the logic, the changed nets routed again
 ``gds``           ``etu.gds``,         the kit's cell and memory layouts merged into the DEF, and
@@ -166,6 +166,10 @@ The ECO stage works on the routed database and is redone by make like the others
   0.6 ns of slew.
 * The cells that were there are locked while the new ones are legalized. The nets of every new or resized
   cell lose their wires and are routed again, and fill goes back in.
+* ``flow/def_paths.py`` writes the DEF's wiring again so that each path of a net starts on a point of the
+  paths before it. The router groups a net's paths by layer, and sign-off's reader joins a path only where
+  it starts, so it read etu's net ``_010720_`` in release 4.1's layout in two pieces and its parasitics
+  check failed (run CQ). The shapes are unchanged.
 
 The margins come from the sign-off timing runs, which read setup 0.06 ns and hold up to 0.03 ns worse
 than the flow's own extraction, and keep the layout at least run I's setup and hold at sign-off. The first
