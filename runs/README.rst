@@ -109,6 +109,20 @@ CJ   bbb2dd3, CH's layout   recorded run    +0.257    0          +0.063    0    
 CK   bbb2dd3, CI's layout   recorded run    +0.292    0          +0.103    0         0    1.449
 CL   e0cefe1, CH's layout   release run     +0.257    0          +0.063    0         0    1.355
 CM   e0cefe1, CI's layout   release run     +0.292    0          +0.103    0         0    1.449
+CN   3ff37b1, trial         slack           +0.333    0          +0.067    \-        \-   \-
+CO   23f08d4, release 4.1   make signoff,   \-        \-         \-        \-        \-   \-
+                            stopped
+CP   23f08d4, etu_queue2    make signoff    \-        \-         \-        \-        \-   \-
+CQ   129e06d, release 4.1   make signoff    +0.246    0          +0.081    0         0    1.351
+CR   129e06d, etu_queue2    make signoff    +0.389    0          +0.114    0         0    1.446
+CS   a633b22, release 4.1   make signoff,   \-        \-         \-        \-        \-   \-
+                            cut off
+CT   a633b22, etu_queue2    make signoff,   \-        \-         \-        \-        \-   \-
+                            cut off
+CU   c18414c, release 4.1   make signoff    +0.246    0          +0.081    0         0    1.351
+CV   c18414c, etu_queue2    make signoff    +0.389    0          +0.114    0         0    1.446
+CW   c18414c, CU's layout   recorded run    +0.246    0          +0.081    0         0    1.351
+CX   c18414c, CV's layout   recorded run    +0.389    0          +0.114    0         0    1.446
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -244,3 +258,15 @@ The records in this folder, by title:
   figures of the same layouts with SIGNOFF PASS (29 checks each, ``drc`` included), and CL and CM are the
   release runs at the recorded commit. The whole DRC deck's extra rules on CH's and CI's GDS had not finished when the release landed; its other parts gave no marker.
 
+* CN to CX lead to release 4.1 (the record "Release 4.1, the table RAM wait and the reset crossings"). CN is
+  a timing trial of the first release 4.1 RTL through the ECO stage. CO and CP are ``make signoff`` from a
+  clean clone of 23f08d4: the derivative's sign-off run failed ``electrical`` on ``rst_core_n``'s port, on
+  which setup repair had hung the reset bypass mux without a buffer, and CO was stopped, since the fix changes
+  both layouts; their figures were not kept. CQ and CR are ``make signoff`` from a clean clone of 129e06d, with
+  the port nets held: the derivative passed every sign-off check but ``record``, and etu failed ``parasitics``
+  on net ``_010720_``, which sign-off's DEF reader joined in two pieces, and ``record``. CS and CT, from a clean
+  clone of a633b22 with the routed wiring in a joined order, gave no verdict: the machine was shut down while
+  etu's sign-off run went on past ``parasitics`` and ``slack``, and the derivative's was ended by the memory
+  limit with two whole DRC decks beside it. CU and CV are ``make signoff`` from a clean clone of c18414c on a
+  new machine: both passed every sign-off check but ``record``, and every own check, view check and change
+  mutant. CW and CX recorded their figures with SIGNOFF PASS (29 checks each).

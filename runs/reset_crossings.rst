@@ -47,8 +47,8 @@ Target                                    Netlist
 Release 4.0
 -----------
 
-We synthesized release 4.0 (e0cefe1) in a scratch worktree with ``make synth THREADS=4`` (about 6 s) and ran
-the script on that netlist. It finds the same 91 crossing registers as HEAD and fails with 92 violations, 89 of
+We synthesized release 4.0 (e0cefe1) in a scratch clone with ``make synth THREADS=4`` (about 6 s) and ran
+the script on that netlist. It finds the same 91 crossing registers as release 4.1 and fails with 92 violations, 89 of
 rule (a) and 3 of rule (b). Every request flop fails on the AXI ready flops and the host's state flops in its cone,
 the response and core status flops fail on the units' answer flops and the host's own phase flops, and the
 three ready flops are cleared by the core reset:
@@ -68,22 +68,22 @@ three ready flops are cleared by the core reset:
 
 The ``etu_queue2`` netlist of e0cefe1 gives the same 92 violations.
 
-HEAD
-----
+Release 4.1
+-----------
 
-On this branch's base commit (3ff37b1) the check passes on every netlist we built. The crossing registers are
+On the release 4.1 RTL (3ff37b1 and later) the check passes on every netlist we built. The crossing registers are
 the host bridge's request flops (address, data, strobes, write, valid and the AXI toggle, 53 in all) towards
 ``clk_core``, and its response, busy, running and interrupt flops (38) towards ``clk_axi``.
 
 ==================================  ===========================  ==========================================
-Netlist                             e0cefe1 (release 4.0)        3ff37b1 (HEAD)
+Netlist                             e0cefe1 (release 4.0)        3ff37b1 (release 4.1)
 ==================================  ===========================  ==========================================
 etu, synthesized                    FAIL, 92 violations          PASS, 91 crossing, 9,449 cleared registers
 etu_queue2, synthesized             FAIL, 92 violations          PASS, 91 crossing, 9,449 cleared registers
 etu, final netlist (scan flops)     not built                    PASS, 91 crossing, 9,449 cleared registers
 ==================================  ===========================  ==========================================
 
-The final netlist is this worktree's own flow through ``make eco THREADS=4`` at 3ff37b1, not a sign-off run's
+The final netlist in this table is a scratch flow through ``make eco THREADS=4`` at 3ff37b1, not a sign-off run's
 layout. Its 12,757 scan flops give the same result as the synthesized netlist, because ``scan_en`` is held at 0.
 With the ``scan_en`` case analysis removed from a copy of the constraints, the same netlist fails with 63
 violations through the scan paths, which shows that the scan inputs are dropped by the constant and not by

@@ -541,6 +541,13 @@ again, with survivors numbered 9, 22, 23 and 93. The changed line numbers renumb
 the same four mutants as 9, 20, 21 and 94 above (the table RAM's ``b_enable``, ``A_BIST_REN`` with a BIST
 write, ``u_router.bus_ready`` and the collar's ``port``), and none of them lies in a gated bank.
 
+With release 4.1's RTL (c18414c, runs CU and CV) the default draw at both levels gives 29 of 30 and 19 of
+20, with survivors numbered 23 and 93: the table RAM's BIST read enable high during BIST writes (the
+write-through case above, on port B) and the collar's ``port`` stuck at 0, both listed above. Sign-off
+proved two more control mutants equivalent: ``u_host.first_wait`` never reset, since it loads
+``accepted`` at every ``clk_axi`` edge, and the request flops loaded at every edge rather than with an
+offer.
+
 The default draw picks the same mutants at both levels, and none of them lies in the second queue
 entry. Its four survivors are those listed above, for the same reasons, since none depends on the
 depth. In the seed 4 draw at depth 2, number 2 is no longer equivalent: entry 0 of channel 8 then

@@ -6,15 +6,84 @@ interpolates a 60-2 crank wheel into 256 ticks a tooth, with pause and catch-up.
 sixteen RV32I threads of injection programs, and an event router carries one time-and-angle word per cycle
 between capture channels, threads and sixteen compare channels, which drive the injector outputs and
 converter triggers. A host reaches every register and memory over AXI4-Lite. The block is one flat level,
-`etu`, of about 47,800 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
+`etu`, of about 47,300 synthesized cells and ten SRAM macros, taken through scan, layout and sign-off here.
 A second level, the derivative `etu_queue2`, is the same RTL with two queued words in each compare channel
-on an outline of its own, about 51,100 synthesized cells.
+on an outline of its own, about 50,700 synthesized cells.
 
-![Layout of the etu, release 4.0 (run CH)](doc/etu_layout.jpg)
+![Layout of the etu, release 4.1 (run CU)](doc/etu_layout.jpg)
 
-The etu layout of release 4.0 without its signal wires, drawn by `make layout-image`: macros in white, the flops
+The etu layout of release 4.1 without its signal wires, drawn by `make layout-image`: macros in white, the flops
 of each unit in colour and the other cells in grey, the TopMetal1 and TopMetal2 supply straps in blue and red,
 and the pins and supply taps at the edges.
+
+## Release 4.1
+
+Release 4.1 is the commit that records runs CW and CX (see below). It is a base-layer revision of both levels
+from new RTL to GDS, on release 3.0's outline, pin positions, pin layers and supply taps, so the chip's floorplan
+does not change. It mends two faults of release 4.0 at both levels. `ID` reads 0x45545504. What changed:
+
+- a host access to the table RAM window waits at most 7 cycles for a free port and then takes port A (for a
+  write, port B too), so it is answered within 14 core cycles of edge 0 (12 for a write), whatever the threads
+  run; the sequencer's table load of that cycle does not retire and issues again in the thread's next slot
+  (e706698; the interface specification's RAM windows section)
+- no reset changes, between two edges, a signal that a flop of the other clock domain samples at its next edge:
+  the host request loads from copies of the offer on the synchronous host reset, every unit's answer and the
+  host's answer, interrupt and phase flops take the synchronous core reset, and the AXI ready outputs take the
+  host reset alone and change only at `clk_axi` edges; a transfer taken while the core is in reset, or not taken
+  by the core by the first edge in WAIT, ends with SLVERR (e706698, 3ff37b1 and 30733cf; the interface
+  specification's section "Clocks and resets")
+- `make check-reset-crossings` holds the synthesized netlist (in CI) and the final netlist (in `make checks`)
+  to that rule, and fails on release 4.0 with 92 violations (the record "Reset crossing check")
+- the host unit bench and the top-level bench's run `table_wait,reset_edges` test each case, and
+  `make change-mutants` plants 11 mutants of the change beside release 4.0's 23, each caught
+- placement holds the net between each signal port and its port buffer, and the ECO stage writes each routed
+  net's wiring paths in a joined order, which sign-off's DEF reader needs (runs CP and CQ)
+
+The design review's section on release 4.1 gives the failing cases and the review of the change (J1 to J8), and
+the record "Release 4.1, the table RAM wait and the reset crossings" in `runs/` the runs and the figures against
+release 4.0. From a clean clone of c18414c with an empty build folder, `make signoff` built both layouts (runs CU
+and CV, both levels side by side on 6 threads each). Every sign-off check passed at both levels but `record`,
+whose figures had moved, and every own check and view check passed, with the 34 change mutants caught.
+`signoff run --record` on both layouts (runs CW and CX) gave SIGNOFF PASS with 29 checks each and wrote the
+figures that the release commits.
+
+| Target | Limit | etu (runs CU and CW, layout of c18414c) | etu_queue2 (runs CV and CX, layout of c18414c) | Source |
+|---|---|---|---|---|
+| Outline | 1.5:1, 53% within 1 point at the floorplan; release 3.0's | 2,380.32 x 1,598.94 um, 52.85%; outline, pins and taps equal release 3.0's | 2,427.84 x 1,629.18 um, 52.87%; equal release 3.0's | own checks, footprint |
+| Die area | at most 3.82 mm2 (etu), 3.97 mm2 (etu_queue2); the specification's 3.9 and 4.05 mm2 | 3.806 mm2 | 3.955 mm2 | sign-off, goal |
+| Cell area | none | 1.351 mm2, 70,868 placed cells (4.0: 1.355 mm2, 71,540) | 1.446 mm2, 76,229 (4.0: 1.449 mm2, 76,268) | sign-off `size` |
+| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 69.57 mW (4.0: 69.00); window 89.24 mW (4.0: 88.64) | 68.74 mW (4.0: 69.74); window 88.39 mW (4.0: 89.39) | sign-off, goal; `make ir-window` |
+| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.71 mW (4.0: 40.95) | 42.96 mW (4.0: 43.29) | second configuration, own check |
+| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.246 ns slow, hold +0.100 ns fast (4.0: +0.257, +0.111) | setup +0.389 ns, hold +0.114 ns (4.0: +0.292, +0.105) | sign-off |
+| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.023 ns slow, +0.034 ns fast (limit 0.2) | +0.041 ns slow, +0.047 ns fast | sign-off, own check |
+| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | setup +1.080 ns; shift hold +0.106 ns, capture hold +0.081 ns | setup +1.112 ns; shift hold +0.133 ns, capture hold +0.118 ns | sign-off |
+| Shift edge separation | at least 2 ns | 4.369 ns slow, 4.723 ns fast | 4.211 ns slow, 4.675 ns fast | own check |
+| Core insertion delay | at most 3.0 ns | 2.14 ns (4.0: 2.19) | 2.17 ns (4.0: 2.25) | own check |
+| Skew within a shift group | at most 0.6 ns | 0.190 ns slow, 0.075 ns fast | 0.229 ns slow, 0.103 ns fast | own check |
+| Hold buffers | under 8% of cell area | 1.12% (4.0: 1.20%) | 1.35% (4.0: 1.45%) | own check |
+| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
+| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.124 ns | constraints pass; port-register skew 0.128 ns | sign-off `sdc`, `clocks` |
+| Clock pin load | timing models within 0.020 ns of the block with driven clock pins | every port slack within 0.0152 ns with ideal and with driven clock pins (4.0: 0.0033); pin load 0.011 pF | within 0.0105 ns (4.0: 0.0031); pin load 0.011 pF | `make clock-pin-load` |
+| Scan chains | 8, two per group, lengths within 1% | 1,582 or 1,583 flops (0.06%), flush exact | 1,698 or 1,699 flops (0.06%), flush exact | own checks |
+| Memory BIST, test controller | all ten macros on the final netlist | done, no macro failing, from both starts of the netlist simulation | the same | own checks |
+| Spare cells | each kind within 200 um of every cell | 101 clusters, none used; farthest 188.6 um (inv) | 105 clusters; farthest 190.9 um (inv) | own check |
+| Reset crossings | no flop that the other domain samples, nor any in its input cone, cleared asynchronously; none cleared by the other domain's reset | 91 crossing registers, no violation on the final netlist | the same | own check |
+| Table RAM host access | answered within the interface specification's 14 core cycles (12 for a write) | 14 and 12 | 14 and 12 | bench run `table_wait` |
+| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
+| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
+| Interface rows | the interface specification's host writes and events, resets and table waits | every row of `write_edges`, `seq_edges`, `bist_edges`, `table_wait` and `reset_edges` met | the same | bench |
+| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
+| IR drop, func | 1.6% at the simulated power | whole run 0.64% (VDD), 0.56% (VSS); window 0.77%, 0.65% | whole run 0.61%, 0.56%; window 0.75%, 0.66% | sign-off, `make ir-window` |
+| IR drop, shift | as above | 0.44% (VDD), 0.35% (VSS) | 0.45% (VDD), 0.40% (VSS) | second configuration |
+| DRC, LVS, antennas | none | 0 markers (sign-off's deck), LVS clean, antennas clean; the whole deck below | the same | sign-off, `make drc-deck` |
+| Global route | no overflow | no edge short of tracks | no edge short of tracks | flow |
+| Size | about 33,000 cells planned | 47,311 synthesized, 70,868 placed | 50,703 synthesized, 76,229 placed | sign-off `size` |
+| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 29 of 30 (97%), 19 of 20 (95%); the changes' 34 mutants caught | the same | sign-off, `make change-mutants` |
+
+Slack is the worst over the modes at the named corner. The worst setup at both levels is still the table RAM's
+port A read data into its collar, which the macro's clock-to-output binds. The worst func hold is an AXI address
+input into its port register at both levels, and the worst capture hold at both levels is the removal check of
+`rst_axi_n` at the AXI reset synchronizer. The derivative's shift power lies 0.54 mW under its bound.
 
 ## Release 4.0
 
@@ -49,44 +118,8 @@ derivative's sign-off run was ended by the machine's memory limit, with four sig
 passing checks. `signoff run --record` on both layouts (runs CJ and CK) gave SIGNOFF PASS with 29 checks each,
 `drc` included, and wrote the figures that e0cefe1 commits. `signoff run --release` at e0cefe1 on those layouts gives SIGNOFF PASS with 30 checks at both levels (runs CL and CM), `record` and `drc` among them. `make drc-deck` (the kit's whole deck, extra rules included) ran on both GDS beside them: its main, back-end and well parts gave no marker at both levels, but its extra rules, which run on one core, had not finished when release 4.0 landed, so the whole deck is open for this release. CI passes from a clean clone of 7b98721 with an empty HOME in 28.4 minutes, with both release runs and both DRC decks running beside it (30.3 minutes at 430bdc0 with two sign-off runs beside it); later commits change only documents.
 
-| Target | Limit | etu (runs CH and CJ, layout of bbb2dd3) | etu_queue2 (runs CI and CK, layout of bbb2dd3) | Source |
-|---|---|---|---|---|
-| Outline | 1.5:1, 53% within 1 point at the floorplan; release 3.0's | 2,380.32 x 1,598.94 um, 52.94%; outline, pins and taps equal release 3.0's | 2,427.84 x 1,629.18 um, 52.96%; equal release 3.0's | own checks, footprint |
-| Die area | at most 3.82 mm2 (etu), 3.97 mm2 (etu_queue2); the specification's 3.9 and 4.05 mm2 | 3.806 mm2 | 3.955 mm2 | sign-off, goal |
-| Cell area | none | 1.355 mm2, 71,540 placed cells (3.1: 1.332 mm2, 70,091) | 1.449 mm2, 76,268 (3.1: 1.419 mm2, 74,295) | sign-off `size` |
-| Func power at the workload | at most 91.2 mW (etu), 97.4 mW (etu_queue2) | 69.00 mW (3.1: 68.70); window 88.64 mW (3.1: 88.33) | 69.74 mW (3.1: 68.84); window 89.39 mW (3.1: 88.52) | sign-off, goal; `make ir-window` |
-| Shift power | at most 41.2 mW (etu), 43.5 mW (etu_queue2) | 40.95 mW (3.1: 40.57) | 43.29 mW (3.1: 42.97) | second configuration, own check |
-| Core clock, func mode | 120 MHz (8.333 ns), slow corner, 5% OCV, 3% uncertainty; setup at least +0.20 ns, hold at least +0.04 ns | setup +0.257 ns slow, hold +0.111 ns fast (3.1: +0.268, +0.083) | setup +0.292 ns, hold +0.105 ns (3.1: +0.222, +0.083) | sign-off |
-| AXI clock | 60 MHz, synchronous half of the core clock | clk_axi against clk_core at the host +0.037 ns slow, +0.034 ns fast (limit 0.2) | +0.061 ns slow, +0.035 ns fast | sign-off, own check |
-| Scan shift and capture | 25 MHz, four groups 10 ns apart, hold closed | setup +0.577 ns; shift hold +0.111 ns, capture hold +0.063 ns | setup +0.977 ns; shift hold +0.105 ns, capture hold +0.103 ns | sign-off |
-| Shift edge separation | at least 2 ns | 4.252 ns slow, 4.725 ns fast | 4.405 ns slow, 4.745 ns fast | own check |
-| Core insertion delay | at most 3.0 ns | 2.19 ns (3.1: 2.25) | 2.25 ns (3.1: 2.03) | own check |
-| Skew within a shift group | at most 0.6 ns | 0.231 ns slow, 0.079 ns fast | 0.208 ns slow, 0.107 ns fast | own check |
-| Hold buffers | under 8% of cell area | 1.20% (3.1: 0.44%) | 1.45% (3.1: 0.45%) | own check |
-| Transitions | 0.75 ns data, 0.25 ns clock, Liberty's limits at the macros | no pin over its limit | no pin over its limit | sign-off `electrical` |
-| Port budgets | W in 4.2, E out 3.75, N 6.7, S 16 ns | constraints pass; port-register skew 0.142 ns | constraints pass; port-register skew 0.106 ns | sign-off `sdc`, `clocks` |
-| Clock pin load | timing models within 0.020 ns of the block with driven clock pins | every port slack within 0.0033 ns with ideal and with driven clock pins (3.1: 0.021 ns over); pin load 0.010 pF (3.1: 0.124) | within 0.0031 ns (3.1: 0.021 ns over); pin load 0.011 pF (3.1: 0.123) | `make clock-pin-load` |
-| Scan chains | 8, two per group, lengths within 1% | 1,580 or 1,581 flops (0.06%), flush exact | 1,696 or 1,697 flops (0.06%), flush exact | own checks |
-| Memory BIST, test controller | all ten macros on the final netlist | done, no macro failing, from both starts of the netlist simulation | the same | own checks |
-| Spare cells | each kind within 200 um of every cell | 101 clusters, none used; farthest 189.5 um (inv) | 105 clusters; farthest 190.9 um (inv) | own check |
-| Short-circuit latency | at most 5 cycles | outputs forced at edge 5 | outputs forced at edge 5 | bench run `shutdown` |
-| Routed event latency | at most 4 cycles without contention | 4 cycles | 4 cycles | bench run `router` |
-| Interface rows | the interface specification's host writes and events | every row of `write_edges`, `seq_edges` and `bist_edges` met | the same | bench |
-| Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
-| IR drop, func | 1.6% at the simulated power | whole run 0.59% (VDD), 0.54% (VSS); window 0.73%, 0.65% | whole run 0.60%, 0.60%; window 0.74%, 0.69% | sign-off, `make ir-window` |
-| IR drop, shift | as above | 0.46% (VDD), 0.34% (VSS) | 0.46% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | 0 markers (the deck without its extra rules; the extra rules not finished, open), LVS clean, antennas clean | the same | sign-off, `make drc-deck` |
-| Global route | no overflow | no edge short of tracks | no edge short of tracks | flow |
-| Size | about 33,000 cells planned | 47,797 synthesized, 71,540 placed | 51,050 synthesized, 76,268 placed | sign-off `size` |
-| Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 27 of 30 (90%), 19 of 20 (95%); the change's 23 mutants caught | the same | sign-off, `make change-mutants` |
-
-Slack is the worst over the modes at the named corner. The worst setup at both levels is the table RAM's read
-data into its collar, which the macro's clock-to-output binds. The worst func hold is a capture channel's event
-word into the router's capture group register (etu) and a stamp into a neighbouring channel (derivative), and in
-capture the tester-timed `scan_en` (etu) and `rst_axi_n` (derivative) into the reset synchronizers. The
-derivative's shift power lies 0.21 mW under its bound. Through the timing models, a chip that drives the clock
-pins with `sg13g2_buf_8` now reads every port slack within 0.0033 ns of the block's own timing at both corners
-(`make clock-pin-load`, the integration notes).
+Its targets table and worst paths are in that record, and the release 4.1 table gives its figures in
+parentheses.
 
 ## Release 3.1
 
@@ -196,9 +229,10 @@ in the runs table and in the release 1.1 record beside run U's.
 ## Status
 
 Closed, at both levels: the RTL of every unit at full size, with every row of the interface specification's
-section on host writes and events met since release 4.0; the top-level bench (twelve runs, coverage and
-mutants in CI, the `write_edges`, `seq_edges` and `bist_edges` tests of those rows among them) and the release
-4.0 change's mutants; the Murphi models of the router protocol; constraints for func, shift and capture with
+section on host writes and events met since release 4.0, and host table accesses bounded and each reset alone
+kept from tearing what the other domain samples since release 4.1; the top-level bench (twelve runs, coverage
+and mutants in CI, the `write_edges`, `seq_edges`, `bist_edges`, `table_wait` and `reset_edges` tests among
+them) and the mutants of the release 4.0 and 4.1 changes; the reset crossing check; the Murphi models of the router protocol; constraints for func, shift and capture with
 transition limits; the flow from synthesis to GDS with spare cells and an ECO stage on release 3.0's outline,
 pins and supply taps at 53% utilization, each clock input behind one buffer at its pin; timing in every mode and
 corner, DRC, LVS, antennas, power and drop in both modes (func also over the workload's window); the hand-off
@@ -206,22 +240,28 @@ views with their checks, the footprint and clock pin load among them; and every 
 
 Open:
 
-- Setup margins are thin against the release's +0.20 ns target (the targets table gives them), and the
-  derivative's shift power lies close under its bound.
-- The kit's whole DRC deck with its extra rules has not completed on release 4.0's GDS: its other parts and
-  sign-off's `drc` check gave no marker at both levels, and the extra rules were still running when the release
-  landed.
-- The sign-off runs inside release 4.0's `make signoff` (runs CH and CI) gave no verdict of the design: etu's
-  KLayout DRC run was stopped from outside and the derivative's run was ended by the machine's memory limit.
-  The same layouts passed `--record` and `--release` (runs CJ to CM); a `make signoff` of e0cefe1 alone on the
-  machine has not been run.
+- etu's setup margin (+0.246 ns) is thin against the release's +0.20 ns target, on the table RAM's read path,
+  and the derivative's shift power lies 0.54 mW under its bound.
+- The kit's whole DRC deck with its extra rules (`make drc-deck`) was still running on both levels' GDS when
+  the figures were recorded; sign-off's `drc` check gave no marker at both levels.
+- In the first `clk_axi` cycle after a core reset asserts, a ready offered at that edge still completes its
+  handshake, and the transfer ends with SLVERR without reaching the core. We read the requirement that no port
+  accepts a transfer while the logic behind it is in reset as met by this, since a ready that fell at once
+  could not be seen alike by the master and the block (the design review's finding J7); the specification
+  states the window.
+- While the host reads a running sequencer's program RAM or register RAM window, a program RAM read takes the
+  slot of the thread in F and a register RAM read drops the instruction of the thread it reads when that
+  instruction reads rs1, so not every unblocked slot retires then (the interface specification's thread
+  programming model).
+- The reset crossing check is structural: it judges neither the synchronizers' metastability nor the test-mode
+  reset bypass, and reads the func mode only (the record "Reset crossing check").
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
 - The router serves waiting sources in rounds, which bounds every wait, but not in the strict order of
   the second review's suggestion. The router's unit bench keeps that case as a listed miss.
 - At a queue depth of 1 the double grant of review finding S1 cannot arise at etu's ports. The bench run
   `queue` drives it at the ports of the derivative, besides the models and the router's unit bench.
-- Four mutants of sign-off's default draw and two of seed 4 survive and are listed as equivalent at the ports
-  in the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
+- Two mutants of sign-off's default draw survive at release 4.1 (four at earlier releases, and two of a seed 4
+  draw that was not run again) and are listed as equivalent at the ports in the bench notes. A memory fault on one port of a two-port macro alone cannot be made from the ports; the
   bench loses March writes instead, and the netlist BIST check plants a faulty memory model.
 - The typical-corner timing model and parasitics are estimates. `etu_pg.v` is compared pin by pin with the
   final netlist but has not been through LVS, and the reset pins' timing arcs are not compared by the
@@ -242,7 +282,9 @@ flags (0485724), release 2.0's clock gates (81c04b9) and queue registers (af37d0
 fields (83608a4), and release 4.0's host-write change set, for which the freeze was reopened with the bench's
 `write_edges` report and release 3.1's open rows as its reason: 784a7ba (release 3.1's fields taken
 into the sources, `ID` 0x45545503) and 8f089f5 to 61f8382 (time base, capture, compare, angle unit and sequencers,
-with the review's corrections).
+with the review's corrections). Release 4.1's change set reopened it with the failing cases of the table RAM
+wait and of the reset crossings as its reason: e706698, 3ff37b1 and 30733cf (table access, host bridge, unit
+answers and interrupt state, `ID` 0x45545504).
 
 ## Using the repository
 
