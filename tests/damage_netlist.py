@@ -39,8 +39,19 @@ def bypass_flop(text, name):
     if name not in flops:
         raise SystemExit(f"damage: no scan flop {name}")
     own = flops[name]
+
+    # The successor can hang behind buffers or delay cells that repair put on the flop's output.
+    reached = {own["Q"]}
+    growing = True
+    while growing:
+        growing = False
+        for match, master, instance, pins in instances(text):
+            if master.startswith(("sg13g2_buf", "sg13g2_dly")) and pins.get("A") in reached and pins.get("X") not in reached:
+                reached.add(pins["X"])
+                growing = True
+
     for match, master, instance, pins in instances(text):
-        if master.startswith("sg13g2_sdf") and pins.get("SCD") == own["Q"]:
+        if master.startswith("sg13g2_sdf") and pins.get("SCD") in reached:
             scan_input = own["SCD"]
             if scan_input.startswith("\\"):
                 scan_input += " "
