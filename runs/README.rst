@@ -123,6 +123,10 @@ CU   c18414c, release 4.1   make signoff    +0.246    0          +0.081    0    
 CV   c18414c, etu_queue2    make signoff    +0.389    0          +0.114    0         0    1.446
 CW   c18414c, CU's layout   recorded run    +0.246    0          +0.081    0         0    1.351
 CX   c18414c, CV's layout   recorded run    +0.389    0          +0.114    0         0    1.446
+CY   e5e45db, CU's layout   release run     +0.246    0          +0.081    0         0    1.351
+CZ   e5e45db, CV's layout   release run     +0.389    0          +0.114    0         0    1.446
+DA   e5e45db, release 4.1   make signoff    +0.246    0          +0.081    0         0    1.351
+DB   e5e45db, etu_queue2    make signoff    +0.389    0          +0.114    0         0    1.446
 ===  =====================  ==============  ========  =========  ========  ========  ===  =====
 
 * A: main with the back-end scripts of 7946940 and the plan's 60 um spine. Its overflow also moved Metal4
@@ -269,4 +273,7 @@ The records in this folder, by title:
   etu's sign-off run went on past ``parasitics`` and ``slack``, and the derivative's was ended by the memory
   limit with two whole DRC decks beside it. CU and CV are ``make signoff`` from a clean clone of c18414c on a
   new machine: both passed every sign-off check but ``record``, and every own check, view check and change
-  mutant. CW and CX recorded their figures with SIGNOFF PASS (29 checks each).
+  mutant. CW and CX recorded their figures with SIGNOFF PASS (29 checks each), and CY and CZ are the release
+  runs at the recorded commit, SIGNOFF PASS with 30 checks each. DA and DB are ``make signoff`` from a clean
+  clone of e5e45db: their layouts and GDS are CU's and CV's byte for byte, and both sign-off runs gave SIGNOFF
+  PASS with 30 checks. The whole DRC deck ran on CU's and CV's GDS with no marker.

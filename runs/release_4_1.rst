@@ -100,7 +100,19 @@ CN to CX are in the runs table with their notes. In short:
   figures had moved, and every own check, view check and change mutant passed at both levels. The figures
   equal CQ's and CR's.
 * CW and CX: ``signoff run --record`` on CU's and CV's layouts: SIGNOFF PASS with 29 checks each. They wrote
-  ``runs/signoff.csv`` for the release.
+  ``runs/signoff.csv`` (e5e45db).
+* CY and CZ: ``signoff run --release`` on the same layouts at e5e45db: SIGNOFF PASS with 30 checks each,
+  ``record`` against the committed figures and ``drc`` among them.
+* DA and DB: ``make signoff`` from a clean clone of e5e45db with an empty build folder. The layouts, netlists
+  and GDS are CU's and CV's byte for byte, both sign-off runs gave SIGNOFF PASS with 30 checks, and every own
+  check, view check and change mutant passed at both levels. This run signs release 4.1 off.
+* The kit's whole DRC deck (``make drc-deck``, 862 rules with the extra rules) on CU's and CV's GDS: no
+  marker at both levels, in 93 and 92 minutes with two jobs each.
+* ``make checks-faults views-faults clock-pin-load-fault`` on CU's and CV's layouts: every case failed as it
+  must at the derivative. At etu the scan shift fault case stopped before its simulation, since the first
+  flop of chain 5 reaches its successor through a repair buffer and the damage script looked for a direct
+  connection; with the script following buffers and delay cells (a17a262) it fails as it must at both
+  levels.
 
 Figures against release 4.0
 ---------------------------
@@ -163,7 +175,6 @@ Worst paths
 What was left open
 ------------------
 
-* The whole DRC deck with its extra rules was still running on both GDS when the figures were recorded.
 * etu's setup margin is +0.246 ns against the release's +0.20 ns target, on the table RAM's read path, and the
   derivative's shift power lies 0.54 mW under its bound.
 * A ready offered at the first ``clk_axi`` edge after a core reset asserts still completes its handshake, and

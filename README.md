@@ -18,7 +18,7 @@ and the pins and supply taps at the edges.
 
 ## Release 4.1
 
-Release 4.1 is the commit that records runs CW and CX (see below). It is a base-layer revision of both levels
+Release 4.1 is commit e5e45db. It is a base-layer revision of both levels
 from new RTL to GDS, on release 3.0's outline, pin positions, pin layers and supply taps, so the chip's floorplan
 does not change. It mends two faults of release 4.0 at both levels. `ID` reads 0x45545504. What changed:
 
@@ -45,7 +45,14 @@ release 4.0. From a clean clone of c18414c with an empty build folder, `make sig
 and CV, both levels side by side on 6 threads each). Every sign-off check passed at both levels but `record`,
 whose figures had moved, and every own check and view check passed, with the 34 change mutants caught.
 `signoff run --record` on both layouts (runs CW and CX) gave SIGNOFF PASS with 29 checks each and wrote the
-figures that the release commits.
+figures that e5e45db commits. `signoff run --release` at e5e45db on those layouts gives SIGNOFF PASS with 30
+checks at both levels (runs CY and CZ), `record` and `drc` among them. `make signoff` from a clean clone of
+e5e45db (runs DA and DB) built both layouts and GDS byte for byte as CU's and CV's, both sign-off runs gave
+SIGNOFF PASS with 30 checks, `record` among them, and every own check, view check and change mutant passed, so
+release 4.1 is signed off at both levels. `make drc-deck` (the kit's whole deck of 862 rules, extra rules
+included) gave no marker on both GDS. `make checks-faults views-faults clock-pin-load-fault` failed as each case
+must at both levels once the scan shift fault case's damage script followed repair buffers (a17a262). CI passes from a clean clone of a17a262 with an empty HOME in 51.7 minutes, with both levels'
+`make signoff` and a whole DRC deck running beside it; later commits change only documents.
 
 | Target | Limit | etu (runs CU and CW, layout of c18414c) | etu_queue2 (runs CV and CX, layout of c18414c) | Source |
 |---|---|---|---|---|
@@ -75,7 +82,7 @@ figures that the release commits.
 | Throughput | 1000 retired per 1000 cycles | 1000 | 1000 | bench run `workload`, goal |
 | IR drop, func | 1.6% at the simulated power | whole run 0.64% (VDD), 0.56% (VSS); window 0.77%, 0.65% | whole run 0.61%, 0.56%; window 0.75%, 0.66% | sign-off, `make ir-window` |
 | IR drop, shift | as above | 0.44% (VDD), 0.35% (VSS) | 0.45% (VDD), 0.40% (VSS) | second configuration |
-| DRC, LVS, antennas | none | 0 markers (sign-off's deck), LVS clean, antennas clean; the whole deck below | the same | sign-off, `make drc-deck` |
+| DRC, LVS, antennas | none | 0 markers (the whole deck of 862 rules, extra rules included), LVS clean, antennas clean | the same | sign-off, `make drc-deck` |
 | Global route | no overflow | no edge short of tracks | no edge short of tracks | flow |
 | Size | about 33,000 cells planned | 47,311 synthesized, 70,868 placed | 50,703 synthesized, 76,229 placed | sign-off `size` |
 | Bench | coverage 90%, mutants 85% and 70% | lines 99.6%, branches 98.8%; mutants 29 of 30 (97%), 19 of 20 (95%); the changes' 34 mutants caught | the same | sign-off, `make change-mutants` |
@@ -228,6 +235,8 @@ in the runs table and in the release 1.1 record beside run U's.
 
 ## Status
 
+Release 4.1 (e5e45db) is signed off at both levels by `make signoff` from a clean clone (runs DA and DB).
+
 Closed, at both levels: the RTL of every unit at full size, with every row of the interface specification's
 section on host writes and events met since release 4.0, and host table accesses bounded and each reset alone
 kept from tearing what the other domain samples since release 4.1; the top-level bench (twelve runs, coverage
@@ -242,8 +251,6 @@ Open:
 
 - etu's setup margin (+0.246 ns) is thin against the release's +0.20 ns target, on the table RAM's read path,
   and the derivative's shift power lies 0.54 mW under its bound.
-- The kit's whole DRC deck with its extra rules (`make drc-deck`) was still running on both levels' GDS when
-  the figures were recorded; sign-off's `drc` check gave no marker at both levels.
 - In the first `clk_axi` cycle after a core reset asserts, a ready offered at that edge still completes its
   handshake, and the transfer ends with SLVERR without reaching the core. We read the requirement that no port
   accepts a transfer while the logic behind it is in reset as met by this, since a ready that fell at once
@@ -253,6 +260,9 @@ Open:
   slot of the thread in F and a register RAM read drops the instruction of the thread it reads when that
   instruction reads rs1, so not every unblocked slot retires then (the interface specification's thread
   programming model).
+- CI took 51.7 minutes on this machine with both levels' `make signoff` beside it, over its 20-minute aim. Of
+  that, the bench with coverage and mutants took about 4.6 minutes a level; the other steps were not timed
+  one by one.
 - The reset crossing check is structural: it judges neither the synchronizers' metastability nor the test-mode
   reset bypass, and reads the func mode only (the record "Reset crossing check").
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
@@ -274,8 +284,11 @@ Open:
   cleared faults again before a host read can follow. The bench's angle cases rely on the angle unit note
   for what a disable leaves in the position and `ANGLE_PERIOD`, which the specification does not state, and
   test only the rising-to-falling polarity write.
-- The scan enable and reset nets carry long chains of repair buffers, which make the capture mode's scan
-  enable budget and the middle band's west mouth the tightest spots of etu's layout.
+- At release 4.0 the scan enable and reset nets carried long chains of repair buffers, which made the capture
+  mode's scan enable budget and the middle band's west mouth the tightest spots of etu's layout. At release
+  4.1 the worst capture setup is a program RAM's read (+1.080 ns at etu); the chains were not counted again.
+- The sequencer unit bench ties the table block input low, so a blocked table load is tested only by the
+  top-level `table_wait` run, which counts the blocked loads of both sequencers.
 
 RTL freeze: commit 2c477cc. The later RTL changes name the report that called for them: the packed mailbox
 flags (0485724), release 2.0's clock gates (81c04b9) and queue registers (af37d01), release 3.1's two read-only
@@ -305,7 +318,7 @@ run in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit (`PDK_ROOT`) and
 | `make ir-shift`, `make ir-window`, `make ir-maps` | the shift-mode power, held to its bound, and drop; the func power and drop over the workload's window alone; and IR maps of both modes |
 | `make congestion-image` | the global route's congestion before detailed routing, as a picture |
 | `make clock-pin-load`, `make check-views-footprint` | the timing models against the block at every port with ideal and driven clock pins, within the views' 0.020 ns; the abstract's outline, pins, pin layers and supply taps against release 3.0's (both in `make check-views`) |
-| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 65 minutes on 3 cores, outside CI and `make signoff`) |
+| `make drc-deck` | the kit's whole DRC deck, extra rules included, on the level's GDS, through `signoff/LEVEL_drc.toml` (about 95 minutes with two jobs, outside CI and `make signoff`) |
 | `make change-mutants` | the mutants of the release 4.0 and 4.1 changes listed in `tests/cases/change_mutants.txt`, each planted in a copy of the sources, which the bench runs named beside it must fail |
 | `make metal-eco`, `make patch-image` | a later metal-only patch on the routed database (`11_metal_eco`), while `eco/` holds one, and a picture of the patched area (the back end's unit note says how such a patch starts) |
 | `make layout-image` | a picture of the level's final layout, such as the one above |
