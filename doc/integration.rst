@@ -46,10 +46,11 @@ clock pins                 \-     each clock input drives one ``sg13g2_buf_8`` p
 =========================  =====  ==================================================================
 
 The figures of the sections below come from run BD, ``make signoff`` from a clean clone of 656a086, the
-layout of release 3.0, except where a section names a release 4.0 run. Release 4.0's own sign-off figures are
-in the README's targets table and the record "Release 4.0, the host-write rows met at both levels"; its
-insertion delay, port timing and drop moved by the amounts given there, and its clock pin load is in the
-section on the timing models below. The figures are read from the sign-off report, from the project's own
+layout of release 3.0, except where a section names a later run. Release 4.1's own sign-off figures are in
+the README's targets table and the record "Release 4.1, the table RAM wait and the reset crossings", and
+release 4.0's in the record "Release 4.0, the host-write rows met at both levels"; their insertion delay, port
+timing and drop moved by the amounts given there, and the clock pin load is in the section on the timing
+models below. The figures are read from the sign-off report, from the project's own
 checks and the flow's reports on the layout, and from its final DEF.
 
 Release 3.0 gives the block a smaller outline, 4.6% less area than release 2.0's 2,432.64 x 1,640.52 um, on the
@@ -403,23 +404,26 @@ A timing model lumps each clock input net's load at the pin. Since release 4.0 e
 clock pins through its own tree sees what the model describes. ``make clock-pin-load`` times every data port
 through the model and through the block's netlist and parasitics, once with ideal clock pins and once with each
 clock pin driven by ``sg13g2_buf_8``, at the slow and fast corners, and fails when a port slack of the model lies
-more than 0.020 ns from the block's. The figures are from runs CH and CI (release 4.0's layouts), over 97 inputs
+more than 0.020 ns from the block's. The figures are from runs CU and CV (release 4.1's layouts), over 97 inputs
 and 70 outputs:
 
 ==================================  ===============  ===============  ===============  ===============
 Figure                              etu, slow        etu, fast        etu_queue2,      etu_queue2,
                                                                       slow             fast
 ==================================  ===============  ===============  ===============  ===============
-``clk_core`` pin load, pF           0.0103           0.0111           0.0110           0.0116
-``clk_axi`` pin load, pF            0.0106           0.0112           0.0103           0.0111
-largest model less block, ps        3.3              1.3              3.1              1.4
-largest change, ideal to driven     0.3              0.2              0.3              0.2
+``clk_core`` pin load, pF           0.0107           0.0113           0.0106           0.0113
+``clk_axi`` pin load, pF            0.0111           0.0116           0.0103           0.0111
+largest model less block, ps        15.2             9.4              10.5             6.7
+largest change, ideal to driven     0.4              0.2              0.3              0.3
 pins, ps
 ==================================  ===============  ===============  ===============  ===============
 
 Until release 3.1 the clock pins fed their muxes directly, the models lumped 0.124 pF at ``clk_core``, and a
 driven pin moved the port slacks by up to 21.4 ps at the slow corner, over the 0.020 ns tolerance. The chip can
-now time the block through its models with driven clock pins and no allowance.
+now time the block through its models with driven clock pins and no allowance. At release 4.1 the largest
+difference of a model from the block is 15.2 ps, on an input's setup and hold at etu's slow corner (3.3 ps at
+release 4.0). It is the same with ideal and driven clock pins, so it does not come from the pin load, and it
+lies within the tolerance.
 
 The derivative ``etu_queue2``
 -----------------------------
