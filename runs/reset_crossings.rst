@@ -83,6 +83,10 @@ etu_queue2, synthesized             FAIL, 92 violations          PASS, 91 crossi
 etu, final netlist (scan flops)     not built                    PASS, 91 crossing, 9,449 cleared registers
 ==================================  ===========================  ==========================================
 
+``make checks`` in the release runs CU and CV (c18414c) ran the check on the final netlists of both levels'
+sign-off layouts: ``PASS reset crossings: 91 crossing registers, 9450 cleared registers checked`` at both
+levels (``runs/checks.txt``, ``runs/checks_etu_queue2.txt``), and the same in runs DA and DB.
+
 The final netlist in this table is a scratch flow through ``make eco THREADS=4`` at 3ff37b1, not a sign-off run's
 layout. Its 12,757 scan flops give the same result as the synthesized netlist, because ``scan_en`` is held at 0.
 With the ``scan_en`` case analysis removed from a copy of the constraints, the same netlist fails with 63
@@ -116,8 +120,6 @@ Not covered
 * Pulse width and glitches on the reset pins and their bypass muxes in test mode. Only func mode is read.
 * The AXI ports. A flop is judged, not the master outside the block, and a path from an input port straight to
   a register is not a crossing here.
-* The final netlist of a sign-off run. ``make checks`` runs the check there, but no sign-off layout was built
-  for this record, and ``etu_queue2`` was checked on its synthesized netlist only.
 * The fault case damages the synthesized netlist, not the final one, so that CI can run it after synthesis.
 * The flops are named by the synthesized netlist, so a rename in synthesis would change the fault case's
   patterns, which then fail rather than pass.
