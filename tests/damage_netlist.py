@@ -32,25 +32,26 @@ def unreset(text, name):
 
 # Reconnect the scan input of a flop's successor to the flop's own scan input, so its chain is one flop short.
 def bypass_flop(text, name):
-    flops = {}
-    for match, master, instance, pins in instances(text):
-        if master.startswith("sg13g2_sdf"):
-            flops[instance] = pins
+    cells = list(instances(text))
+    flops = {instance: pins for match, master, instance, pins in cells if master.startswith("sg13g2_sdf")}
     if name not in flops:
         raise SystemExit(f"damage: no scan flop {name}")
     own = flops[name]
 
     # The successor can hang behind buffers or delay cells that repair put on the flop's output.
-    reached = {own["Q"]}
-    growing = True
-    while growing:
-        growing = False
-        for match, master, instance, pins in instances(text):
-            if master.startswith(("sg13g2_buf", "sg13g2_dly")) and pins.get("A") in reached and pins.get("X") not in reached:
-                reached.add(pins["X"])
-                growing = True
+    buffered = {}
+    for match, master, instance, pins in cells:
+        if master.startswith(("sg13g2_buf", "sg13g2_dly")):
+            buffered.setdefault(pins.get("A"), []).append(pins.get("X"))
+    reached = set()
+    pending = [own["Q"]]
+    while pending:
+        net = pending.pop()
+        if net not in reached:
+            reached.add(net)
+            pending.extend(buffered.get(net, []))
 
-    for match, master, instance, pins in instances(text):
+    for match, master, instance, pins in cells:
         if master.startswith("sg13g2_sdf") and pins.get("SCD") in reached:
             scan_input = own["SCD"]
             if scan_input.startswith("\\"):
