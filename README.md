@@ -51,9 +51,10 @@ e5e45db (runs DA and DB) built both layouts and GDS byte for byte as CU's and CV
 SIGNOFF PASS with 30 checks, `record` among them, and every own check, view check and change mutant passed, so
 release 4.1 is signed off at both levels. `make drc-deck` (the kit's whole deck of 862 rules, extra rules
 included) gave no marker on both GDS. `make checks-faults views-faults clock-pin-load-fault` failed as each case
-must at both levels once the scan shift fault case's damage script followed repair buffers (a17a262). CI passes from a clean clone of a17a262 with an empty HOME in 51.7 minutes, with both levels'
-`make signoff` and a whole DRC deck running beside it; later commits change only documents.
-
+must at both levels once the scan shift fault case's damage script followed repair buffers (a17a262, and in one
+pass over the netlist since cb53124). CI passes from a clean clone of a17a262 with an empty HOME in 51.7
+minutes, with both levels' `make signoff` and a whole DRC deck running beside it; later commits change only
+documents and that damage script, which CI does not run.
 | Target | Limit | etu (runs CU and CW, layout of c18414c) | etu_queue2 (runs CV and CX, layout of c18414c) | Source |
 |---|---|---|---|---|
 | Outline | 1.5:1, 53% within 1 point at the floorplan; release 3.0's | 2,380.32 x 1,598.94 um, 52.85%; outline, pins and taps equal release 3.0's | 2,427.84 x 1,629.18 um, 52.87%; equal release 3.0's | own checks, footprint |
