@@ -53,8 +53,8 @@ release 4.1 is signed off at both levels. `make drc-deck` (the kit's whole deck 
 included) gave no marker on both GDS. `make checks-faults views-faults clock-pin-load-fault` failed as each case
 must at both levels once the scan shift fault case's damage script followed repair buffers (a17a262, and in one
 pass over the netlist since cb53124). CI passes from a clean clone of a17a262 with an empty HOME in 51.7
-minutes, with both levels' `make signoff` and a whole DRC deck running beside it; later commits change only
-documents and that damage script, which CI does not run.
+minutes, with both levels' `make signoff` and a whole DRC deck running beside it, and from a clean clone of
+2fccb74 in 54.9 minutes with nothing beside it; later commits change only documents.
 | Target | Limit | etu (runs CU and CW, layout of c18414c) | etu_queue2 (runs CV and CX, layout of c18414c) | Source |
 |---|---|---|---|---|
 | Outline | 1.5:1, 53% within 1 point at the floorplan; release 3.0's | 2,380.32 x 1,598.94 um, 52.85%; outline, pins and taps equal release 3.0's | 2,427.84 x 1,629.18 um, 52.87%; equal release 3.0's | own checks, footprint |
@@ -261,9 +261,8 @@ Open:
   slot of the thread in F and a register RAM read drops the instruction of the thread it reads when that
   instruction reads rs1, so not every unblocked slot retires then (the interface specification's thread
   programming model).
-- CI took 51.7 minutes on this machine with both levels' `make signoff` beside it, over its 20-minute aim. Of
-  that, the bench with coverage and mutants took about 4.6 minutes a level; the other steps were not timed
-  one by one.
+- CI took 54.9 minutes on this machine alone (2fccb74), over its 20-minute aim. The bench with coverage and
+  mutants takes about 4.6 minutes a level; the other steps were not timed one by one.
 - The reset crossing check is structural: it judges neither the synchronizers' metastability nor the test-mode
   reset bypass, and reads the func mode only (the record "Reset crossing check").
 - Density rules and metal fill are left to the chip, as the integration notes say; the GDS is unfilled.
